@@ -1,0 +1,505 @@
+Cell-fabric element specification
+=================================
+
+The element is a bufferless TDM switch. Eight links come in and eight go out.
+In every 1.28 µs slot each input link delivers one 128-byte cell and each
+output sends one cell. The active calendar page names, for every output and
+each of the 4,096 slots of a wrap, the input whose cell the output carries.
+Nothing is queued. The data path stores a cell only in the FEC delay line and
+in the deskew buffer that lines all inputs up on the same slot.
+
+All line rates are locked to the shelf's 100 MHz fabric reference, so the
+links are mesochronous. A cell fills its slot exactly and there are no
+rate-matching symbols. Phase between links is arbitrary and wanders slowly.
+
+Line format
+-----------
+
+Each link direction has two LVDS pairs at 500 Mb/s. Each pair carries one
+8b/10b lane with its own running disparity and word alignment. Symbol k of a
+cell travels on lane k mod 2, so a lane carries 64 symbols per cell at
+50 Msymbol/s and the two lanes together carry one symbol every 10 ns.
+
+The code is the usual 8b/10b code. A code group is written as a 10-bit value
+whose bit 0 is code bit ``a`` and whose bit 9 is code bit ``j``; bit 0 is sent
+first. The running disparity of every lane starts negative after reset. A
+received code group is a code violation when it is not in the code table, and
+a disparity error when it is in the table but not valid for the current running
+disparity. Both count as violations below. After a disparity error the running
+disparity is taken from the received code group.
+
+In the I/O gearing, IDDRX2F output Q0 and ODDRX2F input D0 hold the earliest
+bit on the wire.
+
+.. list-table:: Cell symbols
+   :header-rows: 1
+
+   * - Symbols
+     - Content
+   * - 0, 1
+     - K28.5, one on each lane, marking the cell start and aligning the lanes
+   * - 2 to 7
+     - header, six bytes
+   * - 8 to 111
+     - payload, 104 bytes
+   * - 112 to 127
+     - Reed-Solomon parity, 16 bytes
+
+Inside the element a cell moves as 64 two-byte words. Word w holds symbol 2w
+(lane 0) in bits 7:0 and symbol 2w+1 (lane 1) in bits 15:8. Word 0 holds the
+commas. Codeword word j (0 to 62) is cell word j+1.
+
+Header
+------
+
+.. list-table:: Header bytes (symbols 2 to 7)
+   :header-rows: 1
+
+   * - Byte
+     - Bits 7:4
+     - Bits 3:0
+   * - 0
+     - epoch[7:4]
+     - epoch[3:0]
+   * - 1
+     - slot[11:8]
+     - slot[7:4]
+   * - 2
+     - slot[3:0]
+     - type
+   * - 3
+     - source[11:8]
+     - source[7:4]
+   * - 4
+     - source[3:0]
+     - reserved, sent as 0 and ignored
+   * - 5
+     - CRC-8
+     -
+
+The header check is a CRC-8 over bytes 0 to 4 with polynomial
+x^8+x^2+x+1 (0x07), initial value 0, no reflection and a final XOR of 0x55.
+Byte 0 is shifted in first, most significant bit first. The check is computed
+before the RS encoder and tested after correction, so that a miscorrected
+header beyond the code's bound is still caught before it can route a cell.
+The final XOR keeps an all-zero header from passing.
+
+.. list-table:: Cell types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Use
+   * - 1
+     - data
+     - forwarded by the calendar
+   * - 2
+     - idle
+     - sent when an output has nothing to forward, with the current epoch and slot
+   * - 3
+     - unsynchronized idle
+     - sent before the sender's slot timer has been acquired; its slot field is meaningless
+   * - others
+     - reserved
+     - treated as a failed header
+
+A receiver uses an unsynchronized idle cell for framing and for the FEC and
+header checks only. It never acquires the slot timer, votes in a commit or
+makes a link live.
+
+An idle cell is a complete encoded cell. Its payload is zero and its source is
+zero. Its epoch is the active page's epoch and its slot is the egress slot.
+
+Forward error correction
+------------------------
+
+Symbols 2 to 127 form one RS(126,110) codeword over GF(2^8), shortened from
+RS(255,239). The field polynomial is x^8+x^4+x^3+x^2+1 (0x11D) and α = 0x02.
+The generator polynomial has the roots α^0 to α^15. Symbol 2 is the
+coefficient of x^125 and symbol 127 the coefficient of x^0. The parity bytes
+are the remainder of m(x)·x^16 divided by g(x), highest coefficient first.
+The syndromes are S_i = c(α^i) for i = 0 to 15.
+
+The decoder corrects any pattern of up to 8 byte errors in symbols 2 to 127.
+Because symbols alternate between lanes, a burst of up to 8 symbols on one
+lane, or up to 4 on each lane, is always corrected. A cell with more than 8
+errors is either flagged uncorrectable, or miscorrected and then almost always
+caught by the header check. A decoded error locator whose degree does not
+match the number of roots found among the 126 codeword positions marks the
+cell uncorrectable.
+
+Receiver
+--------
+
+Eye training
+~~~~~~~~~~~~
+
+Each input pair passes through a DELAYF into an IDDRX2F. While a link is not
+live, its receiver trains each pair by sweeping the DELAYF from tap 0 to 127.
+At every tap it aligns to commas and counts violations over a fixed number of
+lane symbols. It then sets the tap to the middle of the widest run of taps
+with no violation. A pair that finds no clean tap repeats the sweep. Tap moves
+and counts cross between clk_link and clk_sym through a toggle handshake.
+
+Word and lane alignment
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane finds the K28.5 comma in its bit stream and fixes its word boundary
+on it. The two lanes of a link are then aligned on the commas that start a
+cell. The receiver absorbs up to 4 lane symbols (80 ns) of skew between the
+two lanes of a link. A link is framed after four consecutive cells whose
+commas both arrive at the expected position.
+
+Once framed, word alignment, lane alignment and cell framing are locked and
+run on by themselves. A missing comma or a violation only marks the cell.
+Realignment happens only while the link is not framed.
+
+Loss of link
+~~~~~~~~~~~~
+
+A framed lane declares its link lost when either rule below fires. Nothing
+else drops a framed link.
+
+* More than 34 violations within any 64 consecutive lane symbols. A static
+  or dead input gives a violation on every symbol and trips this rule 35 lane
+  symbols (0.7 µs) after it starts.
+* Two consecutive cells, each with a missing comma on either lane, that were
+  also uncorrectable. A slip of a whole symbol gives valid code groups but no
+  commas and no decodable cells, and this rule catches it.
+
+The bounds come from the worst in-bound pattern. A 64-symbol window of one
+lane covers the tail of one codeword, one comma and the head of the next
+codeword. Each codeword may hold 8 byte errors and the comma may be hit, so
+17 symbols can be wrong, and each wrong symbol can also leave a disparity
+error on a later clean symbol. That gives at most 34 violations, one short of
+the threshold. Requiring the cells to be uncorrectable keeps comma hits, which
+lie outside the codeword, from counting.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Contents
+   * - clk_edge
+     - 250 MHz
+     - CLKOP of each side's PLL, through that side's ECLKSYNCB
+     - IDDRX2F and ODDRX2F edge clock
+   * - clk_link
+     - 125 MHz
+     - CLKDIVF (divide by 2) of each side's clk_edge
+     - IOLOGIC system clock, gearbox 125 MHz side, DELAYF control
+   * - clk_sym
+     - 100 MHz
+     - right PLL CLKOS
+     - alignment, 8b/10b, deskew read, slot timer, calendar read, crossbar, transmitters
+   * - clk_dec
+     - 50 MHz
+     - right PLL CLKOS2
+     - FEC decoders, deskew write, statistics update
+   * - clk_mgmt
+     - 25 MHz
+     - own oscillator
+     - register port, alarms, reference monitor, reset control, calendar host port, counter host port
+
+.. list-table:: PLL settings
+   :header-rows: 1
+
+   * - Setting
+     - Right PLL
+     - Left PLL
+   * - Input
+     - reference pair at the right-corner PLL input
+     - right PLL CLKOS3 (100 MHz) over the primary clock network
+   * - CLKI_DIV, CLKFB_DIV, feedback
+     - 2, 5, CLKOP
+     - 2, 5, CLKOP
+   * - VCO
+     - 500 MHz
+     - 500 MHz
+   * - CLKOP_DIV
+     - 2 (250 MHz)
+     - 2 (250 MHz)
+   * - CLKOS_DIV
+     - 5 (100 MHz, clk_sym)
+     - unused
+   * - CLKOS2_DIV
+     - 10 (50 MHz, clk_dec)
+     - unused
+   * - CLKOS3_DIV
+     - 5 (100 MHz, left PLL input)
+     - unused
+
+The right side's clk_edge and clk_link, clk_sym and clk_dec share one VCO and
+are phase-related. The left side's clk_edge and clk_link are frequency-locked
+to clk_sym with a fixed but unknown phase.
+
+The divider phases of the right PLL are set so that every clk_dec rising edge
+coincides with a clk_sym rising edge. Inside clk_sym a phase flag
+``dec_phase`` marks the cycles that begin on such a common edge. It is
+recovered from a clk_dec toggle flop that clk_sym samples on its falling
+edge, which leaves 5 ns of margin on either side of the sample. A clk_sym
+register that loads only in cycles with ``dec_phase`` set changes on the
+clk_sym edges between clk_dec edges, and clk_dec captures it with 10 ns of
+setup and 10 ns of hold.
+
+Slot timing and latency
+-----------------------
+
+The slot timer runs on clk_sym with 128 cycles per slot and 4,096 slots per
+wrap. It counts the slot that the deskew buffers are being read for.
+
+Acquisition
+~~~~~~~~~~~
+
+The timer is acquired from the first framed link that completes a cell of
+type data or idle with a good header. If the receive-side decoder completes
+that link's cell s at clk_sym cycle t, the timer reads slot s starting at
+cycle t + D, where D is the read delay. Afterwards the timer free-runs and a
+link event never moves it.
+
+For every link we keep its arrival offset, the difference between the time
+its cell completes and the time the timer expects the acquiring link's cell to
+complete. Offsets are measured whenever a link completes a good cell and are
+cleared only by the board reset. When the timer is acquired again after a
+fabric reset, it takes the acquiring link's stored offset into account, so the
+output phase is the same whichever link trains first.
+
+The timer drops its acquisition, and acquires again from the next good cell,
+when a whole wrap passes with no live link. This recovers a timer that was
+taken from an upstream stage whose own slot numbers later jumped.
+
+Latency
+~~~~~~~
+
+Every cell leaves exactly L = 6 slots after the slot in its header, on every
+input-output pair, and the egress header carries slot s + 6 (mod 4,096).
+
+The read delay D is chosen so that, for the acquiring link, the time from the
+first bit of cell s at the input pins to the first bit of cell s + 6 at the
+output pins is exactly 6 slots (768 clk_sym cycles). With the receive latency
+R (pins to the decoder's input), the decoder latency F (decoder input to cell
+complete) and the transmit latency T (start of the read to the output pins):
+
+   D = 768 − R − F − T
+
+D must be at least 192 + 32 cycles, because a link that arrives 1.5 slots
+later than the acquiring link completes its cell 192 cycles later and the
+read of each cell must start after its last word is in the buffer. The
+measured values of R, F and T and the resulting D are recorded in the runs.
+
+Deskew buffer
+~~~~~~~~~~~~~
+
+Each link has a 16-entry ring of cells indexed by header slot mod 16, in one
+DP16KD written at 18 bits on clk_dec and read at 9 bits on clk_sym. Only the
+110 data bytes are stored. A tag per entry holds valid, header slot, epoch,
+type and source. A cell is written only when it was corrected and its header
+check passed. An entry is used only if it is valid and its header slot equals
+the slot being read. It is invalidated when it is read, and all entries of a
+link are invalidated when the link is lost or its decoder domain is reset.
+
+A link that completes its cell 1.5 slots before the acquiring link holds it
+for D + 192 cycles before the read, and one 1.5 slots after holds it for
+D − 192. With D under 4 slots, at most 6 of the 16 entries are in use.
+
+Calendar
+--------
+
+The calendar has two pages of 4,096 slots by 8 outputs. Each entry is an
+18-bit word: 16 bits of entry and two parity bits written by hardware.
+
+.. list-table:: Calendar entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15
+     - enable
+   * - 14:12
+     - input port
+   * - 11:0
+     - source that the cell must carry
+   * - 16
+     - even parity of bits 7:0, stored
+   * - 17
+     - even parity of bits 15:8, stored
+
+Each page is 8 DP16KD wide (one per output, 1024 x 18) and 4 deep, so the
+two pages take 64. Port A of every calendar RAM runs on clk_mgmt for host
+writes and reads. Port B runs on clk_sym and reads the active page once per
+slot. An entry with a parity error sends idle on that output for that slot
+and raises an alarm. At configuration both pages are zero, every entry is
+disabled and both page epochs are 0.
+
+Epoch flip
+----------
+
+Page state
+~~~~~~~~~~
+
+Three things describe the pages:
+
+* ``active_page``, one flop in clk_sym. Only a commit changes it.
+* ``requested_page``, one flop in clk_mgmt. Only an arm changes it.
+* ``page_epoch[0]`` and ``page_epoch[1]``, in clk_mgmt. The epoch of the
+  shadow page is written when a flip is armed.
+
+A flip is armed exactly while ``requested_page`` differs from
+``active_page``. Each domain computes this from its own copy of the other
+bit, taken through a two-flop synchronizer. The shadow page is the page other
+than ``active_page``. All of this state is cleared only by the board reset,
+never by a fabric reset.
+
+A commit therefore changes one flop. A fabric reset that arrives on the same
+edge as a commit leaves the page either flipped or not, and in both cases the
+armed state and the epochs agree with it. The management domain sees a single
+synchronized bit change, so it can never see the flip disarmed while the old
+shadow page is still addressed.
+
+Host sequence
+~~~~~~~~~~~~~
+
+The host writes the shadow page through the shadow window and then arms a
+flip with the new epoch. The arm writes the shadow page's epoch and sets
+``requested_page`` to the shadow page. Shadow writes and arms are refused,
+with the error flag, while a flip is armed or clk_sym is in reset. A flip
+cannot be cancelled. It stays armed until it commits.
+
+Commit rule
+~~~~~~~~~~~
+
+At every slot 0 the commit logic looks at the slot-0 tags of all live links.
+A live link abstains when its slot-0 cell is missing, failed a check or is not
+of type data or idle. The flip commits when at least one live link's slot-0
+cell carries the armed epoch and no live link's slot-0 cell carries another
+epoch. The commit makes the shadow page active for slot 0 itself. The old
+page becomes the shadow and keeps its contents. Cells in the same wrap are
+forwarded under the new page only if they carry the new epoch.
+
+Forwarding
+----------
+
+A cell of input i in slot s is forwarded to output o when every condition
+below holds. Otherwise output o sends an idle cell and the cell is counted
+under the first condition that failed, in the order of the list.
+
+#. The calendar entry of output o for slot s in the active page has good
+   parity.
+#. The entry is enabled and names input i.
+#. Link i is live.
+#. The ring entry for slot s is valid and holds slot s.
+#. The cell is of type data.
+#. The cell's epoch equals the active page's epoch.
+#. The cell's source equals the entry's source.
+
+One input's cell can go to several outputs. Because of rule 6, no cell can
+leave under a page other than the one its epoch names. Because an entry is
+invalidated when read and when its link is lost, no old cell is sent twice.
+
+Live links
+~~~~~~~~~~
+
+A link becomes live at slot 0 of a wrap when it is framed and its slot-0
+cell is valid in the deskew buffer. It stops being live as soon as its
+receiver declares the link lost, and its deskew entries are invalidated at
+the same time.
+
+Transmitter
+-----------
+
+Every output sends one cell per slot, starting at a fixed cycle of the slot
+timer. The transmitter stamps the header (epoch, slot s + 6, type, source),
+computes the CRC-8, encodes the RS parity, 8b/10b-encodes each lane and passes
+the code groups through the 100 to 125 MHz gearbox to the ODDRX2F.
+
+When the link that feeds the cell in progress is lost, the transmitter
+replaces the rest of that cell with K30.7 and sends idle cells from the next
+slot. The next stage counts such a cell as errored and discards it. Until the
+slot timer is acquired every output sends unsynchronized idle cells.
+
+Link loss, reference loss and restart
+-------------------------------------
+
+Link loss
+~~~~~~~~~
+
+When a receiver declares its link lost, the link stops being live and its
+ring entries are invalidated in the same cycle. Detection takes at most
+0.7 µs and the fill starts within a few cycles, so every output fed by the
+link stops carrying its data within one slot. The receiver retrains by itself
+and the link becomes live again at the first wrap for which its slot-0 cell is
+in the deskew buffer.
+
+Reference loss
+~~~~~~~~~~~~~~
+
+The reference pin clocks a small divider whose output is sampled in
+clk_mgmt. The reference is declared lost when the divider output has not
+changed for 8 clk_mgmt cycles (320 ns). PLL lock alone is not used, because a
+PLL that has lost its input may keep oscillating. Loss asynchronously asserts
+every fabric reset, which drives the transmit gearing to a static level, so
+the outputs are quiet within 0.5 µs. The register port, the calendar host
+port and the counter host ports run on clk_mgmt, so every register stays
+readable.
+
+Restart
+~~~~~~~
+
+When the reference is back and both PLLs have held lock for 2^15 clk_mgmt
+cycles (1.31 ms), the reset controller releases the domains in order. First
+the ECLKSYNCB outputs are stopped, the CLKDIVF dividers are reset and released
+and the edge clocks restarted. Then clk_link, then clk_sym and clk_dec are
+released. Transmitters send unsynchronized idle cells, links retrain, the
+slot timer is acquired again and forwarding resumes at the next wrap, with no
+host command.
+
+Resets of one domain
+--------------------
+
+Every fabric domain has its own reset, asserted asynchronously and released
+through a synchronizer in that domain. The host can hold any one domain in
+reset through the domain reset register, which the tests use.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+   * - clk_link, one side
+     - Both pointers of that side's receive and transmit gearbox rings stop.
+       The side's links lose framing and are no longer live, and their
+       outputs go quiet. After release the rings restart at their designed
+       distance once both clocks run, the links retrain and rejoin at a wrap.
+   * - clk_sym
+     - Receivers, slot timer, crossbar and transmitters stop and every output
+       goes quiet. Page state is kept. After release the timer is acquired
+       again, links retrain and forwarding resumes at a wrap.
+   * - clk_dec
+     - Decoders and statistics updates stop, every ring entry is invalidated
+       and no cell is forwarded. Links stay framed. Forwarding resumes at the
+       next wrap after release.
+   * - clk_mgmt (soft reset)
+     - The register port, its handshakes and the alarms restart. Fabric
+       traffic, page state and counters are not disturbed. An access in
+       flight is dropped, never replayed.
+
+No port accepts a transfer while the logic behind it is in reset. An access
+to a register whose domain is in reset completes at once with the error flag
+and the read value 0xDEAD0BAD. The handshake flops on both sides reload from
+the other side's level when either side leaves reset, so no access is
+replayed or lost.
+
+Counters
+--------
+
+Each link has a set of 32-bit counters, kept in block RAM and updated on
+clk_dec by read-modify-write. While the fabric runs, a host read is served on
+the update side in a cycle that each slot's update schedule leaves free, and
+the whole counter is read as one snapshot. While clk_dec is in reset nothing
+writes, so the host reads the counter RAM directly on its clk_mgmt port. A
+host read never meets a write to the same address from the other port.

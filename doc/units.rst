@@ -1,0 +1,303 @@
+Unit boundaries
+===============
+
+These are the ports between the units of the element. Multi-link buses are
+flat vectors, link or output n in slice n. Every reset is active low, asserted
+asynchronously and released in its own domain by the reset controller.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - rtl/
+     - fabric_top.sv, fabric_pkg.sv
+   * - rtl/clocking/
+     - clock_gen.sv (PLLs, ECLKSYNCB, CLKDIVF), dec_phase.sv
+   * - rtl/rx/
+     - link_rx.sv and its parts (eye training, gearbox, alignment, 8b/10b decode, loss rules)
+   * - rtl/fec/
+     - gf_pkg.sv, fec_dec.sv and its parts
+   * - rtl/tx/
+     - link_tx.sv and its parts (header stamp, rs_enc.sv, 8b/10b encode, gearbox)
+   * - rtl/core/
+     - fabric_core.sv: deskew buffers, slot timer, calendar, flip and commit, crossbar
+   * - rtl/mgmt/
+     - mgmt_top.sv: QSPI slave, register file, alarms, reference monitor, reset control, statistics
+   * - sim/prims/
+     - our simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F, ODDRX2F
+   * - model/
+     - the Python reference model
+   * - tb/
+     - testbenches
+
+Receiver
+--------
+
+.. code-block:: systemverilog
+
+   module link_rx #(
+     parameter int TRAIN_SYMBOLS = 1024,   // lane symbols counted per tap
+     parameter int TAP_STEP      = 1
+   ) (
+     input  logic        clk_edge,
+     input  logic        clk_link,
+     input  logic        clk_sym,
+     input  logic        rst_link_n,
+     input  logic        rst_sym_n,
+     input  logic [1:0]  rx_pad,              // lane 0 in bit 0, straight from the pads
+     input  logic        frame_loss_toggle,   // clk_dec, from fec_dec
+     output logic        word_valid,          // clk_sym, at most every other cycle
+     output logic [15:0] word_data,           // lane 1 byte in 15:8
+     output logic [1:0]  word_k,
+     output logic [1:0]  word_viol,           // violation or disparity error
+     output logic [5:0]  word_index,          // 0 is the comma word
+     output logic        framed,              // clk_sym
+     output logic        loss,                // clk_sym pulse, framed dropped
+     output logic [15:0] status               // clk_sym
+   );
+
+``status`` bit 0 is framed, bit 1 training, bits 8:2 the lane-0 tap and bits
+15:9 the lane-1 tap. The receiver instantiates the DELAYF and IDDRX2F of both
+pairs and both sides of its gearbox ring. A word is delivered for every cell
+word once framed, and ``word_valid`` stays low while not framed.
+
+FEC decoder
+-----------
+
+.. code-block:: systemverilog
+
+   module fec_dec (
+     input  logic        clk_sym,
+     input  logic        rst_sym_n,
+     input  logic        clk_dec,
+     input  logic        rst_dec_n,
+     input  logic        dec_phase,
+     input  logic        in_valid,            // clk_sym, from link_rx
+     input  logic [15:0] in_data,
+     input  logic [1:0]  in_k,
+     input  logic [1:0]  in_viol,
+     input  logic [5:0]  in_index,
+     output logic        cell_start,          // clk_dec, with the first out_valid
+     output logic        cell_fec_ok,
+     output logic        cell_hdr_ok,         // fec_ok, CRC good, type 1 to 3
+     output logic [3:0]  cell_nerr,           // bytes corrected
+     output logic [39:0] cell_hdr,            // corrected header bytes 0 to 4, byte 0 in 39:32
+     output logic        cell_comma_miss,
+     output logic [6:0]  cell_viol,           // violations in the cell, saturating
+     output logic        cell_drop,           // pulse, incomplete cell dropped
+     output logic        out_valid,           // 63 consecutive cycles
+     output logic [5:0]  out_index,           // codeword word 0 to 62
+     output logic [15:0] out_data,            // corrected
+     output logic [15:0] out_error,           // raw = out_data ^ out_error
+     output logic        frame_loss_toggle    // toggles per comma-rule event
+   );
+
+The decoder's latency from the last input word of a cell to ``cell_start`` is
+a fixed number of clk_dec cycles, exported as ``localparam int LATENCY``.
+``cell_start`` and the summary signals are valid with the first output word.
+
+Fabric core
+-----------
+
+.. code-block:: systemverilog
+
+   module fabric_core #(
+     parameter int SLOT_BITS  = 12,           // 12 in the product, fewer for short tests
+     parameter int READ_DELAY = 400           // D, clk_sym cycles
+   ) (
+     input  logic          clk_sym,
+     input  logic          rst_sym_n,
+     input  logic          rst_board_sym_n,   // board reset only, for active_page and offsets
+     input  logic          clk_dec,
+     input  logic          rst_dec_n,
+     input  logic          clk_mgmt,
+     input  logic          rst_mgmt_n,
+     input  logic          rst_board_mgmt_n,  // board reset only, for requested_page and epochs
+     input  logic          dec_phase,
+     input  logic          sym_in_reset,      // clk_mgmt, clk_sym domain held in reset
+     input  logic [7:0]    dec_cell_start,    // clk_dec, from the eight decoders
+     input  logic [7:0]    dec_hdr_ok,
+     input  logic [319:0]  dec_hdr,
+     input  logic [7:0]    dec_out_valid,
+     input  logic [47:0]   dec_out_index,
+     input  logic [127:0]  dec_out_data,
+     input  logic [7:0]    rx_framed,         // clk_sym
+     input  logic [7:0]    rx_loss,           // clk_sym pulses
+     output logic [7:0]    tx_start,          // clk_sym, symbol 0 of the cell
+     output logic [63:0]   tx_epoch,          // with tx_start
+     output logic [95:0]   tx_slot,
+     output logic [31:0]   tx_type,
+     output logic [95:0]   tx_source,
+     output logic [63:0]   tx_payload,        // payload byte k-8 at tx_start + k
+     output logic [7:0]    tx_fill,           // K30.7 from here to the cell end
+     output logic          ev_strobe,         // clk_sym, two cycles from a dec_phase cycle
+     output logic [31:0]   ev_in_code,        // per input, see the event codes
+     output logic [31:0]   ev_out_code,       // per output
+     output logic [7:0]    ev_out_fill,
+     input  logic          bus_req,           // clk_mgmt register bus
+     input  logic          bus_we,
+     input  logic [23:0]   bus_addr,
+     input  logic [31:0]   bus_wdata,
+     output logic          bus_ack,
+     output logic          bus_err,
+     output logic [31:0]   bus_rdata,
+     output logic [7:0]    live,              // clk_sym
+     output logic          timer_acquired,    // clk_sym
+     output logic          active_page,       // clk_sym
+     output logic          armed,             // clk_mgmt
+     output logic          cal_parity_error   // clk_sym pulse
+   );
+
+The core takes the register addresses of the flip and timer registers, the
+link offset registers, the shadow window and the page window.
+
+Transmitter
+-----------
+
+.. code-block:: systemverilog
+
+   module link_tx (
+     input  logic        clk_edge,
+     input  logic        clk_link,
+     input  logic        clk_sym,
+     input  logic        rst_link_n,
+     input  logic        rst_sym_n,
+     input  logic        tx_start,
+     input  logic [7:0]  hdr_epoch,
+     input  logic [11:0] hdr_slot,
+     input  logic [3:0]  hdr_type,
+     input  logic [11:0] hdr_source,
+     input  logic [7:0]  payload,
+     input  logic        fill,
+     output logic [1:0]  tx_pad               // ODDRX2F outputs, lane 0 in bit 0
+   );
+
+The transmitter's latency from ``tx_start`` to the first bit of the comma at
+the pad is fixed and exported as ``localparam int LATENCY`` in clk_sym cycles,
+rounded up. The pads are static (low) while either domain is in reset.
+
+Management
+----------
+
+.. code-block:: systemverilog
+
+   module mgmt_top (
+     input  logic        clk_mgmt,
+     input  logic        board_rst_n,
+     input  logic        clk_link_left,
+     input  logic        clk_link_right,
+     input  logic        clk_sym,
+     input  logic        clk_dec,
+     input  logic        ref_clk,             // reference pin, for the reference monitor
+     input  logic [1:0]  pll_lock,            // right in bit 0
+     output logic [1:0]  eclk_stop,           // ECLKSYNCB STOP, right in bit 0
+     output logic [1:0]  clkdiv_rst,          // CLKDIVF RST
+     output logic [1:0]  rst_link_n,          // released in each side's clk_link
+     output logic        rst_sym_n,
+     output logic        rst_board_sym_n,
+     output logic        rst_dec_n,
+     output logic        rst_mgmt_n,
+     output logic        rst_board_mgmt_n,
+     output logic        sym_in_reset,        // clk_mgmt
+     input  logic        qspi_sclk,
+     input  logic        qspi_cs_n,
+     input  logic [3:0]  qspi_io_in,
+     output logic [3:0]  qspi_io_out,
+     output logic [3:0]  qspi_io_oe,
+     output logic        alarm_n,
+     output logic        ref_alarm_n,
+     output logic        link_alarm_n,
+     output logic        core_req,            // register bus to fabric_core
+     output logic        core_we,
+     output logic [23:0] core_addr,
+     output logic [31:0] core_wdata,
+     input  logic        core_ack,
+     input  logic        core_err,
+     input  logic [31:0] core_rdata,
+     input  logic [7:0]   dec_cell_start,     // clk_dec, decoder summaries
+     input  logic [7:0]   dec_fec_ok,
+     input  logic [7:0]   dec_hdr_ok,
+     input  logic [31:0]  dec_nerr,
+     input  logic [55:0]  dec_viol,
+     input  logic [7:0]   dec_comma_miss,
+     input  logic [7:0]   dec_drop,
+     input  logic [7:0]   dec_out_valid,      // clk_dec, for the errored-cell capture
+     input  logic [47:0]  dec_out_index,
+     input  logic [127:0] dec_out_data,
+     input  logic [127:0] dec_out_error,
+     input  logic         ev_strobe,          // clk_sym, from fabric_core
+     input  logic [31:0]  ev_in_code,
+     input  logic [31:0]  ev_out_code,
+     input  logic [7:0]   ev_out_fill,
+     input  logic [7:0]   rx_loss,            // clk_sym pulses
+     input  logic [127:0] rx_status,          // clk_sym
+     input  logic [7:0]   live,               // clk_sym
+     input  logic         timer_acquired,     // clk_sym
+     input  logic         active_page,        // clk_sym
+     input  logic         armed,              // clk_mgmt
+     input  logic         cal_parity_error    // clk_sym pulse
+   );
+
+The statistics unit and the reset synchronizers of every domain sit inside
+mgmt_top. mgmt_top decodes the register address and passes the flip, timer,
+offset, shadow-window and page-window addresses to fabric_core.
+
+Slot events
+-----------
+
+Once per slot, ``ev_strobe`` is high for two clk_sym cycles starting in a
+cycle with ``dec_phase`` set, so clk_dec sees it in exactly one cycle. The
+codes describe the slot whose forwarding decision was just made.
+
+.. list-table:: Input event codes (ev_in_code, per input link)
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - link not live and no cell
+   * - 1
+     - data cell forwarded to one or more outputs
+   * - 2
+     - idle cell received
+   * - 3
+     - data cell discarded, epoch differs from the active page's
+   * - 4
+     - data cell discarded, source differs from every entry naming the input
+   * - 5
+     - data cell discarded, no enabled entry names the input
+   * - 6
+     - link live but no valid cell for the slot
+   * - 7
+     - cell present but link not live
+
+.. list-table:: Output event codes (ev_out_code, per output)
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - data cell sent
+   * - 1
+     - idle, entry disabled
+   * - 2
+     - idle, calendar parity error
+   * - 3
+     - idle, named link not live
+   * - 4
+     - idle, no valid cell for the slot
+   * - 5
+     - idle, the cell was idle
+   * - 6
+     - idle, epoch mismatch
+   * - 7
+     - idle, source mismatch
+   * - 8
+     - unsynchronized idle, timer not acquired
+
+``ev_out_fill`` bit o is set when output o's previous cell was cut short with
+K30.7.
