@@ -26,7 +26,11 @@ first. The running disparity of every lane starts negative after reset. A
 received code group is a code violation when it is not in the code table, and
 a disparity error when it is in the table but not valid for the current running
 disparity. Both count as violations below. After a disparity error the running
-disparity is taken from the received code group.
+disparity is taken from the received code group. A code violation decodes to
+the byte 0x00, and the running disparity then follows the sign of the group's
+imbalance, or stays as it was when the group is balanced. Inside the codeword
+a K character is passed to the decoder as its byte value, so it is simply a
+byte error.
 
 In the I/O gearing, IDDRX2F output Q0 and ODDRX2F input D0 hold the earliest
 bit on the wire.
@@ -353,7 +357,9 @@ A flip is armed exactly while ``requested_page`` differs from
 ``active_page``. Each domain computes this from its own copy of the other
 bit, taken through a two-flop synchronizer. The shadow page is the page other
 than ``active_page``. All of this state is cleared only by the board reset,
-never by a fabric reset.
+never by a fabric reset. This includes the synchronizer flops that carry
+``requested_page`` into clk_sym, because clearing them in a fabric reset
+would show the fabric a flip that was never armed, or hide one that was.
 
 A commit therefore changes one flop. A fabric reset that arrives on the same
 edge as a commit leaves the page either flipped or not, and in both cases the
@@ -369,6 +375,12 @@ flip with the new epoch. The arm writes the shadow page's epoch and sets
 ``requested_page`` to the shadow page. Shadow writes and arms are refused,
 with the error flag, while a flip is armed or clk_sym is in reset. A flip
 cannot be cancelled. It stays armed until it commits.
+
+The clk_sym copy of ``requested_page`` is echoed back into clk_mgmt, and the
+flip register shows when the fabric has seen the arm. The host must wait for
+that bit before it tells the ingress cards to stamp the new epoch. Otherwise
+a slot 0 whose cells all carry the new epoch can pass before the arm reaches
+clk_sym, and that wrap's cells are discarded.
 
 Commit rule
 ~~~~~~~~~~~
@@ -419,8 +431,12 @@ the code groups through the 100 to 125 MHz gearbox to the ODDRX2F.
 
 When the link that feeds the cell in progress is lost, the transmitter
 replaces the rest of that cell with K30.7 and sends idle cells from the next
-slot. The next stage counts such a cell as errored and discards it. Until the
-slot timer is acquired every output sends unsynchronized idle cells.
+slot. A fill of more than 8 codeword symbols leaves the cell uncorrectable,
+so the next stage counts it as errored and discards it. A shorter fill is
+corrected by the next stage, which then receives the cell exactly as it was
+read from the deskew buffer. That cell had arrived whole before the loss, so
+no corrupted data can pass either way. Until the slot timer is acquired every
+output sends unsynchronized idle cells.
 
 Link loss, reference loss and restart
 -------------------------------------
@@ -480,9 +496,9 @@ reset through the domain reset register, which the tests use.
        goes quiet. Page state is kept. After release the timer is acquired
        again, links retrain and forwarding resumes at a wrap.
    * - clk_dec
-     - Decoders and statistics updates stop, every ring entry is invalidated
-       and no cell is forwarded. Links stay framed. Forwarding resumes at the
-       next wrap after release.
+     - Decoders and statistics updates stop, every ring entry is invalidated,
+       every link stops being live and no cell is forwarded. Links stay
+       framed. After release they become live again at the next wrap.
    * - clk_mgmt (soft reset)
      - The register port, its handshakes and the alarms restart. Fabric
        traffic, page state and counters are not disturbed. An access in

@@ -1,0 +1,402 @@
+"""The switching element, stepped by the slot that the deskew buffers are read for.
+
+Cycle timing is not modelled. A loss passed to a step is taken to have
+happened while the previous step's cells were on the wire, so a data cell
+that the previous step sent from the lost link is marked as cut short by
+K30.7.
+"""
+
+from dataclasses import dataclass, field
+
+from .cell import (HEADER_BYTES, DATA_BYTES, Header, TYPE_DATA, TYPE_IDLE, TYPE_IDLE_UNSYNC,
+                   ZERO_PAYLOAD, build_cell)
+
+LINKS = 8
+OUTPUTS = 8
+RING_ENTRIES = 16
+LATENCY_SLOTS = 6
+
+# INPUT EVENT CODES
+
+IN_NONE = 0  # link not live and no cell
+IN_FORWARDED = 1
+IN_IDLE = 2
+IN_EPOCH = 3
+IN_SOURCE = 4
+IN_NO_ENTRY = 5
+IN_MISSING = 6  # link live but no valid cell
+IN_NOT_LIVE = 7  # cell present but link not live
+
+# OUTPUT EVENT CODES
+
+OUT_DATA = 0
+OUT_DISABLED = 1
+OUT_PARITY = 2
+OUT_NOT_LIVE = 3
+OUT_MISSING = 4
+OUT_IDLE_CELL = 5
+OUT_EPOCH = 6
+OUT_SOURCE = 7
+OUT_UNSYNC = 8
+
+
+# CALENDAR ENTRY
+
+ENABLE = 1 << 15
+
+
+def make_entry(port, source, enable=True):
+    return (ENABLE if enable else 0) | ((port & 7) << 12) | (source & 0xFFF)
+
+
+def entry_fields(entry):
+    """(enable, port, source) of a 16-bit entry."""
+    return bool(entry & ENABLE), (entry >> 12) & 7, entry & 0xFFF
+
+
+def _even_parity(byte):
+    return bin(byte).count("1") & 1
+
+
+def with_parity(entry):
+    """The 18-bit stored word: bit 16 covers bits 7:0 and bit 17 covers bits 15:8."""
+    entry &= 0xFFFF
+    return entry | (_even_parity(entry & 0xFF) << 16) | (_even_parity(entry >> 8) << 17)
+
+
+def parity_ok(word):
+    return with_parity(word & 0xFFFF) == word
+
+
+class Calendar:
+    """Two pages of slots x outputs stored words. Both pages start at zero."""
+
+    def __init__(self, slots=4096, outputs=OUTPUTS):
+        self.slots = slots
+        self.outputs = outputs
+        self.pages = [[0] * (slots * outputs) for _ in range(2)]
+
+    def _address(self, slot, output):
+        if not (0 <= slot < self.slots and 0 <= output < self.outputs):
+            raise IndexError("calendar slot %r output %r out of range" % (slot, output))
+        return slot * self.outputs + output
+
+    def write(self, page, slot, output, entry):
+        self.pages[page][self._address(slot, output)] = with_parity(entry)
+
+    def read(self, page, slot, output):
+        return self.pages[page][self._address(slot, output)]
+
+    def flip_bit(self, page, slot, output, bit):
+        """Upset one stored bit (0 to 17), for parity-error runs."""
+        self.pages[page][self._address(slot, output)] ^= 1 << bit
+
+
+# SLOT RESULTS
+
+@dataclass
+class EgressCell:
+    """One output cell.
+
+    link is the input whose data the cell carries, or None for an idle cell.
+    cut is set by the following step when the link was lost while this cell
+    was sent, so that its tail went out as K30.7.
+    """
+    header: Header
+    payload: bytes
+    link: int = None
+    cut: bool = False
+
+    def symbols(self):
+        return build_cell(self.header, self.payload)
+
+
+@dataclass
+class SlotResult:
+    """Everything the element decides for one read slot.
+
+    slot is the read slot, or None while the timer is not acquired. outputs
+    holds the cell each output sends, stamped with slot (slot + 6). in_codes
+    and out_codes are the slot event codes. fill[o] is set when output o's
+    cell of the previous step was cut short with K30.7.
+    """
+    slot: int
+    outputs: list
+    in_codes: list
+    out_codes: list
+    fill: list
+    committed: bool = False
+    live: list = field(default_factory=list)
+
+
+@dataclass
+class _RingEntry:
+    slot: int
+    epoch: int
+    type: int
+    source: int
+    payload: bytes
+
+
+# ELEMENT
+
+class Fabric:
+    """Deskew rings, slot timer, calendar pages, epoch flip and crossbar.
+
+    slots is the wrap length, 4096 in the product and a smaller power of two
+    for short runs (SLOT_BITS in the RTL). Slot arithmetic is modulo slots.
+    """
+
+    def __init__(self, slots=4096, links=LINKS):
+        if slots < 2 or slots > 4096 or slots & (slots - 1):
+            raise ValueError("slots must be a power of two up to 4096, got %r" % slots)
+        self.slots = slots
+        self.links = links
+        self.calendar = Calendar(slots, OUTPUTS)
+        self.active_page = 0
+        self.requested_page = 0
+        self.page_epoch = [0, 0]
+        self.sym_in_reset = False
+        self._clear_fabric()
+
+    def _clear_fabric(self):
+        self.acquired = False
+        self.next_slot = None
+        self.quiet_slots = 0
+        self.live = [False] * self.links
+        self.rings = [[None] * RING_ENTRIES for _ in range(self.links)]
+        self.previous_outputs = [None] * OUTPUTS
+
+    # PAGE STATE
+
+    @property
+    def armed(self):
+        return self.requested_page != self.active_page
+
+    @property
+    def shadow_page(self):
+        return 1 - self.active_page
+
+    @property
+    def active_epoch(self):
+        return self.page_epoch[self.active_page]
+
+    @property
+    def armed_epoch(self):
+        return self.page_epoch[self.requested_page] if self.armed else None
+
+    # HOST PORT
+
+    def write_shadow(self, slot, output, entry):
+        """Shadow window write. Returns False (error flag) when refused."""
+        if self.armed or self.sym_in_reset:
+            return False
+        self.calendar.write(self.shadow_page, slot, output, entry)
+        return True
+
+    def read_shadow(self, slot, output):
+        return self.calendar.read(self.shadow_page, slot, output)
+
+    def read_page(self, page, slot, output):
+        return self.calendar.read(page, slot, output)
+
+    def arm(self, epoch):
+        """Arm a flip to the shadow page with a new epoch. Returns False when refused."""
+        if self.armed or self.sym_in_reset:
+            return False
+        shadow = self.shadow_page
+        self.page_epoch[shadow] = epoch & 0xFF
+        self.requested_page = shadow
+        return True
+
+    # RESETS
+
+    def sym_reset(self):
+        """Assert the clk_sym reset. Timer, live links and rings clear, page state stays."""
+        self.sym_in_reset = True
+        self._clear_fabric()
+
+    def sym_release(self):
+        self.sym_in_reset = False
+
+    def dec_reset(self):
+        """A clk_dec reset invalidates every ring entry, and links rejoin at the next wrap."""
+        self.live = [False] * self.links
+        self.rings = [[None] * RING_ENTRIES for _ in range(self.links)]
+
+    def board_reset(self):
+        """Board reset clears the page state too. Calendar contents are kept."""
+        self.active_page = 0
+        self.requested_page = 0
+        self.page_epoch = [0, 0]
+        self.sym_in_reset = False
+        self._clear_fabric()
+
+    # SLOT STEP
+
+    def step(self, slot, cells, framed=None, lost=None):
+        """Run one read slot.
+
+        cells[i] is the RxCell that link i completed for this slot, or None.
+        framed[i] is the receiver's framed flag at the read (all True when
+        omitted). lost[i] is set when link i was declared lost since the
+        previous step. Before acquisition slot must be the header slot of the
+        acquiring cell, and afterwards it must count up by one modulo slots.
+        While the timer is not acquired the rings are written but not read,
+        every input reports event 0 and every output sends an unsynchronized
+        idle cell.
+        """
+        if self.sym_in_reset:
+            raise RuntimeError("clk_sym is in reset")
+        links = self.links
+        if len(cells) != links:
+            raise ValueError("step needs one cell entry per link")
+        framed = [True] * links if framed is None else list(framed)
+        lost = [False] * links if lost is None else list(lost)
+        if len(framed) != links or len(lost) != links:
+            raise ValueError("framed and lost need one flag per link")
+
+        # losses and fills
+        fill = [False] * OUTPUTS
+        for i in range(links):
+            if lost[i]:
+                self.live[i] = False
+                self.rings[i] = [None] * RING_ENTRIES
+                for o, previous in enumerate(self.previous_outputs):
+                    if previous is not None and previous.link == i:
+                        previous.cut = True
+                        fill[o] = True
+
+        # ring writes
+        for i, cell in enumerate(cells):
+            if cell is not None and cell.hdr_ok:
+                h = cell.header
+                self.rings[i][h.slot % RING_ENTRIES] = _RingEntry(
+                    h.slot, h.epoch, h.type, h.source, bytes(cell.data[HEADER_BYTES:DATA_BYTES]))
+
+        # timer
+        if not self.acquired:
+            for i, cell in enumerate(cells):
+                if (cell is not None and framed[i] and cell.hdr_ok
+                        and cell.header.type in (TYPE_DATA, TYPE_IDLE)):
+                    if cell.header.slot != slot:
+                        raise ValueError("acquiring cell carries slot %d, step is for slot %d"
+                                         % (cell.header.slot, slot))
+                    self.acquired = True
+                    self.quiet_slots = 0
+                    break
+            else:
+                return self._unsynchronized(fill)
+        elif slot != self.next_slot:
+            raise ValueError("step is for slot %d, the timer reads slot %d" % (slot, self.next_slot))
+        self.next_slot = (slot + 1) % self.slots
+
+        # ring read, every entry invalidated as it is read
+        index = slot % RING_ENTRIES
+        entries = []
+        for ring in self.rings:
+            entry = ring[index]
+            ring[index] = None
+            entries.append(entry if entry is not None and entry.slot == slot else None)
+
+        # joins and commit at slot 0
+        committed = False
+        if slot == 0:
+            for i in range(links):
+                entry = entries[i]
+                if framed[i] and entry is not None and entry.type in (TYPE_DATA, TYPE_IDLE):
+                    self.live[i] = True
+            if self.armed:
+                votes = [entries[i].epoch for i in range(links)
+                         if self.live[i] and entries[i] is not None
+                         and entries[i].type in (TYPE_DATA, TYPE_IDLE)]
+                if votes and all(epoch == self.armed_epoch for epoch in votes):
+                    self.active_page = self.requested_page
+                    committed = True
+
+        result = self._forward(slot, entries, fill, committed)
+
+        # acquisition dropped after a whole wrap with no live link
+        if any(self.live):
+            self.quiet_slots = 0
+        else:
+            self.quiet_slots += 1
+            if self.quiet_slots >= self.slots:
+                self.acquired = False
+                self.next_slot = None
+                self.quiet_slots = 0
+        return result
+
+    def _idle(self, slot):
+        egress_slot = (slot + LATENCY_SLOTS) % self.slots
+        return EgressCell(Header(self.active_epoch, egress_slot, TYPE_IDLE, 0), ZERO_PAYLOAD)
+
+    def _unsynchronized(self, fill):
+        # The slot field of an unsynchronized idle is meaningless and is sent as 0.
+        self.previous_outputs = [None] * OUTPUTS
+        header = Header(self.active_epoch, 0, TYPE_IDLE_UNSYNC, 0)
+        outputs = [EgressCell(header, ZERO_PAYLOAD) for _ in range(OUTPUTS)]
+        return SlotResult(None, outputs, [IN_NONE] * self.links, [OUT_UNSYNC] * OUTPUTS, fill,
+                          False, list(self.live))
+
+    def _forward(self, slot, entries, fill, committed):
+        active = self.active_page
+        epoch = self.active_epoch
+        egress_slot = (slot + LATENCY_SLOTS) % self.slots
+        outputs = []
+        out_codes = []
+        forwarded = [False] * self.links
+        named = [False] * self.links
+
+        for o in range(OUTPUTS):
+            word = self.calendar.read(active, slot, o)
+            enable, port, source = entry_fields(word)
+            entry = entries[port] if port < self.links else None
+            if not parity_ok(word):
+                code = OUT_PARITY
+            elif not enable:
+                code = OUT_DISABLED
+            else:
+                if port < self.links:
+                    named[port] = True
+                if port >= self.links or not self.live[port]:
+                    code = OUT_NOT_LIVE
+                elif entry is None:
+                    code = OUT_MISSING
+                elif entry.type != TYPE_DATA:
+                    code = OUT_IDLE_CELL
+                elif entry.epoch != epoch:
+                    code = OUT_EPOCH
+                elif entry.source != source:
+                    code = OUT_SOURCE
+                else:
+                    code = OUT_DATA
+            if code == OUT_DATA:
+                forwarded[port] = True
+                header = Header(entry.epoch, egress_slot, TYPE_DATA, entry.source)
+                outputs.append(EgressCell(header, entry.payload, port))
+            else:
+                outputs.append(self._idle(slot))
+            out_codes.append(code)
+        self.previous_outputs = outputs
+
+        in_codes = []
+        for i in range(self.links):
+            entry = entries[i]
+            if not self.live[i]:
+                code = IN_NONE if entry is None else IN_NOT_LIVE
+            elif entry is None:
+                code = IN_MISSING
+            elif entry.type != TYPE_DATA:
+                code = IN_IDLE
+            elif forwarded[i]:
+                code = IN_FORWARDED
+            elif not named[i]:
+                code = IN_NO_ENTRY
+            elif entry.epoch != epoch:
+                code = IN_EPOCH
+            else:
+                code = IN_SOURCE
+            in_codes.append(code)
+
+        return SlotResult(slot, outputs, in_codes, out_codes, fill, committed, list(self.live))

@@ -1,0 +1,446 @@
+import random
+import unittest
+
+from cellfabric import cell, fabric, receive
+
+WRAP = 8
+LINKS = 8
+
+# EVENT CODES
+IN_NONE, IN_FORWARDED, IN_IDLE, IN_EPOCH, IN_SOURCE, IN_NO_ENTRY, IN_MISSING, IN_NOT_LIVE = range(8)
+OUT_DATA, OUT_DISABLED, OUT_PARITY, OUT_NOT_LIVE, OUT_MISSING, OUT_IDLE, OUT_EPOCH, OUT_SOURCE, OUT_UNSYNC = range(9)
+
+ZERO_PAYLOAD = bytes(104)
+
+
+def source_of(link):
+    return 0x100 + 0x11 * link
+
+
+def payload_of(link, serial):
+    generator = random.Random(link * 100003 + serial)
+    return bytes(generator.randrange(256) for _ in range(104))
+
+
+def uncorrectable(header):
+    generator = random.Random(header.slot)
+    symbols = list(cell.build_cell(header, ZERO_PAYLOAD))
+    for position in generator.sample(range(2, 128), 14):
+        byte, is_k = symbols[position]
+        symbols[position] = (byte ^ generator.randrange(1, 256), is_k)
+    rx = receive.receive_symbols(symbols)
+    assert not rx.fec_ok
+    return rx
+
+
+def entry(link, source=None, enable=True):
+    value = (link << 12) | (source_of(link) if source is None else source)
+    return value | (0x8000 if enable else 0)
+
+
+class Harness:
+    """Feeds one cell per link and slot, with the upstream slot counter running freely."""
+
+    def __init__(self):
+        self.fabric = fabric.Fabric(slots=WRAP)
+        self.serial = 0
+        self.sent = {}
+        self.framed = [True] * LINKS
+
+    def cells(self, slot, epoch=0, overrides=None):
+        overrides = overrides or {}
+        cells = []
+        self.serial += 1
+        for link in range(LINKS):
+            choice = overrides.get(link, "data")
+            if choice is None:
+                cells.append(None)
+                continue
+            if choice == "uncorrectable":
+                cells.append(uncorrectable(cell.Header(epoch=epoch, slot=slot, type=1, source=source_of(link))))
+                continue
+            cell_epoch, cell_type, source, cell_slot = epoch, cell.TYPE_DATA, source_of(link), slot
+            if isinstance(choice, dict):
+                cell_epoch = choice.get("epoch", epoch)
+                cell_type = choice.get("type", cell_type)
+                source = choice.get("source", source)
+                cell_slot = choice.get("slot", slot)
+            payload = payload_of(link, self.serial) if cell_type == cell.TYPE_DATA else ZERO_PAYLOAD
+            header = cell.Header(epoch=cell_epoch, slot=cell_slot, type=cell_type, source=source)
+            self.sent[(link, slot)] = payload
+            cells.append(receive.receive_symbols(cell.build_cell(header, payload)))
+        return cells
+
+    def step(self, slot, epoch=0, overrides=None, lost=None):
+        return self.fabric.step(slot, self.cells(slot, epoch, overrides), framed=list(self.framed),
+                                lost=lost)
+
+    def wrap(self, epoch=0, overrides=None, first=0):
+        return [self.step(slot, epoch, overrides) for slot in range(first, WRAP)]
+
+    def bring_up(self):
+        """Acquire at slot 5, run to slot 7 and return the slot-0 result."""
+        for slot in (5, 6, 7):
+            self.step(slot)
+        return self.step(0)
+
+    def load_shadow(self, table):
+        for slot in range(WRAP):
+            for output in range(8):
+                value = table(slot, output)
+                if value is not None:
+                    assert self.fabric.write_shadow(slot, output, value)
+
+
+def identity_table(slot, output):
+    return entry(output)
+
+
+class Acquisition(unittest.TestCase):
+
+    def check_unsynchronized(self, result):
+        self.assertIsNone(result.slot)
+        self.assertEqual(list(result.out_codes), [OUT_UNSYNC] * 8)
+        for egress in result.outputs:
+            self.assertEqual((egress.header.type, egress.header.source), (cell.TYPE_IDLE_UNSYNC, 0))
+            self.assertEqual(bytes(egress.payload), ZERO_PAYLOAD)
+
+    def test_unsynchronized_idle_before_acquisition(self):
+        harness = Harness()
+        self.check_unsynchronized(harness.fabric.step(3, [None] * 8))
+        unsync = {link: {"type": cell.TYPE_IDLE_UNSYNC} for link in range(8)}
+        self.check_unsynchronized(harness.step(4, overrides=unsync))
+        failed = {link: "uncorrectable" for link in range(8)}
+        self.check_unsynchronized(harness.step(5, overrides=failed))
+        reserved = {link: {"type": 5} for link in range(8)}
+        self.check_unsynchronized(harness.step(6, overrides=reserved))
+        harness.framed = [False] * 8
+        self.check_unsynchronized(harness.step(7))
+
+    def test_acquire_and_egress_slot(self):
+        harness = Harness()
+        for slot in (5, 6, 7, 0, 1, 2, 3):
+            result = harness.step(slot, overrides={link: {"type": cell.TYPE_IDLE} for link in range(8)})
+            self.assertEqual(result.slot, slot)
+            for egress in result.outputs:
+                self.assertEqual(egress.header.slot, (slot + 6) % WRAP)
+                self.assertEqual((egress.header.type, egress.header.epoch, egress.header.source),
+                                 (cell.TYPE_IDLE, 0, 0))
+                self.assertEqual(bytes(egress.payload), ZERO_PAYLOAD)
+                self.assertIsNone(egress.link)
+            self.assertEqual(list(result.out_codes), [OUT_DISABLED] * 8)
+
+    def test_timer_drops_after_a_wrap_without_live_links(self):
+        harness = Harness()
+        harness.framed = [True] + [False] * 7
+        self.assertEqual(harness.step(5, overrides={0: {"type": cell.TYPE_IDLE}}).slot, 5)
+        harness.framed = [False] * 8
+        results = [harness.fabric.step(slot % WRAP, [None] * 8, framed=[False] * 8)
+                   for slot in range(6, 6 + 3 * WRAP)]
+        self.assertEqual(results[0].slot, 6)
+        self.assertIsNone(results[-1].slot)
+        harness.framed = [True] * 8
+        self.assertEqual(harness.step(2).slot, 2)
+
+
+class LiveLinks(unittest.TestCase):
+
+    def test_live_from_slot_zero(self):
+        harness = Harness()
+        harness.framed[3] = False
+        for slot in (5, 6, 7):
+            result = harness.step(slot)
+            self.assertEqual(list(result.live), [False] * 8)
+            self.assertEqual(result.in_codes[0], IN_NOT_LIVE)
+        result = harness.step(0, overrides={5: None})
+        expected = [True] * 8
+        expected[3] = expected[5] = False
+        self.assertEqual(list(result.live), expected)
+        self.assertEqual(result.in_codes[0], IN_NO_ENTRY)
+        self.assertEqual(result.in_codes[3], IN_NOT_LIVE)
+        self.assertEqual(result.in_codes[5], IN_NONE)
+        harness.framed[3] = True
+        harness.wrap(first=1)
+        self.assertEqual(list(harness.step(0).live), [True] * 8)
+
+    def test_loss_stops_forwarding_and_rejoins_at_a_wrap(self):
+        harness = Harness()
+        harness.bring_up()
+        harness.load_shadow(identity_table)
+        self.assertTrue(harness.fabric.arm(7))
+        harness.wrap(first=1)
+        result = harness.step(0, epoch=7)
+        self.assertTrue(result.committed)
+        result = harness.step(1, epoch=7)
+        self.assertEqual(result.outputs[2].link, 2)
+        self.assertFalse(result.outputs[2].cut)
+
+        harness.framed[2] = False
+        lost = [link == 2 for link in range(8)]
+        after = harness.step(2, epoch=7, overrides={2: None}, lost=lost)
+        self.assertTrue(result.outputs[2].cut)
+        self.assertEqual(list(after.fill), lost)
+        self.assertFalse(after.live[2])
+        self.assertEqual(after.out_codes[2], OUT_NOT_LIVE)
+        self.assertIsNone(after.outputs[2].link)
+        self.assertEqual(after.outputs[2].header.type, cell.TYPE_IDLE)
+        self.assertEqual(after.in_codes[2], IN_NONE)
+        self.assertEqual(after.out_codes[3], OUT_DATA)
+
+        harness.framed[2] = True
+        for slot in range(3, WRAP):
+            result = harness.step(slot, epoch=7)
+            self.assertEqual(result.in_codes[2], IN_NOT_LIVE)
+            self.assertEqual(result.out_codes[2], OUT_NOT_LIVE)
+        result = harness.step(0, epoch=7)
+        self.assertTrue(result.live[2])
+        self.assertEqual(result.out_codes[2], OUT_DATA)
+        self.assertEqual(bytes(result.outputs[2].payload), harness.sent[(2, 0)])
+
+
+class Forwarding(unittest.TestCase):
+
+    def committed_harness(self, epoch=0x21):
+        harness = Harness()
+        harness.framed[7] = False
+        harness.bring_up()
+
+        def table(slot, output):
+            if output == 3:
+                return None
+            if output == 1:
+                return entry(1)
+            if output == 2:
+                return entry(2, source=0x777)
+            return entry(output)
+        harness.load_shadow(table)
+        self.assertTrue(harness.fabric.arm(epoch))
+        harness.wrap(first=1)
+        result = harness.step(0, epoch=epoch)
+        self.assertTrue(result.committed)
+        return harness
+
+    def test_codes_in_order(self):
+        harness = self.committed_harness()
+        overrides = {4: {"type": cell.TYPE_IDLE}, 5: None, 6: {"epoch": 0x20}}
+        result = harness.step(1, epoch=0x21, overrides=overrides)
+        self.assertEqual(list(result.out_codes),
+                         [OUT_DATA, OUT_DATA, OUT_SOURCE, OUT_DISABLED,
+                          OUT_IDLE, OUT_MISSING, OUT_EPOCH, OUT_NOT_LIVE])
+        self.assertEqual(list(result.in_codes),
+                         [IN_FORWARDED, IN_FORWARDED, IN_SOURCE, IN_NO_ENTRY,
+                          IN_IDLE, IN_MISSING, IN_EPOCH, IN_NOT_LIVE])
+
+    def test_multicast_and_egress_cells(self):
+        harness = self.committed_harness()
+        result = harness.step(3, epoch=0x21)
+        for output, link in ((0, 0), (1, 1), (4, 4), (5, 5), (6, 6)):
+            egress = result.outputs[output]
+            self.assertEqual(egress.link, link)
+            self.assertEqual(egress.header, cell.Header(epoch=0x21, slot=(3 + 6) % WRAP,
+                                                        type=cell.TYPE_DATA, source=source_of(link)))
+            self.assertEqual(bytes(egress.payload), harness.sent[(link, 3)])
+        self.assertEqual(result.outputs[1].payload, result.outputs[1].payload)
+        self.assertEqual(bytes(result.outputs[0].payload), harness.sent[(0, 3)])
+
+    def test_idle_cells_carry_active_epoch(self):
+        harness = self.committed_harness()
+        result = harness.step(4, epoch=0x21)
+        for output in (2, 3, 7):
+            egress = result.outputs[output]
+            self.assertIsNone(egress.link)
+            self.assertEqual(egress.header, cell.Header(epoch=0x21, slot=(4 + 6) % WRAP,
+                                                        type=cell.TYPE_IDLE, source=0))
+            self.assertEqual(bytes(egress.payload), ZERO_PAYLOAD)
+
+    def test_wrong_epoch_before_wrong_source(self):
+        harness = self.committed_harness()
+        result = harness.step(2, epoch=0x21, overrides={2: {"epoch": 0x22}})
+        self.assertEqual(result.out_codes[2], OUT_EPOCH)
+        self.assertEqual(result.in_codes[2], IN_EPOCH)
+
+    def test_idle_type_before_epoch(self):
+        harness = self.committed_harness()
+        result = harness.step(2, epoch=0x21, overrides={4: {"type": cell.TYPE_IDLE, "epoch": 0x30}})
+        self.assertEqual(result.out_codes[4], OUT_IDLE)
+        self.assertEqual(result.in_codes[4], IN_IDLE)
+
+    def test_wrong_header_slot_is_missing(self):
+        harness = self.committed_harness()
+        result = harness.step(2, epoch=0x21, overrides={4: {"slot": 3}})
+        self.assertEqual(result.out_codes[4], OUT_MISSING)
+        self.assertEqual(result.in_codes[4], IN_MISSING)
+
+    def test_uncorrectable_cell_is_missing(self):
+        harness = self.committed_harness()
+        result = harness.step(2, epoch=0x21, overrides={4: "uncorrectable"})
+        self.assertEqual(result.out_codes[4], OUT_MISSING)
+        self.assertEqual(result.in_codes[4], IN_MISSING)
+        self.assertTrue(result.live[4])
+
+    def test_parity_error_sends_idle(self):
+        harness = self.committed_harness()
+        active = harness.fabric.active_page
+        for bit in (0, 7, 8, 12, 15, 16, 17):
+            harness.fabric.calendar.flip_bit(active, 5, 0, bit)
+            result = harness.step(5, epoch=0x21)
+            with self.subTest(bit=bit):
+                self.assertEqual(result.out_codes[0], OUT_PARITY)
+                self.assertIsNone(result.outputs[0].link)
+                self.assertEqual(result.outputs[0].header.type, cell.TYPE_IDLE)
+                self.assertEqual(result.out_codes[4], OUT_DATA)
+            harness.fabric.calendar.flip_bit(active, 5, 0, bit)
+            harness.wrap(epoch=0x21, first=6)
+            harness.wrap(epoch=0x21, first=0)[:5]
+        harness.fabric.calendar.flip_bit(active, 5, 3, 2)
+        harness.step(0, epoch=0x21)
+        for slot in range(1, 5):
+            harness.step(slot, epoch=0x21)
+        self.assertEqual(harness.step(5, epoch=0x21).out_codes[3], OUT_PARITY)
+
+    def test_entry_layout(self):
+        self.assertEqual(fabric.make_entry(5, 0xABC), 0x8000 | (5 << 12) | 0xABC)
+        self.assertEqual(fabric.make_entry(5, 0xABC, enable=False), (5 << 12) | 0xABC)
+        self.assertEqual(tuple(fabric.entry_fields(0xDABC)), (True, 5, 0xABC))
+        self.assertEqual(fabric.with_parity(0x0001), 0x10001)
+        self.assertEqual(fabric.with_parity(0x0100), 0x20100)
+        self.assertEqual(fabric.with_parity(0x0303), 0x00303)
+        self.assertEqual(fabric.with_parity(0x8001), 0x38001)
+
+
+class EpochFlip(unittest.TestCase):
+
+    def setUp(self):
+        self.harness = Harness()
+        self.harness.bring_up()
+        self.harness.load_shadow(identity_table)
+
+    def test_commit_on_slot_zero(self):
+        harness = self.harness
+        self.assertTrue(harness.fabric.arm(0x40))
+        self.assertTrue(harness.fabric.armed)
+        results = harness.wrap(epoch=0x40, first=1)
+        self.assertFalse(any(result.committed for result in results))
+        self.assertEqual(set(code for result in results for code in result.in_codes), {IN_EPOCH})
+        result = harness.step(0, epoch=0x40)
+        self.assertTrue(result.committed)
+        self.assertFalse(harness.fabric.armed)
+        self.assertEqual(harness.fabric.active_epoch, 0x40)
+        self.assertEqual(list(result.out_codes), [OUT_DATA] * 8)
+        self.assertEqual(list(result.in_codes), [IN_FORWARDED] * 8)
+        self.assertEqual(result.outputs[6].header.epoch, 0x40)
+
+    def test_link_on_old_epoch_blocks(self):
+        harness = self.harness
+        self.assertTrue(harness.fabric.arm(0x40))
+        result = harness.step(1, epoch=0x40)
+        for slot in range(2, WRAP):
+            harness.step(slot, epoch=0x40)
+        result = harness.step(0, epoch=0x40, overrides={3: {"epoch": 0}})
+        self.assertFalse(result.committed)
+        self.assertTrue(harness.fabric.armed)
+        self.assertEqual(result.in_codes[3], IN_NO_ENTRY)
+        self.assertEqual(result.in_codes[0], IN_EPOCH)
+        harness.wrap(epoch=0x40, first=1)
+        self.assertTrue(harness.step(0, epoch=0x40).committed)
+
+    def test_idle_cell_votes(self):
+        harness = self.harness
+        self.assertTrue(harness.fabric.arm(0x40))
+        harness.wrap(epoch=0x40, first=1)
+        idle_old = {3: {"type": cell.TYPE_IDLE, "epoch": 0}}
+        self.assertFalse(harness.step(0, epoch=0x40, overrides=idle_old).committed)
+        harness.wrap(epoch=0x40, first=1)
+        only_idle = {link: None for link in range(1, 8)}
+        only_idle[0] = {"type": cell.TYPE_IDLE}
+        self.assertTrue(harness.step(0, epoch=0x40, overrides=only_idle).committed)
+
+    def test_abstaining_links(self):
+        for abstain in ("uncorrectable", None, {"type": cell.TYPE_IDLE_UNSYNC, "epoch": 0},
+                        {"type": 9, "epoch": 0}, {"slot": 1, "epoch": 0}):
+            harness = Harness()
+            harness.bring_up()
+            harness.load_shadow(identity_table)
+            self.assertTrue(harness.fabric.arm(0x40))
+            harness.wrap(epoch=0x40, first=1)
+            result = harness.step(0, epoch=0x40, overrides={3: abstain})
+            with self.subTest(abstain=abstain):
+                self.assertTrue(result.committed)
+                self.assertTrue(result.live[3])
+                self.assertEqual(result.in_codes[3], IN_MISSING)
+                self.assertEqual(result.out_codes[3], OUT_MISSING)
+                self.assertEqual(result.out_codes[2], OUT_DATA)
+
+    def test_no_vote_no_commit(self):
+        harness = self.harness
+        self.assertTrue(harness.fabric.arm(0x40))
+        harness.wrap(epoch=0x40, first=1)
+        result = harness.step(0, epoch=0x40, overrides={link: "uncorrectable" for link in range(8)})
+        self.assertFalse(result.committed)
+        self.assertTrue(harness.fabric.armed)
+
+    def test_link_not_live_does_not_block(self):
+        harness = Harness()
+        harness.framed[6] = False
+        harness.bring_up()
+        harness.load_shadow(identity_table)
+        self.assertTrue(harness.fabric.arm(0x40))
+        harness.wrap(epoch=0x40, first=1)
+        result = harness.step(0, epoch=0x40, overrides={6: {"epoch": 0}})
+        self.assertTrue(result.committed)
+        self.assertEqual(result.in_codes[6], IN_NOT_LIVE)
+
+    def test_commit_only_on_slot_zero(self):
+        harness = self.harness
+        harness.wrap(first=1)
+        harness.step(0)
+        harness.step(1)
+        self.assertTrue(harness.fabric.arm(0x40))
+        results = [harness.step(slot, epoch=0x40) for slot in range(2, WRAP)]
+        self.assertFalse(any(result.committed for result in results))
+        self.assertTrue(harness.fabric.armed)
+
+    def test_refused_while_armed_and_no_cancel(self):
+        harness = self.harness
+        self.assertTrue(harness.fabric.arm(0x40))
+        shadow = harness.fabric.shadow_page
+        before = harness.fabric.read_shadow(2, 2)
+        self.assertFalse(harness.fabric.write_shadow(2, 2, entry(5)))
+        self.assertEqual(harness.fabric.read_shadow(2, 2), before)
+        self.assertFalse(harness.fabric.arm(0x41))
+        self.assertEqual(harness.fabric.armed_epoch, 0x40)
+        for _ in range(3):
+            harness.wrap(epoch=0, first=1)
+            self.assertFalse(harness.step(0, epoch=0).committed)
+            self.assertTrue(harness.fabric.armed)
+        harness.wrap(epoch=0x41, first=1)
+        self.assertFalse(harness.step(0, epoch=0x41).committed)
+        harness.wrap(epoch=0x40, first=1)
+        self.assertTrue(harness.step(0, epoch=0x40).committed)
+        self.assertEqual(harness.fabric.active_page, shadow)
+
+    def test_old_page_kept_as_shadow(self):
+        harness = self.harness
+        self.assertTrue(harness.fabric.arm(0x40))
+        harness.wrap(epoch=0x40, first=1)
+        self.assertTrue(harness.step(0, epoch=0x40).committed)
+        self.assertTrue(harness.fabric.write_shadow(1, 1, entry(6)))
+
+        def second(slot, output):
+            return entry((output + 1) % 8)
+        harness.load_shadow(second)
+        self.assertTrue(harness.fabric.arm(0x41))
+        results = harness.wrap(epoch=0x40, first=1)
+        self.assertTrue(all(result.outputs[0].link == 0 for result in results))
+        results = harness.wrap(epoch=0x41, first=0)
+        self.assertFalse(results[0].committed)
+        self.assertEqual(set(results[3].out_codes), {OUT_EPOCH})
+        result = harness.step(0, epoch=0x41)
+        self.assertTrue(result.committed)
+        self.assertEqual(result.outputs[0].link, 1)
+        self.assertEqual(harness.fabric.read_shadow(2, 0), entry(0))
+        self.assertEqual(harness.fabric.read_shadow(1, 1), entry(1))
+
+
+if __name__ == "__main__":
+    unittest.main()
