@@ -1,0 +1,257 @@
+// Cell assembly, 8b/10b and gearbox of one transmit link, up to the ODDRX2F inputs.
+module tx_core #(
+  parameter int START_STAGES = 5
+) (
+  input  logic        clk_link,
+  input  logic        clk_sym,
+  input  logic        rst_link_n,
+  input  logic        rst_sym_n,
+  input  logic        tx_start,
+  input  logic [7:0]  hdr_epoch,
+  input  logic [11:0] hdr_slot,
+  input  logic [3:0]  hdr_type,
+  input  logic [11:0] hdr_source,
+  input  logic [7:0]  payload,
+  input  logic        fill,
+  output logic [7:0]  gear_data           // clk_link, lane 1 in 7:4, D0 in the low bit
+);
+
+  import fabric_pkg::*;
+
+  // RESETS
+  // A reset of either domain clears both sides at once, and each side leaves
+  // it through its own two flops. The gearbox then restarts from a clean start
+  // handshake, so the ring distance is the designed one after any reset.
+  logic       rst_any_n;
+  logic [1:0] sym_reset_pipe;
+  logic [1:0] link_reset_pipe;
+  logic       rst_core_sym_n;
+  logic       rst_core_link_n;
+
+  assign rst_any_n = rst_sym_n & rst_link_n;
+
+  always_ff @(posedge clk_sym or negedge rst_any_n)
+    if (!rst_any_n) sym_reset_pipe <= '0;
+    else            sym_reset_pipe <= {sym_reset_pipe[0], 1'b1};
+
+  always_ff @(posedge clk_link or negedge rst_any_n)
+    if (!rst_any_n) link_reset_pipe <= '0;
+    else            link_reset_pipe <= {link_reset_pipe[0], 1'b1};
+
+  assign rst_core_sym_n  = sym_reset_pipe[1];
+  assign rst_core_link_n = link_reset_pipe[1];
+
+  // HEADER
+  function automatic logic [7:0] crc8(input logic [39:0] bytes);
+    logic [7:0] crc;
+    crc = 8'h00;
+    for (int i = 39; i >= 0; i--)
+      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ bytes[i]) ? CRC8_POLY : 8'h00);
+    return crc ^ CRC8_XOROUT;
+  endfunction
+
+  logic [7:0]  epoch_q;
+  logic [11:0] slot_q;
+  logic [3:0]  type_q;
+  logic [11:0] source_q;
+  logic [39:0] header;                  // bytes 0 to 4, byte 0 in 39:32
+  logic [7:0]  crc_q;
+
+  always_ff @(posedge clk_sym or negedge rst_core_sym_n)
+    if (!rst_core_sym_n) begin
+      epoch_q  <= '0;
+      slot_q   <= '0;
+      type_q   <= '0;
+      source_q <= '0;
+    end else if (tx_start) begin
+      epoch_q  <= hdr_epoch;
+      slot_q   <= hdr_slot;
+      type_q   <= hdr_type;
+      source_q <= hdr_source;
+    end
+
+  assign header = {epoch_q, slot_q, type_q, source_q, 4'h0};
+
+  always_ff @(posedge clk_sym or negedge rst_core_sym_n)
+    if (!rst_core_sym_n) crc_q <= '0;
+    else                 crc_q <= crc8(header);
+
+  // SYMBOL COUNT
+  // Between cells the lanes carry K30.7, and the index keeps counting so that
+  // symbols still pair up. Nothing is sent after a reset until the first cell
+  // that starts with the ring running, so every lane starts on a comma.
+  logic       write_run;
+  logic [6:0] index;                    // symbol index of the next cycle
+  logic       in_cell;
+  logic       filling;
+  logic       started;
+  logic [6:0] current_index;
+  logic       current_cell;
+  logic       current_fill;
+  logic       current_quiet;
+
+  assign current_index = tx_start ? 7'd0 : index;
+  assign current_cell  = tx_start | in_cell;
+  assign current_fill  = fill | (filling & ~tx_start);
+  assign current_quiet = ~(started | (tx_start & write_run));
+
+  always_ff @(posedge clk_sym or negedge rst_core_sym_n)
+    if (!rst_core_sym_n) begin
+      index   <= '0;
+      in_cell <= 1'b0;
+      filling <= 1'b0;
+      started <= 1'b0;
+    end else begin
+      index   <= current_index + 7'd1;
+      in_cell <= current_cell && current_index != 7'(CELL_SYMBOLS - 1);
+      filling <= current_cell && current_fill;
+      started <= ~current_quiet;
+    end
+
+  // STAGE 1, SYMBOL SELECT
+  logic [7:0] select_byte;
+  logic       select_k;
+  logic [7:0] s1_byte;
+  logic       s1_k;
+  logic       s1_load;
+  logic       s1_first;
+  logic       s1_parity;
+  logic       s1_odd;
+  logic       s1_quiet;
+
+  always_comb begin
+    select_k = 1'b0;
+    case (current_index)
+      7'd0, 7'd1: begin select_byte = K28_5; select_k = 1'b1; end
+      7'd2:       select_byte = header[39:32];
+      7'd3:       select_byte = header[31:24];
+      7'd4:       select_byte = header[23:16];
+      7'd5:       select_byte = header[15:8];
+      7'd6:       select_byte = header[7:0];
+      7'd7:       select_byte = crc_q;
+      default:    select_byte = payload;
+    endcase
+    if (!current_cell || current_fill) begin
+      select_byte = K30_7;
+      select_k    = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_sym or negedge rst_core_sym_n)
+    if (!rst_core_sym_n) begin
+      s1_byte   <= '0;
+      s1_k      <= 1'b0;
+      s1_load   <= 1'b0;
+      s1_first  <= 1'b0;
+      s1_parity <= 1'b0;
+      s1_odd    <= 1'b0;
+      s1_quiet  <= 1'b1;
+    end else begin
+      s1_byte   <= select_byte;
+      s1_k      <= select_k;
+      s1_load   <= current_index >= 7'd2 && current_index < 7'(HDR_BYTES + PAYLOAD_BYTES + 2);
+      s1_first  <= current_index == 7'd2;
+      s1_parity <= current_cell && !current_fill && current_index >= 7'(HDR_BYTES + PAYLOAD_BYTES + 2);
+      s1_odd    <= current_index[0];
+      s1_quiet  <= current_quiet;
+    end
+
+  // STAGE 2, RS PARITY
+  logic [7:0] parity;
+  logic [7:0] s2_byte;
+  logic       s2_k;
+  logic       s2_odd;
+  logic       s2_quiet;
+
+  rs_enc encoder (
+    .clk    (clk_sym),
+    .rst_n  (rst_core_sym_n),
+    .load   (s1_load),
+    .first  (s1_first),
+    .data   (s1_byte),
+    .shift  (s1_parity),
+    .parity (parity)
+  );
+
+  always_ff @(posedge clk_sym or negedge rst_core_sym_n)
+    if (!rst_core_sym_n) begin
+      s2_byte  <= '0;
+      s2_k     <= 1'b0;
+      s2_odd   <= 1'b0;
+      s2_quiet <= 1'b1;
+    end else begin
+      s2_byte  <= s1_parity ? parity : s1_byte;
+      s2_k     <= s1_k;
+      s2_odd   <= s1_odd;
+      s2_quiet <= s1_quiet;
+    end
+
+  // STAGE 3, 8B/10B BY SYMBOL PAIRS
+  // Both lanes encode in the same cycle, so their code groups leave together.
+  logic [7:0]  hold_byte;
+  logic        hold_k;
+  logic [9:0]  code0;
+  logic [9:0]  code1;
+  logic [19:0] pair_code;               // lane 1 in 19:10
+  logic        pair_new;
+  logic        encode;
+
+  assign encode = s2_odd && !s2_quiet;
+
+  always_ff @(posedge clk_sym or negedge rst_core_sym_n)
+    if (!rst_core_sym_n) begin
+      hold_byte <= '0;
+      hold_k    <= 1'b0;
+    end else if (!s2_odd) begin
+      hold_byte <= s2_byte;
+      hold_k    <= s2_k;
+    end
+
+  enc_8b10b lane0_encoder (
+    .clk    (clk_sym),
+    .rst_n  (rst_core_sym_n),
+    .enable (encode),
+    .data   (hold_byte),
+    .k      (hold_k),
+    .code   (code0)
+  );
+
+  enc_8b10b lane1_encoder (
+    .clk    (clk_sym),
+    .rst_n  (rst_core_sym_n),
+    .enable (encode),
+    .data   (s2_byte),
+    .k      (s2_k),
+    .code   (code1)
+  );
+
+  always_ff @(posedge clk_sym or negedge rst_core_sym_n)
+    if (!rst_core_sym_n) begin
+      pair_code <= '0;
+      pair_new  <= 1'b0;
+    end else begin
+      pair_new <= s2_odd;
+      if (s2_odd) pair_code <= encode ? {code1, code0} : '0;
+    end
+
+  // GEARBOX
+  // A pair goes into the ring as two 5-bit halves, first half right after
+  // it is encoded.
+  logic [9:0] chunk;
+
+  assign chunk = pair_new ? {pair_code[14:10], pair_code[4:0]}
+                          : {pair_code[19:15], pair_code[9:5]};
+
+  tx_gearbox #(
+    .START_STAGES (START_STAGES)
+  ) gearbox (
+    .clk_sym    (clk_sym),
+    .rst_sym_n  (rst_core_sym_n),
+    .clk_link   (clk_link),
+    .rst_link_n (rst_core_link_n),
+    .chunk      (chunk),
+    .write_run  (write_run),
+    .gear_data  (gear_data)
+  );
+
+endmodule
