@@ -30,8 +30,9 @@ check() {
 faults='
 flip_protocol|s/HOST_SKIPS_ECHO: false/HOST_SKIPS_ECHO: true/|host stamps before the fabric sees the arm
 flip_protocol|s/SYNC_CLEARED_BY_FABRIC_RESET: false/SYNC_CLEARED_BY_FABRIC_RESET: true/|fabric reset clears the requested-page synchronizer
-flip_protocol|0,/if requested_page = active_seen \& !reset_seen then/s//if !reset_seen then/|shadow writes accepted while armed
-flip_pipeline|s/ARM_SAMPLED_LATE: false/ARM_SAMPLED_LATE: true/|armed state sampled after the commit stage
+flip_protocol|s/if requested_page = active_seen \& !reset_seen then/if !reset_seen then/|shadow writes and arms accepted while armed
+flip_pipeline|s/CAL_ADDR_BEFORE_COMMIT: false/CAL_ADDR_BEFORE_COMMIT: true/|page select latched ahead of the commit
+flip_pipeline|s/GATHER_SKIPS_LIVE: false/GATHER_SKIPS_LIVE: true/|gather ignores a loss after the tag stage
 flip_pipeline|s/INVALIDATE_ON_READ: true/INVALIDATE_ON_READ: false/|ring entry kept after it is read
 '
 

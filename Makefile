@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+export PYTHONPATH := $(CURDIR)/model
+export TMPDIR := /tmp
+SEEDS ?= 1 2 3 4
+
+.PHONY: ci lint lpf-check model-test unit unit-rx unit-fec unit-tx unit-core unit-mgmt \
+        top synth pack-check mutants model full pnr-seeds clean
+
+# CI
+ci: lint lpf-check model-test unit top synth pack-check mutants
+
+lint:
+	scripts/lint.sh
+
+lpf-check:
+	python3 scripts/gen_lpf.py --check
+	python3 scripts/gen_lpf.py --selftest
+
+model-test:
+	python3 -m unittest discover -s tests/model -t .
+
+unit: unit-rx unit-fec unit-tx unit-core unit-mgmt
+
+unit-rx:
+	tb/unit/rx/run.sh
+unit-fec:
+	tb/unit/fec/run.sh
+unit-tx:
+	tb/unit/tx/run.sh
+unit-core:
+	tb/unit/core/run.sh
+unit-mgmt:
+	tb/unit/mgmt/run.sh
+
+top:
+	tb/top/run_ci.sh
+
+synth:
+	scripts/flow/synth.sh
+
+pack-check: synth
+	scripts/flow/pack_check.sh
+
+mutants:
+	scripts/mutants/run.sh
+
+# OUTSIDE CI
+model:
+	formal/murphi/run.sh
+	formal/murphi/run.sh --selftest
+
+pnr-seeds: synth
+	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} scripts/flow/pnr.sh {}
+
+full: synth pnr-seeds
+	scripts/flow/pack.sh $(firstword $(SEEDS))
+	python3 scripts/flow/summary.py $(SEEDS)
+
+clean:
+	rm -rf build/flow build/ci
