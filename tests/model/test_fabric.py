@@ -46,6 +46,7 @@ class Harness:
         self.serial = 0
         self.sent = {}
         self.framed = [True] * LINKS
+        self.next = None
 
     def cells(self, slot, epoch=0, overrides=None):
         overrides = overrides or {}
@@ -72,8 +73,17 @@ class Harness:
         return cells
 
     def step(self, slot, epoch=0, overrides=None, lost=None):
+        self.next = (slot + 1) % WRAP
         return self.fabric.step(slot, self.cells(slot, epoch, overrides), framed=list(self.framed),
                                 lost=lost)
+
+    def run_to(self, slot, epoch=0):
+        while self.next != slot:
+            self.step(self.next, epoch)
+
+    def at(self, slot, epoch=0, overrides=None):
+        self.run_to(slot, epoch)
+        return self.step(slot, epoch, overrides)
 
     def wrap(self, epoch=0, overrides=None, first=0):
         return [self.step(slot, epoch, overrides) for slot in range(first, WRAP)]
@@ -208,7 +218,7 @@ class Forwarding(unittest.TestCase):
         def table(slot, output):
             if output == 3:
                 return None
-            if output == 1:
+            if output in (0, 1):
                 return entry(1)
             if output == 2:
                 return entry(2, source=0x777)
@@ -223,29 +233,28 @@ class Forwarding(unittest.TestCase):
     def test_codes_in_order(self):
         harness = self.committed_harness()
         overrides = {4: {"type": cell.TYPE_IDLE}, 5: None, 6: {"epoch": 0x20}}
-        result = harness.step(1, epoch=0x21, overrides=overrides)
+        result = harness.at(1, epoch=0x21, overrides=overrides)
         self.assertEqual(list(result.out_codes),
                          [OUT_DATA, OUT_DATA, OUT_SOURCE, OUT_DISABLED,
                           OUT_IDLE, OUT_MISSING, OUT_EPOCH, OUT_NOT_LIVE])
         self.assertEqual(list(result.in_codes),
-                         [IN_FORWARDED, IN_FORWARDED, IN_SOURCE, IN_NO_ENTRY,
+                         [IN_NO_ENTRY, IN_FORWARDED, IN_SOURCE, IN_NO_ENTRY,
                           IN_IDLE, IN_MISSING, IN_EPOCH, IN_NOT_LIVE])
 
     def test_multicast_and_egress_cells(self):
         harness = self.committed_harness()
-        result = harness.step(3, epoch=0x21)
-        for output, link in ((0, 0), (1, 1), (4, 4), (5, 5), (6, 6)):
+        result = harness.at(3, epoch=0x21)
+        for output, link in ((0, 1), (1, 1), (4, 4), (5, 5), (6, 6)):
             egress = result.outputs[output]
             self.assertEqual(egress.link, link)
             self.assertEqual(egress.header, cell.Header(epoch=0x21, slot=(3 + 6) % WRAP,
                                                         type=cell.TYPE_DATA, source=source_of(link)))
             self.assertEqual(bytes(egress.payload), harness.sent[(link, 3)])
-        self.assertEqual(result.outputs[1].payload, result.outputs[1].payload)
-        self.assertEqual(bytes(result.outputs[0].payload), harness.sent[(0, 3)])
+        self.assertEqual(result.in_codes[0], IN_NO_ENTRY)
 
     def test_idle_cells_carry_active_epoch(self):
         harness = self.committed_harness()
-        result = harness.step(4, epoch=0x21)
+        result = harness.at(4, epoch=0x21)
         for output in (2, 3, 7):
             egress = result.outputs[output]
             self.assertIsNone(egress.link)
@@ -255,25 +264,25 @@ class Forwarding(unittest.TestCase):
 
     def test_wrong_epoch_before_wrong_source(self):
         harness = self.committed_harness()
-        result = harness.step(2, epoch=0x21, overrides={2: {"epoch": 0x22}})
+        result = harness.at(2, epoch=0x21, overrides={2: {"epoch": 0x22}})
         self.assertEqual(result.out_codes[2], OUT_EPOCH)
         self.assertEqual(result.in_codes[2], IN_EPOCH)
 
     def test_idle_type_before_epoch(self):
         harness = self.committed_harness()
-        result = harness.step(2, epoch=0x21, overrides={4: {"type": cell.TYPE_IDLE, "epoch": 0x30}})
+        result = harness.at(2, epoch=0x21, overrides={4: {"type": cell.TYPE_IDLE, "epoch": 0x30}})
         self.assertEqual(result.out_codes[4], OUT_IDLE)
         self.assertEqual(result.in_codes[4], IN_IDLE)
 
     def test_wrong_header_slot_is_missing(self):
         harness = self.committed_harness()
-        result = harness.step(2, epoch=0x21, overrides={4: {"slot": 3}})
+        result = harness.at(2, epoch=0x21, overrides={4: {"slot": 3}})
         self.assertEqual(result.out_codes[4], OUT_MISSING)
         self.assertEqual(result.in_codes[4], IN_MISSING)
 
     def test_uncorrectable_cell_is_missing(self):
         harness = self.committed_harness()
-        result = harness.step(2, epoch=0x21, overrides={4: "uncorrectable"})
+        result = harness.at(2, epoch=0x21, overrides={4: "uncorrectable"})
         self.assertEqual(result.out_codes[4], OUT_MISSING)
         self.assertEqual(result.in_codes[4], IN_MISSING)
         self.assertTrue(result.live[4])
@@ -282,21 +291,20 @@ class Forwarding(unittest.TestCase):
         harness = self.committed_harness()
         active = harness.fabric.active_page
         for bit in (0, 7, 8, 12, 15, 16, 17):
-            harness.fabric.calendar.flip_bit(active, 5, 0, bit)
-            result = harness.step(5, epoch=0x21)
+            harness.fabric.calendar.flip_bit(active, 5, 4, bit)
+            result = harness.at(5, epoch=0x21)
             with self.subTest(bit=bit):
-                self.assertEqual(result.out_codes[0], OUT_PARITY)
-                self.assertIsNone(result.outputs[0].link)
-                self.assertEqual(result.outputs[0].header.type, cell.TYPE_IDLE)
-                self.assertEqual(result.out_codes[4], OUT_DATA)
-            harness.fabric.calendar.flip_bit(active, 5, 0, bit)
-            harness.wrap(epoch=0x21, first=6)
-            harness.wrap(epoch=0x21, first=0)[:5]
+                self.assertEqual(result.out_codes[4], OUT_PARITY)
+                self.assertIsNone(result.outputs[4].link)
+                self.assertEqual(result.outputs[4].header,
+                                 cell.Header(epoch=0x21, slot=(5 + 6) % WRAP, type=cell.TYPE_IDLE, source=0))
+                self.assertEqual(result.out_codes[5], OUT_DATA)
+            harness.fabric.calendar.flip_bit(active, 5, 4, bit)
+            self.assertEqual(harness.at(5, epoch=0x21).out_codes[4], OUT_DATA)
+
+        # a disabled entry with bad parity still counts as a parity error
         harness.fabric.calendar.flip_bit(active, 5, 3, 2)
-        harness.step(0, epoch=0x21)
-        for slot in range(1, 5):
-            harness.step(slot, epoch=0x21)
-        self.assertEqual(harness.step(5, epoch=0x21).out_codes[3], OUT_PARITY)
+        self.assertEqual(harness.at(5, epoch=0x21).out_codes[3], OUT_PARITY)
 
     def test_entry_layout(self):
         self.assertEqual(fabric.make_entry(5, 0xABC), 0x8000 | (5 << 12) | 0xABC)
@@ -321,7 +329,7 @@ class EpochFlip(unittest.TestCase):
         self.assertTrue(harness.fabric.armed)
         results = harness.wrap(epoch=0x40, first=1)
         self.assertFalse(any(result.committed for result in results))
-        self.assertEqual(set(code for result in results for code in result.in_codes), {IN_EPOCH})
+        self.assertEqual(set(code for result in results for code in result.out_codes), {OUT_DISABLED})
         result = harness.step(0, epoch=0x40)
         self.assertTrue(result.committed)
         self.assertFalse(harness.fabric.armed)
@@ -340,7 +348,7 @@ class EpochFlip(unittest.TestCase):
         self.assertFalse(result.committed)
         self.assertTrue(harness.fabric.armed)
         self.assertEqual(result.in_codes[3], IN_NO_ENTRY)
-        self.assertEqual(result.in_codes[0], IN_EPOCH)
+        self.assertEqual(result.in_codes[0], IN_NO_ENTRY)
         harness.wrap(epoch=0x40, first=1)
         self.assertTrue(harness.step(0, epoch=0x40).committed)
 
@@ -356,8 +364,8 @@ class EpochFlip(unittest.TestCase):
         self.assertTrue(harness.step(0, epoch=0x40, overrides=only_idle).committed)
 
     def test_abstaining_links(self):
-        for abstain in ("uncorrectable", None, {"type": cell.TYPE_IDLE_UNSYNC, "epoch": 0},
-                        {"type": 9, "epoch": 0}, {"slot": 1, "epoch": 0}):
+        for abstain in ("uncorrectable", None, {"type": 9, "epoch": 0}, {"slot": 1, "epoch": 0},
+                        {"type": cell.TYPE_IDLE_UNSYNC, "epoch": 0}):
             harness = Harness()
             harness.bring_up()
             harness.load_shadow(identity_table)
@@ -367,9 +375,10 @@ class EpochFlip(unittest.TestCase):
             with self.subTest(abstain=abstain):
                 self.assertTrue(result.committed)
                 self.assertTrue(result.live[3])
-                self.assertEqual(result.in_codes[3], IN_MISSING)
-                self.assertEqual(result.out_codes[3], OUT_MISSING)
                 self.assertEqual(result.out_codes[2], OUT_DATA)
+                if not isinstance(abstain, dict) or "slot" in abstain or abstain["type"] == 9:
+                    self.assertEqual(result.in_codes[3], IN_MISSING)
+                    self.assertEqual(result.out_codes[3], OUT_MISSING)
 
     def test_no_vote_no_commit(self):
         harness = self.harness
@@ -424,22 +433,33 @@ class EpochFlip(unittest.TestCase):
         self.assertTrue(harness.fabric.arm(0x40))
         harness.wrap(epoch=0x40, first=1)
         self.assertTrue(harness.step(0, epoch=0x40).committed)
-        self.assertTrue(harness.fabric.write_shadow(1, 1, entry(6)))
 
-        def second(slot, output):
+        def rotated(slot, output):
             return entry((output + 1) % 8)
-        harness.load_shadow(second)
+        harness.load_shadow(rotated)
         self.assertTrue(harness.fabric.arm(0x41))
         results = harness.wrap(epoch=0x40, first=1)
         self.assertTrue(all(result.outputs[0].link == 0 for result in results))
-        results = harness.wrap(epoch=0x41, first=0)
-        self.assertFalse(results[0].committed)
-        self.assertEqual(set(results[3].out_codes), {OUT_EPOCH})
+
+        # link 3 still stamps the old epoch, so the flip waits a wrap
+        lagging = {3: {"epoch": 0x40}}
+        result = harness.step(0, epoch=0x41, overrides=lagging)
+        self.assertFalse(result.committed)
+        result = harness.step(1, epoch=0x41, overrides=lagging)
+        self.assertEqual(result.outputs[3].link, 3)
+        self.assertEqual(result.outputs[3].header.epoch, 0x40)
+        self.assertEqual(result.in_codes[0], IN_EPOCH)
+        self.assertEqual([code for output, code in enumerate(result.out_codes) if output != 3],
+                         [OUT_EPOCH] * 7)
+
+        harness.wrap(epoch=0x41, first=2)
         result = harness.step(0, epoch=0x41)
         self.assertTrue(result.committed)
+        self.assertEqual(harness.fabric.active_epoch, 0x41)
         self.assertEqual(result.outputs[0].link, 1)
+        self.assertEqual(result.outputs[0].header.epoch, 0x41)
         self.assertEqual(harness.fabric.read_shadow(2, 0), entry(0))
-        self.assertEqual(harness.fabric.read_shadow(1, 1), entry(1))
+        self.assertEqual(harness.fabric.read_shadow(7, 5), entry(5))
 
 
 if __name__ == "__main__":

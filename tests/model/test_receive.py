@@ -6,7 +6,7 @@ from tests.model import reference
 from cellfabric import cell, code8b10b, lane, receive
 
 DEAD = code8b10b.decode(0x000, -1)
-WORST_BOUND = 34
+DEAD_TRIP_INDEX = 34  # the 35th dead lane symbol
 
 
 def encode_lanes(symbols):
@@ -133,7 +133,7 @@ class LossOfLink(unittest.TestCase):
         rules = receive.LossRules()
         dead = [[DEAD] * 64, [DEAD] * 64]
         self.assertIsNone(rules.lanes(*self.clean_lanes(81)))
-        self.assertEqual(rules.lanes(*dead), WORST_BOUND)
+        self.assertEqual(rules.lanes(*dead), DEAD_TRIP_INDEX)
 
     def test_dead_input_from_mid_cell(self):
         rules = receive.LossRules()

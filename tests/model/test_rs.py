@@ -101,19 +101,32 @@ class Decoder(unittest.TestCase):
 
     def test_beyond_the_bound_never_silently_wrong(self):
         # Any ok result must be a real codeword within 8 symbols of the input.
+        # Random patterns are mixed with patterns pushed next to another codeword,
+        # so that the ok branch is exercised too.
         generator = random.Random(38)
+        words = []
         for count in list(range(9, 21)) + [40, 126]:
             for _ in range(25):
                 word = random_codeword(generator)
-                received, _ = corrupt(word, generator.sample(range(126), count), generator)
-                result = rs.decode(bytes(received))
-                if not result.ok:
-                    continue
-                corrected = list(result.corrected)
-                with self.subTest(count=count):
-                    self.assertTrue(reference.is_codeword(corrected))
-                    self.assertLessEqual(reference.distance(corrected, received), 8)
-                    self.assertEqual(result.nerr, reference.distance(corrected, received))
+                words.append(corrupt(word, generator.sample(range(126), count), generator)[0])
+        for count in range(9, 17):
+            word = random_codeword(generator)
+            first = generator.randrange(110)
+            factor = generator.randrange(1, 256)
+            for offset in generator.sample(range(17), count):
+                word[first + offset] ^= reference.gf_mul(reference.GENERATOR[offset], factor)
+            words.append(word)
+        accepted = 0
+        for received in words:
+            result = rs.decode(bytes(received))
+            if not result.ok:
+                continue
+            accepted += 1
+            corrected = list(result.corrected)
+            self.assertTrue(reference.is_codeword(corrected))
+            self.assertLessEqual(reference.distance(corrected, received), 8)
+            self.assertEqual(result.nerr, reference.distance(corrected, received))
+        self.assertGreaterEqual(accepted, 8)
 
     def test_nine_errors_near_another_codeword(self):
         # Nine of the 17 symbols of a shifted generator take the word to within

@@ -1,0 +1,8 @@
+// Clock buffer with enable, simulation model.
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+  assign CLKO = CLKI & CE;
+endmodule

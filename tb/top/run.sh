@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Usage: tb/top/run.sh SCENARIO [PLANT]
+# SCENARIO is a name from tests/cases/top_<name>.json or a path to a scenario file.
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+SCENARIO=${1:?usage: tb/top/run.sh SCENARIO [PLANT]}
+PLANT=${2:-0}
+BUILD=$ROOT/build/tbtop
+
+if [ -f "$SCENARIO" ]; then
+  CASE=$SCENARIO
+  NAME=$(basename "$SCENARIO" .json)
+else
+  CASE=$ROOT/tests/cases/top_$SCENARIO.json
+  NAME=$SCENARIO
+fi
+[ "$PLANT" != 0 ] && NAME=$NAME-plant$PLANT
+OUT=$BUILD/$NAME
+mkdir -p "$OUT"
+rm -f "$OUT/sim.log"
+
+for tool in python3 verilator flock timeout; do
+  command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
+done
+[ -f "$CASE" ] || { echo "FAIL: no scenario $CASE"; exit 1; }
+
+# STIMULUS AND EXPECTED CELLS
+python3 "$ROOT/tb/top/gen_scenario.py" "$CASE" --out "$OUT" > "$OUT/gen.log" 2>&1 \
+  || { cat "$OUT/gen.log"; echo "FAIL: scenario generator"; exit 1; }
+
+# BUILD
+# One model serves every scenario, and concurrent runs take turns to update it.
+SOURCES=$(sed "s|^|$ROOT/|" "$ROOT/rtl/files.f")
+VFLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4"
+flock "$BUILD/build.lock" verilator $VFLAGS --Mdir "$BUILD/obj" --top-module tb_top -GSLOT_BITS=5 \
+  "$ROOT/tb/top/tb_top.sv" $SOURCES "$ROOT"/sim/prims/*.v > "$OUT/build.log" 2>&1 \
+  || { grep -m 10 "%Error" "$OUT/build.log"; echo "FAIL: verilator build (see $OUT/build.log)"; exit 1; }
+
+# RUN
+timeout 3600 "$BUILD/obj/Vtb_top" +scenario="$OUT" +plant="$PLANT" > "$OUT/sim.log" 2>&1
+status=$?
+grep -E "^(FAIL|PASS|host:|planted|output [0-7]:|cells|runts)" "$OUT/sim.log" | head -80
+if [ $status -ne 0 ]; then
+  echo "FAIL: simulation exited with status $status (see $OUT/sim.log)"
+  exit 1
+fi
+if grep -q "^FAIL" "$OUT/sim.log" || ! grep -q "^PASS" "$OUT/sim.log"; then
+  echo "FAIL: $NAME (see $OUT/sim.log)"
+  exit 1
+fi
+echo "PASS: $NAME"

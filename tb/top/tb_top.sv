@@ -1,0 +1,632 @@
+// Self-checking top-level testbench: bit-level links in, every output cell checked against the model.
+`timescale 1ns / 1ps
+module tb_top;
+
+  parameter int SLOT_BITS     = 5;
+  parameter int TRAIN_SYMBOLS = 32;
+  parameter int TAP_STEP      = 8;
+  parameter int LOCK_HOLD     = 64;
+  parameter int MAX_CELLS     = 2048;   // stimulus cells per link
+  parameter int MAX_EXPECT    = 2048;   // output indices
+
+  localparam real SLOT_NS       = 1280.0;
+  localparam real UI_NS         = 2.0;
+  localparam real SCLK_HALF_NS  = 167.0;
+  localparam real CS_GAP_NS     = 250.0;
+  localparam int  LANE_CODES    = MAX_CELLS * 64;
+  localparam int  EXPECT_WORDS  = MAX_EXPECT * 8 * 64;
+  localparam int  MAX_FAIL_LINES = 40;
+
+  localparam int OP_WRITE = 1, OP_READ = 2, OP_POLL = 3, OP_DEADLINE = 4, OP_WRITE_CHECKED = 5, OP_END = 6,
+                 OP_SHOW = 7;
+  localparam int MODE_EXACT = 1, MODE_PRE = 2, MODE_IDLE_ALLOWED = 3, MODE_FILL_ALLOWED = 4;
+  localparam logic [23:0] REG_LAST_STATUS = 24'h000007;
+  localparam logic [23:0] REG_LINK_BASE   = 24'h000020;
+  localparam logic [11:0] SOURCE_LINK0    = 12'h5A0;
+
+  // SCENARIO FILES
+  string       scenario_dir;
+  int          plant;
+  logic [31:0] config_words [32];
+  logic [31:0] pair_words [64];
+  logic [15:0] expected [EXPECT_WORDS];
+  logic [31:0] modes [MAX_EXPECT * 8];
+  logic [15:0] alternates [MAX_EXPECT * 64];
+  logic [11:0] decode_table [2048];
+  logic [31:0] host_words [65536];
+  bit          loaded = 1'b0;
+  int          planted_cell;
+
+  int  stream_cells;
+  int  expect_count;
+  int  first_exact;
+  int  check_last;
+  real stream_start;
+  real delay_min;
+  real delay_max;
+  int  unsync_base;
+  int  unsync_count;
+  real latency_tolerance;
+  real drift_amplitude;
+  real end_time;
+
+  initial begin
+    if (!$value$plusargs("scenario=%s", scenario_dir)) begin
+      $display("FAIL: no +scenario=<folder>");
+      $finish;
+    end
+    if (!$value$plusargs("plant=%d", plant)) plant = 0;
+    $readmemh({scenario_dir, "/config.hex"}, config_words);
+    $readmemh({scenario_dir, "/pairs.hex"}, pair_words);
+    $readmemh({scenario_dir, "/expect.hex"}, expected);
+    $readmemh({scenario_dir, "/mode.hex"}, modes);
+    $readmemh({scenario_dir, "/alternate.hex"}, alternates);
+    $readmemh({scenario_dir, "/dec8b10b.hex"}, decode_table);
+    $readmemh({scenario_dir, "/host.hex"}, host_words);
+    stream_cells      = config_words[0];
+    expect_count      = config_words[1];
+    first_exact       = config_words[2];
+    check_last        = config_words[3];
+    stream_start      = config_words[4] / 1000.0;
+    delay_min         = config_words[5] / 1000.0;
+    delay_max         = config_words[6] / 1000.0;
+    unsync_base       = config_words[8];
+    unsync_count      = config_words[9];
+    latency_tolerance = config_words[13] / 1000.0;
+    drift_amplitude   = config_words[15] / 1000.0;
+    if (config_words[7] != SLOT_BITS || stream_cells > MAX_CELLS || expect_count > MAX_EXPECT) begin
+      $display("FAIL: scenario does not fit this build (slot bits %0d, %0d cells, %0d outputs indices)",
+               config_words[7], stream_cells, expect_count);
+      $finish;
+    end
+    end_time = stream_start + (check_last + 1) * SLOT_NS + delay_max + drift_amplitude + 2000.0;
+
+    // Planted faults, to show that the checks can fail: 1 flips a bit of one
+    // expected data cell, 2 breaks one forwarded cell of link 0 beyond the
+    // bound on the wire, 3 sends one calendar write to the wrong input port.
+    planted_cell = -1;
+    for (int index = first_exact * 8; index < expect_count * 8 && plant != 0; index++)
+      if (modes[index][3:0] == MODE_EXACT && expected[index * 64 + 2][3:0] == 4'h1
+          && (plant != 2 || {expected[index * 64 + 2][15:8], expected[index * 64 + 3][7:4]} == SOURCE_LINK0)) begin
+        planted_cell = index / 8 - 6;
+        if (plant == 1) expected[index * 64 + 30] = expected[index * 64 + 30] ^ 16'h0100;
+        $display("planted fault %0d at output %0d, index %0d", plant, index % 8, index / 8);
+        break;
+      end
+    loaded = 1'b1;
+  end
+
+  // CLOCKS AND RESET
+  logic ref_clk     = 1'b0;
+  logic mgmt_clk    = 1'b0;
+  logic board_rst_n = 1'b0;
+
+  initial begin
+    wait (loaded);
+    #(config_words[11] / 1000.0);
+    forever #5.0 ref_clk = ~ref_clk;
+  end
+
+  // 25 MHz from its own oscillator, a little off the reference
+  initial begin
+    real half_low;
+    real half_high;
+    wait (loaded);
+    half_low  = $floor(config_words[10] / 2.0) / 1000.0;
+    half_high = config_words[10] / 1000.0 - half_low;
+    #(config_words[12] / 1000.0);
+    forever begin
+      #(half_low) mgmt_clk = 1'b1;
+      #(half_high) mgmt_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1000.0 board_rst_n = 1'b1;
+  end
+
+  // DEVICE
+  logic [15:0] rx_pad = '0;
+  logic [15:0] tx_pad;
+  logic        qspi_sclk = 1'b0;
+  logic        qspi_cs_n = 1'b1;
+  wire  [3:0]  qspi_io;
+  logic [3:0]  host_io = '0;
+  logic        host_oe = 1'b0;
+  logic        alarm_n;
+  logic        ref_alarm_n;
+  logic        link_alarm_n;
+
+  assign qspi_io = host_oe ? host_io : 4'bz;
+
+  fabric_top #(
+    .SLOT_BITS     (SLOT_BITS),
+    .TRAIN_SYMBOLS (TRAIN_SYMBOLS),
+    .TAP_STEP      (TAP_STEP),
+    .LOCK_HOLD     (LOCK_HOLD)
+  ) dut (
+    .ref_clk      (ref_clk),
+    .mgmt_clk     (mgmt_clk),
+    .board_rst_n  (board_rst_n),
+    .rx_pad       (rx_pad),
+    .tx_pad       (tx_pad),
+    .qspi_sclk    (qspi_sclk),
+    .qspi_cs_n    (qspi_cs_n),
+    .qspi_io      (qspi_io),
+    .alarm_n      (alarm_n),
+    .ref_alarm_n  (ref_alarm_n),
+    .link_alarm_n (link_alarm_n)
+  );
+
+  // FAILURE LOG
+  int failures = 0;
+
+  function automatic void fail(input string message, input bit always_show = 1'b0);
+    failures++;
+    if (failures <= MAX_FAIL_LINES || always_show) $display("FAIL: %.0f ns %s", $realtime, message);
+  endfunction
+
+  // INPUT PAIRS
+  // Each pair sends its code groups at 500 Mb/s from its own static delay,
+  // plus a slow triangle wander of a few ppm.
+  function automatic real wander(input int pair, input real now);
+    real amplitude;
+    real period;
+    real position;
+    amplitude = pair_words[4 * pair + 1] / 1000.0;
+    period    = pair_words[4 * pair + 2];
+    if (amplitude == 0.0 || period == 0.0) return 0.0;
+    position = (now + pair_words[4 * pair + 3]) / period;
+    position = position - $floor(position);
+    return amplitude * (position < 0.5 ? 4.0 * position - 1.0 : 3.0 - 4.0 * position);
+  endfunction
+
+  for (genvar pair = 0; pair < 16; pair++) begin : g_input
+    logic [9:0] codes [LANE_CODES];
+
+    // Edge jitter, uniform within the peak, gives the eye the closed edges that
+    // training looks for. A small LCG keeps it the same in every simulator.
+    initial begin
+      real         delay;
+      real         nominal;
+      real         when;
+      real         jitter;
+      logic [31:0] noise;
+      wait (loaded);
+      jitter = config_words[16] / 1000.0;
+      noise = config_words[17] ^ (32'h9E37_79B9 * (pair + 1));
+      $readmemh($sformatf("%s/stim_%02d.hex", scenario_dir, pair), codes);
+      if (plant == 2 && pair == 0 && planted_cell >= 0)
+        for (int symbol = 10; symbol < 22; symbol++)
+          codes[planted_cell * 64 + symbol] = codes[planted_cell * 64 + symbol] ^ 10'h155;
+      delay = pair_words[4 * pair] / 1000.0;
+      for (int bit_index = 0; bit_index < stream_cells * 640; bit_index++) begin
+        nominal = stream_start + bit_index * UI_NS;
+        noise = noise * 32'd1664525 + 32'd1013904223;
+        when = nominal + delay + wander(pair, nominal) + jitter * (noise[31:16] / 32768.0 - 1.0);
+        #(when - $realtime);
+        rx_pad[pair] = codes[bit_index / 10][bit_index % 10];
+      end
+    end
+  end
+
+  // OUTPUT CELLS
+  // Lane cells from both pairs of an output meet here and are checked as one cell.
+  logic [7:0] lane_bytes [16][64];
+  logic       lane_k [16][64];
+  real        lane_start [16];
+  bit         lane_ready [16];
+
+  int  cells_seen = 0;
+  int  cells_exact = 0;
+  int  cells_data = 0;
+  int  cells_unsync = 0;
+  int  unsync_cut [8];
+  int  cells_ignored = 0;
+  int  window_predicted = 0;
+  int  window_idle = 0;
+  int  window_cut = 0;
+  int  runts = 0;
+  int  realigns = 0;
+  int  violations = 0;
+  bit  seen [MAX_EXPECT * 8];
+  bit  synced [8];
+  real latency [8];
+  real first_synced_time [8];
+
+  function automatic int output_index(input int slot_field, input real start);
+    int  wrap;
+    real estimate;
+    wrap = 1 << SLOT_BITS;
+    estimate = (start - stream_start - (delay_min + delay_max) / 2.0) / SLOT_NS;
+    return slot_field + wrap * int'($floor((estimate - slot_field) / wrap + 0.5));
+  endfunction
+
+  function automatic bit cell_matches(input logic [7:0] cell_bytes [128], input logic cell_k [128],
+                                 input int base, input bit from_alternates, input bit fill_allowed);
+    logic [15:0] word;
+    for (int symbol = 0; symbol < 128; symbol++) begin
+      word = from_alternates ? alternates[base + symbol / 2] : expected[base + symbol / 2];
+      if (fill_allowed && symbol >= 2 && cell_k[symbol] && cell_bytes[symbol] == 8'hFE) begin
+        for (int rest = symbol; rest < 128; rest++)
+          if (!(cell_k[rest] && cell_bytes[rest] == 8'hFE)) return 1'b0;
+        return 1'b1;
+      end
+      if (cell_k[symbol] != (symbol < 2)) return 1'b0;
+      if (cell_bytes[symbol] != (symbol % 2 ? word[15:8] : word[7:0])) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int first_difference(input logic [7:0] cell_bytes [128], input logic cell_k [128],
+                                          input int base, input bit from_alternates);
+    logic [15:0] word;
+    for (int symbol = 0; symbol < 128; symbol++) begin
+      word = from_alternates ? alternates[base + symbol / 2] : expected[base + symbol / 2];
+      if (cell_k[symbol] != (symbol < 2) || cell_bytes[symbol] != (symbol % 2 ? word[15:8] : word[7:0]))
+        return symbol;
+    end
+    return -1;
+  endfunction
+
+  function automatic string describe(input logic [7:0] cell_bytes [128]);
+    return $sformatf("epoch %02x slot %03x type %0d source %03x payload %02x%02x%02x%02x",
+                     cell_bytes[2], {cell_bytes[3], cell_bytes[4][7:4]}, cell_bytes[4][3:0],
+                     {cell_bytes[5], cell_bytes[6][7:4]}, cell_bytes[8], cell_bytes[9], cell_bytes[10],
+                     cell_bytes[11]);
+  endfunction
+
+  function automatic string describe_expected(input int base);
+    logic [7:0] cell_bytes [128];
+    for (int symbol = 0; symbol < 128; symbol++)
+      cell_bytes[symbol] = symbol % 2 ? expected[base + symbol / 2][15:8] : expected[base + symbol / 2][7:0];
+    return describe(cell_bytes);
+  endfunction
+
+  function automatic void check_cell(input int out, input logic [7:0] cell_bytes [128],
+                                     input logic cell_k [128], input real start);
+    int  slot_field;
+    int  index;
+    int  entry;
+    int  mode;
+    int  alternate;
+    real measured;
+    bit  good;
+    cells_seen++;
+    slot_field = {cell_bytes[3], cell_bytes[4][7:4]};
+
+    // the inputs stop after the checked window, so later cells are not judged
+    if (start > stream_start + (check_last + 1) * SLOT_NS + delay_max + latency_tolerance) begin
+      cells_ignored++;
+      return;
+    end
+
+    // unsynchronized idle, before acquisition only
+    if (cell_bytes[4][3:0] == 4'd3) begin
+      cells_unsync++;
+      if (synced[out]) begin
+        fail($sformatf("output %0d: unsynchronized idle after synchronized cells", out));
+        return;
+      end
+      if (start > stream_start + first_exact * SLOT_NS) begin
+        fail($sformatf("output %0d: unsynchronized idle while traffic is checked", out));
+        return;
+      end
+      // the acquisition moves the slot timer and cuts the cell in progress with K30.7, once
+      if (slot_field < unsync_count
+          && !cell_matches(cell_bytes, cell_k, (unsync_base + slot_field) * 64, 1'b1, 1'b0)
+          && cell_matches(cell_bytes, cell_k, (unsync_base + slot_field) * 64, 1'b1, 1'b1)) begin
+        unsync_cut[out]++;
+        if (unsync_cut[out] > 1)
+          fail($sformatf("output %0d: second unsynchronized idle cut short", out));
+        return;
+      end
+      if (slot_field >= unsync_count)
+        fail($sformatf("output %0d: unsynchronized idle with slot field %0d", out, slot_field));
+      else if (!cell_matches(cell_bytes, cell_k, (unsync_base + slot_field) * 64, 1'b1, 1'b0))
+        fail($sformatf("output %0d: malformed unsynchronized idle (%s), first difference at symbol %0d", out,
+                       describe(cell_bytes), first_difference(cell_bytes, cell_k, (unsync_base + slot_field) * 64, 1'b1)));
+      return;
+    end
+
+    index = output_index(slot_field, start);
+    if (index > check_last || index >= expect_count) begin
+      cells_ignored++;
+      return;
+    end
+    if (index < 0) begin
+      fail($sformatf("output %0d: cell before the stream (%s)", out, describe(cell_bytes)));
+      return;
+    end
+    entry = index * 8 + out;
+    mode = modes[entry][3:0];
+    alternate = modes[entry][31:4];
+    if (seen[entry]) fail($sformatf("output %0d index %0d: second cell", out, index));
+    seen[entry] = 1'b1;
+
+    // output phase stays where the timer put it
+    measured = start - stream_start - index * SLOT_NS;
+    if (!synced[out]) begin
+      synced[out] = 1'b1;
+      latency[out] = measured;
+      first_synced_time[out] = start;
+      if (measured < delay_min - latency_tolerance || measured > delay_max + latency_tolerance)
+        fail($sformatf("output %0d: latency %.3f ns beyond 6 slots from any input (%.3f to %.3f)",
+                       out, measured + 6 * SLOT_NS, delay_min + 6 * SLOT_NS, delay_max + 6 * SLOT_NS));
+    end else if (measured - latency[out] > 1.0 || latency[out] - measured > 1.0) begin
+      fail($sformatf("output %0d index %0d: output phase moved by %.3f ns", out, index,
+                     measured - latency[out]));
+    end
+
+    case (mode)
+      MODE_EXACT, MODE_PRE: good = cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, 1'b0);
+      MODE_IDLE_ALLOWED, MODE_FILL_ALLOWED: begin
+        good = cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, mode == MODE_FILL_ALLOWED)
+            || cell_matches(cell_bytes, cell_k, alternate * 64, 1'b1, mode == MODE_FILL_ALLOWED);
+        if (cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, 1'b0)) window_predicted++;
+        else if (cell_matches(cell_bytes, cell_k, alternate * 64, 1'b1, 1'b0)) window_idle++;
+        else if (good) window_cut++;
+      end
+      default:              good = 1'b0;
+    endcase
+    if (!good) begin
+      fail($sformatf("output %0d index %0d mode %0d: got %s, expected %s, first difference at symbol %0d",
+                     out, index, mode, describe(cell_bytes), describe_expected(entry * 64),
+                     first_difference(cell_bytes, cell_k, entry * 64, 1'b0)), index == planted_cell + 6);
+      return;
+    end
+    if (mode != MODE_PRE) cells_exact++;
+    if (cell_bytes[4][3:0] == 4'd1) cells_data++;
+  endfunction
+
+  function automatic void lane_done(input int pair);
+    int         partner;
+    int         out;
+    logic [7:0] cell_bytes [128];
+    logic       cell_k [128];
+    partner = pair ^ 1;
+    out = pair / 2;
+    lane_ready[pair] = 1'b1;
+    if (!lane_ready[partner]) return;
+    lane_ready[pair] = 1'b0;
+    lane_ready[partner] = 1'b0;
+    if (lane_start[pair] - lane_start[partner] > 40.0 || lane_start[partner] - lane_start[pair] > 40.0) begin
+      if (lane_start[pair] > stream_start + first_exact * SLOT_NS)
+        fail($sformatf("output %0d: lanes %.3f ns apart", out, lane_start[pair] - lane_start[partner]));
+      lane_ready[pair] = 1'b1;
+      return;
+    end
+    for (int symbol = 0; symbol < 128; symbol++) begin
+      cell_bytes[symbol] = lane_bytes[out * 2 + symbol % 2][symbol / 2];
+      cell_k[symbol] = lane_k[out * 2 + symbol % 2][symbol / 2];
+    end
+    check_cell(out, cell_bytes, cell_k, lane_start[out * 2]);
+  endfunction
+
+  for (genvar pair = 0; pair < 16; pair++) begin : g_output
+    real  last_edge = -1.0;
+    logic recovered;
+
+    always @(tx_pad[pair]) last_edge = $realtime;
+
+    // Sample in the middle of every bit on a grid set by the last transition.
+    initial begin
+      real        sample_time;
+      logic [9:0] window;
+      bit         aligned;
+      int         bit_count;
+      int         symbol_count;
+      bit         rd_positive;
+      bit         in_cell;
+      logic [11:0] decoded;
+      real        checked_from;
+      window = '0;
+      aligned = 1'b0;
+      bit_count = 0;
+      symbol_count = 0;
+      rd_positive = 1'b0;
+      in_cell = 1'b0;
+      wait (loaded);
+      checked_from = stream_start + first_exact * SLOT_NS;
+      wait (last_edge >= 0.0);
+      sample_time = last_edge + UI_NS / 2.0;
+      forever begin
+        #(sample_time - $realtime);
+        recovered = tx_pad[pair];
+        if (last_edge > sample_time - UI_NS) sample_time = last_edge + UI_NS / 2.0;
+        sample_time = sample_time + UI_NS;
+
+        window = {recovered, window[9:1]};
+        bit_count++;
+        if (window == 10'h17C || window == 10'h283) begin
+          if (aligned && bit_count != 10) begin
+            realigns++;
+            if ($realtime > checked_from) fail($sformatf("pair %0d: comma off the word boundary", pair));
+          end
+          aligned = 1'b1;
+          bit_count = 10;
+          rd_positive = window == 10'h283;
+        end
+        if (aligned && bit_count == 10) begin
+          bit_count = 0;
+          decoded = decode_table[{rd_positive, window}];
+          rd_positive = decoded[9];
+          if (decoded[11] || decoded[10]) begin
+            violations++;
+            if ($realtime > checked_from)
+              fail($sformatf("pair %0d: code group %03x is a %s", pair, window,
+                             decoded[11] ? "violation" : "disparity error"));
+          end
+          if (decoded[8] && decoded[7:0] == 8'hBC) begin
+            if (in_cell && symbol_count != 64) begin
+              runts++;
+              if ($realtime > checked_from) fail($sformatf("pair %0d: cell cut after %0d symbols", pair, symbol_count));
+            end
+            in_cell = 1'b1;
+            symbol_count = 0;
+            lane_start[pair] = $realtime - 9.5 * UI_NS;
+          end
+          if (in_cell && symbol_count < 64) begin
+            lane_bytes[pair][symbol_count] = decoded[7:0];
+            lane_k[pair][symbol_count] = decoded[8];
+            symbol_count++;
+            if (symbol_count == 64) lane_done(pair);
+          end
+        end
+      end
+    end
+  end
+
+  // QSPI HOST
+  task automatic clock_out(input logic [3:0] nibble);
+    host_io = nibble;
+    #(SCLK_HALF_NS) qspi_sclk = 1'b1;
+    #(SCLK_HALF_NS) qspi_sclk = 1'b0;
+  endtask
+
+  task automatic transfer(input logic [7:0] command, input logic [23:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output logic [7:0] status);
+    logic [39:0] response;
+    qspi_cs_n = 1'b0;
+    host_oe = 1'b1;
+    for (int nibble = 1; nibble >= 0; nibble--) clock_out(command[4 * nibble +: 4]);
+    for (int nibble = 5; nibble >= 0; nibble--) clock_out(address[4 * nibble +: 4]);
+    if (command == 8'h02) begin
+      for (int nibble = 7; nibble >= 0; nibble--) clock_out(data[4 * nibble +: 4]);
+    end else begin
+      host_oe = 1'b0;
+      for (int clock = 0; clock < 8; clock++) clock_out(4'h0);
+      for (int nibble = 9; nibble >= 0; nibble--) begin
+        #(SCLK_HALF_NS) qspi_sclk = 1'b1;
+        response[4 * nibble +: 4] = qspi_io;
+        #(SCLK_HALF_NS) qspi_sclk = 1'b0;
+      end
+    end
+    host_oe = 1'b0;
+    #(SCLK_HALF_NS) qspi_cs_n = 1'b1;
+    #(CS_GAP_NS);
+    {read_data, status} = response;
+  endtask
+
+  task automatic register_read(input logic [23:0] address, output logic [31:0] read_data,
+                               output logic [7:0] status);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      transfer(8'h0B, address, 32'h0, read_data, status);
+      if (status[7]) return;
+    end
+    fail($sformatf("host: read of %06x never ready", address));
+  endtask
+
+  function automatic real deadline(input int stream_index);
+    return stream_start + stream_index * SLOT_NS + delay_min;
+  endfunction
+
+  bit host_done = 1'b0;
+
+  initial begin
+    logic [31:0] read_data;
+    logic [7:0]  status;
+    int          operation;
+    logic [23:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    int          argument;
+    int          writes;
+    real         write_end;
+    wait (loaded);
+    #(20000.0);
+    writes = 0;
+    for (int step = 0; step < config_words[14]; step++) begin
+      operation = host_words[5 * step];
+      address   = host_words[5 * step + 1][23:0];
+      data      = host_words[5 * step + 2];
+      mask      = host_words[5 * step + 3];
+      argument  = host_words[5 * step + 4];
+      case (operation)
+        OP_WRITE: begin
+          if (plant == 3 && writes == 0 && data[15]) data[12] = ~data[12];
+          transfer(8'h02, address, data, read_data, status);
+          writes++;
+        end
+        OP_WRITE_CHECKED: begin
+          transfer(8'h02, address, data, read_data, status);
+          write_end = $realtime - CS_GAP_NS;
+          $display("host: %.0f ns %08x written to %06x", $realtime, data, address);
+          register_read(REG_LAST_STATUS, read_data, status);
+          if (read_data[2:0] != 3'd0 || status[0])
+            fail($sformatf("host: write %08x to %06x refused, last status %0x", data, address, read_data[2:0]),
+                 1'b1);
+        end
+        OP_READ: begin
+          register_read(address, read_data, status);
+          if (status[0] || (read_data & mask) != (data & mask))
+            fail($sformatf("host: read %06x gave %08x status %02x, expected %08x under %08x",
+                           address, read_data, status, data, mask), 1'b1);
+        end
+        OP_POLL: begin
+          real limit;
+          limit = argument != 0 ? deadline(argument) : $realtime + 500000.0;
+          do begin
+            register_read(address, read_data, status);
+            if (!status[0] && (read_data & mask) == (data & mask)) break;
+          end while ($realtime < limit);
+          if (status[0] || (read_data & mask) != (data & mask)) begin
+            fail($sformatf("host: %06x reads %08x at the deadline, waiting for %08x under %08x",
+                           address, read_data, data, mask), 1'b1);
+            for (int link = 0; link < 8; link++) begin
+              register_read(REG_LINK_BASE + link, read_data, status);
+              $display("host: link %0d register reads %08x", link, read_data);
+            end
+          end else
+            $display("host: %.0f ns %06x reads %08x", $realtime, address, read_data);
+        end
+        // the last checked write must have ended before the deadline
+        OP_DEADLINE:
+          if (write_end > deadline(argument))
+            fail($sformatf("host: late by %.0f ns for stream cell %0d", write_end - deadline(argument), argument),
+                 1'b1);
+        OP_SHOW: begin
+          register_read(address, read_data, status);
+          $display("host: %06x reads %08x status %02x", address, read_data, status);
+        end
+        OP_END: host_done = 1'b1;
+        default: fail($sformatf("host: unknown operation %0d", operation));
+      endcase
+    end
+    $display("host: %0d calendar writes, program finished at %.0f ns", writes, $realtime);
+  end
+
+  // END OF RUN
+  initial begin
+    int missing;
+    wait (loaded);
+    #(end_time);
+    fork
+      wait (host_done);
+      #(500000.0);
+    join_any
+    missing = 0;
+    for (int index = first_exact; index <= check_last; index++)
+      for (int out = 0; out < 8; out++)
+        if (modes[index * 8 + out][3:0] == MODE_EXACT && !seen[index * 8 + out]) begin
+          missing++;
+          if (missing <= 8) fail($sformatf("output %0d index %0d: no cell", out, index));
+        end
+    if (missing > 8) fail($sformatf("%0d expected cells never arrived", missing));
+    if (!host_done) fail("host program did not finish", 1'b1);
+    for (int out = 0; out < 8; out++)
+      $display("output %0d: synchronized from %.0f ns, latency %.3f ns", out, first_synced_time[out],
+               latency[out] + 6 * SLOT_NS);
+    $display("cells %0d, exactly checked %0d (data %0d), unsynchronized idle %0d, after the window %0d",
+             cells_seen, cells_exact, cells_data, cells_unsync, cells_ignored);
+    $display("runts %0d, realignments %0d, code errors %0d, all before checking began unless failed above",
+             runts, realigns, violations);
+    $display("cells in windows: %0d as predicted, %0d idle, %0d cut short", window_predicted, window_idle,
+             window_cut);
+    if (cells_exact == 0) fail("no cell was checked");
+    if (failures == 0) $display("PASS: %s", scenario_dir);
+    else $display("FAIL: %0d failures in %s", failures, scenario_dir);
+    $finish;
+  end
+
+endmodule
