@@ -1,0 +1,196 @@
+// Eye training that sweeps both DELAYF lines and centers each in its widest clean window.
+module rx_train #(
+  parameter int TRAIN_SYMBOLS = 1024,   // lane symbols counted per tap
+  parameter int TAP_STEP      = 1
+) (
+  input  logic        clk_sym,
+  input  logic        rst_sym_n,
+  input  logic        ring_running,
+  input  logic [1:0]  lane_locked,
+  input  logic [1:0]  lane_symbol_valid,
+  input  logic [1:0]  lane_viol,
+  input  logic        retrain,           // pulse from the framer
+  output logic        trained,           // taps centered, alignment may start
+  output logic        training,
+  output logic        align_reset,       // pulse to both lanes
+  output logic        command_toggle,    // to clk_link
+  output logic [13:0] command_taps,      // lane 0 in 6:0
+  input  logic        done_toggle        // from clk_link
+);
+
+  localparam int SETTLE_CYCLES = 32;    // new tap through IDDRX2F, ring and lane
+  localparam int LOCK_CYCLES   = 320;   // two and a half cells to find a comma
+  localparam int COUNT_BITS    = $clog2(TRAIN_SYMBOLS + 1);
+  localparam int LAST_TAP      = 127;
+
+  typedef enum logic [3:0] {
+    WAIT_RING, SWEEP_START, COMMAND, WAIT_DONE, SETTLE, MEASURE, EVALUATE,
+    SWEEP_END, CENTER, CENTER_WAIT, TRAINED
+  } state_t;
+
+  // DONE SYNCHRONIZER
+  logic done_meta, done_sync;
+  logic pending;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) {done_sync, done_meta} <= 2'b00;
+    else            {done_sync, done_meta} <= {done_meta, done_toggle};
+
+  assign pending = done_sync != command_toggle;
+
+  // SWEEP STATE
+  state_t          state;
+  logic [8:0]      timer;
+  logic [6:0]      sweep_tap;
+  logic [1:0]      lane_done;
+  logic [6:0]      chosen     [2];
+  logic [COUNT_BITS-1:0] symbols [2];
+  logic [1:0]      dirty;
+  logic [7:0]      run_length [2];
+  logic [6:0]      run_start  [2];
+  logic [7:0]      best_length [2];
+  logic [6:0]      best_start [2];
+  logic [1:0]      finished;
+  logic [1:0]      clean;
+  logic [1:0]      found;
+  logic [6:0]      center     [2];
+
+  always_comb
+    for (int lane = 0; lane < 2; lane++) begin
+      finished[lane] = lane_done[lane]
+                    || symbols[lane] == COUNT_BITS'(TRAIN_SYMBOLS)
+                    || (!lane_locked[lane] && timer >= 9'(LOCK_CYCLES));
+      clean[lane]    = symbols[lane] == COUNT_BITS'(TRAIN_SYMBOLS) && !dirty[lane];
+      found[lane]    = lane_done[lane] || best_length[lane] != 8'd0;
+      center[lane]   = best_start[lane] + 7'(((best_length[lane] - 8'd1) * 8'(TAP_STEP)) >> 1);
+    end
+
+  assign training = state != WAIT_RING && state != TRAINED;
+  assign trained  = state == TRAINED;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      state          <= WAIT_RING;
+      timer          <= '0;
+      sweep_tap      <= '0;
+      lane_done      <= '0;
+      align_reset    <= 1'b0;
+      command_toggle <= 1'b0;
+      command_taps   <= '0;
+      dirty          <= '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        chosen[lane]      <= '0;
+        symbols[lane]     <= '0;
+        run_length[lane]  <= '0;
+        run_start[lane]   <= '0;
+        best_length[lane] <= '0;
+        best_start[lane]  <= '0;
+      end
+    end else begin
+      align_reset <= 1'b0;
+
+      if (!ring_running) begin
+        state     <= WAIT_RING;
+        lane_done <= '0;
+      end else begin
+        case (state)
+          WAIT_RING:
+            if (!pending) state <= SWEEP_START;
+
+          SWEEP_START: begin
+            sweep_tap <= '0;
+            for (int lane = 0; lane < 2; lane++) begin
+              run_length[lane]  <= '0;
+              best_length[lane] <= '0;
+            end
+            state <= COMMAND;
+          end
+
+          COMMAND: begin
+            command_taps   <= {lane_done[1] ? chosen[1] : sweep_tap,
+                               lane_done[0] ? chosen[0] : sweep_tap};
+            command_toggle <= !command_toggle;
+            state          <= WAIT_DONE;
+          end
+
+          WAIT_DONE:
+            if (!pending) begin
+              timer <= '0;
+              state <= SETTLE;
+            end
+
+          SETTLE: begin
+            timer <= timer + 9'd1;
+            if (timer == 9'(SETTLE_CYCLES)) begin
+              timer       <= '0;
+              align_reset <= 1'b1;
+              dirty       <= '0;
+              symbols[0]  <= '0;
+              symbols[1]  <= '0;
+              state       <= MEASURE;
+            end
+          end
+
+          // each lane counts once it has found a comma at this tap
+          MEASURE: begin
+            if (timer != '1) timer <= timer + 9'd1;
+            for (int lane = 0; lane < 2; lane++)
+              if (!align_reset && !finished[lane] && lane_locked[lane] && lane_symbol_valid[lane]) begin
+                symbols[lane] <= symbols[lane] + 1'b1;
+                if (lane_viol[lane]) dirty[lane] <= 1'b1;
+              end
+            if (!align_reset && &finished) state <= EVALUATE;
+          end
+
+          EVALUATE: begin
+            for (int lane = 0; lane < 2; lane++)
+              if (!lane_done[lane]) begin
+                if (clean[lane]) begin
+                  run_length[lane] <= run_length[lane] + 8'd1;
+                  if (run_length[lane] == 8'd0) run_start[lane] <= sweep_tap;
+                  if (run_length[lane] >= best_length[lane]) begin
+                    best_length[lane] <= run_length[lane] + 8'd1;
+                    best_start[lane]  <= run_length[lane] == 8'd0 ? sweep_tap : run_start[lane];
+                  end
+                end else begin
+                  run_length[lane] <= '0;
+                end
+              end
+            if (8'(sweep_tap) + 8'(TAP_STEP) > 8'(LAST_TAP)) begin
+              state <= SWEEP_END;
+            end else begin
+              sweep_tap <= sweep_tap + 7'(TAP_STEP);
+              state     <= COMMAND;
+            end
+          end
+
+          // a lane without a clean tap sweeps again while the other holds
+          SWEEP_END: begin
+            for (int lane = 0; lane < 2; lane++)
+              if (!lane_done[lane] && found[lane]) begin
+                chosen[lane]    <= center[lane];
+                lane_done[lane] <= 1'b1;
+              end
+            if (&found) state <= CENTER;
+            else        state <= SWEEP_START;
+          end
+
+          CENTER: begin
+            command_taps   <= {chosen[1], chosen[0]};
+            command_toggle <= !command_toggle;
+            state          <= CENTER_WAIT;
+          end
+
+          CENTER_WAIT:
+            if (!pending) state <= TRAINED;
+
+          default:
+            if (retrain) begin
+              lane_done <= '0;
+              state     <= SWEEP_START;
+            end
+        endcase
+      end
+    end
+
+endmodule
