@@ -1,0 +1,739 @@
+Management interface
+====================
+
+The shelf controller reaches the element through a QSPI register port. The
+port is sampled by clk_mgmt (25 MHz, own oscillator), so SCLK is never used as
+a clock. Every register access becomes one transaction on an internal
+register bus in clk_mgmt. The management block answers its own registers,
+passes the flip, timer, offset, shadow and page addresses to the fabric core,
+and sends the counter and capture windows to the statistics unit in clk_dec.
+Only one access is in progress at a time.
+
+Nothing the host reads waits on a fabric clock. Fabric status is copied into
+clk_mgmt through synchronizers, and the counters can be read on their clk_mgmt
+RAM port while clk_dec is in reset.
+
+QSPI protocol
+-------------
+
+The port uses SPI mode 0. SCLK idles low, CS_N low frames a transfer, the
+device samples IO[3:0] on rising SCLK edges and changes its outputs after
+falling edges. Every phase carries 4 bits per SCLK cycle, most significant
+nibble first. A transfer is made of the phases below.
+
+.. list-table:: Transfer phases
+   :header-rows: 1
+
+   * - Phase
+     - SCLK cycles
+     - Driven by
+     - Content
+   * - Command
+     - 2
+     - host
+     - 0x02 write, 0x0B read. Any other value is ignored until CS_N rises.
+   * - Address
+     - 6
+     - host
+     - 24-bit word address
+   * - Write data
+     - 8
+     - host
+     - 32-bit data, writes only
+   * - Dummy
+     - 8
+     - host releases IO, device drives from the falling edge after dummy cycle 2
+     - reads only, IO driven as 0 by the device
+   * - Read data
+     - 10
+     - device
+     - 32-bit data, then the status byte, reads only
+
+A write access starts after the last data nibble has been sampled. If CS_N
+rises earlier, nothing is written. A read access starts after the last
+address nibble. The device latches the read data and the status byte at the
+falling edge after dummy cycle 8 and releases IO after the falling edge of
+read data cycle 10, or when CS_N rises.
+
+.. list-table:: Status byte of a read
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 7
+     - ready, the access completed before the data phase
+   * - 6:2
+     - zero
+   * - 1
+     - the domain behind the register was in reset
+   * - 0
+     - error, the access was refused or the address is not mapped
+
+A read that is not ready returns data 0 and status 0x00, and the host
+retries. The retry is served as follows:
+
+* if the earlier read of the same address is still in progress, the retry
+  waits for it and returns its result;
+* if that read finished after its own transfer had passed the data latch, the
+  result is kept for up to 4096 clk_mgmt cycles (164 µs) and the next read
+  of the same address returns it without a new access;
+* otherwise a new access is started.
+
+A kept result is dropped by any write and by a read of another address.
+
+A transfer that arrives while an access is in progress does not start one. A
+read then reports not ready. A write is dropped and LAST_STATUS bit 2 is set.
+
+Errors return the read value 0xDEAD0BAD from the management block. A read
+that the fabric core refuses returns the value the core gives.
+
+The port ignores every transfer whose CS_N fell while the management logic
+was in reset (board reset or soft reset). It accepts a transfer only after it
+has seen CS_N high once out of reset.
+
+Timing
+~~~~~~
+
+SCLK, CS_N and IO pass through two clk_mgmt flops each, and a third SCLK flop
+detects the edges. The IO nibble is taken from the same sample that first
+shows SCLK high, so data and clock see the same synchronizer delay. The read
+data register loads in the clk_mgmt cycle after the falling edge has been
+detected.
+
+.. list-table:: Figures used in the timing budget
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - clk_mgmt period
+     - 40 ns
+     - oscillator
+   * - input pad and route to the first flop
+     - 3 ns
+     - estimate, to be confirmed on the placed design
+   * - read data flop to pad, output buffer included
+     - 6 ns
+     - estimate, to be confirmed on the placed design
+   * - board delay, each way
+     - 1 ns
+     - assumed
+   * - host setup time on IO
+     - 10 ns
+     - assumed
+   * - skew between SCLK and IO at the device pins
+     - 2 ns
+     - assumed
+
+Read data is the limiting path. After a falling edge reaches the pin, the
+first synchronizer flop takes the new level at the latest one full clk_mgmt
+period later (the edge just missed), the second flop one period after that,
+and the data register one more period later. The host sees the new nibble at
+most 3 + 3 × 40 + 6 + 1 = 130 ns after the falling edge at the device pin,
+which is 131 ns after the falling edge at the host. With 10 ns of host setup
+the low phase of SCLK must last at least 141 ns, which would allow 3.5 MHz at
+a 50 % duty cycle. We rate the port at 3 MHz. Its low phase is 167 ns, which
+leaves 26 ns, or 150 ns with 9 ns left at a 45 % duty cycle. The data stays valid until the next falling edge has
+been detected, so host hold time is never at risk.
+
+On the write side the device takes IO at the first clk_mgmt edge that sees
+SCLK high. That edge comes at most one period plus the input delay after the
+rising edge, so IO must be held for 40 + 3 + 2 = 45 ns after the rising edge.
+The host changes IO only after the next falling edge, at least one high phase
+(150 ns) later.
+
+.. list-table:: QSPI timing at the device pins
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+     - Note
+   * - SCLK frequency
+     -
+     - 3 MHz
+     - low phase at least 141 ns, duty cycle 45 % to 55 %
+   * - SCLK high and low phase
+     - 150 ns
+     -
+     - at 3 MHz
+   * - IO setup to rising SCLK (host to device)
+     - 10 ns
+     -
+     - IO changes after the previous falling edge
+   * - IO hold after rising SCLK (host to device)
+     - 45 ns
+     -
+     -
+   * - IO valid after falling SCLK (device to host)
+     -
+     - 130 ns
+     - at the device pin
+   * - CS_N low to first rising SCLK
+     - 100 ns
+     -
+     - two clk_mgmt samples with CS_N low before the first SCLK high
+   * - last falling SCLK to CS_N high
+     - 50 ns
+     -
+     -
+   * - CS_N high time
+     - 200 ns
+     -
+     - CS_N seen high and IO released by the device
+   * - host IO release after the last address falling edge
+     -
+     - 1 SCLK period
+     - the device drives from the falling edge after dummy cycle 2
+
+The dummy phase gives an access 7.5 SCLK periods, 2.5 µs at 3 MHz, from its
+start to the data latch. Local registers take two clk_mgmt cycles. A counter
+read takes at most about 1.2 µs, because the statistics unit waits for the
+free part of its update schedule (at most 40 clk_dec cycles) behind two
+two-flop synchronizers. A ring read waits for a cycle without a capture write
+(at most 63 clk_dec cycles) and takes at most about 1.6 µs. A core register
+that answers later than about 2.3 µs is read on a retry.
+
+Register bus
+------------
+
+The management block is the only master of the register bus towards the
+fabric core. The bus runs on clk_mgmt and is reset by ``rst_mgmt_n``.
+
+.. list-table:: Register bus to fabric_core
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - core_req
+     - out
+     - one-cycle pulse that starts an access
+   * - core_we, core_addr, core_wdata
+     - out
+     - steady from core_req until core_ack
+   * - core_ack
+     - in
+     - one-cycle pulse in any later cycle, ends the access
+   * - core_err
+     - in
+     - with core_ack, the access was refused
+   * - core_rdata
+     - in
+     - with core_ack, read data (0xDEAD0BAD on a refusal)
+
+There is never more than one access outstanding, and there is no time-out.
+The core must answer every request, at once with an error when the logic
+behind the address is in reset. It must not answer a request that it
+received before its last ``rst_mgmt_n``. An access is reported as "domain in
+reset" when the core refuses it while ``sym_in_reset`` is set.
+
+Register map
+------------
+
+Addresses are word addresses. Bits 23:20 select a window, and window 0 holds
+the single registers. Every address not listed is unmapped. Reads of an
+unmapped address and writes to a read-only register complete with the error
+flag.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Owner
+     - Content
+   * - 0x000000
+     - ID
+     - R
+     - management
+     - 0x4354444D
+   * - 0x000001
+     - VERSION
+     - R
+     - management
+     - 0x00010000
+   * - 0x000002
+     - STATUS
+     - R
+     - management
+     - see below
+   * - 0x000003
+     - ALARM
+     - R, write 1 to clear
+     - management
+     - see Alarms
+   * - 0x000004
+     - ALARM_MASK
+     - RW
+     - management
+     - bit n set masks ALARM bit n from the alarm outputs
+   * - 0x000005
+     - DOMAIN_RST
+     - RW
+     - management
+     - see below
+   * - 0x000007
+     - LAST_STATUS
+     - R
+     - management
+     - see below
+   * - 0x000010
+     - FLIP
+     - RW
+     - core
+     - see below
+   * - 0x000011
+     - TIMER
+     - R
+     - core
+     - see below
+   * - 0x000020 + n
+     - LINK_STATUS n
+     - R
+     - management
+     - [15:0] receiver status of link n, [16] link n live
+   * - 0x000030 + n
+     - OFFSET n
+     - R
+     - core
+     - [9:0] signed arrival offset of link n in clk_sym cycles, [31] valid
+   * - 0x1xxxxx
+     - shadow window
+     - RW
+     - core
+     - calendar entries of the shadow page
+   * - 0x2xxxxx
+     - page window
+     - R
+     - core
+     - calendar entries of both pages
+   * - 0x3xxxxx
+     - counter window
+     - R, clear by write
+     - statistics
+     - see Counters
+   * - 0x4xxxxx
+     - capture window
+     - R
+     - statistics
+     - see Errored-cell capture
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 0
+     - reference present (reference monitor)
+   * - 1
+     - right PLL locked
+   * - 2
+     - left PLL locked
+   * - 3
+     - left link domain in reset
+   * - 4
+     - right link domain in reset
+   * - 5
+     - clk_sym domain in reset
+   * - 6
+     - clk_dec domain in reset
+   * - 7
+     - slot timer acquired
+   * - 8
+     - flip armed
+   * - 9
+     - active page
+   * - 23:16
+     - live links, link n in bit 16 + n
+   * - 31:24
+     - framed links, receiver status bit 0 of each link
+
+Bits 7, 23:16 and 31:24, and every LINK_STATUS register, come from a snapshot
+of the clk_sym status. We take the snapshot through a toggle handshake, so a
+multi-bit field such as a tap is never torn, and renew it every few clk_mgmt
+cycles. These bits read 0 while clk_sym is in reset. The in-reset bits are
+taken from each domain's own synchronized reset, so a 0 means that the domain
+has really left reset.
+
+.. list-table:: DOMAIN_RST
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 0
+     - hold the left link domain in reset while 1
+   * - 1
+     - hold the right link domain in reset while 1
+   * - 2
+     - hold the clk_sym domain in reset while 1
+   * - 3
+     - hold the clk_dec domain in reset while 1
+   * - 4
+     - write 1 for a management soft reset, reads 0
+
+Bits 3:0 are cleared only by the board reset. The soft reset restarts the QSPI
+port, the register bus, the statistics handshake in clk_mgmt, ALARM,
+ALARM_MASK and LAST_STATUS. It leaves DOMAIN_RST, the page state, the counters
+and every fabric domain alone. The write that asks for it completes before the
+reset begins.
+
+.. list-table:: LAST_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 0
+     - the last completed access ended with the error flag
+   * - 1
+     - the last completed access found its domain in reset
+   * - 2
+     - a write was dropped because an access was in progress. Cleared by the next write that is accepted.
+
+Bits 1:0 follow every completed access except reads of LAST_STATUS. After a
+write the host reads LAST_STATUS. The read is not served before the write has
+completed, so its answer describes that write.
+
+.. list-table:: FLIP, read
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 7:0
+     - epoch of the active page
+   * - 15:8
+     - epoch of the shadow page
+   * - 16
+     - flip armed
+   * - 17
+     - active page
+   * - 18
+     - requested page
+
+A write with bit 8 set arms a flip and gives the shadow page the epoch in bits
+7:0.
+
+.. list-table:: TIMER
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 11:0
+     - slot being read from the deskew buffers
+   * - 12
+     - timer acquired
+   * - 15:13
+     - link the timer was acquired from
+
+.. list-table:: Calendar windows
+   :header-rows: 1
+
+   * - Window
+     - Address bits
+     - Data
+   * - shadow, 0x1xxxxx
+     - [14:3] slot, [2:0] output
+     - write [15:0] entry. Read [15:0] entry, [17:16] stored parity, [31] parity error. Refused while a flip is armed or clk_sym is in reset.
+   * - page, 0x2xxxxx
+     - [15] page, [14:3] slot, [2:0] output
+     - read only, same read layout as the shadow window
+
+Counters
+--------
+
+Each link has 19 counters of 32 bits in block RAM. They wrap at 2^32.
+
+.. list-table:: Counter window, 0x3xxxxx
+   :header-rows: 1
+
+   * - Address bits
+     - Content
+   * - 19:11
+     - zero
+   * - 10:8
+     - link
+   * - 7:5
+     - zero
+   * - 4:0
+     - counter index, 0 to 18 read. A write of any data to index 31 clears all counters of the link.
+
+.. list-table:: Counter indexes
+   :header-rows: 1
+
+   * - Index
+     - Counts
+   * - 0
+     - cells decoded
+   * - 1
+     - cells corrected (FEC good, at least one byte corrected)
+   * - 2
+     - cells uncorrectable
+   * - 3
+     - bytes corrected, in cells with FEC good
+   * - 4
+     - header failures (FEC good, header check bad)
+   * - 5
+     - code violations, the decoder's per-cell count
+   * - 6
+     - cells dropped incomplete
+   * - 7
+     - link losses
+   * - 8
+     - cells forwarded (input event 1)
+   * - 9
+     - idle cells received (input event 2)
+   * - 10
+     - cells discarded, epoch (input event 3)
+   * - 11
+     - cells discarded, source (input event 4)
+   * - 12
+     - cells discarded, not addressed (input event 5)
+   * - 13
+     - cells missing while live (input event 6)
+   * - 14
+     - cells present while not live (input event 7)
+   * - 15
+     - output data cells (output event 0)
+   * - 16
+     - output idle cells (output events 1 to 8)
+   * - 17
+     - output cells cut short with fill
+   * - 18
+     - output calendar parity errors (output event 2)
+
+An output parity error counts in both 16 and 18.
+
+We update the counters in clk_dec by read-modify-write on one RAM port.
+Events collect in small pending registers, and a sweep of 32 two-cycle steps (64 clk_dec
+cycles, one slot) reads and writes back counter k in step k. Between two
+visits a counter can collect at most two cells, so the pending registers are
+3 bits wide, 6 bits for bytes corrected and 9 bits for code violations. The
+two 16-bit halves of each counter sit in two RAMs at the same address, so a
+counter is always read and written whole.
+
+While clk_dec runs, a host read is served in steps 19 to 31, which no update
+uses. It returns the counter as written at its last visit, which can lag the
+events by up to one slot. While clk_dec is in reset nothing writes the RAMs
+and the host reads them on their clk_mgmt port. The two ports never meet on
+one address: clk_mgmt reads the second port only while it sees clk_dec in
+reset, and the statistics unit writes only after a permission flag, raised in
+clk_mgmt one cycle after the last such read, has crossed into clk_dec.
+
+A clear runs as one full sweep, starting at step 0 after the request. Each
+counter restarts from the increments taken at its own step, so an event is
+either counted after the clear or not at all. The write completes when the
+sweep has passed counter 18. A clear is refused with the error flag while
+clk_dec is in reset. The first sweep after a board reset clears every counter.
+
+Events that happen while clk_dec is in reset are not counted. Link losses
+come from clk_sym pulses, which toggle a flop that clk_dec synchronizes, so no
+loss is missed or counted twice while both domains run.
+
+Errored-cell capture
+--------------------
+
+Each link keeps a ring of the last 16 cells that had at least one corrected
+byte or were uncorrectable. For each cell the ring holds the raw received
+words (decoder output XOR error pattern), the error pattern and a metadata
+word. Cells are taken only while clk_dec runs.
+
+.. list-table:: Capture window, 0x4xxxxx
+   :header-rows: 1
+
+   * - Address bits
+     - Content
+   * - 19:17, 15:13
+     - zero
+   * - 16
+     - 0 ring, 1 capture count
+   * - 12:10
+     - link
+   * - 9:6
+     - ring entry (ring only, zero for the count)
+   * - 5:0
+     - word (ring only, zero for the count)
+
+.. list-table:: Capture data
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0 to 62
+     - 15:0
+     - raw codeword word, cell word 1 + word
+   * - 0 to 62
+     - 31:16
+     - error pattern of that word
+   * - 63
+     - 15:0
+     - sequence number of the cell in the entry
+   * - 63
+     - 19:16
+     - bytes corrected
+   * - 63
+     - 20, 21, 22
+     - FEC good, header good, comma missing
+   * - 63
+     - 29:23
+     - code violations
+   * - count
+     - 15:0
+     - number of captures started, modulo 2^16
+
+Capture s goes into entry s mod 16 and its word 63 is written after word 62,
+so an entry whose word 63 holds s is complete. The capture count and the ring
+survive clk_dec resets and counter clears, and only the board reset clears
+them. To read capture s the host:
+
+#. reads the count N1 and picks s with N1 - 16 <= s < N1;
+#. reads word 63 of entry s mod 16 and stops if its sequence number is not s;
+#. reads the words it wants;
+#. reads the count again as N2. The words are valid if N2 <= s + 16.
+
+While clk_dec runs, a ring read waits for a cycle in which no cell word is
+written. A cell that is still being captured when clk_dec is reset keeps the
+old word 63 and fails step 2.
+
+Alarms
+------
+
+ALARM bits are sticky and are set by the events below. Writing 1 clears a
+bit, and an event in the same cycle as the clear wins.
+
+.. list-table:: ALARM
+   :header-rows: 1
+
+   * - Bit
+     - Set by
+   * - 0
+     - the reference monitor declaring the reference lost
+   * - 1
+     - either PLL losing lock
+   * - 2
+     - a receiver declaring its link lost
+   * - 3
+     - a calendar parity error
+   * - 4
+     - an uncorrectable cell on any link
+   * - 5
+     - a committed flip (active page changed)
+
+.. list-table:: Alarm outputs
+   :header-rows: 1
+
+   * - Output
+     - Low while
+   * - alarm_n
+     - any ALARM bit is set whose ALARM_MASK bit is 0
+   * - ref_alarm_n
+     - the reference is lost (live level, not masked)
+   * - link_alarm_n
+     - ALARM bit 2 is set and not masked
+
+The reference monitor divides the reference pin by 16 and samples the divided
+clock in clk_mgmt. The divided clock changes every 80 ns, so it can never
+show one value for 8 samples while the reference runs. The reference is lost
+when it has not changed for 8 clk_mgmt cycles (320 ns). PLL lock is not used
+for this, because a PLL without input can keep running.
+
+Resets and restart
+------------------
+
+The board reset asserts every reset at once, including the page state. A lost
+reference, an unlocked PLL or a DOMAIN_RST bit asserts the fabric resets
+asynchronously. Each reset is released through a two-flop synchronizer
+clocked by its own domain, and a hold is kept until clk_mgmt has seen its
+domain in reset, so even a short reset is visible to the handshakes.
+
+The restart needs no host command. When the reference is present and both
+PLLs have been locked without a break for LOCK_HOLD clk_mgmt cycles (2^15,
+1.31 ms), the domains are released in the order below. The ECLKSYNCB stop and
+the CLKDIVF reset are both held through the outage.
+
+.. list-table:: Restart sequence, clk_mgmt cycles after the lock hold
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0 to 7
+     - ECLKSYNCB stopped, CLKDIVF reset pulse with the PLL running
+   * - 8
+     - CLKDIVF reset released, edge clock still stopped
+   * - 16
+     - ECLKSYNCB stop released, edge clocks and clk_link start
+   * - 24
+     - both link domain holds released
+   * - about 27
+     - both link domains seen out of reset, clk_sym and clk_dec holds released
+
+This is the order that the ECP5 DDR PHY of LiteDRAM (``ECP5DDRPHYInit``)
+uses: stop the edge clock, reset the dividers and release them, then restart
+the edge clock. Its steps are 8 cycles of a slower clock apart. Here a step is
+8 clk_mgmt cycles (320 ns, 80 edge-clock cycles). Any new loss returns the
+sequence to the start. A link held by DOMAIN_RST does not delay clk_sym and
+clk_dec.
+
+Register accesses into clk_dec
+------------------------------
+
+Counter and capture accesses cross into clk_dec through a toggle handshake
+with two-flop synchronizers and one request in flight. While clk_mgmt sees
+clk_dec in reset, reads are served on the clk_mgmt RAM port and counter
+clears complete at once with the error flag. An access in flight when the
+reset begins completes at once with the error flag and 0xDEAD0BAD. In the
+second clk_dec cycle after its reset the clk_dec side copies the request
+level into its answer toggle, and clk_mgmt sends nothing new until the two
+levels agree, so the access in flight is neither run late nor answered. A
+soft reset keeps the request toggle and waits the same way.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - shadow write and commit
+     - shadow writes are refused while a flip is armed, and a commit happens only while one is armed, so they never meet
+   * - arm and commit
+     - an arm while armed is refused. An accepted arm can commit only after clk_sym has seen it.
+   * - counter read and update
+     - the read uses a step with no write. It returns the counter as of its last visit, never a torn value.
+   * - counter clear and update
+     - order free within the slot of the clear. Each counter restarts at the increments taken at its step.
+   * - counter read and clear
+     - never meet, one access at a time
+   * - ring read and capture write
+     - the read waits for a free cycle. The host procedure detects an overwritten entry.
+   * - clk_mgmt port read and clk_dec write
+     - never meet (permission flag)
+   * - access decided while clk_mgmt sees clk_dec in reset
+     - read served on the clk_mgmt port with the in-reset flag, clear refused with the error and in-reset flags
+   * - access in flight when clk_dec enters reset
+     - completes at once with the error and in-reset flags. A clear may have run in part. Nothing is run after the reset.
+   * - status read as clk_sym enters reset
+     - can return a snapshot taken in the first clk_sym cycle of the reset. The copy reads 0 at most three clk_mgmt cycles later.
+   * - access to a core register while clk_sym is in reset
+     - decided by the core, reported with the in-reset flag when refused
+   * - soft reset and an access in flight
+     - cannot happen, the soft reset is itself an access and has completed. A statistics request left over drains without an answer.
+   * - transfer started during a soft or board reset
+     - ignored until CS_N has been high
+   * - read while another access is in progress
+     - not ready, or joins the earlier read of the same address
+   * - write while another access is in progress
+     - dropped, LAST_STATUS bit 2 set
+   * - ALARM clear and a new event in one cycle
+     - the bit stays set
+   * - DOMAIN_RST release during a restart
+     - the domain leaves reset when both the restart sequence and DOMAIN_RST allow it
+   * - reference or lock lost during a restart
+     - the sequence starts again from the lock hold
+
+Pins
+----
+
+The pin table is generated from the pin plan.

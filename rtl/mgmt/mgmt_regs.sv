@@ -1,0 +1,242 @@
+// Register bus master, address decode and the management registers.
+module mgmt_regs (
+  input  logic         clk,
+  input  logic         rst_n,              // board or soft reset
+  input  logic         rst_board_n,
+  input  logic         bus_req,
+  input  logic         bus_we,
+  input  logic [23:0]  bus_addr,
+  input  logic [31:0]  bus_wdata,
+  output logic         bus_ack,
+  output logic         bus_err,
+  output logic         bus_in_reset,
+  output logic [31:0]  bus_rdata,
+  input  logic         write_refused,
+  output logic         core_req,
+  output logic         core_we,
+  output logic [23:0]  core_addr,
+  output logic [31:0]  core_wdata,
+  input  logic         core_ack,
+  input  logic         core_err,
+  input  logic [31:0]  core_rdata,
+  output logic         stats_req,
+  output logic         stats_we,
+  output logic [23:0]  stats_addr,
+  input  logic         stats_ack,
+  input  logic         stats_err,
+  input  logic         stats_in_reset,
+  input  logic [31:0]  stats_rdata,
+  input  logic         ref_ok,
+  input  logic [1:0]   lock_ok,            // right in bit 0
+  input  logic [1:0]   link_in_reset,      // right in bit 0
+  input  logic         sym_in_reset,
+  input  logic         dec_in_reset,
+  input  logic         armed,
+  input  logic         active_page,        // synchronized
+  input  logic [136:0] mirror,             // timer_acquired, live, rx_status
+  input  logic [5:0]   alarm_set,          // clk_mgmt levels or pulses
+  output logic [3:0]   domain_hold,
+  output logic         soft_reset,
+  output logic         alarm_n,
+  output logic         link_alarm_n
+);
+
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+
+  // MIRRORED STATUS
+  logic [127:0] rx_status;
+  logic [7:0]   live;
+  logic         timer_acquired;
+  logic [7:0]   framed;
+
+  assign {timer_acquired, live, rx_status} = mirror;
+
+  always_comb
+    for (int n = 0; n < 8; n++) framed[n] = rx_status[16*n];
+
+  // ADDRESS DECODE
+  typedef enum logic [1:0] {TARGET_LOCAL, TARGET_CORE, TARGET_STATS, TARGET_NONE} target_t;
+
+  target_t     target;
+  logic        page_zero;
+  logic [7:0]  register;
+  logic        local_ok;
+  logic [31:0] local_rdata;
+  logic [31:0] status_word;
+  logic [5:0]  alarm;
+  logic [5:0]  alarm_mask;
+  logic [2:0]  last_status;
+
+  assign page_zero = bus_addr[23:8] == '0;
+  assign register  = bus_addr[7:0];
+
+  assign status_word = {framed, live, 6'd0, active_page, armed, timer_acquired, dec_in_reset,
+                        sym_in_reset, link_in_reset[0], link_in_reset[1], lock_ok[1], lock_ok[0],
+                        ref_ok};
+
+  always_comb begin
+    target      = TARGET_NONE;
+    local_ok    = 1'b0;
+    local_rdata = fabric_pkg::ERROR_VALUE;
+    case (bus_addr[23:20])
+      4'h0:
+        if (page_zero) begin
+          target = TARGET_LOCAL;
+          case (register)
+            fabric_pkg::REG_ID[7:0]:          begin local_ok = !bus_we; local_rdata = fabric_pkg::ID_VALUE; end
+            fabric_pkg::REG_VERSION[7:0]:     begin local_ok = !bus_we; local_rdata = VERSION_VALUE; end
+            fabric_pkg::REG_STATUS[7:0]:      begin local_ok = !bus_we; local_rdata = status_word; end
+            fabric_pkg::REG_ALARM[7:0]:       begin local_ok = 1'b1;    local_rdata = {26'd0, alarm}; end
+            fabric_pkg::REG_ALARM_MASK[7:0]:  begin local_ok = 1'b1;    local_rdata = {26'd0, alarm_mask}; end
+            fabric_pkg::REG_DOMAIN_RST[7:0]:  begin local_ok = 1'b1;    local_rdata = {28'd0, domain_hold}; end
+            fabric_pkg::REG_LAST_STATUS[7:0]: begin local_ok = !bus_we; local_rdata = {29'd0, last_status}; end
+            fabric_pkg::REG_FLIP[7:0], fabric_pkg::REG_TIMER[7:0]:
+              target = TARGET_CORE;
+            default:
+              if (register[7:3] == fabric_pkg::REG_LINK_BASE[7:3]) begin
+                local_ok    = !bus_we;
+                local_rdata = {15'd0, live[register[2:0]], rx_status[16*register[2:0] +: 16]};
+              end else if (register[7:3] == fabric_pkg::REG_OFFSET_BASE[7:3]) begin
+                target = TARGET_CORE;
+              end
+          endcase
+        end
+      fabric_pkg::WIN_SHADOW, fabric_pkg::WIN_PAGE:       target = TARGET_CORE;
+      fabric_pkg::WIN_COUNTER, fabric_pkg::WIN_CAPTURE:   target = TARGET_STATS;
+      default: ;
+    endcase
+  end
+
+  // BUS MASTER
+  typedef enum logic [1:0] {IDLE, CORE, STATS} master_state_t;
+
+  master_state_t state;
+  logic          local_write;
+  logic          status_read;     // reads of LAST_STATUS leave it unchanged
+  logic          completed;
+
+  assign local_write = state == IDLE && bus_req && bus_we && target == TARGET_LOCAL && local_ok;
+  assign status_read = state == IDLE && bus_req && !bus_we && page_zero
+                    && register == fabric_pkg::REG_LAST_STATUS[7:0];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state        <= IDLE;
+      bus_ack      <= 1'b0;
+      bus_err      <= 1'b0;
+      bus_in_reset <= 1'b0;
+      bus_rdata    <= '0;
+      core_req     <= 1'b0;
+      core_we      <= 1'b0;
+      core_addr    <= '0;
+      core_wdata   <= '0;
+      stats_req    <= 1'b0;
+      stats_we     <= 1'b0;
+      stats_addr   <= '0;
+    end else begin
+      bus_ack   <= 1'b0;
+      core_req  <= 1'b0;
+      stats_req <= 1'b0;
+      case (state)
+        IDLE:
+          if (bus_req) begin
+            case (target)
+              TARGET_CORE: begin
+                state      <= CORE;
+                core_req   <= 1'b1;
+                core_we    <= bus_we;
+                core_addr  <= bus_addr;
+                core_wdata <= bus_wdata;
+              end
+              TARGET_STATS: begin
+                state      <= STATS;
+                stats_req  <= 1'b1;
+                stats_we   <= bus_we;
+                stats_addr <= bus_addr;
+              end
+              default: begin
+                bus_ack      <= 1'b1;
+                bus_err      <= !local_ok;
+                bus_in_reset <= 1'b0;
+                bus_rdata    <= !local_ok ? fabric_pkg::ERROR_VALUE : bus_we ? 32'd0 : local_rdata;
+              end
+            endcase
+          end
+
+        CORE:
+          if (core_ack) begin
+            state        <= IDLE;
+            bus_ack      <= 1'b1;
+            bus_err      <= core_err;
+            bus_in_reset <= core_err && sym_in_reset;
+            bus_rdata    <= core_rdata;
+          end
+
+        STATS:
+          if (stats_ack) begin
+            state        <= IDLE;
+            bus_ack      <= 1'b1;
+            bus_err      <= stats_err;
+            bus_in_reset <= stats_in_reset;
+            bus_rdata    <= stats_rdata;
+          end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  assign completed = (state == IDLE && bus_req && target != TARGET_CORE && target != TARGET_STATS)
+                  || (state == CORE && core_ack) || (state == STATS && stats_ack);
+
+  // LAST ACCESS OUTCOME
+  // Bits 1:0 follow every completed access except reads of LAST_STATUS.
+  // Bit 2 marks a refused write until the next write is accepted, so the
+  // access that caused the refusal cannot hide it.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      last_status <= '0;
+    end else begin
+      if (write_refused)                           last_status[2] <= 1'b1;
+      else if (state == IDLE && bus_req && bus_we) last_status[2] <= 1'b0;
+      if (completed && !status_read)
+        case (state)
+          CORE:    last_status[1:0] <= {core_err && sym_in_reset, core_err};
+          STATS:   last_status[1:0] <= {stats_in_reset, stats_err};
+          default: last_status[1:0] <= {1'b0, !local_ok};
+        endcase
+    end
+
+  // ALARMS
+  logic [5:0] alarm_clear;
+
+  assign alarm_clear = (local_write && register == fabric_pkg::REG_ALARM[7:0]) ? bus_wdata[5:0] : 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      alarm        <= '0;
+      alarm_mask   <= '0;
+      alarm_n      <= 1'b1;
+      link_alarm_n <= 1'b1;
+    end else begin
+      alarm <= (alarm & ~alarm_clear) | alarm_set;
+      if (local_write && register == fabric_pkg::REG_ALARM_MASK[7:0]) alarm_mask <= bus_wdata[5:0];
+      alarm_n      <= !(|(alarm & ~alarm_mask));
+      link_alarm_n <= !(alarm[2] && !alarm_mask[2]);
+    end
+
+  // DOMAIN RESETS
+  // The holds are kept through a soft reset, which must not touch the
+  // fabric domains.
+  always_ff @(posedge clk or negedge rst_board_n)
+    if (!rst_board_n) begin
+      domain_hold <= '0;
+      soft_reset  <= 1'b0;
+    end else begin
+      soft_reset <= 1'b0;
+      if (local_write && register == fabric_pkg::REG_DOMAIN_RST[7:0]) begin
+        domain_hold <= bus_wdata[3:0];
+        soft_reset  <= bus_wdata[4];
+      end
+    end
+
+endmodule

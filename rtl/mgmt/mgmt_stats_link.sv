@@ -1,0 +1,381 @@
+// Counters and errored-cell capture of one link.
+module mgmt_stats_link
+  import mgmt_pkg::*;
+(
+  input  logic        clk_dec,
+  input  logic        rst_dec_n,
+  input  logic        rst_board_dec_n,
+  input  logic        run,                // clk_dec out of reset
+  input  logic        enable,             // RAM writes allowed
+  input  logic        cell_start,
+  input  logic        fec_ok,
+  input  logic        hdr_ok,
+  input  logic [3:0]  nerr,
+  input  logic [6:0]  viol,
+  input  logic        comma_miss,
+  input  logic        drop,
+  input  logic        out_valid,
+  input  logic [5:0]  out_index,
+  input  logic [15:0] out_data,
+  input  logic [15:0] out_error,
+  input  logic        slot_event,         // registered in clk_dec
+  input  logic [3:0]  in_code,
+  input  logic [3:0]  out_code,
+  input  logic        out_fill,
+  input  logic        loss,               // clk_dec pulse
+  input  logic        host_req,
+  input  logic [2:0]  host_op,
+  input  logic [9:0]  host_offset,
+  output logic        host_done,
+  output logic [31:0] host_rdata,
+  input  logic        clk_mgmt,
+  input  logic        direct_counter_en,
+  input  logic        direct_capture_en,
+  input  logic [9:0]  direct_offset,
+  output logic [31:0] direct_counter,
+  output logic [31:0] direct_capture,
+  output logic [31:0] direct_meta,
+  output logic [15:0] capture_count
+);
+
+  // DECODER INPUT REGISTERS
+  logic        start_q;
+  logic        fec_ok_q;
+  logic        hdr_ok_q;
+  logic [3:0]  nerr_q;
+  logic [6:0]  viol_q;
+  logic        comma_q;
+  logic        drop_q;
+  logic        valid_q;
+  logic [5:0]  index_q;
+  logic [15:0] raw_q;
+  logic [15:0] error_q;
+
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n) begin
+      start_q  <= 1'b0;
+      fec_ok_q <= 1'b0;
+      hdr_ok_q <= 1'b0;
+      nerr_q   <= '0;
+      viol_q   <= '0;
+      comma_q  <= 1'b0;
+      drop_q   <= 1'b0;
+      valid_q  <= 1'b0;
+      index_q  <= '0;
+      raw_q    <= '0;
+      error_q  <= '0;
+    end else begin
+      start_q  <= cell_start && out_valid;
+      fec_ok_q <= fec_ok;
+      hdr_ok_q <= hdr_ok;
+      nerr_q   <= nerr;
+      viol_q   <= viol;
+      comma_q  <= comma_miss;
+      drop_q   <= drop;
+      valid_q  <= out_valid;
+      index_q  <= out_index;
+      raw_q    <= out_data ^ out_error;
+      error_q  <= out_error;
+    end
+
+  // INCREMENTS
+  logic [8:0] increment [COUNTERS];
+
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) increment[k] = '0;
+    if (start_q) begin
+      increment[0] = 9'd1;
+      increment[1] = {8'd0, fec_ok_q && nerr_q != 0};
+      increment[2] = {8'd0, !fec_ok_q};
+      increment[3] = fec_ok_q ? {5'd0, nerr_q} : 9'd0;
+      increment[4] = {8'd0, fec_ok_q && !hdr_ok_q};
+      increment[5] = {2'd0, viol_q};
+    end
+    increment[6] = {8'd0, drop_q};
+    increment[7] = {8'd0, loss};
+    if (slot_event) begin
+      for (int code = 1; code < 8; code++)
+        increment[7 + code] = {8'd0, in_code == 4'(code)};
+      increment[15] = {8'd0, out_code == 4'd0};
+      increment[16] = {8'd0, out_code >= 4'd1 && out_code <= 4'd8};
+      increment[17] = {8'd0, out_fill};
+      increment[18] = {8'd0, out_code == 4'd2};
+    end
+  end
+
+  // UPDATE SCHEDULE
+  // Every 64 cycles (one slot) the sweep reads and writes back counters
+  // 0 to 18, one per two-cycle step. Steps 19 to 31 leave port A free for
+  // host reads.
+  logic [5:0]  phase;
+  logic [4:0]  step;
+  logic        reading;
+  logic        writing;
+  logic [8:0]  pending [COUNTERS];
+  logic [8:0]  taken;
+  logic        update_q;
+  logic [8:0]  update_amount;
+  logic        update_clear;
+  logic        clearing;
+  logic        clear_wait;
+  logic        clear_for_host;
+  logic        board_clear;
+  logic        counter_wait;
+  logic [4:0]  counter_index;
+  logic        counter_fetch;
+
+  assign step    = phase[5:1];
+  assign reading = enable && !phase[0];
+  assign writing = enable && phase[0];
+  assign taken   = (step < 5'(COUNTERS)) ? pending[step] : 9'd0;
+
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n) begin
+      phase <= '0;
+      for (int k = 0; k < COUNTERS; k++) pending[k] <= '0;
+    end else begin
+      if (enable) phase <= phase + 1'b1;
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (reading && step == 5'(k)) pending[k] <= increment[k] & pending_mask(k);
+        else                          pending[k] <= (pending[k] + increment[k]) & pending_mask(k);
+      end
+    end
+
+
+`ifndef SYNTHESIS
+  always @(posedge clk_dec)
+    for (int k = 0; k < COUNTERS; k++)
+      if ({1'b0, pending[k]} + {1'b0, increment[k]} > {1'b0, pending_mask(k)})
+        $display("%t PENDING OVERFLOW %m counter %0d", $realtime, k);
+`endif
+
+  // counter RAM, bits 15:0 in one DP16KD and 31:16 in the other
+  logic        counter_en;
+  logic        counter_we;
+  logic [4:0]  counter_addr;
+  logic [31:0] counter_din;
+  logic [31:0] counter_dout;
+
+  always_comb begin
+    counter_en   = 1'b0;
+    counter_we   = 1'b0;
+    counter_addr = step;
+    counter_din  = (update_clear ? 32'd0 : counter_dout) + {23'd0, update_amount};
+    if (reading && step < 5'(COUNTERS)) begin
+      counter_en = 1'b1;
+    end else if (reading && counter_wait) begin
+      counter_en   = 1'b1;
+      counter_addr = counter_index;
+    end else if (writing && update_q) begin
+      counter_en = 1'b1;
+      counter_we = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n) begin
+      update_q       <= 1'b0;
+      update_amount  <= '0;
+      update_clear   <= 1'b0;
+      counter_fetch  <= 1'b0;
+    end else begin
+      update_q      <= reading && step < 5'(COUNTERS);
+      update_amount <= taken;
+      update_clear  <= clearing;
+      counter_fetch <= reading && step >= 5'(COUNTERS) && counter_wait;
+    end
+
+  mgmt_stats_ram #(.ADDR_BITS(5)) u_counter_low (
+    .clk_a  (clk_dec),
+    .en_a   (counter_en),
+    .we_a   (counter_we),
+    .addr_a (counter_addr),
+    .din_a  (counter_din[15:0]),
+    .dout_a (counter_dout[15:0]),
+    .clk_b  (clk_mgmt),
+    .en_b   (direct_counter_en),
+    .addr_b (direct_offset[4:0]),
+    .dout_b (direct_counter[15:0])
+  );
+
+  mgmt_stats_ram #(.ADDR_BITS(5)) u_counter_high (
+    .clk_a  (clk_dec),
+    .en_a   (counter_en),
+    .we_a   (counter_we),
+    .addr_a (counter_addr),
+    .din_a  (counter_din[31:16]),
+    .dout_a (counter_dout[31:16]),
+    .clk_b  (clk_mgmt),
+    .en_b   (direct_counter_en),
+    .addr_b (direct_offset[4:0]),
+    .dout_b (direct_counter[31:16])
+  );
+
+  // CLEAR
+  // A clear runs for one whole sweep from step 0. Each counter restarts at
+  // the increments taken at its own step. The first sweep after a board
+  // reset clears too.
+  always_ff @(posedge clk_dec or negedge rst_board_dec_n)
+    if (!rst_board_dec_n) board_clear <= 1'b1;
+    else if (enable && phase == 6'd63) board_clear <= 1'b0;
+
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n) begin
+      clearing       <= 1'b0;
+      clear_for_host <= 1'b0;
+    end else if (enable && phase == 6'd63) begin
+      clearing       <= clear_wait || board_clear;
+      clear_for_host <= clear_wait;
+    end else if (writing && step == 5'(COUNTERS - 1)) begin
+      clearing       <= 1'b0;
+      clear_for_host <= 1'b0;
+    end
+
+  // ERRORED-CELL CAPTURE
+  // A capture takes entry count mod 16. The metadata word is written after
+  // the last codeword word, so an entry whose metadata holds its own
+  // sequence number is complete.
+  logic        capturing;
+  logic        begin_capture;
+  logic        capture_write;
+  logic [3:0]  capture_entry;
+  logic [3:0]  write_entry;
+  logic [15:0] capture_info;
+  logic        meta_we;
+  logic [31:0] meta [16];
+  logic [3:0]  meta_entry;
+  logic [31:0] meta_word;
+  logic        ring_wait;
+  logic [9:0]  ring_offset;
+  logic        ring_fetch;
+  logic        capture_en;
+  logic [9:0]  capture_addr;
+  logic [31:0] capture_dout;            // error pattern in 31:16
+
+  assign begin_capture = enable && valid_q && start_q && (!fec_ok_q || nerr_q != 0);
+  assign capture_write = begin_capture || (enable && capturing && valid_q);
+  assign write_entry   = begin_capture ? capture_count[3:0] : capture_entry;
+  assign meta_we       = capture_write && index_q == 6'd62;
+
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n) begin
+      capturing     <= 1'b0;
+      capture_entry <= '0;
+      capture_info  <= '0;
+    end else if (begin_capture) begin
+      capturing     <= index_q != 6'd62;
+      capture_entry <= capture_count[3:0];
+      capture_info  <= {2'b00, viol_q, comma_q, hdr_ok_q, fec_ok_q, nerr_q};
+    end else if (!valid_q || index_q == 6'd62) begin
+      capturing <= 1'b0;
+    end
+
+  always_ff @(posedge clk_dec or negedge rst_board_dec_n)
+    if (!rst_board_dec_n)  capture_count <= '0;
+    else if (begin_capture) capture_count <= capture_count + 1'b1;
+
+  // sequence number of an entry is the count at its start
+  always_ff @(posedge clk_dec)
+    if (meta_we)
+      meta[write_entry] <= begin_capture
+                         ? {2'b00, viol_q, comma_q, hdr_ok_q, fec_ok_q, nerr_q, capture_count}
+                         : {capture_info, capture_count - 1'b1};
+
+  // The metadata read port follows the host request while clk_dec runs and
+  // the clk_mgmt direct address while it is in reset.
+  assign meta_entry  = run ? host_offset[9:6] : direct_offset[9:6];
+  assign meta_word   = meta[meta_entry];
+  assign direct_meta = meta_word;
+
+  always_comb begin
+    capture_en   = capture_write;
+    capture_addr = {write_entry, index_q};
+    if (!capture_write && enable && ring_wait) begin
+      capture_en   = 1'b1;
+      capture_addr = ring_offset;
+    end
+  end
+
+  mgmt_stats_ram #(.ADDR_BITS(10)) u_capture_raw (
+    .clk_a  (clk_dec),
+    .en_a   (capture_en),
+    .we_a   (capture_write),
+    .addr_a (capture_addr),
+    .din_a  (raw_q),
+    .dout_a (capture_dout[15:0]),
+    .clk_b  (clk_mgmt),
+    .en_b   (direct_capture_en),
+    .addr_b (direct_offset),
+    .dout_b (direct_capture[15:0])
+  );
+
+  mgmt_stats_ram #(.ADDR_BITS(10)) u_capture_error (
+    .clk_a  (clk_dec),
+    .en_a   (capture_en),
+    .we_a   (capture_write),
+    .addr_a (capture_addr),
+    .din_a  (error_q),
+    .dout_a (capture_dout[31:16]),
+    .clk_b  (clk_mgmt),
+    .en_b   (direct_capture_en),
+    .addr_b (direct_offset),
+    .dout_b (direct_capture[31:16])
+  );
+
+  // HOST REQUESTS
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n) begin
+      counter_wait  <= 1'b0;
+      counter_index <= '0;
+      clear_wait    <= 1'b0;
+      ring_wait     <= 1'b0;
+      ring_offset   <= '0;
+      ring_fetch    <= 1'b0;
+      host_done     <= 1'b0;
+      host_rdata    <= '0;
+    end else begin
+      host_done  <= 1'b0;
+      ring_fetch <= !capture_write && enable && ring_wait;
+
+      if (host_req) begin
+        case (host_op)
+          OP_COUNTER: begin
+            counter_wait  <= 1'b1;
+            counter_index <= host_offset[4:0];
+          end
+          OP_CLEAR: clear_wait <= 1'b1;
+          OP_RING: begin
+            ring_wait   <= 1'b1;
+            ring_offset <= host_offset;
+          end
+          OP_META: begin
+            host_done  <= 1'b1;
+            host_rdata <= meta_word;
+          end
+          default: begin
+            host_done  <= 1'b1;
+            host_rdata <= {16'd0, capture_count};
+          end
+        endcase
+      end
+
+      if (reading && step >= 5'(COUNTERS) && counter_wait) counter_wait <= 1'b0;
+      if (counter_fetch) begin
+        host_done  <= 1'b1;
+        host_rdata <= counter_dout;
+      end
+
+      if (enable && phase == 6'd63 && clear_wait) clear_wait <= 1'b0;
+      if (writing && step == 5'(COUNTERS - 1) && clear_for_host) begin
+        host_done  <= 1'b1;
+        host_rdata <= '0;
+      end
+
+      if (!capture_write && enable && ring_wait) ring_wait <= 1'b0;
+      if (ring_fetch) begin
+        host_done  <= 1'b1;
+        host_rdata <= capture_dout;
+      end
+    end
+
+endmodule

@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+import os
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+WORK = os.path.join(ROOT, "build", "mgmt", "mutants")
+
+# name, file, text, replacement
+MUTANTS = [
+    ("direct_read_while_running", "mgmt_stats.sv",
+     "          if (dec_in_reset) begin\n            if (op == OP_CLEAR) begin",
+     "          if (dec_in_reset || op == OP_COUNTER) begin\n            if (op == OP_CLEAR) begin"),
+    ("port_b_read_while_running", "mgmt_stats.sv",
+     "      direct_counter_en[n] = state == DISPATCH && dec_in_reset && op == OP_COUNTER",
+     "      direct_counter_en[n] = state == DISPATCH && op == OP_COUNTER"),
+    ("no_answer_reload", "mgmt_stats.sv",
+     "    else if (reload)       answer <= request_seen;\n", ""),
+    ("fabric_released_with_links", "mgmt_reset_ctrl.sv",
+     "  assign fabric_wanted = fault || state != RUN;",
+     "  assign fabric_wanted = link_wanted;"),
+    ("lock_alone_detects_loss", "mgmt_reset_ctrl.sv",
+     "  assign fault     = !ref_ok || !(&lock_ok);",
+     "  assign fault     = !(&lock_ok);"),
+    ("refusal_cleared_by_reads", "mgmt_regs.sv",
+     "else if (state == IDLE && bus_req && bus_we) last_status[2] <= 1'b0;",
+     "else if (state == IDLE && bus_req) last_status[2] <= 1'b0;"),
+    ("clear_misses_last_counter", "mgmt_stats_link.sv",
+     "    end else if (writing && step == 5'(COUNTERS - 1)) begin\n      clearing       <= 1'b0;",
+     "    end else if (writing && step == 5'(COUNTERS - 2)) begin\n      clearing       <= 1'b0;"),
+    ("link_bits_swapped", "mgmt_reset_ctrl.sv",
+     "      hold_link[0] <= link_wanted || host_hold[1]",
+     "      hold_link[0] <= link_wanted || host_hold[0]"),
+    ("soft_reset_clears_holds", "mgmt_regs.sv",
+     "  always_ff @(posedge clk or negedge rst_board_n)\n    if (!rst_board_n) begin\n      domain_hold <= '0;",
+     "  always_ff @(posedge clk or negedge rst_n)\n    if (!rst_n) begin\n      domain_hold <= '0;"),
+]
+
+# the port B mutant also needs the decision to take the direct path
+EXTRA = {
+    "port_b_read_while_running": ("mgmt_stats.sv",
+                                  "          if (dec_in_reset) begin\n            if (op == OP_CLEAR) begin",
+                                  "          if (dec_in_reset || op == OP_COUNTER) begin\n"
+                                  "            if (op == OP_CLEAR) begin"),
+}
+
+
+def run(mutant):
+    """Builds one mutant and runs the testbench on it."""
+    name, path, old, new = mutant
+    folder = os.path.join(WORK, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl", "mgmt"), os.path.join(folder, "rtl"))
+    edits = [(path, old, new)]
+    if name in EXTRA:
+        edits.append(EXTRA[name])
+    for file_name, text, replacement in edits:
+        target = os.path.join(folder, "rtl", file_name)
+        with open(target) as handle:
+            source = handle.read()
+        if source.count(text) != 1:
+            return name, "NOT APPLIED"
+        with open(target, "w") as handle:
+            handle.write(source.replace(text, replacement))
+    env = dict(os.environ, MGMT_RTL_DIR=os.path.join(folder, "rtl"), MGMT_QUICK="1",
+               MGMT_BUILD=os.path.join(folder, "sim"))
+    result = subprocess.run([os.path.join(ROOT, "tb", "unit", "mgmt", "run.sh")], env=env,
+                            capture_output=True, text=True)
+    with open(os.path.join(folder, "run.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    first = next((line.strip() for line in result.stdout.splitlines() if "FAIL" in line
+                  and "tb_mgmt_top:" not in line), "")
+    return name, ("caught: " + first[:110]) if result.returncode != 0 else "MISSED"
+
+
+def main():
+    """Runs every mutant, two at a time, and fails if one is missed."""
+    os.makedirs(WORK, exist_ok=True)
+    chosen = [m for m in MUTANTS if len(sys.argv) < 2 or m[0] in sys.argv[1:]]
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        outcomes = list(pool.map(run, chosen))
+    missed = 0
+    for name, outcome in outcomes:
+        print(f"{name:30s} {outcome}")
+        missed += not outcome.startswith("caught")
+    sys.exit(1 if missed else 0)
+
+
+if __name__ == "__main__":
+    main()

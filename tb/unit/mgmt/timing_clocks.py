@@ -1,0 +1,6 @@
+ctx.addClock("clk_mgmt", 33.3)
+ctx.addClock("clk_dec", 66.7)
+ctx.addClock("clk_sym", 133.3)
+ctx.addClock("clk_link_left", 166.7)
+ctx.addClock("clk_link_right", 166.7)
+ctx.addClock("ref_clk", 133.3)
