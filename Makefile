@@ -15,6 +15,7 @@ lint:
 lpf-check:
 	python3 scripts/gen_lpf.py --check
 	python3 scripts/gen_lpf.py --selftest
+	python3 scripts/mutants/check_flow.py
 
 model-test:
 	python3 -m unittest discover -s tests/model -t .

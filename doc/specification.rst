@@ -142,8 +142,12 @@ Each input pair passes through a DELAYF into an IDDRX2F. While a link is not
 live, its receiver trains each pair by sweeping the DELAYF from tap 0 to 127.
 At every tap it aligns to commas and counts violations over a fixed number of
 lane symbols. It then sets the tap to the middle of the widest run of taps
-with no violation. A pair that finds no clean tap repeats the sweep. Tap moves
-and counts cross between clk_link and clk_sym through a toggle handshake.
+with no violation. A pair that finds no clean tap repeats the sweep. The
+counts are kept in clk_sym beside the decoder, and only the tap commands
+cross to clk_link, through a toggle handshake. The training assumes that the
+input edges carry enough jitter to make the failing taps around each edge
+wider than one tap step. With ideal edges a single failing tap can fall
+between two measured taps and the sweep then looks clean everywhere.
 
 Word and lane alignment
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,7 +170,9 @@ else drops a framed link.
 
 * More than 34 violations within any 64 consecutive lane symbols. A static
   or dead input gives a violation on every symbol and trips this rule 35 lane
-  symbols (0.7 µs) after it starts.
+  symbols (0.7 µs) after the first bad symbol is decoded. With about 0.2 µs
+  of receive latency, loss is declared 0.9 µs after the input stops at the
+  pads.
 * Two consecutive cells, each with a missing comma on either lane, that were
   also uncorrectable. A slip of a whole symbol gives valid code groups but no
   commas and no decodable cells, and this rule catches it.
@@ -446,8 +452,8 @@ Link loss
 
 When a receiver declares its link lost, the link stops being live and its
 ring entries are invalidated in the same cycle. Detection takes at most
-0.7 µs and the fill starts within a few cycles, so every output fed by the
-link stops carrying its data within one slot. The receiver retrains by itself
+0.9 µs from the pads and the fill starts within a few cycles, so every output
+fed by the link stops carrying its data within one slot. The receiver retrains by itself
 and the link becomes live again at the first wrap for which its slot-0 cell is
 in the deskew buffer.
 
@@ -519,3 +525,69 @@ the update side in a cycle that each slot's update schedule leaves free, and
 the whole counter is read as one snapshot. While clk_dec is in reset nothing
 writes, so the host reads the counter RAM directly on its clk_mgmt port. A
 host read never meets a write to the same address from the other port.
+
+Model checking
+--------------
+
+The flip protocol and the pipeline that carries it out are checked with two
+Murphi models before and beside the RTL. ``make model`` builds both with
+rumur and runs them, and then runs each planted fault of the self-test,
+which the models must catch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - What it contains
+   * - flip protocol
+     - 3 links, 2 slots, epochs mod 4, two flips
+     - 367,262
+     - host shadow writes, arms and out-of-turn writes, ingress cards moving
+       to the new epoch, cells with the card's epoch, a stray epoch or a
+       failed check, link loss and retraining, fabric reset, both
+       synchronizers, the abstain rule and forwarding
+   * - commit pipeline
+     - 3 links, 2 slots, one flip and a stray epoch
+     - 6,809,731
+     - the stages of the commit and calendar-read pipeline cycle by cycle,
+       ring tags with their invalidation, live and lost registers, the
+       two-flop requested-page synchronizer with a possible one-edge miss,
+       and host arms, syncs and losses between any two cycles
+
+Both check ownership (a shadow write never lands in the active page or meets
+the calendar read), data (a forwarded cell's calendar was written for its
+epoch, no ring entry is sent twice, no cell of a link lost before the gather
+stage is sent, a cell carrying the active epoch is never discarded), order
+(forwarded epochs never go back) and progress (an arm that has reached
+clk_sym commits at the first slot 0 where every voting cell carries its
+epoch, and from every state a commit can still happen).
+
+What the models leave out:
+
+* Links are symmetric and every output forwards the link of the same
+  number. Calendar contents are reduced to the epoch they were written for.
+* Cell types are not modelled. A failed cell abstains, a good cell votes.
+* The protocol model takes each slot as one step. The pipeline model merges
+  the calendar read and select cycles 4 to 6, which change nothing the
+  properties look at, and takes cell events only after the decision stage,
+  because an event writes an entry that no stage of the same slot reads.
+* The slot timer is acquired from the start. Acquisition, the timer drop,
+  the clk_dec reset and the arrival offsets are covered by the core's unit
+  testbench, not by the models.
+
+Writing the models settled these points, which the sections above now
+state:
+
+* The host must wait for the fabric's echo of an arm before it releases the
+  ingress cards. Without it, a slot 0 whose cells all carry the new epoch can
+  pass before the arm reaches clk_sym (protocol model, planted fault caught).
+* The requested-page synchronizer in clk_sym is cleared only by the board
+  reset. Cleared by a fabric reset, it showed the fabric a flip back to the
+  old page, and cells of an old epoch were forwarded after newer ones.
+* A lost link may join at slot 0 only if it is not lost in the classify
+  cycle. The first pipeline model let a link lose and regain framing within
+  one cycle and join with a cell captured before the loss. Framing takes at
+  least four cells, so the model now lets a link come back only between
+  slots, and the top-level testbench loses a link in the tag cycle of slot 0.
