@@ -1,0 +1,1015 @@
+Clock crossings and I/O budgets
+===============================
+
+The element runs on the five clocks of the specification, with clk_edge and
+clk_link once per side, and the reference itself clocks a small divider in
+the reference monitor. The right PLL makes clk_sym, clk_dec and the right
+side's edge clock from one VCO, and the right CLKDIVF divides
+that edge clock into clk_link_right, so these four are phase-related. The
+left PLL takes its reference from the right one, so the left edge clock and
+clk_link_left are locked in frequency to clk_sym with a fixed but unknown
+phase. clk_mgmt comes from its own oscillator and ref_clk from the shelf, and
+both are unrelated to the fabric clocks.
+
+Every rising edge of clk_dec coincides with a rising edge of clk_sym. We call
+these the common edges and put them at t = 20k ns. ``dec_phase`` is set in
+the clk_sym cycles that begin on a common edge.
+
+Every crossing between these clocks has a mechanism that makes it safe and a
+bound on its routed delay that the mechanism needs. ``scripts/flow/crossings.py``
+checks those bounds on a routed design.
+
+Mechanisms
+----------
+
+Held data on the dec_phase edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clk_sym register that loads only at the end of a cycle with ``dec_phase``
+set changes at 20k + 10 ns, between two clk_dec edges. clk_dec takes it at
+20k + 20 ns and the register can change again at 20k + 30 ns, so the
+crossing has 10 ns of setup and 10 ns of hold. The same holds the other way.
+A clk_dec register changes just after a common edge, and a clk_sym register
+that loads only at the end of a ``dec_phase`` cycle takes it 10 ns later,
+10 ns before the next possible change. The routed delay from the launching
+flop to the capturing flop, setup included, must stay below 10 ns less the
+skew between the two clock nets.
+
+``dec_phase`` itself comes from a clk_dec toggle flop that clk_sym samples on
+its falling edge. The toggle changes on the common edges and the falling
+edges fall 5 ns either side of them, so the routed delay must stay below
+5 ns less the skew and the duty-cycle error of clk_sym.
+
+Synchronizers and handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A level or a toggle crosses through two flops of the receiving clock, and a
+toggle is compared with a third flop to make a pulse. We bound the path into
+the first flop by one period of the receiving clock. This keeps the bits of
+a synchronized vector within one sample of each other and keeps the
+latencies that the handshakes count on.
+
+Multi-bit data travels beside a toggle. The data is loaded on the same edge
+as the toggle, or earlier, and held until the far side answers. If the
+toggle is launched at t0, the first flop catches it on an edge e1 after t0,
+the second flop shows it from e1 + T and a register that loads on the
+toggle's arrival loads at e1 + 2T at the earliest. The data therefore has at
+least two receiving periods, and the bound on its routed delay is 2T.
+
+Short pulses that cross into a slower clock are first stretched. A clk_sym
+or clk_dec pulse is widened to 160 ns, four clk_mgmt periods, so the
+synchronizer sees it in at least three samples, and the alarm bit it sets is
+sticky.
+
+Gearbox rings
+~~~~~~~~~~~~~
+
+Each receiver and each transmitter has a ring between clk_link and clk_sym.
+The pointers start through a handshake of two-flop synchronizers and then
+move at the same rate, because the clocks are locked in frequency. The
+distance set at the start is what makes the data path safe, not the clock
+phase. The receive ring is read 70 to 90 ns after each entry is written and
+overwritten 160 ns after the write. The transmit ring is read 24 to 46 ns
+after each bit is written and overwritten 80 ns after the write. The routed
+delay of the ring data must therefore stay below 70 ns and 24 ns. Either
+side's reset stops both pointers, and the ring restarts from the handshake.
+
+Dual-clock block RAM
+~~~~~~~~~~~~~~~~~~~~
+
+Three kinds of DP16KD are written on one clock and read on another: the
+deskew rings, the calendar pages and the statistics RAMs. There is no timing
+path between the two ports. Each is safe because the protocol keeps a read
+away from a write to the same address, as the crossing list shows.
+
+Resets
+~~~~~~
+
+Every reset is asserted asynchronously and released through two flops of
+its own clock, four in the case of the clk_dec reset seen from clk_sym.
+Where a ring or a core block spans two clocks, the two resets are ANDed and
+the result is synchronized into each clock, so both sides leave reset on
+their own clocks. The AND of two flop outputs can show a short release only
+when one reset falls as the other rises, and a release that short cannot
+reach the second flop. We bound the path into the first flop
+like a synchronizer input.
+
+Assumed figures
+---------------
+
+The paths that nextpnr reports start at the clock-to-output of the
+launching flop and end at the setup of the capturing flop. They carry no
+clock skew between two global nets and no I/O buffer delay, and nextpnr
+checks no hold on this device. The bounds and budgets below carry the
+figures in this table instead. All of them are assumed, and none has been
+measured.
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Used in
+   * - Skew and jitter between clk_sym and clk_dec at any pair of flops
+     - 0.5 ns
+     - crossings on the dec_phase edges
+   * - Duty-cycle error of clk_sym at the falling edge
+     - 0.3 ns
+     - the dec_phase sample
+   * - LVCMOS33 input buffer delay
+     - 1.0 ns
+     - pins to clk_mgmt
+   * - LVCMOS33 output buffer delay, 8 mA, slow slew
+     - 2.0 ns
+     - clk_mgmt to pins
+   * - Far-end transmit jitter, peak to peak
+     - 250 ps
+     - LVDS receive
+   * - Cable and connector jitter, peak to peak
+     - 300 ps
+     - LVDS receive
+   * - Local edge clock jitter, peak to peak
+     - 100 ps
+     - LVDS receive
+   * - IDDRX2F setup plus hold at 250 MHz
+     - 640 ps
+     - LVDS receive
+   * - DELAYF tap at the slow corner
+     - 35 ps
+     - LVDS receive
+   * - Edge clock spread across one bank
+     - 50 ps
+     - LVDS transmit
+   * - Output buffer and package skew between two pairs
+     - 100 ps
+     - LVDS transmit
+   * - Board trace mismatch between the pairs of a link
+     - 100 ps
+     - LVDS transmit
+   * - Edge clock skew between the two banks of one side
+     - 200 ps
+     - IOLOGIC gearing in banks 3 and 7
+
+Crossings
+---------
+
+The table lists every crossing in the RTL. Each row covers all eight links
+and both sides where the block is repeated. We found them by reading the RTL
+and checked it once against a scan of the synthesized netlist that follows
+every input of a flop, RAM or IOLOGIC back to the flops, RAMs and pins that
+drive it. The scan found the same crossings and no others.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+   :widths: 10 10 22 14 32 12
+
+   * - Launch
+     - Capture
+     - Signals
+     - Mechanism
+     - Why it is safe
+     - Routed bound
+   * - clk_dec
+     - clk_sym
+     - ``event_toggle`` of core_deskew_write into ``toggle_sample`` of fabric_core
+     - toggle on the dec_phase edge
+     - The toggle flips just after a common edge and clk_sym samples it only
+       at the end of a ``dec_phase`` cycle, 10 ns later and 10 ns before the
+       next possible flip. Two more flops follow, so the event latency is
+       fixed.
+     - 9.5 ns
+   * - clk_dec
+     - clk_sym
+     - ``event_slot``, ``event_epoch``, ``event_data``, ``event_source`` into
+       ``in_wrap``, ``in_window``, ``expected_pos``, ``start_pos``, the tag
+       RAM, ``valid`` and ``start_slot``
+     - held data
+     - The fields load with the toggle and hold until the next cell. The
+       registers that sample them every cycle are used only in the event
+       cycle, three clk_sym cycles after the change, and the tag write comes
+       a cycle later still.
+     - 29.5 ns
+   * - clk_dec
+     - clk_sym
+     - ``frame_loss_toggle`` of fec_dec into rx_frame
+     - toggle, two flops and an edge detect
+     - The toggle flips at most once per two cells and is never reset, so a
+       decoder reset cannot look like an event.
+     - 10 ns
+   * - clk_dec
+     - clk_sym
+     - ``rst_dec_n`` into ``dec_ready`` of fabric_core
+     - reset, four flops
+     - The clk_dec reset clears ``dec_ready`` at once, and events, tags and
+       live links are held off until four clk_sym edges after the release.
+     - 10 ns
+   * - clk_dec
+     - clk_sym
+     - deskew DP16KD, port A written on clk_dec, port B read on clk_sym
+     - dual-clock RAM
+     - The last data word of a cell is written 17 clk_sym cycles before its
+       event, the read starts at least a cycle after the tag is valid, and
+       the next write of the entry belongs to slot s + 16.
+     - no timing path
+   * - clk_dec
+     - clk_sym falling
+     - ``dec_toggle`` into ``sampled_fall`` of dec_phase
+     - falling-edge sample
+     - The toggle changes on the common edges and the falling edges of
+       clk_sym are 5 ns either side.
+     - 4.2 ns
+   * - clk_sym
+     - clk_dec
+     - ``hold_word``, ``hold_valid`` of fec_dec into ``cap_word``,
+       ``cap_valid``
+     - held data on the dec_phase edge
+     - The holding register loads at the end of a ``dec_phase`` cycle and
+       clk_dec takes it 10 ns later with 10 ns of hold. While clk_dec is in
+       reset ``dec_phase`` is set in every cycle, so the first three captures
+       after the release are ignored.
+     - 9.5 ns
+   * - clk_sym
+     - clk_dec
+     - ``ev_strobe`` of fabric_core into ``event_q`` of mgmt_stats
+     - single-cycle path on common edges
+     - Not safe by the dec_phase rule. The strobe rises and falls on common
+       edges, so clk_dec takes it with 20 ns of setup and no hold margin
+       beyond the clock skew. See finding 1.
+     - 19.5 ns
+   * - clk_sym
+     - clk_dec
+     - ``ev_in_code``, ``ev_out_code``, ``ev_out_fill`` into ``in_code_q``,
+       ``out_code_q``, ``fill_q``
+     - held data
+     - The codes load in cycle 11 of the slot and hold for the whole slot.
+       They are used only with the strobe, at least 10 ns after they load.
+     - 9.5 ns
+   * - clk_sym
+     - clk_dec
+     - ``loss_toggle`` of mgmt_stats into ``u_loss``
+     - toggles, two flops and an edge detect
+     - One flip per loss pulse on each bit, and the bits are independent.
+     - 20 ns
+   * - clk_sym
+     - clk_link
+     - ``command_toggle`` of rx_train into ``command_meta`` of rx_tap_control
+     - toggle handshake
+     - The trainer waits until ``done_toggle`` comes back equal before it
+       sends a new command.
+     - 8 ns
+   * - clk_sym
+     - clk_link
+     - ``command_taps`` into ``target``
+     - held data
+     - The taps load with the toggle and stay until the command is done. They
+       are taken two clk_link cycles after the toggle is caught.
+     - 16 ns
+   * - clk_sym
+     - clk_link
+     - ``sym_ready`` of rx_ring, ``write_run`` of tx_gearbox
+     - two-flop synchronizer of a level
+     - Each is a start flag that only rises between resets.
+     - 8 ns
+   * - clk_sym
+     - clk_link
+     - transmit ring flops into ``gear_data``
+     - gearbox ring
+     - Every bit is read 24 to 46 ns after it is written and 34 ns or more
+       before it is overwritten.
+     - 24 ns
+   * - clk_sym
+     - clk_link
+     - ``rst_sym_n`` into the clk_link reset flops of rx_ring and tx_core
+     - reset, two flops
+     - Both resets are ANDed and released on each clock.
+     - 8 ns
+   * - clk_link
+     - clk_sym
+     - ``write_running`` of rx_ring, ``link_ready`` of tx_gearbox
+     - two-flop synchronizer of a level
+     - Start flags as above.
+     - 10 ns
+   * - clk_link
+     - clk_sym
+     - ``done_toggle`` of rx_tap_control into rx_train
+     - toggle handshake
+     - Returns the command toggle once both taps are reached.
+     - 10 ns
+   * - clk_link
+     - clk_sym
+     - receive ring, distributed RAM written on clk_link and read without a
+       clock into ``hold``
+     - gearbox ring
+     - Every entry is read 70 to 90 ns after it is written and 70 ns or more
+       before it is overwritten.
+     - 70 ns, no timing path in nextpnr
+   * - clk_link
+     - clk_sym
+     - ``rst_link_n`` into the clk_sym reset flops of rx_ring and tx_core
+     - reset, two flops
+     - As above.
+     - 10 ns
+   * - clk_link
+     - DELAYF
+     - ``delay_move``, ``delay_direction``, ``delay_loadn``
+     - register-driven control
+     - The DELAYF has no clock. ``delay_direction`` is set a cycle before
+       ``delay_move`` rises and held past its falling edge, on which the
+       line steps.
+     - none
+   * - clk_edge
+     - clk_link
+     - IDDRX2F and ODDRX2F gearing
+     - hard gearing in the IOLOGIC
+     - clk_link is the edge clock divided by the CLKDIVF, and the restart
+       sequence stops the edge clock while the divider is reset, so the
+       phase between the two is fixed at every start. In banks 3 and 7 the
+       edge clock and the divider input arrive over different wires.
+     - not timed
+   * - clk_mgmt
+     - clock primitives
+     - ``eclk_stop`` into ECLKSYNCB STOP, ``clkdiv_rst`` into CLKDIVF RST
+     - static control
+     - Each level holds for eight clk_mgmt cycles per step of the restart
+       sequence.
+     - none
+   * - clk_mgmt
+     - clk_sym
+     - ``requested_page`` into ``requested_sync``
+     - two-flop synchronizer of a level
+     - Changes only on an accepted arm. Both flops are cleared only by the
+       board reset.
+     - 10 ns
+   * - clk_mgmt
+     - clk_sym
+     - ``page_epochs`` into ``vote_match``, ``active_epoch``, ``epoch_ok``
+       and the header epochs
+     - held data
+     - The shadow epoch is written on the same edge as ``requested_page``
+       and is used only once clk_sym sees the flip armed, at least two
+       clk_sym periods after the first synchronizer flop caught it. The
+       active page's epoch never changes while it is active.
+     - 20 ns
+   * - clk_mgmt
+     - clk_sym
+     - ``query_toggle`` into ``query_sync``, ``request`` of the status mirror
+     - toggle handshake
+     - One query or snapshot in flight at a time.
+     - 10 ns
+   * - clk_mgmt
+     - clk_sym
+     - ``query_select`` into ``reply_data``
+     - held data
+     - Loads with the query toggle and is used two clk_sym periods after the
+       toggle is caught.
+     - 20 ns
+   * - clk_mgmt
+     - clk_sym
+     - ``hold_sym`` into the clk_sym reset synchronizer
+     - reset, two flops
+     - Held until clk_mgmt has seen the domain in reset.
+     - 10 ns
+   * - clk_mgmt
+     - clk_sym
+     - calendar DP16KD, port A on clk_mgmt, port B on clk_sym
+     - dual-clock RAM
+     - Port A writes only the page that clk_mgmt sees as shadow while it sees
+       no flip armed, and port B reads only the active page.
+     - no timing path
+   * - clk_sym
+     - clk_mgmt
+     - ``active_page``, ``settled``, ``rst_sym_n``, ``loss_toggle``
+     - two-flop synchronizers
+     - Single levels or independent toggles.
+     - 40 ns
+   * - clk_sym
+     - clk_mgmt
+     - ``cal_parity_error`` stretched to ``parity_level``
+     - stretched pulse
+     - 16 clk_sym cycles, 160 ns, into a sticky alarm.
+     - 40 ns
+   * - clk_sym
+     - clk_mgmt
+     - ``reply_toggle`` and ``reply_data``, ``answer`` and ``held`` of the
+       status mirror
+     - toggle with held data
+     - The data loads with the toggle and clk_mgmt copies it two periods
+       after the toggle is caught.
+     - 40 ns, 80 ns for the data
+   * - clk_dec
+     - clk_mgmt
+     - ``answer`` and ``response`` of mgmt_stats
+     - toggle with held data
+     - As above.
+     - 40 ns, 80 ns for the data
+   * - clk_dec
+     - clk_mgmt
+     - ``rst_dec_n``, ``uncorrectable`` stretched to 160 ns
+     - two-flop synchronizer, stretched pulse
+     - As above.
+     - 40 ns
+   * - clk_dec
+     - clk_mgmt
+     - counter and capture DP16KD, port A on clk_dec, port B on clk_mgmt
+     - dual-clock RAM
+     - Port B reads only while clk_mgmt sees clk_dec in reset. clk_dec writes
+       only after the allow flag, raised a cycle after the last such read,
+       has crossed into clk_dec.
+     - no timing path
+   * - clk_dec
+     - clk_mgmt
+     - ``capture_count`` read directly into ``bus_rdata``
+     - held data
+     - Read only while clk_mgmt sees clk_dec in reset. It changes only on a
+       capture, which waits for the allow flag.
+     - 40 ns
+   * - clk_dec
+     - clk_mgmt
+     - metadata RAM ``meta``, read address chosen by ``run``, into
+       ``bus_rdata``
+     - held data with a clk_dec select
+     - Not safe in one window. See finding 2.
+     - 40 ns
+   * - clk_mgmt
+     - clk_dec
+     - ``request`` and ``allow`` of mgmt_stats
+     - toggle handshake, two-flop synchronizer
+     - One request in flight. The allow flag is a level.
+     - 20 ns
+   * - clk_mgmt
+     - clk_dec
+     - ``op``, ``link``, ``offset`` into ``link_op``, ``link_req``,
+       ``link_offset`` and the metadata read address
+     - held data
+     - Loaded a clk_mgmt cycle before the toggle and held until the answer.
+     - 80 ns
+   * - clk_mgmt
+     - clk_dec
+     - ``hold_dec`` into the clk_dec reset synchronizer
+     - reset, two flops
+     - Held until clk_mgmt has seen the domain in reset and the counter
+       writes are stopped.
+     - 20 ns
+   * - clk_mgmt
+     - clk_link
+     - ``hold_link`` into each side's reset synchronizer
+     - reset, two flops
+     - Held until clk_mgmt has seen the domain in reset.
+     - 8 ns
+   * - clk_link
+     - clk_mgmt
+     - ``rst_link_n`` into ``u_in_reset``
+     - two-flop synchronizer
+     - A single level per side.
+     - 40 ns
+   * - ref_clk
+     - clk_mgmt
+     - bit 3 of the reference divider into ``u_sync_divider``
+     - two-flop synchronizer
+     - The bit changes every 80 ns, two clk_mgmt periods, so a running
+       reference can never show one value for eight samples.
+     - 40 ns
+   * - PLL
+     - clk_mgmt
+     - LOCK of both PLLs into ``u_sync_lock``
+     - two-flop synchronizer
+     - Levels.
+     - one clk_mgmt period
+   * - pins
+     - clk_mgmt
+     - ``qspi_sclk``, ``qspi_cs_n``, ``qspi_io``
+     - two-flop synchronizers
+     - The IO nibble is taken from the same sample that first shows SCLK
+       high. See the register port budget.
+     - 2.0 ns
+   * - pins
+     - all clocks
+     - ``board_rst_n`` into the board reset synchronizers of clk_mgmt,
+       clk_sym and clk_dec, and into the reference divider
+     - reset, two flops
+     - Asserted at once everywhere. The reference divider is released
+       without a synchronizer, which is harmless because the monitor looks
+       only for changes of its output.
+     - one period of the clock
+   * - clk_mgmt
+     - pins
+     - ``qspi_io`` drivers and enables, ``alarm_n``, ``ref_alarm_n``,
+       ``link_alarm_n``
+     - registered outputs
+     - Every output comes from a clk_mgmt flop, the enables through one
+       inverter.
+     - 4.0 ns for the QSPI pins
+
+Routed delay bounds
+-------------------
+
+The bound of a clock pair is the tightest bound of any crossing of that pair
+in the table above. nextpnr reports only the worst path of each pair, so the
+check compares that path with the tightest bound. A pass therefore covers
+every crossing of the pair, and a failure shows only that the worst path is
+too long for the tightest crossing, which may not be the crossing it belongs
+to. ``scripts/flow/crossings.py`` reads its bounds from this table and from
+nowhere else. A falling edge is written "(falling)" after the clock.
+"unclocked" stands for nextpnr's ``<async>``, which covers the pins and the
+inputs and outputs of hard blocks that have no clock, such as the PLL lock
+outputs and the ECLKSYNCB STOP input. The two edges of one clock are one
+domain, which nextpnr times against the clock's own constraint, so the
+check leaves paths between them to the Fmax check.
+
+.. list-table:: Routed delay bounds by clock pair
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Bound, ns
+     - Set by
+   * - clk_dec
+     - clk_sym
+     - 9.5
+     - event toggle on the dec_phase edge, 10 ns less the assumed skew
+   * - clk_dec
+     - clk_sym (falling)
+     - 4.2
+     - dec_phase sample, 5 ns less the assumed skew and duty-cycle error
+   * - clk_sym
+     - clk_dec
+     - 9.5
+     - decoder holding register, 10 ns less the assumed skew
+   * - clk_sym
+     - clk_link_left
+     - 8.0
+     - synchronizers and reset release, one clk_link period
+   * - clk_sym
+     - clk_link_right
+     - 8.0
+     - synchronizers and reset release, one clk_link period
+   * - clk_link_left
+     - clk_sym
+     - 10.0
+     - synchronizers and reset release, one clk_sym period
+   * - clk_link_right
+     - clk_sym
+     - 10.0
+     - synchronizers and reset release, one clk_sym period
+   * - clk_link_left
+     - clk_mgmt
+     - 40.0
+     - reset state synchronizer, one clk_mgmt period
+   * - clk_link_right
+     - clk_mgmt
+     - 40.0
+     - reset state synchronizer, one clk_mgmt period
+   * - clk_mgmt
+     - clk_link_left
+     - 8.0
+     - reset release, one clk_link period
+   * - clk_mgmt
+     - clk_link_right
+     - 8.0
+     - reset release, one clk_link period
+   * - clk_sym
+     - clk_mgmt
+     - 40.0
+     - synchronizers, one clk_mgmt period
+   * - clk_mgmt
+     - clk_sym
+     - 10.0
+     - synchronizers and reset release, one clk_sym period
+   * - clk_dec
+     - clk_mgmt
+     - 40.0
+     - synchronizers, one clk_mgmt period
+   * - clk_mgmt
+     - clk_dec
+     - 20.0
+     - synchronizers and reset release, one clk_dec period
+   * - ref_clk
+     - clk_mgmt
+     - 40.0
+     - divider synchronizer, one clk_mgmt period
+   * - unclocked
+     - clk_mgmt
+     - 2.0
+     - register port input, 3 ns less the assumed input buffer, shared with
+       the board reset and the PLL lock outputs
+   * - unclocked
+     - clk_sym
+     - 10.0
+     - board reset synchronizer, one clk_sym period
+   * - unclocked
+     - clk_dec
+     - 20.0
+     - board reset synchronizer, one clk_dec period
+   * - unclocked
+     - ref_clk
+     - 10.0
+     - board reset of the reference divider, one ref_clk period
+   * - clk_mgmt
+     - unclocked
+     - 4.0
+     - register port output, 6 ns less the assumed output buffer, shared
+       with the alarms and the clock primitive controls
+
+Three kinds of crossing have no path that nextpnr times, so the check cannot
+see them: the receive ring, whose distributed RAM is read without a clock,
+the DP16KD ports, and the IOLOGIC gearing together with the clock primitive
+controls. The receive ring rests on its start arithmetic and on the receiver
+testbench's ring check, the RAMs on their protocols and the gearing on the
+restart order.
+
+Findings
+--------
+
+#. **The slot event strobe crosses on common edges.** In fabric_core,
+   ``ev_strobe`` is loaded at the end of a cycle with ``dec_phase`` clear,
+   so it rises on a common edge and falls on the next one. clk_dec takes it
+   in ``event_q`` of mgmt_stats with 20 ns of setup, but the fall is
+   launched on the same edge at which clk_dec takes the high level, so the
+   hold margin is the shortest clock-to-output and route delay less the skew
+   between clk_sym and clk_dec. nextpnr does not check hold, and the comment
+   in mgmt_stats assumes the strobe changes between clk_dec edges. A
+   simulation of fabric_core with dec_phase and clocks whose rising edges
+   meet every 20 ns showed both strobe edges on clk_dec rising edges. The
+   likely outcome of a skew near the path delay is one slot's events counted
+   twice or not at all, or a metastable ``event_q`` reaching the counters of
+   all eight links. Loading the strobe at the end of a ``dec_phase`` cycle,
+   as the decoder's holding register does, would give it the 10 ns on each
+   side. The drop during a clk_dec reset would then need another guard,
+   because ``dec_phase`` is set in every cycle during that reset.
+#. **The metadata read can use the wrong address as clk_dec leaves reset.**
+   In mgmt_stats_link the metadata RAM has one read port. Its address is
+   ``direct_offset`` from clk_mgmt while ``run`` is low and the clk_dec
+   request offset once ``run`` is high. ``run`` rises one clk_dec cycle after
+   ``rst_dec_n`` is released, but clk_mgmt sees clk_dec in reset for up to
+   about three more clk_mgmt cycles and keeps serving metadata reads on the
+   direct path. A read in that window returns another entry's word, or a
+   mixed word if the address changes as ``bus_rdata`` loads. The host's
+   sequence-number check catches another entry, but a mixed word can match
+   by chance. Choosing the address by the clk_mgmt view of the reset would
+   close the window.
+#. **The check cannot confirm the register port figures.** The budget uses
+   3 ns from pin to first flop and 6 ns from the read data flop to the pin,
+   buffers included. nextpnr reports only the worst path of each pair, and
+   the worst unclocked paths are the board reset, an alarm output or the
+   ECLKSYNCB STOP input, none of which has a timing need. The check
+   therefore fails on both unclocked pairs of every run so far. Per-pin
+   route delays from our own run do fit the budget, as the results below
+   show, but the flow does not produce them. Either the flow reports the
+   QSPI pins on their own, or the budget takes figures that also cover the
+   slowest unclocked path of each pair.
+#. **The reset of the dec_phase falling-edge flop is a half-cycle path.**
+   ``sampled_fall`` is cleared by ``rst_sym_n``, which is released on a
+   rising edge of clk_sym, so its recovery is checked at the next falling
+   edge, 5 ns later. In our run of the current RTL this path routed at
+   6.15 ns and set the clk_sym Fmax to 81.3 MHz, 1 / (2 × 6.15 ns). A late
+   release only delays ``dec_phase`` by a cycle after a clk_sym reset, when
+   nothing uses it yet, but it fails the clk_sym constraint. Leaving
+   ``sampled_fall`` without a reset, or releasing it on the falling edge,
+   would remove the path. The earlier seed 1 run did not report it.
+#. **The DELAYF tap at the fast corner is not published in the material we
+   have.** See the LVDS receive budget.
+
+LVDS receive
+------------
+
+Each input pair is sampled by an IDDRX2F on the 250 MHz edge clock, two bits
+per edge clock cycle, so the unit interval is 2 ns. The receiver trains each
+pair on its own by sweeping its DELAYF over 128 taps and sets the middle of
+the widest run of taps without a violation. Once the link is framed the tap
+stays put, so what the eye has left after training is the phase wander the
+link can take before its errors trip the loss rule and force a retrain.
+
+.. list-table:: Receive budget per pair
+   :header-rows: 1
+
+   * - Item
+     - ps
+     - Source
+   * - Unit interval
+     - 2,000
+     - 500 Mb/s
+   * - IDDRX2F setup plus hold
+     - 640
+     - assumed
+   * - Far-end transmit jitter
+     - 250
+     - assumed
+   * - Cable and connector jitter
+     - 300
+     - assumed
+   * - Local edge clock jitter
+     - 100
+     - assumed
+   * - Tap placement, one slow-corner tap each way
+     - 70
+     - assumed
+   * - Left for phase wander after training
+     - 640
+     - ±320 ps
+
+The 640 ps sampling window is the setup and hold of 0.32 ns each that the
+ECP5 and ECP5-5G High-Speed I/O Interface technical note (FPGA-TN-02035)
+gives for a centred GDDRX2 receive interface at 400 MHz. We assume it holds
+at 250 MHz. The clean run that the sweep finds is then about 2,000 − 650 −
+640 = 710 ps wide, some 20 to 28 taps.
+
+For the sweep to cover one whole unit interval, 128 taps must span 2 ns, so
+the tap must be at least 15.6 ps at the fast corner. That alone can leave the
+clean run split across the two ends of the sweep, and the widest piece may
+then be only half of it, which costs up to half of the wander margin. For
+the sweep to always hold one whole clean run it must span 2,000 + 710 ps,
+which needs at least 21.2 ps a tap. We found no vendor figure for the DELAYF
+step. LiteX (``litex/soc/cores/clock/lattice_ecp5.py``, class
+``ECP5DynamicDelay``) uses 25 ps a tap, a nominal value with no corner. At
+25 ps both conditions are met with 3.2 ns of range. The fast-corner step
+stays open until it is characterised or measured on a board.
+
+The sweep counts 1,024 lane symbols a tap, so it sees errors down to about
+one in 10,000 bits. Random jitter below that rate is not seen, and the
+assumed jitter figures must therefore be peak values at the target error
+rate, not the visible spread.
+
+The two lanes of a link may arrive up to 4 lane symbols (80 ns) apart, as
+the specification requires. Each lane finds its own word boundary, and the
+framer's delay lines absorb up to 7 lane symbols, which leaves 3 symbols of
+margin. Links may arrive up to 1.5 slots apart. A link 1.5 slots later than
+the acquiring link needs a read delay of at least 201 cycles, and fabric_top
+sets 247, above the 224 that the specification asks for. A link 1.5 slots
+early holds its cell for 247 + 192 = 439 cycles, about 3.4 slots, well inside
+the 16 entries of its ring and the 8-slot tag window.
+
+LVDS transmit
+-------------
+
+Each output pair is driven by an ODDRX2F on its bank's edge clock. The four
+pairs of a link sit in one bank, so both transmit pairs of a link take the
+same edge clock wire. Their skew is the edge clock spread across the bank,
+the buffer and package skew and the board mismatch, 250 ps with the assumed
+figures. The far end trains each pair alone and absorbs 80 ns of skew
+between the lanes, so this costs nothing. The two banks of a side receive
+the edge clock over different wires, and that skew is not characterised, but
+it only moves one link against another, which the far end's deskew absorbs.
+
+The data reaches the ODDRX2F from the transmit gearbox on clk_link, and
+nextpnr times that path. The phase between the edge clock and clk_link
+inside the IOLOGIC is set by the restart order and is not timed. Each CLKDIVF
+takes its input from one bank of its side (bank 2 on the right, bank 6 on the
+left), so in banks 3 and 7 the IOLOGIC sees its edge clock and clk_link over
+different wires, with the assumed 200 ps between them. We found no published
+limit for the skew that the IDDRX2F and ODDRX2F gearing accepts between its
+two clocks. We assume it is safe while the skew stays well below one edge
+clock period (4 ns), and this stays open until a board runs links 0, 1, 6
+and 7 at speed.
+
+The pads are held low while either domain is in reset, because the ODDRX2F
+reset follows ``rst_link_n`` and a clk_sym reset clears ``gear_data``.
+
+Register port
+-------------
+
+The QSPI port has its own budget in the management interface note, and its
+arithmetic holds. New read data reaches the host 3 + 3 × 40 + 6 + 1 = 130 ns
+after the falling edge at the device pin, and with 1 ns of board delay on
+SCLK and 10 ns of host setup the low phase must last 141 ns. The RTL matches
+the three clk_mgmt periods, because the read data register loads at the end
+of the cycle in which the second synchronizer flop first shows SCLK low. The
+pin timing table gives 130 ns as the valid time at the device pin, where the
+derivation gives 129 ns, so the table is 1 ns conservative.
+
+The figures under that arithmetic are not confirmed (finding 3). At a 45 %
+duty cycle the read side needs the input and output figures to add up to no
+more than 18 ns, twice the 9 ns of the budget, so it has room. The 45 ns hold
+figure of the write side grows one for one with the input figure. The host
+changes IO only after the next falling edge, at least 150 ns after the rising
+edge, so a larger hold figure costs the host nothing, but the published
+number has to follow the input figure. The two pin bounds of the table above
+are taken from the budget's figures and must change with them.
+
+Reference input
+---------------
+
+The 100 MHz reference enters on the dedicated input of the right PLL. The
+monitor takes it through its own DCCA into a divide-by-16 counter, whose
+bit 3 changes every 80 ns and is synchronized into clk_mgmt. If the last
+reference edge flips that bit, the synchronizer shows the flip at most
+80 ns later, the monitor clears ``ref_ok`` nine clk_mgmt edges after that,
+and the reset controller asserts the fabric resets on the next edge. The
+ODDRX2F resets are asynchronous, so the outputs are quiet at most 480 ns
+after the last reference edge, plus routing, against the 0.5 µs that the
+specification requires. The PLL lock outputs are synchronized the same way.
+
+Alarms and board reset
+----------------------
+
+``alarm_n``, ``ref_alarm_n`` and ``link_alarm_n`` come straight from
+clk_mgmt flops, so they never glitch, and they carry no timing requirement.
+``board_rst_n`` asserts every reset of the element at once and is released
+through a synchronizer in each clock. The board must keep it clean, because
+any low pulse resets the whole element.
+
+Checking the routed design
+--------------------------
+
+The check reads a nextpnr ``--report`` file, maps nextpnr's clock net names
+to the names above and compares the worst path of every pair of different
+clocks with the table. It drops ``$glbnet$`` and ``$TRELLIS_IO_IN`` from a
+net name, and takes ``mgmt_clk`` as clk_mgmt and ``ref_monitor_clk`` as
+ref_clk. It fails when the report has no ``critical_paths``, when a pair of
+the table is missing from the report, when the report has a pair that the
+table does not list, when a path exceeds its bound and when the report or the
+table cannot be read. ::
+
+   python3 scripts/flow/crossings.py build/flow/seed1/report.json
+   python3 scripts/flow/crossings.py --selftest
+
+The self-test runs the cases in ``tests/cases/crossings_*.json``, each of
+which must fail for the reason in its name and for no other. It then builds a
+report with every pair at half its bound, which must pass, and a copy of this
+note without the bounds table, which must fail.
+
+.. list-table:: Self-test cases
+   :header-rows: 1
+
+   * - File
+     - Planted fault
+   * - crossings_missing_section.json
+     - no ``critical_paths``
+   * - crossings_missing_pair.json
+     - ref_clk to clk_mgmt removed
+   * - crossings_unlisted_pair.json
+     - a path from clk_link_left to clk_link_right added
+   * - crossings_over_bound.json
+     - the dec_phase sample at 4.8 ns
+   * - crossings_unparsable.json
+     - the file ends in the middle of the JSON
+   * - crossings_unparsable_delay.json
+     - a segment delay given as text
+   * - crossings_unparsable_clock.json
+     - a clock name without an edge
+
+Results
+~~~~~~~
+
+We ran the check on two routed designs. The earlier one is the flow's seed 1
+run (``build/flow/seed1/report.json``) of an earlier RTL snapshot. The other
+is our own run of a later snapshot, synthesized with the flow's yosys command
+and placed and routed with nextpnr 0.11.1, seed 1, the static placer and the
+committed LPF. fabric_core, core_calendar and fabric_top have changed again
+since, and neither routed design has those changes. Both fail on the two unclocked pairs for the reason in
+finding 3, and on nothing else.
+
+.. list-table:: Worst routed path of every clock pair, ns
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Bound
+     - Earlier RTL
+     - Current RTL
+   * - clk_dec
+     - clk_sym
+     - 9.5
+     - 8.869
+     - 5.932
+   * - clk_dec
+     - clk_sym (falling)
+     - 4.2
+     - 1.202
+     - 0.764
+   * - clk_sym
+     - clk_dec
+     - 9.5
+     - 1.400
+     - 1.631
+   * - clk_sym
+     - clk_link_left
+     - 8.0
+     - 3.748
+     - 3.909
+   * - clk_sym
+     - clk_link_right
+     - 8.0
+     - 4.000
+     - 4.020
+   * - clk_link_left
+     - clk_sym
+     - 10.0
+     - 1.908
+     - 2.103
+   * - clk_link_right
+     - clk_sym
+     - 10.0
+     - 1.733
+     - 1.748
+   * - clk_link_left
+     - clk_mgmt
+     - 40.0
+     - 1.307
+     - 2.230
+   * - clk_link_right
+     - clk_mgmt
+     - 40.0
+     - 1.517
+     - 1.525
+   * - clk_mgmt
+     - clk_link_left
+     - 8.0
+     - 1.827
+     - 1.145
+   * - clk_mgmt
+     - clk_link_right
+     - 8.0
+     - 1.171
+     - 1.154
+   * - clk_sym
+     - clk_mgmt
+     - 40.0
+     - 2.144
+     - 2.811
+   * - clk_mgmt
+     - clk_sym
+     - 10.0
+     - 4.064
+     - 4.470
+   * - clk_dec
+     - clk_mgmt
+     - 40.0
+     - 7.924
+     - 8.631
+   * - clk_mgmt
+     - clk_dec
+     - 20.0
+     - 6.016
+     - 5.774
+   * - ref_clk
+     - clk_mgmt
+     - 40.0
+     - 1.007
+     - 0.918
+   * - unclocked
+     - clk_mgmt
+     - 2.0
+     - 5.706, over
+     - 3.029, over
+   * - unclocked
+     - clk_sym
+     - 10.0
+     - 5.355
+     - 4.274
+   * - unclocked
+     - clk_dec
+     - 20.0
+     - 4.927
+     - 4.217
+   * - unclocked
+     - ref_clk
+     - 10.0
+     - 5.235
+     - 3.819
+   * - clk_mgmt
+     - unclocked
+     - 4.0
+     - 4.461, over
+     - 6.441, over
+
+The tightest margin among the clock pairs is on clk_dec to clk_sym, 0.63 ns
+in the earlier run. That path runs from ``event_slot`` through the tag and
+acquisition logic, a held-data crossing with 29.5 ns of room, so the true
+margin is larger. The over-bound paths are the board reset into the
+clk_mgmt reset synchronizer (both runs), ``link_alarm_n`` (earlier run) and
+``eclk_stop`` to the left ECLKSYNCB (current run).
+
+Our run also wrote the route delay of every pin with a post-route script.
+The QSPI pins fit the budget with the assumed buffers.
+
+.. list-table:: QSPI route delays in the current run
+   :header-rows: 1
+
+   * - Path
+     - Route, ns
+     - With the assumed buffer and clock-to-output, ns
+     - Budget, ns
+   * - ``qspi_sclk``, ``qspi_cs_n``, ``qspi_io`` to the first flop
+     - 0.90 to 1.43
+     - 1.90 to 2.43
+     - 3
+   * - ``io_out`` flop to ``qspi_io``
+     - 1.41 to 1.62
+     - 3.81 to 4.02
+     - 6
+
+The SCLK and IO inputs differ by at most 0.53 ns, far inside the 10 ns of
+host setup. The enables pass through one inverter whose last route is 0.69
+to 0.92 ns. The same run misses the clk_sym and clk_link_left constraints
+(81.3 MHz and 119.7 MHz), which are outside this check. The clk_sym figure
+comes from the half-cycle path of finding 5.
+
+Not checked
+~~~~~~~~~~~
+
+* Hold, on any crossing, because nextpnr reports none for this device.
+* The receive ring, the DP16KD ports and the IOLOGIC gearing, which have no
+  timing path.
+* Every assumed figure in this note, none of which has been measured.
+* The DELAYF step at the fast corner and the gearing's tolerance of edge
+  clock skew in banks 3 and 7.
