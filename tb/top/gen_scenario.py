@@ -9,10 +9,12 @@ import sys
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from cellfabric import cell, code8b10b, fabric, inject, lane, receive  # noqa: E402
+from cellfabric import cell, code8b10b, counters, fabric, inject, lane, receive, rs  # noqa: E402
 
 LINKS = 8
 SLOT_NS = 1280
+CYCLE_NS = 10
+SYMBOL_NS = 20
 LANE_SYMBOLS = 64
 
 # QSPI timing, shared with the testbench
@@ -21,25 +23,62 @@ SCLK_HALF_NS = 167
 CS_GAP_NS = 250
 WRITE_NS = SCLK_HALF_NS + 16 * 2 * SCLK_HALF_NS + CS_GAP_NS
 READ_NS = SCLK_HALF_NS + 26 * 2 * SCLK_HALF_NS + CS_GAP_NS
+WRITE_RISE_NS = SCLK_HALF_NS + 15 * 2 * SCLK_HALF_NS    # CS_N low to the last data rise
+READ_RISE_NS = SCLK_HALF_NS + 7 * 2 * SCLK_HALF_NS      # CS_N low to the last address rise
+BUS_NS = 120                                            # pin synchronizer and decode
 
 # register map, word addresses
 REG_ID = 0x000000
 REG_STATUS = 0x000002
+REG_DOMAIN_RST = 0x000005
 REG_FLIP = 0x000010
+REG_TIMER = 0x000011
 REG_LINK_BASE = 0x000020
 REG_OFFSET_BASE = 0x000030
 SHADOW_BASE = 0x100000
+COUNTER_BASE = 0x300000
+COUNTER_CLEAR = 31
 ID_VALUE = 0x4354444D
 
 STATUS_READY = 0x00000007      # ref and both locks good, no domain in reset (under 0x7F)
 STATUS_RUNNING = 0xFFFF0080    # every link framed and live, timer acquired
 STATUS_ARMED = 0x00000100
 
-# host operations
-OP_WRITE, OP_READ, OP_POLL, OP_DEADLINE, OP_WRITE_CHECKED, OP_END, OP_SHOW = 1, 2, 3, 4, 5, 6, 7
+# DOMAIN_RST bits and the links and outputs behind each domain
+DOMAINS = {
+    "left": (1 << 0, range(0, 4)),
+    "right": (1 << 1, range(4, 8)),
+    "sym": (1 << 2, range(0, 8)),
+    "dec": (1 << 3, range(0, 8)),
+    "soft": (1 << 4, range(0)),
+}
 
-# checking modes
-MODE_EXACT, MODE_PRE, MODE_IDLE_ALLOWED, MODE_FILL_ALLOWED = 1, 2, 3, 4
+# host operations
+(OP_WRITE, OP_READ, OP_POLL, OP_DEADLINE, OP_WRITE_CHECKED, OP_END, OP_SHOW, OP_WAIT_UNTIL, OP_READ_ANY,
+ OP_WRITE_RETRY, OP_TIMER, OP_READ_REFUSED, OP_COUNTER) = range(1, 14)
+
+# checking modes, with the number of alternate cells in bits 7:4
+MODE_EXACT, MODE_PRE, MODE_CHOICE, MODE_CHOICE_FILL = 1, 2, 3, 4
+
+# line window flags
+WINDOW_UNSYNC, WINDOW_LINE, WINDOW_RESTART, WINDOW_REACQUIRE = 1, 2, 4, 8
+
+# ELEMENT TIMING
+# The timer is placed from the acquiring link, so every element event can be
+# put on the stream's time axis. The read delay puts each output cell 6 slots
+# after the acquiring link's cell, counted from its later lane, within the
+# latency window. TX_NS runs from the start of cycle 11 (tx_start) to the
+# first comma bit at the pad, and LOSS_NS from a static input to the cycle in
+# which the lost register is first set, 35 lane symbols and 215 ns of receive
+# pipeline. Both were measured against the core's slot timer in a debug run.
+READ_DELAY = 247
+TX_NS = 106
+LOSS_NS = 700 + 215
+RESTART_NS = 6000           # reference back to clk_sym released, LOCK_HOLD = 64 in the testbench
+RETRAIN_MIN_NS = 30000
+RETRAIN_MAX_NS = 110000
+DECIDE_CYCLE = 9
+MARGIN_NS = 60
 
 
 def source_of(link):
@@ -58,8 +97,11 @@ def parse_slots(text, slots):
 
 def calendar_entry(page, slot, output):
     """Entry of one page description, or 0 for a disabled entry."""
-    if slot not in page["enabled"]:
+    if slot not in page["enabled"] or output not in page["outputs"]:
         return 0
+    if "map" in page:
+        link = page["map"][output]
+        return 0 if link is None else fabric.make_entry(link, source_of(link))
     index = slot * 8 + output
     if index % 23 == page.get("disable_phase", 5):
         return 0
@@ -68,6 +110,52 @@ def calendar_entry(page, slot, output):
     if index % 29 == page.get("mismatch_phase", 11):
         source ^= 0x800
     return fabric.make_entry(link, source)
+
+
+# TIMING
+
+class Timing:
+    """Element events on the stream's time axis, in ns.
+
+    Only a scenario that fixes its acquiring link can place events, because
+    the slot timer follows that link's arrival.
+    """
+
+    def __init__(self, stream_start, pair_delay, acquiring):
+        self.start = stream_start
+        self.pair_delay = pair_delay
+        self.acquiring = acquiring
+
+    def arrival(self, link, index, lane_index=0):
+        return self.start + index * SLOT_NS + self.pair_delay[2 * link + lane_index]
+
+    def done(self, link):
+        return max(self.pair_delay[2 * link], self.pair_delay[2 * link + 1])
+
+    def output(self, egress_index):
+        return self.start + egress_index * SLOT_NS + self.done(self.acquiring)
+
+    def cycle(self, index, cycle_number):
+        return self.output(index + fabric.LATENCY_SLOTS) - TX_NS - (11 - cycle_number) * CYCLE_NS
+
+    def event(self, link, index):
+        return (self.cycle(index, 0) - READ_DELAY * CYCLE_NS
+                + self.done(link) - self.done(self.acquiring))
+
+    def reads_after(self, time_ns, cycle_number=DECIDE_CYCLE):
+        """Read indices whose cycle comes after time_ns, with a second candidate near the edge."""
+        index = math.floor((time_ns - self.cycle(0, cycle_number)) / SLOT_NS) + 1
+        candidates = [index]
+        if self.cycle(index, cycle_number) - time_ns < MARGIN_NS:
+            candidates.append(index + 1)
+        if time_ns - self.cycle(index - 1, cycle_number) < MARGIN_NS:
+            candidates.insert(0, index - 1)
+        return candidates
+
+    def at(self, place, slots, base_wrap):
+        """Time of {"wrap", "slot", "cycle"}, wraps counted from a flip's wrap."""
+        index = (base_wrap + place["wrap"]) * slots + place.get("slot", 0)
+        return self.cycle(index, place.get("cycle", 0))
 
 
 # STIMULUS
@@ -81,8 +169,10 @@ class Stream:
         self.codes = [[[] for _ in range(2)] for _ in range(LINKS)]
         self.received = [[None] * total for _ in range(LINKS)]
         self.injected = []
+        self.beyond = []
         self.rng = random.Random(scenario["seed"])
         self.epochs = [[0] * total for _ in range(LINKS)]
+        self.headers = {}
         self.damage = {}
 
     def stamp_epochs(self, flips):
@@ -90,29 +180,63 @@ class Stream:
             for link in range(LINKS):
                 start = flip["wrap"] * self.slots
                 if link == flip.get("lagging_link"):
-                    start += self.slots
+                    start += flip.get("lag_wraps", 1) * self.slots
                 for index in range(start, self.total):
                     self.epochs[link][index] = flip["epoch"]
 
+    def override(self, first, last, cell_type, slot_offset):
+        """Idle or unsynchronized idle cells from an upstream stage, with its own slot numbers."""
+        for index in range(first, min(last, self.total)):
+            self.headers[index] = (cell_type, (index + slot_offset) % self.slots)
+
     def add_damage(self, link, index, kind, **details):
         self.damage.setdefault((link, index), []).append(dict(kind=kind, **details))
+
+    def header(self, link, index):
+        if index in self.headers:
+            cell_type, slot = self.headers[index]
+            return cell.Header(epoch=self.epochs[link][index], slot=slot, type=cell_type, source=0)
+        return cell.Header(epoch=self.epochs[link][index], slot=index % self.slots, type=cell.TYPE_DATA,
+                           source=source_of(link))
 
     def build(self):
         for link in range(LINKS):
             encoders = [lane.LaneEncoder(), lane.LaneEncoder()]
             decoders = [lane.LaneDecoder(), lane.LaneDecoder()]
             for index in range(self.total):
-                header = cell.Header(epoch=self.epochs[link][index], slot=index % self.slots,
-                                     type=cell.TYPE_DATA, source=source_of(link))
+                header = self.header(link, index)
+                # drawn for idle cells too, so that an override leaves the other payloads alone
                 payload = bytes(self.rng.randrange(256) for _ in range(cell.PAYLOAD_BYTES))
-                lanes = [encoder.encode(symbols)
-                         for encoder, symbols in zip(encoders, lane.stripe(cell.build_cell(header, payload)))]
-                for damage in self.damage.get((link, index), []):
+                if header.type != cell.TYPE_DATA:
+                    payload = cell.ZERO_PAYLOAD
+                symbols = cell.build_cell(header, payload)
+                damages = self.damage.get((link, index), [])
+                for damage in damages:
+                    if damage["kind"] == "miscorrect":
+                        symbols = self.miscorrect(symbols, damage)
+                    elif damage["kind"] == "beyond":
+                        positions = self.rng.sample(range(cell.CODEWORD_BYTES), damage["symbols"])
+                        symbols, _ = inject.symbol_errors(symbols, positions, self.rng)
+                lanes = [encoder.encode(part) for encoder, part in zip(encoders, lane.stripe(symbols))]
+                for damage in damages:
                     lanes = self.apply(lanes, damage)
                 for lane_index in range(2):
                     self.codes[link][lane_index].extend(lanes[lane_index])
                 decoded = [decoder.decode(codes) for decoder, codes in zip(decoders, lanes)]
                 self.received[link][index] = receive.receive_cell(*decoded)
+
+    def miscorrect(self, symbols, damage):
+        # Half of a weight-17 codeword plus one symbol moves the cell to within
+        # 8 symbols of another codeword, so the decoder corrects it there.
+        unit = bytearray(cell.DATA_BYTES)
+        unit[damage["byte"]] = damage["value"]
+        pattern = bytes(unit) + rs.encode(bytes(unit))
+        support = [position for position, value in enumerate(pattern) if value]
+        damaged = list(symbols)
+        for position in support[:9]:
+            byte, is_k = damaged[position + 2]
+            damaged[position + 2] = (byte ^ pattern[position], is_k)
+        return damaged
 
     def apply(self, lanes, damage):
         lanes = [list(codes) for codes in lanes]
@@ -125,6 +249,9 @@ class Stream:
                 lanes[lane_index] = inject.lane_burst(lanes[lane_index], start, damage["length"], self.rng)
         elif kind == "dead":
             lanes = [[0] * LANE_SYMBOLS, [0] * LANE_SYMBOLS]
+        elif kind == "stop":
+            first = damage["symbol"]
+            lanes = [codes[:first] + [0] * (LANE_SYMBOLS - first) for codes in lanes]
         elif kind == "uncorrectable":
             indices = self.rng.sample(range(1, LANE_SYMBOLS), 7)
             for lane_index in range(2):
@@ -154,7 +281,54 @@ def plan_errors(stream, errors, first, last):
             stream.injected.append((link, index, kind))
 
 
-# REFERENCE MODEL
+def plan_beyond(stream, beyond, first, last):
+    """Cells beyond the code's bound: uncorrectable ones and miscorrected ones."""
+    rng = random.Random(beyond["seed"])
+    chosen = set()
+    for kind, count in (("beyond", beyond["uncorrectable"]), ("miscorrect", beyond.get("miscorrected", 0))):
+        while count:
+            link = rng.choice(beyond["links"])
+            index = rng.randrange(first, last)
+            if (link, index) in chosen or (link, index) in stream.damage or index % stream.slots == 0:
+                continue
+            chosen.add((link, index))
+            if kind == "beyond":
+                stream.add_damage(link, index, kind, symbols=rng.randrange(9, 16))
+            else:
+                stream.add_damage(link, index, kind, byte=rng.randrange(5), value=rng.randrange(1, 256))
+            stream.beyond.append((link, index, kind))
+            count -= 1
+
+
+# DISTURBANCES
+
+class Disturbance:
+    """A loss or reset whose exact slot the model cannot know.
+
+    effect lists the candidate first read index that sees it, rejoin the
+    candidate wraps at which the links are live again (first index of the
+    wrap), and loose the indices where the undisturbed outcome is also
+    accepted.
+    """
+
+    def __init__(self, kind, links, effect, rejoin, loose, dead=(), skip=None, outputs=(), window=None):
+        self.kind = kind
+        self.links = set(links)
+        self.effect = effect
+        self.rejoin = rejoin
+        self.loose = loose
+        self.dead = set(dead)
+        self.skip = skip
+        self.outputs = set(outputs)
+        self.window = window
+
+
+def rejoin_wraps(first_ns, last_ns, timing, slots):
+    """Wraps whose slot 0 can be the first one read with the links back."""
+    first = math.ceil((first_ns - timing.cycle(0, 0)) / (slots * SLOT_NS))
+    last = math.ceil((last_ns - timing.cycle(0, 0)) / (slots * SLOT_NS))
+    return list(range(first, last + 1))
+
 
 def outage_span(outage, part):
     """Stream indices of one part of an outage.
@@ -176,19 +350,29 @@ def outage_span(outage, part):
     return range(first - reach, outage["rejoin_wrap"] * outage["slots"])
 
 
-def run_model(stream, flips, outages, view):
-    """Step the model over the stream. view picks how outages resolve.
+# REFERENCE MODEL
 
-    steady: the link is never declared lost. early: the loss takes effect on
-    the first cell that it can reach and the link rejoins as soon as its
-    cells are good again. late: the link stays down until the rejoin wrap.
+def run_view(stream, flips, outages, disturbances, view):
+    """Step the model over the stream under one way of resolving the disturbances.
+
+    steady: nothing is ever lost or reset, only static cells are missing.
+    early: an outage's loss takes effect on the first cell it can reach and
+    the link rejoins as soon as its cells are good again. (effect, rejoin):
+    every disturbance takes effect at that candidate read index and its links
+    are live again from that candidate wrap. Returns the slot results (None
+    while clk_sym is in reset), the commit indices and the reads after which
+    the timer was dropped.
     """
-    model = fabric.Fabric(slots=stream.slots)
+    slots = stream.slots
+    model = fabric.Fabric(slots=slots)
     results = []
+    commits = []
+    drops = []
     flip_number = 0
     pending = True
+    in_reset = False
     for index in range(stream.total):
-        if pending and flip_number < len(flips) and index >= 1:
+        if pending and flip_number < len(flips) and index >= 1 and not in_reset:
             flip = flips[flip_number]
             for slot, output, value in flip["writes"]:
                 if not model.write_shadow(slot, output, value):
@@ -209,18 +393,50 @@ def run_model(stream, flips, outages, view):
             lost[link] = lost[link] or index == span.start
             if index in span:
                 framed[link] = False
-        result = model.step(index % stream.slots, cells, framed=framed, lost=lost)
+        skip = False
+        for disturbance in disturbances:
+            for link in range(LINKS):
+                if (link, index) in disturbance.dead and view != "steady":
+                    cells[link] = None
+            if view in ("steady", "early"):
+                continue
+            if not disturbance.rejoin:
+                continue
+            effect = disturbance.effect[min(view[0], len(disturbance.effect) - 1)]
+            rejoin = disturbance.rejoin[min(view[1], len(disturbance.rejoin) - 1)] * slots
+            if disturbance.skip is not None and effect <= index < effect + disturbance.skip:
+                skip = True
+            if effect <= index < rejoin - 1 and disturbance.kind != "dec":
+                for link in disturbance.links:
+                    framed[link] = False
+                    lost[link] = lost[link] or index == effect
+            if index == effect and disturbance.kind == "dec":
+                model.dec_reset()
+        if skip:
+            if not in_reset:
+                model.sym_reset()
+                in_reset = True
+            results.append(None)
+            continue
+        if in_reset:
+            model.sym_release()
+            in_reset = False
+        if model.acquired:
+            slot = model.next_slot
+        else:
+            eligible = [c for link, c in enumerate(cells) if c is not None and framed[link] and c.hdr_ok
+                        and c.header.type in (cell.TYPE_DATA, cell.TYPE_IDLE)]
+            slot = eligible[0].header.slot if eligible else index % slots
+        acquired = model.acquired
+        result = model.step(slot, cells, framed=framed, lost=lost)
         results.append(result)
+        if acquired and not model.acquired:
+            drops.append(index)
         if result.committed:
-            flip = flips[flip_number]
-            if index != flip["commit_wrap"] * stream.slots:
-                raise SystemExit("model committed flip %d at cell %d, expected wrap %d"
-                                 % (flip_number, index, flip["commit_wrap"]))
+            commits.append(index)
             flip_number += 1
             pending = True
-    if flip_number != len(flips):
-        raise SystemExit("model committed %d of %d flips" % (flip_number, len(flips)))
-    return results
+    return results, commits, drops
 
 
 # HOST PROGRAM
@@ -231,18 +447,35 @@ class Host:
     def __init__(self, start_ns):
         self.operations = []
         self.time_ns = start_ns
+        self.refusing = []     # intervals in which clk_sym is in reset
 
     def add(self, operation, address=0, data=0, mask=0, argument=0):
-        self.operations.append((operation, address, data, mask, argument))
+        self.operations.append((operation, address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF, argument))
         if operation == OP_WRITE:
-            self.time_ns += WRITE_NS
-        elif operation in (OP_READ, OP_POLL):
+            self.time_ns += WRITE_NS - CS_GAP_NS + (argument or CS_GAP_NS)
+        elif operation in (OP_READ, OP_POLL, OP_READ_ANY, OP_TIMER, OP_READ_REFUSED, OP_COUNTER, OP_SHOW):
             self.time_ns += READ_NS
         elif operation == OP_WRITE_CHECKED:
+            self.time_ns += WRITE_NS + READ_NS
+        elif operation == OP_WRITE_RETRY:
+            for first, last in self.refusing:
+                if first <= self.time_ns + WRITE_RISE_NS < last:
+                    self.time_ns = last
             self.time_ns += WRITE_NS + READ_NS
 
     def wait_until(self, time_ns):
         self.time_ns = max(self.time_ns, time_ns)
+
+    def at(self, time_ns, what):
+        """Start the next transfer at an exact time, with room for a slow poll before it."""
+        if self.time_ns > time_ns - 2000:
+            raise SystemExit("host is busy until %.0f ns, too late for %s at %.0f ns" % (self.time_ns, what, time_ns))
+        self.add(OP_WAIT_UNTIL, data=round(time_ns))
+        self.time_ns = time_ns
+
+
+def counter_address(link, index):
+    return COUNTER_BASE | (link << 8) | index
 
 
 # MAIN
@@ -275,51 +508,134 @@ def main():
     if max(start_delay) - min(start_delay) > 1.5 * SLOT_NS:
         raise SystemExit("link skew exceeds 1.5 slots")
 
+    # The acquiring link is fixed by holding back real cells until every link
+    # is framed: the link whose cell completes first then takes the timer.
+    stream_start_ns = scenario.get("stream_start_ns", 2000)
+    acquiring = None
+    if "unsync_until" in scenario:
+        done = sorted((max(pair_delay[2 * link], pair_delay[2 * link + 1]), link) for link in range(LINKS))
+        if done[1][0] - done[0][0] < 40.0:
+            raise SystemExit("links %d and %d complete their cells within 40 ns, the acquiring link is not fixed"
+                             % (done[0][1], done[1][1]))
+        acquiring = done[0][1]
+        if acquiring != scenario.get("acquiring_link", acquiring):
+            raise SystemExit("link %d completes first, not link %d" % (acquiring, scenario["acquiring_link"]))
+    timing = Timing(stream_start_ns, pair_delay, acquiring if acquiring is not None else 0)
+
     # host program and flip wraps
-    pages = {name: dict(page, enabled=parse_slots(page["slots"], slots))
+    pages = {name: dict(page, enabled=parse_slots(page["slots"], slots),
+                        outputs=parse_slots(page.get("outputs", "0-7"), 8))
              for name, page in scenario["pages"].items()}
     flips = scenario["flips"]
     wrap_ns = slots * SLOT_NS
-    stream_start_ns = scenario.get("stream_start_ns", 2000)
     host = Host(HOST_START_NS)
     host.add(OP_READ, REG_ID, ID_VALUE, 0xFFFFFFFF)
     host.add(OP_POLL, REG_STATUS, STATUS_READY, 0x7F)
     shadow = {}
-    for number, flip in enumerate(flips):
-        page = pages[flip["page"]]
-        start_ns = host.time_ns
-        writes = []
-        for slot in range(slots):
-            for output in range(8):
-                value = calendar_entry(page, slot, output)
-                if shadow.get((number % 2, slot, output), 0) != value:
-                    writes.append((slot, output, value))
-                    shadow[(number % 2, slot, output)] = value
-        for slot, output, value in writes:
-            host.add(OP_WRITE, SHADOW_BASE | (slot << 3) | output, value)
-        host.add(OP_WRITE_CHECKED, REG_FLIP, 0x100 | flip["epoch"])
-        ready_ns = host.time_ns - stream_start_ns
-        if flip["wrap"] == "auto":
-            flip["wrap"] = math.ceil((ready_ns + 4 * SLOT_NS) / wrap_ns)
-        if flip["wrap"] * wrap_ns < ready_ns + 2 * SLOT_NS:
-            raise SystemExit("flip %d at wrap %d comes before the host can arm it" % (number, flip["wrap"]))
-        flip["writes"] = writes
-        flip["host_ns"] = (start_ns, host.time_ns)
-        flip["commit_wrap"] = flip["wrap"] + (1 if "lagging_link" in flip else 0)
-        host.add(OP_DEADLINE, argument=flip["wrap"] * slots - 2)
-        if number == 0:
-            host.add(OP_POLL, REG_STATUS, STATUS_RUNNING, STATUS_RUNNING, flip["wrap"] * slots - 2)
-        commit_index = flip["commit_wrap"] * slots
-        host.add(OP_POLL, REG_STATUS, 0, STATUS_ARMED, commit_index + slots // 2)
-        host.wait_until(stream_start_ns + (commit_index + fabric.LATENCY_SLOTS + 2) * SLOT_NS)
-        # FLIP reads {requested page, active page, armed, shadow epoch, active epoch} from bit 18 down
-        page = (number + 1) % 2
-        host.add(OP_READ, REG_FLIP, (page << 18) | (page << 17) | flip["epoch"], 0x700FF)
+    first_wrap = None
+    events = []
+    program = scenario.get("program", [step for number in range(len(flips))
+                                       for step in ({"flip": number}, {"commit": number})])
+    epochs = sorted({0} | {flip["epoch"] for flip in flips})
+
+    def place(where):
+        base = flips[where["flip"]]["wrap"] if "flip" in where else first_wrap
+        return timing.at(where, slots, base)
+
+    def retry(address, value):
+        host.add(OP_WRITE_RETRY, address, value, argument=2000)
+
+    for step in program:
+        if "flip" in step:
+            number = step["flip"]
+            flip = flips[number]
+            page = pages[flip["page"]]
+            start_ns = host.time_ns
+            writes = []
+            for slot in range(slots):
+                for output in range(8):
+                    value = calendar_entry(page, slot, output)
+                    if shadow.get((number % 2, slot, output), 0) != value:
+                        writes.append((slot, output, value))
+                        shadow[(number % 2, slot, output)] = value
+            for number_written, (slot, output, value) in enumerate(writes):
+                if flip.get("checked_writes"):
+                    retry(SHADOW_BASE | (slot << 3) | output, value)
+                    if flip.get("reads_between"):
+                        host.add(*OUTAGE_READS[number_written % len(OUTAGE_READS)])
+                else:
+                    host.add(OP_WRITE, SHADOW_BASE | (slot << 3) | output, value)
+            if flip.get("checked_writes"):
+                retry(REG_FLIP, 0x100 | flip["epoch"])
+            else:
+                host.add(OP_WRITE_CHECKED, REG_FLIP, 0x100 | flip["epoch"])
+            if flip.get("wait_for_echo"):
+                # M1 asks the host to wait until clk_sym has seen the arm, but
+                # REG_FLIP has no bit that shows it.
+                raise SystemExit("flip %d: REG_FLIP has no bit that echoes the arm from clk_sym" % number)
+            ready_ns = host.time_ns - stream_start_ns
+            if flip["wrap"] == "auto":
+                flip["wrap"] = math.ceil((ready_ns + 4 * SLOT_NS) / wrap_ns)
+            if flip["wrap"] * wrap_ns < ready_ns + 2 * SLOT_NS:
+                raise SystemExit("flip %d at wrap %d comes before the host can arm it" % (number, flip["wrap"]))
+            flip["writes"] = writes
+            flip["host_ns"] = (start_ns, host.time_ns)
+            flip["commit_wrap"] = flip["wrap"] + (flip.get("lag_wraps", 1) if "lagging_link" in flip else 0)
+            flip["commit_wrap"] += flip.get("commit_delay_wraps", 0)
+            host.add(OP_DEADLINE, argument=flip["wrap"] * slots - 2)
+            if first_wrap is None:
+                first_wrap = flip["wrap"]
+                host.add(OP_POLL, REG_STATUS, STATUS_RUNNING, STATUS_RUNNING, flip["wrap"] * slots - 2)
+                host.add(OP_TIMER, data=0, mask=acquiring if acquiring is not None else 8)
+        elif "commit" in step:
+            number = step["commit"]
+            flip = flips[number]
+            commit_index = flip["commit_wrap"] * slots
+            host.add(OP_POLL, REG_STATUS, 0, STATUS_ARMED, commit_index + slots // 2)
+            host.wait_until(stream_start_ns + (commit_index + fabric.LATENCY_SLOTS + 2) * SLOT_NS)
+            # FLIP reads {requested page, active page, armed, shadow epoch, active epoch} from bit 18 down
+            page = (number + 1) % 2
+            host.add(OP_READ, REG_FLIP, (page << 18) | (page << 17) | flip["epoch"], 0x700FF)
+        elif "read_flip" in step:
+            # {requested page, active page, armed} after the given flip was armed but not committed
+            number = step["read_flip"]
+            active = number % 2
+            expected = ((1 - active) << 18) | (active << 17) | (1 << 16) | (flips[number]["epoch"] << 8)
+            host.add(OP_READ, REG_FLIP, expected, 0x7FF00)
+        elif "wait" in step:
+            host.at(place(step["wait"]), "the wait")
+        elif "reset" in step or "ref_loss" in step:
+            event = dict(step)
+            event["time_ns"] = place(step["at"])
+            events.append(event)
+            if "ref_loss" in step:
+                event["release_ns"] = event["time_ns"] + event["ref_loss"] + RESTART_NS
+                host.refusing.append((event["time_ns"], event["release_ns"]))
+                if step.get("reads"):
+                    host_reads_through_outage(host, event)
+            else:
+                host_domain_reset(host, event)
+        elif "counters" in step:
+            counter_plan = dict(step["counters"])
+            counter_plan["clear_ns"] = []
+            for link in counter_plan["links"]:
+                counter_plan["clear_ns"].append(host.time_ns + WRITE_RISE_NS)
+                host.add(OP_WRITE, counter_address(link, COUNTER_CLEAR), 0)
+            scenario["_counters"] = counter_plan
+        elif "read_counters" in step:
+            scenario["_counters"]["read_from"] = len(host.operations)
+            scenario["_counters"]["read_ns"] = host.time_ns
+            for link in scenario["_counters"]["links"]:
+                for index in scenario["_counters"]["indices"]:
+                    host.add(OP_COUNTER, counter_address(link, index))
+        elif "timer" in step:
+            host.add(OP_TIMER, data=1, mask=step["timer"])
+        else:
+            raise SystemExit("unknown program step %r" % step)
     for link in range(LINKS):
         host.add(OP_SHOW, REG_LINK_BASE + link)
         host.add(OP_SHOW, REG_OFFSET_BASE + link)
     host.add(OP_END)
-    first_wrap = flips[0]["wrap"]
 
     # outages are placed in wraps counted from the first flip
     outages = scenario.get("outages", [])
@@ -328,46 +644,113 @@ def main():
         outage["from"] = (first_wrap + outage["wrap"]) * slots + outage["slot"]
         outage["rejoin_wrap"] = first_wrap + outage["wrap"] + outage["rejoin"]
 
+    # link stops placed at a cycle of a read slot
+    stops = []
+    for stop in scenario.get("stops", []):
+        stops.append(place_stop(stop, timing, slots, flips[stop["flip"]]["wrap"] if "flip" in stop else first_wrap))
+
+    for quiet in scenario.get("quiet_links", []):
+        for link in quiet["links"]:
+            stops.append(dict(link=link, index=quiet["from"], symbol=0, cells=quiet["cells"], fed=[],
+                              time_ns=timing.arrival(link, quiet["from"]), read=None, cycle=None))
+
+    disturbances = [disturbance_of(event, timing, slots) for event in events]
+    disturbances += [disturbance_of_stop(stop, timing, slots) for stop in stops]
+    for window in scenario.get("windows", []):
+        disturbances.append(Disturbance(
+            "window", [], [10 ** 9], [], range(0),
+            window=(sorted(parse_slots(window["outputs"], 8)), timing.output(window["from"]),
+                    timing.output(window["to"]), window["flags"])))
+
     last_wrap = max([flips[-1]["commit_wrap"] + scenario.get("wraps_after", 2)]
-                    + [outage["rejoin_wrap"] + 1 for outage in outages])
+                    + [outage["rejoin_wrap"] + 1 for outage in outages]
+                    + [disturbance.rejoin[-1] + 1 for disturbance in disturbances if disturbance.rejoin])
     check_last = last_wrap * slots
-    # the stream runs on past the last checked cell, so that its end cannot cut it short
-    total = check_last + 6
+    # the stream runs on past the last checked cell and the counter reads, so
+    # that its end cannot cut them short
+    total = max(check_last + 6, math.ceil((host.time_ns - stream_start_ns) / SLOT_NS) + 4)
 
     # stimulus
     stream = Stream(scenario, slots, total)
     stream.stamp_epochs(flips)
+    if "unsync_until" in scenario:
+        stream.override(0, scenario["unsync_until"], cell.TYPE_IDLE_UNSYNC, scenario.get("unsync_offset", 0))
+    for phase in scenario.get("upstream", []):
+        stream.override(phase["from"], phase["to"], phase["type"], phase["slot_offset"])
     if "errors" in scenario:
         plan_errors(stream, scenario["errors"], first_wrap * slots - 2 * slots, check_last)
+    if "beyond" in scenario:
+        beyond = scenario["beyond"]
+        plan_beyond(stream, beyond, (first_wrap + beyond["from_wrap"]) * slots, (first_wrap + beyond["to_wrap"]) * slots)
     for flip in flips:
         if "abstain_link" in flip:
             stream.add_damage(flip["abstain_link"], flip["commit_wrap"] * slots, "uncorrectable")
     for outage in outages:
         for index in outage_span(outage, "dead"):
             stream.add_damage(outage["link"], index, "dead")
+    for stop in stops:
+        stream.add_damage(stop["link"], stop["index"], "stop", symbol=stop["symbol"])
+        for index in range(stop["index"] + 1, stop["index"] + stop["cells"]):
+            stream.add_damage(stop["link"], index, "dead")
     stream.build()
     for link, index, kind in stream.injected:
         rx = stream.received[link][index]
         if not (rx.fec_ok and rx.hdr_ok):
             raise SystemExit("in-bound %s on link %d cell %d is not corrected by the model" % (kind, link, index))
+    for link, index, kind in stream.beyond:
+        rx = stream.received[link][index]
+        if rx.hdr_ok:
+            raise SystemExit("%s on link %d cell %d passes the header check in the model" % (kind, link, index))
+        if kind == "miscorrect" and not (rx.fec_ok and rx.nerr == 8):
+            raise SystemExit("miscorrection on link %d cell %d was not corrected to another codeword" % (link, index))
     for flip in flips:
         if "abstain_link" in flip:
             if stream.received[flip["abstain_link"]][flip["commit_wrap"] * slots].fec_ok:
                 raise SystemExit("abstaining cell is correctable")
+    for stop in stops:
+        for index in range(stop["index"], stop["index"] + stop["cells"]):
+            stream.received[stop["link"]][index] = None
 
-    # reference model, once for each way that an outage can resolve
-    views = {"steady": run_model(stream, flips, outages, "steady"),
-             "early": run_model(stream, flips, outages, "early"),
-             "late": run_model(stream, flips, outages, "late")}
+    # reference model, once for each way that the disturbances can resolve
+    effects = max([len(disturbance.effect) for disturbance in disturbances] + [1])
+    rejoins = max([len(disturbance.rejoin) for disturbance in disturbances] + [1])
+    views = {"steady": run_view(stream, flips, outages, disturbances, "steady")}
+    if outages:
+        views["early"] = run_view(stream, flips, outages, disturbances, "early")
+    for effect in range(effects):
+        for rejoin in range(rejoins):
+            views[(effect, rejoin)] = run_view(stream, flips, outages, disturbances, (effect, rejoin))
+    final = views[(effects - 1, rejoins - 1)]
+    for stop in stops:
+        for output in stop["fed"]:
+            for index in (stop["read"] - 1, stop["read"]):
+                egress = views["steady"][0][index].outputs[output]
+                if egress.link != stop["link"]:
+                    raise SystemExit("output %d does not carry link %d in read %d" % (output, stop["link"], index))
+    for number, flip in enumerate(flips):
+        if number >= len(final[1]) or final[1][number] != flip["commit_wrap"] * slots:
+            raise SystemExit("model commits flip %d at cells %s, expected wrap %d"
+                             % (number, final[1], flip["commit_wrap"]))
+    if len(final[1]) != len(flips):
+        raise SystemExit("model committed %d of %d flips" % (len(final[1]), len(flips)))
 
     # expected egress cells, output index n is stream index + 6
     first_exact = first_wrap * slots + fabric.LATENCY_SLOTS
     expect_count = check_last + 1
+    windows = [disturbance.window for disturbance in disturbances if disturbance.window is not None]
+
+    # A wrap without a live link drops the timer, which is then acquired again
+    # with a cut cell and unsynchronized idle cells in between.
+    drops = sorted({index for _, _, dropped in views.values() for index in dropped})
+    for index in drops:
+        windows.append((list(range(8)), timing.output(index + fabric.LATENCY_SLOTS),
+                        timing.output(index + 3 + fabric.LATENCY_SLOTS) + SLOT_NS / 2,
+                        WINDOW_UNSYNC | WINDOW_LINE | WINDOW_REACQUIRE))
     expect_words = []
     modes = []
     alternates = []
     data_cells = 0
-    windows = 0
+    choices = 0
     for egress_index in range(expect_count):
         index = egress_index - fabric.LATENCY_SLOTS
         for output in range(8):
@@ -375,29 +758,81 @@ def main():
                 expect_words.extend([0] * 64)
                 modes.append(MODE_PRE)
                 continue
-            outcomes = {name: results[index].outputs[output] for name, results in views.items()}
-            late = outcomes["late"]
-            if egress_index < first_exact:
-                expect_words.extend(cell.cell_words(late.symbols()))
-                modes.append(MODE_PRE)
-                continue
-            # Around an outage the cell may still be sent, cut short or replaced by idle.
-            cut = outcomes["steady"] if any(index in outage_span(outage, "cut") for outage in outages) else None
-            choices = [egress for egress in (cut, outcomes["early"]) if egress is not None]
-            carried = next((egress for egress in choices if egress.link is not None and egress != late), None)
-            if carried is None:
-                expect_words.extend(cell.cell_words(late.symbols()))
-                modes.append(MODE_EXACT)
-                data_cells += late.link is not None
-                continue
-            windows += 1
-            expect_words.extend(cell.cell_words(carried.symbols()))
-            modes.append(((len(alternates) // 64) << 4) | (MODE_FILL_ALLOWED if carried is cut else MODE_IDLE_ALLOWED))
-            alternates.extend(cell.cell_words(late.symbols()))
+            outcomes = []
 
+            def offer(results, data_only=False):
+                result = results[0][index]
+                if result is None or result.slot is None:
+                    return
+                egress = result.outputs[output]
+                if (all(egress.symbols() != other.symbols() for other in outcomes)
+                        and (egress.link is not None or not data_only)):
+                    outcomes.append(egress)
+
+            for name, results in views.items():
+                if name not in ("steady", "early"):
+                    offer(results)
+            # Around a disturbance a data cell may still leave, whole or cut short,
+            # but only the one that the undisturbed element would send.
+            if (any(index in outage_span(outage, "cut") for outage in outages)
+                    or any(index in disturbance.loose for disturbance in disturbances)):
+                offer(views["steady"], data_only=True)
+            if any(index in outage_span(outage, "early") or index in outage_span(outage, "down")
+                   for outage in outages):
+                offer(views["early"], data_only=True)
+            # A cell read before the loss may still be cut short by K30.7.
+            steady = views["steady"][0][index]
+            steady = steady.outputs[output] if steady is not None and steady.slot is not None else None
+            late = final[0][index]
+            late = late.outputs[output] if late is not None and late.slot is not None else None
+            fill = steady is not None and steady.link is not None and (
+                any(index in outage_span(outage, "cut") and steady.link == outage["link"] for outage in outages)
+                and (late is None or steady.symbols() != late.symbols())
+                or any(index in disturbance.loose and output in disturbance.outputs and steady.link in disturbance.links
+                       for disturbance in disturbances))
+            in_window = any(output in window[0] and window[1] <= timing.output(egress_index) <= window[2]
+                            for window in windows)
+            if in_window:
+                # the timer may already run again while no link is live
+                for results, _, _ in views.values():
+                    result = results[index]
+                    if result is not None:
+                        slot = result.slot if result.slot is not None else index % slots
+                        idle = fabric.EgressCell(cell.Header(result.outputs[output].header.epoch,
+                                                             (slot + fabric.LATENCY_SLOTS) % slots,
+                                                             cell.TYPE_IDLE, 0), cell.ZERO_PAYLOAD)
+                        if all(idle.symbols() != other.symbols() for other in outcomes):
+                            outcomes.append(idle)
+            primary = late
+            if primary is None and outcomes:
+                primary = outcomes[0]
+            if primary is None:
+                expect_words.extend(cell.cell_words(cell.idle_cell(0, 0, unsync=True)))
+                modes.append(MODE_PRE if egress_index < first_exact or in_window else MODE_CHOICE)
+                continue
+            others = [egress for egress in outcomes if egress.symbols() != primary.symbols()]
+            if len(others) > 15:
+                raise SystemExit("output %d index %d has %d outcomes" % (output, egress_index, len(others) + 1))
+            expect_words.extend(cell.cell_words(primary.symbols()))
+            if egress_index < first_exact and not others and not in_window:
+                modes.append(MODE_PRE)
+            elif not others and not fill and not in_window:
+                modes.append(MODE_EXACT)
+                data_cells += primary.link is not None
+            else:
+                choices += 1
+                modes.append(((len(alternates) // 64) << 8) | (len(others) << 4)
+                             | (MODE_CHOICE_FILL if fill else MODE_CHOICE))
+                for egress in others:
+                    alternates.extend(cell.cell_words(egress.symbols()))
+
+    # unsynchronized idle cells for every epoch and slot field
     unsync_base = len(alternates) // 64
-    for slot in range(slots):
-        alternates.extend(cell.cell_words(cell.idle_cell(0, slot, unsync=True)))
+    if unsync_base + len(epochs) * slots > 2048:
+        raise SystemExit("%d alternate cells, more than the testbench holds" % (unsync_base + len(epochs) * slots))
+    for epoch in epochs:
+        for slot in range(slots):
+            alternates.extend(cell.cell_words(cell.idle_cell(epoch, slot, unsync=True)))
 
     # FILES
     def write(name, values, digits):
@@ -412,6 +847,7 @@ def main():
     write("mode.hex", modes, 8)
     write("alternate.hex", alternates or [0], 4)
     write("host.hex", [word for operation in host.operations for word in operation], 8)
+    write("epochs.hex", epochs, 2)
 
     decode_table = []
     for rd_positive in (0, 1):
@@ -428,6 +864,29 @@ def main():
         pair_words += [round(pair_delay[pair] * 1000), drift, drift_period, rng.randrange(drift_period)]
     write("pairs.hex", pair_words, 8)
 
+    # line windows, quiet checks and loss checks, times in ns
+    window_words = []
+    for mask, first_ns, last_ns, flags in windows:
+        window_words += [sum(1 << output for output in mask), round(first_ns), round(last_ns), flags]
+    write("windows.hex", window_words or [0], 8)
+    quiet_words = []
+    for event in events:
+        for mask, first_ns, last_ns in event.get("quiet", []):
+            quiet_words += [sum(1 << output for output in mask), round(first_ns), round(last_ns)]
+    write("quiet.hex", quiet_words or [0], 8)
+    loss_words = []
+    for stop in stops:
+        if not stop["fed"]:
+            continue
+        # symbols where the first fill must begin, which shows the cycle the loss landed in
+        first, last = stop.get("fill_from", [2, 7] if stop.get("after_decision") else [0, 0])
+        loss_words += [sum(1 << output for output in stop["fed"]), round(stop["time_ns"]), stop.get("bound_ns", SLOT_NS),
+                       first | (last << 8)]
+    write("loss.hex", loss_words or [0], 8)
+
+    write("refstops.hex", [word for event in events if "ref_loss" in event
+                           for word in (round(event["time_ns"]), round(event["ref_loss"]))] or [0], 8)
+    tolerance = scenario.get("latency_window_ps", [-25000, 25000])
     config = [
         total,                                   # 0 stimulus cells per link
         expect_count,                            # 1 expected output indices
@@ -438,7 +897,7 @@ def main():
         round(max(start_delay) * 1000),          # 6 latest lane-0 delay, ps
         slot_bits,                               # 7
         unsync_base,                             # 8 first unsynchronized idle alternate
-        slots,                                   # 9 unsynchronized idle alternates
+        slots,                                   # 9 unsynchronized idle alternates per epoch
         scenario.get("mgmt_period_ps", 40001),   # 10
         scenario.get("ref_phase_ps", 3100),      # 11
         scenario.get("mgmt_phase_ps", 17300),    # 12
@@ -447,21 +906,210 @@ def main():
         drift,                                   # 15 drift amplitude, ps
         links.get("jitter_ps", 0),               # 16 edge jitter peak, ps
         scenario["seed"],                        # 17
+        round(timing.done(acquiring) * 1000) if acquiring is not None else 0xFFFFFFFF,  # 18 index reference
+        sum("ref_loss" in event for event in events),  # 19 reference outages
+        0,                                       # 20
+        len(windows),                            # 21
+        len(quiet_words) // 3,                   # 22
+        len(loss_words) // 4,                    # 23
+        tolerance[0] & 0xFFFFFFFF,               # 24 latency above 6 slots, lowest, ps
+        tolerance[1] & 0xFFFFFFFF,               # 25 and highest
+        scenario.get("restart_phase_ps", 9000),  # 26 phase move allowed after a restart, ps
+        len(epochs),                             # 27
     ]
     write("config.hex", config, 8)
+
+    # model counter prediction, between the clear and the read of each counter
+    if "_counters" in scenario:
+        write_counter_expectations(scenario["_counters"], stream, final, timing, host, slots)
+        write("host.hex", [word for operation in host.operations for word in operation], 8)
 
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write("slots per wrap %d, stream %d cells, exact from output index %d to %d\n"
                      % (slots, total, first_exact, check_last))
+        if acquiring is not None:
+            handle.write("acquiring link %d\n" % acquiring)
         for number, flip in enumerate(flips):
             handle.write("flip %d: epoch 0x%02x, page %s, %d writes, host %d to %d ns, stamped from wrap %d,"
                          " commit at wrap %d\n" % (number, flip["epoch"], flip["page"], len(flip["writes"]),
                                                    flip["host_ns"][0], flip["host_ns"][1], flip["wrap"],
                                                    flip["commit_wrap"]))
-        handle.write("in-bound errors injected: %d, data cells expected: %d, cells in windows: %d\n"
-                     % (len(stream.injected), data_cells, windows))
+        for event in events:
+            handle.write("%s at %.0f ns\n" % (event.get("reset", "reference loss"), event["time_ns"]))
+        for stop in stops:
+            handle.write("link %d static from %.0f ns (cell %d, lane symbol %d)" % (
+                stop["link"], stop["time_ns"], stop["index"], stop["symbol"]))
+            if stop["read"] is not None:
+                handle.write(", loss aimed at cycle %d of read %d" % (stop["cycle"], stop["read"]))
+            handle.write("\n")
+        for disturbance in disturbances:
+            if disturbance.rejoin:
+                handle.write("%s: effect at reads %s, rejoin at wraps %s\n"
+                             % (disturbance.kind, disturbance.effect, disturbance.rejoin))
+        handle.write("in-bound errors injected: %d, beyond the bound: %d, data cells expected: %d,"
+                     " cells with a choice: %d, model views: %d\n"
+                     % (len(stream.injected), len(stream.beyond), data_cells, choices, len(views)))
         handle.write("pair delays (ns): %s\n" % " ".join("%.3f" % value for value in pair_delay))
     print(open(os.path.join(args.out, "summary.txt")).read(), end="")
+
+
+# EVENTS
+
+def host_domain_reset(host, event):
+    """Hold one domain in reset, release it and access the port at once."""
+    bit, _ = DOMAINS[event["reset"]]
+    start = event["time_ns"] - WRITE_RISE_NS - BUS_NS
+    access = event.get("access", [])
+    before = event.get("before", [])
+    for operation in before:
+        host.add(*operation_of(operation))
+    host.at(start, "the %s reset" % event["reset"])
+    if event["reset"] == "soft":
+        host.add(OP_WRITE, REG_DOMAIN_RST, bit, argument=event.get("gap_ns", CS_GAP_NS))
+        event["release_ns"] = event["time_ns"]
+    else:
+        host.add(OP_WRITE, REG_DOMAIN_RST, bit)
+        for operation in event.get("during", []):
+            host.add(*operation_of(operation))
+        release = event["time_ns"] + event["hold_ns"]
+        host.at(release - WRITE_RISE_NS - BUS_NS, "the %s release" % event["reset"])
+        host.add(OP_WRITE, REG_DOMAIN_RST, 0, argument=event.get("gap_ns", CS_GAP_NS))
+        event["release_ns"] = release
+    for operation in access:
+        host.add(*operation_of(operation))
+
+
+def host_reads_through_outage(host, event):
+    """Registers of every kind are read before, during and after the reference outage."""
+    host.at(event["time_ns"] - 2 * READ_NS, "the reads through the reference outage")
+    number = 0
+    while host.time_ns < event["release_ns"] + event.get("read_after_ns", 20000):
+        host.add(*OUTAGE_READS[number % len(OUTAGE_READS)])
+        number += 1
+
+
+# ID must always read back, STATUS must always answer, and the others may be
+# refused with the error value while their domain is in reset.
+OUTAGE_READS = [
+    (OP_READ, REG_ID, ID_VALUE, 0xFFFFFFFF),
+    (OP_READ, REG_STATUS, 0, 0),
+    (OP_READ_ANY, COUNTER_BASE, 0, 0),
+    (OP_READ_ANY, REG_TIMER, 0, 0),
+    (OP_READ_ANY, REG_FLIP, 0, 0),
+]
+
+
+def operation_of(description):
+    """Host operation from a scenario's [name, address, data, mask, argument] list."""
+    names = {"read": OP_READ, "read_any": OP_READ_ANY, "refused": OP_READ_REFUSED, "write": OP_WRITE,
+             "write_checked": OP_WRITE_CHECKED, "show": OP_SHOW, "timer": OP_TIMER}
+    name, *rest = description
+    values = [int(value, 0) if isinstance(value, str) else value for value in rest]
+    return (names[name], *values)
+
+
+def disturbance_of(event, timing, slots):
+    """What a reset or reference outage does to the model and which checks it needs."""
+    start = event["time_ns"]
+    release = event["release_ns"]
+    kind = event.get("reset", "ref")
+    if kind == "soft":
+        return Disturbance("soft", [], [10 ** 9], [], range(0))
+    _, domain_links = DOMAINS.get(kind, DOMAINS["sym"])
+    outputs = list(domain_links) if kind in ("left", "right") else list(range(8))
+    if kind == "dec":
+        # live links leave at once, entries in the ring and cells decoded
+        # during the reset are gone, links rejoin at the first slot 0 whose
+        # cell is decoded after the release
+        effect = timing.reads_after(start, DECIDE_CYCLE - 1)
+        dead = set()
+        for link in range(LINKS):
+            for index in range(effect[0], effect[-1] + 4 * slots):
+                if timing.event(link, index) < release + 200:
+                    dead.add((link, index))
+        decoded = [math.ceil((release + 200 - timing.event(link, 0)) / SLOT_NS) for link in range(LINKS)]
+        rejoin = sorted({math.ceil(index / slots) for index in range(min(decoded) - 1, max(decoded) + 2)})
+        loose = range(effect[0] - 1, effect[-1] + 1)
+        return Disturbance("dec", range(LINKS), effect, rejoin, loose, dead=dead, outputs=range(8))
+    effect = timing.reads_after(start, DECIDE_CYCLE - 1)
+    rejoin = rejoin_wraps(release + RETRAIN_MIN_NS, release + RETRAIN_MAX_NS, timing, slots)
+    loose = range(effect[0] - fabric.LATENCY_SLOTS - 2, effect[-1] + 1)
+    skip = None
+    if kind in ("sym", "ref"):
+        skip = max(1, math.ceil((release - start) / SLOT_NS))
+    first_output = timing.output(effect[0] - 2 + fabric.LATENCY_SLOTS)
+    window = (outputs, first_output, timing.output(rejoin[-1] * slots + fabric.LATENCY_SLOTS) - SLOT_NS / 2,
+              WINDOW_UNSYNC | WINDOW_LINE | (WINDOW_RESTART if kind in ("left", "right") else WINDOW_REACQUIRE))
+    if kind in ("left", "right"):
+        # the other side's outputs see only the loss of these links
+        window = (outputs, window[1], window[2], window[3])
+    # the pads hold low until the host releases the domain or the reference returns
+    quiet_end = start + event["ref_loss"] if kind == "ref" else release - 200
+    event["quiet"] = [(outputs, start + SLOT_NS, quiet_end)] if quiet_end - start > SLOT_NS + 400 else []
+    return Disturbance(kind, domain_links, effect, rejoin, loose, skip=skip, outputs=outputs, window=window)
+
+
+def place_stop(stop, timing, slots, first_wrap):
+    """Stop a link's input so that its loss lands on a chosen cycle of a read slot."""
+    link = stop["link"]
+    read = (first_wrap + stop["wrap"]) * slots + stop["slot"]
+    target = timing.cycle(read, stop["cycle"]) - LOSS_NS
+    earlier_lane = min(timing.pair_delay[2 * link], timing.pair_delay[2 * link + 1])
+    position = (target - timing.start - earlier_lane) / SYMBOL_NS
+    index, symbol = divmod(round(position), LANE_SYMBOLS)
+    placed = dict(stop)
+    placed.update(index=index, symbol=symbol, read=read,
+                  time_ns=timing.start + index * SLOT_NS + earlier_lane + symbol * SYMBOL_NS,
+                  cells=stop.get("cells", 3), fed=stop["fed"])
+    return placed
+
+
+def disturbance_of_stop(stop, timing, slots):
+    loss = stop["time_ns"] + LOSS_NS
+    effect = timing.reads_after(loss, DECIDE_CYCLE - 1)
+    end = stop["time_ns"] + (stop["cells"] + 1) * SLOT_NS
+    rejoin = rejoin_wraps(end + RETRAIN_MIN_NS, end + RETRAIN_MAX_NS, timing, slots)
+    loose = range(effect[0] - fabric.LATENCY_SLOTS - 2, effect[-1] + 1)
+    return Disturbance("stop", [stop["link"]], effect, rejoin, loose, outputs=stop["fed"])
+
+
+def write_counter_expectations(plan, stream, final, timing, host, slots):
+    """Fill in the counter reads with the model's counts and the slack of the clear."""
+    results = final[0]
+    tolerance = plan.get("slack", 1)
+    operation = plan["read_from"]
+    for number, link in enumerate(plan["links"]):
+        clear_ns = plan["clear_ns"][number]
+        for index in plan["indices"]:
+            read_ns = plan["read_ns"] + (operation - plan["read_from"]) * READ_NS + READ_RISE_NS
+            low, high = counter_range(link, index, clear_ns, read_ns, stream, results, timing, slots, tolerance)
+            name, address, _, _, _ = host.operations[operation]
+            host.operations[operation] = (name, address, low, high, index)
+            operation += 1
+
+
+def counter_range(link, index, clear_ns, read_ns, stream, results, timing, slots, tolerance):
+    """Lowest and highest value of one counter when the clear and the read may each miss one update."""
+    per_cell = []
+    per_slot = []
+    for position in range(stream.total):
+        rx = stream.received[link][position]
+        model = counters.Counters()
+        if rx is not None:
+            model.cell(link, rx)
+        per_cell.append((timing.event(link, position), model.values[link][index]))
+        result = results[position]
+        model = counters.Counters()
+        if result is not None and result.slot is not None:
+            model.slot(result)
+        per_slot.append((timing.cycle(position, 13), model.values[link][index]))
+    events = per_cell if index < 8 else per_slot
+    inside = [value for when, value in events if clear_ns < when < read_ns]
+    edges = [value for when, value in events if abs(when - clear_ns) < tolerance * SLOT_NS
+             or abs(when - read_ns) < tolerance * SLOT_NS]
+    total = sum(inside)
+    uncertain = sum(edges)
+    return max(0, total - uncertain), total + uncertain
 
 
 if __name__ == "__main__":

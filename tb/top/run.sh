@@ -6,7 +6,8 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 SCENARIO=${1:?usage: tb/top/run.sh SCENARIO [PLANT]}
 PLANT=${2:-0}
-BUILD=$ROOT/build/tbtop
+BUILD=${TB_BUILD:-build/tbtop}
+[[ $BUILD = /* ]] || BUILD=$ROOT/$BUILD
 
 if [ -f "$SCENARIO" ]; then
   CASE=$SCENARIO
@@ -30,15 +31,25 @@ python3 "$ROOT/tb/top/gen_scenario.py" "$CASE" --out "$OUT" > "$OUT/gen.log" 2>&
   || { cat "$OUT/gen.log"; echo "FAIL: scenario generator"; exit 1; }
 
 # BUILD
-# One model serves every scenario, and concurrent runs take turns to update it.
+# One model serves every scenario. Concurrent runs take turns, and a run
+# rebuilds it only when a source is newer, so that no binary in use is relinked.
 SOURCES=$(sed "s|^|$ROOT/|" "$ROOT/rtl/files.f")
 VFLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4"
-flock "$BUILD/build.lock" verilator $VFLAGS --Mdir "$BUILD/obj" --top-module tb_top -GSLOT_BITS=5 \
-  "$ROOT/tb/top/tb_top.sv" $SOURCES "$ROOT"/sim/prims/*.v > "$OUT/build.log" 2>&1 \
+MODEL=$BUILD/obj/Vtb_top
+(
+  flock 9
+  if [ -x "$MODEL" ] && [ -z "$(find "$ROOT/tb/top/tb_top.sv" "$ROOT/rtl/files.f" $SOURCES "$ROOT"/sim/prims/*.v \
+                                  -newer "$MODEL")" ]; then
+    echo "model up to date"
+  else
+    verilator $VFLAGS --Mdir "$BUILD/obj" --top-module tb_top -GSLOT_BITS=5 \
+      "$ROOT/tb/top/tb_top.sv" $SOURCES "$ROOT"/sim/prims/*.v
+  fi
+) 9> "$BUILD/build.lock" > "$OUT/build.log" 2>&1 \
   || { grep -m 10 "%Error" "$OUT/build.log"; echo "FAIL: verilator build (see $OUT/build.log)"; exit 1; }
 
 # RUN
-timeout 3600 "$BUILD/obj/Vtb_top" +scenario="$OUT" +plant="$PLANT" > "$OUT/sim.log" 2>&1
+timeout 3600 "$MODEL" +scenario="$OUT" +plant="$PLANT" > "$OUT/sim.log" 2>&1
 status=$?
 grep -E "^(FAIL|PASS|host:|planted|output [0-7]:|cells|runts)" "$OUT/sim.log" | head -80
 if [ $status -ne 0 ]; then

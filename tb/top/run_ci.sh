@@ -3,41 +3,50 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD=$ROOT/build/tbtop
+BUILD=${TB_BUILD:-build/tbtop}
+[[ $BUILD = /* ]] || BUILD=$ROOT/$BUILD
+export TB_BUILD=$BUILD
 mkdir -p "$BUILD"
 
 # SCENARIOS
-# The runs share one Verilator model and go in parallel once it is built.
-declare -A pids
-for scenario in clean errors flip; do
-  "$ROOT/tb/top/run.sh" $scenario > "$BUILD/ci_$scenario.log" 2>&1 &
-  pids[$scenario]=$!
-done
+# Longest first, four at a time on the shared Verilator model. "flip 1" is
+# the planted fault: one bit of one expected cell is flipped, and the run
+# must report that cell.
+jobs=(clean flip ref_loss "flip 1" errors beyond flip_sym_reset loss_phase dec_reset latency)
 
-# PLANTED FAULT
-# One bit of one expected cell is flipped, and the run must report that cell.
-"$ROOT/tb/top/run.sh" flip 1 > "$BUILD/ci_plant.log" 2>&1 &
-plant_pid=$!
+running=0
+for job in "${jobs[@]}"; do
+  if [ $running -ge 4 ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+  log=$BUILD/ci_${job// /-plant}.log
+  ( "$ROOT/tb/top/run.sh" $job > "$log" 2>&1; echo $? > "$log.status" ) &
+  running=$((running + 1))
+done
+wait
 
 failures=0
-for scenario in clean errors flip; do
-  if wait ${pids[$scenario]}; then
-    echo "PASS: top-level scenario $scenario"
+for job in "${jobs[@]}"; do
+  [ "$job" = "flip 1" ] && continue
+  log=$BUILD/ci_$job.log
+  if [ "$(cat "$log.status" 2> /dev/null)" = 0 ]; then
+    echo "PASS: top-level scenario $job"
   else
-    echo "FAIL: top-level scenario $scenario (see $BUILD/ci_$scenario.log)"
-    grep "^FAIL" "$BUILD/ci_$scenario.log" | head -5
+    echo "FAIL: top-level scenario $job (see $log)"
+    grep "^FAIL" "$log" | head -5
     failures=$((failures + 1))
   fi
 done
 
-wait $plant_pid
-plant_status=$?
+# PLANTED FAULT
+plant_status=$(cat "$BUILD/ci_flip-plant1.log.status" 2> /dev/null)
 planted=$(grep -m1 "^planted fault" "$BUILD/flip-plant1/sim.log" 2> /dev/null | sed 's/.*at \(output [0-7]\), \(index [0-9]*\)/\1 \2/')
-if [ $plant_status -eq 0 ]; then
+if [ "$plant_status" = 0 ]; then
   echo "FAIL: planted fault passed unnoticed"
   failures=$((failures + 1))
 elif [ -z "$planted" ] || ! grep -q "^FAIL: .* $planted mode" "$BUILD/flip-plant1/sim.log"; then
-  echo "FAIL: planted fault run did not report the planted cell (see $BUILD/ci_plant.log)"
+  echo "FAIL: planted fault run did not report the planted cell (see $BUILD/ci_flip-plant1.log)"
   failures=$((failures + 1))
 else
   echo "PASS: planted fault caught at $planted"

@@ -8,6 +8,7 @@ module tb_top;
   parameter int LOCK_HOLD     = 64;
   parameter int MAX_CELLS     = 2048;   // stimulus cells per link
   parameter int MAX_EXPECT    = 2048;   // output indices
+  parameter int MAX_CHECKS    = 16;     // windows, quiet checks and loss checks of each kind
 
   localparam real SLOT_NS       = 1280.0;
   localparam real UI_NS         = 2.0;
@@ -18,10 +19,14 @@ module tb_top;
   localparam int  MAX_FAIL_LINES = 40;
 
   localparam int OP_WRITE = 1, OP_READ = 2, OP_POLL = 3, OP_DEADLINE = 4, OP_WRITE_CHECKED = 5, OP_END = 6,
-                 OP_SHOW = 7;
-  localparam int MODE_EXACT = 1, MODE_PRE = 2, MODE_IDLE_ALLOWED = 3, MODE_FILL_ALLOWED = 4;
+                 OP_SHOW = 7, OP_WAIT_UNTIL = 8, OP_READ_ANY = 9, OP_WRITE_RETRY = 10, OP_TIMER = 11,
+                 OP_READ_REFUSED = 12, OP_COUNTER = 13;
+  localparam int MODE_EXACT = 1, MODE_PRE = 2, MODE_CHOICE = 3, MODE_CHOICE_FILL = 4;
+  localparam int WINDOW_UNSYNC = 1, WINDOW_LINE = 2, WINDOW_RESTART = 4, WINDOW_REACQUIRE = 8;
   localparam logic [23:0] REG_LAST_STATUS = 24'h000007;
+  localparam logic [23:0] REG_TIMER       = 24'h000011;
   localparam logic [23:0] REG_LINK_BASE   = 24'h000020;
+  localparam logic [31:0] ERROR_VALUE     = 32'hDEAD_0BAD;
   localparam logic [11:0] SOURCE_LINK0    = 12'h5A0;
 
   // SCENARIO FILES
@@ -34,6 +39,11 @@ module tb_top;
   logic [15:0] alternates [MAX_EXPECT * 64];
   logic [11:0] decode_table [2048];
   logic [31:0] host_words [65536];
+  logic [31:0] window_words [MAX_CHECKS * 4];
+  logic [31:0] quiet_words [MAX_CHECKS * 3];
+  logic [31:0] loss_words [MAX_CHECKS * 4];
+  logic [7:0]  epoch_list [16];
+  logic [31:0] ref_words [MAX_CHECKS * 2];
   bit          loaded = 1'b0;
   int          planted_cell;
 
@@ -49,6 +59,16 @@ module tb_top;
   real latency_tolerance;
   real drift_amplitude;
   real end_time;
+  bit  reference_known;
+  real reference_delay;
+  int  ref_outages;
+  int  window_count;
+  int  quiet_count;
+  int  loss_count;
+  real latency_low;
+  real latency_high;
+  real restart_tolerance;
+  int  epoch_count;
 
   initial begin
     if (!$value$plusargs("scenario=%s", scenario_dir)) begin
@@ -63,6 +83,11 @@ module tb_top;
     $readmemh({scenario_dir, "/alternate.hex"}, alternates);
     $readmemh({scenario_dir, "/dec8b10b.hex"}, decode_table);
     $readmemh({scenario_dir, "/host.hex"}, host_words);
+    $readmemh({scenario_dir, "/windows.hex"}, window_words);
+    $readmemh({scenario_dir, "/quiet.hex"}, quiet_words);
+    $readmemh({scenario_dir, "/loss.hex"}, loss_words);
+    $readmemh({scenario_dir, "/epochs.hex"}, epoch_list);
+    $readmemh({scenario_dir, "/refstops.hex"}, ref_words);
     stream_cells      = config_words[0];
     expect_count      = config_words[1];
     first_exact       = config_words[2];
@@ -74,7 +99,18 @@ module tb_top;
     unsync_count      = config_words[9];
     latency_tolerance = config_words[13] / 1000.0;
     drift_amplitude   = config_words[15] / 1000.0;
-    if (config_words[7] != SLOT_BITS || stream_cells > MAX_CELLS || expect_count > MAX_EXPECT) begin
+    reference_known   = config_words[18] != 32'hFFFF_FFFF;
+    reference_delay   = config_words[18] / 1000.0;
+    ref_outages       = config_words[19];
+    window_count      = config_words[21];
+    quiet_count       = config_words[22];
+    loss_count        = config_words[23];
+    latency_low       = $signed(config_words[24]) / 1000.0;
+    latency_high      = $signed(config_words[25]) / 1000.0;
+    restart_tolerance = config_words[26] / 1000.0;
+    epoch_count       = config_words[27];
+    if (config_words[7] != SLOT_BITS || stream_cells > MAX_CELLS || expect_count > MAX_EXPECT
+        || window_count > MAX_CHECKS || quiet_count > MAX_CHECKS || loss_count > MAX_CHECKS || epoch_count > 16 || ref_outages > MAX_CHECKS) begin
       $display("FAIL: scenario does not fit this build (slot bits %0d, %0d cells, %0d outputs indices)",
                config_words[7], stream_cells, expect_count);
       $finish;
@@ -101,10 +137,20 @@ module tb_top;
   logic mgmt_clk    = 1'b0;
   logic board_rst_n = 1'b0;
 
+  // The reference holds its level through every scheduled outage.
+  function automatic bit ref_running(input real now);
+    for (int outage = 0; outage < ref_outages; outage++)
+      if (now >= ref_words[2 * outage] && now < ref_words[2 * outage] + ref_words[2 * outage + 1]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   initial begin
     wait (loaded);
     #(config_words[11] / 1000.0);
-    forever #5.0 ref_clk = ~ref_clk;
+    forever begin
+      #5.0;
+      if (ref_running($realtime)) ref_clk = ~ref_clk;
+    end
   end
 
   // 25 MHz from its own oscillator, a little off the reference
@@ -166,6 +212,25 @@ module tb_top;
     if (failures <= MAX_FAIL_LINES || always_show) $display("FAIL: %.0f ns %s", $realtime, message);
   endfunction
 
+  // LINE WINDOWS
+  // Around a reset or outage an output may go quiet, restart with
+  // unsynchronized idle cells and cut cells, and move its phase once.
+  function automatic bit in_window(input int out, input real now, input int flag);
+    for (int window = 0; window < window_count; window++)
+      if (window_words[4 * window][out] && (window_words[4 * window + 3] & flag) != 0
+          && now >= window_words[4 * window + 1] && now <= window_words[4 * window + 2])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int windows_passed(input int out, input real now);
+    int flags;
+    flags = 0;
+    for (int window = 0; window < window_count; window++)
+      if (window_words[4 * window][out] && now > window_words[4 * window + 2]) flags |= window_words[4 * window + 3];
+    return flags;
+  endfunction
+
   // INPUT PAIRS
   // Each pair sends its code groups at 500 Mb/s from its own static delay,
   // plus a slow triangle wander of a few ppm.
@@ -210,12 +275,23 @@ module tb_top;
     end
   end
 
+  // The acquiring link's cell has arrived when its later lane starts, because
+  // lane alignment holds the earlier lane back.
+  int acquiring [2] = '{-1, -1};
+
+  function automatic real acquired_arrival();
+    return pair_words[8 * acquiring[0]] > pair_words[8 * acquiring[0] + 4] ? pair_words[8 * acquiring[0]] / 1000.0
+                                                                          : pair_words[8 * acquiring[0] + 4] / 1000.0;
+  endfunction
+
   // OUTPUT CELLS
   // Lane cells from both pairs of an output meet here and are checked as one cell.
   logic [7:0] lane_bytes [16][64];
   logic       lane_k [16][64];
+  logic       lane_viol [16][64];
   real        lane_start [16];
   bit         lane_ready [16];
+  real        pad_edge [16];
 
   int  cells_seen = 0;
   int  cells_exact = 0;
@@ -224,26 +300,47 @@ module tb_top;
   int  unsync_cut [8];
   int  cells_ignored = 0;
   int  window_predicted = 0;
-  int  window_idle = 0;
+  int  window_other = 0;
   int  window_cut = 0;
   int  runts = 0;
   int  realigns = 0;
   int  violations = 0;
+  int  excused = 0;
   bit  seen [MAX_EXPECT * 8];
   bit  synced [8];
   real latency [8];
   real first_synced_time [8];
+  real phase_moved [8];
+  real last_phase [8];
+  bit  phase_failed [8];
 
-  function automatic int output_index(input int slot_field, input real start);
+  // first K30.7 or idle cell after each stopped input, per output
+  real stop_seen [MAX_CHECKS][8];
+  int  stop_symbol [MAX_CHECKS][8];
+
+  function automatic void note_stop_event(input int out, input real now, input int symbol);
+    for (int check = 0; check < loss_count; check++)
+      if (loss_words[4 * check][out] && now >= loss_words[4 * check + 1] && stop_seen[check][out] < 0.0) begin
+        stop_seen[check][out] = now;
+        stop_symbol[check][out] = symbol;
+      end
+  endfunction
+
+  function automatic int output_index(input int out, input int slot_field, input real start);
     int  wrap;
     real estimate;
+    if (synced[out]) return int'($floor((start - stream_start - latency[out]) / SLOT_NS + 0.5));
+    if (reference_known) return int'($floor((start - stream_start - reference_delay) / SLOT_NS + 0.5));
     wrap = 1 << SLOT_BITS;
     estimate = (start - stream_start - (delay_min + delay_max) / 2.0) / SLOT_NS;
     return slot_field + wrap * int'($floor((estimate - slot_field) / wrap + 0.5));
   endfunction
 
+  // fill_allowed accepts a tail of K30.7, cut_allowed a tail that the line
+  // cut with code violations when its transmitter stopped
   function automatic bit cell_matches(input logic [7:0] cell_bytes [128], input logic cell_k [128],
-                                 input int base, input bit from_alternates, input bit fill_allowed);
+                                 input int base, input bit from_alternates, input bit fill_allowed,
+                                 input bit cut_allowed = 1'b0, input logic cell_viol [128] = '{default: 1'b0});
     logic [15:0] word;
     for (int symbol = 0; symbol < 128; symbol++) begin
       word = from_alternates ? alternates[base + symbol / 2] : expected[base + symbol / 2];
@@ -252,8 +349,12 @@ module tb_top;
           if (!(cell_k[rest] && cell_bytes[rest] == 8'hFE)) return 1'b0;
         return 1'b1;
       end
-      if (cell_k[symbol] != (symbol < 2)) return 1'b0;
-      if (cell_bytes[symbol] != (symbol % 2 ? word[15:8] : word[7:0])) return 1'b0;
+      if (cell_k[symbol] != (symbol < 2) || cell_bytes[symbol] != (symbol % 2 ? word[15:8] : word[7:0])) begin
+        if (cut_allowed)
+          for (int rest = symbol; rest < symbol + 5 && rest < 128; rest++)
+            if (cell_viol[rest]) return 1'b1;
+        return 1'b0;
+      end
     end
     return 1'b1;
   endfunction
@@ -266,6 +367,12 @@ module tb_top;
       if (cell_k[symbol] != (symbol < 2) || cell_bytes[symbol] != (symbol % 2 ? word[15:8] : word[7:0]))
         return symbol;
     end
+    return -1;
+  endfunction
+
+  function automatic int first_fill(input logic [7:0] cell_bytes [128], input logic cell_k [128]);
+    for (int symbol = 2; symbol < 128; symbol++)
+      if (cell_k[symbol] && cell_bytes[symbol] == 8'hFE) return symbol;
     return -1;
   endfunction
 
@@ -283,15 +390,61 @@ module tb_top;
     return describe(cell_bytes);
   endfunction
 
+  function automatic int unsync_entry(input logic [7:0] epoch, input int slot_field);
+    for (int number = 0; number < epoch_count; number++)
+      if (epoch_list[number] == epoch && slot_field < unsync_count)
+        return (unsync_base + number * unsync_count + slot_field) * 64;
+    return -1;
+  endfunction
+
+  function automatic void check_unsync(input int out, input logic [7:0] cell_bytes [128],
+                                       input logic cell_k [128], input logic cell_viol [128], input real start);
+    int base;
+    bit windowed;
+    cells_unsync++;
+    windowed = in_window(out, start, WINDOW_UNSYNC);
+    if (synced[out] && !windowed) begin
+      fail($sformatf("output %0d: unsynchronized idle after synchronized cells", out));
+      return;
+    end
+    if (start > stream_start + first_exact * SLOT_NS && !windowed) begin
+      fail($sformatf("output %0d: unsynchronized idle while traffic is checked", out));
+      return;
+    end
+    base = unsync_entry(cell_bytes[2], {cell_bytes[3], cell_bytes[4][7:4]});
+    if (base < 0) begin
+      fail($sformatf("output %0d: unsynchronized idle with epoch %02x slot field %0d", out, cell_bytes[2],
+                     {cell_bytes[3], cell_bytes[4][7:4]}));
+      return;
+    end
+    if (cell_matches(cell_bytes, cell_k, base, 1'b1, 1'b0)) return;
+    if (in_window(out, start, WINDOW_LINE) && cell_matches(cell_bytes, cell_k, base, 1'b1, 1'b1, 1'b1, cell_viol))
+      return;
+    // the acquisition moves the slot timer and cuts the cell in progress with K30.7
+    if (cell_matches(cell_bytes, cell_k, base, 1'b1, 1'b1)) begin
+      unsync_cut[out]++;
+      if (unsync_cut[out] > 1) fail($sformatf("output %0d: second unsynchronized idle cut short", out));
+      return;
+    end
+    fail($sformatf("output %0d: malformed unsynchronized idle (%s), first difference at symbol %0d", out,
+                   describe(cell_bytes), first_difference(cell_bytes, cell_k, base, 1'b1)));
+  endfunction
+
   function automatic void check_cell(input int out, input logic [7:0] cell_bytes [128],
-                                     input logic cell_k [128], input real start);
+                                     input logic cell_k [128], input logic cell_viol [128], input real start);
     int  slot_field;
     int  index;
     int  entry;
     int  mode;
-    int  alternate;
+    int  choices;
+    int  base;
     real measured;
+    real allowed;
     bit  good;
+    bit  fill_allowed;
+    bit  cut_allowed;
+    int  passed;
+    real arrival;
     cells_seen++;
     slot_field = {cell_bytes[3], cell_bytes[4][7:4]};
 
@@ -301,35 +454,12 @@ module tb_top;
       return;
     end
 
-    // unsynchronized idle, before acquisition only
-    if (cell_bytes[4][3:0] == 4'd3) begin
-      cells_unsync++;
-      if (synced[out]) begin
-        fail($sformatf("output %0d: unsynchronized idle after synchronized cells", out));
-        return;
-      end
-      if (start > stream_start + first_exact * SLOT_NS) begin
-        fail($sformatf("output %0d: unsynchronized idle while traffic is checked", out));
-        return;
-      end
-      // the acquisition moves the slot timer and cuts the cell in progress with K30.7, once
-      if (slot_field < unsync_count
-          && !cell_matches(cell_bytes, cell_k, (unsync_base + slot_field) * 64, 1'b1, 1'b0)
-          && cell_matches(cell_bytes, cell_k, (unsync_base + slot_field) * 64, 1'b1, 1'b1)) begin
-        unsync_cut[out]++;
-        if (unsync_cut[out] > 1)
-          fail($sformatf("output %0d: second unsynchronized idle cut short", out));
-        return;
-      end
-      if (slot_field >= unsync_count)
-        fail($sformatf("output %0d: unsynchronized idle with slot field %0d", out, slot_field));
-      else if (!cell_matches(cell_bytes, cell_k, (unsync_base + slot_field) * 64, 1'b1, 1'b0))
-        fail($sformatf("output %0d: malformed unsynchronized idle (%s), first difference at symbol %0d", out,
-                       describe(cell_bytes), first_difference(cell_bytes, cell_k, (unsync_base + slot_field) * 64, 1'b1)));
+    if (cell_bytes[4][3:0] == 4'd3 && !cell_k[4]) begin
+      check_unsync(out, cell_bytes, cell_k, cell_viol, start);
       return;
     end
 
-    index = output_index(slot_field, start);
+    index = output_index(out, slot_field, start);
     if (index > check_last || index >= expect_count) begin
       cells_ignored++;
       return;
@@ -340,43 +470,74 @@ module tb_top;
     end
     entry = index * 8 + out;
     mode = modes[entry][3:0];
-    alternate = modes[entry][31:4];
+    choices = modes[entry][7:4];
+    base = modes[entry][31:8];
     if (seen[entry]) fail($sformatf("output %0d index %0d: second cell", out, index));
     seen[entry] = 1'b1;
 
-    // output phase stays where the timer put it
+    // The output phase stays where the timer put it. A transmitter restart may
+    // move it by the restart tolerance. After the timer is acquired again the
+    // receive rings and clocks may have restarted at another phase, so the
+    // latency from the first acquiring link is checked instead.
     measured = start - stream_start - index * SLOT_NS;
     if (!synced[out]) begin
       synced[out] = 1'b1;
       latency[out] = measured;
+      last_phase[out] = measured;
       first_synced_time[out] = start;
       if (measured < delay_min - latency_tolerance || measured > delay_max + latency_tolerance)
         fail($sformatf("output %0d: latency %.3f ns beyond 6 slots from any input (%.3f to %.3f)",
                        out, measured + 6 * SLOT_NS, delay_min + 6 * SLOT_NS, delay_max + 6 * SLOT_NS));
-    end else if (measured - latency[out] > 1.0 || latency[out] - measured > 1.0) begin
-      fail($sformatf("output %0d index %0d: output phase moved by %.3f ns", out, index,
-                     measured - latency[out]));
+    end else begin
+      if (measured - last_phase[out] > 1.0 || last_phase[out] - measured > 1.0)
+        $display("output %0d: phase steps by %.3f ns at index %0d, %.0f ns", out, measured - last_phase[out], index,
+                 start);
+      last_phase[out] = measured;
+      passed = windows_passed(out, start);
+      if (!in_window(out, start, WINDOW_RESTART | WINDOW_REACQUIRE)) begin
+        if (measured - latency[out] > phase_moved[out] || latency[out] - measured > phase_moved[out])
+          phase_moved[out] = measured > latency[out] ? measured - latency[out] : latency[out] - measured;
+        if ((passed & WINDOW_REACQUIRE) != 0 && acquiring[0] >= 0) begin
+          arrival = acquired_arrival();
+          if (measured - arrival < latency_low - drift_amplitude || measured - arrival > latency_high + drift_amplitude)
+            fail($sformatf("output %0d index %0d: latency %.3f ns from the acquiring link after the restart", out, index,
+                           measured - arrival + 6 * SLOT_NS), !phase_failed[out]);
+        end else begin
+          allowed = (passed & WINDOW_RESTART) != 0 ? restart_tolerance : 1.0;
+          if (measured - latency[out] > allowed || latency[out] - measured > allowed) begin
+            fail($sformatf("output %0d index %0d: output phase moved by %.3f ns", out, index,
+                           measured - latency[out]), !phase_failed[out]);
+            phase_failed[out] = 1'b1;
+          end
+        end
+      end
     end
 
+    cut_allowed = in_window(out, start, WINDOW_LINE);
+    fill_allowed = mode == MODE_CHOICE_FILL || cut_allowed;
     case (mode)
       MODE_EXACT, MODE_PRE: good = cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, 1'b0);
-      MODE_IDLE_ALLOWED, MODE_FILL_ALLOWED: begin
-        good = cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, mode == MODE_FILL_ALLOWED)
-            || cell_matches(cell_bytes, cell_k, alternate * 64, 1'b1, mode == MODE_FILL_ALLOWED);
+      MODE_CHOICE, MODE_CHOICE_FILL: begin
+        good = cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, fill_allowed, cut_allowed, cell_viol);
+        for (int choice = 0; choice < choices; choice++)
+          good = good || cell_matches(cell_bytes, cell_k, (base + choice) * 64, 1'b1, fill_allowed, cut_allowed,
+                                      cell_viol);
         if (cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, 1'b0)) window_predicted++;
-        else if (cell_matches(cell_bytes, cell_k, alternate * 64, 1'b1, 1'b0)) window_idle++;
-        else if (good) window_cut++;
+        else if (first_fill(cell_bytes, cell_k) >= 0) window_cut += good;
+        else window_other += good;
       end
-      default:              good = 1'b0;
+      default: good = 1'b0;
     endcase
     if (!good) begin
-      fail($sformatf("output %0d index %0d mode %0d: got %s, expected %s, first difference at symbol %0d",
+      fail($sformatf("output %0d index %0d mode %0d: got %s, expected %s%s, first difference at symbol %0d",
                      out, index, mode, describe(cell_bytes), describe_expected(entry * 64),
+                     choices ? $sformatf(" or one of %0d others", choices) : "",
                      first_difference(cell_bytes, cell_k, entry * 64, 1'b0)), index == planted_cell + 6);
       return;
     end
+    if (cell_bytes[4][3:0] == 4'd2 && !cell_k[4]) note_stop_event(out, start, -1);
     if (mode != MODE_PRE) cells_exact++;
-    if (cell_bytes[4][3:0] == 4'd1) cells_data++;
+    if (cell_bytes[4][3:0] == 4'd1 && !cell_k[4]) cells_data++;
   endfunction
 
   function automatic void lane_done(input int pair);
@@ -384,6 +545,7 @@ module tb_top;
     int         out;
     logic [7:0] cell_bytes [128];
     logic       cell_k [128];
+    logic       cell_viol [128];
     partner = pair ^ 1;
     out = pair / 2;
     lane_ready[pair] = 1'b1;
@@ -391,7 +553,7 @@ module tb_top;
     lane_ready[pair] = 1'b0;
     lane_ready[partner] = 1'b0;
     if (lane_start[pair] - lane_start[partner] > 40.0 || lane_start[partner] - lane_start[pair] > 40.0) begin
-      if (lane_start[pair] > stream_start + first_exact * SLOT_NS)
+      if (lane_start[pair] > stream_start + first_exact * SLOT_NS && !in_window(out, lane_start[pair], WINDOW_LINE))
         fail($sformatf("output %0d: lanes %.3f ns apart", out, lane_start[pair] - lane_start[partner]));
       lane_ready[pair] = 1'b1;
       return;
@@ -399,15 +561,21 @@ module tb_top;
     for (int symbol = 0; symbol < 128; symbol++) begin
       cell_bytes[symbol] = lane_bytes[out * 2 + symbol % 2][symbol / 2];
       cell_k[symbol] = lane_k[out * 2 + symbol % 2][symbol / 2];
+      cell_viol[symbol] = lane_viol[out * 2 + symbol % 2][symbol / 2];
     end
-    check_cell(out, cell_bytes, cell_k, lane_start[out * 2]);
+    check_cell(out, cell_bytes, cell_k, cell_viol, lane_start[out * 2]);
   endfunction
 
   for (genvar pair = 0; pair < 16; pair++) begin : g_output
     real  last_edge = -1.0;
     logic recovered;
 
-    always @(tx_pad[pair]) last_edge = $realtime;
+    // Both edges are named because a level-sensitive block on a bit-select is
+    // never woken again in our Verilator version.
+    always @(posedge tx_pad[pair] or negedge tx_pad[pair]) begin
+      last_edge = $realtime;
+      pad_edge[pair] = $realtime;
+    end
 
     // Sample in the middle of every bit on a grid set by the last transition.
     initial begin
@@ -441,7 +609,8 @@ module tb_top;
         if (window == 10'h17C || window == 10'h283) begin
           if (aligned && bit_count != 10) begin
             realigns++;
-            if ($realtime > checked_from) fail($sformatf("pair %0d: comma off the word boundary", pair));
+            if ($realtime > checked_from && !in_window(pair / 2, $realtime, WINDOW_LINE))
+              fail($sformatf("pair %0d: comma off the word boundary", pair));
           end
           aligned = 1'b1;
           bit_count = 10;
@@ -453,26 +622,60 @@ module tb_top;
           rd_positive = decoded[9];
           if (decoded[11] || decoded[10]) begin
             violations++;
-            if ($realtime > checked_from)
-              fail($sformatf("pair %0d: code group %03x is a %s", pair, window,
-                             decoded[11] ? "violation" : "disparity error"));
+            if ($realtime > checked_from) begin
+              if (in_window(pair / 2, $realtime, WINDOW_LINE)) excused++;
+              else fail($sformatf("pair %0d: code group %03x is a %s", pair, window,
+                                  decoded[11] ? "violation" : "disparity error"));
+            end
           end
           if (decoded[8] && decoded[7:0] == 8'hBC) begin
             if (in_cell && symbol_count != 64) begin
               runts++;
-              if ($realtime > checked_from) fail($sformatf("pair %0d: cell cut after %0d symbols", pair, symbol_count));
+              if ($realtime > checked_from) begin
+                if (in_window(pair / 2, $realtime, WINDOW_LINE)) excused++;
+                else fail($sformatf("pair %0d: cell cut after %0d symbols", pair, symbol_count));
+              end
             end
             in_cell = 1'b1;
             symbol_count = 0;
             lane_start[pair] = $realtime - 9.5 * UI_NS;
           end
+          if (decoded[8] && decoded[7:0] == 8'hFE && in_cell && symbol_count > 0)
+            note_stop_event(pair / 2, $realtime - 9.5 * UI_NS, 2 * symbol_count + pair % 2);
           if (in_cell && symbol_count < 64) begin
             lane_bytes[pair][symbol_count] = decoded[7:0];
             lane_k[pair][symbol_count] = decoded[8];
+            lane_viol[pair][symbol_count] = decoded[11] || decoded[10];
             symbol_count++;
             if (symbol_count == 64) lane_done(pair);
           end
         end
+      end
+    end
+  end
+
+  // QUIET OUTPUTS
+  // After a reset or a reference loss the affected pads must hold low.
+  for (genvar check = 0; check < MAX_CHECKS; check++) begin : g_quiet
+    initial begin
+      real from;
+      real ending;
+      wait (loaded);
+      if (check < quiet_count) begin
+        from  = quiet_words[3 * check + 1];
+        ending = quiet_words[3 * check + 2];
+        #(ending - $realtime);
+        for (int pair = 0; pair < 16; pair++)
+          if (quiet_words[3 * check][pair / 2]) begin
+            if (pad_edge[pair] > from)
+              fail($sformatf("pair %0d: toggled at %.0f ns, quiet expected from %.0f ns", pair, pad_edge[pair], from),
+                   1'b1);
+            else if (tx_pad[pair] !== 1'b0)
+              fail($sformatf("pair %0d: held at %b since %.0f ns, low expected", pair, tx_pad[pair], pad_edge[pair]),
+                   1'b1);
+          end
+        $display("quiet check %0d: outputs %02x held low from %.0f to %.0f ns", check, quiet_words[3 * check][7:0],
+                 from, ending);
       end
     end
   end
@@ -485,8 +688,9 @@ module tb_top;
   endtask
 
   task automatic transfer(input logic [7:0] command, input logic [23:0] address, input logic [31:0] data,
-                          output logic [31:0] read_data, output logic [7:0] status);
+                          output logic [31:0] read_data, output logic [7:0] status, input real gap = CS_GAP_NS);
     logic [39:0] response;
+    response = '0;
     qspi_cs_n = 1'b0;
     host_oe = 1'b1;
     for (int nibble = 1; nibble >= 0; nibble--) clock_out(command[4 * nibble +: 4]);
@@ -504,7 +708,7 @@ module tb_top;
     end
     host_oe = 1'b0;
     #(SCLK_HALF_NS) qspi_cs_n = 1'b1;
-    #(CS_GAP_NS);
+    #(gap);
     {read_data, status} = response;
   endtask
 
@@ -514,7 +718,7 @@ module tb_top;
       transfer(8'h0B, address, 32'h0, read_data, status);
       if (status[7]) return;
     end
-    fail($sformatf("host: read of %06x never ready", address));
+    fail($sformatf("host: read of %06x never ready", address), 1'b1);
   endtask
 
   function automatic real deadline(input int stream_index);
@@ -532,10 +736,12 @@ module tb_top;
     logic [31:0] mask;
     int          argument;
     int          writes;
+    int          refusals;
     real         write_end;
     wait (loaded);
     #(20000.0);
     writes = 0;
+    refusals = 0;
     for (int step = 0; step < config_words[14]; step++) begin
       operation = host_words[5 * step];
       address   = host_words[5 * step + 1][23:0];
@@ -545,7 +751,8 @@ module tb_top;
       case (operation)
         OP_WRITE: begin
           if (plant == 3 && writes == 0 && data[15]) data[12] = ~data[12];
-          transfer(8'h02, address, data, read_data, status);
+          transfer(8'h02, address, data, read_data, status, argument != 0 ? real'(argument) : CS_GAP_NS);
+          if (address == 24'h000005) $display("host: %.0f ns %08x written to %06x", $realtime, data, address);
           writes++;
         end
         OP_WRITE_CHECKED: begin
@@ -557,11 +764,46 @@ module tb_top;
             fail($sformatf("host: write %08x to %06x refused, last status %0x", data, address, read_data[2:0]),
                  1'b1);
         end
+        // repeat a write that was refused, as the host must while clk_sym is in reset
+        OP_WRITE_RETRY: begin
+          int attempt;
+          for (attempt = 0; attempt < 64; attempt++) begin
+            transfer(8'h02, address, data, read_data, status);
+            write_end = $realtime - CS_GAP_NS;
+            register_read(REG_LAST_STATUS, read_data, status);
+            if (read_data[2:0] == 3'd0 && !status[0]) break;
+            refusals++;
+            #(argument);
+          end
+          if (attempt == 64) fail($sformatf("host: write %08x to %06x refused 64 times", data, address), 1'b1);
+          else if (attempt > 0) $display("host: %.0f ns %08x written to %06x after %0d refusals", $realtime, data,
+                                         address, attempt);
+          writes++;
+        end
         OP_READ: begin
           register_read(address, read_data, status);
           if (status[0] || (read_data & mask) != (data & mask))
             fail($sformatf("host: read %06x gave %08x status %02x, expected %08x under %08x",
                            address, read_data, status, data, mask), 1'b1);
+          else if (address != 24'h000000)
+            $display("host: %.0f ns %06x reads %08x", $realtime, address, read_data);
+        end
+        // either the value or, while its domain is in reset, the error value
+        OP_READ_ANY: begin
+          register_read(address, read_data, status);
+          if (status[0] && read_data != ERROR_VALUE)
+            fail($sformatf("host: refused read of %06x gave %08x", address, read_data), 1'b1);
+          else if (!status[0] && (read_data & mask) != (data & mask))
+            fail($sformatf("host: read %06x gave %08x status %02x, expected %08x under %08x",
+                           address, read_data, status, data, mask), 1'b1);
+          $display("host: %.0f ns %06x reads %08x status %02x", $realtime, address, read_data, status);
+        end
+        OP_READ_REFUSED: begin
+          register_read(address, read_data, status);
+          if (!status[0] || read_data != ERROR_VALUE)
+            fail($sformatf("host: read %06x gave %08x status %02x, refusal expected", address, read_data, status),
+                 1'b1);
+          $display("host: %.0f ns %06x refused with %08x status %02x", $realtime, address, read_data, status);
         end
         OP_POLL: begin
           real limit;
@@ -585,6 +827,32 @@ module tb_top;
           if (write_end > deadline(argument))
             fail($sformatf("host: late by %.0f ns for stream cell %0d", write_end - deadline(argument), argument),
                  1'b1);
+        OP_WAIT_UNTIL:
+          if ($realtime > data) fail($sformatf("host: late by %.0f ns for a timed transfer", $realtime - data), 1'b1);
+          else #(data - $realtime);
+        // the acquiring link, for the latency check; mask names the link
+        // expected (0 to 7), any link (8) or any but the first one read (9)
+        OP_TIMER: begin
+          register_read(REG_TIMER, read_data, status);
+          $display("host: %.0f ns timer reads %08x status %02x", $realtime, read_data, status);
+          if (status[0] || !read_data[12]) begin
+            fail($sformatf("host: timer not acquired (%08x, status %02x)", read_data, status), 1'b1);
+          end else begin
+            acquiring[data[0]] = read_data[15:13];
+            if (mask < 8 && read_data[15:13] != mask)
+              fail($sformatf("host: timer acquired from link %0d, link %0d expected", read_data[15:13], mask), 1'b1);
+            if (mask == 9 && read_data[15:13] == acquiring[0])
+              fail($sformatf("host: timer acquired again from link %0d, another link expected", acquiring[0]), 1'b1);
+          end
+        end
+        OP_COUNTER: begin
+          register_read(address, read_data, status);
+          if (status[0] || read_data < data || read_data > mask)
+            fail($sformatf("host: counter %06x reads %0d status %02x, model gives %0d to %0d", address, read_data,
+                           status, data, mask), 1'b1);
+          else
+            $display("host: counter %06x reads %0d, model gives %0d to %0d", address, read_data, data, mask);
+        end
         OP_SHOW: begin
           register_read(address, read_data, status);
           $display("host: %06x reads %08x status %02x", address, read_data, status);
@@ -593,13 +861,21 @@ module tb_top;
         default: fail($sformatf("host: unknown operation %0d", operation));
       endcase
     end
-    $display("host: %0d calendar writes, program finished at %.0f ns", writes, $realtime);
+    $display("host: %0d calendar writes, %0d refused and repeated, program finished at %.0f ns", writes, refusals,
+             $realtime);
   end
 
   // END OF RUN
   initial begin
-    int missing;
+    int  missing;
+    real pin_latency;
+    real arrival;
     wait (loaded);
+    for (int check = 0; check < MAX_CHECKS; check++)
+      for (int out = 0; out < 8; out++) begin
+        stop_seen[check][out] = -1.0;
+        stop_symbol[check][out] = -2;
+      end
     #(end_time);
     fork
       wait (host_done);
@@ -614,15 +890,52 @@ module tb_top;
         end
     if (missing > 8) fail($sformatf("%0d expected cells never arrived", missing));
     if (!host_done) fail("host program did not finish", 1'b1);
-    for (int out = 0; out < 8; out++)
-      $display("output %0d: synchronized from %.0f ns, latency %.3f ns", out, first_synced_time[out],
-               latency[out] + 6 * SLOT_NS);
+
+    // Latency exactness: from the acquiring link's cell arrival to each
+    // output's lane 0 is 6 slots within the stated window.
+    if (acquiring[0] < 0) begin
+      fail("acquiring link never read", 1'b1);
+    end else begin
+      arrival = acquired_arrival();
+      for (int out = 0; out < 8; out++) begin
+        pin_latency = latency[out] - arrival;
+        $display("output %0d: synchronized from %.0f ns, latency %.3f ns from link %0d, phase moved up to %.3f ns",
+                 out, first_synced_time[out], pin_latency + 6 * SLOT_NS, acquiring[0], phase_moved[out]);
+        if (!synced[out] || pin_latency < latency_low - drift_amplitude || pin_latency > latency_high + drift_amplitude)
+          fail($sformatf("output %0d: latency %.3f ns from the acquiring link, %.3f to %.3f ns allowed", out,
+                         pin_latency + 6 * SLOT_NS, latency_low + 6 * SLOT_NS, latency_high + 6 * SLOT_NS), 1'b1);
+      end
+    end
+
+    // Link loss: every output fed by the stopped input carries K30.7 or an
+    // idle cell within the bound.
+    for (int check = 0; check < loss_count; check++)
+      for (int out = 0; out < 8; out++)
+        if (loss_words[4 * check][out]) begin
+          real stop;
+          stop = loss_words[4 * check + 1];
+          $display("stop %0d output %0d: input static from %.0f ns, first %s %.0f ns later", check, out, stop,
+                   stop_symbol[check][out] == -1 ? "idle cell" : $sformatf("K30.7 (symbol %0d)", stop_symbol[check][out]),
+                   stop_seen[check][out] - stop);
+          if (stop_seen[check][out] < 0.0)
+            fail($sformatf("stop %0d output %0d: no K30.7 or idle cell after the input stopped", check, out), 1'b1);
+          else if (stop_seen[check][out] - stop > loss_words[4 * check + 2])
+            fail($sformatf("stop %0d output %0d: first K30.7 or idle %.0f ns after the input stopped, %0d allowed",
+                           check, out, stop_seen[check][out] - stop, loss_words[4 * check + 2]), 1'b1);
+          else if (loss_words[4 * check + 3] != 0 && !(stop_symbol[check][out] >= loss_words[4 * check + 3][7:0]
+                                                       && stop_symbol[check][out] <= loss_words[4 * check + 3][15:8]))
+            fail($sformatf("stop %0d output %0d: the fill %s, symbols %0d to %0d expected from the cycle it was aimed at",
+                           check, out, stop_symbol[check][out] < 0 ? "never cut a forwarded cell"
+                           : $sformatf("began at symbol %0d", stop_symbol[check][out]),
+                           loss_words[4 * check + 3][7:0], loss_words[4 * check + 3][15:8]), 1'b1);
+        end
+
     $display("cells %0d, exactly checked %0d (data %0d), unsynchronized idle %0d, after the window %0d",
              cells_seen, cells_exact, cells_data, cells_unsync, cells_ignored);
-    $display("runts %0d, realignments %0d, code errors %0d, all before checking began unless failed above",
-             runts, realigns, violations);
-    $display("cells in windows: %0d as predicted, %0d idle, %0d cut short", window_predicted, window_idle,
-             window_cut);
+    $display("runts %0d, realignments %0d, code errors %0d, %0d of them excused in windows, the rest before checking began",
+             runts, realigns, violations, excused);
+    $display("cells with a choice: %0d as predicted, %0d other outcomes, %0d cut short", window_predicted,
+             window_other, window_cut);
     if (cells_exact == 0) fail("no cell was checked");
     if (failures == 0) $display("PASS: %s", scenario_dir);
     else $display("FAIL: %0d failures in %s", failures, scenario_dir);
