@@ -14,9 +14,9 @@ COUNTERS = [
     (2, "cells_uncorrectable", "cells the decoder could not correct"),
     (3, "bytes_corrected", "bytes corrected, summed over correctable cells"),
     (4, "header_failures", "correctable cells whose CRC or type failed"),
-    (5, "comma_misses", "cells with a missing comma on either lane"),
-    (6, "violations", "code violations and disparity errors, saturated at 127 per cell"),
-    (7, "cells_dropped", "incomplete cells dropped by the decoder"),
+    (5, "violations", "code violations and disparity errors, saturated at 127 per cell"),
+    (6, "cells_dropped", "incomplete cells dropped by the decoder"),
+    (7, "link_losses", "losses declared by the receiver"),
     (8, "forwarded", "input event 1, data cell forwarded"),
     (9, "idle_received", "input event 2, idle cell received"),
     (10, "discard_epoch", "input event 3, epoch differs from the active page's"),
@@ -25,10 +25,9 @@ COUNTERS = [
     (13, "missing_while_live", "input event 6, live link without a valid cell"),
     (14, "cells_not_live", "input event 7, cell present but link not live"),
     (15, "out_data", "output event 0, data cell sent"),
-    (16, "out_idle", "output events 1 to 7, idle cell sent"),
-    (17, "out_unsync_idle", "output event 8, unsynchronized idle sent"),
-    (18, "out_fills", "output cells cut short with K30.7"),
-    (19, "out_parity_errors", "output event 2, calendar parity error"),
+    (16, "out_idle", "output events 1 to 8, idle or unsynchronized idle cell sent"),
+    (17, "out_fills", "output cells cut short with K30.7"),
+    (18, "out_parity_errors", "output event 2, calendar parity error"),
 ]
 
 NAMES = [name for _, name, _ in COUNTERS]
@@ -65,13 +64,14 @@ class Counters:
             self._add(link, INDEX["bytes_corrected"], rx.nerr)
         if rx.fec_ok and not rx.hdr_ok:
             self._add(link, INDEX["header_failures"])
-        if rx.comma_miss:
-            self._add(link, INDEX["comma_misses"])
         if rx.violations:
             self._add(link, INDEX["violations"], rx.violations)
 
     def drop(self, link):
         self._add(link, INDEX["cells_dropped"])
+
+    def loss(self, link):
+        self._add(link, INDEX["link_losses"])
 
     def slot(self, result):
         """One slot's events (ev_strobe)."""
@@ -81,8 +81,6 @@ class Counters:
         for output, code in enumerate(result.out_codes):
             if code == fabric.OUT_DATA:
                 self._add(output, INDEX["out_data"])
-            elif code == fabric.OUT_UNSYNC:
-                self._add(output, INDEX["out_unsync_idle"])
             else:
                 self._add(output, INDEX["out_idle"])
             if code == fabric.OUT_PARITY:
