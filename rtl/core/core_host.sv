@@ -1,0 +1,242 @@
+// Register-bus target of the fabric core and the management half of the page state.
+module core_host
+  import fabric_pkg::*;
+(
+  input  logic        clk_mgmt,
+  input  logic        rst_mgmt_n,
+  input  logic        rst_board_mgmt_n,
+  input  logic        sym_in_reset,
+  input  logic        bus_req,
+  input  logic        bus_we,
+  input  logic [23:0] bus_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] bus_wdata,         // no register takes more than 16 bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        bus_ack,
+  output logic        bus_err,
+  output logic [31:0] bus_rdata,
+  input  logic        active_page,       // clk_sym
+  output logic        requested_page,
+  output logic [15:0] page_epochs,       // page 1 in 15:8
+  output logic        armed,
+  output logic        cal_en,
+  output logic        cal_we,
+  output logic        cal_page,
+  output logic [11:0] cal_slot,
+  output logic [2:0]  cal_output,
+  output logic [15:0] cal_entry,
+  input  logic [17:0] cal_rdata,
+  output logic        query_toggle,      // to clk_sym, with query_select
+  output logic [3:0]  query_select,      // offset register in 3, link in 2:0
+  input  logic        reply_toggle,      // clk_sym, with reply_data
+  input  logic [31:0] reply_data,
+  input  logic        sym_ready          // clk_sym
+);
+
+  // PAGE STATE
+  // requested_page and both epochs change only on an arm, and only the board
+  // reset clears them. The clk_sym side reads page_epochs without a
+  // synchronizer. This is safe because an arm writes the shadow epoch on the
+  // same edge as requested_page, clk_sym looks at the shadow epoch only once
+  // it sees the flip armed through its two-flop copy of requested_page, and
+  // the next arm is refused until this side sees the commit. The active
+  // page's epoch never changes while it is active.
+  logic [1:0] active_sync;
+  logic       active_seen;
+  logic       shadow_page;
+  logic [7:0] active_epoch;
+  logic [7:0] shadow_epoch;
+
+  always_ff @(posedge clk_mgmt or negedge rst_board_mgmt_n)
+    if (!rst_board_mgmt_n) active_sync <= '0;
+    else                   active_sync <= {active_sync[0], active_page};
+
+  assign active_seen  = active_sync[1];
+  assign shadow_page  = ~active_seen;
+  assign armed        = requested_page ^ active_seen;
+  assign active_epoch = page_epochs[{active_seen, 3'd0} +: 8];
+  assign shadow_epoch = page_epochs[{shadow_page, 3'd0} +: 8];
+
+  // ADDRESS DECODE
+  logic is_flip;
+  logic is_timer;
+  logic is_offset;
+  logic is_shadow;
+  logic is_page;
+
+  assign is_flip   = bus_addr == REG_FLIP;
+  assign is_timer  = bus_addr == REG_TIMER;
+  assign is_offset = bus_addr[23:3] == REG_OFFSET_BASE[23:3];
+  assign is_shadow = bus_addr[23:20] == WIN_SHADOW && bus_addr[19:15] == '0;
+  assign is_page   = bus_addr[23:20] == WIN_PAGE   && bus_addr[19:16] == '0;
+
+  // HANDSHAKE FLOPS
+  // query_toggle and the reply synchronizer are cleared only by the board
+  // reset. A soft reset then leaves them at the far side's level, and a new
+  // query waits until the last one has drained, so nothing is replayed and
+  // no reply is taken for the wrong query.
+  logic [1:0] reply_sync;
+  logic [1:0] ready_sync;
+  logic       query_idle;
+  logic       query_issue;
+  logic       is_offset_held;
+  logic [2:0] link_held;
+
+  always_ff @(posedge clk_mgmt or negedge rst_board_mgmt_n)
+    if (!rst_board_mgmt_n) reply_sync <= '0;
+    else                   reply_sync <= {reply_sync[0], reply_toggle};
+
+  always_ff @(posedge clk_mgmt or negedge rst_mgmt_n)
+    if (!rst_mgmt_n) ready_sync <= '0;
+    else             ready_sync <= {ready_sync[0], sym_ready};
+
+  assign query_idle = reply_sync[1] == query_toggle;
+
+  always_ff @(posedge clk_mgmt or negedge rst_board_mgmt_n)
+    if (!rst_board_mgmt_n) begin
+      query_toggle <= 1'b0;
+      query_select <= '0;
+    end else if (query_issue) begin
+      query_toggle <= ~query_toggle;
+      query_select <= {is_offset_held, link_held};
+    end
+
+  // REQUEST STATE
+  typedef enum logic [2:0] {
+    IDLE,
+    CAL_WAIT,
+    QUERY_WAIT,
+    REPLY_WAIT
+  } state_t;
+
+  state_t     state;
+  logic [1:0] wait_count;
+  logic       refuse;
+  logic       cal_we_held;
+  logic       arm;
+  logic [7:0] arm_epoch;
+
+  assign refuse      = armed || sym_in_reset;
+  assign query_issue = state == QUERY_WAIT && !sym_in_reset && query_idle && ready_sync[1];
+
+  always_ff @(posedge clk_mgmt or negedge rst_mgmt_n)
+    if (!rst_mgmt_n) begin
+      state          <= IDLE;
+      wait_count     <= '0;
+      is_offset_held <= 1'b0;
+      link_held      <= '0;
+      bus_ack        <= 1'b0;
+      bus_err        <= 1'b0;
+      bus_rdata      <= '0;
+      cal_en         <= 1'b0;
+      cal_we         <= 1'b0;
+      cal_page       <= 1'b0;
+      cal_slot       <= '0;
+      cal_output     <= '0;
+      cal_entry      <= '0;
+      arm            <= 1'b0;
+      arm_epoch      <= '0;
+    end else begin
+      bus_ack <= 1'b0;
+      bus_err <= 1'b0;
+      cal_en  <= 1'b0;
+      cal_we  <= 1'b0;
+      arm     <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (bus_req) begin
+            bus_rdata <= ERROR_VALUE;
+            if (is_flip) begin
+              bus_ack <= 1'b1;
+              if (!bus_we)
+                bus_rdata <= {13'd0, requested_page, active_seen, armed,
+                              shadow_epoch, active_epoch};
+              else if (bus_wdata[8] && refuse)
+                bus_err <= 1'b1;
+              else begin
+                bus_rdata <= '0;
+                arm       <= bus_wdata[8];
+                arm_epoch <= bus_wdata[7:0];
+              end
+            end else if (is_timer || is_offset) begin
+              if (bus_we || sym_in_reset) begin
+                bus_ack <= 1'b1;
+                bus_err <= 1'b1;
+              end else begin
+                is_offset_held <= is_offset;
+                link_held      <= bus_addr[2:0];
+                state          <= QUERY_WAIT;
+              end
+            end else if (is_shadow || is_page) begin
+              if ((is_shadow && refuse) || (is_page && bus_we)) begin
+                bus_ack <= 1'b1;
+                bus_err <= 1'b1;
+              end else begin
+                cal_en     <= 1'b1;
+                cal_we     <= bus_we;
+                cal_page   <= is_shadow ? shadow_page : bus_addr[15];
+                cal_slot   <= bus_addr[14:3];
+                cal_output <= bus_addr[2:0];
+                cal_entry  <= bus_wdata[15:0];
+                wait_count <= '0;
+                state      <= CAL_WAIT;
+              end
+            end else begin
+              bus_ack <= 1'b1;
+              bus_err <= 1'b1;
+            end
+          end
+
+        CAL_WAIT: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd2) begin
+            bus_ack   <= 1'b1;
+            bus_rdata <= cal_we_held ? 32'd0
+                       : {^{cal_rdata[17], cal_rdata[15:8]} | ^{cal_rdata[16], cal_rdata[7:0]},
+                          13'd0, cal_rdata};
+            state     <= IDLE;
+          end
+        end
+
+        QUERY_WAIT:
+          if (sym_in_reset) begin
+            bus_ack <= 1'b1;
+            bus_err <= 1'b1;
+            state   <= IDLE;
+          end else if (query_issue) begin
+            state   <= REPLY_WAIT;
+          end
+
+        REPLY_WAIT:
+          if (sym_in_reset) begin
+            bus_ack <= 1'b1;
+            bus_err <= 1'b1;
+            state   <= IDLE;
+          end else if (query_idle) begin
+            bus_ack   <= 1'b1;
+            bus_rdata <= reply_data;
+            state     <= IDLE;
+          end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  always_ff @(posedge clk_mgmt or negedge rst_mgmt_n)
+    if (!rst_mgmt_n)  cal_we_held <= 1'b0;
+    else if (cal_en)  cal_we_held <= cal_we;
+
+  // ARM
+  // Applied one cycle after the check. Nothing but an arm can set the flip
+  // armed, so the shadow page cannot move in between.
+  always_ff @(posedge clk_mgmt or negedge rst_board_mgmt_n)
+    if (!rst_board_mgmt_n) begin
+      requested_page <= 1'b0;
+      page_epochs    <= '0;
+    end else if (arm) begin
+      requested_page <= shadow_page;
+      page_epochs[{shadow_page, 3'd0} +: 8] <= arm_epoch;
+    end
+
+endmodule

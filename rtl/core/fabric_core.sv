@@ -1,0 +1,823 @@
+// Deskew buffers, slot timer, calendar pages, epoch flip and crossbar of the element.
+module fabric_core
+  import fabric_pkg::*;
+#(
+  parameter int SLOT_BITS  = 12,
+  parameter int READ_DELAY = 400
+) (
+  input  logic          clk_sym,
+  input  logic          rst_sym_n,
+  input  logic          rst_board_sym_n,
+  input  logic          clk_dec,
+  input  logic          rst_dec_n,
+  input  logic          clk_mgmt,
+  input  logic          rst_mgmt_n,
+  input  logic          rst_board_mgmt_n,
+  input  logic          dec_phase,
+  input  logic          sym_in_reset,
+  input  logic [7:0]    dec_cell_start,
+  input  logic [7:0]    dec_hdr_ok,
+  input  logic [319:0]  dec_hdr,
+  input  logic [7:0]    dec_out_valid,
+  input  logic [47:0]   dec_out_index,
+  input  logic [127:0]  dec_out_data,
+  input  logic [7:0]    rx_framed,
+  input  logic [7:0]    rx_loss,
+  output logic [7:0]    tx_start,
+  output logic [63:0]   tx_epoch,
+  output logic [95:0]   tx_slot,
+  output logic [31:0]   tx_type,
+  output logic [95:0]   tx_source,
+  output logic [63:0]   tx_payload,
+  output logic [7:0]    tx_fill,
+  output logic          ev_strobe,
+  output logic [31:0]   ev_in_code,
+  output logic [31:0]   ev_out_code,
+  output logic [7:0]    ev_out_fill,
+  input  logic          bus_req,
+  input  logic          bus_we,
+  input  logic [23:0]   bus_addr,
+  input  logic [31:0]   bus_wdata,
+  output logic          bus_ack,
+  output logic          bus_err,
+  output logic [31:0]   bus_rdata,
+  output logic [7:0]    live,
+  output logic          timer_acquired,
+  output logic          active_page,
+  output logic          armed,
+  output logic          cal_parity_error
+);
+
+  localparam int POS_BITS = SLOT_BITS + 7;
+
+  // Decoder word 62 at clk_sym cycle t is seen as a cell event in cycle
+  // t + EVENT_LATENCY: two cycles in the write side's input register and
+  // toggle, a sample at the end of a dec_phase cycle, one more flop and the
+  // event register.
+  localparam int EVENT_LATENCY = 7;
+  localparam int LEAD          = READ_DELAY - EVENT_LATENCY;
+  localparam int AHEAD_SLOTS   = 8;
+  localparam logic [11:0] WRAP_MASK = 12'((1 << SLOT_BITS) - 1);
+
+  // PIPELINE CYCLES OF THE SLOT BEING READ
+  localparam logic [6:0] CYC_TAG        = 7'd0;
+  localparam logic [6:0] CYC_CLASSIFY   = 7'd1;
+  localparam logic [6:0] CYC_COMMIT     = 7'd2;
+  localparam logic [6:0] CYC_CAL_READ   = 7'd3;
+  localparam logic [6:0] CYC_GATHER     = 7'd8;
+  localparam logic [6:0] CYC_MATCH      = 7'd9;
+  localparam logic [6:0] CYC_DECIDE     = 7'd10;
+  localparam logic [6:0] CYC_IN_CODES   = 7'd11;
+  localparam logic [6:0] CYC_EVENT      = 7'd12;
+  localparam logic [6:0] CYC_READ_FIRST = 7'd15;
+  localparam logic [6:0] CYC_READ_LAST  = 7'd118;
+
+  // tx_start is high in this cycle of the slot timer
+  localparam int TX_START_CYCLE = 12;
+  localparam logic [6:0] CYC_HEADER = 7'(TX_START_CYCLE - 1);
+
+  // Payload byte 0 is data byte 6, read by the address loaded in CYC_READ_FIRST.
+  localparam logic [6:0] BYTE_SHIFT = CYC_READ_FIRST - 7'd6;
+
+  // PARAMETER CHECKS
+  if (SLOT_BITS < 5 || SLOT_BITS > 12) begin : g_bad_slot_bits
+    $error("SLOT_BITS must lie between 5 and 12");
+  end
+  if (READ_DELAY < 224 || READ_DELAY > 511) begin : g_bad_read_delay
+    $error("READ_DELAY must lie between 224 and 511");
+  end
+
+  // SLOT TIMER STATE
+  logic [POS_BITS-1:0]  pos;
+  logic [SLOT_BITS-1:0] slot;
+  logic [6:0]           cycle;
+  logic [11:0]          slot_field;
+  logic [SLOT_BITS-1:0] egress_slot;
+  logic                 acquired;
+  logic                 synced;          // this slot's pipeline started under the acquired timer
+  logic [2:0]           acquiring_link;
+  logic [SLOT_BITS-1:0] start_slot;      // header slot of the acquiring cell
+  logic [SLOT_BITS-1:0] quiet_slots;     // slots in a row with no live link
+
+  assign slot        = pos[POS_BITS-1:7];
+  assign cycle       = pos[6:0];
+  assign slot_field  = 12'(slot);
+  assign egress_slot = slot + SLOT_BITS'(LATENCY_SLOTS);
+
+  // RESET TRACKING
+  // Cell events are ignored for a few cycles after either reset ends, while
+  // the toggle synchronizers settle to the clk_dec level. A clk_dec reset
+  // clears the write side's toggles, and the level change it causes must not
+  // read as a new cell.
+  logic       dec_reset_n;
+  logic [3:0] dec_ready;
+  logic       dec_ok;
+  logic [2:0] settle;
+  logic       settled;
+  logic       track_ok;
+
+  assign dec_reset_n = rst_dec_n & rst_sym_n;
+
+  always_ff @(posedge clk_sym or negedge dec_reset_n)
+    if (!dec_reset_n) dec_ready <= '0;
+    else              dec_ready <= {dec_ready[2:0], 1'b1};
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n)    settle <= '0;
+    else if (!settled) settle <= settle + 3'd1;
+
+  assign dec_ok   = dec_ready[3];
+  assign settled  = &settle;
+  assign track_ok = dec_ok & settled;
+
+  // LINK STATE INPUTS
+  logic [LINKS-1:0] lost;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) lost <= '1;
+    else            lost <= rx_loss | ~rx_framed;
+
+  // DESKEW BUFFERS
+  logic [LINKS-1:0] cell_event;
+  logic [11:0]      event_slot   [LINKS];
+  logic [7:0]       event_epoch  [LINKS];
+  logic             event_data   [LINKS];
+  logic [11:0]      event_source [LINKS];
+  logic [LINKS-1:0] tag_we;
+  logic [28:0]      tag_word     [LINKS];
+  logic [15:0]      valid        [LINKS];
+  logic [LINKS-1:0] read_en;
+  logic [10:0]      read_addr;
+  logic [7:0]       ram_byte     [LINKS];
+  logic             acquire_now;
+
+  for (genvar i = 0; i < LINKS; i++) begin : g_link
+    logic        ram_we;
+    logic [9:0]  ram_addr;
+    logic [15:0] ram_data;
+    logic        event_toggle;
+    logic        toggle_sample;
+    logic        toggle_sync;
+    logic        toggle_seen;
+    logic        event_seen;
+    logic [28:0] tag_mem [16];
+    logic [15:0] clear_mask;
+    logic [15:0] set_mask;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] ram_unused;             // port A is write only
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    core_deskew_write u_write (
+      .clk_dec      (clk_dec),
+      .rst_dec_n    (rst_dec_n),
+      .cell_start   (dec_cell_start[i]),
+      .hdr_ok       (dec_hdr_ok[i]),
+      .hdr          (dec_hdr[i*40 +: 40]),
+      .out_valid    (dec_out_valid[i]),
+      .out_index    (dec_out_index[i*6 +: 6]),
+      .out_data     (dec_out_data[i*16 +: 16]),
+      .ram_we       (ram_we),
+      .ram_addr     (ram_addr),
+      .ram_data     (ram_data),
+      .event_toggle (event_toggle),
+      .event_slot   (event_slot[i]),
+      .event_epoch  (event_epoch[i]),
+      .event_data   (event_data[i]),
+      .event_source (event_source[i])
+    );
+
+    core_ram #(.A_WIDTH(16), .A_ADDR(10), .B_WIDTH(8)) u_ram (
+      .clk_a   (clk_dec),
+      .en_a    (ram_we),
+      .we_a    (ram_we),
+      .addr_a  (ram_addr),
+      .wdata_a (ram_data),
+      .rdata_a (ram_unused),
+      .clk_b   (clk_sym),
+      .en_b    (read_en[i]),
+      .addr_b  (read_addr),
+      .rdata_b (ram_byte[i])
+    );
+
+    // Cell event. The toggle changes just after a common edge, and sampling
+    // only at the end of a dec_phase cycle takes it 10 ns later, so the
+    // event latency is fixed.
+    always_ff @(posedge clk_sym or negedge rst_sym_n)
+      if (!rst_sym_n) begin
+        toggle_sample <= 1'b0;
+        toggle_sync   <= 1'b0;
+        toggle_seen   <= 1'b0;
+        event_seen    <= 1'b0;
+      end else begin
+        if (dec_phase) toggle_sample <= event_toggle;
+        toggle_sync <= toggle_sample;
+        toggle_seen <= toggle_sync;
+        event_seen  <= track_ok && toggle_sync != toggle_seen;
+      end
+
+    assign cell_event[i] = event_seen;
+
+    // Tags. The event fields were loaded with the toggle and hold for a
+    // whole cell, so they are steady here.
+    always_ff @(posedge clk_sym)
+      if (tag_we[i])
+        tag_mem[event_slot[i][3:0]] <= {event_slot[i][11:4], event_epoch[i],
+                                        event_data[i], event_source[i]};
+
+    assign tag_word[i] = tag_mem[slot_field[3:0]];
+
+    assign clear_mask = (!dec_ok || lost[i] || acquire_now) ? '1
+                      : (cycle == CYC_TAG) ? 16'(1) << slot_field[3:0]
+                      : '0;
+    assign set_mask   = tag_we[i] ? 16'(1) << event_slot[i][3:0] : '0;
+
+    always_ff @(posedge clk_sym or negedge rst_sym_n)
+      if (!rst_sym_n) valid[i] <= '0;
+      else            valid[i] <= (valid[i] & ~clear_mask) | set_mask;
+  end
+
+  // EVENT QUALIFICATION
+  // Everything that depends only on the event fields is registered ahead,
+  // because the fields hold for a whole cell. The tag window is worked out
+  // a cycle ahead from a copy of the timer that runs two cycles early. That
+  // copy is wrong for two cycles after an acquisition, so no tag is written
+  // in those two cycles.
+  logic [LINKS-1:0]     good_event;
+  logic [LINKS-1:0]     in_wrap;
+  logic [LINKS-1:0]     in_window;
+  logic [1:0]           window_hold;
+  logic                 window_open;
+  logic [SLOT_BITS-1:0] window_base;             // slot being read next cycle, plus 1
+  logic [POS_BITS-1:0]  expected_pos [LINKS];   // position of the event if on time
+  logic [POS_BITS-1:0]  start_pos    [LINKS];   // timer load if this link acquires
+  logic [9:0]           offset       [LINKS];
+  logic [LINKS-1:0]     offset_valid;
+
+  assign window_open = window_hold == '0;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      window_base <= '0;
+      window_hold <= '1;
+    end else begin
+      window_base <= SLOT_BITS'((pos + POS_BITS'(128 + 2)) >> 7);
+      window_hold <= {window_hold[0], acquire_now};
+    end
+
+  always_ff @(posedge clk_sym)
+    for (int i = 0; i < LINKS; i++) begin
+      logic [POS_BITS-1:0] on_time;
+      on_time         = {SLOT_BITS'(event_slot[i]), 7'd0} - POS_BITS'(LEAD);
+      in_wrap[i]      <= (event_slot[i] & ~WRAP_MASK) == '0;
+      in_window[i]    <= (event_slot[i] & ~WRAP_MASK) == '0
+                         && SLOT_BITS'(event_slot[i]) - window_base < SLOT_BITS'(AHEAD_SLOTS);
+      expected_pos[i] <= on_time;
+      start_pos[i]    <= on_time + POS_BITS'(1)
+                         + (offset_valid[i] ? POS_BITS'(signed'(offset[i])) : '0);
+    end
+
+  always_comb
+    for (int i = 0; i < LINKS; i++)
+      good_event[i] = cell_event[i] && !lost[i] && dec_ok;
+
+  // ARRIVAL OFFSETS
+  // Measured from the event cycle's position and stored one cycle later.
+  logic [POS_BITS-1:0] offset_diff [LINKS];
+  logic [LINKS-1:0]    offset_take;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      offset_take <= '0;
+      for (int i = 0; i < LINKS; i++) offset_diff[i] <= '0;
+    end else begin
+      for (int i = 0; i < LINKS; i++) begin
+        offset_take[i] <= acquired && good_event[i] && in_wrap[i];
+        offset_diff[i] <= pos - expected_pos[i];
+      end
+    end
+
+  always_ff @(posedge clk_sym or negedge rst_board_sym_n)
+    if (!rst_board_sym_n) begin
+      for (int i = 0; i < LINKS; i++) offset[i] <= '0;
+      offset_valid <= '0;
+    end else begin
+      for (int i = 0; i < LINKS; i++)
+        if (offset_take[i] && (offset_diff[i][POS_BITS-1:9] == '0
+                               || offset_diff[i][POS_BITS-1:9] == '1)) begin
+          offset[i]       <= offset_diff[i][9:0];
+          offset_valid[i] <= 1'b1;
+        end
+    end
+
+  // ACQUISITION
+  logic [LINKS-1:0]    acquire_candidates;
+  logic [2:0]          acquire_link;
+  logic [POS_BITS-1:0] acquire_pos;
+
+  assign acquire_candidates = acquired ? '0 : good_event & in_wrap;
+  assign acquire_now        = |acquire_candidates;
+
+  always_comb begin
+    acquire_link = '0;
+    for (int i = LINKS - 1; i >= 0; i--)
+      if (acquire_candidates[i]) acquire_link = 3'(i);
+  end
+
+  assign acquire_pos = start_pos[acquire_link];
+
+  always_comb
+    for (int i = 0; i < LINKS; i++)
+      tag_we[i] = good_event[i] && (acquired ? in_window[i] && window_open
+                                             : acquire_now && acquire_link == 3'(i));
+
+  // TAG STAGE
+  logic [LINKS-1:0] present;
+  logic [LINKS-1:0] is_data;
+  logic [7:0]       cell_epoch  [LINKS];
+  logic [11:0]      cell_source [LINKS];
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      present <= '0;
+      is_data <= '0;
+      for (int i = 0; i < LINKS; i++) begin
+        cell_epoch[i]  <= '0;
+        cell_source[i] <= '0;
+      end
+    end else if (cycle == CYC_TAG) begin
+      for (int i = 0; i < LINKS; i++) begin
+        present[i]     <= valid[i][slot_field[3:0]] && tag_word[i][28:21] == slot_field[11:4];
+        cell_epoch[i]  <= tag_word[i][20:13];
+        is_data[i]     <= tag_word[i][12];
+        cell_source[i] <= tag_word[i][11:0];
+      end
+    end
+
+  // LIVE LINKS AND TIMER
+  // Forwarding starts with the acquiring cell's own slot. The acquisition is
+  // dropped after a whole wrap of slots in a row with no live link.
+  logic             wrap_check;
+  logic [LINKS-1:0] join_now;
+  logic             drop;
+
+  assign wrap_check = acquired && synced && slot == '0 && cycle == CYC_CLASSIFY;
+  assign join_now   = wrap_check ? present & ~lost & {LINKS{dec_ok}} : '0;
+  assign drop       = acquired && synced && cycle == CYC_DECIDE && live == '0
+                      && quiet_slots == '1;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) live <= '0;
+    else            live <= (live | join_now) & ~lost
+                            & {LINKS{dec_ok && acquired && !drop && !acquire_now}};
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      pos            <= '0;
+      acquired       <= 1'b0;
+      synced         <= 1'b0;
+      acquiring_link <= '0;
+      start_slot     <= '0;
+      quiet_slots    <= '0;
+    end else if (acquire_now) begin
+      pos            <= acquire_pos;
+      acquired       <= 1'b1;
+      synced         <= 1'b0;
+      acquiring_link <= acquire_link;
+      start_slot     <= SLOT_BITS'(event_slot[acquire_link]);
+      quiet_slots    <= '0;
+    end else begin
+      pos <= pos + POS_BITS'(1);
+      if (drop) begin
+        acquired <= 1'b0;
+        synced   <= 1'b0;
+      end else if (cycle == CYC_TAG && acquired && slot == start_slot) begin
+        synced <= 1'b1;
+      end
+      if (acquired && synced && cycle == CYC_DECIDE)
+        quiet_slots <= (live != '0) ? '0 : quiet_slots + SLOT_BITS'(1);
+    end
+
+  assign timer_acquired = acquired;
+
+  // PAGE STATE, CLK_SYM SIDE
+  logic        requested_page;
+  logic [15:0] page_epochs;
+  logic [1:0]  requested_sync;
+  logic        armed_here;
+  logic        armed_sampled;
+  logic [7:0]  active_epoch_now;
+  logic [7:0]  shadow_epoch_now;
+  logic        commit;
+
+  always_ff @(posedge clk_sym or negedge rst_board_sym_n)
+    if (!rst_board_sym_n) requested_sync <= '0;
+    else                  requested_sync <= {requested_sync[0], requested_page};
+
+  assign armed_here       = requested_sync[1] ^ active_page;
+  assign active_epoch_now = page_epochs[{active_page, 3'd0} +: 8];
+  assign shadow_epoch_now = page_epochs[{~active_page, 3'd0} +: 8];
+
+  // CLASSIFY STAGE
+  // The armed state is sampled here, with the shadow epoch. Once clk_sym
+  // sees the flip armed, that epoch has been steady for at least a cycle.
+  logic [LINKS-1:0] vote_match;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      armed_sampled <= 1'b0;
+      vote_match    <= '0;
+    end else if (cycle == CYC_CLASSIFY) begin
+      armed_sampled <= armed_here;
+      for (int i = 0; i < LINKS; i++) vote_match[i] <= cell_epoch[i] == shadow_epoch_now;
+    end
+
+  // COMMIT STAGE
+  logic [LINKS-1:0] voters;
+
+  assign voters = live & present;
+  assign commit = acquired && synced && slot == '0 && cycle == CYC_COMMIT && armed_sampled
+                  && (voters & vote_match) != '0 && (voters & ~vote_match) == '0;
+
+  // active_page is the only page state in clk_sym, and a commit is its only
+  // writer. A reset on the commit edge leaves it flipped or not, and both
+  // agree with the requested page and the epochs.
+  always_ff @(posedge clk_sym or negedge rst_board_sym_n)
+    if (!rst_board_sym_n) active_page <= 1'b0;
+    else if (commit)      active_page <= ~active_page;
+
+  // CALENDAR READ STAGE
+  logic [7:0]       active_epoch;
+  logic [LINKS-1:0] epoch_ok;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      active_epoch <= '0;
+      epoch_ok     <= '0;
+    end else if (cycle == CYC_CAL_READ) begin
+      active_epoch <= active_epoch_now;
+      for (int i = 0; i < LINKS; i++) epoch_ok[i] <= cell_epoch[i] == active_epoch_now;
+    end
+
+  // CALENDAR
+  logic          cal_en;
+  logic          cal_we;
+  logic          cal_page;
+  logic [11:0]   cal_slot;
+  logic [2:0]    cal_output;
+  logic [15:0]   cal_entry;
+  logic [17:0]   cal_rdata;
+  logic [143:0]  entry;
+
+  core_calendar u_calendar (
+    .clk_mgmt    (clk_mgmt),
+    .host_en     (cal_en),
+    .host_we     (cal_we),
+    .host_page   (cal_page),
+    .host_slot   (cal_slot),
+    .host_output (cal_output),
+    .host_entry  (cal_entry),
+    .host_rdata  (cal_rdata),
+    .clk_sym     (clk_sym),
+    .read_en     (cycle == CYC_CAL_READ),
+    .read_page   (active_page),
+    .read_slot   (slot_field),
+    .entry       (entry)
+  );
+
+  // GATHER STAGE
+  logic [LINKS-1:0] parity_ok;
+  logic [LINKS-1:0] named;
+
+  always_comb begin
+    named = '0;
+    for (int o = 0; o < LINKS; o++) begin
+      parity_ok[o] = !(^{entry[o*18 + 16], entry[o*18 +: 8]})
+                     && !(^{entry[o*18 + 17], entry[o*18 + 8 +: 8]});
+      if (parity_ok[o] && entry[o*18 + ENTRY_ENABLE])
+        named[entry[o*18 + ENTRY_PORT_LSB +: 3]] = 1'b1;
+    end
+  end
+
+  logic [LINKS-1:0] g_parity_ok;
+  logic [LINKS-1:0] g_enable;
+  logic [2:0]       g_port         [LINKS];
+  logic [11:0]      g_entry_source [LINKS];
+  logic [11:0]      g_cell_source  [LINKS];
+  logic [LINKS-1:0] g_present;
+  logic [LINKS-1:0] g_data;
+  logic [LINKS-1:0] g_epoch_ok;
+  logic [LINKS-1:0] named_any;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      g_parity_ok <= '0;
+      g_enable    <= '0;
+      g_present   <= '0;
+      g_data      <= '0;
+      g_epoch_ok  <= '0;
+      named_any   <= '0;
+      for (int o = 0; o < LINKS; o++) begin
+        g_port[o]         <= '0;
+        g_entry_source[o] <= '0;
+        g_cell_source[o]  <= '0;
+      end
+    end else if (cycle == CYC_GATHER) begin
+      for (int o = 0; o < LINKS; o++) begin
+        g_parity_ok[o]    <= parity_ok[o];
+        g_enable[o]       <= entry[o*18 + ENTRY_ENABLE];
+        g_port[o]         <= entry[o*18 + ENTRY_PORT_LSB +: 3];
+        g_entry_source[o] <= entry[o*18 +: ENTRY_SOURCE_MSB + 1];
+        g_cell_source[o]  <= cell_source[entry[o*18 + ENTRY_PORT_LSB +: 3]];
+        g_present[o]      <= present[entry[o*18 + ENTRY_PORT_LSB +: 3]];
+        g_data[o]         <= is_data[entry[o*18 + ENTRY_PORT_LSB +: 3]];
+        g_epoch_ok[o]     <= epoch_ok[entry[o*18 + ENTRY_PORT_LSB +: 3]];
+      end
+      named_any <= named;
+    end
+
+  // MATCH STAGE
+  // Link state is taken here. A loss after this cycle cuts the cell with
+  // fill instead.
+  logic [LINKS-1:0] g_live;
+  logic [LINKS-1:0] g_source_ok;
+  logic [LINKS-1:0] live_sampled;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      g_live       <= '0;
+      g_source_ok  <= '0;
+      live_sampled <= '0;
+    end else if (cycle == CYC_MATCH) begin
+      for (int o = 0; o < LINKS; o++) begin
+        g_live[o]      <= live[g_port[o]];
+        g_source_ok[o] <= g_cell_source[o] == g_entry_source[o];
+      end
+      live_sampled <= live;
+    end
+
+  // DECISION STAGE
+  logic             slot_usable;
+  logic [LINKS-1:0] forward;
+  logic [LINKS-1:0] used;
+  logic [3:0]       out_code [LINKS];
+  logic [3:0]       in_code  [LINKS];
+  logic [LINKS-1:0] read_used;
+
+  assign slot_usable = acquired && synced;
+
+  always_comb begin
+    used = '0;
+    for (int o = 0; o < LINKS; o++) begin
+      forward[o] = slot_usable && g_parity_ok[o] && g_enable[o] && g_live[o] && g_present[o]
+                   && g_data[o] && g_epoch_ok[o] && g_source_ok[o];
+      if (forward[o]) used[g_port[o]] = 1'b1;
+      if      (!slot_usable)    out_code[o] = 4'd8;
+      else if (!g_parity_ok[o]) out_code[o] = 4'd2;
+      else if (!g_enable[o])    out_code[o] = 4'd1;
+      else if (!g_live[o])      out_code[o] = 4'd3;
+      else if (!g_present[o])   out_code[o] = 4'd4;
+      else if (!g_data[o])      out_code[o] = 4'd5;
+      else if (!g_epoch_ok[o])  out_code[o] = 4'd6;
+      else if (!g_source_ok[o]) out_code[o] = 4'd7;
+      else                      out_code[o] = 4'd0;
+    end
+  end
+
+  // Input codes follow one cycle later, from the links that were read.
+  always_comb
+    for (int i = 0; i < LINKS; i++) begin
+      if      (!slot_usable)     in_code[i] = 4'd0;
+      else if (!live_sampled[i]) in_code[i] = present[i] ? 4'd7 : 4'd0;
+      else if (!present[i])      in_code[i] = 4'd6;
+      else if (!is_data[i])      in_code[i] = 4'd2;
+      else if (read_used[i])     in_code[i] = 4'd1;
+      else if (!named_any[i])    in_code[i] = 4'd5;
+      else if (!epoch_ok[i])     in_code[i] = 4'd3;
+      else                       in_code[i] = 4'd4;
+    end
+
+  logic [LINKS-1:0] sel_forward;
+  logic [2:0]       sel_port     [LINKS];
+  logic [7:0]       sel_epoch    [LINKS];
+  logic [11:0]      sel_source   [LINKS];
+  logic [3:0]       sel_type     [LINKS];
+  logic [3:0]       sel_out_code [LINKS];
+  logic [3:0]       sel_in_code  [LINKS];
+  logic [LINKS-1:0] pend_cut;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      sel_forward      <= '0;
+      read_used        <= '0;
+      pend_cut         <= '0;
+      cal_parity_error <= 1'b0;
+      for (int o = 0; o < LINKS; o++) begin
+        sel_port[o]     <= '0;
+        sel_epoch[o]    <= '0;
+        sel_source[o]   <= '0;
+        sel_type[o]     <= '0;
+        sel_out_code[o] <= '0;
+        sel_in_code[o]  <= '0;
+      end
+    end else begin
+      cal_parity_error <= 1'b0;
+      if (cycle == CYC_DECIDE) begin
+        sel_forward      <= forward;
+        read_used        <= used;
+        cal_parity_error <= slot_usable && g_parity_ok != '1;
+        for (int o = 0; o < LINKS; o++) begin
+          sel_port[o]     <= g_port[o];
+          sel_epoch[o]    <= forward[o] ? cell_epoch[g_port[o]]  : active_epoch;
+          sel_source[o]   <= forward[o] ? cell_source[g_port[o]] : '0;
+          sel_type[o]     <= !slot_usable ? TYPE_IDLE_UNSYNC : forward[o] ? TYPE_DATA : TYPE_IDLE;
+          sel_out_code[o] <= out_code[o];
+          pend_cut[o]     <= forward[o] && !live[g_port[o]];
+        end
+      end else begin
+        if (cycle == CYC_IN_CODES)
+          for (int i = 0; i < LINKS; i++) sel_in_code[i] <= in_code[i];
+        for (int o = 0; o < LINKS; o++)
+          if (sel_forward[o] && !live[sel_port[o]]) pend_cut[o] <= 1'b1;
+      end
+    end
+
+  // TRANSMIT HEADER
+  // After an acquisition the slot timer jumps, so tx_start moves once. The
+  // cell in progress is then filled with K30.7 up to the next tx_start.
+  logic             header_load;
+  logic [LINKS-1:0] cur_forward;
+  logic [2:0]       cur_port [LINKS];
+  logic [LINKS-1:0] cur_cut;
+  logic [LINKS-1:0] cut_now;
+  logic             acquire_fill;
+  logic [LINKS-1:0] filled;
+  logic [LINKS-1:0] fill_snapshot;
+
+  assign header_load = cycle == CYC_HEADER && !acquire_now;
+
+  always_comb
+    for (int o = 0; o < LINKS; o++)
+      cut_now[o] = cur_forward[o] && (cur_cut[o] || !live[cur_port[o]]);
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      tx_start      <= '0;
+      tx_epoch      <= '0;
+      tx_slot       <= '0;
+      tx_type       <= '0;
+      tx_source     <= '0;
+      cur_forward   <= '0;
+      cur_cut       <= '0;
+      acquire_fill  <= 1'b0;
+      tx_fill       <= '0;
+      filled        <= '0;
+      fill_snapshot <= '0;
+      for (int o = 0; o < LINKS; o++) cur_port[o] <= '0;
+    end else begin
+      tx_start <= header_load ? '1 : '0;
+      if (header_load) begin
+        for (int o = 0; o < LINKS; o++) begin
+          tx_epoch[o*8 +: 8]    <= sel_epoch[o];
+          tx_slot[o*12 +: 12]   <= 12'(egress_slot);
+          tx_type[o*4 +: 4]     <= sel_type[o];
+          tx_source[o*12 +: 12] <= sel_source[o];
+          cur_port[o]           <= sel_port[o];
+          cur_cut[o]            <= pend_cut[o] || (sel_forward[o] && !live[sel_port[o]]);
+        end
+        cur_forward   <= sel_forward;
+        acquire_fill  <= 1'b0;
+        fill_snapshot <= filled | tx_fill;
+        filled        <= '0;
+      end else begin
+        cur_cut <= cur_cut | cut_now;
+        filled  <= filled | tx_fill;
+        if (acquire_now) acquire_fill <= 1'b1;
+      end
+
+      // Fill never reaches symbols 0 and 1, so the commas still frame the cell.
+      for (int o = 0; o < LINKS; o++)
+        tx_fill[o] <= acquire_now || (acquire_fill && !header_load)
+                      || (cycle != CYC_HEADER && cycle != CYC_EVENT && cut_now[o]);
+    end
+
+  // CROSSBAR
+  // Each byte lane is registered at the link, after the select and at the
+  // output, because the lanes cross the die.
+  logic [7:0] link_byte [LINKS];
+  logic [7:0] xbar_byte [LINKS];
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      read_en   <= '0;
+      read_addr <= '0;
+    end else begin
+      read_en   <= (cycle >= CYC_READ_FIRST && cycle <= CYC_READ_LAST) ? read_used : '0;
+      read_addr <= {slot_field[3:0], cycle - BYTE_SHIFT};
+    end
+
+  always_ff @(posedge clk_sym) begin
+    for (int i = 0; i < LINKS; i++) link_byte[i] <= ram_byte[i];
+    for (int o = 0; o < LINKS; o++) begin
+      xbar_byte[o]        <= sel_forward[o] ? link_byte[sel_port[o]] : 8'd0;
+      tx_payload[o*8 +: 8] <= xbar_byte[o];
+    end
+  end
+
+  // SLOT EVENTS
+  // The codes load in CYC_EVENT. The strobe may start only in the next two
+  // cycles, in the one with dec_phase set, so clk_dec takes it exactly once.
+  // While clk_dec is in reset dec_phase stands still and the slot's event
+  // is dropped instead of going out late.
+  logic event_window;
+  logic event_sent;
+  logic strobe_second;
+
+  assign event_window = cycle == CYC_EVENT + 7'd1 || cycle == CYC_EVENT + 7'd2;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      ev_in_code    <= '0;
+      ev_out_code   <= '0;
+      ev_out_fill   <= '0;
+      ev_strobe     <= 1'b0;
+      event_sent    <= 1'b0;
+      strobe_second <= 1'b0;
+    end else begin
+      if (cycle == CYC_EVENT) begin
+        for (int i = 0; i < LINKS; i++) begin
+          ev_in_code[i*4 +: 4]  <= sel_in_code[i];
+          ev_out_code[i*4 +: 4] <= sel_out_code[i];
+        end
+        ev_out_fill <= fill_snapshot;
+        event_sent  <= 1'b0;
+      end
+      ev_strobe     <= 1'b0;
+      strobe_second <= 1'b0;
+      if (event_window && !event_sent && !dec_phase) begin
+        ev_strobe     <= 1'b1;
+        strobe_second <= 1'b1;
+        event_sent    <= 1'b1;
+      end else if (strobe_second) begin
+        ev_strobe     <= 1'b1;
+      end
+    end
+
+  // REGISTER QUERIES, CLK_SYM SIDE
+  // While settling after a reset the reply toggle follows the query level,
+  // so a query that was dropped by the reset is never answered late.
+  logic        query_toggle;
+  logic [3:0]  query_select;
+  logic [1:0]  query_sync;
+  logic        reply_toggle;
+  logic [31:0] reply_data;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      query_sync   <= '0;
+      reply_toggle <= 1'b0;
+    end else begin
+      query_sync <= {query_sync[0], query_toggle};
+      if (!settled || query_sync[1] != reply_toggle) reply_toggle <= query_sync[1];
+    end
+
+  always_ff @(posedge clk_sym or negedge rst_board_sym_n)
+    if (!rst_board_sym_n)
+      reply_data <= '0;
+    else if (settled && query_sync[1] != reply_toggle)
+      reply_data <= query_select[3]
+                  ? {offset_valid[query_select[2:0]], 21'd0, offset[query_select[2:0]]}
+                  : {16'd0, acquiring_link, acquired, slot_field};
+
+  // HOST PORT
+  core_host u_host (
+    .clk_mgmt         (clk_mgmt),
+    .rst_mgmt_n       (rst_mgmt_n),
+    .rst_board_mgmt_n (rst_board_mgmt_n),
+    .sym_in_reset     (sym_in_reset),
+    .bus_req          (bus_req),
+    .bus_we           (bus_we),
+    .bus_addr         (bus_addr),
+    .bus_wdata        (bus_wdata),
+    .bus_ack          (bus_ack),
+    .bus_err          (bus_err),
+    .bus_rdata        (bus_rdata),
+    .active_page      (active_page),
+    .requested_page   (requested_page),
+    .page_epochs      (page_epochs),
+    .armed            (armed),
+    .cal_en           (cal_en),
+    .cal_we           (cal_we),
+    .cal_page         (cal_page),
+    .cal_slot         (cal_slot),
+    .cal_output       (cal_output),
+    .cal_entry        (cal_entry),
+    .cal_rdata        (cal_rdata),
+    .query_toggle     (query_toggle),
+    .query_select     (query_select),
+    .reply_toggle     (reply_toggle),
+    .reply_data       (reply_data),
+    .sym_ready        (settled)
+  );
+
+endmodule
