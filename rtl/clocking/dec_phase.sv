@@ -17,10 +17,11 @@ module dec_phase (
     else            dec_toggle <= ~dec_toggle;
 
   // Sampling on the falling edge keeps 5 ns either side of the toggle's
-  // change, which happens just after a common rising edge.
-  always_ff @(negedge clk_sym or negedge rst_sym_n)
-    if (!rst_sym_n) sampled_fall <= 1'b0;
-    else            sampled_fall <= dec_toggle;
+  // change, which happens just after a common rising edge. The sampler has
+  // no reset, because a reset release into a falling-edge flop is a
+  // half-cycle path that would set the clock's Fmax.
+  always_ff @(negedge clk_sym)
+    sampled_fall <= dec_toggle;
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
