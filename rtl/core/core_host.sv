@@ -17,6 +17,7 @@ module core_host
   output logic [31:0] bus_rdata,
   input  logic        active_page,       // clk_sym
   output logic        requested_page,
+  input  logic        requested_echo,    // clk_sym copy of requested_page
   output logic [15:0] page_epochs,       // page 1 in 15:8
   output logic        armed,
   output logic        cal_en,
@@ -51,6 +52,16 @@ module core_host
     if (!rst_board_mgmt_n) active_sync <= '0;
     else                   active_sync <= {active_sync[0], active_page};
 
+  // The fabric's copy of requested_page comes back so the host can tell
+  // when clk_sym has seen an arm, before it releases the ingress cards.
+  logic [1:0] echo_sync;
+  logic       echo_seen;
+
+  always_ff @(posedge clk_mgmt or negedge rst_board_mgmt_n)
+    if (!rst_board_mgmt_n) echo_sync <= '0;
+    else                   echo_sync <= {echo_sync[0], requested_echo};
+
+  assign echo_seen    = echo_sync[1] == requested_page;
   assign active_seen  = active_sync[1];
   assign shadow_page  = ~active_seen;
   assign armed        = requested_page ^ active_seen;
@@ -150,7 +161,7 @@ module core_host
             if (is_flip) begin
               bus_ack <= 1'b1;
               if (!bus_we)
-                bus_rdata <= {13'd0, requested_page, active_seen, armed,
+                bus_rdata <= {12'd0, echo_seen, requested_page, active_seen, armed,
                               shadow_epoch, active_epoch};
               else if (bus_wdata[8] && refuse)
                 bus_err <= 1'b1;

@@ -273,7 +273,7 @@ module fabric_core
       in_window[i]    <= (event_slot[i] & ~WRAP_MASK) == '0
                          && SLOT_BITS'(event_slot[i]) - window_base < SLOT_BITS'(AHEAD_SLOTS);
       expected_pos[i] <= on_time;
-      start_pos[i]    <= on_time + POS_BITS'(1)
+      start_pos[i]    <= on_time + POS_BITS'(2)
                          + (offset_valid[i] ? POS_BITS'(signed'(offset[i])) : '0);
     end
 
@@ -311,25 +311,39 @@ module fabric_core
     end
 
   // ACQUISITION
+  // The acquiring event is registered and takes effect one cycle later, to
+  // keep the priority choice off the timer and tag paths. start_pos already
+  // counts that cycle. Events of other links in between are not taken.
   logic [LINKS-1:0]    acquire_candidates;
+  logic                acquire_request;
+  logic [2:0]          request_link;
   logic [2:0]          acquire_link;
   logic [POS_BITS-1:0] acquire_pos;
 
-  assign acquire_candidates = acquired ? '0 : good_event & in_wrap;
-  assign acquire_now        = |acquire_candidates;
+  assign acquire_candidates = (acquired || acquire_now) ? '0 : good_event & in_wrap;
+  assign acquire_request    = |acquire_candidates;
 
   always_comb begin
-    acquire_link = '0;
+    request_link = '0;
     for (int i = LINKS - 1; i >= 0; i--)
-      if (acquire_candidates[i]) acquire_link = 3'(i);
+      if (acquire_candidates[i]) request_link = 3'(i);
   end
 
-  assign acquire_pos = start_pos[acquire_link];
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      acquire_now  <= 1'b0;
+      acquire_link <= '0;
+      acquire_pos  <= '0;
+    end else begin
+      acquire_now  <= acquire_request;
+      acquire_link <= request_link;
+      acquire_pos  <= start_pos[request_link];
+    end
 
   always_comb
     for (int i = 0; i < LINKS; i++)
-      tag_we[i] = good_event[i] && (acquired ? in_window[i] && window_open
-                                             : acquire_now && acquire_link == 3'(i));
+      tag_we[i] = acquire_now ? acquire_link == 3'(i) && !lost[i] && dec_ok
+                              : acquired && good_event[i] && in_window[i] && window_open;
 
   // TAG STAGE
   logic [LINKS-1:0] present;
@@ -361,10 +375,30 @@ module fabric_core
   logic [LINKS-1:0] join_now;
   logic             drop;
 
-  assign wrap_check = acquired && synced && slot == '0 && cycle == CYC_CLASSIFY;
+  // Decodes of the next cycle, registered to keep them off the live and
+  // commit paths. Each is used only with synced, which an acquisition
+  // clears, so a decode made before the timer jumped does no harm.
+  logic at_join;
+  logic at_commit;
+  logic at_decide;
+  logic quiet_full;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      at_join    <= 1'b0;
+      at_commit  <= 1'b0;
+      at_decide  <= 1'b0;
+      quiet_full <= 1'b0;
+    end else begin
+      at_join    <= slot == '0 && cycle == CYC_CLASSIFY - 7'd1;
+      at_commit  <= slot == '0 && cycle == CYC_COMMIT - 7'd1;
+      at_decide  <= cycle == CYC_DECIDE - 7'd1;
+      quiet_full <= quiet_slots == '1;
+    end
+
+  assign wrap_check = acquired && synced && at_join;
   assign join_now   = wrap_check ? present & ~lost & {LINKS{dec_ok}} : '0;
-  assign drop       = acquired && synced && cycle == CYC_DECIDE && live == '0
-                      && quiet_slots == '1;
+  assign drop       = acquired && synced && at_decide && live == '0 && quiet_full;
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) live <= '0;
@@ -394,7 +428,7 @@ module fabric_core
       end else if (cycle == CYC_TAG && acquired && slot == start_slot) begin
         synced <= 1'b1;
       end
-      if (acquired && synced && cycle == CYC_DECIDE)
+      if (acquired && synced && at_decide)
         quiet_slots <= (live != '0) ? '0 : quiet_slots + SLOT_BITS'(1);
     end
 
@@ -436,7 +470,7 @@ module fabric_core
   logic [LINKS-1:0] voters;
 
   assign voters = live & present;
-  assign commit = acquired && synced && slot == '0 && cycle == CYC_COMMIT && armed_sampled
+  assign commit = acquired && synced && at_commit && armed_sampled
                   && (voters & vote_match) != '0 && (voters & ~vote_match) == '0;
 
   // active_page is the only page state in clk_sym, and a commit is its only
@@ -584,10 +618,13 @@ module fabric_core
     end
   end
 
-  // Input codes follow one cycle later, from the links that were read.
+  // Input codes follow one cycle later, from the links that were read and
+  // with the timer state of the decision, which a drop may have changed.
+  logic decided_usable;
+
   always_comb
     for (int i = 0; i < LINKS; i++) begin
-      if      (!slot_usable)     in_code[i] = 4'd0;
+      if      (!decided_usable)  in_code[i] = 4'd0;
       else if (!live_sampled[i]) in_code[i] = present[i] ? 4'd7 : 4'd0;
       else if (!present[i])      in_code[i] = 4'd6;
       else if (!is_data[i])      in_code[i] = 4'd2;
@@ -610,6 +647,7 @@ module fabric_core
     if (!rst_sym_n) begin
       sel_forward      <= '0;
       read_used        <= '0;
+      decided_usable   <= 1'b0;
       pend_cut         <= '0;
       cal_parity_error <= 1'b0;
       for (int o = 0; o < LINKS; o++) begin
@@ -625,6 +663,7 @@ module fabric_core
       if (cycle == CYC_DECIDE) begin
         sel_forward      <= forward;
         read_used        <= used;
+        decided_usable   <= slot_usable;
         cal_parity_error <= slot_usable && g_parity_ok != '1;
         for (int o = 0; o < LINKS; o++) begin
           sel_port[o]     <= g_port[o];
@@ -725,13 +764,18 @@ module fabric_core
   end
 
   // SLOT EVENTS
-  // The codes load in CYC_EVENT. The strobe may start only in the next two
-  // cycles, in the one with dec_phase set, so clk_dec takes it exactly once.
+  // The codes load in CYC_EVENT. The strobe is loaded at the end of the one
+  // of the next two cycles with dec_phase set, so it rises and falls on the
+  // clk_sym edges between clk_dec edges and clk_dec takes it exactly once,
+  // with 10 ns of setup and of hold. dec_phase stands at 1 while clk_dec is
+  // in reset, so the strobe also needs the cycle before to have it clear, and
+  // the slot's event is dropped instead.
   // While clk_dec is in reset dec_phase stands still and the slot's event
   // is dropped instead of going out late.
   logic event_window;
   logic event_sent;
   logic strobe_second;
+  logic phase_before;
 
   assign event_window = cycle == CYC_EVENT + 7'd1 || cycle == CYC_EVENT + 7'd2;
 
@@ -743,7 +787,9 @@ module fabric_core
       ev_strobe     <= 1'b0;
       event_sent    <= 1'b0;
       strobe_second <= 1'b0;
+      phase_before  <= 1'b0;
     end else begin
+      phase_before <= dec_phase;
       if (cycle == CYC_EVENT) begin
         for (int i = 0; i < LINKS; i++) begin
           ev_in_code[i*4 +: 4]  <= sel_in_code[i];
@@ -754,7 +800,7 @@ module fabric_core
       end
       ev_strobe     <= 1'b0;
       strobe_second <= 1'b0;
-      if (event_window && !event_sent && !dec_phase) begin
+      if (event_window && !event_sent && dec_phase && !phase_before) begin
         ev_strobe     <= 1'b1;
         strobe_second <= 1'b1;
         event_sent    <= 1'b1;
@@ -804,6 +850,7 @@ module fabric_core
     .bus_rdata        (bus_rdata),
     .active_page      (active_page),
     .requested_page   (requested_page),
+    .requested_echo   (requested_sync[1]),
     .page_epochs      (page_epochs),
     .armed            (armed),
     .cal_en           (cal_en),

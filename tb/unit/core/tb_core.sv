@@ -1,0 +1,1463 @@
+`timescale 1ns/1ps
+// Self-checking testbench of the fabric core.
+module tb_core;
+  import fabric_pkg::*;
+
+  parameter int READ_DELAY = 400;
+
+  localparam int SLOT_BITS = 5;
+  localparam int SLOTS     = 1 << SLOT_BITS;
+  localparam int POS_MOD   = SLOTS * 128;
+  localparam int NCELL     = 4096;
+  localparam int BASE      = 200;      // clk_dec cycles before upstream cell 0 starts
+  localparam int TX_START  = 12;       // tx_start cycle of the slot timer
+  localparam int C_GATHER  = 8;        // calendar entry taken
+  localparam int C_MATCH   = 9;        // link state taken
+  localparam int C_DECIDE  = 10;
+  localparam int LEAD      = READ_DELAY - 7;
+
+  // CLOCKS
+  // clk_sym rises at 5 + 10k, clk_dec on every other clk_sym rising edge,
+  // clk_mgmt runs free at about 25 MHz.
+  logic clk_sym  = 1'b0;
+  logic clk_dec  = 1'b0;
+  logic clk_mgmt = 1'b0;
+
+  always #5 clk_sym = ~clk_sym;
+
+  initial begin
+    #5;
+    forever begin
+      clk_dec = 1'b1; #10;
+      clk_dec = 1'b0; #10;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      clk_mgmt = 1'b1; #20.0065;
+      clk_mgmt = 1'b0; #20.0065;
+    end
+  end
+
+  function automatic int sym_cycle();
+    return int'($floor(($realtime - 5.0) / 10.0 + 0.001));
+  endfunction
+
+  // DUT
+  logic          rst_sym_n        = 1'b0;
+  logic          rst_board_sym_n  = 1'b0;
+  logic          rst_dec_n        = 1'b0;
+  logic          rst_mgmt_n       = 1'b0;
+  logic          rst_board_mgmt_n = 1'b0;
+  logic          sym_in_reset     = 1'b1;
+  logic          dec_phase;
+  logic [7:0]    dec_cell_start   = '0;
+  logic [7:0]    dec_hdr_ok       = '0;
+  logic [319:0]  dec_hdr          = '0;
+  logic [7:0]    dec_out_valid    = '0;
+  logic [47:0]   dec_out_index    = '0;
+  logic [127:0]  dec_out_data     = '0;
+  logic [7:0]    rx_framed        = '0;
+  logic [7:0]    rx_loss          = '0;
+  logic [7:0]    tx_start;
+  logic [63:0]   tx_epoch;
+  logic [95:0]   tx_slot;
+  logic [31:0]   tx_type;
+  logic [95:0]   tx_source;
+  logic [63:0]   tx_payload;
+  logic [7:0]    tx_fill;
+  logic          ev_strobe;
+  logic [31:0]   ev_in_code;
+  logic [31:0]   ev_out_code;
+  logic [7:0]    ev_out_fill;
+  logic          bus_req   = 1'b0;
+  logic          bus_we    = 1'b0;
+  logic [23:0]   bus_addr  = '0;
+  logic [31:0]   bus_wdata = '0;
+  logic          bus_ack;
+  logic          bus_err;
+  logic [31:0]   bus_rdata;
+  logic [7:0]    live;
+  logic          timer_acquired;
+  logic          active_page;
+  logic          armed;
+  logic          cal_parity_error;
+
+  dec_phase u_phase (
+    .clk_sym   (clk_sym),
+    .rst_sym_n (rst_sym_n),
+    .clk_dec   (clk_dec),
+    .rst_dec_n (rst_dec_n),
+    .phase     (dec_phase)
+  );
+
+  fabric_core #(.SLOT_BITS(SLOT_BITS), .READ_DELAY(READ_DELAY)) dut (.*);
+
+  // ERRORS
+  int errors = 0;
+  int checks = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("%0t ERROR %s", $realtime, text);
+    if (errors > 40) begin
+      $display("FAIL too many errors");
+      $finish;
+    end
+  endtask
+
+  // UPSTREAM CELLS
+  int dly [8] = '{41, 0, 96, 27, 69, 13, 82, 55};   // clk_dec cycles, spread of 1.5 slots
+
+  int  unsync_before [8];          // cells below this index are unsynchronized idle
+  int  epoch_wrap  [8][4];         // from this upstream wrap on ...
+  int  epoch_value [8][4];         // ... the link stamps this epoch
+  bit  bad_cell    [8][NCELL];     // uncorrectable cells
+  bit  link_up     [8];            // receiver framed and decoder fed
+
+  int  c_done  [8][NCELL];         // clk_sym cycle of codeword word 62, or -1
+  int  c_type  [8][NCELL];
+  int  c_epoch [8][NCELL];
+  int  c_ok    [8][NCELL];         // good header of type data or idle
+
+  function automatic int link_source(input int l);
+    return 'h100 + l;
+  endfunction
+
+  function automatic int cell_epoch_of(input int l, input int n);
+    int e;
+    e = 0;
+    for (int j = 0; j < 4; j++)
+      if (epoch_wrap[l][j] >= 0 && n / SLOTS >= epoch_wrap[l][j]) e = epoch_value[l][j];
+    return e;
+  endfunction
+
+  function automatic int cell_type_of(input int l, input int n);
+    if (n < unsync_before[l]) return 3;
+    if ((n * 7 + l * 3) % 19 == 5) return 2;
+    return 1;
+  endfunction
+
+  function automatic logic [7:0] pay(input int l, input int n, input int j);
+    logic [31:0] x;
+    x = 32'(l) * 32'd40503 + 32'(n) * 32'd2654435 + 32'(j) * 32'd97 + 32'h5bd1;
+    x = x ^ (x >> 11);
+    x = x * 32'h2c1b3c6d;
+    x = x ^ (x >> 15);
+    return x[7:0];
+  endfunction
+
+  // DECODER OUTPUT STREAMS
+  // A clk_dec reset, however short, kills the cells in progress, as it does
+  // in the decoder.
+  int active_cell [8];
+  int gdec = 0;
+  bit dec_reset_hit = 1'b0;
+
+  initial for (int l = 0; l < 8; l++) active_cell[l] = -1;
+
+  always @(negedge rst_dec_n) dec_reset_hit = 1'b1;
+
+  always @(posedge clk_dec) begin
+    int p, n, w, k;
+    k = sym_cycle();
+    for (int l = 0; l < 8; l++) begin
+      logic [7:0]  b0, b1;
+      logic [39:0] hdr;
+      logic        start, valid_word, ok;
+      logic [15:0] data;
+      p = gdec - BASE - dly[l];
+      start = 1'b0;
+      valid_word = 1'b0;
+      data = 16'($urandom);
+      hdr  = {$urandom, 8'($urandom)};
+      ok   = 1'b0;
+      if (p >= 0 && rst_dec_n && rst_sym_n && !dec_reset_hit) begin
+        n = p / 64;
+        w = p % 64;
+        if (w == 0) begin
+          active_cell[l] = (link_up[l] && n < NCELL) ? n : -1;
+          if (active_cell[l] >= 0) begin
+            c_type[l][n]  = cell_type_of(l, n);
+            c_epoch[l][n] = cell_epoch_of(l, n);
+            c_ok[l][n]    = !bad_cell[l][n] && c_type[l][n] != 3;
+            c_done[l][n]  = -1;
+          end
+        end
+        if (active_cell[l] == n && w < 63) begin
+          valid_word = 1'b1;
+          start = (w == 0);
+          if (w == 0) begin
+            ok = !bad_cell[l][n];
+            if (ok)
+              hdr = {8'(c_epoch[l][n]), 12'(c_type[l][n] == 3 ? $urandom : n % SLOTS),
+                     4'(c_type[l][n]), 12'(link_source(l)), 4'h0};
+          end
+          b0 = 8'($urandom);
+          b1 = 8'($urandom);
+          if (w >= 3 && w <= 54) begin
+            b0 = pay(l, n, 2 * w - 6);
+            b1 = pay(l, n, 2 * w - 5);
+          end
+          data = {b1, b0};
+          if (w == 62) begin
+            c_done[l][n] = k;
+            model_schedule_event(l, n, k);
+          end
+        end
+      end else begin
+        active_cell[l] = -1;
+      end
+      dec_cell_start[l]      <= start;
+      dec_hdr_ok[l]          <= start ? ok : 1'($urandom);
+      dec_hdr[l*40 +: 40]    <= hdr;
+      dec_out_valid[l]       <= valid_word;
+      dec_out_index[l*6 +: 6] <= valid_word ? 6'(p % 64) : 6'($urandom);
+      dec_out_data[l*16 +: 16] <= data;
+    end
+    gdec++;
+    dec_reset_hit = 1'b0;
+  end
+
+  // RECEIVER STATE
+  logic [7:0] framed_drive = '0;
+  logic [7:0] loss_drive   = '0;
+
+  always @(posedge clk_sym) begin
+    rx_framed <= framed_drive;
+    rx_loss   <= loss_drive;
+    loss_drive = '0;
+  end
+
+  // Link l stops at the next clk_sym edge, with a one-cycle loss pulse.
+  task automatic lose_link(input int l);
+    link_up[l] = 1'b0;
+    framed_drive[l] = 1'b0;
+    loss_drive[l] = 1'b1;
+  endtask
+
+  task automatic restore_link(input int l);
+    link_up[l] = 1'b1;
+    framed_drive[l] = 1'b1;
+  endtask
+
+  // HOST BUS
+  logic        bus_abort = 1'b0;
+  int          cal_m [2][SLOTS][8];           // what the calendar should hold
+  int          epoch_m [2];
+
+  task automatic bus_access(input bit we, input logic [23:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err);
+    int waited;
+    @(posedge clk_mgmt);
+    bus_req   <= 1'b1;
+    bus_we    <= we;
+    bus_addr  <= addr;
+    bus_wdata <= wdata;
+    @(posedge clk_mgmt);
+    bus_req <= 1'b0;
+    #1;
+    waited = 0;
+    while (!bus_ack) begin
+      @(posedge clk_mgmt);
+      #1;
+      waited++;
+      if (bus_abort) begin
+        rdata = 'x;
+        err = 1'b1;
+        return;
+      end
+      if (waited > 400) begin
+        fail($sformatf("bus access to %06h never completed", addr));
+        rdata = 'x;
+        err = 1'b1;
+        return;
+      end
+    end
+    rdata = bus_rdata;
+    err   = bus_err;
+  endtask
+
+  task automatic bus_read(input logic [23:0] addr, output logic [31:0] rdata, output bit err);
+    bus_access(1'b0, addr, '0, rdata, err);
+  endtask
+
+  task automatic bus_write(input logic [23:0] addr, input logic [31:0] wdata, output bit err);
+    logic [31:0] unused;
+    bus_access(1'b1, addr, wdata, unused, err);
+  endtask
+
+  function automatic logic [23:0] shadow_addr(input int s, input int o);
+    return {WIN_SHADOW, 5'd0, 12'(s), 3'(o)};
+  endfunction
+
+  function automatic logic [23:0] page_addr(input int p, input int s, input int o);
+    return {WIN_PAGE, 4'd0, 1'(p), 12'(s), 3'(o)};
+  endfunction
+
+  // Calendar contents for a variant: multicast, disabled entries and wrong
+  // sources mixed in.
+  function automatic int cal_pattern(input int variant, input int s, input int o);
+    int port, source, enable;
+    if (variant == 0) begin
+      port   = (s % 8 == 3) ? 3 : (o + s) % 8;
+      enable = ((s + 2 * o) % 13) != 0;
+      source = ((3 * s + o) % 17 == 0) ? 'h200 + port : link_source(port);
+    end else begin
+      port   = (o + 3 * s + 1) % 8;
+      enable = ((s + o) % 11) != 0;
+      source = ((5 * s + o) % 19 == 0) ? 'h300 + port : link_source(port);
+    end
+    return (enable << 15) | (port << 12) | source;
+  endfunction
+
+  // Shadow page as the host sees it: the page other than the active one.
+  task automatic write_shadow_page(input int variant);
+    bit err;
+    int shadow;
+    shadow = 1 - int'(active_page);
+    for (int s = 0; s < SLOTS; s++)
+      for (int o = 0; o < 8; o++) begin
+        bus_write(shadow_addr(s, o), 32'(cal_pattern(variant, s, o)), err);
+        if (err) fail($sformatf("shadow write slot %0d output %0d refused", s, o));
+        else cal_m[shadow][s][o] = cal_pattern(variant, s, o);
+      end
+  endtask
+
+  task automatic check_page(input int p);
+    logic [31:0] data;
+    bit err;
+    for (int s = 0; s < SLOTS; s++)
+      for (int o = 0; o < 8; o++) begin
+        bus_read(page_addr(p, s, o), data, err);
+        checks++;
+        if (err || data[15:0] !== 16'(cal_m[p][s][o]) || data[31] !== 1'b0
+            || data[17:16] !== {^data[15:8], ^data[7:0]})
+          fail($sformatf("page %0d slot %0d output %0d reads %08h err %0d, want %04h",
+                         p, s, o, data, err, cal_m[p][s][o]));
+      end
+  endtask
+
+  task automatic arm_flip(input int epoch, input bit expect_err);
+    bit err;
+    int shadow;
+    shadow = 1 - int'(active_page);
+    bus_write(REG_FLIP, 32'h100 | 32'(epoch), err);
+    checks++;
+    if (err != expect_err) fail($sformatf("arm with epoch %0d gave error %0d", epoch, err));
+    if (!err) epoch_m[shadow] = epoch;
+  endtask
+
+  task automatic check_flip_register();
+    logic [31:0] data;
+    bit err;
+    bus_read(REG_FLIP, data, err);
+    checks++;
+    if (err) fail("REG_FLIP read refused");
+    // The register is sampled in clk_mgmt, so compare with the DUT's own
+    // page state in that domain.
+    if (data[16] !== (data[18] ^ data[17]))
+      fail($sformatf("REG_FLIP %08h: armed disagrees with the pages", data));
+    if (data[7:0] !== 8'(epoch_m[data[17]]) || data[15:8] !== 8'(epoch_m[!data[17]]))
+      fail($sformatf("REG_FLIP %08h: epochs %0d and %0d expected", data,
+                     epoch_m[data[17]], epoch_m[!data[17]]));
+  endtask
+
+  // REFERENCE PIPELINE
+  // A cycle-level reference of the documented slot pipeline. It tracks cells
+  // by link and index, never by RAM contents, so every byte that reaches an
+  // output is checked against the cell it should come from. The m_ state is
+  // that of clk_sym cycle k, computed at the falling edge from cycle k-1.
+  int  ev_pend_n [8];
+  int  ev_pend_k [8];
+
+  task automatic model_schedule_event(input int l, input int n, input int k);
+    if (c_ok[l][n]) begin
+      ev_pend_n[l] = n;
+      ev_pend_k[l] = k + 7;
+    end
+  endtask
+
+  // resets
+  bit  m_sym_high_prev, m_dec_high_prev;
+  int  m_settle, m_dec_ready;
+  // timer
+  int  m_pos, m_acq, m_synced, m_acq_link, m_start_slot, m_quiet;
+  int  m_acquired_ago;                 // cycles since the last acquisition
+  bit  m_acq_now;                      // acquisition registered, acting in this cycle
+  int  m_acq_now_link, m_acq_now_pos, m_acq_now_cell;
+  // links
+  bit  m_lost [8];
+  bit  m_lost_in [8];
+  int  m_vn [8][16];                   // valid ring entry: cell index, or -1
+  int  m_pn [8];                       // tag stage: present cell, or -1
+  bit  m_live [8];
+  int  m_offset [8];
+  bit  m_offset_valid [8];
+  // page state
+  bit  m_active;
+  bit  m_req_sync0, m_req_sync1;
+  bit  req_at_edge;
+  bit  m_armed_sampled;
+  bit  m_vote [8];
+  int  m_active_epoch;
+  bit  m_epoch_ok [8];
+  int  m_cal_page, m_cal_slot;
+  // gather and decision
+  int  m_entry [8];
+  bit  m_live_sampled [8];
+  bit  m_sel_fwd [8];
+  int  m_sel_port [8], m_sel_n [8], m_sel_epoch [8], m_sel_source [8], m_sel_type [8];
+  int  m_out_code [8], m_in_code [8];
+  bit  m_pend_cut [8];
+  bit  m_parity_pulse;
+  // transmit
+  bit  m_cur_fwd [8];
+  int  m_cur_port [8], m_cur_n [8];
+  int  m_cur_type [8], m_cur_epoch [8], m_cur_source [8];
+  bit  m_cur_cut [8];
+  bit  m_acq_fill;
+  bit  m_fill [8];
+  bit  m_filled [8];
+  bit  m_fill_snap [8];
+  bit  m_tx_start;
+  int  m_tx_slot;
+  // events
+  int  m_ev_in [8], m_ev_out [8];
+  bit  m_ev_fill [8];
+
+  // bookkeeping for the scenarios
+  int  last_acquire_link = -1;
+  int  last_acquire_cell = -1;
+  int  acquisitions = 0;
+  int  commits = 0;
+  int  drops = 0;
+  int  count_data = 0;
+  int  count_idle = 0;
+  int  count_unsync = 0;
+  int  count_fill = 0;
+  int  count_parity = 0;
+  bit  active_unknown = 1'b0;          // a reset hit the commit edge
+  int  phase_ref_k = -1;               // cycle at which the slot of cell phase_ref_n is read
+  int  phase_ref_n = -1;
+  int  acq_check_k = -1;
+  int  acq_check_slot = 0;
+  int  acq_checks = 0;
+  int  parity_page = -1, parity_slot = -1, parity_output = -1;
+
+  always @(posedge clk_sym) req_at_edge = dut.u_host.requested_page;
+
+  function automatic bit parity_good(input int word18);
+    logic [17:0] w;
+    w = 18'(word18);
+    return !(^{w[16], w[7:0]}) && !(^{w[17], w[15:8]});
+  endfunction
+
+  function automatic int stored_word(input int p, input int s, input int o);
+    logic [15:0] e;
+    int word;
+    e = 16'(cal_m[p][s][o]);
+    word = int'({^e[15:8], ^e[7:0], e});
+    if (p == parity_page && s == parity_slot && o == parity_output) word = word ^ 8;
+    return word;
+  endfunction
+
+  task automatic model_reset_sym();
+    m_pos = 0; m_acq = 0; m_synced = 0; m_acq_link = 0; m_start_slot = 0; m_quiet = 0;
+    for (int l = 0; l < 8; l++) begin
+      m_lost[l] = 1'b1;
+      for (int e = 0; e < 16; e++) m_vn[l][e] = -1;
+      m_pn[l] = -1; m_live[l] = 1'b0; m_vote[l] = 1'b0; m_epoch_ok[l] = 1'b0;
+      m_live_sampled[l] = 1'b0;
+      m_sel_fwd[l] = 1'b0; m_sel_port[l] = 0; m_sel_n[l] = -1; m_sel_epoch[l] = 0;
+      m_sel_source[l] = 0; m_sel_type[l] = 0; m_out_code[l] = 0; m_in_code[l] = 0;
+      m_pend_cut[l] = 1'b0; m_cur_fwd[l] = 1'b0; m_cur_port[l] = 0; m_cur_n[l] = -1;
+      m_cur_type[l] = 0; m_cur_epoch[l] = 0; m_cur_source[l] = 0;
+      m_cur_cut[l] = 1'b0; m_fill[l] = 1'b0; m_filled[l] = 1'b0; m_fill_snap[l] = 1'b0;
+      m_ev_in[l] = 0; m_ev_out[l] = 0; m_ev_fill[l] = 1'b0;
+      ev_pend_k[l] = -1;
+    end
+    m_armed_sampled = 1'b0; m_active_epoch = 0; m_acq_fill = 1'b0; m_acquired_ago = 0;
+    m_acq_now = 1'b0; m_acq_now_link = 0; m_acq_now_pos = 0; m_acq_now_cell = 0;
+    m_tx_start = 1'b0; m_parity_pulse = 1'b0;
+    m_settle = 0;
+  endtask
+
+  task automatic model_step(input int k);
+    int  slot, cyc, n;
+    bit  dec_ok, settled, track_ok, any_live;
+    bit  good [8];
+    bit  acquire_now;
+    int  acquire_link, acquire_pos, acquire_cell;
+    bit  header_load, drop, commit;
+    bit  joins [8];
+    bit  cut_now [8];
+    bit  forward [8];
+    bit  used [8];
+    bit  named [8];
+    bit  usable;
+    bit  fill_next [8];
+
+    // COMBINATIONAL VALUES OF CYCLE k-1
+    slot     = m_pos / 128;
+    cyc      = m_pos % 128;
+    settled  = m_settle >= 7;
+    dec_ok   = m_dec_ready >= 4;
+    track_ok = dec_ok && settled;
+    any_live = 1'b0;
+    for (int l = 0; l < 8; l++) if (m_live[l]) any_live = 1'b1;
+
+    // The acquiring event is registered, so the acquisition acts one cycle
+    // after the event.
+    acquire_now  = m_acq_now;
+    acquire_link = m_acq_now_link;
+    acquire_pos  = m_acq_now_pos;
+    acquire_cell = m_acq_now_cell;
+    for (int l = 0; l < 8; l++) begin
+      good[l] = 1'b0;
+      if (ev_pend_k[l] == k - 1) begin
+        good[l] = track_ok && !m_lost[l];
+        ev_pend_k[l] = -1;
+      end
+    end
+    m_acq_now = 1'b0;
+    if (!m_acq && !acquire_now)
+      for (int l = 7; l >= 0; l--)
+        if (good[l]) begin
+          m_acq_now      = 1'b1;
+          m_acq_now_link = l;
+          m_acq_now_cell = ev_pend_n[l];
+          m_acq_now_pos  = ((ev_pend_n[l] % SLOTS) * 128 - LEAD + 2
+                            + (m_offset_valid[l] ? m_offset[l] : 0) + 4 * POS_MOD) % POS_MOD;
+        end
+
+    header_load = cyc == TX_START - 1 && !acquire_now;
+    drop        = m_acq && m_synced && cyc == C_DECIDE && !any_live && m_quiet == SLOTS - 1;
+    usable      = m_acq && m_synced;
+
+    for (int l = 0; l < 8; l++)
+      joins[l] = m_acq && m_synced && slot == 0 && cyc == 1 && m_pn[l] >= 0 && !m_lost[l] && dec_ok;
+
+    commit = 1'b0;
+    if (m_acq && m_synced && slot == 0 && cyc == 2 && m_armed_sampled) begin
+      bit yes, no;
+      yes = 1'b0;
+      no  = 1'b0;
+      for (int l = 0; l < 8; l++)
+        if (m_live[l] && m_pn[l] >= 0) begin
+          if (m_vote[l]) yes = 1'b1;
+          else           no  = 1'b1;
+        end
+      commit = yes && !no;
+    end
+
+    for (int o = 0; o < 8; o++)
+      cut_now[o] = m_cur_fwd[o] && (m_cur_cut[o] || !m_live[m_cur_port[o]]);
+
+    for (int l = 0; l < 8; l++) begin
+      used[l]  = 1'b0;
+      named[l] = 1'b0;
+    end
+    for (int o = 0; o < 8; o++) begin
+      int port;
+      bit par, en;
+      port = (m_entry[o] >> 12) & 7;
+      par  = parity_good(m_entry[o]);
+      en   = (m_entry[o] >> 15) & 1;
+      forward[o] = usable && par && en && m_live_sampled[port] && m_pn[port] >= 0
+                   && c_type[port][m_pn[port] < 0 ? 0 : m_pn[port]] == 1
+                   && m_epoch_ok[port] && (m_entry[o] & 'hFFF) == link_source(port);
+      if (forward[o]) used[port] = 1'b1;
+      if (par && en) named[port] = 1'b1;
+    end
+
+    for (int o = 0; o < 8; o++)
+      fill_next[o] = acquire_now || (m_acq_fill && !header_load)
+                     || (cyc != TX_START - 1 && cyc != TX_START && cut_now[o]);
+
+    // OFFSETS
+    if (m_acq)
+      for (int l = 0; l < 8; l++)
+        if (good[l]) begin
+          int diff;
+          n = ev_pend_n[l];
+          diff = (m_pos - ((n % SLOTS) * 128 - LEAD) + 4 * POS_MOD) % POS_MOD;
+          if (diff >= POS_MOD / 2) diff -= POS_MOD;
+          if (diff >= -512 && diff < 512) begin
+            m_offset[l] = diff;
+            m_offset_valid[l] = 1'b1;
+          end
+        end
+
+    // TAG STAGE, before this cycle's ring updates
+    if (cyc == 0)
+      for (int l = 0; l < 8; l++) begin
+        n = m_vn[l][slot % 16];
+        m_pn[l] = (n >= 0 && n % SLOTS == slot) ? n : -1;
+      end
+
+    // RING TAGS
+    for (int l = 0; l < 8; l++) begin
+      if (!dec_ok || m_lost[l] || acquire_now)
+        for (int e = 0; e < 16; e++) m_vn[l][e] = -1;
+      else if (cyc == 0)
+        m_vn[l][slot % 16] = -1;
+      if (acquire_now) begin
+        if (acquire_link == l && !m_lost[l] && dec_ok) m_vn[l][acquire_cell % 16] = acquire_cell;
+      end else if (good[l] && m_acq) begin
+        // no tag is taken in the two cycles right after an acquisition
+        n = ev_pend_n[l];
+        if (((n % SLOTS) - slot - 1 + 4 * SLOTS) % SLOTS < 8 && m_acquired_ago > 2)
+          m_vn[l][n % 16] = n;
+      end
+    end
+
+    // CLASSIFY STAGE
+    if (cyc == 1) begin
+      m_armed_sampled = m_req_sync1 ^ m_active;
+      for (int l = 0; l < 8; l++)
+        m_vote[l] = m_pn[l] >= 0 && c_epoch[l][m_pn[l]] == epoch_m[!m_active];
+    end
+
+    // CALENDAR READ STAGE, with the page as left by the commit stage
+    if (cyc == 3) begin
+      m_active_epoch = epoch_m[m_active];
+      m_cal_page = m_active;
+      m_cal_slot = slot;
+      for (int l = 0; l < 8; l++)
+        m_epoch_ok[l] = m_pn[l] >= 0 && c_epoch[l][m_pn[l]] == m_active_epoch;
+    end
+    if (commit) begin
+      m_active = !m_active;
+      commits++;
+    end
+
+    // GATHER AND MATCH STAGES
+    if (cyc == C_GATHER)
+      for (int o = 0; o < 8; o++) m_entry[o] = stored_word(m_cal_page, m_cal_slot, o);
+    if (cyc == C_MATCH)
+      for (int l = 0; l < 8; l++) m_live_sampled[l] = m_live[l];
+
+    // DECISION STAGE
+    m_parity_pulse = 1'b0;
+    if (cyc == C_DECIDE) begin
+      for (int o = 0; o < 8; o++) begin
+        int port, word;
+        bit par, en;
+        word = m_entry[o];
+        port = (word >> 12) & 7;
+        par  = parity_good(word);
+        en   = (word >> 15) & 1;
+        if (usable && !par) m_parity_pulse = 1'b1;
+        m_sel_fwd[o]    = forward[o];
+        m_sel_port[o]   = port;
+        m_sel_n[o]      = forward[o] ? m_pn[port] : -1;
+        m_sel_epoch[o]  = forward[o] ? c_epoch[port][m_pn[port]] : m_active_epoch;
+        m_sel_source[o] = forward[o] ? link_source(port) : 0;
+        m_sel_type[o]   = !usable ? 3 : forward[o] ? 1 : 2;
+        if      (!usable)                         m_out_code[o] = 8;
+        else if (!par)                            m_out_code[o] = 2;
+        else if (!en)                             m_out_code[o] = 1;
+        else if (!m_live_sampled[port])           m_out_code[o] = 3;
+        else if (m_pn[port] < 0)                  m_out_code[o] = 4;
+        else if (c_type[port][m_pn[port]] != 1)   m_out_code[o] = 5;
+        else if (!m_epoch_ok[port])               m_out_code[o] = 6;
+        else if ((word & 'hFFF) != link_source(port)) m_out_code[o] = 7;
+        else                                      m_out_code[o] = 0;
+        m_pend_cut[o] = forward[o] && !m_live[port];
+      end
+      for (int l = 0; l < 8; l++) begin
+        if      (!usable)                     m_in_code[l] = 0;
+        else if (!m_live_sampled[l])          m_in_code[l] = (m_pn[l] >= 0) ? 7 : 0;
+        else if (m_pn[l] < 0)                 m_in_code[l] = 6;
+        else if (c_type[l][m_pn[l]] != 1)     m_in_code[l] = 2;
+        else if (used[l])                     m_in_code[l] = 1;
+        else if (!named[l])                   m_in_code[l] = 5;
+        else if (!m_epoch_ok[l])              m_in_code[l] = 3;
+        else                                  m_in_code[l] = 4;
+      end
+    end else begin
+      for (int o = 0; o < 8; o++)
+        if (m_sel_fwd[o] && !m_live[m_sel_port[o]]) m_pend_cut[o] = 1'b1;
+    end
+
+    // TRANSMIT SIDE
+    m_tx_start = header_load;
+    if (header_load) begin
+      for (int o = 0; o < 8; o++) begin
+        m_cur_cut[o]    = m_pend_cut[o] || (m_sel_fwd[o] && !m_live[m_sel_port[o]]);
+        m_cur_fwd[o]    = m_sel_fwd[o];
+        m_cur_port[o]   = m_sel_port[o];
+        m_cur_n[o]      = m_sel_n[o];
+        m_cur_type[o]   = m_sel_type[o];
+        m_cur_epoch[o]  = m_sel_epoch[o];
+        m_cur_source[o] = m_sel_source[o];
+        m_fill_snap[o]  = m_filled[o] || m_fill[o];
+        m_filled[o]     = 1'b0;
+      end
+      m_acq_fill = 1'b0;
+      m_tx_slot  = (slot + 6) % SLOTS;
+    end else begin
+      for (int o = 0; o < 8; o++) begin
+        if (cut_now[o]) m_cur_cut[o] = 1'b1;
+        m_filled[o] = m_filled[o] || m_fill[o];
+      end
+      if (acquire_now) m_acq_fill = 1'b1;
+    end
+    for (int o = 0; o < 8; o++) m_fill[o] = fill_next[o];
+
+    // SLOT EVENTS
+    if (cyc == TX_START)
+      for (int i = 0; i < 8; i++) begin
+        m_ev_in[i]   = m_in_code[i];
+        m_ev_out[i]  = m_out_code[i];
+        m_ev_fill[i] = m_fill_snap[i];
+      end
+
+    // LIVE LINKS
+    for (int l = 0; l < 8; l++)
+      m_live[l] = (m_live[l] || joins[l]) && !m_lost[l] && dec_ok && m_acq && !drop && !acquire_now;
+
+    m_acquired_ago = acquire_now ? 1 : m_acquired_ago + 1;
+
+    // TIMER
+    if (acquire_now) begin
+      m_pos        = acquire_pos;
+      m_acq        = 1;
+      m_synced     = 0;
+      m_acq_link   = acquire_link;
+      m_start_slot = acquire_cell % SLOTS;
+      m_quiet      = 0;
+      acquisitions++;
+      last_acquire_link = acquire_link;
+      last_acquire_cell = acquire_cell;
+      // The acquiring slot leaves READ_DELAY + TX_START cycles after the
+      // decoder finished its cell, or at the phase kept from before.
+      if (phase_ref_n < 0) begin
+        phase_ref_k = c_done[acquire_link][last_acquire_cell] + READ_DELAY;
+        phase_ref_n = last_acquire_cell;
+      end
+      acq_check_k    = phase_ref_k + 128 * (last_acquire_cell - phase_ref_n) + TX_START;
+      acq_check_slot = (last_acquire_cell + 6) % SLOTS;
+    end else begin
+      m_pos = (m_pos + 1) % POS_MOD;
+      if (drop) begin
+        m_acq    = 0;
+        m_synced = 0;
+        drops++;
+      end else if (cyc == 0 && m_acq && slot == m_start_slot) begin
+        m_synced = 1;
+      end
+      if (m_acq && m_synced && cyc == C_DECIDE) m_quiet = any_live ? 0 : (m_quiet + 1) % SLOTS;
+    end
+
+    // REGISTERED INPUTS
+    for (int l = 0; l < 8; l++) m_lost[l] = m_lost_in[l];
+    m_req_sync1 = m_req_sync0;
+    m_req_sync0 = req_at_edge;
+  endtask
+
+  always @(negedge clk_sym) begin
+    int k;
+    k = sym_cycle();
+    if (!rst_board_sym_n) begin
+      m_active    = 1'b0;
+      m_req_sync0 = 1'b0;
+      m_req_sync1 = 1'b0;
+      for (int l = 0; l < 8; l++) begin
+        m_offset[l]       = 0;
+        m_offset_valid[l] = 1'b0;
+      end
+    end
+    // Resets move only 2 ns after a rising edge, so the level seen at the
+    // previous falling edge is the level the flops saw at the rising edge.
+    if (!rst_sym_n || !m_sym_high_prev) begin
+      model_reset_sym();
+    end else begin
+      model_step(k);
+      m_settle = (m_settle < 7) ? m_settle + 1 : 7;
+    end
+    // A clk_dec reset also kills every cell event still on its way.
+    if (!rst_dec_n) for (int l = 0; l < 8; l++) ev_pend_k[l] = -1;
+    if (!rst_dec_n || !rst_sym_n || !m_dec_high_prev || !m_sym_high_prev) m_dec_ready = 0;
+    else m_dec_ready = (m_dec_ready < 4) ? m_dec_ready + 1 : 4;
+    m_sym_high_prev = rst_sym_n;
+    m_dec_high_prev = rst_dec_n;
+    for (int l = 0; l < 8; l++) m_lost_in[l] = rx_loss[l] || !rx_framed[l];
+    if (rst_board_sym_n) check_cycle(k);
+  end
+
+  // CHECKS OF EVERY CYCLE
+  // While clk_dec is in reset dec_phase stands still and no strobe is due.
+  int strobe_free_until = 0;
+  int cur_tx_k = -1;
+  bit fill_seen [8];
+  bit fill_in_cell [8];
+  int strobe_phase = 0;
+  int strobes = 0;
+
+  task automatic check_cycle(input int k);
+    int j;
+    checks++;
+    if (!rst_dec_n) strobe_free_until = k + 20;
+    if ((^{tx_start, tx_fill, ev_strobe, live, timer_acquired, active_page, armed,
+                    cal_parity_error}) === 1'bx)
+      fail($sformatf("unknown control output: tx_start %b fill %b strobe %b live %b acq %b page %b armed %b parity %b",
+                     tx_start, tx_fill, ev_strobe, live, timer_acquired, active_page, armed, cal_parity_error));
+    if (!rst_sym_n) begin
+      if (tx_start !== '0 || tx_fill !== '0 || live !== '0 || timer_acquired !== 1'b0)
+        fail("outputs not quiet in clk_sym reset");
+      cur_tx_k = -1;
+      return;
+    end
+    if (active_unknown) begin
+      m_active = active_page;
+      active_unknown = 1'b0;
+    end
+    if (timer_acquired !== 1'(m_acq))
+      fail($sformatf("timer_acquired %0b, reference %0d", timer_acquired, m_acq));
+    for (int l = 0; l < 8; l++)
+      if (live[l] !== m_live[l])
+        fail($sformatf("live[%0d] %0b, reference %0b", l, live[l], m_live[l]));
+    if (active_page !== m_active)
+      fail($sformatf("active_page %0b, reference %0b", active_page, m_active));
+    if (cal_parity_error !== m_parity_pulse)
+      fail($sformatf("cal_parity_error %0b, reference %0b", cal_parity_error, m_parity_pulse));
+    if (cal_parity_error) count_parity++;
+
+    // acquisition timing, independent of the reference timer
+    if (k == acq_check_k) begin
+      acq_checks++;
+      if (tx_start !== '1 || tx_slot[11:0] !== 12'(acq_check_slot) || tx_type[3:0] === 4'd3)
+        fail($sformatf("acquiring slot not sent at cycle %0d: tx_start %02h slot %0d type %0d",
+                       k, tx_start, tx_slot[11:0], tx_type[3:0]));
+    end
+
+    // tx_start and header
+    if (tx_start !== {8{m_tx_start}})
+      fail($sformatf("tx_start %02h, reference %0b", tx_start, m_tx_start));
+    if (m_tx_start) begin
+      cur_tx_k = k;
+      for (int o = 0; o < 8; o++) begin
+        if (tx_type[o*4 +: 4] !== 4'(m_cur_type[o]) || tx_epoch[o*8 +: 8] !== 8'(m_cur_epoch[o])
+            || tx_source[o*12 +: 12] !== 12'(m_cur_source[o])
+            || tx_slot[o*12 +: 12] !== 12'(m_tx_slot))
+          fail($sformatf("output %0d header type %0d epoch %0d slot %0d source %03h, want %0d %0d %0d %03h",
+                         o, tx_type[o*4 +: 4], tx_epoch[o*8 +: 8], tx_slot[o*12 +: 12],
+                         tx_source[o*12 +: 12], m_cur_type[o], m_cur_epoch[o], m_tx_slot,
+                         m_cur_source[o]));
+        case (m_cur_type[o])
+          1:       count_data++;
+          2:       count_idle++;
+          default: count_unsync++;
+        endcase
+        fill_in_cell[o] = 1'b0;
+      end
+    end
+
+    // payload and fill of the cells on the wire
+    if (cur_tx_k >= 0) begin
+      j = k - cur_tx_k;
+      for (int o = 0; o < 8; o++) begin
+        if (tx_fill[o] !== m_fill[o])
+          fail($sformatf("output %0d tx_fill %0b at cell symbol %0d, reference %0b",
+                         o, tx_fill[o], j, m_fill[o]));
+        if (tx_fill[o] && !fill_seen[o]) count_fill++;
+        fill_seen[o] = tx_fill[o];
+        if (tx_fill[o] && j < 2) fail($sformatf("output %0d fill on comma symbol %0d", o, j));
+        if (tx_fill[o]) fill_in_cell[o] = 1'b1;
+        if (j >= 8 && j < 112 && !fill_in_cell[o]) begin
+          logic [7:0] want;
+          want = (m_cur_n[o] >= 0) ? pay(m_cur_port[o], m_cur_n[o], j - 8) : 8'd0;
+          if (tx_payload[o*8 +: 8] !== want)
+            fail($sformatf("output %0d payload byte %0d is %02h, want %02h (link %0d cell %0d)",
+                           o, j - 8, tx_payload[o*8 +: 8], want, m_cur_port[o], m_cur_n[o]));
+        end
+      end
+    end
+
+    // slot events: two cycles, loaded at the end of a dec_phase cycle so the
+    // strobe changes only between clk_dec edges, two or three cycles after tx_start
+    case (strobe_phase)
+      0: if (ev_strobe) begin
+           strobes++;
+           if (dec_phase) fail("ev_strobe starts in a dec_phase cycle, so it changed on a common edge");
+           if (cur_tx_k < 0 || k - cur_tx_k < 2 || k - cur_tx_k > 3)
+             fail($sformatf("ev_strobe %0d cycles after tx_start", k - cur_tx_k));
+           for (int i = 0; i < 8; i++) begin
+             if (ev_in_code[i*4 +: 4] !== 4'(m_ev_in[i]))
+               fail($sformatf("ev_in_code[%0d] %0d, reference %0d", i, ev_in_code[i*4 +: 4], m_ev_in[i]));
+             if (ev_out_code[i*4 +: 4] !== 4'(m_ev_out[i]))
+               fail($sformatf("ev_out_code[%0d] %0d, reference %0d", i, ev_out_code[i*4 +: 4], m_ev_out[i]));
+             if (ev_out_fill[i] !== m_ev_fill[i])
+               fail($sformatf("ev_out_fill[%0d] %0b, reference %0b", i, ev_out_fill[i], m_ev_fill[i]));
+           end
+           strobe_phase = 1;
+         end else if (cur_tx_k >= 0 && k - cur_tx_k == 4 && k > strobe_free_until) begin
+           fail("no ev_strobe after tx_start");
+         end
+      1: begin
+           if (!ev_strobe) fail("ev_strobe lasts one cycle only");
+           strobe_phase = 2;
+         end
+      default: begin
+           if (ev_strobe) fail("ev_strobe lasts more than two cycles");
+           strobe_phase = 0;
+         end
+    endcase
+  endtask
+
+  // ASSERTIONS
+  // Epochs cross into clk_sym unsynchronized. Whenever one changes, clk_sym
+  // must not be looking at it: not the active page's, and no arm in flight
+  // through the requested-page synchronizer.
+  logic [15:0] epochs_seen = '0;
+
+  always @(posedge clk_mgmt) begin
+    #0.5;
+    if (dut.page_epochs !== epochs_seen) begin
+      for (int p = 0; p < 2; p++)
+        if (dut.page_epochs[p*8 +: 8] !== epochs_seen[p*8 +: 8]) begin
+          checks++;
+          if (rst_board_mgmt_n && (p == int'(dut.active_page) || dut.armed_here
+                                   || dut.armed_sampled
+                                   || dut.requested_sync !== {2{dut.active_page}}))
+            fail($sformatf("page %0d epoch changed while clk_sym may use it", p));
+        end
+      epochs_seen = dut.page_epochs;
+    end
+  end
+
+  // No ring entry is read while the write side is filling it.
+  bit [7:0] writing = '0;
+  int       writing_entry [8];
+  int       reads_checked = 0;
+
+  for (genvar l = 0; l < 8; l++) begin : g_ring_check
+    always @(posedge clk_dec) begin
+      #0.1;
+      if (dut.g_link[l].ram_we && dut.g_link[l].ram_addr[5:0] == 6'd0) begin
+        writing[l] = 1'b1;
+        writing_entry[l] = dut.g_link[l].ram_addr[9:6];
+      end
+      if (!rst_dec_n || (dut.g_link[l].ram_we && dut.g_link[l].ram_addr[5:0] == 6'd54))
+        writing[l] = 1'b0;
+    end
+
+    always @(posedge clk_sym)
+      if (dut.read_en[l]) begin
+        reads_checked++;
+        if (writing[l] && dut.read_addr[10:7] == 4'(writing_entry[l]))
+          fail($sformatf("link %0d ring entry %0d read while it is written", l, writing_entry[l]));
+      end
+  end
+
+  // RESETS
+  task automatic board_reset();
+    rst_board_sym_n  = 1'b0;
+    rst_board_mgmt_n = 1'b0;
+    rst_sym_n        = 1'b0;
+    rst_dec_n        = 1'b0;
+    rst_mgmt_n       = 1'b0;
+    sym_in_reset     = 1'b1;
+    repeat (20) @(posedge clk_sym);
+    #2;
+    rst_board_sym_n = 1'b1;
+    rst_dec_n       = 1'b1;
+    rst_sym_n       = 1'b1;
+    @(posedge clk_mgmt);
+    #1;
+    rst_board_mgmt_n = 1'b1;
+    rst_mgmt_n       = 1'b1;
+    sym_in_reset     = 1'b0;
+  endtask
+
+  task automatic sym_reset_pulse(input int cycles);
+    rst_sym_n    = 1'b0;
+    sym_in_reset = 1'b1;
+    for (int l = 0; l < 8; l++) begin
+      link_up[l] = 1'b0;
+      framed_drive[l] = 1'b0;
+    end
+    repeat (cycles) @(posedge clk_sym);
+    #2;
+    rst_sym_n = 1'b1;
+    @(posedge clk_mgmt);
+    #1;
+    sym_in_reset = 1'b0;
+  endtask
+
+  task automatic dec_reset_pulse(input int cycles);
+    @(posedge clk_sym);
+    #2;
+    rst_dec_n = 1'b0;
+    repeat (cycles) @(posedge clk_sym);
+    #2;
+    rst_dec_n = 1'b1;
+  endtask
+
+  // SCENARIO HELPERS
+  function automatic int upstream_wrap_now();
+    return (gdec - BASE) / (64 * SLOTS);
+  endfunction
+
+  // Waits until the reference timer reads this slot and cycle, and returns
+  // 1 ns after the falling edge in that cycle, after the reference updated.
+  task automatic wait_timer(input int slot, input int cyc);
+    int guard;
+    guard = 0;
+    do begin
+      @(negedge clk_sym);
+      #1;
+      guard++;
+      if (guard > 3 * POS_MOD) begin
+        fail($sformatf("timer never reached slot %0d cycle %0d", slot, cyc));
+        return;
+      end
+    end while (!(m_acq && m_pos == slot * 128 + cyc));
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge clk_sym);
+  endtask
+
+  // First clk_sym cycle at which upstream wrap w starts on link l.
+  function automatic int wrap_start_cycle(input int l, input int w);
+    return (BASE + 64 * SLOTS * w + dly[l]) * 2;
+  endfunction
+
+  task automatic wait_upstream_wrap(input int w);
+    while (upstream_wrap_now() < w) @(posedge clk_dec);
+  endtask
+
+  task automatic expect_error_read(input logic [23:0] addr, input string what);
+    logic [31:0] data;
+    bit err;
+    bus_read(addr, data, err);
+    checks++;
+    if (!err || data !== ERROR_VALUE)
+      fail($sformatf("%s: read %06h gave %08h error %0d", what, addr, data, err));
+  endtask
+
+  task automatic read_timer(output logic [31:0] data, output bit err);
+    bus_read(REG_TIMER, data, err);
+  endtask
+
+  // Common start: board reset, page 1 loaded through the shadow window and
+  // armed with epoch 1, links up with unsynchronized idle cells for
+  // unsync_wraps wraps, then data stamped with epoch 1.
+  task automatic start_fabric(input int unsync_wraps);
+    logic [31:0] data;
+    bit err;
+    for (int l = 0; l < 8; l++) begin
+      unsync_before[l] = unsync_wraps * SLOTS;
+      for (int j = 0; j < 4; j++) begin
+        epoch_wrap[l][j]  = -1;
+        epoch_value[l][j] = 0;
+      end
+      epoch_wrap[l][0]  = 0;
+      epoch_value[l][0] = 1;
+      link_up[l] = 1'b0;
+      for (int n = 0; n < NCELL; n++) begin
+        bad_cell[l][n] = 1'b0;
+        c_done[l][n] = -1;
+        c_type[l][n] = 0;
+        c_epoch[l][n] = 0;
+        c_ok[l][n] = 0;
+      end
+      ev_pend_k[l] = -1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      epoch_m[p] = 0;
+      for (int s = 0; s < SLOTS; s++)
+        for (int o = 0; o < 8; o++) cal_m[p][s][o] = 0;
+    end
+    board_reset();
+    for (int l = 0; l < 8; l++) restore_link(l);
+
+    write_shadow_page(0);
+    check_page(0);
+    check_page(1);
+    arm_flip(1, 1'b0);
+    check_flip_register();
+  endtask
+
+  // Waits for an acquisition and for the check of its first slot.
+  task automatic check_acquisition(input int count);
+    int guard;
+    guard = 0;
+    while (!timer_acquired || acq_checks < count) begin
+      @(negedge clk_sym);
+      guard++;
+      if (guard > 20 * POS_MOD) begin
+        fail("no acquisition, or its first slot never checked");
+        return;
+      end
+    end
+    $display("%0t acquired from link %0d cell %0d", $realtime, last_acquire_link, last_acquire_cell);
+  endtask
+
+  // Offsets are the arrival differences from the acquiring link, in clk_sym cycles.
+  task automatic check_offsets(input int reference_link);
+    logic [31:0] data;
+    bit err;
+    for (int l = 0; l < 8; l++) begin
+      int want;
+      want = 2 * (dly[l] - dly[reference_link]);
+      bus_read(REG_OFFSET_BASE + 24'(l), data, err);
+      checks++;
+      if (err || data[31] !== 1'b1 || data[9:0] !== 10'(want))
+        fail($sformatf("offset of link %0d reads %08h error %0d, want %0d", l, data, err, want));
+    end
+  endtask
+
+  task automatic report_counts(input string name);
+    $display("%s: %0d data, %0d idle, %0d unsynchronized cells, %0d fills, %0d parity pulses, %0d strobes",
+             name, count_data, count_idle, count_unsync, count_fill, count_parity, strobes);
+    $display("%s: %0d acquisitions, %0d commits, %0d drops, %0d ring reads checked, %0d checks",
+             name, acquisitions, commits, drops, reads_checked, checks);
+  endtask
+
+  // TESTS
+  string test_name;
+
+  task automatic test_basic();
+    logic [31:0] data;
+    bit err;
+    int unsync_data;
+    start_fabric(6);
+
+    // Unsynchronized idle cells frame the links but never acquire the timer.
+    wait_upstream_wrap(5);
+    checks++;
+    if (timer_acquired || count_unsync == 0 || count_data != 0)
+      fail("timer acquired from unsynchronized idle cells");
+    read_timer(data, err);
+    checks++;
+    if (err || data[12] !== 1'b0) fail($sformatf("REG_TIMER %08h error %0d before acquisition", data, err));
+
+    // Refused and unknown accesses.
+    bus_write(page_addr(0, 1, 1), 32'h8123, err);
+    checks++;
+    if (!err) fail("page window write accepted");
+    bus_write(REG_TIMER, 32'h1, err);
+    checks++;
+    if (!err) fail("REG_TIMER write accepted");
+    expect_error_read(24'h000012, "unknown register");
+    expect_error_read({WIN_SHADOW, 5'h1, 15'h0}, "shadow window hole");
+    expect_error_read({WIN_SHADOW, 5'h0, 12'd3, 3'd1}, "shadow read while armed");
+
+    check_acquisition(1);
+    checks++;
+    if (last_acquire_cell != unsync_before[last_acquire_link] || last_acquire_link != 1)
+      fail($sformatf("acquired from link %0d cell %0d, not from the first data cell",
+                     last_acquire_link, last_acquire_cell));
+    unsync_data = count_data;
+    wait_cycles(3 * POS_MOD);
+    checks++;
+    if (commits != 1 || active_page !== 1'b1) fail("first flip did not commit");
+    if (count_data - unsync_data < 400) fail($sformatf("only %0d data cells forwarded", count_data - unsync_data));
+    check_flip_register();
+    check_offsets(last_acquire_link);
+    read_timer(data, err);
+    checks++;
+    if (err || data[12] !== 1'b1 || data[15:13] !== 3'(last_acquire_link))
+      fail($sformatf("REG_TIMER %08h error %0d after acquisition", data, err));
+
+    // A parity upset in the active page sends idle for that slot and output.
+    wait_timer(20, 40);
+    parity_page = 1; parity_slot = 7; parity_output = 2;
+    dut.u_calendar.g_page[1].g_output[2].g_block[0].u_ram.g_behavioural.mem[7] =
+      dut.u_calendar.g_page[1].g_output[2].g_block[0].u_ram.g_behavioural.mem[7] ^ 18'h8;
+    wait_cycles(POS_MOD);
+    bus_read(page_addr(1, 7, 2), data, err);
+    checks++;
+    if (err || data[31] !== 1'b1) fail($sformatf("parity upset not reported, read %08h", data));
+    checks++;
+    if (count_parity == 0) fail("no cal_parity_error pulse");
+    report_counts("basic");
+  endtask
+
+  task automatic test_flip();
+    logic [31:0] data;
+    bit err;
+    int w, commits_before;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(POS_MOD);
+
+    // flip with an uncorrectable slot-0 cell on one live link
+    write_shadow_page(1);
+    check_page(0);
+    arm_flip(2, 1'b0);
+    bus_write(shadow_addr(4, 4), 32'h1234, err);
+    checks++;
+    if (!err) fail("shadow write accepted while armed");
+    arm_flip(5, 1'b1);
+    expect_error_read(shadow_addr(4, 4), "shadow read while armed");
+    check_flip_register();
+    w = upstream_wrap_now() + 2;
+    for (int l = 0; l < 8; l++) begin
+      epoch_wrap[l][1]  = w;
+      epoch_value[l][1] = 2;
+    end
+    bad_cell[5][w * SLOTS] = 1'b1;
+    commits_before = commits;
+    wait_upstream_wrap(w + 1);
+    wait_cycles(POS_MOD);
+    checks++;
+    if (commits != commits_before + 1 || active_page !== 1'b0)
+      fail("flip with an abstaining link did not commit");
+    check_flip_register();
+    check_page(1);
+
+    // flip with one link still on the old epoch: no commit until it follows
+    write_shadow_page(0);
+    arm_flip(3, 1'b0);
+    w = upstream_wrap_now() + 2;
+    for (int l = 0; l < 8; l++) begin
+      epoch_wrap[l][2]  = (l == 6) ? w + 1 : w;
+      epoch_value[l][2] = 3;
+    end
+    commits_before = commits;
+    // slot 0 of wrap w is read a few slots after the wrap starts upstream
+    wait_upstream_wrap(w);
+    wait_cycles(POS_MOD / 2);
+    checks++;
+    if (commits != commits_before || active_page !== 1'b0 || !armed)
+      fail("flip committed while a live link carried the old epoch");
+    wait_upstream_wrap(w + 2);
+    wait_cycles(POS_MOD);
+    checks++;
+    if (commits != commits_before + 1 || active_page !== 1'b1 || armed)
+      fail("flip did not commit once every live link carried the new epoch");
+    check_flip_register();
+    report_counts("flip");
+  endtask
+
+  task automatic test_loss();
+
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(POS_MOD);
+
+    // A loss seen by the receiver in cycle c+1 reaches the core's lost
+    // register in c+2. These land mid-cell, in the gather, decision and
+    // header cycles, just after a tag read and on the last symbols.
+    wait_timer(5, 60);   lose_link(2);
+    wait_timer(9, 7);    lose_link(4);
+    wait_timer(12, 8);   lose_link(6);
+    wait_timer(16, 127); lose_link(0);
+    wait_timer(19, 10);  lose_link(7);
+    wait_timer(23, 125); lose_link(5);
+    wait_timer(26, 30);
+    for (int l = 0; l < 8; l++) restore_link(l);
+    wait_timer(2, 0);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("links did not rejoin at the wrap, live %02h", live));
+
+    // losses in cycle 0 and cycle 2 of slot 0, where links join and vote
+    wait_timer(31, 126); lose_link(6);
+    wait_timer(0, 0);    lose_link(1);
+    wait_timer(10, 0);
+    restore_link(6);
+    restore_link(1);
+
+    // a link lost and restored close to the wrap rejoins only at the next one
+    wait_timer(30, 100); lose_link(3);
+    wait_timer(31, 50);  restore_link(3);
+    wait_timer(2, 0);
+    checks++;
+    if (live !== 8'hF7) fail($sformatf("live %02h after the wrap, want F7", live));
+    wait_cycles(POS_MOD);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("link 3 did not rejoin at the following wrap, live %02h", live));
+    if (count_fill == 0) fail("no fill seen");
+    report_counts("loss");
+  endtask
+
+  task automatic test_dec_reset();
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(POS_MOD);
+
+    // long reset in mid-traffic, then a very short one
+    wait_timer(6, 70);
+    dec_reset_pulse(700);
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("links did not rejoin after the clk_dec reset, live %02h", live));
+    // short resets at several phases, so that some land between a cell's
+    // last word and its event
+    wait_timer(11, 20);  dec_reset_pulse(2);
+    wait_timer(14, 61);  dec_reset_pulse(3);
+    wait_timer(17, 3);   dec_reset_pulse(2);
+    wait_timer(20, 100); dec_reset_pulse(1);
+    wait_timer(23, 47);  dec_reset_pulse(2);
+    // late in the wrap, where a cell event made up by the reset, with all
+    // fields zero, would fall inside the tag window as slot 0
+    wait_timer(27, 90);  dec_reset_pulse(1);
+    wait_timer(29, 33);  dec_reset_pulse(2);
+    wait_timer(30, 101); dec_reset_pulse(1);
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("links did not rejoin after the short clk_dec reset, live %02h", live));
+    report_counts("decreset");
+  endtask
+
+  task automatic test_reacquire();
+    int link_first;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(POS_MOD);
+
+    for (int l = 0; l < 8; l++) lose_link(l);
+    wait_cycles(POS_MOD + 3 * 128);
+    checks++;
+    if (timer_acquired || drops != 1) fail("acquisition not dropped after a wrap with no live link");
+    wait_cycles(300);
+
+    // The acquiring link stays down and another link trains first. The
+    // first slot must leave at the phase of the first acquisition.
+    link_first = 5;
+    restore_link(link_first);
+    wait_cycles(700);
+    for (int l = 0; l < 8; l++) if (l != 1 && l != link_first) restore_link(l);
+    check_acquisition(2);
+    checks++;
+    if (last_acquire_link != link_first) fail($sformatf("re-acquired from link %0d", last_acquire_link));
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFD) fail($sformatf("links not live after re-acquisition, live %02h", live));
+    report_counts("reacquire");
+  endtask
+
+  real reset_skew = 0.0;
+
+  task automatic test_sym_reset();
+    logic [31:0] data;
+    bit err;
+    int w;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(POS_MOD);
+
+    // plain clk_sym reset in mid-traffic: page state and offsets are kept
+    wait_timer(13, 57);
+    sym_reset_pulse(200);
+    checks++;
+    if (active_page !== 1'b1) fail("active page lost in a clk_sym reset");
+    check_flip_register();
+    wait_cycles(300);
+    for (int l = 0; l < 8; l++) restore_link(l);
+    check_acquisition(2);
+    wait_cycles(POS_MOD);
+
+    write_shadow_page(1);
+    arm_flip(2, 1'b0);
+    w = upstream_wrap_now() + 2;
+    for (int l = 0; l < 8; l++) begin
+      epoch_wrap[l][1]  = w;
+      epoch_value[l][1] = 2;
+    end
+    wait_upstream_wrap(w);
+
+    // clk_sym reset on the edge that would commit, a little before, at or
+    // a little after it
+    wait_timer(0, 2);
+    #(4.0 + reset_skew);
+    rst_sym_n    = 1'b0;
+    sym_in_reset = 1'b1;
+    active_unknown = 1'b1;
+    for (int l = 0; l < 8; l++) begin
+      link_up[l] = 1'b0;
+      framed_drive[l] = 1'b0;
+    end
+    #1;
+    $display("%0t clk_sym reset %0.3f ns from the commit edge, active_page %0b",
+             $realtime, reset_skew, active_page);
+    expect_error_read(REG_TIMER, "REG_TIMER in clk_sym reset");
+    expect_error_read(REG_OFFSET_BASE + 24'd3, "REG_OFFSET in clk_sym reset");
+    bus_write(shadow_addr(1, 1), 32'h8101, err);
+    checks++;
+    if (!err) fail("shadow write accepted in clk_sym reset");
+    check_flip_register();
+    repeat (300) @(posedge clk_sym);
+    #2;
+    rst_sym_n = 1'b1;
+    @(posedge clk_mgmt);
+    #1;
+    sym_in_reset = 1'b0;
+    // access in the first clk_mgmt cycle after the reset ends
+    read_timer(data, err);
+    checks++;
+    if (err || data[12] !== 1'b0) fail($sformatf("REG_TIMER after reset reads %08h error %0d", data, err));
+    check_flip_register();
+    wait_cycles(500);
+    for (int l = 0; l < 8; l++) restore_link(l);
+    check_acquisition(3);
+    wait_cycles(3 * POS_MOD);
+    checks++;
+    if (armed || active_page !== 1'b0) fail("flip not committed after the clk_sym reset");
+    check_flip_register();
+
+    // management soft reset with a query in flight, then an access at once
+    fork
+      begin
+        bus_read(REG_OFFSET_BASE + 24'd3, data, err);
+      end
+      begin
+        @(posedge clk_mgmt);
+        @(posedge clk_mgmt);
+        #2;
+        bus_abort = 1'b1;
+        rst_mgmt_n = 1'b0;
+      end
+    join
+    repeat (3) @(posedge clk_mgmt);
+    #1;
+    rst_mgmt_n = 1'b1;
+    bus_abort = 1'b0;
+    bus_req <= 1'b0;
+    read_timer(data, err);
+    checks++;
+    if (err || data[12] !== 1'b1 || data[31:16] !== 16'd0)
+      fail($sformatf("REG_TIMER after the soft reset reads %08h error %0d", data, err));
+    check_offsets(last_acquire_link);
+    report_counts("symreset");
+  endtask
+
+  initial begin
+    for (int l = 0; l < 8; l++) ev_pend_k[l] = -1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    $display("test %s, READ_DELAY %0d", test_name, READ_DELAY);
+    if      (test_name == "basic")     test_basic();
+    else if (test_name == "flip")      test_flip();
+    else if (test_name == "loss")      test_loss();
+    else if (test_name == "decreset")  test_dec_reset();
+    else if (test_name == "reacquire") test_reacquire();
+    else if (test_name == "symreset")  test_sym_reset();
+    else if (test_name == "symreset_early") begin
+      reset_skew = -0.001;
+      test_sym_reset();
+    end else if (test_name == "symreset_late") begin
+      reset_skew = 0.001;
+      test_sym_reset();
+    end
+    else fail($sformatf("unknown test %s", test_name));
+    if (checks < 1000) fail($sformatf("only %0d checks ran", checks));
+    if (errors == 0) $display("PASS %s", test_name);
+    else             $display("FAIL %s with %0d errors", test_name, errors);
+    $finish;
+  end
+
+  initial begin
+    #30ms;
+    fail("timeout");
+    $display("FAIL %s timeout", test_name);
+    $finish;
+  end
+
+endmodule
