@@ -410,9 +410,14 @@ completed, so its answer describes that write.
      - active page
    * - 18
      - requested page
+   * - 19
+     - clk_sym has seen the requested page (its copy, echoed back through two
+       clk_mgmt flops, equals bit 18)
 
 A write with bit 8 set arms a flip and gives the shadow page the epoch in bits
-7:0.
+7:0. After an arm the host waits until bits 16 and 19 are both set before it
+tells the ingress cards to stamp the new epoch. Bit 19 is also set while no
+flip is armed.
 
 .. list-table:: TIMER
    :header-rows: 1

@@ -399,6 +399,355 @@ epoch. The commit makes the shadow page active for slot 0 itself. The old
 page becomes the shadow and keeps its contents. Cells in the same wrap are
 forwarded under the new page only if they carry the new epoch.
 
+Commit and calendar-read pipeline
+---------------------------------
+
+The fabric core runs one pipeline per slot on clk_sym. Every stage sits at a
+fixed cycle of the slot timer, so nothing stalls and nothing is bypassed. The
+timer position is a slot s (SLOT_BITS bits) and a cycle c (0 to 127), and
+"cycle c" below always means cycle c of the slot being read. A value
+"written in c" is loaded on the edge that ends cycle c and is seen from
+c + 1 on.
+
+Cell events
+~~~~~~~~~~~
+
+The write side of each ring takes the decoder's words in clk_dec. If the
+decoder delivers codeword word 62 of a cell in the clk_dec cycle that starts
+on clk_sym edge t, the core sees the cell event in clk_sym cycle t + 7. The
+write side registers the decoder outputs and flips a toggle on edge t + 4.
+clk_sym samples the toggle only at the end of a cycle with ``dec_phase``
+set, which is 10 ns after the toggle moved, then one synchronizer flop and
+the event register follow. The event fields (header slot h, epoch, data or
+idle, source) were loaded with the toggle and hold for a whole cell, so the
+positions derived from them are registered ahead of the event.
+
+Only cells with ``dec_hdr_ok`` and of type data or idle are written to the
+ring (words 0 to 54, at entry h mod 16) and raise an event. Unsynchronized
+idle cells never touch the ring.
+
+An event in cycle e counts when the link's lost register is low in e and the
+core is tracking, which needs clk_sym out of reset for 7 edges and clk_dec
+out of reset for 4 clk_sym edges. A counted event then does the following.
+
+* Acquired timer: the tag of entry h mod 16 is written and marked valid in e
+  when h lies within the wrap and (h - s - 1) mod 2^SLOT_BITS < 8. The
+  window is computed a cycle ahead from a copy of the timer, so it is not
+  used in the two cycles after an acquisition, and no tag is written then.
+  The arrival offset of the link is measured from the position in e and
+  stored in e + 1.
+* Timer not acquired: the lowest-numbered link with a counted event requests
+  it. The request is registered and acts in e + 1. The position of cycle
+  e + 2 becomes 128 h - (D - 7) + o + 2, where o is the link's stored offset
+  (0 while it has none). In e + 1 every tag is cleared and the acquiring
+  cell's tag is set, unless its link is lost in e + 1, and live links are
+  cleared. Events of other links in e and e + 1 are not taken.
+
+Because h is at least one slot ahead of s, an event never writes the tag
+that the tag stage reads or clears in the same slot.
+
+Stages
+~~~~~~
+
+.. list-table:: Pipeline of slot s
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Reads
+     - Writes
+   * - Tag
+     - 0
+     - valid bit and tag of entry s mod 16 of every link
+     - present (valid and header slot equal to s), epoch, type and source
+       of every link, and clears the valid bit of entry s mod 16 of every
+       link
+   * - Classify
+     - 1
+     - present, lost register, requested-page synchronizer, active_page,
+       shadow page epoch
+     - joins into live (slot 0 only), the sampled armed state, the vote of
+       every link (slot-0 epoch equal to the shadow epoch)
+   * - Commit
+     - 2
+     - sampled armed state, live, present, votes
+     - active_page (slot 0 only)
+   * - Calendar request
+     - 3
+     - active_page, s
+     - read enables of the active page's block, active epoch, epoch match of
+       every link
+   * - Calendar read
+     - 4
+     - read enables, slot s (the address holds for the whole slot)
+     - the enabled RAMs read slot s
+   * - Calendar output register
+     - 5
+     - RAM array
+     - RAM output registers
+   * - Calendar block select
+     - 6
+     - RAM outputs
+     - one word per page and output
+   * - Calendar page select
+     - 7
+     - block words
+     - the 144-bit entry of slot s
+   * - Gather
+     - 8
+     - entry, present, type, epoch match, source of every link
+     - per output: parity, enable, port, entry source, and present, data,
+       epoch match and source of the named link; per input: named by a good
+       enabled entry
+   * - Match
+     - 9
+     - gathered values, live
+     - per output: live of the named link and source match; live of every
+       input
+   * - Decide
+     - 10
+     - gathered and matched values
+     - forwarding decision, header fields and event code of every output,
+       links to read, cal_parity_error (seen in 11), quiet-slot count and
+       acquisition drop
+   * - Header
+     - 11
+     - decisions, links read
+     - tx header registers and tx_start (seen in 12), current cell of every
+       output, input event codes
+   * - Event
+     - 12
+     - codes, fill record of the cell that ended in 11
+     - event code registers (seen in 13), strobe start in 14 or 15
+   * - Data read
+     - 15 to 118
+     - ring byte 6 + (c - 15) of entry s mod 16, forwarded links only
+     - link byte (loaded at the end of c + 2), crossbar byte,
+       ``tx_payload`` (seen in c + 5, so payload byte k in cycle 20 + k)
+
+The cell of slot s is on the wire from cycle 12 of slot s (``tx_start``)
+to cycle 11 of slot s + 1. Its egress slot field is (s + 6) mod 2^SLOT_BITS.
+
+Forwarding decision
+~~~~~~~~~~~~~~~~~~~
+
+Output o forwards the cell of link i (the entry's port) in cycle 10 only when
+the timer is acquired, the pipeline of slot s started under it, and all of
+these hold: the entry's parity is good, the entry is enabled, link i was
+live in cycle 9, the tag of link i was present in cycle 0 and is of type
+data, its epoch equals the active epoch taken in cycle 3, and its source
+equals the entry's source. The output code is that of the first failing
+condition in this order. The input code of link i is 7 or 0 when it was not
+live in cycle 9 (7 when its tag was present), then 6 with no present tag, 2
+for an idle cell, 1 when some output forwards it, 5 when no good enabled
+entry names it, 3 for an epoch mismatch and 4 otherwise.
+
+Live links
+~~~~~~~~~~
+
+A link joins in cycle 1 of slot 0 (seen from cycle 2), when the slot's
+pipeline started under the acquired timer, its tag was present in cycle 0,
+its lost register is low in cycle 1 and clk_dec is tracking. A link leaves
+live in every cycle in which its lost register is set, and all links leave
+while clk_dec is in reset (and 4 edges after), while the timer is not
+acquired, at an acquisition and at a drop.
+
+The lost register is ``rx_loss | ~rx_framed`` delayed by one cycle. A loss
+pulse from the receiver in cycle r sets it in r + 1, clears live and every
+tag of the link at the end of r + 1, and raises ``tx_fill`` on every output
+whose current cell comes from the link in r + 3, never earlier than cycle 2
+of that cell, so the commas always go out. Fill then holds to the end of the cell.
+
+.. list-table:: Lost register first set in cycle c of slot s
+   :header-rows: 1
+
+   * - c
+     - Slot s
+     - Slot 0 (join and commit)
+   * - 0 or 1
+     - output idle (code 3), input code 7 if the tag was present
+     - no join, and no vote because live is clear in cycle 2
+   * - 2
+     - output idle (code 3)
+     - the link still votes with its slot-0 tag, then leaves
+   * - 3 to 8
+     - output idle (code 3)
+     - already decided
+   * - 9 or 10
+     - forwarded, then filled from cycle 14 (header and payload)
+     - already decided
+   * - 11 to 127
+     - cell of slot s filled from cycle c + 2, at the earliest cycle 14
+     - already decided
+
+A loss in cycles 0 to 9 of slot s + 1 fills the tail of the cell of slot s
+from cycle c + 2 as well. A loss in cycle 10 or 11 of slot s + 1 comes too
+late for that cell, which ends in cycle 11. The next slot whose match cycle
+follows the loss sends idle.
+
+Ring entries
+~~~~~~~~~~~~
+
+A valid bit is set only by a counted event. It is cleared at the end of
+cycle 0 for entry s mod 16 of every link whether the cell is used or not, at
+the end of every cycle with the link's lost register set (all 16 entries),
+in every cycle while clk_dec is not tracking (all links), at an acquisition
+(all links in the cycle the acquisition acts, before the acquiring cell's
+tag is set) and by the clk_sym
+reset. The clk_dec reset also clears the write side's toggles, and the
+change it makes at the toggle synchronizer falls within the time when events
+are not taken, so it can never set a tag.
+
+A ring RAM entry is read in cycles 15 to 118 only for links that some output
+forwards. Its last data word (word 54) was written 17 cycles before the cell
+event, and the tag became valid at least one cycle before cycle 0, so the
+write is long finished when the read starts. The next write of the same
+entry belongs to slot s + 16.
+
+Page state and the armed flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``requested_page`` and both page epochs change in clk_mgmt on an accepted
+arm, in the cycle after the bus request. clk_sym copies ``requested_page``
+through two flops, and the flip is armed in clk_sym while that copy differs
+from ``active_page``. The armed state is sampled in cycle 1 of every slot,
+with the shadow epoch for the votes. A commit needs the sampled state in
+cycle 2 of slot 0.
+
+.. list-table:: Arm seen by clk_sym (second synchronizer flop) in cycle c
+   :header-rows: 1
+
+   * - c
+     - Effect
+   * - up to cycle 1 of slot 0
+     - can commit in cycle 2 of this slot 0
+   * - 2 of slot 0 or later
+     - waits for the next slot 0
+
+The commit writes ``active_page`` at the end of cycle 2. The calendar read
+and the active epoch in cycle 3 already use the new page, so slot 0 is
+forwarded under it. From cycle 3 the synchronized copy equals
+``active_page`` and the flip is no longer armed in clk_sym. clk_mgmt sees
+the new ``active_page`` through two clk_mgmt flops, and only then accepts
+shadow writes and a new arm.
+
+The epochs reach clk_sym without a synchronizer. The active page's epoch
+never changes while it is active. The shadow epoch is written on the same
+edge as ``requested_page``, and clk_sym samples it only in cycle 1 of a slot
+in which it already sees the flip armed, two clk_sym edges after the write
+at the least. No arm is accepted while clk_mgmt sees the flip armed, and it
+sees it armed until the commit has reached it, so neither epoch moves while
+clk_sym can use it.
+
+Port B of the calendar reads only the active page, and port A writes only
+the page that clk_mgmt sees as shadow while it sees no flip armed. A page
+becomes active only by a commit after an arm, and the arm follows the last
+write, so the two ports never meet on one address with a write.
+
+Acquisition, drop and output timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timer free-runs from its reset. Until it is acquired, every slot sends
+an unsynchronized idle cell with the free-running slot + 6, the active epoch,
+source 0 and a zero payload. An acquisition moves the timer, so
+``tx_start`` moves once. ``tx_fill`` is raised from the cycle after the one
+in which the acquisition acts up to the next ``tx_start``, and a
+``tx_start`` that this cycle would have loaded is dropped. The cell in progress is
+therefore cut short or followed by K30.7 until the next ``tx_start``. The first slot forwarded after an acquisition
+is the acquiring cell's header slot h. Slots read before it still send
+unsynchronized idle cells.
+
+The quiet-slot count is taken in cycle 10 of every forwarded slot and is
+cleared when any link is live. When live is empty in cycle 10 and the
+2^SLOT_BITS - 1 slots before it were also quiet, the acquisition is dropped
+at the end of that cycle. That slot still sends its idle cells, and the next
+slot sends unsynchronized idle cells.
+
+The read delay D is counted from the clk_sym cycle in which the acquiring
+link's decoder delivers codeword word 62 of cell h to cycle 0 of slot h.
+``tx_start`` follows 12 cycles after cycle 0, so the transmit latency T of
+the specification is 12 cycles plus the transmitter's own latency. A link
+1.5 slots later than the acquiring link raises its event 192 + 7 cycles after
+the acquiring link's word 62 and its tag is valid one cycle later, so D must
+be at least 201. The core accepts D from 224 to 511. At 511 a link 1.5
+slots early is 5.5 slots ahead of the read, inside the 8-slot tag window.
+
+Slot events
+~~~~~~~~~~~
+
+The codes of the slot decided in cycle 10 are loaded in cycle 12. The
+strobe is loaded at the end of cycle 13 or 14, the one of them with
+``dec_phase`` set, so it is high in cycles 14 and 15 or 15 and 16 and
+changes only between clk_dec edges. ``ev_out_fill`` tells whether ``tx_fill`` was
+high in any cycle of the cell that ended in cycle 11. If ``dec_phase`` stands still
+because clk_dec is in reset, the slot's strobe is dropped.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the core
+   * - clk_dec
+     - write side and toggles cleared; in clk_sym no event is taken, every
+       tag is cleared and every link leaves live from the assertion until 4
+       clk_sym edges after the release; links rejoin at the first slot 0
+       with a present slot-0 tag
+   * - clk_sym
+     - everything in clk_sym except ``active_page``, the requested-page
+       synchronizer, the arrival offsets and the query reply data; events
+       and queries are taken again 7 edges after the release
+   * - clk_mgmt (soft)
+     - register target state machine; ``requested_page``, the epochs, the
+       query toggle and the reply synchronizer keep their levels
+   * - board
+     - everything, both page epochs 0 and page 0 active
+
+Register target
+~~~~~~~~~~~~~~~
+
+The target runs on clk_mgmt with one request in flight. ``bus_ack`` is a
+one-cycle pulse with ``bus_err`` and ``bus_rdata``. A refused access returns
+0xDEAD0BAD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Access
+     - Content
+   * - 0x000010 REG_FLIP
+     - read, write
+     - write: bit 8 arms a flip with the epoch in bits 7:0, refused while
+       armed or while clk_sym is in reset; read: [7:0] active epoch, [15:8]
+       shadow epoch, [16] armed, [17] active page as seen in clk_mgmt, [18]
+       requested page
+   * - 0x000011 REG_TIMER
+     - read
+     - [11:0] slot being read, [12] acquired, [15:13] acquiring link
+   * - 0x000030 + link
+     - read
+     - [9:0] arrival offset in clk_sym cycles (signed), [31] valid
+   * - addr[23:20] = 1, [19:15] = 0
+     - read, write
+     - shadow page, [14:3] slot, [2:0] output; write [15:0] entry with
+       parity generated; read [15:0] entry, [17:16] stored parity, [31]
+       parity error; refused while armed or while clk_sym is in reset
+   * - addr[23:20] = 2, [19:16] = 0
+     - read
+     - page [15], slot [14:3], output [2:0], read format as the shadow
+       window; a write is refused
+
+Any other address is refused. REG_TIMER and the offset registers are
+clk_sym state. They are read through a toggle handshake and complete at
+once with the error flag while ``sym_in_reset`` is set, also when the reset
+arrives while the query waits. A query is issued only when the previous
+one has drained and clk_sym reports itself settled. While settling after
+its reset, clk_sym copies the query toggle into its reply toggle, so a
+query dropped by the reset is never answered late.
+
 Forwarding
 ----------
 
@@ -570,8 +919,9 @@ What the models leave out:
   number. Calendar contents are reduced to the epoch they were written for.
 * Cell types are not modelled. A failed cell abstains, a good cell votes.
 * The protocol model takes each slot as one step. The pipeline model merges
-  the calendar read and select cycles 4 to 6, which change nothing the
-  properties look at, and takes cell events only after the decision stage,
+  the calendar request, read and select cycles into one step and the match
+  and decide cycles into another, because the cycles in between change
+  nothing the properties look at, and takes cell events only after the decision stage,
   because an event writes an entry that no stage of the same slot reads.
 * The slot timer is acquired from the start. Acquisition, the timer drop,
   the clk_dec reset and the arrival offsets are covered by the core's unit

@@ -134,7 +134,7 @@ Fabric core
      output logic [95:0]   tx_source,
      output logic [63:0]   tx_payload,        // payload byte k-8 at tx_start + k
      output logic [7:0]    tx_fill,           // K30.7 from here to the cell end
-     output logic          ev_strobe,         // clk_sym, two cycles from a dec_phase cycle
+     output logic          ev_strobe,         // clk_sym, two cycles, loaded in a dec_phase cycle
      output logic [31:0]   ev_in_code,        // per input, see the event codes
      output logic [31:0]   ev_out_code,       // per output
      output logic [7:0]    ev_out_fill,
@@ -249,8 +249,9 @@ offset, shadow-window and page-window addresses to fabric_core.
 Slot events
 -----------
 
-Once per slot, ``ev_strobe`` is high for two clk_sym cycles starting in a
-cycle with ``dec_phase`` set, so clk_dec sees it in exactly one cycle. The
+Once per slot, ``ev_strobe`` is high for two clk_sym cycles. It is loaded
+at the end of a cycle with ``dec_phase`` set, so it changes only on clk_sym
+edges between clk_dec edges and clk_dec sees it in exactly one cycle. The
 codes describe the slot whose forwarding decision was just made.
 
 .. list-table:: Input event codes (ev_in_code, per input link)

@@ -32,6 +32,8 @@ REG_ID = 0x000000
 REG_STATUS = 0x000002
 REG_DOMAIN_RST = 0x000005
 REG_FLIP = 0x000010
+FLIP_ARMED = 1 << 16
+FLIP_ECHO = 1 << 19
 REG_TIMER = 0x000011
 REG_LINK_BASE = 0x000020
 REG_OFFSET_BASE = 0x000030
@@ -570,9 +572,8 @@ def main():
             else:
                 host.add(OP_WRITE_CHECKED, REG_FLIP, 0x100 | flip["epoch"])
             if flip.get("wait_for_echo"):
-                # M1 asks the host to wait until clk_sym has seen the arm, but
-                # REG_FLIP has no bit that shows it.
-                raise SystemExit("flip %d: REG_FLIP has no bit that echoes the arm from clk_sym" % number)
+                # the cards are released only once FLIP shows the arm seen by clk_sym
+                host.add(OP_POLL, REG_FLIP, FLIP_ARMED | FLIP_ECHO, FLIP_ARMED | FLIP_ECHO)
             ready_ns = host.time_ns - stream_start_ns
             if flip["wrap"] == "auto":
                 flip["wrap"] = math.ceil((ready_ns + 4 * SLOT_NS) / wrap_ns)
