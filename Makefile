@@ -55,7 +55,7 @@ pnr-seeds: synth
 
 full: synth pnr-seeds
 	scripts/flow/pack.sh $(firstword $(SEEDS))
-	python3 scripts/flow/summary.py $(SEEDS)
+	status=0; for seed in $(SEEDS); do python3 scripts/flow/crossings.py build/flow/seed$$seed/report.json || status=1; done; exit $$status
 
 clean:
 	rm -rf build/flow build/ci

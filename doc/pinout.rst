@@ -15,7 +15,9 @@ generator with ``--check`` confirms that the committed LPF matches the plan,
 and ``--selftest`` runs the rule cases in ``tests/cases/pinout_*.json``, each
 of which must be rejected by its own rule.
 
-The pinout is frozen at commit ``________``, the commit that adds this note.
+The pinout is frozen at commit ``f3e0615``, the commit that added the plan,
+its generator and this note. Full-size run 1 placed and routed the whole
+chip on it with every port at its ball (runs/full_run1.rst).
 
 Banks
 -----

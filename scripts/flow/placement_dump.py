@@ -19,5 +19,13 @@ for name, cell in listed(ctx.cells):
     location = ctx.getBelLocation(cell.bel)
     cells.append([str(name), str(cell.type), location.x, location.y])
 
+# die size from the bels themselves
+width = 0
+height = 0
+for bel in listed(ctx.getBels()):
+    location = ctx.getBelLocation(bel)
+    width = max(width, location.x + 1)
+    height = max(height, location.y + 1)
+
 with open(os.environ["PLACEMENT_DUMP"], "w") as handle:
-    json.dump({"width": ctx.getGridDimX(), "height": ctx.getGridDimY(), "cells": cells}, handle)
+    json.dump({"width": width, "height": height, "cells": cells}, handle)
