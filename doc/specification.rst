@@ -299,8 +299,16 @@ complete) and the transmit latency T (start of the read to the output pins):
 
 D must be at least 192 + 32 cycles, because a link that arrives 1.5 slots
 later than the acquiring link completes its cell 192 cycles later and the
-read of each cell must start after its last word is in the buffer. The
-measured values of R, F and T and the resulting D are recorded in the runs.
+read of each cell must start after its last word is in the buffer.
+
+We measured R + F + T = 521 cycles in the top-level testbench, counting F
+up to the clk_sym cycle in which the core sees the cell's event, as the
+core counts D. The decoder alone contributes 224 cycles of latency and 124
+of read-out. D = 247 cycles then gives exactly 7,680 ns from the acquiring
+link's pins to the output pins (scenario ``latency``), and the core
+accepts D from 224 to 511. A link 1.5 slots ahead of the acquiring link
+holds its cell for D + 192 = 439 cycles, so at most 5 of the 16 ring
+entries are in use.
 
 Deskew buffer
 ~~~~~~~~~~~~~
