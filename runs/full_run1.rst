@@ -192,6 +192,21 @@ nextpnr reports only the worst path per pair and those are the board reset
 (4.74 ns) and the left ECLKSYNCB stop (5.27 ns), neither of which has a
 timing need. The QSPI pins are therefore not checked by it.
 
+Placement
+---------
+
+.. image:: full_run1_placement.png
+
+Each tile is coloured by the unit that owns most of its cells: receivers
+orange, decoders blue, transmitters green, fabric core purple, management
+red, clocks and the rest grey. The picture comes from a second placement
+of the same netlist and seed with a dump hook before routing. Its annealing
+steps match those of the routed run to the last iteration (wirelength
+346,570 in both logs). No floorplan constraint was given, and the placer
+did not keep links 0 to 3 on the left and 4 to 7 on the right as the
+floorplan intends. The decoders fill most of the die and the fabric core
+sits along the top.
+
 Run time
 --------
 

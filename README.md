@@ -75,35 +75,38 @@ Each item below is open.
    reset, routed from the management block across the die to the IOLOGIC,
    is the worst clk_link path (runs/full_run1.rst).
 2. Hold is not checked. nextpnr reports no hold figures for this device.
-3. The slot-event strobe and the arm echo were fixed after full-size run 1
+3. No floorplan constraint is applied yet. In run 1 the placer spread each
+   side's links over the whole die instead of keeping them in their third
+   (runs/full_run1_placement.png).
+4. The slot-event strobe and the arm echo were fixed after full-size run 1
    and are covered only in simulation (core unit testbench, top-level
    `flip_echo`). No check looks at the strobe's edge placement in a routed
    design.
-4. For two or three clk_mgmt cycles after clk_dec leaves reset, a host read
+5. For two or three clk_mgmt cycles after clk_dec leaves reset, a host read
    of the errored-cell capture metadata can use the wrong address.
-5. The crossing check fails on the two pin pairs, because nextpnr reports
+6. The crossing check fails on the two pin pairs, because nextpnr reports
    only the worst path per pair and those are the board reset and the
    ECLKSYNCB stop. The QSPI pin delays are therefore not checked against
    their budget by the routed check.
-6. The DELAYF tap delay at the fast corner, the input jitter, the cable and
+7. The DELAYF tap delay at the fast corner, the input jitter, the cable and
    lane skew and the QSPI board delays are assumed figures
    (doc/crossings.rst). Eye training relies on input jitter: with ideal
    edges a failing tap can fall between two measured taps.
-7. After a re-acquisition the output phase is kept only to within one
+8. After a re-acquisition the output phase is kept only to within one
    clk_dec period (up to 22 ns seen), because arrival events are counted
    in clk_dec steps. The latency in whole slots is unchanged.
-8. Receiver (about 1,400 LUT equivalents a link against 1,100) and decoder
+9. Receiver (about 1,400 LUT equivalents a link against 1,100) and decoder
    (2,696 against 2,600) are above the estimates, the transmitter below.
    The estimates are not targets and nothing was padded or cut.
-9. Release items not yet run: line coverage of the testbench, the smoke
+10. Release items not yet run: line coverage of the testbench, the smoke
     test on the synthesized netlist, a four-state Icarus run of the whole
     chip after reset (only the management block has one), and full-length
     Verilator runs at the full 4,096-slot calendar.
-10. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F
+11. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F
     and ODDRX2F are our own. The IOLOGIC and edge-clock timing are not
     timed by nextpnr and rest on the arithmetic in doc/crossings.rst.
-11. A QSPI read that completes after its transfer is returned to the next
+12. A QSPI read that completes after its transfer is returned to the next
     read of the same address, up to 164 µs later. After a board reset the
     counters read their old values until the first update sweep.
-12. CI packs the design with nextpnr (`--pack-only`); the bitstream itself
+13. CI packs the design with nextpnr (`--pack-only`); the bitstream itself
     is written only by `make full`.
