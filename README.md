@@ -63,6 +63,7 @@ README, as run by `make -j8 ci`.
 | Unit testbenches | receiver, decoder, transmitter, core and management pass |
 | Top-level testbench | CI set passes: clean, in-bound errors, flip at skew, exact latency, loss at slot phases, clk_dec reset, reference loss, clk_sym reset while armed, errors beyond the bound with counters; planted fault caught |
 | Planted-bug check | five CI rows caught, one in the LPF and one in the flow settings |
+| CI | `.ci/run` passed in 15 min 42 s from a clean clone of commit 73591f0 with an empty HOME; later commits change only documents and the run record |
 
 ## Known issues
 
