@@ -48,8 +48,8 @@ Outside CI:
 The implementation figures come from full-size run 1 on commit 494d4b8
 (runs/full_run1.rst). Commits since then changed the fabric core and the
 dec_phase sampler and were not taken through place and route again.
-Simulation and check results come from the commit that carries this
-README, as run by `make -j8 ci`.
+Simulation and check results come from `make -j8 ci` on commit 73591f0,
+after which only documents and the run record changed.
 
 | Item | Result |
 |---|---|
