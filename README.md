@@ -111,3 +111,12 @@ Each item below is open.
     counters read their old values until the first update sweep.
 13. CI packs the design with nextpnr (`--pack-only`); the bitstream itself
     is written only by `make full`.
+14. The model and the RTL differ on unsynchronized idle cells. The RTL never
+    stores them, so a live link sending them reports input code 6 where the
+    model reports 2, and the RTL stamps them with a free-running slot + 6
+    where the model sends 0. The top-level testbench ignores the slot field
+    of these cells.
+15. The pipeline section of the specification is an earlier copy. It lacks
+    the input codes taking the timer state of the decision cycle and the
+    dropping of cell events in flight at a clk_dec reset, both of which the
+    RTL and the core unit testbench have.
