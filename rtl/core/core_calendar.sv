@@ -22,18 +22,8 @@ module core_calendar
 
   // HOST PORT
   logic [17:0] host_word;
-  logic        a_page;
-  logic [1:0]  a_block;
-  logic [2:0]  a_output;
 
   assign host_word = {^host_entry[15:8], ^host_entry[7:0], host_entry};
-
-  always_ff @(posedge clk_mgmt)
-    if (host_en) begin
-      a_page   <= host_page;
-      a_block  <= host_slot[11:10];
-      a_output <= host_output;
-    end
 
   // READ PORT
   // The enables are registered next to the request, because each one fans
@@ -58,7 +48,7 @@ module core_calendar
   for (genvar p = 0; p < PAGES; p++) begin : g_page
     for (genvar o = 0; o < LINKS; o++) begin : g_output
       for (genvar b = 0; b < BLOCKS; b++) begin : g_block
-        core_ram #(.A_WIDTH(18), .A_ADDR(10), .B_WIDTH(18), .B_OUTREG(1'b1)) u_ram (
+        core_ram #(.A_WIDTH(18), .A_ADDR(10), .B_WIDTH(18), .A_CLEAR(1'b1), .B_OUTREG(1'b1)) u_ram (
           .clk_a   (clk_mgmt),
           .en_a    (host_en && host_page == 1'(p) && host_output == 3'(o)
                     && host_slot[11:10] == 2'(b)),
@@ -75,9 +65,16 @@ module core_calendar
     end
   end
 
-  // HOST READ MUX
-  always_ff @(posedge clk_mgmt)
-    host_rdata <= a_data[a_page][a_output][a_block];
+  // HOST READ
+  // Only the RAM just read holds data on port A, the others read zero.
+  always_ff @(posedge clk_mgmt) begin
+    logic [17:0] any;
+    any = '0;
+    for (int p = 0; p < PAGES; p++)
+      for (int o = 0; o < LINKS; o++)
+        for (int b = 0; b < BLOCKS; b++) any = any | a_data[p][o][b];
+    host_rdata <= any;
+  end
 
   // READ MUX, BLOCK THEN PAGE
   // The RAMs use their output registers and each mux level is registered,

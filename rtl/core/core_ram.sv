@@ -3,6 +3,7 @@ module core_ram #(
   parameter int A_WIDTH   = 18,
   parameter int A_ADDR    = 10,
   parameter int B_WIDTH   = 18,   // A_WIDTH or A_WIDTH / 2
+  parameter bit A_CLEAR   = 1'b0, // port A data reads zero after an edge with en_a low
   parameter bit B_OUTREG  = 1'b0, // port B data one more cycle later, from the RAM's output register
   parameter int COLLISION = 10    // simulation time units
 ) (
@@ -29,8 +30,8 @@ module core_ram #(
   localparam bit PRIMITIVE = 1'b0;
 `endif
 
-  if (B_OUTREG && (A_WIDTH != 18 || B_WIDTH != 18 || A_ADDR != 10)) begin : g_bad_shape
-    $error("core_ram with B_OUTREG is built only as 1024 x 18");
+  if ((B_OUTREG || A_CLEAR) && (A_WIDTH != 18 || B_WIDTH != 18 || A_ADDR != 10)) begin : g_bad_shape
+    $error("core_ram with B_OUTREG or A_CLEAR is built only as 1024 x 18");
   end
 
   if (PRIMITIVE) begin : g_primitive
@@ -38,7 +39,8 @@ module core_ram #(
     logic [17:0] data_b;
 
     // 1024 x 18 on both ports. The word address sits in AD[13:4], and in
-    // this width AD[1:0] are the byte write enables.
+    // this width AD[1:0] are the byte write enables. The synchronous read
+    // reset clears port A's output latch on idle edges.
     DP16KD #(
       .DATA_WIDTH_A (18),
       .DATA_WIDTH_B (18),
@@ -51,7 +53,7 @@ module core_ram #(
       .WRITEMODE_B  ("NORMAL"),
       .GSR          ("AUTO")
     ) u_dp16kd (
-      .CLKA (clk_a), .CEA (en_a), .OCEA (1'b1), .WEA (we_a), .RSTA (1'b0),
+      .CLKA (clk_a), .CEA (en_a), .OCEA (1'b1), .WEA (we_a), .RSTA (A_CLEAR && !en_a),
       .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
       .ADA13 (addr_a[9]), .ADA12 (addr_a[8]), .ADA11 (addr_a[7]), .ADA10 (addr_a[6]),
       .ADA9 (addr_a[5]), .ADA8 (addr_a[4]), .ADA7 (addr_a[3]), .ADA6 (addr_a[2]),
@@ -106,6 +108,8 @@ module core_ram #(
         if (en_a) begin
           if (we_a) mem[addr_a] <= wdata_a;
           rdata_a <= mem[addr_a];
+        end else if (A_CLEAR) begin
+          rdata_a <= '0;
         end
     end
 
@@ -169,7 +173,9 @@ endmodule
 
 `ifdef SYNTHESIS
 // Port list of the ECP5 block RAM for read_slang, which sees no cell library.
-// Read with --empty-blackboxes, this stays a blackbox for synth_ecp5.
+// The attribute keeps it a blackbox for synth_ecp5 even without
+// --empty-blackboxes.
+(* blackbox *)
 module DP16KD #(
   parameter int    DATA_WIDTH_A = 18,
   parameter int    DATA_WIDTH_B = 18,

@@ -9,6 +9,7 @@ mkdir -p "$OUT"
 MUTANTS=$(cat <<'EOF'
 payload_shift|fabric_core.sv|basic|BYTE_SHIFT = CYC_READ_FIRST - 7'd6;|BYTE_SHIFT = CYC_READ_FIRST - 7'd5;
 no_abstain|fabric_core.sv|flip|assign voters = live & present;|assign voters = live;
+no_echo|core_host.sv|basic|assign echo_seen    = echo_sync[1] == requested_page;|assign echo_seen    = 1'b0;
 arm_while_armed|core_host.sv|flip|assign refuse      = armed \|\| sym_in_reset;|assign refuse      = sym_in_reset;
 late_fill|fabric_core.sv|loss|cut_now[o] = cur_forward[o] && (cur_cut[o] \|\| !live[cur_port[o]]);|cut_now[o] = cur_forward[o] && cur_cut[o];
 dec_reset_events|fabric_core.sv|decreset|assign dec_ok   = dec_ready[3];|assign dec_ok   = rst_dec_n;
@@ -77,12 +78,18 @@ for pid in "${pids[@]}"; do
   wait "$pid" || status=1
 done
 
-# The RAM model must show X on a collision, so it fails without its collision model.
-if iverilog -g2012 -DSYNTHESIS -o "$OUT/tb_ram_plain.vvp" -s tb_ram "$ROOT/tb/unit/core/tb_ram.sv" \
-     "$ROOT/rtl/core/core_ram.sv" > "$OUT/ram_plain.log" 2>&1 \
-   && vvp -n "$OUT/tb_ram_plain.vvp" >> "$OUT/ram_plain.log" 2>&1 \
-   && grep -q "^FAIL ram" "$OUT/ram_plain.log"; then
-  echo "CAUGHT no_collision_model by ram"
+# The RAM model must show X on a collision.
+mkdir -p "$OUT/no_collision_model"
+sed "s/assign data_b = collided ? 'x : read_b;/assign data_b = read_b;/" "$ROOT/rtl/core/core_ram.sv" \
+  > "$OUT/no_collision_model/core_ram.sv"
+if cmp -s "$ROOT/rtl/core/core_ram.sv" "$OUT/no_collision_model/core_ram.sv"; then
+  echo "FAIL no_collision_model: cannot plant in core_ram.sv"
+  status=1
+elif iverilog -g2012 -o "$OUT/no_collision_model/tb.vvp" -s tb_ram "$ROOT/tb/unit/core/tb_ram.sv" \
+       "$OUT/no_collision_model/core_ram.sv" > "$OUT/no_collision_model/sim.log" 2>&1 \
+     && vvp -n "$OUT/no_collision_model/tb.vvp" >> "$OUT/no_collision_model/sim.log" 2>&1 \
+     && grep -q "^FAIL ram" "$OUT/no_collision_model/sim.log"; then
+  echo "CAUGHT no_collision_model by ram: $(grep -m 1 ERROR "$OUT/no_collision_model/sim.log")"
 else
   echo "MISSED no_collision_model by ram"
   status=1

@@ -57,7 +57,7 @@ run_test() {
   timeout 1800 vvp -n "$OUT/tb_$delay.vvp" +test="$name" ${EXTRA:-} > "$log" 2>&1
   local rc=$?
   if [[ $rc -eq 0 ]] && grep -q "^PASS " "$log" && ! grep -q "ERROR\|FAIL" "$log"; then
-    echo "PASS $1 ($(grep -c '' "$log") lines, $(grep -o '[0-9]* checks' "$log" | tail -n 1))"
+    echo "PASS $1 ($(grep -o '[0-9]* checks' "$log" | tail -n 1))"
     return 0
   fi
   echo "FAIL $1 (exit $rc), see $log"

@@ -347,7 +347,20 @@ module tb_core;
     bus_write(REG_FLIP, 32'h100 | 32'(epoch), err);
     checks++;
     if (err != expect_err) fail($sformatf("arm with epoch %0d gave error %0d", epoch, err));
-    if (!err) epoch_m[shadow] = epoch;
+    if (!err) begin
+      logic [31:0] data;
+      bit          read_err;
+      int          reads;
+      epoch_m[shadow] = epoch;
+      // bit 19 tells that clk_sym has seen the arm
+      reads = 0;
+      do begin
+        bus_read(REG_FLIP, data, read_err);
+        reads++;
+      end while (data[19] !== 1'b1 && reads < 10);
+      checks++;
+      if (data[19] !== 1'b1) fail("REG_FLIP never shows the arm echoed by clk_sym");
+    end
   endtask
 
   task automatic check_flip_register();
@@ -360,6 +373,8 @@ module tb_core;
     // page state in that domain.
     if (data[16] !== (data[18] ^ data[17]))
       fail($sformatf("REG_FLIP %08h: armed disagrees with the pages", data));
+    if (!data[16] && data[19] !== 1'b1)
+      fail($sformatf("REG_FLIP %08h: no arm pending but the echo differs", data));
     if (data[7:0] !== 8'(epoch_m[data[17]]) || data[15:8] !== 8'(epoch_m[!data[17]]))
       fail($sformatf("REG_FLIP %08h: epochs %0d and %0d expected", data,
                      epoch_m[data[17]], epoch_m[!data[17]]));
@@ -843,11 +858,11 @@ module tb_core;
       for (int o = 0; o < 8; o++) begin
         if (tx_type[o*4 +: 4] !== 4'(m_cur_type[o]) || tx_epoch[o*8 +: 8] !== 8'(m_cur_epoch[o])
             || tx_source[o*12 +: 12] !== 12'(m_cur_source[o])
-            || tx_slot[o*12 +: 12] !== 12'(m_tx_slot))
+            || tx_slot[o*12 +: 12] !== (m_cur_type[o] == 3 ? 12'd0 : 12'(m_tx_slot)))
           fail($sformatf("output %0d header type %0d epoch %0d slot %0d source %03h, want %0d %0d %0d %03h",
                          o, tx_type[o*4 +: 4], tx_epoch[o*8 +: 8], tx_slot[o*12 +: 12],
-                         tx_source[o*12 +: 12], m_cur_type[o], m_cur_epoch[o], m_tx_slot,
-                         m_cur_source[o]));
+                         tx_source[o*12 +: 12], m_cur_type[o], m_cur_epoch[o],
+                         m_cur_type[o] == 3 ? 0 : m_tx_slot, m_cur_source[o]));
         case (m_cur_type[o])
           1:       count_data++;
           2:       count_idle++;
@@ -1022,11 +1037,6 @@ module tb_core;
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(negedge clk_sym);
   endtask
-
-  // First clk_sym cycle at which upstream wrap w starts on link l.
-  function automatic int wrap_start_cycle(input int l, input int w);
-    return (BASE + 64 * SLOTS * w + dly[l]) * 2;
-  endfunction
 
   task automatic wait_upstream_wrap(input int w);
     while (upstream_wrap_now() < w) @(posedge clk_dec);

@@ -17,6 +17,40 @@ module tb_ram;
 
   core_ram #(.A_WIDTH(16), .A_ADDR(10), .B_WIDTH(8)) dut (.*);
 
+  // calendar shape: port A clears when idle, port B through the output register
+  logic        cal_en_a = 1'b0;
+  logic        cal_we_a = 1'b0;
+  logic [9:0]  cal_addr_a = '0;
+  logic [17:0] cal_wdata_a = '0;
+  logic [17:0] cal_rdata_a;
+  logic        cal_en_b = 1'b0;
+  logic [9:0]  cal_addr_b = '0;
+  logic [17:0] cal_rdata_b;
+
+  core_ram #(.A_WIDTH(18), .A_ADDR(10), .B_WIDTH(18), .A_CLEAR(1'b1), .B_OUTREG(1'b1)) cal (
+    .clk_a (clk_a), .en_a (cal_en_a), .we_a (cal_we_a), .addr_a (cal_addr_a),
+    .wdata_a (cal_wdata_a), .rdata_a (cal_rdata_a),
+    .clk_b (clk_b), .en_b (cal_en_b), .addr_b (cal_addr_b), .rdata_b (cal_rdata_b)
+  );
+
+  task automatic edge_a();
+    #1 clk_a = 1'b1;
+    #1 clk_a = 1'b0;
+  endtask
+
+  task automatic edge_b();
+    #1 clk_b = 1'b1;
+    #1 clk_b = 1'b0;
+  endtask
+
+  task automatic expect_word(input logic [17:0] got, input logic [17:0] want, input string what);
+    checks++;
+    if (got !== want) begin
+      errors++;
+      $display("ERROR %s: reads %05h, want %05h", what, got, want);
+    end
+  endtask
+
   task automatic pulse_a(input logic [9:0] addr, input logic [15:0] data);
     en_a = 1'b1; we_a = 1'b1; addr_a = addr; wdata_a = data;
     #1 clk_a = 1'b1;
@@ -82,7 +116,37 @@ module tb_ram;
     pulse_b({10'd11, 1'b1});
     expect_b(8'h01, "long after the write");
 
-    if (errors == 0 && checks == 8) $display("PASS ram");
+    // port A of the calendar shape: data after the read edge, zero after an idle edge
+    #30;
+    cal_en_a = 1'b1; cal_we_a = 1'b1; cal_addr_a = 10'd40; cal_wdata_a = 18'h2A5C3;
+    edge_a();
+    cal_we_a = 1'b0;
+    edge_a();
+    expect_word(cal_rdata_a, 18'h2A5C3, "port A read");
+    cal_en_a = 1'b0;
+    edge_a();
+    expect_word(cal_rdata_a, 18'h0, "port A after an idle edge");
+
+    // port B of the calendar shape: data one edge after the read
+    #30;
+    cal_en_b = 1'b1; cal_addr_b = 10'd40;
+    edge_b();
+    cal_en_b = 1'b0;
+    expect_word(cal_rdata_b, 18'hxxxxx, "port B before its output register");
+    edge_b();
+    expect_word(cal_rdata_b, 18'h2A5C3, "port B output register");
+
+    // a collision shows through the output register
+    #30;
+    cal_en_a = 1'b1; cal_we_a = 1'b1; cal_addr_a = 10'd40; cal_wdata_a = 18'h11111;
+    cal_en_b = 1'b1; cal_addr_b = 10'd40;
+    #1 begin clk_a = 1'b1; clk_b = 1'b1; end
+    #1 begin clk_a = 1'b0; clk_b = 1'b0; end
+    cal_en_a = 1'b0; cal_we_a = 1'b0; cal_en_b = 1'b0;
+    edge_b();
+    expect_word(cal_rdata_b, 18'hxxxxx, "collision through the output register");
+
+    if (errors == 0 && checks == 13) $display("PASS ram");
     else $display("FAIL ram with %0d errors in %0d checks", errors, checks);
     $finish;
   end
