@@ -4,7 +4,7 @@ rtl/fec/gf_tower_pkg.sv
 rtl/mgmt/mgmt_pkg.sv
 rtl/clocking/dec_phase.sv
 rtl/clocking/clock_gen.sv
-rtl/rx/rx_reset_sync.sv
+rtl/clocking/reset_sync.sv
 rtl/rx/rx_decode_8b10b.sv
 rtl/rx/rx_ring.sv
 rtl/rx/rx_frame.sv
@@ -30,7 +30,6 @@ rtl/tx/tx_gearbox.sv
 rtl/tx/tx_core.sv
 rtl/tx/link_tx.sv
 rtl/mgmt/mgmt_sync.sv
-rtl/mgmt/mgmt_reset_sync.sv
 rtl/mgmt/mgmt_stretch.sv
 rtl/mgmt/mgmt_ref_monitor.sv
 rtl/mgmt/mgmt_reset_ctrl.sv

@@ -35,10 +35,10 @@ module mgmt_reset_ctrl #(
   logic [2:0] soft_count;
   logic       soft_active;
 
-  mgmt_reset_sync u_board_mgmt (
-    .clk    (clk_mgmt),
-    .hold_n (board_rst_n),
-    .rst_n  (rst_board_mgmt_n)
+  reset_sync u_board_mgmt (
+    .clk       (clk_mgmt),
+    .rst_in_n  (board_rst_n),
+    .rst_out_n (rst_board_mgmt_n)
   );
 
   always_ff @(posedge clk_mgmt or negedge rst_board_mgmt_n)
@@ -51,10 +51,10 @@ module mgmt_reset_ctrl #(
       soft_active <= soft_reset || soft_count != 0;
     end
 
-  mgmt_reset_sync u_mgmt (
-    .clk    (clk_mgmt),
-    .hold_n (rst_board_mgmt_n && !soft_active),
-    .rst_n  (rst_mgmt_n)
+  reset_sync u_mgmt (
+    .clk       (clk_mgmt),
+    .rst_in_n  (rst_board_mgmt_n && !soft_active),
+    .rst_out_n (rst_mgmt_n)
   );
 
   // RESTART SEQUENCE
@@ -151,40 +151,40 @@ module mgmt_reset_ctrl #(
     end
 
   // DOMAIN RESET SYNCHRONIZERS
-  mgmt_reset_sync u_link_right (
-    .clk    (clk_link_right),
-    .hold_n (!hold_link[0]),
-    .rst_n  (rst_link_n[0])
+  reset_sync u_link_right (
+    .clk       (clk_link_right),
+    .rst_in_n  (!hold_link[0]),
+    .rst_out_n (rst_link_n[0])
   );
 
-  mgmt_reset_sync u_link_left (
-    .clk    (clk_link_left),
-    .hold_n (!hold_link[1]),
-    .rst_n  (rst_link_n[1])
+  reset_sync u_link_left (
+    .clk       (clk_link_left),
+    .rst_in_n  (!hold_link[1]),
+    .rst_out_n (rst_link_n[1])
   );
 
-  mgmt_reset_sync u_sym (
-    .clk    (clk_sym),
-    .hold_n (!hold_sym),
-    .rst_n  (rst_sym_n)
+  reset_sync u_sym (
+    .clk       (clk_sym),
+    .rst_in_n  (!hold_sym),
+    .rst_out_n (rst_sym_n)
   );
 
-  mgmt_reset_sync u_dec (
-    .clk    (clk_dec),
-    .hold_n (!hold_dec),
-    .rst_n  (rst_dec_n)
+  reset_sync u_dec (
+    .clk       (clk_dec),
+    .rst_in_n  (!hold_dec),
+    .rst_out_n (rst_dec_n)
   );
 
-  mgmt_reset_sync u_board_sym (
-    .clk    (clk_sym),
-    .hold_n (board_rst_n),
-    .rst_n  (rst_board_sym_n)
+  reset_sync u_board_sym (
+    .clk       (clk_sym),
+    .rst_in_n  (board_rst_n),
+    .rst_out_n (rst_board_sym_n)
   );
 
-  mgmt_reset_sync u_board_dec (
-    .clk    (clk_dec),
-    .hold_n (board_rst_n),
-    .rst_n  (rst_board_dec_n)
+  reset_sync u_board_dec (
+    .clk       (clk_dec),
+    .rst_in_n  (board_rst_n),
+    .rst_out_n (rst_board_dec_n)
   );
 
   // RESET STATE SEEN FROM CLK_MGMT

@@ -20,6 +20,13 @@ module link_rx #(
   output logic [15:0] status               // clk_sym
 );
 
+  // LINK RESET
+  // The last two stages of the link reset sit in each link, so the reset
+  // reaches the IOLOGIC and the ring from a flop placed beside them.
+  logic link_rst_n;
+
+  reset_sync link_reset (.clk(clk_link), .rst_in_n(rst_link_n), .rst_out_n(link_rst_n));
+
   logic [1:0] delay_loadn;
   logic [1:0] delay_move;
   logic [1:0] delay_direction;
@@ -46,7 +53,7 @@ module link_rx #(
       .D       (delayed[lane]),
       .SCLK    (clk_link),
       .ECLK    (clk_edge),
-      .RST     (!rst_link_n),
+      .RST     (!link_rst_n),
       .ALIGNWD (1'b0),
       .Q0      (iddr_data[4 * lane]),
       .Q1      (iddr_data[4 * lane + 1]),
@@ -63,7 +70,7 @@ module link_rx #(
   ) logic_rx (
     .clk_link          (clk_link),
     .clk_sym           (clk_sym),
-    .rst_link_n        (rst_link_n),
+    .rst_link_n        (link_rst_n),
     .rst_sym_n         (rst_sym_n),
     .iddr_data         (iddr_data),
     .delay_loadn       (delay_loadn),

@@ -31,8 +31,8 @@ module rx_ring #(
 
   assign both_n = rst_link_n && rst_sym_n;
 
-  rx_reset_sync link_reset (.clk(clk_link), .rst_in_n(both_n), .rst_out_n(link_n));
-  rx_reset_sync sym_reset  (.clk(clk_sym),  .rst_in_n(both_n), .rst_out_n(sym_n));
+  reset_sync link_reset (.clk(clk_link), .rst_in_n(both_n), .rst_out_n(link_n));
+  reset_sync sym_reset  (.clk(clk_sym),  .rst_in_n(both_n), .rst_out_n(sym_n));
 
   // START HANDSHAKE
   logic sym_ready;

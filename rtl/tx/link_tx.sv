@@ -25,6 +25,13 @@ module link_tx (
   localparam int LATENCY_MAX_NS = LATENCY_MIN_NS + 8;
   localparam int LATENCY        = (LATENCY_MAX_NS + 9) / 10;
 
+  // LINK RESET
+  // The last two stages of the link reset sit in each link, so the reset
+  // reaches the ODDRX2F and the gearbox from a flop placed beside them.
+  logic link_rst_n;
+
+  reset_sync link_reset (.clk(clk_link), .rst_in_n(rst_link_n), .rst_out_n(link_rst_n));
+
   logic [7:0] gear_data;
 
   tx_core #(
@@ -32,7 +39,7 @@ module link_tx (
   ) core (
     .clk_link   (clk_link),
     .clk_sym    (clk_sym),
-    .rst_link_n (rst_link_n),
+    .rst_link_n (link_rst_n),
     .rst_sym_n  (rst_sym_n),
     .tx_start   (tx_start),
     .hdr_epoch  (hdr_epoch),
@@ -50,7 +57,7 @@ module link_tx (
   ODDRX2F lane0_oddr (
     .SCLK (clk_link),
     .ECLK (clk_edge),
-    .RST  (~rst_link_n),
+    .RST  (~link_rst_n),
     .D0   (gear_data[0]),
     .D1   (gear_data[1]),
     .D2   (gear_data[2]),
@@ -61,7 +68,7 @@ module link_tx (
   ODDRX2F lane1_oddr (
     .SCLK (clk_link),
     .ECLK (clk_edge),
-    .RST  (~rst_link_n),
+    .RST  (~link_rst_n),
     .D0   (gear_data[4]),
     .D1   (gear_data[5]),
     .D2   (gear_data[6]),

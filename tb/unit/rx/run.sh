@@ -5,7 +5,7 @@ OUT=build/rx/run
 mkdir -p "$OUT"
 status=0
 
-RTL="rtl/rx/rx_reset_sync.sv rtl/rx/rx_decode_8b10b.sv rtl/rx/rx_disparity.sv rtl/rx/rx_lane.sv"
+RTL="rtl/clocking/reset_sync.sv rtl/rx/rx_decode_8b10b.sv rtl/rx/rx_disparity.sv rtl/rx/rx_lane.sv"
 RTL="$RTL rtl/rx/rx_ring.sv rtl/rx/rx_tap_control.sv rtl/rx/rx_train.sv rtl/rx/rx_frame.sv"
 RTL="$RTL rtl/rx/rx_link_logic.sv rtl/rx/link_rx.sv"
 PRIMS="sim/prims/DELAYF.v sim/prims/IDDRX2F.v"

@@ -38,7 +38,7 @@ python3 "$TB/gen_cells.py" --out "$BUILD/cells" > cells.log 2>&1 \
   || { cat cells.log; echo "FAIL: cell list"; exit 1; }
 
 RTL_FILES="$RTL/fabric_pkg.sv $RTL/fec/gf_pkg.sv $RTL/tx/rs_enc.sv $RTL/tx/enc_8b10b.sv
-           $RTL/tx/tx_gearbox.sv $RTL/tx/tx_core.sv $RTL/tx/link_tx.sv"
+           $RTL/tx/tx_gearbox.sv $RTL/tx/tx_core.sv $RTL/clocking/reset_sync.sv $RTL/tx/link_tx.sv"
 PRIM_FILES="$PRIMS/EHXPLLL.v $PRIMS/ECLKSYNCB.v $PRIMS/CLKDIVF.v $PRIMS/ODDRX2F.v"
 
 # LINT
