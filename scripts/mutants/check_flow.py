@@ -14,7 +14,7 @@ NETLIST = "build/flow/fabric_top.json"
 LPF = "constraints/fabric_top.lpf"
 RELAXING = ("--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops", "--ignore-rel-clk",
             "--no-tmdriv", "--allow-fabric-eclk", "--force")
-FLAGS = {"--85k", "--compress", "-nowidelut", "--empty-blackboxes", "--check", "-q"}
+FLAGS = {"--85k", "--compress", "--detailed-timing-report", "-nowidelut", "--empty-blackboxes", "--check", "-q"}
 
 
 # PARSING
@@ -53,7 +53,10 @@ def find(script, tool):
     """The one command of a script that runs tool, after any VAR=value prefixes."""
     found = []
     for position, words in enumerate(commands(script)):
-        program = next((word for word in words if not re.match(r"\w+=", word)), "")
+        words = [word for word in words if not re.match(r"\w+=", word)] or [""]
+        if words[0] == "timeout" and len(words) > 2:
+            words = words[2:]
+        program = words[0]
         if program == tool or (tool.endswith(".py") and len(words) > 1 and words[1] == tool):
             found.append((position, words))
     return found
@@ -130,9 +133,13 @@ def check_pnr():
     require_options("pnr.sh nextpnr-ecp5", actual, {
         size: True, "--package": gen_lpf.PACKAGE, "--speed": SPEED_GRADE, "--json": NETLIST, "--lpf": LPF,
         "--placer": "static", "--seed": "$SEED", "--post-route": "scripts/flow/io_dump.py",
+        "--pre-place": "scripts/flow/floorplan.py", "--detailed-timing-report": True,
         "--report": True, "--textcfg": True, "-l": True})
-    dump = next((word.split("=", 1)[1] for word in words if word.startswith("IO_DUMP=")), None)
+    environment = dict(word.split("=", 1) for word in commands(script)[position] if re.match(r"\w+=", word))
+    dump = environment.get("IO_DUMP")
     require(dump is not None, "pnr.sh: IO_DUMP is not set for io_dump.py")
+    require(environment.get("FLOORPLAN") == "constraints/floorplan.json",
+            "pnr.sh: FLOORPLAN does not name constraints/floorplan.json for floorplan.py")
 
     # the pin plan is checked before, the reports after
     lpf_checks = [at for at, run in find(script, "scripts/gen_lpf.py") if "--check" in run]
