@@ -5,10 +5,10 @@ SEEDS ?= 1 2 3 4
 COMMITTED_SEED ?= 1
 
 .PHONY: ci lint lpf-check model-test unit unit-rx unit-fec unit-tx unit-core unit-mgmt \
-        top synth pack-check mutants model full pnr-seeds clean
+        top synth pack-check floorplan-check mutants model full pnr-seeds clean
 
 # CI
-ci: lint lpf-check model-test unit top synth pack-check mutants
+ci: lint lpf-check model-test unit top synth pack-check floorplan-check mutants
 
 lint:
 	scripts/lint.sh
@@ -18,6 +18,8 @@ lpf-check:
 	python3 scripts/gen_lpf.py --selftest
 	python3 scripts/mutants/check_flow.py
 	python3 scripts/flow/check_floorplan.py --selftest
+	python3 scripts/flow/crossings.py --selftest
+	python3 scripts/flow/check_hold.py --selftest --scratch build/ci/hold
 
 model-test:
 	python3 -m unittest discover -s tests/model -t .
@@ -44,6 +46,16 @@ synth:
 pack-check: synth
 	scripts/flow/pack_check.sh
 
+# The region budget is checked on the synthesized netlist, and must fail on
+# a plan whose left half is cut to a sixth of the die.
+floorplan-check: synth
+	DEVICE_BELS=build/flow/device_bels.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+	  --json build/flow/fabric_top.json --run scripts/flow/device_bels.py -q
+	python3 scripts/flow/floorplan_budget.py build/flow/fabric_top.json build/flow/device_bels.json
+	! python3 scripts/flow/floorplan_budget.py --plan tests/cases/floorplan_small.json \
+	  build/flow/fabric_top.json build/flow/device_bels.json > build/flow/floorplan_small.txt
+	grep -q "FAIL: region left is too small" build/flow/floorplan_small.txt
+
 mutants:
 	scripts/mutants/run.sh
 
@@ -60,7 +72,10 @@ pnr-seeds: synth
 full: synth pnr-seeds
 	status=0; \
 	python3 scripts/flow/summary.py --committed $(COMMITTED_SEED) $(addprefix build/flow/seed,$(SEEDS)) || status=1; \
-	for seed in $(SEEDS); do python3 scripts/flow/crossings.py build/flow/seed$$seed/report.json || status=1; done; \
+	for seed in $(SEEDS); do python3 scripts/flow/crossings.py build/flow/seed$$seed/report.json \
+	  --dump build/flow/seed$$seed/crossing_dump.json || status=1; \
+	  python3 scripts/flow/check_hold.py build/flow/seed$$seed/pnr.log \
+	  --report build/flow/seed$$seed/report.json || status=1; done; \
 	scripts/flow/pack.sh $(COMMITTED_SEED) || status=1; \
 	exit $$status
 

@@ -99,8 +99,8 @@ Assumed figures
 
 The paths that nextpnr reports start at the clock-to-output of the
 launching flop and end at the setup of the capturing flop. They carry no
-clock skew between two global nets and no I/O buffer delay, and nextpnr
-checks no hold on this device. The bounds and budgets below carry the
+clock skew between two global nets and no I/O buffer delay, and nextpnr's
+hold analysis does not reach any crossing (see Hold below). The bounds and budgets below carry the
 figures in this table instead. All of them are assumed, and none has been
 measured.
 
@@ -231,11 +231,11 @@ drive it. The scan found the same crossings and no others.
    * - clk_sym
      - clk_dec
      - ``ev_strobe`` of fabric_core into ``event_q`` of mgmt_stats
-     - single-cycle path on common edges
-     - Not safe by the dec_phase rule. The strobe rises and falls on common
-       edges, so clk_dec takes it with 20 ns of setup and no hold margin
-       beyond the clock skew. See finding 1.
-     - 19.5 ns
+     - held data on the dec_phase edge
+     - The strobe is loaded at the end of a ``dec_phase`` cycle and held for
+       two clk_sym cycles, so it rises and falls between clk_dec edges and
+       clk_dec takes it once, with 10 ns of setup and of hold.
+     - 9.5 ns
    * - clk_sym
      - clk_dec
      - ``ev_in_code``, ``ev_out_code``, ``ev_out_fill`` into ``in_code_q``,
@@ -617,10 +617,128 @@ controls. The receive ring rests on its start arithmetic and on the receiver
 testbench's ring check, the RAMs on their protocols and the gearing on the
 restart order.
 
+Bounds of single paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pair check cannot see a path that is shorter than the worst path of its
+pair, and the worst path of the two pin pairs is always one without a timing
+need. The check therefore also compares every crossing path of the routed
+design with its own bound. It takes the arrival at each endpoint from the
+detailed timing report, adds the setup of the endpoint pin and looks the
+path up in the table below by launch clock, capture clock and endpoint. A
+path without a row is held to the bound of its clock pair. A row may only
+loosen that bound where a crossing of the table above allows it, or exempt
+the path in the second table with its reason. A path whose pair has no bound
+fails, and so does a row that matches no path, because it no longer names
+anything in the design.
+
+The endpoint is written as the nextpnr cell name and pin, with ``*`` as the
+only wildcard. Flops keep the name of their register in most cases, but
+synthesis names some of them after the logic in front of them, so the rows
+name registers and pads that keep their names.
+
+.. list-table:: Routed delay bounds by path
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Endpoint
+     - Bound, ns
+     - Crossing
+   * - unclocked
+     - clk_mgmt
+     - ``management.u_qspi.u_pins.meta*``
+     - 2.0
+     - ``qspi_sclk``, ``qspi_cs_n`` and ``qspi_io`` into their synchronizers
+   * - clk_mgmt
+     - unclocked
+     - ``qspi_io[*]$tr_io.*``
+     - 4.0
+     - ``qspi_io`` drivers and enables
+   * - clk_dec
+     - clk_sym
+     - ``core.expected_pos*``
+     - 29.5
+     - held event fields
+   * - clk_dec
+     - clk_sym
+     - ``core.g_link[*].tag_mem*``
+     - 29.5
+     - held event fields into the tag RAM
+
+.. list-table:: Paths exempt from the routed check
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Endpoint
+     - Reason
+   * - unclocked
+     - clk_mgmt
+     - ``management.u_reset_ctrl.u_board_mgmt.stage*``
+     - Board reset. It is asserted asynchronously and released through two
+       flops, so it has no timing need at the pin.
+   * - unclocked
+     - clk_mgmt
+     - ``management.u_ref_monitor.u_sync_lock.meta*``
+     - PLL lock levels into a two-flop synchronizer, one clk_mgmt period
+       allowed, which the monitor's eight-sample filter does not notice.
+   * - clk_mgmt
+     - unclocked
+     - ``alarm_n$tr_io.*``
+     - Alarm output from a clk_mgmt flop, no timing requirement on the board.
+   * - clk_mgmt
+     - unclocked
+     - ``ref_alarm_n$tr_io.*``
+     - Alarm output from a clk_mgmt flop, no timing requirement on the board.
+   * - clk_mgmt
+     - unclocked
+     - ``link_alarm_n$tr_io.*``
+     - Alarm output from a clk_mgmt flop, no timing requirement on the board.
+   * - clk_mgmt
+     - unclocked
+     - ``clocks.eclksync_*.STOP``
+     - ECLKSYNCB stop, a static level held for eight clk_mgmt cycles per
+       step of the restart sequence.
+   * - clk_mgmt
+     - unclocked
+     - ``clocks.clkdiv_*.RST``
+     - CLKDIVF reset, a static level held for eight clk_mgmt cycles per
+       step of the restart sequence.
+
+The detailed report gives one arrival per launching clock at each endpoint,
+but names the launching clock of the first arrival of a net only. In the
+netlist of the seed 1 run 786 nets are launched by more than one clock. A post-route script,
+``scripts/flow/crossing_dump.py``, therefore follows every net back through
+the logic to the flops, RAM ports and pins that launch it and writes the
+launching clocks of each such net. The check takes the longest arrival of
+such an endpoint for each of its crossing clocks, which is safe but can fail
+a crossing for a long path of the capture clock's own domain. It fails when
+the number of arrivals in the report differs from the number of launching
+clocks in the dump.
+
+The arrivals start at the launching clock pin, so a clock routed in fabric
+adds its route delay. On the global clocks of this design that delay is
+zero.
+
+The slot-event strobe gets a check of its own, because the design relies on
+where its edges fall (finding 1). The script writes the cone of the
+``ev_strobe`` flop and every clocked input that it reaches. The check fails
+unless that flop is clocked by the rising edge of clk_sym, both flops of the
+dec_phase sampler (``sampled`` and ``sampled_late``) are in the logic that
+loads it, every clk_dec flop it reaches takes no other register and the
+routed delay into those flops is within the clk_sym to clk_dec bound of
+9.5 ns. The check cannot tell from the netlist that the strobe loads when
+``dec_phase`` is set rather than clear. That rests on the core unit
+testbench.
+
 Findings
 --------
 
-#. **The slot event strobe crosses on common edges.** In fabric_core,
+#. **The slot event strobe crossed on common edges.** This is fixed in the
+   RTL, which now loads the strobe at the end of a ``dec_phase`` cycle, and
+   the routed check watches it (Bounds of single paths). In the earlier RTL
+   of fabric_core,
    ``ev_strobe`` is loaded at the end of a cycle with ``dec_phase`` clear,
    so it rises on a common edge and falls on the next one. clk_dec takes it
    in ``event_q`` of mgmt_stats with 20 ns of setup, but the fall is
@@ -647,7 +765,9 @@ Findings
    sequence-number check catches another entry, but a mixed word can match
    by chance. Choosing the address by the clk_mgmt view of the reset would
    close the window.
-#. **The check cannot confirm the register port figures.** The budget uses
+#. **The pair check could not confirm the register port figures.** The
+   check of single paths now holds the QSPI pins to their bounds and exempts
+   the board reset, the alarms and the clock primitive controls. The budget uses
    3 ns from pin to first flop and 6 ns from the read data flop to the pin,
    buffers included. nextpnr reports only the worst path of each pair, and
    the worst unclocked paths are the board reset, an alarm output or the
@@ -817,15 +937,29 @@ net name, and takes ``mgmt_clk`` as clk_mgmt and ``ref_monitor_clk`` as
 ref_clk. It fails when the report has no ``critical_paths``, when a pair of
 the table is missing from the report, when the report has a pair that the
 table does not list, when a path exceeds its bound and when the report or the
-table cannot be read. ::
+table cannot be read. With the detailed report and the dump it then checks
+every crossing path and the strobe as described under Bounds of single
+paths, and a pair's worst path is then held to its own row rather than to
+the pair bound. ``--pairs-only`` keeps to the pair check, for reports
+written without detailed timing. ::
 
-   python3 scripts/flow/crossings.py build/flow/seed1/report.json
+   python3 scripts/flow/crossings.py build/flow/seed<N>/report.json --dump build/flow/seed<N>/crossing_dump.json
    python3 scripts/flow/crossings.py --selftest
 
+The run needs these nextpnr options in addition to ``--report``::
+
+   --detailed-timing-report --post-route scripts/flow/crossing_dump.py
+
+with ``CROSSING_DUMP`` set to the dump's path. nextpnr takes more than one
+``--post-route`` script and runs them in order.
+
 The self-test runs the cases in ``tests/cases/crossings_*.json``, each of
-which must fail for the reason in its name and for no other. It then builds a
-report with every pair at half its bound, which must pass, and a copy of this
-note without the bounds table, which must fail.
+which must fail for the reason in its name and for no other. A case with
+critical paths only is checked by pair. A case with detailed timing or a
+dump holds only its planted entries, which the self-test adds to a good
+report. The good report has every pair at half its bound, one path per row
+of the path tables and a strobe that meets every rule, and it must pass.
+Copies of this note without each of the three bounds tables must fail.
 
 .. list-table:: Self-test cases
    :header-rows: 1
@@ -846,6 +980,14 @@ note without the bounds table, which must fail.
      - a segment delay given as text
    * - crossings_unparsable_clock.json
      - a clock name without an edge
+   * - crossings_path_over_bound.json
+     - a QSPI input synchronizer reached 2.412 ns after the pin
+   * - crossings_unlisted_path.json
+     - a path from clk_link_left to clk_link_right, which has no bound
+   * - crossings_ambiguous.json
+     - two arrivals at one endpoint and no dump entry for its net
+   * - crossings_strobe_without_dec_phase.json
+     - a strobe whose load logic has no dec_phase sampler flop
 
 Results
 ~~~~~~~
@@ -1004,10 +1146,73 @@ to 0.92 ns. The same run misses the clk_sym and clk_link_left constraints
 (81.3 MHz and 119.7 MHz), which are outside this check. The clk_sym figure
 comes from the half-cycle path of finding 5.
 
+Hold
+~~~~
+
+nextpnr 0.11.1 runs a min-delay analysis after routing. It prints
+"N Hold/min time violations" and the ten worst paths only when N is above
+zero, and each of them is an error that stops the run unless
+``--timing-allow-fail`` is given. A clean log has no hold line at all. The
+``--report`` file carries no hold data, and no option prints the hold slack
+of a passing path. We read the analysis in nextpnr's timing code
+(``common/kernel/timing.cc``, ``get_min_delay_violations``) and in the ECP5
+delay import, and confirmed it on a planted design. It covers less than a
+sign-off hold check:
+
+* Only clocked inputs of flops, RAM and IOLOGIC are endpoints, and only
+  paths launched by the same clock net and edge, or by a related clock, are
+  checked. Clocks count as related only when both trace back through
+  combinational cells to one common net. Our PLL outputs do not, so no
+  crossing between clk_sym, clk_dec, clk_link and clk_mgmt is checked, and
+  neither are paths between the two edges of clk_sym or from pins.
+* The data path takes the minimum cell delays of the speed grade but the
+  routing delays of the same worst-case pip figures that setup uses. There
+  is no fast corner.
+* Skew is the difference between the route delays of the two clock pins.
+  On ECP5 a global net counts as zero delay, so every clock of this design
+  has zero skew. The cell delay between related clocks is added to the hold
+  slack with the sign of a launch delay, and the route into that cell is
+  left out.
+
+On global clocks the slack is therefore the clock-to-output, logic and
+route delay less the endpoint hold time, at least 0.33 ns less 0.23 ns for
+two slice flops, so the analysis cannot fail inside a domain of this design.
+To see it fail once we routed ``tests/cases/hold_planted.sv`` with its LPF
+and ``tests/cases/hold_planted_place.py``, which places the clock gate far
+from its flop, with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8``. The
+run exited with status 1 and reported::
+
+   Info: 1 Hold/min time violations (showing 10 worst paths):
+   ERROR: Hold/min time violation for path 'posedge $glbnet$clk$TRELLIS_IO_IN' -> 'posedge late_clock':
+   Info:   clk-skew -4.60 -4.42 Net  (74,5) -> (74,6)
+   Info:       hold -0.23 -3.81 Source capture_TRELLIS_FF_Q.M
+
+The log still ends with "Program finished normally", so that line alone
+does not show a clean run. ``scripts/flow/check_hold.py`` fails when the log
+is missing, when routing did not complete, when no timing report follows it,
+when an error other than a timing result follows it, when a hold line cannot
+be parsed and on any violation, and it prints the worst hold slack of each
+clock pair, the total of the last segment of each path. Given a detailed
+report with ``--report`` it also prints the shortest arrival at a clocked
+input for each capture clock. That is the hold slack before the endpoint
+hold time and any clock route delay, the nearest figure to a hold slack
+that nextpnr gives for a clean run. ::
+
+   python3 scripts/flow/check_hold.py build/flow/seed<N>/pnr.log --report build/flow/seed<N>/report.json
+   python3 scripts/flow/check_hold.py --selftest
+
+The self-test runs ``tests/cases/hold_violation.log``, a trimmed excerpt of
+the planted run, and ``tests/cases/hold_unfinished.log``, a log that stops
+after routing, and a path that does not exist, each of which must fail for
+the reason in its name. The violation excerpt with its violation lines
+removed must pass. The log of the seed 1 run passes, and its report fails
+for want of detailed timing.
+
 Not checked
 ~~~~~~~~~~~
 
-* Hold, on any crossing, because nextpnr reports none for this device.
+* Hold on any crossing, and hold inside a clock domain beyond nextpnr's
+  own analysis (see Hold).
 * The receive ring, the DP16KD ports and the IOLOGIC gearing, which have no
   timing path.
 * Every assumed figure in this note, none of which has been measured.

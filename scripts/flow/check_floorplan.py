@@ -4,6 +4,13 @@ import json
 import re
 import sys
 
+# The static placer's legaliser can leave a few cells just outside their
+# region, which the annealing refinement never moves back. A cell further
+# out than MAX_DISTANCE tiles, or more than MAX_SHARE of the constrained
+# cells outside, means the floorplan was not applied.
+MAX_DISTANCE = 16
+MAX_SHARE = 0.005
+
 
 def check(plan, dump):
     rules = [(re.compile(pattern), region) for pattern, region in plan["rules"]]
@@ -16,8 +23,9 @@ def check(plan, dump):
             continue
         x0, y0, x1, y1 = regions[region]
         counts[region] += 1
-        if not (x0 <= x <= x1 and y0 <= y <= y1):
-            outside.append((name, kind, x, y, region))
+        distance = max(x0 - x, x - x1, y0 - y, y - y1)
+        if distance > 0:
+            outside.append((name, kind, x, y, region, distance))
     return counts, outside
 
 
@@ -25,7 +33,7 @@ def selftest(plan_path):
     plan = json.load(open(plan_path))
     dump = json.load(open("tests/cases/floorplan_outside.json"))
     counts, outside = check(plan, dump)
-    if [entry[0] for entry in outside] != ["g_link[2].transmitter.core.lane_TRELLIS_FF_Q"]:
+    if [entry[0] for entry in outside if entry[5] > MAX_DISTANCE] != ["g_link[2].transmitter.core.lane_TRELLIS_FF_Q"]:
         sys.exit(f"FAIL: floorplan selftest expected one misplaced transmitter cell, found {outside}")
     dump["cells"] = [cell for cell in dump["cells"] if ".transmitter." not in cell[0]]
     counts, outside = check(plan, dump)
@@ -58,11 +66,18 @@ def main():
         print(f"floorplan region {region}: {count} cells")
     if min(counts.values()) == 0:
         sys.exit("FAIL: a floorplan region holds no cell, so the name rules match nothing")
-    for name, kind, x, y, region in outside[:10]:
-        print(f"FAIL: {kind} {name} at X{x}Y{y} lies outside region {region}")
-    if outside:
-        sys.exit(f"FAIL: {len(outside)} cells outside their floorplan region")
-    print("PASS: every constrained cell lies in its floorplan region")
+    total = sum(counts.values())
+    far = [entry for entry in outside if entry[5] > MAX_DISTANCE]
+    for name, kind, x, y, region, distance in (far or outside)[:10]:
+        print(f"{'FAIL' if distance > MAX_DISTANCE else 'outside'}: {kind} {name} at X{x}Y{y}, "
+              f"{distance} tiles outside region {region}")
+    worst = max((entry[5] for entry in outside), default=0)
+    print(f"floorplan: {len(outside)} of {total} constrained cells outside their region, at most {worst} tiles")
+    if far:
+        sys.exit(f"FAIL: {len(far)} cells more than {MAX_DISTANCE} tiles outside their floorplan region")
+    if len(outside) > MAX_SHARE * total:
+        sys.exit(f"FAIL: more than {MAX_SHARE:.1%} of the constrained cells lie outside their region")
+    print("PASS: the floorplan regions hold their cells")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,22 @@ DOC = ROOT / "doc" / "crossings.rst"
 CASES = ROOT / "tests" / "cases"
 TABLE_CAPTION = "Routed delay bounds by clock pair"
 TABLE_HEADER = ["Launch", "Capture", "Bound, ns", "Set by"]
-REASONS = ("missing_section", "missing_pair", "unlisted_pair", "over_bound", "unparsable", "table")
+PATH_CAPTION = "Routed delay bounds by path"
+PATH_HEADER = ["Launch", "Capture", "Endpoint", "Bound, ns", "Crossing"]
+EXEMPT_CAPTION = "Paths exempt from the routed check"
+EXEMPT_HEADER = ["Launch", "Capture", "Endpoint", "Reason"]
+REASONS = ("missing_section", "missing_pair", "unlisted_pair", "over_bound", "unparsable", "table",
+           "path_over_bound", "unlisted_path", "unused_row", "ambiguous", "strobe")
+
+# Setup of the capturing pin, which the detailed report leaves out. The
+# figures are the largest of the Trellis speed 8 database, which nextpnr uses.
+SETUP = {"DI": 0.0, "M": 0.0, "CE": 0.0, "LSR": 0.29, "WD": 0.0, "WAD0": 0.0, "WAD1": 0.0, "WAD2": 0.0,
+         "WAD3": 0.0, "WRE": 0.27, "I": 0.0, "T": 0.0, "STOP": 0.0, "RST": 0.0}
+
+STROBE = ("ev_strobe", "core.ev_strobe")
+STROBE_LAUNCH = "clk_sym"
+STROBE_CAPTURE = "clk_dec"
+DEC_PHASE_INSTANCE = "phase."
 NET_ALIASES = {"mgmt_clk": "clk_mgmt", "ref_monitor_clk": "ref_clk"}
 
 
@@ -20,17 +35,17 @@ class CheckError(Exception):
         self.reason = reason
 
 
-# BOUNDS TABLE
-# The bounds live only in the document. This reads its list-table back.
-def read_bounds(text):
+# TABLES
+# The bounds live only in the document. This reads its list-tables back.
+def read_table(text, caption, header):
     lines = text.splitlines()
     start = None
     for number, line in enumerate(lines):
-        if line.strip() == f".. list-table:: {TABLE_CAPTION}":
+        if line.strip() == f".. list-table:: {caption}":
             start = number + 1
             break
     if start is None:
-        raise CheckError("table", f"no list-table '{TABLE_CAPTION}' in the document")
+        raise CheckError("table", f"no list-table '{caption}' in the document")
 
     rows = []
     for line in lines[start:]:
@@ -44,26 +59,56 @@ def read_bounds(text):
         elif stripped and not stripped.startswith(":") and rows:
             rows[-1][-1] = f"{rows[-1][-1]} {stripped}"
 
-    if not rows or rows[0] != TABLE_HEADER:
-        raise CheckError("table", f"table header is {rows[0] if rows else None}, expected {TABLE_HEADER}")
-
-    bounds = {}
+    if not rows or rows[0] != header:
+        raise CheckError("table", f"'{caption}' header is {rows[0] if rows else None}, expected {header}")
     for row in rows[1:]:
-        if len(row) != len(TABLE_HEADER):
-            raise CheckError("table", f"table row {row} does not have {len(TABLE_HEADER)} cells")
-        launch, capture, value, reason = row
-        try:
-            bound = float(value)
-        except ValueError:
-            raise CheckError("table", f"bound '{value}' of {launch} -> {capture} is not a number")
-        if bound <= 0.0:
-            raise CheckError("table", f"bound of {launch} -> {capture} is not positive")
+        if len(row) != len(header):
+            raise CheckError("table", f"'{caption}' row {row} does not have {len(header)} cells")
+    if len(rows) < 2:
+        raise CheckError("table", f"'{caption}' has no rows")
+    return rows[1:]
+
+
+def read_bound(value, where):
+    try:
+        bound = float(value)
+    except ValueError:
+        raise CheckError("table", f"bound '{value}' of {where} is not a number")
+    if bound <= 0.0:
+        raise CheckError("table", f"bound of {where} is not positive")
+    return bound
+
+
+def read_bounds(text):
+    bounds = {}
+    for launch, capture, value, reason in read_table(text, TABLE_CAPTION, TABLE_HEADER):
         if (launch, capture) in bounds:
             raise CheckError("table", f"pair {launch} -> {capture} is listed twice")
-        bounds[(launch, capture)] = (bound, reason)
-    if not bounds:
-        raise CheckError("table", "the bounds table has no rows")
+        bounds[(launch, capture)] = (read_bound(value, f"{launch} -> {capture}"), reason)
     return bounds
+
+
+# Endpoint patterns are written as ``cell.port`` names in literal quotes, and
+# only * is a wildcard, because nextpnr cell names carry brackets.
+def endpoint_pattern(cell):
+    text = cell.strip()
+    if not (text.startswith("``") and text.endswith("``") and len(text) > 4):
+        raise CheckError("table", f"endpoint '{cell}' is not a ``pattern``")
+    return re.compile("".join(".*" if part == "*" else re.escape(part) for part in re.split(r"(\*)", text[2:-2])) + "$")
+
+
+def read_path_rows(text):
+    rows = []
+    for launch, capture, cell, value, crossing in read_table(text, PATH_CAPTION, PATH_HEADER):
+        where = f"{launch} -> {capture} {cell}"
+        rows.append({"launch": launch, "capture": capture, "text": cell, "pattern": endpoint_pattern(cell),
+                     "bound": read_bound(value, where), "why": crossing})
+    for launch, capture, cell, reason in read_table(text, EXEMPT_CAPTION, EXEMPT_HEADER):
+        if len(reason.split()) < 3:
+            raise CheckError("table", f"exempt path {launch} -> {capture} {cell} gives no reason")
+        rows.append({"launch": launch, "capture": capture, "text": cell, "pattern": endpoint_pattern(cell),
+                     "bound": None, "why": reason})
+    return rows
 
 
 # CLOCK NAMES
@@ -99,7 +144,9 @@ def worst_paths(report):
         total = 0.0
         for segment in entry["path"]:
             delay = segment.get("delay") if isinstance(segment, dict) else None
-            if isinstance(delay, bool) or not isinstance(delay, (int, float)) or delay < 0:
+            # Skew and related-clock delays may be negative, as on clocks routed in fabric.
+            signed = isinstance(segment, dict) and segment.get("type") in ("clk-skew", "clk-to-clk")
+            if isinstance(delay, bool) or not isinstance(delay, (int, float)) or (delay < 0 and not signed):
                 raise CheckError("unparsable", f"critical_paths[{index}] has a segment delay of {delay!r}")
             total += delay
         # Both edges of one clock are one domain, which nextpnr times itself.
@@ -155,11 +202,153 @@ def print_table(rows):
         print(f"{launch:<16} {capture:<20} {worst_text:>9} {bound_text:>9} {margin_text:>10}  {result}")
 
 
-def run(report_path, doc_path, quiet=False):
+# PATHS
+# The detailed report gives, for every endpoint, one arrival per launching
+# clock, but names only the first launching clock of each net. Where a net is
+# launched by more than one clock the hook's dump names them all, and the
+# longest of the arrivals stands for each of them.
+def detailed_paths(report, dump):
+    nets = report.get("detailed_net_timings")
+    if not isinstance(nets, list) or not nets:
+        raise CheckError("missing_section", "section 'detailed_net_timings' is missing or empty "
+                                            "(nextpnr --detailed-timing-report)")
+    mixed = dump.get("mixed_nets", {}) if dump else {}
+    paths = []
+    failures = []
+    for index, net in enumerate(nets):
+        if not isinstance(net, dict) or not isinstance(net.get("endpoints"), list) or not isinstance(net.get("net"), str):
+            raise CheckError("unparsable", f"detailed_net_timings[{index}] has no net or endpoints")
+        groups = {}
+        for endpoint in net["endpoints"]:
+            delay = endpoint.get("delay") if isinstance(endpoint, dict) else None
+            if not (isinstance(delay, list) and len(delay) == 2
+                    and all(isinstance(value, (int, float)) and not isinstance(value, bool) and value >= 0
+                            for value in delay)):
+                raise CheckError("unparsable", f"net {net['net']} has an endpoint delay of {delay!r}")
+            if not all(isinstance(endpoint.get(key), str) for key in ("cell", "port", "event")):
+                raise CheckError("unparsable", f"net {net['net']} has an endpoint without cell, port or event")
+            key = (endpoint["cell"], endpoint["port"], clock_name(endpoint["event"]))
+            groups.setdefault(key, []).append(delay)
+
+        first = clock_name(net.get("event"))
+        if net["net"] in mixed:
+            launches = sorted({clock_name(event) for event in mixed[net["net"]].get("launch", [])})
+        else:
+            launches = [first]
+        for (cell, port, capture), delays in groups.items():
+            if len(delays) != len(launches) or first not in launches:
+                failures.append(("ambiguous", f"{cell}.{port}: {len(delays)} arrivals in the report, launching "
+                                              f"clocks {', '.join(launches)} in the dump"))
+                continue
+            longest = max(delay[1] for delay in delays)
+            for launch in launches:
+                if launch.removesuffix(" (falling)") == capture.removesuffix(" (falling)"):
+                    continue
+                paths.append({"launch": launch, "capture": capture, "cell": cell, "port": port,
+                              "delay": longest, "mixed": len(launches) > 1})
+    return paths, failures
+
+
+def check_paths(paths, rows, bounds):
+    failures = []
+    used = [0] * len(rows)
+    for path in paths:
+        name = f"{path['cell']}.{path['port']}"
+        pair = (path["launch"], path["capture"])
+        matches = [number for number, row in enumerate(rows)
+                   if (row["launch"], row["capture"]) == pair and row["pattern"].match(name)]
+        if len(matches) > 1:
+            failures.append(("table", f"{name} matches {len(matches)} rows: "
+                                      f"{', '.join(rows[number]['text'] for number in matches)}"))
+            continue
+        if matches:
+            row = rows[matches[0]]
+            used[matches[0]] += 1
+        elif pair in bounds:
+            row = {"bound": bounds[pair][0], "why": f"pair bound, {bounds[pair][1]}"}
+        else:
+            failures.append(("unlisted_path", f"{pair[0]} -> {pair[1]} into {name} ({path['delay']:.3f} ns) "
+                                              f"has no row and no pair bound"))
+            continue
+        path["row"] = row
+        if row["bound"] is None:
+            continue
+        if path["port"] not in SETUP:
+            failures.append(("unparsable", f"no setup figure for the {path['port']} pin of {path['cell']}"))
+            continue
+        total = path["delay"] + SETUP[path["port"]]
+        path["total"] = total
+        if total > row["bound"]:
+            note = ", the longest arrival of several launching clocks" if path["mixed"] else ""
+            failures.append(("path_over_bound", f"{pair[0]} -> {pair[1]} into {name} routed {total:.3f} ns{note}, "
+                                                f"bound {row['bound']:.3f} ns ({row['why']})"))
+    for number, row in enumerate(rows):
+        if not used[number]:
+            failures.append(("unused_row", f"row {row['launch']} -> {row['capture']} {row['text']} matches no path"))
+    return used, failures
+
+
+# STROBE
+# ev_strobe must load only in dec_phase cycles and reach clk_dec alone, and
+# its routed delay must meet the bound of its row.
+def check_strobe(paths, dump, quiet):
+    if not dump:
+        return [("strobe", "no crossing dump, so the strobe's cone is unknown")]
+    cones = dump.get("cones", {})
+    roots = [cones[name] for name in STROBE if name in cones]
+    if len(roots) != 1:
+        return [("strobe", f"the dump has {len(roots)} cones for {' or '.join(STROBE)}")]
+    root = roots[0]
+    failures = []
+    if clock_name(root.get("clock")) != STROBE_LAUNCH:
+        failures.append(("strobe", f"{root.get('cell')} is clocked by {root.get('clock')}, not {STROBE_LAUNCH}"))
+    feeding = {cell for cells in root.get("inputs", {}).values() for cell in cells}
+    # dec_phase is the XNOR of two flops of the sampler, and both must feed the strobe.
+    if len([cell for cell in feeding if cell.startswith(DEC_PHASE_INSTANCE)]) < 2:
+        failures.append(("strobe", f"fewer than two {DEC_PHASE_INSTANCE}* flops in the cone of {root.get('cell')}, "
+                                   f"so its load does not follow dec_phase"))
+    loads = root.get("loads", [])
+    if not loads:
+        failures.append(("strobe", f"{root.get('cell')} drives no clocked input"))
+    for load in loads:
+        name = f"{load.get('cell')}.{load.get('port')}"
+        if clock_name(load.get("capture")) != STROBE_CAPTURE:
+            continue
+        if load.get("sources") != [root.get("cell")]:
+            failures.append(("strobe", f"{name} also takes {', '.join(sorted(set(load.get('sources', [])) - {root.get('cell')}))}"))
+        routed = [path for path in paths if f"{path['cell']}.{path['port']}" == name
+                  and path["launch"] == STROBE_LAUNCH and path["capture"] == STROBE_CAPTURE]
+        if len(routed) != 1:
+            failures.append(("strobe", f"{name} is in the report {len(routed)} times"))
+        elif "total" not in routed[0]:
+            failures.append(("strobe", f"{name} is exempt, but the strobe needs its bound"))
+        elif not quiet:
+            print(f"strobe: {root.get('cell')} -> {name} {routed[0]['total']:.3f} ns, bound "
+                  f"{routed[0]['row']['bound']:.3f} ns")
+    if not any(clock_name(load.get("capture")) == STROBE_CAPTURE for load in loads):
+        failures.append(("strobe", f"{root.get('cell')} reaches no {STROBE_CAPTURE} flop"))
+    return failures
+
+
+def print_paths(paths, rows, used):
+    print()
+    print(f"{'Launch':<16} {'Capture':<16} {'Paths':>6} {'Worst ns':>9} {'Bound ns':>9}  Endpoint")
+    for number, row in enumerate(rows):
+        matched = [path for path in paths if path.get("row") is row]
+        worst = max((path.get("total", path["delay"]) for path in matched), default=None)
+        worst_text = "-" if worst is None else f"{worst:.3f}"
+        bound_text = "exempt" if row["bound"] is None else f"{row['bound']:.3f}"
+        print(f"{row['launch']:<16} {row['capture']:<16} {used[number]:>6} {worst_text:>9} {bound_text:>9}  {row['text']}")
+
+
+def run(report_path, doc_path, quiet=False, dump_path=None, pairs_only=False):
     try:
-        bounds = read_bounds(Path(doc_path).read_text())
+        text = Path(doc_path).read_text()
     except OSError as error:
         return [("table", f"cannot read {doc_path}: {error}")]
+    try:
+        bounds = read_bounds(text)
+        rows = None if pairs_only else read_path_rows(text)
     except CheckError as error:
         return [(error.reason, str(error))]
     try:
@@ -167,11 +356,26 @@ def run(report_path, doc_path, quiet=False):
             report = json.loads(Path(report_path).read_text())
         except (OSError, UnicodeDecodeError, json.JSONDecodeError) as error:
             raise CheckError("unparsable", f"cannot read {report_path}: {error}")
-        rows, failures = check(report, bounds)
+        pair_rows, failures = check(report, bounds)
+        if not quiet:
+            print_table(pair_rows)
+        if rows is None:
+            return failures
+        # Every path of a pair, its worst one included, is held to its own bound below.
+        failures = [failure for failure in failures if failure[0] != "over_bound"]
+        dump = report.get("crossing_dump")
+        if dump_path is not None:
+            try:
+                dump = json.loads(Path(dump_path).read_text())
+            except (OSError, UnicodeDecodeError, json.JSONDecodeError) as error:
+                raise CheckError("unparsable", f"cannot read {dump_path}: {error}")
+        paths, path_failures = detailed_paths(report, dump)
+        used, bound_failures = check_paths(paths, rows, bounds)
+        failures += path_failures + bound_failures + check_strobe(paths, dump, quiet)
+        if not quiet:
+            print_paths(paths, rows, used)
     except CheckError as error:
         return [(error.reason, str(error))]
-    if not quiet:
-        print_table(rows)
     return failures
 
 
@@ -194,26 +398,42 @@ def selftest(doc_path, scratch):
     if not cases:
         print(f"selftest: no cases in {CASES}")
         return 1
+    try:
+        text = Path(doc_path).read_text()
+        bounds = read_bounds(text)
+        rows = read_path_rows(text)
+        good = good_report(bounds, rows)
+    except (OSError, CheckError) as error:
+        print(f"selftest: cannot build the good report: {error}")
+        return 1
+    scratch.mkdir(parents=True, exist_ok=True)
 
+    # A pair case has critical paths only and is checked by pair. A path case
+    # holds its planted entries only, which are added to the good report.
     for path in cases:
         expected = case_reason(path)
         if expected is None:
             print(f"selftest: {path.name} names no known reason")
             problems += 1
             continue
-        reasons = sorted({reason for reason, _ in run(path, doc_path, quiet=True)})
+        try:
+            case = json.loads(path.read_text())
+        except (OSError, json.JSONDecodeError):
+            case = None
+        if isinstance(case, dict) and ("detailed_net_timings" in case or "crossing_dump" in case):
+            merged = json.loads(json.dumps(good))
+            merged["detailed_net_timings"] += case.get("detailed_net_timings", [])
+            for key, value in case.get("crossing_dump", {}).items():
+                merged["crossing_dump"][key].update(value)
+            target = scratch / path.name
+            target.write_text(json.dumps(merged, indent=1))
+            reasons = sorted({reason for reason, _ in run(target, doc_path, quiet=True)})
+        else:
+            reasons = sorted({reason for reason, _ in run(path, doc_path, quiet=True, pairs_only=True)})
         verdict = "caught" if reasons == [expected] else "WRONG"
         problems += reasons != [expected]
         print(f"selftest: {path.name:<40} expected {expected:<16} got {', '.join(reasons) or 'pass'}  {verdict}")
 
-    try:
-        bounds = read_bounds(Path(doc_path).read_text())
-    except (OSError, CheckError) as error:
-        print(f"selftest: cannot read the bounds table: {error}")
-        return 1
-    good = {"critical_paths": [good_path(pair, bound / 2) for pair, (bound, _) in bounds.items()]}
-    good["critical_paths"].append(good_path(("clk_sym", "clk_sym (falling)"), 50.0))
-    scratch.mkdir(parents=True, exist_ok=True)
     good_file = scratch / "crossings_good.json"
     good_file.write_text(json.dumps(good, indent=1))
     reasons = sorted({reason for reason, _ in run(good_file, doc_path, quiet=True)})
@@ -221,26 +441,64 @@ def selftest(doc_path, scratch):
           f"{'passed' if not reasons else 'WRONG'}")
     problems += bool(reasons)
 
-    no_table = scratch / "crossings_no_table.rst"
-    no_table.write_text(Path(doc_path).read_text().replace(TABLE_CAPTION, "Bounds"))
-    reasons = sorted({reason for reason, _ in run(good_file, no_table, quiet=True)})
-    print(f"selftest: {'document without the table':<40} expected {'table':<16} got {', '.join(reasons) or 'pass'}  "
-          f"{'caught' if reasons == ['table'] else 'WRONG'}")
-    problems += reasons != ["table"]
+    for caption in (TABLE_CAPTION, PATH_CAPTION, EXEMPT_CAPTION):
+        no_table = scratch / "crossings_no_table.rst"
+        no_table.write_text(text.replace(caption, "Bounds"))
+        reasons = sorted({reason for reason, _ in run(good_file, no_table, quiet=True)})
+        label = f"document without '{caption}'"
+        print(f"selftest: {label[:40]:<40} expected {'table':<16} got {', '.join(reasons) or 'pass'}  "
+              f"{'caught' if reasons == ['table'] else 'WRONG'}")
+        problems += reasons != ["table"]
 
     print(f"selftest: {'PASSED' if not problems else f'FAILED, {problems} wrong'}")
     return 1 if problems else 0
 
 
-def good_path(pair, delay):
-    def nextpnr_name(clock):
-        if clock == "unclocked":
-            return "<async>"
-        edge = "negedge" if clock.endswith(" (falling)") else "posedge"
-        net = clock.removesuffix(" (falling)")
-        net = {"clk_mgmt": "$glbnet$mgmt_clk$TRELLIS_IO_IN", "ref_clk": "ref_clk$TRELLIS_IO_IN"}.get(net, f"$glbnet${net}")
-        return f"{edge} {net}"
+def nextpnr_name(clock):
+    if clock == "unclocked":
+        return "<async>"
+    edge = "negedge" if clock.endswith(" (falling)") else "posedge"
+    net = clock.removesuffix(" (falling)")
+    net = {"clk_mgmt": "$glbnet$mgmt_clk$TRELLIS_IO_IN", "ref_clk": "ref_clk$TRELLIS_IO_IN"}.get(net, f"$glbnet${net}")
+    return f"{edge} {net}"
 
+
+def sample_name(row):
+    name = row["text"][2:-2].replace("*", "0")
+    cell, _, port = name.rpartition(".")
+    if not cell or port not in SETUP:
+        cell, port = name, "DI"
+    if not row["pattern"].match(f"{cell}.{port}"):
+        raise CheckError("table", f"cannot build a sample endpoint for {row['text']}")
+    return cell, port
+
+
+# Every pair at half its bound, every row with one path at half its bound or
+# far over it when exempt, and a strobe that meets every rule.
+def good_report(bounds, rows):
+    report = {"critical_paths": [good_path(pair, bound / 2) for pair, (bound, _) in bounds.items()],
+              "detailed_net_timings": [], "crossing_dump": {"mixed_nets": {}, "cones": {}}}
+    report["critical_paths"].append(good_path(("clk_sym", "clk_sym (falling)"), 50.0))
+    entries = [(pair, f"pair_{number}", "DI", bound / 2) for number, (pair, (bound, _)) in enumerate(bounds.items())]
+    for row in rows:
+        cell, port = sample_name(row)
+        delay = 100.0 if row["bound"] is None else row["bound"] / 2 - SETUP[port]
+        entries.append(((row["launch"], row["capture"]), cell, port, delay))
+    entries.append((("clk_sym", "clk_dec"), "strobe_capture", "M", 2.0))
+    for number, ((launch, capture), cell, port, delay) in enumerate(entries):
+        report["detailed_net_timings"].append({
+            "net": f"net_{number}", "driver": f"driver_{number}", "port": "Q", "event": nextpnr_name(launch),
+            "endpoints": [{"cell": cell, "port": port, "event": nextpnr_name(capture), "delay": [delay / 2, delay]}]})
+    report["crossing_dump"]["cones"]["ev_strobe"] = {
+        "cell": "core.ev_strobe_TRELLIS_FF_Q", "clock": nextpnr_name("clk_sym"),
+        "inputs": {"DI": ["core.event_sent_TRELLIS_FF_Q", "phase.sampled_TRELLIS_FF_Q",
+                          "phase.sampled_late_TRELLIS_FF_Q"]},
+        "loads": [{"cell": "strobe_capture", "port": "M", "capture": nextpnr_name("clk_dec"),
+                   "sources": ["core.ev_strobe_TRELLIS_FF_Q"]}]}
+    return report
+
+
+def good_path(pair, delay):
     return {"from": nextpnr_name(pair[0]), "to": nextpnr_name(pair[1]),
             "path": [{"type": "clk-to-q", "delay": 0.4, "from": {"cell": "source", "port": "Q"},
                       "to": {"cell": "source", "port": "Q"}},
@@ -252,6 +510,9 @@ def main():
     parser = argparse.ArgumentParser(description="Check the worst routed path of every clock pair against "
                                                  "the bounds table of doc/crossings.rst.")
     parser.add_argument("report", nargs="?", type=Path, help="nextpnr --report JSON")
+    parser.add_argument("--dump", type=Path, help="output of scripts/flow/crossing_dump.py from the same run")
+    parser.add_argument("--pairs-only", action="store_true", help="check only the worst path of each pair, "
+                                                                  "for reports without detailed timing")
     parser.add_argument("--doc", type=Path, default=DOC)
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--scratch", type=Path, default=ROOT / "build" / "cross" / "selftest")
@@ -262,13 +523,14 @@ def main():
     if args.report is None:
         parser.error("a report is needed unless --selftest is given")
 
-    failures = run(args.report, args.doc)
+    failures = run(args.report, args.doc, dump_path=args.dump, pairs_only=args.pairs_only)
     for reason, message in failures:
         print(f"crossings.py: {reason}: {message}", file=sys.stderr)
     if failures:
         print(f"crossings.py: FAILED, {len(failures)} problem(s)", file=sys.stderr)
         return 1
-    print("crossings.py: every clock pair within its bound")
+    print("crossings.py: every clock pair within its bound" if args.pairs_only
+          else "crossings.py: every clock pair and every crossing path within its bound")
     return 0
 
 

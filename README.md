@@ -41,7 +41,8 @@ Outside CI:
 | `make model` | both Murphi models with rumur (from apt), then their six planted faults |
 | `make full` | whole-design synthesis, nextpnr on four seeds side by side, ecppack, report checks |
 | `tb/top/run_release.sh` | the top-level scenarios that are too long for CI |
-| `python3 scripts/flow/crossings.py build/flow/seed<N>/report.json` | routed crossing delays against their bounds |
+| `python3 scripts/flow/crossings.py build/flow/seed<N>/report.json --dump build/flow/seed<N>/crossing_dump.json` | routed crossing delays, path by path, against their bounds |
+| `python3 scripts/flow/check_hold.py build/flow/seed<N>/pnr.log` | nextpnr's hold result of a routed run |
 
 ## Status
 
@@ -75,20 +76,21 @@ Each item below is open.
    not routed again. clk_sym has 6 % margin on seed 1, and the left link
    reset, routed from the management block across the die to the IOLOGIC,
    is the worst clk_link path (runs/full_run1.rst).
-2. Hold is not checked. nextpnr reports no hold figures for this device.
+2. nextpnr checks hold only within a clock domain and between clocks derived
+   through logic, with zero skew on global nets (doc/crossings.rst, Hold).
+   No crossing is checked for hold.
 3. No floorplan constraint is applied yet. In run 1 the placer spread each
    side's links over the whole die instead of keeping them in their third
    (runs/full_run1_placement.png).
 4. The slot-event strobe and the arm echo were fixed after full-size run 1
    and are covered only in simulation (core unit testbench, top-level
-   `flip_echo`). No check looks at the strobe's edge placement in a routed
-   design.
+   `flip_echo`). The routed check of the strobe exists but has not yet run
+   on a full-size design.
 5. For two or three clk_mgmt cycles after clk_dec leaves reset, a host read
    of the errored-cell capture metadata can use the wrong address.
-6. The crossing check fails on the two pin pairs, because nextpnr reports
-   only the worst path per pair and those are the board reset and the
-   ECLKSYNCB stop. The QSPI pin delays are therefore not checked against
-   their budget by the routed check.
+6. The crossing check now holds every crossing path to its bound, the QSPI
+   pins included, but it needs the detailed timing report and the crossing
+   dump, which no full-size run has produced yet.
 7. The DELAYF tap delay at the fast corner, the input jitter, the cable and
    lane skew and the QSPI board delays are assumed figures
    (doc/crossings.rst). Eye training relies on input jitter: with ideal
