@@ -1,0 +1,118 @@
+Floorplan
+=========
+
+The pin plan puts links 0 to 3 on the left banks and links 4 to 7 on the
+right banks, so every unit that belongs to one link is placed on that link's
+side of the die. The calendar, the crossbar and the register port serve all
+eight links and sit in a band across the centre. The regions and the name
+rules that assign cells to them are kept in ``constraints/floorplan.json``,
+and a pre-place hook of nextpnr (``scripts/flow/floorplan.py``) applies them
+with ``createRectangularRegion`` and ``constrainCellToRegion``.
+
+Die
+---
+
+The LFE5U-85F has tile columns 0 to 125 and rows 0 to 94. Columns 0 and 125
+hold the left and right I/O banks with their IOLOGIC, which the pin plan
+fixes. The 10,455 logic tiles give 83,640 LUT and flip-flop sites. The 208
+DP16KD sit in four rows of 52 (rows 22, 46, 70 and 82), spread over columns 4
+to 122 at about one block every 2.3 columns, so any vertical band of the die
+holds block RAM in proportion to its width.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Cells (name rule)
+   * - left
+     - 1 to 63
+     - 1 to 94
+     - ``g_link[0..3].*`` (receiver, decoder, transmitter),
+       ``core.g_link[0..3].*`` (deskew write side and deskew RAM),
+       ``management.u_stats.g_link[0..3].*`` (statistics and capture)
+   * - right
+     - 62 to 124
+     - 1 to 94
+     - the same for links 4 to 7
+   * - centre
+     - 36 to 89
+     - 1 to 94
+     - every other cell of ``core`` (calendar, crossbar, slot timer, flip
+       control, host port) and of ``management`` (QSPI, registers, reset
+       control, shared statistics logic)
+
+The clock primitives, the PLLs and the few cells that synthesis names after
+top-level nets are left free. The centre band overlaps both halves by 28
+columns, so the crossbar can sit next to the deskew RAM read ports of either
+side and the halves keep the use of the columns that the core leaves empty.
+
+Sizing
+------
+
+``scripts/flow/floorplan_budget.py`` counts what each region must hold in the
+synthesized netlist (a carry cell takes two LUT sites and a distributed RAM
+four) and what its box offers, from the bel list that nextpnr gives for the
+device. CI runs it after synthesis and fails if a region is filled above
+70 % of its LUT sites or lacks flip-flops or block RAM.
+
+.. list-table:: Region budget on the netlist of commit 7fb18a8
+   :header-rows: 1
+
+   * - Region
+     - LUT sites needed
+     - LUT sites in box
+     - Fill
+     - FF needed
+     - DP16KD needed
+     - DP16KD in box
+   * - left
+     - 22,573
+     - 42,160
+     - 54 %
+     - 12,860
+     - 28
+     - 108
+   * - right
+     - 22,031
+     - 42,840
+     - 51 %
+     - 12,681
+     - 28
+     - 104
+   * - centre
+     - 6,156
+     - 36,720
+     - 17 %
+     - 2,967
+     - 64
+     - 92
+
+We sized the halves from these counts. Each side's four links need about
+22,500 LUT sites. A third of the die (columns 1 to 41) offers about 27,500,
+which would fill it to 82 %, and the congested seed of full-size run 1
+already shows that router1 struggles well below that across the whole die.
+Half the die brings the fill to a little over 50 %, close to the 62 % of the
+whole chip. Each side's 28 block RAMs (8 in the decoders, 4 deskew RAMs, 16
+in the statistics) fit many times over. The centre band needs room for the
+64 calendar RAMs, which share a slot address and feed the crossbar, and 54
+columns give it 92 block RAM sites.
+
+Placement check
+---------------
+
+After placement ``scripts/flow/check_floorplan.py`` checks every constrained
+cell against its region in the placement dump. The static placer legalises
+cells close to their analytic position, and a few cells end up just outside
+their region, where the annealing refinement does not move them back. In a
+trial placement of the netlist of full-size run 1, 144 of 80,435 constrained
+cells were outside, at most 14 tiles away. Most of them were statistics
+logic that synthesis shares between links and names after one of them. The
+check therefore fails if any cell lies more than 16 tiles outside its region
+or if more than 0.5 % of the cells lie outside at all. The heap placer does
+not place this design with the regions applied: it gives up on a carry chain
+after 10,001 attempts.

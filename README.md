@@ -19,6 +19,7 @@ a host.
 | doc/units.rst | ports between the units |
 | doc/design_review.rst | review findings with their fixes and the tests that cover them |
 | doc/crossings.rst | clock crossings and I/O budgets |
+| doc/floorplan.rst | placement regions, their sizing and the placement check |
 | runs/ | run records of the runs that decided something |
 
 ## Test command
@@ -86,39 +87,32 @@ Each item below is open.
    and are covered only in simulation (core unit testbench, top-level
    `flip_echo`). The routed check of the strobe exists but has not yet run
    on a full-size design.
-5. For two or three clk_mgmt cycles after clk_dec leaves reset, a host read
-   of the errored-cell capture metadata can use the wrong address.
-6. The crossing check now holds every crossing path to its bound, the QSPI
+5. The crossing check now holds every crossing path to its bound, the QSPI
    pins included, but it needs the detailed timing report and the crossing
    dump, which no full-size run has produced yet.
-7. The DELAYF tap delay at the fast corner, the input jitter, the cable and
+6. The DELAYF tap delay at the fast corner, the input jitter, the cable and
    lane skew and the QSPI board delays are assumed figures
    (doc/crossings.rst). Eye training relies on input jitter: with ideal
    edges a failing tap can fall between two measured taps.
-8. After a re-acquisition the output phase is kept only to within one
+7. After a re-acquisition the output phase is kept only to within one
    clk_dec period (up to 22 ns seen), because arrival events are counted
    in clk_dec steps. The latency in whole slots is unchanged.
-9. Receiver (about 1,400 LUT equivalents a link against 1,100) and decoder
+8. Receiver (about 1,400 LUT equivalents a link against 1,100) and decoder
    (2,696 against 2,600) are above the estimates, the transmitter below.
    The estimates are not targets and nothing was padded or cut.
-10. Release items not yet run: line coverage of the testbench, the smoke
-    test on the synthesized netlist, a four-state Icarus run of the whole
-    chip after reset (only the management block has one), and full-length
-    Verilator runs at the full 4,096-slot calendar.
-11. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F
+9. Release items not yet run: line coverage of the testbench, the smoke
+   test on the synthesized netlist, a four-state Icarus run of the whole
+   chip after reset (only the management block has one), and full-length
+   Verilator runs at the full 4,096-slot calendar.
+10. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F
     and ODDRX2F are our own. The IOLOGIC and edge-clock timing are not
     timed by nextpnr and rest on the arithmetic in doc/crossings.rst.
-12. A QSPI read that completes after its transfer is returned to the next
+11. A QSPI read that completes after its transfer is returned to the next
     read of the same address, up to 164 µs later. After a board reset the
     counters read their old values until the first update sweep.
-13. CI packs the design with nextpnr (`--pack-only`); the bitstream itself
+12. CI packs the design with nextpnr (`--pack-only`); the bitstream itself
     is written only by `make full`.
-14. The model and the RTL differ on unsynchronized idle cells. The RTL never
-    stores them, so a live link sending them reports input code 6 where the
-    model reports 2, and the RTL stamps them with a free-running slot + 6
-    where the model sends 0. The top-level testbench ignores the slot field
-    of these cells.
-15. The pipeline section of the specification is an earlier copy. It lacks
+13. The pipeline section of the specification is an earlier copy. It lacks
     the input codes taking the timer state of the decision cycle and the
     dropping of cell events in flight at a clk_dec reset, both of which the
     RTL and the core unit testbench have.
