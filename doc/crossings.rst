@@ -149,6 +149,9 @@ measured.
    * - Edge clock skew between the two banks of one side
      - 200 ps
      - IOLOGIC gearing in banks 3 and 7
+   * - ODDRX2F reset to a quiet LVDS pad
+     - 2.0 ns
+     - reference loss
 
 Crossings
 ---------
@@ -789,35 +792,48 @@ Findings
 #. **The DELAYF tap at the fast corner is not published in the material we
    have.** See the LVDS receive budget.
 
+I/O budgets
+-----------
+
+Each budget starts from what the far end, the host or the board guarantees
+and ends in a margin. Every figure is marked as fixed (a clock period, a
+rule of the specification), routed (taken from a routed design) or assumed.
+The assumed figures are those of the Assumed figures table and the board and
+host figures of the management interface note, and none of them has been
+measured. nextpnr does not time the IOLOGIC, so the LVDS budgets hold no
+routed figure. The QSPI and reference budgets do, and
+``scripts/flow/io_budget.py`` fills them from a run.
+
 LVDS receive
-------------
+~~~~~~~~~~~~
 
 Each input pair is sampled by an IDDRX2F on the 250 MHz edge clock, two bits
-per edge clock cycle, so the unit interval is 2 ns. The receiver trains each
-pair on its own by sweeping its DELAYF over 128 taps and sets the middle of
-the widest run of taps without a violation. Once the link is framed the tap
-stays put, so what the eye has left after training is the phase wander the
-link can take before its errors trip the loss rule and force a retrain.
+per edge clock cycle, so the unit interval is 2 ns at 500 Mb/s. The receiver
+trains each pair on its own. It sweeps the pair's DELAYF over 128 taps, counts
+1,024 lane symbols at each tap and sets the middle of the widest run of taps
+without a violation. Once the link is framed the tap stays put, so what the
+eye has left after training is the phase wander that the link can take
+before its errors trip the loss rule and force a retrain.
 
 .. list-table:: Receive budget per pair
    :header-rows: 1
 
    * - Item
      - ps
-     - Source
+     - Kind
    * - Unit interval
      - 2,000
-     - 500 Mb/s
+     - fixed
    * - IDDRX2F setup plus hold
      - 640
      - assumed
-   * - Far-end transmit jitter
+   * - Far-end transmit jitter, peak to peak
      - 250
      - assumed
-   * - Cable and connector jitter
+   * - Cable and connector jitter, peak to peak, with the skew inside the pair
      - 300
      - assumed
-   * - Local edge clock jitter
+   * - Local edge clock jitter, peak to peak
      - 100
      - assumed
    * - Tap placement, one slow-corner tap each way
@@ -827,48 +843,72 @@ link can take before its errors trip the loss rule and force a retrain.
      - 640
      - ±320 ps
 
-The 640 ps sampling window is the setup and hold of 0.32 ns each that the
-ECP5 and ECP5-5G High-Speed I/O Interface technical note (FPGA-TN-02035)
-gives for a centred GDDRX2 receive interface at 400 MHz. We assume it holds
-at 250 MHz. The clean run that the sweep finds is then about 2,000 − 650 −
-640 = 710 ps wide, some 20 to 28 taps.
+The sampling window is the 0.32 ns setup and 0.32 ns hold that the ECP5 and
+ECP5-5G High-Speed I/O Interface technical note gives for a centred GDDRX2
+receive interface at 400 MHz (section Receive Centered Interface). We assume
+that it holds at 250 MHz. The run that the sweep finds clean is then about
+2,000 − 650 − 640 = 710 ps wide, 20 taps of 35 ps or 28 taps of 25 ps.
 
 For the sweep to cover one whole unit interval, 128 taps must span 2 ns, so
-the tap must be at least 15.6 ps at the fast corner. That alone can leave the
-clean run split across the two ends of the sweep, and the widest piece may
-then be only half of it, which costs up to half of the wander margin. For
-the sweep to always hold one whole clean run it must span 2,000 + 710 ps,
-which needs at least 21.2 ps a tap. We found no vendor figure for the DELAYF
-step. LiteX (``litex/soc/cores/clock/lattice_ecp5.py``, class
-``ECP5DynamicDelay``) uses 25 ps a tap, a nominal value with no corner. At
-25 ps both conditions are met with 3.2 ns of range. The fast-corner step
-stays open until it is characterised or measured on a board.
+the tap must be at least 15.6 ps at the fast corner. At that size the clean
+run can be split across the two ends of the sweep, and the widest piece may
+be only half of it, which costs up to half of the wander margin. For the
+sweep to always hold one whole clean run it must span 2,000 + 710 ps, which
+needs at least 21.2 ps a tap. We found no vendor figure for the DELAYF step.
+The LiteX ECP5 clocking code uses 25 ps a tap, a nominal value with no
+corner, and at 25 ps both conditions are met with 3.2 ns of range. The
+fast-corner step stays open until it is characterised or measured on a
+board.
 
-The sweep counts 1,024 lane symbols a tap, so it sees errors down to about
-one in 10,000 bits. Random jitter below that rate is not seen, and the
-assumed jitter figures must therefore be peak values at the target error
-rate, not the visible spread.
+At 1,024 symbols a tap the sweep sees errors down to about one in 10,000
+bits. Random jitter below that rate is not seen, so the assumed jitter
+figures must be peak values at the target error rate, not the visible
+spread.
 
-The two lanes of a link may arrive up to 4 lane symbols (80 ns) apart, as
-the specification requires. Each lane finds its own word boundary, and the
-framer's delay lines absorb up to 7 lane symbols, which leaves 3 symbols of
-margin. Links may arrive up to 1.5 slots apart. A link 1.5 slots later than
-the acquiring link needs a read delay of at least 201 cycles, and fabric_top
-sets 247, above the 224 that the specification asks for. A link 1.5 slots
-early holds its cell for 247 + 192 = 439 cycles, about 3.4 slots, well inside
-the 16 entries of its ring and the 8-slot tag window.
+Skew between the two lanes of a link and between links is taken out by
+alignment, not by the eye. The two lanes may arrive up to 4 lane symbols
+(80 ns) apart, as the specification requires. Each lane finds its own word
+boundary, and the framer's delay lines absorb up to 7 lane symbols, which
+leaves 3 symbols of margin. Links may arrive up to 1.5 slots apart. A link
+1.5 slots later than the acquiring link needs a read delay of at least 201
+cycles, and fabric_top sets 247, above the 224 that the specification asks
+for. A link 1.5 slots early holds its cell for 247 + 192 = 439 cycles, about
+3.4 slots, well inside the 16 entries of its ring and the 8-slot tag window.
 
 LVDS transmit
--------------
+~~~~~~~~~~~~~
 
 Each output pair is driven by an ODDRX2F on its bank's edge clock. The four
 pairs of a link sit in one bank, so both transmit pairs of a link take the
 same edge clock wire. Their skew is the edge clock spread across the bank,
-the buffer and package skew and the board mismatch, 250 ps with the assumed
-figures. The far end trains each pair alone and absorbs 80 ns of skew
-between the lanes, so this costs nothing. The two banks of a side receive
-the edge clock over different wires, and that skew is not characterised, but
-it only moves one link against another, which the far end's deskew absorbs.
+the buffer and package skew and the board mismatch.
+
+.. list-table:: Transmit skew between the two pairs of a link
+   :header-rows: 1
+
+   * - Item
+     - ps
+     - Kind
+   * - Edge clock spread across one bank
+     - 50
+     - assumed
+   * - Output buffer and package skew
+     - 100
+     - assumed
+   * - Board trace mismatch
+     - 100
+     - assumed
+   * - Total
+     - 250
+     -
+   * - Lane skew that the far end absorbs
+     - 80,000
+     - fixed
+
+The far end trains each pair alone, so the 250 ps costs nothing. The two
+banks of a side receive the edge clock over different wires, and that skew
+is not characterised, but it only moves one link against another, which the
+far end's deskew absorbs.
 
 The data reaches the ODDRX2F from the transmit gearbox on clk_link, and
 nextpnr times that path. The phase between the edge clock and clk_link
@@ -884,48 +924,177 @@ and 7 at speed.
 The pads are held low while either domain is in reset, because the ODDRX2F
 reset follows ``rst_link_n`` and a clk_sym reset clears ``gear_data``.
 
+Routed figures
+~~~~~~~~~~~~~~
+
+The QSPI and reference budgets use the routed figures below. A report
+written with ``--detailed-timing-report``, as ``scripts/flow/pnr.sh`` now
+asks for, gives the QSPI pins one by one. A report without it holds only the
+worst path of each clock pair, and the script then takes that path as a
+bound for every pin of the pair. The bound is the board reset on the input
+side and an alarm output on the output side, so it is pessimistic for the
+QSPI pins.
+
+.. list-table:: Routed figures of the I/O budgets
+   :header-rows: 1
+
+   * - Figure
+     - With per-net timing
+     - Without it
+   * - QSPI pad to first flop
+     - route from each of ``qspi_sclk``, ``qspi_cs_n`` and ``qspi_io[3:0]``
+       to its clk_mgmt synchronizer flop, the largest
+     - worst unclocked to clk_mgmt path
+   * - QSPI flop to pad
+     - clock to output, routes and LUTs from the launching clk_mgmt flop to
+       the I and T inputs of each ``qspi_io`` pad, the largest
+     - worst clk_mgmt to unclocked path
+   * - Reference divider
+     - worst ref_clk path
+     - same
+   * - Divided reference into clk_mgmt
+     - worst ref_clk to clk_mgmt path
+     - same
+   * - Reset from the reset controller to the IOLOGIC
+     - worst clk_mgmt to clk_link path plus worst clk_link path, either side
+     - same
+   * - Reference input path
+     - route of the ``ref_clk`` pad net to the right PLL's CLKI in the pin dump
+     - same
+
+The figures quoted below come from the flow's seed 1 run
+(``build/flow/seed1/report.json`` and ``io_dump.json``). This is an older
+run of an earlier RTL snapshot, routed without per-net timing and before the
+reference monitor had its own DCCA. The next full-size run replaces them.
+
 Register port
--------------
+~~~~~~~~~~~~~
 
-The QSPI port has its own budget in the management interface note, and its
-arithmetic holds. New read data reaches the host 3 + 3 × 40 + 6 + 1 = 130 ns
-after the falling edge at the device pin, and with 1 ns of board delay on
-SCLK and 10 ns of host setup the low phase must last 141 ns. The RTL matches
-the three clk_mgmt periods, because the read data register loads at the end
-of the cycle in which the second synchronizer flop first shows SCLK low. The
-pin timing table gives 130 ns as the valid time at the device pin, where the
-derivation gives 129 ns, so the table is 1 ns conservative.
+The QSPI port is sampled by clk_mgmt, so its budget is a count of clk_mgmt
+periods plus the pin figures. SCLK, CS_N and IO pass through two clk_mgmt
+flops, and the read data register loads at the end of the cycle in which the
+second SCLK flop first shows SCLK low. After a falling edge at the device
+pin the new nibble is therefore driven at most pad to flop + 3 × 40 ns +
+flop to pad later. On the write side IO is taken from the same sample that
+first shows SCLK high, which comes at most 40 ns plus the pad to flop figure
+after the rising edge. The allocations of 3 ns and 6 ns are those of the
+management interface note, and its pin table (130 ns valid, 45 ns hold)
+rests on them. The assumed buffers are 1.0 ns in and 2.0 ns out, the board
+delay 1 ns each way, the host setup 10 ns and the skew between SCLK and IO
+at the pins 2 ns.
 
-The figures under that arithmetic are not confirmed (finding 3). At a 45 %
-duty cycle the read side needs the input and output figures to add up to no
-more than 18 ns, twice the 9 ns of the budget, so it has room. The 45 ns hold
-figure of the write side grows one for one with the input figure. The host
-changes IO only after the next falling edge, at least 150 ns after the rising
-edge, so a larger hold figure costs the host nothing, but the published
-number has to follow the input figure. The two pin bounds of the table above
-are taken from the budget's figures and must change with them.
+.. list-table:: QSPI budget with the older run's figures, ns
+   :header-rows: 1
+
+   * - Line
+     - Allowed
+     - Used
+     - Margin
+   * - Pad to first flop (1.0 assumed + 5.706 routed)
+     - 3
+     - 6.706
+     - −3.706
+   * - Read flop to pad (4.461 routed + 2.0 assumed)
+     - 6
+     - 6.461
+     - −0.461
+   * - IO valid after falling SCLK at the device pin
+     - 130
+     - 133.167
+     - −3.167
+   * - SCLK low phase at 3 MHz and 45 % duty cycle
+     - 150
+     - 145.167
+     - 4.833
+   * - IO hold after rising SCLK
+     - 45
+     - 48.706
+     - −3.706
+   * - IO setup before rising SCLK
+     - 10
+     - 7.706
+     - 2.294
+
+The older run therefore confirms the 3 MHz rating but not the pin table.
+Its two figures are the board reset into the clk_mgmt reset synchronizer and
+``link_alarm_n``, not QSPI paths. The per-pin route delays of our own run
+(Results below) put the QSPI pins at 1.90 to 2.43 ns in and 3.81 to 4.02 ns
+out with the assumed buffers, inside both allocations. The pin table stays as
+published until a run with per-net timing confirms it, and the two pin
+bounds of the routed check must follow the allocations if they change.
 
 Reference input
----------------
+~~~~~~~~~~~~~~~
 
 The 100 MHz reference enters on the dedicated input of the right PLL. The
 monitor takes it through its own DCCA into a divide-by-16 counter, whose
 bit 3 changes every 80 ns and is synchronized into clk_mgmt. If the last
 reference edge flips that bit, the synchronizer shows the flip at most
 80 ns later, the monitor clears ``ref_ok`` nine clk_mgmt edges after that,
-and the reset controller asserts the fabric resets on the next edge. The
-ODDRX2F resets are asynchronous, so the outputs are quiet at most 480 ns
-after the last reference edge, plus routing, against the 0.5 µs that the
-specification requires. The PLL lock outputs are synchronized the same way.
+and the reset controller asserts the fabric resets on the next edge, 480 ns
+in all. The hold flop then clears the link reset synchronizers
+asynchronously, and their output resets the ODDRX2F, which is asynchronous
+too.
+
+.. list-table:: Reference budget with the older run's figures, ns
+   :header-rows: 1
+
+   * - Line
+     - Allowed
+     - Used
+     - Margin
+   * - Divider in ref_clk (routed)
+     - 10
+     - 1.481
+     - 8.519
+   * - Divided bit into the clk_mgmt synchronizer (routed)
+     - 40
+     - 1.007
+     - 38.993
+   * - Last reference edge to quiet outputs (480 fixed, 1.827 and 6.428
+       routed, 2.0 assumed for the ODDRX2F reset to the pad)
+     - 500
+     - 490.255
+     - 9.745
+
+The pin dump of the same run shows the reference reaching X125/Y4/EHXPLL_UR
+on the dedicated path (JPADDIA_PIO, JREFCLK1_3, REFCLK1, PLLREFCS). The pad
+net must keep fewer than five clock loads, as the pin plan explains. The PLL
+lock outputs are synchronized like the divided reference and take no part in
+the 0.5 µs.
 
 Alarms and board reset
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``alarm_n``, ``ref_alarm_n`` and ``link_alarm_n`` come straight from
-clk_mgmt flops, so they never glitch, and they carry no timing requirement.
-``board_rst_n`` asserts every reset of the element at once and is released
-through a synchronizer in each clock. The board must keep it clean, because
-any low pulse resets the whole element.
+clk_mgmt flops, so they never glitch. They change at most once per clk_mgmt
+cycle and carry no timing requirement beyond that, and the older run's worst
+path to an alarm pad is 4.461 ns, well inside the 40 ns period.
+``board_rst_n`` asserts every reset of the element asynchronously and is
+released through a two-flop synchronizer in each clock, so its release needs
+no setup to any clock. Its worst routed path in the older run is 5.706 ns
+into the clk_mgmt synchronizer, which only delays the assertion. The board
+must keep it clean, because any low pulse that reaches the flops resets the
+whole element.
+
+Budget script
+~~~~~~~~~~~~~
+
+``scripts/flow/io_budget.py`` prints every line of the QSPI and reference
+budgets with its routed and assumed terms. It fails when a figure is
+missing, for example a QSPI pin without a route in a report with per-net
+timing, a clock pair without a worst path or a pad missing from the dump,
+when the reference does not reach the PLL on its dedicated input and when any
+margin is negative. ::
+
+   python3 scripts/flow/io_budget.py build/flow/seed<N>
+   python3 scripts/flow/io_budget.py --selftest
+
+The self-test builds a report with every pin well inside its allocation,
+which must pass, and the same report with a slow SCLK route, which must fail.
+``tests/cases/io_budget_missing_pin.json`` is that report without the route
+of ``qspi_io[2]`` and must fail as missing. On the older run the script fails
+on the four QSPI lines above, for the reason given there.
 
 Checking the routed design
 --------------------------

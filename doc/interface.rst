@@ -111,10 +111,10 @@ detected.
      - oscillator
    * - input pad and route to the first flop
      - 3 ns
-     - estimate, to be confirmed on the placed design
+     - allocation, checked against a routed run by the I/O budget of the clock crossings note
    * - read data flop to pad, output buffer included
      - 6 ns
-     - estimate, to be confirmed on the placed design
+     - allocation, checked the same way
    * - board delay, each way
      - 1 ns
      - assumed
@@ -673,10 +673,12 @@ the CLKDIVF reset are both held through the outage.
    * - about 27
      - both link domains seen out of reset, clk_sym and clk_dec holds released
 
-This is the order that the ECP5 DDR PHY of LiteDRAM (``ECP5DDRPHYInit``)
-uses: stop the edge clock, reset the dividers and release them, then restart
-the edge clock. Its steps are 8 cycles of a slower clock apart. Here a step is
-8 clk_mgmt cycles (320 ns, 80 edge-clock cycles). Any new loss returns the
+The clock and reset plan gives the clock resources and the reset order in
+full. This is the order that the ECP5 DDR PHY of LiteDRAM
+(``ECP5DDRPHYInit``) uses: stop the edge clock, reset the dividers and
+release them, then restart the edge clock. Its steps are 8 cycles of a
+slower clock apart. Here a step is 8 clk_mgmt cycles (320 ns, 80 edge-clock
+cycles). Any new loss returns the
 sequence to the start. A link held by DOMAIN_RST does not delay clk_sym and
 clk_dec.
 
@@ -696,6 +698,11 @@ soft reset keeps the request toggle and waits the same way.
 Where requests meet
 -------------------
 
+The table gives the outcome wherever two requests can meet on one address or
+resource, and says so where the order is free. The armed state that the
+register target checks is its own view, ``requested_page`` against its
+two-flop copy of ``active_page``, which is also what FLIP bit 16 reads.
+
 .. list-table:: Outcomes
    :header-rows: 1
 
@@ -703,8 +710,22 @@ Where requests meet
      - Outcome
    * - shadow write and commit
      - shadow writes are refused while a flip is armed, and a commit happens only while one is armed, so they never meet
+   * - shadow write and the clk_sym calendar read
+     - never meet on one entry. The host writes only the shadow page and clk_sym reads only the active page. After a commit the new shadow page is writable only once clk_mgmt sees the commit, 2 to 3 clk_mgmt cycles later, and clk_sym last read that page 127 clk_sym cycles before the commit.
+   * - page window read of the entry that clk_sym reads
+     - both ports read the stored entry, order free
+   * - page window read while clk_sym is in reset
+     - served, the calendar host port runs on clk_mgmt
+   * - shadow window read while a flip is armed or clk_sym is in reset
+     - refused like a shadow write, read value 0xDEAD0BAD
    * - arm and commit
      - an arm while armed is refused. An accepted arm can commit only after clk_sym has seen it.
+   * - arm in the cycles after a commit
+     - refused with the error flag until clk_mgmt sees the commit, 2 to 3 clk_mgmt cycles. An arm written after a FLIP read with bit 16 clear is accepted.
+   * - FLIP read during a commit
+     - returns the old or the new page state, never a mix. Bits 7:0, 15:8, 16 and 17 all follow one synchronized bit.
+   * - FLIP write with bit 8 clear
+     - completes without the error flag and changes nothing, also while armed or while clk_sym is in reset
    * - counter read and update
      - the read uses a step with no write. It returns the counter as of its last visit, never a torn value.
    * - counter clear and update
@@ -722,7 +743,15 @@ Where requests meet
    * - status read as clk_sym enters reset
      - can return a snapshot taken in the first clk_sym cycle of the reset. The copy reads 0 at most three clk_mgmt cycles later.
    * - access to a core register while clk_sym is in reset
-     - decided by the core, reported with the in-reset flag when refused
+     - FLIP reads and page window reads are served. An arm, a shadow access and a TIMER or OFFSET read are refused at once with the error and in-reset flags.
+   * - TIMER or OFFSET read in flight when clk_sym enters reset
+     - completes at once with the error and in-reset flags. The clk_sym side never answers it late, and the next query waits until both toggles agree.
+   * - access while a link domain is in reset
+     - served. STATUS bit 3 or 4 is set, and that side's links read unframed and not live once the clk_sym snapshot is renewed.
+   * - capture count read while a capture starts
+     - order free, returns the count before or after it. The host procedure's second count read catches an entry overwritten in between.
+   * - DOMAIN_RST write with bit 4 set
+     - bits 3:0 are loaded from the same word before the soft reset begins, so the word must carry the holds to keep
    * - soft reset and an access in flight
      - cannot happen, the soft reset is itself an access and has completed. A statistics request left over drains without an answer.
    * - transfer started during a soft or board reset
@@ -741,4 +770,45 @@ Where requests meet
 Pins
 ----
 
-The pin table is generated from the pin plan.
+The balls of every pin are in the pin and bank plan, from which the LPF is
+generated. The ports of the element are listed below.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - I/O standard
+     - Function
+   * - ``ref_clk``
+     - in
+     - LVDS, 100 Ω termination
+     - 100 MHz shelf reference, C18
+   * - ``mgmt_clk``
+     - in
+     - LVCMOS33
+     - 25 MHz management oscillator, B12
+   * - ``board_rst_n``
+     - in
+     - LVCMOS33, pull-up
+     - low resets the whole element, C9
+   * - ``rx_pad[2n+1:2n]``
+     - in
+     - LVDS, 100 Ω termination
+     - link n, lane 0 in the lower bit, 500 Mb/s each
+   * - ``tx_pad[2n+1:2n]``
+     - out
+     - LVDS
+     - output n, lane 0 in the lower bit, 500 Mb/s each, low while its domains are in reset
+   * - ``qspi_sclk``, ``qspi_cs_n``
+     - in
+     - LVCMOS33, pull-up
+     - register port clock and select, A12 and A13
+   * - ``qspi_io[3:0]``
+     - inout
+     - LVCMOS33, 8 mA, slow slew, pull-up
+     - register port data, B13, C13, D13 and E13
+   * - ``alarm_n``, ``ref_alarm_n``, ``link_alarm_n``
+     - out
+     - LVCMOS33, 8 mA, slow slew
+     - alarm outputs (see Alarms), D10, E10 and B9

@@ -468,7 +468,9 @@ Two placement details are fixed in RTL:
 
 * The left PLL is fed from the fabric side, so nextpnr would give it the
   first free PLL site, which may be on the right. ``clock_gen`` pins it with
-  ``(* BEL = "X1/Y4/EHXPLL_UL" *)``.
+  ``(* BEL = "X1/Y4/EHXPLL_UL" *)``. The right PLL is pinned to
+  X125/Y4/EHXPLL_UR, the site that nextpnr gives a PLL next to the reference
+  input, because both PLLs share one instance in a generate loop.
 * nextpnr promotes a clock to the primary network only with five or more
   clock loads. ``clock_gen`` puts a DCCA on the right PLL's CLKOS3, which
   otherwise crossed the die on general routing to the left PLL.

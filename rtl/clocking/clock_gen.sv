@@ -12,62 +12,82 @@ module clock_gen (
   output logic [1:0] pll_lock          // right in bit 0
 );
 
-  logic right_op;
-  logic right_os3;
-  logic left_ref;
-  logic left_op;
+  logic [1:0] pll_op;  // CLKOP, also the feedback, right in bit 0
+  logic       right_os3;
+  logic       left_ref;
 
-  // Unused PLL outputs are left open.
+  // PLLS
+  // Both PLLs are pinned. The right one takes the reference on the URC_GPLL0
+  // input pair, and its site is the one nextpnr picks for a PLL next to that
+  // pin. The left one is fed from the fabric, where nextpnr would give it the
+  // first free site, which may be on the right. Only the right PLL uses the
+  // secondary outputs, so the left one keeps the primitive defaults for them
+  // and leaves os, os2 and os3 unloaded. A CPHASE of DIV-1 is zero phase,
+  // which lines up the clk_sym and clk_dec edges.
   /* verilator lint_off PINCONNECTEMPTY */
+  /* verilator lint_off UNUSEDSIGNAL */
+  for (genvar side = 0; side < 2; side++) begin : pll
+    localparam bit RIGHT     = side == 0;
+    localparam     SECONDARY = RIGHT ? "ENABLED" : "DISABLED";
 
-  // RIGHT PLL
-  // The reference enters on the URC_GPLL0 input pair, and nextpnr places this
-  // PLL at the corner nearest its input pin, so it needs no location. A CPHASE
-  // of DIV-1 is zero phase, which lines up the clk_sym and clk_dec edges.
-  EHXPLLL #(
-    .CLKI_DIV      (2),
-    .CLKFB_DIV     (5),
-    .FEEDBK_PATH   ("CLKOP"),
-    .CLKOP_ENABLE  ("ENABLED"),
-    .CLKOP_DIV     (2),
-    .CLKOP_CPHASE  (1),
-    .CLKOP_FPHASE  (0),
-    .CLKOS_ENABLE  ("ENABLED"),
-    .CLKOS_DIV     (5),
-    .CLKOS_CPHASE  (4),
-    .CLKOS_FPHASE  (0),
-    .CLKOS2_ENABLE ("ENABLED"),
-    .CLKOS2_DIV    (10),
-    .CLKOS2_CPHASE (9),
-    .CLKOS2_FPHASE (0),
-    .CLKOS3_ENABLE ("ENABLED"),
-    .CLKOS3_DIV    (5),
-    .CLKOS3_CPHASE (4),
-    .CLKOS3_FPHASE (0)
-  ) pll_right (
-    .CLKI         (ref_clk),
-    .CLKFB        (right_op),
-    .PHASESEL1    (1'b0),
-    .PHASESEL0    (1'b0),
-    .PHASEDIR     (1'b0),
-    .PHASESTEP    (1'b0),
-    .PHASELOADREG (1'b0),
-    .STDBY        (1'b0),
-    .PLLWAKESYNC  (1'b0),
-    .RST          (1'b0),
-    .ENCLKOP      (1'b1),
-    .ENCLKOS      (1'b1),
-    .ENCLKOS2     (1'b1),
-    .ENCLKOS3     (1'b1),
-    .CLKOP        (right_op),
-    .CLKOS        (clk_sym),
-    .CLKOS2       (clk_dec),
-    .CLKOS3       (right_os3),
-    .LOCK         (pll_lock[0]),
-    .INTLOCK      (),
-    .REFCLK       (),
-    .CLKINTFB     ()
-  );
+    logic os;
+    logic os2;
+    logic os3;
+
+    // The site names are cast to string because yosys otherwise writes the
+    // attribute as a bit vector, which nextpnr rejects.
+    (* BEL = RIGHT ? string'("X125/Y4/EHXPLL_UR") : string'("X1/Y4/EHXPLL_UL") *)
+    EHXPLLL #(
+      .CLKI_DIV      (2),
+      .CLKFB_DIV     (5),
+      .FEEDBK_PATH   ("CLKOP"),
+      .CLKOP_ENABLE  ("ENABLED"),
+      .CLKOP_DIV     (2),
+      .CLKOP_CPHASE  (1),
+      .CLKOP_FPHASE  (0),
+      .CLKOS_ENABLE  (SECONDARY),
+      .CLKOS_DIV     (RIGHT ? 5 : 8),
+      .CLKOS_CPHASE  (RIGHT ? 4 : 0),
+      .CLKOS_FPHASE  (0),
+      .CLKOS2_ENABLE (SECONDARY),
+      .CLKOS2_DIV    (RIGHT ? 10 : 8),
+      .CLKOS2_CPHASE (RIGHT ? 9 : 0),
+      .CLKOS2_FPHASE (0),
+      .CLKOS3_ENABLE (SECONDARY),
+      .CLKOS3_DIV    (RIGHT ? 5 : 8),
+      .CLKOS3_CPHASE (RIGHT ? 4 : 0),
+      .CLKOS3_FPHASE (0)
+    ) unit (
+      .CLKI         (RIGHT ? ref_clk : left_ref),
+      .CLKFB        (pll_op[side]),
+      .PHASESEL1    (1'b0),
+      .PHASESEL0    (1'b0),
+      .PHASEDIR     (1'b0),
+      .PHASESTEP    (1'b0),
+      .PHASELOADREG (1'b0),
+      .STDBY        (1'b0),
+      .PLLWAKESYNC  (1'b0),
+      .RST          (1'b0),
+      .ENCLKOP      (1'b1),
+      .ENCLKOS      (RIGHT),
+      .ENCLKOS2     (RIGHT),
+      .ENCLKOS3     (RIGHT),
+      .CLKOP        (pll_op[side]),
+      .CLKOS        (os),
+      .CLKOS2       (os2),
+      .CLKOS3       (os3),
+      .LOCK         (pll_lock[side]),
+      .INTLOCK      (),
+      .REFCLK       (),
+      .CLKINTFB     ()
+    );
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign clk_sym   = pll[0].os;
+  assign clk_dec   = pll[0].os2;
+  assign right_os3 = pll[0].os3;
 
   // LEFT REFERENCE
   // nextpnr promotes only clocks with five or more clock loads, so without
@@ -78,56 +98,17 @@ module clock_gen (
     .CLKO (left_ref)
   );
 
-  // LEFT PLL
-  // nextpnr gives a PLL fed from the fabric the first free corner, which may
-  // be on the right, so the left one is pinned to the upper-left corner.
-  (* BEL = "X1/Y4/EHXPLL_UL" *)
-  EHXPLLL #(
-    .CLKI_DIV      (2),
-    .CLKFB_DIV     (5),
-    .FEEDBK_PATH   ("CLKOP"),
-    .CLKOP_ENABLE  ("ENABLED"),
-    .CLKOP_DIV     (2),
-    .CLKOP_CPHASE  (1),
-    .CLKOP_FPHASE  (0)
-  ) pll_left (
-    .CLKI         (left_ref),
-    .CLKFB        (left_op),
-    .PHASESEL1    (1'b0),
-    .PHASESEL0    (1'b0),
-    .PHASEDIR     (1'b0),
-    .PHASESTEP    (1'b0),
-    .PHASELOADREG (1'b0),
-    .STDBY        (1'b0),
-    .PLLWAKESYNC  (1'b0),
-    .RST          (1'b0),
-    .ENCLKOP      (1'b1),
-    .ENCLKOS      (1'b0),
-    .ENCLKOS2     (1'b0),
-    .ENCLKOS3     (1'b0),
-    .CLKOP        (left_op),
-    .CLKOS        (),
-    .CLKOS2       (),
-    .CLKOS3       (),
-    .LOCK         (pll_lock[1]),
-    .INTLOCK      (),
-    .REFCLK       (),
-    .CLKINTFB     ()
-  );
-
-  /* verilator lint_on PINCONNECTEMPTY */
-
   // EDGE CLOCKS
   // One ECLKSYNCB per side drives the bank ECLK of its own bank and, over
   // the neighbour edge clock path, that of the other bank on the side.
   ECLKSYNCB eclksync_right (
-    .ECLKI (right_op),
+    .ECLKI (pll_op[0]),
     .STOP  (eclk_stop[0]),
     .ECLKO (clk_edge_right)
   );
 
   ECLKSYNCB eclksync_left (
-    .ECLKI (left_op),
+    .ECLKI (pll_op[1]),
     .STOP  (eclk_stop[1]),
     .ECLKO (clk_edge_left)
   );
