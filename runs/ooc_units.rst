@@ -1,0 +1,299 @@
+Units out of context
+====================
+
+We placed and routed each of the five units alone on the LFE5U-85F (speed 8,
+CABGA381) to see how much margin each keeps before they share the device.
+``scripts/ooc/units.sh`` synthesizes every unit with ``synth_ecp5
+-nowidelut``, constrains its clocks through a pre-pack script and runs
+nextpnr-ecp5 with ``--out-of-context --placer static`` on seeds 1, 2 and 3,
+three jobs at a time. ``scripts/ooc/check_units.py`` then reads every log and
+report. It fails when a log or report is missing, nextpnr did not finish
+normally, a clock is missing or has no target, a constraint is below its
+target, or any Fmax is below its target.
+
+The RTL is commit 7fb18a8 with the changes to fabric_core.sv, mgmt_stats.sv
+and mgmt_stats_link.sv that were in the working tree when synthesis ran. The
+fabric core is built at full size (``SLOT_BITS`` 12) with the read delay of
+the chip top level (``READ_DELAY`` 247). Every clock is constrained a third
+above its rate, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Rate (MHz)
+     - Target (MHz)
+     - Units
+   * - clk_sym
+     - 100
+     - 133.4
+     - all
+   * - clk_link (clk_link_left, clk_link_right in management)
+     - 125
+     - 167
+     - receiver, transmitter, management
+   * - clk_dec
+     - 50
+     - 67
+     - decoder, core, management
+   * - clk_mgmt
+     - 25
+     - 33.4
+     - core, management
+   * - ref_clk (reference monitor)
+     - 100
+     - 133.4
+     - management
+
+IOLOGIC left out
+----------------
+
+nextpnr will not pack the IOLOGIC of a unit without pads::
+
+   ERROR: DELAYF 'pairs[1].delay' must be connected directly to top level input or output
+
+The script therefore synthesizes the whole of ``link_rx`` and ``link_tx``,
+removes their two DELAYF and two IDDRX2F (receiver) and two ODDRX2F
+(transmitter), and turns the nets on the logic side of those cells into
+ports. The link reset synchronizer and every other flop of the two units
+are placed and timed. The paths between the fabric and the IOLOGIC (IDDRX2F
+outputs to the ring, tap controls to DELAYF, link reset to RST, gearbox to
+ODDRX2F) end at ports and are not timed, and clk_edge, which drives only
+the IOLOGIC, has no load left.
+
+Results
+-------
+
+Every clock of every unit meets its target on all three seeds. The figures
+are the post-route Fmax of each report.
+
+.. list-table:: Fmax (MHz)
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Worst margin
+   * - Receiver (link_rx)
+     - clk_sym
+     - 133.4
+     - 168.2
+     - 161.7
+     - 168.1
+     - 21 %
+   * -
+     - clk_link
+     - 167
+     - 244.1
+     - 266.8
+     - 251.8
+     - 46 %
+   * - FEC decoder (fec_dec)
+     - clk_sym
+     - 133.4
+     - 354.2
+     - 431.8
+     - 395.6
+     - 166 %
+   * -
+     - clk_dec
+     - 67
+     - 118.8
+     - 117.3
+     - 120.7
+     - 75 %
+   * - Fabric core (fabric_core)
+     - clk_sym
+     - 133.4
+     - 149.9
+     - 137.3
+     - 135.7
+     - 1.8 %
+   * -
+     - clk_dec
+     - 67
+     - 219.5
+     - 189.7
+     - 181.0
+     - 170 %
+   * -
+     - clk_mgmt
+     - 33.4
+     - 104.5
+     - 105.8
+     - 101.3
+     - 203 %
+   * - Transmitter (link_tx)
+     - clk_sym
+     - 133.4
+     - 166.0
+     - 165.7
+     - 165.2
+     - 24 %
+   * -
+     - clk_link
+     - 167
+     - 255.1
+     - 224.5
+     - 227.3
+     - 34 %
+   * - Management (mgmt_top)
+     - clk_sym
+     - 133.4
+     - 356.4
+     - 357.4
+     - 326.8
+     - 145 %
+   * -
+     - clk_dec
+     - 67
+     - 112.0
+     - 115.3
+     - 104.2
+     - 56 %
+   * -
+     - clk_mgmt
+     - 33.4
+     - 94.1
+     - 94.2
+     - 93.7
+     - 181 %
+   * -
+     - clk_link_left
+     - 167
+     - 1406
+     - 1412
+     - 1416
+     - 742 %
+   * -
+     - clk_link_right
+     - 167
+     - 1412
+     - 870
+     - 1418
+     - 421 %
+   * -
+     - ref_clk
+     - 133.4
+     - 711.2
+     - 669.8
+     - 702.3
+     - 402 %
+
+.. list-table:: Utilization and run time
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - TRELLIS_DPR16X4
+     - TRELLIS_FF
+     - DP16KD
+     - TRELLIS_COMB after packing
+     - nextpnr time per seed (s)
+   * - Receiver
+     - 1,179
+     - 99
+     - 16
+     - 752
+     - 0
+     - 1,571
+     - 88, 88, 85
+   * - FEC decoder
+     - 2,696
+     - 33
+     - 0
+     - 1,678
+     - 2
+     - 2,804
+     - 155, 156, 139
+   * - Fabric core
+     - 5,905
+     - 329
+     - 64
+     - 3,878
+     - 72
+     - 7,169
+     - 437, 547, 615
+   * - Transmitter
+     - 589
+     - 7
+     - 0
+     - 349
+     - 0
+     - 613
+     - 51, 50, 37
+   * - Management
+     - 5,164
+     - 379
+     - 64
+     - 2,830
+     - 32
+     - 6,548
+     - 445, 422, 630
+
+A repeat of the receiver and transmitter on seeds 1 and 2, from the same
+netlists, gave the same figures except on transmitter seed 1 (164.2 MHz
+clk_sym and 234.9 MHz clk_link). The static placer started from a different
+density there, so a seed does not always reproduce its figures exactly.
+
+The cell counts are from yosys ``stat`` after the IOLOGIC cut. Synthesis of
+all five units side by side took about 2 minutes and the whole script 24 min
+18 s, with the machine at a load of 17 to 39 on 15 cores from other place and
+route runs.
+
+Fabric core, clk_sym
+--------------------
+
+The core's clk_sym is the only clock near its target. Its margin moves from
+12 % to 1.8 % between seeds of the same netlist, and each seed ends on a
+different path of six or seven LUT levels in which routing takes about
+5 ns.
+
+Seed 3, 7.37 ns against 7.50 ns, runs from a calendar entry register
+through the two parity checks of output 6 (``parity_ok``) and the port
+decode of ``named`` into the ``named_any`` register of the gather stage::
+
+   Info:   clk-to-q  0.40  0.40 Source u_calendar.entry_TRELLIS_FF_Q_94.Q
+   Info:    routing  1.13  1.53 Net entry[111] (60,24) -> (60,31)
+   Info: 1.65 ns logic, 5.71 ns routing
+   Info: Max frequency for clock  'clk_sym': 135.74 MHz (PASS at 133.40 MHz)
+
+Seed 2, 7.28 ns, runs from the slot cycle counter through the cycle
+decode shared with the calendar read enable and ``header_load`` into
+``tx_fill``. Seed 1, 6.67 ns, runs from ``timer_acquired`` through the
+acquisition candidates and the ``request_link`` priority select into the
+acquisition registers.
+
+Other units
+-----------
+
+The closest clock of each other unit ends on the path already known from
+earlier runs:
+
+* Receiver clk_sym, 5.95 to 6.18 ns. The framing line pointer selects the
+  delay-line entry, whose comma bits make ``deliver``, the enable of the
+  word register.
+* Transmitter clk_sym, 6.03 to 6.05 ns. The header byte select feeds the
+  RS encoder remainder.
+* FEC decoder clk_dec, 8.29 to 8.53 ns. The key equation step runs through
+  one GF(2^8) multiplier and the discrepancy sum, as in the FEC decoder
+  out-of-context note (section Worst path).
+* Management clk_dec, 8.67 to 8.93 ns. A statistics counter RAM output goes
+  through the 32-bit increment into the other half's RAM input, as in
+  full-size run 1 (section Timing).
+
+Not checked
+-----------
+
+* The IOLOGIC paths and clk_edge, as described above.
+* Placement beside the other units. Each unit has the die to itself here.
+* Paths between clocks. nextpnr lists their delays (up to 7.9 ns from
+  clk_dec to clk_mgmt in management and 5.6 ns from clk_dec to clk_sym in
+  the core) but does not time them, because the clocks are unrelated out of
+  context. Their bounds are checked only on the routed full chip.
+* Hold and the asynchronous reset paths, which nextpnr does not time on
+  this device.
