@@ -11,7 +11,7 @@ CLOCKS = [
     ("clk_link_left", "$glbnet$clk_link_left"),
     ("clk_link_right", "$glbnet$clk_link_right"),
     ("clk_mgmt", "$glbnet$mgmt_clk$TRELLIS_IO_IN"),
-    ("reference monitor", "ref_clk$TRELLIS_IO_IN"),
+    ("reference monitor", "ref_monitor_clk"),
 ]
 ROUTER1_PROGRESS = re.compile(r"^Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+(\d+)\|")
 ROUTER2_PROGRESS = re.compile(r"iter=(\d+) wires=(\d+) overused=(\d+)")
