@@ -428,10 +428,12 @@ drive it. The scan found the same crossings and no others.
      - 40 ns
    * - clk_dec
      - clk_mgmt
-     - metadata RAM ``meta``, read address chosen by ``run``, into
-       ``bus_rdata``
-     - held data with a clk_dec select
-     - Not safe in one window. See finding 2.
+     - metadata RAM ``meta`` into ``bus_rdata``, read address chosen by the
+       clk_mgmt flop ``direct_meta_en``
+     - held data
+     - The direct read address is selected only in the DIRECT cycle of a
+       metadata read, which clk_mgmt decides while it sees clk_dec in
+       reset, so no clk_dec signal chooses it (finding 2).
      - 40 ns
    * - clk_mgmt
      - clk_dec
@@ -757,17 +759,15 @@ Findings
    as the decoder's holding register does, would give it the 10 ns on each
    side. The drop during a clk_dec reset would then need another guard,
    because ``dec_phase`` is set in every cycle during that reset.
-#. **The metadata read can use the wrong address as clk_dec leaves reset.**
-   In mgmt_stats_link the metadata RAM has one read port. Its address is
-   ``direct_offset`` from clk_mgmt while ``run`` is low and the clk_dec
-   request offset once ``run`` is high. ``run`` rises one clk_dec cycle after
-   ``rst_dec_n`` is released, but clk_mgmt sees clk_dec in reset for up to
-   about three more clk_mgmt cycles and keeps serving metadata reads on the
-   direct path. A read in that window returns another entry's word, or a
-   mixed word if the address changes as ``bus_rdata`` loads. The host's
-   sequence-number check catches another entry, but a mixed word can match
-   by chance. Choosing the address by the clk_mgmt view of the reset would
-   close the window.
+#. **The metadata read used the wrong address as clk_dec left reset
+   (fixed).** The metadata RAM of mgmt_stats_link has one read port, and
+   its address used to be chosen by ``run``, a clk_dec signal that rises one
+   clk_dec cycle after the reset is released, while clk_mgmt kept serving
+   direct reads for up to three more cycles. The address is now chosen by
+   ``direct_meta_en``, a clk_mgmt flop set only in the DIRECT cycle of a
+   metadata read. The management unit test ``test_metadata_first_cycle``
+   reads in every cycle from 6 before to 3 after clk_mgmt sees the release,
+   and failed 4 of its 18 reads before the change.
 #. **The pair check could not confirm the register port figures.** The
    check of single paths now holds the QSPI pins to their bounds and exempts
    the board reset, the alarms and the clock primitive controls. The budget uses

@@ -160,8 +160,11 @@ review of the clock crossings as built.
      - For two or three clk_mgmt cycles after clk_dec leaves reset, a host
        read of the capture metadata can use another entry's address.
      - minor
-     - None yet, listed in the known issues.
-     - not covered
+     - The metadata read port follows the clk_mgmt address only in the
+       cycle of a direct read, which clk_mgmt decides from its own view of
+       the reset.
+     - mgmt unit testbench (``test_metadata_first_cycle``, reads decided
+       from 6 cycles before to 3 cycles after clk_mgmt sees the release)
    * - C3
      - The reset release of the dec_phase falling-edge sampler was a
        half-cycle path, which set clk_sym's Fmax at 81 MHz in one routed run.

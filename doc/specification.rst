@@ -102,14 +102,17 @@ The final XOR keeps an all-zero header from passing.
      - sent when an output has nothing to forward, with the current epoch and slot
    * - 3
      - unsynchronized idle
-     - sent before the sender's slot timer has been acquired; its slot field is meaningless
+     - sent while the sender's slot timer is not acquired, with slot field 0
    * - others
      - reserved
      - treated as a failed header
 
 A receiver uses an unsynchronized idle cell for framing and for the FEC and
 header checks only. It never acquires the slot timer, votes in a commit or
-makes a link live.
+makes a link live. Its slot field names no slot and is ignored on receipt, so
+the cell is never stored in the deskew buffer. A live link that delivers one
+has no cell for that slot. Its input reports a missing cell (input event 6),
+and an output whose calendar entry names the link sends an idle cell.
 
 An idle cell is a complete encoded cell. Its payload is zero and its source is
 zero. Its epoch is the active page's epoch and its slot is the egress slot.
@@ -316,10 +319,11 @@ Deskew buffer
 Each link has a 16-entry ring of cells indexed by header slot mod 16, in one
 DP16KD written at 18 bits on clk_dec and read at 9 bits on clk_sym. Only the
 110 data bytes are stored. A tag per entry holds valid, header slot, epoch,
-type and source. A cell is written only when it was corrected and its header
-check passed. An entry is used only if it is valid and its header slot equals
-the slot being read. It is invalidated when it is read, and all entries of a
-link are invalidated when the link is lost or its decoder domain is reset.
+type and source. A cell is written only when it was corrected, its header
+check passed and it is of type data or idle. An entry is used only if it is
+valid and its header slot equals the slot being read. It is invalidated when
+it is read, and all entries of a link are invalidated when the link is lost
+or its decoder domain is reset.
 
 A link that completes its cell 1.5 slots before the acquiring link holds it
 for D + 192 cycles before the read, and one 1.5 slots after holds it for
@@ -505,13 +509,12 @@ Stages
      - 8
      - entry, present, type, epoch match, source of every link
      - per output: parity, enable, port, entry source, and present, data,
-       epoch match and source of the named link; per input: named by a good
-       enabled entry
+       epoch match and source of the named link
    * - Match
      - 9
      - gathered values, live
-     - per output: live of the named link and source match; live of every
-       input
+     - per output: live of the named link and source match; per input: live,
+       and named by a good enabled entry
    * - Decide
      - 10
      - gathered and matched values
@@ -522,11 +525,11 @@ Stages
      - 11
      - decisions, links read
      - tx header registers and tx_start (seen in 12), current cell of every
-       output, input event codes
+       output, input event codes (with the timer state of cycle 10)
    * - Event
      - 12
      - codes, fill record of the cell that ended in 11
-     - event code registers (seen in 13), strobe start in 14 or 15
+     - event code registers (seen in 13), strobe loaded in 13 or 14
    * - Data read
      - 15 to 118
      - ring byte 6 + (c - 15) of entry s mod 16, forwarded links only
@@ -534,7 +537,8 @@ Stages
        ``tx_payload`` (seen in c + 5, so payload byte k in cycle 20 + k)
 
 The cell of slot s is on the wire from cycle 12 of slot s (``tx_start``)
-to cycle 11 of slot s + 1. Its egress slot field is (s + 6) mod 2^SLOT_BITS.
+to cycle 11 of slot s + 1. Its egress slot field is (s + 6) mod 2^SLOT_BITS,
+or 0 when the slot sends unsynchronized idle cells.
 
 Forwarding decision
 ~~~~~~~~~~~~~~~~~~~
@@ -546,9 +550,10 @@ live in cycle 9, the tag of link i was present in cycle 0 and is of type
 data, its epoch equals the active epoch taken in cycle 3, and its source
 equals the entry's source. The output code is that of the first failing
 condition in this order. The input code of link i is 7 or 0 when it was not
-live in cycle 9 (7 when its tag was present), then 6 with no present tag, 2
-for an idle cell, 1 when some output forwards it, 5 when no good enabled
-entry names it, 3 for an epoch mismatch and 4 otherwise.
+live in cycle 9 (7 when its tag was present), then 6 with no present tag
+(also after an unsynchronized idle cell, which sets no tag), 2 for an idle
+cell, 1 when some output forwards it, 5 when no good enabled entry names it,
+3 for an epoch mismatch and 4 otherwise.
 
 Live links
 ~~~~~~~~~~
@@ -564,7 +569,8 @@ The lost register is ``rx_loss | ~rx_framed`` delayed by one cycle. A loss
 pulse from the receiver in cycle r sets it in r + 1, clears live and every
 tag of the link at the end of r + 1, and raises ``tx_fill`` on every output
 whose current cell comes from the link in r + 3, never earlier than cycle 2
-of that cell, so the commas always go out. Fill then holds to the end of the cell.
+of that cell, so the commas always go out. Fill then holds to the end of the
+cell.
 
 .. list-table:: Lost register first set in cycle c of slot s
    :header-rows: 1
@@ -601,10 +607,10 @@ cycle 0 for entry s mod 16 of every link whether the cell is used or not, at
 the end of every cycle with the link's lost register set (all 16 entries),
 in every cycle while clk_dec is not tracking (all links), at an acquisition
 (all links in the cycle the acquisition acts, before the acquiring cell's
-tag is set) and by the clk_sym
-reset. The clk_dec reset also clears the write side's toggles, and the
-change it makes at the toggle synchronizer falls within the time when events
-are not taken, so it can never set a tag.
+tag is set) and by the clk_sym reset. The clk_dec reset also clears the
+write side's toggles. The change that this makes at the toggle synchronizer
+falls within the time when events are not taken, so it can never set a tag,
+and an event already on its way when the reset arrives is dropped as well.
 
 A ring RAM entry is read in cycles 15 to 118 only for links that some output
 forwards. Its last data word (word 54) was written 17 cycles before the cell
@@ -637,7 +643,10 @@ and the active epoch in cycle 3 already use the new page, so slot 0 is
 forwarded under it. From cycle 3 the synchronized copy equals
 ``active_page`` and the flip is no longer armed in clk_sym. clk_mgmt sees
 the new ``active_page`` through two clk_mgmt flops, and only then accepts
-shadow writes and a new arm.
+shadow writes and a new arm. The clk_sym copy of ``requested_page`` also
+goes back to clk_mgmt through two flops and shows in REG_FLIP bit 19, so the
+host can wait until clk_sym has seen an arm before the cards stamp the new
+epoch.
 
 The epochs reach clk_sym without a synchronizer. The active page's epoch
 never changes while it is active. The shadow epoch is written on the same
@@ -656,19 +665,20 @@ Acquisition, drop and output timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timer free-runs from its reset. Until it is acquired, every slot sends
-an unsynchronized idle cell with the free-running slot + 6, the active epoch,
-source 0 and a zero payload. An acquisition moves the timer, so
-``tx_start`` moves once. ``tx_fill`` is raised from the cycle after the one
+an unsynchronized idle cell with slot field 0, the active epoch, source 0
+and a zero payload. An acquisition moves the timer, so ``tx_start`` moves
+once. ``tx_fill`` is raised from the cycle after the one
 in which the acquisition acts up to the next ``tx_start``, and a
-``tx_start`` that this cycle would have loaded is dropped. The cell in progress is
-therefore cut short or followed by K30.7 until the next ``tx_start``. The first slot forwarded after an acquisition
-is the acquiring cell's header slot h. Slots read before it still send
-unsynchronized idle cells.
+``tx_start`` that this cycle would have loaded is dropped. The cell in
+progress is therefore cut short or followed by K30.7 until the next
+``tx_start``. The first slot forwarded after an acquisition is the acquiring
+cell's header slot h. Slots read before it still send unsynchronized idle
+cells.
 
-The quiet-slot count is taken in cycle 10 of every forwarded slot and is
-cleared when any link is live. When live is empty in cycle 10 and the
-2^SLOT_BITS - 1 slots before it were also quiet, the acquisition is dropped
-at the end of that cycle. That slot still sends its idle cells, and the next
+The quiet-slot count is taken in cycle 10 of every slot read under the
+acquired timer and is cleared when any link is live. When live is empty in
+cycle 10 and the 2^SLOT_BITS - 1 slots before it were also quiet, the
+acquisition is dropped at the end of that cycle. That slot still sends its idle cells, and the next
 slot sends unsynchronized idle cells.
 
 The read delay D is counted from the clk_sym cycle in which the acquiring
@@ -685,10 +695,11 @@ Slot events
 
 The codes of the slot decided in cycle 10 are loaded in cycle 12. The
 strobe is loaded at the end of cycle 13 or 14, the one of them with
-``dec_phase`` set, so it is high in cycles 14 and 15 or 15 and 16 and
-changes only between clk_dec edges. ``ev_out_fill`` tells whether ``tx_fill`` was
-high in any cycle of the cell that ended in cycle 11. If ``dec_phase`` stands still
-because clk_dec is in reset, the slot's strobe is dropped.
+``dec_phase`` set after a cycle without it, so it is high in cycles 14 and
+15 or 15 and 16 and changes only between clk_dec edges. ``ev_out_fill``
+tells whether ``tx_fill`` was high in any cycle of the cell that ended in
+cycle 11. If ``dec_phase`` stands still because clk_dec is in reset, the
+slot's strobe is dropped.
 
 Resets
 ~~~~~~
@@ -699,19 +710,20 @@ Resets
    * - Reset
      - Effect on the core
    * - clk_dec
-     - write side and toggles cleared; in clk_sym no event is taken, every
-       tag is cleared and every link leaves live from the assertion until 4
-       clk_sym edges after the release; links rejoin at the first slot 0
-       with a present slot-0 tag
+     - The write side and its toggles are cleared. From the assertion until
+       4 clk_sym edges after the release no event is taken, every tag is
+       cleared and every link leaves live. Links rejoin at the first slot 0
+       with a present slot-0 tag.
    * - clk_sym
-     - everything in clk_sym except ``active_page``, the requested-page
-       synchronizer, the arrival offsets and the query reply data; events
-       and queries are taken again 7 edges after the release
+     - Everything in clk_sym is cleared except ``active_page``, the
+       requested-page synchronizer, the arrival offsets and the query reply
+       data. Events and queries are taken again 7 edges after the release.
    * - clk_mgmt (soft)
-     - register target state machine; ``requested_page``, the epochs, the
-       query toggle and the reply synchronizer keep their levels
+     - The register target's state machine is cleared. ``requested_page``,
+       the epochs, the query toggle and the reply synchronizer keep their
+       levels.
    * - board
-     - everything, both page epochs 0 and page 0 active
+     - Everything is cleared, both page epochs are 0 and page 0 is active.
 
 Register target
 ~~~~~~~~~~~~~~~
@@ -731,7 +743,7 @@ one-cycle pulse with ``bus_err`` and ``bus_rdata``. A refused access returns
      - write: bit 8 arms a flip with the epoch in bits 7:0, refused while
        armed or while clk_sym is in reset; read: [7:0] active epoch, [15:8]
        shadow epoch, [16] armed, [17] active page as seen in clk_mgmt, [18]
-       requested page
+       requested page, [19] clk_sym has seen the requested page
    * - 0x000011 REG_TIMER
      - read
      - [11:0] slot being read, [12] acquired, [15:13] acquiring link

@@ -244,7 +244,7 @@ class Fabric:
         acquiring cell, and afterwards it must count up by one modulo slots.
         While the timer is not acquired the rings are written but not read,
         every input reports event 0 and every output sends an unsynchronized
-        idle cell.
+        idle cell with slot field 0.
         """
         if self.sym_in_reset:
             raise RuntimeError("clk_sym is in reset")
@@ -268,8 +268,9 @@ class Fabric:
                         fill[o] = True
 
         # ring writes
+        # An unsynchronized idle cell names no slot, so it is never stored.
         for i, cell in enumerate(cells):
-            if cell is not None and cell.hdr_ok:
+            if cell is not None and cell.hdr_ok and cell.header.type in (TYPE_DATA, TYPE_IDLE):
                 h = cell.header
                 self.rings[i][h.slot % RING_ENTRIES] = _RingEntry(
                     h.slot, h.epoch, h.type, h.source, bytes(cell.data[HEADER_BYTES:DATA_BYTES]))

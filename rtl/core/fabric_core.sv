@@ -521,17 +521,11 @@ module fabric_core
 
   // GATHER STAGE
   logic [LINKS-1:0] parity_ok;
-  logic [LINKS-1:0] named;
 
-  always_comb begin
-    named = '0;
-    for (int o = 0; o < LINKS; o++) begin
+  always_comb
+    for (int o = 0; o < LINKS; o++)
       parity_ok[o] = !(^{entry[o*18 + 16], entry[o*18 +: 8]})
                      && !(^{entry[o*18 + 17], entry[o*18 + 8 +: 8]});
-      if (parity_ok[o] && entry[o*18 + ENTRY_ENABLE])
-        named[entry[o*18 + ENTRY_PORT_LSB +: 3]] = 1'b1;
-    end
-  end
 
   logic [LINKS-1:0] g_parity_ok;
   logic [LINKS-1:0] g_enable;
@@ -550,7 +544,6 @@ module fabric_core
       g_present   <= '0;
       g_data      <= '0;
       g_epoch_ok  <= '0;
-      named_any   <= '0;
       for (int o = 0; o < LINKS; o++) begin
         g_port[o]         <= '0;
         g_entry_source[o] <= '0;
@@ -567,27 +560,37 @@ module fabric_core
         g_data[o]         <= is_data[entry[o*18 + ENTRY_PORT_LSB +: 3]];
         g_epoch_ok[o]     <= epoch_ok[entry[o*18 + ENTRY_PORT_LSB +: 3]];
       end
-      named_any <= named;
     end
 
   // MATCH STAGE
   // Link state is taken here. A loss after this cycle cuts the cell with
-  // fill instead.
+  // fill instead. The inputs named by a good enabled entry are found from
+  // the gathered fields, a cycle after the calendar word, to keep the
+  // entry's parity tree and the port decode out of one clk_sym period.
   logic [LINKS-1:0] g_live;
   logic [LINKS-1:0] g_source_ok;
   logic [LINKS-1:0] live_sampled;
+  logic [LINKS-1:0] named;
+
+  always_comb begin
+    named = '0;
+    for (int o = 0; o < LINKS; o++)
+      if (g_parity_ok[o] && g_enable[o]) named[g_port[o]] = 1'b1;
+  end
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
       g_live       <= '0;
       g_source_ok  <= '0;
       live_sampled <= '0;
+      named_any    <= '0;
     end else if (cycle == CYC_MATCH) begin
       for (int o = 0; o < LINKS; o++) begin
         g_live[o]      <= live[g_port[o]];
         g_source_ok[o] <= g_cell_source[o] == g_entry_source[o];
       end
       live_sampled <= live;
+      named_any    <= named;
     end
 
   // DECISION STAGE
@@ -684,6 +687,8 @@ module fabric_core
   // TRANSMIT HEADER
   // After an acquisition the slot timer jumps, so tx_start moves once. The
   // cell in progress is then filled with K30.7 up to the next tx_start.
+  // Unsynchronized idle cells carry slot field 0, because the free-running
+  // timer means nothing downstream.
   logic             header_load;
   logic [LINKS-1:0] cur_forward;
   logic [2:0]       cur_port [LINKS];
@@ -718,7 +723,7 @@ module fabric_core
       if (header_load) begin
         for (int o = 0; o < LINKS; o++) begin
           tx_epoch[o*8 +: 8]    <= sel_epoch[o];
-          tx_slot[o*12 +: 12]   <= 12'(egress_slot);
+          tx_slot[o*12 +: 12]   <= decided_usable ? 12'(egress_slot) : 12'd0;
           tx_type[o*4 +: 4]     <= sel_type[o];
           tx_source[o*12 +: 12] <= sel_source[o];
           cur_port[o]           <= sel_port[o];

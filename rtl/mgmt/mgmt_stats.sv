@@ -93,6 +93,7 @@ module mgmt_stats
   logic [7:0]   direct_capture_en;
   logic [31:0]  direct_counter [8];
   logic [31:0]  direct_capture [8];
+  logic         direct_meta_en;   // metadata read port on the clk_mgmt address
   logic [31:0]  direct_meta [8];
   logic [15:0]  capture_count [8];
   logic [31:0]  direct_data;
@@ -118,6 +119,13 @@ module mgmt_stats
       direct_counter_en[n] = state == DISPATCH && dec_in_reset && op == OP_COUNTER && link == 3'(n);
       direct_capture_en[n] = state == DISPATCH && dec_in_reset && op == OP_RING && link == 3'(n);
     end
+
+  // The metadata RAM has one read port. clk_mgmt takes it only for the
+  // DIRECT cycle, decided from its own view of the reset, because clk_dec
+  // leaves reset up to three clk_mgmt cycles before that view clears.
+  always_ff @(posedge clk_mgmt or negedge rst_mgmt_n)
+    if (!rst_mgmt_n) direct_meta_en <= 1'b0;
+    else             direct_meta_en <= state == DISPATCH && dec_in_reset && op == OP_META;
 
   always_comb
     case (op)
@@ -331,7 +339,6 @@ module mgmt_stats
       .clk_dec           (clk_dec),
       .rst_dec_n         (rst_dec_n),
       .rst_board_dec_n   (rst_board_dec_n),
-      .run               (started),
       .enable            (enable),
       .cell_start        (dec_cell_start[n]),
       .fec_ok            (dec_fec_ok[n]),
@@ -357,6 +364,7 @@ module mgmt_stats
       .clk_mgmt          (clk_mgmt),
       .direct_counter_en (direct_counter_en[n]),
       .direct_capture_en (direct_capture_en[n]),
+      .direct_meta_en    (direct_meta_en),
       .direct_offset     (offset),
       .direct_counter    (direct_counter[n]),
       .direct_capture    (direct_capture[n]),

@@ -5,7 +5,6 @@ module mgmt_stats_link
   input  logic        clk_dec,
   input  logic        rst_dec_n,
   input  logic        rst_board_dec_n,
-  input  logic        run,                // clk_dec out of reset
   input  logic        enable,             // RAM writes allowed
   input  logic        cell_start,
   input  logic        fec_ok,
@@ -31,6 +30,7 @@ module mgmt_stats_link
   input  logic        clk_mgmt,
   input  logic        direct_counter_en,
   input  logic        direct_capture_en,
+  input  logic        direct_meta_en,     // clk_mgmt, steady while a host request runs here
   input  logic [9:0]  direct_offset,
   output logic [31:0] direct_counter,
   output logic [31:0] direct_capture,
@@ -281,9 +281,8 @@ module mgmt_stats_link
                          ? {2'b00, viol_q, comma_q, hdr_ok_q, fec_ok_q, nerr_q, capture_count}
                          : {capture_info, capture_count - 1'b1};
 
-  // The metadata read port follows the host request while clk_dec runs and
-  // the clk_mgmt direct address while it is in reset.
-  assign meta_entry  = run ? host_offset[9:6] : direct_offset[9:6];
+  // metadata read port, host request or clk_mgmt direct read
+  assign meta_entry  = direct_meta_en ? direct_offset[9:6] : host_offset[9:6];
   assign meta_word   = meta[meta_entry];
   assign direct_meta = meta_word;
 

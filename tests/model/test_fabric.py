@@ -112,7 +112,8 @@ class Acquisition(unittest.TestCase):
         self.assertIsNone(result.slot)
         self.assertEqual(list(result.out_codes), [OUT_UNSYNC] * 8)
         for egress in result.outputs:
-            self.assertEqual((egress.header.type, egress.header.source), (cell.TYPE_IDLE_UNSYNC, 0))
+            self.assertEqual((egress.header.type, egress.header.slot, egress.header.source),
+                             (cell.TYPE_IDLE_UNSYNC, 0, 0))
             self.assertEqual(bytes(egress.payload), ZERO_PAYLOAD)
 
     def test_unsynchronized_idle_before_acquisition(self):
@@ -280,6 +281,26 @@ class Forwarding(unittest.TestCase):
         self.assertEqual(result.out_codes[4], OUT_MISSING)
         self.assertEqual(result.in_codes[4], IN_MISSING)
 
+    def test_unsynchronized_idle_is_missing(self):
+        harness = self.committed_harness()
+        unsync = {4: {"type": cell.TYPE_IDLE_UNSYNC}}
+        result = harness.at(2, epoch=0x21, overrides=unsync)
+        self.assertEqual(result.out_codes[4], OUT_MISSING)
+        self.assertEqual(result.in_codes[4], IN_MISSING)
+        self.assertTrue(result.live[4])
+        self.assertEqual(result.outputs[4].header,
+                         cell.Header(epoch=0x21, slot=(2 + 6) % WRAP, type=cell.TYPE_IDLE, source=0))
+
+    def test_unsynchronized_idle_leaves_the_ring_alone(self):
+        harness = self.committed_harness()
+        early = harness.at(2, epoch=0x21, overrides={4: {"slot": 3}})
+        self.assertEqual(early.in_codes[4], IN_MISSING)
+        sent = harness.sent[(4, 2)]
+        result = harness.step(3, epoch=0x21, overrides={4: {"type": cell.TYPE_IDLE_UNSYNC, "slot": 3}})
+        self.assertEqual(result.out_codes[4], OUT_DATA)
+        self.assertEqual(result.in_codes[4], IN_FORWARDED)
+        self.assertEqual(bytes(result.outputs[4].payload), sent)
+
     def test_uncorrectable_cell_is_missing(self):
         harness = self.committed_harness()
         result = harness.at(2, epoch=0x21, overrides={4: "uncorrectable"})
@@ -376,7 +397,7 @@ class EpochFlip(unittest.TestCase):
                 self.assertTrue(result.committed)
                 self.assertTrue(result.live[3])
                 self.assertEqual(result.out_codes[2], OUT_DATA)
-                if not isinstance(abstain, dict) or "slot" in abstain or abstain["type"] == 9:
+                if not isinstance(abstain, dict) or "slot" in abstain or abstain["type"] != cell.TYPE_IDLE:
                     self.assertEqual(result.in_codes[3], IN_MISSING)
                     self.assertEqual(result.out_codes[3], OUT_MISSING)
 

@@ -440,6 +440,64 @@
           $sformatf("clears at offsets -1, 0 and 1 (%b%b%b)", seen_clear[3], seen_clear[4], seen_clear[5]));
   endtask
 
+  // Metadata reads decided around the cycle in which clk_mgmt sees clk_dec
+  // leave reset. Entry 0 of link 0 holds another word, because the clk_dec
+  // request offset starts at 0 after the reset and a read on the wrong
+  // address returns it.
+  localparam logic [31:0] META_ASKED = 32'h0075_0035;
+  localparam logic [31:0] META_OTHER = 32'h0032_0030;
+
+  task automatic preset_meta(input int entry, input logic [31:0] value);
+    dut.u_stats.g_link[0].u_link.meta[entry] = value;
+    capture_meta[0][entry] = value;
+  endtask
+
+  task automatic test_metadata_first_cycle();
+    logic [31:0] data;
+    logic [7:0]  status;
+    realtime     release_delay;
+    realtime     request_delay;
+    realtime     start;
+    logic        seen [11];        // reads at offsets -6 to 4
+    $display("%t metadata read in the first cycles after clk_dec leaves reset", $realtime);
+    for (int i = 0; i < 11; i++) seen[i] = 1'b0;
+
+    // calibration, with both entries preset during the outage
+    start = $realtime;
+    qspi_read(ring_addr(0, 5, 63), data, status);
+    request_delay = stats_req_time - start;
+    outage_for_trial(7.0);
+    preset_meta(5, META_ASKED);
+    preset_meta(0, META_OTHER);
+    wait (lock_at < 0.0);
+    wait_running();
+    release_delay = dec_free_time - lock_time;
+
+    for (int trial = 0; trial < 18; trial++) begin
+      longint  offset;
+      realtime shift;
+      realtime lead;
+      shift = (trial - 12) * MGMT_PERIOD / 2.0;
+      outage_for_trial(7.0 + trial * 3.1);
+      lead = lock_at + release_delay + shift - MGMT_PERIOD - request_delay - $realtime;
+      if (lead > 0.0) #(lead);
+      qspi_read(ring_addr(0, 5, 63), data, status);
+      offset = stats_req_cycle + 1 - dec_free_cycle;
+      if (stats_req_time < lock_time) offset = -100;
+      if (offset >= -6 && offset <= 4) seen[offset + 6] = 1'b1;
+      $display("%t   trial %0d, metadata read decided %0d cycles after clk_dec left reset", $realtime,
+               trial, offset);
+      wait_running();
+      check((offset < 0 ? status === 8'h82 : status === 8'h80) && data === META_ASKED,
+            $sformatf("metadata read at offset %0d gave %h %h, expected %h", offset, data, status,
+                      META_ASKED));
+      expect_read(ring_addr(0, 0, 63), META_OTHER, "entry 0 metadata after the trial");
+    end
+    check(seen[2] && seen[3] && seen[4] && seen[5] && seen[6],
+          $sformatf("metadata reads at offsets -4 to 0 (%b%b%b%b%b)", seen[2], seen[3], seen[4], seen[5],
+                    seen[6]));
+  endtask
+
   logic stop_at_wait = 1'b0;
 
   always @(posedge clk_mgmt)
@@ -574,6 +632,7 @@
     sync_captures();
     test_counters(20, "traffic after the resets");
     test_first_cycle();
+    test_metadata_first_cycle();
     test_reset_in_flight();
     test_soft_reset();
     test_board_reset();
