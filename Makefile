@@ -5,10 +5,10 @@ SEEDS ?= 1 2 3 4
 COMMITTED_SEED ?= 1
 
 .PHONY: ci lint lpf-check model-test unit unit-rx unit-fec unit-tx unit-core unit-mgmt \
-        top synth pack-check floorplan-check mutants model full pnr-seeds clean
+        top synth pack-check floorplan-check fourstate mutants model full pnr-seeds clean netlist coverage
 
 # CI
-ci: lint lpf-check model-test unit top synth pack-check floorplan-check mutants
+ci: lint lpf-check model-test unit top synth pack-check floorplan-check fourstate mutants
 
 lint:
 	scripts/lint.sh
@@ -59,7 +59,21 @@ floorplan-check: synth
 mutants:
 	scripts/mutants/run.sh
 
+# The four-state run must also catch a planted register that keeps its
+# power-up X through reset.
+fourstate:
+	tb/fourstate/run.sh
+	mkdir -p build/fourstate
+	! tb/fourstate/run.sh 1 > build/fourstate/plant1.out 2>&1
+	grep -q "^FAIL: .* alarm_n is x" build/fourstate/plant1/sim.log
+
 # OUTSIDE CI
+netlist:
+	tb/netlist/run.sh
+
+coverage:
+	COVERAGE_UNITS=1 tb/top/run_coverage.sh
+
 model:
 	formal/murphi/run.sh
 	formal/murphi/run.sh --selftest
