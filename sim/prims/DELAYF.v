@@ -38,9 +38,25 @@ module DELAYF (A, LOADN, MOVE, DIRECTION, Z, CFLAG);
 
   // TRANSPORT DELAY
   // tap 0 is a true zero delay
+  // Under Verilator an intra-assignment delay holds the always block and
+  // the input edges that arrive meanwhile are lost, so from about 56 taps
+  // (1.4 ns against 2 ns bits with jitter) the line dropped bits. There
+  // every edge is scheduled by its own process. Icarus gets that form wrong
+  // and keeps the plain one.
   /* verilator lint_off ZERODLY */
+`ifdef VERILATOR
+  task automatic pass_edge(input value, input real latency);
+    fork
+      #(latency) Z <= value;
+    join_none
+  endtask
+
+  always @(A)
+    pass_edge(A, tap * TAP_PS / 1000.0);
+`else
   always @(A)
     Z <= #(tap * TAP_PS / 1000.0) A;
+`endif
   /* verilator lint_on ZERODLY */
 
 endmodule

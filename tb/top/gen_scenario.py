@@ -30,6 +30,8 @@ BUS_NS = 120                                            # pin synchronizer and d
 # register map, word addresses
 REG_ID = 0x000000
 REG_STATUS = 0x000002
+REG_ALARM = 0x000003
+REG_ALARM_MASK = 0x000004
 REG_DOMAIN_RST = 0x000005
 REG_FLIP = 0x000010
 FLIP_ARMED = 1 << 16
@@ -39,6 +41,9 @@ REG_LINK_BASE = 0x000020
 REG_OFFSET_BASE = 0x000030
 SHADOW_BASE = 0x100000
 COUNTER_BASE = 0x300000
+PAGE_BASE = 0x200000
+CAPTURE_BASE = 0x400000
+CAPTURE_WORDS = 20             # words read of each capture, word 63 included
 COUNTER_CLEAR = 31
 ID_VALUE = 0x4354444D
 
@@ -57,7 +62,8 @@ DOMAINS = {
 
 # host operations
 (OP_WRITE, OP_READ, OP_POLL, OP_DEADLINE, OP_WRITE_CHECKED, OP_END, OP_SHOW, OP_WAIT_UNTIL, OP_READ_ANY,
- OP_WRITE_RETRY, OP_TIMER, OP_READ_REFUSED, OP_COUNTER) = range(1, 14)
+ OP_WRITE_RETRY, OP_TIMER, OP_READ_REFUSED, OP_COUNTER, OP_CAPTURE, OP_READ_AFTER, OP_ONCE,
+ OP_PRELOAD) = range(1, 18)
 
 # checking modes, with the number of alternate cells in bits 7:4
 MODE_EXACT, MODE_PRE, MODE_CHOICE, MODE_CHOICE_FILL = 1, 2, 3, 4
@@ -73,6 +79,10 @@ WINDOW_UNSYNC, WINDOW_LINE, WINDOW_RESTART, WINDOW_REACQUIRE = 1, 2, 4, 8
 # first comma bit at the pad, and LOSS_NS from a static input to the cycle in
 # which the lost register is first set, 35 lane symbols and 215 ns of receive
 # pipeline. Both were measured against the core's slot timer in a debug run.
+# The timer itself sits up to 25 ns off the 6-slot mark, mostly by the clk_dec
+# cycle in which the acquiring link's cell event is taken. Scenarios that aim
+# an event at one cycle give that offset as output_phase_ps, measured in a run
+# of the same scenario.
 READ_DELAY = 247
 TX_NS = 106
 LOSS_NS = 700 + 215
@@ -81,6 +91,39 @@ RETRAIN_MIN_NS = 30000
 RETRAIN_MAX_NS = 110000
 DECIDE_CYCLE = 9
 MARGIN_NS = 60
+
+# ALARM TIMING
+# Windows for the alarm pins, in ns from the event. A static input is declared
+# lost after at least 35 lane symbols and about 0.9 us, and the loss reaches
+# link_alarm_n through two synchronizer flops, the ALARM bit and the pin flop.
+# The reference is declared lost when its divided clock (80 ns per level) has
+# not changed for 8 clk_mgmt cycles, and ref_alarm_n is one flop after that
+# (480 ns from the last reference edge at most). alarm_n is one more flop
+# behind, and can fall earlier, because a PLL that loses its input sets the
+# lock bit of ALARM after a few missing cycles. A write takes effect within three cycles of synchronizer, two of
+# the register access and the pin flop.
+ALARM_PINS = {"alarm_n": 0, "ref_alarm_n": 1, "link_alarm_n": 2}
+LINK_ALARM_NS = (700, 1200)
+REF_ALARM_NS = (235, 480)
+REF_ALARM_ANY_NS = (0, 520)
+REF_RETURN_NS = 240
+WRITE_EFFECT_NS = 280
+
+# AIMED ACCESSES
+# RELEASE_NS estimates the delay from the reference's return to each domain's
+# release, for the host's time line only. An aimed read starts from the first
+# lock-hold edge of the reset controller, and its last address rise comes
+# RELEASE_CYCLES - ACCESS_CYCLES clk_mgmt cycles after that edge for cycle 1.
+# Only that difference was measured, with the release probes of the
+# testbench, which also check every aimed access.
+MGMT_PERIOD_NS = 40.001
+MGMT_FIRST_EDGE_NS = 17.3 + 20.0
+RELEASE_NS = {"left": 4640, "right": 4640, "sym": 4780, "dec": 4780}
+MGMT_RELEASE_NS = 175
+AIM_DOMAINS = {"left": 0, "right": 1, "sym": 2, "dec": 3, "board": 4}
+OP_AIM = 20
+RELEASE_CYCLES = {"left": 88, "right": 88, "sym": 92, "dec": 92}   # from the first lock hold edge
+ACCESS_CYCLES = 4
 
 
 def source_of(link):
@@ -123,10 +166,11 @@ class Timing:
     the slot timer follows that link's arrival.
     """
 
-    def __init__(self, stream_start, pair_delay, acquiring):
+    def __init__(self, stream_start, pair_delay, acquiring, phase=0.0):
         self.start = stream_start
         self.pair_delay = pair_delay
         self.acquiring = acquiring
+        self.phase = phase
 
     def arrival(self, link, index, lane_index=0):
         return self.start + index * SLOT_NS + self.pair_delay[2 * link + lane_index]
@@ -135,7 +179,7 @@ class Timing:
         return max(self.pair_delay[2 * link], self.pair_delay[2 * link + 1])
 
     def output(self, egress_index):
-        return self.start + egress_index * SLOT_NS + self.done(self.acquiring)
+        return self.start + egress_index * SLOT_NS + self.done(self.acquiring) + self.phase
 
     def cycle(self, index, cycle_number):
         return self.output(index + fabric.LATENCY_SLOTS) - TX_NS - (11 - cycle_number) * CYCLE_NS
@@ -176,6 +220,7 @@ class Stream:
         self.epochs = [[0] * total for _ in range(LINKS)]
         self.headers = {}
         self.damage = {}
+        self.sent = {}
 
     def stamp_epochs(self, flips):
         for flip in flips:
@@ -213,6 +258,8 @@ class Stream:
                     payload = cell.ZERO_PAYLOAD
                 symbols = cell.build_cell(header, payload)
                 damages = self.damage.get((link, index), [])
+                if damages:
+                    self.sent[(link, index)] = bytes(byte for byte, _ in symbols[2:])
                 for damage in damages:
                     if damage["kind"] == "miscorrect":
                         symbols = self.miscorrect(symbols, damage)
@@ -265,8 +312,11 @@ def plan_errors(stream, errors, first, last):
     """In-bound errors on a share of the cells between two stream indices."""
     rng = random.Random(errors["seed"])
     kinds = errors["kinds"]
+    chosen = errors.get("links", list(range(LINKS)))
     for index in range(first, last):
         for link in range(LINKS):
+            if link not in chosen:
+                continue
             if rng.random() >= errors["share"]:
                 continue
             kind = rng.choice(kinds)
@@ -455,8 +505,11 @@ class Host:
         self.operations.append((operation, address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF, argument))
         if operation == OP_WRITE:
             self.time_ns += WRITE_NS - CS_GAP_NS + (argument or CS_GAP_NS)
-        elif operation in (OP_READ, OP_POLL, OP_READ_ANY, OP_TIMER, OP_READ_REFUSED, OP_COUNTER, OP_SHOW):
+        elif operation in (OP_READ, OP_POLL, OP_READ_ANY, OP_TIMER, OP_READ_REFUSED, OP_COUNTER, OP_SHOW,
+                           OP_READ_AFTER, OP_ONCE):
             self.time_ns += READ_NS
+        elif operation == OP_CAPTURE:
+            self.time_ns += (2 + CAPTURE_WORDS) * READ_NS
         elif operation == OP_WRITE_CHECKED:
             self.time_ns += WRITE_NS + READ_NS
         elif operation == OP_WRITE_RETRY:
@@ -478,6 +531,66 @@ class Host:
 
 def counter_address(link, index):
     return COUNTER_BASE | (link << 8) | index
+
+
+def capture_address(link, entry, word):
+    return CAPTURE_BASE | (link << 10) | (entry << 6) | word
+
+
+def capture_count_address(link):
+    return CAPTURE_BASE | (1 << 16) | (link << 10)
+
+
+def mgmt_edge_after(time_ns, offset_ns=10.0):
+    """offset_ns after the first clk_mgmt rising edge at or after time_ns."""
+    edge = math.ceil((time_ns - MGMT_FIRST_EDGE_NS) / MGMT_PERIOD_NS)
+    return MGMT_FIRST_EDGE_NS + edge * MGMT_PERIOD_NS + offset_ns
+
+
+class AlarmPlan:
+    """Expected alarm pin levels: changes inside windows and steady levels between them."""
+
+    def __init__(self):
+        self.items = {pin: [] for pin in range(3)}
+
+    def expect(self, expectations, first_ns, last_ns):
+        for name, what in expectations.items():
+            pin = ALARM_PINS[name]
+            if what in ("rise", "fall"):
+                self.items[pin].append((first_ns, "edge", what == "rise", last_ns))
+            elif what in ("high", "low"):
+                self.items[pin].append((first_ns, "level", what == "high", last_ns))
+            else:
+                raise SystemExit("alarm expectation %r for %s" % (what, name))
+
+    def checks(self, end_ns):
+        """(pin, kind, level, first, last): kind 0 holds the level, kind 1 changes to it once."""
+        words = []
+        for pin, items in self.items.items():
+            state = None
+            since = None
+            for first, kind, level, last in sorted(items):
+                if kind == "level":
+                    if state is None:
+                        state, since = level, first
+                    elif state != level:
+                        raise SystemExit("%s expected %s at %.0f ns while it is %s"
+                                         % (list(ALARM_PINS)[pin], "high" if level else "low", first,
+                                            "high" if state else "low"))
+                    continue
+                if state is None:
+                    state, since = not level, first
+                if state == level:
+                    raise SystemExit("%s cannot change to %s at %.0f ns, it is there already"
+                                     % (list(ALARM_PINS)[pin], "high" if level else "low", first))
+                if first < since:
+                    raise SystemExit("alarm windows of %s overlap at %.0f ns" % (list(ALARM_PINS)[pin], first))
+                words.append((pin, 0, state, since, first))
+                words.append((pin, 1, level, first, last))
+                state, since = level, last
+            if state is not None:
+                words.append((pin, 0, state, since, end_ns))
+        return words
 
 
 # MAIN
@@ -522,7 +635,9 @@ def main():
         acquiring = done[0][1]
         if acquiring != scenario.get("acquiring_link", acquiring):
             raise SystemExit("link %d completes first, not link %d" % (acquiring, scenario["acquiring_link"]))
-    timing = Timing(stream_start_ns, pair_delay, acquiring if acquiring is not None else 0)
+    output_phase = scenario.get("output_phase_ps")
+    timing = Timing(stream_start_ns, pair_delay, acquiring if acquiring is not None else 0,
+                    (output_phase or 0) / 1000.0)
 
     # host program and flip wraps
     pages = {name: dict(page, enabled=parse_slots(page["slots"], slots),
@@ -532,8 +647,15 @@ def main():
     wrap_ns = slots * SLOT_NS
     host = Host(HOST_START_NS)
     host.add(OP_READ, REG_ID, ID_VALUE, 0xFFFFFFFF)
-    host.add(OP_POLL, REG_STATUS, STATUS_READY, 0x7F)
+    if "ready_ns" in scenario:
+        # the full lock wait holds the domains in reset for 1.3 ms, longer than a plain poll waits
+        host.add(OP_POLL, REG_STATUS, STATUS_READY, 0x7F,
+                 math.ceil((scenario["ready_ns"] + 500000 - stream_start_ns) / SLOT_NS))
+        host.wait_until(scenario["ready_ns"])
+    else:
+        host.add(OP_POLL, REG_STATUS, STATUS_READY, 0x7F)
     shadow = {}
+    preloads = []
     first_wrap = None
     events = []
     program = scenario.get("program", [step for number in range(len(flips))
@@ -547,6 +669,29 @@ def main():
     def retry(address, value):
         host.add(OP_WRITE_RETRY, address, value, argument=2000)
 
+    alarms = AlarmPlan()
+    # a scenario may narrow the windows, to show that the alarm checks fail
+    link_window = scenario.get("alarm_windows", {}).get("link", LINK_ALARM_NS)
+    ref_window = scenario.get("alarm_windows", {}).get("ref", REF_ALARM_NS)
+    captures = []
+    aims = []
+
+    # A board reset released late, while the links already send, and a read
+    # whose CS_N falls in the first cycles of the management logic.
+    board_release = 0
+    if "board_reset" in scenario:
+        board = scenario["board_reset"]
+        board_release = round(mgmt_edge_after(board["release_ns"], 5.0))
+        target = mgmt_edge_after(board_release + MGMT_RELEASE_NS, 0.0) + (board["cycles"][0] - 1) * MGMT_PERIOD_NS
+        host.operations.clear()
+        host.time_ns = HOST_START_NS
+        host.add(OP_WAIT_UNTIL, data=round(target - 20.0))
+        host.time_ns = target - 20.0
+        host.add(*operation_of(board["access"]))
+        aims.append((AIM_DOMAINS["board"], round(board_release), *board.get("expect", board["cycles"])))
+        host.add(OP_READ, REG_ID, ID_VALUE, 0xFFFFFFFF)
+        host.add(OP_POLL, REG_STATUS, STATUS_READY, 0x7F)
+
     for step in program:
         if "flip" in step:
             number = step["flip"]
@@ -554,13 +699,26 @@ def main():
             page = pages[flip["page"]]
             start_ns = host.time_ns
             writes = []
+            # With host_slots only those slots go over QSPI. The testbench writes
+            # the other entries straight into the shadow RAMs, because the port
+            # takes one entry per transfer and a full page would take 189 ms.
+            host_slots = parse_slots(flip["host_slots"], slots) if "host_slots" in flip else None
+            preload = []
             for slot in range(slots):
                 for output in range(8):
                     value = calendar_entry(page, slot, output)
-                    if shadow.get((number % 2, slot, output), 0) != value:
+                    old = shadow.get((number % 2, slot, output), 0)
+                    if host_slots is not None:
+                        preload.append(old if slot in host_slots else value)
+                    if old != value:
                         writes.append((slot, output, value))
                         shadow[(number % 2, slot, output)] = value
-            for number_written, (slot, output, value) in enumerate(writes):
+            host_writes = writes
+            if host_slots is not None:
+                host.add(OP_PRELOAD, (number + 1) % 2, argument=len(preloads))
+                preloads.append(preload)
+                host_writes = [entry for entry in writes if entry[0] in host_slots]
+            for number_written, (slot, output, value) in enumerate(host_writes):
                 if flip.get("checked_writes"):
                     retry(SHADOW_BASE | (slot << 3) | output, value)
                     if flip.get("reads_between"):
@@ -610,10 +768,44 @@ def main():
             event["time_ns"] = place(step["at"])
             events.append(event)
             if "ref_loss" in step:
+                if "aim" in step:
+                    # the return is put 10 ns after a clk_mgmt edge, so that the
+                    # restart lands on the same edges in every run
+                    event["ref_loss"] = mgmt_edge_after(event["time_ns"] + event["ref_loss"]) - event["time_ns"]
                 event["release_ns"] = event["time_ns"] + event["ref_loss"] + RESTART_NS
                 host.refusing.append((event["time_ns"], event["release_ns"]))
+                back = event["time_ns"] + event["ref_loss"]
+                alarms.expect({name: what for name, what in step.get("alarm", {}).items() if name == "ref_alarm_n"},
+                              event["time_ns"] + ref_window[0], event["time_ns"] + ref_window[1])
+                alarms.expect({name: what for name, what in step.get("alarm", {}).items() if name != "ref_alarm_n"},
+                              event["time_ns"] + REF_ALARM_ANY_NS[0], event["time_ns"] + REF_ALARM_ANY_NS[1])
+                alarms.expect(step.get("alarm_return", {}), back, back + REF_RETURN_NS)
                 if step.get("reads"):
                     host_reads_through_outage(host, event)
+                if "aim" in step:
+                    aim = step["aim"]
+                    first, last = aim["cycles"]
+                    # the last address rise comes 10 ns after a clk_mgmt edge
+                    offset = ((RELEASE_CYCLES[aim["domain"]] + first - ACCESS_CYCLES) * MGMT_PERIOD_NS + 10.0
+                              - READ_RISE_NS)
+                    host.at(back - 2500, "the access aimed at the %s release" % aim["domain"])
+                    host.add(OP_AIM, data=round(offset))
+                    host.time_ns = back + RELEASE_NS[aim["domain"]] - READ_RISE_NS
+                    if aim["access"][0] == "page":
+                        # a calendar entry of a committed page, or a refusal in reset
+                        _, number, name, slot, output = aim["access"]
+                        host.add(OP_READ_AFTER, PAGE_BASE | (number << 15) | (slot << 3) | output,
+                                 calendar_entry(pages[name], slot, output), 0x8000FFFF)
+                    elif aim["access"][0] == "meta":
+                        # word 63 of one capture, filled in from the model
+                        _, link, sequence = aim["access"]
+                        captures.append(dict(link=link, sequence=sequence, operation=len(host.operations),
+                                             read_ns=host.time_ns + READ_RISE_NS))
+                        host.add(OP_READ, capture_address(link, sequence % 16, 63), 0, 0xFFFFFFFF)
+                    else:
+                        host.add(*operation_of(aim["access"]))
+                    # the probes check the cycles in "expect", which a scenario sets only to show that they can fail
+                    aims.append((AIM_DOMAINS[aim["domain"]], round(back), *aim.get("expect", [first, last])))
             else:
                 host_domain_reset(host, event)
         elif "counters" in step:
@@ -631,6 +823,19 @@ def main():
                     host.add(OP_COUNTER, counter_address(link, index))
         elif "timer" in step:
             host.add(OP_TIMER, data=1, mask=step["timer"])
+        elif "reads" in step:
+            for operation in step["reads"]:
+                host.add(*operation_of(operation))
+        elif "alarm_clear" in step or "alarm_mask" in step:
+            register, value = ((REG_ALARM, step["alarm_clear"]) if "alarm_clear" in step
+                               else (REG_ALARM_MASK, step["alarm_mask"]))
+            start = place(step["at"])
+            host.at(start, "the alarm write")
+            host.add(OP_WRITE, register, int(value, 0))
+            alarms.expect(step.get("expect", {}), start + WRITE_RISE_NS, start + WRITE_RISE_NS + WRITE_EFFECT_NS)
+        elif "capture" in step:
+            captures.append(dict(step["capture"], operation=len(host.operations), read_ns=host.time_ns + READ_RISE_NS))
+            host.add(OP_CAPTURE, step["capture"]["link"], 0, len(captures) - 1, step["capture"]["back"])
         else:
             raise SystemExit("unknown program step %r" % step)
     for link in range(LINKS):
@@ -649,6 +854,8 @@ def main():
     stops = []
     for stop in scenario.get("stops", []):
         stops.append(place_stop(stop, timing, slots, flips[stop["flip"]]["wrap"] if "flip" in stop else first_wrap))
+        alarms.expect(stop.get("alarm", {}), stops[-1]["time_ns"] + link_window[0],
+                      stops[-1]["time_ns"] + link_window[1])
 
     for quiet in scenario.get("quiet_links", []):
         for link in quiet["links"]:
@@ -666,7 +873,10 @@ def main():
     last_wrap = max([flips[-1]["commit_wrap"] + scenario.get("wraps_after", 2)]
                     + [outage["rejoin_wrap"] + 1 for outage in outages]
                     + [disturbance.rejoin[-1] + 1 for disturbance in disturbances if disturbance.rejoin])
-    check_last = last_wrap * slots
+    if scenario.get("check_host"):
+        # the outputs are checked until the host program ends
+        last_wrap = max(last_wrap, math.ceil((host.time_ns - stream_start_ns) / wrap_ns) + 1)
+    check_last = last_wrap * slots + scenario.get("slots_after", 0)
     # the stream runs on past the last checked cell and the counter reads, so
     # that its end cannot cut them short
     total = max(check_last + 6, math.ceil((host.time_ns - stream_start_ns) / SLOT_NS) + 4)
@@ -686,6 +896,23 @@ def main():
     for flip in flips:
         if "abstain_link" in flip:
             stream.add_damage(flip["abstain_link"], flip["commit_wrap"] * slots, "uncorrectable")
+    planted = []
+    for plant in scenario.get("plants", []):
+        link, index = plant["link"], (first_wrap + plant["wrap"]) * slots + plant["slot"]
+        if plant.get("bytes"):
+            stream.add_damage(link, index, "beyond", symbols=plant["bytes"])
+        if "comma_lane" in plant:
+            stream.add_damage(link, index, "comma", lane=plant["comma_lane"], bit=plant.get("bit", 3))
+        if "burst" in plant:
+            lane_index, start, length = plant["burst"]
+            stream.add_damage(link, index, "burst", length=length, starts=[(lane_index, start)])
+        planted.append((link, index, plant["kind"], plant.get("bytes", 0)))
+    # A burst on one lane from the tail of one cell into the comma and head of the next
+    for span in scenario.get("spanning_bursts", []):
+        link, index = span["link"], (first_wrap + span["wrap"]) * slots + span["slot"]
+        stream.add_damage(link, index, "burst", length=span["tail"], starts=[(span["lane"], LANE_SYMBOLS - span["tail"])])
+        stream.add_damage(link, index + 1, "burst", length=span["head"], starts=[(span["lane"], 0)])
+        stream.injected += [(link, index, "spanning burst"), (link, index + 1, "spanning burst")]
     for outage in outages:
         for index in outage_span(outage, "dead"):
             stream.add_damage(outage["link"], index, "dead")
@@ -708,6 +935,12 @@ def main():
         if "abstain_link" in flip:
             if stream.received[flip["abstain_link"]][flip["commit_wrap"] * slots].fec_ok:
                 raise SystemExit("abstaining cell is correctable")
+    for link, index, kind, count in planted:
+        rx = stream.received[link][index]
+        if kind == "uncorrectable" and (rx.fec_ok or rx.hdr_ok):
+            raise SystemExit("planted cell on link %d index %d is not uncorrectable" % (link, index))
+        if kind == "corrected" and not (rx.fec_ok and rx.hdr_ok and rx.nerr >= max(count, 1)):
+            raise SystemExit("planted cell on link %d index %d is not corrected (%d bytes)" % (link, index, rx.nerr))
     for stop in stops:
         for index in range(stop["index"], stop["index"] + stop["cells"]):
             stream.received[stop["link"]][index] = None
@@ -829,7 +1062,8 @@ def main():
 
     # unsynchronized idle cells for every epoch and slot field
     unsync_base = len(alternates) // 64
-    if unsync_base + len(epochs) * slots > 2048:
+    # the testbench holds as many alternates as output indices, and at least 2048
+    if unsync_base + len(epochs) * slots > max(2048, expect_count):
         raise SystemExit("%d alternate cells, more than the testbench holds" % (unsync_base + len(epochs) * slots))
     for epoch in epochs:
         for slot in range(slots):
@@ -885,6 +1119,18 @@ def main():
                        first | (last << 8)]
     write("loss.hex", loss_words or [0], 8)
 
+    # the inputs go static at the end of the stream, which would raise a link alarm
+    alarm_end = min(stream_start_ns + (total - 2) * SLOT_NS, max(stream_start_ns + (check_last + 1) * SLOT_NS,
+                                                                 host.time_ns))
+    alarm_words = [word for check in alarms.checks(alarm_end)
+                   for word in (check[0], check[1], int(check[2]), round(check[3]), round(check[4]))]
+    write("alarms.hex", alarm_words or [0], 8)
+    write("aims.hex", [word for aim in aims for word in aim] or [0], 8)
+    capture_words = write_capture_expectations(captures, stream, timing, host)
+    write("capture.hex", capture_words or [0], 8)
+    write("host.hex", [word for operation in host.operations for word in operation], 8)
+
+    write("preload.hex", [len(preloads)] + [entry for block in preloads for entry in block], 4)
     write("refstops.hex", [word for event in events if "ref_loss" in event
                            for word in (round(event["time_ns"]), round(event["ref_loss"]))] or [0], 8)
     tolerance = scenario.get("latency_window_ps", [-25000, 25000])
@@ -909,7 +1155,7 @@ def main():
         scenario["seed"],                        # 17
         round(timing.done(acquiring) * 1000) if acquiring is not None else 0xFFFFFFFF,  # 18 index reference
         sum("ref_loss" in event for event in events),  # 19 reference outages
-        0,                                       # 20
+        board_release,                           # 20 board reset release, ns, 0 for 1000
         len(windows),                            # 21
         len(quiet_words) // 3,                   # 22
         len(loss_words) // 4,                    # 23
@@ -917,6 +1163,10 @@ def main():
         tolerance[1] & 0xFFFFFFFF,               # 25 and highest
         scenario.get("restart_phase_ps", 9000),  # 26 phase move allowed after a restart, ps
         len(epochs),                             # 27
+        len(alarm_words) // 5,                   # 28 alarm pin checks
+        len(aims),                               # 29 aimed accesses
+        len(capture_words),                      # 30
+        0xFFFFFFFF if output_phase is None else output_phase & 0xFFFFFFFF,  # 31 stated latency above 6 slots, ps
     ]
     write("config.hex", config, 8)
 
@@ -940,7 +1190,7 @@ def main():
         for stop in stops:
             handle.write("link %d static from %.0f ns (cell %d, lane symbol %d)" % (
                 stop["link"], stop["time_ns"], stop["index"], stop["symbol"]))
-            if stop["read"] is not None:
+            if stop["read"] is not None and "cycle" in stop:
                 handle.write(", loss aimed at cycle %d of read %d" % (stop["cycle"], stop["read"]))
             handle.write("\n")
         for disturbance in disturbances:
@@ -1003,7 +1253,8 @@ OUTAGE_READS = [
 def operation_of(description):
     """Host operation from a scenario's [name, address, data, mask, argument] list."""
     names = {"read": OP_READ, "read_any": OP_READ_ANY, "refused": OP_READ_REFUSED, "write": OP_WRITE,
-             "write_checked": OP_WRITE_CHECKED, "show": OP_SHOW, "timer": OP_TIMER}
+             "write_checked": OP_WRITE_CHECKED, "show": OP_SHOW, "timer": OP_TIMER, "read_after": OP_READ_AFTER,
+             "once": OP_ONCE}
     name, *rest = description
     values = [int(value, 0) if isinstance(value, str) else value for value in rest]
     return (names[name], *values)
@@ -1053,11 +1304,17 @@ def disturbance_of(event, timing, slots):
 def place_stop(stop, timing, slots, first_wrap):
     """Stop a link's input so that its loss lands on a chosen cycle of a read slot."""
     link = stop["link"]
-    read = (first_wrap + stop["wrap"]) * slots + stop["slot"]
-    target = timing.cycle(read, stop["cycle"]) - LOSS_NS
     earlier_lane = min(timing.pair_delay[2 * link], timing.pair_delay[2 * link + 1])
-    position = (target - timing.start - earlier_lane) / SYMBOL_NS
-    index, symbol = divmod(round(position), LANE_SYMBOLS)
+    if "cell" in stop:
+        # static from the first symbol of a cell, so that no cut cell reaches the decoder
+        index, symbol = (first_wrap + stop["wrap"]) * slots + stop["cell"], 0
+        loss = timing.start + index * SLOT_NS + earlier_lane + LOSS_NS
+        read = timing.reads_after(loss, 0)[0]
+    else:
+        read = (first_wrap + stop["wrap"]) * slots + stop["slot"]
+        target = timing.cycle(read, stop["cycle"]) - LOSS_NS
+        position = (target - timing.start - earlier_lane) / SYMBOL_NS
+        index, symbol = divmod(round(position), LANE_SYMBOLS)
     placed = dict(stop)
     placed.update(index=index, symbol=symbol, read=read,
                   time_ns=timing.start + index * SLOT_NS + earlier_lane + symbol * SYMBOL_NS,
@@ -1074,6 +1331,64 @@ def disturbance_of_stop(stop, timing, slots):
     return Disturbance("stop", [stop["link"]], effect, rejoin, loose, outputs=stop["fed"])
 
 
+def captured(rx):
+    return rx is not None and (not rx.fec_ok or rx.nerr > 0)
+
+
+def write_capture_expectations(captures, stream, timing, host):
+    """Expected capture count and words of every capture read.
+
+    Each block holds the number of words, then pairs of word index and value,
+    word 63 first as the host procedure reads it.
+    """
+    words = []
+    for number, capture in enumerate(captures):
+        link = capture["link"]
+        cells = [index for index in range(stream.total) if captured(stream.received[link][index])
+                 and timing.event(link, index) < capture["read_ns"]]
+        sequence = capture["sequence"] if "sequence" in capture else len(cells) - capture["back"]
+        if not 0 <= sequence < len(cells):
+            raise SystemExit("capture read %d: link %d has only %d captures" % (number, link, len(cells)))
+        rx = stream.received[link][cells[sequence]]
+        raw = rx.raw
+        corrected = rs.decode(raw).corrected if rx.fec_ok else raw
+        values = []
+        for word in range(63):
+            value = raw[2 * word] | (raw[2 * word + 1] << 8)
+            pattern = (raw[2 * word] ^ corrected[2 * word]) | ((raw[2 * word + 1] ^ corrected[2 * word + 1]) << 8)
+            values.append(value | (pattern << 16))
+        meta = ((sequence & 0xFFFF) | ((rx.nerr if rx.fec_ok else 0) << 16) | (rx.fec_ok << 20) | (rx.hdr_ok << 21)
+                | (rx.comma_miss << 22) | (min(rx.violations, 127) << 23))
+        if "sequence" in capture:
+            name, address, _, mask, argument = host.operations[capture["operation"]]
+            host.operations[capture["operation"]] = (name, address, meta, mask, argument)
+            print("capture word 63 read %d: link %d capture %d (cell %d), meta %08x"
+                  % (number, link, sequence, cells[sequence], meta))
+            words += [0] * 128
+            continue
+        sent = stream.sent.get((link, cells[sequence]), raw)
+        # word 63, then the words with a damaged byte, then the header and the last words
+        chosen = [word for word in range(63) if raw[2 * word:2 * word + 2] != sent[2 * word:2 * word + 2]]
+        for word in [0, 1, 2, 61, 62] + list(range(3, 61)):
+            if len(chosen) >= CAPTURE_WORDS - 1:
+                break
+            if word not in chosen:
+                chosen.append(word)
+        chosen = chosen[:CAPTURE_WORDS - 1]
+        words.append(1 + len(chosen))
+        # a planted bit shows that the capture comparison can fail
+        meta ^= capture.get("plant_meta", 0)
+        words += [63, meta]
+        for word in chosen:
+            words += [word, values[word]]
+        words += [0] * (128 - len(words) % 128 if len(words) % 128 else 0)
+        name, address, _, _, back = host.operations[capture["operation"]]
+        host.operations[capture["operation"]] = (name, address, len(cells), number, back)
+        print("capture read %d: link %d capture %d (cell %d), meta %08x, words %s"
+              % (number, link, sequence, cells[sequence], meta, [63] + chosen))
+    return words
+
+
 def write_counter_expectations(plan, stream, final, timing, host, slots):
     """Fill in the counter reads with the model's counts and the slack of the clear."""
     results = final[0]
@@ -1085,7 +1400,9 @@ def write_counter_expectations(plan, stream, final, timing, host, slots):
             read_ns = plan["read_ns"] + (operation - plan["read_from"]) * READ_NS + READ_RISE_NS
             low, high = counter_range(link, index, clear_ns, read_ns, stream, results, timing, slots, tolerance)
             name, address, _, _, _ = host.operations[operation]
-            host.operations[operation] = (name, address, low, high, index)
+            # a planted offset shows that the counter reads can fail
+            shift = plan.get("plant", {}).get(str(index), 0)
+            host.operations[operation] = (name, address, low + shift, high + shift, index)
             operation += 1
 
 

@@ -34,22 +34,31 @@ python3 "$ROOT/tb/top/gen_scenario.py" "$CASE" --out "$OUT" > "$OUT/gen.log" 2>&
 # One model serves every scenario. Concurrent runs take turns, and a run
 # rebuilds it only when a source is newer, so that no binary in use is relinked.
 SOURCES=$(sed "s|^|$ROOT/|" "$ROOT/rtl/files.f")
-VFLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4"
+VFLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j ${TB_BUILD_JOBS:-4}"
 MODEL=$BUILD/obj/Vtb_top
+COVERAGE_ARGS=
+# TB_COVERAGE=1 builds a second model with line coverage in its own folder,
+# so that the plain model is never replaced by a slower one.
+if [ "${TB_COVERAGE:-0}" = 1 ]; then
+  VFLAGS="$VFLAGS --coverage-line"
+  MODEL=$BUILD/obj_cov/Vtb_top
+  COVERAGE_ARGS=+verilator+coverage+file+$OUT/coverage.dat
+  rm -f "$OUT/coverage.dat"
+fi
 (
   flock 9
   if [ -x "$MODEL" ] && [ -z "$(find "$ROOT/tb/top/tb_top.sv" "$ROOT/rtl/files.f" $SOURCES "$ROOT"/sim/prims/*.v \
                                   -newer "$MODEL")" ]; then
     echo "model up to date"
   else
-    verilator $VFLAGS --Mdir "$BUILD/obj" --top-module tb_top -GSLOT_BITS=5 \
+    verilator $VFLAGS --Mdir "$(dirname "$MODEL")" --top-module tb_top -GSLOT_BITS=5 \
       "$ROOT/tb/top/tb_top.sv" $SOURCES "$ROOT"/sim/prims/*.v
   fi
 ) 9> "$BUILD/build.lock" > "$OUT/build.log" 2>&1 \
   || { grep -m 10 "%Error" "$OUT/build.log"; echo "FAIL: verilator build (see $OUT/build.log)"; exit 1; }
 
 # RUN
-timeout 3600 "$MODEL" +scenario="$OUT" +plant="$PLANT" > "$OUT/sim.log" 2>&1
+timeout 3600 "$MODEL" +scenario="$OUT" +plant="$PLANT" $COVERAGE_ARGS > "$OUT/sim.log" 2>&1
 status=$?
 grep -E "^(FAIL|PASS|host:|planted|output [0-7]:|cells|runts)" "$OUT/sim.log" | head -80
 if [ $status -ne 0 ]; then

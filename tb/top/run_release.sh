@@ -15,8 +15,18 @@ failures=$?
 
 # RELEASE SCENARIOS
 # Longest first, four at a time. flip_echo fails until REG_FLIP shows the
-# arm echoed from clk_sym.
-jobs=(domain_resets sym_reset_phase loss upstream latency_left flip_echo)
+# arm echoed from clk_sym, capture_release until the capture metadata read
+# after a clk_dec release uses the host's address. The planted inputs are
+# scenario copies with one expected value or window made wrong, and each must
+# fail on its own check.
+jobs=(counters release_access counters_planted release_access_planted alarms alarms_planted capture
+      capture_planted capture_release domain_resets sym_reset_phase loss upstream latency_left flip_echo)
+declare -A planted=(
+  [alarms_planted]="alarm check"
+  [capture_planted]="capture 1 of link 2 word 63"
+  [counters_planted]="counter 300[0-7]05 reads"
+  [release_access_planted]="aim [0-9]*: domain [34] "
+)
 
 running=0
 for job in "${jobs[@]}"; do
@@ -31,6 +41,15 @@ wait
 
 for job in "${jobs[@]}"; do
   log=$BUILD/release_$job.log
+  if [ -n "${planted[$job]:-}" ]; then
+    if [ "$(cat "$log.status" 2> /dev/null)" != 0 ] && grep -q "^FAIL: .*${planted[$job]}" "$BUILD/$job/sim.log" 2> /dev/null; then
+      echo "PASS: planted input $job caught ($(grep -c "^FAIL: .*${planted[$job]}" "$BUILD/$job/sim.log") failing checks)"
+    else
+      echo "FAIL: planted input $job not reported by its check (see $log)"
+      failures=$((failures + 1))
+    fi
+    continue
+  fi
   if [ "$(cat "$log.status" 2> /dev/null)" = 0 ]; then
     echo "PASS: top-level scenario $job"
   else

@@ -9,6 +9,7 @@ module tb_top;
   parameter int MAX_CELLS     = 2048;   // stimulus cells per link
   parameter int MAX_EXPECT    = 2048;   // output indices
   parameter int MAX_CHECKS    = 16;     // windows, quiet checks and loss checks of each kind
+  parameter int MAX_PRELOAD   = 2;      // calendar pages loaded without QSPI
 
   localparam real SLOT_NS       = 1280.0;
   localparam real UI_NS         = 2.0;
@@ -20,7 +21,9 @@ module tb_top;
 
   localparam int OP_WRITE = 1, OP_READ = 2, OP_POLL = 3, OP_DEADLINE = 4, OP_WRITE_CHECKED = 5, OP_END = 6,
                  OP_SHOW = 7, OP_WAIT_UNTIL = 8, OP_READ_ANY = 9, OP_WRITE_RETRY = 10, OP_TIMER = 11,
-                 OP_READ_REFUSED = 12, OP_COUNTER = 13;
+                 OP_READ_REFUSED = 12, OP_COUNTER = 13, OP_CAPTURE = 14, OP_READ_AFTER = 15, OP_ONCE = 16,
+                 OP_AIM = 20,
+                 OP_PRELOAD = 17;
   localparam int MODE_EXACT = 1, MODE_PRE = 2, MODE_CHOICE = 3, MODE_CHOICE_FILL = 4;
   localparam int WINDOW_UNSYNC = 1, WINDOW_LINE = 2, WINDOW_RESTART = 4, WINDOW_REACQUIRE = 8;
   localparam logic [23:0] REG_LAST_STATUS = 24'h000007;
@@ -44,6 +47,10 @@ module tb_top;
   logic [31:0] loss_words [MAX_CHECKS * 4];
   logic [7:0]  epoch_list [16];
   logic [31:0] ref_words [MAX_CHECKS * 2];
+  logic [31:0] alarm_words [MAX_CHECKS * 16 * 5];
+  logic [31:0] aim_words [MAX_CHECKS * 4];
+  logic [31:0] capture_words [MAX_CHECKS * 128];
+  logic [15:0] preload_words [1 + MAX_PRELOAD * 32768];
   bit          loaded = 1'b0;
   int          planted_cell;
 
@@ -67,8 +74,13 @@ module tb_top;
   int  loss_count;
   real latency_low;
   real latency_high;
+  bit  phase_stated;
+  real stated_phase;
   real restart_tolerance;
   int  epoch_count;
+  real board_release;
+  int  alarm_count;
+  int  aim_count;
 
   initial begin
     if (!$value$plusargs("scenario=%s", scenario_dir)) begin
@@ -88,6 +100,14 @@ module tb_top;
     $readmemh({scenario_dir, "/loss.hex"}, loss_words);
     $readmemh({scenario_dir, "/epochs.hex"}, epoch_list);
     $readmemh({scenario_dir, "/refstops.hex"}, ref_words);
+    $readmemh({scenario_dir, "/preload.hex"}, preload_words);
+    if (preload_words[0] > MAX_PRELOAD) begin
+      $display("FAIL: %0d calendar pages to load directly, the build holds %0d", preload_words[0], MAX_PRELOAD);
+      $finish;
+    end
+    $readmemh({scenario_dir, "/alarms.hex"}, alarm_words);
+    $readmemh({scenario_dir, "/aims.hex"}, aim_words);
+    $readmemh({scenario_dir, "/capture.hex"}, capture_words);
     stream_cells      = config_words[0];
     expect_count      = config_words[1];
     first_exact       = config_words[2];
@@ -107,10 +127,16 @@ module tb_top;
     loss_count        = config_words[23];
     latency_low       = $signed(config_words[24]) / 1000.0;
     latency_high      = $signed(config_words[25]) / 1000.0;
+    phase_stated      = config_words[31] != 32'hFFFF_FFFF;
+    stated_phase      = $signed(config_words[31]) / 1000.0;
     restart_tolerance = config_words[26] / 1000.0;
     epoch_count       = config_words[27];
+    board_release     = config_words[20] != 0 ? config_words[20] : 1000.0;
+    alarm_count       = config_words[28];
+    aim_count         = config_words[29];
     if (config_words[7] != SLOT_BITS || stream_cells > MAX_CELLS || expect_count > MAX_EXPECT
-        || window_count > MAX_CHECKS || quiet_count > MAX_CHECKS || loss_count > MAX_CHECKS || epoch_count > 16 || ref_outages > MAX_CHECKS) begin
+        || window_count > MAX_CHECKS || quiet_count > MAX_CHECKS || loss_count > MAX_CHECKS || epoch_count > 16 || ref_outages > MAX_CHECKS
+        || alarm_count > MAX_CHECKS * 16 || aim_count > MAX_CHECKS || config_words[30] > MAX_CHECKS * 128) begin
       $display("FAIL: scenario does not fit this build (slot bits %0d, %0d cells, %0d outputs indices)",
                config_words[7], stream_cells, expect_count);
       $finish;
@@ -168,7 +194,8 @@ module tb_top;
   end
 
   initial begin
-    #1000.0 board_rst_n = 1'b1;
+    wait (loaded);
+    #(board_release) board_rst_n = 1'b1;
   end
 
   // DEVICE
@@ -284,6 +311,18 @@ module tb_top;
                                                                           : pair_words[8 * acquiring[0] + 4] / 1000.0;
   endfunction
 
+  // earliest or latest cell arrival over all links, for any acquiring link
+  function automatic real arrival_bound(input bit latest);
+    real bound;
+    real arrival;
+    bound = latest ? -1.0e9 : 1.0e9;
+    for (int link = 0; link < 8; link++) begin
+      arrival = (pair_words[8 * link] > pair_words[8 * link + 4] ? pair_words[8 * link] : pair_words[8 * link + 4]) / 1000.0;
+      if (latest ? arrival > bound : arrival < bound) bound = arrival;
+    end
+    return bound;
+  endfunction
+
   // OUTPUT CELLS
   // Lane cells from both pairs of an output meet here and are checked as one cell.
   logic [7:0] lane_bytes [16][64];
@@ -296,6 +335,7 @@ module tb_top;
   int  cells_seen = 0;
   int  cells_exact = 0;
   int  cells_data = 0;
+  int  data_per_output [8];
   int  cells_unsync = 0;
   int  unsync_cut [8];
   int  cells_ignored = 0;
@@ -392,7 +432,7 @@ module tb_top;
 
   function automatic int unsync_entry(input logic [7:0] epoch, input int slot_field);
     for (int number = 0; number < epoch_count; number++)
-      if (epoch_list[number] == epoch && slot_field < unsync_count)
+      if (epoch_list[number] == epoch && slot_field == 0)
         return (unsync_base + number * unsync_count + slot_field) * 64;
     return -1;
   endfunction
@@ -485,9 +525,11 @@ module tb_top;
       latency[out] = measured;
       last_phase[out] = measured;
       first_synced_time[out] = start;
-      if (measured < delay_min - latency_tolerance || measured > delay_max + latency_tolerance)
-        fail($sformatf("output %0d: latency %.3f ns beyond 6 slots from any input (%.3f to %.3f)",
-                       out, measured + 6 * SLOT_NS, delay_min + 6 * SLOT_NS, delay_max + 6 * SLOT_NS));
+      if (measured < arrival_bound(1'b0) + latency_low - drift_amplitude
+          || measured > arrival_bound(1'b1) + latency_high + drift_amplitude)
+        fail($sformatf("output %0d: latency %.3f ns beyond 6 slots from any input (%.3f to %.3f)", out,
+                       measured + 6 * SLOT_NS, arrival_bound(1'b0) + latency_low - drift_amplitude + 6 * SLOT_NS,
+                       arrival_bound(1'b1) + latency_high + drift_amplitude + 6 * SLOT_NS));
     end else begin
       if (measured - last_phase[out] > 1.0 || last_phase[out] - measured > 1.0)
         $display("output %0d: phase steps by %.3f ns at index %0d, %.0f ns", out, measured - last_phase[out], index,
@@ -538,6 +580,7 @@ module tb_top;
     if (cell_bytes[4][3:0] == 4'd2 && !cell_k[4]) note_stop_event(out, start, -1);
     if (mode != MODE_PRE) cells_exact++;
     if (cell_bytes[4][3:0] == 4'd1 && !cell_k[4]) cells_data++;
+    if (cell_bytes[4][3:0] == 4'd1 && !cell_k[4] && index >= first_exact) data_per_output[out]++;
   endfunction
 
   function automatic void lane_done(input int pair);
@@ -679,6 +722,229 @@ module tb_top;
       end
     end
   end
+
+  // ALARM PINS
+  // Every edge of alarm_n, ref_alarm_n and link_alarm_n (pins 0, 1, 2) is
+  // kept and judged at the end against windows from the generator.
+  localparam int MAX_ALARM_EDGES = 64;
+  real alarm_edge_time [3][MAX_ALARM_EDGES];
+  bit  alarm_edge_level [3][MAX_ALARM_EDGES];
+  int  alarm_edges [3] = '{0, 0, 0};
+  bit  alarm_start [3];
+
+  function automatic void note_alarm(input int pin, input bit level);
+    if (alarm_edges[pin] < MAX_ALARM_EDGES) begin
+      alarm_edge_time[pin][alarm_edges[pin]] = $realtime;
+      alarm_edge_level[pin][alarm_edges[pin]] = level;
+    end
+    alarm_edges[pin]++;
+  endfunction
+
+  always @(posedge alarm_n or negedge alarm_n) note_alarm(0, alarm_n);
+  always @(posedge ref_alarm_n or negedge ref_alarm_n) note_alarm(1, ref_alarm_n);
+  always @(posedge link_alarm_n or negedge link_alarm_n) note_alarm(2, link_alarm_n);
+
+  initial begin
+    #500.0 alarm_start = '{alarm_n, ref_alarm_n, link_alarm_n};
+  end
+
+  function automatic bit alarm_level(input int pin, input real at);
+    bit level;
+    level = alarm_start[pin];
+    for (int edge_index = 0; edge_index < alarm_edges[pin] && edge_index < MAX_ALARM_EDGES; edge_index++)
+      if (alarm_edge_time[pin][edge_index] <= at) level = alarm_edge_level[pin][edge_index];
+    return level;
+  endfunction
+
+  function automatic string alarm_name(input int pin);
+    return pin == 0 ? "alarm_n" : pin == 1 ? "ref_alarm_n" : "link_alarm_n";
+  endfunction
+
+  // Kind 0 holds the level through the window, kind 1 changes to it exactly
+  // once inside the window.
+  task automatic check_alarms();
+    int  pin;
+    int  kind;
+    bit  level;
+    real first;
+    real last;
+    int  changes;
+    real when;
+    if (alarm_edges[0] > MAX_ALARM_EDGES || alarm_edges[1] > MAX_ALARM_EDGES || alarm_edges[2] > MAX_ALARM_EDGES)
+      fail("alarm pins toggled more often than the bench records", 1'b1);
+    for (int check = 0; check < alarm_count; check++) begin
+      pin   = alarm_words[5 * check];
+      kind  = alarm_words[5 * check + 1];
+      level = alarm_words[5 * check + 2][0];
+      first = alarm_words[5 * check + 3];
+      last  = alarm_words[5 * check + 4];
+      changes = 0;
+      when = -1.0;
+      for (int edge_index = 0; edge_index < alarm_edges[pin] && edge_index < MAX_ALARM_EDGES; edge_index++)
+        if (alarm_edge_time[pin][edge_index] > first && alarm_edge_time[pin][edge_index] <= last) begin
+          changes++;
+          if (when < 0.0) when = alarm_edge_time[pin][edge_index];
+        end
+      if (kind == 0) begin
+        if (changes != 0 || alarm_level(pin, first) != level)
+          fail($sformatf("alarm check %0d: %s %s from %.0f to %.0f ns, but it %s", check, alarm_name(pin),
+                         level ? "high" : "low", first, last,
+                         changes != 0 ? $sformatf("changed at %.0f ns", when) : "was at the other level"), 1'b1);
+      end else begin
+        if (alarm_level(pin, first) == level || changes != 1 || alarm_level(pin, last) != level)
+          fail($sformatf("alarm check %0d: %s to go %s once between %.0f and %.0f ns, %0d changes seen%s", check,
+                         alarm_name(pin), level ? "high" : "low", first, last, changes,
+                         when >= 0.0 ? $sformatf(", first at %.0f ns", when) : ""), 1'b1);
+        else
+          $display("alarm check %0d: %s %s at %.0f ns, %.0f ns into its window of %.0f ns", check, alarm_name(pin),
+                   level ? "released" : "asserted", when, when - first, last - first);
+      end
+    end
+    for (pin = 0; pin < 3; pin++) begin
+      string edges;
+      edges = "";
+      for (int edge_index = 0; edge_index < alarm_edges[pin] && edge_index < MAX_ALARM_EDGES; edge_index++)
+        edges = {edges, $sformatf(" %s%.0f", alarm_edge_level[pin][edge_index] ? "+" : "-",
+                                  alarm_edge_time[pin][edge_index])};
+      $display("%s edges (ns):%s", alarm_name(pin), edges);
+    end
+  endtask
+
+  // RESET RELEASE PROBES
+  // These probes only confirm that an aimed access landed in the clk_mgmt
+  // cycle it was aimed at, because the generator places it from measured
+  // delays. Domains are numbered left, right, sym, dec, mgmt.
+  localparam int MAX_RELEASES = 32;
+  real    release_time [5][MAX_RELEASES];
+  longint release_edge [5][MAX_RELEASES];
+  int     releases [5] = '{0, 0, 0, 0, 0};
+  longint mgmt_edges = 0;
+  real    access_time [4096];
+  longint access_edge [4096];
+  int     accesses = 0;
+  real    select_time [4096];
+  longint select_edge [4096];
+  int     selects = 0;
+
+  function automatic void note_release(input int domain);
+    if (releases[domain] < MAX_RELEASES) begin
+      release_time[domain][releases[domain]] = $realtime;
+      release_edge[domain][releases[domain]] = mgmt_edges;
+    end
+    releases[domain]++;
+  endfunction
+
+  always @(posedge dut.rst_link_n[1]) note_release(0);
+  always @(posedge dut.rst_link_n[0]) note_release(1);
+  always @(posedge dut.rst_sym_n) note_release(2);
+  always @(posedge dut.rst_dec_n) note_release(3);
+  always @(posedge dut.rst_mgmt_n) note_release(4);
+
+  always @(posedge mgmt_clk) begin
+    mgmt_edges++;
+    if (dut.management.bus_req && accesses < 4096) begin
+      access_time[accesses] = $realtime;
+      access_edge[accesses] = mgmt_edges;
+      accesses++;
+    end
+  end
+
+  // The pins show nothing of a restart before the domains leave reset, so an
+  // aimed access is started from the edge at which the reset controller
+  // begins its lock hold.
+  real hold_start = -1.0;
+  int  hold_starts = 0;
+  bit  fault_last = 1'b1;
+
+  always @(posedge mgmt_clk) begin
+    if (fault_last && !dut.management.u_reset_ctrl.fault) begin
+      hold_start = $realtime;
+      hold_starts++;
+    end
+    fault_last = dut.management.u_reset_ctrl.fault;
+  end
+
+  always @(negedge qspi_cs_n)
+    if (selects < 4096) begin
+      select_time[selects] = $realtime;
+      select_edge[selects] = mgmt_edges + 1;
+      selects++;
+    end
+
+  // Cycle 1 is the first clk_mgmt edge after the release. For the management
+  // reset the first edge that sees CS_N low counts, for the others the edge
+  // that takes the register bus request.
+  task automatic check_aims();
+    int     domain;
+    int     found;
+    int     cycle;
+    real    earliest;
+    for (int aim = 0; aim < aim_count; aim++) begin
+      domain   = aim_words[4 * aim];
+      earliest = aim_words[4 * aim + 1];
+      found = -1;
+      for (int number = 0; number < releases[domain] && number < MAX_RELEASES; number++)
+        if (found < 0 && release_time[domain][number] >= earliest) found = number;
+      if (found < 0) begin
+        fail($sformatf("aim %0d: domain %0d never released after %.0f ns", aim, domain, earliest), 1'b1);
+        continue;
+      end
+      cycle = -1000;
+      if (domain == 4) begin
+        for (int number = selects - 1; number >= 0; number--)
+          if (select_time[number] >= release_time[domain][found] - 2000.0)
+            cycle = int'(select_edge[number] - release_edge[domain][found]);
+      end else begin
+        for (int number = accesses - 1; number >= 0; number--)
+          if (access_time[number] >= release_time[domain][found] - 2000.0)
+            cycle = int'(access_edge[number] - release_edge[domain][found]);
+      end
+      if (cycle < int'(aim_words[4 * aim + 2]) || cycle > int'(aim_words[4 * aim + 3]))
+        fail($sformatf("aim %0d: domain %0d released at %.0f ns, access in cycle %0d, aimed at cycles %0d to %0d", aim,
+                       domain, release_time[domain][found], cycle, aim_words[4 * aim + 2], aim_words[4 * aim + 3]), 1'b1);
+      else
+        $display("aim %0d: domain %0d released at %.0f ns, access in clk_mgmt cycle %0d after it", aim, domain,
+                 release_time[domain][found], cycle);
+    end
+    for (domain = 0; domain < 5; domain++)
+      for (int number = 0; number < releases[domain] && number < MAX_RELEASES; number++)
+        $display("release: domain %0d at %.3f ns, clk_mgmt edge %0d", domain, release_time[domain][number],
+                 release_edge[domain][number]);
+  endtask
+
+  // CALENDAR PRELOAD
+  // A full page over QSPI takes 189 ms, so a long scenario can have most
+  // entries written straight into the shadow RAMs, parity included.
+  event        preload_start;
+  int          preload_page;
+  int          preload_block;
+
+  for (genvar page = 0; page < 2; page++) begin : g_preload
+    for (genvar out = 0; out < 8; out++) begin : g_output
+      for (genvar block = 0; block < 4; block++) begin : g_block
+        always @(preload_start)
+          if (preload_page == page)
+            for (int word = 0; word < 1024; word++) begin
+              logic [15:0] entry;
+              entry = preload_words[1 + preload_block * 32768 + (block * 1024 + word) * 8 + out];
+              dut.core.u_calendar.g_page[page].g_output[out].g_block[block].u_ram.g_behavioural.mem[word] =
+                {^entry[15:8], ^entry[7:0], entry};
+            end
+      end
+    end
+  end
+
+  // PROGRESS
+  initial
+    if ($test$plusargs("progress")) begin
+      wait (loaded);
+      forever begin
+        #(1000000.0);
+        $display("progress: %.0f us, %0d cells checked exactly, %0d failures", $realtime / 1000.0, cells_exact,
+                 failures);
+        $fflush;
+      end
+    end
 
   // QSPI HOST
   task automatic clock_out(input logic [3:0] nibble);
@@ -853,9 +1119,75 @@ module tb_top;
           else
             $display("host: counter %06x reads %0d, model gives %0d to %0d", address, read_data, data, mask);
         end
+        // capture host procedure: count, word 63 of the entry, the chosen words, count again
+        OP_CAPTURE: begin
+          logic [15:0] count;
+          logic [15:0] sequence_number;
+          logic [23:0] entry_base;
+          int          block;
+          int          words;
+          block = mask * 128;
+          words = capture_words[block];
+          register_read(24'h410000 | (address[2:0] << 10), read_data, status);
+          count = read_data[15:0];
+          if (status[0] || read_data != data)
+            fail($sformatf("host: capture count of link %0d reads %08x status %02x, model gives %0d", address[2:0],
+                           read_data, status, data), 1'b1);
+          sequence_number = count - 16'(argument);
+          entry_base = 24'h400000 | (address[2:0] << 10) | (sequence_number[3:0] << 6);
+          for (int pair = 0; pair < words; pair++) begin
+            register_read(entry_base | capture_words[block + 1 + 2 * pair][5:0], read_data, status);
+            if (status[0] || read_data != capture_words[block + 2 + 2 * pair])
+              fail($sformatf("host: capture %0d of link %0d word %0d reads %08x status %02x, model gives %08x",
+                             sequence_number, address[2:0], capture_words[block + 1 + 2 * pair], read_data, status,
+                             capture_words[block + 2 + 2 * pair]), 1'b1);
+          end
+          register_read(24'h410000 | (address[2:0] << 10), read_data, status);
+          if (status[0] || read_data[15:0] - sequence_number > 16)
+            fail($sformatf("host: capture count of link %0d moved to %0d while capture %0d was read", address[2:0],
+                           read_data[15:0], sequence_number), 1'b1);
+          $display("host: %.0f ns capture %0d of link %0d, %0d words read, count %0d", $realtime, sequence_number,
+                   address[2:0], words, count);
+        end
+        // the value, or a refusal with the error value and the in-reset flag
+        OP_READ_AFTER: begin
+          register_read(address, read_data, status);
+          if (status[0] ? (read_data != ERROR_VALUE || !status[1]) : (read_data & mask) != (data & mask))
+            fail($sformatf("host: read %06x gave %08x status %02x, expected %08x under %08x or a refusal in reset",
+                           address, read_data, status, data, mask), 1'b1);
+          $display("host: %.0f ns %06x reads %08x status %02x", $realtime, address, read_data, status);
+        end
+        OP_AIM: begin
+          int seen;
+          seen = hold_starts;
+          fork
+            wait (hold_starts > seen);
+            #(200000.0);
+          join_any
+          disable fork;
+          if (hold_starts == seen) fail("host: no lock hold began for an aimed access", 1'b1);
+          else begin
+            $display("host: %.0f ns lock hold began, access aimed %0d ns later", hold_start, data);
+            #(hold_start + data - $realtime);
+          end
+        end
+        // one transfer, no retry: ignored (not ready) or the value
+        OP_ONCE: begin
+          transfer(8'h0B, address, 32'h0, read_data, status);
+          if (status[7] ? (status[0] || (read_data & mask) != (data & mask)) : argument != 0)
+            fail($sformatf("host: single read of %06x gave %08x status %02x, expected %s%08x under %08x", address,
+                           read_data, status, argument != 0 ? "" : "no answer or ", data, mask), 1'b1);
+          $display("host: %.0f ns single read of %06x gave %08x status %02x", $realtime, address, read_data, status);
+        end
         OP_SHOW: begin
           register_read(address, read_data, status);
           $display("host: %06x reads %08x status %02x", address, read_data, status);
+        end
+        OP_PRELOAD: begin
+          preload_page = address[0];
+          preload_block = argument;
+          -> preload_start;
+          $display("host: %.0f ns page %0d loaded directly from block %0d", $realtime, address[0], argument);
         end
         OP_END: host_done = 1'b1;
         default: fail($sformatf("host: unknown operation %0d", operation));
@@ -889,6 +1221,10 @@ module tb_top;
           if (missing <= 8) fail($sformatf("output %0d index %0d: no cell", out, index));
         end
     if (missing > 8) fail($sformatf("%0d expected cells never arrived", missing));
+    for (int out = 0; out < 8; out++)
+      $display("output %0d: %0d data cells in output indices %0d to %0d, %.2f MB/s", out, data_per_output[out],
+               first_exact, check_last, data_per_output[out] * 100.0 / (check_last - first_exact + 1));
+    $display("exact cells missing: %0d", missing);
     if (!host_done) fail("host program did not finish", 1'b1);
 
     // Latency exactness: from the acquiring link's cell arrival to each
@@ -904,6 +1240,11 @@ module tb_top;
         if (!synced[out] || pin_latency < latency_low - drift_amplitude || pin_latency > latency_high + drift_amplitude)
           fail($sformatf("output %0d: latency %.3f ns from the acquiring link, %.3f to %.3f ns allowed", out,
                          pin_latency + 6 * SLOT_NS, latency_low + 6 * SLOT_NS, latency_high + 6 * SLOT_NS), 1'b1);
+        // The timer moves only in whole clk_sym cycles, so a phase more than
+        // half a cycle from the stated one means that aimed events missed.
+        if (synced[out] && phase_stated && (pin_latency - stated_phase > 5.0 || stated_phase - pin_latency > 5.0))
+          fail($sformatf("output %0d: latency %.3f ns, events were placed for %.3f ns", out, pin_latency + 6 * SLOT_NS,
+                         stated_phase + 6 * SLOT_NS), 1'b1);
       end
     end
 
@@ -929,6 +1270,9 @@ module tb_top;
                            : $sformatf("began at symbol %0d", stop_symbol[check][out]),
                            loss_words[4 * check + 3][7:0], loss_words[4 * check + 3][15:8]), 1'b1);
         end
+
+    check_alarms();
+    check_aims();
 
     $display("cells %0d, exactly checked %0d (data %0d), unsynchronized idle %0d, after the window %0d",
              cells_seen, cells_exact, cells_data, cells_unsync, cells_ignored);

@@ -65,6 +65,7 @@ $RUN +break_ring > "$OUT/link_break_ring.log" 2>&1 &
 first=$!
 $RUN +break_bound > "$OUT/link_break_bound.log" 2>&1
 wait $first
+$RUN +break_line > "$OUT/link_break_line.log" 2>&1
 
 # SECOND SIMULATOR
 # Verilator runs the same testbench over a spread of clk_sym phases and
@@ -89,5 +90,6 @@ done
 check "$OUT/link_break_expect.log" FAIL "word 9 lane 1"
 check "$OUT/link_break_ring.log" FAIL "ring read"
 check "$OUT/link_break_bound.log" FAIL "in-bound errors dropped the link"
+check "$OUT/link_break_line.log" FAIL "delay line"
 
 exit $status

@@ -21,6 +21,7 @@ module tb_link_rx;
   bit  break_ring;      // test switch: slip the read pointer once
   bit  break_expect;    // test switch: expect a wrong byte
   bit  break_bound;     // test switch: 35 violations in the in-bound run
+  bit  break_line;      // test switch: expect one tap more in the delay line check
 
   // CLOCKS AND RESETS
   logic clk_edge = 1'b0;
@@ -352,6 +353,43 @@ module tb_link_rx;
     end
   end
 
+  // DELAY LINE CHECK
+  // Every edge out of a DELAYF must be an input edge moved by exactly the
+  // tap delay in force when it arrived, at every tap of the sweep. An edge
+  // overtaken after the tap went down leaves no change, so older entries
+  // that have come due are dropped without a match.
+  int line_edges  = 0;
+  int line_faults = 0;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : line_check
+    real  due   [$];
+    logic level [$];
+
+    always @(rx_pad[lane]) begin
+      due.push_back($realtime + (dut.pairs[lane].delay.tap + break_line) * dut.pairs[lane].delay.TAP_PS / 1000.0);
+      level.push_back(rx_pad[lane]);
+    end
+
+    always @(dut.pairs[lane].delay.Z) begin
+      bit matched;
+      matched = 0;
+      while (due.size() > 0 && !matched && due[0] < $realtime + 0.0005) begin
+        matched = due[0] > $realtime - 0.0005 && level[0] === dut.pairs[lane].delay.Z;
+        void'(due.pop_front());
+        void'(level.pop_front());
+      end
+      if ($realtime > 100.0) begin
+        line_edges++;
+        if (!matched) begin
+          line_faults++;
+          if (line_faults <= 5)
+            fail($sformatf("delay line %0d output edge at tap %0d matches no input edge", lane,
+                           dut.pairs[lane].delay.tap));
+        end
+      end
+    end
+  end
+
   // SEQUENCE HELPERS
   task automatic wait_framed(input string what);
     real begin_time;
@@ -391,11 +429,13 @@ module tb_link_rx;
 
   task automatic finish_run();
     if (ring_reads == 0) fail("no ring reads seen");
+    if (line_edges == 0) fail("no delay line edges seen");
     if (write_epoch != resets_applied + 1 || read_epoch != write_epoch)
       fail($sformatf("%0d resets gave %0d write and %0d read starts of the ring", resets_applied,
                      write_epoch, read_epoch));
     $display("cells checked %0d, losses %0d, framing drops %0d, ring starts %0d, ring reads %0d at age %0.2f to %0.2f ns",
              cells_checked, loss_count, framed_drops, write_epoch, ring_reads, age_min, age_max);
+    $display("delay line edges %0d, %0d of them not moved by the tap delay", line_edges, line_faults);
     if (errors == 0) $display("RESULT: PASS tb_link_rx");
     else             $display("RESULT: FAIL tb_link_rx, %0d errors", errors);
     $finish;
@@ -436,6 +476,7 @@ module tb_link_rx;
     break_ring   = $test$plusargs("break_ring");
     break_expect = $test$plusargs("break_expect");
     break_bound  = $test$plusargs("break_bound");
+    break_line   = $test$plusargs("break_line");
     $display("settings: edge phase %0.3f, sym phase %0.3f, delays %0.3f %0.3f, skew %0d, jitter %0.3f, drift %0.3f over %0.0f us",
              edge_phase, sym_phase, pad_delay[0], pad_delay[1], skew, jitter, drift, drift_period / 1000.0);
 
@@ -474,7 +515,7 @@ module tb_link_rx;
       release dut.logic_rx.gearbox.read_pointer;
       wait_cells(4);
     end
-    if (break_ring || break_expect) finish_run();
+    if (break_ring || break_expect || break_line) finish_run();
 
     // IN-BOUND ERRORS
     // An 8-symbol burst over a cell end, comma and cell start on lane 0,
