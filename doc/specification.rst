@@ -306,10 +306,18 @@ read of each cell must start after its last word is in the buffer.
 
 We measured R + F + T = 521 cycles in the top-level testbench, counting F
 up to the clk_sym cycle in which the core sees the cell's event, as the
-core counts D. The decoder alone contributes 224 cycles of latency and 124
-of read-out. D = 247 cycles then gives exactly 7,680 ns from the acquiring
-link's pins to the output pins (scenario ``latency``), and the core
-accepts D from 224 to 511. A link 1.5 slots ahead of the acquiring link
+core counts D, and chose D = 247 cycles. The decoder alone contributes 224
+cycles of latency and 124 of read-out, and the core accepts D from 224 to
+511. That measurement was made with a DELAYF simulation model that lost
+edges above about tap 56, so the receivers trained to low taps. With the
+corrected model the receivers train near the centre of the eye (taps 72 and
+80 on the acquiring link of scenario ``latency``), the cell event reaches
+the core one clk_dec cycle later, and the output leaves 7,698.9 ns after the
+acquiring link's input. Every input-output pair still has the same latency
+of 6 whole slots, and the sub-slot phase of 10 to 21 ns that the CI set
+shows depends on the trained taps. D = 245 would bring the phase back to
+about zero. The release keeps D = 247, because the corrected model arrived
+after the closure runs of this netlist had started. A link 1.5 slots ahead of the acquiring link
 holds its cell for D + 192 = 439 cycles, so at most 5 of the 16 ring
 entries are in use.
 
