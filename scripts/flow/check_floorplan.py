@@ -12,13 +12,16 @@ MAX_DISTANCE = 16
 MAX_SHARE = 0.005
 
 
-def check(plan, dump):
+def check(plan, dump, assignment=None):
     rules = [(re.compile(pattern), region) for pattern, region in plan["rules"]]
     regions = plan["regions"]
     counts = {region: 0 for region in regions}
     outside = []
     for name, kind, x, y in dump["cells"]:
-        region = next((region for pattern, region in rules if pattern.match(name)), None)
+        if assignment is not None:
+            region = assignment.get(name)
+        else:
+            region = next((region for pattern, region in rules if pattern.match(name)), None)
         if region is None:
             continue
         x0, y0, x1, y1 = regions[region]
@@ -46,6 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placement dump against the floorplan regions.")
     parser.add_argument("--plan", default="constraints/floorplan.json")
     parser.add_argument("dump", nargs="?")
+    parser.add_argument("--assignment", help="cell regions as the pre-place hook chose them")
     parser.add_argument("--selftest", action="store_true",
                         help="run on tests/cases/floorplan_outside.json, which must fail on exactly one cell")
     args = parser.parse_args()
@@ -58,7 +62,8 @@ def main():
     try:
         plan = json.load(open(args.plan))
         dump = json.load(open(args.dump))
-        counts, outside = check(plan, dump)
+        assignment = json.load(open(args.assignment)) if args.assignment else None
+        counts, outside = check(plan, dump, assignment)
     except (OSError, ValueError, KeyError, TypeError) as error:
         sys.exit(f"FAIL: cannot check the floorplan: {error}")
 

@@ -1,11 +1,19 @@
+import collections
 import json
 import os
 import re
 
-# The regions and the name rules are in constraints/floorplan.json, which
-# the placement check reads too. The first matching rule wins.
+# The regions and the name rules are in constraints/floorplan.json. Flip-flops
+# and block RAMs keep the names of their registers and memories, so the rules
+# place them. A LUT is named after one of the nets around it, which after
+# flattening can belong to another link, so a LUT goes with the majority of
+# the flip-flops and RAMs it drives or is driven by, and with its own name
+# only when it touches none.
 plan = json.load(open(os.environ["FLOORPLAN"]))
 rules = [(re.compile(pattern), region) for pattern, region in plan["rules"]]
+NAMED_TYPES = {"TRELLIS_FF", "DP16KD"}
+VOTING_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW"}
+MAX_FANOUT = 64
 
 
 # The iterators of this binding have no __iter__ of their own.
@@ -19,22 +27,95 @@ def listed(container):
             return result
 
 
+def by_name(name):
+    return next((region for pattern, region in rules if pattern.match(name)), None)
+
+
+def neighbours(cell):
+    """Cells on the nets of a cell, skipping clock, reset and enable trees."""
+    found = []
+    for _, port in listed(cell.ports):
+        net = port.net
+        if net is None:
+            continue
+        users = listed(net.users)
+        if len(users) > MAX_FANOUT:
+            continue
+        if net.driver.cell is not None:
+            found.append(net.driver.cell)
+        found.extend(user.cell for user in users if user.cell is not None)
+    return found
+
+
 for region, (x0, y0, x1, y1) in plan["regions"].items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-counts = {region: 0 for region in plan["regions"]}
-counts["free"] = 0
-counts["fixed"] = 0
-for name, cell in listed(ctx.cells):
-    name = str(name)
-    if cell.bel is not None:
-        counts["fixed"] += 1
-        continue
-    region = next((region for pattern, region in rules if pattern.match(name)), None)
-    if region is None:
-        counts["free"] += 1
-        continue
-    ctx.constrainCellToRegion(name, region)
-    counts[region] += 1
+cells = [(str(name), cell) for name, cell in listed(ctx.cells)]
+assigned = {}
+for name, cell in cells:
+    if cell.bel is None and str(cell.type) not in VOTING_TYPES:
+        assigned[name] = by_name(name)
 
-print("floorplan: " + ", ".join(f"{key} {value}" for key, value in counts.items()))
+# LUTS BY THEIR REGISTERS
+moved = 0
+for name, cell in cells:
+    if cell.bel is not None or str(cell.type) not in VOTING_TYPES:
+        continue
+    votes = collections.Counter(assigned.get(str(other.name)) for other in neighbours(cell)
+                                if str(other.type) in NAMED_TYPES)
+    votes.pop(None, None)
+    own = by_name(name)
+    if votes:
+        best = max(votes.values())
+        region = own if votes.get(own) == best else sorted(r for r, n in votes.items() if n == best)[0]
+        moved += region != own
+    else:
+        region = own
+    assigned[name] = region
+
+# CHAINS AND RAMS
+# Carry chains and distributed RAMs are placed as one cluster, so all their
+# cells take the region that most of them chose.
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+def join(first, second):
+    parent[root(first)] = root(second)
+
+
+for name, cell in cells:
+    for port_name, port in listed(cell.ports):
+        if str(port_name) == "FCO" and port.net is not None:
+            for user in listed(port.net.users):
+                if user.cell is not None:
+                    join(str(user.cell.name), name)
+    match = re.match(r"(.*)\$(DPRAM_COMB|RAMW)", name)
+    if match:
+        join(name, match.group(1) + "$RAM")
+
+groups = collections.defaultdict(list)
+for name in list(assigned):
+    if root(name) != name or name in parent.values():
+        groups[root(name)].append(name)
+for members in groups.values():
+    votes = collections.Counter(assigned[member] for member in members if assigned.get(member))
+    if votes:
+        region = votes.most_common(1)[0][0]
+        for member in members:
+            assigned[member] = region
+
+counts = collections.Counter(region or "free" for region in assigned.values())
+for name, region in assigned.items():
+    if region is not None:
+        ctx.constrainCellToRegion(name, region)
+
+print("floorplan: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items()))
+      + f", {moved} LUTs placed with their registers against their names")
+with open(os.environ["FLOORPLAN_ASSIGNMENT"], "w") as handle:
+    json.dump({name: region for name, region in assigned.items() if region is not None}, handle)

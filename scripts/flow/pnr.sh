@@ -13,8 +13,8 @@ python3 scripts/gen_lpf.py --check
 # seconds is stopped and reported as unrouted.
 date +%s > "$OUT/start"
 status=0
-FLOORPLAN=constraints/floorplan.json IO_DUMP=$OUT/io_dump.json PLACEMENT_DUMP=$OUT/placement.json \
-  CROSSING_DUMP=$OUT/crossing_dump.json \
+FLOORPLAN=constraints/floorplan.json FLOORPLAN_ASSIGNMENT=$OUT/floorplan_assignment.json \
+  IO_DUMP=$OUT/io_dump.json PLACEMENT_DUMP=$OUT/placement.json CROSSING_DUMP=$OUT/crossing_dump.json \
   timeout "${PNR_TIMEOUT:-9000}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/flow/fabric_top.json --lpf constraints/fabric_top.lpf \
   --placer static --router "${ROUTER:-router1}" --seed "$SEED" \
@@ -28,5 +28,6 @@ date +%s > "$OUT/end"
 python3 scripts/flow/report.py "$OUT/report.json"
 python3 scripts/flow/check_io.py --lpf constraints/fabric_top.lpf --dump "$OUT/io_dump.json" \
   --report "$OUT/report.json" --log "$OUT/pnr.log" --config "$OUT/fabric_top.config"
-python3 scripts/flow/check_floorplan.py --plan constraints/floorplan.json "$OUT/placement.json"
+python3 scripts/flow/check_floorplan.py --plan constraints/floorplan.json \
+  --assignment "$OUT/floorplan_assignment.json" "$OUT/placement.json"
 python3 scripts/flow/placement_png.py "$OUT/placement.json" "$OUT/placement.png"
