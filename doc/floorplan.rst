@@ -46,8 +46,16 @@ Regions
        control, host port) and of ``management`` (QSPI, registers, reset
        control, shared statistics logic)
 
-The clock primitives, the PLLs and the few cells that synthesis names after
-top-level nets are left free. The centre band overlaps both halves by 28
+Flip-flops and block RAMs take their region from their names, which are
+those of their registers and memories. A LUT is named by synthesis after one
+of its nets, and after flattening that net can belong to another link, so a
+LUT takes the region that most of the flip-flops and block RAMs on its nets
+have (nets with more than 64 loads, such as clock enables and resets, are
+skipped). A LUT that touches none of them keeps the region of its name. The
+cells of one carry chain or one distributed RAM are placed as a cluster, so
+they all take the region that most of them chose. The clock primitives, the
+PLLs and the cells that synthesis names after top-level nets are left free.
+The hook writes its assignment, and the placement check reads it. The centre band overlaps both halves by 28
 columns, so the crossbar can sit next to the deskew RAM read ports of either
 side and the halves keep the use of the columns that the core leaves empty.
 
@@ -110,8 +118,9 @@ cell against its region in the placement dump. The static placer legalises
 cells close to their analytic position, and a few cells end up just outside
 their region, where the annealing refinement does not move them back. In a
 trial placement of the netlist of full-size run 1, 144 of 80,435 constrained
-cells were outside, at most 14 tiles away. Most of them were statistics
-logic that synthesis shares between links and names after one of them. The
+cells were outside, at most 14 tiles away, with every LUT still assigned by
+its name. Most of them were statistics logic that synthesis shares between
+links and names after one of them. The
 check therefore fails if any cell lies more than 16 tiles outside its region
 or if more than 0.5 % of the cells lie outside at all. The heap placer does
 not place this design with the regions applied: it gives up on a carry chain
