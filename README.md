@@ -19,6 +19,7 @@ a host.
 | doc/units.rst | ports between the units |
 | doc/design_review.rst | review findings with their fixes and the tests that cover them |
 | doc/crossings.rst | clock crossings and I/O budgets |
+| doc/clocks_resets.rst | clock sources and resources, resets and their order |
 | doc/floorplan.rst | placement regions, their sizing and the placement check |
 | runs/ | run records of the runs that decided something |
 
@@ -42,8 +43,14 @@ Outside CI:
 | `make model` | both Murphi models with rumur (from apt), then their six planted faults |
 | `make full` | whole-design synthesis, nextpnr on four seeds side by side, ecppack, report checks |
 | `tb/top/run_release.sh` | the top-level scenarios that are too long for CI |
+| `tb/top/run_full.sh` | full-length runs: 4,096-slot calendar, full training and lock wait, two wraps of full traffic |
+| `make netlist` | the clean scenario on the netlist of the CI synthesis flow |
+| `scripts/release.sh` | every release item in turn, with its log, status and wall time in build/release |
+| `make coverage` | line coverage of the RTL over the top-level scenarios and the Verilator unit testbenches |
+| `scripts/ooc/units.sh` | each unit placed and routed alone on three seeds, every clock checked against a target a third above its rate |
 | `python3 scripts/flow/crossings.py build/flow/seed<N>/report.json --dump build/flow/seed<N>/crossing_dump.json` | routed crossing delays, path by path, against their bounds |
 | `python3 scripts/flow/check_hold.py build/flow/seed<N>/pnr.log` | nextpnr's hold result of a routed run |
+| `python3 scripts/flow/io_budget.py build/flow/seed<N>` | QSPI and reference budgets with the routed pin figures |
 
 ## Status
 
@@ -100,8 +107,7 @@ Each item below is open.
 8. Receiver (about 1,400 LUT equivalents a link against 1,100) and decoder
    (2,696 against 2,600) are above the estimates, the transmitter below.
    The estimates are not targets and nothing was padded or cut.
-9. Release items not yet run: line coverage of the testbench, the smoke
-   test on the synthesized netlist, a four-state Icarus run of the whole
+9. Release items not yet run: the smoke test on the synthesized netlist, a four-state Icarus run of the whole
    chip after reset (only the management block has one), and full-length
    Verilator runs at the full 4,096-slot calendar.
 10. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F
