@@ -932,8 +932,20 @@ written with ``--detailed-timing-report``, as ``scripts/flow/pnr.sh`` now
 asks for, gives the QSPI pins one by one. A report without it holds only the
 worst path of each clock pair, and the script then takes that path as a
 bound for every pin of the pair. The bound is the board reset on the input
-side and an alarm output on the output side, so it is pessimistic for the
-QSPI pins.
+side and the slowest clk_mgmt output on the output side (an alarm pad or the
+control of a clock primitive), so it is pessimistic for the QSPI pins.
+
+Note that the per-net delay that nextpnr writes for an endpoint is its
+arrival time from the launching clock edge, not the route alone. At the
+worst endpoint of a clock pair it equals the pair's worst path less the
+setup time. An input pin figure is therefore the route from the pad, and an
+output figure already holds the clock to output of the launching flop and
+every LUT and route in front of the pad, including the inverter in front of
+each T input. The report lists only nets that drive a timing endpoint, so
+the net into that inverter does not appear. The launching clock is taken
+from the event of the net that drives the pad input instead, and a pad input
+whose net is launched by another clock, or that is reached from more than
+one clock, counts as a missing figure.
 
 .. list-table:: Routed figures of the I/O budgets
    :header-rows: 1
@@ -962,10 +974,11 @@ QSPI pins.
      - route of the ``ref_clk`` pad net to the right PLL's CLKI in the pin dump
      - same
 
-The figures quoted below come from the flow's seed 1 run
-(``build/flow/seed1/report.json`` and ``io_dump.json``). This is an older
-run of an earlier RTL snapshot, routed without per-net timing and before the
-reference monitor had its own DCCA. The next full-size run replaces them.
+The figures quoted below come from full-size run 3, seed 1, of commit
+451f8e1 (``report.json`` and ``io_dump.json`` of that run), which was routed
+with per-net timing and the pin dump. nextpnr ended that run with status 1
+because clk_sym reached 99.69 MHz against its 100 MHz constraint. That miss
+is outside these budgets, and the report and both dumps were written.
 
 Register port
 ~~~~~~~~~~~~~
@@ -983,45 +996,47 @@ rests on them. The assumed buffers are 1.0 ns in and 2.0 ns out, the board
 delay 1 ns each way, the host setup 10 ns and the skew between SCLK and IO
 at the pins 2 ns.
 
-.. list-table:: QSPI budget with the older run's figures, ns
+.. list-table:: QSPI budget of full-size run 3, seed 1, ns
    :header-rows: 1
 
    * - Line
      - Allowed
      - Used
      - Margin
-   * - Pad to first flop (1.0 assumed + 5.706 routed)
+   * - Pad to first flop (1.0 assumed + 2.511 routed, ``qspi_io[2]``)
      - 3
-     - 6.706
-     - −3.706
-   * - Read flop to pad (4.461 routed + 2.0 assumed)
+     - 3.511
+     - −0.511, missed
+   * - Read flop to pad (3.211 routed, ``qspi_io[0]``, + 2.0 assumed)
      - 6
-     - 6.461
-     - −0.461
+     - 5.211
+     - 0.789
    * - IO valid after falling SCLK at the device pin
      - 130
-     - 133.167
-     - −3.167
+     - 128.722
+     - 1.278
    * - SCLK low phase at 3 MHz and 45 % duty cycle
      - 150
-     - 145.167
-     - 4.833
+     - 140.722
+     - 9.278
    * - IO hold after rising SCLK
      - 45
-     - 48.706
-     - −3.706
+     - 45.511
+     - −0.511, missed
    * - IO setup before rising SCLK
      - 10
-     - 7.706
-     - 2.294
+     - 2.493
+     - 7.507
 
-The older run therefore confirms the 3 MHz rating but not the pin table.
-Its two figures are the board reset into the clk_mgmt reset synchronizer and
-``link_alarm_n``, not QSPI paths. The per-pin route delays of our own run
-(Results below) put the QSPI pins at 1.90 to 2.43 ns in and 3.81 to 4.02 ns
-out with the assumed buffers, inside both allocations. The pin table stays as
-published until a run with per-net timing confirms it, and the two pin
-bounds of the routed check must follow the allocations if they change.
+Run 3 misses the 3 ns pad to first flop allocation by 0.511 ns, and with it
+the 45 ns hold of the pin table. Both stay listed as misses. The input routes
+are 1.481 to 2.511 ns, so with the assumed buffer ``qspi_io[2]`` (3.511 ns)
+and ``qspi_sclk`` (3.018 ns) are over the allocation and the other four pins
+are inside it. The outputs arrive 2.883 to 3.211 ns after the clk_mgmt edge,
+enable inverter included, which leaves 0.789 ns of the 6 ns allocation. The
+130 ns valid figure and the 3 MHz rating hold. The pin table stays as
+published, but its hold figure is not met by this run. The two pin bounds of
+the routed check must follow the allocations if they change.
 
 Reference input
 ~~~~~~~~~~~~~~~
@@ -1036,7 +1051,7 @@ in all. The hold flop then clears the link reset synchronizers
 asynchronously, and their output resets the ODDRX2F, which is asynchronous
 too.
 
-.. list-table:: Reference budget with the older run's figures, ns
+.. list-table:: Reference budget of full-size run 3, seed 1, ns
    :header-rows: 1
 
    * - Line
@@ -1045,37 +1060,37 @@ too.
      - Margin
    * - Divider in ref_clk (routed)
      - 10
-     - 1.481
-     - 8.519
+     - 1.538
+     - 8.462
    * - Divided bit into the clk_mgmt synchronizer (routed)
      - 40
-     - 1.007
-     - 38.993
-   * - Last reference edge to quiet outputs (480 fixed, 1.827 and 6.428
+     - 0.923
+     - 39.077
+   * - Last reference edge to quiet outputs (480 fixed, 1.598 and 6.083
        routed, 2.0 assumed for the ODDRX2F reset to the pad)
      - 500
-     - 490.255
-     - 9.745
+     - 489.681
+     - 10.319
 
 The pin dump of the same run shows the reference reaching X125/Y4/EHXPLL_UR
-on the dedicated path (JPADDIA_PIO, JREFCLK1_3, REFCLK1, PLLREFCS). The pad
-net must keep fewer than five clock loads, as the pin plan explains. The PLL
-lock outputs are synchronized like the divided reference and take no part in
-the 0.5 µs.
+on the dedicated path (JPADDIA_PIO, JREFCLK0_3, REFCLK0, CLK0_PLLREFCS,
+PLLCSOUT_PLLREFCS, CLKI_PLL). The pad net must keep fewer than five clock
+loads, as the pin plan explains. The PLL lock outputs are synchronized like
+the divided reference and take no part in the 0.5 µs.
 
 Alarms and board reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``alarm_n``, ``ref_alarm_n`` and ``link_alarm_n`` come straight from
 clk_mgmt flops, so they never glitch. They change at most once per clk_mgmt
-cycle and carry no timing requirement beyond that, and the older run's worst
-path to an alarm pad is 4.461 ns, well inside the 40 ns period.
-``board_rst_n`` asserts every reset of the element asynchronously and is
-released through a two-flop synchronizer in each clock, so its release needs
-no setup to any clock. Its worst routed path in the older run is 5.706 ns
-into the clk_mgmt synchronizer, which only delays the assertion. The board
-must keep it clean, because any low pulse that reaches the flops resets the
-whole element.
+cycle and carry no timing requirement beyond that. In run 3 they reach their
+pads 3.440 to 3.588 ns after the clk_mgmt edge, well inside the 40 ns
+period. ``board_rst_n`` asserts every reset of the element asynchronously
+and is released through a two-flop synchronizer in each clock, so its
+release needs no setup to any clock. Its worst routed path in run 3 is
+3.860 ns into the clk_mgmt synchronizer, which only delays the assertion. The
+board must keep it clean, because any low pulse that reaches the flops
+resets the whole element.
 
 Budget script
 ~~~~~~~~~~~~~
@@ -1083,18 +1098,21 @@ Budget script
 ``scripts/flow/io_budget.py`` prints every line of the QSPI and reference
 budgets with its routed and assumed terms. It fails when a figure is
 missing, for example a QSPI pin without a route in a report with per-net
-timing, a clock pair without a worst path or a pad missing from the dump,
-when the reference does not reach the PLL on its dedicated input and when any
-margin is negative. ::
+timing, a ``qspi_io`` I or T input not launched by clk_mgmt, a clock pair
+without a worst path or a pad missing from the dump, when the reference does
+not reach the PLL on its dedicated input and when any margin is negative. ::
 
    python3 scripts/flow/io_budget.py build/flow/seed<N>
    python3 scripts/flow/io_budget.py --selftest
 
-The self-test builds a report with every pin well inside its allocation,
-which must pass, and the same report with a slow SCLK route, which must fail.
+The self-test builds a report with every pin well inside its allocation and
+an inverter in front of each T input, which must pass. The same report must
+fail with a slow SCLK route, and must fail as missing when one enable is
+launched without a clock.
 ``tests/cases/io_budget_missing_pin.json`` is that report without the route
-of ``qspi_io[2]`` and must fail as missing. On the older run the script fails
-on the four QSPI lines above, for the reason given there.
+of ``qspi_io[2]`` and must fail as missing. On full-size run 3, seed 1, the
+script fails on the pad to first flop and hold lines, as given under Register
+port.
 
 Checking the routed design
 --------------------------

@@ -17,8 +17,6 @@ CASES = os.path.join(HERE, "..", "..", "tests", "cases")
 # ASSUMED AND FIXED FIGURES, ns
 INPUT_BUFFER = 1.0        # LVCMOS33 input buffer, assumed
 OUTPUT_BUFFER = 2.0       # LVCMOS33 output buffer, 8 mA slow slew, assumed
-CLOCK_TO_OUTPUT = 0.395   # TRELLIS_FF clock to Q, speed 8, as nextpnr reports it
-LUT_DELAY = 0.180         # slowest LUT4 input, speed 8, as nextpnr reports it
 BOARD = 1.0               # each way, assumed
 HOST_SETUP = 10.0         # assumed
 PIN_SKEW = 2.0            # SCLK against IO at the device pins, assumed
@@ -85,31 +83,32 @@ def input_routes(report):
     return routes
 
 
+# nextpnr gives each endpoint its arrival from the launching clock edge, so a
+# pad figure already holds the clock to output and every LUT and route before
+# it. The net into the enable inverter drives no endpoint and is not listed,
+# so the launching clock is read from the event of the net at the pad. That
+# event covers the first entry only, so a second entry at one input fails.
 def output_routes(report):
     nets = report.get("detailed_net_timings")
     if not nets:
         return None
-    by_sink = {}
-    for net in nets:
-        for end in net.get("endpoints", []):
-            by_sink.setdefault(end.get("cell"), []).append((net, end))
-
-    # Walks back from the pad through LUTs to the launching flop.
-    def arrival(net, end, depth):
-        route = number(end.get("delay"), net.get("net"))
-        if net.get("port") == "Q":
-            return CLOCK_TO_OUTPUT + route
-        inputs = by_sink.get(net.get("driver"), [])
-        if depth == 0 or not inputs:
-            raise BudgetError("missing", f"no launching flop found behind {net.get('net')}")
-        return route + LUT_DELAY + max(arrival(up, up_end, depth - 1) for up, up_end in inputs)
-
     routes = {}
     for port in QSPI_OUT:
-        ends = [(net, end) for net, end in by_sink.get(f"{port}$tr_io", []) if end.get("port") in ("I", "T")]
-        if not ends:
-            raise BudgetError("missing", f"detailed_net_timings has no route into the {port} pad")
-        routes[port] = max(arrival(net, end, 4) for net, end in ends)
+        pad = f"{port}$tr_io"
+        arrivals = {"I": [], "T": []}
+        for net in nets:
+            for end in net.get("endpoints", []):
+                if end.get("cell") != pad or end.get("port") not in arrivals:
+                    continue
+                if net.get("event") != MGMT:
+                    raise BudgetError("missing", f"no clk_mgmt flop launches {net.get('net')} into the {port} pad")
+                arrivals[end["port"]].append(number(end.get("delay"), net.get("net")))
+        for input_port, delays in arrivals.items():
+            if not delays:
+                raise BudgetError("missing", f"detailed_net_timings has no path into {input_port} of the {port} pad")
+            if len(delays) > 1:
+                raise BudgetError("missing", f"{input_port} of the {port} pad is reached from more than one clock")
+        routes[port] = max(max(delays) for delays in arrivals.values())
     return routes
 
 
@@ -209,13 +208,12 @@ def good_report():
              "endpoints": [{"cell": f"{port}_meta", "port": "M", "event": MGMT, "delay": [0.5, 1.0]}]}
             for port in QSPI_IN]
     nets += [{"net": f"{port}_out", "driver": f"{port}_flop", "port": "Q", "event": MGMT,
-              "endpoints": [{"cell": f"{port}$tr_io", "port": "I", "event": ASYNC, "delay": [1.0, 1.5]}]}
+              "endpoints": [{"cell": f"{port}$tr_io", "port": "I", "event": ASYNC, "delay": [1.4, 1.9]}]}
              for port in QSPI_OUT]
-    nets += [{"net": "enable", "driver": "enable_lut", "port": "F", "event": MGMT,
-              "endpoints": [{"cell": f"{port}$tr_io", "port": "T", "event": ASYNC, "delay": [0.5, 0.9]}
-                            for port in QSPI_OUT]},
-             {"net": "enable_flop_q", "driver": "enable_flop", "port": "Q", "event": MGMT,
-              "endpoints": [{"cell": "enable_lut", "port": "A", "event": MGMT, "delay": [0.5, 1.0]}]}]
+    nets += [{"net": f"{port}$tr_io$invert_T$conn$Z", "driver": f"{port}$tr_io$invert_T", "port": "F",
+              "event": MGMT,
+              "endpoints": [{"cell": f"{port}$tr_io", "port": "T", "event": ASYNC, "delay": [1.9, 2.4]}]}
+             for port in QSPI_OUT]
     paths = [path(ASYNC, MGMT, 5.0), path(MGMT, ASYNC, 4.0), path(REF[1], REF[1], 1.5), path(REF[1], MGMT, 1.0)]
     paths += [path(MGMT, link, 2.0) for link in LINKS] + [path(link, link, 6.0) for link in LINKS]
     return {"critical_paths": paths, "detailed_net_timings": nets}
@@ -242,6 +240,16 @@ def selftest():
             failures.append("a 2.5 ns SCLK input route passed")
     except BudgetError as error:
         failures.append(f"slow case failed for another reason: {error}")
+    stray = good_report()
+    stray["detailed_net_timings"][-1]["event"] = ASYNC
+    try:
+        budget(stray, good_dump())
+        failures.append("an enable launched without clk_mgmt passed")
+    except BudgetError as error:
+        if error.reason != "missing":
+            failures.append(f"stray enable failed as {error.reason}: {error}")
+        else:
+            print(f"selftest: an enable launched without clk_mgmt fails as expected: {error}")
     cases = sorted(name for name in os.listdir(CASES) if name.startswith("io_budget_"))
     if not cases:
         failures.append("no io_budget_* cases")
