@@ -683,11 +683,6 @@ name registers and pads that keep their names.
      - ``management.u_reset_ctrl.u_board_mgmt.stage*``
      - Board reset. It is asserted asynchronously and released through two
        flops, so it has no timing need at the pin.
-   * - unclocked
-     - clk_mgmt
-     - ``management.u_ref_monitor.u_sync_lock.meta*``
-     - PLL lock levels into a two-flop synchronizer, one clk_mgmt period
-       allowed, which the monitor's eight-sample filter does not notice.
    * - clk_mgmt
      - unclocked
      - ``alarm_n$tr_io.*``
@@ -710,6 +705,10 @@ name registers and pads that keep their names.
      - ``clocks.clkdiv_*.RST``
      - CLKDIVF reset, a static level held for eight clk_mgmt cycles per
        step of the restart sequence.
+
+The PLL lock outputs reach ``u_sync_lock`` of the reference monitor through
+a two-flop synchronizer as well, but nextpnr has no timing arc from the LOCK
+pin of EHXPLLL, so no routed path of theirs appears and they need no row.
 
 The detailed report gives one arrival per launching clock at each endpoint,
 but names the launching clock of the first arrival of a net only. In the

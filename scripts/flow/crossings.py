@@ -25,7 +25,10 @@ SETUP = {"DI": 0.0, "M": 0.0, "CE": 0.0, "LSR": 0.29, "WD": 0.0, "WAD0": 0.0, "W
 STROBE = ("ev_strobe", "core.ev_strobe")
 STROBE_LAUNCH = "clk_sym"
 STROBE_CAPTURE = "clk_dec"
-DEC_PHASE_INSTANCE = "phase."
+# The sampler keeps its name for sampled, while synthesis names sampled_late
+# after the dec_phase net it drives in the core.
+DEC_PHASE_FLOPS = (("dec_phase_detect.sampled_TRELLIS_FF", "phase.sampled_TRELLIS_FF"),
+                   ("dec_phase_detect.sampled_late", "phase.sampled_late", "core.dec_phase_"))
 NET_ALIASES = {"mgmt_clk": "clk_mgmt", "ref_monitor_clk": "ref_clk"}
 
 
@@ -304,9 +307,10 @@ def check_strobe(paths, dump, quiet):
         failures.append(("strobe", f"{root.get('cell')} is clocked by {root.get('clock')}, not {STROBE_LAUNCH}"))
     feeding = {cell for cells in root.get("inputs", {}).values() for cell in cells}
     # dec_phase is the XNOR of two flops of the sampler, and both must feed the strobe.
-    if len([cell for cell in feeding if cell.startswith(DEC_PHASE_INSTANCE)]) < 2:
-        failures.append(("strobe", f"fewer than two {DEC_PHASE_INSTANCE}* flops in the cone of {root.get('cell')}, "
-                                   f"so its load does not follow dec_phase"))
+    for prefixes in DEC_PHASE_FLOPS:
+        if not any(cell.startswith(prefixes) for cell in feeding):
+            failures.append(("strobe", f"no {' or '.join(prefixes)}* flop in the cone of {root.get('cell')}, "
+                                       f"so its load does not follow dec_phase"))
     loads = root.get("loads", [])
     if not loads:
         failures.append(("strobe", f"{root.get('cell')} drives no clocked input"))
