@@ -3,7 +3,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD=${TB_BUILD:-build/h_cov/tbtop}
+BUILD=${TB_BUILD:-build/coverage}
 [[ $BUILD = /* ]] || BUILD=$ROOT/$BUILD
 export TB_BUILD=$BUILD TB_COVERAGE=1 TB_BUILD_JOBS=${TB_BUILD_JOBS:-3}
 JOBS=${JOBS:-3}

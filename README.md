@@ -31,10 +31,12 @@ make -j8 ci
 
 This is what `.ci/run` calls after installing its packages. It lints the
 RTL (Verilator `-Wall`, yosys elaboration, Icarus parse), checks the pin
-plan and the flow settings, runs the model tests, the five unit
-testbenches and the top-level testbench with a 32-slot calendar,
-synthesizes the whole design, packs it for the device with nextpnr and the
-committed LPF, and runs the planted-bug check.
+plan, the flow settings and the selftests of the floorplan, crossing and
+hold checks, runs the model tests, the five unit testbenches and the
+top-level testbench with a 32-slot calendar, synthesizes the whole design,
+packs it for the device with nextpnr and the committed LPF, sizes the
+floorplan regions on the netlist, runs the four-state power-up run in
+Icarus, and runs the planted-bug check.
 
 Outside CI:
 
@@ -54,71 +56,76 @@ Outside CI:
 
 ## Status
 
-The implementation figures come from full-size run 1 on commit 494d4b8
-(runs/full_run1.rst). Commits since then changed the fabric core and the
-dec_phase sampler and were not taken through place and route again.
-Simulation and check results come from `make -j8 ci` on commit 73591f0,
-after which only documents and the run record changed.
+Release 1.0 is commit 2aaee76. Its release record is runs/release_1_0.rst.
+The place-and-route figures come from full-size run 3 on commit 451f8e1
+(runs/full_run3.rst). The RTL, constraints and flow scripts of 451f8e1 and
+2aaee76 are the same, and the CI synthesis of 2aaee76 gives the netlist of
+run 3 byte for byte (sha256 3202ca74...). Commits after 2aaee76 change the
+run records, documents and the crossing check only.
 
 | Item | Result |
 |---|---|
-| Pin and bank plan | generated from the Trellis database, proven by the probe on four seeds and by full-size run 1, frozen at commit f3e0615 |
-| Full-size place and route | completed on seeds 3 and 1, both meeting every clock; seed 3: clk_sym 112.4, clk_dec 96.0, clk_link left 136.4 and right 169.4, clk_mgmt 85.5 MHz; seed 1: 106.2, 95.6, 149.9, 174.9, 80.1 MHz |
-| Utilisation | 51,845 LUT4 (61 %), 28,526 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC |
-| Edge clocks | both sides on dedicated ECLKSYNCB, ECLK and CLKDIVF resources (R7) |
-| FEC decoder alone | 117 MHz out of context against 67 MHz, 2,696 LUT4 and 2 DP16KD (runs/fec_ooc.rst) |
-| Model tests | 80 tests pass |
-| Murphi models | both clean (367,262 and 6,809,731 states, about 2.5 minutes); six planted faults caught |
-| Unit testbenches | receiver, decoder, transmitter, core and management pass |
-| Top-level testbench | CI set passes: clean, in-bound errors, flip at skew, exact latency, loss at slot phases, clk_dec reset, reference loss, clk_sym reset while armed, errors beyond the bound with counters; planted fault caught |
-| Planted-bug check | five CI rows caught, one in the LPF and one in the flow settings |
-| CI | `.ci/run` passed in 15 min 42 s from a clean clone of commit 73591f0 with an empty HOME; later commits change only documents and the run record |
+| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type in run 3 |
+| Timing closure | not met: in run 3 seed 4 meets every clock (clk_sym 103.5, clk_dec 104.1, clk_link left 154.0 and right 163.8, clk_mgmt 89.8 MHz), the committed seed 1 misses clk_sym at 99.69 MHz, seeds 2 and 3 at 95.45 and 98.97 MHz |
+| Hold | no hold violation on any seed of run 3; nextpnr's analysis covers paths within one clock only (doc/crossings.rst, Hold) |
+| Floorplan | applied in runs 2 and 3 (doc/floorplan.rst); placement check passed on seeds 2 to 4 of run 3 and failed on seed 1 (one LUT 18 tiles outside) |
+| Crossings | every clock pair within its bound in run 3, slot-event strobe 0.97 to 1.18 ns against 9.5 ns; the QSPI inputs miss their 2.0 ns bound (2.01 to 2.51 ns) |
+| Utilisation | 46,233 LUT4 and 1,820 CCU2C (53,027 TRELLIS_COMB, 63 %), 28,565 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC |
+| Bitstream | 1,389,352 bytes from seed 1 of run 3 in 7 s (not committed) |
+| Units alone | every unit meets a third above each of its clocks out of context on three seeds (runs/ooc_units.rst) |
+| Model tests | 82 tests pass |
+| Murphi models | both clean, six planted faults caught (`make model`, 249 s on 2aaee76) |
+| CI | `make -j8 ci` passed in 996 s from a clean clone of 2aaee76 |
+| Release items | see runs/release_1_0.rst |
 
 ## Known issues
 
 Each item below is open.
 
-1. Closure is shown only for commit 494d4b8. Seeds 3 and 1 of run 1 met
-   every clock, seed 2 had not finished routing and no four-seed report
-   exists yet. The fabric core and dec_phase have changed since and were
-   not routed again. clk_sym has 6 % margin on seed 1, and the left link
-   reset, routed from the management block across the die to the IOLOGIC,
-   is the worst clk_link path (runs/full_run1.rst).
-2. nextpnr checks hold only within a clock domain and between clocks derived
-   through logic, with zero skew on global nets (doc/crossings.rst, Hold).
-   No crossing is checked for hold.
-3. No floorplan constraint is applied yet. In run 1 the placer spread each
-   side's links over the whole die instead of keeping them in their third
-   (runs/full_run1_placement.png).
-4. The slot-event strobe and the arm echo were fixed after full-size run 1
-   and are covered only in simulation (core unit testbench, top-level
-   `flip_echo`). The routed check of the strobe exists but has not yet run
-   on a full-size design.
-5. The crossing check now holds every crossing path to its bound, the QSPI
-   pins included, but it needs the detailed timing report and the crossing
-   dump, which no full-size run has produced yet.
+1. Timing closure is not met. Only one seed of four (seed 4 of run 3)
+   meets every clock, and the committed seed 1 misses clk_sym by 0.3 %.
+   Three of the four seeds end on link 0's framer through LUTs that
+   synthesis shared with link 7's receiver, placed at the border of the
+   two halves (runs/full_run3.rst). The next run maps each receiver to LUTs
+   on its own before flattening.
+2. The QSPI inputs reach their first flops 2.01 to 2.51 ns after the pins
+   against the 2 ns that the register port budget leaves after the assumed
+   input buffer, so the 3 ns pad-to-flop allocation and the 45 ns hold of
+   the interface's pin table are missed by up to 0.51 ns (doc/crossings.rst,
+   Register port). The next run places the first flops under the pads.
+3. nextpnr checks hold only within a clock domain and between clocks derived
+   through logic, with zero skew on global nets, so no crossing is checked
+   for hold by the tool (doc/crossings.rst, Hold).
+4. The static placer leaves about 100 of 81,842 constrained cells a few tiles
+   outside their regions, and on seed 1 of run 3 one cell 18 tiles outside,
+   which fails the placement check. The heap placer does not place the
+   design with regions at all.
+5. With the corrected DELAYF model every output leaves 6 whole slots plus 10
+   to 21 ns after its input in the CI set, where the read delay was chosen
+   for exactly 6 slots with the earlier model (doc/specification.rst,
+   Latency). After repeated restarts the phase moves by up to one clk_dec
+   period, and the release scenarios `release_access` (+27 ns) and
+   `domain_resets` (+36.8 ns) fail the testbench's ±25 ns window.
 6. The DELAYF tap delay at the fast corner, the input jitter, the cable and
    lane skew and the QSPI board delays are assumed figures
    (doc/crossings.rst). Eye training relies on input jitter: with ideal
    edges a failing tap can fall between two measured taps.
-7. After a re-acquisition the output phase is kept only to within one
-   clk_dec period (up to 22 ns seen), because arrival events are counted
-   in clk_dec steps. The latency in whole slots is unchanged.
-8. Receiver (about 1,400 LUT equivalents a link against 1,100) and decoder
+7. Receiver (about 1,400 LUT equivalents a link against 1,100) and decoder
    (2,696 against 2,600) are above the estimates, the transmitter below.
    The estimates are not targets and nothing was padded or cut.
-9. Release items not yet run: the smoke test on the synthesized netlist, a four-state Icarus run of the whole
-   chip after reset (only the management block has one), and full-length
-   Verilator runs at the full 4,096-slot calendar.
-10. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F
-    and ODDRX2F are our own. The IOLOGIC and edge-clock timing are not
-    timed by nextpnr and rest on the arithmetic in doc/crossings.rst.
-11. A QSPI read that completes after its transfer is returned to the next
-    read of the same address, up to 164 µs later. After a board reset the
-    counters read their old values until the first update sweep.
-12. CI packs the design with nextpnr (`--pack-only`); the bitstream itself
+8. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F,
+   ODDRX2F and, for the netlist smoke test, DP16KD are our own. The IOLOGIC
+   and edge-clock timing are not timed by nextpnr and rest on the
+   arithmetic in doc/crossings.rst.
+9. A QSPI read that completes after its transfer is returned to the next
+   read of the same address, up to 164 µs later. After a board reset the
+   counters read their old values until the first update sweep.
+10. CI packs the design with nextpnr (`--pack-only`); the bitstream itself
     is written only by `make full`.
-13. The pipeline section of the specification is an earlier copy. It lacks
-    the input codes taking the timer state of the decision cycle and the
-    dropping of cell events in flight at a clk_dec reset, both of which the
-    RTL and the core unit testbench have.
+11. The full-length runs load all but 80 calendar entries of a page
+    straight into the shadow RAMs, because a page over QSPI takes 189 ms;
+    the flip run has one wrap under each page (tb/top/testbench.rst,
+    Full-length runs).
+12. A few lines stay uncovered at the top level (QSPI corners the host cannot
+    produce, the framer's alignment time-out, races at a clk_dec reset);
+    they are listed with reasons in tb/top/testbench.rst, Line coverage.
