@@ -29,7 +29,9 @@ STROBE_CAPTURE = "clk_dec"
 # after the dec_phase net it drives in the core.
 DEC_PHASE_FLOPS = (("dec_phase_detect.sampled_TRELLIS_FF", "phase.sampled_TRELLIS_FF"),
                    ("dec_phase_detect.sampled_late", "phase.sampled_late", "core.dec_phase_"))
-NET_ALIASES = {"mgmt_clk": "clk_mgmt", "ref_monitor_clk": "ref_clk"}
+# The reference monitor's clock net takes the name of the management
+# block's port when synthesis keeps the receivers' hierarchy.
+NET_ALIASES = {"mgmt_clk": "clk_mgmt", "ref_monitor_clk": "ref_clk", "management.ref_clk": "ref_clk"}
 
 
 class CheckError(Exception):

@@ -6,7 +6,8 @@ import sys
 
 MGMT = "posedge $glbnet$mgmt_clk$TRELLIS_IO_IN"
 # The monitor clock is the pad net in older runs and its own DCCA output now.
-REF = ("posedge ref_clk$TRELLIS_IO_IN", "posedge ref_monitor_clk", "posedge $glbnet$ref_monitor_clk")
+REF = ("posedge ref_clk$TRELLIS_IO_IN", "posedge ref_monitor_clk", "posedge $glbnet$ref_monitor_clk",
+       "posedge management.ref_clk", "posedge $glbnet$management.ref_clk")
 LINKS = ("posedge $glbnet$clk_link_left", "posedge $glbnet$clk_link_right")
 ASYNC = "<async>"
 QSPI_IN = ["qspi_sclk", "qspi_cs_n"] + [f"qspi_io[{bit}]" for bit in range(4)]

@@ -11,7 +11,7 @@ CLOCKS = [
     ("clk_link_left", "$glbnet$clk_link_left"),
     ("clk_link_right", "$glbnet$clk_link_right"),
     ("clk_mgmt", "$glbnet$mgmt_clk$TRELLIS_IO_IN"),
-    ("reference monitor", "ref_monitor_clk"),
+    ("reference monitor", ("ref_monitor_clk", "management.ref_clk")),
 ]
 ROUTER1_PROGRESS = re.compile(r"^Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+(\d+)\|")
 ROUTER2_PROGRESS = re.compile(r"iter=(\d+) wires=(\d+) overused=(\d+)")
@@ -56,7 +56,10 @@ def seed_row(folder):
         try:
             report = json.loads((folder / "report.json").read_text())
             for label, net in CLOCKS:
-                entry = report["fmax"][net]
+                names = (net,) if isinstance(net, str) else net
+                entry = next((report["fmax"][name] for name in names if name in report["fmax"]), None)
+                if entry is None:
+                    raise KeyError(" or ".join(names))
                 row["fmax"][label] = (float(entry["achieved"]), float(entry["constraint"]))
         except (OSError, ValueError, KeyError, TypeError) as error:
             row["notes"].append(f"report unreadable: {error}")
