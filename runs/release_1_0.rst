@@ -57,8 +57,12 @@ Results
        level: receiver 99.0, decoder 98.2, core 99.8, transmitter 100,
        management 95.6, clocking and top 100 %
    * - ``make netlist``
-     - PENDING
-     - PENDING
+     - 4,447 s
+     - passed: the clean scenario on the netlist of a synthesis with the
+       testbench's parameters (1,021 s of synthesis, 2,743 s of Verilator
+       build, 674 s of simulation), every output cell checked
+       against the model, with the yosys ECP5 cell models and our own
+       DP16KD, I/O gearing and clock models
    * - ``scripts/ooc/units.sh``
      - 1,215 s
      - passed: every clock of every unit a third above its rate on three
