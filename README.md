@@ -61,7 +61,8 @@ The place-and-route figures come from full-size run 3 on commit 451f8e1
 (runs/full_run3.rst). The RTL, constraints and flow scripts of 451f8e1 and
 2aaee76 are the same, and the CI synthesis of 2aaee76 gives the netlist of
 run 3 byte for byte (sha256 3202ca74...). Commits after 2aaee76 change the
-run records, documents and the crossing check only.
+run records and documents, the crossing, I/O budget and seed summary
+checks, and the build folder of the coverage run.
 
 | Item | Result |
 |---|---|
@@ -72,7 +73,7 @@ run records, documents and the crossing check only.
 | Crossings | every clock pair within its bound in run 3, slot-event strobe 0.97 to 1.18 ns against 9.5 ns; the QSPI inputs miss their 2.0 ns bound (2.01 to 2.51 ns) |
 | Utilisation | 46,233 LUT4 and 1,820 CCU2C (53,027 TRELLIS_COMB, 63 %), 28,565 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC |
 | Bitstream | 1,389,352 bytes from seed 1 of run 3 in 7 s (not committed) |
-| Units alone | every unit meets a third above each of its clocks out of context on three seeds (runs/ooc_units.rst) |
+| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 2aaee76; the fabric core's clk_sym, the closest, reaches 150.4 to 150.9 MHz against 133.4 (runs/release_1_0.rst) |
 | Model tests | 82 tests pass |
 | Murphi models | both clean, six planted faults caught (`make model`, 249 s on 2aaee76) |
 | CI | `make -j8 ci` passed in 996 s from a clean clone of 2aaee76 |
@@ -86,13 +87,16 @@ Each item below is open.
    meets every clock, and the committed seed 1 misses clk_sym by 0.3 %.
    Three of the four seeds end on link 0's framer through LUTs that
    synthesis shared with link 7's receiver, placed at the border of the
-   two halves (runs/full_run3.rst). The next run maps each receiver to LUTs
-   on its own before flattening.
+   two halves (runs/full_run3.rst). Run 4 mapped each receiver to LUTs on
+   its own before flattening and raised the clk_sym estimate before routing
+   by 4 to 17 MHz on every seed, but it was stopped before routing finished
+   and its changes are not in the committed flow (runs/full_run4.rst).
 2. The QSPI inputs reach their first flops 2.01 to 2.51 ns after the pins
    against the 2 ns that the register port budget leaves after the assumed
    input buffer, so the 3 ns pad-to-flop allocation and the 45 ns hold of
    the interface's pin table are missed by up to 0.51 ns (doc/crossings.rst,
-   Register port). The next run places the first flops under the pads.
+   Register port). Run 4 placed the first flops under the pads but did not
+   finish routing.
 3. nextpnr checks hold only within a clock domain and between clocks derived
    through logic, with zero skew on global nets, so no crossing is checked
    for hold by the tool (doc/crossings.rst, Hold).
