@@ -55,5 +55,7 @@ The clk_sym estimate rose on every seed, by 4 to 17 MHz. In run 3 the
 routed clk_sym came out 11 to 18 MHz above the estimate. Router1 progressed
 at the same rate per iteration as in run 3 (127,557 arcs left at iteration
 180,000 of seed 1, against 126,946 in run 3), but at a third of the
-iterations per second on the loaded machine, so no seed finished routing.
-The next run repeats run 4 on a quiet machine.
+iterations per second on the loaded machine. When the run was stopped,
+after 1,812 to 1,994 s of routing, the seeds had 117,403 to 167,640 arcs
+left, and no seed had finished. The next run repeats run 4 on a quiet
+machine.
