@@ -65,7 +65,7 @@ var
   stale: array [link_t] of boolean;      -- tag stage took a cell it had taken before
   lost_early: array [link_t] of boolean; -- lost register set before the gather edge
 
--- HELPERS
+-- FUNCTIONS
 
 procedure clear_tag(l: link_t; e: slot_t);
 begin

@@ -53,7 +53,7 @@ var
   -- GHOST STATE
   last_forwarded: epoch_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function next_epoch(e: epoch_t): epoch_t;
 begin

@@ -7,8 +7,8 @@ module tb_fourstate;
   parameter int  TAP_STEP      = 8;
   parameter int  LOCK_HOLD     = 64;
   parameter int  CELLS         = 160;       // stimulus cells per link
-  parameter real DEADLINE_NS   = 190000.0;  // every milestone reached by then
-  parameter real TAIL_NS       = 10000.0;   // run on after the last milestone
+  parameter real DEADLINE_NS   = 190000.0;  // every checkpoint reached by then
+  parameter real TAIL_NS       = 10000.0;   // run on after the last checkpoint
 
   localparam real UI_NS          = 2.0;
   localparam real STREAM_START   = 100.0;
@@ -174,7 +174,7 @@ module tb_fourstate;
   always @(settle)
     if (checking) check_pins();
 
-  // MILESTONES
+  // CHECKPOINTS
   realtime locked_at      = -1.0;
   realtime running_at     = -1.0;
   realtime framed_at      = -1.0;

@@ -1013,7 +1013,7 @@ module tb_core;
     rst_dec_n = 1'b1;
   endtask
 
-  // SCENARIO HELPERS
+  // SCENARIO TASKS
   function automatic int upstream_wrap_now();
     return (gdec - BASE) / (64 * SLOTS);
   endfunction

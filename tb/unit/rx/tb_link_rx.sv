@@ -390,7 +390,7 @@ module tb_link_rx;
     end
   end
 
-  // SEQUENCE HELPERS
+  // SEQUENCE TASKS
   task automatic wait_framed(input string what);
     real begin_time;
     begin_time = $realtime;
