@@ -133,3 +133,5 @@ Each item below is open.
 12. A few lines stay uncovered at the top level (QSPI corners the host cannot
     produce, the framer's alignment time-out, races at a clk_dec reset);
     they are listed with reasons in tb/top/testbench.rst, Line coverage.
+    `make coverage` exits nonzero while `release_access` and
+    `domain_resets` fail, because failing runs are left out of the merge.
