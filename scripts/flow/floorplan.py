@@ -7,8 +7,7 @@ import re
 # and block RAMs keep the names of their registers and memories, so the rules
 # place them. A LUT is named after one of the nets around it, which after
 # flattening can belong to another link, so a LUT goes with the majority of
-# the flip-flops and RAMs it drives or is driven by, and with its own name
-# only when it touches none.
+# the flip-flops and RAMs it drives or is driven by.
 plan = json.load(open(os.environ["FLOORPLAN"]))
 rules = [(re.compile(pattern), region) for pattern, region in plan["rules"]]
 NAMED_TYPES = {"TRELLIS_FF", "DP16KD"}
@@ -57,21 +56,36 @@ for name, cell in cells:
         assigned[name] = by_name(name)
 
 # LUTS BY THEIR REGISTERS
+# A LUT that touches no register takes the majority of the LUTs around it
+# that already have a region, over a few passes, and is left free when none
+# has. Its own name is never used, since the LUTs of one link's framer were
+# found named after another link.
+luts = [(name, cell) for name, cell in cells
+        if cell.bel is None and str(cell.type) in VOTING_TYPES]
+around = {name: neighbours(cell) for name, cell in luts}
 moved = 0
-for name, cell in cells:
-    if cell.bel is not None or str(cell.type) not in VOTING_TYPES:
-        continue
-    votes = collections.Counter(assigned.get(str(other.name)) for other in neighbours(cell)
+for name, cell in luts:
+    votes = collections.Counter(assigned.get(str(other.name)) for other in around[name]
                                 if str(other.type) in NAMED_TYPES)
     votes.pop(None, None)
-    own = by_name(name)
     if votes:
-        best = max(votes.values())
-        region = own if votes.get(own) == best else sorted(r for r, n in votes.items() if n == best)[0]
-        moved += region != own
-    else:
-        region = own
-    assigned[name] = region
+        region = votes.most_common(1)[0][0]
+        moved += region != by_name(name)
+        assigned[name] = region
+
+for _ in range(4):
+    chosen = {}
+    for name, cell in luts:
+        if name in assigned:
+            continue
+        votes = collections.Counter(assigned.get(str(other.name)) for other in around[name])
+        votes.pop(None, None)
+        if votes:
+            chosen[name] = votes.most_common(1)[0][0]
+    if not chosen:
+        break
+    moved += sum(region != by_name(name) for name, region in chosen.items())
+    assigned.update(chosen)
 
 # CHAINS AND RAMS
 # Carry chains and distributed RAMs are placed as one cluster, so all their
@@ -99,9 +113,10 @@ for name, cell in cells:
     if match:
         join(name, match.group(1) + "$RAM")
 
+joined = set(parent) | set(parent.values())
 groups = collections.defaultdict(list)
-for name in list(assigned):
-    if root(name) != name or name in parent.values():
+for name, _ in cells:
+    if name in joined:
         groups[root(name)].append(name)
 for members in groups.values():
     votes = collections.Counter(assigned[member] for member in members if assigned.get(member))
@@ -110,12 +125,12 @@ for members in groups.values():
         for member in members:
             assigned[member] = region
 
-counts = collections.Counter(region or "free" for region in assigned.values())
+counts = collections.Counter(assigned.get(name) or "free" for name, cell in cells if cell.bel is None)
 for name, region in assigned.items():
     if region is not None:
         ctx.constrainCellToRegion(name, region)
 
 print("floorplan: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items()))
-      + f", {moved} LUTs placed with their registers against their names")
+      + f", {moved} LUTs in another region than their names give")
 with open(os.environ["FLOORPLAN_ASSIGNMENT"], "w") as handle:
     json.dump({name: region for name, region in assigned.items() if region is not None}, handle)

@@ -55,7 +55,7 @@ def main():
         have = boxes[region]
         fill = need["lut"] / have["lut"] if have["lut"] else float("inf")
         print(f"{region:<8} {str(box):<18} {need['lut']:>9} {have['lut']:>9} {fill:>5.0%} {need['ff']:>8} {need['ram']:>8} {have['ram']:>9}")
-        if need["lut"] == 0:
+        if need["lut"] + need["ff"] + need["ram"] == 0:
             print(f"FAIL: no cell falls into region {region}")
             failures += 1
         if fill > FILL_LIMIT or need["ff"] > have["ff"] or need["ram"] > have["ram"]:

@@ -14,7 +14,7 @@ NETLIST = "build/flow/fabric_top.json"
 LPF = "constraints/fabric_top.lpf"
 RELAXING = ("--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops", "--ignore-rel-clk",
             "--no-tmdriv", "--allow-fabric-eclk", "--force")
-FLAGS = {"--85k", "--compress", "--detailed-timing-report", "-nowidelut", "--empty-blackboxes", "--check", "-q"}
+FLAGS = {"--85k", "--compress", "--detailed-timing-report", "--best-effort-hierarchy", "-noscopeinfo", "-purge", "-nowidelut", "--empty-blackboxes", "--check", "-q"}
 
 
 # PARSING
@@ -104,7 +104,7 @@ def check_synth():
         words = shlex.split(step)
         if words:
             steps.setdefault(words[0], []).append(words)
-    for name in ("read_slang", "synth_ecp5", "tee"):
+    for name in ("read_slang", "synth_ecp5", "write_json", "tee"):
         require(name in steps, f"synth.sh: the yosys script has no {name} step")
     if "read_slang" in steps:
         words = steps["read_slang"][0]
@@ -113,7 +113,11 @@ def check_synth():
         require("$CELLS" in words, "synth.sh read_slang: the ECP5 cell blackboxes ($CELLS) are not read")
     if "synth_ecp5" in steps:
         require_options("synth.sh synth_ecp5", options(steps["synth_ecp5"][0]),
-                        {"-top": "fabric_top", "-json": NETLIST, "-nowidelut": True})
+                        {"-top": "fabric_top", "-nowidelut": True})
+    if "write_json" in steps:
+        require(steps["write_json"][-1][-1] == NETLIST,
+                f"synth.sh: the last write_json does not write {NETLIST}")
+        require("flatten" in steps, "synth.sh: the netlist is written without a final flatten")
     if "tee" in steps:
         words = steps["tee"][0]
         require(options(words).get("-o") == "build/flow/synth_stat.txt" and words[-1] == "stat",
