@@ -102,7 +102,15 @@ def check_synth():
     steps = {}
     for step in script_text.split(";"):
         words = shlex.split(step)
-        if words:
+        if words and words[0] == "script":
+            included = REPO / words[-1]
+            require(len(words) == 2 and included.is_file(), f"synth.sh: yosys script {words[-1]} is missing")
+            if included.is_file():
+                for line in included.read_text().splitlines():
+                    words = shlex.split(line, comments=True)
+                    if words:
+                        steps.setdefault(words[0], []).append(words)
+        elif words:
             steps.setdefault(words[0], []).append(words)
     for name in ("read_slang", "synth_ecp5", "write_json", "tee"):
         require(name in steps, f"synth.sh: the yosys script has no {name} step")

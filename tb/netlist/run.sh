@@ -23,20 +23,20 @@ TAP_STEP=8
 LOCK_HOLD=64
 
 # SYNTHESIS
-# The flow's commands with the testbench's parameters. The netlist is reused
+# The flow's passes with the testbench's parameters. The netlist is reused
 # while it is newer than every source.
 SOURCES=$(sed "s|^|$ROOT/|" "$ROOT/rtl/files.f")
 NETLIST=$BUILD/fabric_top_netlist.v
 DATDIR=$(yosys-config --datdir)
-if [ -f "$NETLIST" ] && [ -z "$(find "$ROOT/rtl/files.f" $SOURCES "$0" -newer "$NETLIST")" ]; then
+if [ -f "$NETLIST" ] && [ -z "$(find "$ROOT/rtl/files.f" $SOURCES "$ROOT/scripts/flow/synth.ys" "$0" -newer "$NETLIST")" ]; then
   echo "netlist up to date"
 else
   start=$(date +%s)
   rm -f "$NETLIST"
-  TMPDIR=/tmp yosys -q -l "$BUILD/synth.log" -p "read_slang --empty-blackboxes $DATDIR/ecp5/cells_bb.v \
+  TMPDIR=/tmp yosys -q -l "$BUILD/synth.log" -p "read_slang --best-effort-hierarchy --empty-blackboxes $DATDIR/ecp5/cells_bb.v \
     -f $ROOT/rtl/files.f --top fabric_top -G SLOT_BITS=$SLOT_BITS -G READ_DELAY=$READ_DELAY \
     -G TRAIN_SYMBOLS=$TRAIN_SYMBOLS -G TAP_STEP=$TAP_STEP -G LOCK_HOLD=$LOCK_HOLD; \
-    synth_ecp5 -nowidelut -top fabric_top; \
+    script $ROOT/scripts/flow/synth.ys; \
     tee -q -o $BUILD/synth_stat.txt stat; \
     rename fabric_top fabric_top_netlist; \
     write_verilog -noattr $BUILD/netlist.tmp" > /dev/null 2>&1 \

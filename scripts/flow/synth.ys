@@ -1,0 +1,10 @@
+# Each receiver is mapped to LUTs on its own and flattened afterwards.
+# Mapped together, the framers of links on opposite sides shared LUTs, which
+# the placer could not put next to both.
+hierarchy -top fabric_top
+setattr -mod -set keep_hierarchy 1 link_rx*
+synth_ecp5 -nowidelut -top fabric_top
+setattr -mod -unset keep_hierarchy link_rx*
+
+flatten -noscopeinfo
+opt_clean -purge
