@@ -45,19 +45,37 @@ Regions
      - every other cell of ``core`` (calendar, crossbar, slot timer, flip
        control, host port) and of ``management`` (QSPI, registers, reset
        control, shared statistics logic)
+   * - qspi_pins
+     - 74 to 82
+     - 1 to 4
+     - ``management.u_qspi.u_pins.meta*`` (first flip-flops of the QSPI
+       inputs), matched before the other rules
 
 Flip-flops and block RAMs take their region from their names, which are
 those of their registers and memories. A LUT is named by synthesis after one
 of its nets, and after flattening that net can belong to another link, so a
 LUT takes the region that most of the flip-flops and block RAMs on its nets
 have (nets with more than 64 loads, such as clock enables and resets, are
-skipped). A LUT that touches none of them keeps the region of its name. The
-cells of one carry chain or one distributed RAM are placed as a cluster, so
-they all take the region that most of them chose. The clock primitives, the
-PLLs and the cells that synthesis names after top-level nets are left free.
-The hook writes its assignment, and the placement check reads it. The centre band overlaps both halves by 28
-columns, so the crossbar can sit next to the deskew RAM read ports of either
-side and the halves keep the use of the columns that the core leaves empty.
+skipped). A LUT that touches none of them takes the region that most of its
+neighbouring LUTs got, over up to four passes, and is left free if none
+has one. A LUT name is never used for placement. The cells of one carry
+chain or one distributed RAM are placed as a cluster, so they all take the
+region that most of them chose. The clock primitives, the PLLs and the cells
+that synthesis names after top-level nets are left free. The hook writes its
+assignment, and the placement check reads it.
+
+The centre band overlaps both halves by 28 columns, so the crossbar can sit
+next to the deskew RAM read ports of either side and the halves keep the use
+of the columns that the core leaves empty. The first flip-flops of the QSPI
+inputs have a small region of their own (``qspi_pins``) next to their pads on
+the top edge, because the register port budget leaves them 2 ns from the
+pins.
+
+Synthesis maps every link receiver to LUTs as a module of its own and
+flattens the design afterwards (``scripts/flow/synth.ys``). When the whole
+design was mapped at once, logic optimisation merged LUTs of the framers of
+links on opposite sides of the die, and no placement could put such a LUT
+next to both of its links.
 
 Sizing
 ------
