@@ -28,6 +28,7 @@ unit: unit-rx unit-fec unit-tx unit-core unit-mgmt
 
 unit-rx:
 	tb/unit/rx/run.sh
+	formal/rx_frame/run.sh
 unit-fec:
 	tb/unit/fec/run.sh
 unit-tx:

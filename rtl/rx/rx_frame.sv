@@ -69,8 +69,10 @@ module rx_frame (
     end
 
   // read in the cycle after the write, so the newest entry is at pointer - 1
-  assign aligned0 = line0[line_pointer - 3'd1 - delay0];
-  assign aligned1 = line1[line_pointer - 3'd1 - delay1];
+  logic [2:0] read0, read1;
+
+  assign aligned0 = line0[read0];
+  assign aligned1 = line1[read1];
 
   // SKEW MEASUREMENT
   // since counts the lane symbols after a lane's last comma. When the
@@ -215,6 +217,41 @@ module rx_frame (
     end
 
   assign framed = state == FRAMED;
+
+  // READ ADDRESSES
+  // Each address is computed a cycle ahead from the next pointer and delay,
+  // so that the subtraction stays out of the path from the lines to the word
+  // registers. It always equals line_pointer - 1 - delay of the same cycle.
+  logic       load_delays;
+  logic [2:0] pointer_next, delay0_next, delay1_next;
+
+  assign load_delays  = ring_running && state == HUNT && timer != 13'(ALIGN_LIMIT) && measured;
+  assign pointer_next = symbol_phase ? line_pointer + 3'd1 : line_pointer;
+  assign delay0_next  = load_delays ? measure0 : delay0;
+  assign delay1_next  = load_delays ? measure1 : delay1;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      read0 <= 3'd7;
+      read1 <= 3'd7;
+    end else begin
+      read0 <= pointer_next - 3'd1 - delay0_next;
+      read1 <= pointer_next - 3'd1 - delay1_next;
+    end
+
+`ifdef FORMAL
+  logic started = 1'b0;
+
+  always_ff @(posedge clk_sym) started <= 1'b1;
+
+  always_comb begin
+    if (!started) assume (!rst_sym_n);
+    if (rst_sym_n) begin
+      assert (read0 == line_pointer - 3'd1 - delay0);
+      assert (read1 == line_pointer - 3'd1 - delay1);
+    end
+  end
+`endif
 
   // WORD OUTPUT
   // The word that confirms framing is the first one delivered, so the first
