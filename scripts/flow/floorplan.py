@@ -13,6 +13,7 @@ rules = [(re.compile(pattern), region) for pattern, region in plan["rules"]]
 NAMED_TYPES = {"TRELLIS_FF", "DP16KD"}
 VOTING_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW"}
 MAX_FANOUT = 64
+LOAD_SHARE = 0.9
 
 
 # The iterators of this binding have no __iter__ of their own.
@@ -46,6 +47,25 @@ def neighbours(cell):
     return found
 
 
+def load_region(cell):
+    """The region of nearly every register on a wide net that a cell drives."""
+    for _, port in listed(cell.ports):
+        net = port.net
+        if net is None or net.driver.cell is None or str(net.driver.cell.name) != str(cell.name):
+            continue
+        users = listed(net.users)
+        if len(users) <= MAX_FANOUT:
+            continue
+        votes = collections.Counter(assigned.get(str(user.cell.name)) for user in users
+                                    if user.cell is not None and str(user.cell.type) in NAMED_TYPES)
+        votes.pop(None, None)
+        if votes:
+            region, count = votes.most_common(1)[0]
+            if count >= LOAD_SHARE * sum(votes.values()):
+                return region
+    return None
+
+
 for region, (x0, y0, x1, y1) in plan["regions"].items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
@@ -56,20 +76,24 @@ for name, cell in cells:
         assigned[name] = by_name(name)
 
 # LUTS BY THEIR REGISTERS
-# A LUT that touches no register takes the majority of the LUTs around it
-# that already have a region, over a few passes, and is left free when none
-# has. Its own name is never used, since the LUTs of one link's framer were
-# found named after another link.
+# A LUT that drives a wide net, such as one link's reset, goes where nearly
+# all of its registers are, because that net pulls it there. Any other LUT
+# that touches no register takes the majority of the LUTs around it that
+# already have a region, over a few passes, and is left free when none has.
+# Its own name is never used, since the LUTs of one link's framer were found
+# named after another link.
 luts = [(name, cell) for name, cell in cells
         if cell.bel is None and str(cell.type) in VOTING_TYPES]
 around = {name: neighbours(cell) for name, cell in luts}
 moved = 0
 for name, cell in luts:
-    votes = collections.Counter(assigned.get(str(other.name)) for other in around[name]
-                                if str(other.type) in NAMED_TYPES)
-    votes.pop(None, None)
-    if votes:
-        region = votes.most_common(1)[0][0]
+    region = load_region(cell)
+    if region is None:
+        votes = collections.Counter(assigned.get(str(other.name)) for other in around[name]
+                                    if str(other.type) in NAMED_TYPES)
+        votes.pop(None, None)
+        region = votes.most_common(1)[0][0] if votes else None
+    if region is not None:
         moved += region != by_name(name)
         assigned[name] = region
 
