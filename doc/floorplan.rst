@@ -48,8 +48,10 @@ Regions
    * - qspi_pins
      - 74 to 82
      - 1 to 4
-     - ``management.u_qspi.u_pins.meta*`` (first flip-flops of the QSPI
-       inputs), matched before the other rules
+     - the first flip-flops of the QSPI inputs (``u_pins.meta``) and the
+       ``qspi_io`` output and enable flip-flops (``io_out``, ``io_oe``) of
+       ``management.u_qspi``, matched by their exact names before the
+       other rules
 
 Flip-flops and block RAMs take their region from their names, which are
 those of their registers and memories. A LUT is named by synthesis after one
@@ -67,9 +69,12 @@ assignment, and the placement check reads it.
 The centre band overlaps both halves by 28 columns, so the crossbar can sit
 next to the deskew RAM read ports of either side and the halves keep the use
 of the columns that the core leaves empty. The first flip-flops of the QSPI
-inputs have a small region of their own (``qspi_pins``) next to their pads on
-the top edge, because the register port budget leaves them 2 ns from the
-pins.
+inputs and the flip-flops that drive ``qspi_io`` have a small region of their
+own (``qspi_pins``) next to their pads on the top edge, because the register
+port budget leaves 2 ns from the pins to an input flop and 4 ns from an
+output flop to the pins. Synthesis also names registers after nets near
+these flops (``io_oe_TRELLIS_FF_Q_CE_...``), so the rule matches whole names
+and leaves the rest of the QSPI logic in the centre.
 
 Synthesis maps every link receiver to LUTs as a module of its own and
 flattens the design afterwards (``scripts/flow/synth.ys``). When the whole
