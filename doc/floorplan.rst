@@ -91,7 +91,7 @@ four) and what its box offers, from the bel list that nextpnr gives for the
 device. CI runs it after synthesis and fails if a region is filled above
 70 % of its LUT sites or lacks flip-flops or block RAM.
 
-.. list-table:: Region budget on the netlist of commit 7fb18a8
+.. list-table:: Region budget on the netlist of commit cd9f058
    :header-rows: 1
 
    * - Region
@@ -102,26 +102,37 @@ device. CI runs it after synthesis and fails if a region is filled above
      - DP16KD needed
      - DP16KD in box
    * - left
-     - 22,573
+     - 22,715
      - 42,160
      - 54 %
-     - 12,860
+     - 12,684
      - 28
      - 108
    * - right
-     - 22,031
+     - 22,194
      - 42,840
-     - 51 %
-     - 12,681
+     - 52 %
+     - 12,868
      - 28
      - 104
    * - centre
-     - 6,156
+     - 6,033
      - 36,720
-     - 17 %
-     - 2,967
+     - 16 %
+     - 3,108
      - 64
      - 92
+   * - qspi_pins
+     - 0
+     - 216
+     - 0 %
+     - 11
+     - 0
+     - 0
+
+The budget counts cells by their names. The hook places LUTs by their
+registers instead (see above), and on this netlist it puts 3,044 LUTs in
+another region than their names give.
 
 We sized the halves from these counts. Each side's four links need about
 22,500 LUT sites. A third of the die (columns 1 to 41) offers about 27,500,

@@ -286,6 +286,36 @@ earlier runs:
   through the 32-bit increment into the other half's RAM input, as in
   full-size run 1 (section Timing).
 
+Receiver with registered read addresses
+---------------------------------------
+
+The full-size runs 3 and 4 ended on the same framer path as the receiver
+here, stretched over the die. Commit b3b3837 registers the two delay-line
+read addresses a cycle ahead (rtl/rx/link_rx.rst, Lane alignment and
+framing). We ran the receiver alone again on that commit and on 308b11f,
+the commit before it, with ``UNITS=rx scripts/ooc/units.sh`` side by side:
+
+.. list-table:: Receiver (MHz)
+   :header-rows: 1
+
+   * - Commit
+     - clk_sym seeds 1, 2, 3
+     - clk_link seeds 1, 2, 3
+     - TRELLIS_FF
+   * - 308b11f
+     - 168.2, 161.7, 168.1
+     - 244.1, 266.8, 251.8
+     - 752
+   * - b3b3837
+     - 160.2, 167.8, 173.0
+     - 208.1, 217.3, 224.2
+     - 758
+
+On 308b11f every seed ends on ``line_pointer`` to ``word_viol`` or
+``word_data`` (5.95 to 6.18 ns). On b3b3837 the framer is off the worst
+path, which is now in the lane decoder (5.78 to 6.24 ns), so the unit's
+Fmax stays where it was. Every figure meets its target.
+
 Not checked
 -----------
 
