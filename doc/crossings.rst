@@ -870,8 +870,8 @@ alignment, not by the eye. The two lanes may arrive up to 4 lane symbols
 boundary, and the framer's delay lines absorb up to 7 lane symbols, which
 leaves 3 symbols of margin. Links may arrive up to 1.5 slots apart. A link
 1.5 slots later than the acquiring link needs a read delay of at least 201
-cycles, and fabric_top sets 247, above the 224 that the specification asks
-for. A link 1.5 slots early holds its cell for 247 + 192 = 439 cycles, about
+cycles, and fabric_top sets 245, above the 224 that the specification asks
+for. A link 1.5 slots early holds its cell for 245 + 192 = 437 cycles, about
 3.4 slots, well inside the 16 entries of its ring and the 8-slot tag window.
 
 LVDS transmit

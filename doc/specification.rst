@@ -304,22 +304,24 @@ D must be at least 192 + 32 cycles, because a link that arrives 1.5 slots
 later than the acquiring link completes its cell 192 cycles later and the
 read of each cell must start after its last word is in the buffer.
 
-We measured R + F + T = 521 cycles in the top-level testbench, counting F
+We measured R + F + T = 523 cycles in the top-level testbench, counting F
 up to the clk_sym cycle in which the core sees the cell's event, as the
-core counts D, and chose D = 247 cycles. The decoder alone contributes 224
+core counts D, and chose D = 245 cycles. The decoder alone contributes 224
 cycles of latency and 124 of read-out, and the core accepts D from 224 to
-511. That measurement was made with a DELAYF simulation model that lost
-edges above about tap 56, so the receivers trained to low taps. With the
-corrected model the receivers train near the centre of the eye (taps 72 and
-80 on the acquiring link of scenario ``latency``), the cell event reaches
-the core one clk_dec cycle later, and the output leaves 7,698.9 ns after the
-acquiring link's input. Every input-output pair still has the same latency
-of 6 whole slots, and the sub-slot phase of 10 to 21 ns that the CI set
-shows depends on the trained taps. D = 245 would bring the phase back to
-about zero. The release keeps D = 247, because the corrected model arrived
-after the closure runs of this netlist had started. A link 1.5 slots ahead of the acquiring link
-holds its cell for D + 192 = 439 cycles, so at most 5 of the 16 ring
-entries are in use.
+511. In scenario ``latency``, whose acquiring link trains its receivers to
+taps 72 and 80, the outputs leave 7,678.9 ns (outputs 0 to 3) and
+7,680.9 ns (outputs 4 to 7) after that link's input. Every input-output
+pair has the same latency of 6 whole slots. The sub-slot phase depends on
+the trained taps and on the clk_dec cycle in which the cell event is taken.
+It lay between −9.7 and +1.0 ns over the CI set of the top-level testbench.
+In its release scenarios, which also restart the domains, it lay between
+−22.2 and +21.1 ns, because a restart can move it by up to one clk_dec
+period. A DELAYF simulation model that lost edges above about tap 56
+trained the receivers to low taps, so the cell event reached the core one
+clk_dec cycle (2 clk_sym cycles) earlier and R + F + T came out at 521.
+
+A link 1.5 slots ahead of the acquiring link holds its cell for
+D + 192 = 437 cycles, so at most 5 of the 16 ring entries are in use.
 
 Deskew buffer
 ~~~~~~~~~~~~~

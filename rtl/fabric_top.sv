@@ -1,7 +1,7 @@
 // Eight-port TDM cell-fabric element.
 module fabric_top #(
   parameter int SLOT_BITS     = 12,
-  parameter int READ_DELAY    = 247,
+  parameter int READ_DELAY    = 245,
   parameter int TRAIN_SYMBOLS = 1024,
   parameter int TAP_STEP      = 1,
   parameter int LOCK_HOLD     = 32768

@@ -47,7 +47,7 @@ for unit in $UNITS; do
   case $unit in
     rx)   synth rx link_rx "$RX" "" "$CUT;" & ;;
     fec)  synth fec fec_dec "$FEC" "" "" & ;;
-    core) synth core fabric_core "$CORE" "-G SLOT_BITS=12 -G READ_DELAY=247" "" & ;;
+    core) synth core fabric_core "$CORE" "-G SLOT_BITS=12 -G READ_DELAY=245" "" & ;;
     tx)   synth tx link_tx "$TX" "" "$CUT;" & ;;
     mgmt) synth mgmt mgmt_top "$MGMT" "" "" & ;;
     *)    echo "FAIL: unknown unit $unit"; exit 1 ;;

@@ -17,7 +17,7 @@ done
 # The top-level testbench's build of the chip. The wrapper stops the build
 # if the testbench asks for anything else.
 SLOT_BITS=5
-READ_DELAY=247
+READ_DELAY=245
 TRAIN_SYMBOLS=32
 TAP_STEP=8
 LOCK_HOLD=64

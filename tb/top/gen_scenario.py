@@ -83,9 +83,10 @@ WINDOW_UNSYNC, WINDOW_LINE, WINDOW_RESTART, WINDOW_REACQUIRE = 1, 2, 4, 8
 # cycle in which the acquiring link's cell event is taken. Scenarios that aim
 # an event at one cycle give that offset as output_phase_ps, measured in a run
 # of the same scenario.
-READ_DELAY = 247
+READ_DELAY = 245
 TX_NS = 106
 LOSS_NS = 700 + 215
+SUMMARY_LEAD_NS = 62 * 20   # word 0 with the decoder summary, 62 clk_dec cycles before the cell event
 RESTART_NS = 6000           # reference back to clk_sym released, LOCK_HOLD = 64 in the testbench
 RETRAIN_MIN_NS = 30000
 RETRAIN_MAX_NS = 110000
@@ -974,10 +975,14 @@ def main():
     windows = [disturbance.window for disturbance in disturbances if disturbance.window is not None]
 
     # A wrap without a live link drops the timer, which is then acquired again
-    # with a cut cell and unsynchronized idle cells in between.
+    # with a cut cell and unsynchronized idle cells in between. A cell is
+    # placed in a window by its start, so the window opens at the earliest
+    # start that the latency window allows the cut cell.
+    tolerance = scenario.get("latency_window_ps", [-25000, 25000])
+    earliest_ns = (tolerance[0] - scenario["links"].get("drift_ps", 0)) / 1000.0
     drops = sorted({index for _, _, dropped in views.values() for index in dropped})
     for index in drops:
-        windows.append((list(range(8)), timing.output(index + fabric.LATENCY_SLOTS),
+        windows.append((list(range(8)), timing.output(index + fabric.LATENCY_SLOTS) + min(earliest_ns, 0.0),
                         timing.output(index + 3 + fabric.LATENCY_SLOTS) + SLOT_NS / 2,
                         WINDOW_UNSYNC | WINDOW_LINE | WINDOW_REACQUIRE))
     expect_words = []
@@ -1133,7 +1138,6 @@ def main():
     write("preload.hex", [len(preloads)] + [entry for block in preloads for entry in block], 4)
     write("refstops.hex", [word for event in events if "ref_loss" in event
                            for word in (round(event["time_ns"]), round(event["ref_loss"]))] or [0], 8)
-    tolerance = scenario.get("latency_window_ps", [-25000, 25000])
     config = [
         total,                                   # 0 stimulus cells per link
         expect_count,                            # 1 expected output indices
@@ -1415,7 +1419,7 @@ def counter_range(link, index, clear_ns, read_ns, stream, results, timing, slots
         model = counters.Counters()
         if rx is not None:
             model.cell(link, rx)
-        per_cell.append((timing.event(link, position), model.values[link][index]))
+        per_cell.append((timing.event(link, position) - SUMMARY_LEAD_NS, model.values[link][index]))
         result = results[position]
         model = counters.Counters()
         if result is not None and result.slot is not None:
