@@ -14,11 +14,9 @@ failures=$?
 [ $failures -eq 0 ] || failures=1
 
 # RELEASE SCENARIOS
-# Longest first, four at a time. flip_echo fails until REG_FLIP shows the
-# arm echoed from clk_sym, capture_release until the capture metadata read
-# after a clk_dec release uses the host's address. The planted inputs are
-# scenario copies with one expected value or window made wrong, and each must
-# fail on its own check.
+# Longest first, four at a time. The planted inputs are scenario copies with
+# one expected value or window made wrong, and each must fail on its own
+# check.
 jobs=(counters release_access counters_planted release_access_planted alarms alarms_planted capture
       capture_planted capture_release domain_resets sym_reset_phase loss upstream latency_left flip_echo)
 declare -A planted=(
