@@ -91,7 +91,7 @@ four) and what its box offers, from the bel list that nextpnr gives for the
 device. CI runs it after synthesis and fails if a region is filled above
 70 % of its LUT sites or lacks flip-flops or block RAM.
 
-.. list-table:: Region budget on the netlist of commit cd9f058
+.. list-table:: Region budget on the netlist of commit 65b0250
    :header-rows: 1
 
    * - Region
@@ -102,24 +102,24 @@ device. CI runs it after synthesis and fails if a region is filled above
      - DP16KD needed
      - DP16KD in box
    * - left
-     - 22,715
+     - 21,933
      - 42,160
-     - 54 %
-     - 12,684
+     - 52 %
+     - 12,598
      - 28
      - 108
    * - right
-     - 22,194
+     - 22,513
      - 42,840
-     - 52 %
-     - 12,868
+     - 53 %
+     - 12,895
      - 28
      - 104
    * - centre
-     - 6,033
+     - 6,481
      - 36,720
-     - 16 %
-     - 3,108
+     - 18 %
+     - 3,008
      - 64
      - 92
    * - qspi_pins
@@ -130,9 +130,10 @@ device. CI runs it after synthesis and fails if a region is filled above
      - 0
      - 0
 
-The budget counts cells by their names. The hook places LUTs by their
-registers instead (see above), and on this netlist it puts 3,044 LUTs in
-another region than their names give.
+The budget counts cells by their names, and 252 LUT sites and 198
+flip-flops named after top-level nets fall into no region. The hook places
+LUTs by their registers instead (see above), and on this netlist it puts
+2,997 LUTs in another region than their names give.
 
 We sized the halves from these counts. Each side's four links need about
 22,500 LUT sites. A third of the die (columns 1 to 41) offers about 27,500,
