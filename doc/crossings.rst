@@ -973,11 +973,9 @@ one clock, counts as a missing figure.
      - route of the ``ref_clk`` pad net to the right PLL's CLKI in the pin dump
      - same
 
-The figures quoted below come from full-size run 3, seed 1, of commit
-451f8e1 (``report.json`` and ``io_dump.json`` of that run), which was routed
-with per-net timing and the pin dump. nextpnr ended that run with status 1
-because clk_sym reached 99.69 MHz against its 100 MHz constraint. That miss
-is outside these budgets, and the report and both dumps were written.
+The figures quoted below come from full-size run 7, seed 1, of commit
+cd9f058 (``report.json`` and ``io_dump.json`` of that run), which was routed
+with per-net timing and the pin dump and met every clock.
 
 Register port
 ~~~~~~~~~~~~~
@@ -995,47 +993,47 @@ rests on them. The assumed buffers are 1.0 ns in and 2.0 ns out, the board
 delay 1 ns each way, the host setup 10 ns and the skew between SCLK and IO
 at the pins 2 ns.
 
-.. list-table:: QSPI budget of full-size run 3, seed 1, ns
+.. list-table:: QSPI budget of full-size run 7, seed 1, ns
    :header-rows: 1
 
    * - Line
      - Allowed
      - Used
      - Margin
-   * - Pad to first flop (1.0 assumed + 2.511 routed, ``qspi_io[2]``)
+   * - Pad to first flop (1.0 assumed + 1.045 routed, ``qspi_io[1]``)
      - 3
-     - 3.511
-     - −0.511, missed
-   * - Read flop to pad (3.211 routed, ``qspi_io[0]``, + 2.0 assumed)
+     - 2.045
+     - 0.955
+   * - Read flop to pad (2.375 routed, ``qspi_io[2]``, + 2.0 assumed)
      - 6
-     - 5.211
-     - 0.789
+     - 4.375
+     - 1.625
    * - IO valid after falling SCLK at the device pin
      - 130
-     - 128.722
-     - 1.278
+     - 126.420
+     - 3.580
    * - SCLK low phase at 3 MHz and 45 % duty cycle
      - 150
-     - 140.722
-     - 9.278
+     - 138.420
+     - 11.580
    * - IO hold after rising SCLK
      - 45
-     - 45.511
-     - −0.511, missed
+     - 44.045
+     - 0.955
    * - IO setup before rising SCLK
      - 10
-     - 2.493
-     - 7.507
+     - 2.054
+     - 7.946
 
-Run 3 misses the 3 ns pad to first flop allocation by 0.511 ns, and with it
-the 45 ns hold of the pin table. Both stay listed as misses. The input routes
-are 1.481 to 2.511 ns, so with the assumed buffer ``qspi_io[2]`` (3.511 ns)
-and ``qspi_sclk`` (3.018 ns) are over the allocation and the other four pins
-are inside it. The outputs arrive 2.883 to 3.211 ns after the clk_mgmt edge,
-enable inverter included, which leaves 0.789 ns of the 6 ns allocation. The
-130 ns valid figure and the 3 MHz rating hold. The pin table stays as
-published, but its hold figure is not met by this run. The two pin bounds of
-the routed check must follow the allocations if they change.
+Every line has margin. The first flops of the QSPI inputs and the flops
+that drive ``qspi_io`` sit in the ``qspi_pins`` region next to the pads
+(doc/floorplan.rst), so the input routes are 0.853 to 1.045 ns and the
+outputs arrive 2.145 to 2.375 ns after the clk_mgmt edge, enable inverter
+included. In full-size run 3, with those flops in the centre band, the
+inputs took up to 2.511 ns and missed the 3 ns allocation and the 45 ns
+hold. The smallest margin is now 0.955 ns on the pad to first flop line
+and on the hold, which depend on the same figure. The two pin bounds of the
+routed check must follow the allocations if they change.
 
 Reference input
 ~~~~~~~~~~~~~~~
@@ -1050,7 +1048,7 @@ in all. The hold flop then clears the link reset synchronizers
 asynchronously, and their output resets the ODDRX2F, which is asynchronous
 too.
 
-.. list-table:: Reference budget of full-size run 3, seed 1, ns
+.. list-table:: Reference budget of full-size run 7, seed 1, ns
    :header-rows: 1
 
    * - Line
@@ -1059,21 +1057,22 @@ too.
      - Margin
    * - Divider in ref_clk (routed)
      - 10
-     - 1.538
-     - 8.462
+     - 1.356
+     - 8.644
    * - Divided bit into the clk_mgmt synchronizer (routed)
      - 40
-     - 0.923
-     - 39.077
-   * - Last reference edge to quiet outputs (480 fixed, 1.598 and 6.083
+     - 1.225
+     - 38.775
+   * - Last reference edge to quiet outputs (480 fixed, 1.370 and 5.630
        routed, 2.0 assumed for the ODDRX2F reset to the pad)
      - 500
-     - 489.681
-     - 10.319
+     - 489.000
+     - 11.000
 
 The pin dump of the same run shows the reference reaching X125/Y4/EHXPLL_UR
-on the dedicated path (JPADDIA_PIO, JREFCLK0_3, REFCLK0, CLK0_PLLREFCS,
-PLLCSOUT_PLLREFCS, CLKI_PLL). The pad net must keep fewer than five clock
+on the dedicated path (JPADDIA_PIO, JREFCLK1_3, REFCLK1, CLK1_PLLREFCS,
+PLLCSOUT_PLLREFCS, CLKI_PLL). The router takes REFCLK0 or REFCLK1 of the
+reference select from seed to seed, and both are dedicated. The pad net must keep fewer than five clock
 loads, as the pin plan explains. The PLL lock outputs are synchronized like
 the divided reference and take no part in the 0.5 µs.
 
@@ -1082,12 +1081,12 @@ Alarms and board reset
 
 ``alarm_n``, ``ref_alarm_n`` and ``link_alarm_n`` come straight from
 clk_mgmt flops, so they never glitch. They change at most once per clk_mgmt
-cycle and carry no timing requirement beyond that. In run 3 they reach their
-pads 3.440 to 3.588 ns after the clk_mgmt edge, well inside the 40 ns
-period. ``board_rst_n`` asserts every reset of the element asynchronously
+cycle and carry no timing requirement beyond that. In run 7, seed 1, they
+reach their pads 2.465 to 2.700 ns after the clk_mgmt edge, well inside the
+40 ns period. ``board_rst_n`` asserts every reset of the element asynchronously
 and is released through a two-flop synchronizer in each clock, so its
-release needs no setup to any clock. Its worst routed path in run 3 is
-3.860 ns into the clk_mgmt synchronizer, which only delays the assertion. The
+release needs no setup to any clock. Its worst routed path in run 7, seed
+1, is 1.988 ns into the clk_mgmt synchronizer, which only delays the assertion. The
 board must keep it clean, because any low pulse that reaches the flops
 resets the whole element.
 
@@ -1109,9 +1108,9 @@ an inverter in front of each T input, which must pass. The same report must
 fail with a slow SCLK route, and must fail as missing when one enable is
 launched without a clock.
 ``tests/cases/io_budget_missing_pin.json`` is that report without the route
-of ``qspi_io[2]`` and must fail as missing. On full-size run 3, seed 1, the
-script fails on the pad to first flop and hold lines, as given under Register
-port.
+of ``qspi_io[2]`` and must fail as missing. On full-size run 7, seed 1, the
+script finds margin on every line. On run 3 it failed on the pad to first
+flop and hold lines.
 
 Checking the routed design
 --------------------------
@@ -1177,6 +1176,12 @@ Copies of this note without each of the three bounds tables must fail.
 
 Results
 ~~~~~~~
+
+Since full-size run 3, ``make full`` runs the check on every seed and the
+run records give its results. On run 7 every pair and every listed path is
+within its bound on all four seeds, and the slot-event strobe takes 0.94 to
+1.13 ns against 9.5 ns (runs/full_run7.rst). The rest of this section is the
+first use of the check, before the floorplan.
 
 We ran the check on two routed designs. The earlier one is the flow's seed 1
 run (``build/flow/seed1/report.json``) of an earlier RTL snapshot. The other
