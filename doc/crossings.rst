@@ -973,8 +973,8 @@ one clock, counts as a missing figure.
      - route of the ``ref_clk`` pad net to the right PLL's CLKI in the pin dump
      - same
 
-The figures quoted below come from full-size run 7, seed 1, of commit
-cd9f058 (``report.json`` and ``io_dump.json`` of that run), which was routed
+The figures quoted below come from full-size run 8, seed 1, of commit
+65b0250 (``report.json`` and ``io_dump.json`` of that run), which was routed
 with per-net timing and the pin dump and met every clock.
 
 Register port
@@ -993,45 +993,45 @@ rests on them. The assumed buffers are 1.0 ns in and 2.0 ns out, the board
 delay 1 ns each way, the host setup 10 ns and the skew between SCLK and IO
 at the pins 2 ns.
 
-.. list-table:: QSPI budget of full-size run 7, seed 1, ns
+.. list-table:: QSPI budget of full-size run 8, seed 1, ns
    :header-rows: 1
 
    * - Line
      - Allowed
      - Used
      - Margin
-   * - Pad to first flop (1.0 assumed + 1.045 routed, ``qspi_io[1]``)
+   * - Pad to first flop (1.0 assumed + 1.086 routed, ``qspi_cs_n``)
      - 3
-     - 2.045
-     - 0.955
-   * - Read flop to pad (2.375 routed, ``qspi_io[2]``, + 2.0 assumed)
+     - 2.086
+     - 0.914
+   * - Read flop to pad (2.558 routed, ``qspi_io[0]``, + 2.0 assumed)
      - 6
-     - 4.375
-     - 1.625
+     - 4.558
+     - 1.442
    * - IO valid after falling SCLK at the device pin
      - 130
-     - 126.420
-     - 3.580
+     - 126.644
+     - 3.356
    * - SCLK low phase at 3 MHz and 45 % duty cycle
      - 150
-     - 138.420
-     - 11.580
+     - 138.644
+     - 11.356
    * - IO hold after rising SCLK
      - 45
-     - 44.045
-     - 0.955
+     - 44.086
+     - 0.914
    * - IO setup before rising SCLK
      - 10
-     - 2.054
-     - 7.946
+     - 2.227
+     - 7.773
 
 Every line has margin. The first flops of the QSPI inputs and the flops
 that drive ``qspi_io`` sit in the ``qspi_pins`` region next to the pads
-(doc/floorplan.rst), so the input routes are 0.853 to 1.045 ns and the
-outputs arrive 2.145 to 2.375 ns after the clk_mgmt edge, enable inverter
+(doc/floorplan.rst), so the input routes are 0.822 to 1.086 ns and the
+outputs arrive 2.205 to 2.558 ns after the clk_mgmt edge, enable inverter
 included. In full-size run 3, with those flops in the centre band, the
 inputs took up to 2.511 ns and missed the 3 ns allocation and the 45 ns
-hold. The smallest margin is now 0.955 ns on the pad to first flop line
+hold. The smallest margin is now 0.914 ns on the pad to first flop line
 and on the hold, which depend on the same figure. The two pin bounds of the
 routed check must follow the allocations if they change.
 
@@ -1048,7 +1048,7 @@ in all. The hold flop then clears the link reset synchronizers
 asynchronously, and their output resets the ODDRX2F, which is asynchronous
 too.
 
-.. list-table:: Reference budget of full-size run 7, seed 1, ns
+.. list-table:: Reference budget of full-size run 8, seed 1, ns
    :header-rows: 1
 
    * - Line
@@ -1057,17 +1057,17 @@ too.
      - Margin
    * - Divider in ref_clk (routed)
      - 10
-     - 1.356
-     - 8.644
+     - 1.542
+     - 8.458
    * - Divided bit into the clk_mgmt synchronizer (routed)
      - 40
-     - 1.225
-     - 38.775
-   * - Last reference edge to quiet outputs (480 fixed, 1.370 and 5.630
+     - 0.922
+     - 39.078
+   * - Last reference edge to quiet outputs (480 fixed, 1.398 and 5.380
        routed, 2.0 assumed for the ODDRX2F reset to the pad)
      - 500
-     - 489.000
-     - 11.000
+     - 488.778
+     - 11.222
 
 The pin dump of the same run shows the reference reaching X125/Y4/EHXPLL_UR
 on the dedicated path (JPADDIA_PIO, JREFCLK1_3, REFCLK1, CLK1_PLLREFCS,
@@ -1081,12 +1081,12 @@ Alarms and board reset
 
 ``alarm_n``, ``ref_alarm_n`` and ``link_alarm_n`` come straight from
 clk_mgmt flops, so they never glitch. They change at most once per clk_mgmt
-cycle and carry no timing requirement beyond that. In run 7, seed 1, they
-reach their pads 2.465 to 2.700 ns after the clk_mgmt edge, well inside the
+cycle and carry no timing requirement beyond that. In run 8, seed 1, they
+reach their pads 2.951 to 3.174 ns after the clk_mgmt edge, well inside the
 40 ns period. ``board_rst_n`` asserts every reset of the element asynchronously
 and is released through a two-flop synchronizer in each clock, so its
-release needs no setup to any clock. Its worst routed path in run 7, seed
-1, is 1.988 ns into the clk_mgmt synchronizer, which only delays the assertion. The
+release needs no setup to any clock. Its worst routed path in run 8, seed
+1, is 3.838 ns into the clk_mgmt synchronizer, which only delays the assertion. The
 board must keep it clean, because any low pulse that reaches the flops
 resets the whole element.
 
@@ -1108,8 +1108,8 @@ an inverter in front of each T input, which must pass. The same report must
 fail with a slow SCLK route, and must fail as missing when one enable is
 launched without a clock.
 ``tests/cases/io_budget_missing_pin.json`` is that report without the route
-of ``qspi_io[2]`` and must fail as missing. On full-size run 7, seed 1, the
-script finds margin on every line. On run 3 it failed on the pad to first
+of ``qspi_io[2]`` and must fail as missing. On full-size runs 7 and 8, seed
+1, the script finds margin on every line. On run 3 it failed on the pad to first
 flop and hold lines.
 
 Checking the routed design
@@ -1178,9 +1178,9 @@ Results
 ~~~~~~~
 
 Since full-size run 3, ``make full`` runs the check on every seed and the
-run records give its results. On run 7 every pair and every listed path is
-within its bound on all four seeds, and the slot-event strobe takes 0.94 to
-1.13 ns against 9.5 ns (runs/full_run7.rst). The rest of this section is the
+run records give its results. On runs 7 and 8 every pair and every listed
+path is within its bound on all four seeds, and the slot-event strobe takes
+0.94 to 1.35 ns against 9.5 ns (runs/full_run7.rst, runs/full_run8.rst). The rest of this section is the
 first use of the check, before the floorplan.
 
 We ran the check on two routed designs. The earlier one is the flow's seed 1

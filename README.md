@@ -56,54 +56,54 @@ Outside CI:
 
 ## Status
 
-The place-and-route figures come from full-size run 7 on commit cd9f058
-(runs/full_run7.rst), a fresh clone through `make full`, which ended with
-status 0. Commits after cd9f058 change documents and run records only.
-Release 1.0 (commit 2aaee76, runs/release_1_0.rst) is the last full release
-record. Since then the RTL has changed only in the framer, whose delay-line
-read addresses are now registered a cycle ahead and proven by k-induction to
-equal the old addresses in every cycle (rtl/rx/link_rx.rst), and the flow in
-synthesis (each receiver mapped on its own) and in the floorplan rules.
+Release 1.1 is commit 1b577a0. Its release record is runs/release_1_1.rst.
+The place-and-route figures come from full-size run 8 on commit 65b0250
+(runs/full_run8.rst), a fresh clone through `make full`, which ended with
+status 0. 65b0250 has the RTL, testbench, constraints and flow of 1b577a0,
+and commits after 1b577a0 change documents and run records only. Run 7 on
+cd9f058 (runs/full_run7.rst) closed the same flow with the earlier read
+delay of 247 cycles.
 
 | Item | Result |
 |---|---|
-| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on every seed of run 7 |
-| Timing closure | met on all four seeds of run 7; committed seed 1: clk_sym 123.6, clk_dec 103.2, clk_link left 192.5 and right 177.6, clk_mgmt 94.0 MHz; worst seed 3: clk_sym 109.0 MHz |
-| Hold | no hold violation on any seed of run 7; nextpnr's analysis covers paths within one clock only (doc/crossings.rst, Hold) |
-| Floorplan | applied and pictured in run 7 (doc/floorplan.rst, runs/full_run7_placement.png); placement check passed on every seed, at most 13 tiles outside a region |
-| Crossings | every clock pair and every listed crossing path within its bound on every seed of run 7; QSPI inputs 1.05 to 1.08 ns against 2.0 ns, `qspi_io` drivers 2.16 to 2.38 ns against 4.0 ns, slot-event strobe 0.94 to 1.13 ns against 9.5 ns |
-| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 7, seed 1 (doc/crossings.rst, I/O budgets) |
-| Utilisation | 46,298 LUT4 and 1,820 CCU2C (53,092 TRELLIS_COMB, 63 %), 28,689 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC |
-| Bitstream | 1,390,701 bytes from seed 1 of run 7 in 6 s (not committed) |
-| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 2aaee76 (runs/release_1_0.rst); the receiver of b3b3837 reaches 160.2 to 173.0 MHz on clk_sym against 133.4 (runs/ooc_units.rst) |
+| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on every seed of run 8 |
+| Timing closure | met on all four seeds of run 8; committed seed 1: clk_sym 111.6, clk_dec 105.7, clk_link left 192.4 and right 185.9, clk_mgmt 92.7 MHz; the other seeds reach clk_sym 116.3 to 118.9 MHz |
+| Hold | no hold violation on any seed of run 8; nextpnr's analysis covers paths within one clock only (doc/crossings.rst, Hold) |
+| Floorplan | applied and pictured in run 8 (doc/floorplan.rst, runs/full_run8_placement.png); placement check passed on every seed, at most 14 tiles outside a region |
+| Crossings | every clock pair and every listed crossing path within its bound on every seed of run 8; QSPI inputs 0.99 to 1.09 ns against 2.0 ns, `qspi_io` drivers 2.17 to 2.56 ns against 4.0 ns, slot-event strobe 1.15 to 1.35 ns against 9.5 ns |
+| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 8, seed 1 (doc/crossings.rst, I/O budgets) |
+| Latency | 6 whole slots on every input-output pair; sub-slot phase −9.7 to +1.0 ns over the CI set and −22.2 to +21.1 ns over the release scenarios, inside the testbench's ±25 ns window (doc/specification.rst, Latency) |
+| Utilisation | 46,499 LUT4 and 1,828 CCU2C (53,309 TRELLIS_COMB, 64 %), 28,710 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC |
+| Bitstream | 1,393,997 bytes from seed 1 of run 8 in 3 s (not committed) |
+| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 1b577a0; the fabric core's clk_sym, the closest, reaches 148.4 to 154.6 MHz against 133.4 |
+| Line coverage | 98.3 % at the top level, 99.4 % with the unit testbenches, `make coverage` passed on 1b577a0 |
+| Release scenarios | all 11 and their planted inputs pass on 1b577a0 |
+| Full-length runs | clean, flip and link loss at 4,096 slots passed on 65b0250: 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link |
+| Netlist smoke test | passed on 65b0250 |
 | Model tests | 82 tests pass |
-| Murphi models | both clean, six planted faults caught (`make model`, 249 s on 2aaee76) |
-| CI | `make -j8 ci` passed in 622 s from a clean clone of cd9f058 |
-| Release scenarios | on cd9f058 the same two scenarios fail with the same figures as on 2aaee76 (known issue 4) |
-| Netlist smoke test | passed on cd9f058 in 2,603 s, on a netlist synthesized with the flow's passes (`scripts/flow/synth.ys`) |
-| Other release items | see runs/release_1_0.rst |
+| Murphi models | both clean, six planted faults caught (`make model`, 189 s on 1b577a0) |
+| CI | `make -j8 ci` passed in 694 s from a clean clone of 65be997, the tree of run 7 |
 
 ## Known issues
 
 Each item below is open.
 
-1. Timing is met with 9 % margin on clk_sym at worst, and the worst path of
-   three seeds of run 7 starts at the transmitters' `tx_start`, which
-   synthesis merged into one flop for all eight links, so it crosses the
-   die to the far side's RS encoders (runs/full_run7.rst, Worst path).
+1. Timing is met with 11.6 % margin on clk_sym at worst, and the worst
+   clk_sym path of every seed of run 8 starts at the transmitters'
+   `tx_start`, which synthesis merged into one flop for all eight links, so
+   it crosses the die to the far side's RS encoders (runs/full_run8.rst,
+   Worst path).
 2. nextpnr checks hold only within a clock domain and between clocks derived
    through logic, with zero skew on global nets, so no crossing is checked
    for hold by the tool (doc/crossings.rst, Hold).
-3. The static placer leaves 63 to 79 of 82,136 constrained cells a few
-   tiles outside their regions (at most 13 in run 7, against a limit of 16
+3. The static placer leaves 73 to 82 of 82,194 constrained cells a few
+   tiles outside their regions (at most 14 in run 8, against a limit of 16
    in the placement check). The heap placer does not place the design with
    regions at all.
-4. With the corrected DELAYF model every output leaves 6 whole slots plus 10
-   to 21 ns after its input in the CI set, where the read delay was chosen
-   for exactly 6 slots with the earlier model (doc/specification.rst,
-   Latency). After repeated restarts the phase moves by up to one clk_dec
-   period, and the release scenarios `release_access` (+27 ns) and
-   `domain_resets` (+36.8 ns) fail the testbench's ±25 ns window.
+4. A domain restart moves the output phase by up to one clk_dec period
+   (20 ns). The release scenarios stay inside the ±25 ns window, but
+   `capture_release` comes within 2.8 ns of its low end and `release_access`
+   within 3.9 ns of its high end (tb/top/testbench.rst).
 5. The DELAYF tap delay at the fast corner, the input jitter, the cable and
    lane skew and the QSPI board delays are assumed figures
    (doc/crossings.rst). Eye training relies on input jitter: with ideal
@@ -127,5 +127,3 @@ Each item below is open.
 11. A few lines stay uncovered at the top level (QSPI corners the host cannot
     produce, the framer's alignment time-out, races at a clk_dec reset);
     they are listed with reasons in tb/top/testbench.rst, Line coverage.
-    `make coverage` exits nonzero while `release_access` and
-    `domain_resets` fail, because failing runs are left out of the merge.
