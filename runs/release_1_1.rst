@@ -33,8 +33,9 @@ Results
      - Wall time
      - Result
    * - ``make -j8 ci``
-     - 694 s
-     - passed on commit 65be997, the tree of run 7: lint, pin plan and flow checks, check
+     - 607 s
+     - passed on commit 5d486d4, whose RTL, testbench and flow are those of
+       1b577a0: lint, pin plan and flow checks, check
        selftests, the framer proof and its planted fault, model tests, five
        unit testbenches, the top-level CI set with its planted fault,
        synthesis, packing, floorplan sizing, four-state run and the

@@ -32,8 +32,9 @@ make -j8 ci
 This is what `.ci/run` calls after installing its packages. It lints the
 RTL (Verilator `-Wall`, yosys elaboration, Icarus parse), checks the pin
 plan, the flow settings and the selftests of the floorplan, crossing and
-hold checks, runs the model tests, the five unit testbenches and the
-top-level testbench with a 32-slot calendar, synthesizes the whole design,
+hold checks, runs the model tests, the five unit testbenches, the sby
+proof of the framer's read addresses and the top-level testbench with a
+32-slot calendar, synthesizes the whole design,
 packs it for the device with nextpnr and the committed LPF, sizes the
 floorplan regions on the netlist, runs the four-state power-up run in
 Icarus, and runs the planted-bug check.
@@ -46,7 +47,7 @@ Outside CI:
 | `make full` | whole-design synthesis, nextpnr on four seeds side by side, ecppack, report checks |
 | `tb/top/run_release.sh` | the top-level scenarios that are too long for CI |
 | `tb/top/run_full.sh` | full-length runs: 4,096-slot calendar, full training and lock wait, two wraps of full traffic |
-| `make netlist` | the clean scenario on the netlist of the CI synthesis flow |
+| `make netlist` | the clean scenario on a netlist made with the flow's synthesis passes |
 | `scripts/release.sh` | every release item in turn, with its log, status and wall time in build/release |
 | `make coverage` | line coverage of the RTL over the top-level scenarios and the Verilator unit testbenches |
 | `scripts/ooc/units.sh` | each unit placed and routed alone on three seeds, every clock checked against a target a third above its rate |
@@ -82,7 +83,7 @@ delay of 247 cycles.
 | Netlist smoke test | passed on 65b0250 |
 | Model tests | 82 tests pass |
 | Murphi models | both clean, six planted faults caught (`make model`, 189 s on 1b577a0) |
-| CI | `make -j8 ci` passed in 694 s from a clean clone of 65be997, the tree of run 7 |
+| CI | `make -j8 ci` passed in 607 s from a clean clone of 5d486d4 |
 
 ## Known issues
 
