@@ -98,6 +98,8 @@ module fabric_core
   logic [2:0]           acquiring_link;
   logic [SLOT_BITS-1:0] start_slot;      // header slot of the acquiring cell
   logic [SLOT_BITS-1:0] quiet_slots;     // slots in a row with no live link
+  logic                 at_header;       // cycle is CYC_HEADER
+  logic                 header_load;
 
   assign slot        = pos[POS_BITS-1:7];
   assign cycle       = pos[6:0];
@@ -235,6 +237,13 @@ module fabric_core
     always_ff @(posedge clk_sym or negedge rst_sym_n)
       if (!rst_sym_n) valid[i] <= '0;
       else            valid[i] <= (valid[i] & ~clear_mask) | set_mask;
+
+    // One start flop per link, placed with the link. Merged into one, it
+    // drove all eight encoders across the die.
+    (* keep *)
+    always_ff @(posedge clk_sym or negedge rst_sym_n)
+      if (!rst_sym_n) tx_start[i] <= 1'b0;
+      else            tx_start[i] <= header_load;
   end
 
   // EVENT QUALIFICATION
@@ -404,6 +413,17 @@ module fabric_core
     if (!rst_sym_n) live <= '0;
     else            live <= (live | join_now) & ~lost
                             & {LINKS{dec_ok && acquired && !drop && !acquire_now}};
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) at_header <= 1'b0;
+    else            at_header <= acquire_now ? acquire_pos[6:0] == CYC_HEADER
+                                             : cycle == CYC_HEADER - 7'd1;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sym)
+    if (at_header != (cycle == CYC_HEADER))
+      $display("FAIL: %t %m at_header does not match cycle %0d", $realtime, cycle);
+`endif
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
@@ -689,7 +709,6 @@ module fabric_core
   // cell in progress is then filled with K30.7 up to the next tx_start.
   // Unsynchronized idle cells carry slot field 0, because the free-running
   // timer means nothing downstream.
-  logic             header_load;
   logic [LINKS-1:0] cur_forward;
   logic [2:0]       cur_port [LINKS];
   logic [LINKS-1:0] cur_cut;
@@ -698,7 +717,7 @@ module fabric_core
   logic [LINKS-1:0] filled;
   logic [LINKS-1:0] fill_snapshot;
 
-  assign header_load = cycle == CYC_HEADER && !acquire_now;
+  assign header_load = at_header && !acquire_now;
 
   always_comb
     for (int o = 0; o < LINKS; o++)
@@ -706,7 +725,6 @@ module fabric_core
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
-      tx_start      <= '0;
       tx_epoch      <= '0;
       tx_slot       <= '0;
       tx_type       <= '0;
@@ -719,7 +737,6 @@ module fabric_core
       fill_snapshot <= '0;
       for (int o = 0; o < LINKS; o++) cur_port[o] <= '0;
     end else begin
-      tx_start <= header_load ? '1 : '0;
       if (header_load) begin
         for (int o = 0; o < LINKS; o++) begin
           tx_epoch[o*8 +: 8]    <= sel_epoch[o];
