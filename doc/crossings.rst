@@ -183,6 +183,16 @@ drive it. The scan found the same crossings and no others.
      - 9.5 ns
    * - clk_dec
      - clk_sym
+     - ``event_unsync`` of core_deskew_write into ``unsync_sample`` of
+       fabric_core
+     - level on the dec_phase edge
+     - The flag changes only on the clk_dec edge where the toggle would flip
+       for the same cell, and it is sampled like the toggle, with one
+       synchronizer flop and one more flop after it. It therefore changes in
+       clk_sym in the cycle in which that cell's event would be seen.
+     - 9.5 ns
+   * - clk_dec
+     - clk_sym
      - ``event_slot``, ``event_epoch``, ``event_data``, ``event_source`` into
        ``in_wrap``, ``in_window``, ``expected_pos``, ``start_pos``, the tag
        RAM, ``valid`` and ``start_slot``
@@ -241,11 +251,12 @@ drive it. The scan found the same crossings and no others.
      - 9.5 ns
    * - clk_sym
      - clk_dec
-     - ``ev_in_code``, ``ev_out_code``, ``ev_out_fill`` into ``in_code_q``,
-       ``out_code_q``, ``fill_q``
+     - ``ev_in_code``, ``ev_out_code``, ``ev_out_fill``, ``ev_out_port`` into
+       ``in_code_q``, ``out_code_q``, ``fill_q``, ``port_q``
      - held data
-     - The codes load in cycle 11 of the slot and hold for the whole slot.
-       They are used only with the strobe, at least 10 ns after they load.
+     - The codes and ports load in cycle 12 of the slot and hold for the
+       whole slot. They are used only with the strobe, at least 10 ns after
+       they load.
      - 9.5 ns
    * - clk_sym
      - clk_dec
@@ -1345,10 +1356,10 @@ nextpnr 0.11.1 runs a min-delay analysis after routing. It prints
 zero, and each of them is an error that stops the run unless
 ``--timing-allow-fail`` is given. A clean log has no hold line at all. The
 ``--report`` file carries no hold data, and no option prints the hold slack
-of a passing path. We read the analysis in nextpnr's timing code
-(``common/kernel/timing.cc``, ``get_min_delay_violations``) and in the ECP5
-delay import, and confirmed it on a planted design. It covers less than a
-sign-off hold check:
+of a passing path. We studied nextpnr's timing analysis, which checks hold
+only within one clock or between related clocks, and its ECP5 delay figures,
+and confirmed what they do on a planted design. The analysis covers less
+than a sign-off hold check:
 
 * Only clocked inputs of flops, RAM and IOLOGIC are endpoints, and only
   paths launched by the same clock net and edge, or by a related clock, are

@@ -138,6 +138,7 @@ Fabric core
      output logic [31:0]   ev_in_code,        // per input, see the event codes
      output logic [31:0]   ev_out_code,       // per output
      output logic [7:0]    ev_out_fill,
+     output logic [23:0]   ev_out_port,       // per output, the entry's port field
      input  logic          bus_req,           // clk_mgmt register bus
      input  logic          bus_we,
      input  logic [23:0]   bus_addr,
@@ -233,6 +234,7 @@ Management
      input  logic [31:0]  ev_in_code,
      input  logic [31:0]  ev_out_code,
      input  logic [7:0]   ev_out_fill,
+     input  logic [23:0]  ev_out_port,
      input  logic [7:0]   rx_loss,            // clk_sym pulses
      input  logic [127:0] rx_status,          // clk_sym
      input  logic [7:0]   live,               // clk_sym
@@ -253,6 +255,10 @@ Once per slot, ``ev_strobe`` is high for two clk_sym cycles. It is loaded
 at the end of a cycle with ``dec_phase`` set, so it changes only on clk_sym
 edges between clk_dec edges and clk_dec sees it in exactly one cycle. The
 codes describe the slot whose forwarding decision was just made.
+``ev_out_port`` carries, in bits 3o + 2 to 3o, the port field of output o's
+calendar entry for the same slot, whatever the output code. It loads with
+the codes and holds with them, and the statistics unit registers it in
+clk_dec with them.
 
 .. list-table:: Input event codes (ev_in_code, per input link)
    :header-rows: 1
@@ -292,7 +298,9 @@ codes describe the slot whose forwarding decision was just made.
    * - 4
      - idle, no valid cell for the slot
    * - 5
-     - idle, the cell was idle
+     - idle, the named input carries an idle cell (the present cell is idle,
+       or the link has no present cell and its last cell with a good header
+       was unsynchronized idle)
    * - 6
      - idle, epoch mismatch
    * - 7

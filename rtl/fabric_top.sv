@@ -112,6 +112,7 @@ module fabric_top #(
   logic [31:0]  ev_in_code;
   logic [31:0]  ev_out_code;
   logic [7:0]   ev_out_fill;
+  logic [23:0]  ev_out_port;
   logic [7:0]   live;
   logic         timer_acquired;
   logic         active_page;
@@ -168,6 +169,7 @@ module fabric_top #(
     .ev_in_code       (ev_in_code),
     .ev_out_code      (ev_out_code),
     .ev_out_fill      (ev_out_fill),
+    .ev_out_port      (ev_out_port),
     .rx_loss          (rx_loss),
     .rx_status        (rx_status),
     .live             (live),
@@ -300,6 +302,7 @@ module fabric_top #(
     .ev_in_code       (ev_in_code),
     .ev_out_code      (ev_out_code),
     .ev_out_fill      (ev_out_fill),
+    .ev_out_port      (ev_out_port),
     .bus_req          (core_req),
     .bus_we           (core_we),
     .bus_addr         (core_addr),

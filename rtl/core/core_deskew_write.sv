@@ -19,7 +19,8 @@ module core_deskew_write
   output logic [11:0] event_slot,        // held until the next event
   output logic [7:0]  event_epoch,
   output logic        event_data,        // type data, else idle
-  output logic [11:0] event_source
+  output logic [11:0] event_source,
+  output logic        event_unsync       // last good header was unsynchronized idle
 );
 
   localparam int LAST_WORD = CW_WORDS - 1;
@@ -66,6 +67,8 @@ module core_deskew_write
   assign hdr_store  = in_ok && (hdr_type == TYPE_DATA || hdr_type == TYPE_IDLE);
 
   logic        storing;
+  logic        checked;                  // good header of a known type
+  logic        cell_unsync;
   logic [11:0] cell_slot;
   logic [7:0]  cell_epoch;
   logic        cell_data;
@@ -79,18 +82,23 @@ module core_deskew_write
   always_ff @(posedge clk_dec or negedge rst_dec_n)
     if (!rst_dec_n) begin
       storing     <= 1'b0;
+      checked     <= 1'b0;
+      cell_unsync <= 1'b0;
       cell_slot   <= '0;
       cell_epoch  <= '0;
       cell_data   <= 1'b0;
       cell_source <= '0;
     end else if (in_valid && in_start) begin
       storing     <= hdr_store;
+      checked     <= hdr_store || (in_ok && hdr_type == TYPE_IDLE_UNSYNC);
+      cell_unsync <= hdr_type == TYPE_IDLE_UNSYNC;
       cell_slot   <= hdr_slot;
       cell_epoch  <= hdr_epoch;
       cell_data   <= (hdr_type == TYPE_DATA);
       cell_source <= hdr_source;
     end else if (in_valid && in_index == 6'(LAST_WORD)) begin
       storing     <= 1'b0;
+      checked     <= 1'b0;
     end
 
   // RING WRITE
@@ -120,5 +128,14 @@ module core_deskew_write
       event_data   <= cell_data;
       event_source <= cell_source;
     end
+
+  // UNSYNCHRONIZED IDLE FLAG
+  // Set or cleared on the edge where a stored cell would flip the toggle,
+  // so clk_sym sees it with the same latency as a cell event.
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n)
+      event_unsync <= 1'b0;
+    else if (in_valid && !in_start && checked && in_index == 6'(LAST_WORD))
+      event_unsync <= cell_unsync;
 
 endmodule

@@ -34,6 +34,7 @@ module fabric_core
   output logic [31:0]   ev_in_code,
   output logic [31:0]   ev_out_code,
   output logic [7:0]    ev_out_fill,
+  output logic [23:0]   ev_out_port,
   input  logic          bus_req,
   input  logic          bus_we,
   input  logic [23:0]   bus_addr,
@@ -145,6 +146,7 @@ module fabric_core
   logic [7:0]       event_epoch  [LINKS];
   logic             event_data   [LINKS];
   logic [11:0]      event_source [LINKS];
+  logic [LINKS-1:0] unsync;            // link's last good cell was unsynchronized idle
   logic [LINKS-1:0] tag_we;
   logic [28:0]      tag_word     [LINKS];
   logic [15:0]      valid        [LINKS];
@@ -162,6 +164,9 @@ module fabric_core
     logic        toggle_sync;
     logic        toggle_seen;
     logic        event_seen;
+    logic        event_unsync;
+    logic        unsync_sample;
+    logic        unsync_sync;
     logic [28:0] tag_mem [16];
     logic [15:0] clear_mask;
     logic [15:0] set_mask;
@@ -186,7 +191,8 @@ module fabric_core
       .event_slot   (event_slot[i]),
       .event_epoch  (event_epoch[i]),
       .event_data   (event_data[i]),
-      .event_source (event_source[i])
+      .event_source (event_source[i]),
+      .event_unsync (event_unsync)
     );
 
     core_ram #(.A_WIDTH(16), .A_ADDR(10), .B_WIDTH(8)) u_ram (
@@ -219,6 +225,19 @@ module fabric_core
       end
 
     assign cell_event[i] = event_seen;
+
+    // The unsynchronized idle flag crosses like the toggle and changes in
+    // the cycle that a cell event of the same cell would be seen.
+    always_ff @(posedge clk_sym or negedge rst_sym_n)
+      if (!rst_sym_n) begin
+        unsync_sample <= 1'b0;
+        unsync_sync   <= 1'b0;
+        unsync[i]     <= 1'b0;
+      end else begin
+        if (dec_phase) unsync_sample <= event_unsync;
+        unsync_sync <= unsync_sample;
+        unsync[i]   <= unsync_sync;
+      end
 
     // Tags. The event fields were loaded with the toggle and hold for a
     // whole cell, so they are steady here.
@@ -553,6 +572,7 @@ module fabric_core
   logic [11:0]      g_entry_source [LINKS];
   logic [11:0]      g_cell_source  [LINKS];
   logic [LINKS-1:0] g_present;
+  logic [LINKS-1:0] g_unsync;
   logic [LINKS-1:0] g_data;
   logic [LINKS-1:0] g_epoch_ok;
   logic [LINKS-1:0] named_any;
@@ -562,6 +582,7 @@ module fabric_core
       g_parity_ok <= '0;
       g_enable    <= '0;
       g_present   <= '0;
+      g_unsync    <= '0;
       g_data      <= '0;
       g_epoch_ok  <= '0;
       for (int o = 0; o < LINKS; o++) begin
@@ -577,6 +598,7 @@ module fabric_core
         g_entry_source[o] <= entry[o*18 +: ENTRY_SOURCE_MSB + 1];
         g_cell_source[o]  <= cell_source[entry[o*18 + ENTRY_PORT_LSB +: 3]];
         g_present[o]      <= present[entry[o*18 + ENTRY_PORT_LSB +: 3]];
+        g_unsync[o]       <= unsync[entry[o*18 + ENTRY_PORT_LSB +: 3]];
         g_data[o]         <= is_data[entry[o*18 + ENTRY_PORT_LSB +: 3]];
         g_epoch_ok[o]     <= epoch_ok[entry[o*18 + ENTRY_PORT_LSB +: 3]];
       end
@@ -633,7 +655,7 @@ module fabric_core
       else if (!g_parity_ok[o]) out_code[o] = 4'd2;
       else if (!g_enable[o])    out_code[o] = 4'd1;
       else if (!g_live[o])      out_code[o] = 4'd3;
-      else if (!g_present[o])   out_code[o] = 4'd4;
+      else if (!g_present[o])   out_code[o] = g_unsync[o] ? 4'd5 : 4'd4;
       else if (!g_data[o])      out_code[o] = 4'd5;
       else if (!g_epoch_ok[o])  out_code[o] = 4'd6;
       else if (!g_source_ok[o]) out_code[o] = 4'd7;
@@ -806,6 +828,7 @@ module fabric_core
       ev_in_code    <= '0;
       ev_out_code   <= '0;
       ev_out_fill   <= '0;
+      ev_out_port   <= '0;
       ev_strobe     <= 1'b0;
       event_sent    <= 1'b0;
       strobe_second <= 1'b0;
@@ -816,6 +839,7 @@ module fabric_core
         for (int i = 0; i < LINKS; i++) begin
           ev_in_code[i*4 +: 4]  <= sel_in_code[i];
           ev_out_code[i*4 +: 4] <= sel_out_code[i];
+          ev_out_port[i*3 +: 3] <= sel_port[i];
         end
         ev_out_fill <= fill_snapshot;
         event_sent  <= 1'b0;

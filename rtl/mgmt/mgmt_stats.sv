@@ -36,6 +36,7 @@ module mgmt_stats
   input  logic [31:0]  ev_in_code,
   input  logic [31:0]  ev_out_code,
   input  logic [7:0]   ev_out_fill,
+  input  logic [23:0]  ev_out_port,
   output logic         uncorrectable         // clk_dec, stretched
 );
 
@@ -48,7 +49,7 @@ module mgmt_stats
   logic [9:0] decoded_offset;
 
   assign counter_window = bus_addr[23:20] == fabric_pkg::WIN_COUNTER && bus_addr[19:11] == '0
-                       && bus_addr[7:5] == '0;
+                       && bus_addr[7:6] == '0;
   assign capture_window = bus_addr[23:20] == fabric_pkg::WIN_CAPTURE && bus_addr[19:17] == '0
                        && bus_addr[15:13] == '0 && !bus_we;
 
@@ -58,8 +59,15 @@ module mgmt_stats
     decoded_link   = bus_addr[10:8];
     decoded_offset = bus_addr[9:0];
     if (counter_window) begin
-      decoded_offset = {5'd0, bus_addr[4:0]};
-      if (bus_we) begin
+      decoded_offset = {4'd0, bus_addr[5:0]};
+      if (bus_addr[5]) begin
+        if (bus_we) begin
+          valid      = bus_addr[5:0] == PAIR_CLEAR_INDEX;
+          decoded_op = OP_PAIR_CLEAR;
+        end else begin
+          valid      = !bus_addr[4];
+        end
+      end else if (bus_we) begin
         valid      = bus_addr[4:0] == CLEAR_INDEX;
         decoded_op = OP_CLEAR;
       end else begin
@@ -96,7 +104,23 @@ module mgmt_stats
   logic         direct_meta_en;   // metadata read port on the clk_mgmt address
   logic [31:0]  direct_meta [8];
   logic [15:0]  capture_count [8];
+  logic [7:0]   stale;            // clk_dec, a link's board clear has not run yet
+  logic         counts_cleared;   // clk_dec
+  logic         cleared_seen;
   logic [31:0]  direct_data;
+
+  // Block RAM keeps its contents through a board reset, so a direct read
+  // returns 0 until every link has run its board clear.
+  always_ff @(posedge clk_dec or negedge rst_board_dec_n)
+    if (!rst_board_dec_n) counts_cleared <= 1'b0;
+    else                  counts_cleared <= stale == '0;
+
+  mgmt_sync u_cleared (
+    .clk   (clk_mgmt),
+    .rst_n (rst_board_mgmt_n),
+    .in    (counts_cleared),
+    .out   (cleared_seen)
+  );
 
   mgmt_sync u_answer (
     .clk   (clk_mgmt),
@@ -177,7 +201,7 @@ module mgmt_stats
 
         DISPATCH:
           if (dec_in_reset) begin
-            if (op == OP_CLEAR) begin
+            if (op == OP_CLEAR || op == OP_PAIR_CLEAR) begin
               state        <= IDLE;
               bus_ack      <= 1'b1;
               bus_err      <= 1'b1;
@@ -195,7 +219,7 @@ module mgmt_stats
           bus_ack      <= 1'b1;
           bus_err      <= 1'b0;
           bus_in_reset <= 1'b1;
-          bus_rdata    <= direct_data;
+          bus_rdata    <= (op == OP_COUNTER && !cleared_seen) ? '0 : direct_data;
         end
 
         WAIT:
@@ -290,6 +314,9 @@ module mgmt_stats
   logic [31:0] in_code_q;
   logic [31:0] out_code_q;
   logic [7:0]  fill_q;
+  logic [23:0] port_q;
+  logic [6:0]  event_gap;          // clk_dec cycles since the last strobe, saturating
+  logic        event_follows;      // this strobe is exactly one slot after the last
   logic [7:0]  loss_seen;
   logic [7:0]  loss_last;
   logic [7:0]  loss_pulse;
@@ -302,12 +329,24 @@ module mgmt_stats
       in_code_q  <= '0;
       out_code_q <= '0;
       fill_q     <= '0;
+      port_q     <= '0;
     end else begin
       event_q    <= ev_strobe;
       in_code_q  <= ev_in_code;
       out_code_q <= ev_out_code;
       fill_q     <= ev_out_fill;
+      port_q     <= ev_out_port;
     end
+
+  // Strobes of one running timer are exactly 64 cycles apart. Any other gap
+  // means an acquisition, a clk_sym reset or a dropped strobe in between, and
+  // the pair counters then drop the decision they hold.
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n)           event_gap <= '1;
+    else if (event_q)         event_gap <= 7'd1;
+    else if (event_gap != '1) event_gap <= event_gap + 7'd1;
+
+  assign event_follows = event_gap == 7'd64;
 
   always_ff @(posedge clk_sym or negedge rst_board_sym_n)
     if (!rst_board_sym_n) loss_toggle <= '0;
@@ -355,6 +394,8 @@ module mgmt_stats
       .in_code           (in_code_q[4*n +: 4]),
       .out_code          (out_code_q[4*n +: 4]),
       .out_fill          (fill_q[n]),
+      .out_port          (port_q[3*n +: 3]),
+      .event_follows     (event_follows),
       .loss              (loss_pulse[n]),
       .host_req          (link_req[n]),
       .host_op           (link_op),
@@ -369,7 +410,8 @@ module mgmt_stats
       .direct_counter    (direct_counter[n]),
       .direct_capture    (direct_capture[n]),
       .direct_meta       (direct_meta[n]),
-      .capture_count     (capture_count[n])
+      .capture_count     (capture_count[n]),
+      .board_clear       (stale[n])
     );
   end
 

@@ -21,6 +21,8 @@ module mgmt_stats_link
   input  logic [3:0]  in_code,
   input  logic [3:0]  out_code,
   input  logic        out_fill,
+  input  logic [2:0]  out_port,
+  input  logic        event_follows,      // this event is exactly one slot after the last
   input  logic        loss,               // clk_dec pulse
   input  logic        host_req,
   input  logic [2:0]  host_op,
@@ -35,7 +37,8 @@ module mgmt_stats_link
   output logic [31:0] direct_counter,
   output logic [31:0] direct_capture,
   output logic [31:0] direct_meta,
-  output logic [15:0] capture_count
+  output logic [15:0] capture_count,
+  output logic        board_clear         // counters still hold values from before the board reset
 );
 
   // DECODER INPUT REGISTERS
@@ -105,8 +108,14 @@ module mgmt_stats_link
 
   // UPDATE SCHEDULE
   // Every 64 cycles (one slot) the sweep reads and writes back counters
-  // 0 to 18, one per two-cycle step. Steps 19 to 31 leave port A free for
-  // host reads.
+  // 0 to 18, one per two-cycle step. Step 19 updates one pair counter,
+  // steps 20 to 23 serve host reads and steps 24 to 31 zero the pair
+  // counters after a pair clear.
+  localparam logic [4:0] PAIR_STEP  = 5'(COUNTERS);
+  localparam logic [4:0] HOST_FIRST = 5'd20;
+  localparam logic [4:0] HOST_LAST  = 5'd23;
+  localparam logic [4:0] ZERO_FIRST = 5'd24;
+
   logic [5:0]  phase;
   logic [4:0]  step;
   logic        reading;
@@ -114,15 +123,17 @@ module mgmt_stats_link
   logic [8:0]  pending [COUNTERS];
   logic [8:0]  taken;
   logic        update_q;
+  logic [5:0]  update_addr;
   logic [8:0]  update_amount;
   logic        update_clear;
   logic        clearing;
   logic        clear_wait;
   logic        clear_for_host;
-  logic        board_clear;
+  logic        board_sweep;              // this sweep runs the board reset's clears
   logic        counter_wait;
-  logic [4:0]  counter_index;
+  logic [5:0]  counter_index;
   logic        counter_fetch;
+  logic        host_read;
 
   assign step    = phase[5:1];
   assign reading = enable && !phase[0];
@@ -149,43 +160,128 @@ module mgmt_stats_link
         $display("%t PENDING OVERFLOW %m counter %0d", $realtime, k);
 `endif
 
+  // PAIR DECISIONS
+  // A slot's decision is counted at the next strobe, with the fill flag of
+  // the cell that it sent. Only codes 0, 4, 6 and 7 count, and a code 0
+  // cell counts as a discard when it was cut.
+  logic       held_valid;
+  logic       held_data;
+  logic [2:0] held_port;
+  logic       pair_update;
+  logic       pair_take;
+  logic       pair_pending;
+  logic       pair_kind;                 // 0 cells, 1 discards
+  logic [2:0] pair_input;
+  logic [5:0] pair_word;
+  logic       pair_zeroing;
+  logic       pair_clear_wait;
+  logic       pair_clear_for_host;
+  logic       pair_written;
+  logic [3:0] written_index;             // kind and input written in step 19
+  logic [5:0] zero_word;
+  logic       zero_write;
+
+  // Code 8 on the next strobe also drops the decision, because only a
+  // clk_sym reset or a drop can follow a usable slot with an unusable one.
+  assign pair_update = slot_event && event_follows && held_valid && out_code != 4'd8;
+  assign pair_take   = reading && step == PAIR_STEP;
+  assign pair_word   = PAIR_BASE | {2'd0, pair_kind, pair_input};
+
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n) begin
+      held_valid <= 1'b0;
+      held_data  <= 1'b0;
+      held_port  <= '0;
+    end else if (slot_event) begin
+      held_valid <= out_code == 4'd0 || out_code == 4'd4 || out_code == 4'd6 || out_code == 4'd7;
+      held_data  <= out_code == 4'd0;
+      held_port  <= out_port;
+    end
+
+  // one update per slot at most, taken in the read cycle of step 19
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n) begin
+      pair_pending <= 1'b0;
+      pair_kind    <= 1'b0;
+      pair_input   <= '0;
+    end else if (pair_update) begin
+      pair_pending <= 1'b1;
+      pair_kind    <= !held_data || out_fill;
+      pair_input   <= held_port;
+    end else if (pair_take) begin
+      pair_pending <= 1'b0;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_dec)
+    if (pair_update && pair_pending && !pair_take)
+      $display("FAIL: %t %m pair update while input %0d kind %0d is still pending",
+               $realtime, pair_input, pair_kind);
+`endif
+
   // counter RAM, bits 15:0 in one DP16KD and 31:16 in the other
   logic        counter_en;
   logic        counter_we;
-  logic [4:0]  counter_addr;
+  logic [5:0]  counter_addr;
   logic [31:0] counter_din;
   logic [31:0] counter_dout;
+
+  // A pair word is not read in a zeroing sweep, whose zeros come after the
+  // host steps. The read waits for the next sweep instead. The zeros come
+  // from the adder, which update_clear holds at 0 + 0 from the last host
+  // step on.
+  assign host_read  = reading && step >= HOST_FIRST && step <= HOST_LAST && counter_wait
+                      && !(counter_index[5] && pair_zeroing);
+  assign zero_word  = PAIR_BASE | {2'd0, step[2:0], phase[0]};
+  assign zero_write = enable && pair_zeroing && step >= ZERO_FIRST
+                      && !(pair_written && zero_word[3:0] == written_index);
 
   always_comb begin
     counter_en   = 1'b0;
     counter_we   = 1'b0;
-    counter_addr = step;
+    counter_addr = {1'b0, step};
     counter_din  = (update_clear ? 32'd0 : counter_dout) + {23'd0, update_amount};
     if (reading && step < 5'(COUNTERS)) begin
       counter_en = 1'b1;
-    end else if (reading && counter_wait) begin
+    end else if (pair_take && pair_pending) begin
+      counter_en   = 1'b1;
+      counter_addr = pair_word;
+    end else if (host_read) begin
       counter_en   = 1'b1;
       counter_addr = counter_index;
     end else if (writing && update_q) begin
-      counter_en = 1'b1;
-      counter_we = 1'b1;
+      counter_en   = 1'b1;
+      counter_we   = 1'b1;
+      counter_addr = update_addr;
+    end else if (zero_write) begin
+      counter_en   = 1'b1;
+      counter_we   = 1'b1;
+      counter_addr = zero_word;
     end
   end
 
   always_ff @(posedge clk_dec or negedge rst_dec_n)
     if (!rst_dec_n) begin
-      update_q       <= 1'b0;
-      update_amount  <= '0;
-      update_clear   <= 1'b0;
-      counter_fetch  <= 1'b0;
+      update_q      <= 1'b0;
+      update_addr   <= '0;
+      update_amount <= '0;
+      update_clear  <= 1'b0;
+      counter_fetch <= 1'b0;
+      pair_written  <= 1'b0;
+      written_index <= '0;
     end else begin
-      update_q      <= reading && step < 5'(COUNTERS);
-      update_amount <= taken;
-      update_clear  <= clearing;
-      counter_fetch <= reading && step >= 5'(COUNTERS) && counter_wait;
+      update_q      <= reading && (step < 5'(COUNTERS) || (step == PAIR_STEP && pair_pending));
+      update_addr   <= counter_addr;
+      update_amount <= (step == PAIR_STEP) ? 9'd1 : taken;
+      update_clear  <= (step == PAIR_STEP) ? pair_zeroing : (clearing || step >= HOST_LAST);
+      counter_fetch <= host_read;
+      if (pair_take) begin
+        pair_written  <= pair_pending;
+        written_index <= pair_word[3:0];
+      end
     end
 
-  mgmt_stats_ram #(.ADDR_BITS(5)) u_counter_low (
+  mgmt_stats_ram #(.ADDR_BITS(6)) u_counter_low (
     .clk_a  (clk_dec),
     .en_a   (counter_en),
     .we_a   (counter_we),
@@ -194,11 +290,11 @@ module mgmt_stats_link
     .dout_a (counter_dout[15:0]),
     .clk_b  (clk_mgmt),
     .en_b   (direct_counter_en),
-    .addr_b (direct_offset[4:0]),
+    .addr_b (direct_offset[5:0]),
     .dout_b (direct_counter[15:0])
   );
 
-  mgmt_stats_ram #(.ADDR_BITS(5)) u_counter_high (
+  mgmt_stats_ram #(.ADDR_BITS(6)) u_counter_high (
     .clk_a  (clk_dec),
     .en_a   (counter_en),
     .we_a   (counter_we),
@@ -207,28 +303,44 @@ module mgmt_stats_link
     .dout_a (counter_dout[31:16]),
     .clk_b  (clk_mgmt),
     .en_b   (direct_counter_en),
-    .addr_b (direct_offset[4:0]),
+    .addr_b (direct_offset[5:0]),
     .dout_b (direct_counter[31:16])
   );
 
   // CLEAR
   // A clear runs for one whole sweep from step 0. Each counter restarts at
-  // the increments taken at its own step. The first sweep after a board
-  // reset clears too.
+  // the increments taken at its own step. After a board reset the next
+  // sweep clears too, and the board clear stays pending until a whole such
+  // sweep has run, so a clk_dec reset in the middle repeats it.
   always_ff @(posedge clk_dec or negedge rst_board_dec_n)
-    if (!rst_board_dec_n) board_clear <= 1'b1;
-    else if (enable && phase == 6'd63) board_clear <= 1'b0;
+    if (!rst_board_dec_n)                             board_clear <= 1'b1;
+    else if (enable && phase == 6'd63 && board_sweep) board_clear <= 1'b0;
+
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n)                  board_sweep <= 1'b0;
+    else if (enable && phase == 6'd63) board_sweep <= board_clear && !board_sweep;
 
   always_ff @(posedge clk_dec or negedge rst_dec_n)
     if (!rst_dec_n) begin
       clearing       <= 1'b0;
       clear_for_host <= 1'b0;
     end else if (enable && phase == 6'd63) begin
-      clearing       <= clear_wait || board_clear;
+      clearing       <= clear_wait || (board_clear && !board_sweep);
       clear_for_host <= clear_wait;
     end else if (writing && step == 5'(COUNTERS - 1)) begin
       clearing       <= 1'b0;
       clear_for_host <= 1'b0;
+    end
+
+  // A pair clear zeroes the 16 pair words in steps 24 to 31 and leaves the
+  // word that step 19 of the same sweep wrote, which then holds 0 + 1.
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n) begin
+      pair_zeroing        <= 1'b0;
+      pair_clear_for_host <= 1'b0;
+    end else if (enable && phase == 6'd63) begin
+      pair_zeroing        <= pair_clear_wait || (board_clear && !board_sweep);
+      pair_clear_for_host <= pair_clear_wait;
     end
 
   // ERRORED-CELL CAPTURE
@@ -324,14 +436,15 @@ module mgmt_stats_link
   // HOST REQUESTS
   always_ff @(posedge clk_dec or negedge rst_dec_n)
     if (!rst_dec_n) begin
-      counter_wait  <= 1'b0;
-      counter_index <= '0;
-      clear_wait    <= 1'b0;
-      ring_wait     <= 1'b0;
-      ring_offset   <= '0;
-      ring_fetch    <= 1'b0;
-      host_done     <= 1'b0;
-      host_rdata    <= '0;
+      counter_wait    <= 1'b0;
+      counter_index   <= '0;
+      clear_wait      <= 1'b0;
+      pair_clear_wait <= 1'b0;
+      ring_wait       <= 1'b0;
+      ring_offset     <= '0;
+      ring_fetch      <= 1'b0;
+      host_done       <= 1'b0;
+      host_rdata      <= '0;
     end else begin
       host_done  <= 1'b0;
       ring_fetch <= !capture_write && enable && ring_wait;
@@ -340,9 +453,10 @@ module mgmt_stats_link
         case (host_op)
           OP_COUNTER: begin
             counter_wait  <= 1'b1;
-            counter_index <= host_offset[4:0];
+            counter_index <= host_offset[5:0];
           end
-          OP_CLEAR: clear_wait <= 1'b1;
+          OP_CLEAR:      clear_wait      <= 1'b1;
+          OP_PAIR_CLEAR: pair_clear_wait <= 1'b1;
           OP_RING: begin
             ring_wait   <= 1'b1;
             ring_offset <= host_offset;
@@ -358,14 +472,20 @@ module mgmt_stats_link
         endcase
       end
 
-      if (reading && step >= 5'(COUNTERS) && counter_wait) counter_wait <= 1'b0;
+      if (host_read) counter_wait <= 1'b0;
       if (counter_fetch) begin
         host_done  <= 1'b1;
-        host_rdata <= counter_dout;
+        host_rdata <= board_clear ? '0 : counter_dout;
       end
 
       if (enable && phase == 6'd63 && clear_wait) clear_wait <= 1'b0;
       if (writing && step == 5'(COUNTERS - 1) && clear_for_host) begin
+        host_done  <= 1'b1;
+        host_rdata <= '0;
+      end
+
+      if (enable && phase == 6'd63 && pair_clear_wait) pair_clear_wait <= 1'b0;
+      if (writing && step == 5'd31 && pair_clear_for_host) begin
         host_done  <= 1'b1;
         host_rdata <= '0;
       end

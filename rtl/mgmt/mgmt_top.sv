@@ -49,6 +49,7 @@ module mgmt_top #(
   input  logic [31:0]  ev_in_code,
   input  logic [31:0]  ev_out_code,
   input  logic [7:0]   ev_out_fill,
+  input  logic [23:0]  ev_out_port,
   input  logic [7:0]   rx_loss,
   input  logic [127:0] rx_status,
   input  logic [7:0]   live,
@@ -286,6 +287,7 @@ module mgmt_top #(
     .ev_in_code       (ev_in_code),
     .ev_out_code      (ev_out_code),
     .ev_out_fill      (ev_out_fill),
+    .ev_out_port      (ev_out_port),
     .uncorrectable    (uncorrectable)
   );
 

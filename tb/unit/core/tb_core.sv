@@ -93,7 +93,7 @@ module tb_core;
     .phase     (dec_phase)
   );
 
-  fabric_core #(.SLOT_BITS(SLOT_BITS), .READ_DELAY(READ_DELAY)) dut (.*);
+  fabric_core #(.SLOT_BITS(SLOT_BITS), .READ_DELAY(READ_DELAY)) dut (.*, .ev_out_port());
 
   // ERRORS
   int errors = 0;
