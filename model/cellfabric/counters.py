@@ -98,3 +98,101 @@ class Counters:
     def clear(self, link=None):
         for row in (self.values if link is None else [self.values[link]]):
             row[:] = [0] * len(row)
+
+
+# PAIR COUNTERS
+
+PAIR_CELLS = 0
+PAIR_DISCARDS = 1
+PAIR_INPUTS = 8  # the entry's port field is 3 bits
+
+PAIR_BASE = 0x300020
+PAIR_CLEAR = 0x30003F
+
+_PAIR_DISCARD_CODES = (fabric.OUT_MISSING, fabric.OUT_EPOCH, fabric.OUT_SOURCE)
+
+
+def pair_update(code, port, fill):
+    """(kind, input) that one output decision adds, or None.
+
+    code and port are the decision's output code and entry port, and fill is
+    the fill flag of the cell that the decision sent (known one slot later).
+    """
+    if code == fabric.OUT_DATA:
+        return (PAIR_DISCARDS if fill else PAIR_CELLS), port
+    if code in _PAIR_DISCARD_CODES:
+        return PAIR_DISCARDS, port
+    return None
+
+
+def pair_address(output, kind, link):
+    """Word address of the pair counter of input link, kind kind, output output."""
+    if not (0 <= output < fabric.OUTPUTS and kind in (PAIR_CELLS, PAIR_DISCARDS)
+            and 0 <= link < PAIR_INPUTS):
+        raise ValueError("no pair counter for output %r kind %r input %r" % (output, kind, link))
+    return PAIR_BASE | (output << 8) | (kind << 3) | link
+
+
+def pair_clear_address(output):
+    """Word address whose write clears the 16 pair counters of output."""
+    if not 0 <= output < fabric.OUTPUTS:
+        raise ValueError("no output %r" % output)
+    return PAIR_CLEAR | (output << 8)
+
+
+class PairCounters:
+    """Cells and discards per (input, output), wrapping at 2^32.
+
+    values[o][k][i] is the counter of output o, kind k, input i. Each output
+    holds its decision of one step and counts it at the next step, with that
+    step's fill flag. held[o] is (code, port) or None.
+    """
+
+    def __init__(self):
+        self.values = [[[0] * PAIR_INPUTS for _ in range(2)] for _ in range(fabric.OUTPUTS)]
+        self.held = [None] * fabric.OUTPUTS
+
+    def slot(self, result):
+        """One step's SlotResult, taken by every output exactly one slot after the previous one.
+
+        A held decision is dropped without a count when this step's code is
+        8, as after a clk_sym reset that restarts the timer one slot later.
+        """
+        for output in range(fabric.OUTPUTS):
+            if self.held[output] is not None and result.out_codes[output] != fabric.OUT_UNSYNC:
+                code, port = self.held[output]
+                update = pair_update(code, port, result.fill[output])
+                if update is not None:
+                    kind, link = update
+                    row = self.values[output][kind]
+                    row[link] = (row[link] + 1) & ((1 << WIDTH) - 1)
+            self.held[output] = (result.out_codes[output], result.ports[output])
+
+    def drop_held(self):
+        """Forget the held decisions without counting them.
+
+        Call it for a clk_sym reset, an acquisition, a clk_dec reset or a
+        strobe that clk_dec does not take, before passing the next result
+        that clk_dec takes. Results of steps whose strobe is not taken are
+        never passed.
+        """
+        self.held = [None] * fabric.OUTPUTS
+
+    def get(self, output, kind, link):
+        return self.values[output][kind][link]
+
+    def read(self, address):
+        """Value at a pair counter address, or None when the read is refused."""
+        output = (address >> 8) & 7
+        offset = address & 0xFF
+        if address & ~0x7FF != 0x300000 or not 0x20 <= offset <= 0x2F:
+            return None
+        return self.values[output][(offset >> 3) & 1][offset & 7]
+
+    def clear(self, output):
+        """Zero the counters of one output. A held decision stays and may count after it."""
+        self.values[output] = [[0] * PAIR_INPUTS for _ in range(2)]
+
+    def clear_all(self):
+        for output in range(fabric.OUTPUTS):
+            self.clear(output)

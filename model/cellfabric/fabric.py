@@ -118,7 +118,9 @@ class SlotResult:
     slot is the read slot, or None while the timer is not acquired. outputs
     holds the cell each output sends, stamped with slot (slot + 6). in_codes
     and out_codes are the slot event codes. fill[o] is set when output o's
-    cell of the previous step was cut short with K30.7.
+    cell of the previous step was cut short with K30.7. ports[o] is the port
+    field of output o's calendar entry whatever the code (ev_out_port), and 0
+    while the timer is not acquired.
     """
     slot: int
     outputs: list
@@ -127,6 +129,7 @@ class SlotResult:
     fill: list
     committed: bool = False
     live: list = field(default_factory=list)
+    ports: list = field(default_factory=list)
 
 
 @dataclass
@@ -164,6 +167,7 @@ class Fabric:
         self.next_slot = None
         self.quiet_slots = 0
         self.live = [False] * self.links
+        self.unsync = [False] * self.links
         self.rings = [[None] * RING_ENTRIES for _ in range(self.links)]
         self.previous_outputs = [None] * OUTPUTS
 
@@ -222,6 +226,7 @@ class Fabric:
     def dec_reset(self):
         """A clk_dec reset invalidates every ring entry, and links rejoin at the next wrap."""
         self.live = [False] * self.links
+        self.unsync = [False] * self.links
         self.rings = [[None] * RING_ENTRIES for _ in range(self.links)]
 
     def board_reset(self):
@@ -234,7 +239,7 @@ class Fabric:
 
     # SLOT STEP
 
-    def step(self, slot, cells, framed=None, lost=None):
+    def step(self, slot, cells, framed=None, lost=None, unsync=None):
         """Run one read slot.
 
         cells[i] is the RxCell that link i completed for this slot, or None.
@@ -245,6 +250,14 @@ class Fabric:
         While the timer is not acquired the rings are written but not read,
         every input reports event 0 and every output sends an unsynchronized
         idle cell with slot field 0.
+
+        self.unsync[i] follows the cells of link i. A cell with a good header
+        sets it when of type unsynchronized idle and clears it when of type
+        data or idle, and any other cell or None leaves it. unsync, when
+        given, is the flag of each link at the gather cycle of this slot and
+        replaces the tracked flags, for links that run far enough ahead to
+        have completed a later cell by then. A live named link with no ring
+        entry reports output code 5 instead of 4 while its flag is set.
         """
         if self.sym_in_reset:
             raise RuntimeError("clk_sym is in reset")
@@ -255,6 +268,19 @@ class Fabric:
         lost = [False] * links if lost is None else list(lost)
         if len(framed) != links or len(lost) != links:
             raise ValueError("framed and lost need one flag per link")
+
+        # unsynchronized idle flags
+        if unsync is None:
+            for i, cell in enumerate(cells):
+                if cell is not None and cell.hdr_ok:
+                    if cell.header.type == TYPE_IDLE_UNSYNC:
+                        self.unsync[i] = True
+                    elif cell.header.type in (TYPE_DATA, TYPE_IDLE):
+                        self.unsync[i] = False
+        else:
+            if len(unsync) != links:
+                raise ValueError("unsync needs one flag per link")
+            self.unsync = [bool(flag) for flag in unsync]
 
         # losses and fills
         fill = [False] * OUTPUTS
@@ -338,7 +364,7 @@ class Fabric:
         header = Header(self.active_epoch, 0, TYPE_IDLE_UNSYNC, 0)
         outputs = [EgressCell(header, ZERO_PAYLOAD) for _ in range(OUTPUTS)]
         return SlotResult(None, outputs, [IN_NONE] * self.links, [OUT_UNSYNC] * OUTPUTS, fill,
-                          False, list(self.live))
+                          False, list(self.live), [0] * OUTPUTS)
 
     def _forward(self, slot, entries, fill, committed):
         active = self.active_page
@@ -346,6 +372,7 @@ class Fabric:
         egress_slot = (slot + LATENCY_SLOTS) % self.slots
         outputs = []
         out_codes = []
+        ports = []
         forwarded = [False] * self.links
         named = [False] * self.links
 
@@ -363,7 +390,7 @@ class Fabric:
                 if port >= self.links or not self.live[port]:
                     code = OUT_NOT_LIVE
                 elif entry is None:
-                    code = OUT_MISSING
+                    code = OUT_IDLE_CELL if self.unsync[port] else OUT_MISSING
                 elif entry.type != TYPE_DATA:
                     code = OUT_IDLE_CELL
                 elif entry.epoch != epoch:
@@ -379,6 +406,7 @@ class Fabric:
             else:
                 outputs.append(self._idle(slot))
             out_codes.append(code)
+            ports.append(port)
         self.previous_outputs = outputs
 
         in_codes = []
@@ -400,4 +428,4 @@ class Fabric:
                 code = IN_SOURCE
             in_codes.append(code)
 
-        return SlotResult(slot, outputs, in_codes, out_codes, fill, committed, list(self.live))
+        return SlotResult(slot, outputs, in_codes, out_codes, fill, committed, list(self.live), ports)

@@ -285,7 +285,7 @@ class Forwarding(unittest.TestCase):
         harness = self.committed_harness()
         unsync = {4: {"type": cell.TYPE_IDLE_UNSYNC}}
         result = harness.at(2, epoch=0x21, overrides=unsync)
-        self.assertEqual(result.out_codes[4], OUT_MISSING)
+        self.assertEqual(result.out_codes[4], OUT_IDLE)
         self.assertEqual(result.in_codes[4], IN_MISSING)
         self.assertTrue(result.live[4])
         self.assertEqual(result.outputs[4].header,
@@ -399,7 +399,8 @@ class EpochFlip(unittest.TestCase):
                 self.assertEqual(result.out_codes[2], OUT_DATA)
                 if not isinstance(abstain, dict) or "slot" in abstain or abstain["type"] != cell.TYPE_IDLE:
                     self.assertEqual(result.in_codes[3], IN_MISSING)
-                    self.assertEqual(result.out_codes[3], OUT_MISSING)
+                    unsync = isinstance(abstain, dict) and abstain.get("type") == cell.TYPE_IDLE_UNSYNC
+                    self.assertEqual(result.out_codes[3], OUT_IDLE if unsync else OUT_MISSING)
 
     def test_no_vote_no_commit(self):
         harness = self.harness
