@@ -7,7 +7,10 @@ shown with a concrete failing case and then fixed in the specification. The
 last column names the test or run that covers it, and says so where that
 test does not exist yet. Later findings come from a second reading of the
 plan, from the flip protocol model, from the reference model and from the
-review of the clock crossings as built.
+review of the clock crossings as built. The P rows cover the per-pair
+counters. P1 to P4 come from the review of their plan, and P5 on from
+working their rules through resets and the update schedule while they were
+specified.
 
 .. list-table::
    :header-rows: 1
@@ -171,4 +174,125 @@ review of the clock crossings as built.
      - major
      - The sampler has no reset.
      - routed crossing check on the next full-size run
-
+   * - P1
+     - Output 3 carried input 5 for 1 s (cell counter 781,250), then the
+       calendar named input 2 and the host cleared output 3's pair counters.
+       The planned clear rewrote only the pair with an event in the clear
+       sweep, so (5, 3) kept its count. A board reset kept all 16, because
+       block RAM keeps its contents.
+     - major
+     - A pair clear, and the clear after a board reset, zero all 16 pair
+       words in steps 24 to 31 of one sweep. Step 19 of that sweep writes
+       its pending update without reading.
+     - top-level scenario ``pair_clear`` (clear while other pairs of the
+       output hold counts, board reset with counts held), mgmt unit
+       testbench pair tests, model tests ``test_pairs``
+   * - P2
+     - Outputs 1 and 2 both name input 5 with entry sources 0x123 and 0x124,
+       and the cell carries 0x123. Output 1 forwards it and output 2
+       discards it by source. Link 5 reports input code 1, so its discard
+       counters stay still while the pair discards of input 5 rise by one,
+       and the planned input-side identity for discards fails.
+     - minor
+     - Identity dropped. The model computes every pair counter from the
+       calendar and the cells, and the testbench compares all 128.
+     - top-level scenario ``pair_multicast``, model tests ``test_pairs``
+   * - P3
+     - Output 3 forwards input 6 in slot s and link 6 is lost in cycle 9.
+       The code says forwarded, but K30.7 replaces the cell from symbol 2
+       and the next stage discards it. A loss in about 121 of the 128 cycles
+       of a slot cuts a forwarded cell, so almost every loss booked an
+       undelivered cell as sent.
+     - major
+     - Each decision is counted one slot later with its cell's fill flag,
+       and a cut cell counts as a discard. The slot event carries the
+       entry's port.
+     - top-level scenario ``pair_loss`` (loss with the cell in flight at
+       several phases), mgmt unit testbench pair tests, model tests
+       ``test_pairs``
+   * - P4
+     - The upstream stage feeding link 4 loses its inputs and, after a wrap,
+       sends unsynchronized idle cells. Link 4 stays framed and live but
+       sets no tag, so every output naming input 4 counted a discard in
+       every slot, 781,250 per second with no cell lost.
+     - major
+     - A flag per link, set by an unsynchronized idle cell and cleared by a
+       synchronized one, turns a missing entry of a live link into output
+       code 5, which counts nothing.
+     - top-level scenario ``pair_unsync``, model tests ``test_pairs``
+   * - P5
+     - Pair (5, 3) holds 781,250 when the board reset is pulsed. During the
+       1.31 ms lock hold a read is served on the clk_mgmt port and returns
+       781,250. After the release the clear runs in the second sweep and
+       zeroes the pair words only in steps 24 to 31, after the host steps,
+       so reads in the first two sweeps return 781,250 too. Per-link
+       counters read stale in the first sweep. The model reads 0.
+     - major
+     - Until the board clear has written its last zero, every counter read
+       returns 0 on both ports. clk_mgmt takes the board-clear flag through
+       a two-flop synchronizer for its direct reads.
+     - mgmt unit testbench, board clear cut short (direct reads of pair and
+       per-link counters return 0 before the board clear while the RAM still
+       holds counts) and board reset with every word holding counts
+   * - P6
+     - The board-clear flag was dropped when the clear sweep started. A
+       clk_dec reset inside that sweep (a DOMAIN_RST hold or a lock loss in
+       its 1.28 µs) ended it, and every pair word not yet zeroed, with every
+       per-link counter after the step reached, kept its count from before
+       the board reset until a host clear.
+     - major
+     - The flag is dropped only when a clear sweep has written its last
+       zero, so the sweep runs again after the release.
+     - mgmt unit testbench, board clear cut short (a reference loss placed
+       inside the board clear sweep, a probe confirming the placement, and
+       every word reading 0 after the clear has run again)
+   * - P7
+     - A clk_sym reset that starts after the strobe of slot s and ends about
+       113 clk_sym cycles after it brings the next strobe exactly 64 clk_dec
+       cycles later. The kept decision of a forwarded cell that the reset
+       stopped on the wire then counts as a cell, with the fill flag of 0
+       that the reset left. The element itself cannot make so short a
+       clk_sym reset, which takes two register writes more than 5 µs apart.
+     - minor
+     - A kept decision is also dropped at a strobe that carries code 8 for
+       its output, which after a usable slot only a clk_sym reset brings.
+     - mgmt unit testbench, codes test (every counting code is also
+       followed once by a strobe 64 cycles later that carries code 8, and
+       the scoreboard checks that nothing counts), model tests
+       ``test_pairs``
+   * - P8
+     - Link 4 runs 1.5 slots ahead of the acquiring link. When its upstream
+       stage returns to synchronized cells from slot h, the first of them
+       clears the flag before slots h - 3 to h - 1 are decided, and each
+       output naming input 4 there counts a discard although link 4 carried
+       unsynchronized idle cells. The other way round, a cell lost in the 3
+       slots before the first unsynchronized idle cell counts nothing.
+     - minor
+     - None in the RTL, because an unsynchronized idle cell names no slot to
+       tie the flag to. The specification states the bound of 3 slots at
+       D = 245, and the model takes every link's flag in cycle 8 from the
+       testbench.
+     - model tests ``test_pairs`` (flag override); ``pair_unsync`` once it
+       ends the unsynchronized cells on a link that runs ahead
+   * - P9
+     - Output 3 forwards input 6 in slot s and link 6's lost register is
+       first set in cycle 5 of slot s + 1. K30.7 replaces symbols 123 to 127,
+       which the next stage corrects, so the cell arrives whole while pair
+       (6, 3) counts a discard.
+     - minor
+     - None. Every fill counts as a cut, as in counter 17, and the
+       specification says so. Telling a short fill apart would need the
+       fill length in the slot event.
+     - model tests ``test_pairs`` (cut cell counts a discard);
+       ``pair_loss`` once one of its phases falls in cycles 2 to 9
+   * - P10
+     - The plan put the host read wait at about 42 clk_dec cycles and the
+       fallback of separate pair RAMs at 138 of 208 DP16KD. With host reads
+       only in steps 20 to 23, a read that arrives just after step 23 waits
+       for the next sweep and is answered after 58 cycles. The release uses
+       120 DP16KD, not the estimated 122, so the fallback needed 136.
+     - minor
+     - Figures corrected. A counter read takes about 1.6 µs, inside the
+       2.3 µs before the data latch, and the pair counters add no DP16KD.
+     - arithmetic, and synthesis of the 64-word counter RAM alone (one
+       DP16KD). No test measures the worst read wait.

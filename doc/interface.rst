@@ -188,8 +188,8 @@ The host changes IO only after the next falling edge, at least one high phase
 
 The dummy phase gives an access 7.5 SCLK periods, 2.5 µs at 3 MHz, from its
 start to the data latch. Local registers take two clk_mgmt cycles. A counter
-read takes at most about 1.2 µs, because the statistics unit waits for the
-free part of its update schedule (at most 40 clk_dec cycles) behind two
+read, per-link or pair, takes at most about 1.6 µs, because the statistics
+unit waits for a host step of its update schedule (see Counters) behind two
 two-flop synchronizers. A ring read waits for a cycle without a capture write
 (at most 63 clk_dec cycles) and takes at most about 1.6 µs. A core register
 that answers later than about 2.3 µs is read on a retry.
@@ -447,7 +447,13 @@ flip is armed.
 Counters
 --------
 
-Each link has 19 counters of 32 bits in block RAM. They wrap at 2^32.
+Each link has 19 counters of 32 bits in block RAM. Link n's statistics unit
+also keeps the 16 pair counters of output n, a cell counter and a discard
+counter for each input, counted as the specification's Pair counters section
+defines. Every counter wraps at 2^32. A counter that counts at most once per
+slot, as every pair counter does, wraps after 2^32 / 781,250 per second =
+5,497.6 s (about 92 minutes) at the full rate, so the host must read it at
+least that often.
 
 .. list-table:: Counter window, 0x3xxxxx
    :header-rows: 1
@@ -457,11 +463,40 @@ Each link has 19 counters of 32 bits in block RAM. They wrap at 2^32.
    * - 19:11
      - zero
    * - 10:8
-     - link
-   * - 7:5
+     - link n, which is also output n
+   * - 7:6
      - zero
+   * - 5
+     - 0 per-link counters, 1 pair counters
    * - 4:0
-     - counter index, 0 to 18 read. A write of any data to index 31 clears all counters of the link.
+     - per-link counters: counter index, 0 to 18 read. A write of any data to
+       index 31 clears all 19 counters of the link. Every other access is
+       refused. Pair counters: see the offsets below.
+
+.. list-table:: Pair counter offsets, address bits 5:0
+   :header-rows: 1
+
+   * - Offset
+     - Access
+     - Content
+   * - 0x20 + i (0x20 to 0x27)
+     - read
+     - cell counter of input i at output n (kind 0)
+   * - 0x28 + i (0x28 to 0x2F)
+     - read
+     - discard counter of input i at output n (kind 1)
+   * - 0x3F
+     - write, any data
+     - clears the 16 pair counters of output n
+   * - 0x30 to 0x3E, a write to 0x20 to 0x2F, a read of 0x3F
+     - none
+     - refused with the error flag and 0xDEAD0BAD
+
+The pair counter of input i and kind k at output n is at
+``0x300020 | n << 8 | k << 3 | i``. For example, the cells of input 5 sent
+by output 3 are read at 0x300325, its discards at 0x30032D, and a write to
+0x30033F clears output 3. Address bits 5:0 are also the counter's word in
+the RAM.
 
 .. list-table:: Counter indexes
    :header-rows: 1
@@ -509,31 +544,101 @@ Each link has 19 counters of 32 bits in block RAM. They wrap at 2^32.
 
 An output parity error counts in both 16 and 18.
 
+Update schedule
+~~~~~~~~~~~~~~~
+
 We update the counters in clk_dec by read-modify-write on one RAM port.
-Events collect in small pending registers, and a sweep of 32 two-cycle steps (64 clk_dec
-cycles, one slot) reads and writes back counter k in step k. Between two
-visits a counter can collect at most two cells, so the pending registers are
-3 bits wide, 6 bits for bytes corrected and 9 bits for code violations. The
-two 16-bit halves of each counter sit in two RAMs at the same address, so a
-counter is always read and written whole.
+Events collect in small pending registers, and a sweep of 32 two-cycle steps
+(64 clk_dec cycles, one slot) visits them in the order below. Between two
+visits a per-link counter can collect at most two cells, so its pending
+register is 3 bits wide, 6 bits for bytes corrected and 9 bits for code
+violations. The two 16-bit halves of each counter sit in two RAMs at the
+same address, so a counter is always read and written whole.
 
-While clk_dec runs, a host read is served in steps 19 to 31, which no update
-uses. It returns the counter as written at its last visit, which can lag the
-events by up to one slot. While clk_dec is in reset nothing writes the RAMs
-and the host reads them on their clk_mgmt port. The two ports never meet on
-one address: clk_mgmt reads the second port only while it sees clk_dec in
-reset, and the statistics unit writes only after a permission flag, raised in
-clk_mgmt one cycle after the last such read, has crossed into clk_dec.
+.. list-table:: Sweep of one statistics unit
+   :header-rows: 1
 
-A clear runs as one full sweep, starting at step 0 after the request. Each
-counter restarts from the increments taken at its own step, so an event is
-either counted after the clear or not at all. The write completes when the
-sweep has passed counter 18. A clear is refused with the error flag while
-clk_dec is in reset. The first sweep after a board reset clears every counter.
+   * - Step
+     - First cycle
+     - Second cycle
+   * - k = 0 to 18
+     - read per-link counter k
+     - write it back plus its pending increments
+   * - 19
+     - read the pending pair counter
+     - write it back plus one, or 1 without the old value in a pair-zeroing
+       sweep
+   * - 20 to 23
+     - host read, when one waits
+     - nothing
+   * - k = 24 to 31
+     - nothing, or in a pair-zeroing sweep write zero to pair word 2k - 16
+     - nothing, or in a pair-zeroing sweep write zero to pair word 2k - 15
 
-Events that happen while clk_dec is in reset are not counted. Link losses
-come from clk_sym pulses, which toggle a flop that clk_dec synchronizes, so no
-loss is missed or counted twice while both domains run.
+A slot brings at most one pair update per output, which the strobe after the
+decision's own strobe completes (specification, Deferred update). A one-entry
+pending register holds its kind and input from that strobe to the first
+cycle of step 19, and step 19 writes nothing when none is pending. A strobe
+in that same cycle loads the register after the old entry has been taken, so
+its update waits for the next sweep, as with the per-link counters. Strobes
+of a running timer are 64 clk_dec cycles apart, so the register never has to
+hold two updates.
+
+Reads
+~~~~~
+
+While clk_dec runs, a host read of either kind is served in the first cycle
+of the next of steps 20 to 23, which no update uses. A read that arrives
+just after step 23 waits for step 20 of the next sweep, so the answer
+follows at most 58 clk_dec cycles after the read reaches the statistics
+unit. The read returns the counter as written at its last visit, never a
+torn value. A per-link counter lags its events by up to one slot. A pair
+counter shows a decision at most about two slots after it was made, one slot
+for the fill flag and up to one more for step 19.
+
+While clk_dec is in reset nothing writes the RAMs and the host reads them on
+their clk_mgmt port, with address bits 5:0 as the word, and the read
+carries the in-reset flag. The two ports never meet on one address: clk_mgmt
+reads the second port only while it sees clk_dec in reset, and the
+statistics unit writes only after a permission flag, raised in clk_mgmt one
+cycle after the last such read, has crossed into clk_dec. The board reset
+clears the flag.
+
+Clears
+~~~~~~
+
+A per-link clear (index 31) runs as one full sweep, starting at the next
+step 0 after the request. Each per-link counter restarts from the increments
+taken at its own step, so an event is either counted after the clear or not
+at all. The write completes when the sweep has passed counter 18. The pair
+counters are not touched.
+
+A pair clear (offset 0x3F) also waits for the next step 0 and makes that
+sweep a pair-zeroing sweep. Its step 19 writes the pending pair update
+without reading the old word, so a pending update leaves its word at 1.
+Steps 24 to 31 then write zero to the other 15 words, or to all 16 when
+step 19 wrote nothing. An update taken at step 19 of the zeroing sweep or
+later is counted after the clear, and one taken earlier is zeroed with the
+rest, so an update is counted after the clear or not at all. The write
+completes with the last zero of step 31, at most 128 clk_dec cycles after
+the request reached the statistics unit. The per-link counters are not
+touched.
+
+Both clears are refused with the error flag while clk_dec is in reset.
+
+After a board reset every statistics unit runs both clears. The unit's first
+sweep starts when it may first write, and the clears run in its second
+sweep, 64 clk_dec cycles later. Block RAM keeps its contents through the
+reset, so until that sweep has written its last zero every counter read
+returns 0, whether it is served in a host step or on the clk_mgmt port
+while clk_dec is in reset. A clk_dec reset before the sweep has finished
+leaves the board clear pending, and the sweep runs again after the
+release.
+
+Events that happen while clk_dec is in reset are not counted, and a pair
+decision kept or pending when clk_dec enters reset is lost. Link losses
+come from clk_sym pulses, which toggle a flop that clk_dec synchronizes, so
+no loss is missed or counted twice while both domains run.
 
 Errored-cell capture
 --------------------
@@ -688,12 +793,12 @@ Register accesses into clk_dec
 Counter and capture accesses cross into clk_dec through a toggle handshake
 with two-flop synchronizers and one request in flight. While clk_mgmt sees
 clk_dec in reset, reads are served on the clk_mgmt RAM port and counter
-clears complete at once with the error flag. An access in flight when the
-reset begins completes at once with the error flag and 0xDEAD0BAD. In the
-second clk_dec cycle after its reset the clk_dec side copies the request
-level into its answer toggle, and clk_mgmt sends nothing new until the two
-levels agree, so the access in flight is neither run late nor answered. A
-soft reset keeps the request toggle and waits the same way.
+clears of either kind complete at once with the error flag. An access in
+flight when the reset begins completes at once with the error flag and
+0xDEAD0BAD. In the second clk_dec cycle after its reset the clk_dec side
+copies the request level into its answer toggle, and clk_mgmt sends nothing
+new until the two levels agree, so the access in flight is neither run late
+nor answered. A soft reset keeps the request toggle and waits the same way.
 
 Where requests meet
 -------------------
@@ -726,20 +831,36 @@ two-flop copy of ``active_page``, which is also what FLIP bit 16 reads.
      - returns the old or the new page state, never a mix. Bits 7:0, 15:8, 16 and 17 all follow one synchronized bit.
    * - FLIP write with bit 8 clear
      - completes without the error flag and changes nothing, also while armed or while clk_sym is in reset
-   * - counter read and update
+   * - per-link counter read and update
      - the read uses a step with no write. It returns the counter as of its last visit, never a torn value.
-   * - counter clear and update
+   * - per-link clear and update
      - order free within the slot of the clear. Each counter restarts at the increments taken at its step.
-   * - counter read and clear
-     - never meet, one access at a time
+   * - pair read and pair update
+     - the read uses a host step, which follows step 19 of the same sweep on the same port, so it never meets the write. It returns the word as written at the last pair step, never a torn value.
+   * - pair clear and pair update, also in the slot of the clear
+     - an update taken at step 19 of the zeroing sweep or later is written as 1 without a read and skipped by the zeros. One taken at an earlier step 19 is zeroed with the rest. An update is therefore counted after the clear or not at all, and where its strobe falls in the sweep decides which.
+   * - pair clear and per-link clear
+     - never meet, one access at a time, and neither touches the other's words. Only a board reset runs both, in one sweep.
+   * - any counter read and any clear
+     - never meet, one access at a time. A pair clear holds the port until its step 31, so only the board-reset sweep can meet a host read, and that read returns 0.
+   * - board reset with counts held
+     - the second sweep after clk_dec may first write clears the per-link counters and zeroes all 16 pair words of every output. Until it has finished, every counter read returns 0, with the in-reset flag while clk_dec is in reset. A clk_dec reset before it has finished leaves it pending.
+   * - pair read while clk_dec is in reset
+     - served on the clk_mgmt port with the in-reset flag. It returns the word as last written, or 0 while a board clear is pending. A pair decision kept or pending at the reset is not counted.
+   * - pair clear while clk_dec is in reset
+     - refused with the error and in-reset flags and 0xDEAD0BAD. Nothing is cleared.
+   * - clk_sym reset, acquisition or clk_dec reset between a pair decision and its update
+     - the decision is dropped and counts in no pair counter. Counter 15 of the output has already counted a forwarded cell. The next strobe is not 64 clk_dec cycles later, or carries code 8, or clk_dec has cleared the decision.
    * - ring read and capture write
      - the read waits for a free cycle. The host procedure detects an overwritten entry.
    * - clk_mgmt port read and clk_dec write
      - never meet (permission flag)
    * - access decided while clk_mgmt sees clk_dec in reset
-     - read served on the clk_mgmt port with the in-reset flag, clear refused with the error and in-reset flags
+     - read served on the clk_mgmt port with the in-reset flag, clear of either kind refused with the error and in-reset flags
    * - access in flight when clk_dec enters reset
-     - completes at once with the error and in-reset flags. A clear may have run in part. Nothing is run after the reset.
+     - completes at once with the error and in-reset flags. A clear may have run in part, and a pair clear may have zeroed some of its 16 words, so the host repeats it. Nothing is run after the reset.
+   * - counter access in the first clk_mgmt cycle after a reset
+     - after the clk_dec reset it goes through the handshake. A read is served in steps 20 to 23 of the unit's first sweep, as of the counter's last visit, and a pair clear runs in the second sweep. After the board reset clk_dec is still held for the lock hold, so a read is served on the clk_mgmt port and returns 0, and a clear is refused. After a clk_sym, link domain or soft reset, counter accesses are served as usual.
    * - status read as clk_sym enters reset
      - can return a snapshot taken in the first clk_sym cycle of the reset. The copy reads 0 at most three clk_mgmt cycles later.
    * - access to a core register while clk_sym is in reset

@@ -112,7 +112,9 @@ header checks only. It never acquires the slot timer, votes in a commit or
 makes a link live. Its slot field names no slot and is ignored on receipt, so
 the cell is never stored in the deskew buffer. A live link that delivers one
 has no cell for that slot. Its input reports a missing cell (input event 6),
-and an output whose calendar entry names the link sends an idle cell.
+and an output whose calendar entry names the link sends an idle cell. The
+link's unsynchronized flag then turns that output's code from a missing cell
+into an idle cell, so the pair counters count nothing.
 
 An idle cell is a complete encoded cell. Its payload is zero and its source is
 zero. Its epoch is the active page's epoch and its slot is the egress slot.
@@ -468,6 +470,24 @@ out of reset for 4 clk_sym edges. A counted event then does the following.
 Because h is at least one slot ahead of s, an event never writes the tag
 that the tag stage reads or clears in the same slot.
 
+Unsynchronized flag
+~~~~~~~~~~~~~~~~~~~
+
+Every link has a flag ``unsync``. A cell whose header check passed sets it
+when its type is unsynchronized idle and clears it when its type is data or
+idle. An uncorrectable cell, a cell with a failed header check or a reserved
+type, and a cell dropped incomplete leave the flag as it was. The write side
+updates it on the edge on which a stored cell flips the toggle, and clk_sym
+samples it beside the toggle, so in the core the flag changes in cycle
+t + 7 (t as in Cell events), the cycle in which a stored cell would raise
+its event. This holds whether the link is live or not. The clk_dec reset and
+the clk_sym reset clear the flag.
+
+The flag follows the link's latest completed cell, not the slot being read.
+With D = 245, the flag seen in cycle 8 of slot s belongs to cell s of a link
+1.5 slots later than the acquiring link, to cell s + 1 of the acquiring link
+and to cell s + 3 of a link 1.5 slots earlier.
+
 Stages
 ~~~~~~
 
@@ -517,9 +537,10 @@ Stages
      - the 144-bit entry of slot s
    * - Gather
      - 8
-     - entry, present, type, epoch match, source of every link
+     - entry, present, type, epoch match, source and unsynchronized flag of
+       every link
      - per output: parity, enable, port, entry source, and present, data,
-       epoch match and source of the named link
+       epoch match, source and unsynchronized flag of the named link
    * - Match
      - 9
      - gathered values, live
@@ -538,8 +559,8 @@ Stages
        output, input event codes (with the timer state of cycle 10)
    * - Event
      - 12
-     - codes, fill record of the cell that ended in 11
-     - event code registers (seen in 13), strobe loaded in 13 or 14
+     - codes, entry ports, fill record of the cell that ended in 11
+     - event code and port registers (seen in 13), strobe loaded in 13 or 14
    * - Data read
      - 15 to 118
      - ring byte 6 + (c - 15) of entry s mod 16, forwarded links only
@@ -558,12 +579,24 @@ the timer is acquired, the pipeline of slot s started under it, and all of
 these hold: the entry's parity is good, the entry is enabled, link i was
 live in cycle 9, the tag of link i was present in cycle 0 and is of type
 data, its epoch equals the active epoch taken in cycle 3, and its source
-equals the entry's source. The output code is that of the first failing
-condition in this order. The input code of link i is 7 or 0 when it was not
-live in cycle 9 (7 when its tag was present), then 6 with no present tag
-(also after an unsynchronized idle cell, which sets no tag), 2 for an idle
-cell, 1 when some output forwards it, 5 when no good enabled entry names it,
-3 for an epoch mismatch and 4 otherwise.
+equals the entry's source.
+
+The output code is 8 when the slot is not usable (timer not acquired, or
+the pipeline started before the acquisition), and otherwise that of the
+first failing condition in the order above: parity 2, enable 1, live 3,
+present tag 4, data 5, epoch 6 and source 7, or 0 for a forwarded cell. One
+case differs from this order. When the named link is live and has no
+present tag, and its unsynchronized flag gathered in cycle 8 is set, the
+code is 5 instead of 4, as for a link that delivered an idle cell. Code 5
+therefore means that the named input carries an idle cell, synchronized or
+not. The per-link counters see no difference, because codes 1 to 8 all count
+as output idle cells.
+
+The input code of link i is 7 or 0 when it was not live in cycle 9 (7 when
+its tag was present), then 6 with no present tag (also after an
+unsynchronized idle cell, which sets no tag), 2 for an idle cell, 1 when
+some output forwards it, 5 when no good enabled entry names it, 3 for an
+epoch mismatch and 4 otherwise.
 
 Live links
 ~~~~~~~~~~
@@ -703,13 +736,24 @@ slots early is 5.5 slots ahead of the read, inside the 8-slot tag window.
 Slot events
 ~~~~~~~~~~~
 
-The codes of the slot decided in cycle 10 are loaded in cycle 12. The
-strobe is loaded at the end of cycle 13 or 14, the one of them with
-``dec_phase`` set after a cycle without it, so it is high in cycles 14 and
-15 or 15 and 16 and changes only between clk_dec edges. ``ev_out_fill``
-tells whether ``tx_fill`` was high in any cycle of the cell that ended in
-cycle 11. If ``dec_phase`` stands still because clk_dec is in reset, the
-slot's strobe is dropped.
+The codes of the slot decided in cycle 10 are loaded in cycle 12, together
+with the port field of every output's entry (``ev_out_port``, bits 3o + 2
+to 3o for output o). The port is taken whatever the code, also from a
+disabled entry or one with a parity error. The strobe is loaded at the end
+of cycle 13 or 14, the one of them with ``dec_phase`` set after a cycle
+without it, so it is high in cycles 14 and 15 or 15 and 16 and changes only
+between clk_dec edges. ``ev_out_fill`` tells whether ``tx_fill`` was high in
+any cycle of the cell that ended in cycle 11, which is the cell decided in
+the slot before. If ``dec_phase`` stands still because clk_dec is in reset,
+the slot's strobe is dropped.
+
+The 32 code bits, the 24 port bits and the 8 fill bits change only at the
+end of cycle 12 and are cleared by the clk_sym reset. clk_dec registers them
+directly, like the strobe, and uses them only in the cycle in which it takes
+the strobe, at least two clk_sym cycles after they changed. A slot has 128
+clk_sym cycles, an even number, so the strobe is loaded in the same cycle of
+every slot and strobes of a running timer are exactly 64 clk_dec cycles
+apart.
 
 Resets
 ~~~~~~
@@ -904,6 +948,137 @@ the update side in a cycle that each slot's update schedule leaves free, and
 the whole counter is read as one snapshot. While clk_dec is in reset nothing
 writes, so the host reads the counter RAM directly on its clk_mgmt port. A
 host read never meets a write to the same address from the other port.
+Block RAM keeps its contents through every reset, so the statistics units
+clear all counters in one sweep soon after a board reset, and every counter
+reads 0 until that sweep has finished. The management interface
+gives the update schedule, the register window and the read and clear rules.
+
+Pair counters
+~~~~~~~~~~~~~
+
+Each output also keeps a cell counter and a discard counter for every input,
+128 counters in all. We count at the output, because each output decides
+once per slot and its calendar entry names exactly one input. For output o
+in slot s, when the entry has good parity, is enabled and names input i:
+
+* the cell counter of (i, o) counts one when o sends the cell of link i
+  whole;
+* the discard counter of (i, o) counts one when link i is live, a cell was
+  due from it, and o does not send it whole. This covers a missing ring
+  entry (an uncorrectable cell, a failed header, a cell dropped incomplete
+  or never received), a cell that fails the epoch or the source rule, and a
+  forwarded cell that the transmitter cut short with K30.7 because link i
+  was lost while the cell was on the wire;
+* nothing is counted while link i is not live, when it delivered an idle
+  cell, when it has no ring entry while its unsynchronized flag is set, on a
+  parity error or a disabled entry, and in a slot that is not usable.
+
+.. list-table:: Pair update for the decision of slot s
+   :header-rows: 1
+
+   * - Output code of slot s
+     - Fill flag of its cell
+     - Counted
+   * - 0, forwarded
+     - 0
+     - cell counter of (i, o)
+   * - 0, forwarded
+     - 1
+     - discard counter of (i, o)
+   * - 4, live link without a ring entry
+     - either
+     - discard counter of (i, o)
+   * - 6, epoch, or 7, source
+     - either
+     - discard counter of (i, o)
+   * - 1 disabled, 2 parity, 3 not live, 5 idle cell, 8 slot not usable
+     - either
+     - nothing
+
+Every fill counts as a cut, also a fill of 8 codeword symbols or fewer,
+which the next stage corrects (see Transmitter). A loss whose lost register
+is first set in cycle c of slot s + 1, with c from 2 to 9, fills symbols
+118 + c to 127 of the cell of slot s. That cell counts as a discard here and
+arrives whole at the next stage.
+
+A cell that several outputs forward counts once in the cell counter of
+each of their pairs. Each output decides on its own, so one cell can count
+as a cell at one output and as a discard at another. For example, outputs 1
+and 2 both name input 5, with entry sources 0x123 and 0x124, and the cell of
+link 5 carries 0x123. It counts in the cell counter of (5, 1) and in the
+discard counter of (5, 2), and link 5 reports input code 1.
+
+The unsynchronized flag follows a link's latest cell (see Unsynchronized
+flag), so its changes reach the decisions early, by up to 3 slots on a link
+1.5 slots ahead of the acquiring link. When the upstream stage of such a
+link returns to synchronized cells, up to 3 slots that carried
+unsynchronized idle cells are decided with the flag already clear, and each
+output that names the link in them counts a discard. When the upstream
+stage turns to unsynchronized idle cells, a cell lost in up to 3 slots
+before the first of them counts nothing. The reference model takes each
+link's flag in cycle 8 of every slot from the testbench, so it predicts
+both.
+
+Deferred update
+~~~~~~~~~~~~~~~
+
+Whether a forwarded cell was cut is known only when it has left, so every
+decision is counted one slot late. The statistics unit of link o, which
+also counts output o, keeps the output code and port that the strobe of
+slot s brought for o. At the strobe of slot s + 1 it counts that decision
+with the strobe's fill bit, which describes the cell that ended in cycle 11
+of slot s + 1, that is the cell of slot s. It then keeps the decision of
+slot s + 1.
+
+The kept decision is counted only when the next strobe arrives exactly 64
+clk_dec cycles after the strobe that brought it and does not carry code 8
+for the output. Otherwise the decision is dropped without a count. A gap of
+another length means that an acquisition moved the timer, that a clk_sym
+reset restarted it or that a strobe was dropped. Code 8 catches a clk_sym
+reset that ends just so that the gap is 64 cycles again. The element cannot
+make such a reset on its own, because a clk_sym reset alone is set and
+cleared by two register writes more than 5 µs apart, but the check costs
+nothing. From a usable slot nothing else leads to code 8 one slot later,
+because a drop of the timer follows a slot with no live link, whose
+decision counts nothing. The clk_dec reset clears the kept decision, and
+the first strobe after it never completes one.
+
+A decision is therefore counted only when clk_dec took the strobes of slots
+s and s + 1 with no clk_sym reset, acquisition or clk_dec reset between
+them. A forwarded cell that such an event stops or cuts counts in no pair
+counter, although counter 15 of its output has counted it. Events while
+clk_dec is in reset are not counted, as for the per-link counters.
+
+Sums
+~~~~
+
+Only the cell counters have a sum over per-link counters, and only at the
+output. Take two readings while output o has forwarded nothing for two
+slots, with no reset, acquisition or clear in between. The sum of o's eight
+cell counters then rises by the rise of its counter 15 less the rise of its
+counter 17. In such an interval every fill is the cut of a forwarded cell,
+which counter 15 counted when it was decided.
+
+The discard counters have no such sum. Comparing the discards of input i
+over all outputs with link i's discard counters (10, 11 and 13) fails in
+the multicast example above, where the pair discards of input 5 rise by one
+and the discard counters of link 5 stay still. It also fails when two
+outputs discard the same cell, which link i counts once, and for a cut cell,
+which link i counted as forwarded. The reference model therefore computes
+every pair counter from the calendar and the cells, and the top-level
+testbench compares all 128 with it.
+
+Storage
+~~~~~~~
+
+The 16 pair counters of output o (8 inputs, 2 kinds, 32 bits) are words
+32 + 8k + i of the counter RAMs of link o's statistics unit, for input i
+and kind k (0 cells, 1 discards). The two 16-bit halves sit in the two RAMs
+at one address, as for the per-link counters, and the RAM address grows
+from 5 to 6 bits. A 64 by 16 RAM still takes one DP16KD, so the element
+still uses 120 of its 208. Pair RAMs of their own, two DP16KD per output
+for 32 bits with a clk_dec and a clk_mgmt port, would have taken 16 more,
+136 in all, over the block-RAM budget of 122.
 
 Model checking
 --------------
