@@ -595,6 +595,750 @@
     expect_read(REG_OFFSET_BASE + 24'd5, core_memory[8'h35], "core register untouched");
   endtask
 
+  // PAIR COUNTERS
+  // The scoreboard takes the slot events as clk_dec samples them. A held
+  // decision counts at the next taken strobe when that strobe comes exactly
+  // 64 clk_dec cycles later and does not carry code 8 for the output, with
+  // the fill flag of that strobe.
+  // An update waits up to 66 cycles for its pair step, and a clk_dec reset
+  // in that time drops it. Such updates are marked as doubtful, and a check
+  // accepts the counter without them and then takes over the value read.
+  logic [31:0] pair_expected [8][16];      // output, 8 * kind + input
+  int          pair_doubt [8][16];
+  longint      recent_cycle [$];
+  int          recent_word [$];
+  logic [3:0]  pair_held_code [8];
+  logic [2:0]  pair_held_port [8];
+  logic        pair_held = 1'b0;
+  int          pair_since = 0;
+  int          pair_seen [8][9][2];        // decisions judged, by output, code and fill
+  int          pair_cut [8][9];            // decisions dropped by code 8 on the next strobe
+  int          pair_applied = 0;
+  longint      pair_cycle = 0;
+  longint      pair_strobe_cycle = 0;
+  longint      dec_release_cycle = 0;
+  logic        pair_logging = 1'b0;
+  realtime     log_time [$];
+  int          log_word [$];               // 16 * output + 8 * kind + input
+  realtime     stats_ack_time = 0.0;
+
+  initial
+    for (int l = 0; l < 8; l++) begin
+      for (int w = 0; w < 16; w++) begin
+        pair_expected[l][w] = '0;
+        pair_doubt[l][w]    = 0;
+      end
+      for (int c = 0; c < 9; c++) begin
+        pair_seen[l][c][0] = 0;
+        pair_seen[l][c][1] = 0;
+        pair_cut[l][c]     = 0;
+      end
+    end
+
+  task automatic pair_judge(input int link, input logic [3:0] code, input logic [2:0] source, input logic fill);
+    int kind;
+    if (code <= 4'd8) pair_seen[link][code][fill]++;
+    kind = -1;
+    if (code == 4'd0)                                    kind = fill ? 1 : 0;
+    else if (code == 4'd4 || code == 4'd6 || code == 4'd7) kind = 1;
+    if (kind >= 0) begin
+      pair_expected[link][8 * kind + source] = pair_expected[link][8 * kind + source] + 1'b1;
+      pair_applied++;
+      recent_cycle.push_back(pair_cycle);
+      recent_word.push_back(16 * link + 8 * kind + source);
+      if (pair_logging) begin
+        log_time.push_back($realtime);
+        log_word.push_back(16 * link + 8 * kind + source);
+      end
+    end
+  endtask
+
+  always @(posedge clk_dec) begin
+    pair_cycle++;
+    while (recent_cycle.size() != 0 && recent_cycle[0] < pair_cycle - 68) begin
+      recent_cycle.delete(0);
+      recent_word.delete(0);
+    end
+    if (!rst_dec_n) begin
+      pair_held = 1'b0;
+    end else begin
+      pair_since++;
+      if (ev_strobe) begin
+        if (pair_held && pair_since == 64)
+          for (int l = 0; l < 8; l++)
+            if (ev_out_code[4*l +: 4] != 4'd8)    pair_judge(l, pair_held_code[l], pair_held_port[l], ev_out_fill[l]);
+            else if (pair_held_code[l] <= 4'd8) pair_cut[l][pair_held_code[l]]++;
+        for (int l = 0; l < 8; l++) begin
+          pair_held_code[l] = ev_out_code[4*l +: 4];
+          pair_held_port[l] = ev_out_port[3*l +: 3];
+        end
+        pair_held         = 1'b1;
+        pair_since        = 0;
+        pair_strobe_cycle = pair_cycle;
+      end
+    end
+  end
+
+  always @(posedge rst_dec_n) dec_release_cycle = pair_cycle;
+
+  always @(negedge rst_dec_n) begin
+    for (int n = 0; n < recent_word.size(); n++) pair_doubt[recent_word[n] / 16][recent_word[n] % 16]++;
+    recent_cycle.delete();
+    recent_word.delete();
+  end
+
+  always @(posedge clk_mgmt)
+    if (dut.u_stats.bus_ack) stats_ack_time = $realtime;
+
+  function automatic logic [23:0] pair_addr(input int link, input int kind, input int source);
+    return {WIN_COUNTER, 9'd0, 3'(link), 3'b001, 1'b0, 1'(kind), 3'(source)};
+  endfunction
+
+  function automatic logic [23:0] pair_clear_addr(input int link);
+    return {WIN_COUNTER, 9'd0, 3'(link), 2'd0, 6'h3F};
+  endfunction
+
+  function automatic string pair_name(input int link, input int word);
+    return $sformatf("output %0d %s from input %0d", link, (word < 8) ? "cells" : "discards", word % 8);
+  endfunction
+
+  task automatic check_pair(input int link, input int word, input string what);
+    logic [31:0] data;
+    logic [7:0]  status;
+    if (pair_doubt[link][word] == 0) begin
+      expect_read(pair_addr(link, word / 8, word % 8), pair_expected[link][word],
+                  $sformatf("%s, %s", what, pair_name(link, word)));
+      return;
+    end
+    reg_read(pair_addr(link, word / 8, word % 8), data, status);
+    check(status === 8'h80 && data <= pair_expected[link][word]
+          && data + pair_doubt[link][word] >= pair_expected[link][word],
+          $sformatf("%s, %s: read %h, expected %h less up to %0d dropped at a clk_dec reset", what,
+                    pair_name(link, word), data, pair_expected[link][word], pair_doubt[link][word]));
+    if (data != pair_expected[link][word])
+      $display("%t   %s: %0d update(s) dropped at a clk_dec reset", $realtime, pair_name(link, word),
+               pair_expected[link][word] - data);
+    pair_expected[link][word] = data;
+    pair_doubt[link][word]    = 0;
+  endtask
+
+  task automatic check_pairs(input int link, input string what);
+    for (int w = 0; w < 16; w++) check_pair(link, w, what);
+  endtask
+
+  task automatic check_all_pairs(input string what);
+    $display("%t   all pair counters, %s", $realtime, what);
+    for (int l = 0; l < 8; l++) check_pairs(l, what);
+  endtask
+
+  // BACKDOOR PRESET OF A PAIR COUNTER, only while clk_dec is held in reset
+  task automatic preset_pair(input int link, input int kind, input int source, input logic [31:0] value);
+    int word;
+    word = 32 + 8 * kind + source;
+    case (link)
+      0: begin dut.u_stats.g_link[0].u_link.u_counter_low.memory[word] = value[15:0];
+               dut.u_stats.g_link[0].u_link.u_counter_high.memory[word] = value[31:16]; end
+      2: begin dut.u_stats.g_link[2].u_link.u_counter_low.memory[word] = value[15:0];
+               dut.u_stats.g_link[2].u_link.u_counter_high.memory[word] = value[31:16]; end
+      5: begin dut.u_stats.g_link[5].u_link.u_counter_low.memory[word] = value[15:0];
+               dut.u_stats.g_link[5].u_link.u_counter_high.memory[word] = value[31:16]; end
+      default: check(1'b0, "preset_pair supports outputs 0, 2 and 5");
+    endcase
+    pair_expected[link][8 * kind + source] = value;
+    pair_doubt[link][8 * kind + source]    = 0;
+  endtask
+
+  // SCRIPTED EVENTS
+  task automatic send_event(input int gap, input logic [31:0] code, input logic [23:0] port,
+                            input logic [7:0] fill);
+    script_gap.push_back(gap);
+    script_code.push_back(code);
+    script_port.push_back(port);
+    script_fill.push_back(fill);
+  endtask
+
+  task automatic script_drain();
+    while (script_gap.size() != 0) @(posedge clk_dec);
+    #(3 * 1280.0);
+  endtask
+
+  function automatic logic [31:0] random_codes();
+    logic [31:0] codes;
+    for (int l = 0; l < 8; l++) codes[4*l +: 4] = 4'($urandom % 9);
+    return codes;
+  endfunction
+
+  // The fill flag of an event belongs to the decision sent one event
+  // earlier, so a list of decisions is sent shifted by one.
+  logic [31:0] plan_code [$];
+  logic [23:0] plan_port [$];
+  logic [7:0]  plan_fill [$];            // fill of the cell that each decision sends
+
+  task automatic plan_clear();
+    plan_code.delete();
+    plan_port.delete();
+    plan_fill.delete();
+  endtask
+
+  task automatic plan_decision(input logic [31:0] code, input logic [23:0] port, input logic [7:0] fill);
+    plan_code.push_back(code);
+    plan_port.push_back(port);
+    plan_fill.push_back(fill);
+  endtask
+
+  // every planned decision 64 cycles apart, the first after first_gap, and
+  // one closing event that carries the fill of the last decision
+  task automatic plan_send(input int first_gap);
+    for (int j = 0; j < plan_code.size(); j++)
+      send_event(j == 0 ? first_gap : 64, plan_code[j], plan_port[j], j == 0 ? 8'h00 : plan_fill[j - 1]);
+    send_event(64, 32'h5555_5555, 24'd0, plan_fill[plan_code.size() - 1]);
+  endtask
+
+  // REGISTER WINDOW
+  task automatic test_pair_window();
+    logic [31:0] data;
+    logic [7:0]  status;
+    $display("%t pair counter window", $realtime);
+    for (int offset = 'h30; offset <= 'h3E; offset++) begin
+      logic [23:0] addr;
+      addr = {WIN_COUNTER, 9'd0, 3'(offset % 8), 2'd0, 6'(offset)};
+      qspi_read(addr, data, status);
+      check(status === 8'h81 && data === ERROR_VALUE,
+            $sformatf("read of pair offset %h gave %h %h", offset, data, status));
+      reg_write(addr, 32'h0000_0001);
+      expect_status(3'b001, $sformatf("write to pair offset %h", offset));
+    end
+    for (int l = 0; l < 8; l += 7) begin
+      qspi_read(pair_clear_addr(l), data, status);
+      check(status === 8'h81 && data === ERROR_VALUE,
+            $sformatf("read of the pair clear of output %0d gave %h %h", l, data, status));
+    end
+    for (int l = 0; l < 8; l++) begin
+      int word;
+      word = (l * 5) % 16;
+      reg_write(pair_addr(l, word / 8, word % 8), 32'h0000_1234);
+      expect_status(3'b001, $sformatf("write to %s", pair_name(l, word)));
+      expect_read(pair_addr(l, word / 8, word % 8), pair_expected[l][word],
+                  $sformatf("%s after a refused write", pair_name(l, word)));
+    end
+    // bits 7:6 are outside every counter
+    for (int high = 1; high < 4; high++) begin
+      qspi_read({WIN_COUNTER, 9'd0, 3'd4, 2'(high), 6'h20}, data, status);
+      check(status === 8'h81 && data === ERROR_VALUE,
+            $sformatf("read with address bits 7:6 = %0d gave %h %h", high, data, status));
+    end
+    qspi_read({WIN_COUNTER, 9'd1, 3'd4, 2'd0, 6'h20}, data, status);
+    check(status === 8'h81, "read of a pair counter with address bit 11 set");
+    reg_write(pair_clear_addr(6), 32'hFFFF_FFFF);
+    expect_status(3'b000, "pair clear of output 6 accepted");
+    for (int w = 0; w < 16; w++) pair_expected[6][w] = '0;
+  endtask
+
+  // every output steps through its 16 words, one decision per slot
+  task automatic plan_all_words(input int decisions);
+    plan_clear();
+    for (int j = 0; j < decisions; j++) begin
+      logic [31:0] code;
+      logic [23:0] port;
+      logic [7:0]  fill;
+      for (int l = 0; l < 8; l++) begin
+        int word;
+        word = (j + 3 * l) % 16;
+        port[3*l +: 3] = 3'(word % 8);
+        code[4*l +: 4] = 4'd0;
+        fill[l]        = 1'b0;
+        if (word >= 8)
+          case (j % 4)
+            0:       fill[l] = 1'b1;
+            1:       begin code[4*l +: 4] = 4'd4; fill[l] = j % 3 == 0; end
+            2:       code[4*l +: 4] = 4'd6;
+            default: begin code[4*l +: 4] = 4'd7; fill[l] = 1'b1; end
+          endcase
+      end
+      plan_decision(code, port, fill);
+    end
+  endtask
+
+  function automatic logic [23:0] random_ports();
+    logic [23:0] port;
+    for (int l = 0; l < 8; l++) port[3*l +: 3] = 3'($urandom % 8);
+    return port;
+  endfunction
+
+  function automatic logic [7:0] random_fills();
+    logic [7:0] fill;
+    for (int l = 0; l < 8; l++) fill[l] = $urandom % 4 == 0;
+    return fill;
+  endfunction
+
+  // CODES AND FILL FLAGS
+  // Four runs of 18 decisions step the code by 1, 2, 4 and 8 (mod 9), so
+  // every code is judged with each fill flag and each counting code is
+  // also followed once by code 8.
+  task automatic test_pair_codes();
+    int seen_before [8][9][2];
+    int cut_before [8][9];
+    $display("%t pair counters, every code with and without the fill flag", $realtime);
+    for (int l = 0; l < 8; l++)
+      for (int c = 0; c < 9; c++) begin
+        seen_before[l][c][0] = pair_seen[l][c][0];
+        seen_before[l][c][1] = pair_seen[l][c][1];
+        cut_before[l][c]     = pair_cut[l][c];
+      end
+    plan_clear();
+    for (int run = 0; run < 4; run++)
+      for (int j = 0; j < 18; j++) begin
+        logic [31:0] code;
+        logic [23:0] port;
+        logic [7:0]  fill;
+        for (int l = 0; l < 8; l++) begin
+          code[4*l +: 4] = 4'((l + (1 << run) * j) % 9);
+          port[3*l +: 3] = 3'((j * 5 + l * 3 + run) % 8);
+          fill[l]        = (j / 9 + l) % 2 == 1;
+        end
+        plan_decision(code, port, fill);
+      end
+    plan_send(2);
+    script_drain();
+    for (int l = 0; l < 8; l++)
+      for (int c = 0; c < 9; c++) begin
+        for (int f = 0; f < 2; f++)
+          check(pair_seen[l][c][f] > seen_before[l][c][f],
+                $sformatf("output %0d judged code %0d with fill %0d", l, c, f));
+        if (c == 0 || c == 4 || c == 6 || c == 7)
+          check(pair_cut[l][c] > cut_before[l][c], $sformatf("output %0d saw code %0d dropped by code 8", l, c));
+      end
+    check_all_pairs("random and scripted traffic");
+  endtask
+
+  // PAIR CLEAR
+  // While output 3 counts cells from input 5 in every slot, its pair clear
+  // runs three times at different strobe phases. An update counts after the
+  // clear when its strobe came after step 19 of the sweep before the zeroing
+  // sweep, which ends about 1.44 us before the statistics unit's answer is
+  // seen here. Strobes more than 2.2 us before that answer are wiped, those
+  // less than 1.8 us before it are counted, and at most one strobe falls
+  // between.
+  // waits so that the next scripted strobe comes shift cycles, modulo a
+  // slot, after the strobe of cycle reference
+  task automatic align_strobe(input longint reference, input int shift);
+    do begin
+      @(posedge clk_dec);
+      #1.0;
+    end while ((pair_cycle - reference) % 64 != (shift + 63) % 64);
+  endtask
+
+  task automatic test_pair_clear();
+    logic [31:0] data;
+    logic [7:0]  status;
+    longint      reference;
+    $display("%t pair clear of output 3 in traffic", $realtime);
+    plan_all_words(32);
+    plan_send(2);
+    script_drain();
+    for (int w = 0; w < 16; w++)
+      check(pair_expected[3][w] != 0, $sformatf("%s holds a count before the clear", pair_name(3, w)));
+
+    for (int round = 0; round < 3; round++) begin
+      realtime     write_start;
+      realtime     answer_time;
+      int          certain [16];
+      int          possible [16];
+      plan_clear();
+      for (int j = 0; j < 40; j++) begin
+        logic [31:0] code;
+        logic [23:0] port;
+        code = random_codes();
+        port = random_ports();
+        code[12 +: 4] = 4'd0;
+        port[9 +: 3]  = 3'd5;
+        plan_decision(code, port, random_fills() & 8'hF7);
+      end
+      log_time.delete();
+      log_word.delete();
+      pair_logging = 1'b1;
+      if (round > 0) align_strobe(reference, 21 * round);
+      plan_send(2);
+      while (script_gap.size() > 20) @(posedge clk_dec);
+      write_start = $realtime;
+      reg_write(pair_clear_addr(3), 32'(round));
+      expect_status(3'b000, "pair clear of output 3 in traffic");
+      answer_time = stats_ack_time;
+      check(answer_time > write_start, "pair clear answered after the write");
+      script_drain();
+      pair_logging = 1'b0;
+      if (round == 0) reference = pair_strobe_cycle;
+
+      for (int w = 0; w < 16; w++) begin
+        certain[w]  = 0;
+        possible[w] = 0;
+      end
+      for (int n = 0; n < log_word.size(); n++)
+        if (log_word[n] / 16 == 3) begin
+          if (log_time[n] > answer_time - 1800.0) certain[log_word[n] % 16]++;
+          if (log_time[n] > answer_time - 2200.0) possible[log_word[n] % 16]++;
+        end
+      check(certain[5] >= 8, $sformatf("round %0d: %0d updates certain after the clear", round, certain[5]));
+      for (int w = 0; w < 16; w++) begin
+        reg_read(pair_addr(3, w / 8, w % 8), data, status);
+        check(status === 8'h80 && int'(data) >= certain[w] && int'(data) <= possible[w],
+              $sformatf("round %0d: %s after the clear is %0d, expected %0d to %0d (%0d before)",
+                        round, pair_name(3, w), data, certain[w], possible[w], pair_expected[3][w]));
+        pair_expected[3][w] = data;
+      end
+      $display("%t   round %0d: cells from input 5 %0d, %0d to %0d expected", $realtime, round,
+               pair_expected[3][5], certain[5], possible[5]);
+    end
+
+    check_pairs(2, "output 2 after the pair clears of output 3");
+    check_pairs(4, "output 4 after the pair clears of output 3");
+    for (int l = 0; l < 8; l++)
+      if (l != 2 && l != 3 && l != 4) check_pair(l, 8 * (l % 2) + (l * 3) % 8, "after the pair clears of output 3");
+    check_counters(3, "per-link counters after the pair clears");
+
+    $display("%t   per-link clear of output 3 with pair counts held", $realtime);
+    plan_all_words(16);
+    plan_send(2);
+    script_drain();
+    for (int w = 0; w < 16; w++)
+      check(pair_expected[3][w] != 0, $sformatf("%s holds a count before the per-link clear", pair_name(3, w)));
+    reg_write(counter_addr(3, 31), 32'd0);
+    expect_status(3'b000, "per-link clear of output 3");
+    expect_cleared(3);
+    check_counters(3, "after the per-link clear");
+    check_pairs(3, "after the per-link clear");
+  endtask
+
+  // UPDATES AT EVERY SWEEP PHASE
+  // Each group of ten strobes starts one cycle later than a slot after the
+  // last, so the strobe moves through all 64 phases of the sweep. Output 1
+  // counts into one word and output 6 into another in every slot, and polls
+  // of these two words run meanwhile. A group lasts longer than two polls,
+  // so some poll is served while its word has an update waiting. Probes in
+  // the two link units count that case and a load in the cycle of the take.
+  int pending_reads = 0;
+  int load_and_take = 0;
+
+  always @(posedge clk_dec) begin
+    if (dut.u_stats.g_link[1].u_link.host_read && dut.u_stats.g_link[1].u_link.pair_pending
+        && dut.u_stats.g_link[1].u_link.counter_index == dut.u_stats.g_link[1].u_link.pair_word)
+      pending_reads++;
+    if (dut.u_stats.g_link[6].u_link.host_read && dut.u_stats.g_link[6].u_link.pair_pending
+        && dut.u_stats.g_link[6].u_link.counter_index == dut.u_stats.g_link[6].u_link.pair_word)
+      pending_reads++;
+    if (dut.u_stats.g_link[1].u_link.pair_update && dut.u_stats.g_link[1].u_link.pair_take) load_and_take++;
+    if (dut.u_stats.g_link[6].u_link.pair_update && dut.u_stats.g_link[6].u_link.pair_take) load_and_take++;
+  end
+
+  task automatic test_pair_phases();
+    logic [31:0] data;
+    logic [7:0]  status;
+    int          polls;
+    int          pending_before;
+    int          same_cycle_before;
+    $display("%t pair updates at every phase of the sweep, polled", $realtime);
+    pending_before    = pending_reads;
+    same_cycle_before = load_and_take;
+    for (int shift = 0; shift < 64; shift++)
+      for (int n = 0; n < 10; n++) begin
+        logic [31:0] code;
+        logic [23:0] port;
+        logic [7:0]  fill;
+        code = random_codes();
+        port = random_ports();
+        fill = random_fills();
+        code[4 +: 4]  = 4'd0;
+        port[3 +: 3]  = 3'd2;
+        fill[1]       = 1'b0;
+        code[24 +: 4] = 4'd4;
+        port[18 +: 3] = 3'd6;
+        code[0 +: 4]  = 4'((shift + n) % 2 == 0 ? 0 : 7);
+        port[0 +: 3]  = 3'(shift);
+        send_event(n == 0 ? 65 : 64, code, port, fill);
+      end
+    polls = 0;
+    while (script_gap.size() > 6) begin
+      int          link;
+      int          word;
+      logic [31:0] low;
+      logic [31:0] high;
+      link = (polls % 4 == 1) ? 6 : 1;
+      word = (link == 6) ? 14 : (polls % 4 == 3) ? 10 : 2;
+      low  = pair_expected[link][word];
+      reg_read(pair_addr(link, word / 8, word % 8), data, status);
+      high = pair_expected[link][word];
+      // the quiet word must read exactly
+      check(status === 8'h80 && data <= high && data + ((word == 10) ? 0 : 2) >= low,
+            $sformatf("poll of %s gave %0d, expected %0d to %0d", pair_name(link, word), data, low - 2, high));
+      polls++;
+      #(polls * 37.0);
+    end
+    script_drain();
+    $display("%t   %0d polls, %0d served with their update waiting, %0d loads in the cycle of the take",
+             $realtime, polls, pending_reads - pending_before, load_and_take - same_cycle_before);
+    check(polls >= 60, $sformatf("%0d polls during the phase sweep", polls));
+    check(pending_reads > pending_before, "a poll served while its word had an update waiting");
+    check(load_and_take > same_cycle_before, "an update loaded in the cycle of its pair step");
+    check_pairs(0, "after the phase sweep");
+    check_pairs(1, "after the phase sweep");
+    check_pairs(6, "after the phase sweep");
+  endtask
+
+  // 16-BIT BOUNDARY, WRAP AND ACCESS IN RESET
+  task automatic test_pair_boundary();
+    logic [31:0] data;
+    logic [7:0]  status;
+    logic [2:0]  below;
+    logic [2:0]  crossed;
+    int          polls;
+    $display("%t pair counters across 0xFFFF and 2^32, access while clk_dec is held", $realtime);
+    reg_write(REG_DOMAIN_RST, 32'h0000_0008);
+    #1000.0;
+    check(!rst_dec_n, "clk_dec held for the pair preset");
+    preset_pair(0, 0, 6, 32'h0000_FFC0);
+    preset_pair(2, 1, 1, 32'h0000_FF80);
+    preset_pair(5, 1, 7, 32'hFFFF_FFC0);
+    reg_read(pair_addr(2, 1, 1), data, status);
+    check(status === 8'h82 && data === 32'h0000_FF80, $sformatf("direct pair read in reset gives %h %h", data, status));
+    reg_read(pair_addr(5, 1, 7), data, status);
+    check(status === 8'h82 && data === 32'hFFFF_FFC0, $sformatf("direct pair read in reset gives %h %h", data, status));
+    for (int w = 0; w < 16; w++) begin
+      reg_read(pair_addr(6, w / 8, w % 8), data, status);
+      check(status === 8'h82 && data === pair_expected[6][w],
+            $sformatf("direct read of %s gave %h %h, expected %h", pair_name(6, w), data, status,
+                      pair_expected[6][w]));
+    end
+    reg_write(pair_clear_addr(2), 32'd0);
+    expect_status(3'b011, "pair clear refused while clk_dec is held");
+    reg_read(pair_addr(2, 1, 1), data, status);
+    check(status === 8'h82 && data === 32'h0000_FF80, "pair counter kept by the refused clear");
+    reg_write(REG_DOMAIN_RST, 32'h0);
+    wait_running();
+    expect_read(pair_addr(2, 1, 1), 32'h0000_FF80, "refused pair clear not run after the release");
+
+    for (int j = 0; j < 260; j++) begin
+      logic [31:0] code;
+      logic [23:0] port;
+      logic [7:0]  fill;
+      code = random_codes();
+      port = random_ports();
+      fill = random_fills();
+      code[0 +: 4]  = 4'd0;
+      port[0 +: 3]  = 3'd6;
+      fill[0]       = 1'b0;
+      code[8 +: 4]  = 4'd0;
+      port[6 +: 3]  = 3'd1;
+      fill[2]       = 1'b1;
+      code[20 +: 4] = 4'd7;
+      port[15 +: 3] = 3'd7;
+      send_event(j == 0 ? 2 : 64, code, port, fill);
+    end
+    below   = '0;
+    crossed = '0;
+    polls   = 0;
+    while (script_gap.size() > 4) begin
+      int          c;
+      int          link;
+      int          word;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic        under;
+      c    = polls % 3;
+      link = (c == 0) ? 0 : (c == 1) ? 2 : 5;
+      word = (c == 0) ? 6 : (c == 1) ? 9 : 15;
+      low  = pair_expected[link][word];
+      reg_read(pair_addr(link, word / 8, word % 8), data, status);
+      high = pair_expected[link][word];
+      polls++;
+      // counts as far as two updates behind, modulo 2^32
+      check(status === 8'h80 && high - data <= high - low + 2,
+            $sformatf("poll of %s gave %h, expected %h to %h", pair_name(link, word), data, low - 2, high));
+      under = (c == 2) ? data >= 32'hFFFF_0000 : data < 32'h0001_0000;
+      if (under)         below[c]   = 1'b1;
+      else if (below[c]) crossed[c] = 1'b1;
+    end
+    script_drain();
+    check(crossed == 3'b111, $sformatf("every polled pair counter crossed while polled (%b)", crossed));
+    check(pair_expected[5][15] < 32'h0000_1000, "output 5 discards from input 7 wrapped");
+    check_pairs(0, "after the boundary");
+    check_pairs(2, "after the boundary");
+    check_pairs(5, "after the boundary");
+  endtask
+
+  // STROBE GAPS
+  function automatic int gap_of(input int n);
+    case (n)
+      0:  return 2;
+      1:  return 63;
+      2:  return 65;
+      3:  return 128;
+      4:  return 192;
+      5:  return 64;
+      6:  return 66;
+      7:  return 64;
+      8:  return 2;
+      9:  return 64;
+      10: return 127;
+      11: return 64;
+      12: return 129;
+      13: return 64;
+      14: return 32;
+      default: return 64;
+    endcase
+  endfunction
+
+  task automatic test_pair_gaps();
+    int applied_before;
+    int follows;
+    $display("%t held decisions dropped by strobe gaps other than 64", $realtime);
+    applied_before = pair_applied;
+    follows = 0;
+    for (int n = 0; n < 16; n++) begin
+      logic [31:0] code;
+      logic [23:0] port;
+      for (int l = 0; l < 8; l++) begin
+        code[4*l +: 4] = (n % 4 == 0) ? 4'd0 : (n % 4 == 1) ? 4'd4 : (n % 4 == 2) ? 4'd6 : 4'd7;
+        port[3*l +: 3] = 3'(n + l);
+      end
+      send_event(gap_of(n), code, port, (n % 5 == 3) ? 8'hFF : 8'h00);
+      if (n > 0 && gap_of(n) == 64) follows++;
+    end
+    script_drain();
+    check(pair_applied - applied_before == 8 * follows,
+          $sformatf("%0d updates judged for %0d strobes a slot apart", pair_applied - applied_before, follows));
+    check_pairs(0, "after the strobe gaps");
+    check_pairs(5, "after the strobe gaps");
+  endtask
+
+  // CLK_DEC RESET
+  // A decision held when clk_dec enters reset is dropped. The next strobe
+  // comes at different offsets around a slot after the release, where a
+  // gap count restarted by the reset would take it as following.
+  task automatic test_pair_dec_reset();
+    int applied_before;
+    int trials;
+    $display("%t held decision at a clk_dec reset", $realtime);
+    applied_before = pair_applied;
+    trials = 0;
+    for (int offset = 56; offset <= 72 || offset == 128; offset = (offset == 72) ? 128 : offset + 1) begin
+      longint released;
+      released = dec_release_cycle;
+      send_event(2, 32'h7777_7777, 24'd0, 8'h00);
+      while (script_gap.size() != 0) @(posedge clk_dec);
+      repeat (2) @(posedge clk_dec);
+      reg_write(REG_DOMAIN_RST, 32'h0000_0008);
+      #500.0;
+      check(!rst_dec_n, "clk_dec held");
+      reg_write(REG_DOMAIN_RST, 32'h0);
+      do begin
+        @(posedge clk_dec);
+        #1.0;
+      end while (dec_release_cycle == released || pair_cycle < dec_release_cycle + offset - 1);
+      send_event(2, 32'h0000_0000, 24'o11111111, 8'h00);
+      send_event(64, 32'h5555_5555, 24'd0, 8'h00);
+      while (script_gap.size() != 0) @(posedge clk_dec);
+      repeat (2) @(posedge clk_dec);
+      check(pair_strobe_cycle - 64 - dec_release_cycle == offset,
+            $sformatf("strobe %0d cycles after the release, %0d intended",
+                      pair_strobe_cycle - 64 - dec_release_cycle, offset));
+      trials++;
+    end
+    check(pair_applied - applied_before == 8 * trials,
+          $sformatf("%0d updates judged in %0d trials", pair_applied - applied_before, trials));
+    wait_running();
+    for (int l = 0; l < 8; l++) begin
+      check_pair(l, 8, "after the clk_dec reset trials");
+      check_pair(l, 1, "after the clk_dec reset trials");
+    end
+  endtask
+
+  // BOARD RESET
+  task automatic test_pair_fill_all();
+    $display("%t every pair counter given a count", $realtime);
+    plan_all_words(32);
+    plan_send(2);
+    script_drain();
+    for (int l = 0; l < 8; l++)
+      for (int w = 0; w < 16; w++)
+        check(pair_expected[l][w] != 0, $sformatf("%s holds a count", pair_name(l, w)));
+    for (int l = 0; l < 8; l++) check_pair(l, 8 * (l % 2) + l, "before the board reset");
+  endtask
+
+  task automatic test_pair_board_reset();
+    $display("%t pair counters after the board reset", $realtime);
+    for (int l = 0; l < 8; l++)
+      for (int w = 0; w < 16; w++) begin
+        pair_expected[l][w] = '0;
+        pair_doubt[l][w]    = 0;
+      end
+    check_all_pairs("after the board reset");
+  endtask
+
+  // BOARD CLEAR CUT SHORT
+  // Every counter reads 0 until the board clear has run, although the RAM
+  // still holds the old counts. A reference loss during the board clear
+  // sweep makes the clear run again after the restart. A probe in link 0
+  // tells whether the loss really came during that sweep.
+  logic board_sweep_last = 1'b0;
+
+  always @(posedge clk_dec) board_sweep_last = dut.u_stats.g_link[0].u_link.board_sweep;
+
+  task automatic test_pair_board_clear();
+    logic [31:0] data;
+    logic [7:0]  status;
+    realtime     release_time;
+    $display("%t counters read 0 until a board clear cut short has run again", $realtime);
+    plan_all_words(32);
+    plan_send(2);
+    script_drain();
+    check_pair(0, 0, "before the second board reset");
+
+    // board reset with the PLLs unlocked, so the fabric stays held
+    board_rst_n = 1'b0;
+    pll_lock    = 2'b00;
+    #200.0 board_rst_n = 1'b1;
+    #300.0;
+    check(!rst_dec_n, "clk_dec held after the board reset");
+    check({dut.u_stats.g_link[0].u_link.u_counter_high.memory[32],
+           dut.u_stats.g_link[0].u_link.u_counter_low.memory[32]} != 32'd0,
+          "the RAM of link 0 still holds pair counts");
+    for (int l = 0; l < 8; l++) begin
+      expect_cleared(l);
+      for (int w = 0; w < 16; w++) begin
+        pair_expected[l][w] = '0;
+        pair_doubt[l][w]    = 0;
+      end
+    end
+    for (int l = 0; l < 8; l += 3) begin
+      reg_read(pair_addr(l, 0, 0), data, status);
+      check(status === 8'h82 && data === 32'd0,
+            $sformatf("direct read of %s before the board clear gave %h %h", pair_name(l, 0), data, status));
+    end
+    reg_read(counter_addr(2, 15), data, status);
+    check(status === 8'h82 && data === 32'd0,
+          $sformatf("direct read of link 2 counter 15 before the board clear gave %h %h", data, status));
+
+    pll_lock  = 2'b11;
+    lock_time = $realtime;
+    wait (rst_dec_n);
+    release_time = $realtime;
+    #1750.0;
+    reference_stop(1'b0);
+    wait (!rst_dec_n);
+    check(board_sweep_last, $sformatf("reference loss %0.0f ns after the release came during the board clear sweep",
+                                     $realtime - release_time));
+    #600.0 pll_lock = 2'b00;
+    reg_read(pair_addr(0, 0, 0), data, status);
+    check(status === 8'h82 && data === 32'd0,
+          $sformatf("direct read after the board clear was cut short gave %h %h", data, status));
+    reference_return(2000.0);
+    wait_running();
+    #(3 * 1280.0);
+    check_all_pairs("after the board clear ran again");
+    check_counters(0, "after the board clear ran again");
+    check_counters(2, "after the board clear ran again");
+  endtask
+
   initial begin
     for (int l = 0; l < 8; l++) rx_status[16*l +: 16] = 16'($urandom) | ((l % 3 == 0) ? 16'h0001 : 16'h0000);
     live           = 8'hA5;
@@ -608,6 +1352,7 @@
     if ($test$plusargs("short")) begin
       // four-state run: a little traffic and a clk_dec reset
       test_counters(6, "short traffic", 1'b1);
+      check_pairs(0, "short traffic");
       reg_write(REG_DOMAIN_RST, 32'h0000_0008);
       #1000.0;
       begin
@@ -615,6 +1360,11 @@
         logic [7:0]  status;
         reg_read(counter_addr(0, 0), data, status);
         check(status === 8'h82 && data === 32'(expected[0][0]), $sformatf("direct read gave %h %h", data, status));
+        for (int w = 0; w < 16; w += 5) begin
+          reg_read(pair_addr(0, w / 8, w % 8), data, status);
+          check(status === 8'h82 && data === pair_expected[0][w],
+                $sformatf("direct read of %s gave %h %h", pair_name(0, w), data, status));
+        end
       end
       reg_write(REG_DOMAIN_RST, 32'h0);
       wait_running();
@@ -622,20 +1372,32 @@
       test_soft_reset();
       finish_test();
     end
+    test_pair_window();
     test_counters(40, "first traffic");
+    test_pair_codes();
     test_clear();
+    test_pair_clear();
+    test_pair_phases();
     test_boundary();
+    test_pair_boundary();
+    test_pair_gaps();
+    test_pair_dec_reset();
     test_domain_resets();
+    check_all_pairs("after the domain resets in traffic");
     test_reference_outage(1'b0);
     test_reference_outage(1'b1);
     clear_all_counters();
     sync_captures();
     test_counters(20, "traffic after the resets");
+    check_all_pairs("after the reference outages");
     test_first_cycle();
     test_metadata_first_cycle();
     test_reset_in_flight();
     test_soft_reset();
+    test_pair_fill_all();
     test_board_reset();
+    test_pair_board_reset();
+    test_pair_board_clear();
     finish_test();
   end
 

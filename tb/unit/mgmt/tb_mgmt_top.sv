@@ -113,6 +113,7 @@ module tb_mgmt_top;
   logic [31:0]  ev_in_code = '0;
   logic [31:0]  ev_out_code = '0;
   logic [7:0]   ev_out_fill = '0;
+  logic [23:0]  ev_out_port = '0;
   logic [7:0]   rx_loss = '0;
   logic [127:0] rx_status = '0;
   logic [7:0]   live = '0;
@@ -444,20 +445,39 @@ module tb_mgmt_top;
   logic [7:0] loss_inject = '0;
   longint     sym_cycles = 0;
 
+  // Scripted events are sent while event_traffic is off, each one gap
+  // clk_dec cycles after the one before. A gap must be at least 2.
+  int          script_gap  [$];
+  logic [31:0] script_code [$];
+  logic [23:0] script_port [$];
+  logic [7:0]  script_fill [$];
+  int          script_count = 0;
+
+  task automatic count_link_event(input int link, input logic [3:0] out_code, input logic fill);
+    if (out_code == 0) expected[link][15]++;
+    else               expected[link][16]++;
+    if (fill)          expected[link][17]++;
+    if (out_code == 2) expected[link][18]++;
+  endtask
+
   always @(posedge clk_sym) begin
     logic [7:0]  loss_next;
     logic [31:0] in_next;
     logic [31:0] out_next;
     logic [7:0]  fill_next;
+    logic [23:0] port_next;
+    int          gap_used;
     sym_cycles++;
     loss_next = loss_inject;
     in_next   = ev_in_code;
     out_next  = ev_out_code;
     fill_next = ev_out_fill;
+    port_next = ev_out_port;
     for (int l = 0; l < 8; l++) if (loss_inject[l]) expected[l][7]++;
     loss_inject = '0;
     if (!clk_dec) begin
       mid_edges = (mid_edges + 1) % 64;
+      script_count++;
       if (ev_strobe) begin
         ev_strobe <= 1'b0;
       end else if (mid_edges == 17 && event_traffic && rst_sym_n) begin
@@ -466,18 +486,31 @@ module tb_mgmt_top;
           logic [3:0] in_code;
           logic [3:0] out_code;
           logic       fill;
+          logic [2:0] source;
           in_code  = 4'($urandom % 8);
           out_code = 4'($urandom % 9);
           fill     = $urandom % 10 == 0;
-          in_next[4*l +: 4]  = in_code;
-          out_next[4*l +: 4] = out_code;
-          fill_next[l]       = fill;
+          source   = 3'($urandom % 8);
+          in_next[4*l +: 4]   = in_code;
+          out_next[4*l +: 4]  = out_code;
+          fill_next[l]        = fill;
+          port_next[3*l +: 3] = source;
           if (in_code != 0) expected[l][7 + in_code]++;
           if (out_code == 0) expected[l][15]++;
           else               expected[l][16]++;
           if (fill)          expected[l][17]++;
           if (out_code == 2) expected[l][18]++;
         end
+      end else if (!event_traffic && script_gap.size() != 0 && script_count >= script_gap[0]) begin
+        ev_strobe <= 1'b1;
+        script_count = 0;
+        gap_used  = script_gap.pop_front();
+        in_next   = '0;
+        out_next  = script_code.pop_front();
+        port_next = script_port.pop_front();
+        fill_next = script_fill.pop_front();
+        if (rst_dec_n)
+          for (int l = 0; l < 8; l++) count_link_event(l, out_next[4*l +: 4], fill_next[l]);
       end
     end
     if (event_traffic && rst_sym_n)
@@ -490,6 +523,7 @@ module tb_mgmt_top;
     ev_in_code  <= in_next;
     ev_out_code <= out_next;
     ev_out_fill <= fill_next;
+    ev_out_port <= port_next;
   end
 
   // RESET MONITORS
