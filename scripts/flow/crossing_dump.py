@@ -3,6 +3,14 @@ import os
 import re
 import sys
 
+# nextpnr runs a hook as __main__ without its folder on sys.path, so the
+# folder is added from __file__ before the shared helper is imported.
+HOOK_FOLDER = os.path.dirname(os.path.abspath(__file__))
+if HOOK_FOLDER not in sys.path:
+    sys.path.append(HOOK_FOLDER)
+from nextpnr_binding import listed
+
+
 SOURCES_KEPT = 4
 CONE_ROOTS = ("ev_strobe", "core.ev_strobe")
 DP16KD_SIDE = re.compile(r"(DI|DO|AD|CE|OCE|WE|CS|RST)([AB])")
@@ -12,17 +20,6 @@ sys.setrecursionlimit(50000)
 
 def text(value):
     return (value if isinstance(value, str) else str(value)).strip()
-
-
-# The iterators of this binding have no __iter__ of their own.
-def listed(container):
-    result = []
-    iterator = iter(container)
-    while True:
-        try:
-            result.append(next(iterator))
-        except StopIteration:
-            return result
 
 
 CELLS = {}

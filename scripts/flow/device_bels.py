@@ -1,15 +1,13 @@
 import json
 import os
+import sys
 
-# The iterators of this binding have no __iter__ of their own.
-def listed(container):
-    result = []
-    iterator = iter(container)
-    while True:
-        try:
-            result.append(next(iterator))
-        except StopIteration:
-            return result
+# nextpnr runs a hook as __main__ without its folder on sys.path, so the
+# folder is added from __file__ before the shared helper is imported.
+HOOK_FOLDER = os.path.dirname(os.path.abspath(__file__))
+if HOOK_FOLDER not in sys.path:
+    sys.path.append(HOOK_FOLDER)
+from nextpnr_binding import listed
 
 
 sites = {"TRELLIS_COMB": [], "TRELLIS_FF": [], "DP16KD": []}

@@ -2,6 +2,15 @@ import collections
 import json
 import os
 import re
+import sys
+
+# nextpnr runs a hook as __main__ without its folder on sys.path, so the
+# folder is added from __file__ before the shared helper is imported.
+HOOK_FOLDER = os.path.dirname(os.path.abspath(__file__))
+if HOOK_FOLDER not in sys.path:
+    sys.path.append(HOOK_FOLDER)
+from nextpnr_binding import listed
+
 
 # The regions and the name rules are in constraints/floorplan.json. Flip-flops
 # and block RAMs keep the names of their registers and memories, so the rules
@@ -14,17 +23,6 @@ NAMED_TYPES = {"TRELLIS_FF", "DP16KD"}
 VOTING_TYPES = {"TRELLIS_COMB", "TRELLIS_RAMW"}
 MAX_FANOUT = 64
 LOAD_SHARE = 0.9
-
-
-# The iterators of this binding have no __iter__ of their own.
-def listed(container):
-    result = []
-    iterator = iter(container)
-    while True:
-        try:
-            result.append(next(iterator))
-        except StopIteration:
-            return result
 
 
 def by_name(name):

@@ -1,5 +1,14 @@
 import json
 import os
+import sys
+
+# nextpnr runs a hook as __main__ without its folder on sys.path, so the
+# folder is added from __file__ before the shared helper is imported.
+HOOK_FOLDER = os.path.dirname(os.path.abspath(__file__))
+if HOOK_FOLDER not in sys.path:
+    sys.path.append(HOOK_FOLDER)
+from nextpnr_binding import listed
+
 
 CLOCK_DRIVERS = {"EHXPLLL", "DCCA", "ECLKSYNCB", "CLKDIVF", "TRELLIS_ECLKBUF", "ECLKBRIDGECS"}
 CLOCK_PORTS = {"CLK", "CLKI", "CLKFB", "ECLK", "ECLKI", "WCK"}
@@ -7,18 +16,6 @@ CLOCK_PORTS = {"CLK", "CLKI", "CLKFB", "ECLK", "ECLKI", "WCK"}
 
 def text(value):
     return (value if isinstance(value, str) else str(value)).strip()
-
-
-# The iterators of this binding have no __iter__ of their own, so every
-# container is walked by hand into a list first.
-def listed(container):
-    result = []
-    iterator = iter(container)
-    while True:
-        try:
-            result.append(next(iterator))
-        except StopIteration:
-            return result
 
 
 def pairs(mapping):

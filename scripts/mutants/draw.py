@@ -120,7 +120,7 @@ def sites_of(path, line, free_balls):
     return [site for site in sites if line.count(site.original) == 1]
 
 
-def draw(group, count, table, free_balls):
+def draw(group, count, table, free_balls, match=None):
     _, check = GROUPS[group]
     taken = {row["anchor"].strip() for row in table if group_of(row["file"]) == group}
     candidates = []
@@ -130,6 +130,8 @@ def draw(group, count, table, free_balls):
         for number, line in code_lines(path, text):
             anchor = line.strip()
             if anchor in taken or sum(1 for other in lines if other.strip() == anchor) != 1:
+                continue
+            if match and not re.search(match, line):
                 continue
             sites = sites_of(path, line, free_balls)
             if sites:
@@ -164,6 +166,8 @@ def main():
     parser.add_argument("draws", nargs="+", metavar="GROUP=COUNT", help=f"groups: {', '.join(GROUPS)}")
     parser.add_argument("--dry-run", action="store_true", help="print the rows, append nothing")
     parser.add_argument("--table", type=Path, default=TABLE)
+    parser.add_argument("--match", metavar="REGEX",
+                        help="draw only from lines that this expression finds, for faults in new logic")
     args = parser.parse_args()
 
     table = read_table(args.table)
@@ -180,7 +184,7 @@ def main():
             parser.error(f"bad draw {item}, expected GROUP=COUNT with a group from {', '.join(GROUPS)}")
         if group == "lpf" and free_balls is None:
             free_balls = FreeBalls((REPO / GROUPS["lpf"][0]).read_text())
-        for row in draw(group, int(count), table + new_rows, free_balls):
+        for row in draw(group, int(count), table + new_rows, free_balls, args.match):
             row["id"] = f"M{next_number:03d}"
             next_number += 1
             new_rows.append(row)
