@@ -69,8 +69,18 @@ fourstate:
 	grep -q "^FAIL: .* alarm_n is x" build/fourstate/plant1/sim.log
 
 # OUTSIDE CI
+# The planted run flips one bit of one expected cell, and must report that
+# cell on the netlist too.
 netlist:
-	tb/netlist/run.sh
+	mkdir -p build/netlist
+	tb/netlist/run.sh clean 1 > build/netlist/plant1.out 2>&1 & plant=$$!; \
+	tb/netlist/run.sh clean; status=$$?; \
+	wait $$plant && { echo "FAIL: planted netlist run passed"; status=1; }; \
+	cell=$$(grep -m1 "^planted fault" build/netlist/clean-plant1/sim.log | sed 's/.*at \(output [0-7]\), \(index [0-9]*\)/\1 \2/'); \
+	if [ -n "$$cell" ] && grep -q "^FAIL: .* $$cell mode" build/netlist/clean-plant1/sim.log; then \
+	  echo "PASS: planted netlist run caught at $$cell"; \
+	else echo "FAIL: planted netlist run did not report its cell"; status=1; fi; \
+	exit $$status
 
 coverage:
 	COVERAGE_UNITS=1 tb/top/run_coverage.sh

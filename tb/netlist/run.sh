@@ -10,7 +10,7 @@ BUILD=${NETLIST_BUILD:-build/netlist}
 [[ $BUILD = /* ]] || BUILD=$ROOT/$BUILD
 mkdir -p "$BUILD"
 
-for tool in python3 yosys yosys-config verilator timeout; do
+for tool in python3 yosys yosys-config verilator timeout flock; do
   command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
@@ -28,6 +28,11 @@ LOCK_HOLD=64
 SOURCES=$(sed "s|^|$ROOT/|" "$ROOT/rtl/files.f")
 NETLIST=$BUILD/fabric_top_netlist.v
 DATDIR=$(yosys-config --datdir)
+
+# Concurrent runs take turns at synthesis and the model build, and a run
+# that waited finds both up to date.
+exec 9> "$BUILD/build.lock"
+flock 9
 if [ -f "$NETLIST" ] && [ -z "$(find "$ROOT/rtl/files.f" $SOURCES "$ROOT/scripts/flow/synth.ys" "$0" -newer "$NETLIST")" ]; then
   echo "netlist up to date"
 else
@@ -88,6 +93,7 @@ else
     || { grep -m 10 "%Error" "$BUILD/build.log"; echo "FAIL: verilator build (see $BUILD/build.log)"; exit 1; }
   echo "verilator build took $(( $(date +%s) - start )) s"
 fi
+flock -u 9
 
 # RUN
 start=$(date +%s)
