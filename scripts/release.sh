@@ -7,6 +7,10 @@ set -u
 cd "$(dirname "$0")/.."
 OUT=build/release
 mkdir -p "$OUT"
+command -v pgrep > /dev/null || { echo "FAIL: pgrep not found"; exit 1; }
+
+# INTERRUPTION
+. scripts/interrupt.sh
 
 items=("$@")
 [ ${#items[@]} -gt 0 ] || items=(ci model full release fulllength coverage netlist ooc)
@@ -29,7 +33,7 @@ status=0
 for item in "${items[@]}"; do
   command=$(command_of "$item") || { echo "FAIL: unknown item $item"; status=1; continue; }
   start=$(date +%s)
-  $command > "$OUT/$item.log" 2>&1
+  interruptible $command > "$OUT/$item.log" 2>&1
   result=$?
   seconds=$(( $(date +%s) - start ))
   echo "$result $seconds" > "$OUT/$item.status"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import json
 import math
 import os
@@ -123,8 +124,33 @@ RELEASE_NS = {"left": 4640, "right": 4640, "sym": 4780, "dec": 4780}
 MGMT_RELEASE_NS = 175
 AIM_DOMAINS = {"left": 0, "right": 1, "sym": 2, "dec": 3, "board": 4}
 OP_AIM = 20
+OP_BOARD_RESET = 18
 RELEASE_CYCLES = {"left": 88, "right": 88, "sym": 92, "dec": 92}   # from the first lock hold edge
 ACCESS_CYCLES = 4
+
+
+# PAIR COUNTERS
+# The update of decision s is made at the strobe of slot s + 1, which clk_dec
+# takes in cycle 13 or 14 of that read slot, and is written in step 19 of the
+# next sweep. A host read reaches the statistics unit about 300 ns after its
+# last address rise and is served in steps 20 to 23 of a sweep, up to 58
+# clk_dec cycles later, so it sees every update whose strobe came before the
+# step 19 just ahead of it. A pair clear arrives about 300 ns after its last
+# data rise, and the zeroing sweep starts at the next step 0 and keeps the
+# update taken in its own step 19. The windows give the strobe times, from
+# the last rise, in which either outcome can happen, with 200 to 300 ns to
+# spare at each end.
+STROBE_CYCLE = 14
+STROBE_MARGIN_NS = 60
+PAIR_READ_NS = (-300, 1700)
+PAIR_CLEAR_NS = (-600, 1400)
+# The acquiring link's cells complete exactly 30 ns after the gather cycle of
+# the read two slots before their own, because the timer is set from them.
+# Other links are placed from their pair delays, which leaves the clk_dec
+# grid (20 ns) and the jitter uncertain.
+UNSYNC_MARGIN_NS = (20, 40)
+TAKEN, MAYBE, LOST = 2, 1, 0
+ANY = "any"
 
 
 def source_of(link):
@@ -147,7 +173,10 @@ def calendar_entry(page, slot, output):
         return 0
     if "map" in page:
         link = page["map"][output]
-        return 0 if link is None else fabric.make_entry(link, source_of(link))
+        if link is None:
+            return 0
+        source = source_of(link) ^ (0x800 if output in page["bad_source"] else 0)
+        return fabric.make_entry(link, source)
     index = slot * 8 + output
     if index % 23 == page.get("disable_phase", 5):
         return 0
@@ -167,11 +196,12 @@ class Timing:
     the slot timer follows that link's arrival.
     """
 
-    def __init__(self, stream_start, pair_delay, acquiring, phase=0.0):
+    def __init__(self, stream_start, pair_delay, acquiring, phase=0.0, candidates=None):
         self.start = stream_start
         self.pair_delay = pair_delay
         self.acquiring = acquiring
         self.phase = phase
+        self.candidates = [acquiring] if candidates is None else candidates
 
     def arrival(self, link, index, lane_index=0):
         return self.start + index * SLOT_NS + self.pair_delay[2 * link + lane_index]
@@ -184,6 +214,12 @@ class Timing:
 
     def cycle(self, index, cycle_number):
         return self.output(index + fabric.LATENCY_SLOTS) - TX_NS - (11 - cycle_number) * CYCLE_NS
+
+    def span(self, index, cycle_number):
+        """Earliest and latest time of a cycle over every link that may have taken the timer."""
+        base = self.cycle(index, cycle_number) - self.done(self.acquiring)
+        times = [base + self.done(link) for link in self.candidates]
+        return min(times) - STROBE_MARGIN_NS, max(times) + STROBE_MARGIN_NS
 
     def event(self, link, index):
         return (self.cycle(index, 0) - READ_DELAY * CYCLE_NS
@@ -222,6 +258,7 @@ class Stream:
         self.headers = {}
         self.damage = {}
         self.sent = {}
+        self.untold = {}
 
     def stamp_epochs(self, flips):
         for flip in flips:
@@ -232,17 +269,18 @@ class Stream:
                 for index in range(start, self.total):
                     self.epochs[link][index] = flip["epoch"]
 
-    def override(self, first, last, cell_type, slot_offset):
+    def override(self, first, last, cell_type, slot_offset, links=range(LINKS)):
         """Idle or unsynchronized idle cells from an upstream stage, with its own slot numbers."""
         for index in range(first, min(last, self.total)):
-            self.headers[index] = (cell_type, (index + slot_offset) % self.slots)
+            for link in links:
+                self.headers[(link, index)] = (cell_type, (index + slot_offset) % self.slots)
 
     def add_damage(self, link, index, kind, **details):
         self.damage.setdefault((link, index), []).append(dict(kind=kind, **details))
 
     def header(self, link, index):
-        if index in self.headers:
-            cell_type, slot = self.headers[index]
+        if (link, index) in self.headers:
+            cell_type, slot = self.headers[(link, index)]
             return cell.Header(epoch=self.epochs[link][index], slot=slot, type=cell_type, source=0)
         return cell.Header(epoch=self.epochs[link][index], slot=index % self.slots, type=cell.TYPE_DATA,
                            source=source_of(link))
@@ -261,8 +299,14 @@ class Stream:
                 damages = self.damage.get((link, index), [])
                 if damages:
                     self.sent[(link, index)] = bytes(byte for byte, _ in symbols[2:])
+                clean = symbols
                 for damage in damages:
-                    if damage["kind"] == "miscorrect":
+                    if damage["kind"] == "untold":
+                        # its own generator, so that every other draw stays as in the told copy
+                        own = random.Random(damage["seed"])
+                        positions = own.sample(range(cell.CODEWORD_BYTES), damage["symbols"])
+                        symbols, _ = inject.symbol_errors(symbols, positions, own)
+                    elif damage["kind"] == "miscorrect":
                         symbols = self.miscorrect(symbols, damage)
                     elif damage["kind"] == "beyond":
                         positions = self.rng.sample(range(cell.CODEWORD_BYTES), damage["symbols"])
@@ -274,6 +318,13 @@ class Stream:
                     self.codes[link][lane_index].extend(lanes[lane_index])
                 decoded = [decoder.decode(codes) for decoder, codes in zip(decoders, lanes)]
                 self.received[link][index] = receive.receive_cell(*decoded)
+                if any(damage["kind"] == "untold" for damage in damages):
+                    self.untold[(link, index)] = self.received[link][index]
+                    # the bytes on the wire are valid code groups, so only this cell differs
+                    fresh = [lane.LaneEncoder(), lane.LaneEncoder()]
+                    parts = [encoder.encode(part) for encoder, part in zip(fresh, lane.stripe(clean))]
+                    self.received[link][index] = receive.receive_cell(
+                        *[lane.LaneDecoder().decode(codes) for codes in parts])
 
     def miscorrect(self, symbols, damage):
         # Half of a weight-17 codeword plus one symbol moves the cell to within
@@ -405,7 +456,7 @@ def outage_span(outage, part):
 
 # REFERENCE MODEL
 
-def run_view(stream, flips, outages, disturbances, view):
+def run_view(stream, flips, outages, disturbances, view, unsync=None):
     """Step the model over the stream under one way of resolving the disturbances.
 
     steady: nothing is ever lost or reset, only static cells are missing.
@@ -414,7 +465,10 @@ def run_view(stream, flips, outages, disturbances, view):
     every disturbance takes effect at that candidate read index and its links
     are live again from that candidate wrap. Returns the slot results (None
     while clk_sym is in reset), the commit indices and the reads after which
-    the timer was dropped.
+    the timer was dropped. unsync gives each link's unsynchronized idle flag
+    at the gather cycle of every read, or None when the model is to follow
+    each link's cell of the read. The model stops at a board reset, and every
+    later result is None.
     """
     slots = stream.slots
     model = fabric.Fabric(slots=slots)
@@ -424,7 +478,13 @@ def run_view(stream, flips, outages, disturbances, view):
     flip_number = 0
     pending = True
     in_reset = False
+    board = min([disturbance.effect[min(view[0], len(disturbance.effect) - 1)] if isinstance(view, tuple)
+                 else disturbance.effect[-1] for disturbance in disturbances if disturbance.kind == "board"]
+                + [stream.total])
     for index in range(stream.total):
+        if index >= board:
+            results.append(None)
+            continue
         if pending and flip_number < len(flips) and index >= 1 and not in_reset:
             flip = flips[flip_number]
             for slot, output, value in flip["writes"]:
@@ -481,7 +541,8 @@ def run_view(stream, flips, outages, disturbances, view):
                         and c.header.type in (cell.TYPE_DATA, cell.TYPE_IDLE)]
             slot = eligible[0].header.slot if eligible else index % slots
         acquired = model.acquired
-        result = model.step(slot, cells, framed=framed, lost=lost)
+        result = model.step(slot, cells, framed=framed, lost=lost,
+                            unsync=None if unsync is None else unsync[index])
         results.append(result)
         if acquired and not model.acquired:
             drops.append(index)
@@ -513,6 +574,8 @@ class Host:
             self.time_ns += (2 + CAPTURE_WORDS) * READ_NS
         elif operation == OP_WRITE_CHECKED:
             self.time_ns += WRITE_NS + READ_NS
+        elif operation == OP_BOARD_RESET:
+            self.time_ns += argument
         elif operation == OP_WRITE_RETRY:
             for first, last in self.refusing:
                 if first <= self.time_ns + WRITE_RISE_NS < last:
@@ -638,11 +701,12 @@ def main():
             raise SystemExit("link %d completes first, not link %d" % (acquiring, scenario["acquiring_link"]))
     output_phase = scenario.get("output_phase_ps")
     timing = Timing(stream_start_ns, pair_delay, acquiring if acquiring is not None else 0,
-                    (output_phase or 0) / 1000.0)
+                    (output_phase or 0) / 1000.0, None if acquiring is not None else list(range(LINKS)))
 
     # host program and flip wraps
     pages = {name: dict(page, enabled=parse_slots(page["slots"], slots),
-                        outputs=parse_slots(page.get("outputs", "0-7"), 8))
+                        outputs=parse_slots(page.get("outputs", "0-7"), 8),
+                        bad_source=parse_slots(page["bad_source"], 8) if "bad_source" in page else set())
              for name, page in scenario["pages"].items()}
     flips = scenario["flips"]
     wrap_ns = slots * SLOT_NS
@@ -676,6 +740,18 @@ def main():
     ref_window = scenario.get("alarm_windows", {}).get("ref", REF_ALARM_NS)
     captures = []
     aims = []
+    pairs = {"clears": [], "reads": []}
+    checked_host_ns = None
+
+    def add_operation(description):
+        """A host operation from a scenario list, with ["pair", output, kind, input] for a pair read."""
+        if description[0] == "pair":
+            _, output, kind, link = description
+            pairs["reads"].append(dict(operation=len(host.operations), read_ns=host.time_ns + READ_RISE_NS,
+                                       output=output, kind=kind, link=link, shift=0))
+            host.add(OP_COUNTER, counters.pair_address(output, kind, link))
+        else:
+            host.add(*operation_of(description))
 
     # A board reset released late, while the links already send, and a read
     # whose CS_N falls in the first cycles of the management logic.
@@ -804,11 +880,11 @@ def main():
                                              read_ns=host.time_ns + READ_RISE_NS))
                         host.add(OP_READ, capture_address(link, sequence % 16, 63), 0, 0xFFFFFFFF)
                     else:
-                        host.add(*operation_of(aim["access"]))
+                        add_operation(aim["access"])
                     # the probes check the cycles in "expect", which a scenario sets only to show that they can fail
                     aims.append((AIM_DOMAINS[aim["domain"]], round(back), *aim.get("expect", [first, last])))
             else:
-                host_domain_reset(host, event)
+                host_domain_reset(host, event, add_operation)
         elif "counters" in step:
             counter_plan = dict(step["counters"])
             counter_plan["clear_ns"] = []
@@ -822,11 +898,52 @@ def main():
             for link in scenario["_counters"]["links"]:
                 for index in scenario["_counters"]["indices"]:
                     host.add(OP_COUNTER, counter_address(link, index))
+        elif "pair_clear" in step:
+            clear = step["pair_clear"]
+            if "at" in clear:
+                host.at(place(clear["at"]), "the pair clear")
+            for output in sorted(parse_slots(clear.get("outputs", "0-7"), 8)):
+                # an untold clear is on the wire only, to show that the reads can fail
+                if not clear.get("untold"):
+                    clear_ns = host.time_ns + WRITE_RISE_NS
+                    pairs["clears"].append((output, clear_ns, clear_ns + PAIR_CLEAR_NS[0],
+                                            clear_ns + PAIR_CLEAR_NS[1]))
+                host.add(OP_WRITE, counters.pair_clear_address(output), 0)
+        elif "read_pairs" in step:
+            reading = step["read_pairs"]
+            if checked_host_ns is None:
+                checked_host_ns = host.time_ns
+            host.at(place(reading["at"]) if "at" in reading else host.time_ns + 3 * READ_NS, "the pair read-out")
+            for output in sorted(parse_slots(reading.get("outputs", "0-7"), 8)):
+                for kind in (counters.PAIR_CELLS, counters.PAIR_DISCARDS):
+                    for link in range(LINKS):
+                        # a planted offset shows that the pair reads can fail
+                        shift = reading.get("plant", {}).get("%d,%d,%d" % (output, kind, link), 0)
+                        pairs["reads"].append(dict(operation=len(host.operations),
+                                                   read_ns=host.time_ns + READ_RISE_NS,
+                                                   output=output, kind=kind, link=link, shift=shift))
+                        host.add(OP_COUNTER, counters.pair_address(output, kind, link))
+        elif "board_reset" in step:
+            board = step["board_reset"]
+            if checked_host_ns is None:
+                checked_host_ns = host.time_ns
+            event = {"reset": "board", "time_ns": place(board["at"]), "hold_ns": board.get("hold_ns", 2000)}
+            event["release_ns"] = event["time_ns"] + event["hold_ns"] + RESTART_NS
+            host.at(event["time_ns"], "the board reset")
+            host.add(OP_BOARD_RESET, argument=event["hold_ns"])
+            host.refusing.append((event["time_ns"], event["release_ns"]))
+            events.append(event)
+            # the first sweep after the release zeroes every pair counter
+            for output in range(8):
+                pairs["clears"].append((output, event["time_ns"], event["time_ns"] + PAIR_CLEAR_NS[0],
+                                        event["release_ns"] + 3000 + PAIR_CLEAR_NS[1]))
+            host.add(OP_READ, REG_ID, ID_VALUE, 0xFFFFFFFF)
+            host.add(OP_POLL, REG_STATUS, STATUS_READY, 0x7F)
         elif "timer" in step:
             host.add(OP_TIMER, data=1, mask=step["timer"])
         elif "reads" in step:
             for operation in step["reads"]:
-                host.add(*operation_of(operation))
+                add_operation(operation)
         elif "alarm_clear" in step or "alarm_mask" in step:
             register, value = ((REG_ALARM, step["alarm_clear"]) if "alarm_clear" in step
                                else (REG_ALARM_MASK, step["alarm_mask"]))
@@ -875,9 +992,13 @@ def main():
                     + [outage["rejoin_wrap"] + 1 for outage in outages]
                     + [disturbance.rejoin[-1] + 1 for disturbance in disturbances if disturbance.rejoin])
     if scenario.get("check_host"):
-        # the outputs are checked until the host program ends
-        last_wrap = max(last_wrap, math.ceil((host.time_ns - stream_start_ns) / wrap_ns) + 1)
+        # the outputs are checked until the host program ends, or until the pair read-out begins
+        host_end_ns = host.time_ns if checked_host_ns is None else checked_host_ns
+        last_wrap = max(last_wrap, math.ceil((host_end_ns - stream_start_ns) / wrap_ns) + 1)
     check_last = last_wrap * slots + scenario.get("slots_after", 0)
+    for event in events:
+        if event.get("reset") == "board" and timing.output(check_last + 1) > event["time_ns"]:
+            raise SystemExit("the checked window runs into the board reset at %.0f ns" % event["time_ns"])
     # the stream runs on past the last checked cell and the counter reads, so
     # that its end cannot cut them short
     total = max(check_last + 6, math.ceil((host.time_ns - stream_start_ns) / SLOT_NS) + 4)
@@ -888,7 +1009,8 @@ def main():
     if "unsync_until" in scenario:
         stream.override(0, scenario["unsync_until"], cell.TYPE_IDLE_UNSYNC, scenario.get("unsync_offset", 0))
     for phase in scenario.get("upstream", []):
-        stream.override(phase["from"], phase["to"], phase["type"], phase["slot_offset"])
+        stream.override(phase["from"], phase["to"], phase["type"], phase["slot_offset"],
+                        phase.get("links", range(LINKS)))
     if "errors" in scenario:
         plan_errors(stream, scenario["errors"], first_wrap * slots - 2 * slots, check_last)
     if "beyond" in scenario:
@@ -907,6 +1029,13 @@ def main():
         if "burst" in plant:
             lane_index, start, length = plant["burst"]
             stream.add_damage(link, index, "burst", length=length, starts=[(lane_index, start)])
+        if plant["kind"] == "miscorrected":
+            stream.add_damage(link, index, "miscorrect", byte=plant.get("byte", 2),
+                              value=plant.get("value", 0x5A))
+        if plant["kind"] == "untold":
+            # beyond the bound on the wire, while the model decodes the cell as sent
+            stream.add_damage(link, index, "untold", symbols=plant.get("bytes", 12),
+                              seed=scenario["seed"] + index)
         planted.append((link, index, plant["kind"], plant.get("bytes", 0)))
     # A burst on one lane from the tail of one cell into the comma and head of the next
     for span in scenario.get("spanning_bursts", []):
@@ -918,8 +1047,10 @@ def main():
         for index in outage_span(outage, "dead"):
             stream.add_damage(outage["link"], index, "dead")
     for stop in stops:
-        stream.add_damage(stop["link"], stop["index"], "stop", symbol=stop["symbol"])
-        for index in range(stop["index"] + 1, stop["index"] + stop["cells"]):
+        # an untold shift stops the wire later than the model is told, to show that the pair reads can fail
+        first = stop["index"] + stop.get("untold_cells", 0)
+        stream.add_damage(stop["link"], first, "stop", symbol=stop["symbol"])
+        for index in range(first + 1, first + stop["cells"]):
             stream.add_damage(stop["link"], index, "dead")
     stream.build()
     for link, index, kind in stream.injected:
@@ -942,6 +1073,13 @@ def main():
             raise SystemExit("planted cell on link %d index %d is not uncorrectable" % (link, index))
         if kind == "corrected" and not (rx.fec_ok and rx.hdr_ok and rx.nerr >= max(count, 1)):
             raise SystemExit("planted cell on link %d index %d is not corrected (%d bytes)" % (link, index, rx.nerr))
+        if kind == "miscorrected" and not (rx.fec_ok and rx.nerr == 8 and not rx.hdr_ok):
+            raise SystemExit("planted cell on link %d index %d is not miscorrected" % (link, index))
+        if kind == "untold":
+            wire = stream.untold[(link, index)]
+            if wire.fec_ok or wire.hdr_ok or not (rx.fec_ok and rx.hdr_ok and rx.nerr == 0):
+                raise SystemExit("untold cell on link %d index %d is not uncorrectable on the wire only"
+                                 % (link, index))
     for stop in stops:
         for index in range(stop["index"], stop["index"] + stop["cells"]):
             stream.received[stop["link"]][index] = None
@@ -949,13 +1087,27 @@ def main():
     # reference model, once for each way that the disturbances can resolve
     effects = max([len(disturbance.effect) for disturbance in disturbances] + [1])
     rejoins = max([len(disturbance.rejoin) for disturbance in disturbances] + [1])
-    views = {"steady": run_view(stream, flips, outages, disturbances, "steady")}
+    stops_of_clock = clock_stops(events, not scenario.get("untold", {}).get("dec_drop"))
+    flags, flags_uncertain = None, set()
+    if acquiring is not None:
+        flags, flags_uncertain = unsync_flags(stream, timing, stops_of_clock)
+    if scenario.get("untold", {}).get("unsync"):
+        # the model is not told about the flag, to show that the pair reads can fail
+        flags = [[False] * LINKS for _ in range(stream.total)]
+    views = {"steady": run_view(stream, flips, outages, disturbances, "steady", flags)}
     if outages:
-        views["early"] = run_view(stream, flips, outages, disturbances, "early")
+        views["early"] = run_view(stream, flips, outages, disturbances, "early", flags)
     for effect in range(effects):
         for rejoin in range(rejoins):
-            views[(effect, rejoin)] = run_view(stream, flips, outages, disturbances, (effect, rejoin))
+            views[(effect, rejoin)] = run_view(stream, flips, outages, disturbances, (effect, rejoin), flags)
     final = views[(effects - 1, rejoins - 1)]
+    for index, link in sorted(flags_uncertain):
+        for results, _, _ in views.values():
+            result = results[index]
+            if result is not None and any(port == link and code in (fabric.OUT_MISSING, fabric.OUT_IDLE_CELL)
+                                          for port, code in zip(result.ports, result.out_codes)):
+                raise SystemExit("the unsynchronized idle flag of link %d may change at the gather cycle"
+                                 " of read %d, which names it" % (link, index))
     for stop in stops:
         for output in stop["fed"]:
             for index in (stop["read"] - 1, stop["read"]):
@@ -1135,7 +1287,9 @@ def main():
     write("capture.hex", capture_words or [0], 8)
     write("host.hex", [word for operation in host.operations for word in operation], 8)
 
-    write("preload.hex", [len(preloads)] + [entry for block in preloads for entry in block], 4)
+    # the testbench finds block n at word 1 + 32768 n, whatever the calendar size
+    write("preload.hex", [len(preloads)] + [entry for block in preloads
+                                            for entry in block + [0] * (32768 - len(block))], 4)
     write("refstops.hex", [word for event in events if "ref_loss" in event
                            for word in (round(event["time_ns"]), round(event["ref_loss"]))] or [0], 8)
     config = [
@@ -1179,6 +1333,14 @@ def main():
         write_counter_expectations(scenario["_counters"], stream, final, timing, host, slots)
         write("host.hex", [word for operation in host.operations for word in operation], 8)
 
+    # model pair counter prediction, from the last clear to each read
+    if pairs["reads"]:
+        lines = write_pair_expectations(pairs, views, outages, disturbances, timing, stops_of_clock, host,
+                                        stream.total, slots)
+        with open(os.path.join(args.out, "pairs.txt"), "w") as handle:
+            handle.writelines(lines)
+        write("host.hex", [word for operation in host.operations for word in operation], 8)
+
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write("slots per wrap %d, stream %d cells, exact from output index %d to %d\n"
                      % (slots, total, first_exact, check_last))
@@ -1210,14 +1372,14 @@ def main():
 
 # EVENTS
 
-def host_domain_reset(host, event):
+def host_domain_reset(host, event, add_operation):
     """Hold one domain in reset, release it and access the port at once."""
     bit, _ = DOMAINS[event["reset"]]
     start = event["time_ns"] - WRITE_RISE_NS - BUS_NS
     access = event.get("access", [])
     before = event.get("before", [])
     for operation in before:
-        host.add(*operation_of(operation))
+        add_operation(operation)
     host.at(start, "the %s reset" % event["reset"])
     if event["reset"] == "soft":
         host.add(OP_WRITE, REG_DOMAIN_RST, bit, argument=event.get("gap_ns", CS_GAP_NS))
@@ -1225,13 +1387,13 @@ def host_domain_reset(host, event):
     else:
         host.add(OP_WRITE, REG_DOMAIN_RST, bit)
         for operation in event.get("during", []):
-            host.add(*operation_of(operation))
+            add_operation(operation)
         release = event["time_ns"] + event["hold_ns"]
         host.at(release - WRITE_RISE_NS - BUS_NS, "the %s release" % event["reset"])
         host.add(OP_WRITE, REG_DOMAIN_RST, 0, argument=event.get("gap_ns", CS_GAP_NS))
         event["release_ns"] = release
     for operation in access:
-        host.add(*operation_of(operation))
+        add_operation(operation)
 
 
 def host_reads_through_outage(host, event):
@@ -1271,6 +1433,12 @@ def disturbance_of(event, timing, slots):
     kind = event.get("reset", "ref")
     if kind == "soft":
         return Disturbance("soft", [], [10 ** 9], [], range(0))
+    if kind == "board":
+        # The outputs are not checked after a board reset, and their lines
+        # may stop, restart and carry any cell to the end of the run.
+        effect = timing.reads_after(start, DECIDE_CYCLE - 1)
+        return Disturbance("board", range(LINKS), effect, [], range(0), outputs=range(8),
+                           window=(list(range(8)), start, 4.0e9, WINDOW_UNSYNC | WINDOW_LINE))
     _, domain_links = DOMAINS.get(kind, DOMAINS["sym"])
     outputs = list(domain_links) if kind in ("left", "right") else list(range(8))
     if kind == "dec":
@@ -1426,12 +1594,236 @@ def counter_range(link, index, clear_ns, read_ns, stream, results, timing, slots
             model.slot(result)
         per_slot.append((timing.cycle(position, 13), model.values[link][index]))
     events = per_cell if index < 8 else per_slot
+    # host reads are served in steps 20 to 23 only, so a read may see events up to PAIR_READ_NS after it
+    late = max(tolerance * SLOT_NS, PAIR_READ_NS[1])
     inside = [value for when, value in events if clear_ns < when < read_ns]
     edges = [value for when, value in events if abs(when - clear_ns) < tolerance * SLOT_NS
-             or abs(when - read_ns) < tolerance * SLOT_NS]
+             or read_ns - tolerance * SLOT_NS < when < read_ns + late]
     total = sum(inside)
     uncertain = sum(edges)
     return max(0, total - uncertain), total + uncertain
+
+
+
+# PAIR COUNTERS
+
+def clock_stops(events, dec_drop=True):
+    """Resets that stop the slot strobes and drop the held decisions.
+
+    Each is (earliest start, latest start, earliest end, latest end) in ns. A
+    host reset takes effect within a few clk_mgmt cycles of the write, and a
+    reference loss between 235 and 520 ns after the last reference edge. A
+    restart after a reference or board reset is only estimated, but no link is
+    live for 30 us after it. Without dec_drop a host clk_dec reset is left
+    out, as if it kept the held decisions, to show that the reads can fail.
+    """
+    stops = []
+    for event in events:
+        kind = event.get("reset", "ref")
+        start, end = event["time_ns"], event["release_ns"]
+        if kind == "dec" and not dec_drop:
+            continue
+        if kind in ("dec", "sym"):
+            stops.append((start - 100, start + 300, end - 100, end + 300))
+        elif kind in ("ref", "board"):
+            stops.append((start, start + REF_ALARM_ANY_NS[1], end - 2000, end + 3000))
+    return stops
+
+
+def unsync_flags(stream, timing, stops):
+    """Each link's unsynchronized idle flag at the gather cycle of every read.
+
+    The flag follows the cell events, so a link that completes its cells
+    early has already taken the cell of the next read or the one after when
+    a read is decided. Returns the flags and the (read, link) pairs whose
+    flag may change at that gather cycle.
+    """
+    total = stream.total
+    flags = [[False] * LINKS for _ in range(total)]
+    uncertain = set()
+    for link in range(LINKS):
+        changes = [(start, False) for start, _, _, _ in stops]
+        for index in range(total):
+            rx = stream.received[link][index]
+            if rx is None or not rx.hdr_ok:
+                continue
+            if rx.header.type == cell.TYPE_IDLE_UNSYNC:
+                value = True
+            elif rx.header.type in (cell.TYPE_DATA, cell.TYPE_IDLE):
+                value = False
+            else:
+                continue
+            when = timing.event(link, index)
+            if any(start <= when <= end for start, _, _, end in stops):
+                continue
+            changes.append((when, value))
+        changes.sort()
+        times = [when for when, _ in changes]
+
+        def flag_at(when):
+            position = bisect.bisect_left(times, when)
+            return changes[position - 1][1] if position else False
+
+        margin = UNSYNC_MARGIN_NS[0] if link == timing.acquiring else UNSYNC_MARGIN_NS[1]
+        for index in range(total):
+            gather = timing.cycle(index, 8)
+            flags[index][link] = flag_at(gather)
+            if flag_at(gather - margin) != flag_at(gather + margin):
+                uncertain.add((index, link))
+    return flags, uncertain
+
+
+def strobe_state(index, timing, stops):
+    """Whether the update of decision index, made at the strobe of the next read, is taken."""
+    first = timing.span(index, STROBE_CYCLE)
+    second = timing.span(index + 1, STROBE_CYCLE)
+    state = TAKEN
+    for start_low, start_high, end_low, end_high in stops:
+        if second[1] < start_low or first[0] > end_high:
+            continue
+        if start_high < second[0] and end_low > first[1]:
+            return LOST
+        state = MAYBE
+    return state
+
+
+def pair_candidates(views, outages, timing, total):
+    """The update of every decision in each view of the model, by output.
+
+    The views that resolve every disturbance are used, and with an outage
+    also the early view, in which the link rejoins at the first wrap it can,
+    while the others hold it back to the wrap that the scenario names. Around
+    an outage both take the link as lost eight cells early, so there a decision
+    on the lost link is taken from the undisturbed view while its cell has
+    surely ended before the loss, and none once its match cycle lies after
+    it. In between it is (ANY, link), which may count as a cell or a discard.
+    """
+    names = [name for name in views if name not in ("steady", "early")] + (["early"] if outages else [])
+    candidates = [dict() for _ in range(8)]
+    for number, name in enumerate(names):
+        results = views[name][0]
+        for index in range(total - 1):
+            now, after = results[index], results[index + 1]
+            if now is None or after is None or now.slot is None:
+                continue
+            for output in range(8):
+                update = counters.pair_update(now.out_codes[output], now.ports[output], after.fill[output])
+                if update is not None:
+                    candidates[output].setdefault(index, [None] * len(names))[number] = update
+    steady = views["steady"][0]
+    for outage in outages:
+        link = outage["link"]
+        loss = timing.arrival(link, outage["from"]) + LOSS_NS
+        # from the decision before the views' early loss, which they mark as cut
+        for index in range(outage_span(outage, "early").start - 1, outage_span(outage, "early").stop):
+            result, after = steady[index], steady[index + 1]
+            if result is None or result.slot is None or after is None:
+                continue
+            first, last = timing.span(index, DECIDE_CYCLE)
+            for output in range(8):
+                if (result.ports[output] != link
+                        or result.out_codes[output] not in (fabric.OUT_DATA, fabric.OUT_MISSING)):
+                    continue
+                if last + SLOT_NS + 100 < loss:
+                    update = counters.pair_update(result.out_codes[output], link, after.fill[output])
+                    candidates[output][index] = [update] * len(names)
+                elif first > loss:
+                    candidates[output].pop(index, None)
+                else:
+                    candidates[output][index] = (ANY, link)
+    return candidates, len(names)
+
+
+def pair_groups(disturbances, outages, slots):
+    """Stretches of reads that each disturbance can change, merged where they meet.
+
+    The views resolve every disturbance with the same candidate, but the
+    disturbances of a run are far apart, so each may resolve differently.
+    The count of each stretch therefore ranges over the views on its own.
+    """
+    spans = []
+    for disturbance in disturbances:
+        if disturbance.kind in ("soft", "window", "board"):
+            continue
+        first = min(disturbance.effect) - fabric.LATENCY_SLOTS - 2
+        last = (max(disturbance.rejoin) + 1) * slots if disturbance.rejoin else max(disturbance.effect) + 2
+        spans.append([first, last])
+    for outage in outages:
+        spans.append([outage_span(outage, "early").start - 2, (outage["rejoin_wrap"] + 1) * slots])
+    merged = []
+    for span in sorted(spans):
+        if merged and span[0] <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], span[1])
+        else:
+            merged.append(span)
+    return merged
+
+
+def write_pair_expectations(plan, views, outages, disturbances, timing, stops, host, total, slots):
+    """Fill in every pair read with the lowest and highest count the model allows.
+
+    A decision counts for sure when its strobes are taken and its strobe lies
+    after the last clear's window and before the read's, and it may count
+    when its strobes may be taken and its strobe may lie between the two.
+    Within each disturbance's stretch the count ranges over the views, and
+    elsewhere every view makes the same updates.
+    """
+    candidates, views_used = pair_candidates(views, outages, timing, total)
+    groups = pair_groups(disturbances, outages, slots)
+    timed = []
+    for output in range(8):
+        entries = []
+        for index, updates in sorted(candidates[output].items()):
+            state = strobe_state(index, timing, stops)
+            if state == LOST:
+                continue
+            group = next((number for number, (first, last) in enumerate(groups) if first <= index <= last), None)
+            entries.append((timing.span(index + 1, STROBE_CYCLE), state, updates, group))
+        timed.append(entries)
+    clears = [[(float("-inf"), float("-inf"), float("-inf"))] for _ in range(8)]
+    for output, clear_ns, low_ns, high_ns in plan["clears"]:
+        clears[output].append((clear_ns, low_ns, high_ns))
+    widest = 0
+    exact = 0
+    lines = []
+    for read in plan["reads"]:
+        output, match = read["output"], (read["kind"], read["link"])
+        read_ns = read["read_ns"]
+        _, clear_low, clear_high = max(clear for clear in clears[output] if clear[0] < read_ns)
+        low = high = 0
+        stretch_low = {}
+        stretch_high = {}
+        near = []
+        for (first, last), state, updates, group in timed[output]:
+            if last <= clear_low or first >= read_ns + PAIR_READ_NS[1]:
+                continue
+            if updates[0] == ANY:
+                if updates[1] == match[1]:
+                    high += 1
+                continue
+            if last > read_ns + PAIR_READ_NS[0] and match in updates:
+                near.append("%+.0f" % (first + STROBE_MARGIN_NS - read_ns))
+            sure = state == TAKEN and first > clear_high and last < read_ns + PAIR_READ_NS[0]
+            counted = [update == match for update in updates]
+            if group is None or all(flag == counted[0] for flag in counted):
+                high += any(counted)
+                low += all(counted) and sure
+                continue
+            view_low = stretch_low.setdefault(group, [0] * views_used)
+            view_high = stretch_high.setdefault(group, [0] * views_used)
+            for number, flag in enumerate(counted):
+                view_high[number] += flag
+                view_low[number] += flag and sure
+        low += sum(min(values) for values in stretch_low.values())
+        high += sum(max(values) for values in stretch_high.values())
+        name, address, _, _, _ = host.operations[read["operation"]]
+        host.operations[read["operation"]] = (name, address, low + read["shift"], high + read["shift"], 0)
+        widest = max(widest, high - low)
+        exact += low == high
+        lines.append("%06x read %.0f ns, %d to %d, strobes near the read at %s ns\n"
+                     % (address, read_ns, low, high, " ".join(near) or "none"))
+    print("pair reads: %d, %d of them exact, widest range %d" % (len(plan["reads"]), exact, widest))
+    return lines
 
 
 if __name__ == "__main__":

@@ -21,13 +21,16 @@ OUT=$BUILD/$NAME
 mkdir -p "$OUT"
 rm -f "$OUT/sim.log"
 
-for tool in python3 verilator flock timeout; do
+for tool in python3 verilator flock timeout pgrep; do
   command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 [ -f "$CASE" ] || { echo "FAIL: no scenario $CASE"; exit 1; }
 
+# INTERRUPTION
+. "$ROOT/scripts/interrupt.sh"
+
 # STIMULUS AND EXPECTED CELLS
-python3 "$ROOT/tb/top/gen_scenario.py" "$CASE" --out "$OUT" > "$OUT/gen.log" 2>&1 \
+interruptible python3 "$ROOT/tb/top/gen_scenario.py" "$CASE" --out "$OUT" > "$OUT/gen.log" 2>&1 \
   || { cat "$OUT/gen.log"; echo "FAIL: scenario generator"; exit 1; }
 
 # BUILD
@@ -54,11 +57,11 @@ fi
     verilator $VFLAGS --Mdir "$(dirname "$MODEL")" --top-module tb_top -GSLOT_BITS=5 \
       "$ROOT/tb/top/tb_top.sv" $SOURCES "$ROOT"/sim/prims/*.v
   fi
-) 9> "$BUILD/build.lock" > "$OUT/build.log" 2>&1 \
-  || { grep -m 10 "%Error" "$OUT/build.log"; echo "FAIL: verilator build (see $OUT/build.log)"; exit 1; }
+) 9> "$BUILD/build.lock" > "$OUT/build.log" 2>&1 &
+wait $! || { grep -m 10 "%Error" "$OUT/build.log"; echo "FAIL: verilator build (see $OUT/build.log)"; exit 1; }
 
 # RUN
-timeout 3600 "$MODEL" +scenario="$OUT" +plant="$PLANT" $COVERAGE_ARGS > "$OUT/sim.log" 2>&1
+interruptible timeout 3600 "$MODEL" +scenario="$OUT" +plant="$PLANT" $COVERAGE_ARGS > "$OUT/sim.log" 2>&1
 status=$?
 grep -E "^(FAIL|PASS|host:|planted|output [0-7]:|cells|runts)" "$OUT/sim.log" | head -80
 if [ $status -ne 0 ]; then
@@ -69,4 +72,13 @@ if grep -q "^FAIL" "$OUT/sim.log" || ! grep -q "^PASS" "$OUT/sim.log"; then
   echo "FAIL: $NAME (see $OUT/sim.log)"
   exit 1
 fi
+
+# The RAM collision models and the pending counters of the statistics only
+# print a message and carry on, so a run that printed one fails here.
+if grep -qE "COLLISION|OVERFLOW" "$OUT/sim.log"; then
+  grep -E "COLLISION|OVERFLOW" "$OUT/sim.log" | head -10
+  echo "FAIL: $NAME, collision or overflow reported (see $OUT/sim.log)"
+  exit 1
+fi
+
 echo "PASS: $NAME"

@@ -12,7 +12,8 @@ mkdir -p "$BUILD"
 # Longest first, four at a time on the shared Verilator model. "flip 1" is
 # the planted fault: one bit of one expected cell is flipped, and the run
 # must report that cell.
-jobs=(clean flip ref_loss "flip 1" errors beyond flip_sym_reset loss_phase dec_reset latency)
+jobs=(clean beyond ref_loss flip "flip 1" loss_phase errors pair_multicast dec_reset flip_sym_reset
+      latency pair_unsync)
 
 running=0
 for job in "${jobs[@]}"; do

@@ -13,9 +13,12 @@ mkdir -p "$BUILD"
 exec 8> "$BUILD/coverage.lock"
 flock -n 8 || { echo "FAIL: another coverage run holds $BUILD"; exit 1; }
 
-for tool in python3 verilator verilator_coverage flock; do
+for tool in python3 verilator verilator_coverage flock pgrep; do
   command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
+
+# INTERRUPTION
+. "$ROOT/scripts/interrupt.sh"
 
 # CHECKER ON BAD INPUT
 # Every one of these must fail, or the check at the end could not fail either.
@@ -108,7 +111,7 @@ done
 [ ${#files[@]} -gt 0 ] || { echo "FAIL: no coverage to merge"; exit 1; }
 
 # MERGE AND CHECK
-verilator_coverage --write "$BUILD/merged.dat" "${files[@]}" \
+interruptible verilator_coverage --write "$BUILD/merged.dat" "${files[@]}" \
   > "$BUILD/merge.log" 2>&1 || { cat "$BUILD/merge.log"; echo "FAIL: verilator_coverage merge"; exit 1; }
 python3 "$TREE/scripts/coverage.py" "$BUILD/merged.dat" --root "$TREE" \
   --exclusions "$TREE/tests/cases/coverage_exclusions.txt" | tee "$BUILD/coverage.txt"
@@ -147,21 +150,21 @@ RTL=$(sed "s|^|$TREE/|" "$TREE/rtl/files.f")
 PRIMS=$(ls "$TREE"/sim/prims/*.v)
 
 # decoder
-python3 "$TREE/tb/unit/fec/make_cells.py" --out "$UNIT/fec_vectors" --seed 1 --random-cells 20000 > "$UNIT/fec_vectors.log" 2>&1 \
-  && verilator $VFLAGS -Wno-TIMESCALEMOD -Wno-INITIALDLY --top-module tb_fec_dec -GMAX_RECORDS=24576 \
+interruptible python3 "$TREE/tb/unit/fec/make_cells.py" --out "$UNIT/fec_vectors" --seed 1 --random-cells 20000 > "$UNIT/fec_vectors.log" 2>&1 \
+  && interruptible verilator $VFLAGS -Wno-TIMESCALEMOD -Wno-INITIALDLY --top-module tb_fec_dec -GMAX_RECORDS=24576 \
        -Mdir "$UNIT/obj_fec" -o tb_fec_dec $PRIMS $RTL "$TREE/tb/unit/fec/tb_fec_dec.sv" > "$UNIT/fec_build.log" 2>&1 \
   && launch fec "$UNIT/obj_fec/tb_fec_dec" +vectors="$UNIT/fec_vectors"
 unit_runs+=(fec)
 
 # management
-verilator $VFLAGS --top-module tb_mgmt_top -I"$TREE/tb/unit/mgmt" --Mdir "$UNIT/obj_mgmt" -o tb_mgmt_top $PRIMS \
+interruptible verilator $VFLAGS --top-module tb_mgmt_top -I"$TREE/tb/unit/mgmt" --Mdir "$UNIT/obj_mgmt" -o tb_mgmt_top $PRIMS \
     $RTL "$TREE/tb/unit/mgmt/tb_mgmt_top.sv" > "$UNIT/mgmt_build.log" 2>&1 \
   && launch mgmt "$UNIT/obj_mgmt/tb_mgmt_top"
 unit_runs+=(mgmt)
 
 # receiver
-(cd "$TREE/model" && python3 -m cellfabric.vectors --out "$UNIT/vectors") > "$UNIT/vectors.log" 2>&1 \
-  && verilator $VFLAGS --top-module tb_link_rx -Mdir "$UNIT/obj_rx" $PRIMS $RTL "$TREE/tb/unit/rx/tb_8b10b_pkg.sv" \
+interruptible env -C "$TREE/model" python3 -m cellfabric.vectors --out "$UNIT/vectors" > "$UNIT/vectors.log" 2>&1 \
+  && interruptible verilator $VFLAGS --top-module tb_link_rx -Mdir "$UNIT/obj_rx" $PRIMS $RTL "$TREE/tb/unit/rx/tb_8b10b_pkg.sv" \
        "$TREE/tb/unit/rx/tb_link_rx.sv" > "$UNIT/rx_build.log" 2>&1 \
   && for setting in "0.0 4 1" "1.3 -3 2" "2.5 2 3" "3.9 -4 4" "5.0 0 5" "6.2 3 6" "8.8 -1 7" "9.7 4 8"; do
        read -r phase skew seed <<< "$setting"
@@ -171,8 +174,8 @@ unit_runs+=(mgmt)
 unit_runs+=(rx_1 rx_2 rx_3 rx_4 rx_5 rx_6 rx_7 rx_8)
 
 # transmitter
-python3 "$TREE/tb/unit/tx/gen_cells.py" --out "$UNIT/cells" > "$UNIT/cells.log" 2>&1 \
-  && verilator $VFLAGS --top-module link_tx_tb --Mdir "$UNIT/obj_tx" $PRIMS $RTL "$TREE/tb/unit/tx/link_tx_tb.sv" \
+interruptible python3 "$TREE/tb/unit/tx/gen_cells.py" --out "$UNIT/cells" > "$UNIT/cells.log" 2>&1 \
+  && interruptible verilator $VFLAGS --top-module link_tx_tb --Mdir "$UNIT/obj_tx" $PRIMS $RTL "$TREE/tb/unit/tx/link_tx_tb.sv" \
        > "$UNIT/tx_build.log" 2>&1 \
   && for delay in 0.0 0.7 1.5 2.2 3.3 4.1 4.9 5.6 6.4 7.2 8.0 9.5; do
        launch "tx_$delay" "$UNIT/obj_tx/Vlink_tx_tb" +vectors="$UNIT/vectors" +cells="$UNIT/cells" +left_delay=$delay
@@ -199,7 +202,7 @@ for name in "${unit_runs[@]}"; do
 done
 echo "unit testbench runs: ${#unit_files[@]} of ${#unit_runs[@]} passed"
 
-verilator_coverage --write "$BUILD/merged_units.dat" "${files[@]}" "${unit_files[@]}" > "$BUILD/merge_units.log" 2>&1 \
+interruptible verilator_coverage --write "$BUILD/merged_units.dat" "${files[@]}" "${unit_files[@]}" > "$BUILD/merge_units.log" 2>&1 \
   || { cat "$BUILD/merge_units.log"; echo "FAIL: verilator_coverage merge with the unit testbenches"; exit 1; }
 echo "top-level and unit testbenches:"
 python3 "$TREE/scripts/coverage.py" "$BUILD/merged_units.dat" --root "$TREE" \

@@ -12,12 +12,15 @@ names=("$@")
 [ ${#names[@]} -gt 0 ] || names=(clean flip loss)
 mkdir -p "$BUILD"
 
-for tool in python3 verilator timeout; do
+for tool in python3 verilator timeout pgrep; do
   command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 for name in "${names[@]}"; do
   [ -f "$ROOT/tests/cases/top_full_$name.json" ] || { echo "FAIL: no scenario top_full_$name.json"; exit 1; }
 done
+
+# INTERRUPTION
+. "$ROOT/scripts/interrupt.sh"
 
 # BUILD
 # Production sizes: 4,096 slots, full eye training and the full lock wait.
@@ -27,9 +30,9 @@ if [ -x "$MODEL" ] && [ -z "$(find "$ROOT/tb/top/tb_top.sv" "$ROOT/rtl/files.f" 
                                 -newer "$MODEL")" ]; then
   echo "model up to date"
 else
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "${TB_BUILD_JOBS:-2}" \
+  interruptible verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "${TB_BUILD_JOBS:-2}" \
     --Mdir "$BUILD/obj" --top-module tb_top \
-    -GSLOT_BITS=12 -GTRAIN_SYMBOLS=1024 -GTAP_STEP=1 -GLOCK_HOLD=32768 -GMAX_CELLS=16448 -GMAX_EXPECT=16448 \
+    -GSLOT_BITS=12 -GTRAIN_SYMBOLS=1024 -GTAP_STEP=1 -GLOCK_HOLD=32768 -GMAX_CELLS=17536 -GMAX_EXPECT=16448 \
     "$ROOT/tb/top/tb_top.sv" $SOURCES "$ROOT"/sim/prims/*.v > "$BUILD/build.log" 2>&1 \
     || { grep -m 10 "%Error" "$BUILD/build.log"; echo "FAIL: verilator build (see $BUILD/build.log)"; exit 1; }
 fi

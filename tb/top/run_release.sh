@@ -7,9 +7,13 @@ BUILD=${TB_BUILD:-build/tbtop}
 [[ $BUILD = /* ]] || BUILD=$ROOT/$BUILD
 export TB_BUILD=$BUILD
 mkdir -p "$BUILD"
+command -v pgrep > /dev/null || { echo "FAIL: pgrep not found"; exit 1; }
+
+# INTERRUPTION
+. "$ROOT/scripts/interrupt.sh"
 
 # CI SET
-"$ROOT/tb/top/run_ci.sh"
+interruptible "$ROOT/tb/top/run_ci.sh"
 failures=$?
 [ $failures -eq 0 ] || failures=1
 
@@ -17,13 +21,21 @@ failures=$?
 # Longest first, four at a time. The planted inputs are scenario copies with
 # one expected value or window made wrong, and each must fail on its own
 # check.
-jobs=(counters release_access counters_planted release_access_planted alarms alarms_planted capture
-      capture_planted capture_release domain_resets sym_reset_phase loss upstream latency_left flip_echo)
+jobs=(pair_clear pair_clear_planted counters release_access pair_loss pair_loss_planted capture_release
+      pair_resets pair_resets_planted counters_planted release_access_planted alarms alarms_planted capture
+      capture_planted domain_resets pair_discards pair_discards_planted pair_multicast_planted loss upstream
+      sym_reset_phase pair_unsync_planted latency_left flip_echo)
 declare -A planted=(
   [alarms_planted]="alarm check"
   [capture_planted]="capture 1 of link 2 word 63"
   [counters_planted]="counter 300[0-7]05 reads"
   [release_access_planted]="aim [0-9]*: domain [34] "
+  [pair_clear_planted]="counter 30052[0-7] reads"
+  [pair_discards_planted]="counter 300029 reads"
+  [pair_loss_planted]="counter 30032d reads"
+  [pair_multicast_planted]="counter 300[02]2[3b] reads"
+  [pair_resets_planted]="counter 300[25]2[25] reads"
+  [pair_unsync_planted]="counter 300[0-5]2[a-f] reads"
 )
 
 running=0

@@ -6,7 +6,7 @@ module tb_top;
   parameter int TRAIN_SYMBOLS = 32;
   parameter int TAP_STEP      = 8;
   parameter int LOCK_HOLD     = 64;
-  parameter int MAX_CELLS     = 2048;   // stimulus cells per link
+  parameter int MAX_CELLS     = 4096;   // stimulus cells per link
   parameter int MAX_EXPECT    = 2048;   // output indices
   parameter int MAX_CHECKS    = 16;     // windows, quiet checks and loss checks of each kind
   parameter int MAX_PRELOAD   = 2;      // calendar pages loaded without QSPI
@@ -23,7 +23,7 @@ module tb_top;
                  OP_SHOW = 7, OP_WAIT_UNTIL = 8, OP_READ_ANY = 9, OP_WRITE_RETRY = 10, OP_TIMER = 11,
                  OP_READ_REFUSED = 12, OP_COUNTER = 13, OP_CAPTURE = 14, OP_READ_AFTER = 15, OP_ONCE = 16,
                  OP_AIM = 20,
-                 OP_PRELOAD = 17;
+                 OP_PRELOAD = 17, OP_BOARD_RESET = 18;
   localparam int MODE_EXACT = 1, MODE_PRE = 2, MODE_CHOICE = 3, MODE_CHOICE_FILL = 4;
   localparam int WINDOW_UNSYNC = 1, WINDOW_LINE = 2, WINDOW_RESTART = 4, WINDOW_REACQUIRE = 8;
   localparam logic [23:0] REG_LAST_STATUS = 24'h000007;
@@ -1189,6 +1189,13 @@ module tb_top;
           -> preload_start;
           $display("host: %.0f ns page %0d loaded directly from block %0d", $realtime, address[0], argument);
         end
+        // the board reset pin held low for the given time, while the links keep sending
+        OP_BOARD_RESET: begin
+          $display("host: %.0f ns board reset for %0d ns", $realtime, argument);
+          board_rst_n = 1'b0;
+          #(argument);
+          board_rst_n = 1'b1;
+        end
         OP_END: host_done = 1'b1;
         default: fail($sformatf("host: unknown operation %0d", operation));
       endcase
@@ -1209,9 +1216,10 @@ module tb_top;
         stop_symbol[check][out] = -2;
       end
     #(end_time);
+    // The host may read counters after the checked window, up to the end of the stimulus.
     fork
       wait (host_done);
-      #(500000.0);
+      #(500000.0 + (stream_cells - check_last) * SLOT_NS);
     join_any
     missing = 0;
     for (int index = first_exact; index <= check_last; index++)
