@@ -272,8 +272,10 @@ specified.
        tie the flag to. The specification states the bound of 3 slots at
        D = 245, and the model takes every link's flag in cycle 8 from the
        testbench.
-     - model tests ``test_pairs`` (flag override); ``pair_unsync`` once it
-       ends the unsynchronized cells on a link that runs ahead
+     - model tests ``test_pairs`` (flag override); top-level scenario
+       ``pair_unsync``, whose runs of unsynchronized idle cells on the
+       acquiring link and on a link 530 ns later each end with one discard,
+       and on a link 1,690 ns later with none
    * - P9
      - Output 3 forwards input 6 in slot s and link 6's lost register is
        first set in cycle 5 of slot s + 1. K30.7 replaces symbols 123 to 127,
@@ -283,8 +285,9 @@ specified.
      - None. Every fill counts as a cut, as in counter 17, and the
        specification says so. Telling a short fill apart would need the
        fill length in the slot event.
-     - model tests ``test_pairs`` (cut cell counts a discard);
-       ``pair_loss`` once one of its phases falls in cycles 2 to 9
+     - model tests ``test_pairs`` (cut cell counts a discard); top-level
+       scenario ``pair_loss``, whose first stop sets the lost register in
+       cycle 8 and counts exactly one discard
    * - P10
      - The plan put the host read wait at about 42 clk_dec cycles and the
        fallback of separate pair RAMs at 138 of 208 DP16KD. With host reads
