@@ -51,7 +51,7 @@ mkdir -p "$TREE/tb" "$TREE/tests" "$TREE/scripts"
 cp -r "$ROOT/rtl" "$ROOT/sim" "$ROOT/model" "$TREE/"
 cp -r "$ROOT/tb/top" "$TREE/tb/"
 cp -r "$ROOT/tests/cases" "$TREE/tests/"
-cp "$ROOT/scripts/coverage.py" "$TREE/scripts/"
+cp "$ROOT/scripts/coverage.py" "$ROOT/scripts/interrupt.sh" "$TREE/scripts/"
 
 # SCENARIOS
 # The CI and release lists without their planted faults, then the coverage
