@@ -37,11 +37,11 @@ Regions
        ``management.u_stats.g_link[0..3].*`` (statistics and capture)
    * - right
      - 62 to 124
-     - 1 to 94
+     - 5 to 94
      - the same for links 4 to 7
    * - centre
      - 36 to 89
-     - 1 to 94
+     - 5 to 94
      - every other cell of ``core`` (calendar, crossbar, slot timer, flip
        control, host port) and of ``management`` (QSPI, registers, reset
        control, shared statistics logic)
@@ -75,6 +75,26 @@ port budget leaves 2 ns from the pins to an input flop and 4 ns from an
 output flop to the pins. Synthesis also names registers after nets near
 these flops (``io_oe_TRELLIS_FF_Q_CE_...``), so the rule matches whole names
 and leaves the rest of the QSPI logic in the centre.
+
+The right and centre boxes start at row 5, below the ``qspi_pins`` box, and
+every logic cell that no rule places is held in the ``rest`` box (columns 1
+to 124, rows 5 to 94), so only the left half and the QSPI flip-flops use
+rows 1 to 4 and nothing but the QSPI flip-flops uses their box. When the
+right and centre boxes began at row 1, seed 2 of full-size run 10 never left
+the static placer's strict legalisation. A probe of a repeat of that seed,
+stopped under a debugger after it had made no progress for several minutes,
+found 41,488 cells still to place, among them six of the QSPI input
+flip-flops, while every one of the box's 27 logic tiles held a flip-flop of
+another clock or set/reset net: 84 LUT and flip-flop pairs of the right
+region on clk_sym, and the QSPI output flip-flops, whose set/reset is the
+soft reset and not the board reset of the input flip-flops. nextpnr's ECP5
+placement check, as far as we read its source, lets the flip-flops of one
+logic tile use only one clock and one set/reset net; the static placer's
+strict legaliser rips up one cell at a time and never a carry chain or a
+LUT and flip-flop pair, and it has no way out for a cell that no bel can
+take. A first fix that built the right and centre regions bel by bel around
+the box left the legaliser stuck on the first carry chain in another repeat
+of seed 2, for a reason we did not find, so the boxes stay rectangles.
 
 Synthesis maps every link receiver to LUTs as a module of its own and
 flattens the design afterwards (``scripts/flow/synth.ys``). When the whole
@@ -129,6 +149,10 @@ device. CI runs it after synthesis and fails if a region is filled above
      - 11
      - 0
      - 0
+
+Since the right and centre boxes start at row 5, they offer 41,328 and
+35,424 LUT sites, and on the netlist of commit b5b2310 the budget fills them
+to 55 % and 19 % (left 53 %).
 
 The budget counts cells by their names, and 252 LUT sites and 198
 flip-flops named after top-level nets fall into no region. The hook places

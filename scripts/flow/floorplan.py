@@ -64,8 +64,23 @@ def load_region(cell):
     return None
 
 
+# THE QSPI BOX
+# nextpnr's ECP5 placement check, as far as we read its source, lets the
+# flip-flops of one logic tile use one clock and one set/reset net. The
+# static placer's strict legaliser rips up one cell at a time and never a
+# carry chain or a LUT and flip-flop pair, and it has no way out for a cell
+# that no bel can take: it searches until the run is stopped. When the
+# qspi_pins box lay inside the right and centre boxes, their pairs on other
+# clocks could fill every tile of it, and seed 2 of a full-size run hung on
+# the QSPI input flip-flops. The right and centre boxes therefore start
+# below it, and the logic cells that no rule places are held in the "rest"
+# box, which leaves it out too.
+REST = "rest"
+LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 for region, (x0, y0, x1, y1) in plan["regions"].items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
+if "rest" in plan:
+    ctx.createRectangularRegion(REST, *plan["rest"])
 
 cells = [(str(name), cell) for name, cell in listed(ctx.cells)]
 assigned = {}
@@ -151,8 +166,14 @@ counts = collections.Counter(assigned.get(name) or "free" for name, cell in cell
 for name, region in assigned.items():
     if region is not None:
         ctx.constrainCellToRegion(name, region)
+held = 0
+if "rest" in plan:
+    for name, cell in cells:
+        if cell.bel is None and assigned.get(name) is None and str(cell.type) in LOGIC_TYPES:
+            ctx.constrainCellToRegion(name, REST)
+            held += 1
 
 print("floorplan: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items()))
-      + f", {moved} LUTs in another region than their names give")
+      + f", {moved} LUTs in another region than their names give, {held} free logic cells in the rest box")
 with open(os.environ["FLOORPLAN_ASSIGNMENT"], "w") as handle:
     json.dump({name: region for name, region in assigned.items() if region is not None}, handle)

@@ -29,6 +29,7 @@ def seed_row(folder):
     log = log_path.read_text(errors="replace").splitlines()
     finished = any("Program finished normally" in line for line in log)
     routed = any("Routing complete" in line for line in log)
+    routing_started = any("Routing globals" in line for line in log)
 
     try:
         row["seconds"] = int((folder / "end").read_text()) - int((folder / "start").read_text())
@@ -66,7 +67,10 @@ def seed_row(folder):
 
     if not finished:
         row["result"] = "FAIL"
-        row["notes"].append("routing did not finish" if not routed else "nextpnr did not finish")
+        if not routing_started:
+            row["notes"].append("placement did not finish")
+        else:
+            row["notes"].append("routing did not finish" if not routed else "nextpnr did not finish")
     elif len(row["fmax"]) != len(CLOCKS):
         row["result"] = "FAIL"
     elif row["hold"]:
