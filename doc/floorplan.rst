@@ -92,9 +92,18 @@ placement check, as far as we read its source, lets the flip-flops of one
 logic tile use only one clock and one set/reset net; the static placer's
 strict legaliser rips up one cell at a time and never a carry chain or a
 LUT and flip-flop pair, and it has no way out for a cell that no bel can
-take. A first fix that built the right and centre regions bel by bel around
-the box left the legaliser stuck on the first carry chain in another repeat
-of seed 2, for a reason we did not find, so the boxes stay rectangles.
+take.
+
+A LUT that drives the D input of a flip-flop is packed with it into one
+slice, so the boxes of the two must meet. The LUTs that feed the QSPI output
+flip-flops voted for the centre region, and once the boxes no longer met,
+those pairs had no bel at all: two repeats of seed 2, one with the right and
+centre regions built bel by bel around the box and one with the boxes of
+the table above, both stopped in the strict legalisation with 72,944 cells
+to place. The hook therefore gives such a LUT the region of its flip-flop
+when their boxes do not meet (a carry cell keeps its chain's region and the
+flip-flop follows it instead). On this netlist that moves the five LUTs in
+front of ``io_out`` and ``io_oe`` into ``qspi_pins``.
 
 Synthesis maps every link receiver to LUTs as a module of its own and
 flattens the design afterwards (``scripts/flow/synth.ys``). When the whole

@@ -162,6 +162,44 @@ for members in groups.values():
         for member in members:
             assigned[member] = region
 
+# LUT AND FLIP-FLOP PAIRS
+# A flip-flop whose D input comes from a LUT is packed with it into one
+# slice, so the two regions must overlap. The QSPI box and the boxes below
+# it do not, so a LUT that feeds a flip-flop of a box that its own box does
+# not meet takes that flip-flop's region (a carry cell keeps its chain's
+# region and the flip-flop takes it instead).
+boxes = dict(plan["regions"])
+if "rest" in plan:
+    boxes[REST] = plan["rest"]
+
+
+def overlap(first, second):
+    a, b = boxes[first], boxes[second]
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+paired = 0
+for name, cell in cells:
+    if cell.bel is not None or str(cell.type) != "TRELLIS_FF":
+        continue
+    for port_name, port in listed(cell.ports):
+        if str(port_name) != "DI" or port.net is None or port.net.driver.cell is None:
+            continue
+        driver = port.net.driver.cell
+        lut = str(driver.name)
+        if str(driver.type) != "TRELLIS_COMB" or driver.bel is not None:
+            continue
+        ff_region = assigned.get(name) or (REST if "rest" in plan else None)
+        lut_region = assigned.get(lut) or (REST if "rest" in plan else None)
+        if ff_region is None or lut_region is None or overlap(ff_region, lut_region):
+            continue
+        follower, region = (name, lut_region) if lut in joined else (lut, ff_region)
+        if region == REST:
+            assigned.pop(follower, None)  # held in the rest box below
+        else:
+            assigned[follower] = region
+        paired += 1
+
 counts = collections.Counter(assigned.get(name) or "free" for name, cell in cells if cell.bel is None)
 for name, region in assigned.items():
     if region is not None:
@@ -174,6 +212,7 @@ if "rest" in plan:
             held += 1
 
 print("floorplan: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items()))
-      + f", {moved} LUTs in another region than their names give, {held} free logic cells in the rest box")
+      + f", {moved} LUTs in another region than their names give, {held} free logic cells in the rest box"
+      + f", {paired} LUT and flip-flop pairs joined")
 with open(os.environ["FLOORPLAN_ASSIGNMENT"], "w") as handle:
     json.dump({name: region for name, region in assigned.items() if region is not None}, handle)
