@@ -60,7 +60,12 @@ LUT takes the region that most of the flip-flops and block RAMs on its nets
 have (nets with more than 64 loads, such as clock enables and resets, are
 skipped). A LUT that touches none of them takes the region that most of its
 neighbouring LUTs got, over up to four passes, and is left free if none
-has one. A LUT name is never used for placement. The cells of one carry
+has one. A LUT whose neighbours lie in both halves, such as the read
+multiplexers over all eight links in management, goes to the centre band
+unless 90 % of them lie in one half (``"between"`` in the plan); in run 11
+two such LUTs, which had voted for the right half, were placed 18 and 19
+tiles outside it. On the netlist of run 11 the rule moves 410 LUTs into the
+centre. A LUT name is never used for placement. The cells of one carry
 chain or one distributed RAM are placed as a cluster, so they all take the
 region that most of them chose. The clock primitives, the PLLs and the cells
 that synthesis names after top-level nets are left free. The hook writes its
@@ -193,3 +198,10 @@ check therefore fails if any cell lies more than 16 tiles outside its region
 or if more than 0.5 % of the cells lie outside at all. The heap placer does
 not place this design with the regions applied: it gives up on a carry chain
 after 10,001 attempts.
+
+``make full`` runs every seed to its end and then lets the flow summary
+decide. A seed counts only when nextpnr finished and its pin, I/O and
+placement checks passed (``pnr.sh`` leaves ``checks_passed`` in the seed's
+folder after the last of them). Until commit fa614f5 the summary read only
+timing, so seeds 2 and 4 of run 11 failed the placement check while
+``make full`` passed; on those folders the summary now fails both seeds.

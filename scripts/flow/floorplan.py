@@ -94,7 +94,22 @@ for name, cell in cells:
 # that touches no register takes the majority of the LUTs around it that
 # already have a region, over a few passes, and is left free when none has.
 # Its own name is never used, since the LUTs of one link's framer were found
-# named after another link.
+# named after another link. A LUT whose neighbours lie in both halves, such
+# as a read multiplexer over all eight links, goes to the band between them
+# ("between" in the plan: the two halves and the band), unless nearly all of
+# them lie in one half. Such LUTs voted for one half before and could end
+# up far outside it.
+between = plan.get("between")
+
+
+def vote(votes):
+    region, count = votes.most_common(1)[0]
+    if between and between[0] in votes and between[1] in votes \
+            and count < LOAD_SHARE * sum(votes.values()):
+        return between[2]
+    return region
+
+
 luts = [(name, cell) for name, cell in cells
         if cell.bel is None and str(cell.type) in VOTING_TYPES]
 around = {name: neighbours(cell) for name, cell in luts}
@@ -105,7 +120,7 @@ for name, cell in luts:
         votes = collections.Counter(assigned.get(str(other.name)) for other in around[name]
                                     if str(other.type) in NAMED_TYPES)
         votes.pop(None, None)
-        region = votes.most_common(1)[0][0] if votes else None
+        region = vote(votes) if votes else None
     if region is not None:
         moved += region != by_name(name)
         assigned[name] = region
@@ -118,7 +133,7 @@ for _ in range(4):
         votes = collections.Counter(assigned.get(str(other.name)) for other in around[name])
         votes.pop(None, None)
         if votes:
-            chosen[name] = votes.most_common(1)[0][0]
+            chosen[name] = vote(votes)
     if not chosen:
         break
     moved += sum(region != by_name(name) for name, region in chosen.items())

@@ -12,6 +12,7 @@ python3 scripts/gen_lpf.py --check
 # and the crossing and pin dumps after it. A seed that has not routed after PNR_TIMEOUT
 # seconds is stopped and reported as unrouted.
 date +%s > "$OUT/start"
+rm -f "$OUT/checks_passed"
 status=0
 FLOORPLAN=constraints/floorplan.json FLOORPLAN_ASSIGNMENT=$OUT/floorplan_assignment.json \
   IO_DUMP=$OUT/io_dump.json PLACEMENT_DUMP=$OUT/placement.json CROSSING_DUMP=$OUT/crossing_dump.json \
@@ -31,3 +32,5 @@ python3 scripts/flow/check_io.py --lpf constraints/fabric_top.lpf --dump "$OUT/i
 python3 scripts/flow/check_floorplan.py --plan constraints/floorplan.json \
   --assignment "$OUT/floorplan_assignment.json" "$OUT/placement.json"
 python3 scripts/flow/placement_png.py "$OUT/placement.json" "$OUT/placement.png"
+# The summary counts a seed only when every check above has passed.
+touch "$OUT/checks_passed"

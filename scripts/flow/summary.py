@@ -65,6 +65,10 @@ def seed_row(folder):
         except (OSError, ValueError, KeyError, TypeError) as error:
             row["notes"].append(f"report unreadable: {error}")
 
+    checks = (folder / "checks_passed").is_file()
+    if finished and not checks:
+        row["notes"].append("pin, I/O or placement check failed (see the seed's pnr.sh output)")
+
     if not finished:
         row["result"] = "FAIL"
         if not routing_started:
@@ -73,7 +77,7 @@ def seed_row(folder):
             row["notes"].append("routing did not finish" if not routed else "nextpnr did not finish")
     elif len(row["fmax"]) != len(CLOCKS):
         row["result"] = "FAIL"
-    elif row["hold"]:
+    elif row["hold"] or not checks:
         row["result"] = "FAIL"
     elif all(achieved >= target for achieved, target in row["fmax"].values()):
         row["result"] = "PASS"
@@ -112,12 +116,12 @@ def main():
         print(f"FAIL: committed seed {args.committed} has no run")
         return 1
     if committed[0]["result"] != "PASS":
-        print(f"FAIL: committed seed {args.committed} does not meet every clock")
+        print(f"FAIL: committed seed {args.committed} does not meet every clock or fails a check")
         return 1
     if not any(row["result"] == "PASS" for row in others):
-        print("FAIL: no other seed meets every clock")
+        print("FAIL: no other seed meets every clock and passes its checks")
         return 1
-    print(f"PASS: seed {args.committed} and {sum(row['result'] == 'PASS' for row in others)} other seed(s) meet every clock")
+    print(f"PASS: seed {args.committed} and {sum(row['result'] == 'PASS' for row in others)} other seed(s) meet every clock and pass their checks")
     return 0
 
 
