@@ -10,7 +10,7 @@ plan, from the flip protocol model, from the reference model and from the
 review of the clock crossings as built. The P rows cover the per-pair
 counters. P1 to P4 come from the review of their plan, and P5 on from
 working their rules through resets and the update schedule while they were
-specified.
+specified. L1 comes from a full-size run whose placement did not finish.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +299,18 @@ specified.
        2.3 µs before the data latch, and the pair counters add no DP16KD.
      - arithmetic, and synthesis of the 64-word counter RAM alone (one
        DP16KD). No test measures the worst read wait.
+   * - L1
+     - Seed 2 of full-size run 10 never finished placement. The QSPI input
+       flip-flops have a small box of their own inside the right and centre
+       boxes, and the static placer had filled every logic tile of it with
+       LUT and flip-flop pairs on other clocks or set/reset nets, which its
+       legaliser neither rips up nor shares a tile with. It has no way out
+       for a cell that no bel can take, so the seed ran until the flow's
+       time-out.
+     - major
+     - The right and centre boxes start below the QSPI box, logic cells
+       without a region are held in a rest box that leaves it out, and a
+       LUT that feeds a flip-flop takes that flip-flop's region when their
+       boxes do not meet (Floorplan, Regions).
+     - repeats of seed 2 on the netlist of run 10 probed under a debugger;
+       full-size run 11, all four seeds placed and routed

@@ -315,10 +315,11 @@ taps 72 and 80, the outputs leave 7,678.9 ns (outputs 0 to 3) and
 7,680.9 ns (outputs 4 to 7) after that link's input. Every input-output
 pair has the same latency of 6 whole slots. The sub-slot phase depends on
 the trained taps and on the clk_dec cycle in which the cell event is taken.
-It lay between −9.7 and +1.0 ns over the CI set of the top-level testbench.
-In its release scenarios, which also restart the domains, it lay between
-−22.2 and +21.1 ns, because a restart can move it by up to one clk_dec
-period. A DELAYF simulation model that lost edges above about tap 56
+In the release run of commit 010fb75 it lay between −10.5 and +1.1 ns over
+the CI set of the top-level testbench. In its release scenarios, which also
+restart the domains, it lay between −5.2 and +20.8 ns, because a restart can
+move it by up to one clk_dec period (−22.2 to +21.1 ns in the release run of
+release 1.1, whose scenarios had no pair read-out). A DELAYF simulation model that lost edges above about tap 56
 trained the receivers to low taps, so the cell event reached the core one
 clk_dec cycle (2 clk_sym cycles) earlier and R + F + T came out at 521.
 
