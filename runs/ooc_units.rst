@@ -316,6 +316,127 @@ On 308b11f every seed ends on ``line_pointer`` to ``word_viol`` or
 path, which is now in the lane decoder (5.78 to 6.24 ns), so the unit's
 Fmax stays where it was. Every figure meets its target.
 
+Pair counters and per-link tx_start
+-----------------------------------
+
+The pair counters add a read-modify-write step, a pending register and the
+clear sweep to each output's statistics unit in management, and the slot
+event from the core gains the entry's 3-bit input number. The core also
+keeps one ``tx_start`` flop per link. We ran the core and management alone
+with ``scripts/ooc/units.sh`` from fresh clones of the release 1.1 commit
+2526c33 (``UNITS="core mgmt"``) and of commit 010fb75, which has the RTL of release 1.2 (all
+five units, as the ``ooc`` release item), with the same targets and seeds
+as above. Both runs ended with every clock of every unit at its target.
+
+.. list-table:: Fmax (MHz), seeds 1, 2 and 3
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Target
+     - 2526c33
+     - 010fb75
+     - Worst margin on 010fb75
+   * - Fabric core
+     - clk_sym
+     - 133.4
+     - 154.0, 148.4, 154.6
+     - 151.6, 144.0, 147.6
+     - 8.0 %
+   * -
+     - clk_dec
+     - 67
+     - 205.7, 221.6, 194.1
+     - 207.8, 191.9, 205.0
+     - 186 %
+   * -
+     - clk_mgmt
+     - 33.4
+     - 102.7, 107.4, 104.8
+     - 105.9, 112.1, 105.8
+     - 217 %
+   * - Management
+     - clk_dec
+     - 67
+     - 112.0, 115.3, 104.2
+     - 102.7, 101.3, 115.7
+     - 51 %
+   * -
+     - clk_mgmt
+     - 33.4
+     - 94.1, 94.2, 93.7
+     - 90.4, 93.9, 96.1
+     - 170 %
+   * -
+     - clk_sym
+     - 133.4
+     - 356.4, 357.4, 326.8
+     - 349.8, 318.4, 352.6
+     - 139 %
+
+.. list-table:: Cells (yosys ``stat``) and nextpnr time per seed
+   :header-rows: 1
+
+   * - Unit
+     - Commit
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
+     - DP16KD
+     - TRELLIS_COMB after packing
+     - nextpnr (s)
+   * - Fabric core
+     - 2526c33
+     - 6,105
+     - 337
+     - 3,899
+     - 72
+     - 7,385
+     - 203, 180, 203
+   * -
+     - 010fb75
+     - 6,195
+     - 337
+     - 3,987
+     - 72
+     - 7,475
+     - 147, 157, 148
+   * - Management
+     - 2526c33
+     - 5,164
+     - 379
+     - 2,830
+     - 32
+     - 6,548
+     - 153, 128, 155
+   * -
+     - 010fb75
+     - 5,545
+     - 399
+     - 3,072
+     - 32
+     - 7,005
+     - 172, 254, 118
+
+The pair counters cost management 381 LUT4, 20 CCU2C and 242 flops and no
+block RAM, since they sit at unused words of the existing counter RAMs. The
+core gains 90 LUT4 and 88 flops for the input numbers of the slot events
+and the eight ``tx_start`` flops. The other three units are unchanged in
+the 010fb75 run: receiver 160.2 to 173.0 MHz clk_sym and 208.1 to
+224.2 MHz clk_link, decoder 117.3 to 120.7 MHz clk_dec, transmitter 165.2
+to 166.0 MHz clk_sym.
+
+The core's worst clk_sym path on seed 2 (6.94 ns against 7.50 ns, 1.48 ns
+logic and 5.47 ns routing) is the timer acquisition: from ``acquire_now``
+through the per-link candidates and the ``request_link`` select into the
+slot timer load, the same path that is worst on two seeds of the full chip
+in run 9. Management's closest clock, clk_dec at 101.3 MHz against 67
+(seed 2, 9.88 ns), ends, as on 2526c33 (seed 3, 9.60 ns), on the counter
+read-modify-write: from the counter RAM's output, 4.10 ns after the clock,
+through the 32-bit increment back into the RAM's data input. The pair
+counters use the same increment. The 2526c33 and 010fb75 runs shared the
+machine with other release items, and the nextpnr times reflect that load.
+
 Not checked
 -----------
 
