@@ -79,6 +79,19 @@ sent 26 flip-flops of links 1 and 3 to the right half and 51 shared core
 output flip-flops to the right region. The hook writes its
 assignment, and the placement check reads it.
 
+The vote also counts the flip-flops that share a LUT's input nets, so a link
+LUT that reads a core register can be outvoted by the core flip-flops on the
+same nets. In run 13 the LUT of link 1's receiver that combines ``framed``
+with the core's ``rx_test`` went to the centre band although every other
+cell it reads or drives lies in the receiver, and on seed 3 it was placed 19
+tiles past the band. We therefore move a centre LUT to a half when all but
+at most one of the cells wired to it (the drivers of its inputs and the
+loads of its outputs, at least two of them in that half) lie there. Cells of
+carry chains and distributed RAMs keep their cluster's region. On the
+netlist of run 13 this moves 228 LUTs out of the centre, 147 to the left
+half and 81 to the right: 137 statistics LUTs of one link, 36 deskew LUTs,
+31 transmitter LUTs on the crossbar output and 24 receiver LUTs.
+
 The centre band overlaps both halves by 28 columns, so the crossbar can sit
 next to the deskew RAM read ports of either side and the halves keep the use
 of the columns that the core leaves empty. The first flip-flops of the QSPI
@@ -196,13 +209,16 @@ Placement check
 
 After placement ``scripts/flow/check_floorplan.py`` checks every constrained
 cell against its region in the placement dump. The static placer legalises
-cells close to their analytic position, and a few cells end up just outside
-their region, where the annealing refinement does not move them back. In a
-trial placement of the netlist of full-size run 1, 144 of 80,435 constrained
-cells were outside, at most 14 tiles away, with every LUT still assigned by
-its name. Most of them were statistics logic that synthesis shares between
-links and names after one of them. The
-check therefore fails if any cell lies more than 16 tiles outside its region
+cells inside their regions, but the annealing refinement that follows, as
+far as we read nextpnr's source, swaps two cells without checking the region
+of the cell that it displaces, so a few cells end up outside, pulled toward
+the cells they are wired to. A cell that is wired mostly to another region
+can drift far, which is why the assignment follows the wiring (see
+Regions). In a trial placement of the netlist of full-size run 1, 144 of
+80,435 constrained cells were outside, at most 14 tiles away, with every
+LUT still assigned by its name. Most of them were statistics logic that
+synthesis shares between links and names after one of them. The check
+therefore fails if any cell lies more than 16 tiles outside its region
 or if more than 0.5 % of the cells lie outside at all. The heap placer does
 not place this design with the regions applied: it gives up on a carry chain
 after 10,001 attempts.

@@ -1,18 +1,61 @@
 // 8b/10b encoder for one lane, with its own running disparity.
 module enc_8b10b (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       enable,    // code group taken, update the disparity
-  input  logic [7:0] data,
-  input  logic       k,         // control symbol, K28.y or Kx.7
-  output logic [9:0] code       // bit 0 is code bit a, sent first
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,   // code group taken, update the disparity
+  input  logic [17:0] form,     // from enc_8b10b_form, for the symbol of this cycle
+  output logic [9:0]  code      // bit 0 is code bit a, sent first
 );
 
   logic       rd_positive;      // running disparity, negative after reset
+  logic [5:0] base6;
+  logic       flip6;
+  logic       balanced6;
+  logic       alternate_low;
+  logic       alternate_high;
+  logic       k;
+  logic [3:0] base4;
+  logic       seven;
+  logic       flip4;
+  logic       balanced4;
   logic [5:0] code6;            // abcdei in bits 5:0, a in bit 5
   logic [3:0] code4;            // fghj, f in bit 3
   logic       rd_middle;
+  logic       alternate;
+  logic [3:0] chosen4;
   logic       rd_next;
+
+  assign {base6, flip6, balanced6, alternate_low, alternate_high, k, base4, seven, flip4, balanced4} = form;
+
+  // 6B SUB-BLOCK
+  assign code6     = (rd_positive && flip6) ? ~base6 : base6;
+  assign rd_middle = balanced6 ? rd_positive : !rd_positive;
+
+  // 4B SUB-BLOCK
+  // Only D.x.7 and Kx.7 have an alternate form, and it has the same ones count.
+  assign alternate = k || (!rd_middle && alternate_low) || (rd_middle && alternate_high);
+  assign chosen4   = (seven && alternate) ? 4'b0111 : base4;
+  assign code4     = (rd_middle && flip4) ? ~chosen4 : chosen4;
+  assign rd_next   = balanced4 ? rd_middle : !rd_middle;
+
+  // BIT ORDER
+  assign code = {code4[0], code4[1], code4[2], code4[3],
+                 code6[0], code6[1], code6[2], code6[3], code6[4], code6[5]};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)      rd_positive <= 1'b0;
+    else if (enable) rd_positive <= rd_next;
+
+endmodule
+
+// Disparity-independent part of the 8b/10b code of one symbol, kept in the
+// file of the encoder that reads it.
+/* verilator lint_off DECLFILENAME */
+module enc_8b10b_form (
+  input  logic [7:0]  data,
+  input  logic        k,        // control symbol, K28.y or Kx.7
+  output logic [17:0] form      // to enc_8b10b
+);
 
   // 5B/6B, FORM FOR NEGATIVE DISPARITY
   function automatic logic [5:0] form6(input logic [4:0] x);
@@ -53,7 +96,7 @@ module enc_8b10b (
   endfunction
 
   // 3B/4B, FORM FOR NEGATIVE DISPARITY
-  function automatic logic [3:0] form4(input logic [2:0] y, input logic alternate);
+  function automatic logic [3:0] form4(input logic [2:0] y);
     case (y)
       3'd0: return 4'b1011;
       3'd1: return 4'b1001;
@@ -62,7 +105,7 @@ module enc_8b10b (
       3'd4: return 4'b1101;
       3'd5: return 4'b1010;
       3'd6: return 4'b0110;
-      default: return alternate ? 4'b0111 : 4'b1110;
+      default: return 4'b1110;         // D.x.P7, the alternate is chosen with the disparity
     endcase
   endfunction
 
@@ -73,8 +116,7 @@ module enc_8b10b (
   logic [4:0] x;
   logic [2:0] y;
   logic       k28;
-  logic       flip6;
-  logic       alternate;
+  logic [5:0] base6;
   logic [3:0] base4;
   logic       flip4;
 
@@ -82,39 +124,31 @@ module enc_8b10b (
   assign y   = data[7:5];
   assign k28 = k && x == 5'd28;
 
-  // 6B SUB-BLOCK
-  // D.07 is balanced but still has two forms.
+  // 4B FORM
+  // K28.y with a balanced y uses the complement of the data form.
   always_comb begin
-    logic [5:0] base6;
-    base6     = k28 ? 6'b001111 : form6(x);
-    flip6     = !balanced6(base6) || (!k28 && x == 5'd7);
-    code6     = (rd_positive && flip6) ? ~base6 : base6;
-    rd_middle = balanced6(base6) ? rd_positive : !rd_positive;
-  end
-
-  // 4B SUB-BLOCK
-  // K28.y with a balanced y uses the complement of the data form, and Kx.7
-  // always takes the alternate form so that no false comma can appear.
-  always_comb begin
-    alternate = k
-             || (!rd_middle && (x == 5'd17 || x == 5'd18 || x == 5'd20))
-             || ( rd_middle && (x == 5'd11 || x == 5'd13 || x == 5'd14));
-    base4 = form4(y, alternate);
+    base4 = form4(y);
     flip4 = y == 3'd0 || y == 3'd3 || y == 3'd4 || y == 3'd7;
     if (k28 && (y == 3'd1 || y == 3'd2 || y == 3'd5 || y == 3'd6)) begin
       base4 = ~base4;
       flip4 = 1'b1;
     end
-    code4   = (rd_middle && flip4) ? ~base4 : base4;
-    rd_next = ($countones(base4) == 2) ? rd_middle : !rd_middle;
   end
 
-  // BIT ORDER
-  assign code = {code4[0], code4[1], code4[2], code4[3],
-                 code6[0], code6[1], code6[2], code6[3], code6[4], code6[5]};
+  // 6B FORM
+  // D.07 is balanced but still has two forms.
+  assign base6 = k28 ? 6'b001111 : form6(x);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)      rd_positive <= 1'b0;
-    else if (enable) rd_positive <= rd_next;
+  assign form = {base6,
+                 !balanced6(base6) || (!k28 && x == 5'd7),
+                 balanced6(base6),
+                 x == 5'd17 || x == 5'd18 || x == 5'd20,
+                 x == 5'd11 || x == 5'd13 || x == 5'd14,
+                 k,
+                 base4,
+                 y == 3'd7,
+                 flip4,
+                 $countones(base4) == 2};
 
 endmodule
+/* verilator lint_on DECLFILENAME */

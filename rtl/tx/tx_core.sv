@@ -201,12 +201,16 @@ module tx_core #(
       s1_quiet  <= current_quiet;
     end
 
-  // STAGE 2, RS PARITY
-  logic [7:0] parity;
-  logic [7:0] s2_byte;
-  logic       s2_k;
-  logic       s2_odd;
-  logic       s2_quiet;
+  // STAGE 2, RS PARITY AND CODE FORM
+  // The symbol is registered as its disparity-independent 8b/10b form, so
+  // that only the disparity logic lies between this stage and the pair code.
+  // The transmitter spans the die from the crossbar to its pins, and the
+  // placer tends to put the long route after this register.
+  logic [7:0]  parity;
+  logic [17:0] symbol_form;
+  logic [17:0] s2_form;
+  logic        s2_odd;
+  logic        s2_quiet;
 
   rs_enc encoder (
     .clk    (clk_sym),
@@ -218,23 +222,26 @@ module tx_core #(
     .parity (parity)
   );
 
+  enc_8b10b_form symbol_code (
+    .data (s1_parity ? parity : s1_byte),
+    .k    (s1_k),
+    .form (symbol_form)
+  );
+
   always_ff @(posedge clk_sym or negedge rst_core_sym_n)
     if (!rst_core_sym_n) begin
-      s2_byte  <= '0;
-      s2_k     <= 1'b0;
+      s2_form  <= '0;
       s2_odd   <= 1'b0;
       s2_quiet <= 1'b1;
     end else begin
-      s2_byte  <= s1_parity ? parity : s1_byte;
-      s2_k     <= s1_k;
+      s2_form  <= symbol_form;
       s2_odd   <= s1_odd;
       s2_quiet <= s1_quiet;
     end
 
   // STAGE 3, 8B/10B BY SYMBOL PAIRS
   // Both lanes encode in the same cycle, so their code groups leave together.
-  logic [7:0]  hold_byte;
-  logic        hold_k;
+  logic [17:0] hold_form;
   logic [9:0]  code0;
   logic [9:0]  code1;
   logic [19:0] pair_code;               // lane 1 in 19:10
@@ -244,20 +251,14 @@ module tx_core #(
   assign encode = s2_odd && !s2_quiet;
 
   always_ff @(posedge clk_sym or negedge rst_core_sym_n)
-    if (!rst_core_sym_n) begin
-      hold_byte <= '0;
-      hold_k    <= 1'b0;
-    end else if (!s2_odd) begin
-      hold_byte <= s2_byte;
-      hold_k    <= s2_k;
-    end
+    if (!rst_core_sym_n) hold_form <= '0;
+    else if (!s2_odd)    hold_form <= s2_form;
 
   enc_8b10b lane0_encoder (
     .clk    (clk_sym),
     .rst_n  (rst_core_sym_n),
     .enable (encode),
-    .data   (hold_byte),
-    .k      (hold_k),
+    .form   (hold_form),
     .code   (code0)
   );
 
@@ -265,8 +266,7 @@ module tx_core #(
     .clk    (clk_sym),
     .rst_n  (rst_core_sym_n),
     .enable (encode),
-    .data   (s2_byte),
-    .k      (s2_k),
+    .form   (s2_form),
     .code   (code1)
   );
 

@@ -177,6 +177,46 @@ for members in groups.values():
         for member in members:
             assigned[member] = region
 
+# LUTS AT THE EDGE OF A HALF
+# A link LUT that reads a core register, such as a receiver LUT on the core's
+# rx_test, can be outvoted by the core flip-flops that share its input nets
+# and sent to the centre band, while every other cell it reads or drives lies
+# in the link's half. The annealing refinement swaps a cell out of its region
+# when another cell takes its bel, without checking the region, and such a
+# LUT drifts toward its link, once 19 tiles past the band. It therefore takes
+# the half that holds all but at most one of the cells it is wired to.
+def connected(cell):
+    """The drivers of a cell's inputs and the loads of its outputs."""
+    found = []
+    for _, port in listed(cell.ports):
+        net = port.net
+        if net is None or net.driver.cell is None:
+            continue
+        users = listed(net.users)
+        if len(users) > MAX_FANOUT:
+            continue
+        if str(net.driver.cell.name) == str(cell.name):
+            found.extend(user.cell for user in users if user.cell is not None)
+        else:
+            found.append(net.driver.cell)
+    return found
+
+
+halves = set(between[:2]) if between else set()
+edge = {}
+for name, cell in luts:
+    if not halves or name in joined or assigned.get(name) != between[2]:
+        continue
+    votes = collections.Counter(assigned.get(str(other.name)) for other in connected(cell))
+    votes.pop(None, None)
+    if not votes:
+        continue
+    region, count = votes.most_common(1)[0]
+    if region in halves and count >= 2 and sum(votes.values()) - count <= 1:
+        edge[name] = region
+assigned.update(edge)
+moved += sum((region != by_name(name)) - (between[2] != by_name(name)) for name, region in edge.items())
+
 # LUT AND FLIP-FLOP PAIRS
 # A flip-flop whose D input comes from a LUT is packed with it into one
 # slice, so the two regions must overlap. The QSPI box and the boxes below
@@ -228,6 +268,6 @@ if "rest" in plan:
 
 print("floorplan: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items()))
       + f", {moved} LUTs in another region than their names give, {held} free logic cells in the rest box"
-      + f", {paired} LUT and flip-flop pairs joined")
+      + f", {paired} LUT and flip-flop pairs joined, {len(edge)} LUTs at the edge of a half")
 with open(os.environ["FLOORPLAN_ASSIGNMENT"], "w") as handle:
     json.dump({name: region for name, region in assigned.items() if region is not None}, handle)

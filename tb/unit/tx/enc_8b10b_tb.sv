@@ -8,6 +8,7 @@ module enc_8b10b_tb;
   logic [7:0] data = '0;
   logic       k = 1'b0;
   logic [9:0] code;
+  logic [17:0] form;
 
   logic [10:0] table_entry [0:1023];
   string       vector_dir;
@@ -15,12 +16,17 @@ module enc_8b10b_tb;
   int          checked = 0;
   int          bad_entry = -1;            // index of a table entry to corrupt
 
+  enc_8b10b_form form_table (
+    .data (data),
+    .k    (k),
+    .form (form)
+  );
+
   enc_8b10b dut (
     .clk    (clk),
     .rst_n  (rst_n),
     .enable (enable),
-    .data   (data),
-    .k      (k),
+    .form   (form),
     .code   (code)
   );
 

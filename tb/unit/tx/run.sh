@@ -5,7 +5,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 TB=$ROOT/tb/unit/tx
 RTL=$ROOT/rtl
 PRIMS=$ROOT/sim/prims
-BUILD=$ROOT/build/tx
+BUILD=${TX_BUILD:-$ROOT/build/tx}
 mkdir -p "$BUILD"
 cd "$BUILD" || exit 1
 
