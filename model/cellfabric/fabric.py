@@ -88,6 +88,10 @@ class Calendar:
     def read(self, page, slot, output):
         return self.pages[page][self._address(slot, output)]
 
+    def store(self, page, slot, output, word):
+        """Store an 18-bit word as it is, parity bits included."""
+        self.pages[page][self._address(slot, output)] = word & 0x3FFFF
+
     def flip_bit(self, page, slot, output, bit):
         """Upset one stored bit (0 to 17), for parity-error runs."""
         self.pages[page][self._address(slot, output)] ^= 1 << bit
