@@ -45,6 +45,8 @@ package fabric_pkg;
   localparam logic [23:0] REG_LAST_STATUS       = 24'h000007;
   localparam logic [23:0] REG_FLIP              = 24'h000010;
   localparam logic [23:0] REG_TIMER             = 24'h000011;
+  localparam logic [23:0] REG_COPY_STATUS       = 24'h000012;
+  localparam logic [23:0] REG_COPY_FIRST        = 24'h000013;
   localparam logic [23:0] REG_LINK_BASE         = 24'h000020;  // + link
   localparam logic [23:0] REG_OFFSET_BASE       = 24'h000030;  // + link
   localparam logic [23:0] REG_LINK_MODE_BASE    = 24'h000040;  // + link
@@ -55,6 +57,20 @@ package fabric_pkg;
   localparam logic [3:0]  WIN_COUNTER     = 4'h3;
   localparam logic [3:0]  WIN_CAPTURE     = 4'h4;
   localparam logic [3:0]  WIN_LANE        = 4'h5;  // [6:4] link, [3] lane, [2:0] word
+
+  // BURST WINDOWS, first and last word
+  localparam logic [23:0] SHADOW_FIRST    = 24'h100000;
+  localparam logic [23:0] SHADOW_LAST     = 24'h107FFF;
+  localparam logic [23:0] PACKED_FIRST    = 24'h108000;  // [13:2] slot, [1:0] output pair
+  localparam logic [23:0] PACKED_LAST     = 24'h10BFFF;
+  localparam logic [23:0] PAGE_FIRST      = 24'h200000;
+  localparam logic [23:0] PAGE_LAST       = 24'h20FFFF;
+
+  // QSPI COMMANDS
+  localparam logic [7:0]  CMD_WRITE       = 8'h02;
+  localparam logic [7:0]  CMD_READ        = 8'h0B;
+  localparam logic [7:0]  CMD_BURST_WRITE = 8'h32;
+  localparam logic [7:0]  CMD_BURST_READ  = 8'h6B;
 
   localparam logic [31:0] ID_VALUE        = 32'h4354_444D;  // "CTDM"
   localparam logic [31:0] ERROR_VALUE     = 32'hDEAD_0BAD;  // read data of a refused access

@@ -23,6 +23,7 @@ rtl/fec/fec_dec.sv
 rtl/core/core_ram.sv
 rtl/core/core_calendar.sv
 rtl/core/core_deskew_write.sv
+rtl/core/core_copy.sv
 rtl/core/core_host.sv
 rtl/core/fabric_core.sv
 rtl/tx/enc_8b10b.sv

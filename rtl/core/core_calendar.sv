@@ -3,13 +3,16 @@ module core_calendar
   import fabric_pkg::*;
 (
   input  logic          clk_mgmt,
-  input  logic          host_en,
-  input  logic          host_we,
-  input  logic          host_page,
-  input  logic [11:0]   host_slot,
-  input  logic [2:0]    host_output,
-  input  logic [15:0]   host_entry,
-  output logic [17:0]   host_rdata,      // third clk_mgmt cycle after host_en
+  input  logic          fetch_en,
+  input  logic          fetch_page,
+  input  logic [11:0]   fetch_slot,
+  input  logic [7:0]    fetch_outputs,
+  output logic [143:0]  fetch_data,      // third clk_mgmt cycle after fetch_en, 0 where not fetched
+  input  logic          store_en,        // never to the page fetched in the same cycle
+  input  logic          store_page,
+  input  logic [11:0]   store_slot,
+  input  logic [7:0]    store_outputs,
+  input  logic [143:0]  store_data,      // output o in 18o +: 18, parity bits included
   input  logic          clk_sym,
   input  logic          read_en,
   input  logic          read_page,
@@ -20,10 +23,16 @@ module core_calendar
   localparam int PAGES  = 2;
   localparam int BLOCKS = 4;
 
-  // HOST PORT
-  logic [17:0] host_word;
+  // PORT A
+  // A store and a fetch in one cycle use different pages, so each page
+  // takes its word address from whichever of them names it.
+  logic [PAGES-1:0] storing;
+  logic [9:0]       a_addr [PAGES];
 
-  assign host_word = {^host_entry[15:8], ^host_entry[7:0], host_entry};
+  for (genvar p = 0; p < PAGES; p++) begin : g_address
+    assign storing[p] = store_en && store_page == 1'(p);
+    assign a_addr[p]  = storing[p] ? store_slot[9:0] : fetch_slot[9:0];
+  end
 
   // READ PORT
   // The enables are registered next to the request, because each one fans
@@ -50,11 +59,12 @@ module core_calendar
       for (genvar b = 0; b < BLOCKS; b++) begin : g_block
         core_ram #(.A_WIDTH(18), .A_ADDR(10), .B_WIDTH(18), .A_CLEAR(1'b1), .B_OUTREG(1'b1)) u_ram (
           .clk_a   (clk_mgmt),
-          .en_a    (host_en && host_page == 1'(p) && host_output == 3'(o)
-                    && host_slot[11:10] == 2'(b)),
-          .we_a    (host_we),
-          .addr_a  (host_slot[9:0]),
-          .wdata_a (host_word),
+          .en_a    ((fetch_en && fetch_page == 1'(p) && fetch_outputs[o]
+                     && fetch_slot[11:10] == 2'(b))
+                    || (storing[p] && store_outputs[o] && store_slot[11:10] == 2'(b))),
+          .we_a    (storing[p]),
+          .addr_a  (a_addr[p]),
+          .wdata_a (store_data[o*18 +: 18]),
           .rdata_a (a_data[p][o][b]),
           .clk_b   (clk_sym),
           .en_b    (b_en[p*BLOCKS + b]),
@@ -65,16 +75,20 @@ module core_calendar
     end
   end
 
-  // HOST READ
-  // Only the RAM just read holds data on port A, the others read zero.
-  always_ff @(posedge clk_mgmt) begin
-    logic [17:0] any;
-    any = '0;
-    for (int p = 0; p < PAGES; p++)
-      for (int o = 0; o < LINKS; o++)
-        for (int b = 0; b < BLOCKS; b++) any = any | a_data[p][o][b];
-    host_rdata <= any;
-  end
+  // FETCH GATHER
+  // Idle RAMs read zero on port A, but a RAM being written returns its old
+  // word, so only the page fetched in the last cycle is gathered.
+  logic fetched_page;
+
+  always_ff @(posedge clk_mgmt) fetched_page <= fetch_page;
+
+  always_ff @(posedge clk_mgmt)
+    for (int o = 0; o < LINKS; o++) begin
+      logic [17:0] any;
+      any = '0;
+      for (int b = 0; b < BLOCKS; b++) any = any | a_data[fetched_page][o][b];
+      fetch_data[o*18 +: 18] <= any;
+    end
 
   // READ MUX, BLOCK THEN PAGE
   // The RAMs use their output registers and each mux level is registered,

@@ -422,6 +422,7 @@ module fabric_core
   logic             drop;
   logic [LINKS-1:0] live_next;
   logic [LINKS-1:0] whole;             // cells of the link on the wire stay whole
+  logic [LINKS-1:0] lost;              // loss pulse, registered with absent
 
   // Decodes of the next cycle, registered to keep them off the live and
   // commit paths. Each is used only with synced, which an acquisition
@@ -454,15 +455,18 @@ module fabric_core
                       & {LINKS{dec_ok && acquired && !drop && !acquire_now}};
 
   // A link that leaves live for a receive test mode delivered its cells
-  // whole, so whole stays set from then until the link is live again, and
-  // no later loss of that link cuts a cell already on the wire.
+  // whole, so whole stays set through the mode and after it, until the link
+  // is live again or declares a loss. A loss after a short mode then cuts the
+  // cell still on the wire in the same cycle as it would for a live link.
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
       live  <= '0;
       whole <= '0;
+      lost  <= '0;
     end else begin
       live  <= live_next;
-      whole <= live_next | rx_test | (whole & ~live);
+      lost  <= rx_loss;
+      whole <= live_next | rx_test | (whole & ~live & ~lost);
     end
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
@@ -565,29 +569,35 @@ module fabric_core
     end
 
   // CALENDAR
-  logic          cal_en;
-  logic          cal_we;
-  logic          cal_page;
-  logic [11:0]   cal_slot;
-  logic [2:0]    cal_output;
-  logic [15:0]   cal_entry;
-  logic [17:0]   cal_rdata;
+  logic          cal_fetch_en;
+  logic          cal_fetch_page;
+  logic [11:0]   cal_fetch_slot;
+  logic [7:0]    cal_fetch_outputs;
+  logic [143:0]  cal_fetch_data;
+  logic          cal_store_en;
+  logic          cal_store_page;
+  logic [11:0]   cal_store_slot;
+  logic [7:0]    cal_store_outputs;
+  logic [143:0]  cal_store_data;
   logic [143:0]  entry;
 
   core_calendar u_calendar (
-    .clk_mgmt    (clk_mgmt),
-    .host_en     (cal_en),
-    .host_we     (cal_we),
-    .host_page   (cal_page),
-    .host_slot   (cal_slot),
-    .host_output (cal_output),
-    .host_entry  (cal_entry),
-    .host_rdata  (cal_rdata),
-    .clk_sym     (clk_sym),
-    .read_en     (cycle == CYC_CAL_READ),
-    .read_page   (active_page),
-    .read_slot   (slot_field),
-    .entry       (entry)
+    .clk_mgmt      (clk_mgmt),
+    .fetch_en      (cal_fetch_en),
+    .fetch_page    (cal_fetch_page),
+    .fetch_slot    (cal_fetch_slot),
+    .fetch_outputs (cal_fetch_outputs),
+    .fetch_data    (cal_fetch_data),
+    .store_en      (cal_store_en),
+    .store_page    (cal_store_page),
+    .store_slot    (cal_store_slot),
+    .store_outputs (cal_store_outputs),
+    .store_data    (cal_store_data),
+    .clk_sym       (clk_sym),
+    .read_en       (cycle == CYC_CAL_READ),
+    .read_page     (active_page),
+    .read_slot     (slot_field),
+    .entry         (entry)
   );
 
   // GATHER STAGE
@@ -774,11 +784,8 @@ module fabric_core
           sel_mode[o]     <= mode_request[o];
           pend_cut[o]     <= forward[o] && !whole[g_port[o]];
         end
-      end else begin
-        if (cycle == CYC_IN_CODES)
-          for (int i = 0; i < LINKS; i++) sel_in_code[i] <= in_code[i];
-        for (int o = 0; o < LINKS; o++)
-          if (sel_forward[o] && !whole[sel_port[o]]) pend_cut[o] <= 1'b1;
+      end else if (cycle == CYC_IN_CODES) begin
+        for (int i = 0; i < LINKS; i++) sel_in_code[i] <= in_code[i];
       end
     end
 
@@ -957,13 +964,16 @@ module fabric_core
     .requested_echo   (requested_sync[1]),
     .page_epochs      (page_epochs),
     .armed            (armed),
-    .cal_en           (cal_en),
-    .cal_we           (cal_we),
-    .cal_page         (cal_page),
-    .cal_slot         (cal_slot),
-    .cal_output       (cal_output),
-    .cal_entry        (cal_entry),
-    .cal_rdata        (cal_rdata),
+    .fetch_en         (cal_fetch_en),
+    .fetch_page       (cal_fetch_page),
+    .fetch_slot       (cal_fetch_slot),
+    .fetch_outputs    (cal_fetch_outputs),
+    .fetch_data       (cal_fetch_data),
+    .store_en         (cal_store_en),
+    .store_page       (cal_store_page),
+    .store_slot       (cal_store_slot),
+    .store_outputs    (cal_store_outputs),
+    .store_data       (cal_store_data),
     .query_toggle     (query_toggle),
     .query_select     (query_select),
     .reply_toggle     (reply_toggle),

@@ -16,7 +16,7 @@ RX="rtl/clocking/reset_sync.sv rtl/rx/rx_decode_8b10b.sv rtl/rx/rx_disparity.sv 
 FEC="rtl/fabric_pkg.sv rtl/fec/gf_pkg.sv rtl/fec/gf_tower_pkg.sv rtl/fec/fec_ram.sv
      rtl/fec/fec_syndrome.sv rtl/fec/fec_keyeq.sv rtl/fec/fec_chien.sv rtl/fec/fec_dec.sv"
 CORE="rtl/fabric_pkg.sv rtl/core/core_ram.sv rtl/core/core_deskew_write.sv rtl/core/core_calendar.sv
-      rtl/core/core_host.sv rtl/core/fabric_core.sv"
+      rtl/core/core_copy.sv rtl/core/core_host.sv rtl/core/fabric_core.sv"
 TX="rtl/fabric_pkg.sv rtl/fec/gf_pkg.sv rtl/tx/rs_enc.sv rtl/tx/enc_8b10b.sv rtl/tx/tx_gearbox.sv
     rtl/tx/tx_core.sv rtl/clocking/reset_sync.sv rtl/tx/link_tx.sv rtl/tx/tx_prbs_gen.sv"
 MGMT="rtl/fabric_pkg.sv rtl/mgmt/mgmt_pkg.sv rtl/mgmt/mgmt_sync.sv rtl/clocking/reset_sync.sv

@@ -5,12 +5,13 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/core/mutants}
 mkdir -p "$OUT"
 
-# name|file|test|original text|replacement, with a literal | written as \|
+# name|file|test|original text|replacement, more pairs of them for a fault
+# at several sites, with a literal | written as \| and a newline as \n
 MUTANTS=$(cat <<'EOF'
 payload_shift|fabric_core.sv|basic|BYTE_SHIFT = CYC_READ_FIRST - 7'd6;|BYTE_SHIFT = CYC_READ_FIRST - 7'd5;
 no_abstain|fabric_core.sv|flip|assign voters = live & present;|assign voters = live;
 no_echo|core_host.sv|basic|assign echo_seen    = echo_sync[1] == requested_page;|assign echo_seen    = 1'b0;
-arm_while_armed|core_host.sv|flip|assign refuse      = armed \|\| sym_in_reset;|assign refuse      = sym_in_reset;
+arm_while_armed|core_host.sv|flip|assign refuse       = armed \|\| sym_in_reset \|\| copy_busy;|assign refuse       = sym_in_reset \|\| copy_busy;
 late_fill|fabric_core.sv|loss|cut_now[o] = cur_forward[o] && (cur_cut[o] \|\| !whole[cur_port[o]]);|cut_now[o] = cur_forward[o] && cur_cut[o];
 dec_reset_events|fabric_core.sv|decreset|assign dec_ok   = dec_ready[3];|assign dec_ok   = rst_dec_n;
 dec_reset_keeps_tags|fabric_core.sv|decreset|assign clear_mask = (!dec_ok \|\| absent[i] \|\| acquire_now) ? '1|assign clear_mask = (absent[i] \|\| acquire_now) ? '1
@@ -26,6 +27,60 @@ code9_below_8|fabric_core.sv|txmode|if (!normal[o])           out_code[o] = 4'd9
 mode_without_valid|fabric_core.sv|txmode|mode_request[o] <= lane_config_valid ? tx_mode_request[2*o +: 2] : 2'd3;|mode_request[o] <= tx_mode_request[2*o +: 2];
 test_output_names|fabric_core.sv|txmode|if (normal[o] && g_parity_ok[o] && g_enable[o]) named[g_port[o]] = 1'b1;|if (g_parity_ok[o] && g_enable[o]) named[g_port[o]] = 1'b1;
 unsync_as_missing|fabric_core.sv|idlecode|else if (!g_present[o])   out_code[o] = g_unsync[o] ? 4'd5 : 4'd4;|else if (!g_present[o])   out_code[o] = 4'd4;
+copy_parity_regenerated|core_calendar.sv|copy|.wdata_a (store_data[o*18 +: 18]),|.wdata_a ({^store_data[o*18 + 8 +: 8], ^store_data[o*18 +: 8], store_data[o*18 +: 16]}),
+copy_gathers_both_pages|core_calendar.sv|copy|any = any \| a_data[fetched_page][o][b];|any = any \| a_data[0][o][b] \| a_data[1][o][b];
+copy_counts_slots|core_copy.sv|copy|error_count <= error_count + 16'(corrupt_count);|error_count <= error_count + 16'(corrupt != '0);
+copy_count_stuck|core_copy.sv|copyboard|error_count <= error_count + 16'(corrupt_count);|error_count <= error_count;
+copy_first_highest|core_copy.sv|copy|for (int o = LINKS - 1; o >= 0; o--)|for (int o = 0; o < LINKS; o++)
+copy_first_not_kept|core_copy.sv|copy|if (!first_found && corrupt != '0) begin|if (corrupt != '0) begin
+copy_first_fetch_slot|core_copy.sv|copysym|first_entry <= {store_slot, corrupt_output};|first_entry <= {fetch_slot, corrupt_output};
+copy_ends_early|core_copy.sv|copy|fetch_en   <= fetch_slot != '1;|fetch_en   <= fetch_slot != 12'd4000;
+copy_busy_late|core_copy.sv|copy|assign busy = fetch_en \|\| in_flight \|\| store_en;|assign busy = in_flight \|\| store_en;
+copy_store_slot|core_copy.sv|copy|        store_slot <= '0;|        store_slot <= 12'd1;
+copy_into_active|core_host.sv|copy|assign store_page    = copy_busy ? shadow_page : cal_page;|assign store_page    = copy_busy ? active_seen : cal_page;
+arm_during_copy|core_host.sv|copy|\|\| (bus_wdata[8] && refuse);|\|\| (bus_wdata[8] && (armed \|\| sym_in_reset));
+second_copy|core_host.sv|copy|(bus_wdata[9] && (bus_wdata[8] \|\| refuse \|\| copy_unknown))|(bus_wdata[9] && (bus_wdata[8] \|\| armed \|\| sym_in_reset \|\| copy_unknown))
+copy_while_armed|core_host.sv|copy|(bus_wdata[9] && (bus_wdata[8] \|\| refuse \|\| copy_unknown))|(bus_wdata[9] && (bus_wdata[8] \|\| sym_in_reset \|\| copy_busy \|\| copy_unknown))
+copy_in_sym_reset|core_host.sv|copysym|(bus_wdata[9] && (bus_wdata[8] \|\| refuse \|\| copy_unknown))|(bus_wdata[9] && (bus_wdata[8] \|\| armed \|\| copy_busy \|\| copy_unknown))
+copy_while_unknown|core_host.sv|copyboard|(bus_wdata[9] && (bus_wdata[8] \|\| refuse \|\| copy_unknown))|(bus_wdata[9] && (bus_wdata[8] \|\| refuse))
+arm_and_copy|core_host.sv|copy|(bus_wdata[9] && (bus_wdata[8] \|\| refuse \|\| copy_unknown))|(bus_wdata[9] && (refuse \|\| copy_unknown))
+refused_start_runs|core_host.sv|copy|&& bus_wdata[9] && !flip_refused;|&& bus_wdata[9];
+flip_write_refused_in_copy|core_host.sv|copy|\|\| (bus_wdata[8] && refuse);|\|\| (bus_wdata[8] && refuse) \|\| copy_busy;
+shadow_during_copy|core_host.sv|copy|if (((is_shadow \|\| is_packed) && refuse) \|\||if (((is_shadow \|\| is_packed) && (armed \|\| sym_in_reset)) \|\|
+packed_never_refused|core_host.sv|packed|if (((is_shadow \|\| is_packed) && refuse) \|\||if ((is_shadow && refuse) \|\|
+page_read_during_copy|core_host.sv|copy|(is_page && (bus_we \|\| copy_busy))|(is_page && bus_we)
+copy_register_write|core_host.sv|copy|bus_err <= bus_we;|bus_err <= 1'b0;
+copy_registers_in_copy|core_host.sv|copy|bus_err <= bus_we;|bus_err <= bus_we \|\| copy_busy;
+timer_refused_in_copy|core_host.sv|copy|if (bus_we \|\| sym_in_reset) begin|if (bus_we \|\| sym_in_reset \|\| copy_busy) begin
+flip_without_busy|core_host.sv|copy|{11'd0, copy_busy, echo_seen|{12'd0, echo_seen
+flip_busy_stuck|core_host.sv|copy|{11'd0, copy_busy, echo_seen|{11'd0, 1'b1, echo_seen
+status_layout|core_host.sv|copy|copy_unknown, copy_unfinished, copy_busy}|copy_unknown, copy_busy, copy_unfinished}
+first_layout|core_host.sv|copy|{copy_found, 16'd0, copy_first}|{1'b1, 16'd0, copy_first}
+packed_outputs|core_host.sv|packed|8'b11 << {bus_addr[1:0], 1'b0}|8'b11 << bus_addr[1:0]
+packed_halves|core_host.sv|packed|{4{high_word, low_word}}|{4{low_word, high_word}}
+packed_read_halves|core_host.sv|packed|{odd_word[15:0], even_word[15:0]}|{even_word[15:0], odd_word[15:0]}
+packed_read_flag|core_host.sv|packed|{odd_word[15:0], even_word[15:0]}|{odd_word[15] \| ^{odd_word[17], odd_word[15:8]}, odd_word[14:0], even_word[15:0]}
+packed_no_parity|core_host.sv|packed|assign high_word = {^cal_entries[31:24], ^cal_entries[23:16], cal_entries[31:16]};|assign high_word = {2'b00, cal_entries[31:16]};
+packed_decode_short|core_host.sv|packed|bus_addr[23:14] == PACKED_FIRST[23:14]|bus_addr[23:15] == PACKED_FIRST[23:15]
+packed_decode_loose|core_host.sv|packed|bus_addr[23:14] == PACKED_FIRST[23:14]|bus_addr[23:20] == WIN_SHADOW && bus_addr[15:14] == 2'b10
+shadow_decode_loose|core_host.sv|packed|bus_addr[19:15] == '0;|bus_addr[19:17] == '0;
+shadow_flag_lost|core_host.sv|packed|: {^{entry_word[17], entry_word[15:8]} \| ^{entry_word[16], entry_word[7:0]},|: {1'b0,
+unknown_clear_after_reset|core_copy.sv|copyboard|unknown     <= 1'b1;|unknown     <= 1'b0;
+unknown_sticky|core_copy.sv|copy|if (active_seen != page_before) unknown <= 1'b0;|if (1'b0) unknown <= 1'b0;
+copy_without_board_reset|core_host.sv|copyboard|.rst_board_mgmt_n (rst_board_mgmt_n),|.rst_board_mgmt_n (1'b1),
+copy_on_soft_reset|core_host.sv|copysoft|.rst_board_mgmt_n (rst_board_mgmt_n),|.rst_board_mgmt_n (rst_mgmt_n),
+sym_reset_ignored|core_copy.sv|copysym|end else if (sym_in_reset) begin|end else if (1'b0) begin
+sym_reset_drains|core_copy.sv|copysym|      store_en  <= 1'b0;|      store_en  <= in_flight;
+unfinished_never_set|core_copy.sv|copysym|if (sym_in_reset && busy)                unfinished <= 1'b1;|if (1'b0) unfinished <= 1'b1;
+unfinished_kept|core_copy.sv|copysym|else if (store_en && store_slot == '1)   unfinished <= 1'b0;|else if (1'b0) unfinished <= 1'b0;
+copy_never_ends|core_copy.sv|copy|fetch_en   <= fetch_slot != '1;|fetch_en   <= 1'b1;
+packed_always_refused|core_host.sv|packed|if (((is_shadow \|\| is_packed) && refuse) \|\||if ((is_packed \|\| (is_shadow && refuse)) \|\|
+packed_in_sym_reset|core_host.sv|copysym|if (((is_shadow \|\| is_packed) && refuse) \|\||if (((is_shadow && refuse) \|\| (is_packed && (armed \|\| copy_busy))) \|\|
+refused_start_runs_in_reset|core_host.sv|copysym|&& bus_wdata[9] && !flip_refused;|&& bus_wdata[9];
+flip_busy_stuck_in_reset|core_host.sv|copysym|{11'd0, copy_busy, echo_seen|{11'd0, 1'b1, echo_seen
+copy_through_board_reset|core_copy.sv|copyboard|    if (!rst_board_mgmt_n) begin\n      fetch_en|    if (!rst_board_mgmt_n && busy !== 1'b1) begin\n      fetch_en|end else if (sym_in_reset) begin|end else if (sym_in_reset && busy !== 1'b1) begin
+packed_flag_sticky|core_host.sv|packed|cal_packed  <= is_packed;|cal_packed  <= cal_packed \|\| is_packed;
+arm_refused_after_corrupt_copy|core_host.sv|copy|assign refuse       = armed \|\| sym_in_reset \|\| copy_busy;|assign refuse       = armed \|\| sym_in_reset \|\| copy_busy \|\| copy_found;
 EOF
 )
 
@@ -33,20 +88,25 @@ status=0
 pids=()
 
 run_mutant() {
-  local name=$1 file=$2 test=$3 from=$4 to=$5
+  local name=$1 file=$2 test=$3
+  shift 3
   local dir="$OUT/$name"
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
   cp "$ROOT"/rtl/core/*.sv "$dir/rtl/"
-  if ! python3 - "$dir/rtl/$file" "$from" "$to" <<'PY'
+  if ! python3 - "$dir/rtl/$file" "$@" <<'PY'
 import sys
-path, old, new = sys.argv[1:4]
-old = old.replace("\\|", "|")
-new = new.replace("\\|", "|")
+path, sites = sys.argv[1], sys.argv[2:]
+if not sites or len(sites) % 2:
+    sys.exit("fault sites and replacements do not pair up")
 text = open(path).read()
-if text.count(old) != 1:
-    sys.exit("fault site found %d times" % text.count(old))
-open(path, "w").write(text.replace(old, new))
+for old, new in zip(sites[0::2], sites[1::2]):
+    old = old.replace("\\|", "|").replace("\\n", "\n")
+    new = new.replace("\\|", "|").replace("\\n", "\n")
+    if text.count(old) != 1:
+        sys.exit("fault site found %d times" % text.count(old))
+    text = text.replace(old, new)
+open(path, "w").write(text)
 PY
   then
     echo "FAIL $name: cannot plant in $file"
@@ -58,7 +118,7 @@ PY
   if ! iverilog -g2012 -P tb_core.READ_DELAY=$delay -o "$dir/tb.vvp" -s tb_core \
          "$ROOT/rtl/fabric_pkg.sv" "$ROOT/tb/unit/core/tb_core.sv" "$ROOT/rtl/clocking/dec_phase.sv" \
          "$dir/rtl/core_ram.sv" "$dir/rtl/core_deskew_write.sv" "$dir/rtl/core_calendar.sv" \
-         "$dir/rtl/core_host.sv" "$dir/rtl/fabric_core.sv" > "$dir/build.log" 2>&1; then
+         "$dir/rtl/core_copy.sv" "$dir/rtl/core_host.sv" "$dir/rtl/fabric_core.sv" > "$dir/build.log" 2>&1; then
     echo "FAIL $name: mutant does not build"
     return 1
   fi
@@ -80,7 +140,7 @@ while IFS= read -r line; do
     wait "${pids[0]}" || status=1
     pids=("${pids[@]:1}")
   fi
-  run_mutant "${f[0]}" "${f[1]}" "${f[2]}" "${f[3]}" "${f[4]}" &
+  run_mutant "${f[@]}" &
   pids+=($!)
 done <<< "$MUTANTS"
 for pid in "${pids[@]}"; do

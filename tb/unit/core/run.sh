@@ -3,7 +3,8 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/core/tb}
-TESTS=${TESTS:-"basic flip loss decreset reacquire symreset symreset_early symreset_late basic@224 rxtest txmode idlecode"}
+TESTS=${TESTS:-"basic flip loss decreset reacquire symreset symreset_early symreset_late basic@224 rxtest rxshort txmode idlecode
+             copy packed copyboard copysym copysoft"}
 mkdir -p "$OUT"
 
 for tool in verilator iverilog vvp; do
@@ -11,7 +12,8 @@ for tool in verilator iverilog vvp; do
 done
 
 RTL="$ROOT/rtl/fabric_pkg.sv $ROOT/rtl/core/core_ram.sv $ROOT/rtl/core/core_deskew_write.sv
-     $ROOT/rtl/core/core_calendar.sv $ROOT/rtl/core/core_host.sv $ROOT/rtl/core/fabric_core.sv"
+     $ROOT/rtl/core/core_calendar.sv $ROOT/rtl/core/core_copy.sv $ROOT/rtl/core/core_host.sv
+     $ROOT/rtl/core/fabric_core.sv"
 
 status=0
 

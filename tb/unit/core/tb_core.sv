@@ -467,6 +467,8 @@ module tb_core;
   bit  m_rx_test [8];
   bit  m_request_in [8];
   bit  m_whole [8];
+  bit  m_loss [8];                     // loss pulse, taken with m_lost
+  bit  m_loss_in [8];
   bit  m_unsync [8];
   int  m_vn [8][16];                   // valid ring entry: cell index, or -1
   int  m_pn [8];                       // tag stage: present cell, or -1
@@ -560,6 +562,7 @@ module tb_core;
       m_cur_cut[l] = 1'b0; m_fill[l] = 1'b0; m_filled[l] = 1'b0; m_fill_snap[l] = 1'b0;
       m_ev_in[l] = 0; m_ev_out[l] = 0; m_ev_fill[l] = 1'b0; m_ev_reason[l] = 0;
       m_rx_test[l] = 1'b0; m_whole[l] = 1'b0; m_g_unsync[l] = 1'b0; m_out_reason[l] = 0;
+      m_loss[l] = 1'b0;
       m_mode[l] = 3; m_sel_mode[l] = 3; m_cur_mode[l] = 3;
       ev_pend_k[l] = -1;
       // The flag restarts from the write side's level within a few cycles,
@@ -834,10 +837,10 @@ module tb_core;
 
     // LIVE LINKS
     // Cells on the wire stay whole from a receive test mode until the link
-    // is live again.
+    // is live again or declares a loss after the mode.
     for (int l = 0; l < 8; l++) begin
       live_next  = (m_live[l] || joins[l]) && !absent[l] && dec_ok && m_acq && !drop && !acquire_now;
-      m_whole[l] = live_next || m_rx_test[l] || (m_whole[l] && !m_live[l]);
+      m_whole[l] = live_next || m_rx_test[l] || (m_whole[l] && !m_live[l] && !m_loss[l]);
       m_live[l]  = live_next;
     end
 
@@ -877,6 +880,7 @@ module tb_core;
     // REGISTERED INPUTS
     for (int l = 0; l < 8; l++) begin
       m_lost[l]    = m_lost_in[l];
+      m_loss[l]    = m_loss_in[l];
       m_rx_test[l] = test_next[l];
       m_mode[l]    = m_mode_in[l];
     end
@@ -918,6 +922,7 @@ module tb_core;
     m_dec_high_prev = rst_dec_n;
     for (int l = 0; l < 8; l++) begin
       m_lost_in[l]    = rx_loss[l] || !rx_framed[l];
+      m_loss_in[l]    = rx_loss[l];
       m_request_in[l] = rx_test_request[l];
       m_mode_in[l]    = lane_config_valid ? int'(tx_mode_request[2*l +: 2]) : 3;
     end
@@ -1118,7 +1123,12 @@ module tb_core;
   end
 
   // RESETS
+  // The checks of every cycle pause in a board reset, which leaves tx_mode
+  // all ones. The reset also clears the offsets, so the next acquisition
+  // sets a new slot phase.
   task automatic board_reset();
+    last_tx_mode     = '1;
+    phase_ref_n      = -1;
     rst_board_sym_n  = 1'b0;
     rst_board_mgmt_n = 1'b0;
     rst_sym_n        = 1'b0;
@@ -1354,8 +1364,8 @@ module tb_core;
     bus_write(REG_TIMER, 32'h1, err);
     checks++;
     if (!err) fail("REG_TIMER write accepted");
-    expect_error_read(24'h000012, "unknown register");
-    expect_error_read({WIN_SHADOW, 5'h1, 15'h0}, "shadow window hole");
+    expect_error_read(24'h000014, "unknown register");
+    expect_error_read({WIN_SHADOW, 6'h3, 14'h0}, "shadow window hole");
     expect_error_read({WIN_SHADOW, 5'h0, 12'd3, 3'd1}, "shadow read while armed");
 
     check_acquisition(1);
@@ -1858,6 +1868,108 @@ module tb_core;
     report_counts("txmode");
   endtask
 
+  // SHORT RECEIVE TEST MODES
+  // Link l is in a receive test mode in cycles 0 to length - 1 of slot s, and
+  // its lost register is set in cycle at of that slot, by a loss or by a
+  // receiver that was no longer framed. The receiver stays framed through the
+  // mode. A loss after the mode cuts the link's cell on the wire from cycle
+  // at + 2, as for a live link, while it is still on the wire (up to cycle
+  // 11). A loss inside the mode, a loss after the cell and an unframed
+  // receiver cut nothing.
+  int short_cuts = 0;
+
+  task automatic short_test(input int l, input int s, input int length, input int at, input bit declared);
+    bit carried [8];
+    bit cut;
+    int carriers;
+    int slot;
+    int cyc;
+    cut = declared && at >= length && at <= C_DECIDE - 1;
+    carriers = 0;
+    framed_lag[l] = -1;
+    loss_lag[l]   = -1;
+    wait_timer((s + SLOTS - 1) % SLOTS, 100);
+    checks++;
+    if (!live[l] || rx_test[l]) fail($sformatf("link %0d not live, or in test, before its short test", l));
+    request_drive[l] = 1'b1;
+    wait_timer((s + SLOTS - 1) % SLOTS, 125);
+
+    // cycle n of slot s, from cycle 126 of the slot before
+    for (int n = -2; n <= TX_START + 3; n++) begin
+      next_cycle();
+      slot = n < 0 ? (s + SLOTS - 1) % SLOTS : s;
+      cyc  = n < 0 ? 128 + n : n;
+      checks++;
+      if (m_pos != slot * 128 + cyc) fail($sformatf("short test out of step at slot %0d cycle %0d", slot, cyc));
+      if (n == length - 2) request_drive[l] = 1'b0;
+      if (n == at - 2) begin
+        if (declared) begin
+          lose_link(l);
+        end else begin
+          link_up[l] = 1'b0;
+          framed_drive[l] = 1'b0;
+        end
+      end
+      if (n == 0)
+        for (int o = 0; o < 8; o++) begin
+          carried[o] = tx_type[o*4 +: 4] == 4'd1 && tx_source[o*12 +: 12] == 12'(link_source(l));
+          carriers += carried[o];
+        end
+      if (n >= 0) begin
+        checks++;
+        if (rx_test[l] !== (n < length))
+          fail($sformatf("rx_test[%0d] %0b in cycle %0d of a test mode of %0d cycles", l, rx_test[l], n, length));
+      end
+      if (n >= 2 && n <= TX_START + 1)
+        for (int o = 0; o < 8; o++) begin
+          checks++;
+          if (tx_fill[o] !== (carried[o] && cut && n >= at + 2 && n < TX_START))
+            fail($sformatf("output %0d tx_fill %0b in cycle %0d, test mode of %0d cycles, loss in cycle %0d%s", o,
+                           tx_fill[o], n, length, at, carried[o] ? ", carrying the link" : ""));
+          if (tx_fill[o] && n == at + 2) short_cuts++;
+        end
+      if (n == TX_START + 3)
+        for (int o = 0; o < 8; o++) begin
+          checks++;
+          if (ev_out_fill[o] !== (carried[o] && cut))
+            fail($sformatf("output %0d fill flag %0b for slot %0d, test mode of %0d cycles, loss in cycle %0d", o,
+                           ev_out_fill[o], (s + SLOTS - 1) % SLOTS, length, at));
+        end
+    end
+    checks++;
+    if (carriers == 0) fail($sformatf("no output carries link %0d when its test mode begins", l));
+  endtask
+
+  task automatic test_rx_short();
+    int lengths [16] = '{1, 1, 2, 3, 3, 5, 5, 7, 8, 9, 10, 11, 12, 6, 12, 4};
+    int losses  [16] = '{1, 2, 2, 2, 4, 4, 6, 8, 9, 9, 10, 12, 12, 1, 5, 6};
+    bit declared [16] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0};
+    int wanted;
+    start_variant = 2;
+    start_fabric(6);
+    check_acquisition(1);
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("live %02h before the short test modes", live));
+
+    // Link 3 feeds outputs 0 to 3 in most slots of this calendar. Each case
+    // takes a wrap, and the link rejoins at the next slot 0.
+    wanted = 0;
+    for (int i = 0; i < 16; i++) begin
+      short_test(3, 6, lengths[i], losses[i], declared[i]);
+      wanted += declared[i] && losses[i] >= lengths[i] && losses[i] <= C_DECIDE - 1;
+      wait_timer(12, 0);
+      restore_link(3);
+      wait_timer(0, 2);
+      checks++;
+      if (live !== 8'hFF) fail($sformatf("live %02h after short test %0d, link 3 did not rejoin", live, i));
+    end
+    checks++;
+    if (short_cuts < wanted)
+      fail($sformatf("%0d cells cut after short test modes, at least %0d expected", short_cuts, wanted));
+    report_counts("rxshort");
+  endtask
+
   // Output code 5: an idle cell, and a missing cell while the link's latest
   // cells are unsynchronized idle, also uncorrectable ones among them.
   task automatic test_idle_code();
@@ -1885,6 +1997,588 @@ module tb_core;
     report_counts("idlecode");
   endtask
 
+  // PAGE COPY AND PACKED WINDOW
+  localparam int CAL_SLOTS = 4096;
+  localparam logic [31:0] COPY_START = 32'h200;
+
+  // Both pages as the RAM models hold them, saved and loaded behind the ports.
+  logic [17:0] image [2][8][CAL_SLOTS];
+  logic [17:0] copy_source [8][CAL_SLOTS];   // active page before the copy
+  logic [17:0] copy_target [8][CAL_SLOTS];   // shadow page before the copy
+  event        image_save;
+  event        image_load;
+
+  for (genvar p = 0; p < 2; p++) begin : g_image_page
+    for (genvar o = 0; o < 8; o++) begin : g_image_output
+      for (genvar b = 0; b < 4; b++) begin : g_image_block
+        always @(image_save)
+          for (int i = 0; i < 1024; i++)
+            image[p][o][b*1024 + i] = dut.u_calendar.g_page[p].g_output[o].g_block[b].u_ram.g_behavioural.mem[i];
+        always @(image_load)
+          for (int i = 0; i < 1024; i++)
+            dut.u_calendar.g_page[p].g_output[o].g_block[b].u_ram.g_behavioural.mem[i] = image[p][o][b*1024 + i];
+      end
+    end
+  end
+
+  task automatic save_image();
+    -> image_save;
+    #0.01;
+  endtask
+
+  task automatic load_image();
+    -> image_load;
+    #0.01;
+  endtask
+
+  // clk_mgmt cycles, the copy's busy flag as the core holds it, and calendar
+  // stores after a clk_mgmt edge has seen a reset that must stop the copy
+  int mgmt_cycle  = 0;
+  int busy_rise   = -1;
+  int busy_fall   = -1;
+  bit busy_before = 1'b0;
+  bit stop_watch  = 1'b0;
+  bit stop_seen   = 1'b0;
+  int late_stores = 0;
+
+  always @(posedge clk_mgmt) begin
+    mgmt_cycle++;
+    if (stop_seen && dut.cal_store_en === 1'b1) late_stores++;
+    if (stop_watch && (sym_in_reset || !rst_board_mgmt_n)) stop_seen = 1'b1;
+    #0.5;
+    if (dut.u_host.copy_busy === 1'b1 && !busy_before) busy_rise = mgmt_cycle;
+    if (dut.u_host.copy_busy !== 1'b1 && busy_before)  busy_fall = mgmt_cycle;
+    busy_before = dut.u_host.copy_busy === 1'b1;
+  end
+
+  function automatic logic [17:0] good_word(input logic [15:0] e);
+    return {^e[15:8], ^e[7:0], e};
+  endfunction
+
+  function automatic logic [23:0] packed_addr(input int s, input int k);
+    return PACKED_FIRST | {10'd0, 12'(s), 2'(k)};
+  endfunction
+
+  function automatic logic [31:0] first_value(input int s, input int o);
+    return {1'b1, 16'd0, 12'(s), 3'(o)};
+  endfunction
+
+  function automatic logic [31:0] status_value(input int count, input bit unknown, input bit unfinished,
+                                               input bit busy);
+    return {16'(count), 13'd0, unknown, unfinished, busy};
+  endfunction
+
+  task automatic expect_read(input logic [23:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    bit err;
+    bus_read(addr, data, err);
+    checks++;
+    if (err || data !== want)
+      fail($sformatf("%s: read %06h gave %08h error %0d, want %08h", what, addr, data, err, want));
+  endtask
+
+  task automatic expect_refused(input bit we, input logic [23:0] addr, input logic [31:0] wdata,
+                                input string what);
+    logic [31:0] data;
+    bit err;
+    bus_access(we, addr, wdata, data, err);
+    checks++;
+    if (!err || data !== ERROR_VALUE)
+      fail($sformatf("%s: %s %06h gave %08h error %0d, want a refusal", what,
+                     we ? "write" : "read", addr, data, err));
+  endtask
+
+  task automatic wait_mgmt(input int cycle);
+    while (mgmt_cycle < cycle) @(posedge clk_mgmt);
+    #1;
+  endtask
+
+  // Waits for the given number of commits and for clk_mgmt to see the last.
+  task automatic wait_commit(input int count);
+    logic [31:0] data;
+    bit err;
+    int guard, reads;
+    guard = 0;
+    while (commits < count && guard < 4 * POS_MOD) begin
+      @(negedge clk_sym);
+      guard++;
+    end
+    checks++;
+    if (commits < count) fail($sformatf("commit %0d never came", count));
+    reads = 0;
+    do begin
+      bus_read(REG_FLIP, data, err);
+      reads++;
+    end while (data[16] !== 1'b0 && reads < 10);
+    checks++;
+    if (err || data[16] !== 1'b0) fail($sformatf("FLIP reads %08h error %0d after the commit", data, err));
+  endtask
+
+  // Corrupt words planted in the active page before a copy
+  int plants = 0;
+  int plant_slot [8];
+  int plant_output [8];
+
+  task automatic plant(input int s, input int o);
+    plant_slot[plants]   = s;
+    plant_output[plants] = o;
+    plants++;
+  endtask
+
+  // Fills both pages for a copy. The active page keeps the slots that the
+  // fabric reads and gets random good words in all others, with the planted
+  // corrupt words. Every word of the shadow page is random.
+  task automatic prepare_copy();
+    int a;
+    a = int'(active_page);
+    save_image();
+    for (int o = 0; o < 8; o++)
+      for (int s = 0; s < CAL_SLOTS; s++) begin
+        if (s >= SLOTS) image[a][o][s] = good_word(16'($urandom));
+        image[1 - a][o][s] = 18'($urandom);
+      end
+    // low byte, high byte parity bit, and both bytes of one word
+    for (int i = 0; i < plants; i++)
+      image[a][plant_output[i]][plant_slot[i]] = image[a][plant_output[i]][plant_slot[i]]
+        ^ ((i % 3 == 0) ? 18'h00008 : (i % 3 == 1) ? 18'h20000 : 18'h01010);
+    load_image();
+    for (int o = 0; o < 8; o++)
+      for (int s = 0; s < CAL_SLOTS; s++) begin
+        copy_source[o][s] = image[a][o][s];
+        copy_target[o][s] = image[1 - a][o][s];
+      end
+  endtask
+
+  // Starts a copy, which must be busy by the cycle of its ack.
+  task automatic start_copy(output int ack_cycle);
+    logic [31:0] data;
+    bit err;
+    bus_access(1'b1, REG_FLIP, COPY_START, data, err);
+    ack_cycle = mgmt_cycle;
+    checks++;
+    if (err || data !== 32'd0) fail($sformatf("copy start gave %08h error %0d", data, err));
+    checks++;
+    if (dut.u_host.copy_busy !== 1'b1) fail("copy not busy in the cycle of the start's ack");
+  endtask
+
+  // Polls COPY_STATUS until the copy is done, and returns the clk_mgmt
+  // cycles since the ack of the start.
+  task automatic wait_copy(input int ack_cycle, output int cycles);
+    logic [31:0] data;
+    bit err;
+    do bus_read(REG_COPY_STATUS, data, err);
+    while (!err && data[0] === 1'b1 && mgmt_cycle - ack_cycle < 2 * CAL_SLOTS);
+    cycles = mgmt_cycle - ack_cycle;
+    checks++;
+    if (err || data[0] !== 1'b0) fail($sformatf("copy never completed, COPY_STATUS %08h", data));
+  endtask
+
+  // Returns the number of slots copied from page `from` into the other. The
+  // copied slots must be a prefix, every later slot as it was, and the
+  // source page unchanged. Each rule reports its first offence and a count.
+  task automatic check_copied(input int from, output int copied);
+    bit copied_slot, kept_slot;
+    int changed, changed_slot, changed_output;
+    int stray, stray_slot, stray_output;
+    save_image();
+    copied  = 0;
+    changed = 0;
+    stray   = 0;
+    for (int s = 0; s < CAL_SLOTS; s++) begin
+      copied_slot = 1'b1;
+      kept_slot   = 1'b1;
+      for (int o = 0; o < 8; o++) begin
+        if (image[1 - from][o][s] !== copy_source[o][s]) copied_slot = 1'b0;
+        if (image[1 - from][o][s] !== copy_target[o][s]) kept_slot = 1'b0;
+        if (image[from][o][s] !== copy_source[o][s]) begin
+          if (changed == 0) begin
+            changed_slot   = s;
+            changed_output = o;
+          end
+          changed++;
+        end
+      end
+      if (copied_slot && copied == s) begin
+        copied = s + 1;
+      end else if (!kept_slot) begin
+        if (stray == 0) stray_slot = s;
+        stray++;
+      end
+    end
+    checks++;
+    if (changed != 0)
+      fail($sformatf("%0d words of source page %0d changed, the first at slot %0d output %0d from %05h to %05h",
+                     changed, from, changed_slot, changed_output, copy_source[changed_output][changed_slot],
+                     image[from][changed_output][changed_slot]));
+    checks++;
+    if (stray != 0) begin
+      for (stray_output = 0; stray_output < 7; stray_output++)
+        if (image[1 - from][stray_output][stray_slot] !== copy_source[stray_output][stray_slot]) break;
+      fail($sformatf("%0d slots of page %0d neither copied in order nor kept, the first %0d with output %0d %05h, source %05h",
+                     stray, 1 - from, stray_slot, stray_output, image[1 - from][stray_output][stray_slot],
+                     copy_source[stray_output][stray_slot]));
+    end
+  endtask
+
+  task automatic test_copy();
+    logic [31:0] data;
+    bit err;
+    int ack_cycle, cycles, copied, w, a, commits_before;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_commit(1);
+    a = int'(active_page);
+    expect_read(REG_COPY_STATUS, 32'd0, "COPY_STATUS after the first commit");
+    expect_read(REG_COPY_FIRST, 32'd0, "COPY_FIRST before any copy");
+
+    // arm and copy in one write, and writes of the copy registers
+    expect_refused(1'b1, REG_FLIP, 32'h305, "arm and copy together");
+    expect_refused(1'b1, REG_COPY_STATUS, 32'h1, "COPY_STATUS write");
+    expect_refused(1'b1, REG_COPY_FIRST, 32'h1, "COPY_FIRST write");
+    bus_read(REG_FLIP, data, err);
+    checks++;
+    if (err || data[16] !== 1'b0 || data[20] !== 1'b0)
+      fail($sformatf("FLIP reads %08h after a refused arm and copy", data));
+
+    // corrupt words planted out of copy order, one in the last slot
+    plants = 0;
+    plant(1000, 0);
+    plant(200, 6);
+    plant(200, 1);
+    plant(CAL_SLOTS - 1, 7);
+    prepare_copy();
+    start_copy(ack_cycle);
+
+    // served while busy
+    bus_read(REG_FLIP, data, err);
+    checks++;
+    if (err || data[20] !== 1'b1 || data[16] !== 1'b0)
+      fail($sformatf("FLIP reads %08h error %0d during a copy", data, err));
+    bus_read(REG_COPY_STATUS, data, err);
+    checks++;
+    if (err || data[2:0] !== 3'b001) fail($sformatf("COPY_STATUS reads %08h error %0d during a copy", data, err));
+    bus_read(REG_COPY_FIRST, data, err);
+    checks++;
+    if (err) fail("COPY_FIRST read refused during a copy");
+    read_timer(data, err);
+    checks++;
+    if (err || data[12] !== 1'b1) fail($sformatf("REG_TIMER reads %08h error %0d during a copy", data, err));
+    check_offsets(last_acquire_link);
+    bus_write(REG_FLIP, 32'h0, err);
+    checks++;
+    if (err) fail("FLIP write with bits 9 and 8 clear refused during a copy");
+
+    // refused while busy
+    expect_refused(1'b1, REG_FLIP, 32'h102, "arm during a copy");
+    expect_refused(1'b1, REG_FLIP, COPY_START, "second copy");
+    expect_refused(1'b1, shadow_addr(0, 0), 32'h8123, "shadow write during a copy");
+    expect_refused(1'b0, shadow_addr(1, 2), 32'h0, "shadow read during a copy");
+    expect_refused(1'b1, packed_addr(0, 1), 32'h8456_8123, "packed write during a copy");
+    expect_refused(1'b0, packed_addr(3, 3), 32'h0, "packed read during a copy");
+    expect_refused(1'b0, page_addr(a, 5, 5), 32'h0, "active page read during a copy");
+    expect_refused(1'b0, page_addr(1 - a, 5, 5), 32'h0, "shadow page read during a copy");
+    expect_refused(1'b1, REG_COPY_STATUS, 32'h1, "COPY_STATUS write during a copy");
+
+    wait_copy(ack_cycle, cycles);
+    $display("%0t copy done, %0d clk_mgmt cycles after the start's ack, busy for %0d", $realtime,
+             cycles, busy_fall - busy_rise);
+    checks++;
+    if (cycles < CAL_SLOTS || cycles > CAL_SLOTS + 30)
+      fail($sformatf("copy seen done %0d clk_mgmt cycles after its start", cycles));
+    checks++;
+    if (busy_fall - busy_rise < CAL_SLOTS || busy_fall - busy_rise > CAL_SLOTS + 8)
+      fail($sformatf("copy busy for %0d clk_mgmt cycles", busy_fall - busy_rise));
+    expect_read(REG_COPY_STATUS, status_value(4, 0, 0, 0), "COPY_STATUS after the copy");
+    expect_read(REG_COPY_FIRST, first_value(200, 1), "COPY_FIRST after the copy");
+    bus_read(REG_FLIP, data, err);
+    checks++;
+    if (err || data[20] !== 1'b0 || data[16] !== 1'b0 || data[7:0] !== 8'(epoch_m[a]))
+      fail($sformatf("FLIP reads %08h error %0d after the copy", data, err));
+    check_copied(a, copied);
+    checks++;
+    if (copied != CAL_SLOTS) fail($sformatf("%0d slots copied", copied));
+
+    // stored words read back through the page window, corrupt ones flagged
+    for (int i = 0; i < plants; i++)
+      expect_read(page_addr(1 - a, plant_slot[i], plant_output[i]),
+                  {1'b1, 13'd0, copy_source[plant_output[i]][plant_slot[i]]}, "copied corrupt word");
+    expect_read(page_addr(1 - a, 40, 3), {14'd0, copy_source[3][40]}, "copied word");
+    expect_read(page_addr(1 - a, CAL_SLOTS - 1, 0), {14'd0, copy_source[0][CAL_SLOTS - 1]}, "copied word");
+    for (int s = 0; s < SLOTS; s++)
+      for (int o = 0; o < 8; o++) cal_m[1 - a][s][o] = cal_m[a][s][o];
+    check_page(1 - a);
+
+    // refused while armed, then the copy becomes the active page
+    arm_flip(2, 1'b0);
+    expect_refused(1'b1, REG_FLIP, COPY_START, "copy while armed");
+    expect_read(REG_COPY_STATUS, status_value(4, 0, 0, 0), "COPY_STATUS after a refused start");
+    w = upstream_wrap_now() + 2;
+    for (int l = 0; l < 8; l++) begin
+      epoch_wrap[l][1]  = w;
+      epoch_value[l][1] = 2;
+    end
+    commits_before = commits;
+    wait_upstream_wrap(w + 1);
+    wait_commit(commits_before + 1);
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (active_page !== 1'(1 - a)) fail("the copied page did not become active");
+    check_flip_register();
+    report_counts("copy");
+  endtask
+
+  task automatic test_packed();
+    logic [31:0] data;
+    logic [15:0] low, high, e0, e1;
+    bit err;
+    int a, sh, s;
+    int slots [6] = '{0, 1, 31, 2047, 2048, CAL_SLOTS - 1};
+    start_fabric(1);
+    check_acquisition(1);
+    wait_commit(1);
+    a  = int'(active_page);
+    sh = 1 - a;
+    save_image();
+    for (int o = 0; o < 8; o++)
+      for (int i = 0; i < CAL_SLOTS; i++) begin
+        copy_source[o][i] = image[a][o][i];
+        copy_target[o][i] = image[sh][o][i];
+      end
+
+    // every pair of a few slots, both ends of the window among them, and
+    // one pair alone
+    for (int i = 0; i < 7; i++)
+      for (int k = 0; k < 4; k++) begin
+        if (i == 6 && k != 1) continue;
+        s    = (i == 6) ? 100 : slots[i];
+        low  = 16'($urandom);
+        high = 16'($urandom);
+        bus_write(packed_addr(s, k), {high, low}, err);
+        checks++;
+        if (err) fail($sformatf("packed write of slot %0d pair %0d refused", s, k));
+        copy_target[2*k][s]     = good_word(low);
+        copy_target[2*k + 1][s] = good_word(high);
+      end
+    save_image();
+    for (int o = 0; o < 8; o++)
+      for (int i = 0; i < CAL_SLOTS; i++) begin
+        checks++;
+        if (image[sh][o][i] !== copy_target[o][i] || image[a][o][i] !== copy_source[o][i])
+          fail($sformatf("slot %0d output %0d holds %05h on the shadow page and %05h on the active one, want %05h and %05h",
+                         i, o, image[sh][o][i], image[a][o][i], copy_target[o][i], copy_source[o][i]));
+      end
+
+    // both entries in one read, and each alone through the shadow window
+    for (int i = 0; i < 7; i++)
+      for (int k = 0; k < 4; k++) begin
+        s = (i == 6) ? 100 : slots[i];
+        expect_read(packed_addr(s, k), {copy_target[2*k + 1][s][15:0], copy_target[2*k][s][15:0]},
+                    "packed read");
+        expect_read(shadow_addr(s, 2*k), {14'd0, copy_target[2*k][s]}, "shadow read of a packed write");
+        expect_read(shadow_addr(s, 2*k + 1), {14'd0, copy_target[2*k + 1][s]}, "shadow read of a packed write");
+      end
+
+    // single writes read as a pair, with no parity bits and no flag even
+    // when one entry is corrupt
+    e0 = 16'h9A51;
+    e1 = 16'h4C3E;
+    bus_write(shadow_addr(500, 4), {16'd0, e0}, err);
+    bus_write(shadow_addr(500, 5), {16'd0, e1}, err);
+    expect_read(packed_addr(500, 2), {e1, e0}, "packed read of two single writes");
+    save_image();
+    image[sh][5][500] = image[sh][5][500] ^ 18'h20000;
+    load_image();
+    expect_read(packed_addr(500, 2), {e1, e0}, "packed read of a corrupt entry");
+    expect_read(shadow_addr(500, 5), {1'b1, 13'd0, good_word(e1) ^ 18'h20000}, "shadow read of a corrupt entry");
+
+    // holes of window 1
+    expect_refused(1'b0, 24'h10C000, 32'h0, "window 1 hole");
+    expect_refused(1'b1, 24'h10C000, 32'h8001_8001, "window 1 hole");
+    expect_refused(1'b0, 24'h10FFFF, 32'h0, "window 1 hole");
+    expect_refused(1'b0, 24'h110000, 32'h0, "window 1 hole");
+    expect_refused(1'b0, 24'h118000, 32'h0, "window 1 hole");
+    expect_refused(1'b1, 24'h1F8000, 32'h8001_8001, "window 1 hole");
+
+    // refused while armed, and nothing written
+    arm_flip(2, 1'b0);
+    expect_refused(1'b1, packed_addr(7, 2), 32'h8765_4321, "packed write while armed");
+    expect_refused(1'b0, packed_addr(7, 2), 32'h0, "packed read while armed");
+    save_image();
+    checks++;
+    if (image[sh][4][7] !== copy_target[4][7] || image[sh][5][7] !== copy_target[5][7])
+      fail("packed write while armed reached the RAM");
+    report_counts("packed");
+  endtask
+
+  // A board reset ends the copy and makes both pages unknown, and only a
+  // commit lets a copy start again.
+  task automatic test_copy_board();
+    int ack_cycle, reset_cycle, cycles, copied, commits_before;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_commit(1);
+    plants = 0;
+    plant(100, 3);
+    plant(3000, 2);
+    prepare_copy();
+    start_copy(ack_cycle);
+    wait_mgmt(ack_cycle + 1500);
+    expect_read(REG_COPY_STATUS, status_value(1, 0, 0, 1), "COPY_STATUS before the board reset");
+
+    stop_watch  = 1'b1;
+    stop_seen   = 1'b0;
+    late_stores = 0;
+    for (int l = 0; l < 8; l++) begin
+      link_up[l] = 1'b0;
+      framed_drive[l] = 1'b0;
+    end
+    reset_cycle = mgmt_cycle;
+    board_reset();
+    epoch_m[0] = 0;
+    epoch_m[1] = 0;
+    expect_read(REG_COPY_STATUS, status_value(0, 1, 0, 0), "COPY_STATUS after the board reset");
+    expect_read(REG_COPY_FIRST, 32'd0, "COPY_FIRST after the board reset");
+    expect_refused(1'b1, REG_FLIP, COPY_START, "copy while the pages are unknown");
+    expect_read(REG_COPY_STATUS, status_value(0, 1, 0, 0), "COPY_STATUS after a refused start");
+    checks++;
+    if (late_stores != 0) fail($sformatf("%0d calendar stores after the board reset", late_stores));
+    stop_watch = 1'b0;
+    // The board reset makes page 0 active at once, so a store after it
+    // would land in page 1 and show as a change of the source.
+    check_copied(1, copied);
+    $display("%0t board reset %0d cycles into the copy, %0d slots copied", $realtime,
+             reset_cycle - ack_cycle, copied);
+
+    // Page 0 is active and holds the slots copied from page 1.
+    for (int s = 0; s < SLOTS; s++)
+      for (int o = 0; o < 8; o++) cal_m[0][s][o] = cal_m[1][s][o];
+    wait_cycles(500);
+    for (int l = 0; l < 8; l++) restore_link(l);
+    check_acquisition(2);
+    expect_refused(1'b1, REG_FLIP, COPY_START, "copy while the pages are unknown");
+    commits_before = commits;
+    arm_flip(1, 1'b0);
+    wait_commit(commits_before + 1);
+    expect_read(REG_COPY_STATUS, status_value(0, 0, 0, 0), "COPY_STATUS after the commit");
+
+    prepare_copy();
+    start_copy(ack_cycle);
+    wait_copy(ack_cycle, cycles);
+    expect_read(REG_COPY_STATUS, status_value(2, 0, 0, 0), "COPY_STATUS after the copy");
+    expect_read(REG_COPY_FIRST, first_value(100, 3), "COPY_FIRST after the copy");
+    check_copied(1, copied);
+    checks++;
+    if (copied != CAL_SLOTS) fail($sformatf("%0d slots copied", copied));
+    report_counts("copyboard");
+  endtask
+
+  // A clk_sym reset stops the copy in the clk_mgmt cycle that sees it.
+  task automatic test_copy_sym();
+    logic [31:0] data;
+    bit err;
+    int ack_cycle, reset_cycle, cycles, copied, a;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_commit(1);
+    a = int'(active_page);
+    plants = 0;
+    plant(100, 3);
+    plant(3000, 2);
+    prepare_copy();
+    start_copy(ack_cycle);
+    wait_mgmt(ack_cycle + 1500);
+
+    stop_watch  = 1'b1;
+    stop_seen   = 1'b0;
+    late_stores = 0;
+    reset_cycle = mgmt_cycle;
+    rst_sym_n    = 1'b0;
+    sym_in_reset = 1'b1;
+    for (int l = 0; l < 8; l++) begin
+      link_up[l] = 1'b0;
+      framed_drive[l] = 1'b0;
+    end
+    expect_read(REG_COPY_STATUS, status_value(1, 0, 1, 0), "COPY_STATUS in the clk_sym reset");
+    expect_read(REG_COPY_FIRST, first_value(100, 3), "COPY_FIRST in the clk_sym reset");
+    expect_refused(1'b1, REG_FLIP, COPY_START, "copy in the clk_sym reset");
+    expect_refused(1'b1, packed_addr(5, 1), 32'h8001_8001, "packed write in the clk_sym reset");
+    expect_refused(1'b0, packed_addr(5, 1), 32'h0, "packed read in the clk_sym reset");
+    expect_read(REG_COPY_STATUS, status_value(1, 0, 1, 0), "COPY_STATUS after a refused start");
+    bus_read(REG_FLIP, data, err);
+    checks++;
+    if (err || data[20] !== 1'b0) fail($sformatf("FLIP reads %08h error %0d in the clk_sym reset", data, err));
+    checks++;
+    if (late_stores != 0) fail($sformatf("%0d calendar stores after the clk_sym reset was seen", late_stores));
+    stop_watch = 1'b0;
+    // Slot k is written at clk_mgmt edge ack_cycle + 3 + k. The reset is
+    // raised just after edge reset_cycle, and the next edge is the last one
+    // that may write.
+    check_copied(a, copied);
+    $display("%0t clk_sym reset %0d cycles into the copy, %0d slots copied", $realtime,
+             reset_cycle - ack_cycle, copied);
+    checks++;
+    if (copied != reset_cycle - ack_cycle - 1)
+      fail($sformatf("%0d slots copied by a clk_sym reset %0d cycles into the copy", copied,
+                     reset_cycle - ack_cycle));
+
+    repeat (300) @(posedge clk_sym);
+    #2;
+    rst_sym_n = 1'b1;
+    @(posedge clk_mgmt);
+    #1;
+    sym_in_reset = 1'b0;
+
+    // a new copy right after the reset completes and clears unfinished
+    prepare_copy();
+    start_copy(ack_cycle);
+    wait_cycles(500);
+    for (int l = 0; l < 8; l++) restore_link(l);
+    wait_copy(ack_cycle, cycles);
+    expect_read(REG_COPY_STATUS, status_value(2, 0, 0, 0), "COPY_STATUS after the next copy");
+    check_copied(a, copied);
+    checks++;
+    if (copied != CAL_SLOTS) fail($sformatf("%0d slots copied", copied));
+    check_acquisition(2);
+    report_counts("copysym");
+  endtask
+
+  // A soft reset and a clk_dec reset leave the copy running.
+  task automatic test_copy_soft();
+    int ack_cycle, cycles, copied, a;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_commit(1);
+    a = int'(active_page);
+    plants = 0;
+    plant(100, 3);
+    plant(3000, 2);
+    prepare_copy();
+    start_copy(ack_cycle);
+    wait_mgmt(ack_cycle + 1000);
+
+    @(posedge clk_mgmt);
+    #2;
+    rst_mgmt_n = 1'b0;
+    repeat (7) @(posedge clk_mgmt);
+    #2;
+    rst_mgmt_n = 1'b1;
+    expect_read(REG_COPY_STATUS, status_value(1, 0, 0, 1), "COPY_STATUS after the soft reset");
+    expect_read(REG_COPY_FIRST, first_value(100, 3), "COPY_FIRST after the soft reset");
+    expect_refused(1'b1, REG_FLIP, 32'h103, "arm after the soft reset, during the copy");
+    dec_reset_pulse(40);
+
+    wait_copy(ack_cycle, cycles);
+    checks++;
+    if (busy_fall - busy_rise < CAL_SLOTS || busy_fall - busy_rise > CAL_SLOTS + 8)
+      fail($sformatf("copy busy for %0d clk_mgmt cycles", busy_fall - busy_rise));
+    expect_read(REG_COPY_STATUS, status_value(2, 0, 0, 0), "COPY_STATUS after the copy");
+    expect_read(REG_COPY_FIRST, first_value(100, 3), "COPY_FIRST after the copy");
+    check_copied(a, copied);
+    checks++;
+    if (copied != CAL_SLOTS) fail($sformatf("%0d slots copied", copied));
+    report_counts("copysoft");
+  endtask
+
   initial begin
     for (int l = 0; l < 8; l++) begin
       ev_pend_k[l]   = -1;
@@ -1901,6 +2595,12 @@ module tb_core;
     else if (test_name == "rxtest")    test_rx_test();
     else if (test_name == "txmode")    test_tx_mode();
     else if (test_name == "idlecode")  test_idle_code();
+    else if (test_name == "rxshort")   test_rx_short();
+    else if (test_name == "copy")      test_copy();
+    else if (test_name == "packed")    test_packed();
+    else if (test_name == "copyboard") test_copy_board();
+    else if (test_name == "copysym")   test_copy_sym();
+    else if (test_name == "copysoft")  test_copy_soft();
     else if (test_name == "symreset_early") begin
       reset_skew = -0.001;
       test_sym_reset();
