@@ -210,7 +210,8 @@ and checked it once against a scan of the synthesized netlist that follows
 every input of a flop, RAM or IOLOGIC back to the flops, RAMs and pins that
 drive it. The scan found the same crossings and no others. The six rows of
 mgmt_lane, the lane configuration snapshot and the lane diagnostic query,
-were added from its RTL and have not been through the scan.
+were added from its RTL and have not been through the scan, and neither have
+the two rows of the tap report and the tap controller's board reset.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -347,6 +348,13 @@ were added from its RTL and have not been through the scan.
      - reset, two flops
      - Both resets are ANDed and released on each clock.
      - 8 ns
+   * - clk_sym
+     - clk_link
+     - ``rst_board_sym_n`` into ``board_link_reset`` of link_rx
+     - reset, two flops
+     - The board reset of the tap controller, asserted at once and released
+       on clk_link.
+     - 8 ns
    * - clk_link
      - clk_sym
      - ``write_running`` of rx_ring, ``link_ready`` of tx_gearbox
@@ -359,6 +367,16 @@ were added from its RTL and have not been through the scan.
      - toggle handshake
      - Returns the command toggle once both taps are reached.
      - 10 ns
+   * - clk_link
+     - clk_sym
+     - ``line_taps`` of rx_tap_control into ``tap_report`` of rx_train
+     - held data beside the done toggle
+     - The taps change only while a command is open, and the last change
+       comes two clk_link cycles before ``done_toggle`` flips. clk_sym takes
+       them only in cycles with no command open, the first of them two
+       clk_sym periods after the toggle is caught. The next command reaches
+       clk_link through two flops before a tap can change again.
+     - 20 ns
    * - clk_link
      - clk_sym
      - receive ring, distributed RAM written on clk_link and read without a

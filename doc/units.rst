@@ -25,7 +25,8 @@ Files
    * - rtl/tx/
      - link_tx.sv and its parts (header stamp, rs_enc.sv, 8b/10b encode, tx_prbs_gen.sv, gearbox)
    * - rtl/core/
-     - fabric_core.sv: deskew buffers, slot timer, calendar, flip and commit, crossbar
+     - fabric_core.sv: deskew buffers, slot timer, calendar, flip and commit, crossbar,
+       core_copy.sv (page copy)
    * - rtl/mgmt/
      - mgmt_top.sv: QSPI slave, register file, alarms, reference monitor, reset control,
        statistics, mgmt_lane.sv (link modes, their copy into clk_sym, lane window)
@@ -50,6 +51,7 @@ Receiver
      input  logic        clk_sym,
      input  logic        rst_link_n,
      input  logic        rst_sym_n,
+     input  logic        rst_board_sym_n,     // board reset only, for the tap path
      input  logic [1:0]  rx_pad,              // lane 0 in bit 0, straight from the pads
      input  logic        frame_loss_toggle,   // clk_dec, from fec_dec
      output logic        word_valid,          // clk_sym, at most every other cycle

@@ -237,6 +237,7 @@ module fabric_top #(
       .clk_sym           (clk_sym),
       .rst_link_n        (rst_link_n[SIDE]),
       .rst_sym_n         (rst_sym_n),
+      .rst_board_sym_n   (rst_board_sym_n),
       .rx_pad            (rx_pad[2*link +: 2]),
       .frame_loss_toggle (frame_loss_toggle[link]),
       .word_valid        (rx_word_valid[link]),

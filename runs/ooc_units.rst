@@ -543,6 +543,136 @@ still the 8b/10b disparity and the header CRC. The core's worst path is the
 existing acquisition path (``acquire_now`` to ``acquire_pos``), which
 mapped with one more LUT level than on 010fb75.
 
+Trimming the lane diagnostics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 13 spends 7,792 LUT4 and 6,777 flops on the lane diagnostics, against a
+plan of 3,000 to 4,000 LUTs and 3,000 flops. We synthesized link_rx and
+link_tx alone with the flow's mapping (``synth_ecp5 -nowidelut``) at 14e42df,
+the commit before the diagnostics, and at 3055a7c, once flat for the totals
+and once with the hierarchy kept for ``stat`` per module. Per link the
+receiver grew by 737 LUT4, 119 CCU2C and 615 flops and the transmitter by
+117 LUT4 and 103 flops, 6,832 LUT4 and 5,744 flops over the eight links. The
+core and management make up the rest.
+
+Most of it served a function, but three parts did not:
+
+* Each of the 96 count bits of a checker had a LUT in front of its flop to
+  saturate and clear it, 92 of the checker's 176 LUT4. The counts are now
+  cleared on the flops' synchronous reset, the compared bits and the lock
+  losses stop on the carry out of their adders, and the carry out of the
+  error count sets a flag that stops it and makes word 0 read all ones.
+* Each lane kept its own 98-bit capture of the counts, although one lane is
+  read at a time. The two lanes of a link now share one capture.
+* Each PRBS generator spent 31 of its 47 LUT4 on loading the seed. The seed
+  now goes in on the flops' synchronous set and reset.
+
+The tap read-back adds a 14-bit tap report to each link, and the tap
+controller now registers its tap comparisons. Count widths, word formats and
+the specified behaviour are unchanged, apart from the shared capture. In the
+table the working tree is 3055a7c with the receiver, the PRBS generator and
+the receiver's board reset wiring of the working tree, so that it shows
+these changes alone. Management's mgmt_lane is unchanged at 566 LUT4, 8
+CCU2C and 795 flops. Its 256-to-32 reply multiplexer (193 LUT4) and
+register read multiplexer (about 170) serve the register port, and a
+one-hot reply select saved only 15 LUT4, so we left it.
+
+.. list-table:: Size per unit (one instance) before and after, yosys
+   :header-rows: 1
+
+   * - Unit
+     - Commit
+     - LUT4
+     - CCU2C
+     - FF
+   * - Receiver
+     - 14e42df
+     - 1,210
+     - 99
+     - 758
+   * - Receiver
+     - 3055a7c
+     - 1,947
+     - 218
+     - 1,373
+   * - Receiver
+     - working tree of release 1.4
+     - 1,696
+     - 218
+     - 1,293
+   * - Transmitter
+     - 14e42df
+     - 589
+     - 7
+     - 349
+   * - Transmitter
+     - 3055a7c
+     - 706
+     - 7
+     - 452
+   * - Transmitter
+     - working tree of release 1.4
+     - 640
+     - 7
+     - 453
+   * - Whole design, flow synthesis
+     - 3055a7c
+     - 54,718
+     - 2,808
+     - 35,889
+   * - Whole design, flow synthesis
+     - working tree of release 1.4
+     - 52,597
+     - 2,808
+     - 35,257
+
+The lane diagnostics thus come down to 5,671 LUT4 and 6,145 flops. The 16
+checkers' counts alone hold 1,552 flops and management's hold register and
+clk_sym copy of the modes another 448, which leaves little of the plan's
+3,000 flops for the rest.
+
+.. list-table:: Receiver parts, one link, hierarchy kept
+   :header-rows: 1
+
+   * - Module
+     - LUT4 on 3055a7c
+     - LUT4 now
+     - FF on 3055a7c
+     - FF now
+   * - rx_prbs_check, each of two
+     - 176
+     - 84
+     - 150
+     - 152
+   * - rx_link_logic, own logic
+     - 314
+     - 270
+     - 278
+     - 181
+   * - rx_train
+     - 271
+     - 266
+     - 176
+     - 190
+   * - rx_tap_control
+     - 58
+     - 45
+     - 51
+     - 51
+   * - rx_frame
+     - 151
+     - 145
+     - 88
+     - 88
+
+On seed 1 of ``scripts/ooc/units.sh`` the receiver reaches 165.2 MHz on
+clk_sym and 310.6 MHz on clk_link, and the transmitter of the working tree
+183.7 and 239.9 MHz, against 133.4 and 167 MHz. The receiver's clk_link
+path went through the tap comparisons into the controller's state (180.6 MHz
+before they were registered). ``tb/unit/rx/ooc.sh`` places rx_link_logic at
+161.6 and 163.1 MHz on clk_sym and 283.5 and 292.7 MHz on clk_link (seeds 1
+and 2). The worst clk_sym path is still a checker's seek logic.
+
 Not checked
 -----------
 

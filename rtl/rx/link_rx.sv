@@ -8,6 +8,7 @@ module link_rx #(
   input  logic        clk_sym,
   input  logic        rst_link_n,
   input  logic        rst_sym_n,
+  input  logic        rst_board_sym_n,     // board reset, synchronized to clk_sym
   input  logic [1:0]  rx_pad,              // lane 0 in bit 0, straight from the pads
   input  logic        frame_loss_toggle,   // clk_dec, from fec_dec
   output logic        word_valid,          // clk_sym, at most every other cycle
@@ -29,12 +30,17 @@ module link_rx #(
   output logic [31:0] query_data           // two cycles after query_take
 );
 
-  // LINK RESET
+  // LINK RESETS
   // The last two stages of the link reset sit in each link, so the reset
-  // reaches the IOLOGIC and the ring from a flop placed beside them.
+  // reaches the IOLOGIC and the ring from a flop placed beside them. The
+  // tap controller follows the board reset alone, because the DELAYF lines
+  // keep their taps through every other reset.
   logic link_rst_n;
+  logic board_link_rst_n;
 
   reset_sync link_reset (.clk(clk_link), .rst_in_n(rst_link_n), .rst_out_n(link_rst_n));
+
+  reset_sync board_link_reset (.clk(clk_link), .rst_in_n(rst_board_sym_n), .rst_out_n(board_link_rst_n));
 
   logic [1:0] delay_loadn;
   logic [1:0] delay_move;
@@ -81,6 +87,8 @@ module link_rx #(
     .clk_sym           (clk_sym),
     .rst_link_n        (link_rst_n),
     .rst_sym_n         (rst_sym_n),
+    .rst_board_link_n  (board_link_rst_n),
+    .rst_board_sym_n   (rst_board_sym_n),
     .iddr_data         (iddr_data),
     .delay_loadn       (delay_loadn),
     .delay_move        (delay_move),

@@ -7,6 +7,8 @@ module rx_link_logic #(
   input  logic        clk_sym,
   input  logic        rst_link_n,
   input  logic        rst_sym_n,
+  input  logic        rst_board_link_n,    // board reset, synchronized to clk_link
+  input  logic        rst_board_sym_n,     // board reset, synchronized to clk_sym
   input  logic [7:0]  iddr_data,           // clk_link, lane 0 Q3..Q0 in 3:0
   output logic [1:0]  delay_loadn,         // clk_link, to the DELAYF lines
   output logic [1:0]  delay_move,
@@ -81,14 +83,16 @@ module rx_link_logic #(
   logic [13:0] command_taps;
   logic [1:0]  command_hold;
   logic        done_toggle;
+  logic [13:0] line_taps;
 
   rx_tap_control taps (
     .clk_link        (clk_link),
-    .rst_link_n      (rst_link_n),
+    .rst_board_n     (rst_board_link_n),
     .command_toggle  (command_toggle),
     .command_taps    (command_taps),
     .command_hold    (command_hold),
     .done_toggle     (done_toggle),
+    .line_taps       (line_taps),
     .delay_loadn     (delay_loadn),
     .delay_move      (delay_move),
     .delay_direction (delay_direction)
@@ -140,17 +144,12 @@ module rx_link_logic #(
   end
 
   // TRAINING
-  // The trainer's side of the tap handshake takes the tap controller's
-  // reset as well.
-  logic tap_rst_n;
-
-  reset_sync tap_reset (.clk(clk_sym), .rst_in_n(rst_link_n), .rst_out_n(tap_rst_n));
-
   logic trained;
   logic training;
   logic retrain;
 
   logic        tap_settled;
+  logic [13:0] tap_report;
   logic [13:0] eye_first;
   logic [13:0] eye_last;
   logic [13:0] eye_chosen;
@@ -162,7 +161,7 @@ module rx_link_logic #(
   ) train (
     .clk_sym           (clk_sym),
     .rst_sym_n         (rst_sym_n),
-    .rst_tap_n         (tap_rst_n),
+    .rst_board_n       (rst_board_sym_n),
     .ring_running      (ring_running),
     .lane_locked       (lane_locked),
     .lane_symbol_valid (lane_valid),
@@ -179,6 +178,8 @@ module rx_link_logic #(
     .command_taps      (command_taps),
     .command_hold      (command_hold),
     .done_toggle       (done_toggle),
+    .line_taps         (line_taps),
+    .tap_report        (tap_report),
     .tap_settled       (tap_settled),
     .eye_first         (eye_first),
     .eye_last          (eye_last),
@@ -264,6 +265,7 @@ module rx_link_logic #(
   // PRBS CHECKERS
   logic [1:0]  checker_locked;
   logic [31:0] error_count   [2];
+  logic [1:0]  errors_full;
   logic [47:0] compared_bits [2];
   logic [15:0] lock_losses   [2];
 
@@ -279,6 +281,7 @@ module rx_link_logic #(
       .bits_valid    (ring_valid),
       .locked        (checker_locked[lane]),
       .error_count   (error_count[lane]),
+      .errors_full   (errors_full[lane]),
       .compared_bits (compared_bits[lane]),
       .lock_losses   (lock_losses[lane])
     );
@@ -286,31 +289,33 @@ module rx_link_logic #(
 
   // DIAGNOSTIC WORDS
   // Reading word 0 of a lane captures its counts, lock state and clear echo
-  // for words 1 to 3. Each lane keeps its own capture.
-  logic [31:0] captured_errors   [2];
-  logic [47:0] captured_compared [2];
-  logic [15:0] captured_losses   [2];
-  logic [1:0]  captured_locked;
-  logic [1:0]  captured_echo;
+  // for words 1 to 3. One lane is read at a time, so both lanes share the
+  // capture, and word 0 of the other lane replaces it.
+  logic [31:0] captured_errors;
+  logic        captured_full;
+  logic [47:0] captured_compared;
+  logic [15:0] captured_losses;
+  logic        captured_locked;
+  logic        captured_echo;
   logic        query_lane;
 
   assign query_lane = query_select[3];
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
-      captured_locked <= '0;
-      captured_echo   <= '0;
-      for (int lane = 0; lane < 2; lane++) begin
-        captured_errors[lane]   <= '0;
-        captured_compared[lane] <= '0;
-        captured_losses[lane]   <= '0;
-      end
+      captured_errors   <= '0;
+      captured_full     <= 1'b0;
+      captured_compared <= '0;
+      captured_losses   <= '0;
+      captured_locked   <= 1'b0;
+      captured_echo     <= 1'b0;
     end else if (query_take && query_select[2:0] == 3'd0) begin
-      captured_errors[query_lane]   <= error_count[query_lane];
-      captured_compared[query_lane] <= compared_bits[query_lane];
-      captured_losses[query_lane]   <= lock_losses[query_lane];
-      captured_locked[query_lane]   <= checker_locked[query_lane];
-      captured_echo[query_lane]     <= clear_echo[query_lane];
+      captured_errors   <= error_count[query_lane];
+      captured_full     <= errors_full[query_lane];
+      captured_compared <= compared_bits[query_lane];
+      captured_losses   <= lock_losses[query_lane];
+      captured_locked   <= checker_locked[query_lane];
+      captured_echo     <= clear_echo[query_lane];
     end
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
@@ -318,16 +323,16 @@ module rx_link_logic #(
       query_data <= '0;
     end else begin
       case (query_select[2:0])
-        3'd0: query_data <= captured_errors[query_lane];
-        3'd1: query_data <= captured_compared[query_lane][31:0];
-        3'd2: query_data <= {16'd0, captured_compared[query_lane][47:32]};
-        3'd3: query_data <= {1'b0, captured_echo[query_lane], captured_locked[query_lane],
-                             insert_echo[query_lane], 12'd0, captured_losses[query_lane]};
+        3'd0: query_data <= captured_errors | {32{captured_full}};
+        3'd1: query_data <= captured_compared[31:0];
+        3'd2: query_data <= {16'd0, captured_compared[47:32]};
+        3'd3: query_data <= {1'b0, captured_echo, captured_locked, insert_echo[query_lane], 12'd0,
+                             captured_losses};
         3'd4: query_data <= {eye_valid[query_lane], 8'd0, eye_chosen[7 * query_lane +: 7],
                              1'b0, eye_last[7 * query_lane +: 7],
                              1'b0, eye_first[7 * query_lane +: 7]};
         3'd5: query_data <= {config_valid, 17'd0, suspend, config_q[5:4], rx_mode, tap_settled,
-                             1'b0, command_taps[7 * query_lane +: 7]};
+                             1'b0, tap_report[7 * query_lane +: 7]};
         default: query_data <= '0;
       endcase
     end

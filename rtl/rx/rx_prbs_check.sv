@@ -9,7 +9,8 @@ module rx_prbs_check (
   input  logic [4:0]  bits,              // ring bits, bit 0 earliest
   input  logic        bits_valid,
   output logic        locked,
-  output logic [31:0] error_count,       // saturating
+  output logic [31:0] error_count,       // stops after a carry out, see errors_full
+  output logic        errors_full,       // the error count has passed all ones
   output logic [47:0] compared_bits,     // saturating
   output logic [15:0] lock_losses        // saturating
 );
@@ -118,31 +119,43 @@ module rx_prbs_check (
     end
 
   // COUNTS
-  // Each count saturates on the carry out of its adder.
+  // A clear or the clk_sym reset zeroes the counts at a clock edge, so that
+  // the flops take it on their synchronous reset and the adders feed them
+  // directly. The compared bits and the lock losses stop on the carry out
+  // of their adders, which is exact for the compared bits too, because they
+  // grow in fives and 2^48 - 1 is a multiple of 5. The error count grows by
+  // up to five, so its carry out sets errors_full instead, which stops it,
+  // and the diagnostic word reads all ones while errors_full is set.
+  logic        counts_live;
+  logic        counts_clear;
   logic [32:0] errors_sum;
   logic [48:0] compared_sum;
   logic [16:0] losses_sum;
 
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) counts_live <= 1'b0;
+    else            counts_live <= 1'b1;
+
+  assign counts_clear = clear || !counts_live;
   assign errors_sum   = {1'b0, error_count} + {30'd0, stage_errors};
   assign compared_sum = {1'b0, compared_bits} + 49'd5;
   assign losses_sum   = {1'b0, lock_losses} + 17'd1;
 
-  always_ff @(posedge clk_sym or negedge rst_sym_n)
-    if (!rst_sym_n) begin
+  always_ff @(posedge clk_sym)
+    if (counts_clear) begin
       error_count   <= '0;
-      compared_bits <= '0;
-      lock_losses   <= '0;
-    end else if (clear) begin
-      error_count   <= '0;
+      errors_full   <= 1'b0;
       compared_bits <= '0;
       lock_losses   <= '0;
     end else begin
-      if (stage_compared) begin
-        error_count   <= errors_sum[32] ? '1 : errors_sum[31:0];
-        compared_bits <= compared_sum[48] ? '1 : compared_sum[47:0];
+      if (stage_compared && !errors_full) begin
+        error_count   <= errors_sum[31:0];
+        errors_full   <= errors_sum[32];
       end
-      if (stage_loss)
-        lock_losses <= losses_sum[16] ? '1 : losses_sum[15:0];
+      if (stage_compared && !compared_sum[48])
+        compared_bits <= compared_sum[47:0];
+      if (stage_loss && !losses_sum[16])
+        lock_losses   <= losses_sum[15:0];
     end
 
 endmodule

@@ -1,11 +1,12 @@
 // Steps the two DELAYF lines at clk_link to the taps asked for from clk_sym.
 module rx_tap_control (
   input  logic        clk_link,
-  input  logic        rst_link_n,
+  input  logic        rst_board_n,       // board reset, synchronized to clk_link
   input  logic        command_toggle,    // clk_sym, toggles with each new command
   input  logic [13:0] command_taps,      // clk_sym, steady while a command is open, lane 0 in 6:0
   input  logic [1:0]  command_hold,      // clk_sym, with command_taps, lanes left where they are
   output logic        done_toggle,       // equals command_toggle once both taps are reached
+  output logic [13:0] line_taps,         // taps of the lines, steady while done_toggle is
   output logic [1:0]  delay_loadn,
   output logic [1:0]  delay_move,
   output logic [1:0]  delay_direction
@@ -15,31 +16,34 @@ module rx_tap_control (
 
   // COMMAND SYNCHRONIZER
   logic command_meta, command_sync;
-  always_ff @(posedge clk_link or negedge rst_link_n)
-    if (!rst_link_n) {command_sync, command_meta} <= 2'b00;
-    else             {command_sync, command_meta} <= {command_meta, command_toggle};
+  always_ff @(posedge clk_link or negedge rst_board_n)
+    if (!rst_board_n) {command_sync, command_meta} <= 2'b00;
+    else              {command_sync, command_meta} <= {command_meta, command_toggle};
 
   // STEPPING
-  // The DELAYF keeps its tap through a clk_link reset but this side forgets
-  // it, so the first command after a reset loads tap 0 before stepping. A
-  // held lane is neither loaded nor stepped, so a lane in hold keeps the
-  // tap that its line still has.
+  // The DELAYF keeps its tap through every reset but the configuration, so
+  // the controller follows the board reset only and keeps counting through
+  // clk_link and clk_sym resets. After a board reset it loads tap 0 into
+  // both lines before it takes a command, and from then on the count and the
+  // line agree. A held lane is neither loaded nor stepped. The comparisons of
+  // the taps with their targets are registered in RELEASE, which a new
+  // command also passes through, and SETUP decides from them.
   state_t     state;
-  logic [1:0] known;
+  logic       loaded;
   logic [1:0] held;
-  logic [1:0] loading;
   logic       accepted;
   logic [6:0] target [2];
   logic [6:0] tap    [2];
-  logic [1:0] step;
+  logic [1:0] moving;
+  logic [1:0] down;
   logic [1:0] load_count;
 
-  assign loading = ~known & ~held;
+  assign line_taps = {tap[1], tap[0]};
 
-  always_ff @(posedge clk_link or negedge rst_link_n)
-    if (!rst_link_n) begin
+  always_ff @(posedge clk_link or negedge rst_board_n)
+    if (!rst_board_n) begin
       state           <= IDLE;
-      known           <= '0;
+      loaded          <= 1'b0;
       held            <= '0;
       accepted        <= 1'b0;
       done_toggle     <= 1'b0;
@@ -47,59 +51,62 @@ module rx_tap_control (
       target[1]       <= '0;
       tap[0]          <= '0;
       tap[1]          <= '0;
-      step            <= '0;
+      moving          <= '0;
+      down            <= '0;
       load_count      <= '0;
       delay_loadn     <= 2'b11;
       delay_move      <= 2'b00;
       delay_direction <= 2'b00;
     end else begin
       case (state)
+        // the lines return to tap 0 on this falling edge of LOADN
         IDLE:
-          if (command_sync != done_toggle) begin
+          if (!loaded) begin
+            delay_loadn <= 2'b00;
+            loaded      <= 1'b1;
+            state       <= LOAD;
+          end else if (command_sync != done_toggle) begin
             target[0] <= command_taps[6:0];
             target[1] <= command_taps[13:7];
             held      <= command_hold;
             accepted  <= command_sync;
-            if ((~known & ~command_hold) == '0) state <= SETUP;
-            else                                state <= LOAD;
+            state     <= RELEASE;
           end
 
         LOAD: begin
-          delay_loadn <= ~loading;
-          load_count  <= load_count + 2'd1;
+          load_count <= load_count + 2'd1;
           if (load_count == 2'd3) begin
             delay_loadn <= 2'b11;
-            for (int lane = 0; lane < 2; lane++)
-              if (loading[lane]) tap[lane] <= '0;
-            known       <= known | loading;
-            state       <= SETUP;
+            state       <= IDLE;
           end
         end
 
-        SETUP: begin
-          for (int lane = 0; lane < 2; lane++) begin
-            step[lane]            <= !held[lane] && tap[lane] != target[lane];
-            delay_direction[lane] <= target[lane] < tap[lane];
-          end
-          if ((held[0] || tap[0] == target[0]) && (held[1] || tap[1] == target[1])) begin
+        SETUP:
+          if (moving == 2'b00) begin
             done_toggle <= accepted;
             state       <= IDLE;
           end else begin
-            state <= PULSE;
+            delay_direction <= down;
+            state           <= PULSE;
           end
-        end
 
+        // The line steps when MOVE falls, and the step is counted on the
+        // edge that raises MOVE. A board reset that cuts the pulse short
+        // still steps the line, and the load that follows sets both to 0.
         PULSE: begin
-          delay_move <= step;
-          state      <= RELEASE;
+          delay_move <= moving;
+          for (int lane = 0; lane < 2; lane++)
+            if (moving[lane])
+              tap[lane] <= delay_direction[lane] ? tap[lane] - 7'd1 : tap[lane] + 7'd1;
+          state <= RELEASE;
         end
 
-        // the line steps on this falling edge of MOVE
         default: begin
           delay_move <= 2'b00;
-          for (int lane = 0; lane < 2; lane++)
-            if (step[lane])
-              tap[lane] <= delay_direction[lane] ? tap[lane] - 7'd1 : tap[lane] + 7'd1;
+          for (int lane = 0; lane < 2; lane++) begin
+            moving[lane] <= !held[lane] && tap[lane] != target[lane];
+            down[lane]   <= target[lane] < tap[lane];
+          end
           state <= SETUP;
         end
       endcase

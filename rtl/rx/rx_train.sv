@@ -5,7 +5,7 @@ module rx_train #(
 ) (
   input  logic        clk_sym,
   input  logic        rst_sym_n,
-  input  logic        rst_tap_n,         // clk_sym, the tap controller's reset
+  input  logic        rst_board_n,       // clk_sym, board reset of the tap handshake
   input  logic        ring_running,
   input  logic [1:0]  lane_locked,
   input  logic [1:0]  lane_symbol_valid,
@@ -22,6 +22,8 @@ module rx_train #(
   output logic [13:0] command_taps,      // lane 0 in 6:0
   output logic [1:0]  command_hold,      // lanes that the command leaves alone
   input  logic        done_toggle,       // from clk_link
+  input  logic [13:0] line_taps,         // from clk_link, steady while done_toggle is
+  output logic [13:0] tap_report,        // taps of the lines, lane 0 in 6:0
   output logic        tap_settled,       // no command open, SETTLE_CYCLES since the last one
   output logic [13:0] eye_first,         // trained eye per lane, lane 0 in 6:0
   output logic [13:0] eye_last,
@@ -40,14 +42,24 @@ module rx_train #(
   } state_t;
 
   // DONE SYNCHRONIZER
+  // Both ends of the tap handshake follow the board reset only, like the
+  // tap controller, so neither a clk_link nor a clk_sym reset can leave the
+  // toggles unequal and start a command of their own.
   logic done_meta, done_sync;
   logic pending;
 
-  always_ff @(posedge clk_sym or negedge rst_sym_n)
-    if (!rst_sym_n) {done_sync, done_meta} <= 2'b00;
-    else            {done_sync, done_meta} <= {done_meta, done_toggle};
+  always_ff @(posedge clk_sym or negedge rst_board_n)
+    if (!rst_board_n) {done_sync, done_meta} <= 2'b00;
+    else              {done_sync, done_meta} <= {done_meta, done_toggle};
 
   assign pending = done_sync != command_toggle;
+
+  // TAP REPORT
+  // The controller changes its taps only while a command is open, so they
+  // are taken in every cycle without one.
+  always_ff @(posedge clk_sym or negedge rst_board_n)
+    if (!rst_board_n)  tap_report <= '0;
+    else if (!pending) tap_report <= line_taps;
 
   // SETTLING
   logic [5:0] settle_count;
@@ -98,6 +110,9 @@ module rx_train #(
       last_clean[lane] = best_start[lane] + 7'((best_length[lane] - 8'd1) * 8'(TAP_STEP));
     end
 
+  // the chosen tap of the report is the one the sweep placed
+  assign eye_chosen = {chosen[1], chosen[0]};
+
   assign training = state != WAIT_RING && state != TRAINED && state != SUSPENDED;
   assign trained  = state == TRAINED;
 
@@ -111,7 +126,6 @@ module rx_train #(
       dirty          <= '0;
       eye_first      <= '0;
       eye_last       <= '0;
-      eye_chosen     <= '0;
       eye_valid      <= '0;
       for (int lane = 0; lane < 2; lane++) begin
         chosen[lane]      <= '0;
@@ -207,7 +221,6 @@ module rx_train #(
                 lane_done[lane]           <= 1'b1;
                 eye_first[7 * lane +: 7]  <= best_start[lane];
                 eye_last[7 * lane +: 7]   <= last_clean[lane];
-                eye_chosen[7 * lane +: 7] <= center[lane];
                 eye_valid[lane]           <= 1'b1;
               end
             if (&found) state <= CENTER;
@@ -238,9 +251,6 @@ module rx_train #(
     end
 
   // TAP COMMANDS
-  // The toggle and the taps are reset with the tap controller, not with
-  // rst_sym_n. A clk_sym reset alone then leaves the handshake in step, so
-  // the controller makes no move of its own and the taps stay known.
   logic        command_issue;
   logic [13:0] command_next;
   logic [1:0]  hold_next;
@@ -262,8 +272,8 @@ module rx_train #(
     end
   end
 
-  always_ff @(posedge clk_sym or negedge rst_tap_n)
-    if (!rst_tap_n) begin
+  always_ff @(posedge clk_sym or negedge rst_board_n)
+    if (!rst_board_n) begin
       command_toggle <= 1'b0;
       command_taps   <= '0;
       command_hold   <= '0;

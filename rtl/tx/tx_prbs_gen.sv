@@ -29,9 +29,16 @@ module tx_prbs_gen #(
 
   assign bits = sequence_bits ^ {5{invert}};
 
+  // The seed is taken on the flops' synchronous set and reset, in every
+  // cycle of load and of the reset, so that the steps feed them directly.
+  logic running;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)    state <= SEED;
-    else if (load) state <= SEED;
-    else           state <= step;
+    if (!rst_n) running <= 1'b0;
+    else        running <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (load || !running) state <= SEED;
+    else                  state <= step;
 
 endmodule

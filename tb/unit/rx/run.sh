@@ -133,13 +133,13 @@ plant window rx_prbs_check.sv "s/window_cycle == 5'd31 ?/window_cycle == 5'd15 ?
 first=$!
 plant bit_rate rx_prbs_check.sv "s/+ 49'd5;/+ 49'd4;/" +no_reference
 wait $first
-plant saturate rx_prbs_check.sv "s/<= errors_sum\[32\] ? '1 : errors_sum/<= errors_sum/" +no_reference &
+plant saturate rx_prbs_check.sv "s/errors_full   <= errors_sum\[32\];/errors_full   <= 1'b0;/" +no_reference &
 first=$!
 plant dead_line rx_prbs_check.sv "s/history_full && history_live && /history_full \&\& /" +no_reference
 wait $first
 plant settle_time rx_train.sv "s/settle_count == 6'(SETTLE_CYCLES);/settle_count >= 6'd4;/" &
 first=$!
-plant capture rx_link_logic.sv "s/3'd1: query_data <= captured_compared/3'd1: query_data <= compared_bits/"
+plant capture rx_link_logic.sv "s/3'd1: query_data <= captured_compared\[31:0\]/3'd1: query_data <= compared_bits[query_lane][31:0]/"
 wait $first
 plant insert_echo rx_link_logic.sv "s/insert_echo\[query_lane\], 12'd0/insert_echo[0], 12'd0/" &
 first=$!
@@ -158,12 +158,22 @@ first=$!
 plant loopback rx_train.sv "s/if (framed) state <= TRAINED;/if (1'b0) state <= TRAINED;/"
 wait $first
 
+# The tap read-back faults run the read-back tests alone, right after the
+# first sweep: a tap controller that takes the clk_link reset, a trainer end
+# of the tap handshake that takes the clk_sym reset, and a report that never
+# loads.
+plant tap_link_reset link_rx.sv "s/ (board_link_rst_n),/ (link_rst_n),/" +taps_only &
+first=$!
+plant tap_sym_reset rx_link_logic.sv "s/(rst_board_sym_n),/(rst_sym_n),/" +taps_only
+wait $first
+plant tap_report rx_train.sv "s/else if (!pending) tap_report <= line_taps;/else if (1'b0) tap_report <= line_taps;/"
+
 for name in left right; do
   check "$OUT/diag_$name.log" PASS
 done
 check "$OUT/diag_break_count.log" FAIL "bit errors: lane 0 error count"
 check "$OUT/diag_plant_popcount.log" FAIL "bit errors: lane 0 error count"
-check "$OUT/diag_plant_reference.log" FAIL "checker 0: locked"
+check "$OUT/diag_plant_reference.log" FAIL "checker [01]: locked"
 check "$OUT/diag_plant_loss_seven.log" FAIL "7 + 1 errored cycles: lane 0"
 check "$OUT/diag_plant_loss_nine.log" FAIL "8 errored cycles: lane 0 lock losses"
 check "$OUT/diag_plant_window.log" FAIL "7 + 1 errored cycles: lane 0 lock losses"
@@ -175,10 +185,13 @@ check "$OUT/diag_plant_capture.log" FAIL "lane 0 word 1 changed"
 check "$OUT/diag_plant_insert_echo.log" FAIL "word 3 shows insert echo"
 check "$OUT/diag_plant_settle.log" FAIL "lane 0 cleared with a tap command open"
 check "$OUT/diag_plant_config_wait.log" FAIL "training while it must wait"
-check "$OUT/diag_plant_override.log" FAIL "hold: lane 1 word 5"
+check "$OUT/diag_plant_override.log" FAIL "hold: lane 1 tap last commanded"
 check "$OUT/diag_plant_eye.log" FAIL "first sweep: lane 0 eye"
 check "$OUT/diag_plant_drain.log" FAIL "cell cut"
 check "$OUT/diag_plant_loop_bits.log" FAIL "loop bits"
 check "$OUT/diag_plant_loopback.log" FAIL "training while it must wait"
+check "$OUT/diag_plant_tap_link_reset.log" FAIL "(.*clk_link reset)"
+check "$OUT/diag_plant_tap_sym_reset.log" FAIL "(.*clk_sym reset)"
+check "$OUT/diag_plant_tap_report.log" FAIL "lane 0 word 5 shows tap 0 settled, its DELAYF is at tap [0-9]*$"
 
 exit $status

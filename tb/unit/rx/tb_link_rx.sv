@@ -29,6 +29,7 @@ module tb_link_rx;
   logic clk_sym  = 1'b0;
   logic rst_link_n = 1'b0;
   logic rst_sym_n  = 1'b0;
+  logic rst_board_n = 1'b0;
   logic frame_loss_toggle = 1'b0;
   logic [1:0] rx_pad = 2'b00;
 
@@ -65,6 +66,7 @@ module tb_link_rx;
     .clk_sym           (clk_sym),
     .rst_link_n        (rst_link_n),
     .rst_sym_n         (rst_sym_n),
+    .rst_board_sym_n   (rst_board_n),
     .rx_pad            (rx_pad),
     .frame_loss_toggle (frame_loss_toggle),
     .word_valid        (word_valid),
@@ -521,7 +523,10 @@ module tb_link_rx;
     join_none
 
     // START
-    #200;
+    #100;
+    @(posedge clk_sym);
+    #0.5 rst_board_n = 1'b1;
+    #100;
     release_link();
     #37;
     release_sym();

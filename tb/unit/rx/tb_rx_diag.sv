@@ -23,6 +23,7 @@ module tb_rx_diag;
   bit  break_count;     // test switch: expect one bit error more than were sent
   bit  stop_on_fail;    // end the run at the first failure
   bit  no_reference;    // leave out the cycle-by-cycle comparison with the reference checker
+  bit  taps_only;       // after the first sweep run only the tap read-back tests
 
   // CLOCKS AND RESETS
   logic clk_edge   = 1'b0;
@@ -30,6 +31,7 @@ module tb_rx_diag;
   logic clk_sym    = 1'b0;
   logic rst_link_n = 1'b0;
   logic rst_sym_n  = 1'b0;
+  logic rst_board_n = 1'b0;
   logic frame_loss_toggle = 1'b0;
   logic [1:0] rx_pad = 2'b00;
 
@@ -61,6 +63,7 @@ module tb_rx_diag;
     .clk_sym           (clk_sym),
     .rst_link_n        (rst_link_n),
     .rst_sym_n         (rst_sym_n),
+    .rst_board_sym_n   (rst_board_n),
     .rx_pad            (rx_pad),
     .frame_loss_toggle (frame_loss_toggle),
     .word_valid        (word_valid),
@@ -268,6 +271,9 @@ module tb_rx_diag;
     query_take = 1'b0;
     at_sym();
     data = query_data;
+    if (word == 5 && data[8] && data[6:0] != delay_tap(lane))
+      fail($sformatf("lane %0d word 5 shows tap %0d settled, its DELAYF is at tap %0d%s", lane, data[6:0],
+                     delay_tap(lane), context_note()));
     at_sym();
     again = query_data;
     if (again !== data) fail($sformatf("lane %0d word %0d changed from %h to %h while selected", lane, word, data, again));
@@ -457,9 +463,11 @@ module tb_rx_diag;
       ref_reset(0);
       ref_reset(1);
     end else begin
-      ref_compare(0, dut.logic_rx.checkers[0].prbs.locked, dut.logic_rx.checkers[0].prbs.error_count,
+      ref_compare(0, dut.logic_rx.checkers[0].prbs.locked,
+                  dut.logic_rx.checkers[0].prbs.error_count | {32{dut.logic_rx.checkers[0].prbs.errors_full}},
                   dut.logic_rx.checkers[0].prbs.compared_bits, dut.logic_rx.checkers[0].prbs.lock_losses);
-      ref_compare(1, dut.logic_rx.checkers[1].prbs.locked, dut.logic_rx.checkers[1].prbs.error_count,
+      ref_compare(1, dut.logic_rx.checkers[1].prbs.locked,
+                  dut.logic_rx.checkers[1].prbs.error_count | {32{dut.logic_rx.checkers[1].prbs.errors_full}},
                   dut.logic_rx.checkers[1].prbs.compared_bits, dut.logic_rx.checkers[1].prbs.lock_losses);
       for (int lane = 0; lane < 2; lane++)
         ref_step(lane, dut.logic_rx.ring_bits[5 * lane +: 5], dut.logic_rx.ring_valid,
@@ -506,10 +514,20 @@ module tb_rx_diag;
   // A lane whose tap may not move is flagged on any change of its DELAYF.
   bit  tap_frozen [2];
   real last_move  [2];
+  int  tap_lowest [2];   // lowest tap since the last freeze_taps
+  string tap_context = "";   // the reset test under way, for the messages
+
+  function automatic string context_note();
+    if (tap_context.len() == 0) return "";
+    return {" (", tap_context, ")"};
+  endfunction
 
   for (genvar lane = 0; lane < 2; lane++) begin : tap_watch
-    always @(dut.pairs[lane].delay.tap)
-      if (tap_frozen[lane]) fail($sformatf("lane %0d tap moved to %0d", lane, dut.pairs[lane].delay.tap));
+    always @(dut.pairs[lane].delay.tap) begin
+      if (tap_frozen[lane])
+        fail($sformatf("lane %0d tap moved to %0d%s", lane, dut.pairs[lane].delay.tap, context_note()));
+      if (dut.pairs[lane].delay.tap < tap_lowest[lane]) tap_lowest[lane] = dut.pairs[lane].delay.tap;
+    end
 
     always @(negedge dut.delay_move[lane] or posedge dut.delay_loadn[lane])
       last_move[lane] = $realtime;
@@ -522,6 +540,34 @@ module tb_rx_diag;
   task automatic freeze_taps(input bit lane0, input bit lane1);
     tap_frozen[0] = lane0;
     tap_frozen[1] = lane1;
+    tap_lowest[0] = delay_tap(0);
+    tap_lowest[1] = delay_tap(1);
+  endtask
+
+  // TAP READ-BACK
+  // Word 5 of each lane must show the tap of its DELAYF, which must be the
+  // tap expected.
+  task automatic expect_taps(input string what, input logic [6:0] tap0, input logic [6:0] tap1);
+    logic [31:0] word;
+    logic [6:0]  expected;
+    for (int lane = 0; lane < 2; lane++) begin
+      expected = lane == 0 ? tap0 : tap1;
+      query(lane, 5, word);
+      if (word[6:0] != expected || delay_tap(lane) != expected)
+        fail($sformatf("%s: lane %0d word 5 shows tap %0d, DELAYF at tap %0d, tap %0d expected", what, lane,
+                       word[6:0], delay_tap(lane), expected));
+    end
+  endtask
+
+  // An odd number of tap commands since the board reset leaves the command
+  // toggle high. A clk_sym reset of the trainer's end of the handshake would
+  // then start a command of its own, so the reset tests run at that level.
+  task automatic make_toggle_high(inout logic [6:0] host_tap, input logic [31:0] config_rest);
+    if (dut.logic_rx.train.command_toggle) return;
+    host_tap = host_tap + 7'd1;
+    set_config({config_rest[31:16], 1'b1, host_tap, config_rest[7:0]});
+    wait_cycles(100);
+    if (!dut.logic_rx.train.command_toggle) fail("the command toggle did not flip");
   endtask
 
   // TRAINING WATCH
@@ -709,6 +755,130 @@ module tb_rx_diag;
     if (!after.locked) fail($sformatf("%s: lane %0d not locked afterwards", what, lane));
   endtask
 
+  // TAP READ-BACK TESTS
+  // Trained lanes in normal mode, then lane 1 held at its trained tap beside
+  // lane 0 at a host tap, each through a clk_link reset, a clk_sym reset and
+  // both at once as in a reference outage. No tap may move, and word 5 must
+  // show the lines' taps from the first read on.
+  task automatic tap_readback(input logic [1:0] clear_toggles);
+    logic [6:0] tap [2];
+    logic [6:0] host_tap;
+
+    // TRAINED LANES, CLK_LINK RESET
+    // The ring restarts and the link sweeps only some 200 ns after the
+    // release, so the taps stay frozen for a read of word 5 after it.
+    for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
+    expect_taps("trained lanes", tap[0], tap[1]);
+    tap_context = "trained lanes, clk_link reset";
+    freeze_taps(1, 1);
+    training_barred = 1;
+    @(posedge clk_link);
+    #0.5 rst_link_n = 1'b0;
+    #500;
+    expect_taps("trained lanes in a clk_link reset", tap[0], tap[1]);
+    training_barred = 0;
+    @(posedge clk_link);
+    #0.5 rst_link_n = 1'b1;
+    #30;
+    expect_taps("trained lanes after a clk_link reset", tap[0], tap[1]);
+    freeze_taps(0, 0);
+    wait_framed("after the clk_link reset");
+
+    // TRAINED LANES, CLK_SYM RESET AND BOTH RESETS
+    for (int both = 0; both < 2; both++) begin
+      string what;
+      what = both ? "both resets" : "a clk_sym reset";
+      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
+      tap_context = {"trained lanes, ", what};
+      freeze_taps(1, 1);
+      training_barred = 1;
+      at_sym();
+      rst_sym_n = 1'b0;
+      if (both) rst_link_n = 1'b0;
+      lane_config_valid = 1'b0;
+      #500;
+      if (both) begin
+        @(posedge clk_link);
+        #0.5 rst_link_n = 1'b1;
+      end
+      release_sym();
+      expect_taps({"trained lanes after ", what}, tap[0], tap[1]);
+      #5000;
+      expect_taps({"trained lanes before the first copy after ", what}, tap[0], tap[1]);
+      freeze_taps(0, 0);
+      training_barred = 0;
+      at_sym();
+      lane_config_valid = 1'b1;
+      wait_framed({"after ", what});
+    end
+
+    // HELD LANE, CLK_LINK RESET
+    // Hold is entered without a host tap, so that the framer's last cell is
+    // not cut by a tap move, and lane 0 then takes its host tap. After the
+    // reset lane 1 still has its tap, and lane 0 steps to a new host tap
+    // without a load.
+    for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
+    host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd40 : tap[0] + 7'd40;
+    freeze_taps(1, 1);
+    training_barred = 1;
+    set_config(config_word(2, 0, 0, 0, 7'd0, 0, 7'd0, 0, clear_toggles));
+    at_sym();
+    rx_test = 1'b1;
+    wait_cycles(300);
+    freeze_taps(0, 1);
+    set_config(config_word(2, 0, 0, 0, host_tap, 1, 7'd0, 0, clear_toggles));
+    wait_cycles(300);
+    expect_taps("hold", host_tap, tap[1]);
+    tap_context = "held lane, clk_link reset";
+    freeze_taps(1, 1);
+    @(posedge clk_link);
+    #0.5 rst_link_n = 1'b0;
+    #500;
+    expect_taps("hold in a clk_link reset", host_tap, tap[1]);
+    @(posedge clk_link);
+    #0.5 rst_link_n = 1'b1;
+    #2000;
+    expect_taps("hold after a clk_link reset", host_tap, tap[1]);
+    freeze_taps(0, 1);
+    host_tap = host_tap + 7'd3;
+    set_config(config_word(2, 0, 0, 0, host_tap, 1, 7'd0, 0, clear_toggles));
+    wait_cycles(100);
+    expect_taps("new host tap after a clk_link reset", host_tap, tap[1]);
+    if (tap_lowest[0] != host_tap - 7'd3)
+      fail($sformatf("lane 0 went down to tap %0d on its way from %0d to %0d", tap_lowest[0], host_tap - 7'd3,
+                     host_tap));
+
+    // HELD LANE, CLK_SYM RESET AND BOTH RESETS
+    for (int both = 0; both < 2; both++) begin
+      string what;
+      what = both ? "both resets" : "a clk_sym reset";
+      make_toggle_high(host_tap, config_word(2, 0, 0, 0, host_tap, 1, 7'd0, 0, clear_toggles));
+      tap_context = {"held lane, ", what};
+      freeze_taps(1, 1);
+      at_sym();
+      rst_sym_n = 1'b0;
+      if (both) rst_link_n = 1'b0;
+      lane_config_valid = 1'b0;
+      rx_test = 1'b0;
+      #500;
+      if (both) begin
+        @(posedge clk_link);
+        #0.5 rst_link_n = 1'b1;
+      end
+      release_sym();
+      expect_taps({"hold after ", what}, host_tap, tap[1]);
+      wait_cycles(1000);
+      expect_taps({"hold before the first copy after ", what}, host_tap, tap[1]);
+      at_sym();
+      lane_config_valid = 1'b1;
+      at_sym();
+      rx_test = 1'b1;
+      wait_cycles(300);
+      expect_taps({"hold after the first copy after ", what}, host_tap, tap[1]);
+    end
+    tap_context = "";
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     string       vectors;
@@ -737,6 +907,7 @@ module tb_rx_diag;
     break_count  = $test$plusargs("break_count");
     stop_on_fail = $test$plusargs("stop_on_fail");
     no_reference = $test$plusargs("no_reference");
+    taps_only    = $test$plusargs("taps_only");
     if (!$value$plusargs("vectors=%s", vectors)) begin
       fail("no +vectors=DIR with the model's hex files");
       vectors = ".";
@@ -778,15 +949,21 @@ module tb_rx_diag;
     join_none
 
     // START WITHOUT A CONFIG COPY
-    // No sweep and no tap move until the first valid copy arrives. The
-    // DELAYF model takes one step when MOVE leaves X at time zero, so the
-    // taps are watched from the link reset release on.
+    // The DELAYF model takes one step when MOVE leaves X at time zero, and
+    // the tap controller loads tap 0 into both lines once the board reset
+    // ends. From then on no sweep and no tap move until the first valid
+    // copy arrives.
     training_barred = 1;
-    #200;
-    freeze_taps(1, 1);
+    #100;
+    at_sym();
+    rst_board_n = 1'b1;
+    #100;
     @(posedge clk_link);
     #0.5 rst_link_n = 1'b1;
-    #37;
+    #100;
+    for (int lane = 0; lane < 2; lane++)
+      if (delay_tap(lane) != 0) fail($sformatf("lane %0d DELAYF at tap %0d after the board reset", lane, delay_tap(lane)));
+    freeze_taps(1, 1);
     release_sym();
     #30000;
     query(0, 5, word);
@@ -810,6 +987,10 @@ module tb_rx_diag;
         fail($sformatf("lane %0d DELAYF at tap %0d, trained %0d", lane, delay_tap(lane), tap[lane]));
     end
     expect_words("start", 4);
+    if (taps_only) begin
+      tap_readback(clear_toggles);
+      finish_run();
+    end
 
     // RECEIVE TEST ENTRY WHILE FRAMED
     // The framer finishes its cell, then goes idle with no loss and no
@@ -997,6 +1178,8 @@ module tb_rx_diag;
     query(1, 5, word);
     if (word[6:0] != tap[1] || word[10:9] != 2'd2 || !word[13])
       fail($sformatf("hold: lane 1 word 5 is %h", word));
+    if (status[15:9] != tap[1])
+      fail($sformatf("hold: lane 1 tap last commanded %0d in the status, tap %0d kept", status[15:9], tap[1]));
     freeze_taps(1, 0);
     set_config(config_word(2, 0, 0, 0, tap[0], 1, tap[1] - 7'd8, 1, clear_toggles));
     wait_cycles(300);
@@ -1214,6 +1397,8 @@ module tb_rx_diag;
     if (!training_seen) fail("no sweep after the clk_sym reset");
     check_eye("fourth sweep");
     expect_words("after the clk_sym reset", 4);
+
+    tap_readback(clear_toggles);
 
     finish_run();
   end
