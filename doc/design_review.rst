@@ -423,3 +423,71 @@ specification.
      - Tap commands carry a hold flag per lane, and a held lane is neither
        loaded nor stepped.
      - top-level scenario ``mode_hold`` (tap watch on every held pair)
+
+Calendar edits for restoration
+------------------------------
+
+The plan for the page copy, the burst transfers and the packed shadow window
+was read against the requirements, the whole plan and the specification of
+the register port, the calendar windows, the flip and the resets of release
+1.3. Its budgets were recomputed and hold: 43.7 ms for a page by burst at
+3 MHz, about 0.2 ms for a copy, and a burst word every 2.67 µs against an
+access of a few clk_mgmt cycles. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Page 1 active, a copy into page 0 running, and the board reset at slot
+       2,000. The reset made page 0 active with slots 0 to 1,999 from page 1
+       and the rest from an old calendar, and cleared every status bit. A
+       host that copied again spread the torn page. A board reset 20 ms into
+       a 44 ms page burst likewise left about 8,000 words unwritten with
+       LAST_STATUS clean.
+     - major
+     - After a board reset both pages count as unknown (COPY_STATUS bit 2)
+       and a copy is refused until the first commit. LAST_STATUS bit 3 is
+       set by every board and soft reset and cleared by a read. A soft reset
+       keeps the copy running with its state.
+     - top-level scenarios ``cal_refusals`` (copy refused after a board
+       reset until the first commit) and ``cal_resets`` (board and soft
+       reset in the middle of a copy and of a page burst)
+   * - E2
+     - A burst read of the last slot of page 1 fetched the next word, outside
+       the page window, so the refusal showed in LAST_STATUS after a clean
+       read-back and was kept for 164 µs as a read result.
+     - minor
+     - No fetch starts past a window's end, and a fetched word counts in
+       LAST_STATUS only when the host clocks out its first nibble. Burst
+       words are never kept.
+     - top-level scenario ``cal_burst`` (a burst read ending on the last
+       word of each window reads LAST_STATUS clean)
+   * - E3
+     - An upset corrupted slot 1,000 of output 3 in the active page. The
+       copy carried it into every later page, and finding it from a count
+       alone meant reading 4,096 entries, about 36 ms.
+     - minor
+     - The copy keeps the slot and output of the first corrupt word in
+       COPY_FIRST, so the host rewrites it before it arms.
+     - top-level scenario ``cal_copy`` (a planted corrupt word carried
+       across, counted, located, rewritten, and the flip committing with no
+       parity alarm)
+   * - E4
+     - A soft reset during a copy would have cleared the copy's status beside
+       LAST_STATUS, and the host would have edited and armed a half-copied
+       page. The clk_sym reset and the reference loss during a copy or a
+       burst, and an access in the first clk_mgmt cycle after each reset,
+       had no test.
+     - minor
+     - The copy's state sits on the board reset only. A clk_sym reset stops
+       the copy and sets COPY_STATUS bit 1. The outcome of every reset is
+       given in the interface description (Where requests meet).
+     - top-level scenario ``cal_resets`` (each reset alone in a copy and in
+       a burst, and a copy, a burst write and a burst read in the first
+       clk_mgmt cycle after each reset)

@@ -92,6 +92,22 @@ netlist of run 13 this moves 228 LUTs out of the centre, 147 to the left
 half and 81 to the right: 137 statistics LUTs of one link, 36 deskew LUTs,
 31 transmitter LUTs on the crossbar output and 24 receiver LUTs.
 
+Synthesis also names some flip-flops after a net of another unit, so the
+name rules send them to that unit's region or leave them free. A flip-flop
+therefore takes the half or band that holds every cell wired to it (at least
+two) when its name gives another region. A register at a unit boundary,
+with its driver on one side and its loads on the other, keeps its name's
+region. After that, a LUT whose name gives another region than the one that
+holds all but at most one of its wired cells takes that region, unless it
+drives a wide net. A cell whose name already gives the region of its wiring
+is not moved, and cells of carry chains, distributed RAMs and the QSPI box
+keep theirs. On the netlist of run 14 this moves 35 flip-flops and 16 LUTs.
+Of the flip-flops, 19 named after top-level nets (``link_alarm_n``,
+``ref_alarm_n``, ``dec_phase_detect``) go from the rest box to the centre,
+the eight ``core.tx_start`` flip-flops go to their link's half, and seven
+toggle synchronizer flip-flops named after ``core.g_link`` and one
+statistics flip-flop go to the centre.
+
 The centre band overlaps both halves by 28 columns, so the crossbar can sit
 next to the deskew RAM read ports of either side and the halves keep the use
 of the columns that the core leaves empty. The first flip-flops of the QSPI

@@ -32,7 +32,8 @@ nibble first. A transfer is made of the phases below.
    * - Command
      - 2
      - host
-     - 0x02 write, 0x0B read. Any other value is ignored until CS_N rises.
+     - 0x02 write, 0x0B read, 0x32 burst write, 0x6B burst read. Any other
+       value is ignored until CS_N rises.
    * - Address
      - 6
      - host
@@ -91,6 +92,72 @@ that the fabric core refuses returns the value the core gives.
 The port ignores every transfer whose CS_N fell while the management logic
 was in reset (board reset or soft reset). It accepts a transfer only after it
 has seen CS_N high once out of reset.
+
+Burst transfers
+~~~~~~~~~~~~~~~
+
+A burst moves consecutive words of the calendar windows in one transfer, so
+a page costs 8 SCLK cycles a word instead of 16 or 26. Word k of a burst
+that starts at address A goes to or comes from address A + k. Bursts never
+carry a status byte. The host checks a burst, or a run of bursts, with one
+read of LAST_STATUS afterwards.
+
+.. list-table:: Burst windows
+   :header-rows: 1
+
+   * - Window
+     - Words
+     - Burst write
+     - Burst read
+   * - shadow
+     - 0x100000 to 0x107FFF
+     - yes
+     - yes
+   * - packed shadow
+     - 0x108000 to 0x10BFFF
+     - yes
+     - yes
+   * - page
+     - 0x200000 to 0x20FFFF
+     - no
+     - yes
+
+A burst write (0x32) has the command and address phases and then 32-bit
+words of 8 SCLK cycles each until CS_N rises. Each word becomes a register
+write after its eighth nibble. A word cut short by CS_N is dropped. A word
+that completes while the previous word's access is still in progress is
+dropped and sets LAST_STATUS bit 2, as a single write would.
+
+A burst read (0x6B) has the command, address and dummy phases of a single
+read and then 32-bit words of 8 SCLK cycles each until CS_N rises. Word 0
+is latched at the falling edge after dummy cycle 8, as a single read, and
+word k + 1 at the falling edge after the eighth nibble of word k. The device
+fetches each word ahead of the host. The fetch of word 0 starts after the
+last address nibble, and the fetch of word k + 1 starts at the latch of word
+k, so it has 7.5 SCLK periods (2.5 µs at 3 MHz) against a calendar read of
+about 0.2 µs. A fetch that is due while the bus is busy starts once it is
+free. A word is one of the following at its latch:
+
+* ready, with its data. A refused read returns 0xDEAD0BAD and counts as
+  refused.
+* not ready, returned as 0 and counted as dropped. The late result is
+  discarded.
+* outside an allowed window or past the end of the window where the burst
+  started, returned as 0xDEAD0BAD and counted as refused. No access is
+  made, and no fetch ever starts past the end of a window.
+
+A word's outcome counts in LAST_STATUS only when the host takes its first
+nibble, at the first rising SCLK edge after its latch. The falling edge
+after the host's last nibble latches one more word, which the host never
+takes, so that word counts nowhere, and neither does a word fetched ahead
+and never latched because CS_N rose.
+
+A burst write that starts outside the shadow windows, and every burst word
+past the end of its window, is refused without an access in the same way.
+Any burst drops a kept read result at the end of its address phase, and a
+burst word never becomes a kept result. A single read of the address that a
+burst fetch is still reading joins that fetch, as it joins any read in
+progress.
 
 Timing
 ~~~~~~
@@ -254,7 +321,7 @@ flag.
      - VERSION
      - R
      - management
-     - 0x00010300
+     - 0x00010400
    * - 0x000002
      - STATUS
      - R
@@ -290,6 +357,16 @@ flag.
      - R
      - core
      - see below
+   * - 0x000012
+     - COPY_STATUS
+     - R
+     - core
+     - see Calendar edits
+   * - 0x000013
+     - COPY_FIRST
+     - R
+     - core
+     - see Calendar edits
    * - 0x000020 + n
      - LINK_STATUS n
      - R
@@ -311,11 +388,16 @@ flag.
      - RW
      - management
      - see Lane diagnostics
-   * - 0x1xxxxx
+   * - 0x100000 to 0x107FFF
      - shadow window
      - RW
      - core
      - calendar entries of the shadow page
+   * - 0x108000 to 0x10BFFF
+     - packed shadow window
+     - RW
+     - core
+     - two calendar entries of the shadow page a word
    * - 0x2xxxxx
      - page window
      - R
@@ -395,8 +477,9 @@ has really left reset.
 
 Bits 3:0 are cleared only by the board reset. The soft reset restarts the QSPI
 port, the register bus, the statistics handshake in clk_mgmt, ALARM,
-ALARM_MASK and LAST_STATUS. It leaves DOMAIN_RST, the page state, the counters
-and every fabric domain alone. The write that asks for it completes before the
+ALARM_MASK and LAST_STATUS, and sets LAST_STATUS bit 3. It leaves
+DOMAIN_RST, the page state, a page copy and its status, the counters and
+every fabric domain alone. The write that asks for it completes before the
 reset begins.
 
 .. list-table:: LAST_STATUS
@@ -410,10 +493,30 @@ reset begins.
      - the last completed access found its domain in reset
    * - 2
      - a write was dropped because an access was in progress. Cleared by the next write that is accepted.
+   * - 3
+     - a board or soft reset has happened since LAST_STATUS was last read
+   * - 4
+     - a burst word was refused since LAST_STATUS was last read
+   * - 5
+     - a burst word was dropped since LAST_STATUS was last read (cut short by
+       CS_N, completed while an access was in progress, or not ready at its
+       latch)
+   * - 7:6
+     - zero
+   * - 31:8
+     - word address of the first burst word counted in bits 5:4
 
-Bits 1:0 follow every completed access except reads of LAST_STATUS. After a
-write the host reads LAST_STATUS. The read is not served before the write has
+Bits 1:0 follow every completed access except reads of LAST_STATUS. For a
+burst read word they follow when the host takes its first nibble, and a
+burst word refused without an access sets them to 01. After a write the
+host reads LAST_STATUS. The read is not served before the write has
 completed, so its answer describes that write.
+
+Bits 31:3 collect over any number of transfers and a read of LAST_STATUS
+returns them and then clears them, so the host checks a whole edit of many
+bursts with one read. The board and the soft reset clear the register and
+set bit 3, so a reset that fell inside a burst or a copy shows in that
+same read.
 
 .. list-table:: FLIP, read
    :header-rows: 1
@@ -433,11 +536,15 @@ completed, so its answer describes that write.
    * - 19
      - clk_sym has seen the requested page (its copy, echoed back through two
        clk_mgmt flops, equals bit 18)
+   * - 20
+     - a page copy is in progress
 
 A write with bit 8 set arms a flip and gives the shadow page the epoch in bits
 7:0. After an arm the host waits until bits 16 and 19 are both set before it
 tells the ingress cards to stamp the new epoch. Bit 19 is also set while no
-flip is armed.
+flip is armed. A write with bit 9 set starts a page copy (see Calendar
+edits), and a write with both bits 8 and 9 set is refused. Read bit 20 shows
+a copy in progress, as COPY_STATUS bit 0.
 
 .. list-table:: TIMER
    :header-rows: 1
@@ -460,9 +567,149 @@ flip is armed.
    * - shadow, 0x1xxxxx
      - [14:3] slot, [2:0] output
      - write [15:0] entry. Read [15:0] entry, [17:16] stored parity, [31] parity error. Refused while a flip is armed or clk_sym is in reset.
+   * - packed shadow, 0x108000 to 0x10BFFF
+     - [13:2] slot, [1:0] output pair k
+     - write [15:0] entry of output 2k, [31:16] entry of output 2k + 1, parity generated for each. Read returns both entries in the same layout, without parity. Refused as the shadow window.
    * - page, 0x2xxxxx
      - [15] page, [14:3] slot, [2:0] output
      - read only, same read layout as the shadow window
+
+Calendar edits
+--------------
+
+A restoration changes a few hundred entries of the calendar, so the host
+copies the active page into the shadow page and rewrites only the changed
+entries before it arms.
+
+A FLIP write with bit 9 set starts the copy. The copy reads the page that
+the management side sees as active on port A of its 32 block RAMs and writes
+the other page's 32 RAMs on their own port A, all eight outputs of one slot
+in each clk_mgmt cycle, slot 0 first. It takes 4,098 clk_mgmt cycles
+(164 µs). The stored 18-bit words move with their parity bits as stored, so
+a corrupt entry stays corrupt in the shadow page. The copy checks every word
+as a host read does, counts the words with a parity error, and keeps the
+slot and output of the first one. The host then rewrites that entry in the
+shadow page before it arms, instead of searching the page. Port B keeps its
+once-a-slot reads of the active page in clk_sym, so the copy runs in
+clk_mgmt alone and adds no clock crossing.
+
+.. list-table:: COPY_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 0
+     - a copy is in progress
+   * - 1
+     - the last copy was stopped by a clk_sym reset before it finished. Cleared when a copy completes.
+   * - 2
+     - both pages count as unknown. Set by the board reset, cleared by the first commit after it.
+   * - 15:3
+     - zero
+   * - 31:16
+     - parity errors met by the last copy, or by the one in progress
+
+.. list-table:: COPY_FIRST
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 2:0
+     - output of the first corrupt word the last copy met
+   * - 14:3
+     - its slot
+   * - 30:15
+     - zero
+   * - 31
+     - bits 14:0 are valid
+
+Bits 14:0 of COPY_FIRST are the address bits of that entry in the shadow
+window. "First" is in copy order, the lowest slot and then the lowest
+output. A copy clears the count and COPY_FIRST when it starts. Both
+registers refuse writes.
+
+.. list-table:: Copy start and refusals
+   :header-rows: 1
+
+   * - Request
+     - Outcome while a copy runs
+     - Copy start refused when
+   * - FLIP write with bit 9 set
+     - refused
+     - a flip is armed, clk_sym is in reset, a copy runs, or the pages are unknown
+   * - arm (FLIP write with bit 8 set)
+     - refused
+     -
+   * - shadow or packed window, read or write
+     - refused
+     -
+   * - page window read
+     - refused
+     -
+   * - FLIP, TIMER, OFFSET, COPY_STATUS, COPY_FIRST and other registers
+     - served
+     -
+
+Every refusal completes with the error flag and 0xDEAD0BAD. A copy start
+refused while clk_sym is in reset also carries the in-reset flag.
+
+The board reset makes page 0 active, and page 0 may be a page that a copy
+or a burst had only partly written when the reset came. After the board
+reset both pages therefore count as unknown and a copy is refused until the
+first commit. The host reaches that commit by writing the shadow page whole
+and arming. A clk_sym reset, which a reference loss or an unlocked PLL also
+asserts, stops a running copy at once, because the copy is a run of shadow
+writes and shadow writes are refused while clk_sym is in reset. The shadow
+page is then partly copied and COPY_STATUS bit 1 says so. A soft reset
+leaves the copy running and keeps its state, bits 2:0, the count and
+COPY_FIRST. The clk_dec and link domain resets do not touch it.
+
+A restoration edit then runs as follows:
+
+#. Start the copy and read COPY_STATUS until bit 0 is clear. Check bit 1
+   and the count, and read COPY_FIRST if the count is not zero.
+#. Write each changed entry, and the entry that COPY_FIRST names, each in a
+   one-word burst or in a burst of its own run of words.
+#. Read LAST_STATUS once. Bits 5:3 clear means that every word was written
+   and that no reset fell inside the edit.
+#. Arm and wait for FLIP bits 16 and 19, as for any flip.
+
+Port time
+~~~~~~~~~
+
+At the rated SCLK of 3 MHz a cycle is 333 ns. Each transfer also takes about
+0.42 µs of CS_N framing (half a period after the last falling edge, and a
+CS_N high time of 250 ns), which we add once a transfer.
+
+.. list-table:: Port time at 3 MHz SCLK
+   :header-rows: 1
+
+   * - Operation
+     - SCLK cycles
+     - Time
+   * - single write
+     - 16
+     - 5.75 µs
+   * - single read
+     - 26
+     - 9.09 µs
+   * - whole page by single writes
+     - 32,768 × 16
+     - 188.5 ms
+   * - whole page by one burst of the packed window
+     - 8 + 16,384 × 8
+     - 43.7 ms
+   * - copy, with its start and about 19 COPY_STATUS reads
+     - 16 + 19 × 26
+     - 0.18 ms
+   * - edit of N entries, each in its own one-word burst, one LAST_STATUS read and the arm
+     - N × 16 + 26 + 16
+     - N × 5.75 µs + 14.8 µs, 2.96 ms for N = 512
+
+The specification's limits are 50 ms for a whole page by burst, 1 ms for a
+copy and 5 ms for an edit of 512 scattered entries with its arm. The commit
+then follows at the first slot 0 at which every live link carries the new
+epoch, at most one wrap (5.24 ms) after the ingress cards stamp it.
 
 Counters
 --------
@@ -771,7 +1018,7 @@ changes nothing, also in the other fields.
      - Read
    * - 6:0
      - host tap of receive lane l of link n
-     - host tap
+     - host tap last written
    * - 7
      - override, the lane takes the host tap while training is suspended
      - override
@@ -790,7 +1037,9 @@ changes nothing, also in the other fields.
 
 Every write loads bits 7:0, so a write that only clears or inserts must
 carry the lane's host tap and override as read back. Word 3 of the lane
-window echoes both toggles once the clk_sym side has taken them.
+window echoes both toggles once the clk_sym side has taken them. Bits 6:0
+read back the host tap, and word 5 of the lane window shows the tap that the
+lane's line is using.
 
 .. list-table:: Lane window, 0x5xxxxx
    :header-rows: 1
@@ -819,7 +1068,8 @@ and a write is refused with the error flag.
    * - 0
      - 31:0
      - error count. The read captures the lane's three counts, its locked
-       bit and its clear echo for words 1 to 3.
+       bit and its clear echo for words 1 to 3, in one capture that both
+       lanes of the link share.
    * - 1
      - 31:0
      - compared bits, bits 31:0 (captured)
@@ -847,7 +1097,8 @@ and a write is refused with the error flag.
      - trained eye valid, a sweep has found it since the last clk_sym reset
    * - 5
      - 6:0
-     - tap last commanded
+     - tap of the lane's DELAYF line, kept through every reset but the
+       board reset
    * - 5
      - 8
      - no tap command open, and the last one has settled
@@ -868,7 +1119,11 @@ and a write is refused with the error flag.
      - zero
 
 Every other bit reads 0. The counts stop at all ones and are cleared
-together by a clear of the lane or by the clk_sym reset.
+together by a clear of the lane or by the clk_sym reset. A read of word 0 of
+either lane of a link replaces the link's capture, so the host reads words 1
+to 3 of a lane before it reads word 0 of the other lane. The specification's
+Lane diagnostics and test modes section gives word 5 bits 6:0 around every
+reset.
 
 A window read crosses into clk_sym through a toggle handshake, as a TIMER
 or OFFSET read does. The clk_sym side asks the link's receiver for the word,
@@ -1064,6 +1319,34 @@ two-flop copy of ``active_page``, which is also what FLIP bit 16 reads.
      - cannot happen, the soft reset is itself an access and has completed. A statistics request left over drains without an answer.
    * - transfer started during a soft or board reset
      - ignored until CS_N has been high
+   * - copy start while a flip is armed, while clk_sym is in reset, during a copy, or while the pages are unknown
+     - refused with the error flag, and with the in-reset flag while clk_sym is in reset. Nothing starts.
+   * - arm, shadow or packed window access, or page window read during a copy
+     - refused with the error flag and 0xDEAD0BAD
+   * - copy and commit
+     - never meet. A copy is refused while a flip is armed and an arm is refused while a copy runs, so the page select holds still for the whole copy.
+   * - copy and the clk_sym calendar read
+     - never meet on one RAM port. The copy reads the active page on port A in clk_mgmt while port B reads it in clk_sym, and writes only the shadow page.
+   * - clk_sym reset or reference loss during a copy
+     - the copy stops in the clk_mgmt cycle in which it sees clk_sym in reset. COPY_STATUS reads bit 0 clear and bit 1 set, with the count and COPY_FIRST of the words copied so far. The shadow page holds the copied slots and its old entries from there on.
+   * - soft reset during a copy
+     - the copy runs on and completes. COPY_STATUS and COPY_FIRST are kept. LAST_STATUS reads bit 3 set.
+   * - board reset during a copy
+     - the copy ends. Page 0 is active with whatever it held, COPY_STATUS reads only bit 2 set, and a copy is refused until the first commit. LAST_STATUS reads bit 3 set.
+   * - board reset during a burst
+     - the port restarts and ignores the rest of the transfer until CS_N has been high. The words completed before the reset are written, the later ones are not. LAST_STATUS reads bit 3 set and nothing else.
+   * - soft reset and a burst
+     - never meet inside one transfer, because the soft reset is itself a write on the port. A soft reset between the bursts of a page write leaves the words written so far, and LAST_STATUS reads bit 3 set.
+   * - clk_sym reset during a burst
+     - burst writes to the shadow windows are refused with the error and in-reset flags, and count in LAST_STATUS bit 4 from the first refused word. Burst reads of the page window are served. Burst reads of the shadow windows are refused.
+   * - burst word completing while an access is in progress
+     - a write word is dropped and counts in LAST_STATUS bits 2 and 5. A read word not fetched by its latch returns 0 and counts in bit 5.
+   * - burst read ending on the last word of a window
+     - no fetch starts past the window's end, so LAST_STATUS stays clean
+   * - burst and a kept read result
+     - the burst drops the kept result. Burst words are never kept, and a word fetched ahead but not clocked out counts nowhere.
+   * - copy, burst write or burst read in the first clk_mgmt cycle after a reset
+     - after the board reset the port ignores the transfer until CS_N has been high, and a copy is then refused because the pages are unknown. After a soft reset the same holds for the port, and a copy or burst after that is served as usual. After a clk_sym reset a copy start, a shadow burst write and a shadow burst read are served from the first cycle in which the management side sees clk_sym out of reset, and a page window burst read is served throughout.
    * - read while another access is in progress
      - not ready, or joins the earlier read of the same address
    * - write while another access is in progress

@@ -407,6 +407,15 @@ flip with the new epoch. The arm writes the shadow page's epoch and sets
 with the error flag, while a flip is armed or clk_sym is in reset. A flip
 cannot be cancelled. It stays armed until it commits.
 
+For a restoration the host first copies the active page into the shadow
+page and then writes only the changed entries, in bursts (interface
+description, Calendar edits). The copy runs in clk_mgmt on port A of both
+pages, one slot of eight entries a cycle, and moves the stored words with
+their parity. It is refused while a flip is armed and an arm is refused
+while it runs, so the page select never moves under it. After a board reset
+both pages count as unknown, because page 0 may have been left half copied
+or half written, and a copy is refused until the first commit.
+
 The clk_sym copy of ``requested_page`` is echoed back into clk_mgmt, and the
 flip register shows when the fabric has seen the arm. The host must wait for
 that bit before it tells the ingress cards to stamp the new epoch. Otherwise
@@ -800,10 +809,20 @@ one-cycle pulse with ``bus_err`` and ``bus_rdata``. A refused access returns
      - write: bit 8 arms a flip with the epoch in bits 7:0, refused while
        armed or while clk_sym is in reset; read: [7:0] active epoch, [15:8]
        shadow epoch, [16] armed, [17] active page as seen in clk_mgmt, [18]
-       requested page, [19] clk_sym has seen the requested page
+       requested page, [19] clk_sym has seen the requested page, [20] a
+       page copy runs; write bit 9 starts a page copy, refused while armed,
+       while clk_sym is in reset, while a copy runs and while the pages are
+       unknown, and a write with bits 8 and 9 set is refused
    * - 0x000011 REG_TIMER
      - read
      - [11:0] slot being read, [12] acquired, [15:13] acquiring link
+   * - 0x000012 REG_COPY_STATUS
+     - read
+     - [0] copy busy, [1] last copy stopped unfinished, [2] pages unknown,
+       [31:16] parity errors met by the copy
+   * - 0x000013 REG_COPY_FIRST
+     - read
+     - [2:0] output and [14:3] slot of the first corrupt word, [31] valid
    * - 0x000030 + link
      - read
      - [9:0] arrival offset in clk_sym cycles (signed), [31] valid
@@ -811,11 +830,17 @@ one-cycle pulse with ``bus_err`` and ``bus_rdata``. A refused access returns
      - read, write
      - shadow page, [14:3] slot, [2:0] output; write [15:0] entry with
        parity generated; read [15:0] entry, [17:16] stored parity, [31]
-       parity error; refused while armed or while clk_sym is in reset
+       parity error; refused while armed, while clk_sym is in reset or
+       while a copy runs
+   * - addr[23:20] = 1, [19:14] = 2
+     - read, write
+     - packed shadow page, [13:2] slot, [1:0] output pair k; [15:0] entry
+       of output 2k, [31:16] entry of output 2k + 1, parity generated on a
+       write and not returned on a read; refused as the shadow window
    * - addr[23:20] = 2, [19:16] = 0
      - read
      - page [15], slot [14:3], output [2:0], read format as the shadow
-       window; a write is refused
+       window; a write is refused, and a read while a copy runs
 
 Any other address is refused. REG_TIMER and the offset registers are
 clk_sym state. They are read through a toggle handshake and complete at
@@ -1445,6 +1470,10 @@ Outcomes
    * - count read and the checker counting or losing lock
      - the read of word 0 captures all three counts and the locked bit in
        one clk_sym cycle, so words 0 to 3 belong together
+   * - count reads of both lanes of a link
+     - the two lanes share one capture. A read of word 0 of either lane
+       replaces it, so words 1 to 3 belong to the lane whose word 0 was read
+       last.
    * - count read and a clear of the same lane
      - order free. The read returns the counts from before the clear or
        after it, never a mix.
@@ -1455,29 +1484,64 @@ Outcomes
    * - Reset
      - Modes, host taps and overrides
      - Counts, checker state, eye report and captured words
+     - Line taps and word 5 bits 6:0
    * - board
      - cleared
      - cleared
+     - both lines loaded to tap 0
    * - reference outage, clk_sym
      - kept, in force again from the first copy
      - cleared
+     - kept
    * - clk_dec, clk_link of one side
+     - kept
      - kept
      - kept
    * - soft (clk_mgmt)
      - kept
      - kept
+     - kept
 
 A trained tap is clk_sym state and is not kept through a clk_sym reset, but
-the DELAYF line keeps its setting. Every tap command carries a hold flag per
-lane, set for a lane without a host tap while training is suspended, and the
-tap controller neither loads nor steps a held lane. So a lane in hold keeps
-its line's tap through a clk_link reset even when the other lane of the link
-is moved to its host tap (the first command after a clk_link reset loads tap
-0 into the lanes that it moves, because the controller has forgotten their
-taps). The tap that word 5 shows for a held lane is then the last commanded
-one, 0 after a clk_sym reset. To hold a lane at a known tap that the host
-can read back, the host sets its override.
+the DELAYF line keeps its setting through every reset. The tap controller in
+clk_link and both ends of its handshake are cleared only by the board reset,
+so the controller keeps count of its lines' taps through clk_link and
+clk_sym resets and a reference outage, and a command that is open when such
+a reset begins is carried out. After a board reset the controller loads tap
+0 into both lines before it takes a command. Every tap command carries a
+hold flag per lane, set for a lane without a host tap while training is
+suspended, and the controller does not step a held lane. A lane in hold
+therefore keeps its line's tap through every reset but the board reset, also
+while the other lane of the link is moved to its host tap.
+
+Word 5 bits 6:0 of a lane show the tap of its line as the controller counts
+it. The controller reports both taps back to clk_sym when it completes a
+command, and clk_sym takes them in every cycle in which no command is open.
+While a command is open the word keeps the tap from before the command and
+bit 8 is clear. LANE_CONTROL bits 6:0 read back the host tap last written,
+which the lane takes only while its override is set and training is
+suspended.
+
+.. list-table:: Word 5 bits 6:0 around resets
+   :header-rows: 1
+
+   * - Event
+     - Word 5 bits 6:0
+   * - board reset
+     - 0 from the first read after clk_sym leaves reset. Both lines are
+       loaded to tap 0 once clk_link runs, and a normal link then trains.
+   * - clk_link reset of the link's side
+     - the taps from before the reset, also during it, since the lines keep
+       them. Tap commands go on through the reset. A normal link sweeps
+       again once its ring runs, and the word follows each command of the
+       sweep.
+   * - clk_sym reset
+     - the taps from before the reset from the first read after it. The
+       trainer moves no line before the first copy of the modes. A normal
+       link then sweeps again, and a lane with its override set in a test
+       mode is already at its host tap.
+   * - reference outage
+     - as a clk_link reset of both sides and a clk_sym reset together
 
 Model checking
 --------------

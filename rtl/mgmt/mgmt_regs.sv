@@ -7,11 +7,17 @@ module mgmt_regs (
   input  logic         bus_we,
   input  logic [23:0]  bus_addr,
   input  logic [31:0]  bus_wdata,
+  input  logic         bus_burst,          // leaves bits 1:0 of LAST_STATUS to the port
   output logic         bus_ack,
   output logic         bus_err,
   output logic         bus_in_reset,
   output logic [31:0]  bus_rdata,
   input  logic         write_refused,
+  input  logic         outcome_valid,
+  input  logic [1:0]   outcome,            // in reset, error
+  input  logic         burst_refused,
+  input  logic         burst_dropped,
+  input  logic [23:0]  burst_address,
   output logic         core_req,
   output logic         core_we,
   output logic [23:0]  core_addr,
@@ -52,7 +58,7 @@ module mgmt_regs (
   output logic         link_alarm_n
 );
 
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0300;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0400;
 
   // MIRRORED STATUS
   logic [127:0] rx_status;
@@ -80,7 +86,7 @@ module mgmt_regs (
   logic        lane_register;
   logic [5:0]  alarm;
   logic [5:0]  alarm_mask;
-  logic [2:0]  last_status;
+  logic [31:0] last_status;
 
   assign page_zero = bus_addr[23:8] == '0;
   assign register  = bus_addr[7:0];
@@ -105,8 +111,9 @@ module mgmt_regs (
             fabric_pkg::REG_ALARM[7:0]:       begin local_ok = 1'b1;    local_rdata = {26'd0, alarm}; end
             fabric_pkg::REG_ALARM_MASK[7:0]:  begin local_ok = 1'b1;    local_rdata = {26'd0, alarm_mask}; end
             fabric_pkg::REG_DOMAIN_RST[7:0]:  begin local_ok = 1'b1;    local_rdata = {28'd0, domain_hold}; end
-            fabric_pkg::REG_LAST_STATUS[7:0]: begin local_ok = !bus_we; local_rdata = {29'd0, last_status}; end
-            fabric_pkg::REG_FLIP[7:0], fabric_pkg::REG_TIMER[7:0]:
+            fabric_pkg::REG_LAST_STATUS[7:0]: begin local_ok = !bus_we; local_rdata = last_status; end
+            fabric_pkg::REG_FLIP[7:0], fabric_pkg::REG_TIMER[7:0], fabric_pkg::REG_COPY_STATUS[7:0],
+            fabric_pkg::REG_COPY_FIRST[7:0]:
               target = TARGET_CORE;
             default:
               if (register[7:3] == fabric_pkg::REG_LINK_BASE[7:3]) begin
@@ -235,20 +242,45 @@ module mgmt_regs (
   // LAST ACCESS OUTCOME
   // Bits 1:0 follow every completed access except reads of LAST_STATUS.
   // Bit 2 marks a refused write until the next write is accepted, so the
-  // access that caused the refusal cannot hide it.
+  // access that caused the refusal cannot hide it. The port reports a burst
+  // read word when the host takes it, so the fetch's own completion is left
+  // out. A burst write word that fails is older than a word the port
+  // reports in the same cycle, so its address is taken first.
+  logic [1:0] completion;         // in reset, error
+  logic       burst_write_failed;
+  logic [1:0] record_set;         // dropped, refused
+
+  always_comb
+    case (state)
+      CORE:    completion = {core_err && sym_in_reset, core_err};
+      STATS:   completion = {stats_in_reset, stats_err};
+      LANE:    completion = {lane_in_reset, lane_err};
+      default: completion = {1'b0, !local_ok};
+    endcase
+
+  assign burst_write_failed = completed && bus_burst && bus_we && completion[0];
+  assign record_set         = {burst_dropped, burst_refused || burst_write_failed};
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      last_status <= '0;
+      last_status <= 32'h0000_0008;
     end else begin
       if (write_refused)                           last_status[2] <= 1'b1;
       else if (state == IDLE && bus_req && bus_we) last_status[2] <= 1'b0;
-      if (completed && !status_read)
-        case (state)
-          CORE:    last_status[1:0] <= {core_err && sym_in_reset, core_err};
-          STATS:   last_status[1:0] <= {stats_in_reset, stats_err};
-          LANE:    last_status[1:0] <= {lane_in_reset, lane_err};
-          default: last_status[1:0] <= {1'b0, !local_ok};
-        endcase
+
+      if (outcome_valid)
+        last_status[1:0] <= outcome;
+      else if (completed && !status_read && !(bus_burst && !bus_we))
+        last_status[1:0] <= completion;
+
+      // burst record since the last read
+      if (status_read) begin
+        last_status[31:3] <= '0;
+      end else if (record_set != 2'b00) begin
+        last_status[5:4] <= last_status[5:4] | record_set;
+        if (last_status[5:4] == 2'b00)
+          last_status[31:8] <= burst_write_failed ? bus_addr : burst_address;
+      end
     end
 
   // LINK MODE AND LANE CONTROL

@@ -187,7 +187,13 @@ module mgmt_top #(
   logic        bus_err;
   logic        bus_in_reset;
   logic [31:0] bus_rdata;
+  logic        bus_burst;
   logic        write_refused;
+  logic        outcome_valid;
+  logic [1:0]  outcome;
+  logic        burst_refused;
+  logic        burst_dropped;
+  logic [23:0] burst_address;
   logic        stats_req;
   logic        stats_we;
   logic [23:0] stats_addr;
@@ -220,11 +226,17 @@ module mgmt_top #(
     .bus_we        (bus_we),
     .bus_addr      (bus_addr),
     .bus_wdata     (bus_wdata),
+    .bus_burst     (bus_burst),
     .bus_ack       (bus_ack),
     .bus_err       (bus_err),
     .bus_in_reset  (bus_in_reset),
     .bus_rdata     (bus_rdata),
-    .write_refused (write_refused)
+    .write_refused (write_refused),
+    .outcome_valid (outcome_valid),
+    .outcome       (outcome),
+    .burst_refused (burst_refused),
+    .burst_dropped (burst_dropped),
+    .burst_address (burst_address)
   );
 
   mgmt_regs u_regs (
@@ -235,11 +247,17 @@ module mgmt_top #(
     .bus_we         (bus_we),
     .bus_addr       (bus_addr),
     .bus_wdata      (bus_wdata),
+    .bus_burst      (bus_burst),
     .bus_ack        (bus_ack),
     .bus_err        (bus_err),
     .bus_in_reset   (bus_in_reset),
     .bus_rdata      (bus_rdata),
     .write_refused  (write_refused),
+    .outcome_valid  (outcome_valid),
+    .outcome        (outcome),
+    .burst_refused  (burst_refused),
+    .burst_dropped  (burst_dropped),
+    .burst_address  (burst_address),
     .core_req       (core_req),
     .core_we        (core_we),
     .core_addr      (core_addr),

@@ -217,6 +217,51 @@ for name, cell in luts:
 assigned.update(edge)
 moved += sum((region != by_name(name)) - (between[2] != by_name(name)) for name, region in edge.items())
 
+# CELLS NAMED AFTER ANOTHER UNIT
+# Synthesis names a flip-flop after one of its nets, which after flattening
+# can be a net of another unit, so the name rules send it to that unit's
+# region or leave it free. Such a flip-flop takes the half or band that
+# holds every cell wired to it, at least two of them, when its name gives
+# another region. A register at the boundary of a unit, with its driver on
+# one side and its loads on the other, keeps its name's region. A LUT whose
+# name gives another region than the one that holds all but at most one of
+# the cells wired to it then takes that region, as at the edge of a half,
+# unless it drives a wide net. Cells whose names give the region of their
+# wiring, cells of carry chains and distributed RAMs and the QSPI box keep
+# their regions.
+bands = set(between) if between else set()
+
+
+def wired_region(cell, spare):
+    votes = collections.Counter(assigned.get(str(other.name)) for other in connected(cell))
+    votes.pop(None, None)
+    if not votes:
+        return None
+    region, count = votes.most_common(1)[0]
+    if region in bands and count >= 2 and sum(votes.values()) - count <= spare:
+        return region
+    return None
+
+
+renamed = {}
+for kind, spare in (("TRELLIS_FF", 0), ("TRELLIS_COMB", 1)):
+    chosen = {}
+    for name, cell in cells:
+        if cell.bel is not None or str(cell.type) != kind or name in joined:
+            continue
+        if assigned.get(name) not in bands | {None}:
+            continue
+        if kind == "TRELLIS_COMB" and load_region(cell) is not None:
+            continue
+        region = wired_region(cell, spare)
+        if region is not None and region != assigned.get(name) and region != by_name(name):
+            chosen[name] = region
+    moved += sum((region != by_name(name)) - (assigned.get(name) != by_name(name))
+                 for name, region in chosen.items() if name in around)
+    assigned.update(chosen)
+    renamed.update(chosen)
+renamed_luts = sum(name in around for name in renamed)
+
 # LUT AND FLIP-FLOP PAIRS
 # A flip-flop whose D input comes from a LUT is packed with it into one
 # slice, so the two regions must overlap. The QSPI box and the boxes below
@@ -268,6 +313,7 @@ if "rest" in plan:
 
 print("floorplan: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items()))
       + f", {moved} LUTs in another region than their names give, {held} free logic cells in the rest box"
-      + f", {paired} LUT and flip-flop pairs joined, {len(edge)} LUTs at the edge of a half")
+      + f", {paired} LUT and flip-flop pairs joined, {len(edge)} LUTs at the edge of a half"
+      + f", {len(renamed) - renamed_luts} flip-flops and {renamed_luts} LUTs named after another unit")
 with open(os.environ["FLOORPLAN_ASSIGNMENT"], "w") as handle:
     json.dump({name: region for name, region in assigned.items() if region is not None}, handle)
