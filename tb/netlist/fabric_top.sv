@@ -33,13 +33,21 @@ module fabric_top #(
   // TESTBENCH PROBES
   // The top-level testbench looks into RTL scopes that the flat netlist does
   // not have. Stand-ins keep it elaborating: the resets never rise, the lock
-  // hold never starts and no bus request is seen, so a scenario that aims an
-  // access at a release fails. A calendar preload writes only the stand-in
-  // RAMs, and the end of the run reports it.
+  // hold never starts, no bus request is seen and a forced receive test mode
+  // never takes effect, so a scenario that aims an access at a release or
+  // forces a short test mode fails. A calendar preload or upset writes only
+  // the stand-in RAMs, and the end of the run reports it.
   logic [1:0] rst_link_n = '0;
   logic       rst_sym_n  = 1'b0;
   logic       rst_dec_n  = 1'b0;
   logic       rst_mgmt_n = 1'b0;
+  logic       clk_sym      = 1'b0;
+  logic       sym_in_reset = 1'b1;
+  logic       core_req     = 1'b0;
+  logic [7:0] rx_test_request = '0;
+  logic [7:0] rx_test   = '0;
+  logic [7:0] rx_loss   = '0;
+  logic [7:0] rx_framed = '0;
 
   if (1) begin : management
     logic bus_req = 1'b0;

@@ -11,6 +11,7 @@ ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from cellfabric import cell, code8b10b, counters, fabric, inject, lane, prbs, receive, rs  # noqa: E402
+from cellfabric import calendar_edits  # noqa: E402
 
 LINKS = 8
 SLOT_NS = 1280
@@ -65,7 +66,7 @@ DOMAINS = {
 (OP_WRITE, OP_READ, OP_POLL, OP_DEADLINE, OP_WRITE_CHECKED, OP_END, OP_SHOW, OP_WAIT_UNTIL, OP_READ_ANY,
  OP_WRITE_RETRY, OP_TIMER, OP_READ_REFUSED, OP_COUNTER, OP_CAPTURE, OP_READ_AFTER, OP_ONCE,
  OP_PRELOAD) = range(1, 18)
-OP_LANE_POLL, OP_LANE_COUNTS, OP_KEEP, OP_SAME, OP_FIELDS, OP_DWELL = range(21, 27)
+OP_LANE_POLL, OP_LANE_COUNTS, OP_KEEP, OP_SAME, OP_FIELDS, OP_DWELL, OP_TAP_WORD = range(21, 28)
 
 # checking modes, with the number of alternate cells in bits 7:4
 MODE_NONE, MODE_EXACT, MODE_PRE, MODE_CHOICE, MODE_CHOICE_FILL = 0, 1, 2, 3, 4
@@ -123,10 +124,13 @@ MGMT_PERIOD_NS = 40.001
 MGMT_FIRST_EDGE_NS = 17.3 + 20.0
 RELEASE_NS = {"left": 4640, "right": 4640, "sym": 4780, "dec": 4780}
 MGMT_RELEASE_NS = 175
-AIM_DOMAINS = {"left": 0, "right": 1, "sym": 2, "dec": 3, "board": 4}
+AIM_DOMAINS = {"left": 0, "right": 1, "sym": 2, "dec": 3, "board": 4, "sym_seen": 5}
 OP_AIM = 20
 OP_BOARD_RESET = 18
-RELEASE_CYCLES = {"left": 88, "right": 88, "sym": 92, "dec": 92}   # from the first lock hold edge
+# sym_seen counts at the core from the edge at which clk_mgmt sees clk_sym out
+# of reset, two cycles after the release of rst_sym_n, and the core takes a
+# request one cycle after the port.
+RELEASE_CYCLES = {"left": 88, "right": 88, "sym": 92, "dec": 92, "sym_seen": 93}   # from the first lock hold edge
 ACCESS_CYCLES = 4
 
 
@@ -579,6 +583,19 @@ class Diagnostics:
         address, slot, mask = step
         self.host.add(OP_SAME, int(address, 0), 0, int(mask, 0), slot)
 
+    def tap_read(self, step):
+        """Word 5 of each lane against the tap of its DELAYF, and LANE_CONTROL against the host's writes."""
+        value, mask = (int(word, 0) for word in step.get("word5", ["0x80000100", "0x80000100"]))
+        for link, lane in chosen_lanes(step):
+            pair = 2 * link + lane
+            # a planted offset shows that the tap check can fail
+            offset = step.get("plant", {}).get("%d,%d" % (link, lane), 0)
+            self.host.add(OP_TAP_WORD, lane_address(link, lane, 5), value, mask & ~0x7F, pair | ((offset & 0xFF) << 8))
+            control = self.control[pair]
+            written = (control["tap"] | (control["override"] << 7) | (self.clears[pair] << 16)
+                       | (self.inserts[pair] << 17))
+            self.host.add(OP_READ, REG_LANE_CONTROL + pair, written, 0x300FF)
+
     def field_read(self, address, fields):
         self.host.add(OP_FIELDS, address, 0, 0, len(self.fields))
         self.fields.append(len(fields))
@@ -877,7 +894,7 @@ def outage_span(outage, part):
 
 # REFERENCE MODEL
 
-def run_view(stream, flips, outages, disturbances, view, unsync=None, transmit_tests=()):
+def run_view(stream, flips, outages, disturbances, view, unsync=None, transmit_tests=(), upsets=()):
     """Step the model over the stream under one way of resolving the disturbances.
 
     steady: nothing is ever lost or reset, only static cells are missing.
@@ -906,6 +923,9 @@ def run_view(stream, flips, outages, disturbances, view, unsync=None, transmit_t
         if index >= board:
             results.append(None)
             continue
+        for when, page, slot, output, bit in upsets:
+            if when == index:
+                model.calendar.flip_bit(page, slot, output, bit)
         if pending and flip_number < len(flips) and index >= 1 and not in_reset:
             flip = flips[flip_number]
             for slot, output, value in flip["writes"]:
@@ -944,6 +964,16 @@ def run_view(stream, flips, outages, disturbances, view, unsync=None, transmit_t
                 for link in disturbance.links:
                     rx_test[link] = rx_test[link] or effect <= index < leave
                     if effect <= index < rejoin - 1:
+                        framed[link] = False
+                continue
+            if disturbance.kind == "short":
+                # a test mode of a few cycles in one read, and the loss in that read or the next
+                read, loss, in_mode = disturbance.short
+                rejoin = disturbance.rejoin[min(view[1], len(disturbance.rejoin) - 1)] * slots
+                for link in disturbance.links:
+                    rx_test[link] = rx_test[link] or (index == read and in_mode)
+                    lost[link] = lost[link] or index == loss
+                    if read <= index < rejoin - 1:
                         framed[link] = False
                 continue
             if not disturbance.rejoin:
@@ -1020,7 +1050,7 @@ class Host:
             self.time_ns += 2 * READ_NS
         elif operation == OP_LANE_COUNTS:
             self.time_ns += mask * READ_NS
-        elif operation in (OP_KEEP, OP_SAME, OP_FIELDS):
+        elif operation in (OP_KEEP, OP_SAME, OP_FIELDS, OP_TAP_WORD):
             self.time_ns += READ_NS
         elif operation == OP_DWELL:
             self.time_ns += data
@@ -1103,6 +1133,788 @@ class AlarmPlan:
             if state is not None:
                 words.append((pin, 0, state, since, end_ns))
         return words
+
+
+# CALENDAR EDITS
+# The host's copies, bursts and status reads, with every expected value from
+# the edits model, which holds both 4,096-slot pages as the RTL does. The
+# fabric model sees only the slots of the short calendar, and a flip built by
+# copy and edit hands it the whole shadow page at the arm. While a reset
+# leaves the end of a copy uncertain, a second model takes the other end and
+# every read accepts either.
+OP_BURST_WRITE, OP_BURST_READ, OP_COPY, OP_UPSET, OP_MARK, OP_RESET_AT, OP_AIM_RELEASE, OP_AIMED_WRITE = range(40, 48)
+REG_LAST_STATUS = 0x000007
+REG_COPY_STATUS = 0x000012
+REG_COPY_FIRST = 0x000013
+FLIP_COPY = 1 << 9
+SCLK_NS = 2 * SCLK_HALF_NS
+FRAMING_NS = SCLK_HALF_NS + CS_GAP_NS
+BURST_CAPACITY = 131072        # words of burst.hex that the testbench holds
+# The copy runs from a few cycles after the start write's last data rise
+# (pin synchronizer, port, register bus and core). Its end is taken from
+# COPY_CYCLES of the model.
+COPY_START_NS = (60, 400)
+COPY_MARGIN_NS = 2000          # an access during a copy ends this long before the copy can end
+ALARM_PARITY = 1 << 3
+SYM_STOP_NS = (-100, 300)      # a DOMAIN_RST write's effect to the copy's stop, around the write's placed time
+REF_STOP_NS = (0, 700)         # from the last reference edge to the copy's stop
+FETCH_CYCLES = 1               # a burst read's first fetch after the bus access a single read would make
+BOARD_RESTART_NS = 3840        # management release to clk_sym out of reset as clk_mgmt sees it (96 cycles, measured)
+ALARM_CROSSING_NS = 1000       # from a forwarding decision to its ALARM bit, with room to spare
+SCALE = SCLK_NS / (1000.0 * calendar_edits.SCLK_PERIOD_US)    # the testbench's SCLK against the rated 3 MHz
+
+
+def transfer_ns(cycles):
+    return cycles * SCLK_NS + FRAMING_NS
+
+
+def entry_of_beyond(slot, output):
+    """Entries of slots past the short calendar, which only the copy and the bursts see."""
+    return fabric.make_entry((slot * 3 + output) % LINKS, (slot * 5 + output * 0x111) & 0xFFF, enable=bool(slot & 1))
+
+
+class CalendarPlan:
+    """Host steps of the calendar edits and their expected values."""
+
+    def __init__(self, host, timing, slots, pages, events, aims, place, used):
+        self.host = host
+        self.timing = timing
+        self.slots = slots
+        self.pages = pages
+        self.events = events
+        self.aims = aims
+        self.place = place
+        self.used = used
+        self.models = [calendar_edits.Edits()]
+        self.words = []
+        self.marks = {}
+        self.mark_notes = []
+        self.upsets = []
+        self.alarm_reads = []
+        self.copy = None           # (earliest start, latest start) of a running copy
+        self.edited = 0
+        self.edit_limit_us = None
+        self.last_clear = 0.0
+        self.stopped = None        # slots copied by the last stopped copy, at least and at most, and its page
+        self.notes = []
+
+    # MODEL VIEWS
+
+    @property
+    def model(self):
+        return self.models[0]
+
+    def views(self):
+        return self.models
+
+    def both(self, function):
+        return [function(view) for view in self.views()]
+
+    @staticmethod
+    def state(view):
+        return (view.calendar.pages[0], view.calendar.pages[1], view.copy_status(), view.copy_first,
+                view.copy_next_slot, view.copy_source, view.last_status, view.active_page, view.requested_page,
+                view.page_epoch, view.sym_in_reset)
+
+    def join(self):
+        kept = []
+        for view in self.models:
+            if all(self.state(view) != self.state(other) for other in kept):
+                kept.append(view)
+        if len(kept) != len(self.models):
+            self.notes.append("%d models left of %d at %.0f ns" % (len(kept), len(self.models), self.host.time_ns))
+        self.models = kept
+
+    def other_access(self, error=False, in_reset=False):
+        """A completed access to a register outside the edits model, for LAST_STATUS bits 1:0."""
+        for view in self.views():
+            view._complete(error, in_reset)
+
+    # COPY TIMING
+
+    def copy_started(self, rise_ns):
+        self.copy = (rise_ns + COPY_START_NS[0], rise_ns + COPY_START_NS[1])
+
+    def copy_end(self):
+        cycles = calendar_edits.COPY_CYCLES * MGMT_PERIOD_NS
+        return self.copy[0] + cycles, self.copy[1] + cycles
+
+    def settle(self, access_ns):
+        """Finish a copy in the models once an access surely comes after its end."""
+        if self.copy is None:
+            return
+        earliest, latest = self.copy_end()
+        if access_ns > latest + COPY_MARGIN_NS:
+            self.both(lambda view: view.copy_run())
+            self.copy = None
+            self.join()
+        elif access_ns > earliest - COPY_MARGIN_NS:
+            raise SystemExit("an access at %.0f ns lies within %.0f ns of the copy's end (%.0f to %.0f ns)"
+                             % (access_ns, COPY_MARGIN_NS, earliest, latest))
+
+    def stop_copy(self, stop_ns):
+        """Slots copied by a stop between two times, one model for each end."""
+        if self.copy is None:
+            return None
+        first = max(0, math.floor((stop_ns[0] - self.copy[1]) / MGMT_PERIOD_NS))
+        last = min(calendar_edits.CALENDAR_SLOTS, math.ceil((stop_ns[1] - self.copy[0]) / MGMT_PERIOD_NS))
+        if last >= calendar_edits.CALENDAR_SLOTS:
+            raise SystemExit("the copy may have ended before the stop at %.0f ns" % stop_ns[1])
+        self.stopped = (first, last, self.model.shadow_page)
+        from copy import deepcopy
+        later = [deepcopy(view) for view in self.models] if last != first else []
+        for view in self.models:
+            view.copy_run(first)
+        for view in later:
+            view.copy_run(last)
+        self.models += later
+        self.copy = None
+        self.notes.append("copy stopped after %d to %d slots" % (first, last))
+        return first, last
+
+    # TRANSFERS
+
+    def block(self, values):
+        start = len(self.words)
+        self.words.extend(value & 0xFFFFFFFF for value in values)
+        if len(self.words) + 1 > BURST_CAPACITY:
+            raise SystemExit("%d burst words, more than the testbench holds" % len(self.words))
+        return start + 1
+
+    def burst_write(self, start, words, cut=0, cut_word=0):
+        self.settle(self.host.time_ns + transfer_ns(16))
+        block = self.block(list(words) + [cut_word])
+        self.host.add(OP_BURST_WRITE, start, len(words), cut, block)
+        self.host.time_ns += transfer_ns(8 + 8 * len(words) + cut)
+        return self.both(lambda view: view.burst_write(start, list(words), cut))
+
+    def burst_read(self, start, count, compare=None, plant=None, ignorable=False, boundary=False):
+        """Burst read against the models; compare(index) says whether a word is checked."""
+        self.settle(self.host.time_ns + transfer_ns(16))
+        data = self.both(lambda view: view.burst_read(start, count))
+        values = []
+        for index in range(count):
+            outcomes = sorted({words[index] for words in data[1:]} - {data[0][index]})
+            if len(outcomes) > 1:
+                raise SystemExit("word %d of the burst read from %06x has %d outcomes"
+                                 % (index, start, len(outcomes) + 1))
+            first = data[0][index]
+            other = outcomes[0] if outcomes else first
+            if plant is not None and plant.get("swap"):
+                # the outcomes exchanged, to show that the check of a copy's end can fail
+                first, other = other, first
+            elif plant is not None and index == plant["word"]:
+                first ^= int(plant["xor"], 0)
+                other = first
+            checked = compare is None or compare(index)
+            values += [first, other, 0xFFFFFFFF if checked else 0]
+        block = self.block(values)
+        self.host.add(OP_BURST_READ, start, count, int(ignorable) << 1 | int(boundary) << 2, block)
+        self.host.time_ns += transfer_ns(16 + 8 * count)
+        return data
+
+    def read(self, address, mask=0xFFFFFFFF, plant=0):
+        """Single read of a register or entry, against the models."""
+        self.settle(self.host.time_ns + transfer_ns(8))
+        results = self.both(lambda view: view.read(address))
+        value, error = results[0]
+        for other, other_error in results[1:]:
+            if other_error != error:
+                raise SystemExit("the models disagree on a refusal of %06x" % address)
+            mask &= ~(value ^ other)
+        if error:
+            self.host.add(OP_READ_REFUSED, address)
+        else:
+            self.host.add(OP_READ, address, value ^ plant, mask)
+        return value
+
+    def write(self, address, value):
+        self.settle(self.host.time_ns + transfer_ns(16))
+        self.host.add(OP_WRITE, address, value)
+        return self.both(lambda view: view.write(address, value))
+
+    def status(self, plant=0):
+        return self.read(REG_LAST_STATUS, plant=plant)
+
+    # PAGE CONTENT
+
+    def page_entry(self, name, slot, output):
+        if slot < self.slots:
+            return calendar_entry(self.pages[name], slot, output)
+        return entry_of_beyond(slot, output) if self.pages[name].get("beyond") else 0
+
+    def page_slots(self, description):
+        text = description.get("slots", "0-%d" % (self.slots - 1))
+        return sorted(parse_slots(text, calendar_edits.CALENDAR_SLOTS))
+
+    def page_number(self, name):
+        if name == "active":
+            return self.model.active_page
+        if name == "shadow":
+            return self.model.shadow_page
+        return int(name)
+
+    # HOOKS OF THE FLIP STEPS
+
+    def shadow_write(self, slot, output, value):
+        if self.used:
+            self.both(lambda view: view.write(calendar_edits.shadow_address(slot, output), value))
+
+    def preload(self, entries):
+        """The testbench writes the whole shadow page straight into its RAMs."""
+        if not self.used:
+            return
+        for view in self.views():
+            page = view.shadow_page
+            for slot in range(calendar_edits.CALENDAR_SLOTS):
+                for output in range(8):
+                    index = slot * 8 + output
+                    view.calendar.write(page, slot, output, entries[index] if index < len(entries) else 0)
+
+    def arm(self, epoch, checked, mark=None):
+        if not self.used:
+            return
+        for view in self.views():
+            if view.arm(epoch):
+                raise SystemExit("the edits model refuses the arm of epoch 0x%02x" % epoch)
+            if checked:
+                view.read(REG_LAST_STATUS)
+        if mark is not None:
+            limit = self.edit_limit_us or calendar_edits.port_time_us("edit", self.edited) + 0.1
+            self.mark(mark + " and arm", mark, limit)
+
+    def commit(self):
+        if self.used:
+            self.both(lambda view: view.commit())
+
+    def board_reset(self):
+        if self.used:
+            self.copy = None
+            self.both(lambda view: view.board_reset())
+
+    def shadow_content(self):
+        """The shadow page of the short calendar as the fabric model must be told it at an arm."""
+        view = self.model
+        content = {}
+        for slot in range(self.slots):
+            for output in range(8):
+                word = view.calendar.read(view.shadow_page, slot, output)
+                if any(other.calendar.read(other.shadow_page, slot, output) != word for other in self.views()):
+                    raise SystemExit("the shadow page is uncertain at slot %d output %d at the arm" % (slot, output))
+                if not fabric.parity_ok(word):
+                    raise SystemExit("slot %d output %d of the shadow page has a parity error at the arm"
+                                     % (slot, output))
+                content[(slot, output)] = word & 0xFFFF
+        return content
+
+    # STEPS
+
+    def step(self, step):
+        action = step["cal"]
+        getattr(self, "step_" + action)(step)
+
+    def step_copy(self, step):
+        """Copy start and COPY_STATUS polls until the copy is done."""
+        self.settle(self.host.time_ns)
+        if "mark" in step:
+            self.mark(step["mark"])
+        start_ns = self.host.time_ns
+        self.copy_started(start_ns + WRITE_RISE_NS)
+        for view in self.views():
+            if view.copy_start():
+                raise SystemExit("the edits model refuses the copy at %.0f ns" % start_ns)
+            view.copy_run()
+            view.read(REG_COPY_STATUS)
+        expected = self.model.copy_status()
+        if any(view.copy_status() != expected for view in self.views()):
+            raise SystemExit("the models disagree on COPY_STATUS after the copy")
+        expected ^= int(step.get("plant_status", "0"), 0)
+        model_ns = calendar_edits.port_time_us("copy") * 1000.0 * SCALE
+        polls = round((model_ns - transfer_ns(16)) / transfer_ns(26))
+        # one poll more than the model's figure, for the start latency and the poll phase
+        limit = model_ns + transfer_ns(26)
+        if "limit_us" in step:
+            # a planted limit shows that the port time check can fail
+            limit = step["limit_us"] * 1000.0
+        self.host.add(OP_COPY, 0, expected, 0xFFFFFFFF, round(limit))
+        self.copy = None
+        self.host.time_ns = start_ns + transfer_ns(16) + polls * transfer_ns(26)
+        self.mark_notes.append("copy at %.0f ns: model %.2f us at 3 MHz, %.2f us at the testbench's SCLK, limit %.2f us"
+                               % (start_ns, calendar_edits.port_time_us("copy"), model_ns / 1000.0, limit / 1000.0))
+
+    def step_copy_start(self, step):
+        """Copy start without waiting, or a refused start with the expected LAST_STATUS."""
+        model = self.model
+        if not (model.armed or model.sym_in_reset or model.copy_busy or model.pages_unknown):
+            # the copy's progress at a later reset is taken from this time
+            self.host.at(math.ceil(self.host.time_ns + 12000), "the copy start")
+        self.settle(self.host.time_ns + transfer_ns(16))
+        rise = self.host.time_ns + WRITE_RISE_NS
+        errors = self.write(REG_FLIP, FLIP_COPY)
+        if len(set(error for _, error in errors)) != 1:
+            raise SystemExit("the models disagree on a copy start")
+        if not errors[0][1]:
+            self.copy_started(rise)
+        if step.get("status", True):
+            self.status(int(step.get("plant_status", "0"), 0))
+
+    def step_copy_wait(self, step):
+        if self.copy is None:
+            raise SystemExit("the host waits for a copy at %.0f ns, but none runs" % self.host.time_ns)
+        self.host.add(OP_POLL, REG_COPY_STATUS, 0, 1)
+        self.host.time_ns = max(self.host.time_ns, self.copy_end()[1] + COPY_MARGIN_NS) + transfer_ns(26)
+        self.settle(self.host.time_ns)
+        self.other_access()
+        self.registers(step)
+
+    def during_copy(self, what):
+        if self.copy is None:
+            raise SystemExit("%s: no copy runs" % what)
+        if self.host.time_ns > self.copy_end()[0] - COPY_MARGIN_NS:
+            raise SystemExit("%s at %.0f ns comes after the copy may have ended (%.0f ns)"
+                             % (what, self.host.time_ns, self.copy_end()[0]))
+
+    def registers(self, step):
+        plant = step.get("plant", {})
+        self.read(REG_COPY_STATUS, plant=int(plant.get("copy_status", "0"), 0))
+        self.read(REG_COPY_FIRST, plant=int(plant.get("copy_first", "0"), 0))
+
+    def step_registers(self, step):
+        self.registers(step)
+        if step.get("flip_register"):
+            # bit 19 follows clk_sym, which the edits model takes as settled
+            self.read(REG_FLIP, mask=0x1F7FFFF)
+
+    def step_status(self, step):
+        self.status(int(step.get("plant", "0"), 0))
+
+    def step_upset(self, step):
+        """One stored bit inverted at an exact time, away from any read of the slot."""
+        when = self.place(step["at"])
+        self.host.at(when, "the upset")
+        page = self.page_number(step.get("page", "active"))
+        slot, output, bit = step["slot"], step["output"], step["bit"]
+        self.host.add(OP_UPSET, page << 15 | slot << 3 | output, bit)
+        for view in self.views():
+            view.calendar.flip_bit(page, slot, output, bit)
+        read = self.timing.reads_after(when)
+        if len(read) != 1:
+            raise SystemExit("the upset at %.0f ns lies near a calendar read" % when)
+        if slot < self.slots:
+            self.upsets.append((read[0], page, slot, output, bit))
+
+    def step_read(self, step):
+        """Burst reads of a run of entries, or of a run of addresses."""
+        plant = step.get("plant")
+        if "start" in step:
+            start, count = int(step["start"], 0), step["count"]
+            compare = None
+            if "compare" in step:
+                checked = set(step["compare"])
+                compare = lambda index: index in checked    # noqa: E731
+            self.burst_read(start, count, compare, plant, step.get("ignorable", False))
+            return
+        window = step.get("window", "page")
+        page = self.page_number(step.get("page", "shadow")) if window == "page" else None
+        addresses = []
+        for slot in self.page_slots(step):
+            if window == "packed":
+                addresses += [calendar_edits.packed_address(slot, pair) for pair in range(4)]
+            elif window == "shadow":
+                addresses += [calendar_edits.shadow_address(slot, output) for output in range(8)]
+            else:
+                addresses += [calendar_edits.page_address(page, slot, output) for output in range(8)]
+        size = step.get("burst", 64)
+        runs = []
+        for address in addresses:
+            if runs and address == runs[-1][0] + runs[-1][1] and runs[-1][1] < size:
+                runs[-1][1] += 1
+            else:
+                runs.append([address, 1])
+        done = 0
+        for start, count in runs:
+            word_plant = plant if plant is not None and plant.get("swap") else None
+            if plant is not None and "word" in plant and done <= plant["word"] < done + count:
+                word_plant = dict(plant, word=plant["word"] - done)
+            self.burst_read(start, count, None, word_plant, step.get("ignorable", False), step.get("boundary", False))
+            done += count
+
+    def step_read_boundary(self, step):
+        """The slots around the end of the last stopped copy, read back against both models."""
+        if self.stopped is None:
+            raise SystemExit("no copy was stopped")
+        first, last, page = self.stopped
+        around = step.get("around", 4)
+        slots = "%d-%d" % (max(0, first - around), min(calendar_edits.CALENDAR_SLOTS - 1, last + around))
+        # the first model has copied fewer slots, so its words must follow the other's
+        self.step_read(dict(step, slots=slots, page=str(page), boundary=len(self.models) > 1))
+
+    def step_write_page(self, step):
+        """A page description written into the shadow page by packed or plain bursts."""
+        window = step.get("window", "packed")
+        size = step.get("burst", 128)
+        words = []
+        for slot in self.page_slots(step):
+            if window == "packed":
+                for pair in range(4):
+                    words.append((calendar_edits.packed_address(slot, pair),
+                                  calendar_edits.pack(self.page_entry(step["page"], slot, 2 * pair),
+                                                      self.page_entry(step["page"], slot, 2 * pair + 1))))
+            else:
+                for output in range(8):
+                    words.append((calendar_edits.shadow_address(slot, output),
+                                  self.page_entry(step["page"], slot, output)))
+        run = []
+        for address, value in words + [(None, None)]:
+            if run and (address != run[0][0] + len(run) or len(run) == size):
+                outcomes = self.burst_write(run[0][0], [word for _, word in run])
+                if any(outcome != "written" for view in outcomes for outcome in view):
+                    raise SystemExit("the model refuses a page burst from %06x" % run[0][0])
+                run = []
+            if address is not None:
+                run.append((address, value))
+
+    def step_burst_write(self, step):
+        start = int(step["start"], 0)
+        words = [int(word, 0) if isinstance(word, str) else word for word in step["words"]]
+        cut = step.get("cut", 0)
+        self.burst_write(start, words[:len(words) - (1 if cut else 0)], cut, words[-1] if cut else 0)
+
+    def scattered(self, count, seed):
+        """Entries at distinct slots drawn over the whole calendar, every second one sent as a packed word."""
+        rng = random.Random(seed)
+        slots = rng.sample(range(calendar_edits.CALENDAR_SLOTS), count)
+        return [[slot, rng.randrange(8), "packed" if number % 2 else "shadow"] for number, slot in enumerate(slots)]
+
+    def shadow_entry(self, slot, output):
+        entries = {view.calendar.read(view.shadow_page, slot, output) & 0xFFFF for view in self.views()}
+        if len(entries) != 1:
+            raise SystemExit("the shadow page is uncertain at slot %d output %d" % (slot, output))
+        return entries.pop()
+
+    def step_edit(self, step):
+        """Scattered entries, each its own one-word burst, packed or plain, then one LAST_STATUS read."""
+        if "mark" in step:
+            self.mark(step["mark"])
+        name = step["page"]
+        entries = step["entries"] if "entries" in step else self.scattered(step["scattered"], step["seed"])
+        for number, (slot, output, form) in enumerate(entries):
+            if "scattered" in step and self.page_entry(name, slot, output) == self.shadow_entry(slot, output):
+                raise SystemExit("the edit of slot %d output %d leaves the entry as it was" % (slot, output))
+            if number == step.get("untold"):
+                # sent on the wire only, to show that the cell checks see a lost edit
+                self.host.add(OP_BURST_WRITE, calendar_edits.shadow_address(slot, output), 1, 0,
+                              self.block([self.page_entry(name, slot, output), 0]))
+                self.host.time_ns += transfer_ns(16)
+                continue
+            if form == "single":
+                self.write(calendar_edits.shadow_address(slot, output), self.page_entry(name, slot, output))
+            elif form == "packed":
+                pair = output // 2
+                halves = [self.page_entry(name, slot, 2 * pair), self.page_entry(name, slot, 2 * pair + 1)]
+                if step.get("keep_partner"):
+                    # the other entry of the word goes back as the shadow page holds it
+                    halves[1 - output % 2] = self.shadow_entry(slot, output ^ 1)
+                self.burst_write(calendar_edits.packed_address(slot, pair), [calendar_edits.pack(*halves)])
+            else:
+                self.burst_write(calendar_edits.shadow_address(slot, output), [self.page_entry(name, slot, output)])
+        self.edited = len(entries)
+        self.notes.append("edit of %d entries of page %s, %d in packed words, last burst ending at %.0f ns"
+                          % (len(entries), name, sum(form == "packed" for _, _, form in entries), self.host.time_ns))
+        self.edit_limit_us = step.get("limit_us")
+        self.status(int(step.get("plant", "0"), 0))
+
+    def step_single(self, step):
+        """A single access that the model may refuse; a write is followed by a LAST_STATUS read."""
+        address = int(step["address"], 0)
+        if step.get("during_copy"):
+            self.during_copy("access to %06x" % address)
+        if "data" in step:
+            self.write(address, int(step["data"], 0))
+            self.status(int(step.get("plant", "0"), 0))
+        else:
+            self.read(address, plant=int(step.get("plant", "0"), 0))
+
+    def step_arm(self, step):
+        """An arm outside the flip steps, which the model may refuse, with its LAST_STATUS."""
+        if step.get("during_copy"):
+            self.during_copy("the arm")
+        self.write(REG_FLIP, 0x100 | step["epoch"])
+        self.status(int(step.get("plant", "0"), 0))
+
+    def step_poll_commit(self, step):
+        """FLIP polled until the armed flip commits, where the fabric model has stopped."""
+        self.host.add(OP_POLL, REG_FLIP, 0, FLIP_ARMED, 0)
+        self.host.time_ns += step.get("expect_ns", 200000)
+        self.other_access()
+        self.commit()
+        self.read(REG_FLIP, mask=0x1F7FFFF)
+
+    def step_sym_reset(self, step):
+        """clk_sym held in reset through DOMAIN_RST, with calendar steps during the reset and after it."""
+        event = {"reset": "sym", "time_ns": self.place(step["at"]), "hold_ns": step["hold_ns"]}
+        self.host.at(event["time_ns"] - WRITE_RISE_NS - BUS_NS, "the clk_sym reset")
+        self.host.add(OP_WRITE, REG_DOMAIN_RST, DOMAINS["sym"][0])
+        self.other_access()
+        self.stop_copy((event["time_ns"] + SYM_STOP_NS[0], event["time_ns"] + SYM_STOP_NS[1]))
+        self.both(lambda view: view.sym_reset(True))
+        for item in step.get("during", []):
+            self.step(item)
+        release = event["time_ns"] + event["hold_ns"]
+        self.host.at(release - WRITE_RISE_NS - BUS_NS, "the clk_sym release")
+        self.host.add(OP_WRITE, REG_DOMAIN_RST, 0)
+        self.other_access()
+        self.both(lambda view: view.sym_reset(False))
+        event["release_ns"] = release
+        self.events.append(event)
+        for item in step.get("after", []):
+            self.step(item)
+
+    # RESETS
+    # Each reset may carry one access aimed at the first clk_mgmt cycle after
+    # it ends. After the board and soft reset that is the transfer whose CS_N
+    # falls just after the management reset ends, started from a probe of
+    # that release. After a reference outage it is the access that the core
+    # takes in the first cycle in which clk_mgmt sees clk_sym out of reset,
+    # placed from the lock hold like the other aimed accesses.
+
+    def aimed_rise(self, access):
+        if access["cal"] in ("copy_start", "arm", "burst_write", "write_page", "edit"):
+            return WRITE_RISE_NS
+        if access["cal"] == "single" and "data" in access:
+            return WRITE_RISE_NS
+        return READ_RISE_NS
+
+    def after_release(self, step, earliest_ns, either, mgmt_ns=None):
+        """The access aimed at the first cycle after the management reset, then the steps after it."""
+        sym_ns = None if mgmt_ns is None else mgmt_ns + BOARD_RESTART_NS
+        if "aim" in step:
+            aim = step["aim"]
+            self.host.add(OP_AIM_RELEASE, AIM_DOMAINS["board"], 5, argument=round(earliest_ns))
+            self.host.time_ns = self.host.time_ns + 1000 if mgmt_ns is None else mgmt_ns + 5
+            if sym_ns is not None:
+                # clk_sym restarts after the board reset, and the aimed access reaches the bus
+                # either well before clk_mgmt sees it out of reset or well after
+                reached = self.host.time_ns + self.aimed_rise(aim["access"]) + BUS_NS
+                if abs(reached - sym_ns) < 500:
+                    raise SystemExit("the access aimed at the board release reaches the bus within 500 ns of the"
+                                     " end of the clk_sym reset")
+                if reached > sym_ns:
+                    self.both(lambda view: view.sym_reset(False))
+            self.aims.append((AIM_DOMAINS["board"], round(earliest_ns), *aim.get("expect", aim["cycles"])))
+            if either:
+                # The port may take the first transfer or ignore it whole, so
+                # the second model leaves it out.
+                from copy import deepcopy
+                ignored = [deepcopy(view) for view in self.models]
+                self.step(dict(aim["access"], ignorable=True))
+                self.models += ignored
+                self.join()
+                self.notes.append("transfer at the board release taken or ignored, second model from %.0f ns"
+                                  % self.host.time_ns)
+            else:
+                self.step(aim["access"])
+        if sym_ns is not None:
+            self.host.wait_until(sym_ns + 2000)
+            self.both(lambda view: view.sym_reset(False))
+        for item in step.get("after", []):
+            self.step(item)
+
+    def aimed_write(self, access, rise_offset, rise_ns):
+        """A copy start or a burst write whose first word completes at an aimed edge."""
+        if access["cal"] == "copy_start":
+            address, words, count = REG_FLIP, [FLIP_COPY], 0
+        else:
+            address = int(access["start"], 0)
+            words = [int(word, 0) if isinstance(word, str) else word for word in access["words"]]
+            count = len(words)
+        self.host.add(OP_AIMED_WRITE, address, count, 0, self.block([round(rise_offset)] + words))
+        self.host.time_ns = rise_ns + (SCLK_HALF_NS + FRAMING_NS if count == 0
+                                       else 8 * (count - 1) * SCLK_NS + SCLK_HALF_NS + FRAMING_NS)
+        self.both(lambda view: view.sym_reset(False))
+        if count == 0:
+            errors = self.both(lambda view: view.write(REG_FLIP, FLIP_COPY)[1])
+            if len(set(errors)) != 1:
+                raise SystemExit("the models disagree on the aimed copy start")
+            if not errors[0]:
+                self.copy_started(rise_ns)
+            self.status(int(access.get("plant_status", "0"), 0))
+        else:
+            self.both(lambda view: view.burst_write(address, words))
+
+    def step_soft_reset(self, step):
+        if "at" in step:
+            self.host.at(self.place(step["at"]) - WRITE_RISE_NS - BUS_NS, "the soft reset")
+        else:
+            # an exact time, from which the aim check looks for the release
+            self.host.at(math.ceil(self.host.time_ns + 12000), "the soft reset")
+        time_ns = self.host.time_ns + WRITE_RISE_NS + BUS_NS
+        self.host.add(OP_WRITE, REG_DOMAIN_RST, DOMAINS["soft"][0], argument=step.get("gap_ns", 100))
+        self.host.time_ns += step.get("gap_ns", 100) - CS_GAP_NS
+        self.other_access()
+        self.both(lambda view: view.soft_reset())
+        self.events.append({"reset": "soft", "time_ns": time_ns, "release_ns": time_ns})
+        self.after_release(step, time_ns, False)
+
+    def step_board_reset(self, step):
+        """Board reset at an exact time, in the middle of a copy or of a burst that the step names."""
+        when = self.place(step["at"])
+        release = mgmt_edge_after(when + step.get("hold_ns", 2000), 5.0)
+        hold = round(release - when)
+        if "burst" in step:
+            # the reset falls inside the burst, which the host sends on
+            self.host.add(OP_RESET_AT, 0, round(when), argument=hold)
+            self.host.at(when - step["burst_lead_ns"], "the burst cut by the board reset")
+            burst = step["burst"]
+            start = int(burst["start"], 0)
+            words = [int(word, 0) if isinstance(word, str) else word for word in burst["words"]]
+            first_word_ns = self.host.time_ns + WRITE_RISE_NS
+            taken = [index for index in range(len(words)) if first_word_ns + index * 8 * SCLK_NS + BUS_NS < when - 200]
+            late = [index for index in range(len(words)) if first_word_ns + index * 8 * SCLK_NS < when + 200]
+            if len(taken) != len(late):
+                raise SystemExit("a burst word completes within 200 ns of the board reset at %.0f ns" % when)
+            self.settle(self.host.time_ns)
+            self.host.add(OP_BURST_WRITE, start, len(words), 0, self.block(words + [0]))
+            self.host.time_ns += transfer_ns(8 + 8 * len(words))
+            self.both(lambda view: view.burst_write(start, words[:len(taken)]))
+            self.notes.append("burst from %06x cut by the board reset after %d of %d words" % (start, len(taken),
+                                                                                           len(words)))
+            self.host.wait_until(release)
+        else:
+            self.host.at(when, "the board reset")
+            self.host.add(OP_BOARD_RESET, argument=hold)
+            self.host.time_ns = release
+            self.stop_copy((when - MGMT_PERIOD_NS, when + MGMT_PERIOD_NS))
+        self.copy = None
+        self.both(lambda view: view.board_reset())
+        self.both(lambda view: view.sym_reset(True))
+        self.events.append({"reset": "board", "time_ns": when, "hold_ns": hold, "release_ns": release + RESTART_NS})
+        self.after_release(step, when, True, release + MGMT_RELEASE_NS)
+
+    def step_ref_loss(self, step):
+        """Reference outage, with steps during it and an access aimed at the end of the clk_sym reset."""
+        when = self.place(step["at"])
+        event = {"ref_loss": step["outage_ns"], "time_ns": when}
+        if "aim" in step:
+            # the return is put 10 ns after a clk_mgmt edge, so that the restart lands on the same edges
+            event["ref_loss"] = mgmt_edge_after(when + event["ref_loss"]) - when
+        back = when + event["ref_loss"]
+        event["release_ns"] = back + RESTART_NS
+        self.host.refusing.append((when, event["release_ns"]))
+        self.events.append(event)
+        if "burst" in step:
+            burst = step["burst"]
+            self.host.at(when - step["burst_lead_ns"], "the burst across the reference loss")
+            start = int(burst["start"], 0)
+            words = [int(word, 0) if isinstance(word, str) else word for word in burst["words"]]
+            first_word_ns = self.host.time_ns + WRITE_RISE_NS + BUS_NS
+            before = [index for index in range(len(words))
+                      if first_word_ns + index * 8 * SCLK_NS < when + REF_STOP_NS[0]]
+            after = [index for index in range(len(words))
+                     if first_word_ns + index * 8 * SCLK_NS > when + REF_STOP_NS[1]]
+            if len(before) + len(after) != len(words):
+                raise SystemExit("a burst word completes within the stop window of the reference loss")
+            self.settle(self.host.time_ns)
+            self.host.add(OP_BURST_WRITE, start, len(words), 0, self.block(words + [0]))
+            self.host.time_ns += transfer_ns(8 + 8 * len(words))
+            self.both(lambda view: view.burst_write(start, words[:len(before)]))
+            self.both(lambda view: view.sym_reset(True))
+            self.both(lambda view: view.burst_write(start + len(before), words[len(before):]))
+            self.notes.append("burst from %06x across the reference loss, %d of %d words before it"
+                              % (start, len(before), len(words)))
+        else:
+            self.stop_copy((when + REF_STOP_NS[0], when + REF_STOP_NS[1]))
+            self.both(lambda view: view.sym_reset(True))
+        for item in step.get("during", []):
+            self.host.at(max(self.host.time_ns + 2000, when + REF_STOP_NS[1] + 500), "a step during the outage")
+            self.step(item)
+            if self.host.time_ns > back:
+                raise SystemExit("the steps during the reference outage run past its end")
+        if "aim" in step:
+            aim = step["aim"]
+            first, last = aim["cycles"]
+            # the last address or data rise, from the first lock hold edge
+            access = aim["access"]
+            # a burst read fetches its first word one cycle after the last address nibble
+            cycles = ACCESS_CYCLES + (FETCH_CYCLES if access["cal"] in ("read", "read_boundary") else 0)
+            rise_offset = (RELEASE_CYCLES["sym_seen"] + first - cycles) * MGMT_PERIOD_NS + 10.0
+            if self.aimed_rise(access) == READ_RISE_NS:
+                self.host.at(back - 2500, "the access aimed at the clk_sym release")
+                self.host.add(OP_AIM, data=round(rise_offset - READ_RISE_NS))
+                self.host.time_ns = back + RELEASE_NS["sym"] - READ_RISE_NS
+                self.both(lambda view: view.sym_reset(False))
+                self.step(access)
+            else:
+                # a planted lead shows that the host's lateness check can fail
+                self.host.at(back - aim.get("lead_ns", 5500), "the write aimed at the clk_sym release")
+                self.aimed_write(access, rise_offset, back + RELEASE_NS["sym"])
+            self.aims.append((AIM_DOMAINS["sym_seen"], round(back), *aim.get("expect", [first, last])))
+        else:
+            self.host.wait_until(event["release_ns"] + 2000)
+            self.both(lambda view: view.sym_reset(False))
+        for item in step.get("after", []):
+            self.step(item)
+
+    def step_mark(self, step):
+        self.mark(step["name"], step.get("from"), step.get("limit_us"))
+
+    def mark(self, name, since=None, limit_us=None):
+        number = self.marks.setdefault(name, len(self.marks))
+        limit = 0 if limit_us is None else round(limit_us * 1000.0 * SCALE)
+        self.host.add(OP_MARK, 0, number, 0xFFFFFFFF if since is None else self.marks[since], limit)
+        if since is not None:
+            self.mark_notes.append("port time %d is %s, from mark %d (%s)%s"
+                                   % (number, name, self.marks[since], since,
+                                      ", limit %.2f us" % (limit / 1000.0) if limit else ""))
+
+    # ALARM
+    # ALARM bit 3 is compared with the parity errors that the fabric model
+    # decides between the last clear and the read. A decision within the
+    # crossing time of either end would leave the bit open, and the
+    # generator stops on one that has a parity error.
+
+    def step_alarm_clear(self, step):
+        self.last_clear = self.host.time_ns + WRITE_RISE_NS + BUS_NS
+        self.host.add(OP_WRITE, REG_ALARM, 0x3F)
+        self.other_access()
+
+    def step_alarm(self, step):
+        if "at" in step:
+            self.host.at(self.place(step["at"]), "the ALARM read")
+        self.alarm_reads.append((len(self.host.operations), self.last_clear, self.host.time_ns + READ_RISE_NS + BUS_NS,
+                                 int(step.get("plant", "0"), 0)))
+        self.host.add(OP_READ, REG_ALARM, 0, ALARM_PARITY)
+        self.other_access()
+
+    def finish(self, views):
+        for operation, clear_ns, read_ns, plant in self.alarm_reads:
+            seen = set()
+            for results, _, _ in views.values():
+                parity = False
+                for index, result in enumerate(results):
+                    if result is None or fabric.OUT_PARITY not in result.out_codes:
+                        continue
+                    decided = self.timing.cycle(index, DECIDE_CYCLE)
+                    if (clear_ns - ALARM_CROSSING_NS < decided < clear_ns
+                            or read_ns - ALARM_CROSSING_NS < decided < read_ns):
+                        raise SystemExit("a calendar parity error at read %d lies too near the ALARM access at %.0f"
+                                         " or %.0f ns" % (index, clear_ns, read_ns))
+                    parity = parity or clear_ns <= decided <= read_ns - ALARM_CROSSING_NS
+                seen.add(parity)
+            if len(seen) != 1:
+                raise SystemExit("the fabric model's views disagree on the parity alarm read at %.0f ns" % read_ns)
+            name, address, _, mask, argument = self.host.operations[operation]
+            value = (ALARM_PARITY if seen.pop() else 0) ^ plant
+            self.host.operations[operation] = (name, address, value, mask, argument)
+            self.notes.append("ALARM read at %.0f ns: calendar parity bit %d" % (read_ns, value >> 3 & 1))
+
+    # FILES
+
+    def burst_file(self):
+        return [len(self.words)] + self.words
+
+    def summary(self):
+        return self.notes + self.mark_notes
 
 
 # MAIN
@@ -1197,13 +2009,18 @@ def main():
 
     def add_operation(description):
         """A host operation from a scenario list, with ["pair", output, kind, input] for a pair read."""
-        if description[0] == "pair":
+        if isinstance(description, dict):
+            calendar.step(description)
+        elif description[0] == "pair":
             _, output, kind, link = description
             pairs["reads"].append(dict(operation=len(host.operations), read_ns=host.time_ns + READ_RISE_NS,
                                        output=output, kind=kind, link=link, shift=0))
             host.add(OP_COUNTER, counters.pair_address(output, kind, link))
         else:
             host.add(*operation_of(description))
+
+    calendar = CalendarPlan(host, timing, slots, pages, events, aims, place,
+                            any("cal" in step for step in program))
 
     # A board reset released late, while the links already send, and a read
     # whose CS_N falls in the first cycles of the management logic.
@@ -1225,7 +2042,9 @@ def main():
         if "flip" in step:
             number = step["flip"]
             flip = flips[number]
-            page = pages[flip["page"]]
+            # an edited flip arms the shadow page that the calendar steps left
+            page = pages[flip["page"]] if not flip.get("edited") else None
+            content = calendar.shadow_content() if page is None else None
             start_ns = host.time_ns
             writes = []
             # With host_slots only those slots go over QSPI. The testbench writes
@@ -1235,19 +2054,24 @@ def main():
             preload = []
             for slot in range(slots):
                 for output in range(8):
-                    value = calendar_entry(page, slot, output)
+                    value = calendar_entry(page, slot, output) if page is not None else content[(slot, output)]
                     old = shadow.get((number % 2, slot, output), 0)
                     if host_slots is not None:
                         preload.append(old if slot in host_slots else value)
-                    if old != value:
+                    if old != value or page is None:
                         writes.append((slot, output, value))
                         shadow[(number % 2, slot, output)] = value
-            host_writes = writes
+            host_writes = writes if page is not None else []
             if host_slots is not None:
+                if page.get("beyond"):
+                    preload += [entry_of_beyond(slot, output) for slot in range(slots, calendar_edits.CALENDAR_SLOTS)
+                                for output in range(8)]
                 host.add(OP_PRELOAD, (number + 1) % 2, argument=len(preloads))
                 preloads.append(preload)
+                calendar.preload(preload)
                 host_writes = [entry for entry in writes if entry[0] in host_slots]
             for number_written, (slot, output, value) in enumerate(host_writes):
+                calendar.shadow_write(slot, output, value)
                 if flip.get("checked_writes"):
                     retry(SHADOW_BASE | (slot << 3) | output, value)
                     if flip.get("reads_between"):
@@ -1256,8 +2080,13 @@ def main():
                     host.add(OP_WRITE, SHADOW_BASE | (slot << 3) | output, value)
             if flip.get("checked_writes"):
                 retry(REG_FLIP, 0x100 | flip["epoch"])
+            elif page is None:
+                host.add(OP_WRITE, REG_FLIP, 0x100 | flip["epoch"])
             else:
                 host.add(OP_WRITE_CHECKED, REG_FLIP, 0x100 | flip["epoch"])
+            calendar.arm(flip["epoch"], page is not None, flip.get("arm_mark"))
+            for item in flip.get("while_armed", []):
+                calendar.step(item)
             if flip.get("wait_for_echo"):
                 # the cards are released only once FLIP shows the arm seen by clk_sym
                 host.add(OP_POLL, REG_FLIP, FLIP_ARMED | FLIP_ECHO, FLIP_ARMED | FLIP_ECHO)
@@ -1280,10 +2109,14 @@ def main():
             flip = flips[number]
             commit_index = flip["commit_wrap"] * slots
             host.add(OP_POLL, REG_STATUS, 0, STATUS_ARMED, commit_index + slots // 2)
+            if "mark" in step:
+                # at the end of the STATUS read that first shows the commit
+                calendar.mark(step["mark"], step.get("from"))
             host.wait_until(stream_start_ns + (commit_index + fabric.LATENCY_SLOTS + 2) * SLOT_NS)
             # FLIP reads {requested page, active page, armed, shadow epoch, active epoch} from bit 18 down
             page = (number + 1) % 2
             host.add(OP_READ, REG_FLIP, (page << 18) | (page << 17) | flip["epoch"], 0x700FF)
+            calendar.commit()
         elif "read_flip" in step:
             # {requested page, active page, armed} after the given flip was armed but not committed
             number = step["read_flip"]
@@ -1383,6 +2216,7 @@ def main():
             event["release_ns"] = event["time_ns"] + event["hold_ns"] + RESTART_NS
             host.at(event["time_ns"], "the board reset")
             host.add(OP_BOARD_RESET, argument=event["hold_ns"])
+            calendar.board_reset()
             host.refusing.append((event["time_ns"], event["release_ns"]))
             events.append(event)
             # the first sweep after the release zeroes every pair counter
@@ -1439,8 +2273,12 @@ def main():
             diag.watch_end(step["watch_end"])
         elif "eye_scan" in step:
             diag.eye_scan(step["eye_scan"])
+        elif "cal" in step:
+            calendar.step(step)
         elif "trained_eye" in step:
             diag.trained_eye(step["trained_eye"])
+        elif "tap_read" in step:
+            diag.tap_read(step["tap_read"])
         else:
             raise SystemExit("unknown program step %r" % step)
     for name in list(diag.open_pins):
@@ -1466,13 +2304,28 @@ def main():
         alarms.expect(stop.get("alarm", {}), stops[-1]["time_ns"] + link_window[0],
                       stops[-1]["time_ns"] + link_window[1])
 
+    # short receive test modes, each ended by a stop
+    short_words = []
+    for short in scenario.get("short_tests", []):
+        stops.append(place_short(short, timing, slots, flips[short["flip"]]["wrap"] if "flip" in short else first_wrap))
+        short_words += [short["link"], round(timing.cycle(stops[-1]["read"] - 1, SHORT_FORCE_CYCLE)),
+                        short["cycles"], short["loss_cycle"]]
+
     for quiet in scenario.get("quiet_links", []):
         for link in quiet["links"]:
             stops.append(dict(link=link, index=quiet["from"], symbol=0, cells=quiet["cells"], fed=[],
                               time_ns=timing.arrival(link, quiet["from"]), read=None, cycle=None))
 
     disturbances = [disturbance_of(event, timing, slots) for event in events]
-    disturbances += [disturbance_of_stop(stop, timing, slots) for stop in stops]
+    disturbances += [disturbance_of_short(stop, timing, slots) if "short" in stop
+                     else disturbance_of_stop(stop, timing, slots) for stop in stops]
+    shorts = [disturbance for disturbance in disturbances if disturbance.kind == "short"]
+    for disturbance in shorts:
+        for other in shorts:
+            if (other.links == disturbance.links
+                    and disturbance.short[0] < other.short[0] <= max(disturbance.rejoin) * slots):
+                raise SystemExit("link %d may not be live again before its short test mode in read %d"
+                                 % (min(other.links), other.short[0]))
     if diag.mode_events and acquiring is None:
         raise SystemExit("a scenario with test modes must fix its acquiring link")
     disturbances += diag.test_disturbances(timing, slots)
@@ -1483,7 +2336,10 @@ def main():
             window=(sorted(parse_slots(window["outputs"], 8)), timing.output(window["from"]),
                     timing.output(window["to"]), window["flags"])))
 
-    last_wrap = max([flips[-1]["commit_wrap"] + scenario.get("wraps_after", 2)]
+    traffic = scenario.get("traffic", True)
+    if not traffic and (flips or outages or stops or events or diag.mode_events):
+        raise SystemExit("a scenario without cell traffic has no flip, outage, stop, reset or test mode")
+    last_wrap = max([flips[-1]["commit_wrap"] + scenario.get("wraps_after", 2) if traffic else -1]
                     + [outage["rejoin_wrap"] + 1 for outage in outages]
                     + [disturbance.rejoin[-1] + 1 for disturbance in disturbances if disturbance.rejoin])
     if scenario.get("check_host"):
@@ -1497,6 +2353,9 @@ def main():
     # the stream runs on past the last checked cell and the counter reads, so
     # that its end cannot cut them short
     total = max(check_last + 6, math.ceil((host.time_ns - stream_start_ns) / SLOT_NS) + 4)
+    if not traffic:
+        # static inputs, and the testbench waits for the host alone
+        check_last, total = -1, 0
 
     # stimulus
     stream = Stream(scenario, slots, total)
@@ -1591,14 +2450,17 @@ def main():
     if scenario.get("untold", {}).get("unsync"):
         # the model is not told about the flag, to show that the pair reads can fail
         flags = [[False] * LINKS for _ in range(stream.total)]
-    views = {"steady": run_view(stream, flips, outages, disturbances, "steady", flags, transmit_tests)}
+    views = {"steady": run_view(stream, flips, outages, disturbances, "steady", flags, transmit_tests,
+                                calendar.upsets)}
     if outages:
-        views["early"] = run_view(stream, flips, outages, disturbances, "early", flags, transmit_tests)
+        views["early"] = run_view(stream, flips, outages, disturbances, "early", flags, transmit_tests,
+                                  calendar.upsets)
     for effect in range(effects):
         for rejoin in range(rejoins):
             views[(effect, rejoin)] = run_view(stream, flips, outages, disturbances, (effect, rejoin), flags,
-                                               transmit_tests)
+                                               transmit_tests, calendar.upsets)
     final = views[(effects - 1, rejoins - 1)]
+    calendar.finish(views)
     for index, link in sorted(flags_uncertain):
         for results, _, _ in views.values():
             result = results[index]
@@ -1620,7 +2482,7 @@ def main():
         raise SystemExit("model committed %d of %d flips" % (len(final[1]), len(flips)))
 
     # expected egress cells, output index n is stream index + 6
-    first_exact = first_wrap * slots + fabric.LATENCY_SLOTS
+    first_exact = first_wrap * slots + fabric.LATENCY_SLOTS if traffic else 0
     expect_count = check_last + 1
     windows = [disturbance.window for disturbance in disturbances if disturbance.window is not None]
     windows += test_windows(transmit_tests, timing) + diag.no_cells
@@ -1779,6 +2641,7 @@ def main():
     eye = diag.eye
     write("eye.hex", [0xFFFFFFFF] if eye is None
           else [eye_pair, eye["first"], eye["last"], round(eye.get("period_ns", 256) * 1000), diag.tap_step], 8)
+    write("burst.hex", calendar.burst_file(), 8)
 
     # line windows, quiet checks and loss checks, times in ns
     window_words = []
@@ -1794,11 +2657,13 @@ def main():
     for stop in stops:
         if not stop["fed"]:
             continue
-        # symbols where the first fill must begin, which shows the cycle the loss landed in
-        first, last = stop.get("fill_from", [2, 7] if stop.get("after_decision") else [0, 0])
+        # symbols where the first fill must begin, which shows the cycle the loss landed in,
+        # or "none" when the first event must be an idle cell with no fill before it
+        fill = stop.get("fill_from", [2, 7] if stop.get("after_decision") else [0, 0])
         loss_words += [sum(1 << output for output in stop["fed"]), round(stop["time_ns"]), stop.get("bound_ns", SLOT_NS),
-                       first | (last << 8)]
+                       1 << 16 if fill == "none" else fill[0] | (fill[1] << 8)]
     write("loss.hex", loss_words or [0], 8)
+    write("short.hex", [len(short_words) // 4] + short_words, 8)
 
     # the inputs go static at the end of the stream, which would raise a link alarm
     alarm_end = min(stream_start_ns + (total - 2) * SLOT_NS, max(stream_start_ns + (check_last + 1) * SLOT_NS,
@@ -1820,7 +2685,7 @@ def main():
         total,                                   # 0 stimulus cells per link
         expect_count,                            # 1 expected output indices
         first_exact,                             # 2 first exactly checked index
-        check_last,                              # 3 last checked index
+        check_last & 0xFFFFFFFF,                 # 3 last checked index, -1 without cell traffic
         stream_start_ns * 1000,                  # 4 T0, ps
         round(min(start_delay) * 1000),          # 5 earliest lane-0 delay, ps
         round(max(start_delay) * 1000),          # 6 latest lane-0 delay, ps
@@ -1854,6 +2719,7 @@ def main():
         len(diag.watches),                       # 34 tap watches
         len(diag.fields),                        # 35 field check words
         diag.tap_step,                           # 36 TAP_STEP of the build
+        0 if traffic else math.ceil(host.time_ns * 1.02),  # 37 host end without cell traffic, ns
     ]
     write("config.hex", config, 8)
 
@@ -1896,6 +2762,8 @@ def main():
                      " cells with a choice: %d, model views: %d\n"
                      % (len(stream.injected), len(stream.beyond), data_cells, choices, len(views)))
         handle.write("pair delays (ns): %s\n" % " ".join("%.3f" % value for value in pair_delay))
+        for line in calendar.summary():
+            handle.write(line + "\n")
     print(open(os.path.join(args.out, "summary.txt")).read(), end="")
 
 
@@ -1949,7 +2817,7 @@ def operation_of(description):
     """Host operation from a scenario's [name, address, data, mask, argument] list."""
     names = {"read": OP_READ, "read_any": OP_READ_ANY, "refused": OP_READ_REFUSED, "write": OP_WRITE,
              "write_checked": OP_WRITE_CHECKED, "show": OP_SHOW, "timer": OP_TIMER, "read_after": OP_READ_AFTER,
-             "once": OP_ONCE}
+             "once": OP_ONCE, "tap_word": OP_TAP_WORD}
     name, *rest = description
     values = [int(value, 0) if isinstance(value, str) else value for value in rest]
     return (names[name], *values)
@@ -2030,6 +2898,53 @@ def disturbance_of_stop(stop, timing, slots):
     rejoin = rejoin_wraps(end + RETRAIN_MIN_NS, end + RETRAIN_MAX_NS, timing, slots)
     loose = range(effect[0] - fabric.LATENCY_SLOTS - 2, effect[-1] + 1)
     return Disturbance("stop", [stop["link"]], effect, rejoin, loose, outputs=stop["fed"])
+
+
+# SHORT RECEIVE TEST MODES
+# A receive test mode of a few clk_sym cycles is in force from cycle 0 of a
+# read, and the link's input stops so that its loss lands in a chosen cycle
+# of the same read. No host write is that short, so the bench forces the
+# link's request into the core from cycle SHORT_FORCE_CYCLE of the read
+# before, lets it go once the mode has been in force for the stated cycles,
+# and confirms from the core's inputs both the cycles in force and the cycle
+# of the loss. The cell on the wire ends with cycle 11, and a loss in cycle c
+# after the mode fills it from symbol 118 + c, so cycle 9 is the last that
+# shows.
+SHORT_FORCE_CYCLE = 64
+SHORT_FILL_SYMBOL = 118
+SHORT_LAST_CUT = 9
+
+
+def place_short(short, timing, slots, first_wrap):
+    """The stop that ends a short test mode, with the symbols where its fill must begin."""
+    cycles, at = short["cycles"], short["loss_cycle"]
+    if not 1 <= cycles <= 100 or not 1 <= at <= 100:
+        raise SystemExit("a short test mode of %d cycles with its loss in cycle %d" % (cycles, at))
+    stop = place_stop(dict(short, cycle=at), timing, slots, first_wrap)
+    cut = cycles <= at <= SHORT_LAST_CUT
+    # a planted copy may tell the fill check another outcome
+    stop["fill_from"] = short.get("fill_from", [SHORT_FILL_SYMBOL + at, SHORT_FILL_SYMBOL + at + 1] if cut else "none")
+    stop["short"] = dict(cycles=cycles, cut=cut)
+    return stop
+
+
+def disturbance_of_short(stop, timing, slots):
+    """A short test mode and its loss, each in the cycle that the bench confirms.
+
+    A loss after the mode that cuts the cell on the wire is told to the model
+    as a plain loss in the read, which also takes the link out of live as the
+    mode did. A loss inside the mode is passed with the mode and cuts nothing,
+    and a loss from cycle 10 on reaches the next read, in which the link has no
+    cell on the wire.
+    """
+    read, at = stop["read"], stop["cycle"]
+    cut = stop["short"]["cut"]
+    end = stop["time_ns"] + (stop["cells"] + 1) * SLOT_NS
+    rejoin = rejoin_wraps(end + RETRAIN_MIN_NS, end + RETRAIN_MAX_NS, timing, slots)
+    loose = range(read - 1, read) if cut else range(0)
+    disturbance = Disturbance("short", [stop["link"]], [read], rejoin, loose, outputs=stop["fed"])
+    disturbance.short = (read, read if at <= SHORT_LAST_CUT else read + 1, not cut)
+    return disturbance
 
 
 def captured(rx):

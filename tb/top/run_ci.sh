@@ -13,25 +13,40 @@ command -v pgrep > /dev/null || { echo "FAIL: pgrep not found"; exit 1; }
 . "$ROOT/scripts/interrupt.sh"
 
 # SCENARIOS
-# Longest first, four at a time on the shared Verilator model. "flip 1" is
+# Longest first, TOP_JOBS at a time (8 unless set) on the shared Verilator
+# model. "flip 1" is
 # the planted fault: one bit of one expected cell is flipped, and the run
-# must report that cell. Each lane diagnostics scenario has a planted copy
-# with one expected value made wrong, which must fail on its own check.
-jobs=(test_entry test_entry_planted prbs_self prbs_self_planted clean mode_hold mode_hold_planted eye_scan
-      eye_scan_planted beyond ref_loss flip "flip 1" loss_phase errors pair_multicast dec_reset flip_sym_reset
-      loopback loopback_planted latency slip slip_planted pair_unsync)
+# must report that cell. Each lane diagnostics and calendar edit scenario
+# has a planted copy with one expected value made wrong, which must fail on
+# its own check.
+jobs=(test_entry test_entry_planted rx_short rx_short_planted tap_readback tap_readback_planted prbs_self
+      prbs_self_planted clean mode_hold mode_hold_planted eye_scan eye_scan_planted beyond ref_loss flip "flip 1"
+      loss_phase errors pair_multicast dec_reset flip_sym_reset loopback loopback_planted latency slip slip_planted
+      pair_unsync
+      cal_resets cal_resets_planted cal_ref_loss cal_ref_loss_planted cal_copy cal_copy_planted cal_burst
+      cal_burst_planted cal_refusals cal_refusals_planted cal_edit cal_edit_planted cal_board cal_board_planted)
 declare -A planted=(
   [eye_scan_planted]="lane check [0-9]* (link 3 lane 0) counted 0 errors"
   [loopback_planted]="pin check [0-9]* (output pair 4, echo of input pair 5) never locked"
   [mode_hold_planted]="tap watch [0-9]*: input pair 4 reached tap"
   [prbs_self_planted]="lane check [0-9]* (link 6 lane 1) counted 1 errors, 2 to 2 expected"
+  [rx_short_planted]="stop 2 output [26]: the fill began at symbol 12[23], an idle cell"
   [slip_planted]="lane check 0 (link 4 lane 0) counted [0-9]* errors"
+  [tap_readback_planted]="host: 50002d reads [0-9a-f]*, tap [0-9]* where the DELAYF of input pair 5 holds"
   [test_entry_planted]="counter 30032a reads"
+  [cal_copy_planted]="host: burst read from 200000 word 43 "
+  [cal_edit_planted]="output 6 index [0-9]* mode"
+  [cal_burst_planted]="host: read 000007 gave 00000000 status [0-9a-f]*, expected 00000010"
+  [cal_refusals_planted]="host: read 000007 gave 00000009 status [0-9a-f]*, expected 00000008"
+  [cal_resets_planted]="host: read 000012 gave 00000002 status [0-9a-f]*, expected 00000000"
+  [cal_ref_loss_planted]="host: read 000007 gave 108083[0-9a-f]* status [0-9a-f]*, expected 108084"
+  [cal_board_planted]="host: read 000012 gave 00000004 status [0-9a-f]*, expected 00000000"
 )
 
 running=0
+limit=${TOP_JOBS:-8}
 for job in "${jobs[@]}"; do
-  if [ $running -ge 4 ]; then
+  if [ $running -ge $limit ]; then
     wait -n
     running=$((running - 1))
   fi

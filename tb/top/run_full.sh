@@ -79,7 +79,9 @@ failures=0
 for name in "${names[@]}"; do
   out=$BUILD/$name
   echo "== top_full_$name"
-  grep -E "^(FAIL|host: .*(loaded|written)|output [0-7]:|exact cells|cells |stop )" "$out/sim.log" 2> /dev/null | head -60
+  grep -E "^(FAIL|host: .*(loaded|written|port time)|output [0-7]:|exact cells|cells |stop )" "$out/sim.log" 2> /dev/null \
+    | head -60
+  grep -E "^(copy at|edit of|port time)" "$out/summary.txt" 2> /dev/null
   cat "$out/wall.txt" 2> /dev/null
   cat "$out/result" 2> /dev/null || echo "FAIL: top_full_$name did not finish"
   grep -q "^PASS" "$out/result" 2> /dev/null || failures=$((failures + 1))

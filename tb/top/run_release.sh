@@ -21,7 +21,7 @@ failures=$?
 # Longest first, four at a time. The planted inputs are scenario copies with
 # one expected value or window made wrong, and each must fail on its own
 # check.
-jobs=(eye_scan_release eye_scan_release_planted prbs_self_release prbs_self_release_planted pair_clear
+jobs=(cal_page_release cal_page_release_planted eye_scan_release eye_scan_release_planted prbs_self_release prbs_self_release_planted pair_clear
       pair_clear_planted counters release_access pair_loss pair_loss_planted capture_release pair_resets
       pair_resets_planted counters_planted release_access_planted alarms alarms_planted capture capture_planted
       domain_resets pair_discards pair_discards_planted pair_multicast_planted loss upstream sym_reset_phase
@@ -30,6 +30,7 @@ declare -A planted=(
   [eye_scan_release_planted]="lane check [0-9]* (link 3 lane 0) counted 0 errors"
   [prbs_self_release_planted]="lane check [0-9]* (link 6 lane 1) counted 1 errors, 2 to 2 expected"
   [alarms_planted]="alarm check"
+  [cal_page_release_planted]="burst read from 108000 word 10921 "
   [capture_planted]="capture 1 of link 2 word 63"
   [counters_planted]="counter 300[0-7]05 reads"
   [release_access_planted]="aim [0-9]*: domain [34] "

@@ -13,6 +13,7 @@ module tb_top;
   parameter int MAX_PRELOAD   = 2;      // calendar pages loaded without QSPI
   parameter int MAX_PIN_CHECKS = 64;    // pin checks and tap watches of each kind
   parameter int MAX_LANE_CHECKS = 256;
+  parameter int MAX_BURST_WORDS = 131072;  // burst data and expected burst read words
 
   localparam real SLOT_NS       = 1280.0;
   localparam real UI_NS         = 2.0;
@@ -26,8 +27,10 @@ module tb_top;
                  OP_SHOW = 7, OP_WAIT_UNTIL = 8, OP_READ_ANY = 9, OP_WRITE_RETRY = 10, OP_TIMER = 11,
                  OP_READ_REFUSED = 12, OP_COUNTER = 13, OP_CAPTURE = 14, OP_READ_AFTER = 15, OP_ONCE = 16,
                  OP_AIM = 20, OP_LANE_POLL = 21, OP_LANE_COUNTS = 22, OP_KEEP = 23, OP_SAME = 24,
-                 OP_FIELDS = 25, OP_DWELL = 26,
+                 OP_FIELDS = 25, OP_DWELL = 26, OP_TAP_WORD = 27,
                  OP_PRELOAD = 17, OP_BOARD_RESET = 18;
+  localparam int OP_BURST_WRITE = 40, OP_BURST_READ = 41, OP_COPY = 42, OP_UPSET = 43, OP_MARK = 44,
+                 OP_RESET_AT = 45, OP_AIM_RELEASE = 46, OP_AIMED_WRITE = 47;
   localparam int MODE_EXACT = 1, MODE_PRE = 2, MODE_CHOICE = 3, MODE_CHOICE_FILL = 4;
   localparam int WINDOW_UNSYNC = 1, WINDOW_LINE = 2, WINDOW_RESTART = 4, WINDOW_REACQUIRE = 8, WINDOW_TEST = 16,
                  WINDOW_NO_CELL = 32;
@@ -35,6 +38,8 @@ module tb_top;
   localparam int PIN_PRBS = 1, PIN_ECHO = 2;
   localparam logic [23:0] REG_LAST_STATUS = 24'h000007;
   localparam logic [23:0] REG_TIMER       = 24'h000011;
+  localparam logic [23:0] REG_FLIP        = 24'h000010;
+  localparam logic [23:0] REG_COPY_STATUS = 24'h000012;
   localparam logic [23:0] REG_LINK_BASE   = 24'h000020;
   localparam logic [31:0] ERROR_VALUE     = 32'hDEAD_0BAD;
   localparam logic [11:0] SOURCE_LINK0    = 12'h5A0;
@@ -64,6 +69,7 @@ module tb_top;
   logic [31:0] field_words [MAX_PIN_CHECKS * 16];
   logic [31:0] watch_words [MAX_PIN_CHECKS * 5];
   logic [31:0] eye_words [8];
+  logic [31:0] burst_words [MAX_BURST_WORDS];
   bit          loaded = 1'b0;
   int          planted_cell;
 
@@ -95,6 +101,8 @@ module tb_top;
   int  alarm_count;
   int  aim_count;
   int  lane_count;
+  bit  links_idle;
+  real host_end;
 
   initial begin
     if (!$value$plusargs("scenario=%s", scenario_dir)) begin
@@ -128,6 +136,7 @@ module tb_top;
     $readmemh({scenario_dir, "/fields.hex"}, field_words);
     $readmemh({scenario_dir, "/taps.hex"}, watch_words);
     $readmemh({scenario_dir, "/eye.hex"}, eye_words);
+    $readmemh({scenario_dir, "/burst.hex"}, burst_words);
     stream_cells      = config_words[0];
     expect_count      = config_words[1];
     first_exact       = config_words[2];
@@ -157,6 +166,8 @@ module tb_top;
     pin_count         = config_words[32];
     lane_count        = config_words[33];
     watch_count       = config_words[34];
+    links_idle        = config_words[37] != 0;
+    host_end          = config_words[37];
     if (config_words[7] != SLOT_BITS || stream_cells > MAX_CELLS || expect_count > MAX_EXPECT
         || window_count > MAX_WINDOWS || quiet_count > MAX_CHECKS || loss_count > MAX_CHECKS || epoch_count > 16 || ref_outages > MAX_CHECKS
         || alarm_count > MAX_CHECKS * 16 || aim_count > MAX_CHECKS || config_words[30] > MAX_CHECKS * 128
@@ -307,8 +318,9 @@ module tb_top;
   bit     input_history [16][HISTORY_BITS];
   longint input_sent [16] = '{default: -1};
 
-  // DELAYF taps
-  int tap_now [16];
+  // DELAYF taps, and when each last moved
+  int  tap_now [16];
+  real tap_moved [16] = '{default: -1.0};
 
   // INPUT PAIRS
   // Each pair sends its code groups at 500 Mb/s from its own static delay,
@@ -332,6 +344,7 @@ module tb_top;
 
     always @(dut.g_link[pair / 2].receiver.pairs[pair % 2].delay.tap) begin
       tap_now[pair] = dut.g_link[pair / 2].receiver.pairs[pair % 2].delay.tap;
+      tap_moved[pair] = $realtime;
       note_tap(pair);
     end
 
@@ -686,6 +699,73 @@ module tb_top;
     end
   endtask
 
+  // SHORT RECEIVE TEST MODES
+  // No host write is short enough for a receive test mode of a few clk_sym
+  // cycles, so the bench forces the link's request into the core in the slot
+  // before and lets it go once the mode has been in force for the stated
+  // cycles, counted from the first. The core's inputs then show the cycles in
+  // force and the cycle in which the loss of the stop that follows reaches
+  // the lost register, and a test that missed either fails.
+  localparam int MAX_SHORT = 64;
+  logic [31:0] short_words [1 + 4 * MAX_SHORT];
+  bit          short_loaded = 1'b0;
+
+  initial begin
+    wait (loaded);
+    $readmemh({scenario_dir, "/short.hex"}, short_words);
+    if (short_words[0] > MAX_SHORT) begin
+      $display("FAIL: %0d short test modes, the bench holds %0d", short_words[0], MAX_SHORT);
+      $finish;
+    end
+    short_loaded = 1'b1;
+  end
+
+  for (genvar link = 0; link < 8; link++) begin : g_short
+    initial begin
+      int  cycles;
+      int  aimed;
+      int  in_force;
+      int  landed;
+      int  unframed;
+      real rise;
+      wait (short_loaded);
+      for (int test = 0; test < short_words[0]; test++) begin
+        if (short_words[1 + 4 * test] != link) continue;
+        cycles = short_words[3 + 4 * test];
+        aimed  = short_words[4 + 4 * test];
+        #(short_words[2 + 4 * test] - $realtime);
+        force dut.rx_test_request[link] = 1'b1;
+        rise = -1.0;
+        for (int edge_count = 0; edge_count < 300 && rise < 0.0; edge_count++) begin
+          @(posedge dut.clk_sym);
+          #0.5;
+          if (dut.rx_test[link]) rise = $realtime;
+        end
+        in_force = 0;
+        landed = -1;
+        unframed = -1;
+        for (int cycle = 0; cycle < 160 && rise >= 0.0; cycle++) begin
+          if (cycle > 0) begin
+            @(posedge dut.clk_sym);
+            #0.5;
+          end
+          in_force += dut.rx_test[link];
+          if (cycle == cycles - 1) release dut.rx_test_request[link];
+          // a loss pulse in this cycle sets the lost register in the next
+          if (dut.rx_loss[link] && landed < 0) landed = cycle + 1;
+          if (!dut.rx_framed[link] && unframed < 0) unframed = cycle;
+        end
+        release dut.rx_test_request[link];
+        // A receiver that left framing inside the mode declares no loss.
+        $display("short test %0d: link %0d in a receive test mode for %0d cycles from %.0f ns, %0d stated, loss in cycle %0d, aimed at %0d, framed until cycle %0d",
+                 test, link, in_force, rise, cycles, landed, aimed, unframed - 1);
+        if (in_force != cycles || landed != aimed)
+          fail($sformatf("short test %0d: link %0d in force for %0d cycles with its loss in cycle %0d, %0d and %0d aimed",
+                         test, link, in_force, landed, cycles, aimed), 1'b1);
+      end
+    end
+  end
+
   // EYE MODEL
   // The pair is sent without jitter and wander, so its bit grid starts at the
   // pair's delay.
@@ -1026,6 +1106,8 @@ module tb_top;
       rd_positive = 1'b0;
       in_cell = 1'b0;
       wait (loaded);
+      // Without cell traffic no output is checked, and the sampler is left out to save time.
+      if (links_idle) wait (1'b0);
       checked_from = stream_start + first_exact * SLOT_NS;
       wait (last_edge >= 0.0);
       sample_time = last_edge + UI_NS / 2.0;
@@ -1213,18 +1295,24 @@ module tb_top;
   // RESET RELEASE PROBES
   // These probes only confirm that an aimed access landed in the clk_mgmt
   // cycle it was aimed at, because the generator places it from measured
-  // delays. Domains are numbered left, right, sym, dec, mgmt.
+  // delays. Domains are numbered left, right, sym, dec, mgmt, and 5 is the
+  // end of the clk_sym reset as clk_mgmt sees it (sym_in_reset), whose
+  // accesses are counted where the core takes them.
   localparam int MAX_RELEASES = 32;
-  real    release_time [5][MAX_RELEASES];
-  longint release_edge [5][MAX_RELEASES];
-  int     releases [5] = '{0, 0, 0, 0, 0};
+  real    release_time [6][MAX_RELEASES];
+  longint release_edge [6][MAX_RELEASES];
+  int     releases [6] = '{0, 0, 0, 0, 0, 0};
   longint mgmt_edges = 0;
-  real    access_time [4096];
-  longint access_edge [4096];
+  localparam int MAX_ACCESSES = 65536;
+  real    access_time [MAX_ACCESSES];
+  longint access_edge [MAX_ACCESSES];
   int     accesses = 0;
   real    select_time [4096];
   longint select_edge [4096];
   int     selects = 0;
+  real    core_time [MAX_ACCESSES];
+  longint core_edge [MAX_ACCESSES];
+  int     core_accesses = 0;
 
   function automatic void note_release(input int domain);
     if (releases[domain] < MAX_RELEASES) begin
@@ -1239,13 +1327,19 @@ module tb_top;
   always @(posedge dut.rst_sym_n) note_release(2);
   always @(posedge dut.rst_dec_n) note_release(3);
   always @(posedge dut.rst_mgmt_n) note_release(4);
+  always @(negedge dut.sym_in_reset) note_release(5);
 
   always @(posedge mgmt_clk) begin
     mgmt_edges++;
-    if (dut.management.bus_req && accesses < 4096) begin
+    if (dut.management.bus_req && accesses < MAX_ACCESSES) begin
       access_time[accesses] = $realtime;
       access_edge[accesses] = mgmt_edges;
       accesses++;
+    end
+    if (dut.core_req && core_accesses < MAX_ACCESSES) begin
+      core_time[core_accesses] = $realtime;
+      core_edge[core_accesses] = mgmt_edges;
+      core_accesses++;
     end
   end
 
@@ -1294,6 +1388,10 @@ module tb_top;
         for (int number = selects - 1; number >= 0; number--)
           if (select_time[number] >= release_time[domain][found] - 2000.0)
             cycle = int'(select_edge[number] - release_edge[domain][found]);
+      end else if (domain == 5) begin
+        for (int number = core_accesses - 1; number >= 0; number--)
+          if (core_time[number] >= release_time[domain][found] - 2000.0)
+            cycle = int'(core_edge[number] - release_edge[domain][found]);
       end else begin
         for (int number = accesses - 1; number >= 0; number--)
           if (access_time[number] >= release_time[domain][found] - 2000.0)
@@ -1306,7 +1404,7 @@ module tb_top;
         $display("aim %0d: domain %0d released at %.0f ns, access in clk_mgmt cycle %0d after it", aim, domain,
                  release_time[domain][found], cycle);
     end
-    for (domain = 0; domain < 5; domain++)
+    for (domain = 0; domain < 6; domain++)
       for (int number = 0; number < releases[domain] && number < MAX_RELEASES; number++)
         $display("release: domain %0d at %.3f ns, clk_mgmt edge %0d", domain, release_time[domain][number],
                  release_edge[domain][number]);
@@ -1330,6 +1428,25 @@ module tb_top;
               dut.core.u_calendar.g_page[page].g_output[out].g_block[block].u_ram.g_behavioural.mem[word] =
                 {^entry[15:8], ^entry[7:0], entry};
             end
+      end
+    end
+  end
+
+  // CALENDAR UPSET
+  // One stored bit of one entry is inverted in place, as a radiation upset
+  // would leave it, so that its parity no longer holds.
+  event        upset_start;
+  logic [15:0] upset_where;    // page in 15, slot in 14:3, output in 2:0
+  int          upset_bit;
+
+  for (genvar page = 0; page < 2; page++) begin : g_upset
+    for (genvar out = 0; out < 8; out++) begin : g_output
+      for (genvar block = 0; block < 4; block++) begin : g_block
+        always @(upset_start)
+          if (upset_where[15] == page && upset_where[2:0] == out && upset_where[14:13] == block)
+            dut.core.u_calendar.g_page[page].g_output[out].g_block[block].u_ram.g_behavioural.mem[upset_where[12:3]] =
+              dut.core.u_calendar.g_page[page].g_output[out].g_block[block].u_ram.g_behavioural.mem[upset_where[12:3]]
+              ^ (18'd1 << upset_bit);
       end
     end
   end
@@ -1397,6 +1514,128 @@ module tb_top;
   endfunction
 
   bit host_done = 1'b0;
+
+  // BURST TRANSFERS
+  // A write block in burst.hex holds the words, the cut word last. A read
+  // block holds three words for each word read: the model's value, the
+  // value of its other outcome and the compare mask.
+  localparam logic [7:0] CMD_BURST_WRITE = 8'h32;
+  localparam logic [7:0] CMD_BURST_READ  = 8'h6B;
+
+  task automatic burst_start(input logic [7:0] command, input logic [23:0] address);
+    qspi_cs_n = 1'b0;
+    host_oe = 1'b1;
+    for (int nibble = 1; nibble >= 0; nibble--) clock_out(command[4 * nibble +: 4]);
+    for (int nibble = 5; nibble >= 0; nibble--) clock_out(address[4 * nibble +: 4]);
+    transfer_rise = $realtime - SCLK_HALF_NS;
+  endtask
+
+  task automatic burst_end();
+    host_oe = 1'b0;
+    #(SCLK_HALF_NS) qspi_cs_n = 1'b1;
+    #(CS_GAP_NS);
+  endtask
+
+  task automatic burst_write(input logic [23:0] address, input int count, input int cut, input int block);
+    logic [31:0] word;
+    real         started;
+    started = $realtime;
+    burst_start(CMD_BURST_WRITE, address);
+    for (int index = 0; index < count; index++) begin
+      word = burst_words[block + index];
+      for (int nibble = 7; nibble >= 0; nibble--) clock_out(word[4 * nibble +: 4]);
+    end
+    // a word cut short by CS_N
+    word = burst_words[block + count];
+    for (int nibble = 7; nibble > 7 - cut; nibble--) clock_out(word[4 * nibble +: 4]);
+    burst_end();
+    $display("host: %.0f ns burst write of %0d words from %06x%s, %.0f ns from CS_N low", $realtime, count, address,
+             cut != 0 ? $sformatf(" and %0d nibbles of one more", cut) : "", $realtime - started);
+  endtask
+
+  task automatic burst_read(input logic [23:0] address, input int count, input int block, input logic [31:0] flags);
+    logic [31:0] word;
+    logic [31:0] expected_word;
+    logic [31:0] other;
+    logic [31:0] mask;
+    bit          first;
+    bit          second;
+    int          compared;
+    int          firsts;
+    int          seconds;
+    int          undriven;
+    int          wrong;
+    string       report;
+    real         started;
+    started = $realtime;
+    compared = 0;
+    firsts = 0;
+    seconds = 0;
+    undriven = 0;
+    wrong = 0;
+    burst_start(CMD_BURST_READ, address);
+    host_oe = 1'b0;
+    for (int clock = 0; clock < 8; clock++) clock_out(4'h0);
+    for (int index = 0; index < count; index++) begin
+      for (int nibble = 7; nibble >= 0; nibble--) begin
+        #(SCLK_HALF_NS) qspi_sclk = 1'b1;
+        word[4 * nibble +: 4] = qspi_io;
+        #(SCLK_HALF_NS) qspi_sclk = 1'b0;
+      end
+      undriven += $isunknown(word);
+      expected_word = burst_words[block + 3 * index];
+      other = burst_words[block + 3 * index + 1];
+      mask = burst_words[block + 3 * index + 2];
+      if (mask == 0) continue;
+      compared++;
+      first = ((word ^ expected_word) & mask) === 32'd0;
+      second = ((word ^ other) & mask) === 32'd0;
+      if (first && !second) firsts++;
+      if (second && !first) seconds++;
+      // flags[2]: a copy's end, where no word of the other outcome may follow one of the first
+      if (flags[2] && second && !first && firsts != 0 && wrong == 0) begin
+        wrong++;
+        report = {report, $sformatf("\nFAIL: %.0f ns host: burst read from %06x word %0d (%06x) copied after a word that was not",
+                                    $realtime, address, index, address + 24'(index))};
+      end
+      if (!first && !second) begin
+        wrong++;
+        if (wrong <= 8)
+          report = {report, $sformatf("\nFAIL: %.0f ns host: burst read from %06x word %0d (%06x) reads %08x, model gives %08x%s under %08x",
+                                      $realtime, address, index, address + 24'(index), word, expected_word,
+                                      other != expected_word ? $sformatf(" or %08x", other) : "", mask)};
+      end
+    end
+    burst_end();
+    burst_compared += compared;
+    // flags[1]: the port may ignore a transfer that starts as the management reset ends
+    if (flags[1] && undriven == count) begin
+      $display("host: %.0f ns burst read of %0d words from %06x ignored by the port", $realtime, count, address);
+      return;
+    end
+    $display("host: %.0f ns burst read of %0d words from %06x, %0d compared, %0d as the model's first outcome only, %0d as its other only, %.0f ns from CS_N low",
+             $realtime, count, address, compared, firsts, seconds, $realtime - started);
+    if (wrong != 0) begin
+      failures += wrong;
+      $display("%s", report.substr(1, report.len() - 1));
+    end
+  endtask
+
+  // PORT TIME MARKS
+  real mark_time [64];
+  int  burst_compared = 0;
+
+  // A board reset in the middle of a transfer runs beside the host.
+  real  reset_at;
+  int   reset_hold;
+  event reset_scheduled;
+
+  always @(reset_scheduled) begin
+    #(reset_at - $realtime);
+    board_rst_n = 1'b0;
+    #(reset_hold);
+    board_rst_n = 1'b1;
+  end
 
   // LANE DIAGNOSTICS
   // The compared bits of a read are set from the times of the lane's last
@@ -1723,6 +1962,28 @@ module tb_top;
           end
         end
         OP_LANE_COUNTS: lane_counts(address, argument);
+        // Word 5 against the tap that the lane's DELAYF holds, which must not
+        // move while it is read. The pair is in argument 3:0, and a planted
+        // offset in 15:8 shows that the check can fail.
+        OP_TAP_WORD: begin
+          real asked;
+          int  pair;
+          int  told;
+          asked = $realtime;
+          pair = argument[3:0];
+          register_read(address, read_data, status);
+          told = tap_now[pair] + int'($signed(argument[15:8]));
+          $display("host: %.0f ns %06x reads %08x, the DELAYF of input pair %0d holds tap %0d", $realtime, address,
+                   read_data, pair, tap_now[pair]);
+          if (status[0])
+            fail($sformatf("host: read of %06x refused", address), 1'b1);
+          else if (tap_moved[pair] >= asked)
+            fail($sformatf("host: the DELAYF of input pair %0d moved at %.0f ns while %06x was read", pair,
+                           tap_moved[pair], address), 1'b1);
+          else if (int'(read_data[6:0]) != told || (read_data & mask) != (data & mask))
+            fail($sformatf("host: %06x reads %08x, tap %0d where the DELAYF of input pair %0d holds %0d, %08x expected under %08x",
+                           address, read_data, read_data[6:0], pair, told, data, mask), 1'b1);
+        end
         OP_DWELL: #(data);
         OP_KEEP: begin
           register_read(address, read_data, status);
@@ -1743,6 +2004,107 @@ module tb_top;
           if (status[0]) fail($sformatf("host: read of %06x refused", address), 1'b1);
           else check_fields(address, read_data, argument);
           $display("host: %.0f ns %06x reads %08x", $realtime, address, read_data);
+        end
+        OP_BURST_WRITE: burst_write(address, data, mask, argument);
+        OP_BURST_READ: burst_read(address, data, argument, mask);
+        // copy start, then COPY_STATUS polled until the copy is done
+        OP_COPY: begin
+          real started;
+          int  polls;
+          started = $realtime;
+          transfer(8'h02, REG_FLIP, 32'h200, read_data, status);
+          polls = 0;
+          do begin
+            register_read(REG_COPY_STATUS, read_data, status);
+            polls++;
+            if (polls == 1 && (status[0] || !read_data[0])) begin
+              fail($sformatf("host: no copy running after its start, COPY_STATUS %08x status %02x", read_data, status),
+                   1'b1);
+              break;
+            end
+          end while (read_data[0] && $realtime < started + 2000000.0);
+          if (status[0] || (read_data & mask) != (data & mask))
+            fail($sformatf("host: COPY_STATUS reads %08x status %02x after %0d polls, model gives %08x under %08x",
+                           read_data, status, polls, data, mask), 1'b1);
+          $display("host: %.0f ns copy done after %0d polls, COPY_STATUS %08x, port time %.2f us", $realtime, polls,
+                   read_data, ($realtime - started) / 1000.0);
+          if (argument != 0 && $realtime - started > argument)
+            fail($sformatf("host: copy port time %.2f us, at most %.2f us expected", ($realtime - started) / 1000.0,
+                           argument / 1000.0), 1'b1);
+        end
+        OP_UPSET: begin
+          upset_where = address[15:0];
+          upset_bit = data;
+          -> upset_start;
+          $display("host: %.0f ns stored bit %0d of page %0d slot %0d output %0d inverted", $realtime, data, address[15],
+                   address[14:3], address[2:0]);
+        end
+        // mask names the mark that a port time runs from, argument its limit in ns
+        OP_MARK: begin
+          mark_time[data] = $realtime;
+          if (mask != 32'hFFFF_FFFF) begin
+            $display("host: %.0f ns port time %0d: %.2f us from mark %0d", $realtime, data,
+                     ($realtime - mark_time[mask]) / 1000.0, mask);
+            if (argument != 0 && $realtime - mark_time[mask] > argument)
+              fail($sformatf("host: port time %0d of %.2f us, at most %.2f us expected", data,
+                             ($realtime - mark_time[mask]) / 1000.0, argument / 1000.0), 1'b1);
+          end
+        end
+        // the board reset pin from a given time, while the host goes on
+        OP_RESET_AT: begin
+          $display("host: %.0f ns board reset scheduled at %0d ns for %0d ns", $realtime, data, argument);
+          reset_at = data;
+          reset_hold = argument;
+          -> reset_scheduled;
+        end
+        // the next transfer starts data ns after the next release of a domain,
+        // which must not have come already since the reset at argument ns
+        OP_AIM_RELEASE: begin
+          int seen;
+          seen = releases[address];
+          if (seen > 0 && seen <= MAX_RELEASES && release_time[address][seen - 1] >= argument)
+            fail($sformatf("host: domain %0d released at %.0f ns, before the transfer aimed at it", address,
+                           release_time[address][seen - 1]), 1'b1);
+          fork
+            wait (releases[address] > seen);
+            #(200000.0);
+          join_any
+          disable fork;
+          if (releases[address] == seen) fail($sformatf("host: domain %0d never released", address), 1'b1);
+          else #(data);
+        end
+        // A write whose last data rise must land a set time after the lock
+        // hold begins, later than the transfer could start from there. The
+        // host sends the rest of the first word at once and holds SCLK low
+        // before its last nibble. The block holds the time, then the words.
+        OP_AIMED_WRITE: begin
+          int          seen;
+          real         target;
+          logic [31:0] word;
+          seen = hold_starts;
+          burst_start(data == 0 ? 8'h02 : CMD_BURST_WRITE, address);
+          word = burst_words[argument + 1];
+          for (int nibble = 7; nibble > 0; nibble--) clock_out(word[4 * nibble +: 4]);
+          host_io = word[3:0];
+          fork
+            wait (hold_starts > seen);
+            #(200000.0);
+          join_any
+          disable fork;
+          if (hold_starts == seen) fail("host: no lock hold began for an aimed write", 1'b1);
+          target = hold_start + burst_words[argument];
+          if ($realtime > target) fail($sformatf("host: late by %.0f ns for an aimed write", $realtime - target), 1'b1);
+          else #(target - $realtime);
+          qspi_sclk = 1'b1;
+          transfer_rise = $realtime;
+          #(SCLK_HALF_NS) qspi_sclk = 1'b0;
+          for (int index = 1; index < data; index++) begin
+            word = burst_words[argument + 1 + index];
+            for (int nibble = 7; nibble >= 0; nibble--) clock_out(word[4 * nibble +: 4]);
+          end
+          burst_end();
+          $display("host: %.0f ns aimed write of %0d words to %06x, last data rise of the first word at %.0f ns, %.0f ns after the lock hold began",
+                   $realtime, data == 0 ? 1 : data, address, transfer_rise, transfer_rise - hold_start);
         end
         OP_END: host_done = 1'b1;
         default: fail($sformatf("host: unknown operation %0d", operation));
@@ -1767,7 +2129,7 @@ module tb_top;
     // The host may read counters after the checked window, up to the end of the stimulus.
     fork
       wait (host_done);
-      #(500000.0 + (stream_cells - check_last) * SLOT_NS);
+      #(500000.0 + (stream_cells - check_last) * SLOT_NS + (links_idle ? host_end - end_time : 0.0));
     join_any
     missing = 0;
     for (int index = first_exact; index <= check_last; index++)
@@ -1777,7 +2139,7 @@ module tb_top;
           if (missing <= 8) fail($sformatf("output %0d index %0d: no cell", out, index));
         end
     if (missing > 8) fail($sformatf("%0d expected cells never arrived", missing));
-    for (int out = 0; out < 8; out++)
+    for (int out = 0; out < 8 && !links_idle; out++)
       $display("output %0d: %0d data cells in output indices %0d to %0d, %.2f MB/s", out, data_per_output[out],
                first_exact, check_last, data_per_output[out] * 100.0 / (check_last - first_exact + 1));
     $display("exact cells missing: %0d", missing);
@@ -1785,7 +2147,10 @@ module tb_top;
 
     // Latency exactness: from the acquiring link's cell arrival to each
     // output's lane 0 is 6 slots within the stated window.
-    if (acquiring[0] < 0) begin
+    if (links_idle) begin
+      $display("no cell traffic, %0d burst words compared with the model", burst_compared);
+      if (burst_compared == 0) fail("no burst word compared with the model", 1'b1);
+    end else if (acquiring[0] < 0) begin
       fail("acquiring link never read", 1'b1);
     end else begin
       arrival = acquired_arrival();
@@ -1819,8 +2184,13 @@ module tb_top;
           else if (stop_seen[check][out] - stop > loss_words[4 * check + 2])
             fail($sformatf("stop %0d output %0d: first K30.7 or idle %.0f ns after the input stopped, %0d allowed",
                            check, out, stop_seen[check][out] - stop, loss_words[4 * check + 2]), 1'b1);
-          else if (loss_words[4 * check + 3] != 0 && !(stop_symbol[check][out] >= loss_words[4 * check + 3][7:0]
-                                                       && stop_symbol[check][out] <= loss_words[4 * check + 3][15:8]))
+          // bit 16: no fill may come before the idle cell
+          else if (loss_words[4 * check + 3][16] && stop_symbol[check][out] != -1)
+            fail($sformatf("stop %0d output %0d: the fill began at symbol %0d, an idle cell with no fill before it expected",
+                           check, out, stop_symbol[check][out]), 1'b1);
+          else if (loss_words[4 * check + 3][15:0] != 0
+                   && !(stop_symbol[check][out] >= loss_words[4 * check + 3][7:0]
+                        && stop_symbol[check][out] <= loss_words[4 * check + 3][15:8]))
             fail($sformatf("stop %0d output %0d: the fill %s, symbols %0d to %0d expected from the cycle it was aimed at",
                            check, out, stop_symbol[check][out] < 0 ? "never cut a forwarded cell"
                            : $sformatf("began at symbol %0d", stop_symbol[check][out]),
@@ -1838,7 +2208,7 @@ module tb_top;
              runts, realigns, violations, excused);
     $display("cells with a choice: %0d as predicted, %0d other outcomes, %0d cut short", window_predicted,
              window_other, window_cut);
-    if (cells_exact == 0) fail("no cell was checked");
+    if (cells_exact == 0 && !links_idle) fail("no cell was checked");
     if (failures == 0) $display("PASS: %s", scenario_dir);
     else $display("FAIL: %0d failures in %s", failures, scenario_dir);
     $finish;
