@@ -162,9 +162,10 @@ module mgmt_qspi
       // bus completion
       // A read that finished after its transfer is kept for a retry of the
       // same address for up to 4096 cycles (164 us), so a slow target can
-      // still be read. Burst fetches are never kept. A single read that
-      // joined a burst fetch reports its outcome here, because the bus
-      // master leaves burst accesses out of LAST_STATUS.
+      // still be read. Nothing is kept from a burst fetch or once a burst
+      // transfer has begun. A single read that joined a burst fetch reports
+      // its outcome here, because the bus master leaves burst fetches out
+      // of LAST_STATUS.
       if (bus_ack) begin
         busy     <= 1'b0;
         ready    <= owned;

@@ -6,7 +6,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${TB_BUILD:-build/coverage}
 [[ $BUILD = /* ]] || BUILD=$ROOT/$BUILD
 export TB_BUILD=$BUILD TB_COVERAGE=1 TB_BUILD_JOBS=${TB_BUILD_JOBS:-3}
-JOBS=${JOBS:-3}
+JOBS=${JOBS:-6}
 mkdir -p "$BUILD"
 
 # Two runs on one folder would share scenario folders and the snapshot.

@@ -6,7 +6,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-WORK = os.path.join(ROOT, "build", "mgmt", "mutants")
+WORK = os.environ.get("MGMT_MUTANT_BUILD", os.path.join(ROOT, "build", "mgmt", "mutants"))
 
 # name, file, text, replacement
 MUTANTS = [
@@ -83,10 +83,113 @@ MUTANTS = [
     ("lane_read_waits_in_reset", "mgmt_lane.sv",
      "            if (!window_ok || sym_in_reset) begin",
      "            if (!window_ok) begin"),
+    ("version_unchanged", "mgmt_regs.sv",
+     "32'h0001_0400", "32'h0001_0300"),
+    ("copy_registers_local", "mgmt_regs.sv",
+     "fabric_pkg::REG_TIMER[7:0], fabric_pkg::REG_COPY_STATUS[7:0],\n            fabric_pkg::REG_COPY_FIRST[7:0]:",
+     "fabric_pkg::REG_TIMER[7:0]:"),
+    ("no_reset_flag", "mgmt_regs.sv",
+     "last_status <= 32'h0000_0008;", "last_status <= 32'h0000_0000;"),
+    ("reset_flag_kept_by_reads", "mgmt_regs.sv",
+     "        last_status[31:3] <= '0;", "        last_status[31:4] <= '0;"),
+    ("record_kept_by_reads", "mgmt_regs.sv",
+     "        last_status[31:3] <= '0;", "        last_status[3] <= 1'b0;"),
+    ("first_address_of_last_word", "mgmt_regs.sv",
+     "        if (last_status[5:4] == 2'b00)\n", "        if (1'b1)\n"),
+    ("fetch_outcome_at_completion", "mgmt_regs.sv",
+     "else if (completed && !status_read && !(bus_burst && !bus_we))",
+     "else if (completed && !status_read)"),
+    ("failed_burst_write_not_recorded", "mgmt_regs.sv",
+     "assign burst_write_failed = completed && bus_burst && bus_we && completion[0];",
+     "assign burst_write_failed = 1'b0;"),
+    ("burst_write_address_fixed", "mgmt_qspi.sv",
+     "\n                address       <= address + 1'b1;", "\n                address       <= address;"),
+    ("burst_write_address_ahead", "mgmt_qspi.sv",
+     "                  bus_addr  <= address;\n                  bus_wdata <= shifted;",
+     "                  bus_addr  <= address + 1'b1;\n                  bus_wdata <= shifted;"),
+    ("burst_read_address_fixed", "mgmt_qspi.sv",
+     "\n            address       <= address + 1'b1;", "\n            address       <= address;"),
+    ("cut_word_not_recorded", "mgmt_qspi.sv",
+     "        if (state == WRITE_DATA && burst && count != 4'd0) begin\n          burst_dropped <= 1'b1;",
+     "        if (state == WRITE_DATA && burst && count != 4'd0) begin\n          burst_dropped <= 1'b0;"),
+    ("cut_word_written", "mgmt_qspi.sv",
+     "        if (state == WRITE_DATA && burst && count != 4'd0) begin\n          burst_dropped <= 1'b1;",
+     "        if (state == WRITE_DATA && burst && count != 4'd0) begin\n          burst_dropped <= 1'b1;\n"
+     "          bus_req       <= 1'b1;\n          bus_we        <= 1'b1;\n          bus_addr      <= address;\n"
+     "          busy          <= 1'b1;"),
+    ("burst_write_while_busy", "mgmt_qspi.sv",
+     "                end else if (busy) begin\n                  write_refused <= 1'b1;",
+     "                end else if (busy && !burst) begin\n                  write_refused <= 1'b1;"),
+    ("busy_drop_without_bit_2", "mgmt_qspi.sv",
+     "                  write_refused <= 1'b1;\n                  burst_dropped <= burst;",
+     "                  write_refused <= !burst;\n                  burst_dropped <= burst;"),
+    ("busy_drop_ends_burst", "mgmt_qspi.sv",
+     "                  burst_dropped <= burst;\n",
+     "                  burst_dropped <= burst;\n                  in_window     <= 1'b0;\n"),
+    ("shadow_decode_wide", "mgmt_qspi.sv",
+     "shifted[23:15] == SHADOW_FIRST[23:15]", "shifted[23:16] == SHADOW_FIRST[23:16]"),
+    ("packed_write_refused", "mgmt_qspi.sv",
+     "(read || start_window != WINDOW_PAGE)", "(read || start_window == WINDOW_SHADOW)"),
+    ("page_write_allowed", "mgmt_qspi.sv",
+     "(read || start_window != WINDOW_PAGE)", "1'b1"),
+    ("page_read_refused", "mgmt_qspi.sv",
+     "(read || start_window != WINDOW_PAGE)", "start_window != WINDOW_PAGE"),
+    ("any_window_allowed", "mgmt_qspi.sv",
+     "in_window <= start_window != WINDOW_NONE && (read || start_window != WINDOW_PAGE);",
+     "in_window <= 1'b1;"),
+    ("outside_read_fetched", "mgmt_qspi.sv",
+     "fetch_due <= start_window != WINDOW_NONE;", "fetch_due <= 1'b1;"),
+    ("first_word_not_fetched", "mgmt_qspi.sv",
+     "fetch_due <= start_window != WINDOW_NONE;", "fetch_due <= 1'b0;"),
+    ("write_past_end", "mgmt_qspi.sv",
+     "\n                in_window     <= in_window && !window_end;", "\n                in_window     <= in_window;"),
+    ("read_past_end", "mgmt_qspi.sv",
+     "\n            in_window     <= in_window && !window_end;", "\n            in_window     <= in_window;"),
+    ("fetch_past_end", "mgmt_qspi.sv",
+     "fetch_due     <= in_window && !window_end;", "fetch_due     <= in_window;"),
+    ("packed_end_missed", "mgmt_qspi.sv",
+     "window_end = address[13:0] == PACKED_LAST[13:0];", "window_end = address[14:0] == SHADOW_LAST[14:0];"),
+    ("page_end_missed", "mgmt_qspi.sv",
+     "window_end = address[15:0] == PAGE_LAST[15:0];", "window_end = address[15:0] == PAGE_FIRST[15:0];"),
+    ("outside_write_word_clean", "mgmt_qspi.sv",
+     "                  outcome       <= 2'b01;", "                  outcome       <= 2'b00;"),
+    ("outside_read_word_clean", "mgmt_qspi.sv",
+     "word_status   <= !in_window ? 3'b001 :", "word_status   <= !in_window ? 3'b000 :"),
+    ("not_ready_word_clean", "mgmt_qspi.sv",
+     "ready ? {1'b0, response[1:0]} : 3'b100;", "ready ? {1'b0, response[1:0]} : 3'b000;"),
+    ("read_word_in_reset_lost", "mgmt_qspi.sv",
+     "              outcome       <= word_status[1:0];", "              outcome       <= {1'b0, word_status[0]};"),
+    ("refused_read_word_zero", "mgmt_qspi.sv",
+     "    else if (ready)      latched = {response[39:8], 8'h00};",
+     "    else if (ready && !response[0]) latched = {response[39:8], 8'h00};"),
+    ("burst_count_at_latch", "mgmt_qspi.sv",
+     "            if (rise && burst && count == 4'd1) begin", "            if (1'b0) begin"),
+    ("kept_through_burst_write", "mgmt_qspi.sv",
+     "                  if (burst) kept <= 1'b0;\n", "\n"),
+    ("kept_through_burst_read", "mgmt_qspi.sv",
+     "                  state     <= DUMMY;\n                  kept      <= 1'b0;\n",
+     "                  state     <= DUMMY;\n"),
+    ("burst_fetch_kept", "mgmt_qspi.sv",
+     "kept     <= !owned && !bus_we && !bus_burst && !burst;", "kept     <= !owned && !bus_we;"),
+    ("never_kept", "mgmt_qspi.sv",
+     "kept     <= !owned && !bus_we && !bus_burst && !burst;", "kept     <= 1'b0;"),
+    ("single_read_always_ready", "mgmt_qspi.sv",
+     "    if (!burst)          latched = ready ? response : '0;", "    if (!burst)          latched = response;"),
+    ("joined_read_outcome_lost", "mgmt_qspi.sv",
+     "        if (owned && bus_burst && !bus_we && !burst) begin", "        if (1'b0) begin"),
 ]
 
-# the port B mutant also needs the decision to take the direct path
+# the port B mutant also needs the decision to take the direct path, and
+# the latch mutant counts each burst read word at its latch edge instead
 EXTRA = {
+    "burst_count_at_latch": ("mgmt_qspi.sv",
+                             "            burst_address <= address;\n            word_status",
+                             "            burst_address <= address;\n"
+                             "            outcome_valid <= ready || !in_window;\n"
+                             "            outcome       <= !in_window ? 2'b01 : response[1:0];\n"
+                             "            burst_refused <= !in_window || (ready && response[0]);\n"
+                             "            burst_dropped <= in_window && !ready;\n"
+                             "            word_status"),
     "port_b_read_while_running": ("mgmt_stats.sv",
                                   "          if (dec_in_reset) begin\n"
                                   "            if (op == OP_CLEAR || op == OP_PAIR_CLEAR) begin",

@@ -56,7 +56,8 @@
     lock_time = $realtime;
     wait_running();
     check_restart("power-up");
-    expect_read(REG_VERSION, 32'h0001_0300, "VERSION");
+    expect_read(REG_VERSION, 32'h0001_0400, "VERSION");
+    expect_reset_flag("after power-up");
     expect_read(REG_ALARM, 32'd0, "no alarm after power-up");
     check(alarm_n && link_alarm_n && ref_alarm_n, "alarm outputs quiet after power-up");
   endtask
@@ -623,6 +624,8 @@
     @(posedge clk_sym) cal_parity_error <= 1'b0;
     #400.0;
     for (int i = 0; i < 6; i++) seen[i] = resets_seen[i];
+    host_count = 0;
+    qspi_burst_write(24'h100C00, 3);
 
     // soft reset with the left link held, CS_N stays low and the host goes
     // on with a write across the reset, which must be ignored
@@ -633,7 +636,7 @@
     expect_read(REG_DOMAIN_RST, 32'h0000_0001, "domain holds kept through the soft reset");
     expect_read(REG_ALARM, 32'h0, "alarms cleared by the soft reset");
     expect_read(REG_ALARM_MASK, 32'h0, "mask cleared, write across the soft reset ignored");
-    expect_status(3'b000, "LAST_STATUS cleared by the soft reset");
+    expect_reset_flag("after the soft reset");
     check(resets_seen[2] == seen[2] && resets_seen[3] == seen[3] && resets_seen[0] == seen[0],
           "soft reset leaves sym, dec and the right links alone");
     check(!rst_link_n[1], "left link still held");
@@ -1870,6 +1873,473 @@
     check_counters(0, "after the board clear reads");
   endtask
 
+  // BURST TRANSFERS
+  task automatic fresh_words(input int count);
+    for (int k = 0; k < count; k++) host_words[k] = $urandom;
+    host_count = count;
+  endtask
+
+  // waits until neither the port nor the core stub has an access open
+  task automatic bus_idle();
+    do @(posedge clk_mgmt); while (dut.u_qspi.busy || core_wait >= 0);
+    repeat (4) @(posedge clk_mgmt);
+  endtask
+
+  // the core requests logged from index first on must be count accesses
+  // from address start up
+  task automatic expect_log(input int first, input logic [23:0] start, input int count, input logic we,
+                            input string what);
+    string seen;
+    logic  same;
+    same = log_count == first + count;
+    seen = "";
+    for (int i = first; i < log_count; i++) begin
+      seen = {seen, $sformatf(" %s%h", log_we[i % 65536] ? "w" : "r", log_addr[i % 65536])};
+      if (i - first < count)
+        same &= log_addr[i % 65536] === start + 24'(i - first) && log_we[i % 65536] === we;
+    end
+    check(same, $sformatf("%s: core accesses%s, expected %0d %s from %h", what, seen, count,
+                          we ? "writes" : "reads", start));
+  endtask
+
+  // host_words 0 to count - 1 must be in the core from first on
+  task automatic expect_written(input logic [23:0] first, input int count, input string what);
+    logic same;
+    same = 1'b1;
+    for (int k = 0; k < count; k++) same &= memory_at(first + 24'(k)) === host_words[k];
+    check(same, $sformatf("%s: %0d words from %h not all in the core", what, count, first));
+  endtask
+
+  // Words read from first on are the core's words up to good, then
+  // 0xDEAD0BAD. Word zero_index reads 0 and word error_index 0xDEAD0BAD.
+  task automatic expect_burst_read(input logic [23:0] first, input int count, input int good, input string what,
+                                   input int zero_index = -1, input int error_index = -1);
+    logic [31:0] wanted;
+    logic        same;
+    string       seen;
+    same = host_count == count;
+    seen = "";
+    for (int k = 0; k < host_count; k++) begin
+      if (k == zero_index)                     wanted = 32'h0;
+      else if (k == error_index || k >= good)  wanted = ERROR_VALUE;
+      else                                     wanted = memory_at(first + 24'(k));
+      same &= host_words[k] === wanted;
+      seen = {seen, $sformatf(" %h/%h", host_words[k], wanted)};
+    end
+    check(same, $sformatf("%s: burst read from %h gave, against the words expected,%s", what, first, seen));
+  endtask
+
+  // LAST_STATUS reads 8 once after a reset and 0 on the next read
+  task automatic expect_reset_flag(input string what);
+    logic [31:0] data;
+    logic [7:0]  status;
+    reg_read(REG_LAST_STATUS, data, status);
+    check(status === 8'h80 && data === 32'h0000_0008,
+          $sformatf("%s: first LAST_STATUS read %h %h, expected 00000008", what, data, status));
+    reg_read(REG_LAST_STATUS, data, status);
+    check(status === 8'h80 && data === 32'h0000_0000,
+          $sformatf("%s: second LAST_STATUS read %h %h, expected 0", what, data, status));
+    reset_unread = 1'b0;
+  endtask
+
+  task automatic test_burst_windows(input logic brief = 1'b0);
+    logic [23:0] first [3];
+    logic [31:0] below;
+    logic [31:0] above;
+    int          logged;
+    int          count;
+    $display("%t burst transfers into each window", $realtime);
+    first[0] = 24'h100400;
+    first[1] = 24'h108123;
+    first[2] = 24'h20ABC0;
+    for (int window = 0; window < (brief ? 1 : 2); window++) begin
+      count  = 5 + window;
+      below  = memory_at(first[window] - 24'd1);
+      above  = memory_at(first[window] + 24'(count));
+      logged = log_count;
+      fresh_words(count);
+      qspi_burst_write(first[window]);
+      bus_idle();
+      expect_log(logged, first[window], count, 1'b1, "burst write");
+      expect_written(first[window], count, "burst write");
+      check(memory_at(first[window] - 24'd1) === below && memory_at(first[window] + 24'(count)) === above,
+            $sformatf("burst write from %h touched a word beside it", first[window]));
+      expect_last_status(32'h0, "after a burst write");
+    end
+    for (int window = 0; window < (brief ? 1 : 3); window++) begin
+      count  = 4 + window;
+      logged = log_count;
+      qspi_burst_read(first[window], count);
+      bus_idle();
+      expect_burst_read(first[window], count, count, "burst read");
+      expect_log(logged, first[window], count + 2, 1'b0, "burst read fetching two words ahead");
+      expect_last_status(32'h0, "after a burst read");
+    end
+  endtask
+
+  task automatic test_burst_window_end(input logic brief = 1'b0);
+    logic [23:0] last [3];
+    int          logged;
+    $display("%t burst transfers at the end of each window", $realtime);
+    last[0] = SHADOW_LAST;
+    last[1] = PACKED_LAST;
+    last[2] = PAGE_LAST;
+    for (int window = 0; window < (brief ? 1 : 3); window++) begin
+      if (window != 2) begin
+        fresh_words(2);
+        logged = log_count;
+        qspi_burst_write(last[window] - 24'd1);
+        bus_idle();
+        expect_log(logged, last[window] - 24'd1, 2, 1'b1, "burst write ending on the last word");
+        expect_written(last[window] - 24'd1, 2, "burst write ending on the last word");
+        expect_last_status(32'h0, "after a burst write ending on the last word");
+
+        fresh_words(4);
+        logged = log_count;
+        qspi_burst_write(last[window] - 24'd1);
+        bus_idle();
+        expect_log(logged, last[window] - 24'd1, 2, 1'b1, "burst write past the end");
+        expect_written(last[window] - 24'd1, 2, "burst write past the end");
+        expect_last_status(burst_status(2'b01, 1'b1, 1'b0, last[window] + 24'd1), "after a burst write past the end");
+      end
+
+      logged = log_count;
+      qspi_burst_read(last[window] - 24'd2, 3);
+      bus_idle();
+      expect_burst_read(last[window] - 24'd2, 3, 3, "burst read ending on the last word");
+      expect_log(logged, last[window] - 24'd2, 3, 1'b0, "burst read ending on the last word");
+      expect_last_status(32'h0, "after a burst read ending on the last word");
+
+      logged = log_count;
+      qspi_burst_read(last[window] - 24'd1, 4);
+      bus_idle();
+      expect_burst_read(last[window] - 24'd1, 4, 2, "burst read past the end");
+      expect_log(logged, last[window] - 24'd1, 2, 1'b0, "burst read past the end");
+      expect_last_status(burst_status(2'b01, 1'b1, 1'b0, last[window] + 24'd1), "after a burst read past the end");
+    end
+  endtask
+
+  task automatic test_burst_outside();
+    logic [23:0] write_starts [4];
+    logic [23:0] read_starts [4];
+    int          requests;
+    logic [31:0] page_before;
+    $display("%t burst transfers outside their windows", $realtime);
+    write_starts[0] = REG_ALARM_MASK;
+    write_starts[1] = PAGE_FIRST + 24'h10;
+    write_starts[2] = PACKED_LAST + 24'd1;
+    write_starts[3] = counter_addr(1, 3);
+    read_starts[0]  = REG_ID;
+    read_starts[1]  = counter_addr(1, 0);
+    read_starts[2]  = PACKED_LAST + 24'd1;
+    read_starts[3]  = PAGE_LAST + 24'd1;
+    page_before = memory_at(PAGE_FIRST + 24'h10);
+    reg_write(REG_ALARM_MASK, 32'h0000_0011);
+    expect_status(3'b000, "ALARM_MASK set before the refused bursts");
+    for (int i = 0; i < 4; i++) begin
+      requests = port_requests;
+      fresh_words(2);
+      qspi_burst_write(write_starts[i]);
+      bus_idle();
+      check(port_requests == requests, $sformatf("burst write to %h made %0d accesses", write_starts[i],
+                                                 port_requests - requests));
+      expect_last_status(burst_status(2'b01, 1'b1, 1'b0, write_starts[i]),
+                         $sformatf("after a burst write to %h", write_starts[i]));
+    end
+    expect_read(REG_ALARM_MASK, 32'h0000_0011, "ALARM_MASK after a refused burst write");
+    expect_read(PAGE_FIRST + 24'h10, page_before, "page word after a refused burst write");
+    for (int i = 0; i < 4; i++) begin
+      requests = port_requests;
+      qspi_burst_read(read_starts[i], 2);
+      bus_idle();
+      check(port_requests == requests, $sformatf("burst read of %h made %0d accesses", read_starts[i],
+                                                 port_requests - requests));
+      expect_burst_read(read_starts[i], 2, 0, "burst read outside the windows");
+      expect_last_status(burst_status(2'b01, 1'b1, 1'b0, read_starts[i]),
+                         $sformatf("after a burst read of %h", read_starts[i]));
+    end
+    reg_write(REG_ALARM_MASK, 32'h0);
+    expect_status(3'b000, "ALARM_MASK cleared after the refused bursts");
+  endtask
+
+  task automatic test_burst_cut();
+    logic [31:0] cut_before;
+    int          logged;
+    $display("%t burst writes cut short", $realtime);
+    fresh_words(3);
+    cut_before = memory_at(24'h100603);
+    logged     = log_count;
+    qspi_burst_write(24'h100600, 5);
+    bus_idle();
+    expect_log(logged, 24'h100600, 3, 1'b1, "burst write with a word cut after 5 nibbles");
+    expect_written(24'h100600, 3, "burst write with a word cut after 5 nibbles");
+    check(memory_at(24'h100603) === cut_before, "word cut after 5 nibbles was written");
+    expect_last_status(burst_status(2'b00, 1'b0, 1'b1, 24'h100603), "after a word cut after 5 nibbles");
+
+    fresh_words(1);
+    logged = log_count;
+    qspi_burst_write(24'h108600, 7);
+    bus_idle();
+    expect_log(logged, 24'h108600, 1, 1'b1, "burst write with a word cut after 7 nibbles");
+    expect_last_status(burst_status(2'b00, 1'b0, 1'b1, 24'h108601), "after a word cut after 7 nibbles");
+
+    fresh_words(0);
+    logged = log_count;
+    qspi_burst_write(24'h100610, 1);
+    bus_idle();
+    expect_log(logged, 24'h100610, 0, 1'b1, "burst write of one nibble");
+    expect_last_status(burst_status(2'b00, 1'b0, 1'b1, 24'h100610), "after a burst write of one nibble");
+  endtask
+
+  // The slow word answers after 100 cycles, 4 us, while the next word
+  // arrives 2.67 us after it.
+  task automatic test_burst_busy();
+    logic [31:0] dropped_before;
+    int          logged;
+    $display("%t burst write words dropped while the bus is busy", $realtime);
+    slow_delay     = 100;
+    slow_address   = 24'h100700;
+    dropped_before = memory_at(24'h100701);
+    fresh_words(2);
+    logged = log_count;
+    qspi_burst_write(24'h100700);
+    bus_idle();
+    expect_log(logged, 24'h100700, 1, 1'b1, "burst write behind a slow word");
+    check(memory_at(24'h100700) === host_words[0] && memory_at(24'h100701) === dropped_before,
+          "slow word written and the word behind it dropped");
+    expect_last_status(burst_status(2'b00, 1'b0, 1'b1, 24'h100701) | 32'h4, "after a dropped last word");
+
+    slow_address = 24'h108710;
+    fresh_words(4);
+    logged = log_count;
+    qspi_burst_write(24'h108710);
+    bus_idle();
+    check(log_count == logged + 3 && log_addr[logged % 65536] === 24'h108710
+          && log_addr[(logged + 1) % 65536] === 24'h108712 && log_addr[(logged + 2) % 65536] === 24'h108713,
+          $sformatf("burst write with word 1 dropped made %0d accesses", log_count - logged));
+    check(memory_at(24'h108712) === host_words[2] && memory_at(24'h108713) === host_words[3],
+          "words after the dropped one written");
+    expect_last_status(burst_status(2'b00, 1'b0, 1'b1, 24'h108711), "after words accepted behind a dropped one");
+    slow_address = 24'hFFFFFF;
+    slow_delay   = 3;
+  endtask
+
+  // Word 1 answers after 80 cycles, 3.2 us, but is latched 2.67 us after
+  // its fetch starts.
+  task automatic test_burst_not_ready();
+    logic [23:0] first;
+    logic [31:0] data;
+    logic [7:0]  status;
+    int          logged;
+    $display("%t burst read words not ready or refused", $realtime);
+    first        = PAGE_FIRST + 24'hC000;
+    slow_delay   = 80;
+    slow_address = first + 24'd1;
+    logged       = log_count;
+    qspi_burst_read(first, 4);
+    bus_idle();
+    expect_burst_read(first, 4, 4, "burst read with a word not ready", 1);
+    expect_log(logged, first, 6, 1'b0, "burst read with a word not ready");
+    expect_last_status(burst_status(2'b00, 1'b0, 1'b1, first + 24'd1), "after a word not ready");
+
+    // The late word answers after 150 cycles, 6 us, once CS_N has risen,
+    // and is the last access, so a kept result would serve the next read.
+    slow_delay = 150;
+    logged     = log_count;
+    qspi_burst_read(first, 2);
+    bus_idle();
+    expect_burst_read(first, 2, 2, "burst read ending on a word not ready", 1);
+    expect_log(logged, first, 2, 1'b0, "burst read ending on a word not ready");
+    expect_last_status(burst_status(2'b00, 1'b0, 1'b1, first + 24'd1), "after a burst ending on a word not ready");
+    logged = log_count;
+    reg_read(first + 24'd1, data, status);
+    check(log_count > logged && log_addr[logged % 65536] === first + 24'd1 && data === memory_at(first + 24'd1),
+          $sformatf("late result of a burst word: read gave %h %h after %0d accesses", data, status,
+                    log_count - logged));
+    slow_address = 24'hFFFFFF;
+    slow_delay   = 3;
+    expect_status(3'b000, "after the read of the late word");
+
+    refused_address = first + 24'd2;
+    qspi_burst_read(first, 4);
+    bus_idle();
+    expect_burst_read(first, 4, 4, "burst read with a word refused by the core", -1, 2);
+    expect_last_status(burst_status(2'b00, 1'b1, 1'b0, first + 24'd2), "after a refused word and a good one");
+
+    qspi_burst_read(first, 3);
+    bus_idle();
+    expect_burst_read(first, 3, 2, "burst read ending on a refused word");
+    expect_last_status(burst_status(2'b01, 1'b1, 1'b0, first + 24'd2), "after a burst ending on a refused word");
+
+    logged = log_count;
+    qspi_burst_read(first, 2);
+    bus_idle();
+    expect_burst_read(first, 2, 2, "burst read stopping before a refused word");
+    expect_log(logged, first, 4, 1'b0, "refused word fetched ahead");
+    expect_last_status(32'h0, "refused word fetched but never taken");
+    refused_address = 24'hFFFFFF;
+  endtask
+
+  task automatic test_burst_kept();
+    logic [31:0] data;
+    logic [7:0]  status;
+    logic [23:0] first;
+    int          logged;
+    string       burst_name;
+    $display("%t kept read results and bursts", $realtime);
+    // a retry takes the kept result without an access
+    core_delay = 100;
+    qspi_read(REG_FLIP, data, status);
+    check(status === 8'h00, "slow FLIP read not ready");
+    bus_idle();
+    logged = log_count;
+    qspi_read(REG_FLIP, data, status);
+    check(status === 8'h80 && data === core_memory[REG_FLIP[7:0]] && log_count == logged,
+          $sformatf("retry without a burst between gave %h %h after %0d accesses", data, status,
+                    log_count - logged));
+
+    // A burst between drops it, even one that makes no access, a burst
+    // write of a word cut short or a burst read outside the windows.
+    for (int kind = 0; kind < 2; kind++) begin
+      core_delay = 100;
+      qspi_read(REG_ID, data, status);
+      qspi_read(REG_FLIP, data, status);
+      check(status === 8'h00, "slow FLIP read before a burst not ready");
+      bus_idle();
+      fresh_words(0);
+      if (kind == 0) begin
+        burst_name = "burst write";
+        qspi_burst_write(24'h100900, 3);
+      end else begin
+        burst_name = "burst read";
+        qspi_burst_read(REG_ID, 1);
+      end
+      bus_idle();
+      core_delay = 100;
+      logged     = log_count;
+      qspi_read(REG_FLIP, data, status);
+      check(status === 8'h00 && log_count == logged + 1 && log_addr[logged % 65536] === REG_FLIP,
+            $sformatf("kept result after a %s: read gave %h %h after %0d accesses",
+                      burst_name, data, status, log_count - logged));
+      bus_idle();
+    end
+    core_delay = 3;
+    expect_last_status(burst_status(2'b00, 1'b1, 1'b1, 24'h100900), "after the kept results");
+
+    // a burst fetch finishing after CS_N rose is not kept
+    first = PAGE_FIRST + 24'hA00;
+    qspi_burst_read(first, 1);
+    bus_idle();
+    logged = log_count;
+    expect_read(first + 24'd2, memory_at(first + 24'd2), "word fetched ahead by a burst");
+    check(log_count == logged + 1 && log_addr[logged % 65536] === first + 24'd2,
+          $sformatf("word fetched ahead by a burst was kept, %0d accesses", log_count - logged));
+    expect_status(3'b000, "after a word fetched ahead");
+
+    // a single read joins a burst fetch in flight and reports its outcome
+    first           = PAGE_FIRST + 24'hB00;
+    slow_address    = first + 24'd2;
+    slow_delay      = 100;
+    refused_address = first + 24'd2;
+    qspi_burst_read(first, 1);
+    logged = log_count;
+    qspi_read(first + 24'd2, data, status);
+    check(status === 8'h81 && data === ERROR_VALUE && log_count == logged,
+          $sformatf("read joining a burst fetch gave %h %h after %0d accesses", data, status, log_count - logged));
+    expect_status(3'b001, "after a read that joined a refused burst fetch");
+    slow_address    = 24'hFFFFFF;
+    slow_delay      = 3;
+    refused_address = 24'hFFFFFF;
+  endtask
+
+  task automatic test_burst_sym_reset();
+    logic [23:0] first;
+    int          logged;
+    $display("%t burst transfers while clk_sym is in reset", $realtime);
+    reg_write(REG_DOMAIN_RST, 32'h0000_0004);
+    wait (sym_in_reset);
+    expect_status(3'b000, "clk_sym held");
+
+    first  = 24'h100A00;
+    fresh_words(3);
+    logged = log_count;
+    qspi_burst_write(first);
+    bus_idle();
+    expect_log(logged, first, 3, 1'b1, "burst write during a clk_sym reset");
+    expect_last_status(burst_status(2'b11, 1'b1, 1'b0, first), "after a burst write during a clk_sym reset");
+
+    qspi_burst_read(first, 2);
+    bus_idle();
+    expect_burst_read(first, 2, 0, "shadow burst read during a clk_sym reset");
+    expect_last_status(burst_status(2'b11, 1'b1, 1'b0, first), "after a shadow burst read during a clk_sym reset");
+
+    first = PAGE_FIRST + 24'h8A00;
+    qspi_burst_read(first, 3);
+    bus_idle();
+    expect_burst_read(first, 3, 3, "page burst read during a clk_sym reset");
+    expect_last_status(32'h0, "after a page burst read during a clk_sym reset");
+
+    reg_write(REG_DOMAIN_RST, 32'h0);
+    wait_running();
+  endtask
+
+  task automatic test_copy_registers();
+    int logged;
+    $display("%t copy registers routed to the core", $realtime);
+    logged = log_count;
+    expect_read(REG_COPY_STATUS, core_memory[REG_COPY_STATUS[7:0]], "COPY_STATUS read from the core");
+    expect_log(logged, REG_COPY_STATUS, 1, 1'b0, "COPY_STATUS read");
+    logged = log_count;
+    expect_read(REG_COPY_FIRST, core_memory[REG_COPY_FIRST[7:0]], "COPY_FIRST read from the core");
+    expect_log(logged, REG_COPY_FIRST, 1, 1'b0, "COPY_FIRST read");
+    logged = log_count;
+    reg_write(REG_COPY_STATUS, 32'h0000_0001);
+    expect_log(logged, REG_COPY_STATUS, 1, 1'b1, "COPY_STATUS write");
+    expect_status(3'b000, "after a COPY_STATUS write taken by the stub");
+  endtask
+
+  task automatic test_bursts();
+    test_copy_registers();
+    test_burst_windows();
+    test_burst_window_end();
+    test_burst_outside();
+    test_burst_cut();
+    test_burst_busy();
+    test_burst_not_ready();
+    test_burst_kept();
+    test_burst_sym_reset();
+  endtask
+
+  // A board reset during word 3 of a burst write: words 0 to 2 are
+  // written, the rest is ignored until CS_N rises.
+  task automatic test_burst_board_reset();
+    logic [3:0]  ignored;
+    logic [31:0] bits;
+    int          logged;
+    $display("%t board reset during a burst write", $realtime);
+    fresh_words(1);
+    qspi_burst_write(24'h100B00, 3);
+    bus_idle();
+    fresh_words(6);
+    logged    = log_count;
+    host_cs_n = 1'b0;
+    host_oe   = 1'b1;
+    bits      = {CMD_BURST_WRITE, 24'h100B10};
+    for (int k = 0; k < 8; k++) sclk_cycle(1'b1, bits[31 - 4*k -: 4], ignored);
+    for (int w = 0; w < 6; w++) begin
+      bits = host_words[w];
+      for (int k = 0; k < 8; k++) begin
+        if (w == 3 && k == 2) board_rst_n = 1'b0;
+        if (w == 4 && k == 2) board_rst_n = 1'b1;
+        sclk_cycle(1'b1, bits[31 - 4*k -: 4], ignored);
+      end
+    end
+    qspi_deselect();
+    expect_log(logged, 24'h100B10, 3, 1'b1, "burst write across a board reset");
+    wait_running();
+    expect_reset_flag("after a board reset during a burst write");
+  endtask
+
   initial begin
     for (int l = 0; l < 8; l++) rx_status[16*l +: 16] = 16'($urandom) | ((l % 3 == 0) ? 16'h0001 : 16'h0000);
     live           = 8'hA5;
@@ -1881,8 +2351,11 @@
     test_power_up();
     test_registers();
     if ($test$plusargs("short")) begin
+      test_burst_windows(1'b1);
+      test_burst_window_end(1'b1);
       test_lane_brief();
     end else begin
+      test_bursts();
       test_lane_registers();
       test_lane_window();
     end
@@ -1941,6 +2414,7 @@
     test_pair_board_reset();
     test_pair_board_clear();
     test_board_clear_read();
+    test_burst_board_reset();
     finish_test();
   end
 

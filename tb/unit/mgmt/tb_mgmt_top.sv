@@ -148,7 +148,20 @@ module tb_mgmt_top;
   assign #(OUT_DELAY) device_oe  = qspi_io_oe[0];
   assign host_view = device_oe ? device_out : 4'hz;
 
-  always @(host_view) host_view_change = $realtime;
+  // The device's IO flops change on rising clk_mgmt edges, so a change is
+  // seen at the falling edge and dated half a period earlier plus the
+  // output delay. A process woken by the delayed host view never ran in
+  // the Verilator build. A change still on its way at a sample gives a
+  // negative setup.
+  logic [3:0] device_out_last = 4'h0;
+  logic       device_oe_last  = 1'b0;
+
+  always @(negedge clk_mgmt) begin
+    if (qspi_io_out !== device_out_last || qspi_io_oe[0] !== device_oe_last)
+      host_view_change = $realtime - MGMT_PERIOD / 2.0 + OUT_DELAY;
+    device_out_last = qspi_io_out;
+    device_oe_last  = qspi_io_oe[0];
+  end
 
   always @(posedge clk_mgmt)
     if (host_oe && device_oe) begin
@@ -162,12 +175,15 @@ module tb_mgmt_top;
       $display("%t FAIL QSPI output enables differ", $realtime);
     end
 
+  realtime sample_setup = 0.0;          // IO stable before the last rising edge
+
   task automatic sclk_cycle(input logic drive, input logic [3:0] nibble, output logic [3:0] sampled);
     #(HOST_TCO);
     if (drive) host_drive = nibble;
     #(SCLK_PERIOD / 2.0 - HOST_TCO);
-    host_sclk = 1'b1;
-    sampled = host_view;
+    host_sclk    = 1'b1;
+    sampled      = host_view;
+    sample_setup = $realtime - host_view_change;
     #(SCLK_PERIOD / 2.0);
     host_sclk = 1'b0;
   endtask
@@ -217,16 +233,63 @@ module tb_mgmt_top;
     for (int k = 0; k < 8; k++) sclk_cycle(1'b0, 4'h0, nibble);
     for (int k = 0; k < 10; k++) begin
       sclk_cycle(1'b0, 4'h0, nibble);
-      if ($realtime - host_view_change < HOST_SETUP) begin
+      if (sample_setup < HOST_SETUP) begin
         errors++;
         $display("%t FAIL QSPI read data changed %0.1f ns before the SCLK edge at the host",
-                 $realtime, $realtime - host_view_change);
+                 $realtime, sample_setup);
       end
       sampled[39 - 4*k -: 4] = nibble;
     end
     qspi_deselect();
     data   = sampled[39:8];
     status = sampled[7:0];
+  endtask
+
+  // Burst words go through host_words, host_count of them.
+  logic [31:0] host_words [16];
+  int          host_count = 0;
+
+  // Burst write of host_words, then cut_nibbles nibbles of one more word
+  // that CS_N cuts short.
+  task automatic qspi_burst_write(input logic [23:0] addr, input int cut_nibbles = 0);
+    logic [31:0] bits;
+    logic [3:0]  ignored;
+    bits = {CMD_BURST_WRITE, addr};
+    host_cs_n = 1'b0;
+    host_oe   = 1'b1;
+    for (int k = 0; k < 8; k++) sclk_cycle(1'b1, bits[31 - 4*k -: 4], ignored);
+    for (int w = 0; w < host_count; w++) begin
+      bits = host_words[w];
+      for (int k = 0; k < 8; k++) sclk_cycle(1'b1, bits[31 - 4*k -: 4], ignored);
+    end
+    for (int k = 0; k < cut_nibbles; k++) sclk_cycle(1'b1, 4'(k + 9), ignored);
+    qspi_deselect();
+  endtask
+
+  // burst read of count words into host_words
+  task automatic qspi_burst_read(input logic [23:0] addr, input int count);
+    logic [31:0] bits;
+    logic [3:0]  nibble;
+    bits = {CMD_BURST_READ, addr};
+    host_cs_n = 1'b0;
+    host_oe   = 1'b1;
+    for (int k = 0; k < 8; k++) sclk_cycle(1'b1, bits[31 - 4*k -: 4], nibble);
+    host_oe = 1'b0;
+    for (int k = 0; k < 8; k++) sclk_cycle(1'b0, 4'h0, nibble);
+    for (int w = 0; w < count; w++) begin
+      for (int k = 0; k < 8; k++) begin
+        sclk_cycle(1'b0, 4'h0, nibble);
+        if (sample_setup < HOST_SETUP) begin
+          errors++;
+          $display("%t FAIL QSPI burst data changed %0.1f ns before the SCLK edge at the host",
+                   $realtime, sample_setup);
+        end
+        bits[31 - 4*k -: 4] = nibble;
+      end
+      host_words[w] = bits;
+    end
+    host_count = count;
+    qspi_deselect();
   endtask
 
   int read_retries = 0;
@@ -251,54 +314,109 @@ module tb_mgmt_top;
           $sformatf("%s: read %h gave %h status %h, expected %h", what, addr, data, status, value));
   endtask
 
-  task automatic expect_status(input logic [2:0] value, input string what);
+  // LAST_STATUS
+  // Bit 3 is modelled here, set by every board or soft reset and cleared by
+  // a read, and added to every value expected.
+  logic reset_unread = 1'b1;
+
+  always @(negedge rst_mgmt_n) reset_unread = 1'b1;
+
+  task automatic expect_last_status(input logic [31:0] value, input string what);
     logic [31:0] data;
     logic [7:0]  status;
+    logic [31:0] expected_value;
+    expected_value = value | {28'd0, reset_unread, 3'd0};
     reg_read(REG_LAST_STATUS, data, status);
-    check(status === 8'h80 && data === {29'd0, value},
-          $sformatf("%s: LAST_STATUS %h, expected %h", what, data, value));
+    check(status === 8'h80 && data === expected_value,
+          $sformatf("%s: LAST_STATUS %h, expected %h", what, data, expected_value));
+    if (status === 8'h80) reset_unread = 1'b0;
   endtask
+
+  task automatic expect_status(input logic [2:0] value, input string what);
+    expect_last_status({29'd0, value}, what);
+  endtask
+
+  // bits 1:0, then the burst record
+  function automatic logic [31:0] burst_status(input logic [1:0] outcome, input logic refused,
+                                               input logic dropped, input logic [23:0] first);
+    return {first, 2'b00, dropped, refused, 2'b00, outcome};
+  endfunction
 
   task automatic reg_write(input logic [23:0] addr, input logic [31:0] value);
     qspi_write(addr, value);
   endtask
 
   // CORE BUS STUB
+  // Window 0 sits in core_memory. The shadow, packed and page windows have
+  // their own words, so a word taken to a wrong address or window shows.
+  // One address can be made slow and one refused. Every request is logged.
   logic [31:0] core_memory [256];
+  logic [31:0] window_memory [3][65536];
   int          core_delay  = 3;       // clk_mgmt cycles to the answer
   logic        core_refuse = 1'b0;
+  logic [23:0] slow_address = 24'hFFFFFF;
+  int          slow_delay = 3;
+  logic [23:0] refused_address = 24'hFFFFFF;
   int          core_wait   = -1;
   int          core_count  = 0;
   logic [23:0] core_held_addr;
   logic        core_held_we;
   logic [31:0] core_held_wdata;
   logic [7:0]  core_index;
+  logic [23:0] log_addr [65536];
+  logic        log_we [65536];
+  int          log_count = 0;
 
-  initial for (int i = 0; i < 256; i++) core_memory[i] = 32'h0C0E_0000 + i;
+  function automatic int window_of(input logic [23:0] addr);
+    if (addr >= SHADOW_FIRST && addr <= SHADOW_LAST) return 0;
+    if (addr >= PACKED_FIRST && addr <= PACKED_LAST) return 1;
+    if (addr >= PAGE_FIRST && addr <= PAGE_LAST)     return 2;
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] memory_at(input logic [23:0] addr);
+    return window_memory[window_of(addr)][addr[15:0]];
+  endfunction
+
+  initial begin
+    for (int i = 0; i < 256; i++) core_memory[i] = 32'h0C0E_0000 + i;
+    for (int w = 0; w < 3; w++)
+      for (int i = 0; i < 65536; i++) window_memory[w][i] = 32'({w[1:0], i[15:0]} + 1) * 32'h9E37_79B1;
+  end
 
   assign core_index = core_held_addr[7:0] ^ {4'd0, core_held_addr[23:20]};
 
   always @(posedge clk_mgmt) begin
+    int window;
     core_ack <= 1'b0;
     if (core_req) begin
       if (core_wait >= 0) begin
         errors++;
         $display("%t FAIL second core request before the first was answered", $realtime);
       end
-      core_wait       = core_delay;
+      core_wait       = (core_addr == slow_address) ? slow_delay : core_delay;
       core_held_addr  = core_addr;
       core_held_we    = core_we;
       core_held_wdata = core_wdata;
       core_count++;
+      log_addr[log_count % 65536] = core_addr;
+      log_we[log_count % 65536]   = core_we;
+      log_count++;
     end else if (core_wait > 0) begin
       core_wait--;
     end else if (core_wait == 0) begin
       core_wait = -1;
       core_ack <= 1'b1;
-      if (core_refuse || (sym_in_reset && core_held_addr[23:20] == 4'h0
-                          && core_held_addr[7:0] != REG_FLIP[7:0])) begin
+      window   = window_of(core_held_addr);
+      if (core_refuse || core_held_addr == refused_address
+          || (sym_in_reset && core_held_addr[23:20] == 4'h0 && core_held_addr[7:0] != REG_FLIP[7:0])
+          || (sym_in_reset && (window == 0 || window == 1))) begin
         core_err   <= 1'b1;
         core_rdata <= ERROR_VALUE;
+      end else if (window >= 0) begin
+        core_err   <= 1'b0;
+        core_rdata <= core_held_we ? 32'd0 : window_memory[window][core_held_addr[15:0]];
+        if (core_held_we) window_memory[window][core_held_addr[15:0]] = core_held_wdata;
       end else begin
         core_err   <= 1'b0;
         core_rdata <= core_held_we ? 32'd0 : core_memory[core_index];
@@ -306,6 +424,12 @@ module tb_mgmt_top;
       end
     end
   end
+
+  // every access the port asks of the bus master, local ones included
+  int port_requests = 0;
+
+  always @(posedge clk_mgmt)
+    if (dut.bus_req) port_requests++;
 
   // DECODER AND EVENT STUBS
   // Counts kept here are compared with the counters read over QSPI.

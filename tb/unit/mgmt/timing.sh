@@ -1,7 +1,7 @@
 #!/bin/sh
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/mgmt/timing
+OUT=${MGMT_TIMING_BUILD:-$ROOT/build/mgmt/timing}
 mkdir -p "$OUT"
 cd "$ROOT" || exit 1
 
