@@ -570,8 +570,8 @@ Most of it served a function, but three parts did not:
 The tap read-back adds a 14-bit tap report to each link, and the tap
 controller now registers its tap comparisons. Count widths, word formats and
 the specified behaviour are unchanged, apart from the shared capture. In the
-table the working tree is 3055a7c with the receiver, the PRBS generator and
-the receiver's board reset wiring of the working tree, so that it shows
+table "26ba491 alone" is 3055a7c with only the receiver, the PRBS generator
+and the receiver's board reset wiring of commit 26ba491, so that it shows
 these changes alone. Management's mgmt_lane is unchanged at 566 LUT4, 8
 CCU2C and 795 flops. Its 256-to-32 reply multiplexer (193 LUT4) and
 register read multiplexer (about 170) serve the register port, and a
@@ -596,7 +596,7 @@ one-hot reply select saved only 15 LUT4, so we left it.
      - 218
      - 1,373
    * - Receiver
-     - working tree of release 1.4
+     - 26ba491 alone
      - 1,696
      - 218
      - 1,293
@@ -611,7 +611,7 @@ one-hot reply select saved only 15 LUT4, so we left it.
      - 7
      - 452
    * - Transmitter
-     - working tree of release 1.4
+     - 26ba491 alone
      - 640
      - 7
      - 453
@@ -621,7 +621,7 @@ one-hot reply select saved only 15 LUT4, so we left it.
      - 2,808
      - 35,889
    * - Whole design, flow synthesis
-     - working tree of release 1.4
+     - 26ba491 alone
      - 52,597
      - 2,808
      - 35,257
@@ -666,12 +666,72 @@ clk_sym copy of the modes another 448, which leaves little of the plan's
      - 88
 
 On seed 1 of ``scripts/ooc/units.sh`` the receiver reaches 165.2 MHz on
-clk_sym and 310.6 MHz on clk_link, and the transmitter of the working tree
-183.7 and 239.9 MHz, against 133.4 and 167 MHz. The receiver's clk_link
+clk_sym and 310.6 MHz on clk_link, and the transmitter with the encoder
+split of 6a9ac8e 183.7 and 239.9 MHz, against 133.4 and 167 MHz. The receiver's clk_link
 path went through the tap comparisons into the controller's state (180.6 MHz
 before they were registered). ``tb/unit/rx/ooc.sh`` places rx_link_logic at
 161.6 and 163.1 MHz on clk_sym and 283.5 and 292.7 MHz on clk_link (seeds 1
 and 2). The worst clk_sym path is still a checker's seek logic.
+
+Calendar edits
+--------------
+
+Release 1.4 adds the page copy and the packed shadow window to the core's
+clk_mgmt half and the burst transfers and the LAST_STATUS record to
+management. We ran ``scripts/ooc/units.sh`` on the release commit 6448e89
+(and on 4441dd9, which has the same RTL but for one comment, with the same
+figures). Every clock of every unit meets its target on all three seeds.
+
+.. list-table:: Management and core, three seeds (MHz)
+   :header-rows: 1
+
+   * - Unit and clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - management, clk_mgmt
+     - 33.4
+     - 91.2
+     - 99.5
+     - 97.8
+   * - management, clk_dec
+     - 67.0
+     - 97.0
+     - 110.0
+     - 118.7
+   * - management, clk_sym
+     - 133.4
+     - 240.8
+     - 249.1
+     - 245.8
+   * - core, clk_mgmt
+     - 33.4
+     - 122.0
+     - 119.3
+     - 117.8
+   * - core, clk_sym
+     - 133.4
+     - 153.4
+     - 151.2
+     - 138.1
+   * - core, clk_dec
+     - 67.0
+     - 209.4
+     - 201.5
+     - 200.1
+
+The copy engine and the packed window cost the core 596 LUT4, 20 CCU2C and
+221 flops (6,864 LUT4 and 4,303 flops now), about 144 LUT4 of it the
+multiplexer of the 144 write bits between host and copy on port A. The
+bursts cost management 195 LUT4 and 65 flops (6,432 LUT4 and 4,006 flops).
+No block RAM was added. Port B of the calendar, the core's clk_sym read
+path, is the same netlist as before (64 DP16KD, 1,017 LUT4, 443 flops, the
+same logic depth). The core's clk_sym margin on seed 3 came out at 3.5 %,
+on the acquisition path from ``timer_acquired`` through ``request_link``
+and ``start_pos`` to ``ev_strobe`` (1.84 ns logic, 5.41 ns routing), which
+the copy does not touch, against 5.5 to 8.8 % on 831786b. The receiver reaches 160.0 to 174.2 MHz on clk_sym and the
+transmitter 176.4 to 183.7 MHz.
 
 Not checked
 -----------
