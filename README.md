@@ -35,7 +35,8 @@ plan, the flow settings and the selftests of the floorplan, crossing and
 hold checks, runs the model tests, the five unit testbenches, the sby
 proof of the framer's read addresses and the top-level testbench with a
 32-slot calendar (the cell scenarios each ending with a read-out of all 128
-pair counters against the model, and six lane diagnostics scenarios),
+pair counters against the model, eight lane diagnostics scenarios and seven
+calendar edit scenarios, each of the last two groups with planted copies),
 synthesizes the whole design,
 packs it for the device with nextpnr and the committed LPF, sizes the
 floorplan regions on the netlist, runs the four-state power-up run in
@@ -59,42 +60,43 @@ Outside CI:
 
 ## Status
 
-Release 1.3 is commit 3055a7c. Its release record is runs/release_1_3.rst.
-It adds lane diagnostics and test modes with no new pin: a PRBS-7 and
-PRBS-31 generator on every transmit lane and a checker on every receive
-lane, far-end loopback, single-bit error insertion, host-set DELAYF taps
-for an eye scan and the trained eye of every lane (doc/specification.rst,
-Lane diagnostics and test modes; doc/interface.rst, Lane diagnostics).
-VERSION reads 0x00010300, and `make full` stamps the bitstream's USERCODE
-with the commit (doc/pinout.rst, Bitstream identity). The place-and-route
-figures come from full-size run 13 on commit 831786b (runs/full_run13.rst),
-whose RTL and flow files are those of 3055a7c. The other items ran on the
-commits named in the release record, each with the RTL of 831786b; the
-commits between them change the testbench's netlist stand-ins, the
-full-length scenarios' training step, the flow check and documents.
+Release 1.4 is commit 6448e89. Its release record is runs/release_1_4.rst.
+It adds calendar edits for restoration with no new pin: a page copy from
+the active into the shadow page in clk_mgmt with its parity figures, QSPI
+burst write and burst read commands, a packed shadow window of two entries
+a word, and a LAST_STATUS burst record with a reset bit (doc/interface.rst,
+Burst transfers and Calendar edits). It also fixes the loss after a short
+receive test mode, makes the lane window report the tap each line holds,
+trims the lane diagnostics, and moves the transmitter's 8b/10b form ahead
+of its stage-2 register. VERSION reads 0x00010400. The place-and-route
+figures come from full-size run 15 on commit 4441dd9 (runs/full_run15.rst),
+whose RTL, constraints and flow files are those of 6448e89 but for one
+comment line. Every other item ran on 6448e89 from a clean clone.
 
 | Item | Result |
 |---|---|
-| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on every seed of run 13 |
-| Timing closure | met on all four seeds of run 13 with no relaxing option; committed seed 1: clk_sym 114.2, clk_dec 104.7, clk_link left 170.0 and right 177.8, clk_mgmt 98.3 MHz; the other seeds reach clk_sym 106.3 to 118.3 MHz (6.3 % margin at worst, 25.2 % in run 12); the worst clk_sym paths lie inside one transmitter and are mostly routing |
-| Hold | no hold violation on any seed of run 13 within each clock (nextpnr); every listed crossing path's shortest delay above its hold bound on every seed, 0.282 ns at least against 0 for flop-launched paths, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
-| Floorplan | applied and pictured in run 13 (doc/floorplan.rst, runs/full_run13_placement.png); placement check passed on seeds 1, 2 and 4 (38 to 50 cells outside their region, at most 12 tiles) and **failed on seed 3**, one LUT 19 tiles out (known issue 2) |
-| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on every seed of run 13; QSPI inputs 1.05 ns against 2.0 ns, `qspi_io` drivers 2.20 ns against 4.0 ns, slot-event strobe 1.21 ns against 9.5 ns, lane snapshot and query 4.25 ns at worst against 10 ns (seed 1) |
-| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 12, seed 1, 0.955 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets); not recomputed on run 13 |
-| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,675.4 to 7,677.7 ns in the full-length runs on e9c8442, 2.3 to 4.6 ns under 6 slots (doc/specification.rst, Latency) |
-| Utilisation | 54,718 LUT4 and 2,808 CCU2C (63,884 TRELLIS_COMB, 76 %), 35,889 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 13); the lane diagnostics cost 7,792 LUT4 and 6,777 FF and no block RAM, most of it in the receivers (runs/ooc_units.rst, Lane diagnostics) |
-| Bitstream | 1,541,180 bytes from seed 1 of run 13 in 3 s, USERCODE 0x831786b0 (not committed) |
-| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 831786b; the fabric core's clk_sym, the closest, reaches 140.8 to 145.1 MHz against 133.4, the receiver 158.4 to 162.9 and the transmitter 159.6 to 163.4 MHz |
-| Lane diagnostics | six CI scenarios and two release forms, each with a planted copy that fails: every link cabled back to itself in PRBS-31 and PRBS-7 inverted with every inserted error counted once, far-end loopback bit-exact at the pins, an eye scan against a known eye, a receive test mode entered at several slot phases with a flip committing and all 128 pair counters against the model, modes held through a reference outage and a clk_sym reset, a one-bit slip giving one lock loss; release forms with 1.04 to 1.27 million bits a lane and a full 128-tap scan at a one-tap training step, the trained eye (taps 37 to 82) equal to the scan's clean run (release run on 93190a4) |
-| Pair counters | all 128 read over QSPI and compared with the model at the end of the earlier CI, release and full-length scenarios and in test_entry; 16 of one output in prbs_self, loopback and mode_hold |
-| Line coverage | 98.2 % at the top level (all 39 top-level scenarios passed and merged, the new RTL included), 99.3 % with the 22 Verilator unit testbench runs, 94.1 % without the 117 excluded lines; `make coverage` passed on 3055a7c in 2,216 s |
-| Release scenarios | all 17 and their 12 planted inputs pass on 93190a4, with the 17 CI scenarios, their planted copies and fault (3,994 s) |
-| Full-length runs | clean, flip and link loss at 4,096 slots passed on e9c8442: 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, all 128 pair counters within the model's range after two wraps |
-| Netlist smoke test | passed on e9c8442 in 2,093 s, its planted fault caught on the same netlist |
-| Planted bugs | the CI set (5 of 5) caught on 46bf7de; of the rows drawn in the new logic M018, M019, M021, M022 and M023 caught on 93190a4 and 7d74bff, M020 missed (known issue 17) |
-| Model tests | 155 tests pass |
-| Murphi models | both clean, six planted faults caught (`make model`, 226 s on 93190a4) |
-| CI | `make -j8 ci` passed in 2,567 s from a clean clone of 46bf7de, beside the other release items |
+| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on seeds 1, 2 and 4 of run 15 |
+| Timing closure | met on seeds 1, 2 and 4 of run 15 with no relaxing option; committed seed 1: clk_sym 118.2, clk_dec 93.4, clk_link left 180.3 and right 151.5, clk_mgmt 86.1 MHz; seeds 2 and 4 reach clk_sym 112.2 and 125.4 MHz; **seed 3 did not finish routing** in the flow's 9,000 s (known issue 2) |
+| Hold | no hold violation within each clock on seeds 1, 2 and 4 of run 15 (nextpnr); every listed crossing path's shortest delay above its hold bound on those seeds, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
+| Floorplan | applied and pictured in run 15 (doc/floorplan.rst, runs/full_run15_placement.png); placement check passed on seeds 1, 2 and 4 (51 to 110 cells outside their region, at most 13, 16 and 7 tiles); in run 14 it passed on all four seeds (runs/full_run14.rst) |
+| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on seeds 1, 2 and 4 of run 15; QSPI inputs 1.045 ns against 2.0 ns, `qspi_io` drivers 2.284 ns against 4.0 ns, slot-event strobe 1.049 ns against 9.5 ns (seed 1) |
+| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 15, seed 1, 0.955 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
+| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,675.1 to 7,677.7 ns in the full-length runs on 6448e89, 2.3 to 4.9 ns under 6 slots (doc/specification.rst, Latency) |
+| Utilisation | 52,933 LUT4 and 2,840 CCU2C (62,179 TRELLIS_COMB, 74 %), 35,734 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 15); the lane diagnostics now cost 5,671 LUT4 and 6,145 FF, the page copy 596 LUT4 and the bursts 195 LUT4, no new block RAM (runs/ooc_units.rst) |
+| Bitstream | 1,539,428 bytes from seed 1 of run 15 in 3 s, USERCODE 0x4441dd90 (not committed) |
+| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 6448e89; management's clk_mgmt 91.2 to 99.5 MHz and the core's 117.8 to 122.0 MHz against 33.4, the core's clk_sym, the closest, 138.1 to 153.4 MHz against 133.4 (runs/ooc_units.rst, Calendar edits) |
+| Calendar edits | seven CI scenarios with planted copies, from the model: a copy checked entry by entry with a planted corrupt word carried, counted, located and rewritten before a flip with no parity alarm (E3), a copy and burst edit committing under traffic with every cell and all 128 pair counters checked, a page by burst and read back, a cut word, burst reads ending on each window's last word reading clean (E2), every refusal, the board, soft, clk_sym and reference-loss resets in a copy and in a page write and a copy and bursts in the first clk_mgmt cycle after each (E1, E4) |
+| Port time at the top level | copy 178.7 µs (limit 1 ms), edit of 512 scattered one-word bursts with LAST_STATUS read and arm 2.96 ms (limit 5 ms), whole page by one packed burst 43.78 ms (limit 50 ms) and its burst read-back, at the testbench's 2.994 MHz SCLK; the model gives 178.4 µs, 2.96 ms and 43.69 ms at 3 MHz |
+| Lane diagnostics | eight CI scenarios and two release forms, each with a planted copy that fails, now with receive test modes of 1 to 12 cycles followed by a loss (rx_short) and the tap read-back through clk_link and clk_sym resets (tap_readback) |
+| Pair counters | all 128 read over QSPI and compared with the model at the end of the cell scenarios, cal_edit, rx_short, test_entry and the full-length runs |
+| Line coverage | 98.3 % at the top level (all 49 top-level scenarios passed and merged, the copy and burst RTL included: core 100 %, management 96.4 %), 99.4 % with the 22 Verilator unit testbench runs, 94.5 % without the 117 excluded lines; `make coverage` passed on 6448e89 in 4,042 s |
+| Release scenarios | all 18 and their 13 planted inputs pass on 6448e89, with the 26 CI scenarios, their 15 planted copies and the planted cell fault (5,089 s), among them cal_page_release |
+| Full-length runs | clean, flip and link loss at 4,096 slots passed on 6448e89 (4,309 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,675.1 to 7,677.7 ns, all 128 pair counters within the model's range after two wraps; the flip run's second page loaded by a copy and 512 scattered one-word bursts over QSPI |
+| Netlist smoke test | passed on 6448e89 in 2,369 s, its planted fault caught on the same netlist |
+| Planted bugs | the CI set (5 of 5) caught; the new rows M024 (copy count), M025 (copy refusal), M026 (burst record) and M027 (burst read status) caught (M024 and M025 on b01b157 in 341 s, M026 and M027 on e0a0ad1 in 449 s, both with the RTL of 6448e89); row M020 left the table with its line, an update of the decided cut that no port or counter could show |
+| Model tests | 191 tests pass |
+| Murphi models | both clean, six planted faults caught (`make model`, 155 s) |
+| CI | `make -j8 ci` passed in 961 s from a clean clone of e0a0ad1 with only the four seeds of run 15 beside it, and in 3,218 s on 6448e89 beside the other release items; e0a0ad1 differs from 6448e89 only in coverage exclusions and run records, which CI does not read |
 
 ## Known issues
 
@@ -107,97 +109,102 @@ Each item below is open.
    cell delays unscaled. Every mechanism's hold bound is 0 ns or below, so a
    race on an unlisted path, or a fast corner faster than assumed, would not
    be caught (doc/crossings.rst, Shortest delays).
-2. The static placer leaves 34 to 50 of 100,123 constrained cells outside
-   their regions in run 13, against a limit of 16 tiles in the placement
-   check. On seed 3 one of them, the LUT that forms link 1's absent flag in
-   the core from the receiver's framed output, lies 19 tiles outside the
-   centre band, so seed 3 fails the placement check although it meets every
-   clock (runs/full_run13.rst). The committed seed and two others pass. The
-   cause was not traced and no floorplan change was tried. The heap placer does not place the design with regions
-   at all. The static placer's legaliser has no way out for a cell that no
-   bel in its region can take; the floorplan avoids the one case seen
-   (design review, L1), but a plan change that makes such a cell again
-   would show as a seed that never finishes placement and is stopped by the
-   flow's time-out of 9,000 s.
-3. A domain restart moves the output phase by up to one clk_dec period
+2. Seed 3 of run 15 did not finish routing within the flow's 9,000 s
+   limit (81,403 overused wires left), so release 1.4 meets every clock and
+   check on the committed seed and two others, not on every seed. All seeds
+   routed more slowly than in run 14. The congestion was not located; the
+   centre band carries about 1,500 more cells than in run 14, among them the
+   copy's 144 write and 288 gathered read bits to the 64 calendar RAMs
+   (runs/full_run15.rst). Run 14, before the calendar edits, routed all four
+   seeds and passed the placement check on each (at most 8 tiles). The
+   static placer still leaves 51 to 110 cells outside their regions, seed 2
+   of run 15 exactly at the check's limit of 16 tiles. The heap placer does
+   not place the design with regions at all, and a cell that no bel of its
+   region can take would show as a seed stopped by the time-out (design
+   review, L1).
+3. clk_sym reaches 112.2 MHz on seed 2 of run 15, under the 115 MHz aimed
+   for (118.2 on the committed seed, 125.4 on seed 4; 127 to 129 MHz on
+   three seeds of run 14). The transmitter spans the die from the crossbar
+   to its pins, and the long route lands on whichever of its register paths
+   the placer stretches; after the encoder fix it is the byte select or the
+   RS remainder logic. One attempt was made in this release.
+4. A domain restart moves the output phase by up to one clk_dec period
    (20 ns). The release scenarios stay inside the ±25 ns window, but
    capture_release and pair_resets come within 4.2 ns of its high end
    (tb/top/testbench.rst).
-4. The DELAYF tap delay at the fast corner, the input jitter, the cable and
+5. The DELAYF tap delay at the fast corner, the input jitter, the cable and
    lane skew and the QSPI board delays are assumed figures
    (doc/crossings.rst). Eye training relies on input jitter: with ideal
    edges a failing tap can fall between two measured taps.
-5. Receiver (2,621 logic cells a link with its two PRBS checkers, about
-   1,400 before them, against 1,100) and decoder (2,696 against 2,600) are
-   above the estimates, the transmitter below. The lane diagnostics take
-   7,792 LUT4 against the plan's 3,000 to 4,000, and the device is at 76 %
-   against its 69 %. The estimates are not targets and nothing was padded
-   or cut.
-6. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F,
+6. The lane diagnostics take 5,671 LUT4 and 6,145 FF against the plan's
+   3,000 to 4,000 LUTs and 3,000 flip-flops; the 16 checkers' specified
+   counts alone hold 1,552 flip-flops. The receiver (1,696 LUT4 a link) and
+   decoder (2,696) are above their estimates. The estimates are not
+   targets and nothing was padded or cut.
+7. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F,
    ODDRX2F and, for the netlist smoke test, DP16KD are our own. The IOLOGIC
    and edge-clock timing are not timed by nextpnr and rest on the
    arithmetic in doc/crossings.rst.
-7. A QSPI read that completes after its transfer is returned to the next
+8. A QSPI read that completes after its transfer is returned to the next
    read of the same address, up to 164 µs later.
-8. CI packs the design with nextpnr (`--pack-only`); the bitstream itself
+9. CI packs the design with nextpnr (`--pack-only`); the bitstream itself
    is written only by `make full`.
-9. The full-length runs load all but 80 calendar entries of a page
-   straight into the shadow RAMs, because a page over QSPI takes 189 ms;
-   the flip run has one wrap under each page (tb/top/testbench.rst,
-   Full-length runs).
-10. A few lines stay uncovered at the top level (QSPI corners the host
+10. The full-length runs write all but 80 entries of the first page
+    straight into the shadow RAMs, because the first commit after a board
+    reset needs a page written whole and a whole page takes 43.7 ms even as
+    one packed burst. full_flip builds its second page over QSPI by a copy
+    and 512 scattered one-word edits, and has one wrap under each page. The
+    whole page by burst runs only in the release scenario cal_page_release,
+    with no cell traffic, on the 32-slot build and without output checks
+    (tb/top/testbench.rst, Full-length runs and Calendar edit scenarios).
+11. A few lines stay uncovered at the top level (QSPI corners the host
     cannot produce, the framer's alignment time-out, races at a clk_dec
     reset, a calendar parity error); they are listed with reasons in
     tb/top/testbench.rst, Line coverage. The pair-counter read served while
     the board clear is still pending is reached by the management unit
     testbench only.
-11. The unsynchronized idle flag of a link is taken when its idle cell
+12. The unsynchronized idle flag of a link is taken when its idle cell
     arrives, not for the slot it would belong to, so up to 3 slots around
     the end or start of a run of unsynchronized idle cells can count a
     discard that did not happen or miss one that did (design review, P8).
-12. Every K30.7 fill counts as a cut cell, so a loss in the last cycles of a
+13. Every K30.7 fill counts as a cut cell, so a loss in the last cycles of a
     slot counts a discard for a cell that the next stage corrects and
     receives whole (design review, P9).
-13. A pair update still pending when clk_dec goes into reset is dropped, so
+14. A pair update still pending when clk_dec goes into reset is dropped, so
     that slot's cell or discard is not counted (doc/interface.rst).
-14. The top-level comparison accepts a range for a pair counter where the
+15. The top-level comparison accepts a range for a pair counter where the
     model cannot fix the outcome: up to three values for a read during
     traffic, and up to one wrap's worth of cells (10 to 24 counts) on the
     counters fed by a link that rejoins at an uncertain wrap in loss,
     loss_phase, release_access, capture_release and pair_loss. The discard
     counters stay exact there (tb/top/testbench.rst, Pair counter results).
-15. The transmitters are now mapped with their hierarchy kept. Before, in
-    the netlist of run 12, synthesis named 455 flip-flops after link 6's
-    transmitter nets: 339 of link 6, 51 output registers of the core shared
-    by all links and 65 of other links' transmitters, 26 of them of links 1
-    and 3, which the floorplan sent to the right half (doc/floorplan.rst).
-    Core flip-flops named after top-level nets are still left free.
-16. `make -j8 ci` took 43 minutes from a clean clone beside the other
-    release items; its top-level part alone took 14.5 minutes on a lighter
-    load, about 6 minutes more than before the lane scenarios.
-17. Planted-bug row M020 (the pend_cut update after the decision inverted)
-    is not caught by the core unit testbench. That update is overwritten at
-    the next decision before the header cycle reads it, except when an
-    acquisition moves the timer straight to the header cycle, where
-    acquisition fill covers the cell anyway. It stays listed, and M023 was
-    drawn in its place.
+16. Synthesis still names some cells after another unit's nets. The
+    floorplan now gives 41 flip-flops and 10 LUTs so named the region of
+    their wiring, but the rule leans on the names of neighbouring cells
+    (doc/floorplan.rst).
+17. `make -j8 ci` took 961 s beside four nextpnr processes, not on an idle
+    machine, and 3,218 s beside the other release items.
 18. A PRBS checker locks after 16 clean cycles and counts only while locked,
     so the first 80 or more bits after a clear or a slip are not compared.
     A lane whose line is stuck never locks, which shows as a compared-bit
     count of 0, not as errors (design review, D6).
 19. In the slip scenario the error count during the slip is compared with
     the model's range over all five chunk phases and 32 window positions
-    (26 to 45), because the testbench does not know the phase. Among the
-    lane scenarios only test_entry reads all 128 pair counters. No
-    scenario writes a reserved mode or reads STATUS bit 10, which the
-    management unit testbench covers. The eye model of the DELAYF
-    simulation model is idealised (one inverted bit every 256 ns outside
-    the eye).
-20. After a clk_link reset a held lane without a host tap keeps its line's
-    tap, but the tap that the lane window shows for it is the last
-    commanded one, 0 after a clk_sym reset (doc/specification.rst, Lane
-    diagnostics and test modes).
-21. A receive test mode shorter than about 12 clk_sym cycles leaves the
-    core's whole flag set until the link is live again, so a genuine loss
-    right after it does not cut the cell that was on the wire when the test
-    began.
+    (26 to 45), because the testbench does not know the phase. No scenario
+    writes a reserved mode or reads STATUS bit 10, which the management
+    unit testbench covers. The eye model of the DELAYF simulation model is
+    idealised (one inverted bit every 256 ns outside the eye).
+20. The two lanes of a link share one capture for lane window words 1 to 3,
+    which belong to the lane whose word 0 was read last. A runt clk_link
+    edge while the reference is lost could upset the tap controller's
+    count, which is now kept through the clk_link reset and corrected only
+    by a board reset.
+21. rx_short forces the core's receive test request for 1 to 12 cycles,
+    because no host write makes a mode that short; the mode register copy
+    is bypassed there. Where a reset stops a copy, cal_resets, cal_ref_loss
+    and cal_board accept either value for the 13 to 28 slots around the
+    estimated stop and check only that no copied slot follows an uncopied
+    one. The first clk_mgmt cycle after a DOMAIN_RST clk_sym release cannot
+    be reached by the host; it is reached after a reference outage instead.
+22. A burst read fetches up to two words past the last one the host takes
+    (never past the window's end), which costs bus time but no status.
