@@ -48,7 +48,8 @@ pack-check: synth
 	scripts/flow/pack_check.sh
 
 # The region budget is checked on the synthesized netlist, and must fail on
-# a plan whose left half is cut to a sixth of the die.
+# a plan whose left half is cut to a sixth of the die and whose first
+# calendar RAM group has 4 sites for its 8 RAMs.
 floorplan-check: synth
 	DEVICE_BELS=build/flow/device_bels.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
 	  --json build/flow/fabric_top.json --run scripts/flow/device_bels.py -q
@@ -56,6 +57,7 @@ floorplan-check: synth
 	! python3 scripts/flow/floorplan_budget.py --plan tests/cases/floorplan_small.json \
 	  build/flow/fabric_top.json build/flow/device_bels.json > build/flow/floorplan_small.txt
 	grep -q "FAIL: region left is too small" build/flow/floorplan_small.txt
+	grep -q "FAIL: group calendar_0 is too small" build/flow/floorplan_small.txt
 
 mutants:
 	scripts/mutants/run.sh

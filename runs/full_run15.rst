@@ -56,7 +56,7 @@ Results
      -
      -
      - 150
-     - 81,403 overused wires
+     - 81,403 arcs left
      - failed, stopped by the flow's 9,000 s limit
    * - 4
      - 125.4
@@ -87,7 +87,7 @@ strobe 1.049 ns against 9.5 ns. The new tap report crossing stays inside
 the clk_link to clk_sym pair bound (2.275 ns against 10 ns). The I/O budgets
 of doc/crossings.rst are recomputed from seed 1 and keep 0.955 ns at least.
 
-Seed 3 did not route. Its overuse fell from 268,789 to 81,403 wires in
+Seed 3 did not route. Its arcs left to route fell from 268,789 to 81,403 in
 7,674 s of routing, more slowly than seed 3 of run 14 (60,365 after
 1,700 s), and the flow stopped it at its 9,000 s limit. Seeds 1, 2 and 4
 also routed more slowly than in run 14 (77 to 144 min against 51 to 60),

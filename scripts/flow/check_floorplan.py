@@ -14,14 +14,18 @@ MAX_SHARE = 0.005
 
 def check(plan, dump, assignment=None):
     rules = [(re.compile(pattern), region) for pattern, region in plan["rules"]]
-    regions = plan["regions"]
+    groups = plan.get("ram_groups", {})
+    group_rules = [(re.compile(pattern), group) for group, (_, pattern) in groups.items()]
+    regions = dict(plan["regions"])
+    regions.update({group: box for group, (box, _) in groups.items()})
     counts = {region: 0 for region in regions}
     outside = []
     for name, kind, x, y in dump["cells"]:
         if assignment is not None:
             region = assignment.get(name)
         else:
-            region = next((region for pattern, region in rules if pattern.match(name)), None)
+            region = next((region for pattern, region in group_rules if kind == "DP16KD" and pattern.match(name)),
+                          None) or next((region for pattern, region in rules if pattern.match(name)), None)
         if region is None:
             continue
         x0, y0, x1, y1 = regions[region]
@@ -36,9 +40,11 @@ def selftest(plan_path):
     plan = json.load(open(plan_path))
     dump = json.load(open("tests/cases/floorplan_outside.json"))
     counts, outside = check(plan, dump)
-    if [entry[0] for entry in outside if entry[5] > MAX_DISTANCE] != ["g_link[2].transmitter.core.lane_TRELLIS_FF_Q"]:
-        sys.exit(f"FAIL: floorplan selftest expected one misplaced transmitter cell, found {outside}")
-    dump["cells"] = [cell for cell in dump["cells"] if ".transmitter." not in cell[0]]
+    misplaced = ["g_link[2].transmitter.core.lane_TRELLIS_FF_Q",
+                 "core.u_calendar.g_page[1].g_output[5].g_block[2].u_ram.g_primitive.u_dp16kd"]
+    if [entry[0] for entry in outside if entry[5] > MAX_DISTANCE] != misplaced:
+        sys.exit(f"FAIL: floorplan selftest expected a misplaced transmitter cell and calendar RAM, found {outside}")
+    dump["cells"] = [cell for cell in dump["cells"] if cell[0] not in misplaced]
     counts, outside = check(plan, dump)
     if outside or min(counts.values()) == 0:
         sys.exit("FAIL: floorplan selftest rejects a legal placement")
@@ -51,7 +57,7 @@ def main():
     parser.add_argument("dump", nargs="?")
     parser.add_argument("--assignment", help="cell regions as the pre-place hook chose them")
     parser.add_argument("--selftest", action="store_true",
-                        help="run on tests/cases/floorplan_outside.json, which must fail on exactly one cell")
+                        help="run on tests/cases/floorplan_outside.json, which must fail on exactly two cells")
     args = parser.parse_args()
     if args.selftest:
         selftest(args.plan)

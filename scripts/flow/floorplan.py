@@ -300,9 +300,40 @@ for name, cell in cells:
             assigned[follower] = region
         paired += 1
 
+# BLOCK RAM GROUPS
+# Each calendar output keeps its 8 block RAMs (two pages of four blocks) on
+# the 8 RAM sites of one box in one RAM row, so its store word, its fetch
+# gather and its read gather stay inside that row instead of spanning the
+# die. Run 15 left them to the placer, which spread them over all four RAM
+# rows and 75 columns. The static placer's analytic stage cannot spread 8
+# RAMs over a box one row high, so each RAM is given its site by the BEL
+# attribute, which the placer binds before it starts, in name order (page,
+# then block). A RAM row has no logic sites, so only RAMs take these boxes.
+ram_groups = plan.get("ram_groups", {})
+ram_sites = collections.defaultdict(list)
+for bel in listed(ctx.getBels()):
+    if str(ctx.getBelType(bel)) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        for group, (box, _) in ram_groups.items():
+            x0, y0, x1, y1 = box
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                ram_sites[group].append((location.x, location.y, location.z))
+fixed_rams = set()
+by_cell_name = dict(cells)
+for group, (_, pattern) in ram_groups.items():
+    members = sorted(name for name, cell in cells
+                     if cell.bel is None and str(cell.type) == "DP16KD" and re.match(pattern, name))
+    sites = sorted(ram_sites[group])
+    if not members or len(members) > len(sites):
+        sys.exit(f"floorplan: RAM group {group} has {len(members)} RAMs for {len(sites)} sites")
+    for name, (x, y, z) in zip(members, sites):
+        by_cell_name[name].setAttr("BEL", f"X{x}/Y{y}/EBR{z}")
+        assigned[name] = group
+        fixed_rams.add(name)
+
 counts = collections.Counter(assigned.get(name) or "free" for name, cell in cells if cell.bel is None)
 for name, region in assigned.items():
-    if region is not None:
+    if region is not None and name not in fixed_rams:
         ctx.constrainCellToRegion(name, region)
 held = 0
 if "rest" in plan:
@@ -314,6 +345,7 @@ if "rest" in plan:
 print("floorplan: " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items()))
       + f", {moved} LUTs in another region than their names give, {held} free logic cells in the rest box"
       + f", {paired} LUT and flip-flop pairs joined, {len(edge)} LUTs at the edge of a half"
-      + f", {len(renamed) - renamed_luts} flip-flops and {renamed_luts} LUTs named after another unit")
+      + f", {len(renamed) - renamed_luts} flip-flops and {renamed_luts} LUTs named after another unit"
+      + f", {len(fixed_rams)} block RAMs on the sites of {len(ram_groups)} groups")
 with open(os.environ["FLOORPLAN_ASSIGNMENT"], "w") as handle:
     json.dump({name: region for name, region in assigned.items() if region is not None}, handle)

@@ -9,12 +9,14 @@ LUT_SITES = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
 FILL_LIMIT = 0.70
 
 
-def demand(netlist, rules):
+def demand(netlist, rules, group_rules=()):
     cells = netlist["modules"]["fabric_top"]["cells"]
     totals = {}
     for name, cell in cells.items():
         name = name.lstrip("\\")
-        region = next((region for pattern, region in rules if pattern.match(name)), "free")
+        region = next((group for pattern, group in group_rules
+                       if cell["type"] == "DP16KD" and pattern.match(name)), None) \
+            or next((region for pattern, region in rules if pattern.match(name)), "free")
         entry = totals.setdefault(region, {"lut": 0, "ff": 0, "ram": 0})
         kind = cell["type"]
         if kind in LUT_SITES:
@@ -42,9 +44,12 @@ def main():
     try:
         plan = json.load(open(args.plan))
         rules = [(re.compile(pattern), region) for pattern, region in plan["rules"]]
-        totals = demand(json.load(open(args.netlist)), rules)
+        groups = plan.get("ram_groups", {})
+        group_rules = [(re.compile(pattern), group) for group, (_, pattern) in groups.items()]
+        totals = demand(json.load(open(args.netlist)), rules, group_rules)
         sites = json.load(open(args.sites))
         boxes = {region: capacity(sites, box) for region, box in plan["regions"].items()}
+        group_boxes = {group: capacity(sites, box) for group, (box, _) in groups.items()}
     except (OSError, ValueError, KeyError, TypeError) as error:
         sys.exit(f"FAIL: cannot size the floorplan: {error}")
 
@@ -60,6 +65,17 @@ def main():
             failures += 1
         if fill > FILL_LIMIT or need["ff"] > have["ff"] or need["ram"] > have["ram"]:
             print(f"FAIL: region {region} is too small for its cells")
+            failures += 1
+    # A RAM group holds only the block RAMs its pattern names.
+    for group, (box, _) in plan.get("ram_groups", {}).items():
+        need = totals.get(group, {"lut": 0, "ff": 0, "ram": 0})["ram"]
+        have = group_boxes[group]["ram"]
+        print(f"{group:<8} {str(box):<18} {'':>9} {'':>9} {'':>5} {'':>8} {need:>8} {have:>9}")
+        if need == 0:
+            print(f"FAIL: no block RAM falls into group {group}")
+            failures += 1
+        if need > have:
+            print(f"FAIL: group {group} is too small for its block RAMs")
             failures += 1
     free = totals.get("free", {"lut": 0, "ff": 0, "ram": 0})
     print(f"unconstrained: {free['lut']} LUT sites, {free['ff']} FF, {free['ram']} DP16KD")
