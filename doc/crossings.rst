@@ -1270,12 +1270,11 @@ one clock, counts as a missing figure.
      - route of the ``ref_clk`` pad net to the right PLL's CLKI in the pin dump
      - same
 
-The figures quoted below come from full-size run 15, seed 1, of commit
-4441dd9 (``report.json`` and ``io_dump.json`` of that run), which was routed
+The figures quoted below come from full-size run 16, seed 1, of commit
+578a3e8 (``report.json`` and ``io_dump.json`` of that run), which was routed
 with per-net timing and the pin dump and met every clock. Its Fmax figures
-are those of the run record. The smallest budget margin, 0.955 ns, is the
-same as in run 12, because the input pin routes inside the ``qspi_pins``
-region came out the same.
+are those of the run record. The smallest budget margin is 1.077 ns, against
+0.955 ns in runs 12 and 15.
 
 Register port
 ~~~~~~~~~~~~~
@@ -1293,45 +1292,45 @@ rests on them. The assumed buffers are 1.0 ns in and 2.0 ns out, the board
 delay 1 ns each way, the host setup 10 ns and the skew between SCLK and IO
 at the pins 2 ns.
 
-.. list-table:: QSPI budget of full-size run 15, seed 1, ns
+.. list-table:: QSPI budget of full-size run 16, seed 1, ns
    :header-rows: 1
 
    * - Line
      - Allowed
      - Used
      - Margin
-   * - Pad to first flop (1.0 assumed + 1.045 routed, ``qspi_io[1]``)
+   * - Pad to first flop (1.0 assumed + 0.923 routed, ``qspi_io[2]``)
      - 3
-     - 2.045
-     - 0.955
-   * - Read flop to pad (2.284 routed, ``qspi_io[1]``, + 2.0 assumed)
+     - 1.923
+     - 1.077
+   * - Read flop to pad (2.344 routed, ``qspi_io[2]``, + 2.0 assumed)
      - 6
-     - 4.284
-     - 1.716
+     - 4.344
+     - 1.656
    * - IO valid after falling SCLK at the device pin
      - 130
-     - 126.329
-     - 3.671
+     - 126.267
+     - 3.733
    * - SCLK low phase at 3 MHz and 45 % duty cycle
      - 150
-     - 138.329
-     - 11.671
+     - 138.267
+     - 11.733
    * - IO hold after rising SCLK
      - 45
-     - 44.045
-     - 0.955
+     - 43.923
+     - 1.077
    * - IO setup before rising SCLK
      - 10
-     - 2.054
-     - 7.946
+     - 2.019
+     - 7.981
 
 Every line has margin. The first flops of the QSPI inputs and the flops
 that drive ``qspi_io`` sit in the ``qspi_pins`` region next to the pads
-(doc/floorplan.rst), so the input routes are 0.896 to 1.045 ns and the
-outputs arrive 1.915 to 2.284 ns after the clk_mgmt edge, enable inverter
+(doc/floorplan.rst), so the input routes are 0.839 to 0.923 ns and the
+outputs arrive 2.000 to 2.344 ns after the clk_mgmt edge, enable inverter
 included. In full-size run 3, with those flops in the centre band, the
 inputs took up to 2.511 ns and missed the 3 ns allocation and the 45 ns
-hold. The smallest margin is now 0.955 ns on the pad to first flop line
+hold. The smallest margin is now 1.077 ns on the pad to first flop line
 and on the hold, which depend on the same figure. The two pin bounds of the
 routed check must follow the allocations if they change.
 
@@ -1348,7 +1347,7 @@ in all. The hold flop then clears the link reset synchronizers
 asynchronously, and their output resets the ODDRX2F, which is asynchronous
 too.
 
-.. list-table:: Reference budget of full-size run 15, seed 1, ns
+.. list-table:: Reference budget of full-size run 16, seed 1, ns
    :header-rows: 1
 
    * - Line
@@ -1357,17 +1356,17 @@ too.
      - Margin
    * - Divider in ref_clk (routed)
      - 10
-     - 1.559
-     - 8.441
+     - 1.346
+     - 8.654
    * - Divided bit into the clk_mgmt synchronizer (routed)
      - 40
-     - 0.908
-     - 39.092
-   * - Last reference edge to quiet outputs (480 fixed, 1.380 and 6.601
+     - 0.922
+     - 39.078
+   * - Last reference edge to quiet outputs (480 fixed, 1.145 and 6.407
        routed, 2.0 assumed for the ODDRX2F reset to the pad)
      - 500
-     - 489.981
-     - 10.019
+     - 489.552
+     - 10.448
 
 The pin dump of the same run shows the reference reaching X125/Y4/EHXPLL_UR
 on the dedicated path (JPADDIA_PIO, JREFCLK1_3, REFCLK1, CLK1_PLLREFCS,
@@ -1382,7 +1381,7 @@ Alarms and board reset
 ``alarm_n``, ``ref_alarm_n`` and ``link_alarm_n`` come straight from
 clk_mgmt flops, so they never glitch. They change at most once per clk_mgmt
 cycle and carry no timing requirement beyond that. In run 12, seed 1 (not
-read again in run 15), they
+read again in run 16), they
 reach their pads 2.463 to 3.025 ns after the clk_mgmt edge, well inside the
 40 ns period. ``board_rst_n`` asserts every reset of the element asynchronously
 and is released through a two-flop synchronizer in each clock, so its

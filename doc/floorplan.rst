@@ -153,6 +153,52 @@ design was mapped at once, logic optimisation merged LUTs of the framers of
 links on opposite sides of the die, and no placement could put such a LUT
 next to both of its links.
 
+Calendar RAM sites
+~~~~~~~~~~~~~~~~~~
+
+The 64 calendar RAMs are in eight groups, one for each output: the two
+pages of its four blocks of 1,024 slots. Each group has a box of eight RAM
+sites in one RAM row (``ram_groups`` in ``constraints/floorplan.json``), and
+the hook binds each RAM to one site of its box, in name order (page, then
+block), through the ``BEL`` attribute, which the static placer binds before
+it starts. Outputs 0 to 3 take columns 40 to 55 and outputs 4 to 7 columns
+69 to 84, one output per row in each, in rows 22, 46, 70 and 82 from the top,
+in the order of the links' pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Row
+     - Columns
+   * - 0 and 4
+     - 22
+     - 40 to 55 and 69 to 84
+   * - 1 and 5
+     - 46
+     - the same
+   * - 2 and 6
+     - 70
+     - the same
+   * - 3 and 7
+     - 82
+     - the same
+
+Left to the placer, the RAMs of one output lay 13 to 60 columns apart and
+over two to four RAM rows (the four seeds of full-size run 15), so each
+output's 18-bit store word, the copy's fetch gather and the read gather each crossed
+the die. The page copy made those paths 144 bits wide, and router1 needed
+about 30 % more iterations on run 15 than on run 14, and seed 3 did not
+route. Grouped, the same netlist placed with 15 to 18 % less wire on seeds
+2 and 3, and router1 finished seed 2 in 405,677 iterations against 741,091
+and seed 3 in 409,394 (runs/full_run16.rst, Calendar RAM sites). A region box one row high does not work for RAMs: the static
+placer's analytic stage could not spread eight RAMs over it and kept 15.8 %
+RAM overlap for 3,900 iterations, so the sites are given instead of a box.
+A RAM row holds no logic sites, so no LUT or flip-flop takes a group; the
+LUTs and flip-flops around the RAMs keep the centre band. The budget checks
+that every group's box has a site for each of its RAMs, and the placement
+check holds each RAM to its box.
+
 Sizing
 ------
 
@@ -218,7 +264,9 @@ Half the die brings the fill to a little over 50 %, close to the 62 % of the
 whole chip. Each side's 28 block RAMs (8 in the decoders, 4 deskew RAMs, 16
 in the statistics) fit many times over. The centre band needs room for the
 64 calendar RAMs, which share a slot address and feed the crossbar, and 54
-columns give it 92 block RAM sites.
+columns give it 92 block RAM sites. The RAM groups now take 64 of them, 16
+in each RAM row, and the budget lists each group with its 8 RAMs and 8
+sites.
 
 Placement check
 ---------------

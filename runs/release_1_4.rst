@@ -1,21 +1,19 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit 6448e89. It adds calendar edits for restoration, a
+Release 1.4 is commit 578a3e8. It adds calendar edits for restoration, a
 page copy, QSPI burst transfers and a packed shadow window, with no new pin,
 fixes two corners of the lane test modes and one planted-bug row, trims the
 lane diagnostics, and closes the image again on the pins of commit f3e0615.
 We cloned the tree afresh into empty folders, linked each ``build/`` to an
 empty cache folder and ran the release items with ``scripts/release.sh
 ITEM`` and an empty ``HOME``, side by side on the 15-core machine, which
-stretched their wall times.
+stretched their wall times. Every item ran on 578a3e8.
 
-Every item but ``make full`` ran on 6448e89. ``make full`` (run 15) ran on
-4441dd9, the first commit with the whole RTL of the release. The commits
-after it change one comment line in ``mgmt_qspi.sv``, the testbenches, test
-inputs, coverage exclusions, the planted-bug table and documents, so its
-netlist is that of the release commit. ``make -j8 ci`` also ran on e0a0ad1,
-with only run 15 beside it, to measure its time.
+The first release record named 6448e89, whose closure run (run 15, on
+4441dd9 with the same netlist) left seed 3 unrouted. 578a3e8 adds one
+change to 6448e89, the fixed calendar RAM sites in the floorplan, with its
+checks and documents. Its RTL and testbenches are those of 6448e89.
 
 Since release 1.3 the design changed in these ways:
 
@@ -38,7 +36,8 @@ Since release 1.3 the design changed in these ways:
   count kept, and the transmitter registers its symbols in their
   disparity-free 8b/10b form.
 * The floorplan gives boundary LUTs and cells named after another unit the
-  region of their wiring.
+  region of their wiring, and binds each calendar output's eight block
+  RAMs to the eight sites of one box in one RAM row.
 
 Results
 -------
@@ -51,28 +50,30 @@ Results
      - Wall time
      - Result
    * - ``make -j8 ci``
-     - 961 s (e0a0ad1), 3,218 s (6448e89)
-     - passed on both: lint, pin plan and flow checks, check selftests, the
-       framer proof, 191 model tests, five unit testbenches with the copy,
-       packed window, burst and tap read-back tests, 26 top-level
-       scenarios with 15 planted copies and the planted cell fault,
-       synthesis, packing, floorplan sizing, the four-state run and the
-       planted-bug check (5 of 5 caught). On e0a0ad1 only run 15's four
-       nextpnr processes shared the machine.
+     - 3,342 s
+     - passed beside the other release items: lint, pin plan and flow
+       checks, check selftests (the floorplan selftest now with a calendar
+       RAM in the wrong row), the framer proof, 191 model tests, five unit
+       testbenches with the copy, packed window, burst and tap read-back
+       tests, 26 top-level scenarios with 15 planted copies and the planted
+       cell fault, synthesis, packing, floorplan sizing with the eight RAM
+       groups and the two planted plans, the four-state run and the
+       planted-bug check (5 of 5 caught). The whole of ``.ci/run`` took
+       887 s on an otherwise idle machine when commit 2091e86 landed, whose
+       CI set is this one without the RAM group checks.
    * - ``make model``
-     - 155 s
+     - 138 s
      - passed: both Murphi models clean, six planted faults caught
-   * - ``make full`` (run 15)
-     - 9,377 s
-     - status 2 on 4441dd9: seeds 1, 2 and 4 meet every clock with no
-       relaxing option, clk_sym 118.2 MHz on the committed seed 1, 112.2
-       and 125.4 MHz on seeds 2 and 4, no hold violation, pin, I/O,
-       placement and crossing checks passed on those seeds; **seed 3 did
-       not finish routing** within the flow's 9,000 s; bitstream of seed 1
-       1,539,428 bytes in 3 s with USERCODE 0x4441dd90
-       (runs/full_run15.rst)
+   * - ``make full`` (run 16)
+     - 3,552 s
+     - passed: all four seeds meet every clock with no relaxing option,
+       clk_sym 113.8 MHz on the committed seed 1 and 109.9, 117.2 and
+       118.0 MHz on seeds 2 to 4, no hold violation, pin, I/O, placement
+       and crossing checks passed on every seed, each seed routed in 49 to
+       52 min; bitstream of seed 1 1,519,792 bytes in 2 s with USERCODE
+       0x578a3e80 (runs/full_run16.rst)
    * - ``tb/top/run_release.sh``
-     - 5,089 s
+     - 4,960 s
      - passed: the CI set with its planted copies and fault, and all 18
        release scenarios with their 13 planted inputs, each planted input
        failing on its own check; cal_page_release wrote the whole page by
@@ -80,7 +81,7 @@ Results
        against the model with LAST_STATUS clean after both, and
        prbs_self_release and eye_scan_release passed as in release 1.3
    * - ``tb/top/run_full.sh``
-     - 4,309 s
+     - 4,173 s
      - passed: clean, flip and a link lost and rejoining at 4,096 slots with
        full training and lock wait (2,047 to 2,070 s of simulation each);
        8,193 data cells on every output over two wraps and one slot,
@@ -90,20 +91,20 @@ Results
        The flip run copies its active page and writes 512 scattered entries
        over QSPI before the second flip (below).
    * - ``make coverage``
-     - 4,042 s
+     - 4,179 s
      - passed: all 49 top-level scenarios passed and are in the merge; line
        coverage 98.3 % at the top level after 117 excluded lines with
        reasons (94.5 % without them), the core at 100 % and management at
        96.4 % with the copy and burst logic, and 99.4 % with the 22
        Verilator unit testbench runs
    * - ``make netlist``
-     - 2,369 s
+     - 2,301 s
      - passed: the clean scenario on a netlist synthesized with the flow's
        passes, every output cell and all 128 pair counters checked against
        the model, and the planted copy on the same netlist failed on its
        planted cell
    * - ``scripts/ooc/units.sh``
-     - 643 s
+     - 880 s
      - passed: every clock of every unit a third above its rate on three
        seeds; management's clk_mgmt 91.2 to 99.5 MHz, the core's clk_mgmt
        117.8 to 122.0 MHz, the core's clk_sym 138.1 to 153.4 MHz against
@@ -114,11 +115,10 @@ Results
      - passed: no X or Z on a control pin after reset, and its planted
        fault caught
    * - planted bugs M024 to M027
-     - 341 s and 449 s
-     - ``scripts/mutants/run.sh`` on b01b157 (M024, M025) and e0a0ad1
-       (M026, M027), each with the RTL of the release: M024 (copy parity
-       count), M025 (copy refusal), M026 (burst write record) and M027
-       (burst read status) caught
+     - 605 s
+     - ``scripts/mutants/run.sh M024 M025 M026 M027`` on 578a3e8: M024
+       (copy parity count), M025 (copy refusal), M026 (burst write record)
+       and M027 (burst read status) caught
 
 Port time
 ---------
@@ -164,10 +164,8 @@ fail once with a tighter limit.
 Not met
 -------
 
-* Seed 3 of run 15 did not route, so the image meets every clock and check
-  on the committed seed and two others, not on all four (known issue 2).
-* clk_sym reaches 112.2 MHz on seed 2, under the 115 MHz aimed for
-  (known issue 3).
-* ``make -j8 ci`` was not timed on an idle machine: 961 s with four
-  nextpnr processes beside it (known issue 17).
-* ``make full`` did not run on the release commit itself.
+* clk_sym reaches 109.9 MHz on seed 2 and 113.8 MHz on the committed seed
+  1 of run 16, under the 115 MHz aimed for, though every seed meets its
+  100 MHz (README, known issue 3).
+* ``make -j8 ci`` was not timed alone on 578a3e8. The 887 s figure is the
+  whole ``.ci/run`` of the landing of 2091e86.

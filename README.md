@@ -60,43 +60,45 @@ Outside CI:
 
 ## Status
 
-Release 1.4 is commit 6448e89. Its release record is runs/release_1_4.rst.
+Release 1.4 is commit 578a3e8. Its release record is runs/release_1_4.rst.
 It adds calendar edits for restoration with no new pin: a page copy from
 the active into the shadow page in clk_mgmt with its parity figures, QSPI
 burst write and burst read commands, a packed shadow window of two entries
 a word, and a LAST_STATUS burst record with a reset bit (doc/interface.rst,
 Burst transfers and Calendar edits). It also fixes the loss after a short
 receive test mode, makes the lane window report the tap each line holds,
-trims the lane diagnostics, and moves the transmitter's 8b/10b form ahead
-of its stage-2 register. VERSION reads 0x00010400. The place-and-route
-figures come from full-size run 15 on commit 4441dd9 (runs/full_run15.rst),
-whose RTL, constraints and flow files are those of 6448e89 but for one
-comment line. Every other item ran on 6448e89 from a clean clone.
+trims the lane diagnostics, moves the transmitter's 8b/10b form ahead of
+its stage-2 register, and gives each calendar output's block RAMs fixed
+sites in one RAM row (doc/floorplan.rst, Calendar RAM sites). VERSION reads
+0x00010400. The place-and-route figures come from full-size run 16 on
+578a3e8 (runs/full_run16.rst), and every item ran on 578a3e8 from a clean
+clone. The commits after it change documents, run records and the core unit
+testbench's shared copy steps.
 
 | Item | Result |
 |---|---|
-| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on seeds 1, 2 and 4 of run 15 |
-| Timing closure | met on seeds 1, 2 and 4 of run 15 with no relaxing option; committed seed 1: clk_sym 118.2, clk_dec 93.4, clk_link left 180.3 and right 151.5, clk_mgmt 86.1 MHz; seeds 2 and 4 reach clk_sym 112.2 and 125.4 MHz; **seed 3 did not finish routing** in the flow's 9,000 s (known issue 2) |
-| Hold | no hold violation within each clock on seeds 1, 2 and 4 of run 15 (nextpnr); every listed crossing path's shortest delay above its hold bound on those seeds, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
-| Floorplan | applied and pictured in run 15 (doc/floorplan.rst, runs/full_run15_placement.png); placement check passed on seeds 1, 2 and 4 (51 to 110 cells outside their region, at most 13, 16 and 7 tiles); in run 14 it passed on all four seeds (runs/full_run14.rst) |
-| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on seeds 1, 2 and 4 of run 15; QSPI inputs 1.045 ns against 2.0 ns, `qspi_io` drivers 2.284 ns against 4.0 ns, slot-event strobe 1.049 ns against 9.5 ns (seed 1) |
-| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 15, seed 1, 0.955 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
-| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,675.1 to 7,677.7 ns in the full-length runs on 6448e89, 2.3 to 4.9 ns under 6 slots (doc/specification.rst, Latency) |
-| Utilisation | 52,933 LUT4 and 2,840 CCU2C (62,179 TRELLIS_COMB, 74 %), 35,734 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 15); the lane diagnostics now cost 5,671 LUT4 and 6,145 FF, the page copy 596 LUT4 and the bursts 195 LUT4, no new block RAM (runs/ooc_units.rst) |
-| Bitstream | 1,539,428 bytes from seed 1 of run 15 in 3 s, USERCODE 0x4441dd90 (not committed) |
-| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 6448e89; management's clk_mgmt 91.2 to 99.5 MHz and the core's 117.8 to 122.0 MHz against 33.4, the core's clk_sym, the closest, 138.1 to 153.4 MHz against 133.4 (runs/ooc_units.rst, Calendar edits) |
+| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on all four seeds of run 16 |
+| Timing closure | met on all four seeds of run 16 with no relaxing option; committed seed 1: clk_sym 113.8, clk_dec 87.3, clk_link left 156.1 and right 160.9, clk_mgmt 87.6 MHz; seeds 2 to 4 reach clk_sym 109.9, 117.2 and 118.0 MHz; every seed routed in 49 to 52 min |
+| Hold | no hold violation within each clock on all four seeds of run 16 (nextpnr); every listed crossing path's shortest delay above its hold bound on every seed, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
+| Floorplan | applied and pictured in run 16 (doc/floorplan.rst, runs/full_run16_placement.png), with the 64 calendar RAMs on fixed sites; placement check passed on all four seeds (30 to 56 cells outside their region, at most 9, 6, 7 and 6 tiles) |
+| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on all four seeds of run 16; QSPI inputs 0.923 ns against 2.0 ns, `qspi_io` drivers 2.344 ns against 4.0 ns, slot-event strobe 1.147 ns against 9.5 ns (seed 1) |
+| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 16, seed 1, 1.077 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
+| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,675.1 to 7,677.7 ns in the full-length runs on 578a3e8, 2.3 to 4.9 ns under 6 slots (doc/specification.rst, Latency) |
+| Utilisation | 52,933 LUT4 and 2,840 CCU2C (62,179 TRELLIS_COMB, 74 %), 35,734 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 16); the lane diagnostics now cost 5,671 LUT4 and 6,145 FF, the page copy 596 LUT4 and the bursts 195 LUT4, no new block RAM (runs/ooc_units.rst) |
+| Bitstream | 1,519,792 bytes from seed 1 of run 16 in 2 s, USERCODE 0x578a3e80 (not committed) |
+| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 578a3e8; management's clk_mgmt 91.2 to 99.5 MHz and the core's 117.8 to 122.0 MHz against 33.4, the core's clk_sym, the closest, 138.1 to 153.4 MHz against 133.4 (runs/ooc_units.rst, Calendar edits) |
 | Calendar edits | seven CI scenarios with planted copies, from the model: a copy checked entry by entry with a planted corrupt word carried, counted, located and rewritten before a flip with no parity alarm (E3), a copy and burst edit committing under traffic with every cell and all 128 pair counters checked, a page by burst and read back, a cut word, burst reads ending on each window's last word reading clean (E2), every refusal, the board, soft, clk_sym and reference-loss resets in a copy and in a page write and a copy and bursts in the first clk_mgmt cycle after each (E1, E4) |
 | Port time at the top level | copy 178.7 µs (limit 1 ms), edit of 512 scattered one-word bursts with LAST_STATUS read and arm 2.96 ms (limit 5 ms), whole page by one packed burst 43.78 ms (limit 50 ms) and its burst read-back, at the testbench's 2.994 MHz SCLK; the model gives 178.4 µs, 2.96 ms and 43.69 ms at 3 MHz |
 | Lane diagnostics | eight CI scenarios and two release forms, each with a planted copy that fails, now with receive test modes of 1 to 12 cycles followed by a loss (rx_short) and the tap read-back through clk_link and clk_sym resets (tap_readback) |
 | Pair counters | all 128 read over QSPI and compared with the model at the end of the cell scenarios, cal_edit, rx_short, test_entry and the full-length runs |
-| Line coverage | 98.3 % at the top level (all 49 top-level scenarios passed and merged, the copy and burst RTL included: core 100 %, management 96.4 %), 99.4 % with the 22 Verilator unit testbench runs, 94.5 % without the 117 excluded lines; `make coverage` passed on 6448e89 in 4,042 s |
-| Release scenarios | all 18 and their 13 planted inputs pass on 6448e89, with the 26 CI scenarios, their 15 planted copies and the planted cell fault (5,089 s), among them cal_page_release |
-| Full-length runs | clean, flip and link loss at 4,096 slots passed on 6448e89 (4,309 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,675.1 to 7,677.7 ns, all 128 pair counters within the model's range after two wraps; the flip run's second page loaded by a copy and 512 scattered one-word bursts over QSPI |
-| Netlist smoke test | passed on 6448e89 in 2,369 s, its planted fault caught on the same netlist |
-| Planted bugs | the CI set (5 of 5) caught; the new rows M024 (copy count), M025 (copy refusal), M026 (burst record) and M027 (burst read status) caught (M024 and M025 on b01b157 in 341 s, M026 and M027 on e0a0ad1 in 449 s, both with the RTL of 6448e89); row M020 left the table with its line, an update of the decided cut that no port or counter could show |
+| Line coverage | 98.3 % at the top level (all 49 top-level scenarios passed and merged, the copy and burst RTL included: core 100 %, management 96.4 %), 99.4 % with the 22 Verilator unit testbench runs, 94.5 % without the 117 excluded lines; `make coverage` passed on 578a3e8 in 4,179 s |
+| Release scenarios | all 18 and their 13 planted inputs pass on 578a3e8, with the 26 CI scenarios, their 15 planted copies and the planted cell fault (4,960 s), among them cal_page_release |
+| Full-length runs | clean, flip and link loss at 4,096 slots passed on 578a3e8 (4,173 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,675.1 to 7,677.7 ns, all 128 pair counters within the model's range after two wraps; the flip run's second page loaded by a copy and 512 scattered one-word bursts over QSPI |
+| Netlist smoke test | passed on 578a3e8 in 2,301 s, its planted fault caught on the same netlist |
+| Planted bugs | the CI set (5 of 5) caught; the new rows M024 (copy count), M025 (copy refusal), M026 (burst record) and M027 (burst read status) caught on 578a3e8 in 605 s; row M020 left the table with its line, an update of the decided cut that no port or counter could show |
 | Model tests | 191 tests pass |
-| Murphi models | both clean, six planted faults caught (`make model`, 155 s) |
-| CI | `make -j8 ci` passed in 961 s from a clean clone of e0a0ad1 with only the four seeds of run 15 beside it, and in 3,218 s on 6448e89 beside the other release items; e0a0ad1 differs from 6448e89 only in coverage exclusions and run records, which CI does not read |
+| Murphi models | both clean, six planted faults caught (`make model`, 138 s) |
+| CI | `make -j8 ci` passed on 578a3e8 from a clean clone in 3,342 s beside the other release items; the whole `.ci/run`, `make -j8 ci` included, took 887 s on an otherwise idle machine when commit 2091e86 landed, within the 20 minutes aimed for |
 
 ## Known issues
 
@@ -109,25 +111,21 @@ Each item below is open.
    cell delays unscaled. Every mechanism's hold bound is 0 ns or below, so a
    race on an unlisted path, or a fast corner faster than assumed, would not
    be caught (doc/crossings.rst, Shortest delays).
-2. Seed 3 of run 15 did not finish routing within the flow's 9,000 s
-   limit (81,403 overused wires left), so release 1.4 meets every clock and
-   check on the committed seed and two others, not on every seed. All seeds
-   routed more slowly than in run 14. The congestion was not located; the
-   centre band carries about 1,500 more cells than in run 14, among them the
-   copy's 144 write and 288 gathered read bits to the 64 calendar RAMs
-   (runs/full_run15.rst). Run 14, before the calendar edits, routed all four
-   seeds and passed the placement check on each (at most 8 tiles). The
-   static placer still leaves 51 to 110 cells outside their regions, seed 2
-   of run 15 exactly at the check's limit of 16 tiles. The heap placer does
-   not place the design with regions at all, and a cell that no bel of its
-   region can take would show as a seed stopped by the time-out (design
-   review, L1).
-3. clk_sym reaches 112.2 MHz on seed 2 of run 15, under the 115 MHz aimed
-   for (118.2 on the committed seed, 125.4 on seed 4; 127 to 129 MHz on
-   three seeds of run 14). The transmitter spans the die from the crossbar
-   to its pins, and the long route lands on whichever of its register paths
-   the placer stretches; after the encoder fix it is the byte select or the
-   RS remainder logic. One attempt was made in this release.
+2. The static placer still leaves 30 to 56 cells outside their regions
+   (at most 9 tiles in run 16). The heap placer does not place the design
+   with regions at all, and a cell that no bel of its region can take would
+   show as a seed stopped by the time-out (design review, L1). The calendar
+   RAMs take their fixed sites in name order, and no other order within a
+   group was tried.
+3. clk_sym reaches 109.9 MHz on seed 2 and 113.8 MHz on the committed seed
+   1 of run 16, under the 115 MHz aimed for (117.2 and 118.0 on seeds 3 and
+   4). Two path shapes set it. On seeds 1 and 4 the transmitter's RS
+   encoder register in the centre band reaches its pin-side logic in one
+   3.0 to 3.1 ns hop. On seeds 2 and 3 the last flop of the core's
+   `dec_ready` chain, which has an asynchronous reset of its own and was
+   placed away from its loads, drives nine LUT levels of the acquisition into the calendar read request
+   (runs/full_run16.rst). One attempt aimed at clk_sym in this release, the
+   transmitter's registered 8b/10b form of run 14.
 4. A domain restart moves the output phase by up to one clk_dec period
    (20 ns). The release scenarios stay inside the ±25 ns window, but
    capture_release and pair_resets come within 4.2 ns of its high end
@@ -182,29 +180,27 @@ Each item below is open.
     floorplan now gives 41 flip-flops and 10 LUTs so named the region of
     their wiring, but the rule leans on the names of neighbouring cells
     (doc/floorplan.rst).
-17. `make -j8 ci` took 961 s beside four nextpnr processes, not on an idle
-    machine, and 3,218 s beside the other release items.
-18. A PRBS checker locks after 16 clean cycles and counts only while locked,
+17. A PRBS checker locks after 16 clean cycles and counts only while locked,
     so the first 80 or more bits after a clear or a slip are not compared.
     A lane whose line is stuck never locks, which shows as a compared-bit
     count of 0, not as errors (design review, D6).
-19. In the slip scenario the error count during the slip is compared with
+18. In the slip scenario the error count during the slip is compared with
     the model's range over all five chunk phases and 32 window positions
     (26 to 45), because the testbench does not know the phase. No scenario
     writes a reserved mode or reads STATUS bit 10, which the management
     unit testbench covers. The eye model of the DELAYF simulation model is
     idealised (one inverted bit every 256 ns outside the eye).
-20. The two lanes of a link share one capture for lane window words 1 to 3,
+19. The two lanes of a link share one capture for lane window words 1 to 3,
     which belong to the lane whose word 0 was read last. A runt clk_link
     edge while the reference is lost could upset the tap controller's
     count, which is now kept through the clk_link reset and corrected only
     by a board reset.
-21. rx_short forces the core's receive test request for 1 to 12 cycles,
+20. rx_short forces the core's receive test request for 1 to 12 cycles,
     because no host write makes a mode that short; the mode register copy
     is bypassed there. Where a reset stops a copy, cal_resets, cal_ref_loss
     and cal_board accept either value for the 13 to 28 slots around the
     estimated stop and check only that no copied slot follows an uncopied
     one. The first clk_mgmt cycle after a DOMAIN_RST clk_sym release cannot
     be reached by the host; it is reached after a reference outage instead.
-22. A burst read fetches up to two words past the last one the host takes
+21. A burst read fetches up to two words past the last one the host takes
     (never past the window's end), which costs bus time but no status.
