@@ -2173,6 +2173,35 @@ module tb_core;
     if (err || data[0] !== 1'b0) fail($sformatf("copy never completed, COPY_STATUS %08h", data));
   endtask
 
+  // Commits a page, plants two corrupt words and starts a copy, which has
+  // run `run_cycles` clk_mgmt cycles on return.
+  task automatic start_planted_copy(input int run_cycles, output int a, output int ack_cycle);
+    start_fabric(1);
+    check_acquisition(1);
+    wait_commit(1);
+    a = int'(active_page);
+    plants = 0;
+    plant(100, 3);
+    plant(3000, 2);
+    prepare_copy();
+    start_copy(ack_cycle);
+    wait_mgmt(ack_cycle + run_cycles);
+  endtask
+
+  task automatic check_whole_copy(input int from);
+    int copied;
+    check_copied(from, copied);
+    checks++;
+    if (copied != CAL_SLOTS) fail($sformatf("%0d slots copied", copied));
+  endtask
+
+  // Counts the calendar stores made after a reset that must stop the copy.
+  task automatic watch_stores();
+    stop_watch  = 1'b1;
+    stop_seen   = 1'b0;
+    late_stores = 0;
+  endtask
+
   // Returns the number of slots copied from page `from` into the other. The
   // copied slots must be a prefix, every later slot as it was, and the
   // source page unchanged. Each rule reports its first offence and a count.
@@ -2294,9 +2323,7 @@ module tb_core;
     checks++;
     if (err || data[20] !== 1'b0 || data[16] !== 1'b0 || data[7:0] !== 8'(epoch_m[a]))
       fail($sformatf("FLIP reads %08h error %0d after the copy", data, err));
-    check_copied(a, copied);
-    checks++;
-    if (copied != CAL_SLOTS) fail($sformatf("%0d slots copied", copied));
+    check_whole_copy(a);
 
     // stored words read back through the page window, corrupt ones flagged
     for (int i = 0; i < plants; i++)
@@ -2413,21 +2440,11 @@ module tb_core;
   // A board reset ends the copy and makes both pages unknown, and only a
   // commit lets a copy start again.
   task automatic test_copy_board();
-    int ack_cycle, reset_cycle, cycles, copied, commits_before;
-    start_fabric(1);
-    check_acquisition(1);
-    wait_commit(1);
-    plants = 0;
-    plant(100, 3);
-    plant(3000, 2);
-    prepare_copy();
-    start_copy(ack_cycle);
-    wait_mgmt(ack_cycle + 1500);
+    int ack_cycle, reset_cycle, cycles, copied, commits_before, a;
+    start_planted_copy(1500, a, ack_cycle);
     expect_read(REG_COPY_STATUS, status_value(1, 0, 0, 1), "COPY_STATUS before the board reset");
 
-    stop_watch  = 1'b1;
-    stop_seen   = 1'b0;
-    late_stores = 0;
+    watch_stores();
     for (int l = 0; l < 8; l++) begin
       link_up[l] = 1'b0;
       framed_drive[l] = 1'b0;
@@ -2466,9 +2483,7 @@ module tb_core;
     wait_copy(ack_cycle, cycles);
     expect_read(REG_COPY_STATUS, status_value(2, 0, 0, 0), "COPY_STATUS after the copy");
     expect_read(REG_COPY_FIRST, first_value(100, 3), "COPY_FIRST after the copy");
-    check_copied(1, copied);
-    checks++;
-    if (copied != CAL_SLOTS) fail($sformatf("%0d slots copied", copied));
+    check_whole_copy(1);
     report_counts("copyboard");
   endtask
 
@@ -2477,20 +2492,9 @@ module tb_core;
     logic [31:0] data;
     bit err;
     int ack_cycle, reset_cycle, cycles, copied, a;
-    start_fabric(1);
-    check_acquisition(1);
-    wait_commit(1);
-    a = int'(active_page);
-    plants = 0;
-    plant(100, 3);
-    plant(3000, 2);
-    prepare_copy();
-    start_copy(ack_cycle);
-    wait_mgmt(ack_cycle + 1500);
+    start_planted_copy(1500, a, ack_cycle);
 
-    stop_watch  = 1'b1;
-    stop_seen   = 1'b0;
-    late_stores = 0;
+    watch_stores();
     reset_cycle = mgmt_cycle;
     rst_sym_n    = 1'b0;
     sym_in_reset = 1'b1;
@@ -2535,26 +2539,15 @@ module tb_core;
     for (int l = 0; l < 8; l++) restore_link(l);
     wait_copy(ack_cycle, cycles);
     expect_read(REG_COPY_STATUS, status_value(2, 0, 0, 0), "COPY_STATUS after the next copy");
-    check_copied(a, copied);
-    checks++;
-    if (copied != CAL_SLOTS) fail($sformatf("%0d slots copied", copied));
+    check_whole_copy(a);
     check_acquisition(2);
     report_counts("copysym");
   endtask
 
   // A soft reset and a clk_dec reset leave the copy running.
   task automatic test_copy_soft();
-    int ack_cycle, cycles, copied, a;
-    start_fabric(1);
-    check_acquisition(1);
-    wait_commit(1);
-    a = int'(active_page);
-    plants = 0;
-    plant(100, 3);
-    plant(3000, 2);
-    prepare_copy();
-    start_copy(ack_cycle);
-    wait_mgmt(ack_cycle + 1000);
+    int ack_cycle, cycles, a;
+    start_planted_copy(1000, a, ack_cycle);
 
     @(posedge clk_mgmt);
     #2;
@@ -2573,9 +2566,7 @@ module tb_core;
       fail($sformatf("copy busy for %0d clk_mgmt cycles", busy_fall - busy_rise));
     expect_read(REG_COPY_STATUS, status_value(2, 0, 0, 0), "COPY_STATUS after the copy");
     expect_read(REG_COPY_FIRST, first_value(100, 3), "COPY_FIRST after the copy");
-    check_copied(a, copied);
-    checks++;
-    if (copied != CAL_SLOTS) fail($sformatf("%0d slots copied", copied));
+    check_whole_copy(a);
     report_counts("copysoft");
   endtask
 
