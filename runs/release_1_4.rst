@@ -58,9 +58,9 @@ Results
        tests, 26 top-level scenarios with 15 planted copies and the planted
        cell fault, synthesis, packing, floorplan sizing with the eight RAM
        groups and the two planted plans, the four-state run and the
-       planted-bug check (5 of 5 caught). The whole of ``.ci/run`` took
-       887 s on an otherwise idle machine when commit 2091e86 landed, whose
-       CI set is this one without the RAM group checks.
+       planted-bug check (5 of 5 caught). Alone on the machine, ``make -j8
+       ci`` took 889 s from a clean clone of 3e90dc0, which adds documents
+       and the shared copy steps of the core unit testbench to 578a3e8.
    * - ``make model``
      - 138 s
      - passed: both Murphi models clean, six planted faults caught
@@ -167,5 +167,5 @@ Not met
 * clk_sym reaches 109.9 MHz on seed 2 and 113.8 MHz on the committed seed
   1 of run 16, under the 115 MHz aimed for, though every seed meets its
   100 MHz (README, known issue 3).
-* ``make -j8 ci`` was not timed alone on 578a3e8. The 887 s figure is the
-  whole ``.ci/run`` of the landing of 2091e86.
+* ``make -j8 ci`` was timed alone on 3e90dc0, not on 578a3e8 itself,
+  whose only CI run shared the machine with the other release items.

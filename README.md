@@ -98,7 +98,7 @@ testbench's shared copy steps.
 | Planted bugs | the CI set (5 of 5) caught; the new rows M024 (copy count), M025 (copy refusal), M026 (burst record) and M027 (burst read status) caught on 578a3e8 in 605 s; row M020 left the table with its line, an update of the decided cut that no port or counter could show |
 | Model tests | 191 tests pass |
 | Murphi models | both clean, six planted faults caught (`make model`, 138 s) |
-| CI | `make -j8 ci` passed on 578a3e8 from a clean clone in 3,342 s beside the other release items; the whole `.ci/run`, `make -j8 ci` included, took 887 s on an otherwise idle machine when commit 2091e86 landed, within the 20 minutes aimed for |
+| CI | `make -j8 ci` passed in 889 s from a clean clone of 3e90dc0 on an otherwise idle machine, within the 20 minutes aimed for, and in 3,342 s on 578a3e8 beside the other release items; 3e90dc0 adds to 578a3e8 only documents and the shared copy steps of the core unit testbench |
 
 ## Known issues
 
