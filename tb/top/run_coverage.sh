@@ -175,7 +175,7 @@ unit_runs+=(rx_1 rx_2 rx_3 rx_4 rx_5 rx_6 rx_7 rx_8)
 
 # transmitter
 interruptible python3 "$TREE/tb/unit/tx/gen_cells.py" --out "$UNIT/cells" > "$UNIT/cells.log" 2>&1 \
-  && interruptible verilator $VFLAGS --top-module link_tx_tb --Mdir "$UNIT/obj_tx" $PRIMS $RTL "$TREE/tb/unit/tx/link_tx_tb.sv" \
+  && interruptible verilator $VFLAGS --top-module link_tx_tb --Mdir "$UNIT/obj_tx" $PRIMS $RTL "$TREE/tb/unit/tx/tx_clocks.sv" "$TREE/tb/unit/tx/link_tx_tb.sv" \
        > "$UNIT/tx_build.log" 2>&1 \
   && for delay in 0.0 0.7 1.5 2.2 3.3 4.1 4.9 5.6 6.4 7.2 8.0 9.5; do
        launch "tx_$delay" "$UNIT/obj_tx/Vlink_tx_tb" +vectors="$UNIT/vectors" +cells="$UNIT/cells" +left_delay=$delay

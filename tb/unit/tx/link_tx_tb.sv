@@ -20,7 +20,6 @@ module link_tx_tb;
   logic [31:0] cell_count_file [0:0];
   logic [11:0] decode_table [0:2047];
   int          cell_count;
-  realtime     left_delay = 3.3;          // left PLL input delay, sets the left phase
   int          bad_symbol = -1;           // corrupt one expected symbol of cell 8
 
   initial begin
@@ -28,7 +27,6 @@ module link_tx_tb;
       $display("FAIL: needs +vectors=DIR and +cells=DIR");
       $finish;
     end
-    void'($value$plusargs("left_delay=%f", left_delay));
     void'($value$plusargs("bad_symbol=%d", bad_symbol));
     $readmemh({cell_dir, "/cell_count.hex"}, cell_count_file);
     cell_count = int'(cell_count_file[0]);
@@ -42,55 +40,17 @@ module link_tx_tb;
   end
 
   // CLOCKS
-  // The right side runs from the reference PLL as in the chip. The left PLL
-  // takes CLKOS3 through left_delay, which gives the left clk_link an
-  // arbitrary phase to clk_sym.
-  logic ref_clk = 1'b0;
-  always #5 ref_clk = ~ref_clk;
-
-  logic right_op, right_os3, left_ref, left_op;
-  logic clk_sym, clk_dec;
+  logic       clk_sym, clk_dec;
   logic [1:0] lock;
   logic [1:0] eclk_stop = 2'b11;
   logic [1:0] clkdiv_rst = 2'b11;
-  logic clk_edge [2];
-  logic clk_link [2];
+  logic [1:0] clk_edge;
+  logic [1:0] clk_link;
 
-  EHXPLLL #(
-    .CLKI_DIV (2), .CLKFB_DIV (5), .FEEDBK_PATH ("CLKOP"),
-    .CLKOP_ENABLE ("ENABLED"), .CLKOP_DIV (2), .CLKOP_CPHASE (1),
-    .CLKOS_ENABLE ("ENABLED"), .CLKOS_DIV (5), .CLKOS_CPHASE (4),
-    .CLKOS2_ENABLE ("ENABLED"), .CLKOS2_DIV (10), .CLKOS2_CPHASE (9),
-    .CLKOS3_ENABLE ("ENABLED"), .CLKOS3_DIV (5), .CLKOS3_CPHASE (4),
-    .SIM_LOCK_NS (500.0)
-  ) pll_right (
-    .CLKI (ref_clk), .CLKFB (right_op), .PHASESEL1 (1'b0), .PHASESEL0 (1'b0),
-    .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0), .STDBY (1'b0),
-    .PLLWAKESYNC (1'b0), .RST (1'b0), .ENCLKOP (1'b1), .ENCLKOS (1'b1),
-    .ENCLKOS2 (1'b1), .ENCLKOS3 (1'b1), .CLKOP (right_op), .CLKOS (clk_sym),
-    .CLKOS2 (clk_dec), .CLKOS3 (right_os3), .LOCK (lock[0]), .INTLOCK (),
-    .REFCLK (), .CLKINTFB ()
+  tx_clocks clocks (
+    .eclk_stop (eclk_stop), .clkdiv_rst (clkdiv_rst), .clk_sym (clk_sym), .clk_dec (clk_dec),
+    .lock (lock), .clk_edge (clk_edge), .clk_link (clk_link)
   );
-
-  always @(right_os3) left_ref <= #(left_delay) right_os3;
-
-  EHXPLLL #(
-    .CLKI_DIV (2), .CLKFB_DIV (5), .FEEDBK_PATH ("CLKOP"),
-    .CLKOP_ENABLE ("ENABLED"), .CLKOP_DIV (2), .CLKOP_CPHASE (1),
-    .SIM_LOCK_NS (500.0)
-  ) pll_left (
-    .CLKI (left_ref), .CLKFB (left_op), .PHASESEL1 (1'b0), .PHASESEL0 (1'b0),
-    .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0), .STDBY (1'b0),
-    .PLLWAKESYNC (1'b0), .RST (1'b0), .ENCLKOP (1'b1), .ENCLKOS (1'b0),
-    .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0), .CLKOP (left_op), .CLKOS (), .CLKOS2 (),
-    .CLKOS3 (), .LOCK (lock[1]), .INTLOCK (), .REFCLK (), .CLKINTFB ()
-  );
-
-  ECLKSYNCB eclksync_right (.ECLKI (right_op), .STOP (eclk_stop[0]), .ECLKO (clk_edge[0]));
-  ECLKSYNCB eclksync_left  (.ECLKI (left_op),  .STOP (eclk_stop[1]), .ECLKO (clk_edge[1]));
-
-  CLKDIVF #(.DIV ("2.0")) clkdiv_right (.CLKI (clk_edge[0]), .RST (clkdiv_rst[0]), .ALIGNWD (1'b0), .CDIVX (clk_link[0]));
-  CLKDIVF #(.DIV ("2.0")) clkdiv_left  (.CLKI (clk_edge[1]), .RST (clkdiv_rst[1]), .ALIGNWD (1'b0), .CDIVX (clk_link[1]));
 
   // DEVICES UNDER TEST
   // Side 0 runs on the right clocks, side 1 on the left ones. Both take the
@@ -491,7 +451,7 @@ module link_tx_tb;
     if (dut_right.LATENCY * 10 < dut_right.LATENCY_MAX_NS)
       fail("LATENCY is less than the latest first bit");
     $display("LATENCY %0d clk_sym cycles, window %0d to %0d ns, left PLL input delay %0.3f ns",
-             dut_right.LATENCY, dut_right.LATENCY_MIN_NS, dut_right.LATENCY_MAX_NS, left_delay);
+             dut_right.LATENCY, dut_right.LATENCY_MIN_NS, dut_right.LATENCY_MAX_NS, clocks.left_delay);
     if (errors == 0) $display("PASS: link_tx, %0d cells sent", sent_count);
     else             $display("FAIL: link_tx, %0d errors", errors);
     $finish;

@@ -40,6 +40,7 @@ python3 "$TB/gen_cells.py" --out "$BUILD/cells" > cells.log 2>&1 \
 RTL_FILES="$RTL/fabric_pkg.sv $RTL/fec/gf_pkg.sv $RTL/tx/rs_enc.sv $RTL/tx/enc_8b10b.sv
            $RTL/tx/tx_gearbox.sv $RTL/tx/tx_prbs_gen.sv $RTL/tx/tx_core.sv $RTL/clocking/reset_sync.sv $RTL/tx/link_tx.sv"
 PRIM_FILES="$PRIMS/EHXPLLL.v $PRIMS/ECLKSYNCB.v $PRIMS/CLKDIVF.v $PRIMS/ODDRX2F.v"
+CLOCK_FILES="$PRIM_FILES $TB/tx_clocks.sv"
 
 # LINT
 if verilator --lint-only -Wall --timing "$TB/lint.vlt" $PRIMS/ODDRX2F.v $RTL_FILES \
@@ -74,12 +75,12 @@ iverilog -g2012 -o prims_tb.vvp "$TB/prims_tb.sv" $PRIM_FILES > prims_build.log 
 timeout 300 vvp -n prims_tb.vvp > prims_tb.log 2>&1
 check_log "prims_tb (icarus)" prims_tb.log
 
-iverilog -g2012 -o link_tx_tb.vvp "$TB/link_tx_tb.sv" $PRIM_FILES $RTL_FILES > link_build.log 2>&1 \
+iverilog -g2012 -o link_tx_tb.vvp "$TB/link_tx_tb.sv" $CLOCK_FILES $RTL_FILES > link_build.log 2>&1 \
   || fail "link_tx_tb build"
 timeout 900 vvp -n link_tx_tb.vvp +vectors=vectors +cells=cells > link_tx_icarus.log 2>&1
 check_log "link_tx_tb (icarus)" link_tx_icarus.log
 
-iverilog -g2012 -o tx_modes_tb.vvp "$TB/tx_modes_tb.sv" $PRIM_FILES $RTL_FILES > modes_build.log 2>&1 \
+iverilog -g2012 -o tx_modes_tb.vvp "$TB/tx_modes_tb.sv" $CLOCK_FILES $RTL_FILES > modes_build.log 2>&1 \
   || fail "tx_modes_tb build"
 timeout 900 vvp -n tx_modes_tb.vvp +vectors=vectors +cells=cells > tx_modes_icarus.log 2>&1
 check_log "tx_modes_tb (icarus)" tx_modes_icarus.log
@@ -94,7 +95,7 @@ verilator $VFLAGS --Mdir obj_prims --top-module prims_tb "$TB/prims_tb.sv" $PRIM
 timeout 300 ./obj_prims/Vprims_tb > prims_verilator.log 2>&1
 check_log "prims_tb (verilator)" prims_verilator.log
 
-verilator $VFLAGS --Mdir obj_link --top-module link_tx_tb "$TB/link_tx_tb.sv" $PRIM_FILES $RTL_FILES \
+verilator $VFLAGS --Mdir obj_link --top-module link_tx_tb "$TB/link_tx_tb.sv" $CLOCK_FILES $RTL_FILES \
   > link_verilator_build.log 2>&1 || fail "link_tx_tb verilator build"
 for delay in 0.0 0.7 1.5 2.2 3.3 4.1 4.9 5.6 6.4 7.2 8.0 9.5; do
   timeout 300 ./obj_link/Vlink_tx_tb +vectors=vectors +cells=cells +left_delay=$delay \
@@ -103,7 +104,7 @@ for delay in 0.0 0.7 1.5 2.2 3.3 4.1 4.9 5.6 6.4 7.2 8.0 9.5; do
 done
 
 rm -rf obj_modes
-verilator $VFLAGS --Mdir obj_modes --top-module tx_modes_tb "$TB/tx_modes_tb.sv" $PRIM_FILES $RTL_FILES \
+verilator $VFLAGS --Mdir obj_modes --top-module tx_modes_tb "$TB/tx_modes_tb.sv" $CLOCK_FILES $RTL_FILES \
   > modes_verilator_build.log 2>&1 || fail "tx_modes_tb verilator build"
 for delay in 0.0 2.2 4.9 7.2 9.5; do
   timeout 300 ./obj_modes/Vtx_modes_tb +vectors=vectors +cells=cells +left_delay=$delay \
