@@ -72,8 +72,8 @@ its stage-2 register, and gives each calendar output's block RAMs fixed
 sites in one RAM row (doc/floorplan.rst, Calendar RAM sites). VERSION reads
 0x00010400. The place-and-route figures come from full-size run 16 on
 578a3e8 (runs/full_run16.rst), and every item ran on 578a3e8 from a clean
-clone. The commits after it change documents, run records and the core unit
-testbench's shared copy steps.
+clone. The commits after it change documents, run records and the shared
+steps of the core and transmitter unit testbenches.
 
 | Item | Result |
 |---|---|
