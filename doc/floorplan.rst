@@ -52,6 +52,16 @@ Regions
        ``qspi_io`` output and enable flip-flops (``io_out``, ``io_oe``) of
        ``management.u_qspi``, matched by their exact names before the
        other rules
+   * - left_outer
+     - 1 to 35
+     - 1 to 94
+     - stage 2 of the transmitters of links 0 to 3
+       (``g_link[0..3].transmitter.core.parity_stage.*``: hop register, RS
+       encoder, code form), matched before the halves
+   * - right_outer
+     - 90 to 124
+     - 5 to 94
+     - the same for links 4 to 7
 
 Flip-flops and block RAMs take their region from their names, which are
 those of their registers and memories. A LUT is named by synthesis after one
@@ -153,6 +163,52 @@ design was mapped at once, logic optimisation merged LUTs of the framers of
 links on opposite sides of the die, and no placement could put such a LUT
 next to both of its links.
 
+Transmitter stage 2
+~~~~~~~~~~~~~~~~~~~
+
+A transmitter reaches from the crossbar outputs in the centre band to its
+pads on the side of the die. Stage 1 (symbol select) is fed by the core, and
+stage 2 (RS parity and code form) feeds the 8b/10b pair and the gearbox next
+to the pads, so the route across the die falls between the two. The name
+rules gave every transmitter cell its link's half, which is 63 columns wide
+and overlaps the centre band, and so did not decide where along that span
+each stage lay. In runs 15 and 16 the placer kept stage 1 next to the
+crossbar and the encoder's 128 remainder flip-flops and its feedback logic
+by the pads, and on seeds 1 and 4 of run 16 clk_sym was set by the route
+from the stage-1 symbol byte into seven LUT levels of the RS feedback (3.14
+ns from (45,51) to (48,6) on seed 1). Synthesis had named those eight
+stage-1 flip-flops after the encoder's nets
+(``transmitter.core.encoder.remainder_next_...``), so the path looked like
+a split of the encoder's own state, but all 128 remainder flip-flops lay
+together.
+
+Stage 2 now takes stage 1 through a register with no logic in front (the
+hop register), and it is a module of its own, ``tx_parity_stage``, which
+synthesis maps with its hierarchy kept, so that every one of its cells is
+named after the instance ``parity_stage``. The rules hold it in the outer
+columns of its link's half (``left_outer`` and ``right_outer``), which the
+centre band does not reach. The route from the crossbar side then ends at
+the hop register, and the encoder, its remainder register and its feedback
+logic sit together with the stage-2 register that they feed. The
+transmitter takes the added cycle out after its 8b/10b encoders, so its
+latency and its output are unchanged (Unit boundaries, Transmitter).
+
+A first trial with the hop register alone and no region of its own left
+the choice to the placer. On seed 4 it put one link's hop register and
+encoder next to stage 1, and the long route moved behind the encoder into
+the code form, five LUT levels before the stage-2 register.
+
+With the region, full-size trials of seeds 1 and 4 met every clock and
+passed every check, clk_sym at 116.1 and 121.9 MHz against 113.8 and 118.0
+MHz in run 16. No transmitter path sets clk_sym there: seed 1 ends on the
+core's ``dec_ready`` acquisition path and seed 4 on the core's ``rx_test``
+into a receiver. Stage 2 of every link lies in its box (columns 2 to 35
+on the left and 92 to 124 on the right), and every data path from stage 1
+into it ends at a hop flip-flop, 69 tiles long at most. The transmitter paths that still cross from the centre band with
+logic behind them come from the core's ``tx_start`` and ``tx_fill`` into
+stage 1, as in run 15. Their latest arrival is 7.14 ns, at the stage-1
+symbol byte.
+
 Calendar RAM sites
 ~~~~~~~~~~~~~~~~~~
 
@@ -250,6 +306,11 @@ device. CI runs it after synthesis and fails if a region is filled above
 Since the right and centre boxes start at row 5, they offer 41,328 and
 35,424 LUT sites, and on the netlist of commit b5b2310 the budget fills them
 to 55 % and 19 % (left 53 %).
+
+With stage 2 of the transmitters in boxes of its own, each outer box holds
+1,152 or 1,153 LUT sites and 648 flip-flops of its four links against about
+23,000 LUT sites (5 %). The outer boxes lie inside the halves, whose fill
+(58 % on both sides, centre 23 %) no longer counts those cells.
 
 The budget counts cells by their names, and 252 LUT sites and 198
 flip-flops named after top-level nets fall into no region. The hook places

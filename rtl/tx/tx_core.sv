@@ -202,50 +202,40 @@ module tx_core #(
     end
 
   // STAGE 2, RS PARITY AND CODE FORM
-  // The symbol is registered as its disparity-independent 8b/10b form, so
-  // that only the disparity logic lies between this stage and the pair code.
-  // The transmitter spans the die from the crossbar to its pins, and the
-  // placer tends to put the long route after this register.
-  logic [7:0]  parity;
-  logic [17:0] symbol_form;
+  // Stage 1 sits by the crossbar and stage 2 by the pins. Stage 2 takes
+  // stage 1 through a register with no logic in front, so the route across
+  // the die ends at a flop and not in the RS feedback. The floorplan places
+  // stage 2 by the name of this instance, which synthesis keeps for every
+  // cell by mapping the module on its own.
   logic [17:0] s2_form;
   logic        s2_odd;
   logic        s2_quiet;
 
-  rs_enc encoder (
-    .clk    (clk_sym),
-    .rst_n  (rst_core_sym_n),
-    .load   (s1_load),
-    .first  (s1_first),
-    .data   (s1_byte),
-    .shift  (s1_parity),
-    .parity (parity)
+  tx_parity_stage parity_stage (
+    .clk       (clk_sym),
+    .rst_n     (rst_core_sym_n),
+    .s1_byte   (s1_byte),
+    .s1_k      (s1_k),
+    .s1_load   (s1_load),
+    .s1_first  (s1_first),
+    .s1_parity (s1_parity),
+    .s1_odd    (s1_odd),
+    .s1_quiet  (s1_quiet),
+    .s2_form   (s2_form),
+    .s2_odd    (s2_odd),
+    .s2_quiet  (s2_quiet)
   );
-
-  enc_8b10b_form symbol_code (
-    .data (s1_parity ? parity : s1_byte),
-    .k    (s1_k),
-    .form (symbol_form)
-  );
-
-  always_ff @(posedge clk_sym or negedge rst_core_sym_n)
-    if (!rst_core_sym_n) begin
-      s2_form  <= '0;
-      s2_odd   <= 1'b0;
-      s2_quiet <= 1'b1;
-    end else begin
-      s2_form  <= symbol_form;
-      s2_odd   <= s1_odd;
-      s2_quiet <= s1_quiet;
-    end
 
   // STAGE 3, 8B/10B BY SYMBOL PAIRS
   // Both lanes encode in the same cycle, so their code groups leave together.
+  // The first halves go to the gearbox in the cycle they are encoded and
+  // only the second halves are registered, which takes out the cycle that
+  // the hop register of stage 2 adds.
   logic [17:0] hold_form;
   logic [9:0]  code0;
   logic [9:0]  code1;
-  logic [19:0] pair_code;               // lane 1 in 19:10
-  logic        pair_new;
+  logic [9:0]  first_halves;            // lane 1 in 9:5
+  logic [9:0]  second_halves;
   logic        encode;
 
   assign encode = s2_odd && !s2_quiet;
@@ -270,14 +260,11 @@ module tx_core #(
     .code   (code1)
   );
 
+  assign first_halves = encode ? {code1[4:0], code0[4:0]} : '0;
+
   always_ff @(posedge clk_sym or negedge rst_core_sym_n)
-    if (!rst_core_sym_n) begin
-      pair_code <= '0;
-      pair_new  <= 1'b0;
-    end else begin
-      pair_new <= s2_odd;
-      if (s2_odd) pair_code <= encode ? {code1, code0} : '0;
-    end
+    if (!rst_core_sym_n) second_halves <= '0;
+    else if (s2_odd)     second_halves <= encode ? {code1[9:5], code0[9:5]} : '0;
 
   // TEST MODES
   // The mode taken with tx_start travels with symbols 0 and 1, so it is in
@@ -371,14 +358,13 @@ module tx_core #(
     end
 
   // GEARBOX
-  // A pair goes into the ring as two 5-bit halves, first half right after
-  // it is encoded. Outside normal mode the cells keep running underneath,
-  // so the disparity and the pipeline stay as in normal mode.
+  // A pair goes into the ring as two 5-bit halves, the first in the cycle it
+  // is encoded. Outside normal mode the cells keep running underneath, so
+  // the disparity and the pipeline stay as in normal mode.
   logic [9:0] cell_chunk;
   logic [9:0] chunk;
 
-  assign cell_chunk = pair_new ? {pair_code[14:10], pair_code[4:0]}
-                               : {pair_code[19:15], pair_code[9:5]};
+  assign cell_chunk = s2_odd ? first_halves : second_halves;
   assign chunk      = send_cells ? cell_chunk : test_chunk;
 
   tx_gearbox #(
@@ -394,3 +380,85 @@ module tx_core #(
   );
 
 endmodule
+
+// Hop register, RS encoder and code form of stage 2, kept in the file of the
+// transmitter core that instantiates it.
+/* verilator lint_off DECLFILENAME */
+module tx_parity_stage (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  s1_byte,
+  input  logic        s1_k,
+  input  logic        s1_load,
+  input  logic        s1_first,
+  input  logic        s1_parity,
+  input  logic        s1_odd,
+  input  logic        s1_quiet,
+  output logic [17:0] s2_form,
+  output logic        s2_odd,
+  output logic        s2_quiet
+);
+
+  // HOP REGISTER
+  logic [7:0] hop_byte;
+  logic       hop_k;
+  logic       hop_load;
+  logic       hop_first;
+  logic       hop_parity;
+  logic       hop_odd;
+  logic       hop_quiet;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hop_byte   <= '0;
+      hop_k      <= 1'b0;
+      hop_load   <= 1'b0;
+      hop_first  <= 1'b0;
+      hop_parity <= 1'b0;
+      hop_odd    <= 1'b0;
+      hop_quiet  <= 1'b1;
+    end else begin
+      hop_byte   <= s1_byte;
+      hop_k      <= s1_k;
+      hop_load   <= s1_load;
+      hop_first  <= s1_first;
+      hop_parity <= s1_parity;
+      hop_odd    <= s1_odd;
+      hop_quiet  <= s1_quiet;
+    end
+
+  // RS PARITY AND CODE FORM
+  // The symbol is registered as its disparity-independent 8b/10b form, so
+  // that only the disparity logic lies between this stage and the ring.
+  logic [7:0]  parity;
+  logic [17:0] symbol_form;
+
+  rs_enc encoder (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .load   (hop_load),
+    .first  (hop_first),
+    .data   (hop_byte),
+    .shift  (hop_parity),
+    .parity (parity)
+  );
+
+  enc_8b10b_form symbol_code (
+    .data (hop_parity ? parity : hop_byte),
+    .k    (hop_k),
+    .form (symbol_form)
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      s2_form  <= '0;
+      s2_odd   <= 1'b0;
+      s2_quiet <= 1'b1;
+    end else begin
+      s2_form  <= symbol_form;
+      s2_odd   <= hop_odd;
+      s2_quiet <= hop_quiet;
+    end
+
+endmodule
+/* verilator lint_on DECLFILENAME */

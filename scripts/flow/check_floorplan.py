@@ -40,10 +40,14 @@ def selftest(plan_path):
     plan = json.load(open(plan_path))
     dump = json.load(open("tests/cases/floorplan_outside.json"))
     counts, outside = check(plan, dump)
+    # The stage-2 flop lies inside its link's half but 20 tiles past the
+    # outer columns that hold stage 2.
     misplaced = ["g_link[2].transmitter.core.lane_TRELLIS_FF_Q",
+                 "g_link[3].transmitter.core.parity_stage.encoder.remainder_TRELLIS_FF_Q_7",
                  "core.u_calendar.g_page[1].g_output[5].g_block[2].u_ram.g_primitive.u_dp16kd"]
     if [entry[0] for entry in outside if entry[5] > MAX_DISTANCE] != misplaced:
-        sys.exit(f"FAIL: floorplan selftest expected a misplaced transmitter cell and calendar RAM, found {outside}")
+        sys.exit(f"FAIL: floorplan selftest expected a misplaced transmitter cell, transmitter stage-2 cell "
+                 f"and calendar RAM, found {outside}")
     dump["cells"] = [cell for cell in dump["cells"] if cell[0] not in misplaced]
     counts, outside = check(plan, dump)
     if outside or min(counts.values()) == 0:
@@ -57,7 +61,7 @@ def main():
     parser.add_argument("dump", nargs="?")
     parser.add_argument("--assignment", help="cell regions as the pre-place hook chose them")
     parser.add_argument("--selftest", action="store_true",
-                        help="run on tests/cases/floorplan_outside.json, which must fail on exactly two cells")
+                        help="run on tests/cases/floorplan_outside.json, which must fail on exactly three cells")
     args = parser.parse_args()
     if args.selftest:
         selftest(args.plan)
