@@ -279,14 +279,54 @@ link event never moves it.
 
 For every link we keep its arrival offset, the difference between the time
 its cell completes and the time the timer expects the acquiring link's cell to
-complete. Offsets are measured whenever a link completes a good cell and are
-cleared only by the board reset. When the timer is acquired again after a
-fabric reset, it takes the acquiring link's stored offset into account, so the
-output phase is the same whichever link trains first.
+complete. Offsets are measured whenever a link completes a good cell while the
+timer is acquired, and each replaces the link's stored offset. They are
+cleared by the board reset and by a late offset (below), never by a fabric
+reset. When the timer is acquired again after a fabric reset, it takes the
+acquiring link's stored offset into account, so the output phase is the same
+whichever link trains first.
 
 The timer drops its acquisition, and acquires again from the next good cell,
 when a whole wrap passes with no live link. This recovers a timer that was
 taken from an upstream stage whose own slot numbers later jumped.
+
+A stored offset is right only while the links keep their delays. If a link's
+delay changes during an outage and that link trains first, its old offset
+places the timer wrong by the change, and a link that arrives later than the
+others may then complete its cells after they are read. Its cells would never
+be forwarded and it would never join. We therefore bound the offset.
+
+A cell is read only if its event comes by cycle 127 of the slot before its
+own, because the tag stage reads the tag in cycle 0. The event follows the
+completed cell by 7 cycles, so the latest offset at which a link's cells are
+still read is
+
+   O_max = D − 7 − 1 = 237 cycles (D = 245), or 1.85 slots.
+
+A link within 1.5 slots (192 cycles) of the acquiring link always lies inside
+it, and an early link up to 3 slots ahead still lies inside the 8-slot tag
+window, so only late links need the rule:
+
+* A counted event of a framed link that, while the timer is acquired,
+  measures an offset from O_max + 1 to 511 cycles drops the timer as on a
+  wrap with no live link and invalidates every stored offset. Offsets of 512
+  cycles and more are not measured and drop nothing.
+* The next counted event of any link acquires the timer with no offset,
+  exactly as after a board reset.
+* Every framed link joins at the first wrap check after that acquisition.
+
+Recovery takes the late link's first counted event after the wrong
+acquisition, which comes within one slot of its first cell, then the next
+counted event of any link, at most one slot later, and then the first slot 0
+from the acquiring cell's slot on. The output phase afterwards is 6 slots after
+the new acquiring link's own cells, and it may differ from the phase before by
+as much as that link's own delay change. Cycle timing is given in
+Acquisition, drop and output timing.
+
+Links that stay more than O_max apart break the 1.5-slot rule. The later link
+then drops every acquisition taken from a link ahead of it, and forwarding
+resumes only once the late link takes the timer itself or the delays come
+back within the rule.
 
 Latency
 ~~~~~~~
@@ -469,7 +509,8 @@ out of reset for 4 clk_sym edges. A counted event then does the following.
   window is computed a cycle ahead from a copy of the timer, so it is not
   used in the two cycles after an acquisition, and no tag is written then.
   The arrival offset of the link is measured from the position in e and
-  stored in e + 1.
+  stored in e + 1, unless e is the cycle of a drop. An offset past O_max
+  drops the timer (Acquisition, drop and output timing).
 * Timer not acquired: the lowest-numbered link with a counted event requests
   it. The request is registered and acts in e + 1. The position of cycle
   e + 2 becomes 128 h - (D - 7) + o + 2, where o is the link's stored offset
@@ -742,8 +783,24 @@ link's decoder delivers codeword word 62 of cell h to cycle 0 of slot h.
 the specification is 12 cycles plus the transmitter's own latency. A link
 1.5 slots later than the acquiring link raises its event 192 + 7 cycles after
 the acquiring link's word 62 and its tag is valid one cycle later, so D must
-be at least 201. The core accepts D from 224 to 511. At 511 a link 1.5
+be at least 200. The core accepts D from 224 to 511. At 511 a link 1.5
 slots early is 5.5 slots ahead of the read, inside the 8-slot tag window.
+
+A late offset (more than O_max = D − 8 cycles, Acquisition) measured from the
+event in cycle e clears every offset's valid bit and drops the acquisition at
+the end of e + 2, so the timer is not acquired from e + 3. Offsets measured
+from events in e + 1 are cleared with the rest, events in e + 2 are not
+measured, nor are events in the cycle of a wrap drop, so no offset taken
+against the dropped timer survives. Events in e + 1 and e + 2 still write
+tags, which the next acquisition clears. No event in e + 2 acquires, even
+when a wrap drop came first, so the first event that can acquire is in
+e + 3 and it finds no offset.
+The drop is seen in cycle x + 10 − D of the late cell's slot, x being the
+offset, and so never before cycle 3. For x up to D that slot sends
+unsynchronized idle cells after its join and commit. For a larger x the
+slot goes out, with the late link's cell missing, and the first slot whose
+cycle 10 follows the drop sends unsynchronized idle cells. Live links are
+cleared with the drop.
 
 Slot events
 ~~~~~~~~~~~

@@ -1,9 +1,10 @@
 """The switching element, stepped by the slot that the deskew buffers are read for.
 
-Cycle timing is not modelled. A loss passed to a step is taken to have
-happened while the previous step's cells were on the wire, so a data cell
-that the previous step sent from the lost link is marked as cut short by
-K30.7.
+Cycle timing is not modelled, except for the arrival offsets when a step
+is given the clk_sym cycle in which each cell completed. A loss passed to a
+step is taken to have happened while the previous step's cells were on the
+wire, so a data cell that the previous step sent from the lost link is
+marked as cut short by K30.7.
 """
 
 from dataclasses import dataclass, field
@@ -15,6 +16,12 @@ LINKS = 8
 OUTPUTS = 8
 RING_ENTRIES = 16
 LATENCY_SLOTS = 6
+
+# SLOT TIMER
+SLOT_CYCLES = 128
+READ_DELAY = 245      # cell complete to cycle 0 of its slot, for the acquiring link
+EVENT_LATENCY = 7     # cell complete to the core's cell event
+OFFSET_RANGE = 512    # offsets are stored from -512 to 511
 
 # INPUT EVENT CODES
 
@@ -156,11 +163,14 @@ class Fabric:
     for short runs (SLOT_BITS in the RTL). Slot arithmetic is modulo slots.
     """
 
-    def __init__(self, slots=4096, links=LINKS):
+    def __init__(self, slots=4096, links=LINKS, read_delay=READ_DELAY):
         if slots < 2 or slots > 4096 or slots & (slots - 1):
             raise ValueError("slots must be a power of two up to 4096, got %r" % slots)
         self.slots = slots
         self.links = links
+        self.read_delay = read_delay
+        self.offsets = [None] * links
+        self.stale_drops = 0
         self.calendar = Calendar(slots, OUTPUTS)
         self.active_page = 0
         self.requested_page = 0
@@ -172,6 +182,10 @@ class Fabric:
         self.acquired = False
         self.next_slot = None
         self.quiet_slots = 0
+        self.expected = None       # completion cycle of an on-time cell of the next slot
+        self.late_event = None     # completion cycle of the first late cell under this timer
+        self.acquire_after = None  # earliest completion cycle that may acquire after a late drop
+        self.recent = []           # (cycle, link, slot) of the counted cells of recent steps
         self.live = [False] * self.links
         self.unsync = [False] * self.links
         self.rings = [[None] * RING_ENTRIES for _ in range(self.links)]
@@ -236,16 +250,60 @@ class Fabric:
         self.rings = [[None] * RING_ENTRIES for _ in range(self.links)]
 
     def board_reset(self):
-        """Board reset clears the page state too. Calendar contents are kept."""
+        """Board reset clears the page state and the offsets too. Calendar contents are kept."""
         self.active_page = 0
         self.requested_page = 0
         self.page_epoch = [0, 0]
+        self.offsets = [None] * self.links
         self.sym_in_reset = False
         self._clear_fabric()
 
+    # ARRIVAL OFFSETS
+
+    @property
+    def latest_offset(self):
+        """Latest offset at which a link's cell is still read: its event comes by cycle 127 of the slot before."""
+        return self.read_delay - EVENT_LATENCY - 1
+
+    def read_start(self, slot_cycle):
+        """clk_sym cycle in which the timer reads cycle 0 of a slot whose on-time cell completes in slot_cycle."""
+        return slot_cycle + self.read_delay
+
+    @staticmethod
+    def _counted(cell, framed):
+        return (cell is not None and framed and cell.hdr_ok
+                and cell.header.type in (TYPE_DATA, TYPE_IDLE))
+
+    def acquiring_link(self, cells, framed=None, arrival=None):
+        """The link whose cell acquires the timer in a step with these cells, or None.
+
+        Without arrival cycles it is the lowest-numbered link with a counted
+        cell. With them it is the earliest counted cell, the lowest-numbered
+        link among equals, at or after acquire_after following a late drop.
+        """
+        framed = [True] * self.links if framed is None else list(framed)
+        candidates = [i for i, cell in enumerate(cells) if self._counted(cell, framed[i])]
+        if arrival is None:
+            return candidates[0] if candidates else None
+        candidates = [i for i in candidates if arrival[i] is not None
+                      and (self.acquire_after is None or arrival[i] >= self.acquire_after)]
+        return min(candidates, key=lambda i: (arrival[i], i)) if candidates else None
+
+    def _measure(self, link, cycle, on_time):
+        """Offset of one counted cell against the acquired timer, stored as the RTL stores it."""
+        if self.late_event is not None and cycle >= self.late_event + 2:
+            return
+        offset = cycle - on_time
+        if -OFFSET_RANGE <= offset < OFFSET_RANGE:
+            self.offsets[link] = offset
+        if self.latest_offset < offset < OFFSET_RANGE:
+            if self.late_event is None or cycle < self.late_event:
+                self.late_event = cycle
+
     # SLOT STEP
 
-    def step(self, slot, cells, framed=None, lost=None, unsync=None, rx_test=None, tx_mode=None):
+    def step(self, slot, cells, framed=None, lost=None, unsync=None, rx_test=None, tx_mode=None,
+             arrival=None, acquire=True):
         """Run one read slot.
 
         cells[i] is the RxCell that link i completed for this slot, or None.
@@ -276,6 +334,22 @@ class Fabric:
         other code, also while the timer is not acquired. Its entry names
         no input, so a link named only by outputs in a test mode reports
         input code 5.
+
+        arrival[i], when given, is the clk_sym cycle in which link i's cell
+        of this step completed (decoder word 62), or None. The model then
+        keeps the timer phase and the arrival offsets. A step without the
+        timer acquires from acquiring_link(), with the link's stored offset.
+        Every counted cell measured under the acquired timer stores its
+        offset. A cell later than latest_offset is not stored in the ring.
+        The first such cell drops the timer 10 cycles after it completed and
+        invalidates every offset, and cells completing from 2 cycles after
+        it are not measured. A step whose decision (cycle 10) comes after
+        the drop sends unsynchronized idle cells, after its join and commit
+        if those came before it, and the next counted cell completing at
+        least 3 cycles after the late one (acquire_after) acquires with no
+        offset. The caller steps slots in the order the timer reads them, and
+        when a cell of a later slot completes first it passes acquire=False
+        to the steps before that slot, which then only record their cells.
         """
         if self.sym_in_reset:
             raise RuntimeError("clk_sym is in reset")
@@ -291,6 +365,10 @@ class Fabric:
         if len(tx_test) != OUTPUTS:
             raise ValueError("tx_mode needs one mode per output")
         framed = [flag and not test for flag, test in zip(framed, rx_test)]
+        if arrival is not None:
+            arrival = list(arrival)
+            if len(arrival) != links:
+                raise ValueError("arrival needs one cycle entry per link")
 
         # unsynchronized idle flags
         if unsync is None:
@@ -333,21 +411,55 @@ class Fabric:
                     h.slot, h.epoch, h.type, h.source, bytes(cell.data[HEADER_BYTES:DATA_BYTES]))
 
         # timer
+        counted = [self._counted(cell, framed[i]) and arrival is not None and arrival[i] is not None
+                   for i, cell in enumerate(cells)]
+        recent = self.recent
+        self.recent = ([(arrival[i], i, cells[i].header.slot) for i in range(links) if counted[i]]
+                       + recent)[:RING_ENTRIES * links]
         if not self.acquired:
-            for i, cell in enumerate(cells):
-                if (cell is not None and framed[i] and cell.hdr_ok
-                        and cell.header.type in (TYPE_DATA, TYPE_IDLE)):
-                    if cell.header.slot != slot:
-                        raise ValueError("acquiring cell carries slot %d, step is for slot %d"
-                                         % (cell.header.slot, slot))
-                    self.acquired = True
-                    self.quiet_slots = 0
-                    break
-            else:
+            link = self.acquiring_link(cells, framed, arrival) if acquire else None
+            if link is None:
                 return self._unsynchronized(fill, tx_test)
+            if cells[link].header.slot != slot:
+                raise ValueError("acquiring cell carries slot %d, step is for slot %d"
+                                 % (cells[link].header.slot, slot))
+            self.acquired = True
+            self.quiet_slots = 0
+            if arrival is not None:
+                self.expected = arrival[link] - (self.offsets[link] or 0)
+                self.late_event = None
+                self.acquire_after = None
+                # Other cells completing from two cycles after the acquiring
+                # one are measured, those of earlier slots among them.
+                for cycle, other, other_slot in recent:
+                    if cycle >= arrival[link] + 2:
+                        back = (slot - other_slot) % self.slots
+                        self._measure(other, cycle, self.expected - SLOT_CYCLES * back)
+                for i in range(links):
+                    if counted[i] and i != link and arrival[i] >= arrival[link] + 2:
+                        self._measure(i, arrival[i], self.expected)
         elif slot != self.next_slot:
             raise ValueError("step is for slot %d, the timer reads slot %d" % (slot, self.next_slot))
+        elif arrival is not None and self.expected is not None:
+            for i in range(links):
+                if counted[i]:
+                    self._measure(i, arrival[i], self.expected)
         self.next_slot = (slot + 1) % self.slots
+
+        # A late cell's tag is never written, because its event comes after
+        # the tag read of its slot.
+        if self.expected is not None and arrival is not None:
+            for i in range(links):
+                entry = self.rings[i][slot % RING_ENTRIES]
+                if (counted[i] and arrival[i] - self.expected > self.latest_offset
+                        and entry is not None and entry.slot == slot):
+                    self.rings[i][slot % RING_ENTRIES] = None
+
+        # late drop before this slot's decision
+        late_drop = False
+        if self.late_event is not None:
+            drop_cycle = self.late_event + 3 + EVENT_LATENCY - self.read_start(self.expected)
+            late_drop = drop_cycle <= 10
 
         # ring read, every entry invalidated as it is read
         index = slot % RING_ENTRIES
@@ -359,12 +471,12 @@ class Fabric:
 
         # joins and commit at slot 0
         committed = False
-        if slot == 0:
+        if slot == 0 and (not late_drop or drop_cycle > 1):
             for i in range(links):
                 entry = entries[i]
                 if framed[i] and entry is not None and entry.type in (TYPE_DATA, TYPE_IDLE):
                     self.live[i] = True
-            if self.armed:
+            if self.armed and (not late_drop or drop_cycle > 2):
                 votes = [entries[i].epoch for i in range(links)
                          if self.live[i] and entries[i] is not None
                          and entries[i].type in (TYPE_DATA, TYPE_IDLE)]
@@ -372,7 +484,18 @@ class Fabric:
                     self.active_page = self.requested_page
                     committed = True
 
+        if late_drop:
+            self.stale_drops += 1
+            self.acquire_after = self.late_event + 3
+            self.offsets = [None] * links
+            self._clear_timer()
+            result = self._unsynchronized(fill, tx_test)
+            result.committed = committed
+            return result
+
         result = self._forward(slot, entries, fill, committed, tx_test)
+        if self.expected is not None:
+            self.expected += SLOT_CYCLES
 
         # acquisition dropped after a whole wrap with no live link
         if any(self.live):
@@ -380,10 +503,16 @@ class Fabric:
         else:
             self.quiet_slots += 1
             if self.quiet_slots >= self.slots:
-                self.acquired = False
-                self.next_slot = None
-                self.quiet_slots = 0
+                self._clear_timer()
         return result
+
+    def _clear_timer(self):
+        self.acquired = False
+        self.next_slot = None
+        self.quiet_slots = 0
+        self.expected = None
+        self.late_event = None
+        self.live = [False] * self.links
 
     def _idle(self, slot):
         egress_slot = (slot + LATENCY_SLOTS) % self.slots

@@ -329,16 +329,35 @@ module fabric_core
 
   // ARRIVAL OFFSETS
   // Measured from the event cycle's position and stored one cycle later.
+  // An offset past LATEST_OFFSET means that the link's event comes after
+  // its slot's tag read, so its cells can never be forwarded under this
+  // timer. stale follows one cycle after such an offset, drops the timer
+  // and invalidates every stored offset, over any offset stored on the same
+  // edge. Events in the cycle of a drop are not measured, so no offset
+  // taken against the old timer survives, and no acquisition is requested
+  // while stale is set, so the next one finds no offset.
+  localparam int LATEST_OFFSET = LEAD - 1;
+
   logic [POS_BITS-1:0] offset_diff [LINKS];
   logic [LINKS-1:0]    offset_take;
+  logic [LINKS-1:0]    late;
+  logic                stale;          // a late offset was measured, timer drops
+  logic                drop;           // a wrap with no live link ends
+
+  always_comb
+    for (int i = 0; i < LINKS; i++)
+      late[i] = offset_take[i] && offset_diff[i][POS_BITS-1:9] == '0
+                && offset_diff[i][8:0] > 9'(LATEST_OFFSET);
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
       offset_take <= '0;
+      stale       <= 1'b0;
       for (int i = 0; i < LINKS; i++) offset_diff[i] <= '0;
     end else begin
+      stale <= late != '0 && !stale;
       for (int i = 0; i < LINKS; i++) begin
-        offset_take[i] <= acquired && good_event[i] && in_wrap[i];
+        offset_take[i] <= acquired && !stale && !drop && good_event[i] && in_wrap[i];
         offset_diff[i] <= pos - expected_pos[i];
       end
     end
@@ -354,41 +373,60 @@ module fabric_core
           offset[i]       <= offset_diff[i][9:0];
           offset_valid[i] <= 1'b1;
         end
+      if (stale) offset_valid <= '0;
     end
 
   // ACQUISITION
   // The acquiring event is registered and takes effect one cycle later, to
-  // keep the priority choice off the timer and tag paths. start_pos already
-  // counts that cycle. Events of other links in between are not taken.
-  logic [LINKS-1:0]    acquire_candidates;
-  logic                acquire_request;
-  logic [2:0]          request_link;
-  logic [2:0]          acquire_link;
-  logic [POS_BITS-1:0] acquire_pos;
+  // keep the choice off the timer and tag paths. start_pos already counts
+  // that cycle. Events of other links in between are not taken.
+  // The lowest-numbered candidate is registered one-hot and its start
+  // position is picked by an AND-OR in the cycle the acquisition acts.
+  // Clock tracking enters only the request, so the reset tracking flop
+  // drives two levels here. The event fields hold from the event cycle to
+  // that cycle, and so does start_pos, since no offset is stored or
+  // invalidated while the timer is not acquired and stale is clear.
+  logic [LINKS-1:0]     acquire_candidates;
+  logic [LINKS-1:0]     acquire_first;
+  logic [LINKS-1:0]     acquire_select;   // one-hot, acting in acquire_now
+  logic                 acquire_request;
+  logic [2:0]           acquire_link;
+  logic [POS_BITS-1:0]  acquire_pos;
+  logic [SLOT_BITS-1:0] acquire_slot;
 
-  assign acquire_candidates = (acquired || acquire_now) ? '0 : good_event & in_wrap;
-  assign acquire_request    = |acquire_candidates;
+  assign acquire_candidates = cell_event & ~absent & in_wrap;
+  assign acquire_request    = dec_ok && !acquired && !acquire_now && !stale && acquire_candidates != '0;
 
-  always_comb begin
-    request_link = '0;
-    for (int i = LINKS - 1; i >= 0; i--)
-      if (acquire_candidates[i]) request_link = 3'(i);
-  end
+  // Each bit checks the links below it at once. A running OR over the
+  // links was kept as a chain of eight LUTs.
+  always_comb
+    for (int i = 0; i < LINKS; i++)
+      acquire_first[i] = acquire_candidates[i]
+                         && (acquire_candidates & LINKS'((1 << i) - 1)) == '0;
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
-      acquire_now  <= 1'b0;
-      acquire_link <= '0;
-      acquire_pos  <= '0;
+      acquire_now    <= 1'b0;
+      acquire_select <= '0;
     end else begin
-      acquire_now  <= acquire_request;
-      acquire_link <= request_link;
-      acquire_pos  <= start_pos[request_link];
+      acquire_now    <= acquire_request;
+      acquire_select <= acquire_first;
     end
+
+  always_comb begin
+    acquire_pos  = '0;
+    acquire_slot = '0;
+    acquire_link = '0;
+    for (int i = 0; i < LINKS; i++) begin
+      acquire_pos  = acquire_pos  | (start_pos[i] & {POS_BITS{acquire_select[i]}});
+      acquire_slot = acquire_slot | (SLOT_BITS'(event_slot[i]) & {SLOT_BITS{acquire_select[i]}});
+      acquire_link = acquire_link | (3'(i) & {3{acquire_select[i]}});
+    end
+  end
 
   always_comb
     for (int i = 0; i < LINKS; i++)
-      tag_we[i] = acquire_now ? acquire_link == 3'(i) && !absent[i] && dec_ok
+      tag_we[i] = acquire_now ? acquire_select[i] && !absent[i] && dec_ok
                               : acquired && good_event[i] && in_window[i] && window_open;
 
   // TAG STAGE
@@ -416,10 +454,9 @@ module fabric_core
 
   // LIVE LINKS AND TIMER
   // Forwarding starts with the acquiring cell's own slot. The acquisition is
-  // dropped after a whole wrap of slots in a row with no live link.
+  // dropped after a whole wrap of slots in a row with no live link, or when
+  // a late offset is measured.
   logic             wrap_check;
-  logic [LINKS-1:0] join_now;
-  logic             drop;
   logic [LINKS-1:0] live_next;
   logic [LINKS-1:0] whole;             // cells of the link on the wire stay whole
   logic [LINKS-1:0] lost;              // loss pulse, registered with absent
@@ -448,11 +485,19 @@ module fabric_core
                                 : cycle == CYC_TAG - 7'd2;
     end
 
+  // Live is empty whenever the timer is not acquired and in the cycle an
+  // acquisition acts, and a wrap drop needs live empty outside the join
+  // cycle. Only a stale drop can end the acquisition with links live, so
+  // it alone is gated here, which keeps live_next two levels deep.
   assign wrap_check = acquired && synced && at_join;
-  assign join_now   = wrap_check ? present & ~absent & {LINKS{dec_ok}} : '0;
   assign drop       = acquired && synced && at_decide && live == '0 && quiet_full;
-  assign live_next  = (live | join_now) & ~absent
-                      & {LINKS{dec_ok && acquired && !drop && !acquire_now}};
+  assign live_next  = (live | (present & {LINKS{wrap_check}})) & ~absent & {LINKS{dec_ok && !stale}};
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sym)
+    if (live != '0 && (!acquired || acquire_now))
+      $display("FAIL: %t %m live %b without an acquired timer", $realtime, live);
+`endif
 
   // A link that leaves live for a receive test mode delivered its cells
   // whole, so whole stays set through the mode and after it, until the link
@@ -493,11 +538,11 @@ module fabric_core
       acquired       <= 1'b1;
       synced         <= 1'b0;
       acquiring_link <= acquire_link;
-      start_slot     <= SLOT_BITS'(event_slot[acquire_link]);
+      start_slot     <= acquire_slot;
       quiet_slots    <= '0;
     end else begin
       pos <= pos + POS_BITS'(1);
-      if (drop) begin
+      if (drop || stale) begin
         acquired <= 1'b0;
         synced   <= 1'b0;
       end else if (cycle == CYC_TAG && acquired && slot == start_slot) begin

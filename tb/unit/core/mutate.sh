@@ -22,7 +22,15 @@ test_mid_slot|fabric_core.sv|rxtest|assign test_next = rx_test_request & (rx_tes
 test_exit_at_slot|fabric_core.sv|rxtest|assign test_next = rx_test_request & (rx_test \| {LINKS{!acquired \|\| before_tag}});|assign test_next = (rx_test_request & (rx_test \| {LINKS{!acquired \|\| before_tag}})) \| (rx_test & ~{LINKS{before_tag}});
 test_cuts_cells|fabric_core.sv|rxtest|cut_now[o] = cur_forward[o] && (cur_cut[o] \|\| !whole[cur_port[o]]);|cut_now[o] = cur_forward[o] && (cur_cut[o] \|\| !live[cur_port[o]]);
 test_stays_live|fabric_core.sv|rxtest|absent  <= rx_loss \| ~rx_framed \| test_next;|absent  <= rx_loss \| ~rx_framed;
-test_acquires|fabric_core.sv|rxtest|good_event[i] = cell_event[i] && !absent[i] && dec_ok;|good_event[i] = cell_event[i] && !(absent[i] && !rx_test[i]) && dec_ok;
+test_acquires|fabric_core.sv|rxtest|assign acquire_candidates = cell_event & ~absent & in_wrap;|assign acquire_candidates = cell_event & ~(absent & ~rx_test) & in_wrap;
+acquire_highest|fabric_core.sv|stale@245|&& (acquire_candidates & LINKS'((1 << i) - 1)) == '0;|&& (acquire_candidates & ~LINKS'((2 << i) - 1)) == '0;
+acquire_untracked|fabric_core.sv|decidle|assign acquire_request    = dec_ok && !acquired|assign acquire_request    = !acquired
+stale_drops_early|fabric_core.sv|threshold@245|localparam int LATEST_OFFSET = LEAD - 1;|localparam int LATEST_OFFSET = LEAD - 2;
+stale_drops_late|fabric_core.sv|threshold@245|localparam int LATEST_OFFSET = LEAD - 1;|localparam int LATEST_OFFSET = LEAD;
+stale_never_drops|fabric_core.sv|stale@245|if (drop \|\| stale) begin|if (drop) begin
+stale_keeps_offsets|fabric_core.sv|stale@245|if (stale) offset_valid <= '0;|if (1'b0) offset_valid <= '0;
+stale_keeps_live|fabric_core.sv|staledrop@245|{LINKS{dec_ok && !stale}}|{LINKS{dec_ok}}
+stale_far_late|fabric_core.sv|threshold@400|late[i] = offset_take[i] && offset_diff[i][POS_BITS-1:9] == '0|late[i] = offset_take[i] && offset_diff[i][POS_BITS-1:8] == '0
 code9_below_8|fabric_core.sv|txmode|if (!normal[o])           out_code[o] = 4'd9;|if (!normal[o] && slot_usable) out_code[o] = 4'd9;
 mode_without_valid|fabric_core.sv|txmode|mode_request[o] <= lane_config_valid ? tx_mode_request[2*o +: 2] : 2'd3;|mode_request[o] <= tx_mode_request[2*o +: 2];
 test_output_names|fabric_core.sv|txmode|if (normal[o] && g_parity_ok[o] && g_enable[o]) named[g_port[o]] = 1'b1;|if (g_parity_ok[o] && g_enable[o]) named[g_port[o]] = 1'b1;

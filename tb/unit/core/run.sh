@@ -4,7 +4,8 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/core/tb}
 TESTS=${TESTS:-"basic flip loss decreset reacquire symreset symreset_early symreset_late basic@224 rxtest rxshort txmode idlecode
-             copy packed copyboard copysym copysoft"}
+             copy packed copyboard copysym copysoft decidle stale@245 staledrop@245 offsetmove@245 threshold@245
+             threshold@400"}
 mkdir -p "$OUT"
 
 for tool in verilator iverilog vvp; do
@@ -30,7 +31,7 @@ for slot_bits in 12 5; do
 done
 
 # BUILD
-for delay in 400 224; do
+for delay in 400 224 245; do
   if ! iverilog -g2012 -P tb_core.READ_DELAY=$delay -o "$OUT/tb_$delay.vvp" -s tb_core \
          "$ROOT/rtl/fabric_pkg.sv" "$ROOT/tb/unit/core/tb_core.sv" "$ROOT/rtl/clocking/dec_phase.sv" \
          $(echo "$RTL" | tr ' ' '\n' | grep -v fabric_pkg) > "$OUT/build_$delay.log" 2>&1; then

@@ -15,6 +15,7 @@ module tb_core;
   localparam int C_MATCH   = 9;        // link state taken
   localparam int C_DECIDE  = 10;
   localparam int LEAD      = READ_DELAY - 7;
+  localparam int LATEST    = LEAD - 1;     // latest arrival offset whose cells are read
 
   // CLOCKS
   // clk_sym rises at 5 + 10k, clk_dec on every other clk_sym rising edge,
@@ -25,11 +26,20 @@ module tb_core;
 
   always #5 clk_sym = ~clk_sym;
 
+  // A slip holds clk_dec low for one more clk_sym period, so that its
+  // edges move to the other clk_sym edges, as a restart of the PLL may
+  // leave them.
+  bit dec_slip = 1'b0;
+
   initial begin
     #5;
     forever begin
       clk_dec = 1'b1; #10;
       clk_dec = 1'b0; #10;
+      if (dec_slip) begin
+        dec_slip = 1'b0;
+        #10;
+      end
     end
   end
 
@@ -475,6 +485,7 @@ module tb_core;
   bit  m_live [8];
   int  m_offset [8];
   bit  m_offset_valid [8];
+  bit  m_stale_due [2];                // late offset seen, timer drops in two cycles
   // page state
   bit  m_active;
   bit  m_req_sync0, m_req_sync1;
@@ -518,6 +529,9 @@ module tb_core;
   int  acquisitions = 0;
   int  commits = 0;
   int  drops = 0;
+  int  stale_drops = 0;
+  bit  phase_moved [8];                // link delay changed since the phase reference was taken
+  int  acquire_offset = 0;             // offset taken by the last acquisition
   int  count_data = 0;
   int  count_idle = 0;
   int  count_unsync = 0;
@@ -572,6 +586,7 @@ module tb_core;
     end
     m_armed_sampled = 1'b0; m_active_epoch = 0; m_acq_fill = 1'b0; m_acquired_ago = 0;
     m_acq_now = 1'b0; m_acq_now_link = 0; m_acq_now_pos = 0; m_acq_now_cell = 0;
+    m_stale_due[0] = 1'b0; m_stale_due[1] = 1'b0;
     m_tx_start = 1'b0; m_parity_pulse = 1'b0;
     m_settle = 0;
   endtask
@@ -593,6 +608,7 @@ module tb_core;
     bit  absent [8];
     bit  test_next [8];
     bit  live_next;
+    bit  stale;
 
     // COMBINATIONAL VALUES OF CYCLE k-1
     slot     = m_pos / 128;
@@ -628,7 +644,7 @@ module tb_core;
       end
     end
     m_acq_now = 1'b0;
-    if (!m_acq && !acquire_now)
+    if (!m_acq && !acquire_now && !m_stale_due[0])
       for (int l = 7; l >= 0; l--)
         if (good[l]) begin
           m_acq_now      = 1'b1;
@@ -636,6 +652,7 @@ module tb_core;
           m_acq_now_cell = ev_pend_n[l];
           m_acq_now_pos  = ((ev_pend_n[l] % SLOTS) * 128 - LEAD + 2
                             + (m_offset_valid[l] ? m_offset[l] : 0) + 4 * POS_MOD) % POS_MOD;
+          acquire_offset = m_offset_valid[l] ? m_offset[l] : 0;
         end
 
     header_load = cyc == TX_START - 1 && !acquire_now;
@@ -683,7 +700,15 @@ module tb_core;
                      || (cyc != TX_START - 1 && cyc != TX_START && cut_now[o]);
 
     // OFFSETS
-    if (m_acq)
+    // An offset past LATEST drops the timer and invalidates every offset at
+    // the end of the second cycle after its event. No event is measured in
+    // the cycle of a drop.
+    stale = m_stale_due[0];
+    if (stale)
+      for (int l = 0; l < 8; l++) m_offset_valid[l] = 1'b0;
+    m_stale_due[0] = m_stale_due[1];
+    m_stale_due[1] = 1'b0;
+    if (m_acq && !stale && !drop)
       for (int l = 0; l < 8; l++)
         if (good[l]) begin
           int diff;
@@ -694,6 +719,7 @@ module tb_core;
             m_offset[l] = diff;
             m_offset_valid[l] = 1'b1;
           end
+          if (diff > LATEST && diff < 512 && !m_stale_due[0]) m_stale_due[1] = 1'b1;
         end
 
     // TAG STAGE, before this cycle's ring updates
@@ -839,7 +865,8 @@ module tb_core;
     // Cells on the wire stay whole from a receive test mode until the link
     // is live again or declares a loss after the mode.
     for (int l = 0; l < 8; l++) begin
-      live_next  = (m_live[l] || joins[l]) && !absent[l] && dec_ok && m_acq && !drop && !acquire_now;
+      live_next  = (m_live[l] || joins[l]) && !absent[l] && dec_ok && m_acq && !drop && !stale
+                   && !acquire_now;
       m_whole[l] = live_next || m_rx_test[l] || (m_whole[l] && !m_live[l] && !m_loss[l]);
       m_live[l]  = live_next;
     end
@@ -858,19 +885,32 @@ module tb_core;
       last_acquire_link = acquire_link;
       last_acquire_cell = acquire_cell;
       // The acquiring slot leaves READ_DELAY + TX_START cycles after the
-      // decoder finished its cell, or at the phase kept from before.
+      // decoder finished its cell, or at the phase kept from before. A link
+      // whose delay moved acquires with the offset it had before the move.
       if (phase_ref_n < 0) begin
         phase_ref_k = c_done[acquire_link][last_acquire_cell] + READ_DELAY;
         phase_ref_n = last_acquire_cell;
       end
-      acq_check_k    = phase_ref_k + 128 * (last_acquire_cell - phase_ref_n) + TX_START;
+      if (phase_moved[acquire_link])
+        acq_check_k = c_done[acquire_link][last_acquire_cell] + READ_DELAY - acquire_offset + TX_START;
+      else
+        acq_check_k = phase_ref_k + 128 * (last_acquire_cell - phase_ref_n) + TX_START;
       acq_check_slot = (last_acquire_cell + 6) % SLOTS;
     end else begin
       m_pos = (m_pos + 1) % POS_MOD;
-      if (drop) begin
+      if (drop || stale) begin
+        if (m_acq) drops++;
+        if (stale && m_acq) begin
+          stale_drops++;
+          $display("%0t timer dropped on a late offset", $realtime);
+        end
+        // With every offset invalid the next acquisition sets a new phase.
+        if (stale) begin
+          phase_ref_n = -1;
+          for (int l = 0; l < 8; l++) phase_moved[l] = 1'b0;
+        end
         m_acq    = 0;
         m_synced = 0;
-        drops++;
       end else if (cyc == 0 && m_acq && slot == m_start_slot) begin
         m_synced = 1;
       end
@@ -944,6 +984,10 @@ module tb_core;
   int in_code5 = 0;                    // input code 5
   logic [15:0] last_tx_mode = '1;
 
+  int dut_drops = 0;                   // falls of timer_acquired outside clk_sym resets
+  bit acquired_before = 1'b0;
+  int forwarded_from [8];              // slots in which some output forwards the link
+
   task automatic check_cycle(input int k);
     int j;
     checks++;
@@ -960,8 +1004,11 @@ module tb_core;
                        tx_start, tx_fill, live, timer_acquired, rx_test, tx_mode));
       cur_tx_k = -1;
       last_tx_mode = tx_mode;
+      acquired_before = 1'b0;
       return;
     end
+    if (acquired_before && !timer_acquired) dut_drops++;
+    acquired_before = timer_acquired;
     if (active_unknown) begin
       m_active = active_page;
       active_unknown = 1'b0;
@@ -1058,6 +1105,7 @@ module tb_core;
              if (ev_out_fill[i] !== m_ev_fill[i])
                fail($sformatf("ev_out_fill[%0d] %0b, reference %0b", i, ev_out_fill[i], m_ev_fill[i]));
              out_codes[ev_out_code[i*4 +: 4]]++;
+             if (ev_in_code[i*4 +: 4] == 4'd1) forwarded_from[i]++;
              if (ev_out_code[i*4 +: 4] == 4'd5 && m_ev_reason[i] == 1) idle_code5++;
              if (ev_out_code[i*4 +: 4] == 4'd5 && m_ev_reason[i] == 2) unsync_code5++;
              if (ev_in_code[i*4 +: 4] == 4'd5) in_code5++;
@@ -1129,6 +1177,8 @@ module tb_core;
   task automatic board_reset();
     last_tx_mode     = '1;
     phase_ref_n      = -1;
+    for (int l = 0; l < 8; l++) phase_moved[l] = 1'b0;
+    acquired_before  = 1'b0;
     rst_board_sym_n  = 1'b0;
     rst_board_mgmt_n = 1'b0;
     rst_sym_n        = 1'b0;
@@ -1260,6 +1310,7 @@ module tb_core;
   // armed with epoch 1, links up with unsynchronized idle cells for
   // unsync_wraps wraps, then data stamped with epoch 1.
   int start_variant = 0;
+  logic [7:0] start_links = '1;        // links that come up after the board reset
 
   task automatic start_fabric(input int unsync_wraps);
     logic [31:0] data;
@@ -1291,7 +1342,7 @@ module tb_core;
         for (int o = 0; o < 8; o++) cal_m[p][s][o] = 0;
     end
     board_reset();
-    for (int l = 0; l < 8; l++) restore_link(l);
+    for (int l = 0; l < 8; l++) if (start_links[l]) restore_link(l);
 
     write_shadow_page(start_variant);
     check_page(0);
@@ -2249,6 +2300,311 @@ module tb_core;
     end
   endtask
 
+  // A clk_dec reset clears the write side's toggles. While the timer is not
+  // acquired, the level change must not read as a cell that acquires it.
+  function automatic bit any_toggle_high();
+    return dut.g_link[0].event_toggle || dut.g_link[1].event_toggle || dut.g_link[2].event_toggle
+           || dut.g_link[3].event_toggle || dut.g_link[4].event_toggle || dut.g_link[5].event_toggle
+           || dut.g_link[6].event_toggle || dut.g_link[7].event_toggle;
+  endfunction
+
+  // Round 0 resets clk_dec with the links framed and no cell coming, round 1
+  // in the cycle in which the first cell after the links return is seen,
+  // and round 2 in the cycle before. No round may acquire from those.
+  task automatic test_dec_reset_idle();
+    int restore_k, done_k, taken;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(POS_MOD);
+    for (int round = 0; round < 3; round++) begin
+      for (int l = 0; l < 8; l++) lose_link(l);
+      wait_cycles(POS_MOD + 3 * 128);
+      checks++;
+      if (timer_acquired) fail("timer not dropped after a wrap with no live link");
+      taken = acquisitions;
+      if (round == 0) begin
+        for (int l = 0; l < 8; l++) framed_drive[l] = 1'b1;
+        wait_cycles(300);
+        checks++;
+        if (!any_toggle_high()) fail("no event toggle is high, so the reset changes nothing");
+        dec_reset_pulse(3);
+        wait_cycles(300);
+        for (int l = 0; l < 8; l++) restore_link(l);
+      end else begin
+        restore_k = sym_cycle();
+        for (int l = 0; l < 8; l++) restore_link(l);
+        // word 62 of the first cell comes in cycle done_k, its event in done_k + 7
+        do begin
+          @(posedge clk_dec);
+          #1;
+          done_k = -1;
+          for (int l = 0; l < 8; l++)
+            for (int n = 0; n < NCELL; n++)
+              if (c_ok[l][n] && c_done[l][n] >= restore_k) done_k = c_done[l][n];
+        end while (done_k < 0);
+        repeat (round == 1 ? 6 : 5) @(posedge clk_sym);
+        dec_reset_pulse(3);
+        next_cycle();
+        checks++;
+        if (timer_acquired || acquisitions != taken)
+          fail($sformatf("round %0d: timer acquired from a cell seen in the clk_dec reset", round));
+      end
+      check_acquisition(acq_checks + 1);
+      wait_cycles(2 * POS_MOD);
+      checks++;
+      if (live !== 8'hFF || acquisitions != taken + 1)
+        fail($sformatf("round %0d: live %02h, %0d acquisitions", round, live, acquisitions - taken));
+    end
+    report_counts("decidle");
+  endtask
+
+  // LATE ARRIVAL OFFSETS
+  task automatic expect_offset(input int l, input bit want_valid, input int want);
+    logic [31:0] data;
+    bit err;
+    bus_read(REG_OFFSET_BASE + 24'(l), data, err);
+    checks++;
+    if (err || data[31] !== want_valid || (want_valid && data[9:0] !== 10'(want)))
+      fail($sformatf("offset of link %0d reads %08h error %0d, want valid %0b offset %0d",
+                     l, data, err, want_valid, want));
+  endtask
+
+  // Cycle in which the first good cell of link l completed at or after
+  // cycle k is seen as an event, or -1.
+  function automatic int event_after(input int l, input int k);
+    int first;
+    first = -1;
+    for (int n = 0; n < NCELL; n++)
+      if (c_ok[l][n] && c_done[l][n] >= k && (first < 0 || c_done[l][n] < first)) first = c_done[l][n];
+    return first < 0 ? -1 : first + 7;
+  endfunction
+
+  // First cycle after k in which some link of the mask raises a good event.
+  function automatic int any_event_after(input logic [7:0] links, input int k);
+    int first, e;
+    first = -1;
+    for (int l = 0; l < 8; l++)
+      if (links[l]) begin
+        e = event_after(l, k - 7);
+        if (e >= k && (first < 0 || e < first)) first = e;
+      end
+    return first;
+  endfunction
+
+  // Waits until timer_acquired takes a level, and returns the first cycle
+  // in which it has it.
+  task automatic wait_acquired(input bit level, input int limit, output int k);
+    int guard;
+    guard = 0;
+    k = -1;
+    while (timer_acquired !== level) begin
+      @(negedge clk_sym);
+      guard++;
+      if (guard > limit) begin
+        fail($sformatf("timer_acquired not %0b within %0d cycles", level, limit));
+        return;
+      end
+    end
+    k = sym_cycle();
+  endtask
+
+  // The clk_dec reset ends with clk_dec one clk_sym cycle later, so every
+  // cell event comes one cycle later and every offset grows by one.
+  task automatic dec_reset_slip();
+    @(posedge clk_sym);
+    #2;
+    rst_dec_n = 1'b0;
+    dec_slip  = 1'b1;
+    repeat (40) @(posedge clk_sym);
+    #2;
+    rst_dec_n = 1'b1;
+  endtask
+
+  // A late link drops the timer at its first counted event, three cycles
+  // on. The next counted event of any link acquires with no offset, and the
+  // slot of that cell leaves at the link's own phase.
+  task automatic expect_stale_drop(input int late_link, input logic [7:0] links, input int restore_k,
+                                   input int want_link);
+    int fall_k, rise_k, late_k, next_k, drops_before;
+    drops_before = dut_drops;
+    wait_acquired(1'b0, 4 * 128, fall_k);
+    late_k = event_after(late_link, restore_k);
+    checks++;
+    if (fall_k < 0 || fall_k != late_k + 3)
+      fail($sformatf("timer dropped in cycle %0d, link %0d raised its first event in cycle %0d",
+                     fall_k, late_link, late_k));
+    wait_acquired(1'b1, 2 * 128, rise_k);
+    next_k = any_event_after(links, fall_k);
+    check_acquisition(acq_checks + 1);
+    checks++;
+    if (rise_k < 0 || rise_k != next_k + 2 || last_acquire_link != want_link || acquire_offset != 0)
+      fail($sformatf("timer taken in cycle %0d from link %0d with offset %0d, want cycle %0d link %0d offset 0",
+                     rise_k, last_acquire_link, acquire_offset, next_k + 2, want_link));
+    checks++;
+    if (dut_drops != drops_before + 1 || stale_drops == 0)
+      fail($sformatf("%0d drops, %0d of them on a late offset, want one", dut_drops - drops_before, stale_drops));
+  endtask
+
+  // Links 0, 1 and 2 at 0, 1.5 and 1.5 slots, link 0 takes the timer. An
+  // outage of every link moves link 1 to 0, and link 1 trains first. Its
+  // stored offset puts link 2 three slots late.
+  task automatic test_stale(input bit by_wrap);
+    int restore_k;
+    dly[0] = 0;
+    dly[1] = 96;
+    dly[2] = 96;
+    start_links = 8'h01;
+    start_fabric(1);
+    check_acquisition(1);
+    restore_link(1);
+    restore_link(2);
+    checks++;
+    if (last_acquire_link != 0) fail($sformatf("acquired from link %0d, want 0", last_acquire_link));
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'h07) fail($sformatf("live %02h before the outage", live));
+    expect_offset(1, 1'b1, 192);
+    expect_offset(2, 1'b1, 192);
+
+    if (by_wrap) begin
+      for (int l = 0; l < 3; l++) lose_link(l);
+      wait_cycles(POS_MOD + 3 * 128);
+      checks++;
+      if (timer_acquired) fail("timer not dropped after a wrap with no live link");
+    end else begin
+      sym_reset_pulse(200);
+    end
+    dly[1] = 0;
+    phase_moved[1] = 1'b1;
+    wait_cycles(300);
+    restore_link(1);
+    check_acquisition(2);
+    checks++;
+    if (last_acquire_link != 1 || acquire_offset != 192)
+      fail($sformatf("acquired from link %0d with offset %0d, want link 1 offset 192",
+                     last_acquire_link, acquire_offset));
+
+    // link 0 first, so that it has a cell on the way when link 2 drops the timer
+    restore_link(0);
+    wait_cycles(300);
+    restore_k = sym_cycle();
+    restore_link(2);
+    expect_stale_drop(2, 8'h07, restore_k, 0);
+
+    // every link joins at the first wrap check
+    wait_timer(0, 3);
+    checks++;
+    if (live !== 8'h07) fail($sformatf("live %02h at the first wrap after the drop", live));
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'h07 || !timer_acquired || stale_drops != 1)
+      fail($sformatf("live %02h acquired %0b %0d late drops two wraps on", live, timer_acquired, stale_drops));
+    expect_offset(0, 1'b1, 0);
+    expect_offset(1, 1'b1, 0);
+    expect_offset(2, 1'b1, 192);
+    checks++;
+    if (forwarded_from[2] == 0) fail("no cell of link 2 forwarded");
+    report_counts(by_wrap ? "staledrop" : "stale");
+  endtask
+
+  // A link whose delay moves inside the joinable range replaces its offset
+  // and rejoins, with no drop.
+  task automatic test_offset_move();
+    int targets [2] = '{20, LATEST / 2};
+    int forwarded;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF || last_acquire_link != 1) fail($sformatf("live %02h link %0d", live, last_acquire_link));
+    expect_offset(4, 1'b1, 2 * dly[4]);
+    for (int i = 0; i < 2; i++) begin
+      lose_link(4);
+      wait_cycles(300);
+      dly[4] = targets[i];
+      phase_moved[4] = 1'b1;
+      restore_link(4);
+      wait_cycles(POS_MOD + 200);
+      forwarded = forwarded_from[4];
+      wait_cycles(POS_MOD);
+      checks++;
+      if (dut_drops != 0 || drops != 0 || acquisitions != 1 || !timer_acquired)
+        fail($sformatf("%0d drops and %0d acquisitions after link 4 moved to %0d", dut_drops, acquisitions,
+                       targets[i]));
+      checks++;
+      if (live !== 8'hFF || forwarded_from[4] == forwarded)
+        fail($sformatf("live %02h, link 4 forwarded %0d times after its move to %0d", live,
+                       forwarded_from[4] - forwarded, targets[i]));
+      expect_offset(4, 1'b1, 2 * targets[i]);
+    end
+    report_counts("offsetmove");
+  endtask
+
+  // Link 1 is taken behind link 6 by exactly the given offset: link 6 keeps
+  // 1.5 slots (and one cycle for an odd offset) as its stored offset from
+  // before an outage in which it moved next to link 1.
+  task automatic threshold_case(input int offset);
+    int parity, behind, restore_k, checked, forwarded;
+    parity = offset % 2;
+    behind = (offset - 192 - parity) / 2;
+    $display("%0t offset %0d: link 1 %0d clk_dec cycles behind link 6", $realtime, offset, behind);
+    dly[1] = 0;
+    dly[6] = 96;
+    start_links = 8'h02;
+    checked = acq_checks;
+    start_fabric(1);
+    check_acquisition(checked + 1);
+    restore_link(6);
+    wait_cycles(2 * POS_MOD);
+    if (parity) begin
+      wait_timer(5, 40);
+      dec_reset_slip();
+      wait_cycles(2 * POS_MOD);
+    end
+    checks++;
+    if (live !== 8'h42 || last_acquire_link != 1) fail($sformatf("live %02h link %0d", live, last_acquire_link));
+    expect_offset(6, 1'b1, 192 + parity);
+
+    sym_reset_pulse(200);
+    dly[6] = 0;
+    dly[1] = behind;
+    phase_moved[1] = 1'b1;
+    phase_moved[6] = 1'b1;
+    wait_cycles(300);
+    restore_link(6);
+    check_acquisition(acq_checks + 1);
+    checks++;
+    if (last_acquire_link != 6 || acquire_offset != 192 + parity)
+      fail($sformatf("acquired from link %0d with offset %0d", last_acquire_link, acquire_offset));
+    wait_cycles(20);
+    restore_k = sym_cycle();
+    restore_link(1);
+    if (offset <= LATEST) begin
+      forwarded = forwarded_from[1];
+      wait_cycles(3 * POS_MOD);
+      checks++;
+      if (dut_drops != 0 || !timer_acquired || live !== 8'h42 || forwarded_from[1] == forwarded)
+        fail($sformatf("offset %0d: %0d drops, acquired %0b, live %02h, link 1 forwarded %0d times", offset,
+                       dut_drops, timer_acquired, live, forwarded_from[1] - forwarded));
+      expect_offset(1, 1'b1, offset);
+    end else begin
+      expect_stale_drop(1, 8'h42, restore_k, 6);
+      wait_cycles(2 * POS_MOD);
+      checks++;
+      if (dut_drops != 1 || !timer_acquired || live !== 8'h42)
+        fail($sformatf("offset %0d: %0d drops, acquired %0b, live %02h", offset, dut_drops, timer_acquired, live));
+      expect_offset(1, 1'b1, 2 * behind);
+      expect_offset(6, 1'b1, 0);
+    end
+    dut_drops = 0;
+    stale_drops = 0;
+  endtask
+
+  task automatic test_threshold();
+    for (int offset = LATEST - 1; offset <= LATEST + 2; offset++) threshold_case(offset);
+    report_counts("threshold");
+  endtask
+
   task automatic test_copy();
     logic [31:0] data;
     bit err;
@@ -2592,6 +2948,11 @@ module tb_core;
     else if (test_name == "copyboard") test_copy_board();
     else if (test_name == "copysym")   test_copy_sym();
     else if (test_name == "copysoft")  test_copy_soft();
+    else if (test_name == "decidle")    test_dec_reset_idle();
+    else if (test_name == "stale")      test_stale(1'b0);
+    else if (test_name == "staledrop")  test_stale(1'b1);
+    else if (test_name == "offsetmove") test_offset_move();
+    else if (test_name == "threshold")  test_threshold();
     else if (test_name == "symreset_early") begin
       reset_skew = -0.001;
       test_sym_reset();
