@@ -834,7 +834,8 @@ same address, so a counter is always read and written whole.
      - read per-link counter k
      - write it back plus its pending increments
    * - 19
-     - read the pending pair counter
+     - read the pair counter of an update whose write a clk_dec reset cut
+       off, or else of the pending update
      - write it back plus one, or 1 without the old value in a pair-zeroing
        sweep
    * - 20 to 23
@@ -851,7 +852,9 @@ cycle of step 19, and step 19 writes nothing when none is pending. A strobe
 in that same cycle loads the register after the old entry has been taken, so
 its update waits for the next sweep, as with the per-link counters. Strobes
 of a running timer are 64 clk_dec cycles apart, so the register never has to
-hold two updates.
+hold two updates. From the read of step 19 to its write, a flight register
+holds the word being updated, so that the pending register is free for the
+next update.
 
 Reads
 ~~~~~
@@ -904,8 +907,50 @@ while clk_dec is in reset. A clk_dec reset before the sweep has finished
 leaves the board clear pending, and the sweep runs again after the
 release.
 
-Events that happen while clk_dec is in reset are not counted, and a pair
-decision kept or pending when clk_dec enters reset is lost. Link losses
+Pair updates at a clk_dec reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending register and the flight register are cleared only by the board
+reset. A pair update is complete at the clk_dec edge that ends the cycle of
+its strobe, and a clk_dec reset asserted after that edge and before the
+update's write keeps it. The first sweep after the release writes it, once:
+
+* step 19 writes the update in flight, if the reset came between the read
+  and the write of step 19, or else the pending update;
+* when step 19 wrote the update in flight and another one is pending (its
+  strobe came in the read cycle of step 19 and the reset in the write
+  cycle), step 24 reads and writes the pending one. Step 24 does this only
+  in a sweep that zeroes nothing, which the first sweep after a release
+  always is.
+
+A reset asserted in the cycle of the strobe drops the update with its
+decision. A decision still waiting for the strobe that completes it is
+always lost (specification, Deferred update).
+
+Nothing new can reach the pending register before these writes. The reset
+clears the strobe gap count and the decision, so the first update after the
+release is completed by the second strobe after it, at the edge 66 clk_dec
+cycles after the release at the earliest. Counter writes are allowed again
+at most 11 clk_dec cycles after the release: two or three clk_mgmt edges
+until clk_mgmt sees the release, one to raise the permission flag and two or
+three clk_dec edges to synchronize it (160 ns and 60 ns). Step 19 of the
+first sweep is therefore read by cycle 50 and step 24 by cycle 60.
+
+A pair read while clk_dec is in reset returns the word without the kept
+update. A read served in steps 20 to 23 of the first sweep includes an
+update written at step 19 but not one left to step 24. A pair clear decided
+after the release zeroes the kept update like any other counted update,
+because its zeroing sweep is the second sweep at the earliest, and the
+first has written the update. A board reset clears both registers, and the
+board clear zeroes every word.
+
+The reset is asserted asynchronously. If it meets the clk_dec edge that
+completes, reads or writes an update within the flops' setup and hold
+window, that update may be counted once, twice or not at all, or in another
+word of the same output, just as a per-link counter write cut by the reset
+may be corrupted.
+
+Events that happen while clk_dec is in reset are not counted. Link losses
 come from clk_sym pulses, which toggle a flop that clk_dec synchronizes, so
 no loss is missed or counted twice while both domains run.
 
@@ -1098,7 +1143,8 @@ and a write is refused with the error flag.
    * - 5
      - 6:0
      - tap of the lane's DELAYF line, kept through every reset but the
-       board reset
+       board reset. A lane that sweeps after a clk_link reset or a
+       reference outage is reloaded to 0 by the sweep's first command.
    * - 5
      - 8
      - no tap command open, and the last one has settled
@@ -1288,10 +1334,16 @@ two-flop copy of ``active_page``, which is also what FLIP bit 16 reads.
    * - board reset with counts held
      - the second sweep after clk_dec may first write clears the per-link counters and zeroes all 16 pair words of every output. Until it has finished, every counter read returns 0, with the in-reset flag while clk_dec is in reset. A clk_dec reset before it has finished leaves it pending.
    * - pair read while clk_dec is in reset
-     - served on the clk_mgmt port with the in-reset flag. It returns the word as last written, or 0 while a board clear is pending. A pair decision kept or pending at the reset is not counted.
+     - served on the clk_mgmt port with the in-reset flag. It returns the word as last written, or 0 while a board clear is pending. A pair update kept through the reset is not yet in it.
    * - pair clear while clk_dec is in reset
      - refused with the error and in-reset flags and 0xDEAD0BAD. Nothing is cleared.
-   * - clk_sym reset, acquisition or clk_dec reset between a pair decision and its update
+   * - clk_dec reset between the strobe that completes a pair update and its write
+     - the update is kept and written once by step 19, or step 24, of the first sweep after the release. A reset in the cycle of that strobe drops it with its decision.
+   * - pair clear after a clk_dec release and a kept pair update
+     - the first sweep writes the update and the clear's zeroing sweep, the second at the earliest, zeroes it
+   * - board reset and a kept pair update
+     - the board reset clears the update and the board clear zeroes its word, so it is never counted
+   * - clk_sym reset, acquisition or clk_dec reset between a pair decision and the strobe that completes it
      - the decision is dropped and counts in no pair counter. Counter 15 of the output has already counted a forwarded cell. The next strobe is not 64 clk_dec cycles later, or carries code 8, or clk_dec has cleared the decision.
    * - ring read and capture write
      - the read waits for a free cycle. The host procedure detects an overwritten entry.

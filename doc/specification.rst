@@ -955,7 +955,9 @@ reset through the domain reset register, which the tests use.
    * - clk_dec
      - Decoders and statistics updates stop, every ring entry is invalidated,
        every link stops being live and no cell is forwarded. Links stay
-       framed. After release they become live again at the next wrap.
+       framed. After release they become live again at the next wrap. A
+       pair update that is complete and waits for its write is kept and
+       counted after the release.
    * - clk_mgmt (soft reset)
      - The register port, its handshakes and the alarms restart. Fabric
        traffic, page state and counters are not disturbed. An access in
@@ -1074,7 +1076,13 @@ the first strobe after it never completes one.
 
 A decision is therefore counted only when clk_dec took the strobes of slots
 s and s + 1 with no clk_sym reset, acquisition or clk_dec reset between
-them. A forwarded cell that such an event stops or cuts counts in no pair
+them. Once the strobe of slot s + 1 has completed it, the update waits
+about a slot for its write, and a clk_dec reset in that time no longer
+loses it. The statistics unit keeps it through the reset and writes it in
+the first sweep after the release, before any new update can be
+completed, and a pair clear after the release zeroes it like any other
+count. Only the board reset clears a completed update (management
+interface, Pair updates at a clk_dec reset). A forwarded cell that such an event stops or cuts counts in no pair
 counter, although counter 15 of its output has counted it. Events while
 clk_dec is in reset are not counted, as for the per-link counters.
 
@@ -1293,9 +1301,13 @@ In PRBS send each lane sends its generator. In loopback each lane sends the
 bits that the receiver of link n takes in on the same lane, registered in
 clk_sym, or zeros while the receive ring has no bits. They are taken before
 word alignment and decoding, so the far end gets back its own bits as our
-taps sampled them. In quiet both lanes send zeros, as a transmitter in reset
-does, and the core holds every output quiet until the first copy of the
-modes after a clk_sym reset.
+taps sampled them. After the ring stops, in a clk_link reset or a reference
+outage, the echo waits until the link has its first copy of the modes, no
+tap command is open or about to be issued, and the last one has settled. The
+far end therefore gets no bits sampled on the way back to a host tap (see
+Taps through resets). In quiet both lanes send zeros, as a transmitter in
+reset does, and the core holds every output quiet until the first copy of
+the modes after a clk_sym reset.
 
 Loopback holds the receiver's taps (design review, D3). Training is
 suspended as soon as the link's copy holds loopback, before the output
@@ -1396,6 +1408,11 @@ where the override is set, with no sweep and no cell sent in between.
        most 1.28 µs later, plus the transmitter latency
    * - tap move
      - 24 ns a tap after the tap handshake, about 3 µs across the range
+   * - line reload
+     - LOADN low for 4 clk_link cycles (32 ns), then the steps of the command
+   * - echo after a ring stop
+     - 32 clk_sym cycles (320 ns) after the last tap command completes, once
+       the modes are copied
    * - settle before a clear
      - 32 clk_sym cycles (320 ns) after the tap command completes
    * - checker lock on a clean stream
@@ -1489,11 +1506,19 @@ Outcomes
      - cleared
      - cleared
      - both lines loaded to tap 0
-   * - reference outage, clk_sym
+   * - reference outage
+     - kept, in force again from the first copy
+     - cleared
+     - kept, and reloaded where the lane trains again (Taps through resets)
+   * - clk_sym
      - kept, in force again from the first copy
      - cleared
      - kept
-   * - clk_dec, clk_link of one side
+   * - clk_link of one side
+     - kept
+     - kept
+     - kept, and reloaded where the lane trains again (Taps through resets)
+   * - clk_dec
      - kept
      - kept
      - kept
@@ -1501,6 +1526,9 @@ Outcomes
      - kept
      - kept
      - kept
+
+Taps through resets
+~~~~~~~~~~~~~~~~~~~
 
 A trained tap is clk_sym state and is not kept through a clk_sym reset, but
 the DELAYF line keeps its setting through every reset. The tap controller in
@@ -1510,9 +1538,43 @@ clk_sym resets and a reference outage, and a command that is open when such
 a reset begins is carried out. After a board reset the controller loads tap
 0 into both lines before it takes a command. Every tap command carries a
 hold flag per lane, set for a lane without a host tap while training is
-suspended, and the controller does not step a held lane. A lane in hold
-therefore keeps its line's tap through every reset but the board reset, also
-while the other lane of the link is moved to its host tap.
+suspended, and the controller does not step a held lane.
+
+While the reference is lost, a runt clk_link edge could step a line without
+a count, so the lanes that will train again are reloaded after every
+clk_link reset, which a reference outage also asserts:
+
+- The controller takes the link's clk_link reset through two flops of its
+  own and marks both lanes for a reload in every cycle in which it sees the
+  reset.
+- Every tap command also carries a train flag per lane, set for the
+  commands of a sweep and clear for those of a suspended link.
+- The first command whose train flag is set for a marked lane loads that
+  line with LOADN, sets its count to 0 and clears the mark, and then steps
+  the lines to the command's taps like any command. A lane stays marked
+  while the reset lasts, also if a command loads it meanwhile.
+
+The first command of a sweep asks for tap 0, so the load takes the place of
+the steps down and the sweep then runs as usual. A normal link whose
+transmit mode is not loopback therefore loads both lines when it starts to
+sweep, about 0.2 µs after the release of the clk_link reset, or just after
+the first copy of the modes when clk_sym was reset as well.
+
+A lane whose training is suspended (hold, PRBS check or loopback) is not
+loaded. Where its override is set it goes back to its host tap, and where it
+is not it keeps the tap that word 5 reported before the reset. With no host
+tap written in the meantime neither line moves. A host tap written during
+the reset is reached by steps from the counted tap. In loopback the echo
+starts again only once the lines are there and have settled. The lane keeps
+its mark and is loaded by the first command of the sweep that follows when
+its suspension ends. A suspended link therefore keeps its taps through a
+reference outage and a clk_link reset, and a far end sees no error from
+them.
+
+A runt edge on a suspended lane is not corrected while the suspension
+lasts. Word 5 then shows the counted tap, which may differ from the line's
+by the runt steps, and a host tap is reached from the wrong count. The next
+sweep of the lane corrects both.
 
 Word 5 bits 6:0 of a lane show the tap of its line as the controller counts
 it. The controller reports both taps back to clk_sym when it completes a
@@ -1533,8 +1595,9 @@ suspended.
    * - clk_link reset of the link's side
      - the taps from before the reset, also during it, since the lines keep
        them. Tap commands go on through the reset. A normal link sweeps
-       again once its ring runs, and the word follows each command of the
-       sweep.
+       again once its ring runs, its first command loads both lines, and
+       the word follows each command of the sweep. A suspended link keeps
+       its taps.
    * - clk_sym reset
      - the taps from before the reset from the first read after it. The
        trainer moves no line before the first copy of the modes. A normal

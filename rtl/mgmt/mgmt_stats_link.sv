@@ -110,7 +110,8 @@ module mgmt_stats_link
   // Every 64 cycles (one slot) the sweep reads and writes back counters
   // 0 to 18, one per two-cycle step. Step 19 updates one pair counter,
   // steps 20 to 23 serve host reads and steps 24 to 31 zero the pair
-  // counters after a pair clear.
+  // counters after a pair clear. Step 24 of a sweep that zeroes nothing
+  // may also update a pair counter once after a clk_dec reset.
   localparam logic [4:0] PAIR_STEP  = 5'(COUNTERS);
   localparam logic [4:0] HOST_FIRST = 5'd20;
   localparam logic [4:0] HOST_LAST  = 5'd23;
@@ -168,11 +169,19 @@ module mgmt_stats_link
   logic       held_data;
   logic [2:0] held_port;
   logic       pair_update;
-  logic       pair_take;
+  logic       pair_take;                 // read cycle of step 19
+  logic       late_take;                 // read cycle of step 24, entry held back by step 19
+  logic       entry_take;
+  logic       pair_read;
   logic       pair_pending;
   logic       pair_kind;                 // 0 cells, 1 discards
   logic [2:0] pair_input;
   logic [5:0] pair_word;
+  logic       pair_flight;               // read by a pair step, not yet written
+  logic [3:0] flight_index;
+  logic       pair_late;
+  logic [5:0] read_word;
+  logic       pair_write;
   logic       pair_zeroing;
   logic       pair_clear_wait;
   logic       pair_clear_for_host;
@@ -184,8 +193,16 @@ module mgmt_stats_link
   // Code 8 on the next strobe also drops the decision, because only a
   // clk_sym reset or a drop can follow a usable slot with an unusable one.
   assign pair_update = slot_event && event_follows && held_valid && out_code != 4'd8;
-  assign pair_take   = reading && step == PAIR_STEP;
   assign pair_word   = PAIR_BASE | {2'd0, pair_kind, pair_input};
+
+  // Step 19 first repeats a write that a clk_dec reset cut off, and the
+  // entry then waits for step 24 of the same sweep.
+  assign pair_take  = reading && step == PAIR_STEP;
+  assign late_take  = reading && step == ZERO_FIRST && pair_late;
+  assign entry_take = pair_pending && ((pair_take && !pair_flight) || late_take);
+  assign pair_read  = entry_take || (pair_take && pair_flight);
+  assign read_word  = (pair_take && pair_flight) ? (PAIR_BASE | {2'd0, flight_index}) : pair_word;
+  assign pair_write = writing && update_q && (step == PAIR_STEP || step == ZERO_FIRST);
 
   always_ff @(posedge clk_dec or negedge rst_dec_n)
     if (!rst_dec_n) begin
@@ -198,9 +215,12 @@ module mgmt_stats_link
       held_port  <= out_port;
     end
 
-  // one update per slot at most, taken in the read cycle of step 19
-  always_ff @(posedge clk_dec or negedge rst_dec_n)
-    if (!rst_dec_n) begin
+  // PAIR ENTRY
+  // The entry and the update in flight are kept through a clk_dec reset and
+  // written by the first sweep after it. Both are written before the second
+  // strobe after the release, the first that can complete a new update.
+  always_ff @(posedge clk_dec or negedge rst_board_dec_n)
+    if (!rst_board_dec_n) begin
       pair_pending <= 1'b0;
       pair_kind    <= 1'b0;
       pair_input   <= '0;
@@ -208,13 +228,29 @@ module mgmt_stats_link
       pair_pending <= 1'b1;
       pair_kind    <= !held_data || out_fill;
       pair_input   <= held_port;
-    end else if (pair_take) begin
+    end else if (entry_take) begin
       pair_pending <= 1'b0;
     end
 
+  always_ff @(posedge clk_dec or negedge rst_board_dec_n)
+    if (!rst_board_dec_n) begin
+      pair_flight  <= 1'b0;
+      flight_index <= '0;
+    end else if (entry_take) begin
+      pair_flight  <= 1'b1;
+      flight_index <= pair_word[3:0];
+    end else if (pair_write) begin
+      pair_flight  <= 1'b0;
+    end
+
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n)                                                   pair_late <= 1'b0;
+    else if (pair_take && pair_flight && pair_pending && !pair_zeroing) pair_late <= 1'b1;
+    else if (late_take)                                               pair_late <= 1'b0;
+
 `ifndef SYNTHESIS
   always @(posedge clk_dec)
-    if (pair_update && pair_pending && !pair_take)
+    if (pair_update && pair_pending && !entry_take)
       $display("FAIL: %t %m pair update while input %0d kind %0d is still pending",
                $realtime, pair_input, pair_kind);
 `endif
@@ -243,9 +279,9 @@ module mgmt_stats_link
     counter_din  = (update_clear ? 32'd0 : counter_dout) + {23'd0, update_amount};
     if (reading && step < 5'(COUNTERS)) begin
       counter_en = 1'b1;
-    end else if (pair_take && pair_pending) begin
+    end else if (pair_read) begin
       counter_en   = 1'b1;
-      counter_addr = pair_word;
+      counter_addr = read_word;
     end else if (host_read) begin
       counter_en   = 1'b1;
       counter_addr = counter_index;
@@ -270,14 +306,14 @@ module mgmt_stats_link
       pair_written  <= 1'b0;
       written_index <= '0;
     end else begin
-      update_q      <= reading && (step < 5'(COUNTERS) || (step == PAIR_STEP && pair_pending));
+      update_q      <= reading && (step < 5'(COUNTERS) || pair_read);
       update_addr   <= counter_addr;
-      update_amount <= (step == PAIR_STEP) ? 9'd1 : taken;
-      update_clear  <= (step == PAIR_STEP) ? pair_zeroing : (clearing || step >= HOST_LAST);
+      update_amount <= pair_read ? 9'd1 : taken;
+      update_clear  <= (step == PAIR_STEP) ? pair_zeroing : (clearing || (step >= HOST_LAST && !late_take));
       counter_fetch <= host_read;
       if (pair_take) begin
-        pair_written  <= pair_pending;
-        written_index <= pair_word[3:0];
+        pair_written  <= pair_read;
+        written_index <= read_word[3:0];
       end
     end
 

@@ -33,8 +33,9 @@ module link_rx #(
   // LINK RESETS
   // The last two stages of the link reset sit in each link, so the reset
   // reaches the IOLOGIC and the ring from a flop placed beside them. The
-  // tap controller follows the board reset alone, because the DELAYF lines
-  // keep their taps through every other reset.
+  // tap controller is cleared by the board reset alone, because the DELAYF
+  // lines keep their taps through every other reset, and it takes the link
+  // reset only as the mark for a reload.
   logic link_rst_n;
   logic board_link_rst_n;
 

@@ -82,15 +82,19 @@ module rx_link_logic #(
   logic        command_toggle;
   logic [13:0] command_taps;
   logic [1:0]  command_hold;
+  logic [1:0]  command_train;
+  logic        command_due;
   logic        done_toggle;
   logic [13:0] line_taps;
 
   rx_tap_control taps (
     .clk_link        (clk_link),
     .rst_board_n     (rst_board_link_n),
+    .rst_link_n      (rst_link_n),
     .command_toggle  (command_toggle),
     .command_taps    (command_taps),
     .command_hold    (command_hold),
+    .command_train   (command_train),
     .done_toggle     (done_toggle),
     .line_taps       (line_taps),
     .delay_loadn     (delay_loadn),
@@ -177,6 +181,8 @@ module rx_link_logic #(
     .command_toggle    (command_toggle),
     .command_taps      (command_taps),
     .command_hold      (command_hold),
+    .command_train     (command_train),
+    .command_due       (command_due),
     .done_toggle       (done_toggle),
     .line_taps         (line_taps),
     .tap_report        (tap_report),
@@ -217,13 +223,23 @@ module rx_link_logic #(
   assign status = {command_taps, training, framed};
 
   // LOOPBACK BITS
+  // After the ring stops the echo waits for the first copy of the modes and
+  // for the lines to settle at the taps it asks for, so that the far end
+  // gets no bits sampled on the way back to a host tap.
+  logic echo_ready;
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n)                                       echo_ready <= 1'b0;
+    else if (!ring_running)                               echo_ready <= 1'b0;
+    else if (config_valid && tap_settled && !command_due) echo_ready <= 1'b1;
+
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
       loop_bits  <= '0;
       loop_valid <= 1'b0;
     end else begin
       loop_bits  <= ring_bits;
-      loop_valid <= ring_valid;
+      loop_valid <= ring_valid && echo_ready;
     end
 
   // CLEAR EVENTS

@@ -21,6 +21,8 @@ module rx_train #(
   output logic        command_toggle,    // to clk_link
   output logic [13:0] command_taps,      // lane 0 in 6:0
   output logic [1:0]  command_hold,      // lanes that the command leaves alone
+  output logic [1:0]  command_train,     // lanes that the command trains
+  output logic        command_due,       // a tap command is issued in this cycle
   input  logic        done_toggle,       // from clk_link
   input  logic [13:0] line_taps,         // from clk_link, steady while done_toggle is
   output logic [13:0] tap_report,        // taps of the lines, lane 0 in 6:0
@@ -254,11 +256,15 @@ module rx_train #(
   logic        command_issue;
   logic [13:0] command_next;
   logic [1:0]  hold_next;
+  logic [1:0]  train_next;
+
+  assign command_due = command_issue;
 
   always_comb begin
     command_issue = 1'b0;
     command_next  = command_taps;
     hold_next     = 2'b00;
+    train_next    = 2'b00;
     if (suspend) begin
       command_issue = !pending && (wanted_taps != command_taps || ~tap_override != command_hold);
       command_next  = wanted_taps;
@@ -266,9 +272,11 @@ module rx_train #(
     end else if (ring_running && state == COMMAND) begin
       command_issue = 1'b1;
       command_next  = {lane_done[1] ? chosen[1] : sweep_tap, lane_done[0] ? chosen[0] : sweep_tap};
+      train_next    = 2'b11;
     end else if (ring_running && state == CENTER) begin
       command_issue = 1'b1;
       command_next  = {chosen[1], chosen[0]};
+      train_next    = 2'b11;
     end
   end
 
@@ -277,10 +285,12 @@ module rx_train #(
       command_toggle <= 1'b0;
       command_taps   <= '0;
       command_hold   <= '0;
+      command_train  <= '0;
     end else if (command_issue) begin
       command_toggle <= !command_toggle;
       command_taps   <= command_next;
       command_hold   <= hold_next;
+      command_train  <= train_next;
     end
 
 endmodule

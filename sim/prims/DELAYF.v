@@ -22,16 +22,27 @@ module DELAYF (A, LOADN, MOVE, DIRECTION, Z, CFLAG);
 
   initial tap = LOAD_TAP;
 
+  // SPURIOUS MOVE
+  // A testbench may pulse runt to step the line once with no MOVE pulse, as
+  // a runt clk_link edge at the tap controller would, so that the line and
+  // the controller's count disagree. While runt_held is set the line steps
+  // in the direction of runt_down, because runt is already low at the edge.
+  reg  runt = 1'b0;
+  reg  runt_held = 1'b0;
+  reg  runt_down = 1'b0;
+  wire step_edge = MOVE | runt;
+  wire step_down = runt_held ? runt_down : DIRECTION;
+
   // TAP CONTROL
   // LOADN low returns to the load tap. A MOVE pulse steps on its falling
   // edge, up with DIRECTION low and down with DIRECTION high, and stops at
   // either end.
-  always @(negedge MOVE or negedge LOADN)
+  always @(negedge step_edge or negedge LOADN)
     if (!LOADN)
       tap <= LOAD_TAP;
-    else if (!DIRECTION && tap != 7'd127)
+    else if (!step_down && tap != 7'd127)
       tap <= tap + 7'd1;
-    else if (DIRECTION && tap != 7'd0)
+    else if (step_down && tap != 7'd0)
       tap <= tap - 7'd1;
 
   assign CFLAG = (tap == 7'd127 && !DIRECTION) || (tap == 7'd0 && DIRECTION);

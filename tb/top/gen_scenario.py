@@ -584,13 +584,20 @@ class Diagnostics:
         self.host.add(OP_SAME, int(address, 0), 0, int(mask, 0), slot)
 
     def tap_read(self, step):
-        """Word 5 of each lane against the tap of its DELAYF, and LANE_CONTROL against the host's writes."""
+        """Word 5 of each lane against the tap of its DELAYF, and LANE_CONTROL against the host's writes.
+
+        With chosen, word 4 of the lane must also hold that tap as the chosen
+        tap of a valid eye, which a lane that trained on its line shows.
+        """
         value, mask = (int(word, 0) for word in step.get("word5", ["0x80000100", "0x80000100"]))
         for link, lane in chosen_lanes(step):
             pair = 2 * link + lane
             # a planted offset shows that the tap check can fail
             offset = step.get("plant", {}).get("%d,%d" % (link, lane), 0)
             self.host.add(OP_TAP_WORD, lane_address(link, lane, 5), value, mask & ~0x7F, pair | ((offset & 0xFF) << 8))
+            if step.get("chosen"):
+                self.host.add(OP_TAP_WORD, lane_address(link, lane, 4), 1 << 31, 1 << 31,
+                              pair | ((offset & 0xFF) << 8) | (16 << 16))
             control = self.control[pair]
             written = (control["tap"] | (control["override"] << 7) | (self.clears[pair] << 16)
                        | (self.inserts[pair] << 17))
@@ -2012,9 +2019,11 @@ def main():
         if isinstance(description, dict):
             calendar.step(description)
         elif description[0] == "pair":
-            _, output, kind, link = description
+            # a fifth item plants an offset in the expected range, to show that the read can fail
+            output, kind, link = description[1:4]
             pairs["reads"].append(dict(operation=len(host.operations), read_ns=host.time_ns + READ_RISE_NS,
-                                       output=output, kind=kind, link=link, shift=0))
+                                       output=output, kind=kind, link=link,
+                                       shift=description[4] if len(description) > 4 else 0))
             host.add(OP_COUNTER, counters.pair_address(output, kind, link))
         else:
             host.add(*operation_of(description))
@@ -2289,6 +2298,20 @@ def main():
         host.add(OP_SHOW, REG_LINK_BASE + link)
         host.add(OP_SHOW, REG_OFFSET_BASE + link)
     host.add(OP_END)
+
+    # spurious tap moves, each (input pair, time in ns, signed steps)
+    runts = []
+    for move in scenario.get("spurious_moves", []):
+        if not 0 <= move["pair"] < 16 or move["steps"] == 0 or abs(move["steps"]) > 127:
+            raise SystemExit("spurious move %r: an input pair and 1 to 127 steps up or down expected" % move)
+        when = place(move["at"]) + move.get("after_ns", 0)
+        runts.append((move["pair"], round(when), move["steps"]))
+
+    # clk_dec resets aimed at a pending pair update, which the rule keeps
+    kept = []
+    for event in events:
+        if event.get("reset") == "dec" and "kept" in event:
+            kept.append(kept_update(event, timing))
 
     # outages are placed in wraps counted from the first flip
     outages = scenario.get("outages", [])
@@ -2664,6 +2687,10 @@ def main():
                        1 << 16 if fill == "none" else fill[0] | (fill[1] << 8)]
     write("loss.hex", loss_words or [0], 8)
     write("short.hex", [len(short_words) // 4] + short_words, 8)
+    write("runts.hex", [len(runts)] + [word & 0xFFFFFFFF for move in runts for word in move], 8)
+    write("kept.hex", [len(kept)] + [word for update in kept
+                                     for word in (round(update["reset_ns"][0]), round(update["reset_ns"][1]),
+                                                  sum(1 << output for output in update["outputs"]))], 8)
 
     # the inputs go static at the end of the stream, which would raise a link alarm
     alarm_end = min(stream_start_ns + (total - 2) * SLOT_NS, max(stream_start_ns + (check_last + 1) * SLOT_NS,
@@ -2731,7 +2758,7 @@ def main():
     # model pair counter prediction, from the last clear to each read
     if pairs["reads"]:
         lines = write_pair_expectations(pairs, views, outages, disturbances, timing, stops_of_clock, host,
-                                        stream.total, slots)
+                                        stream.total, slots, kept)
         with open(os.path.join(args.out, "pairs.txt"), "w") as handle:
             handle.writelines(lines)
         write("host.hex", [word for operation in host.operations for word in operation], 8)
@@ -2748,6 +2775,14 @@ def main():
                                                    flip["commit_wrap"]))
         for event in events:
             handle.write("%s at %.0f ns\n" % (event.get("reset", "reference loss"), event["time_ns"]))
+        for update in kept:
+            handle.write("clk_dec reset from %.0f to %.0f ns keeps the update of decision %d (outputs %s),"
+                         " written after the release from %.0f to %.0f ns\n"
+                         % (update["reset_ns"][0], update["reset_ns"][1], update["index"],
+                            ",".join(str(output) for output in update["outputs"]), update["written_ns"][0],
+                            update["written_ns"][1]))
+        for pair, when, steps in runts:
+            handle.write("input pair %d stepped %+d taps with no MOVE pulse at %d ns\n" % (pair, steps, when))
         for stop in stops:
             handle.write("link %d static from %.0f ns (cell %d, lane symbol %d)" % (
                 stop["link"], stop["time_ns"], stop["index"], stop["symbol"]))
@@ -3051,6 +3086,36 @@ def counter_range(link, index, clear_ns, read_ns, stream, results, timing, slots
 
 # PAIR COUNTERS
 
+# A pair update waits in its pending register from the strobe that completes
+# it to step 19 of the sweep. An update pending when clk_dec enters reset is
+# kept and written by the first sweep after the release, which starts once
+# the write permission has crossed into clk_dec and reaches step 19 within
+# 38 clk_dec cycles. KEPT_WRITE_NS bounds that from the release.
+KEPT_WRITE_NS = 2000
+
+
+def kept_update(event, timing):
+    """The decision whose update a clk_dec reset keeps, placed between two strobes.
+
+    The reset takes effect from 100 ns before to 300 ns after its aim, as in
+    clock_stops. It must lie clear of the strobes on both sides, so that the
+    decision completed by the strobe before it is counted for sure and the
+    one held is dropped for sure, with no range for either.
+    """
+    first, last = event["time_ns"] - 100, event["time_ns"] + 300
+    strobe = math.floor((first - timing.cycle(0, STROBE_CYCLE)) / SLOT_NS)
+    while timing.span(strobe + 1, STROBE_CYCLE)[1] < first:
+        strobe += 1
+    while timing.span(strobe, STROBE_CYCLE)[1] >= first:
+        strobe -= 1
+    if timing.span(strobe + 1, STROBE_CYCLE)[0] <= last:
+        raise SystemExit("the clk_dec reset at %.0f ns may meet the strobe of read %d" % (event["time_ns"], strobe + 1))
+    outputs = sorted(parse_slots(event["kept"].get("outputs", "0-7"), 8))
+    release = event["release_ns"]
+    return dict(index=strobe - 1, outputs=outputs, reset_ns=(first, last),
+                written_ns=(release - 100, release + 300 + KEPT_WRITE_NS))
+
+
 def clock_stops(events, dec_drop=True):
     """Resets that stop the slot strobes and drop the held decisions.
 
@@ -3203,17 +3268,31 @@ def pair_groups(disturbances, outages, slots):
     return merged
 
 
-def write_pair_expectations(plan, views, outages, disturbances, timing, stops, host, total, slots):
+def write_pair_expectations(plan, views, outages, disturbances, timing, stops, host, total, slots, kept=()):
     """Fill in every pair read with the lowest and highest count the model allows.
 
     A decision counts for sure when its strobes are taken and its strobe lies
     after the last clear's window and before the read's, and it may count
     when its strobes may be taken and its strobe may lie between the two.
     Within each disturbance's stretch the count ranges over the views, and
-    elsewhere every view makes the same updates.
+    elsewhere every view makes the same updates. An update that a clk_dec
+    reset keeps is placed at its write after the release instead of its
+    strobe, and it must count exactly in every view.
     """
     candidates, views_used = pair_candidates(views, outages, timing, total)
     groups = pair_groups(disturbances, outages, slots)
+    written = {}
+    for update in kept:
+        for output in update["outputs"]:
+            updates = candidates[output].get(update["index"])
+            if updates is None or updates[0] == ANY or any(other != updates[0] for other in updates):
+                raise SystemExit("output %d has no single pair update for decision %d, which the clk_dec reset"
+                                 " is aimed to keep" % (output, update["index"]))
+            if strobe_state(update["index"], timing, stops) != TAKEN:
+                raise SystemExit("the update of decision %d is not surely taken before the clk_dec reset"
+                                 % update["index"])
+        for output in range(8):
+            written[(output, update["index"])] = update["written_ns"]
     timed = []
     for output in range(8):
         entries = []
@@ -3222,7 +3301,10 @@ def write_pair_expectations(plan, views, outages, disturbances, timing, stops, h
             if state == LOST:
                 continue
             group = next((number for number, (first, last) in enumerate(groups) if first <= index <= last), None)
-            entries.append((timing.span(index + 1, STROBE_CYCLE), state, updates, group))
+            if (output, index) in written:
+                group = None
+            entries.append((written.get((output, index), timing.span(index + 1, STROBE_CYCLE)), state, updates,
+                            group))
         timed.append(entries)
     clears = [[(float("-inf"), float("-inf"), float("-inf"))] for _ in range(8)]
     for output, clear_ns, low_ns, high_ns in plan["clears"]:

@@ -24,7 +24,8 @@ jobs=(test_entry test_entry_planted rx_short rx_short_planted tap_readback tap_r
       loss_phase errors pair_multicast dec_reset flip_sym_reset loopback loopback_planted latency slip slip_planted
       pair_unsync
       cal_resets cal_resets_planted cal_ref_loss cal_ref_loss_planted cal_copy cal_copy_planted cal_burst
-      cal_burst_planted cal_refusals cal_refusals_planted cal_edit cal_edit_planted cal_board cal_board_planted)
+      cal_burst_planted cal_refusals cal_refusals_planted cal_edit cal_edit_planted cal_board cal_board_planted
+      tap_upset tap_upset_planted pair_dec_kept pair_dec_kept_planted)
 declare -A planted=(
   [eye_scan_planted]="lane check [0-9]* (link 3 lane 0) counted 0 errors"
   [loopback_planted]="pin check [0-9]* (output pair 4, echo of input pair 5) never locked"
@@ -41,6 +42,8 @@ declare -A planted=(
   [cal_resets_planted]="host: read 000012 gave 00000002 status [0-9a-f]*, expected 00000000"
   [cal_ref_loss_planted]="host: read 000007 gave 108083[0-9a-f]* status [0-9a-f]*, expected 108084"
   [cal_board_planted]="host: read 000012 gave 00000004 status [0-9a-f]*, expected 00000000"
+  [tap_upset_planted]="host: 500035 reads [0-9a-f]*, tap [0-9]* where the DELAYF of input pair 6 holds"
+  [pair_dec_kept_planted]="host: counter 300225 reads [0-9]* status [0-9a-f]*, model gives"
 )
 
 running=0

@@ -25,7 +25,7 @@ jobs=(cal_page_release cal_page_release_planted eye_scan_release eye_scan_releas
       pair_clear_planted counters release_access pair_loss pair_loss_planted capture_release pair_resets
       pair_resets_planted counters_planted release_access_planted alarms alarms_planted capture capture_planted
       domain_resets pair_discards pair_discards_planted pair_multicast_planted loss upstream sym_reset_phase
-      pair_unsync_planted latency_left flip_echo)
+      pair_unsync_planted latency_left flip_echo tap_hold_outage tap_hold_outage_planted)
 declare -A planted=(
   [eye_scan_release_planted]="lane check [0-9]* (link 3 lane 0) counted 0 errors"
   [prbs_self_release_planted]="lane check [0-9]* (link 6 lane 1) counted 1 errors, 2 to 2 expected"
@@ -40,6 +40,7 @@ declare -A planted=(
   [pair_multicast_planted]="counter 300[02]2[3b] reads"
   [pair_resets_planted]="counter 300[25]2[25] reads"
   [pair_unsync_planted]="counter 300[0-5]2[a-f] reads"
+  [tap_hold_outage_planted]="host: 500035 reads [0-9a-f]*, tap [0-9]* where the DELAYF of input pair 6 holds"
 )
 
 running=0

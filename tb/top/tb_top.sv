@@ -784,6 +784,129 @@ module tb_top;
     end
   end
 
+  // SPURIOUS TAP MOVES
+  // A runt clk_link edge at the tap controller would step a line with no
+  // count in the controller. The bench steps the line itself at the time
+  // that runts.hex gives, one step every 4 ns, up for a positive count.
+  localparam int MAX_RUNTS = 16;
+  logic [31:0] runt_words [1 + 3 * MAX_RUNTS];
+  bit          runts_loaded = 1'b0;
+
+  initial begin
+    wait (loaded);
+    $readmemh({scenario_dir, "/runts.hex"}, runt_words);
+    if (runt_words[0] > MAX_RUNTS) begin
+      $display("FAIL: %0d spurious tap moves, the bench holds %0d", runt_words[0], MAX_RUNTS);
+      $finish;
+    end
+    runts_loaded = 1'b1;
+  end
+
+`ifdef NETLIST_SLOT_BITS
+  // The netlist's DELAYF lines are not reachable by name.
+  initial begin
+    wait (runts_loaded);
+    if (runt_words[0] != 0) $display("FAIL: spurious tap moves, which the netlist cannot take");
+  end
+`else
+  for (genvar pair = 0; pair < 16; pair++) begin : g_runt
+    initial begin
+      int steps;
+      int from_tap;
+      wait (runts_loaded);
+      for (int move = 0; move < runt_words[0]; move++) begin
+        if (runt_words[1 + 3 * move] != pair) continue;
+        steps = $signed(runt_words[3 + 3 * move]);
+        #(runt_words[2 + 3 * move] - $realtime);
+        from_tap = tap_now[pair];
+        dut.g_link[pair / 2].receiver.pairs[pair % 2].delay.runt_down = steps < 0;
+        dut.g_link[pair / 2].receiver.pairs[pair % 2].delay.runt_held = 1'b1;
+        for (int step = 0; step < (steps < 0 ? -steps : steps); step++) begin
+          #2.0 dut.g_link[pair / 2].receiver.pairs[pair % 2].delay.runt = 1'b1;
+          #2.0 dut.g_link[pair / 2].receiver.pairs[pair % 2].delay.runt = 1'b0;
+        end
+        #1.0 dut.g_link[pair / 2].receiver.pairs[pair % 2].delay.runt_held = 1'b0;
+        $display("spurious move: input pair %0d stepped %0d taps from %.0f ns with no MOVE pulse, tap %0d to %0d",
+                 pair, steps, runt_words[2 + 3 * move], from_tap, tap_now[pair]);
+      end
+    end
+  end
+`endif
+
+  // PAIR UPDATE AT A CLK_DEC RESET
+  // A scenario that aims a clk_dec reset at a pending pair update names the
+  // outputs whose update must be pending when the reset asserts. The probe
+  // only confirms the aim. The counts are read and judged through the pins.
+  localparam int MAX_DEC_RESETS = 16;
+  logic [31:0] kept_words [1 + 3 * MAX_CHECKS];
+  real         dec_reset_time [MAX_DEC_RESETS];
+  real         dec_reset_strobe [MAX_DEC_RESETS];
+  bit          dec_pending [MAX_DEC_RESETS][8];
+  int          dec_phase [MAX_DEC_RESETS][8];
+  int          dec_resets = 0;
+  real         last_strobe = -1.0;
+
+  initial begin
+    wait (loaded);
+    $readmemh({scenario_dir, "/kept.hex"}, kept_words);
+    if (kept_words[0] > MAX_CHECKS) begin
+      $display("FAIL: %0d aimed clk_dec resets, the bench holds %0d", kept_words[0], MAX_CHECKS);
+      $finish;
+    end
+  end
+
+`ifndef NETLIST_SLOT_BITS
+  always @(posedge dut.management.u_stats.ev_strobe) last_strobe = $realtime;
+
+  for (genvar out = 0; out < 8; out++) begin : g_pending
+    always @(negedge dut.rst_dec_n)
+      if (dec_resets < MAX_DEC_RESETS) begin
+        dec_pending[dec_resets][out] = dut.management.u_stats.g_link[out].u_link.pair_pending;
+        dec_phase[dec_resets][out] = dut.management.u_stats.g_link[out].u_link.phase;
+      end
+  end
+
+  always @(negedge dut.rst_dec_n) begin
+    real now;
+    now = $realtime;
+    #0.001;
+    if (dec_resets < MAX_DEC_RESETS) begin
+      dec_reset_time[dec_resets] = now;
+      dec_reset_strobe[dec_resets] = last_strobe;
+    end
+    dec_resets++;
+  end
+`endif
+
+  task automatic check_kept();
+    int found;
+    for (int number = 0; number < dec_resets && number < MAX_DEC_RESETS; number++) begin
+      string outputs;
+      outputs = "";
+      for (int out = 0; out < 8; out++)
+        if (dec_pending[number][out]) outputs = {outputs, $sformatf(" %0d", out)};
+      $display("clk_dec reset at %.0f ns, %.0f ns after the last strobe, sweep phase %0d: pair update pending for outputs%s",
+               dec_reset_time[number], dec_reset_time[number] - dec_reset_strobe[number], dec_phase[number][0],
+               outputs == "" ? " none" : outputs);
+    end
+    for (int aim = 0; aim < kept_words[0]; aim++) begin
+      found = -1;
+      for (int number = 0; number < dec_resets && number < MAX_DEC_RESETS; number++)
+        if (dec_reset_time[number] >= kept_words[1 + 3 * aim] && dec_reset_time[number] <= kept_words[2 + 3 * aim])
+          found = number;
+      if (found < 0) begin
+        fail($sformatf("kept update %0d: no clk_dec reset from %0d to %0d ns", aim, kept_words[1 + 3 * aim],
+                       kept_words[2 + 3 * aim]), 1'b1);
+        continue;
+      end
+      for (int out = 0; out < 8; out++)
+        if (kept_words[3 + 3 * aim][out] && !dec_pending[found][out])
+          fail($sformatf("kept update %0d: no pair update of output %0d pending when clk_dec entered reset at %.0f ns, %.0f ns after the strobe (sweep phase %0d)",
+                         aim, out, dec_reset_time[found], dec_reset_time[found] - dec_reset_strobe[found],
+                         dec_phase[found][out]), 1'b1);
+    end
+  endtask
+
   // OUTPUT CELLS
   // Lane cells from both pairs of an output meet here and are checked as one cell.
   logic [7:0] lane_bytes [16][64];
@@ -1964,13 +2087,16 @@ module tb_top;
         OP_LANE_COUNTS: lane_counts(address, argument);
         // Word 5 against the tap that the lane's DELAYF holds, which must not
         // move while it is read. The pair is in argument 3:0, and a planted
-        // offset in 15:8 shows that the check can fail.
+        // offset in 15:8 shows that the check can fail. Bits 20:16 give the
+        // tap field's place, 16 for the chosen tap of word 4.
         OP_TAP_WORD: begin
           real asked;
           int  pair;
           int  told;
+          int  field;
           asked = $realtime;
           pair = argument[3:0];
+          field = argument[20:16];
           register_read(address, read_data, status);
           told = tap_now[pair] + int'($signed(argument[15:8]));
           $display("host: %.0f ns %06x reads %08x, the DELAYF of input pair %0d holds tap %0d", $realtime, address,
@@ -1980,9 +2106,9 @@ module tb_top;
           else if (tap_moved[pair] >= asked)
             fail($sformatf("host: the DELAYF of input pair %0d moved at %.0f ns while %06x was read", pair,
                            tap_moved[pair], address), 1'b1);
-          else if (int'(read_data[6:0]) != told || (read_data & mask) != (data & mask))
+          else if (int'((read_data >> field) & 32'h7F) != told || (read_data & mask) != (data & mask))
             fail($sformatf("host: %06x reads %08x, tap %0d where the DELAYF of input pair %0d holds %0d, %08x expected under %08x",
-                           address, read_data, read_data[6:0], pair, told, data, mask), 1'b1);
+                           address, read_data, (read_data >> field) & 32'h7F, pair, told, data, mask), 1'b1);
         end
         OP_DWELL: #(data);
         OP_KEEP: begin
@@ -2201,6 +2327,7 @@ module tb_top;
     check_aims();
     check_pins();
     check_watches();
+    check_kept();
 
     $display("cells %0d, exactly checked %0d (data %0d), unsynchronized idle %0d, after the window %0d",
              cells_seen, cells_exact, cells_data, cells_unsync, cells_ignored);

@@ -967,13 +967,13 @@
   // decision counts at the next taken strobe when that strobe comes exactly
   // 64 clk_dec cycles later and does not carry code 8 for the output, with
   // the fill flag of that strobe.
-  // An update waits up to 66 cycles for its pair step, and a clk_dec reset
-  // in that time drops it. Such updates are marked as doubtful, and a check
-  // accepts the counter without them and then takes over the value read.
+  // The statistics unit completes an update one clk_dec edge after the
+  // scoreboard judges it, so a clk_dec reset asserted between those two
+  // edges drops it. Every update completed before the reset is counted.
   logic [31:0] pair_expected [8][16];      // output, 8 * kind + input
-  int          pair_doubt [8][16];
-  longint      recent_cycle [$];
+  longint      recent_cycle [$];           // updates judged at the last edge
   int          recent_word [$];
+  int          pair_dropped = 0;
   logic [3:0]  pair_held_code [8];
   logic [2:0]  pair_held_port [8];
   logic        pair_held = 1'b0;
@@ -993,7 +993,6 @@
     for (int l = 0; l < 8; l++) begin
       for (int w = 0; w < 16; w++) begin
         pair_expected[l][w] = '0;
-        pair_doubt[l][w]    = 0;
       end
       for (int c = 0; c < 10; c++) begin
         pair_seen[l][c][0] = 0;
@@ -1022,7 +1021,7 @@
 
   always @(posedge clk_dec) begin
     pair_cycle++;
-    while (recent_cycle.size() != 0 && recent_cycle[0] < pair_cycle - 68) begin
+    while (recent_cycle.size() != 0 && recent_cycle[0] < pair_cycle) begin
       recent_cycle.delete(0);
       recent_word.delete(0);
     end
@@ -1049,7 +1048,11 @@
   always @(posedge rst_dec_n) dec_release_cycle = pair_cycle;
 
   always @(negedge rst_dec_n) begin
-    for (int n = 0; n < recent_word.size(); n++) pair_doubt[recent_word[n] / 16][recent_word[n] % 16]++;
+    for (int n = 0; n < recent_word.size(); n++)
+      if (recent_cycle[n] == pair_cycle) begin
+        pair_expected[recent_word[n] / 16][recent_word[n] % 16]--;
+        pair_dropped++;
+      end
     recent_cycle.delete();
     recent_word.delete();
   end
@@ -1070,23 +1073,8 @@
   endfunction
 
   task automatic check_pair(input int link, input int word, input string what);
-    logic [31:0] data;
-    logic [7:0]  status;
-    if (pair_doubt[link][word] == 0) begin
-      expect_read(pair_addr(link, word / 8, word % 8), pair_expected[link][word],
-                  $sformatf("%s, %s", what, pair_name(link, word)));
-      return;
-    end
-    reg_read(pair_addr(link, word / 8, word % 8), data, status);
-    check(status === 8'h80 && data <= pair_expected[link][word]
-          && data + pair_doubt[link][word] >= pair_expected[link][word],
-          $sformatf("%s, %s: read %h, expected %h less up to %0d dropped at a clk_dec reset", what,
-                    pair_name(link, word), data, pair_expected[link][word], pair_doubt[link][word]));
-    if (data != pair_expected[link][word])
-      $display("%t   %s: %0d update(s) dropped at a clk_dec reset", $realtime, pair_name(link, word),
-               pair_expected[link][word] - data);
-    pair_expected[link][word] = data;
-    pair_doubt[link][word]    = 0;
+    expect_read(pair_addr(link, word / 8, word % 8), pair_expected[link][word],
+                $sformatf("%s, %s", what, pair_name(link, word)));
   endtask
 
   task automatic check_pairs(input int link, input string what);
@@ -1112,7 +1100,6 @@
       default: check(1'b0, "preset_pair supports outputs 0, 2 and 5");
     endcase
     pair_expected[link][8 * kind + source] = value;
-    pair_doubt[link][8 * kind + source]    = 0;
   endtask
 
   // SCRIPTED EVENTS
@@ -1619,6 +1606,282 @@
     end
   endtask
 
+  // KEPT PAIR UPDATE
+  // A pair update completed before a clk_dec reset is written by the first
+  // sweep after the release, whether it waited for step 19 or step 19 had
+  // read its word but not yet written it. The reset is forced on the clk_dec
+  // hold half a cycle after a chosen clk_dec edge. The hold then stays until
+  // clk_mgmt has seen the reset, as for a DOMAIN_RST write.
+  int      strobe_lead = -1;            // clk_dec edges from pushing an event to its event cycle
+  int      enable_wait = -1;            // clk_dec edges since the release, -1 when not counting
+  int      enable_wait_max = 0;
+  int      enable_waits = 0;
+  int      sweeps_done = 0;             // sweeps completed since the last release
+  int      first_sweep_writes [3];      // pair words written in the first sweep, links 0, 2 and 5
+  int      clear_sweep = -1;            // sweep and phase in which link 2 received a pair clear
+  int      clear_phase = -1;
+  logic    clear_wait_last = 1'b0;
+
+  initial for (int i = 0; i < 3; i++) first_sweep_writes[i] = 0;
+
+  always @(posedge rst_dec_n) begin
+    enable_wait = 0;
+    sweeps_done = 0;
+    for (int i = 0; i < 3; i++) first_sweep_writes[i] = 0;
+  end
+
+  always @(negedge rst_dec_n) enable_wait = -1;
+
+  always @(posedge clk_dec)
+    if (rst_dec_n) begin
+      if (enable_wait >= 0) begin
+        if (dut.u_stats.enable) begin
+          enable_waits++;
+          if (enable_wait > enable_wait_max) enable_wait_max = enable_wait;
+          enable_wait = -1;
+        end else begin
+          enable_wait++;
+        end
+      end
+      if (sweeps_done == 0) begin
+        if (dut.u_stats.g_link[0].u_link.counter_we && dut.u_stats.g_link[0].u_link.counter_addr[5])
+          first_sweep_writes[0]++;
+        if (dut.u_stats.g_link[2].u_link.counter_we && dut.u_stats.g_link[2].u_link.counter_addr[5])
+          first_sweep_writes[1]++;
+        if (dut.u_stats.g_link[5].u_link.counter_we && dut.u_stats.g_link[5].u_link.counter_addr[5])
+          first_sweep_writes[2]++;
+      end
+      if (dut.u_stats.g_link[2].u_link.pair_clear_wait && !clear_wait_last) begin
+        clear_sweep = sweeps_done;
+        clear_phase = int'(dut.u_stats.g_link[2].u_link.phase);
+      end
+      clear_wait_last = dut.u_stats.g_link[2].u_link.pair_clear_wait;
+      if (dut.u_stats.enable && dut.u_stats.g_link[0].u_link.phase == 6'd63) sweeps_done++;
+    end
+
+  function automatic int sweep_phase();
+    return int'(dut.u_stats.g_link[0].u_link.phase);
+  endfunction
+
+  task automatic force_dec_reset();
+    force dut.u_reset_ctrl.hold_dec = 1'b1;
+    #1.0;
+    release dut.u_reset_ctrl.hold_dec;
+  endtask
+
+  // an event pushed after this returns has its event cycle at that phase
+  task automatic aim_script(input int phase);
+    while (script_gap.size() != 0) @(posedge clk_dec);
+    do begin
+      @(posedge clk_dec);
+      #1.0;
+    end while (!dut.u_stats.enable || sweep_phase() != (phase - strobe_lead + 64) % 64);
+  endtask
+
+  task automatic calibrate_lead();
+    int edges;
+    script_drain();
+    @(posedge clk_dec);
+    #1.0;
+    send_event(2, 32'h1111_1111, 24'd0, 8'h00);
+    edges = 0;
+    do begin
+      @(posedge clk_dec);
+      #1.0;
+      edges++;
+    end while (!dut.u_stats.event_q && edges < 100);
+    strobe_lead = edges;
+    check(edges < 100, "scripted event seen");
+    #(2 * 1280.0);
+  endtask
+
+  function automatic int judged_word(input logic [3:0] code, input logic [2:0] port, input logic fill);
+    return 8 * ((code == 4'd0 && !fill) ? 0 : 1) + int'(port);
+  endfunction
+
+  // Three events a slot apart with their event cycles at phase, so the
+  // second completes update U1 and the third update U2. Outputs 0, 2 and 5
+  // carry counting codes and the others code 1. The reset is forced offset cycles after the event
+  // cycle of the third. With again set, a second reset comes at that phase
+  // of the first sweep after the release, and with early set events follow
+  // the release as soon as they can.
+  task automatic kept_trial(input int phase, input int offset, input int again = -1,
+                            input logic early = 1'b0);
+    logic [31:0] code [3];
+    logic [23:0] port [3];
+    logic [7:0]  fill [3];
+    for (int j = 0; j < 3; j++) begin
+      code[j] = 32'h1111_1111;
+      port[j] = random_ports();
+      fill[j] = random_fills();
+      code[j][0 +: 4]  = (j + phase) % 4 == 0 ? 4'd0 : (j + phase) % 4 == 1 ? 4'd4 : (j + phase) % 4 == 2 ? 4'd6 : 4'd7;
+      code[j][8 +: 4]  = 4'd0;
+      code[j][20 +: 4] = (j + offset) % 2 == 0 ? 4'd0 : 4'd4;
+    end
+    aim_script(phase);
+    send_event(2, code[0], port[0], 8'h00);
+    send_event(64, code[1], port[1], fill[0]);
+    send_event(64, code[2], port[2], fill[1]);
+    while (script_gap.size() != 0) @(posedge clk_dec);
+    #1.0;
+    check(dut.u_stats.event_q && sweep_phase() == phase,
+          $sformatf("third event at phase %0d, %0d intended", sweep_phase(), phase));
+    repeat (offset) @(posedge clk_dec);
+    #6.0;
+    check(sweep_phase() == (phase + offset) % 64, $sformatf("reset forced at phase %0d, %0d intended",
+                                                            sweep_phase(), (phase + offset) % 64));
+    force_dec_reset();
+    if (again >= 0) begin
+      wait (rst_dec_n);
+      do begin
+        @(posedge clk_dec);
+        #1.0;
+      end while (!dut.u_stats.enable || sweep_phase() != again);
+      #5.0;
+      force_dec_reset();
+    end
+    if (early) begin
+      wait (!rst_dec_n);
+      @(posedge rst_dec_n);
+      send_event(2, code[1], port[1], 8'h00);
+      send_event(64, code[2], port[2], fill[1]);
+      send_event(64, 32'h5555_5555, 24'd0, fill[2]);
+    end
+    wait_running();
+    script_drain();
+    for (int l = 0; l < 8; l += (l == 0) ? 2 : 3) begin
+      check_pair(l, judged_word(code[0][4*l +: 4], port[0][3*l +: 3], fill[0][l]),
+                 $sformatf("phase %0d, reset %0d cycles later, U1", phase, offset));
+      check_pair(l, judged_word(code[1][4*l +: 4], port[1][3*l +: 3], fill[1][l]),
+                 $sformatf("phase %0d, reset %0d cycles later, U2", phase, offset));
+    end
+  endtask
+
+  task automatic test_pair_kept();
+    int dropped_before;
+    $display("%t pair update kept through a clk_dec reset", $realtime);
+    calibrate_lead();
+    dropped_before = pair_dropped;
+    // step 19 reads in phase 38 and writes in phase 39
+    for (int offset = 0; offset < 64; offset += (offset < 3 || (offset >= 24 && offset < 29)) ? 1 : 20)
+      kept_trial(12, offset);
+    for (int offset = 0; offset < 4; offset++) kept_trial(38, offset);
+    kept_trial(37, 1);
+    kept_trial(37, 2);
+    kept_trial(39, 0);
+    kept_trial(39, 63);
+    kept_trial(38, 1, 20);
+    kept_trial(38, 1, 39);
+    kept_trial(38, 1, 49);
+    kept_trial(12, 27, 39);
+    kept_trial(38, 1, -1, 1'b1);
+    kept_trial(12, 5, -1, 1'b1);
+    check(pair_dropped - dropped_before == 3 * 3, $sformatf("%0d updates dropped in the reset's own cycle",
+                                                             pair_dropped - dropped_before));
+    $display("%t   counter writes allowed %0d clk_dec cycles after the release at most (%0d releases)",
+             $realtime, enable_wait_max, enable_waits);
+    // writes are allowed 11 cycles after the release at the latest, so the
+    // entry held back to step 24 is taken by cycle 60, and the first new
+    // update loads at cycle 66 at the earliest
+    check(enable_waits > 0 && enable_wait_max <= 11,
+          $sformatf("counter writes allowed %0d cycles after the release", enable_wait_max));
+    check_all_pairs("after the kept updates");
+  endtask
+
+  // A pair clear after the release zeroes a kept update. In the first round
+  // the count is read before the clear, in the second the clear reaches the
+  // statistics unit before step 19 of the first sweep, which writes the kept
+  // update ahead of the zeroing sweep.
+  task automatic test_pair_kept_clear();
+    logic [31:0] code [3];
+    logic [23:0] port [3];
+    logic [7:0]  fill [3];
+    realtime     start;
+    realtime     request_delay;
+    realtime     push_at;
+    int          word;
+    $display("%t pair clear after a kept update", $realtime);
+    for (int j = 0; j < 3; j++) begin
+      code[j] = 32'h1111_1111;
+      port[j] = random_ports();
+      fill[j] = 8'h00;
+      code[j][8 +: 4] = (j == 1) ? 4'd6 : 4'd0;
+    end
+    aim_script(12);
+    send_event(2, code[0], port[0], 8'h00);
+    send_event(64, code[1], port[1], 8'h00);
+    send_event(64, code[2], port[2], 8'h00);
+    while (script_gap.size() != 0) @(posedge clk_dec);
+    repeat (4) @(posedge clk_dec);
+    #6.0;
+    force_dec_reset();
+    wait_running();
+    word = judged_word(code[1][8 +: 4], port[1][6 +: 3], 1'b0);
+    check_pair(2, word, "kept update before the pair clear");
+    check(first_sweep_writes[1] == 1, $sformatf("first sweep wrote %0d pair words", first_sweep_writes[1]));
+    reg_write(pair_clear_addr(2), 32'd0);
+    expect_status(3'b000, "pair clear after the release");
+    for (int w = 0; w < 16; w++) pair_expected[2][w] = '0;
+    check_pairs(2, "after the pair clear");
+
+    // the request delay of a clear, then the clear timed to reach the unit
+    // about 20 clk_dec cycles after the release
+    start = $realtime;
+    reg_write(pair_clear_addr(2), 32'd0);
+    request_delay = stats_req_time - start;
+    expect_status(3'b000, "pair clear for the timing");
+    script_drain();
+    start   = $realtime;
+    push_at = start + request_delay - 500.0 - (strobe_lead + 132) * 20.0;
+    fork
+      reg_write(pair_clear_addr(2), 32'd0);
+      begin
+        #(push_at - $realtime);
+        @(posedge clk_dec);
+        #1.0;
+        send_event(2, code[0], port[0], 8'h00);
+        send_event(64, code[1], port[1], 8'h00);
+        send_event(64, code[2], port[2], 8'h00);
+        while (script_gap.size() != 0) @(posedge clk_dec);
+        repeat (3) @(posedge clk_dec);
+        #6.0;
+        force_dec_reset();
+      end
+    join
+    expect_status(3'b000, "pair clear decided just after the release");
+    wait_running();
+    check(first_sweep_writes[1] == 1, $sformatf("first sweep wrote %0d pair words", first_sweep_writes[1]));
+    check(clear_sweep == 0 && clear_phase < 38,
+          $sformatf("pair clear reached link 2 in sweep %0d phase %0d", clear_sweep, clear_phase));
+    for (int w = 0; w < 16; w++) pair_expected[2][w] = '0;
+    check_pairs(2, "after the pair clear in the first sweep");
+  endtask
+
+  // A board reset while link units hold an update and an update in flight
+  // clears both, so the first sweep after the release writes no pair word,
+  // and every counter reads 0.
+  task automatic test_pair_kept_board();
+    logic [31:0] code;
+    $display("%t board reset with pair updates kept", $realtime);
+    code = 32'h0000_0000;
+    aim_script(38);
+    for (int j = 0; j < 3; j++) send_event(j == 0 ? 2 : 64, code, random_ports(), 8'h00);
+    while (script_gap.size() != 0) @(posedge clk_dec);
+    @(posedge clk_dec);
+    #6.0;
+    check(sweep_phase() == 39, $sformatf("board reset at phase %0d", sweep_phase()));
+    board_reset_held();
+    pll_lock  = 2'b11;
+    lock_time = $realtime;
+    wait_running();
+    check(first_sweep_writes[0] == 0 && first_sweep_writes[1] == 0 && first_sweep_writes[2] == 0,
+          $sformatf("first sweep after the board reset wrote %0d, %0d and %0d pair words",
+                    first_sweep_writes[0], first_sweep_writes[1], first_sweep_writes[2]));
+    #(3 * 1280.0);
+    check_all_pairs("after the board reset with updates kept");
+    for (int l = 0; l < 8; l += 3) check_counters(l, "after the board reset with updates kept");
+  endtask
+
   // BOARD RESET
   task automatic test_pair_fill_all();
     $display("%t every pair counter given a count", $realtime);
@@ -1636,7 +1899,6 @@
     for (int l = 0; l < 8; l++)
       for (int w = 0; w < 16; w++) begin
         pair_expected[l][w] = '0;
-        pair_doubt[l][w]    = 0;
       end
     check_all_pairs("after the board reset");
   endtask
@@ -1673,7 +1935,6 @@
       expect_cleared(l);
       for (int w = 0; w < 16; w++) begin
         pair_expected[l][w] = '0;
-        pair_doubt[l][w]    = 0;
       end
     end
     for (int l = 0; l < 8; l += 3) begin
@@ -1814,7 +2075,6 @@
       capture_base[l]  = 0;
       for (int w = 0; w < 16; w++) begin
         pair_expected[l][w] = '0;
-        pair_doubt[l][w]    = 0;
       end
     end
   endtask
@@ -2395,6 +2655,8 @@
     test_pair_boundary();
     test_pair_gaps();
     test_pair_dec_reset();
+    test_pair_kept();
+    test_pair_kept_clear();
     test_domain_resets();
     check_all_pairs("after the domain resets in traffic");
     test_reference_outage(1'b0);
@@ -2413,6 +2675,7 @@
     test_board_reset();
     test_pair_board_reset();
     test_pair_board_clear();
+    test_pair_kept_board();
     test_board_clear_read();
     test_burst_board_reset();
     finish_test();
@@ -2426,7 +2689,7 @@
   endtask
 
   initial begin
-    #40ms;
+    #50ms;
     $display("TEST FAILED: timeout");
     $finish;
   end

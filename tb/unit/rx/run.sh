@@ -1,7 +1,7 @@
 #!/bin/sh
 cd "$(dirname "$0")/../../.." || exit 1
 
-OUT=build/rx/run
+OUT=${RX_BUILD:-build/rx/run}
 mkdir -p "$OUT"
 status=0
 
@@ -166,7 +166,24 @@ plant tap_link_reset link_rx.sv "s/ (board_link_rst_n),/ (link_rst_n),/" +taps_o
 first=$!
 plant tap_sym_reset rx_link_logic.sv "s/(rst_board_sym_n),/(rst_sym_n),/" +taps_only
 wait $first
-plant tap_report rx_train.sv "s/else if (!pending) tap_report <= line_taps;/else if (1'b0) tap_report <= line_taps;/"
+plant tap_report rx_train.sv "s/else if (!pending) tap_report <= line_taps;/else if (1'b0) tap_report <= line_taps;/" &
+first=$!
+
+# The tap reload faults run one part of the reload tests each: a reload
+# that also loads suspended lanes, no reload after a clk_link reset, an echo
+# that comes back with the ring, and an echo that does not wait for the
+# settling.
+plant reload_all rx_tap_control.sv "s/assign reload_lanes = reload_due & command_train;/assign reload_lanes = reload_due;/" \
+  "+reload_only +reload_parts=2"
+wait $first
+plant no_reload rx_tap_control.sv "s/if (link_reset_seen) reload_due <= 2'b11;/if (1'b0) reload_due <= 2'b11;/" \
+  "+reload_only +reload_parts=1" &
+first=$!
+plant echo_early rx_link_logic.sv "s/loop_valid <= ring_valid \&\& echo_ready;/loop_valid <= ring_valid;/" \
+  "+reload_only +reload_parts=8"
+wait $first
+plant echo_settle rx_link_logic.sv "s/config_valid \&\& tap_settled \&\& !command_due/config_valid \&\& !command_due/" \
+  "+reload_only +reload_parts=8"
 
 for name in left right; do
   check "$OUT/diag_$name.log" PASS
@@ -193,5 +210,9 @@ check "$OUT/diag_plant_loopback.log" FAIL "training while it must wait"
 check "$OUT/diag_plant_tap_link_reset.log" FAIL "(.*clk_link reset)"
 check "$OUT/diag_plant_tap_sym_reset.log" FAIL "(.*clk_sym reset)"
 check "$OUT/diag_plant_tap_report.log" FAIL "lane 0 word 5 shows tap 0 settled, its DELAYF is at tap [0-9]*$"
+check "$OUT/diag_plant_reload_all.log" FAIL "lane 1 tap moved to 0 (held lane, clk_link reset)"
+check "$OUT/diag_plant_no_reload.log" FAIL "normal lanes, clk_link reset: lane 0 loaded 0 times"
+check "$OUT/diag_plant_echo_early.log" FAIL "loopback, both resets: echo before the first copy"
+check "$OUT/diag_plant_echo_settle.log" FAIL "loopback, both resets: echo -\{0,1\}[0-9.]* ns after the last step"
 
 exit $status

@@ -24,6 +24,8 @@ module tb_rx_diag;
   bit  stop_on_fail;    // end the run at the first failure
   bit  no_reference;    // leave out the cycle-by-cycle comparison with the reference checker
   bit  taps_only;       // after the first sweep run only the tap read-back tests
+  bit  reload_only;     // after the first sweep run only the tap reload tests
+  int  reload_parts;    // tap reload tests to run: normal, hold, PRBS check, loopback from bit 0
 
   // CLOCKS AND RESETS
   logic clk_edge   = 1'b0;
@@ -498,14 +500,31 @@ module tb_rx_diag;
                      rx_test, local_config[1:0]));
 
   // LOOPBACK BITS
-  // loop_bits carry the ring bits of both lanes one cycle later.
+  // loop_bits carry the ring bits of both lanes one cycle later. After the
+  // ring stops the echo may stay off, and once it is back it follows the
+  // ring's valid again. The tap reload tests check when it comes back.
   logic [9:0] ring_last;
   logic       ring_valid_last;
+  bit         echo_off = 1;
+  real        echo_start = -1.0;   // first echoed cycle after the last ring stop
+  real        ring_start = -1.0;   // first valid ring cycle after the last ring stop
 
   always @(negedge clk_sym) begin
-    if (rst_sym_n && rst_link_n && (loop_bits !== ring_last || loop_valid !== ring_valid_last))
-      fail($sformatf("loop bits %h valid %b, ring gave %h valid %b", loop_bits, loop_valid, ring_last,
-                     ring_valid_last));
+    if (!rst_sym_n || !dut.logic_rx.ring_running) begin
+      echo_off   = 1;
+      echo_start = -1.0;
+      ring_start = -1.0;
+    end else if (rst_link_n) begin
+      if (dut.logic_rx.ring_valid && ring_start < 0.0) ring_start = $realtime;
+      if (loop_bits !== ring_last || (loop_valid && !ring_valid_last)
+          || (!echo_off && loop_valid !== ring_valid_last))
+        fail($sformatf("loop bits %h valid %b, ring gave %h valid %b", loop_bits, loop_valid, ring_last,
+                       ring_valid_last));
+      if (loop_valid && echo_off) begin
+        echo_off   = 0;
+        echo_start = $realtime;
+      end
+    end
     ring_last       = dut.logic_rx.ring_bits;
     ring_valid_last = dut.logic_rx.ring_valid;
   end
@@ -514,6 +533,10 @@ module tb_rx_diag;
   // A lane whose tap may not move is flagged on any change of its DELAYF.
   bit  tap_frozen [2];
   real last_move  [2];
+  int  moves_seen [2];          // MOVE pulses
+  int  loads_seen [2];          // LOADN pulses
+  int  moves_before_load [2];   // moves_seen at the last LOADN pulse
+  real last_load [2];
   int  tap_lowest [2];   // lowest tap since the last freeze_taps
   string tap_context = "";   // the reset test under way, for the messages
 
@@ -531,7 +554,23 @@ module tb_rx_diag;
 
     always @(negedge dut.delay_move[lane] or posedge dut.delay_loadn[lane])
       last_move[lane] = $realtime;
+
+    always @(negedge dut.delay_move[lane])
+      moves_seen[lane]++;
+
+    always @(negedge dut.delay_loadn[lane]) begin
+      loads_seen[lane]++;
+      last_load[lane]         = $realtime;
+      moves_before_load[lane] = moves_seen[lane];
+    end
   end
+
+  // A runt clk_link edge steps a line without the controller's count, which
+  // the testbench stands in for by moving the DELAYF model itself.
+  task automatic upset_line(input int lane, input int steps);
+    if (lane == 0) dut.pairs[0].delay.tap = 7'(dut.pairs[0].delay.tap + steps);
+    else           dut.pairs[1].delay.tap = 7'(dut.pairs[1].delay.tap + steps);
+  endtask
 
   function automatic int delay_tap(input int lane);
     return lane == 0 ? dut.pairs[0].delay.tap : dut.pairs[1].delay.tap;
@@ -879,6 +918,299 @@ module tb_rx_diag;
     tap_context = "";
   endtask
 
+  // TAP RELOAD TESTS
+  // After a clk_link reset, alone or with clk_sym as in a reference outage,
+  // a lane that trains again is loaded with LOADN by the first command of
+  // its sweep, before any step, so that a line moved in the reset without a
+  // count is counted right again. A lane whose training is suspended is
+  // neither loaded nor moved off its host tap or kept tap, loopback echoes
+  // again only once the lines have settled there, and the lane is loaded by
+  // the first command of its next sweep.
+  localparam real ECHO_SETTLE = 10.0 * SETTLE_CYCLES;   // ns from the last step to the echo
+  localparam real ECHO_LATEST = 800.0;
+
+  int loads_mark [2];
+  int moves_mark [2];
+
+  task automatic hold_link(input real length);
+    @(posedge clk_link);
+    #0.5 rst_link_n = 1'b0;
+    #(length);
+    @(posedge clk_link);
+    #0.5 rst_link_n = 1'b1;
+  endtask
+
+  task automatic outage_begin();
+    at_sym();
+    rst_sym_n         = 1'b0;
+    rst_link_n        = 1'b0;
+    lane_config_valid = 1'b0;
+    rx_test           = 1'b0;
+  endtask
+
+  task automatic outage_end();
+    @(posedge clk_link);
+    #0.5 rst_link_n = 1'b1;
+    release_sym();
+  endtask
+
+  task automatic mark_loads();
+    for (int lane = 0; lane < 2; lane++) loads_mark[lane] = loads_seen[lane];
+  endtask
+
+  task automatic mark_moves();
+    for (int lane = 0; lane < 2; lane++) moves_mark[lane] = moves_seen[lane];
+  endtask
+
+  task automatic expect_no_load(input string what);
+    for (int lane = 0; lane < 2; lane++)
+      if (loads_seen[lane] != loads_mark[lane])
+        fail($sformatf("%s: lane %0d loaded %0d times while suspended", what, lane,
+                       loads_seen[lane] - loads_mark[lane]));
+  endtask
+
+  // one load per lane since mark_loads, with no step between mark_moves and the load
+  task automatic expect_reload(input string what);
+    for (int lane = 0; lane < 2; lane++)
+      if (loads_seen[lane] != loads_mark[lane] + 1)
+        fail($sformatf("%s: lane %0d loaded %0d times, once expected", what, lane,
+                       loads_seen[lane] - loads_mark[lane]));
+      else if (moves_before_load[lane] != moves_mark[lane])
+        fail($sformatf("%s: lane %0d stepped %0d times before its load", what, lane,
+                       moves_before_load[lane] - moves_mark[lane]));
+  endtask
+
+  task automatic back_to_normal(input string what, input logic [1:0] clear_toggles);
+    logic [6:0] tap [2];
+    mark_loads();
+    mark_moves();
+    freeze_taps(0, 0);
+    training_barred = 0;
+    tap_context     = what;
+    set_source(CELLS, 0, 0);
+    set_config(config_word(0, 0, 0, 0, 7'd0, 0, 7'd0, 0, clear_toggles));
+    at_sym();
+    rx_test = 1'b0;
+    wait_framed(what);
+    expect_reload(what);
+    for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
+    expect_taps({what, ", trained"}, tap[0], tap[1]);
+    expect_words(what, 4);
+  endtask
+
+  task automatic tap_reload(input logic [1:0] clear_toggles);
+    logic [6:0] tap [2];
+    logic [6:0] host_tap;
+    counts_t    earlier;
+    counts_t    later;
+    real        wait_start;
+    string      what;
+
+    freeze_taps(0, 0);
+    training_barred = 0;
+    set_source(CELLS, 0, 0);
+    set_config(config_word(0, 0, 0, 0, 7'd0, 0, 7'd0, 0, clear_toggles));
+    at_sym();
+    rx_test = 1'b0;
+    wait_framed("before the tap reload tests");
+
+    // NORMAL LANES
+    // Both lines are moved in the reset without a count, by 5 taps up and 3
+    // down, and must be counted right once the link has trained again.
+    if (reload_parts[0])
+      for (int both = 0; both < 2; both++) begin
+        what = both ? "normal lanes, both resets" : "normal lanes, clk_link reset";
+        tap_context = what;
+        for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
+        expect_taps({what, ", before"}, tap[0], tap[1]);
+        mark_loads();
+        if (both) begin
+          outage_begin();
+        end else begin
+          @(posedge clk_link);
+          #0.5 rst_link_n = 1'b0;
+        end
+        #200;
+        upset_line(0, 5);
+        upset_line(1, -3);
+        #300;
+        mark_moves();
+        if (both) begin
+          outage_end();
+          #2000;
+          at_sym();
+          lane_config_valid = 1'b1;
+        end else begin
+          @(posedge clk_link);
+          #0.5 rst_link_n = 1'b1;
+        end
+        wait_start = $realtime;
+        wait_framed(what);
+        expect_reload(what);
+        if (both) note($sformatf("%s: lines loaded %0.1f ns after the first copy", what, last_load[0] - wait_start));
+        else      note($sformatf("%s: lines loaded %0.1f ns after the release", what, last_load[0] - wait_start));
+        for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
+        expect_taps({what, ", trained"}, tap[0], tap[1]);
+        expect_words(what, 4);
+      end
+
+    // HELD LANE, CLK_LINK RESET
+    // Lane 0 at a host tap and lane 1 at its trained tap stay through the
+    // reset, and a host tap written in the reset is reached by steps alone.
+    if (reload_parts[1]) begin
+      what = "held lane, clk_link reset";
+      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
+      host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd24 : tap[0] + 7'd24;
+      tap_context = "hold";
+      freeze_taps(1, 1);
+      training_barred = 1;
+      set_config(config_word(2, 0, 0, 0, 7'd0, 0, 7'd0, 0, clear_toggles));
+      at_sym();
+      rx_test = 1'b1;
+      wait_cycles(300);
+      freeze_taps(0, 1);
+      set_config(config_word(2, 0, 0, 0, host_tap, 1, 7'd0, 0, clear_toggles));
+      wait_cycles(300);
+      expect_taps("hold, before", host_tap, tap[1]);
+      mark_loads();
+      tap_context = what;
+      freeze_taps(1, 1);
+      hold_link(500.0);
+      #2000;
+      expect_taps({what, ", after"}, host_tap, tap[1]);
+      freeze_taps(0, 1);
+      @(posedge clk_link);
+      #0.5 rst_link_n = 1'b0;
+      set_config(config_word(2, 0, 0, 0, host_tap + 7'd6, 1, 7'd0, 0, clear_toggles));
+      #500;
+      @(posedge clk_link);
+      #0.5 rst_link_n = 1'b1;
+      #2000;
+      expect_taps({what, ", new host tap written in the reset"}, host_tap + 7'd6, tap[1]);
+      if (tap_lowest[0] != host_tap)
+        fail($sformatf("%s: lane 0 went down to tap %0d on its way from %0d to %0d", what, tap_lowest[0],
+                       host_tap, host_tap + 7'd6));
+      expect_no_load(what);
+      back_to_normal("held lanes back in normal mode", clear_toggles);
+    end
+
+    // PRBS CHECK, BOTH RESETS
+    // Lane 0 at a host tap and lane 1 at its kept tap stay through a
+    // reference outage and then a clk_link reset, and both checkers lock
+    // again with no error.
+    if (reload_parts[2]) begin
+      what = "PRBS check, both resets";
+      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
+      host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd4 : tap[0] + 7'd4;
+      tap_context = "PRBS check";
+      freeze_taps(1, 1);
+      training_barred = 1;
+      set_config(config_word(1, 1, 1, 0, 7'd0, 0, 7'd0, 0, clear_toggles));
+      at_sym();
+      rx_test = 1'b1;
+      wait_start = $realtime;
+      while (framed && $realtime - wait_start < 2000.0) @(negedge clk_sym);
+      set_source(PRBS, 1, 1);
+      #3000;
+      freeze_taps(0, 1);
+      set_config(config_word(1, 1, 1, 0, host_tap, 1, 7'd0, 0, clear_toggles));
+      #3000;
+      expect_taps("PRBS check, before", host_tap, tap[1]);
+      expect_lock("PRBS check, before", 0);
+      expect_lock("PRBS check, before", 1);
+      mark_loads();
+      tap_context = what;
+      freeze_taps(1, 1);
+      outage_begin();
+      #500;
+      outage_end();
+      #5000;
+      expect_taps({what, ", before the first copy"}, host_tap, tap[1]);
+      at_sym();
+      lane_config_valid = 1'b1;
+      at_sym();
+      rx_test = 1'b1;
+      #3000;
+      expect_taps({what, ", after the first copy"}, host_tap, tap[1]);
+      for (int lane = 0; lane < 2; lane++) begin
+        read_counts(lane, later);
+        if (!later.locked || later.errors != 0 || later.losses != 0)
+          fail($sformatf("%s: lane %0d locked %0d errors %0d losses %0d", what, lane, later.locked, later.errors,
+                         later.losses));
+      end
+      what = "PRBS check, clk_link reset";
+      tap_context = what;
+      for (int lane = 0; lane < 2; lane++) begin
+        read_counts(lane, earlier);
+        hold_link(500.0);
+        #3000;
+        read_counts(lane, later);
+        if (!later.locked || later.errors != earlier.errors || later.losses != earlier.losses + 1)
+          fail($sformatf("%s: lane %0d locked %0d, errors %0d to %0d, losses %0d to %0d", what, lane,
+                         later.locked, earlier.errors, later.errors, earlier.losses, later.losses));
+      end
+      expect_taps({what, ", after"}, host_tap, tap[1]);
+      expect_no_load(what);
+      back_to_normal("PRBS check lanes back in normal mode", clear_toggles);
+    end
+
+    // LOOPBACK
+    // Through a clk_link reset the echo comes back with the ring bits. In a
+    // reference outage the host sets lane 0 back to its trained tap, and the
+    // echo waits for the copy, the move and its settling.
+    if (reload_parts[3]) begin
+      what = "loopback, clk_link reset";
+      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
+      host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd16 : tap[0] + 7'd16;
+      tap_context = "loopback";
+      freeze_taps(1, 1);
+      training_barred = 1;
+      set_config(config_word(0, 0, 0, 2, 7'd0, 0, 7'd0, 0, clear_toggles));
+      wait_cycles(300);
+      freeze_taps(0, 1);
+      set_config(config_word(0, 0, 0, 2, host_tap, 1, 7'd0, 0, clear_toggles));
+      wait_cycles(300);
+      expect_taps("loopback, before", host_tap, tap[1]);
+      mark_loads();
+      tap_context = what;
+      freeze_taps(1, 1);
+      hold_link(500.0);
+      wait_start = $realtime;
+      while (echo_start < 0.0 && $realtime - wait_start < 3000.0) @(negedge clk_sym);
+      if (echo_start < 0.0 || ring_start < 0.0)
+        fail($sformatf("%s: no echo 3 us after the release", what));
+      else if (echo_start - ring_start > 30.0)
+        fail($sformatf("%s: echo %0.1f ns after the ring bits with no tap to move", what, echo_start - ring_start));
+      expect_taps({what, ", after"}, host_tap, tap[1]);
+
+      what = "loopback, both resets";
+      tap_context = what;
+      freeze_taps(0, 1);
+      outage_begin();
+      lane_config = config_word(0, 0, 0, 2, tap[0], 1, 7'd0, 0, clear_toggles);
+      #500;
+      outage_end();
+      #3000;
+      if (echo_start >= 0.0) fail($sformatf("%s: echo before the first copy", what));
+      if (delay_tap(0) != host_tap) fail($sformatf("%s: lane 0 at tap %0d before the first copy", what, delay_tap(0)));
+      at_sym();
+      lane_config_valid = 1'b1;
+      wait_start = $realtime;
+      while ((echo_start < 0.0 || delay_tap(0) != tap[0]) && $realtime - wait_start < 5000.0) @(negedge clk_sym);
+      wait_cycles(100);
+      if (echo_start < 0.0)
+        fail($sformatf("%s: no echo 5 us after the first copy", what));
+      else if (echo_start - last_move[0] < ECHO_SETTLE || echo_start - last_move[0] > ECHO_LATEST)
+        fail($sformatf("%s: echo %0.1f ns after the last step of lane 0", what, echo_start - last_move[0]));
+      else
+        note($sformatf("%s: echo %0.1f ns after the last step of lane 0", what, echo_start - last_move[0]));
+      expect_taps({what, ", after the move"}, tap[0], tap[1]);
+      expect_no_load(what);
+      back_to_normal("loopback lanes back in normal mode", clear_toggles);
+    end
+    tap_context = "";
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     string       vectors;
@@ -908,6 +1240,8 @@ module tb_rx_diag;
     stop_on_fail = $test$plusargs("stop_on_fail");
     no_reference = $test$plusargs("no_reference");
     taps_only    = $test$plusargs("taps_only");
+    reload_only  = $test$plusargs("reload_only");
+    if (!$value$plusargs("reload_parts=%d", reload_parts)) reload_parts = 15;
     if (!$value$plusargs("vectors=%s", vectors)) begin
       fail("no +vectors=DIR with the model's hex files");
       vectors = ".";
@@ -989,6 +1323,10 @@ module tb_rx_diag;
     expect_words("start", 4);
     if (taps_only) begin
       tap_readback(clear_toggles);
+      finish_run();
+    end
+    if (reload_only) begin
+      tap_reload(clear_toggles);
       finish_run();
     end
 
@@ -1399,6 +1737,7 @@ module tb_rx_diag;
     expect_words("after the clk_sym reset", 4);
 
     tap_readback(clear_toggles);
+    tap_reload(clear_toggles);
 
     finish_run();
   end
