@@ -5,7 +5,8 @@ SEEDS ?= 1 2 3 4
 COMMITTED_SEED ?= 1
 
 .PHONY: ci lint lpf-check model-test unit unit-rx unit-fec unit-tx unit-core unit-mgmt \
-        top synth pack-check floorplan-check fourstate mutants model full pnr-seeds clean netlist coverage
+        top synth pack-check floorplan-check fourstate mutants model full pnr-seeds clean netlist coverage \
+        soak soak-mutants
 
 # CI
 ci: lint lpf-check model-test unit top synth pack-check floorplan-check fourstate mutants
@@ -86,6 +87,14 @@ netlist:
 
 coverage:
 	COVERAGE_UNITS=1 tb/top/run_coverage.sh
+
+# The release set of the random soak, and the planted-bug rows of the core
+# and management files against a few soak seeds.
+soak:
+	tb/top/run_soak.sh release
+
+soak-mutants:
+	tb/top/run_soak.sh mutants
 
 model:
 	formal/murphi/run.sh

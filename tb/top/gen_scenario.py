@@ -73,6 +73,10 @@ MODE_NONE, MODE_EXACT, MODE_PRE, MODE_CHOICE, MODE_CHOICE_FILL = 0, 1, 2, 3, 4
 
 # line window flags
 WINDOW_UNSYNC, WINDOW_LINE, WINDOW_RESTART, WINDOW_REACQUIRE, WINDOW_TEST, WINDOW_NO_CELL = 1, 2, 4, 8, 16, 32
+# WINDOW_IGNORE: no cell is judged. WINDOW_REFERENCE: the timer may be taken
+# again with no offset, and the phase after the window is judged against the
+# link that the next reference timer read names.
+WINDOW_IGNORE, WINDOW_REFERENCE = 64, 128
 
 # ELEMENT TIMING
 # The timer is placed from the acquiring link, so every element event can be
@@ -95,6 +99,17 @@ RETRAIN_MIN_NS = 30000
 RETRAIN_MAX_NS = 110000
 DECIDE_CYCLE = 9
 MARGIN_NS = 60
+MAX_DELAY_CHANGES = 16
+
+# LANDINGS
+# An event that states where it lands names the read index of the acquiring
+# link's timer, the cycle and the slack in cycles. The testbench probes the
+# chip: the core's lost register of a stopped link, the reset of a domain
+# (4 for the management reset of a soft or board reset), the last
+# reference edge, and the last data rise of a flip arm or a counter clear.
+LAND_STOP, LAND_RESET, LAND_REFERENCE, LAND_ARM, LAND_CLEAR = 1, 2, 3, 4, 5
+LAND_DOMAINS = {"left": 0, "right": 1, "sym": 2, "dec": 3, "soft": 4, "board": 4}
+MAX_LANDINGS = 64
 
 # ALARM TIMING
 # Windows for the alarm pins, in ns from the event. A static input is declared
@@ -201,20 +216,30 @@ class Timing:
     the slot timer follows that link's arrival.
     """
 
-    def __init__(self, stream_start, pair_delay, acquiring, phase=0.0, candidates=None):
+    def __init__(self, stream_start, pair_delay, acquiring, phase=0.0, candidates=None, changes=None):
         self.start = stream_start
         self.pair_delay = pair_delay
         self.acquiring = acquiring
         self.phase = phase
         self.candidates = [acquiring] if candidates is None else candidates
+        self.changes = changes or {}     # link: [(first cell, lane-0 delay, lane-1 delay)], in cell order
+
+    def delay(self, link, lane_index, index=0):
+        """Pair delay in force for cell index of a link."""
+        value = self.pair_delay[2 * link + lane_index]
+        for first, *lanes in self.changes.get(link, []):
+            if index >= first:
+                value = lanes[lane_index]
+        return value
 
     def arrival(self, link, index, lane_index=0):
-        return self.start + index * SLOT_NS + self.pair_delay[2 * link + lane_index]
+        return self.start + index * SLOT_NS + self.delay(link, lane_index, index)
 
-    def done(self, link):
-        return max(self.pair_delay[2 * link], self.pair_delay[2 * link + 1])
+    def done(self, link, index=0):
+        return max(self.delay(link, 0, index), self.delay(link, 1, index))
 
     def output(self, egress_index):
+        # the timer free-runs from its acquisition, whatever the acquiring link's later delay
         return self.start + egress_index * SLOT_NS + self.done(self.acquiring) + self.phase
 
     def cycle(self, index, cycle_number):
@@ -228,7 +253,7 @@ class Timing:
 
     def event(self, link, index):
         return (self.cycle(index, 0) - READ_DELAY * CYCLE_NS
-                + self.done(link) - self.done(self.acquiring))
+                + self.done(link, index) - self.done(self.acquiring))
 
     def reads_after(self, time_ns, cycle_number=DECIDE_CYCLE):
         """Read indices whose cycle comes after time_ns, with a second candidate near the edge."""
@@ -1941,11 +1966,28 @@ def main():
         lane_skew = max(-80.0, min(80.0, lane_skew))
         pair_delay.append(float(links["delay_ns"][link]) + rng.uniform(0.0, 1.9))
         pair_delay.append(pair_delay[-1] + lane_skew)
-    earliest = min(pair_delay)
+
+    # delay changes keep the lane skew and the drawn part of the pair delay
+    changes = {}
+    for change in sorted(scenario.get("delay_changes", []), key=lambda change: change["from_cell"]):
+        link = change["link"]
+        lane0 = pair_delay[2 * link] - float(links["delay_ns"][link]) + float(change["delay_ns"])
+        changes.setdefault(link, []).append([change["from_cell"], lane0,
+                                             lane0 + pair_delay[2 * link + 1] - pair_delay[2 * link]])
+    earliest = min(pair_delay + [lanes[0] for link in changes for lanes in changes[link]]
+                   + [lanes[2] for link in changes for lanes in changes[link]])
     pair_delay = [value - earliest + 1.0 for value in pair_delay]
+    for link in changes:
+        for lanes in changes[link]:
+            lanes[1] -= earliest - 1.0
+            lanes[2] -= earliest - 1.0
     start_delay = [pair_delay[2 * link] for link in range(LINKS)]
     if max(start_delay) - min(start_delay) > 1.5 * SLOT_NS:
         raise SystemExit("link skew exceeds 1.5 slots")
+    for first in sorted({lanes[0] for link in changes for lanes in changes[link]}):
+        in_force = [Timing(0, pair_delay, 0, changes=changes).delay(link, 0, first) for link in range(LINKS)]
+        if max(in_force) - min(in_force) > 1.5 * SLOT_NS:
+            raise SystemExit("link skew exceeds 1.5 slots after the delay change at cell %d" % first)
 
     # The acquiring link is fixed by holding back real cells until every link
     # is framed: the link whose cell completes first then takes the timer.
@@ -1961,7 +2003,7 @@ def main():
             raise SystemExit("link %d completes first, not link %d" % (acquiring, scenario["acquiring_link"]))
     output_phase = scenario.get("output_phase_ps")
     timing = Timing(stream_start_ns, pair_delay, acquiring if acquiring is not None else 0,
-                    (output_phase or 0) / 1000.0, None if acquiring is not None else list(range(LINKS)))
+                    (output_phase or 0) / 1000.0, None if acquiring is not None else list(range(LINKS)), changes)
 
     # host program and flip wraps
     pages = {name: dict(page, enabled=parse_slots(page["slots"], slots),
@@ -2038,7 +2080,34 @@ def main():
         host.add(OP_READ, REG_ID, ID_VALUE, 0xFFFFFFFF)
         host.add(OP_POLL, REG_STATUS, STATUS_READY, 0x7F)
 
+    landings = []
+
+    def lands(step, kind, argument):
+        """The landing that a case states for an event, beside its "at", checked by a probe in the testbench."""
+        for place in [step] + [value for value in step.values() if isinstance(value, dict)]:
+            if "lands" in place:
+                landing = place["lands"]
+                landings.append((kind, argument, landing["read"], landing["cycle"], landing.get("slack", 0)))
+
+    calendar_landings = {"ref_loss": (LAND_REFERENCE, 0), "sym_reset": (LAND_RESET, LAND_DOMAINS["sym"]),
+                         "soft_reset": (LAND_RESET, LAND_DOMAINS["soft"]),
+                         "board_reset": (LAND_RESET, LAND_DOMAINS["board"])}
     for step in program:
+        if "reset" in step and step["reset"] in LAND_DOMAINS:
+            lands(step, LAND_RESET, LAND_DOMAINS[step["reset"]])
+        elif "ref_loss" in step:
+            lands(step, LAND_REFERENCE, 0)
+        elif "flip" in step:
+            lands(step, LAND_ARM, 0)
+        elif "pair_clear" in step or "counters" in step:
+            lands(step, LAND_CLEAR, 0)
+        elif "board_reset" in step:
+            lands(step, LAND_RESET, LAND_DOMAINS["board"])
+        elif step.get("cal") in calendar_landings:
+            lands(step, *calendar_landings[step["cal"]])
+        elif "lands" in step or any(isinstance(value, dict) and "lands" in value for value in step.values()):
+            # a stated landing that no probe can confirm would pass unseen
+            raise SystemExit("no probe confirms the landing of program step %r" % step)
         if "flip" in step:
             number = step["flip"]
             flip = flips[number]
@@ -2168,6 +2237,9 @@ def main():
                         add_operation(aim["access"])
                     # the probes check the cycles in "expect", which a scenario sets only to show that they can fail
                     aims.append((AIM_DOMAINS[aim["domain"]], round(back), *aim.get("expect", [first, last])))
+            elif event["reset"] == "inputs":
+                # no host action, the inputs alone go static
+                event["release_ns"] = event["time_ns"]
             else:
                 host_domain_reset(host, event, add_operation)
         elif "counters" in step:
@@ -2226,7 +2298,8 @@ def main():
             host.add(OP_READ, REG_ID, ID_VALUE, 0xFFFFFFFF)
             host.add(OP_POLL, REG_STATUS, STATUS_READY, 0x7F)
         elif "timer" in step:
-            host.add(OP_TIMER, data=1, mask=step["timer"])
+            # a reference read names the link that the output phase follows from now on
+            host.add(OP_TIMER, data=3 if step.get("reference") else 1, mask=step["timer"])
         elif "reads" in step:
             for operation in step["reads"]:
                 add_operation(operation)
@@ -2300,6 +2373,7 @@ def main():
     # link stops placed at a cycle of a read slot
     stops = []
     for stop in scenario.get("stops", []):
+        lands(stop, LAND_STOP, stop["link"])
         stops.append(place_stop(stop, timing, slots, flips[stop["flip"]]["wrap"] if "flip" in stop else first_wrap))
         alarms.expect(stop.get("alarm", {}), stops[-1]["time_ns"] + link_window[0],
                       stops[-1]["time_ns"] + link_window[1])
@@ -2315,6 +2389,35 @@ def main():
         for link in quiet["links"]:
             stops.append(dict(link=link, index=quiet["from"], symbol=0, cells=quiet["cells"], fed=[],
                               time_ns=timing.arrival(link, quiet["from"]), read=None, cycle=None))
+
+    # inputs held static around an event, from a cell boundary on each link
+    spans = [(stop["link"], stop["index"], stop["index"] + stop["cells"], stop["time_ns"]) for stop in stops]
+    spans += [(outage["link"], outage["from"], outage["from"] + outage["cells"],
+               min(timing.arrival(outage["link"], outage["from"], lane_index) for lane_index in range(2)))
+              for outage in outages]
+    for event in events:
+        end = event["time_ns"] + event.get("ref_loss", event.get("hold_ns", 0))
+        event["dead"] = set()
+        event["returns_ns"] = event["release_ns"]
+        for span in event.get("static", []):
+            for link in span["links"]:
+                first = cell_from(timing, link, event["time_ns"] + span["from_ns"])
+                back = cell_from(timing, link, end + span["until_ns"])
+                event["dead"] |= {(link, index) for index in range(first, back)}
+                returned = min(timing.arrival(link, back, lane_index) for lane_index in range(2))
+                event["returns_ns"] = max(event["returns_ns"], returned)
+                spans.append((link, first, back, min(timing.arrival(link, first, lane_index)
+                                                     for lane_index in range(2))))
+
+    # a delay changes only while its link's input is static
+    for link, entries in changes.items():
+        for first, *_ in entries:
+            new_start = min(timing.arrival(link, first, lane_index) for lane_index in range(2))
+            if not any(span[0] == link and span[1] <= first - 1 and first <= span[2] and span[3] < new_start
+                       for span in spans):
+                raise SystemExit("the delay change of link %d at cell %d lies outside a static span of its input"
+                                 " (cells %s)" % (link, first, ", ".join("%d to %d" % (span[1], span[2] - 1)
+                                                                         for span in spans if span[0] == link)))
 
     disturbances = [disturbance_of(event, timing, slots) for event in events]
     disturbances += [disturbance_of_short(stop, timing, slots) if "short" in stop
@@ -2400,6 +2503,10 @@ def main():
     for outage in outages:
         for index in outage_span(outage, "dead"):
             stream.add_damage(outage["link"], index, "dead")
+    for event in events:
+        for link, index in sorted(event["dead"]):
+            if index < stream.total:
+                stream.add_damage(link, index, "dead")
     for stop in stops:
         # an untold shift stops the wire later than the model is told, to show that the pair reads can fail
         first = stop["index"] + stop.get("untold_cells", 0)
@@ -2437,6 +2544,10 @@ def main():
     for stop in stops:
         for index in range(stop["index"], stop["index"] + stop["cells"]):
             stream.received[stop["link"]][index] = None
+    for event in events:
+        for link, index in event["dead"]:
+            if index < stream.total:
+                stream.received[link][index] = None
     for link, index in diag.cells_gone(stream.total):
         stream.received[link][index] = None
 
@@ -2503,32 +2614,82 @@ def main():
     alternates = []
     data_cells = 0
     choices = 0
+
+    # OUTCOMES HELD
+    # With hold_outcomes every choice cell that only one disturbance can reach
+    # carries that disturbance's number and, for each of its outcomes, the
+    # resolutions of the disturbance (the read it takes effect in and the wrap
+    # the links rejoin at) under which some view gives it. The testbench keeps,
+    # for each disturbance, the resolutions that every earlier cell agreed
+    # with. Outcomes that no single view gives (undisturbed, early, idle in a
+    # window) hold every resolution, and a cell in reach of two disturbances
+    # or of an outage holds nothing.
+    held = scenario.get("hold_outcomes", False)
+    numbered = [name for name in views if name not in ("steady", "early")]
+    every_view = (1 << 24) - 1
+    reaches = []
+    for disturbance in disturbances if held else []:
+        if disturbance.kind in ("soft", "window", "board"):
+            continue
+        first = min(disturbance.effect) - fabric.LATENCY_SLOTS - 2
+        last = (max(disturbance.rejoin) + 1) * slots if disturbance.rejoin else max(disturbance.effect) + 2
+        resolutions = []
+        for name in numbered:
+            key = (disturbance.effect[min(name[0], len(disturbance.effect) - 1)],
+                   disturbance.rejoin[min(name[1], len(disturbance.rejoin) - 1)] if disturbance.rejoin else None)
+            if key not in resolutions:
+                resolutions.append(key)
+        if len(resolutions) > 24:
+            raise SystemExit("a disturbance with %d resolutions, the view masks hold 24" % len(resolutions))
+        bits = [1 << resolutions.index((disturbance.effect[min(name[0], len(disturbance.effect) - 1)],
+                                        disturbance.rejoin[min(name[1], len(disturbance.rejoin) - 1)]
+                                        if disturbance.rejoin else None)) for name in numbered]
+        reaches.append((first, last, bits))
+    for outage in outages if held else []:
+        reaches.append((outage_span(outage, "early").start - 2, (outage["rejoin_wrap"] + 1) * slots, None))
+    if len(reaches) > 255:
+        raise SystemExit("%d disturbances, the view words hold 255" % len(reaches))
+    view_words = []
+    alternate_views = []
+    hold_plant = scenario.get("hold_plant")
     for egress_index in range(expect_count):
         index = egress_index - fabric.LATENCY_SLOTS
         for output in range(8):
             if index < 0:
                 expect_words.extend([0] * 64)
                 modes.append(MODE_PRE)
+                view_words.append(0)
                 continue
             # an output in a transmit test mode is checked at its pins
             if transmit_state(transmit_tests, output, index) != TAKEN:
                 expect_words.extend([0] * 64)
                 modes.append(MODE_NONE)
+                view_words.append(0)
                 continue
             outcomes = []
+            given = {}
+            group, bits = 0, None
+            if held:
+                reaching = [number for number, (first, last, _) in enumerate(reaches) if first <= index <= last]
+                if len(reaching) == 1 and reaches[reaching[0]][2] is not None:
+                    group, bits = reaching[0] + 1, reaches[reaching[0]][2]
 
-            def offer(results, data_only=False):
+            def offer(results, data_only=False, number=None):
                 result = results[0][index]
                 if result is None or result.slot is None:
                     return
                 egress = result.outputs[output]
-                if (all(egress.symbols() != other.symbols() for other in outcomes)
-                        and (egress.link is not None or not data_only)):
+                if egress.link is None and data_only:
+                    return
+                if bits is not None:
+                    key = str(egress.symbols())
+                    given[key] = given.get(key, 0) | (every_view if number is None else bits[number])
+                if all(egress.symbols() != other.symbols() for other in outcomes):
                     outcomes.append(egress)
 
             for name, results in views.items():
                 if name not in ("steady", "early"):
-                    offer(results)
+                    offer(results, number=numbered.index(name))
             # Around a disturbance a data cell may still leave, whole or cut short,
             # but only the one that the undisturbed element would send.
             if (any(index in outage_span(outage, "cut") for outage in outages)
@@ -2558,6 +2719,8 @@ def main():
                         idle = fabric.EgressCell(cell.Header(result.outputs[output].header.epoch,
                                                              (slot + fabric.LATENCY_SLOTS) % slots,
                                                              cell.TYPE_IDLE, 0), cell.ZERO_PAYLOAD)
+                        if bits is not None:
+                            given[str(idle.symbols())] = every_view
                         if all(idle.symbols() != other.symbols() for other in outcomes):
                             outcomes.append(idle)
             primary = late
@@ -2566,6 +2729,7 @@ def main():
             if primary is None:
                 expect_words.extend(cell.cell_words(cell.idle_cell(0, 0, unsync=True)))
                 modes.append(MODE_PRE if egress_index < first_exact or in_window else MODE_CHOICE)
+                view_words.append(0)
                 continue
             others = [egress for egress in outcomes if egress.symbols() != primary.symbols()]
             if len(others) > 15:
@@ -2582,6 +2746,17 @@ def main():
                              | (MODE_CHOICE_FILL if fill else MODE_CHOICE))
                 for egress in others:
                     alternates.extend(cell.cell_words(egress.symbols()))
+                masks = [0] * (1 + len(others))
+                if bits is not None:
+                    masks = [given.get(str(egress.symbols()), every_view) for egress in [primary] + others]
+                    if hold_plant == [output, egress_index] and len(masks) > 1:
+                        # the masks of the first two outcomes exchanged, to show that the hold can fail
+                        masks[0], masks[1] = masks[1], masks[0]
+                    masks[0] |= group << 24
+                view_words.append(masks[0])
+                alternate_views.extend(masks[1:])
+                continue
+            view_words.append(0)
 
     # unsynchronized idle cells for every epoch and slot field
     unsync_base = len(alternates) // 64
@@ -2604,6 +2779,10 @@ def main():
     write("expect.hex", expect_words, 4)
     write("mode.hex", modes, 8)
     write("alternate.hex", alternates or [0], 4)
+    if len(view_words) != len(modes) or len(alternate_views) != unsync_base:
+        raise SystemExit("view masks out of step with the expected cells")
+    write("views.hex", view_words or [0], 8)
+    write("altviews.hex", alternate_views or [0], 6)
     write("host.hex", [word for operation in host.operations for word in operation], 8)
     write("epochs.hex", epochs, 2)
 
@@ -2623,6 +2802,13 @@ def main():
         # the pair with a model eye is sent without wander or jitter
         pair_words += [round(pair_delay[pair] * 1000), 0 if pair == eye_pair else drift, drift_period,
                        rng.randrange(drift_period)]
+    # change records after the 16 pairs: link, first cell, lane-0 and lane-1 delay in ps
+    records = sorted((lanes[0], link, lanes[1], lanes[2]) for link in changes for lanes in changes[link])
+    if len(records) > MAX_DELAY_CHANGES:
+        raise SystemExit("%d delay changes, the testbench holds %d" % (len(records), MAX_DELAY_CHANGES))
+    pair_words.append(len(records))
+    for first, link, lane0, lane1 in records:
+        pair_words += [link, first, round(lane0 * 1000), round(lane1 * 1000)]
     write("pairs.hex", pair_words, 8)
     source_words = []
     for pair in range(16):
@@ -2664,6 +2850,9 @@ def main():
                        1 << 16 if fill == "none" else fill[0] | (fill[1] << 8)]
     write("loss.hex", loss_words or [0], 8)
     write("short.hex", [len(short_words) // 4] + short_words, 8)
+    if len(landings) > MAX_LANDINGS:
+        raise SystemExit("%d landings, the testbench holds %d" % (len(landings), MAX_LANDINGS))
+    write("landings.hex", [len(landings)] + [word & 0xFFFFFFFF for landing in landings for word in landing], 8)
 
     # the inputs go static at the end of the stream, which would raise a link alarm
     alarm_end = min(stream_start_ns + (total - 2) * SLOT_NS, max(stream_start_ns + (check_last + 1) * SLOT_NS,
@@ -2853,27 +3042,50 @@ def disturbance_of(event, timing, slots):
         loose = range(effect[0] - 1, effect[-1] + 1)
         return Disturbance("dec", range(LINKS), effect, rejoin, loose, dead=dead, outputs=range(8))
     effect = timing.reads_after(start, DECIDE_CYCLE - 1)
-    rejoin = rejoin_wraps(release + RETRAIN_MIN_NS, release + RETRAIN_MAX_NS, timing, slots)
+    if kind == "inputs":
+        # each link is lost 915 ns after its input stops on its next cell boundary
+        effect = indices_between(timing, start + LOSS_NS, start + LOSS_NS + SLOT_NS, DECIDE_CYCLE - 1)
+    # the links train once their inputs are back as well
+    back = max(release, event.get("returns_ns", release))
+    # A stale arrival offset costs up to two slots more: the late link's
+    # first counted event drops the timer and the next one takes it again.
+    stale = 2 * SLOT_NS if event.get("stale_offset") else 0
+    rejoin = rejoin_wraps(back + RETRAIN_MIN_NS, back + RETRAIN_MAX_NS + stale, timing, slots)
     loose = range(effect[0] - fabric.LATENCY_SLOTS - 2, effect[-1] + 1)
     skip = None
     if kind in ("sym", "ref"):
         skip = max(1, math.ceil((release - start) / SLOT_NS))
     first_output = timing.output(effect[0] - 2 + fabric.LATENCY_SLOTS)
-    window = (outputs, first_output, timing.output(rejoin[-1] * slots + fabric.LATENCY_SLOTS) - SLOT_NS / 2,
-              WINDOW_UNSYNC | WINDOW_LINE | (WINDOW_RESTART if kind in ("left", "right") else WINDOW_REACQUIRE))
+    flags = WINDOW_UNSYNC | WINDOW_LINE | (WINDOW_RESTART if kind in ("left", "right") else WINDOW_REACQUIRE)
+    if event.get("stale_offset"):
+        # The timer may run from a stale offset until the late link drops it,
+        # and the outputs then carry cells at another phase. Nothing is judged
+        # until the latest wrap that the rule allows, and every cell after it
+        # is checked exactly.
+        flags |= WINDOW_IGNORE | WINDOW_REFERENCE | WINDOW_REACQUIRE
+    window = (outputs, first_output, timing.output(rejoin[-1] * slots + fabric.LATENCY_SLOTS) - SLOT_NS / 2, flags)
     if kind in ("left", "right"):
         # the other side's outputs see only the loss of these links
         window = (outputs, window[1], window[2], window[3])
     # the pads hold low until the host releases the domain or the reference returns
     quiet_end = start + event["ref_loss"] if kind == "ref" else release - 200
     event["quiet"] = [(outputs, start + SLOT_NS, quiet_end)] if quiet_end - start > SLOT_NS + 400 else []
-    return Disturbance(kind, domain_links, effect, rejoin, loose, skip=skip, outputs=outputs, window=window)
+    return Disturbance(kind, domain_links, effect, rejoin, loose, dead=event.get("dead", ()), skip=skip,
+                       outputs=cut_outputs(kind, outputs), window=window)
+
+
+def cell_from(timing, link, time_ns):
+    """First cell of a link that starts on both lanes at or after time_ns."""
+    index = max(0, math.floor((time_ns - timing.start) / SLOT_NS) - 3)
+    while min(timing.arrival(link, index, lane_index) for lane_index in range(2)) < time_ns:
+        index += 1
+    return index
 
 
 def place_stop(stop, timing, slots, first_wrap):
     """Stop a link's input so that its loss lands on a chosen cycle of a read slot."""
     link = stop["link"]
-    earlier_lane = min(timing.pair_delay[2 * link], timing.pair_delay[2 * link + 1])
+    earlier_lane = min(timing.delay(link, 0, stop.get("cell", 0)), timing.delay(link, 1, stop.get("cell", 0)))
     if "cell" in stop:
         # static from the first symbol of a cell, so that no cut cell reaches the decoder
         index, symbol = (first_wrap + stop["wrap"]) * slots + stop["cell"], 0
@@ -2882,8 +3094,11 @@ def place_stop(stop, timing, slots, first_wrap):
     else:
         read = (first_wrap + stop["wrap"]) * slots + stop["slot"]
         target = timing.cycle(read, stop["cycle"]) - LOSS_NS
-        position = (target - timing.start - earlier_lane) / SYMBOL_NS
-        index, symbol = divmod(round(position), LANE_SYMBOLS)
+        # the delay in force for the cell that the stop cuts
+        for _ in range(2):
+            position = (target - timing.start - earlier_lane) / SYMBOL_NS
+            index, symbol = divmod(round(position), LANE_SYMBOLS)
+            earlier_lane = min(timing.delay(link, 0, index), timing.delay(link, 1, index))
     placed = dict(stop)
     placed.update(index=index, symbol=symbol, read=read,
                   time_ns=timing.start + index * SLOT_NS + earlier_lane + symbol * SYMBOL_NS,
@@ -2897,7 +3112,17 @@ def disturbance_of_stop(stop, timing, slots):
     end = stop["time_ns"] + (stop["cells"] + 1) * SLOT_NS
     rejoin = rejoin_wraps(end + RETRAIN_MIN_NS, end + RETRAIN_MAX_NS, timing, slots)
     loose = range(effect[0] - fabric.LATENCY_SLOTS - 2, effect[-1] + 1)
-    return Disturbance("stop", [stop["link"]], effect, rejoin, loose, outputs=stop["fed"])
+    return Disturbance("stop", [stop["link"]], effect, rejoin, loose, outputs=cut_outputs("stop", stop["fed"]))
+
+
+def cut_outputs(kind, outputs):
+    """Outputs on which a cell of the disturbed links may go out cut short.
+
+    A stop or a link domain reset cuts the cell in flight on every output
+    that carries one of those links, also on the other side's outputs and
+    on outputs that a stop's fill check does not name.
+    """
+    return range(8) if kind in ("stop", "left", "right") else outputs
 
 
 # SHORT RECEIVE TEST MODES

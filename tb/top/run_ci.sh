@@ -19,13 +19,18 @@ command -v pgrep > /dev/null || { echo "FAIL: pgrep not found"; exit 1; }
 # must report that cell. Each lane diagnostics and calendar edit scenario
 # has a planted copy with one expected value made wrong, which must fail on
 # its own check.
-jobs=(test_entry test_entry_planted rx_short rx_short_planted tap_readback tap_readback_planted prbs_self
+# The random soak adds two drawn seeds and a planted copy of the first,
+# whose last ALARM read expects the commit bit clear.
+"$ROOT/tb/top/run_soak.sh" prepare "$BUILD/soak" > "$BUILD/soak_prepare.log" 2>&1 \
+  || { cat "$BUILD/soak_prepare.log"; echo "FAIL: soak seeds not drawn"; exit 1; }
+jobs=(soak_1 soak_4 soak_1_planted test_entry test_entry_planted rx_short rx_short_planted tap_readback tap_readback_planted prbs_self
       prbs_self_planted clean mode_hold mode_hold_planted eye_scan eye_scan_planted beyond ref_loss flip "flip 1"
       loss_phase errors pair_multicast dec_reset flip_sym_reset loopback loopback_planted latency slip slip_planted
       pair_unsync
       cal_resets cal_resets_planted cal_ref_loss cal_ref_loss_planted cal_copy cal_copy_planted cal_burst
       cal_burst_planted cal_refusals cal_refusals_planted cal_edit cal_edit_planted cal_board cal_board_planted)
 declare -A planted=(
+  [soak_1_planted]="host: read 000003 gave 00000020 status [0-9a-f]*, expected 00000000"
   [eye_scan_planted]="lane check [0-9]* (link 3 lane 0) counted 0 errors"
   [loopback_planted]="pin check [0-9]* (output pair 4, echo of input pair 5) never locked"
   [mode_hold_planted]="tap watch [0-9]*: input pair 4 reached tap"
@@ -51,7 +56,9 @@ for job in "${jobs[@]}"; do
     running=$((running - 1))
   fi
   log=$BUILD/ci_${job// /-plant}.log
-  ( start=$(date +%s); "$ROOT/tb/top/run.sh" $job > "$log" 2>&1; echo $? > "$log.status"
+  case=$job
+  [ -f "$BUILD/soak/$job.json" ] && case=$BUILD/soak/$job.json
+  ( start=$(date +%s); "$ROOT/tb/top/run.sh" $case > "$log" 2>&1; echo $? > "$log.status"
     echo $(( $(date +%s) - start )) > "$log.seconds" ) &
   running=$((running + 1))
 done

@@ -21,7 +21,8 @@ failures=$?
 # Longest first, four at a time. The planted inputs are scenario copies with
 # one expected value or window made wrong, and each must fail on its own
 # check.
-jobs=(cal_page_release cal_page_release_planted eye_scan_release eye_scan_release_planted prbs_self_release prbs_self_release_planted pair_clear
+jobs=(cal_page_release cal_page_release_planted stale_offset_drop stale_offset stale_offset_sym stale_offset_planted
+      landings_planted held_planted eye_scan_release eye_scan_release_planted prbs_self_release prbs_self_release_planted pair_clear
       pair_clear_planted counters release_access pair_loss pair_loss_planted capture_release pair_resets
       pair_resets_planted counters_planted release_access_planted alarms alarms_planted capture capture_planted
       domain_resets pair_discards pair_discards_planted pair_multicast_planted loss upstream sym_reset_phase
@@ -40,6 +41,9 @@ declare -A planted=(
   [pair_multicast_planted]="counter 300[02]2[3b] reads"
   [pair_resets_planted]="counter 300[25]2[25] reads"
   [pair_unsync_planted]="counter 300[0-5]2[a-f] reads"
+  [stale_offset_planted]="host: 000032 reads [0-9a-f]*, bits 9 to 0 are [0-9]*, 0 to 10 expected"
+  [landings_planted]="event 2 (stop of link 2) landed at read 393 cycle [0-9]*, the case says read 393 cycle 72 (slack 2)"
+  [held_planted]="output 6 index 439: outcome of disturbance 1 under resolutions"
 )
 
 running=0
@@ -72,6 +76,10 @@ for job in "${jobs[@]}"; do
     failures=$((failures + 1))
   fi
 done
+
+# RANDOM SOAK
+# The release seeds and every committed soak case, after the scenarios above.
+interruptible "$ROOT/tb/top/run_soak.sh" release || failures=$((failures + 1))
 
 [ $failures -eq 0 ] || { echo "FAIL: top-level release run"; exit 1; }
 echo "PASS: top-level release run"

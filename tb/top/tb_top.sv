@@ -14,6 +14,7 @@ module tb_top;
   parameter int MAX_PIN_CHECKS = 64;    // pin checks and tap watches of each kind
   parameter int MAX_LANE_CHECKS = 256;
   parameter int MAX_BURST_WORDS = 131072;  // burst data and expected burst read words
+  parameter int MAX_DELAY_CHANGES = 16;
 
   localparam real SLOT_NS       = 1280.0;
   localparam real UI_NS         = 2.0;
@@ -33,9 +34,10 @@ module tb_top;
                  OP_RESET_AT = 45, OP_AIM_RELEASE = 46, OP_AIMED_WRITE = 47;
   localparam int MODE_EXACT = 1, MODE_PRE = 2, MODE_CHOICE = 3, MODE_CHOICE_FILL = 4;
   localparam int WINDOW_UNSYNC = 1, WINDOW_LINE = 2, WINDOW_RESTART = 4, WINDOW_REACQUIRE = 8, WINDOW_TEST = 16,
-                 WINDOW_NO_CELL = 32;
+                 WINDOW_NO_CELL = 32, WINDOW_IGNORE = 64, WINDOW_REFERENCE = 128;
   localparam int SOURCE_CELLS = 0, SOURCE_PRBS = 1, SOURCE_SLIP = 2, SOURCE_CABLE = 3;
   localparam int PIN_PRBS = 1, PIN_ECHO = 2;
+  localparam int LAND_STOP = 1, LAND_RESET = 2, LAND_REFERENCE = 3, LAND_ARM = 4, LAND_CLEAR = 5;
   localparam logic [23:0] REG_LAST_STATUS = 24'h000007;
   localparam logic [23:0] REG_TIMER       = 24'h000011;
   localparam logic [23:0] REG_FLIP        = 24'h000010;
@@ -48,10 +50,12 @@ module tb_top;
   string       scenario_dir;
   int          plant;
   logic [31:0] config_words [40];
-  logic [31:0] pair_words [64];
+  logic [31:0] pair_words [65 + 4 * MAX_DELAY_CHANGES];   // 16 pairs, then the delay change records
   logic [15:0] expected [EXPECT_WORDS];
   logic [31:0] modes [MAX_EXPECT * 8];
   logic [15:0] alternates [MAX_EXPECT * 64];
+  logic [31:0] view_words [MAX_EXPECT * 8];     // disturbance in 31:24, views of the expected cell in 23:0
+  logic [23:0] alternate_views [MAX_EXPECT];
   logic [11:0] decode_table [2048];
   logic [31:0] host_words [65536];
   logic [31:0] window_words [MAX_WINDOWS * 4];
@@ -72,6 +76,7 @@ module tb_top;
   logic [31:0] burst_words [MAX_BURST_WORDS];
   bit          loaded = 1'b0;
   int          planted_cell;
+  int          delay_changes;
 
   int  stream_cells;
   int  expect_count;
@@ -112,9 +117,16 @@ module tb_top;
     if (!$value$plusargs("plant=%d", plant)) plant = 0;
     $readmemh({scenario_dir, "/config.hex"}, config_words);
     $readmemh({scenario_dir, "/pairs.hex"}, pair_words);
+    delay_changes = $isunknown(pair_words[64]) ? 0 : pair_words[64];
+    if (delay_changes > MAX_DELAY_CHANGES) begin
+      $display("FAIL: %0d delay changes, the bench holds %0d", delay_changes, MAX_DELAY_CHANGES);
+      $finish;
+    end
     $readmemh({scenario_dir, "/expect.hex"}, expected);
     $readmemh({scenario_dir, "/mode.hex"}, modes);
     $readmemh({scenario_dir, "/alternate.hex"}, alternates);
+    $readmemh({scenario_dir, "/views.hex"}, view_words);
+    $readmemh({scenario_dir, "/altviews.hex"}, alternate_views);
     $readmemh({scenario_dir, "/dec8b10b.hex"}, decode_table);
     $readmemh({scenario_dir, "/host.hex"}, host_words);
     $readmemh({scenario_dir, "/windows.hex"}, window_words);
@@ -137,6 +149,11 @@ module tb_top;
     $readmemh({scenario_dir, "/taps.hex"}, watch_words);
     $readmemh({scenario_dir, "/eye.hex"}, eye_words);
     $readmemh({scenario_dir, "/burst.hex"}, burst_words);
+    $readmemh({scenario_dir, "/landings.hex"}, landing_words);
+    if (landing_words[0] > MAX_LANDINGS) begin
+      $display("FAIL: %0d landings, the bench holds %0d", landing_words[0], MAX_LANDINGS);
+      $finish;
+    end
     stream_cells      = config_words[0];
     expect_count      = config_words[1];
     first_exact       = config_words[2];
@@ -207,11 +224,22 @@ module tb_top;
   endfunction
 
   initial begin
+    real last_ref_edge;
+    bit  ref_was_running;
     wait (loaded);
     #(config_words[11] / 1000.0);
+    ref_was_running = 1'b1;
+    last_ref_edge = $realtime;
     forever begin
       #5.0;
-      if (ref_running($realtime)) ref_clk = ~ref_clk;
+      if (ref_running($realtime)) begin
+        ref_clk = ~ref_clk;
+        last_ref_edge = $realtime;
+        ref_was_running = 1'b1;
+      end else if (ref_was_running) begin
+        note_probe(LAND_REFERENCE, 0, last_ref_edge);
+        ref_was_running = 1'b0;
+      end
     end
   end
 
@@ -286,6 +314,16 @@ module tb_top;
     return 1'b0;
   endfunction
 
+  function automatic real last_window_end(input int out, input real now, input int flag);
+    real latest;
+    latest = -2.0;
+    for (int window = 0; window < window_count; window++)
+      if (window_words[4 * window][out] && (window_words[4 * window + 3] & flag) != 0
+          && now > window_words[4 * window + 2] && window_words[4 * window + 2] > latest)
+        latest = window_words[4 * window + 2];
+    return latest;
+  endfunction
+
   function automatic int windows_passed(input int out, input real now);
     int flags;
     flags = 0;
@@ -337,6 +375,29 @@ module tb_top;
     position = (now + pair_words[4 * pair + 3]) / period;
     position = position - $floor(position);
     return amplitude * (position < 0.5 ? 4.0 * position - 1.0 : 3.0 - 4.0 * position);
+  endfunction
+
+  // A change record moves both lanes of a link from a stream cell on.
+  function automatic real pair_delay(input int pair, input int stream_cell);
+    real value;
+    value = pair_words[4 * pair] / 1000.0;
+    for (int change = 0; change < delay_changes; change++)
+      if (pair_words[65 + 4 * change] == pair / 2 && stream_cell >= int'(pair_words[66 + 4 * change]))
+        value = pair_words[67 + 4 * change + pair % 2] / 1000.0;
+    return value;
+  endfunction
+
+  // a cell has arrived when its later lane starts
+  function automatic real link_done(input int link, input int stream_cell);
+    real lane0;
+    real lane1;
+    lane0 = pair_delay(2 * link, stream_cell);
+    lane1 = pair_delay(2 * link + 1, stream_cell);
+    return lane0 > lane1 ? lane0 : lane1;
+  endfunction
+
+  function automatic int cell_at(input real now);
+    return int'($floor((now - stream_start) / SLOT_NS));
   endfunction
 
   for (genvar pair = 0; pair < 16; pair++) begin : g_input
@@ -408,6 +469,7 @@ module tb_top;
           segment++;
         end
         if (kind == SOURCE_CABLE) break;
+        if (bit_index % 640 == 0) delay = pair_delay(pair, bit_index / 640);
         nominal = stream_start + bit_index * UI_NS;
         noise = noise * 32'd1664525 + 32'd1013904223;
         when = nominal + delay + wander(pair, nominal) + jitter * (noise[31:16] / 32768.0 - 1.0);
@@ -419,7 +481,8 @@ module tb_top;
           end
           default: value = 1'b0;
         endcase
-        #(when - $realtime);
+        // the static bits before a shorter delay fall behind the new cells and go at once
+        if (when > $realtime) #(when - $realtime);
         rx_pad[pair] = value;
         input_history[pair][bit_index % HISTORY_BITS] = value;
         input_sent[pair] = bit_index;
@@ -434,21 +497,26 @@ module tb_top;
   end
 
   // The acquiring link's cell has arrived when its later lane starts, because
-  // lane alignment holds the earlier lane back.
-  int acquiring [2] = '{-1, -1};
+  // lane alignment holds the earlier lane back. The phase reference is that
+  // link's arrival when the first timer read names it, and a reference read
+  // after a window that may take the timer with no offset sets it anew.
+  int  acquiring [2] = '{-1, -1};
+  real reference_arrival;
+  real first_arrival;
+  real reference_time = -1.0;
+  int  reference_reads = 0;
 
   function automatic real acquired_arrival();
-    return pair_words[8 * acquiring[0]] > pair_words[8 * acquiring[0] + 4] ? pair_words[8 * acquiring[0]] / 1000.0
-                                                                          : pair_words[8 * acquiring[0] + 4] / 1000.0;
+    return reference_arrival;
   endfunction
 
   // earliest or latest cell arrival over all links, for any acquiring link
-  function automatic real arrival_bound(input bit latest);
+  function automatic real arrival_bound(input bit latest, input int stream_cell);
     real bound;
     real arrival;
     bound = latest ? -1.0e9 : 1.0e9;
     for (int link = 0; link < 8; link++) begin
-      arrival = (pair_words[8 * link] > pair_words[8 * link + 4] ? pair_words[8 * link] : pair_words[8 * link + 4]) / 1000.0;
+      arrival = link_done(link, stream_cell);
       if (latest ? arrival > bound : arrival < bound) bound = arrival;
     end
     return bound;
@@ -814,6 +882,45 @@ module tb_top;
   real phase_moved [8];
   real last_phase [8];
   bit  phase_failed [8];
+  bit  pending [8];
+  real pending_low [8];
+  real pending_high [8];
+
+  // OUTCOMES HELD
+  // Each disturbance keeps the resolutions that every cell of it so far
+  // agreed with, and a cell that agrees with none of them fails.
+  logic [23:0] held_views [256] = '{default: 24'hFF_FFFF};
+
+  function automatic void hold_outcome(input int out, input int index, input int disturbance, input logic [23:0] agreed,
+                                       input bit good);
+    if (disturbance == 0 || !good) return;
+    if ((held_views[disturbance] & agreed) == 0)
+      fail($sformatf("output %0d index %0d: outcome of disturbance %0d under resolutions %06x, its earlier cells held %06x",
+                     out, index, disturbance, agreed, held_views[disturbance]), 1'b1);
+    else
+      held_views[disturbance] &= agreed;
+  endfunction
+
+  // A reference read judges the phases seen since the timer was taken again.
+  function automatic void name_reference(input int link);
+    acquiring[0] = link;
+    reference_time = $realtime;
+    reference_arrival = link_done(link, cell_at($realtime));
+    reference_reads++;
+    for (int out = 0; out < 8; out++)
+      if (pending[out]) begin
+        pending[out] = 1'b0;
+        $display("output %0d: latency %.3f to %.3f ns from link %0d after the timer was taken again", out,
+                 pending_low[out] - reference_arrival + 6 * SLOT_NS, pending_high[out] - reference_arrival + 6 * SLOT_NS,
+                 link);
+        if (pending_low[out] - reference_arrival < latency_low - drift_amplitude
+            || pending_high[out] - reference_arrival > latency_high + drift_amplitude)
+          fail($sformatf("output %0d: latency %.3f to %.3f ns from link %0d after the timer was taken again, %.3f to %.3f ns allowed",
+                         out, pending_low[out] - reference_arrival + 6 * SLOT_NS,
+                         pending_high[out] - reference_arrival + 6 * SLOT_NS, link,
+                         latency_low - drift_amplitude + 6 * SLOT_NS, latency_high + drift_amplitude + 6 * SLOT_NS), 1'b1);
+      end
+  endfunction
 
   // first K30.7 or idle cell after each stopped input, per output
   real stop_seen [MAX_CHECKS][8];
@@ -949,8 +1056,8 @@ module tb_top;
     cells_seen++;
     slot_field = {cell_bytes[3], cell_bytes[4][7:4]};
 
-    // outputs in a test mode
-    if (in_window(out, start, WINDOW_TEST)) begin
+    // outputs in a test mode, and outputs that no rule can place
+    if (in_window(out, start, WINDOW_TEST | WINDOW_IGNORE)) begin
       cells_ignored++;
       return;
     end
@@ -992,18 +1099,24 @@ module tb_top;
       latency[out] = measured;
       last_phase[out] = measured;
       first_synced_time[out] = start;
-      if (measured < arrival_bound(1'b0) + latency_low - drift_amplitude
-          || measured > arrival_bound(1'b1) + latency_high + drift_amplitude)
+      if (measured < arrival_bound(1'b0, index - 6) + latency_low - drift_amplitude
+          || measured > arrival_bound(1'b1, index - 6) + latency_high + drift_amplitude)
         fail($sformatf("output %0d: latency %.3f ns beyond 6 slots from any input (%.3f to %.3f)", out,
-                       measured + 6 * SLOT_NS, arrival_bound(1'b0) + latency_low - drift_amplitude + 6 * SLOT_NS,
-                       arrival_bound(1'b1) + latency_high + drift_amplitude + 6 * SLOT_NS));
+                       measured + 6 * SLOT_NS, arrival_bound(1'b0, index - 6) + latency_low - drift_amplitude + 6 * SLOT_NS,
+                       arrival_bound(1'b1, index - 6) + latency_high + drift_amplitude + 6 * SLOT_NS));
     end else begin
       if (measured - last_phase[out] > 1.0 || last_phase[out] - measured > 1.0)
         $display("output %0d: phase steps by %.3f ns at index %0d, %.0f ns", out, measured - last_phase[out], index,
                  start);
       last_phase[out] = measured;
       passed = windows_passed(out, start);
-      if (!in_window(out, start, WINDOW_RESTART | WINDOW_REACQUIRE)) begin
+      if (!in_window(out, start, WINDOW_RESTART | WINDOW_REACQUIRE)
+          && last_window_end(out, start, WINDOW_REFERENCE) > reference_time) begin
+        // judged once a reference timer read names the link that took the timer
+        if (!pending[out] || measured < pending_low[out]) pending_low[out] = measured;
+        if (!pending[out] || measured > pending_high[out]) pending_high[out] = measured;
+        pending[out] = 1'b1;
+      end else if (!in_window(out, start, WINDOW_RESTART | WINDOW_REACQUIRE)) begin
         if (measured - latency[out] > phase_moved[out] || latency[out] - measured > phase_moved[out])
           phase_moved[out] = measured > latency[out] ? measured - latency[out] : latency[out] - measured;
         if ((passed & WINDOW_REACQUIRE) != 0 && acquiring[0] >= 0) begin
@@ -1027,10 +1140,15 @@ module tb_top;
     case (mode)
       MODE_EXACT, MODE_PRE: good = cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, 1'b0);
       MODE_CHOICE, MODE_CHOICE_FILL: begin
+        logic [23:0] agreed;
         good = cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, fill_allowed, cut_allowed, cell_viol);
+        agreed = good ? view_words[entry][23:0] : '0;
         for (int choice = 0; choice < choices; choice++)
-          good = good || cell_matches(cell_bytes, cell_k, (base + choice) * 64, 1'b1, fill_allowed, cut_allowed,
-                                      cell_viol);
+          if (cell_matches(cell_bytes, cell_k, (base + choice) * 64, 1'b1, fill_allowed, cut_allowed, cell_viol)) begin
+            good = 1'b1;
+            agreed |= alternate_views[base + choice];
+          end
+        hold_outcome(out, index, view_words[entry][31:24], agreed, good);
         if (cell_matches(cell_bytes, cell_k, entry * 64, 1'b0, 1'b0)) window_predicted++;
         else if (first_fill(cell_bytes, cell_k) >= 0) window_cut += good;
         else window_other += good;
@@ -1451,6 +1569,129 @@ module tb_top;
     end
   end
 
+  // LANDING PROBES
+  // The core's timer is sampled just after every clk_sym edge, and a probed
+  // moment is placed on it by the time since the last sample. Each landing of
+  // the case is matched with the probe of its kind nearest to it.
+  localparam int MAX_LANDINGS = 64;
+  localparam int MAX_PROBES = 1024;
+  logic [31:0] landing_words [1 + 5 * MAX_LANDINGS];
+  real         probe_time [MAX_PROBES];
+  int          probe_kind [MAX_PROBES];
+  int          probe_argument [MAX_PROBES];
+  int          probe_position [MAX_PROBES];
+  bit          probe_acquired [MAX_PROBES];
+  int          probes = 0;
+  int          timer_position;
+  real         timer_sampled = -1.0;
+
+  // The netlist shows neither the timer nor the lost register, so there a
+  // case with landings fails on every one of them.
+`ifndef NETLIST_SLOT_BITS
+  always @(posedge dut.clk_sym) begin
+    #0.5;
+    timer_position = int'(dut.core.slot) * 128 + int'(dut.core.cycle);
+    timer_sampled = $realtime;
+  end
+`endif
+
+  function automatic void note_probe(input int kind, input int argument, input real when);
+    if (probes < MAX_PROBES) begin
+      probe_time[probes] = when;
+      probe_kind[probes] = kind;
+      probe_argument[probes] = argument;
+      probe_position[probes] = timer_position + int'($floor((when - timer_sampled + 0.5) / 10.0));
+`ifndef NETLIST_SLOT_BITS
+      probe_acquired[probes] = dut.timer_acquired && timer_sampled >= 0.0;
+`else
+      probe_acquired[probes] = 1'b0;
+`endif
+    end
+    probes++;
+  endfunction
+
+`ifndef NETLIST_SLOT_BITS
+  for (genvar link = 0; link < 8; link++) begin : g_lost_probe
+    always @(posedge dut.core.lost[link]) note_probe(LAND_STOP, link, $realtime);
+  end
+`endif
+  always @(negedge dut.rst_link_n[1]) note_probe(LAND_RESET, 0, $realtime);
+  always @(negedge dut.rst_link_n[0]) note_probe(LAND_RESET, 1, $realtime);
+  always @(negedge dut.rst_sym_n) note_probe(LAND_RESET, 2, $realtime);
+  always @(negedge dut.rst_dec_n) note_probe(LAND_RESET, 3, $realtime);
+  always @(negedge dut.rst_mgmt_n) note_probe(LAND_RESET, 4, $realtime);
+
+  // the last data rise of a flip arm or of a counter or pair clear
+  function automatic void note_write(input logic [23:0] address, input logic [31:0] data);
+    if (address == REG_FLIP && data[8]) note_probe(LAND_ARM, 0, transfer_rise);
+    if (address[23:16] == 8'h30 && address[4:0] == 5'h1F) note_probe(LAND_CLEAR, 0, transfer_rise);
+  endfunction
+
+  function automatic string landing_name(input int kind, input int argument);
+    case (kind)
+      LAND_STOP: return $sformatf("stop of link %0d", argument);
+      LAND_RESET: return argument == 4 ? "management reset" : $sformatf("reset of domain %0d", argument);
+      LAND_REFERENCE: return "reference stop";
+      LAND_ARM: return "flip arm";
+      LAND_CLEAR: return "counter clear";
+      default: return "unknown";
+    endcase
+  endfunction
+
+  task automatic check_landings();
+    int  kind;
+    int  argument;
+    int  expected;
+    int  wrap;
+    int  best;
+    int  best_offset;
+    int  position;
+    int  slack;
+    wrap = (1 << SLOT_BITS) * 128;
+    if (probes > MAX_PROBES) fail("more probes than the bench records", 1'b1);
+    for (int landing = 0; landing < int'(landing_words[0]); landing++) begin
+      kind     = landing_words[1 + 5 * landing];
+      argument = landing_words[2 + 5 * landing];
+      expected = landing_words[3 + 5 * landing] * 128 + landing_words[4 + 5 * landing];
+      slack    = landing_words[5 + 5 * landing];
+      best = -1;
+      best_offset = 0;
+      for (int probe = 0; probe < probes && probe < MAX_PROBES; probe++) begin
+        if (probe_kind[probe] != kind || probe_argument[probe] != argument || !probe_acquired[probe]) continue;
+        position = probe_position[probe] + wrap * int'($floor(real'(expected - probe_position[probe]) / wrap + 0.5));
+        if (best < 0 || (position - expected < 0 ? expected - position : position - expected)
+                        < (best_offset < 0 ? -best_offset : best_offset)) begin
+          best = probe;
+          best_offset = position - expected;
+        end
+      end
+      if (best < 0) begin
+        failures++;
+        $display("FAIL: event %0d (%s) never landed while the timer was acquired, the case says read %0d cycle %0d (slack %0d)",
+                 landing, landing_name(kind, argument), landing_words[3 + 5 * landing], landing_words[4 + 5 * landing],
+                 slack);
+      end else if (best_offset > slack || -best_offset > slack) begin
+        failures++;
+        $display("FAIL: event %0d (%s) landed at read %0d cycle %0d, the case says read %0d cycle %0d (slack %0d)",
+                 landing, landing_name(kind, argument), (expected + best_offset) / 128, (expected + best_offset) % 128,
+                 landing_words[3 + 5 * landing], landing_words[4 + 5 * landing], slack);
+      end else
+        $display("event %0d (%s) landed at read %0d cycle %0d at %.0f ns, %0d cycles from the case", landing,
+                 landing_name(kind, argument), (expected + best_offset) / 128, (expected + best_offset) % 128,
+                 probe_time[best], best_offset);
+    end
+  endtask
+
+  // LINK AND TIMER LOG
+  // Framing, the live set and the timer are only logged, for the results of
+  // the restart scenarios. Every check stays at the pins.
+`ifndef NETLIST_SLOT_BITS
+  always @(dut.rx_framed) $display("link log: %.0f ns framed %08b", $realtime, dut.rx_framed);
+  always @(dut.live) $display("link log: %.0f ns live %08b", $realtime, dut.live);
+  always @(dut.timer_acquired) $display("link log: %.0f ns timer %s", $realtime,
+                                        dut.timer_acquired ? "acquired" : "not acquired");
+`endif
+
   // PROGRESS
   initial
     if ($test$plusargs("progress")) begin
@@ -1761,6 +2002,7 @@ module tb_top;
         OP_WRITE: begin
           if (plant == 3 && writes == 0 && data[15]) data[12] = ~data[12];
           transfer(8'h02, address, data, read_data, status, argument != 0 ? real'(argument) : CS_GAP_NS);
+          note_write(address, data);
           if (address >= REG_LANE_CONTROL && address < REG_LANE_CONTROL + 16 && data[8])
             clear_rise[address[3:0]] = transfer_rise;
           if (address == 24'h000005 || (address >= 24'h000040 && address < REG_LANE_CONTROL + 16))
@@ -1769,6 +2011,7 @@ module tb_top;
         end
         OP_WRITE_CHECKED: begin
           transfer(8'h02, address, data, read_data, status);
+          note_write(address, data);
           write_end = $realtime - CS_GAP_NS;
           $display("host: %.0f ns %08x written to %06x", $realtime, data, address);
           register_read(REG_LAST_STATUS, read_data, status);
@@ -1782,6 +2025,7 @@ module tb_top;
           for (attempt = 0; attempt < 64; attempt++) begin
             transfer(8'h02, address, data, read_data, status);
             write_end = $realtime - CS_GAP_NS;
+            note_write(address, data);
             register_read(REG_LAST_STATUS, read_data, status);
             if (read_data[2:0] == 3'd0 && !status[0]) break;
             refusals++;
@@ -1851,6 +2095,12 @@ module tb_top;
             fail($sformatf("host: timer not acquired (%08x, status %02x)", read_data, status), 1'b1);
           end else begin
             acquiring[data[0]] = read_data[15:13];
+            if (!data[0]) begin
+              reference_arrival = link_done(read_data[15:13], 0);
+              first_arrival = reference_arrival;
+            end
+            // data bit 1: this link sets the phase reference from now on
+            if (data[1]) name_reference(read_data[15:13]);
             if (mask < 8 && read_data[15:13] != mask)
               fail($sformatf("host: timer acquired from link %0d, link %0d expected", read_data[15:13], mask), 1'b1);
             if (mask == 9 && read_data[15:13] == acquiring[0])
@@ -2153,7 +2403,7 @@ module tb_top;
     end else if (acquiring[0] < 0) begin
       fail("acquiring link never read", 1'b1);
     end else begin
-      arrival = acquired_arrival();
+      arrival = first_arrival;
       for (int out = 0; out < 8; out++) begin
         pin_latency = latency[out] - arrival;
         $display("output %0d: synchronized from %.0f ns, latency %.3f ns from link %0d, phase moved up to %.3f ns",
@@ -2166,6 +2416,19 @@ module tb_top;
         if (synced[out] && phase_stated && (pin_latency - stated_phase > 5.0 || stated_phase - pin_latency > 5.0))
           fail($sformatf("output %0d: latency %.3f ns, events were placed for %.3f ns", out, pin_latency + 6 * SLOT_NS,
                          stated_phase + 6 * SLOT_NS), 1'b1);
+        // after a reference read, the last phase against the named link at its delay in force at the end
+        if (reference_reads > 0) begin
+          pin_latency = last_phase[out] - link_done(acquiring[0], cell_at($realtime));
+          $display("output %0d: latency %.3f ns at the end from link %0d, named by the last reference read", out,
+                   pin_latency + 6 * SLOT_NS, acquiring[0]);
+          if (pin_latency < latency_low - drift_amplitude || pin_latency > latency_high + drift_amplitude)
+            fail($sformatf("output %0d: latency %.3f ns at the end from link %0d, %.3f to %.3f ns allowed", out,
+                           pin_latency + 6 * SLOT_NS, acquiring[0], latency_low + 6 * SLOT_NS,
+                           latency_high + 6 * SLOT_NS), 1'b1);
+        end
+        if (pending[out])
+          fail($sformatf("output %0d: phase after the timer was taken again never judged, no reference timer read followed",
+                         out), 1'b1);
       end
     end
 
@@ -2199,6 +2462,7 @@ module tb_top;
 
     check_alarms();
     check_aims();
+    check_landings();
     check_pins();
     check_watches();
 
