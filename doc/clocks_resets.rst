@@ -156,7 +156,8 @@ also kept until the counter-write permission has been withdrawn.
    * - ``rst_board_dec_n``
      - clk_dec
      - ``board_rst_n``
-     - capture ring state and count, statistics request and answer toggles
+     - capture ring state and count, statistics request and answer toggles,
+       the pending pair update and the pair word in flight
    * - ``eclk_stop``, ``clkdiv_rst``
      - clk_mgmt flops
      - board reset, fault, restart sequence

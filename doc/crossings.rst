@@ -324,10 +324,12 @@ the two rows of the tap report and the tap controller's board reset.
      - 8 ns
    * - clk_sym
      - clk_link
-     - ``command_taps`` into ``target``
+     - ``command_taps`` and ``command_train`` into ``target`` and the reload
+       marks
      - held data
-     - The taps load with the toggle and stay until the command is done. They
-       are taken two clk_link cycles after the toggle is caught.
+     - The taps and the train flags load with the toggle and stay until the
+       command is done. They are taken two clk_link cycles after the toggle
+       is caught.
      - 16 ns
    * - clk_sym
      - clk_link

@@ -491,3 +491,77 @@ access of a few clk_mgmt cycles. Four faults were shown.
      - top-level scenario ``cal_resets`` (each reset alone in a copy and in
        a burst, and a copy, a burst write and a burst read in the first
        clk_mgmt cycle after each reset)
+
+Random soak and recovery without a board reset
+----------------------------------------------
+
+The plan for the random soak, the stale offset, the tap reload, the kept
+pair update, the restart step and the two clk_sym path shapes was read
+against the requirements, the whole plan and the specification, interface,
+clock and reset, crossing and testbench documents of release 1.4. The kept
+pair update was found sound: counter writes are allowed again about 10
+clk_dec cycles after the release, so step 19 of the first sweep writes the
+kept update before a new one can arrive. The budget of 24 soak seeds of
+5 ms, about 11 minutes in two waves at 15 µs of simulated time a second,
+holds. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Links 0, 1 and 2 arrive at 0, 1.5 and 1.5 slots and link 0 takes the
+       timer. A reference outage takes every link down and link 1's delay
+       moves to 0. Link 1 trains first and takes the timer with its stored
+       offset of +192 cycles, so link 2 arrives 384 cycles late, is framed
+       and never joins until a board reset.
+     - major
+     - A measured offset later than 237 cycles, the latest at which a link's
+       cells are still read at D = 245, drops the timer and invalidates every
+       stored offset. The next counted event acquires with no offset and the
+       links join at the next wrap (specification, Acquisition).
+     - core unit tests ``stale``, ``staledrop``, ``offsetmove`` and
+       ``threshold``, model tests ``test_offsets``, top-level scenarios
+       ``stale_offset``, ``stale_offset_sym`` and ``stale_offset_drop`` with a
+       planted copy, soak delay changes (not yet during an outage of every
+       link)
+   * - S2
+     - In the tap read-back scenario link 2 is in hold with lane 0 at host
+       tap 70 and lane 1 at its trained tap 72. Loading both lines to tap 0
+       after a 50 µs clk_link hold would leave lane 1 at 0, and a link in
+       PRBS check or loopback would leave a reference outage at tap 0,
+       outside the eye.
+     - major
+     - After any clk_link reset, a reference outage included, only a lane
+       that will train again is loaded with LOADN, by its first training
+       command. A suspended lane goes to its host tap or keeps its counted
+       tap, and the echo waits until the last tap command has settled. A
+       runt edge on a suspended lane stays a stated limit.
+     - rx unit test ``tap_reload`` (normal, hold, PRBS check, loopback),
+       top-level scenarios ``tap_upset`` and ``tap_hold_outage`` with planted
+       copies, ``tap_readback`` and ``mode_hold`` unchanged
+   * - S3
+     - A seed fails because a link loss lands in cycle 10 of a slot. A phase
+       change of the same release moves the loss to cycle 9 or 11, and a new
+       event kind reorders the draw, so the listed seed passes without
+       reaching its corner.
+     - minor
+     - A failing program is committed as a case that states every event
+       against the acquiring link's slot and cycle, and landing probes fail
+       the run when an event lands elsewhere.
+     - top-level planted case ``landings_planted``, the committed
+       ``top_soak_*`` cases in the release set
+   * - S4
+     - The first draw had no counter clear, no corrupt calendar entry and no
+       board reset, so planted rows M016, M017 and M024 could not fail.
+     - minor
+     - The draw gains per-link and pair clears, some just after a clk_dec
+       release, and corrupt entries planted before some copies. Board resets
+       are drawn only at power-up so far. Planted rows run on a few seeds
+       each and stop at the first failure.
+     - ``tb/top/run_soak.sh mutants``, not yet run

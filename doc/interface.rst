@@ -378,6 +378,8 @@ flag.
      - R
      - core
      - [9:0] signed arrival offset of link n in clk_sym cycles, [31] valid
+       (cleared for every link by the board reset and when a late offset
+       drops the timer)
    * - 0x000040 + n
      - LINK_MODE n
      - RW

@@ -36,7 +36,9 @@ hold checks, runs the model tests, the five unit testbenches, the sby
 proof of the framer's read addresses and the top-level testbench with a
 32-slot calendar (the cell scenarios each ending with a read-out of all 128
 pair counters against the model, eight lane diagnostics scenarios and seven
-calendar edit scenarios, each of the last two groups with planted copies),
+calendar edit scenarios, each of the last two groups with planted copies,
+the tap upset and kept pair update scenarios with planted copies, and two
+random soak seeds of about 3 ms with a planted copy of the first),
 synthesizes the whole design,
 packs it for the device with nextpnr and the committed LPF, sizes the
 floorplan regions on the netlist, runs the four-state power-up run in
@@ -48,7 +50,9 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (from apt), then their six planted faults |
 | `make full` | whole-design synthesis, nextpnr on four seeds side by side, ecppack, report checks |
-| `tb/top/run_release.sh` | the top-level scenarios that are too long for CI |
+| `tb/top/run_release.sh` | the top-level scenarios that are too long for CI, then the soak's release set |
+| `make soak` | 24 random soak seeds of 5 ms side by side and every committed soak case, with the crosses that no seed reached (tb/top/testbench.rst, Random soak) |
+| `make soak-mutants` | the planted-bug rows of the core and management, each against soak seeds until one fails |
 | `tb/top/run_full.sh` | full-length runs: 4,096-slot calendar, full training and lock wait, two wraps of full traffic |
 | `make netlist` | the clean scenario on a netlist made with the flow's synthesis passes |
 | `scripts/release.sh` | every release item in turn, with its log, status and wall time in build/release |
@@ -74,6 +78,32 @@ sites in one RAM row (doc/floorplan.rst, Calendar RAM sites). VERSION reads
 578a3e8 (runs/full_run16.rst), and every item ran on 578a3e8 from a clean
 clone. The commits after it change documents, run records and the shared
 steps of the core and transmitter unit testbenches.
+
+Main has moved on from release 1.4 towards release 1.5, and no full-size
+run or release item has been made on it yet. The figures below are those of
+release 1.4 unless a line says otherwise. Since release 1.4:
+
+* A measured arrival offset later than 237 cycles drops the timer and
+  invalidates every stored offset, so a link whose delay changed while
+  every link was down rejoins with no host command (doc/specification.rst,
+  Acquisition). The acquisition choice no longer waits for `dec_ok`, and
+  the core alone reaches 147.9 to 166.1 MHz on clk_sym against 138.1 to
+  153.4 on three seeds out of context.
+* After a clk_link reset or a reference outage only lanes that train again
+  are loaded with LOADN, and suspended lanes return to their host or kept
+  tap (doc/specification.rst, Taps through resets).
+* A pair update pending at a clk_dec reset is kept and written by the first
+  sweep after the release (doc/interface.rst, Pair updates at a clk_dec
+  reset).
+* The transmitter's RS encoder, code form and stage-2 register sit in
+  regions of their own beside the pins behind a hop register. A trial of
+  seeds 1 and 4 reached clk_sym 116.1 and 121.9 MHz with every check passed
+  (runs/full_trial_tx.rst).
+* The random soak draws a program from a seed and runs it through the
+  ordinary scenario path, with delay changes, landing probes and outcomes
+  held per disturbance (tb/top/testbench.rst, Random soak). The stale
+  offset scenarios were written from the rule before the fix and failed on
+  36d9000.
 
 | Item | Result |
 |---|---|
