@@ -149,17 +149,27 @@ Each item below is open.
    group was tried.
 3. clk_sym reaches 109.9 MHz on seed 2 and 113.8 MHz on the committed seed
    1 of run 16, under the 115 MHz aimed for (117.2 and 118.0 on seeds 3 and
-   4). Two path shapes set it. On seeds 1 and 4 the transmitter's RS
-   encoder register in the centre band reaches its pin-side logic in one
-   3.0 to 3.1 ns hop. On seeds 2 and 3 the last flop of the core's
-   `dec_ready` chain, which has an asynchronous reset of its own and was
-   placed away from its loads, drives nine LUT levels of the acquisition into the calendar read request
-   (runs/full_run16.rst). One attempt aimed at clk_sym in this release, the
-   transmitter's registered 8b/10b form of run 14.
-4. A domain restart moves the output phase by up to one clk_dec period
-   (20 ns). The release scenarios stay inside the ±25 ns window, but
-   capture_release and pair_resets come within 4.2 ns of its high end
-   (tb/top/testbench.rst).
+   4). Two path shapes set it: the transmitter's RS encoder feedback reached
+   from the centre band in one 3.0 to 3.1 ns hop (seeds 1 and 4), and the
+   core's `dec_ready[3]` flop through nine LUT levels of the acquisition
+   (seeds 2 and 3) (runs/full_run16.rst). On main both shapes are reworked:
+   the trial of the transmitter change reached 116.1 and 121.9 MHz on seeds
+   1 and 4 (runs/full_trial_tx.rst) and was then limited by the core's
+   acquisition, which the next commit reshaped and timed out of context
+   only. No full-size run covers main as it stands.
+4. A domain restart moves the output phase by up to 24 ns, against the
+   10 ns aimed for. The cause was found with probes in capture_release on
+   36d9000 but not fixed. The right PLL divides its reference by 2, so after
+   a relock clk_dec can start on either clk_sym edge and the decoder's input
+   queue waits one clk_sym cycle more or less (every cell event moved
+   10 ns). Each receive ring restart also picks a new read distance and
+   group phase, which delays a link's finished symbol by 0 to 2 more clk_sym
+   cycles. The moves do not return to the first phase: cal_resets reaches
+   -25.1 ns on outputs 4 to 7 and passes only on the 0.15 ns drift
+   allowance, and several soak seeds fail when the phase leaves the ±25 ns
+   window after three or four reference outages (tb/top/testbench.rst,
+   Random soak). A fix that carries the lateness of each cell to the core
+   was begun and is not on main.
 5. The DELAYF tap delay at the fast corner, the input jitter, the cable and
    lane skew and the QSPI board delays are assumed figures
    (doc/crossings.rst). Eye training relies on input jitter: with ideal
@@ -198,39 +208,85 @@ Each item below is open.
 13. Every K30.7 fill counts as a cut cell, so a loss in the last cycles of a
     slot counts a discard for a cell that the next stage corrects and
     receives whole (design review, P9).
-14. A pair update still pending when clk_dec goes into reset is dropped, so
-    that slot's cell or discard is not counted (doc/interface.rst).
-15. The top-level comparison accepts a range for a pair counter where the
+14. The top-level comparison accepts a range for a pair counter where the
     model cannot fix the outcome: up to three values for a read during
     traffic, and up to one wrap's worth of cells (10 to 24 counts) on the
     counters fed by a link that rejoins at an uncertain wrap in loss,
     loss_phase, release_access, capture_release and pair_loss. The discard
     counters stay exact there (tb/top/testbench.rst, Pair counter results).
-16. Synthesis still names some cells after another unit's nets. The
+15. Synthesis still names some cells after another unit's nets. The
     floorplan now gives 41 flip-flops and 10 LUTs so named the region of
     their wiring, but the rule leans on the names of neighbouring cells
     (doc/floorplan.rst).
-17. A PRBS checker locks after 16 clean cycles and counts only while locked,
+16. A PRBS checker locks after 16 clean cycles and counts only while locked,
     so the first 80 or more bits after a clear or a slip are not compared.
     A lane whose line is stuck never locks, which shows as a compared-bit
     count of 0, not as errors (design review, D6).
-18. In the slip scenario the error count during the slip is compared with
+17. In the slip scenario the error count during the slip is compared with
     the model's range over all five chunk phases and 32 window positions
     (26 to 45), because the testbench does not know the phase. No scenario
     writes a reserved mode or reads STATUS bit 10, which the management
     unit testbench covers. The eye model of the DELAYF simulation model is
     idealised (one inverted bit every 256 ns outside the eye).
-19. The two lanes of a link share one capture for lane window words 1 to 3,
-    which belong to the lane whose word 0 was read last. A runt clk_link
-    edge while the reference is lost could upset the tap controller's
-    count, which is now kept through the clk_link reset and corrected only
-    by a board reset.
-20. rx_short forces the core's receive test request for 1 to 12 cycles,
+18. The two lanes of a link share one capture for lane window words 1 to 3,
+   which belong to the lane whose word 0 was read last. A runt clk_link
+   edge on a lane whose training is suspended (hold, PRBS check, loopback)
+   is not corrected until that lane's next sweep. The echo gate after a
+   reset applies to every link, so a link whose loopback was just withdrawn
+   may send zeros in its first sweep after a reset.
+19. rx_short forces the core's receive test request for 1 to 12 cycles,
     because no host write makes a mode that short; the mode register copy
     is bypassed there. Where a reset stops a copy, cal_resets, cal_ref_loss
     and cal_board accept either value for the 13 to 28 slots around the
     estimated stop and check only that no copied slot follows an uncopied
     one. The first clk_mgmt cycle after a DOMAIN_RST clk_sym release cannot
     be reached by the host; it is reached after a reference outage instead.
-21. A burst read fetches up to two words past the last one the host takes
+20. A burst read fetches up to two words past the last one the host takes
     (never past the window's end), which costs bus time but no status.
+21. The random soak does not pass yet. Of the 24 seeds drawn by earlier
+   versions of the generator, 15 failed and are kept as
+   tests/cases/top_soak_1.json and top_soak_1001 to 1021 (1001 to 1004,
+   1006 to 1010, 1013, 1014, 1017, 1020 and 1021). Seven show the restart
+   step of item 4 (1, 1001, 1003, 1004, 1006, 1009, 1020); 1002, 1013, 1003,
+   1004, 1007 and 1014 came from faults of the generator that its version 4
+   avoids, but their cases stay in the release set as they failed; 1008 (four
+   links rejoining a wrap late after a clk_dec release), 1010 (a cell cut
+   by a clk_sym hold just before its window) and 1017 and 1021 (two clears
+   landing 1.9 µs early and 2.5 µs late by probe) are not explained. The
+   committed cases have not been run on main, and seeds 1023 and 1024 were
+   not run. CI runs seeds 1 and 4 drawn by version 4, which both passed on
+   main (run by hand, not yet by `make -j8 ci` in full).
+22. The soak's draw is restricted (tb/top/testbench.rst, Random soak): no
+   board reset after power-up, no delay change of the acquiring link or
+   during an outage of every link, at most one directly loaded page after
+   the first, per-link counters checked only from a clear after the last
+   disturbance, and no overlapping disturbances apart from a read or a
+   single-link loss while a flip is armed or a copy runs. The seeds reached
+   83 of 217 crosses of event kind and state; among those never reached are
+   every event during a reference outage or a domain reset hold other than
+   host reads and clears, losses of several or all links and errors in any
+   state, and board resets. `make soak-mutants` has not been run, so no
+   planted row is reported against the soak yet (M016, M017, M024 among
+   them).
+23. Outcomes are held per disturbance only where a single disturbance can
+   reach a cell and only in scenarios that ask for it (`hold_outcomes`).
+   The soak's pair read-outs still accept a range per disturbance stretch,
+   up to 40 to 108 on an output not cleared at the end, and ALARM bits that
+   a disturbance may set are masked.
+24. stale_offset, the reference outage form of the stale offset scenarios,
+   fails on main, while stale_offset_sym and stale_offset_drop pass. The
+   stale timer is dropped and taken again as specified (link 1 acquires at
+   428.2 µs, the drop comes 13.4 µs later, every link is live at 460.0 µs),
+   but later link 5 loses its framing at 882.7 µs and link 0 at 983.7 µs with
+   no stop in the scenario, and 13 pair counter reads come out low. With the
+   release 1.4 receiver RTL in place of the new tap reload only link 5's loss
+   remains (7 reads fail). The cause was not found.
+25. The board reset test of the management unit testbench (first sweep after
+   a board reset writes no pair word) passed with two planted faults that
+   should have failed it, so that check is not trusted yet.
+26. The new logic of this work has no planted-bug rows in
+   tests/cases/mutants.csv yet (offset check, tap reload, kept update); the
+   core, receiver and management unit testbenches carry planted faults of
+   their own for it. Management and the receiver were not rerun out of
+   context after the kept pair update, and the receiver's clk_sym on one
+   seed fell from 174.2 to 149.0 MHz (target 133.4) with the tap reload.
