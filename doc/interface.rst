@@ -321,7 +321,7 @@ flag.
      - VERSION
      - R
      - management
-     - 0x00010400
+     - 0x00010500
    * - 0x000002
      - STATUS
      - R

@@ -58,7 +58,7 @@ module mgmt_regs (
   output logic         link_alarm_n
 );
 
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0400;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0500;
 
   // MIRRORED STATUS
   logic [127:0] rx_status;

@@ -93,7 +93,7 @@ MUTANTS = [
      "            if (!window_ok || sym_in_reset) begin",
      "            if (!window_ok) begin"),
     ("version_unchanged", "mgmt_regs.sv",
-     "32'h0001_0400", "32'h0001_0300"),
+     "32'h0001_0500", "32'h0001_0400"),
     ("copy_registers_local", "mgmt_regs.sv",
      "fabric_pkg::REG_TIMER[7:0], fabric_pkg::REG_COPY_STATUS[7:0],\n            fabric_pkg::REG_COPY_FIRST[7:0]:",
      "fabric_pkg::REG_TIMER[7:0]:"),

@@ -56,7 +56,7 @@
     lock_time = $realtime;
     wait_running();
     check_restart("power-up");
-    expect_read(REG_VERSION, 32'h0001_0400, "VERSION");
+    expect_read(REG_VERSION, 32'h0001_0500, "VERSION");
     expect_reset_flag("after power-up");
     expect_read(REG_ALARM, 32'd0, "no alarm after power-up");
     check(alarm_n && link_alarm_n && ref_alarm_n, "alarm outputs quiet after power-up");
