@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: scripts/release.sh [ITEM...]
-# Items: ci model full release fulllength coverage netlist ooc. Without
+# Items: ci model full release fulllength coverage netlist ooc soakmutants. Without
 # arguments every item runs. Each item's log, status and wall time go to
 # build/release, and the run fails if any item fails.
 set -u
@@ -13,7 +13,7 @@ command -v pgrep > /dev/null || { echo "FAIL: pgrep not found"; exit 1; }
 . scripts/interrupt.sh
 
 items=("$@")
-[ ${#items[@]} -gt 0 ] || items=(ci model full release fulllength coverage netlist ooc)
+[ ${#items[@]} -gt 0 ] || items=(ci model full release fulllength coverage netlist ooc soakmutants)
 
 command_of() {
   case $1 in
@@ -25,6 +25,7 @@ command_of() {
     coverage)   echo "make coverage" ;;
     netlist)    echo "make netlist" ;;
     ooc)        echo "scripts/ooc/units.sh" ;;
+    soakmutants) echo "make soak-mutants" ;;
     *)          return 1 ;;
   esac
 }

@@ -149,6 +149,25 @@ EOF
     fi
     OUT=$BUILD/soak_mutants
     mkdir -p "$OUT"
+
+    # A seed judges the rows only if it passes on the clean tree, so that a
+    # failure of the clean design is never counted as a catch.
+    for seed in "${MUTANT_SEEDS[@]}"; do
+      ( TB_BUILD=$OUT/clean "$ROOT/tb/top/run.sh" "$SOAK/soak_$seed.json" > "$OUT/clean.soak_$seed.log" 2>&1
+        echo $? > "$OUT/clean.soak_$seed.status" ) &
+    done
+    wait
+    judging=()
+    for seed in "${MUTANT_SEEDS[@]}"; do
+      if [ "$(cat "$OUT/clean.soak_$seed.status")" = 0 ]; then
+        judging+=("$seed")
+      else
+        echo "seed $seed fails on the clean tree and judges no row: $(grep -m1 "^FAIL" "$OUT/clean.soak_$seed.log")"
+      fi
+    done
+    [ ${#judging[@]} -gt 0 ] || { echo "FAIL: no soak seed passes on the clean tree"; exit 1; }
+    echo "clean tree passes seeds ${judging[*]}"
+
     running=0
     for row in "${rows[@]}"; do
       if [ $running -ge $JOBS ]; then
@@ -170,7 +189,7 @@ sys.exit(1 if problem else 0)
 EOF
         if [ $? -ne 0 ]; then echo "NOT PLANTED $(cat "$OUT/$row.plant")" > "$OUT/$row.result"; exit 0; fi
         verdict="missed"
-        for seed in "${MUTANT_SEEDS[@]}"; do
+        for seed in "${judging[@]}"; do
           TB_BUILD=$OUT/$row "$tree/tb/top/run.sh" "$SOAK/soak_$seed.json" > "$OUT/$row.soak_$seed.log" 2>&1 && continue
           verdict="caught by seed $seed: $(grep -m1 "^FAIL" "$OUT/$row.soak_$seed.log")"
           break
