@@ -147,7 +147,13 @@ Each input pair passes through a DELAYF into an IDDRX2F. While a link is not
 live, its receiver trains each pair by sweeping the DELAYF from tap 0 to 127.
 At every tap it aligns to commas and counts violations over a fixed number of
 lane symbols. It then sets the tap to the middle of the widest run of taps
-with no violation. A pair that finds no clean tap repeats the sweep. The
+with no violation. A pair that finds no clean tap repeats the sweep. A tap at
+which the pair's bits never change (a static input) tells nothing about the
+eye, so a sweep in which the pair had such a tap does not place it. When the
+input comes back in the middle of a sweep, the sweep starts again from tap 0
+at once. Without this rule a link whose input returned during its sweep
+would center in the part of the eye measured after the return, which can be
+a few taps wide and sit at one eye edge. The
 counts are kept in clk_sym beside the decoder, and only the tap commands
 cross to clk_link, through a toggle handshake. The training assumes that the
 input edges carry enough jitter to make the failing taps around each edge

@@ -114,6 +114,7 @@ module rx_link_logic #(
   logic [1:0] lane_viol;
   logic [1:0] lane_comma;
   logic [1:0] lane_excess;
+  logic [1:0] lane_toggling;
   logic [3:0] symbol_delay;
   logic       symbol_phase;
 
@@ -147,6 +148,11 @@ module rx_link_logic #(
     );
   end
 
+  // LINE ACTIVITY
+  for (genvar lane = 0; lane < 2; lane++) begin : activity
+    assign lane_toggling[lane] = ring_valid && |ring_bits[5 * lane +: 5] && !(&ring_bits[5 * lane +: 5]);
+  end
+
   // TRAINING
   logic trained;
   logic training;
@@ -170,6 +176,7 @@ module rx_link_logic #(
     .lane_locked       (lane_locked),
     .lane_symbol_valid (lane_valid),
     .lane_viol         (lane_viol),
+    .lane_toggling     (lane_toggling),
     .retrain           (retrain),
     .framed            (framed),
     .suspend           (suspend),

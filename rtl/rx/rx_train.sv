@@ -10,6 +10,7 @@ module rx_train #(
   input  logic [1:0]  lane_locked,
   input  logic [1:0]  lane_symbol_valid,
   input  logic [1:0]  lane_viol,
+  input  logic [1:0]  lane_toggling,     // the lane's bits of this cycle hold both levels
   input  logic        retrain,           // pulse from the framer
   input  logic        framed,
   input  logic        suspend,           // no sweep: no valid config, a test mode or loopback
@@ -91,6 +92,8 @@ module rx_train #(
   logic [6:0]      chosen     [2];
   logic [COUNT_BITS-1:0] symbols [2];
   logic [1:0]      dirty;
+  logic [1:0]      heard;
+  logic [1:0]      absent;
   logic [7:0]      run_length [2];
   logic [6:0]      run_start  [2];
   logic [7:0]      best_length [2];
@@ -107,7 +110,7 @@ module rx_train #(
                       || symbols[lane] == COUNT_BITS'(TRAIN_SYMBOLS)
                       || (!lane_locked[lane] && timer >= 9'(LOCK_CYCLES));
       clean[lane]      = symbols[lane] == COUNT_BITS'(TRAIN_SYMBOLS) && !dirty[lane];
-      found[lane]      = lane_done[lane] || best_length[lane] != 8'd0;
+      found[lane]      = lane_done[lane] || (best_length[lane] != 8'd0 && !absent[lane]);
       center[lane]     = best_start[lane] + 7'(((best_length[lane] - 8'd1) * 8'(TAP_STEP)) >> 1);
       last_clean[lane] = best_start[lane] + 7'((best_length[lane] - 8'd1) * 8'(TAP_STEP));
     end
@@ -126,6 +129,8 @@ module rx_train #(
       lane_done      <= '0;
       align_reset    <= 1'b0;
       dirty          <= '0;
+      heard          <= '0;
+      absent         <= '0;
       eye_first      <= '0;
       eye_last       <= '0;
       eye_valid      <= '0;
@@ -154,6 +159,7 @@ module rx_train #(
 
           SWEEP_START: begin
             sweep_tap <= '0;
+            absent    <= '0;
             for (int lane = 0; lane < 2; lane++) begin
               run_length[lane]  <= '0;
               best_length[lane] <= '0;
@@ -176,6 +182,7 @@ module rx_train #(
               timer       <= '0;
               align_reset <= 1'b1;
               dirty       <= '0;
+              heard       <= '0;
               symbols[0]  <= '0;
               symbols[1]  <= '0;
               state       <= MEASURE;
@@ -185,6 +192,7 @@ module rx_train #(
           // each lane counts once it has found a comma at this tap
           MEASURE: begin
             if (timer != '1) timer <= timer + 9'd1;
+            heard <= heard | lane_toggling;
             for (int lane = 0; lane < 2; lane++)
               if (!align_reset && !finished[lane] && lane_locked[lane] && lane_symbol_valid[lane]) begin
                 symbols[lane] <= symbols[lane] + 1'b1;
@@ -193,7 +201,13 @@ module rx_train #(
             if (!align_reset && &finished) state <= EVALUATE;
           end
 
+          // A tap with a static input says nothing about the eye, and a
+          // run next to it may be cut short. A lane that heard nothing at
+          // some tap cannot be placed by this sweep, and once its input is
+          // back the sweep starts again from tap 0.
           EVALUATE: begin
+            for (int lane = 0; lane < 2; lane++)
+              if (!lane_done[lane] && !heard[lane]) absent[lane] <= 1'b1;
             for (int lane = 0; lane < 2; lane++)
               if (!lane_done[lane]) begin
                 if (clean[lane]) begin
@@ -207,7 +221,9 @@ module rx_train #(
                   run_length[lane] <= '0;
                 end
               end
-            if (8'(sweep_tap) + 8'(TAP_STEP) > 8'(LAST_TAP)) begin
+            if ((absent & heard & ~lane_done) != 2'b00) begin
+              state <= SWEEP_START;
+            end else if (8'(sweep_tap) + 8'(TAP_STEP) > 8'(LAST_TAP)) begin
               state <= SWEEP_END;
             end else begin
               sweep_tap <= sweep_tap + 7'(TAP_STEP);

@@ -185,6 +185,11 @@ wait $first
 plant echo_settle rx_link_logic.sv "s/config_valid \&\& tap_settled \&\& !command_due/config_valid \&\& !command_due/" \
   "+reload_only +reload_parts=8"
 
+# A trainer that never marks a tap without input places the lanes from the
+# sweep in which the cells come back.
+plant deaf_sweep rx_train.sv "s/if (!lane_done\[lane\] \&\& !heard\[lane\]) absent\[lane\] <= 1'b1;/if (1'b0) absent[lane] <= 1'b1;/" \
+  +return_only
+
 for name in left right; do
   check "$OUT/diag_$name.log" PASS
 done
@@ -214,5 +219,6 @@ check "$OUT/diag_plant_reload_all.log" FAIL "lane 1 tap moved to 0 (held lane, c
 check "$OUT/diag_plant_no_reload.log" FAIL "normal lanes, clk_link reset: lane 0 loaded 0 times"
 check "$OUT/diag_plant_echo_early.log" FAIL "loopback, both resets: echo before the first copy"
 check "$OUT/diag_plant_echo_settle.log" FAIL "loopback, both resets: echo -\{0,1\}[0-9.]* ns after the last step"
+check "$OUT/diag_plant_deaf_sweep.log" FAIL "lanes placed by a sweep in which the pads were held low"
 
 exit $status

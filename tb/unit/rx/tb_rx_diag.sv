@@ -9,8 +9,11 @@ module tb_rx_diag;
   localparam int  SETTLE_CYCLES = 32;
 
   // trainer states, in the order of their declaration
-  localparam int EVALUATE  = 6;
-  localparam int SWEEP_END = 7;
+  localparam int SWEEP_START = 1;
+  localparam int MEASURE     = 5;
+  localparam int EVALUATE    = 6;
+  localparam int SWEEP_END   = 7;
+  localparam int CENTER      = 8;
 
   // SETTINGS
   real edge_phase;
@@ -25,6 +28,7 @@ module tb_rx_diag;
   bit  no_reference;    // leave out the cycle-by-cycle comparison with the reference checker
   bit  taps_only;       // after the first sweep run only the tap read-back tests
   bit  reload_only;     // after the first sweep run only the tap reload tests
+  bit  return_only;     // after the first sweep run only the input return in a sweep
   int  reload_parts;    // tap reload tests to run: normal, hold, PRBS check, loopback from bit 0
 
   // CLOCKS AND RESETS
@@ -643,8 +647,12 @@ module tb_rx_diag;
 
   // EYE WATCH
   // The clean taps of each sweep give the widest run, the later one on a
-  // tie, and from it the eye the trainer must report.
+  // tie, and from it the eye the trainer must report. A sweep in which the
+  // pads were held low at any time must place no lane.
   bit       sweep_clean [2][16];
+  bit       sweep_quiet = 0;
+  bit       sweep_quiet_end = 0;
+  int       quiet_placements = 0;
   bit       eye_expected_valid [2];
   int       eye_expected_first  [2];
   int       eye_expected_last   [2];
@@ -653,13 +661,20 @@ module tb_rx_diag;
 
   always @(posedge clk_sym)
     if (rst_sym_n) begin
+      if (dut.logic_rx.train.state == SWEEP_START) sweep_quiet = 0;
+      if (source[0] == QUIET || source[1] == QUIET) sweep_quiet = 1;
+      if (dut.logic_rx.train.state == CENTER && sweep_quiet_end) begin
+        quiet_placements++;
+        fail("lanes placed by a sweep in which the pads were held low");
+      end
       if (dut.logic_rx.train.state == EVALUATE)
         for (int lane = 0; lane < 2; lane++)
           sweep_clean[lane][dut.logic_rx.train.sweep_tap / TAP_STEP] = dut.logic_rx.train.clean[lane];
       if (dut.logic_rx.train.state == SWEEP_END) begin
         sweeps_ended++;
+        sweep_quiet_end = sweep_quiet;
         for (int lane = 0; lane < 2; lane++)
-          if (!dut.logic_rx.train.lane_done[lane]) begin
+          if (!dut.logic_rx.train.lane_done[lane] && !sweep_quiet) begin
             int run, best, best_start;
             run  = 0;
             best = 0;
@@ -701,7 +716,9 @@ module tb_rx_diag;
 
   // WORD WATCH
   // Words come every other cycle with consecutive indices and only while
-  // framed.
+  // framed. The K flags are not checked while the pads are held low under
+  // a framed link, which decodes them until the loss.
+  bit     pads_dropped = 0;
   int     last_word_index = -1;   // while framed
   int     final_word_index = -1;
   longint last_word_cycle;
@@ -725,7 +742,7 @@ module tb_rx_diag;
         if (sym_cycle - last_word_cycle != 2)
           fail($sformatf("words %0d cycles apart", sym_cycle - last_word_cycle));
       end
-      if (word_k !== {2{word_index == 6'd0}})
+      if (!pads_dropped && word_k !== {2{word_index == 6'd0}})
         fail($sformatf("word %0d with k %b", word_index, word_k));
       last_word_index  = word_index;
       final_word_index = word_index;
@@ -792,6 +809,30 @@ module tb_rx_diag;
       fail($sformatf("%s: lane %0d lock losses went from %0d to %0d, expected %0d more", what, lane,
                      earlier.losses, after.losses, loss_change));
     if (!after.locked) fail($sformatf("%s: lane %0d not locked afterwards", what, lane));
+  endtask
+
+  // INPUT BACK IN A SWEEP
+  // Both pads go low, so the link is lost and sweeps with no input. The
+  // cells come back while the sweep measures tap 64. The trainer must not
+  // place a lane from that sweep, whose taps below 64 saw nothing, and must
+  // frame on a sweep that heard the input at every tap.
+  task automatic input_return();
+    pads_dropped = 1;
+    set_source(QUIET, 0, 0);
+    #20000;
+    if (framed) fail("input held low: still framed");
+    pads_dropped = 0;
+    while (!(dut.logic_rx.train.state == MEASURE && dut.logic_rx.train.sweep_tap == 7'd64)) @(posedge clk_sym);
+    set_source(CELLS, 0, 0);
+    note("cells back while the sweep measures tap 64");
+    wait_framed("input back in a sweep");
+    if (quiet_placements != 0) fail($sformatf("%0d placements from a sweep without input", quiet_placements));
+    check_eye("input back in a sweep");
+    for (int lane = 0; lane < 2; lane++)
+      if (delay_tap(lane) != status[2 + 7 * lane +: 7])
+        fail($sformatf("input back in a sweep: lane %0d DELAYF at tap %0d, trained %0d", lane, delay_tap(lane),
+                       status[2 + 7 * lane +: 7]));
+    expect_words("input back in a sweep", 4);
   endtask
 
   // TAP READ-BACK TESTS
@@ -1241,6 +1282,7 @@ module tb_rx_diag;
     no_reference = $test$plusargs("no_reference");
     taps_only    = $test$plusargs("taps_only");
     reload_only  = $test$plusargs("reload_only");
+    return_only  = $test$plusargs("return_only");
     if (!$value$plusargs("reload_parts=%d", reload_parts)) reload_parts = 15;
     if (!$value$plusargs("vectors=%s", vectors)) begin
       fail("no +vectors=DIR with the model's hex files");
@@ -1327,6 +1369,10 @@ module tb_rx_diag;
     end
     if (reload_only) begin
       tap_reload(clear_toggles);
+      finish_run();
+    end
+    if (return_only) begin
+      input_return();
       finish_run();
     end
 
@@ -1736,6 +1782,7 @@ module tb_rx_diag;
     check_eye("fourth sweep");
     expect_words("after the clk_sym reset", 4);
 
+    input_return();
     tap_readback(clear_toggles);
     tap_reload(clear_toggles);
 
