@@ -817,12 +817,20 @@ module tb_rx_diag;
   // place a lane from that sweep, whose taps below 64 saw nothing, and must
   // frame on a sweep that heard the input at every tap.
   task automatic input_return();
+    real low_since;
     pads_dropped = 1;
     set_source(QUIET, 0, 0);
     #20000;
     if (framed) fail("input held low: still framed");
     pads_dropped = 0;
-    while (!(dut.logic_rx.train.state == MEASURE && dut.logic_rx.train.sweep_tap == 7'd64)) @(posedge clk_sym);
+    low_since = $realtime;
+    while (!(dut.logic_rx.train.state == MEASURE && dut.logic_rx.train.sweep_tap == 7'd64)) begin
+      if ($realtime - low_since > FRAME_TIMEOUT) begin
+        fail("input held low: no sweep reached tap 64");
+        finish_run();
+      end
+      @(posedge clk_sym);
+    end
     set_source(CELLS, 0, 0);
     note("cells back while the sweep measures tap 64");
     wait_framed("input back in a sweep");
