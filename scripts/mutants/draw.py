@@ -3,6 +3,7 @@ import argparse
 import csv
 import hashlib
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -79,6 +80,19 @@ def append_rows(rows, path=TABLE):
         writer.writerows(rows)
 
 
+def added_lines(path, revision):
+    """Numbers of the lines of path that are new since revision."""
+    diff = subprocess.run(["git", "diff", "--no-color", "--no-ext-diff", "-U0", revision, "--", path],
+                          cwd=REPO, capture_output=True, text=True)
+    if diff.returncode != 0:
+        raise SystemExit(f"draw.py: git diff {revision} failed: {diff.stderr.strip()}")
+    numbers = set()
+    for hunk in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff.stdout, re.M):
+        first, length = int(hunk.group(1)), int(hunk.group(2) or 1)
+        numbers.update(range(first, first + length))
+    return numbers
+
+
 # DRAW
 def rank(*parts):
     return int.from_bytes(hashlib.sha256(":".join((SEED,) + parts).encode()).digest()[:8], "big")
@@ -120,18 +134,21 @@ def sites_of(path, line, free_balls):
     return [site for site in sites if line.count(site.original) == 1]
 
 
-def draw(group, count, table, free_balls, match=None):
+def draw(group, count, table, free_balls, match=None, since=None):
     _, check = GROUPS[group]
     taken = {row["anchor"].strip() for row in table if group_of(row["file"]) == group}
     candidates = []
     for path in group_files(group):
         text = (REPO / path).read_text()
         lines = text.splitlines()
+        new = added_lines(path, since) if since else None
         for number, line in code_lines(path, text):
             anchor = line.strip()
             if anchor in taken or sum(1 for other in lines if other.strip() == anchor) != 1:
                 continue
             if match and not re.search(match, line):
+                continue
+            if new is not None and number not in new:
                 continue
             sites = sites_of(path, line, free_balls)
             if sites:
@@ -168,6 +185,8 @@ def main():
     parser.add_argument("--table", type=Path, default=TABLE)
     parser.add_argument("--match", metavar="REGEX",
                         help="draw only from lines that this expression finds, for faults in new logic")
+    parser.add_argument("--since", metavar="REVISION",
+                        help="draw only from lines added or changed since this commit")
     args = parser.parse_args()
 
     table = read_table(args.table)
@@ -184,7 +203,7 @@ def main():
             parser.error(f"bad draw {item}, expected GROUP=COUNT with a group from {', '.join(GROUPS)}")
         if group == "lpf" and free_balls is None:
             free_balls = FreeBalls((REPO / GROUPS["lpf"][0]).read_text())
-        for row in draw(group, int(count), table + new_rows, free_balls, args.match):
+        for row in draw(group, int(count), table + new_rows, free_balls, args.match, args.since):
             row["id"] = f"M{next_number:03d}"
             next_number += 1
             new_rows.append(row)
