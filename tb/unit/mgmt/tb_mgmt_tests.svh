@@ -1860,8 +1860,12 @@
   // A board reset while link units hold an update and an update in flight
   // clears both, so the first sweep after the release writes no pair word,
   // and every counter reads 0.
+  // Note that the board clear sweep after the first one zeroes every pair
+  // word, so a kept entry never shows in a read. The write counts of the
+  // first sweep are the only evidence, and they are read once it has ended.
   task automatic test_pair_kept_board();
     logic [31:0] code;
+    int          edges;
     $display("%t board reset with pair updates kept", $realtime);
     code = 32'h0000_0000;
     aim_script(38);
@@ -1870,10 +1874,24 @@
     @(posedge clk_dec);
     #6.0;
     check(sweep_phase() == 39, $sformatf("board reset at phase %0d", sweep_phase()));
+    check(dut.u_stats.g_link[0].u_link.pair_pending && dut.u_stats.g_link[0].u_link.pair_flight
+          && dut.u_stats.g_link[2].u_link.pair_pending && dut.u_stats.g_link[2].u_link.pair_flight
+          && dut.u_stats.g_link[5].u_link.pair_pending && dut.u_stats.g_link[5].u_link.pair_flight,
+          "links 0, 2 and 5 hold an update and one in flight at the board reset");
     board_reset_held();
     pll_lock  = 2'b11;
     lock_time = $realtime;
     wait_running();
+
+    // end of the first sweep
+    edges = 0;
+    while (sweeps_done == 0 && edges < 200) begin
+      @(posedge clk_dec);
+      #1.0;
+      edges++;
+    end
+    check(sweeps_done > 0, "first sweep after the board reset ended");
+    $display("%t   first sweep ended %0d clk_dec cycles after the fabric was seen running", $realtime, edges);
     check(first_sweep_writes[0] == 0 && first_sweep_writes[1] == 0 && first_sweep_writes[2] == 0,
           $sformatf("first sweep after the board reset wrote %0d, %0d and %0d pair words",
                     first_sweep_writes[0], first_sweep_writes[1], first_sweep_writes[2]));
