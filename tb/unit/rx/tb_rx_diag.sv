@@ -998,6 +998,21 @@ module tb_rx_diag;
     expect_words(what, 4);
   endtask
 
+  // Both taps are frozen and training is barred in the given test mode.
+  // host_tap lies offset taps from lane 0's tap, towards the middle of the line.
+  task automatic suspend_lanes(input string mode_name, input logic [6:0] offset, input int rx_mode,
+                               input int pattern, input int invert, input int tx_mode,
+                               input logic [1:0] clear_toggles, output logic [6:0] tap0,
+                               output logic [6:0] tap1, output logic [6:0] host_tap);
+    tap0     = status[2 +: 7];
+    tap1     = status[9 +: 7];
+    host_tap = tap0 >= 7'd64 ? tap0 - offset : tap0 + offset;
+    tap_context = mode_name;
+    freeze_taps(1, 1);
+    training_barred = 1;
+    set_config(config_word(rx_mode, pattern, invert, tx_mode, 7'd0, 0, 7'd0, 0, clear_toggles));
+  endtask
+
   task automatic tap_reload(input logic [1:0] clear_toggles);
     logic [6:0] tap [2];
     logic [6:0] host_tap;
@@ -1059,12 +1074,7 @@ module tb_rx_diag;
     // reset, and a host tap written in the reset is reached by steps alone.
     if (reload_parts[1]) begin
       what = "held lane, clk_link reset";
-      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
-      host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd24 : tap[0] + 7'd24;
-      tap_context = "hold";
-      freeze_taps(1, 1);
-      training_barred = 1;
-      set_config(config_word(2, 0, 0, 0, 7'd0, 0, 7'd0, 0, clear_toggles));
+      suspend_lanes("hold", 7'd24, 2, 0, 0, 0, clear_toggles, tap[0], tap[1], host_tap);
       at_sym();
       rx_test = 1'b1;
       wait_cycles(300);
@@ -1100,12 +1110,7 @@ module tb_rx_diag;
     // again with no error.
     if (reload_parts[2]) begin
       what = "PRBS check, both resets";
-      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
-      host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd4 : tap[0] + 7'd4;
-      tap_context = "PRBS check";
-      freeze_taps(1, 1);
-      training_barred = 1;
-      set_config(config_word(1, 1, 1, 0, 7'd0, 0, 7'd0, 0, clear_toggles));
+      suspend_lanes("PRBS check", 7'd4, 1, 1, 1, 0, clear_toggles, tap[0], tap[1], host_tap);
       at_sym();
       rx_test = 1'b1;
       wait_start = $realtime;
@@ -1160,12 +1165,7 @@ module tb_rx_diag;
     // echo waits for the copy, the move and its settling.
     if (reload_parts[3]) begin
       what = "loopback, clk_link reset";
-      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
-      host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd16 : tap[0] + 7'd16;
-      tap_context = "loopback";
-      freeze_taps(1, 1);
-      training_barred = 1;
-      set_config(config_word(0, 0, 0, 2, 7'd0, 0, 7'd0, 0, clear_toggles));
+      suspend_lanes("loopback", 7'd16, 0, 0, 0, 2, clear_toggles, tap[0], tap[1], host_tap);
       wait_cycles(300);
       freeze_taps(0, 1);
       set_config(config_word(0, 0, 0, 2, host_tap, 1, 7'd0, 0, clear_toggles));
