@@ -171,8 +171,8 @@ first=$!
 
 # The tap reload faults run one part of the reload tests each: a reload
 # that also loads suspended lanes, no reload after a clk_link reset, an echo
-# that comes back with the ring, and an echo that does not wait for the
-# settling.
+# that comes back with the ring, an echo that does not wait for the
+# settling, and a reload that keeps the lane's count.
 plant reload_all rx_tap_control.sv "s/assign reload_lanes = reload_due & command_train;/assign reload_lanes = reload_due;/" \
   "+reload_only +reload_parts=2"
 wait $first
@@ -183,7 +183,11 @@ plant echo_early rx_link_logic.sv "s/loop_valid <= ring_valid \&\& echo_ready;/l
   "+reload_only +reload_parts=8"
 wait $first
 plant echo_settle rx_link_logic.sv "s/config_valid \&\& tap_settled \&\& !command_due/config_valid \&\& !command_due/" \
-  "+reload_only +reload_parts=8"
+  "+reload_only +reload_parts=8" &
+first=$!
+plant reload_count rx_tap_control.sv "s/if (reload_lanes\[lane\]) tap\[lane\] <= '0;/if (1'b0) tap[lane] <= '0;/" \
+  "+reload_only +reload_parts=1"
+wait $first
 
 for name in left right; do
   check "$OUT/diag_$name.log" PASS
@@ -214,5 +218,6 @@ check "$OUT/diag_plant_reload_all.log" FAIL "lane 1 tap moved to 0 (held lane, c
 check "$OUT/diag_plant_no_reload.log" FAIL "normal lanes, clk_link reset: lane 0 loaded 0 times"
 check "$OUT/diag_plant_echo_early.log" FAIL "loopback, both resets: echo before the first copy"
 check "$OUT/diag_plant_echo_settle.log" FAIL "loopback, both resets: echo -\{0,1\}[0-9.]* ns after the last step"
+check "$OUT/diag_plant_reload_count.log" FAIL "normal lanes, clk_link reset: lane 0 stepped down at tap 0"
 
 exit $status

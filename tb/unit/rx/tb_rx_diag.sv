@@ -534,6 +534,7 @@ module tb_rx_diag;
   bit  tap_frozen [2];
   real last_move  [2];
   int  moves_seen [2];          // MOVE pulses
+  int  stops_seen [2];          // MOVE pulses down at tap 0
   int  loads_seen [2];          // LOADN pulses
   int  moves_before_load [2];   // moves_seen at the last LOADN pulse
   real last_load [2];
@@ -557,6 +558,10 @@ module tb_rx_diag;
 
     always @(negedge dut.delay_move[lane])
       moves_seen[lane]++;
+
+    // A step down at tap 0 means that the count stood above the line.
+    always @(negedge dut.delay_move[lane])
+      if (dut.delay_direction[lane] && dut.pairs[lane].delay.tap == 7'd0) stops_seen[lane]++;
 
     always @(negedge dut.delay_loadn[lane]) begin
       loads_seen[lane]++;
@@ -931,6 +936,7 @@ module tb_rx_diag;
 
   int loads_mark [2];
   int moves_mark [2];
+  int stops_mark [2];
 
   task automatic hold_link(input real length);
     @(posedge clk_link);
@@ -959,7 +965,10 @@ module tb_rx_diag;
   endtask
 
   task automatic mark_moves();
-    for (int lane = 0; lane < 2; lane++) moves_mark[lane] = moves_seen[lane];
+    for (int lane = 0; lane < 2; lane++) begin
+      moves_mark[lane] = moves_seen[lane];
+      stops_mark[lane] = stops_seen[lane];
+    end
   endtask
 
   task automatic expect_no_load(input string what);
@@ -969,7 +978,8 @@ module tb_rx_diag;
                        loads_seen[lane] - loads_mark[lane]));
   endtask
 
-  // one load per lane since mark_loads, with no step between mark_moves and the load
+  // one load per lane since mark_loads, with no step between mark_moves and
+  // the load and no step down at tap 0 after it
   task automatic expect_reload(input string what);
     for (int lane = 0; lane < 2; lane++)
       if (loads_seen[lane] != loads_mark[lane] + 1)
@@ -978,6 +988,9 @@ module tb_rx_diag;
       else if (moves_before_load[lane] != moves_mark[lane])
         fail($sformatf("%s: lane %0d stepped %0d times before its load", what, lane,
                        moves_before_load[lane] - moves_mark[lane]));
+      else if (stops_seen[lane] != stops_mark[lane])
+        fail($sformatf("%s: lane %0d stepped down at tap 0 %0d times after its load", what, lane,
+                       stops_seen[lane] - stops_mark[lane]));
   endtask
 
   task automatic back_to_normal(input string what, input logic [1:0] clear_toggles);
