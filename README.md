@@ -125,7 +125,7 @@ release 1.4 unless a line says otherwise. Since release 1.4:
 | Release scenarios | all 18 and their 13 planted inputs pass on 578a3e8, with the 26 CI scenarios, their 15 planted copies and the planted cell fault (4,960 s), among them cal_page_release |
 | Full-length runs | clean, flip and link loss at 4,096 slots passed on 578a3e8 (4,173 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,675.1 to 7,677.7 ns, all 128 pair counters within the model's range after two wraps; the flip run's second page loaded by a copy and 512 scattered one-word bursts over QSPI |
 | Netlist smoke test | passed on 578a3e8 in 2,301 s, its planted fault caught on the same netlist |
-| Planted bugs | the CI set (5 of 5) caught; the new rows M024 (copy count), M025 (copy refusal), M026 (burst record) and M027 (burst read status) caught on 578a3e8 in 605 s; row M020 left the table with its line, an update of the decided cut that no port or counter could show |
+| Planted bugs | the CI set (5 of 5) caught; the new rows M024 (copy count), M025 (copy refusal), M026 (burst record) and M027 (burst read status) caught on 578a3e8 in 605 s; row M020 left the table with its line, an update of the decided cut that no port or counter could show; rows M028 to M033 in the stale offset check, the tap reload and the kept pair update all caught on 8328679 in 588 s, M031 (a reloaded lane keeps its count) having passed the receiver unit testbench on 9398140 |
 | Model tests | 191 tests pass |
 | Murphi models | both clean, six planted faults caught (`make model`, 138 s) |
 | CI | `make -j8 ci` passed in 889 s from a clean clone of 3e90dc0 on an otherwise idle machine, within the 20 minutes aimed for, and in 3,342 s on 578a3e8 beside the other release items; 3e90dc0 adds to 578a3e8 only documents and the shared copy steps of the core unit testbench |
@@ -281,12 +281,11 @@ Each item below is open.
    no stop in the scenario, and 13 pair counter reads come out low. With the
    release 1.4 receiver RTL in place of the new tap reload only link 5's loss
    remains (7 reads fail). The cause was not found.
-25. The board reset test of the management unit testbench (first sweep after
-   a board reset writes no pair word) passed with two planted faults that
-   should have failed it, so that check is not trusted yet.
-26. The new logic of this work has no planted-bug rows in
-   tests/cases/mutants.csv yet (offset check, tap reload, kept update); the
-   core, receiver and management unit testbenches carry planted faults of
-   their own for it. Management and the receiver were not rerun out of
-   context after the kept pair update, and the receiver's clk_sym on one
-   seed fell from 174.2 to 149.0 MHz (target 133.4) with the tap reload.
+25. Management and the receiver were not rerun out of context after the
+   kept pair update, and the receiver's clk_sym on one seed fell from 174.2
+   to 149.0 MHz (target 133.4) with the tap reload.
+26. A pair entry kept through a board reset cannot be seen over QSPI,
+   because the board clear sweep zeroes every pair word after the first
+   sweep and reads return 0 until then. Only a probe of the counter RAM
+   writes of the first sweep can check the rule, as the management unit
+   testbench does.
