@@ -538,6 +538,7 @@ module tb_rx_diag;
   bit  tap_frozen [2];
   real last_move  [2];
   int  moves_seen [2];          // MOVE pulses
+  int  stops_seen [2];          // MOVE pulses down at tap 0
   int  loads_seen [2];          // LOADN pulses
   int  moves_before_load [2];   // moves_seen at the last LOADN pulse
   real last_load [2];
@@ -561,6 +562,10 @@ module tb_rx_diag;
 
     always @(negedge dut.delay_move[lane])
       moves_seen[lane]++;
+
+    // A step down at tap 0 means that the count stood above the line.
+    always @(negedge dut.delay_move[lane])
+      if (dut.delay_direction[lane] && dut.pairs[lane].delay.tap == 7'd0) stops_seen[lane]++;
 
     always @(negedge dut.delay_loadn[lane]) begin
       loads_seen[lane]++;
@@ -980,6 +985,7 @@ module tb_rx_diag;
 
   int loads_mark [2];
   int moves_mark [2];
+  int stops_mark [2];
 
   task automatic hold_link(input real length);
     @(posedge clk_link);
@@ -1008,7 +1014,10 @@ module tb_rx_diag;
   endtask
 
   task automatic mark_moves();
-    for (int lane = 0; lane < 2; lane++) moves_mark[lane] = moves_seen[lane];
+    for (int lane = 0; lane < 2; lane++) begin
+      moves_mark[lane] = moves_seen[lane];
+      stops_mark[lane] = stops_seen[lane];
+    end
   endtask
 
   task automatic expect_no_load(input string what);
@@ -1018,7 +1027,8 @@ module tb_rx_diag;
                        loads_seen[lane] - loads_mark[lane]));
   endtask
 
-  // one load per lane since mark_loads, with no step between mark_moves and the load
+  // one load per lane since mark_loads, with no step between mark_moves and
+  // the load and no step down at tap 0 after it
   task automatic expect_reload(input string what);
     for (int lane = 0; lane < 2; lane++)
       if (loads_seen[lane] != loads_mark[lane] + 1)
@@ -1027,6 +1037,9 @@ module tb_rx_diag;
       else if (moves_before_load[lane] != moves_mark[lane])
         fail($sformatf("%s: lane %0d stepped %0d times before its load", what, lane,
                        moves_before_load[lane] - moves_mark[lane]));
+      else if (stops_seen[lane] != stops_mark[lane])
+        fail($sformatf("%s: lane %0d stepped down at tap 0 %0d times after its load", what, lane,
+                       stops_seen[lane] - stops_mark[lane]));
   endtask
 
   task automatic back_to_normal(input string what, input logic [1:0] clear_toggles);
@@ -1045,6 +1058,21 @@ module tb_rx_diag;
     for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
     expect_taps({what, ", trained"}, tap[0], tap[1]);
     expect_words(what, 4);
+  endtask
+
+  // Both taps are frozen and training is barred in the given test mode.
+  // host_tap lies offset taps from lane 0's tap, towards the middle of the line.
+  task automatic suspend_lanes(input string mode_name, input logic [6:0] offset, input int rx_mode,
+                               input int pattern, input int invert, input int tx_mode,
+                               input logic [1:0] clear_toggles, output logic [6:0] tap0,
+                               output logic [6:0] tap1, output logic [6:0] host_tap);
+    tap0     = status[2 +: 7];
+    tap1     = status[9 +: 7];
+    host_tap = tap0 >= 7'd64 ? tap0 - offset : tap0 + offset;
+    tap_context = mode_name;
+    freeze_taps(1, 1);
+    training_barred = 1;
+    set_config(config_word(rx_mode, pattern, invert, tx_mode, 7'd0, 0, 7'd0, 0, clear_toggles));
   endtask
 
   task automatic tap_reload(input logic [1:0] clear_toggles);
@@ -1108,12 +1136,7 @@ module tb_rx_diag;
     // reset, and a host tap written in the reset is reached by steps alone.
     if (reload_parts[1]) begin
       what = "held lane, clk_link reset";
-      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
-      host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd24 : tap[0] + 7'd24;
-      tap_context = "hold";
-      freeze_taps(1, 1);
-      training_barred = 1;
-      set_config(config_word(2, 0, 0, 0, 7'd0, 0, 7'd0, 0, clear_toggles));
+      suspend_lanes("hold", 7'd24, 2, 0, 0, 0, clear_toggles, tap[0], tap[1], host_tap);
       at_sym();
       rx_test = 1'b1;
       wait_cycles(300);
@@ -1149,12 +1172,7 @@ module tb_rx_diag;
     // again with no error.
     if (reload_parts[2]) begin
       what = "PRBS check, both resets";
-      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
-      host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd4 : tap[0] + 7'd4;
-      tap_context = "PRBS check";
-      freeze_taps(1, 1);
-      training_barred = 1;
-      set_config(config_word(1, 1, 1, 0, 7'd0, 0, 7'd0, 0, clear_toggles));
+      suspend_lanes("PRBS check", 7'd4, 1, 1, 1, 0, clear_toggles, tap[0], tap[1], host_tap);
       at_sym();
       rx_test = 1'b1;
       wait_start = $realtime;
@@ -1209,12 +1227,7 @@ module tb_rx_diag;
     // echo waits for the copy, the move and its settling.
     if (reload_parts[3]) begin
       what = "loopback, clk_link reset";
-      for (int lane = 0; lane < 2; lane++) tap[lane] = status[2 + 7 * lane +: 7];
-      host_tap = tap[0] >= 7'd64 ? tap[0] - 7'd16 : tap[0] + 7'd16;
-      tap_context = "loopback";
-      freeze_taps(1, 1);
-      training_barred = 1;
-      set_config(config_word(0, 0, 0, 2, 7'd0, 0, 7'd0, 0, clear_toggles));
+      suspend_lanes("loopback", 7'd16, 0, 0, 0, 2, clear_toggles, tap[0], tap[1], host_tap);
       wait_cycles(300);
       freeze_taps(0, 1);
       set_config(config_word(0, 0, 0, 2, host_tap, 1, 7'd0, 0, clear_toggles));
