@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Usage: scripts/release.sh [ITEM...]
-# Items: ci model full release fulllength coverage netlist ooc soakmutants. Without
-# arguments every item runs. Each item's log, status and wall time go to
-# build/release, and the run fails if any item fails.
+# Items: ci model full release fulllength coverage netlist ooc soakmutants
+# mgmtplants. Without arguments every item runs. Each item's log, status and
+# wall time go to build/release, and the run fails if any item fails.
 set -u
 cd "$(dirname "$0")/.."
 OUT=build/release
@@ -13,7 +13,7 @@ command -v pgrep > /dev/null || { echo "FAIL: pgrep not found"; exit 1; }
 . scripts/interrupt.sh
 
 items=("$@")
-[ ${#items[@]} -gt 0 ] || items=(ci model full release fulllength coverage netlist ooc soakmutants)
+[ ${#items[@]} -gt 0 ] || items=(ci model full release fulllength coverage netlist ooc soakmutants mgmtplants)
 
 command_of() {
   case $1 in
@@ -26,6 +26,7 @@ command_of() {
     netlist)    echo "make netlist" ;;
     ooc)        echo "scripts/ooc/units.sh" ;;
     soakmutants) echo "make soak-mutants" ;;
+    mgmtplants) echo "env MGMT_MUTANT_JOBS=6 python3 tb/unit/mgmt/mutants.py" ;;
     *)          return 1 ;;
   esac
 }

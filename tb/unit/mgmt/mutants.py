@@ -242,10 +242,10 @@ def run(mutant):
 
 
 def main():
-    """Runs every mutant, two at a time, and fails if one is missed."""
+    """Runs every mutant, MGMT_MUTANT_JOBS at a time (2 unless set), and fails if one is missed."""
     os.makedirs(WORK, exist_ok=True)
     chosen = [m for m in MUTANTS if len(sys.argv) < 2 or m[0] in sys.argv[1:]]
-    with ThreadPoolExecutor(max_workers=2) as pool:
+    with ThreadPoolExecutor(max_workers=int(os.environ.get("MGMT_MUTANT_JOBS", "2"))) as pool:
         outcomes = list(pool.map(run, chosen))
     missed = 0
     for name, outcome in outcomes:
