@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/release.sh [ITEM...]
-# Items: ci model full release fulllength coverage netlist ooc soakmutants
-# mgmtplants. Without arguments every item runs. Each item's log, status and
+# Items: ci model full release soak fulllength coverage netlist ooc
+# soakmutants mgmtplants. Without arguments every item runs. Each item's log, status and
 # wall time go to build/release, and the run fails if any item fails.
 set -u
 cd "$(dirname "$0")/.."
@@ -13,7 +13,7 @@ command -v pgrep > /dev/null || { echo "FAIL: pgrep not found"; exit 1; }
 . scripts/interrupt.sh
 
 items=("$@")
-[ ${#items[@]} -gt 0 ] || items=(ci model full release fulllength coverage netlist ooc soakmutants mgmtplants)
+[ ${#items[@]} -gt 0 ] || items=(ci model full release soak fulllength coverage netlist ooc soakmutants mgmtplants)
 
 command_of() {
   case $1 in
@@ -21,6 +21,7 @@ command_of() {
     model)      echo "make model" ;;
     full)       echo "make full" ;;
     release)    echo "tb/top/run_release.sh" ;;
+    soak)       echo "env SOAK_JOBS=8 make soak" ;;
     fulllength) echo "tb/top/run_full.sh" ;;
     coverage)   echo "make coverage" ;;
     netlist)    echo "make netlist" ;;

@@ -78,9 +78,5 @@ for job in "${jobs[@]}"; do
   fi
 done
 
-# RANDOM SOAK
-# The release seeds and every committed soak case, after the scenarios above.
-interruptible "$ROOT/tb/top/run_soak.sh" release || failures=$((failures + 1))
-
 [ $failures -eq 0 ] || { echo "FAIL: top-level release run"; exit 1; }
 echo "PASS: top-level release run"

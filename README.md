@@ -50,7 +50,7 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models with rumur (from apt), then their six planted faults |
 | `make full` | whole-design synthesis, nextpnr on four seeds side by side, ecppack, report checks |
-| `tb/top/run_release.sh` | the top-level scenarios that are too long for CI, then the soak's release set |
+| `tb/top/run_release.sh` | the CI set and the top-level scenarios that are too long for CI |
 | `make soak` | 24 random soak seeds of 5 ms side by side and every committed soak case, with the crosses that no seed reached (tb/top/testbench.rst, Random soak) |
 | `make soak-mutants` | the planted-bug rows of the core and management, each against soak seeds until one fails |
 | `tb/top/run_full.sh` | full-length runs: 4,096-slot calendar, full training and lock wait, two wraps of full traffic |
