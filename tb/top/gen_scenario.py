@@ -97,6 +97,12 @@ SUMMARY_LEAD_NS = 62 * 20   # word 0 with the decoder summary, 62 clk_dec cycles
 RESTART_NS = 6000           # reference back to clk_sym released, LOCK_HOLD = 64 in the testbench
 RETRAIN_MIN_NS = 30000
 RETRAIN_MAX_NS = 110000
+# The decoder keeps a cell only if it takes the cell's word 0 from the fourth
+# clk_dec edge after rst_dec_n rises, about 110 ns after the aimed release.
+# Word 0 is taken about 280 ns after the later lane starts and 4,730 ns
+# before the cell event, so a cell whose event comes less than DEC_KEEP_NS
+# after the aimed release is lost. Measured to within 40 ns in soak seed 1008.
+DEC_KEEP_NS = 4930
 DECIDE_CYCLE = 9
 MARGIN_NS = 60
 MAX_DELAY_CHANGES = 16
@@ -107,6 +113,9 @@ MAX_DELAY_CHANGES = 16
 # chip: the core's lost register of a stopped link, the reset of a domain
 # (4 for the management reset of a soft or board reset), the last
 # reference edge, and the last data rise of a flip arm or a counter clear.
+# Each landing also carries the nominal time of that cycle, so that the
+# testbench takes only probes within half a wrap of it, because the timer
+# position repeats every wrap.
 LAND_STOP, LAND_RESET, LAND_REFERENCE, LAND_ARM, LAND_CLEAR = 1, 2, 3, 4, 5
 LAND_DOMAINS = {"left": 0, "right": 1, "sym": 2, "dec": 3, "soft": 4, "board": 4}
 MAX_LANDINGS = 64
@@ -2096,7 +2105,8 @@ def main():
         for place in [step] + [value for value in step.values() if isinstance(value, dict)]:
             if "lands" in place:
                 landing = place["lands"]
-                landings.append((kind, argument, landing["read"], landing["cycle"], landing.get("slack", 0)))
+                landings.append((kind, argument, landing["read"], landing["cycle"], landing.get("slack", 0),
+                                 round(timing.cycle(landing["read"], landing["cycle"]))))
 
     calendar_landings = {"ref_loss": (LAND_REFERENCE, 0), "sym_reset": (LAND_RESET, LAND_DOMAINS["sym"]),
                          "soft_reset": (LAND_RESET, LAND_DOMAINS["soft"]),
@@ -2380,11 +2390,15 @@ def main():
         when = place(move["at"]) + move.get("after_ns", 0)
         runts.append((move["pair"], round(when), move["steps"]))
 
-    # clk_dec resets aimed at a pending pair update, which the rule keeps
+    # clk_dec resets aimed at a pending pair update, which the rule keeps,
+    # and the others, which may find one pending
     kept = []
+    pending = []
     for event in events:
         if event.get("reset") == "dec" and "kept" in event:
             kept.append(kept_update(event, timing))
+        elif event.get("reset") == "dec":
+            pending.append(pending_update(event, timing))
 
     # outages are placed in wraps counted from the first flip
     outages = scenario.get("outages", [])
@@ -2442,7 +2456,11 @@ def main():
                                  " (cells %s)" % (link, first, ", ".join("%d to %d" % (span[1], span[2] - 1)
                                                                          for span in spans if span[0] == link)))
 
-    disturbances = [disturbance_of(event, timing, slots) for event in events]
+    # A cell is placed in a window by its start, so a window opens at the
+    # earliest start that the latency window allows its first cell.
+    tolerance = scenario.get("latency_window_ps", [-25000, 25000])
+    earliest_ns = min((tolerance[0] - scenario["links"].get("drift_ps", 0)) / 1000.0, 0.0)
+    disturbances = [disturbance_of(event, timing, slots, earliest_ns) for event in events]
     disturbances += [disturbance_of_short(stop, timing, slots) if "short" in stop
                      else disturbance_of_stop(stop, timing, slots) for stop in stops]
     shorts = [disturbance for disturbance in disturbances if disturbance.kind == "short"]
@@ -2622,14 +2640,10 @@ def main():
     windows += test_windows(transmit_tests, timing) + diag.no_cells
 
     # A wrap without a live link drops the timer, which is then acquired again
-    # with a cut cell and unsynchronized idle cells in between. A cell is
-    # placed in a window by its start, so the window opens at the earliest
-    # start that the latency window allows the cut cell.
-    tolerance = scenario.get("latency_window_ps", [-25000, 25000])
-    earliest_ns = (tolerance[0] - scenario["links"].get("drift_ps", 0)) / 1000.0
+    # with a cut cell and unsynchronized idle cells in between.
     drops = sorted({index for _, _, dropped in views.values() for index in dropped})
     for index in drops:
-        windows.append((list(range(8)), timing.output(index + fabric.LATENCY_SLOTS) + min(earliest_ns, 0.0),
+        windows.append((list(range(8)), timing.output(index + fabric.LATENCY_SLOTS) + earliest_ns,
                         timing.output(index + 3 + fabric.LATENCY_SLOTS) + SLOT_NS / 2,
                         WINDOW_UNSYNC | WINDOW_LINE | WINDOW_REACQUIRE))
     expect_words = []
@@ -2947,7 +2961,7 @@ def main():
     # model pair counter prediction, from the last clear to each read
     if pairs["reads"]:
         lines = write_pair_expectations(pairs, views, outages, disturbances, timing, stops_of_clock, host,
-                                        stream.total, slots, kept)
+                                        stream.total, slots, kept, pending)
         with open(os.path.join(args.out, "pairs.txt"), "w") as handle:
             handle.writelines(lines)
         write("host.hex", [word for operation in host.operations for word in operation], 8)
@@ -3047,7 +3061,7 @@ def operation_of(description):
     return (names[name], *values)
 
 
-def disturbance_of(event, timing, slots):
+def disturbance_of(event, timing, slots, earliest_ns=0.0):
     """What a reset or reference outage does to the model and which checks it needs."""
     start = event["time_ns"]
     release = event["release_ns"]
@@ -3070,9 +3084,9 @@ def disturbance_of(event, timing, slots):
         dead = set()
         for link in range(LINKS):
             for index in range(effect[0], effect[-1] + 4 * slots):
-                if timing.event(link, index) < release + 200:
+                if timing.event(link, index) < release + DEC_KEEP_NS:
                     dead.add((link, index))
-        decoded = [math.ceil((release + 200 - timing.event(link, 0)) / SLOT_NS) for link in range(LINKS)]
+        decoded = [math.ceil((release + DEC_KEEP_NS - timing.event(link, 0)) / SLOT_NS) for link in range(LINKS)]
         rejoin = sorted({math.ceil(index / slots) for index in range(min(decoded) - 1, max(decoded) + 2)})
         loose = range(effect[0] - 1, effect[-1] + 1)
         return Disturbance("dec", range(LINKS), effect, rejoin, loose, dead=dead, outputs=range(8))
@@ -3090,7 +3104,7 @@ def disturbance_of(event, timing, slots):
     skip = None
     if kind in ("sym", "ref"):
         skip = max(1, math.ceil((release - start) / SLOT_NS))
-    first_output = timing.output(effect[0] - 2 + fabric.LATENCY_SLOTS)
+    first_output = timing.output(effect[0] - 2 + fabric.LATENCY_SLOTS) + earliest_ns
     flags = WINDOW_UNSYNC | WINDOW_LINE | (WINDOW_RESTART if kind in ("left", "right") else WINDOW_REACQUIRE)
     if event.get("stale_offset"):
         # The timer may run from a stale offset until the late link drops it,
@@ -3341,6 +3355,24 @@ def kept_update(event, timing):
                 written_ns=(release - 100, release + 300 + KEPT_WRITE_NS))
 
 
+def pending_update(event, timing):
+    """The update that a clk_dec reset not aimed at the sweep may find pending.
+
+    The sweep phase is not known to the generator, so the update of the last
+    strobe before the reset may be written at once or kept and written after
+    the release. Its write lies anywhere from that strobe to KEPT_WRITE_NS
+    after the release, and only reads outside that stretch count it exactly.
+    """
+    first = event["time_ns"] - 100
+    strobe = math.floor((first - timing.cycle(0, STROBE_CYCLE)) / SLOT_NS)
+    while timing.span(strobe + 1, STROBE_CYCLE)[1] < first:
+        strobe += 1
+    while timing.span(strobe, STROBE_CYCLE)[1] >= first:
+        strobe -= 1
+    return dict(index=strobe - 1, written_ns=(timing.span(strobe, STROBE_CYCLE)[0],
+                                              event["release_ns"] + 300 + KEPT_WRITE_NS))
+
+
 def clock_stops(events, dec_drop=True):
     """Resets that stop the slot strobes and drop the held decisions.
 
@@ -3493,7 +3525,8 @@ def pair_groups(disturbances, outages, slots):
     return merged
 
 
-def write_pair_expectations(plan, views, outages, disturbances, timing, stops, host, total, slots, kept=()):
+def write_pair_expectations(plan, views, outages, disturbances, timing, stops, host, total, slots, kept=(),
+                            pending=()):
     """Fill in every pair read with the lowest and highest count the model allows.
 
     A decision counts for sure when its strobes are taken and its strobe lies
@@ -3502,7 +3535,8 @@ def write_pair_expectations(plan, views, outages, disturbances, timing, stops, h
     Within each disturbance's stretch the count ranges over the views, and
     elsewhere every view makes the same updates. An update that a clk_dec
     reset keeps is placed at its write after the release instead of its
-    strobe, and it must count exactly in every view.
+    strobe, and it must count exactly in every view. An update that a clk_dec
+    reset may find pending counts for sure only once it is surely written.
     """
     candidates, views_used = pair_candidates(views, outages, timing, total)
     groups = pair_groups(disturbances, outages, slots)
@@ -3518,6 +3552,9 @@ def write_pair_expectations(plan, views, outages, disturbances, timing, stops, h
                                  % update["index"])
         for output in range(8):
             written[(output, update["index"])] = update["written_ns"]
+    for update in pending:
+        for output in range(8):
+            written.setdefault((output, update["index"]), update["written_ns"])
     timed = []
     for output in range(8):
         entries = []

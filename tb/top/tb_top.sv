@@ -1698,7 +1698,7 @@ module tb_top;
   // the case is matched with the probe of its kind nearest to it.
   localparam int MAX_LANDINGS = 64;
   localparam int MAX_PROBES = 1024;
-  logic [31:0] landing_words [1 + 5 * MAX_LANDINGS];
+  logic [31:0] landing_words [1 + 6 * MAX_LANDINGS];
   real         probe_time [MAX_PROBES];
   int          probe_kind [MAX_PROBES];
   int          probe_argument [MAX_PROBES];
@@ -1768,19 +1768,33 @@ module tb_top;
     int  wrap;
     int  best;
     int  best_offset;
+    int  blind;
     int  position;
     int  slack;
+    real nominal;
+    real distance;
     wrap = (1 << SLOT_BITS) * 128;
     if (probes > MAX_PROBES) fail("more probes than the bench records", 1'b1);
     for (int landing = 0; landing < int'(landing_words[0]); landing++) begin
-      kind     = landing_words[1 + 5 * landing];
-      argument = landing_words[2 + 5 * landing];
-      expected = landing_words[3 + 5 * landing] * 128 + landing_words[4 + 5 * landing];
-      slack    = landing_words[5 + 5 * landing];
+      kind     = landing_words[1 + 6 * landing];
+      argument = landing_words[2 + 6 * landing];
+      expected = landing_words[3 + 6 * landing] * 128 + landing_words[4 + 6 * landing];
+      slack    = landing_words[5 + 6 * landing];
+      nominal  = landing_words[6 + 6 * landing];
       best = -1;
       best_offset = 0;
+      blind = -1;
       for (int probe = 0; probe < probes && probe < MAX_PROBES; probe++) begin
-        if (probe_kind[probe] != kind || probe_argument[probe] != argument || !probe_acquired[probe]) continue;
+        if (probe_kind[probe] != kind || probe_argument[probe] != argument) continue;
+        // The timer position repeats every wrap, so a probe of another event
+        // whole wraps away could stand in for this one. Only probes within
+        // half a wrap of the nominal time belong to the event.
+        distance = probe_time[probe] - nominal;
+        if (distance > wrap * 5.0 || distance < -wrap * 5.0) continue;
+        if (!probe_acquired[probe]) begin
+          if (blind < 0 || (probe_time[probe] - nominal) ** 2 < (probe_time[blind] - nominal) ** 2) blind = probe;
+          continue;
+        end
         position = probe_position[probe] + wrap * int'($floor(real'(expected - probe_position[probe]) / wrap + 0.5));
         if (best < 0 || (position - expected < 0 ? expected - position : position - expected)
                         < (best_offset < 0 ? -best_offset : best_offset)) begin
@@ -1788,16 +1802,21 @@ module tb_top;
           best_offset = position - expected;
         end
       end
-      if (best < 0) begin
+      if ((best < 0 || best_offset > slack || -best_offset > slack) && blind >= 0) begin
         failures++;
-        $display("FAIL: event %0d (%s) never landed while the timer was acquired, the case says read %0d cycle %0d (slack %0d)",
-                 landing, landing_name(kind, argument), landing_words[3 + 5 * landing], landing_words[4 + 5 * landing],
-                 slack);
+        $display("FAIL: event %0d (%s) landed at %.0f ns while the timer was not acquired, the case says read %0d cycle %0d (slack %0d)",
+                 landing, landing_name(kind, argument), probe_time[blind], landing_words[3 + 6 * landing],
+                 landing_words[4 + 6 * landing], slack);
+      end else if (best < 0) begin
+        failures++;
+        $display("FAIL: event %0d (%s) never landed within half a wrap of %.0f ns, the case says read %0d cycle %0d (slack %0d)",
+                 landing, landing_name(kind, argument), nominal, landing_words[3 + 6 * landing],
+                 landing_words[4 + 6 * landing], slack);
       end else if (best_offset > slack || -best_offset > slack) begin
         failures++;
         $display("FAIL: event %0d (%s) landed at read %0d cycle %0d, the case says read %0d cycle %0d (slack %0d)",
                  landing, landing_name(kind, argument), (expected + best_offset) / 128, (expected + best_offset) % 128,
-                 landing_words[3 + 5 * landing], landing_words[4 + 5 * landing], slack);
+                 landing_words[3 + 6 * landing], landing_words[4 + 6 * landing], slack);
       end else
         $display("event %0d (%s) landed at read %0d cycle %0d at %.0f ns, %0d cycles from the case", landing,
                  landing_name(kind, argument), (expected + best_offset) / 128, (expected + best_offset) % 128,
