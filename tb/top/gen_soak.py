@@ -13,7 +13,7 @@ from gen_scenario import (BUS_NS, LINKS, LOSS_NS, READ_NS, READ_RISE_NS, RELEASE
                           RETRAIN_MAX_NS, SLOT_NS, TX_NS, WRITE_NS, WRITE_RISE_NS, calendar_edits, counters,
                           transfer_ns)
 
-VERSION = 4
+VERSION = 5
 SLOT_BITS = 5
 SLOTS = 1 << SLOT_BITS
 WRAP_NS = SLOTS * SLOT_NS
@@ -25,6 +25,7 @@ MAX_PRELOADS = 2               # pages that the testbench loads without QSPI, th
 MAX_SPREAD_NS = 1915           # lane-0 delays within 1.5 slots, less the generator's own 1.9 ns
 HOST_MARGIN_NS = 6000          # room left before a placed host step
 SETTLE_NS = RETRAIN_MAX_NS + 6000
+DEC_CLEAR_NS = 600             # clk_dec release before the next slot-0 cell start of any link
 COUNTER_CLEAR = 31
 COUNTER_INDICES = list(range(19))
 
@@ -475,6 +476,10 @@ class Soak:
         self.host_at(when + 8000)
         self.program.append({"wait": self.at(*self.place(self.host_ns))})
         self.program += self.reads(quiet=False)
+        if count == LINKS:
+            # Without a live link the chip has no timer, so a clear in that
+            # stretch has no read slot to land in and waits for the rejoin.
+            self.host_ns = max(self.host_ns, last_ns)
         if rng.random() < 0.4:
             self.program.append(self.pair_clear())
         if rng.random() < 0.4:
@@ -503,10 +508,16 @@ class Soak:
         self.host_at(when)
         return self.place(when)
 
+    def timed(self, time_ns):
+        """A clear stated against the timer, which must be running."""
+        if "timer lost" in self.states_at(time_ns):
+            raise Unplaceable("clear at %.0f ns while the timer may be lost" % time_ns)
+
     def pair_clear(self, kind="pair clear", outputs=None):
         outputs = outputs or sorted(self.rng.sample(range(8), self.rng.randrange(1, 4)))
         index, cycle = self.exact()
         rise = self.time(index // SLOTS - FIRST_WRAP, index % SLOTS, cycle) + WRITE_RISE_NS
+        self.timed(rise)
         self.note(kind, rise, 20, {"outputs": outputs})
         self.host_ns += len(outputs) * WRITE_NS
         return {"pair_clear": {"outputs": ",".join(map(str, outputs)), "at": self.at(index, cycle)},
@@ -516,6 +527,7 @@ class Soak:
         links = links or [self.rng.randrange(LINKS)]
         index, cycle = self.exact()
         rise = self.time(index // SLOTS - FIRST_WRAP, index % SLOTS, cycle) + WRITE_RISE_NS
+        self.timed(rise)
         self.note("counter clear", rise, 20, {"links": links})
         self.host_ns += len(links) * WRITE_NS
         return [{"wait": self.at(index, cycle)},
@@ -575,7 +587,7 @@ class Soak:
             # A hold over a wrap boundary would leave a wrap with no live link
             # and drop the timer, which the rejoin wraps do not allow for.
             when = self.time(wrap, rng.randrange(1, 4), rng.randrange(CYCLES))
-            hold = rng.randrange(24000, 30001)
+            hold = min(rng.randrange(24000, 30001), self.dec_release_limit(when) - when)
         self.host_at(when - WRITE_RISE_NS - BUS_NS)
         release = when + hold
         kind = {"left": "DOMAIN_RST link", "right": "DOMAIN_RST link", "sym": "DOMAIN_RST clk_sym",
@@ -609,6 +621,21 @@ class Soak:
             if rng.random() < 0.4:
                 self.program += self.counter_clear()
         return self.settle(release)
+
+    def dec_release_limit(self, when):
+        """Latest clk_dec release that every link's next slot-0 cell follows by DEC_CLEAR_NS.
+
+        The decoder keeps a cell only if it captures the cell's first word
+        after the release, so a slot-0 cell that starts at the pins close to
+        the release may rejoin its link at that wrap or a wrap later.
+        """
+        limit = float("inf")
+        for link in range(LINKS):
+            start = self.lane0[link] + max(0, 20 * self.skews[link])
+            index = math.ceil((when - STREAM_START_NS - start) / SLOT_NS)
+            index = -(-index // SLOTS) * SLOTS
+            limit = min(limit, STREAM_START_NS + index * SLOT_NS + start - DEC_CLEAR_NS)
+        return math.floor(limit)
 
     def seg_soft(self, wrap):
         rng = self.rng
