@@ -733,6 +733,89 @@ and ``start_pos`` to ``ev_strobe`` (1.84 ns logic, 5.41 ns routing), which
 the copy does not touch, against 5.5 to 8.8 % on 831786b. The receiver reaches 160.0 to 174.2 MHz on clk_sym and the
 transmitter 176.4 to 183.7 MHz.
 
+Release 1.5
+-----------
+
+We ran ``scripts/ooc/units.sh`` on commit 3745af6 from a fresh clone, as a
+release item beside the others at a load of 45 to 63 on 15 cores. It took
+1,590 s, and every clock of every unit meets its target on all three seeds.
+
+.. list-table:: Fmax in MHz, commit 3745af6
+   :header-rows: 1
+
+   * - Unit and clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - management, clk_mgmt
+     - 33.4
+     - 93.7
+     - 92.1
+     - 96.4
+   * - management, clk_dec
+     - 67.0
+     - 110.2
+     - 105.5
+     - 115.2
+   * - management, clk_sym
+     - 133.4
+     - 253.4
+     - 253.2
+     - 256.5
+   * - core, clk_mgmt
+     - 33.4
+     - 117.4
+     - 124.5
+     - 119.3
+   * - core, clk_sym
+     - 133.4
+     - 166.1
+     - 161.9
+     - 147.9
+   * - core, clk_dec
+     - 67.0
+     - 196.1
+     - 218.1
+     - 215.7
+   * - decoder, clk_sym
+     - 133.4
+     - 354.2
+     - 431.8
+     - 395.6
+   * - decoder, clk_dec
+     - 67.0
+     - 118.8
+     - 117.3
+     - 120.7
+   * - receiver, clk_sym
+     - 133.4
+     - 151.5
+     - 161.8
+     - 167.3
+   * - receiver, clk_link
+     - 167.0
+     - 301.7
+     - 304.1
+     - 307.3
+   * - transmitter, clk_sym
+     - 133.4
+     - 181.0
+     - 180.8
+     - 183.8
+   * - transmitter, clk_link
+     - 167.0
+     - 250.7
+     - 251.1
+     - 226.0
+
+The core's clk_sym rose from 138.1 to 153.4 MHz to 147.9 to 166.1 MHz with
+the reshaped acquisition choice (6,857 LUT4 and 4,290 flops, against 6,864
+and 4,303). The receiver now has 1,721 LUT4 and 1,304 flops with the tap
+reload and the input check of the eye sweep, and reaches 151.5 to 167.3 MHz
+on clk_sym, against 160.0 to 174.2 MHz before the tap reload. Management
+has 6,473 LUT4 and 4,054 flops with the kept pair update.
+
 Not checked
 -----------
 
