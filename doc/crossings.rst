@@ -1272,11 +1272,11 @@ one clock, counts as a missing figure.
      - route of the ``ref_clk`` pad net to the right PLL's CLKI in the pin dump
      - same
 
-The figures quoted below come from full-size run 16, seed 1, of commit
-578a3e8 (``report.json`` and ``io_dump.json`` of that run), which was routed
+The figures quoted below come from full-size run 18, seed 1, of commit
+3745af6 (``report.json`` and ``io_dump.json`` of that run), which was routed
 with per-net timing and the pin dump and met every clock. Its Fmax figures
-are those of the run record. The smallest budget margin is 1.077 ns, against
-0.955 ns in runs 12 and 15.
+are those of the run record. The smallest budget margin is 1.009 ns, against
+1.077 ns in run 16 and 0.955 ns in runs 12 and 15.
 
 Register port
 ~~~~~~~~~~~~~
@@ -1294,45 +1294,45 @@ rests on them. The assumed buffers are 1.0 ns in and 2.0 ns out, the board
 delay 1 ns each way, the host setup 10 ns and the skew between SCLK and IO
 at the pins 2 ns.
 
-.. list-table:: QSPI budget of full-size run 16, seed 1, ns
+.. list-table:: QSPI budget of full-size run 18, seed 1, ns
    :header-rows: 1
 
    * - Line
      - Allowed
      - Used
      - Margin
-   * - Pad to first flop (1.0 assumed + 0.923 routed, ``qspi_io[2]``)
+   * - Pad to first flop (1.0 assumed + 0.991 routed, ``qspi_cs_n``)
      - 3
-     - 1.923
-     - 1.077
-   * - Read flop to pad (2.344 routed, ``qspi_io[2]``, + 2.0 assumed)
+     - 1.991
+     - 1.009
+   * - Read flop to pad (2.182 routed, ``qspi_io[0]``, + 2.0 assumed)
      - 6
-     - 4.344
-     - 1.656
+     - 4.182
+     - 1.818
    * - IO valid after falling SCLK at the device pin
      - 130
-     - 126.267
-     - 3.733
+     - 126.173
+     - 3.827
    * - SCLK low phase at 3 MHz and 45 % duty cycle
      - 150
-     - 138.267
-     - 11.733
+     - 138.173
+     - 11.827
    * - IO hold after rising SCLK
      - 45
-     - 43.923
-     - 1.077
+     - 43.991
+     - 1.009
    * - IO setup before rising SCLK
      - 10
-     - 2.019
-     - 7.981
+     - 2.087
+     - 7.913
 
 Every line has margin. The first flops of the QSPI inputs and the flops
 that drive ``qspi_io`` sit in the ``qspi_pins`` region next to the pads
-(doc/floorplan.rst), so the input routes are 0.839 to 0.923 ns and the
-outputs arrive 2.000 to 2.344 ns after the clk_mgmt edge, enable inverter
+(doc/floorplan.rst), so the input routes are 0.882 to 0.991 ns and the
+outputs arrive 1.922 to 2.182 ns after the clk_mgmt edge, enable inverter
 included. In full-size run 3, with those flops in the centre band, the
 inputs took up to 2.511 ns and missed the 3 ns allocation and the 45 ns
-hold. The smallest margin is now 1.077 ns on the pad to first flop line
+hold. The smallest margin is now 1.009 ns on the pad to first flop line
 and on the hold, which depend on the same figure. The two pin bounds of the
 routed check must follow the allocations if they change.
 
@@ -1349,7 +1349,7 @@ in all. The hold flop then clears the link reset synchronizers
 asynchronously, and their output resets the ODDRX2F, which is asynchronous
 too.
 
-.. list-table:: Reference budget of full-size run 16, seed 1, ns
+.. list-table:: Reference budget of full-size run 18, seed 1, ns
    :header-rows: 1
 
    * - Line
@@ -1358,17 +1358,17 @@ too.
      - Margin
    * - Divider in ref_clk (routed)
      - 10
-     - 1.346
-     - 8.654
+     - 1.509
+     - 8.491
    * - Divided bit into the clk_mgmt synchronizer (routed)
      - 40
-     - 0.922
-     - 39.078
-   * - Last reference edge to quiet outputs (480 fixed, 1.145 and 6.407
+     - 0.908
+     - 39.092
+   * - Last reference edge to quiet outputs (480 fixed, 1.171 and 6.155
        routed, 2.0 assumed for the ODDRX2F reset to the pad)
      - 500
-     - 489.552
-     - 10.448
+     - 489.326
+     - 10.674
 
 The pin dump of the same run shows the reference reaching X125/Y4/EHXPLL_UR
 on the dedicated path (JPADDIA_PIO, JREFCLK1_3, REFCLK1, CLK1_PLLREFCS,
