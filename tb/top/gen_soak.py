@@ -13,7 +13,7 @@ from gen_scenario import (BUS_NS, LINKS, LOSS_NS, READ_NS, READ_RISE_NS, RELEASE
                           RETRAIN_MAX_NS, SLOT_NS, TX_NS, WRITE_NS, WRITE_RISE_NS, calendar_edits, counters,
                           transfer_ns)
 
-VERSION = 5
+VERSION = 6
 SLOT_BITS = 5
 SLOTS = 1 << SLOT_BITS
 WRAP_NS = SLOTS * SLOT_NS
@@ -168,7 +168,15 @@ class Soak:
     def forwards(self, index, link, output):
         entry = self.entry(self.active, index % SLOTS, output)
         enable, port, source = calendar_fields(entry)
-        return enable and port == link and source == scenario.source_of(link)
+        return enable and port == link and source == scenario.source_of(link) and not self.ahead(index, link)
+
+    def ahead(self, index, link):
+        """Cell stamped with the armed epoch while a late link holds the commit back, so discarded."""
+        for flip in self.flips:
+            if "lagging_link" in flip and link != flip["lagging_link"] \
+                    and flip["wrap"] * SLOTS <= index < (flip["wrap"] + flip["lag_wraps"]) * SLOTS:
+                return True
+        return False
 
     # HOST TIME
 
