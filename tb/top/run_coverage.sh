@@ -75,6 +75,12 @@ if [ ${#scenarios[@]} -eq 0 ]; then
   done
 fi
 
+# SOAK SEEDS
+# The CI soak seeds are drawn as run_ci.sh draws them, because a name such
+# as soak_1 would otherwise find the committed case top_soak_1.
+"$TREE/tb/top/run_soak.sh" prepare "$BUILD/soak" > "$BUILD/soak_prepare.log" 2>&1 \
+  || { cat "$BUILD/soak_prepare.log"; echo "FAIL: soak seeds not drawn"; exit 1; }
+
 # RUNS
 start=$(date +%s)
 rm -f "$BUILD"/cov_*.log "$BUILD"/cov_*.log.status
@@ -84,7 +90,9 @@ for name in "${scenarios[@]}"; do
     wait -n
     running=$((running - 1))
   fi
-  ( "$TREE/tb/top/run.sh" "$name" > "$BUILD/cov_$name.log" 2>&1; echo $? > "$BUILD/cov_$name.log.status" ) &
+  case=$name
+  [ -f "$BUILD/soak/$name.json" ] && case=$BUILD/soak/$name.json
+  ( "$TREE/tb/top/run.sh" "$case" > "$BUILD/cov_$name.log" 2>&1; echo $? > "$BUILD/cov_$name.log.status" ) &
   running=$((running + 1))
 done
 wait
