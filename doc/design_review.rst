@@ -528,8 +528,9 @@ holds. Four faults were shown.
      - core unit tests ``stale``, ``staledrop``, ``offsetmove`` and
        ``threshold``, model tests ``test_offsets``, top-level scenarios
        ``stale_offset``, ``stale_offset_sym`` and ``stale_offset_drop`` with a
-       planted copy, soak delay changes (not yet during an outage of every
-       link)
+       planted copy, all passing at release 1.5 once the eye sweep stopped
+       placing lanes from a sweep with a static input; soak delay changes
+       (not yet during an outage of every link)
    * - S2
      - In the tap read-back scenario link 2 is in hold with lane 0 at host
        tap 70 and lane 1 at its trained tap 72. Loading both lines to tap 0
@@ -564,4 +565,6 @@ holds. Four faults were shown.
        release, and corrupt entries planted before some copies. Board resets
        are drawn only at power-up so far. Planted rows run on a few seeds
        each and stop at the first failure.
-     - ``tb/top/run_soak.sh mutants``, not yet run
+     - ``tb/top/run_soak.sh mutants``, started at release 1.5 and stopped
+       before it judged a row, so M016, M017 and M024 are not yet shown
+       caught
