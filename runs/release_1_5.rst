@@ -162,6 +162,6 @@ Not met
   no row is reported caught or missed by the soak.
 * ``make coverage`` failed as an item. The figures above come from its
   passing runs with the corrected exclusion file.
-* ``make -j8 ci`` was not timed alone on an idle machine. Its figures are
-  4,851 s beside the release items and 2,920 s on 87a584b beside four
-  simulation jobs, both above the 20 minutes aimed for.
+* ``make -j8 ci`` took 1,411 s alone on an idle machine from a clean clone
+  of 7e63136 (3745af6 with the testbench and document commits after it),
+  over the 20 minutes aimed for.

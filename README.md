@@ -107,7 +107,7 @@ known issue 3 is not fixed.
 | Planted bugs | the CI set (5 of 5) caught on 3745af6; rows M028 to M033 in the stale offset check, the tap reload and the kept pair update all caught by their unit testbenches on 8328679 in 588 s; the soak was not run against the planted rows (known issue 25) |
 | Model tests | 206 tests pass |
 | Murphi models | both clean, six planted faults caught (`make model`, 276 s on 3745af6) |
-| CI | `make -j8 ci` passed on 3745af6 in 4,851 s beside the other release items, and on 87a584b in 2,920 s from a clean clone beside four simulation jobs; it was not timed alone on an idle machine in this release (known issue 25) |
+| CI | `make -j8 ci` passed in 1,411 s from a clean clone of 7e63136 alone on an idle machine, over the 20 minutes aimed for (known issue 25), and on 3745af6 in 4,851 s beside the other release items |
 
 ## Known issues
 
@@ -262,9 +262,9 @@ Each item below is open.
     faults (`mgmtplants`, stopped before its report) and `make coverage` as
     a whole (it failed on three stale exclusion entries and on the soak seed
     names, both fixed after 3745af6, and its figures come from the 77 runs
-    that passed). `make -j8 ci` was not timed alone on an idle machine; it
-    took 4,851 s beside the release items and 2,920 s on 87a584b beside four
-    simulation jobs.
+    that passed). `make -j8 ci` took 1,411 s alone on an idle machine from a
+    clean clone of 7e63136, over the 20 minutes aimed for; its two soak
+    seeds of 3 ms set the length of the top-level set.
 26. Planted-bug row M014's anchor line appears in both pack_check.sh and
     pnr.sh, and the runner finds it only because it looks in the named file
     first. Half of M031 (an unreloaded lane's count cleared) cannot occur,
