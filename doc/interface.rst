@@ -90,8 +90,11 @@ Errors return the read value 0xDEAD0BAD from the management block. A read
 that the fabric core refuses returns the value the core gives.
 
 The port ignores every transfer whose CS_N fell while the management logic
-was in reset (board reset or soft reset). It accepts a transfer only after it
-has seen CS_N high once out of reset.
+was in reset (board reset or soft reset), up to the reset's last clk_mgmt
+cycle. It accepts a transfer only after it
+has seen CS_N high once out of reset. The port reads CS_N through two
+clk_mgmt flops, so a transfer whose CS_N fell in the last clk_mgmt cycle of a
+reset, the cycle that ends as rst_mgmt_n rises, is still taken.
 
 Burst transfers
 ~~~~~~~~~~~~~~~
@@ -781,9 +784,10 @@ the RAM.
    * - 3
      - bytes corrected, in cells with FEC good
    * - 4
-     - header failures (FEC good, header check bad)
+     - header failures (FEC good, and header check bad or a reserved type)
    * - 5
-     - code violations, the decoder's per-cell count
+     - code violations, the decoder's per-cell count over the 128 symbols of
+       the cell, commas included
    * - 6
      - cells dropped incomplete
    * - 7
@@ -1003,7 +1007,7 @@ word. Cells are taken only while clk_dec runs.
      - FEC good, header good, comma missing
    * - 63
      - 29:23
-     - code violations
+     - code violations over the 128 symbols of the cell, commas included
    * - count
      - 15:0
      - number of captures started, modulo 2^16

@@ -147,18 +147,19 @@ Each input pair passes through a DELAYF into an IDDRX2F. While a link is not
 live, its receiver trains each pair by sweeping the DELAYF from tap 0 to 127.
 At every tap it aligns to commas and counts violations over a fixed number of
 lane symbols. It then sets the tap to the middle of the widest run of taps
-with no violation. A pair that finds no clean tap repeats the sweep. A tap at
-which the pair's bits never change (a static input) tells nothing about the
-eye, so a sweep in which the pair had such a tap does not place it. When the
-input comes back in the middle of a sweep, the sweep starts again from tap 0
-at once. Without this rule a link whose input returned during its sweep
-would center in the part of the eye measured after the return, which can be
-a few taps wide and sit at one eye edge. The
-counts are kept in clk_sym beside the decoder, and only the tap commands
-cross to clk_link, through a toggle handshake. The training assumes that the
-input edges carry enough jitter to make the failing taps around each edge
-wider than one tap step. With ideal edges a single failing tap can fall
-between two measured taps and the sweep then looks clean everywhere.
+with no violation. Of equally wide runs the lowest is taken. A pair that finds
+no clean tap repeats the sweep. A tap at which the pair's bits never change (a
+static input) tells nothing about the eye, so a sweep in which the pair had
+such a tap does not place it. When the input comes back in the middle of a
+sweep, the sweep starts again from tap 0 at the end of the first tap
+measurement that sees the input change. Without this rule a link whose input
+returned during its sweep would center in the part of the eye measured after
+the return, which can be a few taps wide and sit at one eye edge. The counts
+are kept in clk_sym beside the decoder, and only the tap commands cross to
+clk_link, through a toggle handshake. The training assumes that the input
+edges carry enough jitter to make the failing taps around each edge wider than
+one tap step. With ideal edges a single failing tap can fall between two
+measured taps and the sweep then looks clean everywhere.
 
 Word and lane alignment
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +343,8 @@ input-output pair, and the egress header carries slot s + 6 (mod 4,096).
 
 The read delay D is chosen so that, for the acquiring link, the time from the
 first bit of cell s at the input pins to the first bit of cell s + 6 at the
-output pins is exactly 6 slots (768 clk_sym cycles). With the receive latency
+output pins is exactly 6 slots (768 clk_sym cycles). With skewed lanes this
+is the first bit of the comma on the later lane. With the receive latency
 R (pins to the decoder's input), the decoder latency F (decoder input to cell
 complete) and the transmit latency T (start of the read to the output pins):
 
@@ -1011,6 +1013,7 @@ reset through the domain reset register, which the tests use.
        The side's links lose framing and are no longer live, and their
        outputs go quiet. After release the rings restart at their designed
        distance once both clocks run, the links retrain and rejoin at a wrap.
+       The side's outputs may restart up to 8 ns from their phase before.
    * - clk_sym
      - Receivers, slot timer, crossbar and transmitters stop and every output
        goes quiet. Page state is kept. After release the timer is acquired
@@ -1425,7 +1428,8 @@ Word 4 of each lane reports the eye of the last sweep: the first and last
 taps of the widest clean run (best start, and best start plus length − 1
 times ``TAP_STEP``), the chosen tap it loaded, and a valid bit that is set
 once a sweep has found an eye since the last clk_sym reset. The report is
-kept until the next sweep ends or clk_sym is reset. A sweep measures only
+kept until the next sweep ends or clk_sym is reset. A sweep that places no
+tap leaves word 4 as it was. A sweep measures only
 every ``TAP_STEP``-th tap, so a trained eye agrees with a full scan to one
 ``TAP_STEP``, not to one tap.
 
