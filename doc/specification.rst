@@ -788,7 +788,10 @@ slot sends unsynchronized idle cells.
 The read delay D is counted from the clk_sym cycle in which the acquiring
 link's decoder delivers codeword word 62 of cell h to cycle 0 of slot h.
 ``tx_start`` follows 12 cycles after cycle 0, so the transmit latency T of
-the specification is 12 cycles plus the transmitter's own latency. A link
+the specification is 12 cycles plus the transmitter's own latency. That
+latency, from the clk_sym edge that takes ``tx_start`` to the first bit of
+the comma at the pins, is 82 to 90 ns, depending on the clk_link cycle in
+which the start synchronizer takes it. A link
 1.5 slots later than the acquiring link raises its event 192 + 7 cycles after
 the acquiring link's word 62 and its tag is valid one cycle later, so D must
 be at least 200. The core accepts D from 224 to 511. At 511 a link 1.5

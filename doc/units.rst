@@ -224,8 +224,9 @@ Transmitter
    );
 
 The transmitter's latency from ``tx_start`` to the first bit of the comma at
-the pad is fixed and exported as ``localparam int LATENCY`` in clk_sym cycles,
-rounded up. The pads are static (low) while either domain is in reset.
+the pad is 82 to 90 ns, with the start synchronizer taking up to one clk_link
+cycle. Its upper end is exported as ``localparam int LATENCY`` in clk_sym
+cycles, rounded up. The pads are static (low) while either domain is in reset.
 
 The transmitter applies ``tx_mode`` at the chunk that carries symbol 0 of
 the cell started by the same ``tx_start``, so a mode change falls on a cell
