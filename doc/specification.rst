@@ -293,8 +293,20 @@ acquiring link's stored offset into account, so the output phase is the same
 whichever link trains first.
 
 The timer drops its acquisition, and acquires again from the next good cell,
-when a whole wrap passes with no live link. This recovers a timer that was
-taken from an upstream stage whose own slot numbers later jumped.
+when a whole wrap passes with no live link. A live link leaves live after a
+whole wrap of slots with no tag of its own (Live links), so links whose
+cells no longer land in the tag window cannot hold the timer. This recovers
+a timer that was taken from an upstream stage whose own slot numbers later
+jumped, also while every link is live.
+
+When the jump leaves every link's cells outside the tag window, the links
+leave live one wrap after their last present tag and the timer drops one
+wrap after that. The next good cell takes the timer within a slot, and the
+links join at the first slot 0 read under it. Forwarding therefore resumes
+two to three wraps after the first slot that the renumbered cells miss,
+and never more than three wraps and two slots (15.73 ms) after it. A jump
+that makes the cells late by more than O_max and less than 512 cycles drops
+the timer at once on a late offset (below).
 
 A stored offset is right only while the links keep their delays. If a link's
 delay changes during an outage and that link trains first, its old offset
@@ -607,8 +619,8 @@ Stages
      - 10
      - gathered and matched values
      - forwarding decision, header fields and event code of every output,
-       links to read, cal_parity_error (seen in 11), quiet-slot count and
-       acquisition drop
+       links to read, cal_parity_error (seen in 11), quiet-slot and
+       missing-slot counts, acquisition drop and links leaving live
    * - Header
      - 11
      - decisions, links read
@@ -666,6 +678,16 @@ its lost register is low in cycle 1 and clk_dec is tracking. A link leaves
 live in every cycle in which its lost register is set, and all links leave
 while clk_dec is in reset (and 4 edges after), while the timer is not
 acquired, at an acquisition and at a drop.
+
+Each link has a missing-slot count, updated in cycle 10 of every slot read
+under the acquired timer. It is cleared when the link is not live or when
+the link's tag was present in cycle 0 of that slot, and it is incremented
+otherwise. A live link whose count reaches 2^SLOT_BITS, that is a whole wrap
+of slots read while it was live with no tag of its own present, leaves live
+at the end of that cycle 10 (seen from cycle 11). Nothing else changes. No
+fill is raised, no tag is cleared and no counter counts it. The counts are
+cleared at an acquisition, at a drop and by the clk_sym reset. The link can
+join again at a later slot 0 under the join rule above.
 
 The lost register is ``rx_loss | ~rx_framed`` delayed by one cycle. A loss
 pulse from the receiver in cycle r sets it in r + 1, clears live and every
@@ -781,7 +803,10 @@ The quiet-slot count is taken in cycle 10 of every slot read under the
 acquired timer and is cleared when any link is live. When live is empty in
 cycle 10 and the 2^SLOT_BITS - 1 slots before it were also quiet, the
 acquisition is dropped at the end of that cycle. That slot still sends its idle cells, and the next
-slot sends unsynchronized idle cells.
+slot sends unsynchronized idle cells. A link that leaves on its missing-slot
+count (Live links) is still live in that cycle 10, so when the last live
+links leave that way and none joins again, the drop comes in cycle 10 of the
+slot read one wrap later.
 
 The read delay D is counted from the clk_sym cycle in which the acquiring
 link's decoder delivers codeword word 62 of cell h to cycle 0 of slot h.
@@ -939,7 +964,9 @@ Live links
 A link becomes live at slot 0 of a wrap when it is framed and its slot-0
 cell is valid in the deskew buffer. It stops being live as soon as its
 receiver declares the link lost, and its deskew entries are invalidated at
-the same time.
+the same time. A live link that delivers no valid cell of its own for a
+whole wrap of slots also stops being live, with its entries kept, and joins
+again at a later slot 0.
 
 Transmitter
 -----------

@@ -455,9 +455,13 @@ module fabric_core
   // LIVE LINKS AND TIMER
   // Forwarding starts with the acquiring cell's own slot. The acquisition is
   // dropped after a whole wrap of slots in a row with no live link, or when
-  // a late offset is measured.
+  // a late offset is measured. A live link leaves after a whole wrap of
+  // slots with no present tag of its own, so that a renumbering upstream
+  // ends in a wrap drop.
   logic             wrap_check;
+  logic             decide_check;
   logic [LINKS-1:0] live_next;
+  logic [LINKS-1:0] expire;            // link leaves live at the end of this cycle 10
   logic [LINKS-1:0] whole;             // cells of the link on the wire stay whole
   logic [LINKS-1:0] lost;              // loss pulse, registered with absent
 
@@ -488,10 +492,32 @@ module fabric_core
   // Live is empty whenever the timer is not acquired and in the cycle an
   // acquisition acts, and a wrap drop needs live empty outside the join
   // cycle. Only a stale drop can end the acquisition with links live, so
-  // it alone is gated here, which keeps live_next two levels deep.
-  assign wrap_check = acquired && synced && at_join;
-  assign drop       = acquired && synced && at_decide && live == '0 && quiet_full;
-  assign live_next  = (live | (present & {LINKS{wrap_check}})) & ~absent & {LINKS{dec_ok && !stale}};
+  // it alone is gated here, and expire needs no timer state either. This
+  // keeps live_next two levels deep.
+  assign wrap_check   = acquired && synced && at_join;
+  assign decide_check = acquired && synced && at_decide;
+  assign drop         = decide_check && live == '0 && quiet_full;
+  assign live_next    = ((live & ~expire) | (present & {LINKS{wrap_check}}))
+                        & ~absent & {LINKS{dec_ok && !stale}};
+
+  // MISSING-SLOT COUNTS
+  // present holds from cycle 1 to the next cycle 0, and a count moves only
+  // in cycle 10 or with the timer, so expire is registered in cycle 9.
+  logic [SLOT_BITS-1:0] missing [LINKS];
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      expire <= '0;
+      for (int i = 0; i < LINKS; i++) missing[i] <= '0;
+    end else begin
+      for (int i = 0; i < LINKS; i++) begin
+        expire[i] <= cycle == CYC_MATCH && !present[i] && missing[i] == '1;
+        if (acquire_now || drop || stale)
+          missing[i] <= '0;
+        else if (decide_check)
+          missing[i] <= (live[i] && !present[i]) ? missing[i] + SLOT_BITS'(1) : '0;
+      end
+    end
 
 `ifndef SYNTHESIS
   always @(posedge clk_sym)

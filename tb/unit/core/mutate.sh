@@ -88,6 +88,9 @@ refused_start_runs_in_reset|core_host.sv|copysym|&& bus_wdata[9] && !flip_refuse
 flip_busy_stuck_in_reset|core_host.sv|copysym|{11'd0, copy_busy, echo_seen|{11'd0, 1'b1, echo_seen
 copy_through_board_reset|core_copy.sv|copyboard|    if (!rst_board_mgmt_n) begin\n      fetch_en|    if (!rst_board_mgmt_n && busy !== 1'b1) begin\n      fetch_en|end else if (sym_in_reset) begin|end else if (sym_in_reset && busy !== 1'b1) begin
 packed_flag_sticky|core_host.sv|packed|cal_packed  <= is_packed;|cal_packed  <= cal_packed \|\| is_packed;
+live_never_expires|fabric_core.sv|renumber|assign live_next    = ((live & ~expire) \| (present & {LINKS{wrap_check}}))|assign live_next    = (live \| (present & {LINKS{wrap_check}}))
+present_keeps_count|fabric_core.sv|renumber|missing[i] <= (live[i] && !present[i]) ? missing[i] + SLOT_BITS'(1) : '0;|missing[i] <= live[i] ? missing[i] + SLOT_BITS'(1) : '0;
+expire_a_slot_early|fabric_core.sv|renumber|&& !present[i] && missing[i] == '1;|&& !present[i] && missing[i] == ~SLOT_BITS'(1);
 arm_refused_after_corrupt_copy|core_host.sv|copy|assign refuse       = armed \|\| sym_in_reset \|\| copy_busy;|assign refuse       = armed \|\| sym_in_reset \|\| copy_busy \|\| copy_found;
 EOF
 )

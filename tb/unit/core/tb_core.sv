@@ -133,6 +133,9 @@ module tb_core;
   int  epoch_value [8][4];         // ... the link stamps this epoch
   bit  bad_cell    [8][NCELL];     // uncorrectable cells
   bit  link_up     [8];            // receiver framed and decoder fed
+  int  renumber_at   [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};  // from this cell on ...
+  int  renumber_by   [8];          // ... the link numbers its cells this many slots lower,
+  int  renumber_keep [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};  // except this one
 
   int  c_done  [8][NCELL];         // clk_sym cycle of codeword word 62, or -1
   int  c_type  [8][NCELL];
@@ -141,6 +144,12 @@ module tb_core;
 
   function automatic int link_source(input int l);
     return 'h100 + l;
+  endfunction
+
+  function automatic int cell_slot(input int l, input int n);
+    if (renumber_at[l] >= 0 && n >= renumber_at[l] && n != renumber_keep[l])
+      return (n - renumber_by[l] + 4 * SLOTS) % SLOTS;
+    return n % SLOTS;
   endfunction
 
   function automatic int cell_epoch_of(input int l, input int n);
@@ -209,7 +218,7 @@ module tb_core;
           if (w == 0) begin
             ok = !bad_cell[l][n];
             if (ok)
-              hdr = {8'(c_epoch[l][n]), 12'(c_type[l][n] == 3 ? $urandom : n % SLOTS),
+              hdr = {8'(c_epoch[l][n]), 12'(c_type[l][n] == 3 ? $urandom : cell_slot(l, n)),
                      4'(c_type[l][n]), 12'(link_source(l)), 4'h0};
           end
           b0 = 8'($urandom);
@@ -483,6 +492,7 @@ module tb_core;
   int  m_vn [8][16];                   // valid ring entry: cell index, or -1
   int  m_pn [8];                       // tag stage: present cell, or -1
   bit  m_live [8];
+  int  m_missing [8];                  // slots read live with no present tag, in a row
   int  m_offset [8];
   bit  m_offset_valid [8];
   bit  m_stale_due [2];                // late offset seen, timer drops in two cycles
@@ -567,7 +577,7 @@ module tb_core;
     for (int l = 0; l < 8; l++) begin
       m_lost[l] = 1'b1;
       for (int e = 0; e < 16; e++) m_vn[l][e] = -1;
-      m_pn[l] = -1; m_live[l] = 1'b0; m_vote[l] = 1'b0; m_epoch_ok[l] = 1'b0;
+      m_pn[l] = -1; m_live[l] = 1'b0; m_vote[l] = 1'b0; m_epoch_ok[l] = 1'b0; m_missing[l] = 0;
       m_live_sampled[l] = 1'b0;
       m_sel_fwd[l] = 1'b0; m_sel_port[l] = 0; m_sel_n[l] = -1; m_sel_epoch[l] = 0;
       m_sel_source[l] = 0; m_sel_type[l] = 0; m_out_code[l] = 0; m_in_code[l] = 0;
@@ -608,6 +618,7 @@ module tb_core;
     bit  absent [8];
     bit  test_next [8];
     bit  live_next;
+    bit  leave [8];
     bit  stale;
 
     // COMBINATIONAL VALUES OF CYCLE k-1
@@ -650,7 +661,7 @@ module tb_core;
           m_acq_now      = 1'b1;
           m_acq_now_link = l;
           m_acq_now_cell = ev_pend_n[l];
-          m_acq_now_pos  = ((ev_pend_n[l] % SLOTS) * 128 - LEAD + 2
+          m_acq_now_pos  = (cell_slot(l, ev_pend_n[l]) * 128 - LEAD + 2
                             + (m_offset_valid[l] ? m_offset[l] : 0) + 4 * POS_MOD) % POS_MOD;
           acquire_offset = m_offset_valid[l] ? m_offset[l] : 0;
         end
@@ -713,7 +724,7 @@ module tb_core;
         if (good[l]) begin
           int diff;
           n = ev_pend_n[l];
-          diff = (m_pos - ((n % SLOTS) * 128 - LEAD) + 4 * POS_MOD) % POS_MOD;
+          diff = (m_pos - (cell_slot(l, n) * 128 - LEAD) + 4 * POS_MOD) % POS_MOD;
           if (diff >= POS_MOD / 2) diff -= POS_MOD;
           if (diff >= -512 && diff < 512) begin
             m_offset[l] = diff;
@@ -726,7 +737,7 @@ module tb_core;
     if (cyc == 0)
       for (int l = 0; l < 8; l++) begin
         n = m_vn[l][slot % 16];
-        m_pn[l] = (n >= 0 && n % SLOTS == slot) ? n : -1;
+        m_pn[l] = (n >= 0 && cell_slot(l, n) == slot) ? n : -1;
       end
 
     // RING TAGS
@@ -736,12 +747,12 @@ module tb_core;
       else if (cyc == 0)
         m_vn[l][slot % 16] = -1;
       if (acquire_now) begin
-        if (acquire_link == l && !absent[l] && dec_ok) m_vn[l][acquire_cell % 16] = acquire_cell;
+        if (acquire_link == l && !absent[l] && dec_ok) m_vn[l][cell_slot(l, acquire_cell) % 16] = acquire_cell;
       end else if (good[l] && m_acq) begin
         // no tag is taken in the two cycles right after an acquisition
         n = ev_pend_n[l];
-        if (((n % SLOTS) - slot - 1 + 4 * SLOTS) % SLOTS < 8 && m_acquired_ago > 2)
-          m_vn[l][n % 16] = n;
+        if ((cell_slot(l, n) - slot - 1 + 4 * SLOTS) % SLOTS < 8 && m_acquired_ago > 2)
+          m_vn[l][cell_slot(l, n) % 16] = n;
       end
     end
 
@@ -861,12 +872,24 @@ module tb_core;
         m_ev_fill[i] = m_fill_snap[i];
       end
 
+    // MISSING-SLOT COUNTS
+    // A live link leaves once a whole wrap of its slots had no present tag.
+    for (int l = 0; l < 8; l++) begin
+      leave[l] = 1'b0;
+      if (acquire_now || drop || stale) begin
+        m_missing[l] = 0;
+      end else if (m_acq && m_synced && cyc == C_DECIDE) begin
+        m_missing[l] = (m_live[l] && m_pn[l] < 0) ? m_missing[l] + 1 : 0;
+        leave[l]     = m_live[l] && m_missing[l] == SLOTS;
+      end
+    end
+
     // LIVE LINKS
     // Cells on the wire stay whole from a receive test mode until the link
     // is live again or declares a loss after the mode.
     for (int l = 0; l < 8; l++) begin
       live_next  = (m_live[l] || joins[l]) && !absent[l] && dec_ok && m_acq && !drop && !stale
-                   && !acquire_now;
+                   && !acquire_now && !leave[l];
       m_whole[l] = live_next || m_rx_test[l] || (m_whole[l] && !m_live[l] && !m_loss[l]);
       m_live[l]  = live_next;
     end
@@ -879,7 +902,7 @@ module tb_core;
       m_acq        = 1;
       m_synced     = 0;
       m_acq_link   = acquire_link;
-      m_start_slot = acquire_cell % SLOTS;
+      m_start_slot = cell_slot(acquire_link, acquire_cell);
       m_quiet      = 0;
       acquisitions++;
       last_acquire_link = acquire_link;
@@ -895,7 +918,7 @@ module tb_core;
         acq_check_k = c_done[acquire_link][last_acquire_cell] + READ_DELAY - acquire_offset + TX_START;
       else
         acq_check_k = phase_ref_k + 128 * (last_acquire_cell - phase_ref_n) + TX_START;
-      acq_check_slot = (last_acquire_cell + 6) % SLOTS;
+      acq_check_slot = (cell_slot(acquire_link, last_acquire_cell) + 6) % SLOTS;
     end else begin
       m_pos = (m_pos + 1) % POS_MOD;
       if (drop || stale) begin
@@ -2605,6 +2628,116 @@ module tb_core;
     report_counts("threshold");
   endtask
 
+  // RENUMBERED LINKS
+  // A link whose cells are numbered 10 slots lower than their place misses
+  // the tag window with every cell. The cycles in which the tag stage last
+  // showed a link's own tag, and in which it left live, are taken from the
+  // ports and checked against the timing of the rule, apart from the
+  // reference.
+  int present_k    [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int present_slot [8];
+  int live_fall_k  [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  bit live_before  [8];
+
+  always @(negedge clk_sym)
+    for (int l = 0; l < 8; l++) begin
+      if (rst_sym_n && dut.cycle == 7'd1 && dut.present[l] && timer_acquired) begin
+        present_k[l]    = sym_cycle();
+        present_slot[l] = int'(dut.slot);
+      end
+      if (live_before[l] && !live[l]) live_fall_k[l] = sym_cycle();
+      live_before[l] = live[l];
+    end
+
+  task automatic renumber(input int l, input int from, input int keep);
+    renumber_by[l]   = 10;
+    renumber_keep[l] = keep;
+    renumber_at[l]   = from;
+  endtask
+
+  // Waits until none of the links is live, and checks that each left in
+  // cycle 11 of the slot one wrap after its last present tag, that tag
+  // being the one of slot s.
+  task automatic expect_leave(input logic [7:0] links, input int s);
+    int guard;
+    guard = 0;
+    while ((live & links) != '0) begin
+      @(negedge clk_sym);
+      guard++;
+      if (guard > 4 * POS_MOD) begin
+        fail($sformatf("links %02h still live %0d cycles on", live & links, guard));
+        return;
+      end
+    end
+    #1;
+    for (int l = 0; l < 8; l++)
+      if (links[l]) begin
+        $display("%0t link %0d left live in cycle %0d, its last tag of slot %0d was seen in cycle %0d", $realtime,
+                 l, live_fall_k[l], present_slot[l], present_k[l]);
+        checks++;
+        if (present_slot[l] != s || live_fall_k[l] != present_k[l] + POS_MOD + 10)
+          fail($sformatf("link %0d left live in cycle %0d, its last tag was of slot %0d in cycle %0d, want slot %0d and cycle %0d",
+                         l, live_fall_k[l], present_slot[l], present_k[l], s, present_k[l] + POS_MOD + 10));
+      end
+  endtask
+
+  task automatic test_renumber();
+    int from, first, fall_k, drop_k, rise_k, next_k, forwarded [8];
+    start_fabric(1);
+    check_acquisition(1);
+    first = last_acquire_link;
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("live %02h before the renumbering", live));
+
+    // link 3 alone, with one cell 12 slots on still in its own slot
+    from = upstream_cell(3) + 4;
+    renumber(3, from, from + 12);
+    expect_leave(8'h08, (from + 12) % SLOTS);
+    checks++;
+    if (live !== 8'hF7 || !timer_acquired || dut_drops != 0)
+      fail($sformatf("live %02h acquired %0b, %0d drops after link 3 left", live, timer_acquired, dut_drops));
+
+    // every link from one upstream cell on
+    from = 0;
+    for (int l = 0; l < 8; l++) if (upstream_cell(l) + 4 > from) from = upstream_cell(l) + 4;
+    for (int l = 0; l < 8; l++) if (l != 3) renumber(l, from, -1);
+    expect_leave(8'hF7, (from - 1) % SLOTS);
+    fall_k = live_fall_k[0];
+    checks++;
+    if (!timer_acquired || dut_drops != 0) fail("timer dropped before a wrap with no live link");
+
+    // a wrap later the timer drops, and the next counted event takes it
+    wait_acquired(1'b0, 2 * POS_MOD, drop_k);
+    checks++;
+    if (drop_k != fall_k + POS_MOD)
+      fail($sformatf("timer dropped in cycle %0d, the last links left in cycle %0d", drop_k, fall_k));
+    $display("%0t timer dropped in cycle %0d", $realtime, drop_k);
+    next_k = any_event_after(8'hFF, drop_k);
+    wait_acquired(1'b1, 2 * 128, rise_k);
+    check_acquisition(2);
+    checks++;
+    if (rise_k != next_k + 2 || acquire_offset != 2 * (dly[last_acquire_link] - dly[first]))
+      fail($sformatf("timer taken in cycle %0d with offset %0d, want cycle %0d offset %0d", rise_k,
+                     acquire_offset, next_k + 2, 2 * (dly[last_acquire_link] - dly[first])));
+
+    // every link joins at the next slot 0 and is forwarded again
+    wait_timer(0, 3);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("live %02h at the first slot 0 after the acquisition", live));
+    for (int l = 0; l < 8; l++) forwarded[l] = forwarded_from[l];
+    wait_cycles(POS_MOD);
+    for (int l = 0; l < 8; l++) begin
+      checks++;
+      if (forwarded_from[l] == forwarded[l]) fail($sformatf("link %0d not forwarded after the recovery", l));
+    end
+    checks++;
+    if (dut_drops != 1 || drops != 1 || stale_drops != 0 || acquisitions != 2 || live !== 8'hFF)
+      fail($sformatf("%0d drops, %0d late, %0d acquisitions, live %02h at the end", dut_drops, stale_drops,
+                     acquisitions, live));
+    report_counts("renumber");
+  endtask
+
   task automatic test_copy();
     logic [31:0] data;
     bit err;
@@ -2953,6 +3086,7 @@ module tb_core;
     else if (test_name == "staledrop")  test_stale(1'b1);
     else if (test_name == "offsetmove") test_offset_move();
     else if (test_name == "threshold")  test_threshold();
+    else if (test_name == "renumber")   test_renumber();
     else if (test_name == "symreset_early") begin
       reset_skew = -0.001;
       test_sym_reset();
