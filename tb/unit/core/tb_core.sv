@@ -2631,8 +2631,8 @@ module tb_core;
   // RENUMBERED LINKS
   // A link whose cells are numbered 10 slots lower than their place misses
   // the tag window with every cell. The cycles in which the tag stage last
-  // showed a link's own tag, and in which it left live, are taken from the
-  // ports and checked against the timing of the rule, apart from the
+  // showed a link's own tag, and in which live fell, are taken from the
+  // core and checked against the timing of the rule, apart from the
   // reference.
   int present_k    [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
   int present_slot [8];
