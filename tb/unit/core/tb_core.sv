@@ -2723,6 +2723,8 @@ module tb_core;
 
     // every link joins at the next slot 0 and is forwarded again
     wait_timer(0, 3);
+    $display("%0t live %02h in cycle 3 of the first slot 0 after the acquisition, cycle %0d", $realtime, live,
+             sym_cycle());
     checks++;
     if (live !== 8'hFF) fail($sformatf("live %02h at the first slot 0 after the acquisition", live));
     for (int l = 0; l < 8; l++) forwarded[l] = forwarded_from[l];
