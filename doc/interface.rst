@@ -1009,9 +1009,7 @@ word. Cells are taken only while clk_dec runs.
      - number of captures started, modulo 2^16
 
 Capture s goes into entry s mod 16 and its word 63 is written after word 62,
-so an entry whose word 63 holds s is complete. The capture count and the ring
-survive clk_dec resets and counter clears, and only the board reset clears
-them. To read capture s the host:
+so an entry whose word 63 holds s is complete. To read capture s the host:
 
 #. reads the count N1 and picks s with N1 - 16 <= s < N1;
 #. reads word 63 of entry s mod 16 and stops if its sequence number is not s;
@@ -1019,8 +1017,19 @@ them. To read capture s the host:
 #. reads the count again as N2. The words are valid if N2 <= s + 16.
 
 While clk_dec runs, a ring read waits for a cycle in which no cell word is
-written. A cell that is still being captured when clk_dec is reset keeps the
+written. The capture count and the ring survive clk_dec resets and counter
+clears. A cell that is still being captured when clk_dec is reset keeps the
 old word 63 and fails step 2.
+
+The board reset sets the count to 0 and marks every entry unwritten. Words 0
+to 62 keep their contents, because the ring is block RAM. Word 63 of an
+unwritten entry e reads 0x0000FFFF - e (0x0000FFFF for entry 0, 0x0000FFF0
+for entry 15) from the reset on, also on the clk_mgmt port while clk_dec is
+held, until a capture writes it. The low four bits of that sequence number
+never equal e, so step 2 fails for every s, and no capture from before the
+board reset passes the procedure. Note that the count restarts, so a
+procedure that spans a board reset can pass with a newer cell, and the host
+starts it again after one.
 
 Lane diagnostics
 ----------------
@@ -1349,6 +1358,8 @@ two-flop copy of ``active_page``, which is also what FLIP bit 16 reads.
      - the decision is dropped and counts in no pair counter. Counter 15 of the output has already counted a forwarded cell. The next strobe is not 64 clk_dec cycles later, or carries code 8, or clk_dec has cleared the decision.
    * - ring read and capture write
      - the read waits for a free cycle. The host procedure detects an overwritten entry.
+   * - board reset with captures held
+     - the count reads 0 and every entry reads its unwritten word 63 at once, with the in-reset flag while clk_dec is held. No entry passes step 2 until a capture after the reset has written it.
    * - clk_mgmt port read and clk_dec write
      - never meet (permission flag)
    * - access decided while clk_mgmt sees clk_dec in reset

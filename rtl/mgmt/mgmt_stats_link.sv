@@ -382,7 +382,9 @@ module mgmt_stats_link
   // ERRORED-CELL CAPTURE
   // A capture takes entry count mod 16. The metadata word is written after
   // the last codeword word, so an entry whose metadata holds its own
-  // sequence number is complete.
+  // sequence number is complete. The RAMs keep their contents through a
+  // board reset, so an entry not written since then reads a sequence number
+  // whose low four bits differ from the entry, which no capture can carry.
   logic        capturing;
   logic        begin_capture;
   logic        capture_write;
@@ -391,6 +393,7 @@ module mgmt_stats_link
   logic [15:0] capture_info;
   logic        meta_we;
   logic [31:0] meta [16];
+  logic [15:0] meta_written;            // entry written since the board reset
   logic [3:0]  meta_entry;
   logic [31:0] meta_word;
   logic        ring_wait;
@@ -429,9 +432,13 @@ module mgmt_stats_link
                          ? {2'b00, viol_q, comma_q, hdr_ok_q, fec_ok_q, nerr_q, capture_count}
                          : {capture_info, capture_count - 1'b1};
 
+  always_ff @(posedge clk_dec or negedge rst_board_dec_n)
+    if (!rst_board_dec_n) meta_written <= '0;
+    else if (meta_we)     meta_written[write_entry] <= 1'b1;
+
   // metadata read port, host request or clk_mgmt direct read
   assign meta_entry  = direct_meta_en ? direct_offset[9:6] : host_offset[9:6];
-  assign meta_word   = meta[meta_entry];
+  assign meta_word   = meta_written[meta_entry] ? meta[meta_entry] : {16'd0, 12'hFFF, ~meta_entry};
   assign direct_meta = meta_word;
 
   always_comb begin
