@@ -192,6 +192,11 @@ MUTANTS = [
      "    if (!burst)          latched = ready ? response : '0;", "    if (!burst)          latched = response;"),
     ("joined_read_outcome_lost", "mgmt_qspi.sv",
      "        if (owned && bus_burst && !bus_we && !burst) begin", "        if (1'b0) begin"),
+    ("capture_entries_kept_by_board_reset", "mgmt_stats_link.sv",
+     "    if (!rst_board_dec_n) meta_written <= '0;", "    if (!rst_board_dec_n) meta_written <= '1;"),
+    ("capture_entries_cleared_by_dec_reset", "mgmt_stats_link.sv",
+     "  always_ff @(posedge clk_dec or negedge rst_board_dec_n)\n    if (!rst_board_dec_n) meta_written",
+     "  always_ff @(posedge clk_dec or negedge rst_dec_n)\n    if (!rst_dec_n) meta_written"),
 ]
 
 # the port B mutant also needs the decision to take the direct path, and

@@ -488,6 +488,7 @@
 
   task automatic preset_meta(input int entry, input logic [31:0] value);
     dut.u_stats.g_link[0].u_link.meta[entry] = value;
+    dut.u_stats.g_link[0].u_link.meta_written[entry] = 1'b1;
     capture_meta[0][entry] = value;
   endtask
 
@@ -2151,6 +2152,135 @@
     check_counters(0, "after the board clear reads");
   endtask
 
+  // CAPTURE RING ACROSS A BOARD RESET
+  // A first board reset and 20 captures on link 2 leave capture s in entry
+  // s for s from 4 to 15. A second board reset follows, then captures 0 to
+  // 9, and a clk_dec reset cuts capture 10 at word 30. Every entry not
+  // written since the second board reset must read its unwritten word 63,
+  // and the host procedure must pass only for the captures made since.
+  localparam int CUT_LINK    = 2;
+  localparam int CUT_CAPTURE = 10;
+
+  function automatic logic [31:0] meta_unwritten(input int entry);
+    return {16'd0, 12'hFFF, ~4'(entry)};
+  endfunction
+
+  task automatic forget_captures();
+    for (int l = 0; l < 8; l++)
+      for (int e = 0; e < 16; e++) capture_done[l][e] = -1;
+  endtask
+
+  task automatic captures_until(input int link, input int count);
+    traffic = 1'b1;
+    wait (capture_total[link] >= count);
+    traffic = 1'b0;
+    #(4 * 1280.0);
+  endtask
+
+  task automatic board_reset_captures(input string what);
+    logic [31:0] data;
+    logic [7:0]  status;
+    board_reset_held();
+    forget_captures();
+    reg_read(capture_count_addr(CUT_LINK), data, status);
+    check(status === 8'h82 && data === 32'd0,
+          $sformatf("%s: capture count read while clk_dec is held gave %h %h", what, data, status));
+    for (int e = 0; e < 16; e++) begin
+      reg_read(ring_addr(CUT_LINK, e, 63), data, status);
+      check(status === 8'h82 && data === meta_unwritten(e),
+            $sformatf("%s: word 63 of entry %0d read while clk_dec is held gave %h %h, expected %h", what, e,
+                      data, status, meta_unwritten(e)));
+    end
+    pll_lock  = 2'b11;
+    lock_time = $realtime;
+    wait_running();
+  endtask
+
+  // steps 1 to 4 for every capture that step 1 can pick
+  task automatic capture_procedure(input int link, input int cut, input string what);
+    logic [31:0] data;
+    logic [7:0]  status;
+    int          first_count;
+    int          passed;
+    reg_read(capture_count_addr(link), data, status);
+    first_count = int'(data);
+    check(status === 8'h80 && first_count == capture_total[link],
+          $sformatf("%s: capture count %h, expected %0d", what, data, capture_total[link]));
+    passed = 0;
+    for (int back = 1; back <= 16; back++) begin
+      int number;
+      int entry;
+      number = (first_count - back + 65536) % 65536;
+      entry    = number % 16;
+      reg_read(ring_addr(link, entry, 63), data, status);
+      check(status === 8'h80, $sformatf("%s: word 63 of entry %0d status %h", what, entry, status));
+      if (capture_done[link][entry] < 0)
+        check(data === meta_unwritten(entry),
+              $sformatf("%s: word 63 of entry %0d, not written since the board reset, read %h, expected %h",
+                        what, entry, data, meta_unwritten(entry)));
+      if (number == cut)
+        check(data[15:0] != 16'(number),
+              $sformatf("%s: cut capture %0d passed step 2 with word 63 %h", what, number, data));
+      if (data[15:0] == 16'(number)) begin
+        passed++;
+        check(capture_done[link][entry] == number && data === capture_meta[link][entry],
+              $sformatf("%s: capture %0d passed step 2 with word 63 %h but was not delivered since the board reset",
+                        what, number, data));
+        for (int word = 0; word < 63; word += 31)
+          expect_read(ring_addr(link, entry, word), {capture_error[link][entry][word],
+                      capture_raw[link][entry][word]},
+                      $sformatf("%s: capture %0d word %0d", what, number, word));
+        reg_read(capture_count_addr(link), data, status);
+        check(status === 8'h80 && int'(data) <= number + 16,
+              $sformatf("%s: capture %0d second count %h", what, number, data));
+      end else begin
+        check(capture_done[link][entry] != number,
+              $sformatf("%s: capture %0d, delivered whole, failed step 2 with word 63 %h", what, number, data));
+      end
+    end
+    check(passed == cut, $sformatf("%s: %0d captures passed the procedure, expected %0d", what, passed, cut));
+  endtask
+
+  task automatic test_capture_board_reset();
+    logic [31:0] data;
+    logic [7:0]  status;
+    $display("%t capture cut by a clk_dec reset after a board reset", $realtime);
+    board_reset_captures("first board reset");
+    captures_until(CUT_LINK, 20);
+    check_capture(CUT_LINK, 16, "before the second board reset");
+
+    board_reset_captures("second board reset");
+    for (int l = 0; l < 8; l++)
+      for (int e = 0; e < 16; e += 5)
+        expect_read(ring_addr(l, e, 63), meta_unwritten(e),
+                    $sformatf("link %0d entry %0d word 63 after the second board reset", l, e));
+
+    // clk_dec reset held for 1 us from word 30 of capture 10
+    traffic = 1'b1;
+    wait (capture_total[CUT_LINK] > CUT_CAPTURE);
+    do begin
+      @(posedge clk_dec);
+      #1.0;
+    end while (!(dut.u_stats.g_link[CUT_LINK].u_link.capturing
+                 && dut.u_stats.g_link[CUT_LINK].u_link.capture_entry == 4'(CUT_CAPTURE)
+                 && dut.u_stats.g_link[CUT_LINK].u_link.index_q == 6'd30));
+    force dut.u_reset_ctrl.hold_dec = 1'b1;
+    #50.0;
+    check(!rst_dec_n && dut.u_stats.g_link[CUT_LINK].u_link.capture_count == 16'(CUT_CAPTURE + 1),
+          "clk_dec reset during capture 10");
+    #950.0;
+    release dut.u_reset_ctrl.hold_dec;
+    traffic = 1'b0;
+    wait_running();
+    #(4 * 1280.0);
+    capture_procedure(CUT_LINK, CUT_CAPTURE, "capture cut after a board reset");
+
+    // the ring fills again from the count kept through the clk_dec reset
+    sync_captures();
+    captures_until(CUT_LINK, CUT_CAPTURE + 20);
+    check_capture(CUT_LINK, 16, "after the cut capture");
+  endtask
+
   // BURST TRANSFERS
   task automatic fresh_words(input int count);
     for (int k = 0; k < count; k++) host_words[k] = $urandom;
@@ -2695,6 +2825,7 @@
     test_pair_board_clear();
     test_pair_kept_board();
     test_board_clear_read();
+    test_capture_board_reset();
     test_burst_board_reset();
     finish_test();
   end

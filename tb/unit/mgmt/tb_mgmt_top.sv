@@ -442,6 +442,7 @@ module tb_mgmt_top;
   logic [15:0] capture_raw   [8][16][63];
   logic [15:0] capture_error [8][16][63];
   logic [31:0] capture_meta  [8][16];
+  int          capture_done  [8][16];    // last capture delivered whole to the entry, -1 for none
   int          position [8];
   longint      dec_cycles = 0;
   logic [7:0]  in_cell;
@@ -455,6 +456,7 @@ module tb_mgmt_top;
       capture_total[l] = 0;
       capture_base[l]  = 0;
       for (int k = 0; k < 19; k++) expected[l][k] = 0;
+      for (int e = 0; e < 16; e++) capture_done[l][e] = -1;
     end
     in_cell = '0;
   end
@@ -550,6 +552,7 @@ module tb_mgmt_top;
           if (cell_capture[l]) begin
             capture_raw[l][cell_entry[l]][index]   = data ^ error;
             capture_error[l][cell_entry[l]][index] = error;
+            if (index == 6'd62) capture_done[l][cell_entry[l]] = int'(capture_meta[l][cell_entry[l]][15:0]);
           end
         end
         if (traffic && (dec_cycles + 373 * l) % 3001 == 0) begin
