@@ -554,8 +554,9 @@ the two rows of the tap report and the tap controller's board reset.
      - 40 ns
    * - clk_dec
      - clk_mgmt
-     - metadata RAM ``meta`` into ``bus_rdata``, read address chosen by the
-       clk_mgmt flop ``direct_meta_en``
+     - metadata RAM ``meta`` and the entry flags ``meta_written`` into
+       ``bus_rdata``, read address chosen by the clk_mgmt flop
+       ``direct_meta_en``
      - held data
      - The direct read address is selected only in the DIRECT cycle of a
        metadata read, which clk_mgmt decides while it sees clk_dec in
