@@ -67,6 +67,7 @@ DOMAINS = {
  OP_WRITE_RETRY, OP_TIMER, OP_READ_REFUSED, OP_COUNTER, OP_CAPTURE, OP_READ_AFTER, OP_ONCE,
  OP_PRELOAD) = range(1, 18)
 OP_LANE_POLL, OP_LANE_COUNTS, OP_KEEP, OP_SAME, OP_FIELDS, OP_DWELL, OP_TAP_WORD = range(21, 28)
+OP_EYE_MARGIN = 28
 
 # checking modes, with the number of alternate cells in bits 7:4
 MODE_NONE, MODE_EXACT, MODE_PRE, MODE_CHOICE, MODE_CHOICE_FILL = 0, 1, 2, 3, 4
@@ -106,6 +107,7 @@ DEC_KEEP_NS = 4930
 DECIDE_CYCLE = 9
 MARGIN_NS = 60
 MAX_DELAY_CHANGES = 16
+MAX_WANDER_POINTS = 28
 
 # LANDINGS
 # An event that states where it lands names the read index of the acquiring
@@ -396,7 +398,31 @@ class Stream:
             indices = self.rng.sample(range(1, LANE_SYMBOLS), 7)
             for lane_index in range(2):
                 lanes[lane_index] = inject.code_errors(lanes[lane_index], indices, self.rng)
+        elif kind == "violations":
+            for lane_index in range(2):
+                for index in range(damage["first"], LANE_SYMBOLS, damage["every"]):
+                    lanes[lane_index][index] = violation_group(lanes[lane_index], index)
         return lanes
+
+
+# LINE VIOLATIONS
+VIOLATION_FIRST = 4
+VIOLATION_EVERY = 8
+# A balanced group that is no code group at either running disparity, so the
+# groups after it decode as sent. It is chosen so that no comma sequence
+# forms with its neighbours, which would move the receiver's word boundary.
+VIOLATION_GROUPS = [code for code in range(1024) if bin(code).count("1") == 5
+                    and code8b10b.decode(code, -1).violation and code8b10b.decode(code, 1).violation]
+COMMA_BITS = ("0011111", "1100000")
+
+
+def violation_group(codes, index):
+    for code in VIOLATION_GROUPS:
+        bits = "".join(str(bit) for bit in lane.serialize(codes[max(index - 1, 0):index] + [code]
+                                                              + codes[index + 1:index + 2]))
+        if not any(comma in bits for comma in COMMA_BITS):
+            return code
+    raise SystemExit("no violation group fits between 0x%03X and 0x%03X" % (codes[index - 1], codes[index + 1]))
 
 
 def plan_errors(stream, errors, first, last):
@@ -468,6 +494,10 @@ LANE_CELL_BITS = LANE_SYMBOLS * 10
 # showed its echo) less the first margin, to the clear write plus the second
 DWELL_MARGIN_NS = (2000, 1000)
 TEST_WINDOW_MARGIN_NS = 200
+# The receive budget leaves +-320 ps of the eye for phase wander after
+# training, and the DELAYF model steps 25 ps a tap.
+WANDER_MARGIN_PS = 320
+TAP_PS = 25
 
 
 def lane_address(link, lane, word):
@@ -636,6 +666,17 @@ class Diagnostics:
             written = (control["tap"] | (control["override"] << 7) | (self.clears[pair] << 16)
                        | (self.inserts[pair] << 17))
             self.host.add(OP_READ, REG_LANE_CONTROL + pair, written, 0x300FF)
+
+    def eye_margin(self, step):
+        """Word 4 of each lane: the chosen tap at least the wander from either end of a kept clean run.
+
+        The kept word is word 4 of the same lane after a training on a clean
+        line, whose run ends lie within one training step inside the eye's
+        true ends, so the margin to them is never larger than the eye leaves.
+        """
+        margin = math.ceil(step.get("margin_ps", WANDER_MARGIN_PS) / TAP_PS)
+        for (link, lane_index), slot in zip(chosen_lanes(step), step["kept"]):
+            self.host.add(OP_EYE_MARGIN, lane_address(link, lane_index, 4), margin + step.get("plant", 0), 0, slot)
 
     def field_read(self, address, fields):
         self.host.add(OP_FIELDS, address, 0, 0, len(self.fields))
@@ -1092,6 +1133,8 @@ class Host:
         elif operation == OP_LANE_COUNTS:
             self.time_ns += mask * READ_NS
         elif operation in (OP_KEEP, OP_SAME, OP_FIELDS, OP_TAP_WORD):
+            self.time_ns += READ_NS
+        elif operation == OP_EYE_MARGIN:
             self.time_ns += READ_NS
         elif operation == OP_DWELL:
             self.time_ns += data
@@ -2371,6 +2414,8 @@ def main():
             diag.trained_eye(step["trained_eye"])
         elif "tap_read" in step:
             diag.tap_read(step["tap_read"])
+        elif "eye_margin" in step:
+            diag.eye_margin(step["eye_margin"])
         else:
             raise SystemExit("unknown program step %r" % step)
     for name in list(diag.open_pins):
@@ -2389,6 +2434,15 @@ def main():
             raise SystemExit("spurious move %r: an input pair and 1 to 127 steps up or down expected" % move)
         when = place(move["at"]) + move.get("after_ns", 0)
         runts.append((move["pair"], round(when), move["steps"]))
+
+    # phase wander of a link's line, to +peak and back, then to -peak and back
+    wander_points = []
+    for wander in scenario.get("wander", []):
+        when = place(wander["at"])
+        ramp, hold, peak = wander["ramp_ns"], wander.get("hold_ns", 0), wander["peak_ps"]
+        for step, offset in ((0, 0), (ramp, peak), (hold, peak), (ramp, 0), (ramp, -peak), (hold, -peak), (ramp, 0)):
+            when += step
+            wander_points.append((wander["link"], round(when), offset))
 
     # clk_dec resets aimed at a pending pair update, which the rule keeps,
     # and the others, which may find one pending
@@ -2554,6 +2608,9 @@ def main():
         stream.add_damage(stop["link"], first, "stop", symbol=stop["symbol"])
         for index in range(first + 1, first + stop["cells"]):
             stream.add_damage(stop["link"], index, "dead")
+        clean = stop["index"] + stop["cells"] + stop.get("violation_cells", 0)
+        for index in range(stop["index"] + stop["cells"], clean):
+            stream.add_damage(stop["link"], index, "violations", first=VIOLATION_FIRST, every=VIOLATION_EVERY)
     stream.build()
     for link, index, kind in stream.injected:
         rx = stream.received[link][index]
@@ -2846,13 +2903,29 @@ def main():
     pair_words.append(len(records))
     for first, link, lane0, lane1 in records:
         pair_words += [link, first, round(lane0 * 1000), round(lane1 * 1000)]
+    # a link with a wander profile follows it in place of the drift
+    for link in {point[0] for point in wander_points}:
+        for lane_index in range(2):
+            pair_words[4 * (2 * link + lane_index) + 1] = 0
     write("pairs.hex", pair_words, 8)
+    if len(wander_points) > MAX_WANDER_POINTS:
+        raise SystemExit("%d wander points, the testbench holds %d" % (len(wander_points), MAX_WANDER_POINTS))
+    for link, when, _ in wander_points:
+        for disturbance in disturbances:
+            rejoined = timing.cycle(disturbance.rejoin[-1] * slots, 0) if disturbance.rejoin else 0
+            if link in disturbance.links and when < rejoined:
+                raise SystemExit("the wander of link %d starts at %d ns, before its last rejoin candidate" % (link, when))
+        if when > stream_start_ns + (total - 2) * SLOT_NS:
+            raise SystemExit("the wander of link %d runs past the stream, to %d ns" % (link, when))
+    write("wander.hex", [len(wander_points)] + [word & 0xFFFFFFFF for point in wander_points for word in point], 8)
     source_words = []
     for pair in range(16):
         segments = diag.segments[pair]
         if len(segments) > 10:
             raise SystemExit("input pair %d has %d source segments, the testbench holds 10" % (pair, len(segments)))
         words = [0 if pair == eye_pair else 0xFFFFFFFF, len(segments)]
+        if str(pair // 2) in links.get("link_jitter_ps", {}) and pair != eye_pair:
+            words[0] = links["link_jitter_ps"][str(pair // 2)]
         for segment in segments:
             words += list(segment)
         source_words += words + [0] * (32 - len(words))
@@ -3158,8 +3231,9 @@ def place_stop(stop, timing, slots, first_wrap):
 def disturbance_of_stop(stop, timing, slots):
     loss = stop["time_ns"] + LOSS_NS
     effect = timing.reads_after(loss, DECIDE_CYCLE - 1)
-    end = stop["time_ns"] + (stop["cells"] + 1) * SLOT_NS
-    rejoin = rejoin_wraps(end + RETRAIN_MIN_NS, end + RETRAIN_MAX_NS, timing, slots)
+    end = stop["time_ns"] + (stop["cells"] + stop.get("violation_cells", 0) + 1) * SLOT_NS
+    retrain = stop.get("rejoin_ns", [RETRAIN_MIN_NS, RETRAIN_MAX_NS])
+    rejoin = rejoin_wraps(end + retrain[0], end + retrain[1], timing, slots)
     loose = range(effect[0] - fabric.LATENCY_SLOTS - 2, effect[-1] + 1)
     return Disturbance("stop", [stop["link"]], effect, rejoin, loose, outputs=cut_outputs("stop", stop["fed"]))
 

@@ -47,6 +47,10 @@ declare -A planted=(
   [held_planted]="output 6 index 439: outcome of disturbance 1 under resolutions"
 )
 
+# EYE RETURN
+jobs+=(eye_return eye_return_late eye_return_right eye_return_clean eye_return_clean_planted)
+planted[eye_return_clean_planted]="host: 500034 chose tap [0-9]*, [0-9]* taps from the first"
+
 running=0
 for job in "${jobs[@]}"; do
   if [ $running -ge 4 ]; then

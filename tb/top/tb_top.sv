@@ -15,6 +15,7 @@ module tb_top;
   parameter int MAX_LANE_CHECKS = 256;
   parameter int MAX_BURST_WORDS = 131072;  // burst data and expected burst read words
   parameter int MAX_DELAY_CHANGES = 16;
+  parameter int MAX_WANDER_POINTS = 28;
 
   localparam real SLOT_NS       = 1280.0;
   localparam real UI_NS         = 2.0;
@@ -28,7 +29,7 @@ module tb_top;
                  OP_SHOW = 7, OP_WAIT_UNTIL = 8, OP_READ_ANY = 9, OP_WRITE_RETRY = 10, OP_TIMER = 11,
                  OP_READ_REFUSED = 12, OP_COUNTER = 13, OP_CAPTURE = 14, OP_READ_AFTER = 15, OP_ONCE = 16,
                  OP_AIM = 20, OP_LANE_POLL = 21, OP_LANE_COUNTS = 22, OP_KEEP = 23, OP_SAME = 24,
-                 OP_FIELDS = 25, OP_DWELL = 26, OP_TAP_WORD = 27,
+                 OP_FIELDS = 25, OP_DWELL = 26, OP_TAP_WORD = 27, OP_EYE_MARGIN = 28,
                  OP_PRELOAD = 17, OP_BOARD_RESET = 18;
   localparam int OP_BURST_WRITE = 40, OP_BURST_READ = 41, OP_COPY = 42, OP_UPSET = 43, OP_MARK = 44,
                  OP_RESET_AT = 45, OP_AIM_RELEASE = 46, OP_AIMED_WRITE = 47;
@@ -73,6 +74,7 @@ module tb_top;
   logic [31:0] field_words [MAX_PIN_CHECKS * 16];
   logic [31:0] watch_words [MAX_PIN_CHECKS * 5];
   logic [31:0] eye_words [8];
+  logic [31:0] wander_words [1 + 3 * MAX_WANDER_POINTS];   // link, time in ns, offset in ps
   logic [31:0] burst_words [MAX_BURST_WORDS];
   bit          loaded = 1'b0;
   int          planted_cell;
@@ -152,6 +154,12 @@ module tb_top;
     $readmemh({scenario_dir, "/landings.hex"}, landing_words);
     if (landing_words[0] > MAX_LANDINGS) begin
       $display("FAIL: %0d landings, the bench holds %0d", landing_words[0], MAX_LANDINGS);
+      $finish;
+    end
+    wander_words[0] = 0;
+    $readmemh({scenario_dir, "/wander.hex"}, wander_words);
+    if (wander_words[0] > MAX_WANDER_POINTS) begin
+      $display("FAIL: %0d wander points, the bench holds %0d", wander_words[0], MAX_WANDER_POINTS);
       $finish;
     end
     stream_cells      = config_words[0];
@@ -377,6 +385,21 @@ module tb_top;
     return amplitude * (position < 0.5 ? 4.0 * position - 1.0 : 3.0 - 4.0 * position);
   endfunction
 
+  // Piecewise linear between the points of the pair's link, 0 outside them.
+  function automatic real excursion(input int pair, input real now);
+    real first;
+    real last;
+    for (int point = 1; point < wander_words[0]; point++)
+      if (wander_words[3 * point - 2] == pair / 2 && wander_words[3 * point + 1] == pair / 2) begin
+        first = wander_words[3 * point - 1];
+        last = wander_words[3 * point + 2];
+        if (now >= first && now < last)
+          return ($signed(wander_words[3 * point]) + ($signed(wander_words[3 * point + 3])
+                  - $signed(wander_words[3 * point])) * (now - first) / (last - first)) / 1000.0;
+      end
+    return 0.0;
+  endfunction
+
   // A change record moves both lanes of a link from a stream cell on.
   function automatic real pair_delay(input int pair, input int stream_cell);
     real value;
@@ -472,7 +495,8 @@ module tb_top;
         if (bit_index % 640 == 0) delay = pair_delay(pair, bit_index / 640);
         nominal = stream_start + bit_index * UI_NS;
         noise = noise * 32'd1664525 + 32'd1013904223;
-        when = nominal + delay + wander(pair, nominal) + jitter * (noise[31:16] / 32768.0 - 1.0);
+        when = nominal + delay + wander(pair, nominal) + excursion(pair, nominal)
+               + jitter * (noise[31:16] / 32768.0 - 1.0);
         case (kind)
           SOURCE_CELLS: value = codes[bit_index / 10][bit_index % 10];
           SOURCE_PRBS: begin
@@ -2378,6 +2402,25 @@ module tb_top;
           else if (int'((read_data >> field) & 32'h7F) != told || (read_data & mask) != (data & mask))
             fail($sformatf("host: %06x reads %08x, tap %0d where the DELAYF of input pair %0d holds %0d, %08x expected under %08x",
                            address, read_data, (read_data >> field) & 32'h7F, pair, told, data, mask), 1'b1);
+        end
+        // The chosen tap of word 4 must lie at least data taps inside the run
+        // of a kept word 4 from a training on a clean line.
+        OP_EYE_MARGIN: begin
+          int chosen;
+          int first;
+          int last;
+          register_read(address, read_data, status);
+          chosen = int'(read_data[22:16]);
+          first = int'(kept[argument][6:0]);
+          last = int'(kept[argument][14:8]);
+          $display("host: %.0f ns %06x reads %08x, chosen tap %0d, clean run %0d to %0d kept, %0d taps of wander needed",
+                   $realtime, address, read_data, chosen, first, last, data);
+          if (status[0] || !read_data[31] || !kept[argument][31])
+            fail($sformatf("host: %06x reads %08x status %02x, kept %08x, a valid trained eye expected in both", address,
+                           read_data, status, kept[argument]), 1'b1);
+          else if (chosen - first < int'(data) || last - chosen < int'(data))
+            fail($sformatf("host: %06x chose tap %0d, %0d taps from the first and %0d from the last of the clean run %0d to %0d, at least %0d expected",
+                           address, chosen, chosen - first, last - chosen, first, last, data), 1'b1);
         end
         OP_DWELL: #(data);
         OP_KEEP: begin
