@@ -408,16 +408,18 @@ class Stream:
 # LINE VIOLATIONS
 VIOLATION_FIRST = 4
 VIOLATION_EVERY = 8
-# A balanced group that is no code group at either running disparity, so the
-# groups after it decode as sent. It is chosen so that no comma sequence
+# A group that is no code group at either running disparity, with as many
+# ones as the group it replaces, so that the decoder's running disparity and
+# the groups after it decode as sent. It is chosen so that no comma sequence
 # forms with its neighbours, which would move the receiver's word boundary.
-VIOLATION_GROUPS = [code for code in range(1024) if bin(code).count("1") == 5
-                    and code8b10b.decode(code, -1).violation and code8b10b.decode(code, 1).violation]
+VIOLATION_GROUPS = [code for code in range(1024)
+                    if code8b10b.decode(code, -1).violation and code8b10b.decode(code, 1).violation]
 COMMA_BITS = ("0011111", "1100000")
 
 
 def violation_group(codes, index):
-    for code in VIOLATION_GROUPS:
+    ones = bin(codes[index]).count("1")
+    for code in (code for code in VIOLATION_GROUPS if bin(code).count("1") == ones):
         bits = "".join(str(bit) for bit in lane.serialize(codes[max(index - 1, 0):index] + [code]
                                                               + codes[index + 1:index + 2]))
         if not any(comma in bits for comma in COMMA_BITS):
@@ -2639,6 +2641,16 @@ def main():
             if wire.fec_ok or wire.hdr_ok or not (rx.fec_ok and rx.hdr_ok and rx.nerr == 0):
                 raise SystemExit("untold cell on link %d index %d is not uncorrectable on the wire only"
                                  % (link, index))
+    for stop in stops:
+        # One violation in each damaged group and no disparity error after it.
+        # The first cell also meets the running disparity that the static
+        # cells left, so it is not counted.
+        count = 2 * len(range(VIOLATION_FIRST, LANE_SYMBOLS, VIOLATION_EVERY))
+        first = stop["index"] + stop["cells"] + 1
+        for index in range(first, first - 1 + stop.get("violation_cells", 0)):
+            if stream.received[stop["link"]][index].violations != count:
+                raise SystemExit("link %d cell %d shows %d violations in the model, %d expected" % (
+                    stop["link"], index, stream.received[stop["link"]][index].violations, count))
     for stop in stops:
         for index in range(stop["index"], stop["index"] + stop["cells"]):
             stream.received[stop["link"]][index] = None
