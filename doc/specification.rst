@@ -144,21 +144,52 @@ Eye training
 ~~~~~~~~~~~~
 
 Each input pair passes through a DELAYF into an IDDRX2F. While a link is not
-live, its receiver trains each pair by sweeping the DELAYF from tap 0 to 127.
-At every tap it aligns to commas and counts violations over a fixed number of
-lane symbols. It then sets the tap to the middle of the widest run of taps
-with no violation. A pair that finds no clean tap repeats the sweep. A tap at
-which the pair's bits never change (a static input) tells nothing about the
-eye, so a sweep in which the pair had such a tap does not place it. When the
-input comes back in the middle of a sweep, the sweep starts again from tap 0
-at once. Without this rule a link whose input returned during its sweep
-would center in the part of the eye measured after the return, which can be
-a few taps wide and sit at one eye edge. The
-counts are kept in clk_sym beside the decoder, and only the tap commands
-cross to clk_link, through a toggle handshake. The training assumes that the
-input edges carry enough jitter to make the failing taps around each edge
-wider than one tap step. With ideal edges a single failing tap can fall
-between two measured taps and the sweep then looks clean everywhere.
+live, its receiver trains each pair by sweeping the DELAYF from tap 0 to 127
+in steps of ``TAP_STEP``. At every tap it aligns to commas and counts
+violations over a fixed number of lane symbols. A tap is clean when the whole
+count passes with no violation. The pair is then placed in the middle of the
+widest run of clean taps, the lowest of equal width. A pair that finds no
+clean tap repeats the sweep. The two pairs of a link sweep together, and a
+pair that is placed holds its tap while the other sweeps again.
+
+Line errors can make a tap dirty but never clean. A dirty tap may therefore
+be an eye edge or an error on the line at the time it was measured, and a
+sweep during which errors end, begin or pause can show a run that is cut
+short. Before a pair is placed, its sweep is confirmed:
+
+#. The middle of the widest run is measured again. If it is dirty, the line
+   is not clean now and the pair sweeps again from tap 0.
+#. Every dirty tap beside a clean run is probed, that is measured again,
+   lowest first. A tap that is now clean joins the runs, which brings the
+   dirty tap beyond it to be probed in turn. A tap that is dirty again is
+   taken as an edge.
+#. In every row of dirty taps, one tap in w is probed as well, where w is
+   the width in measured taps of the widest run so far. A run at least as
+   wide as the widest that errors hid from the sweep is found in this way,
+   and the first rule then measures it out.
+#. When no tap is left to probe, the pair is placed in the middle of the
+   widest run of all its clean measurements.
+
+The check and each probe stop at the first violation. A pair that hears no
+toggling at the check or a probe sweeps again. A clean line needs the check
+and one probe for each dirty tap beside a run, one to three of them, and a
+few more where a row of dirty taps is longer than its eye. A sweep that saw
+only a narrow run probes many of its dirty taps. Every probe settles one tap
+for good, so the confirmation ends after at most one probe per measured tap. A clean line is swept again only if the middle of
+its widest run fails the check, which takes an eye about one tap step wide.
+Errors that hit the same tap during the sweep and again at its probe, with
+the line clean at the check between them, are not caught. Word 4 of each
+lane reports the run that placed it (Eye scan and trained eye).
+
+A tap at which the pair's bits never change (a static input) tells nothing
+about the eye, so a sweep in which the pair had such a tap does not place
+it. When the input comes back in the middle of a sweep, the sweep starts
+again from tap 0 at once. The counts are kept in clk_sym beside the decoder,
+and only the tap commands cross to clk_link, through a toggle handshake. The
+training assumes that the input edges carry enough jitter to make the
+failing taps around each edge wider than one tap step. With ideal edges a
+single failing tap can fall between two measured taps and the sweep then
+looks clean everywhere.
 
 Word and lane alignment
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1421,13 +1452,14 @@ again. A tap command crosses to clk_link and steps the DELAYF one tap every
 3 clk_link cycles (24 ns), so a move across the whole range takes about
 3 µs, and the clear follows 320 ns after the move.
 
-Word 4 of each lane reports the eye of the last sweep: the first and last
-taps of the widest clean run (best start, and best start plus length − 1
-times ``TAP_STEP``), the chosen tap it loaded, and a valid bit that is set
-once a sweep has found an eye since the last clk_sym reset. The report is
-kept until the next sweep ends or clk_sym is reset. A sweep measures only
-every ``TAP_STEP``-th tap, so a trained eye agrees with a full scan to one
-``TAP_STEP``, not to one tap.
+Word 4 of each lane reports the eye that placed the lane: the first and last
+taps of the widest clean run after the confirmation (its start, and its start
+plus length − 1 times ``TAP_STEP``), the chosen tap it loaded, and a valid bit
+that is set once the lane has been placed since the last clk_sym reset. The
+run counts the clean taps of the sweep and of its probes, so it can be wider
+than the sweep alone showed. The report is kept until the lane is placed
+again or clk_sym is reset. A sweep measures only every ``TAP_STEP``-th tap,
+so a trained eye agrees with a full scan to one ``TAP_STEP``, not to one tap.
 
 Mode copy into clk_sym
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Eye training that sweeps both DELAYF lines and centers each in its widest clean window.
+// Eye training that sweeps both DELAYF lines, confirms the sweep and centers each in its widest clean window.
 module rx_train #(
   parameter int TRAIN_SYMBOLS = 1024,   // lane symbols counted per tap
   parameter int TAP_STEP      = 1
@@ -38,10 +38,11 @@ module rx_train #(
   localparam int LOCK_CYCLES   = 320;   // two and a half cells to find a comma
   localparam int COUNT_BITS    = $clog2(TRAIN_SYMBOLS + 1);
   localparam int LAST_TAP      = 127;
+  localparam int STEPS         = LAST_TAP / TAP_STEP + 1;   // taps measured in a sweep
 
   typedef enum logic [3:0] {
     WAIT_RING, SWEEP_START, COMMAND, WAIT_DONE, SETTLE, MEASURE, EVALUATE,
-    SWEEP_END, CENTER, CENTER_WAIT, TRAINED, SUSPENDED
+    SWEEP_END, SCAN, DECIDE, CENTER, CENTER_WAIT, TRAINED, SUSPENDED
   } state_t;
 
   // DONE SYNCHRONIZER
@@ -89,6 +90,8 @@ module rx_train #(
   logic [8:0]      timer;
   logic [6:0]      sweep_tap;
   logic [1:0]      lane_done;
+  logic [1:0]      active;              // lanes measured at this tap
+  logic            confirming;          // the tap is a line check or a probe, not a sweep tap
   logic [6:0]      chosen     [2];
   logic [COUNT_BITS-1:0] symbols [2];
   logic [1:0]      dirty;
@@ -104,15 +107,55 @@ module rx_train #(
   logic [6:0]      center     [2];
   logic [6:0]      last_clean [2];
 
+  // CONFIRMATION STATE
+  logic [STEPS-1:0] map_clean   [2];    // one bit a measured tap, bit 0 under the scan
+  logic [STEPS-1:0] map_checked [2];    // dirty taps probed dirty again
+  logic [6:0]       scan_tap;
+  logic             scan_last;
+  logic [1:0]       line_checked;       // clean at the run's middle after the sweep
+  logic [1:0]       failed;             // dirty or silent at that check
+  logic [1:0]       has_target;
+  logic [6:0]       target      [2];
+  logic [6:0]       confirm_tap [2];
+  logic [1:0]       probe_pending;
+  logic [1:0]       probe_clean;
+  logic [6:0]       probe_tap   [2];
+  logic [7:0]       widest      [2];    // best_length of the last scan
+  logic [7:0]       unprobed    [2];    // dirty taps in a row below the scan, none probed
+  logic [1:0]       measure_next;
+  logic [1:0]       entry_clean;
+  logic [1:0]       entry_checked;
+  logic [1:0]       probe_due;
+
+  assign scan_last = scan_tap == 7'((STEPS - 1) * TAP_STEP);
+
   always_comb
     for (int lane = 0; lane < 2; lane++) begin
-      finished[lane]   = lane_done[lane]
+      finished[lane]   = !active[lane]
                       || symbols[lane] == COUNT_BITS'(TRAIN_SYMBOLS)
+                      || (confirming && dirty[lane])
                       || (!lane_locked[lane] && timer >= 9'(LOCK_CYCLES));
       clean[lane]      = symbols[lane] == COUNT_BITS'(TRAIN_SYMBOLS) && !dirty[lane];
-      found[lane]      = lane_done[lane] || (best_length[lane] != 8'd0 && !absent[lane]);
+      found[lane]      = lane_done[lane] || (best_length[lane] != 8'd0 && !absent[lane] && !failed[lane]);
       center[lane]     = best_start[lane] + 7'(((best_length[lane] - 8'd1) * 8'(TAP_STEP)) >> 1);
       last_clean[lane] = best_start[lane] + 7'((best_length[lane] - 8'd1) * 8'(TAP_STEP));
+      measure_next[lane] = !lane_done[lane] && found[lane] && (!line_checked[lane] || has_target[lane]);
+    end
+
+  // The scan takes a probe's result as its tap passes. A dirty tap is due
+  // for a probe beside a clean run, and after every widest - 1 dirty taps
+  // in a row, so that no run as wide as the widest can hide behind errors.
+  always_comb
+    for (int lane = 0; lane < 2; lane++) begin
+      logic hit, hit_above, above, below;
+      hit       = probe_pending[lane] && probe_tap[lane] == scan_tap;
+      hit_above = probe_pending[lane] && 8'(probe_tap[lane]) == 8'(scan_tap) + 8'(TAP_STEP);
+      entry_clean[lane]   = map_clean[lane][0] || (hit && probe_clean[lane]);
+      entry_checked[lane] = map_checked[lane][0] || (hit && !probe_clean[lane]);
+      above = !scan_last && (map_clean[lane][1] || (hit_above && probe_clean[lane]));
+      below = scan_tap != '0 && map_clean[lane][STEPS-1];
+      probe_due[lane] = !entry_clean[lane] && !entry_checked[lane]
+                     && (above || below || (widest[lane] != 8'd0 && unprobed[lane] + 8'd1 >= widest[lane]));
     end
 
   // the chosen tap of the report is the one the sweep placed
@@ -127,10 +170,18 @@ module rx_train #(
       timer          <= '0;
       sweep_tap      <= '0;
       lane_done      <= '0;
+      active         <= '0;
+      confirming     <= 1'b0;
       align_reset    <= 1'b0;
       dirty          <= '0;
       heard          <= '0;
       absent         <= '0;
+      scan_tap       <= '0;
+      line_checked   <= '0;
+      failed         <= '0;
+      has_target     <= '0;
+      probe_pending  <= '0;
+      probe_clean    <= '0;
       eye_first      <= '0;
       eye_last       <= '0;
       eye_valid      <= '0;
@@ -141,6 +192,13 @@ module rx_train #(
         run_start[lane]   <= '0;
         best_length[lane] <= '0;
         best_start[lane]  <= '0;
+        map_clean[lane]   <= '0;
+        map_checked[lane] <= '0;
+        target[lane]      <= '0;
+        widest[lane]      <= '0;
+        unprobed[lane]    <= '0;
+        confirm_tap[lane] <= '0;
+        probe_tap[lane]   <= '0;
       end
     end else begin
       align_reset <= 1'b0;
@@ -158,13 +216,16 @@ module rx_train #(
             if (!pending) state <= SWEEP_START;
 
           SWEEP_START: begin
-            sweep_tap <= '0;
-            absent    <= '0;
-            for (int lane = 0; lane < 2; lane++) begin
-              run_length[lane]  <= '0;
-              best_length[lane] <= '0;
-            end
-            state <= COMMAND;
+            sweep_tap     <= '0;
+            absent        <= '0;
+            failed        <= '0;
+            line_checked  <= '0;
+            probe_pending <= '0;
+            confirming    <= 1'b0;
+            active        <= ~lane_done;
+            widest[0]     <= '0;
+            widest[1]     <= '0;
+            state         <= COMMAND;
           end
 
           COMMAND:
@@ -189,7 +250,8 @@ module rx_train #(
             end
           end
 
-          // each lane counts once it has found a comma at this tap
+          // Each lane counts once it has found a comma at this tap. A check
+          // or probe ends at its first violation.
           MEASURE: begin
             if (timer != '1) timer <= timer + 9'd1;
             heard <= heard | lane_toggling;
@@ -205,45 +267,107 @@ module rx_train #(
           // run next to it may be cut short. A lane that heard nothing at
           // some tap cannot be placed by this sweep, and once its input is
           // back the sweep starts again from tap 0.
-          EVALUATE: begin
-            for (int lane = 0; lane < 2; lane++)
-              if (!lane_done[lane] && !heard[lane]) absent[lane] <= 1'b1;
+          EVALUATE:
+            if (confirming) begin
+              for (int lane = 0; lane < 2; lane++)
+                if (active[lane]) begin
+                  if (!heard[lane] || (!line_checked[lane] && !clean[lane])) begin
+                    failed[lane] <= 1'b1;
+                  end else if (!line_checked[lane]) begin
+                    line_checked[lane] <= 1'b1;
+                  end else begin
+                    probe_pending[lane] <= 1'b1;
+                    probe_clean[lane]   <= clean[lane];
+                    probe_tap[lane]     <= confirm_tap[lane];
+                  end
+                end
+              state <= SWEEP_END;
+            end else begin
+              for (int lane = 0; lane < 2; lane++)
+                if (!lane_done[lane]) begin
+                  if (!heard[lane]) absent[lane] <= 1'b1;
+                  map_clean[lane]   <= {clean[lane], map_clean[lane][STEPS-1:1]};
+                  map_checked[lane] <= {1'b0, map_checked[lane][STEPS-1:1]};
+                end
+              if ((absent & heard & ~lane_done) != 2'b00) begin
+                state <= SWEEP_START;
+              end else if (8'(sweep_tap) + 8'(TAP_STEP) > 8'(LAST_TAP)) begin
+                state <= SWEEP_END;
+              end else begin
+                sweep_tap <= sweep_tap + 7'(TAP_STEP);
+                state     <= COMMAND;
+              end
+            end
+
+          SWEEP_END: begin
+            scan_tap   <= '0;
+            has_target <= '0;
+            for (int lane = 0; lane < 2; lane++) begin
+              run_length[lane]  <= '0;
+              best_length[lane] <= '0;
+              unprobed[lane]    <= '0;
+            end
+            state <= SCAN;
+          end
+
+          // One measured tap a cycle: the widest clean run, the lowest of
+          // equal width, and the lowest dirty tap due for a probe.
+          SCAN: begin
             for (int lane = 0; lane < 2; lane++)
               if (!lane_done[lane]) begin
-                if (clean[lane]) begin
+                map_clean[lane]   <= {entry_clean[lane], map_clean[lane][STEPS-1:1]};
+                map_checked[lane] <= {entry_checked[lane], map_checked[lane][STEPS-1:1]};
+                if (entry_clean[lane]) begin
                   run_length[lane] <= run_length[lane] + 8'd1;
-                  if (run_length[lane] == 8'd0) run_start[lane] <= sweep_tap;
+                  if (run_length[lane] == 8'd0) run_start[lane] <= scan_tap;
                   if (run_length[lane] >= best_length[lane]) begin
                     best_length[lane] <= run_length[lane] + 8'd1;
-                    best_start[lane]  <= run_length[lane] == 8'd0 ? sweep_tap : run_start[lane];
+                    best_start[lane]  <= run_length[lane] == 8'd0 ? scan_tap : run_start[lane];
                   end
                 end else begin
                   run_length[lane] <= '0;
                 end
+                if (entry_clean[lane] || entry_checked[lane]) unprobed[lane] <= '0;
+                else                                          unprobed[lane] <= unprobed[lane] + 8'd1;
+                if (probe_due[lane] && !has_target[lane]) begin
+                  has_target[lane] <= 1'b1;
+                  target[lane]     <= scan_tap;
+                end
               end
-            if ((absent & heard & ~lane_done) != 2'b00) begin
-              state <= SWEEP_START;
-            end else if (8'(sweep_tap) + 8'(TAP_STEP) > 8'(LAST_TAP)) begin
-              state <= SWEEP_END;
+            if (scan_last) begin
+              probe_pending <= '0;
+              state         <= DECIDE;
             end else begin
-              sweep_tap <= sweep_tap + 7'(TAP_STEP);
-              state     <= COMMAND;
+              scan_tap <= scan_tap + 7'(TAP_STEP);
             end
           end
 
-          // a lane without a clean tap sweeps again while the other holds
-          SWEEP_END: begin
-            for (int lane = 0; lane < 2; lane++)
-              if (!lane_done[lane] && found[lane]) begin
-                chosen[lane]              <= center[lane];
-                lane_done[lane]           <= 1'b1;
-                eye_first[7 * lane +: 7]  <= best_start[lane];
-                eye_last[7 * lane +: 7]   <= last_clean[lane];
-                eye_valid[lane]           <= 1'b1;
+          // A lane is placed only after its run's middle measured clean
+          // after the sweep and every tap due for a probe measured dirty
+          // again. A clean probe joins its tap to the runs. A lane without
+          // a clean tap, or dirty at the check, sweeps again while the
+          // other holds.
+          DECIDE:
+            if (measure_next != 2'b00) begin
+              for (int lane = 0; lane < 2; lane++) begin
+                confirm_tap[lane] <= line_checked[lane] ? target[lane] : center[lane];
+                widest[lane]      <= best_length[lane];
               end
-            if (&found) state <= CENTER;
-            else        state <= SWEEP_START;
-          end
+              active     <= measure_next;
+              confirming <= 1'b1;
+              state      <= COMMAND;
+            end else begin
+              for (int lane = 0; lane < 2; lane++)
+                if (!lane_done[lane] && found[lane]) begin
+                  chosen[lane]              <= center[lane];
+                  lane_done[lane]           <= 1'b1;
+                  eye_first[7 * lane +: 7]  <= best_start[lane];
+                  eye_last[7 * lane +: 7]   <= last_clean[lane];
+                  eye_valid[lane]           <= 1'b1;
+                end
+              if (&found) state <= CENTER;
+              else        state <= SWEEP_START;
+            end
 
           CENTER:
             state <= CENTER_WAIT;
@@ -287,7 +411,10 @@ module rx_train #(
       hold_next     = ~tap_override;
     end else if (ring_running && state == COMMAND) begin
       command_issue = 1'b1;
-      command_next  = {lane_done[1] ? chosen[1] : sweep_tap, lane_done[0] ? chosen[0] : sweep_tap};
+      for (int lane = 0; lane < 2; lane++)
+        if (lane_done[lane])       command_next[7 * lane +: 7] = chosen[lane];
+        else if (!confirming)      command_next[7 * lane +: 7] = sweep_tap;
+        else if (active[lane])     command_next[7 * lane +: 7] = confirm_tap[lane];
       train_next    = 2'b11;
     end else if (ring_running && state == CENTER) begin
       command_issue = 1'b1;

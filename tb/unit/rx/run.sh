@@ -99,11 +99,18 @@ iverilog -g2012 -o "$OUT/tb_rx_diag.vvp" $PRIMS $TB/tb_8b10b_pkg.sv $RTL $TB/tb_
   > "$OUT/tb_rx_diag.build.log" 2>&1 || status=1
 DIAG="vvp -n $OUT/tb_rx_diag.vvp +vectors=$OUT/vectors"
 
+# The clean line of the runs test shows lane 0 two runs of equal width and
+# lane 1 a dirty tap 0 and two runs.
+RUNS="+runs_only +jitter=0.42 +drift=0 +delay0=1.16 +delay1=0.9 +tie_lane=0 +prefix_lane=1"
+
 $DIAG > "$OUT/diag_left.log" 2>&1 &
 first=$!
 $DIAG +sym_phase=0 +edge_phase=0 +skew=-3 +delay0=1.4 +delay1=0.2 +seed=11 > "$OUT/diag_right.log" 2>&1
 wait $first
-$DIAG +break_count +stop_on_fail > "$OUT/diag_break_count.log" 2>&1
+$DIAG +break_count +stop_on_fail > "$OUT/diag_break_count.log" 2>&1 &
+first=$!
+$DIAG $RUNS > "$OUT/diag_runs.log" 2>&1
+wait $first
 
 # name, file, sed expression, test switches
 plant() {
@@ -191,10 +198,26 @@ wait $first
 
 # A trainer that never marks a tap without input places the lanes from the
 # sweep in which the cells come back.
-plant deaf_sweep rx_train.sv "s/if (!lane_done\[lane\] \&\& !heard\[lane\]) absent\[lane\] <= 1'b1;/if (1'b0) absent[lane] <= 1'b1;/" \
+plant deaf_sweep rx_train.sv "s/if (!heard\[lane\]) absent\[lane\] <= 1'b1;/if (1'b0) absent[lane] <= 1'b1;/" \
   +return_only
 
-for name in left right; do
+# The confirmation faults: no probe at all, no check of the line after the
+# sweep, no probe inside a row of dirty taps, the later of two runs of equal
+# width, and a dirty probe that sends the lane back to a new sweep.
+plant no_probe rx_train.sv "s/if (probe_due\[lane\] \&\& !has_target\[lane\]) begin/if (1'b0) begin/" \
+  +errors_only &
+first=$!
+plant no_line_check rx_train.sv "s/line_checked  <= '0;/line_checked  <= 2'b11;/" +errors_only
+wait $first
+plant no_spacing rx_train.sv "s/(widest\[lane\] != 8'd0 \&\& /(1'b0 \&\& /" +errors_only &
+first=$!
+plant tie_high rx_train.sv "s/if (run_length\[lane\] >= best_length\[lane\]) begin/if (run_length[lane] + 8'd1 >= best_length[lane]) begin/" \
+  "$RUNS"
+wait $first
+plant probe_restart rx_train.sv "s/if (!heard\[lane\] || (!line_checked\[lane\] \&\& !clean\[lane\])) begin/if (!heard[lane] || !clean[lane]) begin/" \
+  "$RUNS"
+
+for name in left right runs; do
   check "$OUT/diag_$name.log" PASS
 done
 check "$OUT/diag_break_count.log" FAIL "bit errors: lane 0 error count"
@@ -216,7 +239,7 @@ check "$OUT/diag_plant_eye.log" FAIL "first sweep: lane 0 eye"
 check "$OUT/diag_plant_drain.log" FAIL "cell cut"
 check "$OUT/diag_plant_loop_bits.log" FAIL "loop bits"
 check "$OUT/diag_plant_loopback.log" FAIL "training while it must wait"
-check "$OUT/diag_plant_tap_link_reset.log" FAIL "(.*clk_link reset)"
+check "$OUT/diag_plant_tap_link_reset.log" FAIL "(.*clk_link reset)\|in a clk_link reset: lane 0 word 5 shows tap 0,"
 check "$OUT/diag_plant_tap_sym_reset.log" FAIL "(.*clk_sym reset)"
 check "$OUT/diag_plant_tap_report.log" FAIL "lane 0 word 5 shows tap 0 settled, its DELAYF is at tap [0-9]*$"
 check "$OUT/diag_plant_reload_all.log" FAIL "lane 1 tap moved to 0 (held lane, clk_link reset)"
@@ -225,5 +248,10 @@ check "$OUT/diag_plant_echo_early.log" FAIL "loopback, both resets: echo before 
 check "$OUT/diag_plant_echo_settle.log" FAIL "loopback, both resets: echo -\{0,1\}[0-9.]* ns after the last step"
 check "$OUT/diag_plant_deaf_sweep.log" FAIL "lanes placed by a sweep in which the pads were held low"
 check "$OUT/diag_plant_reload_count.log" FAIL "normal lanes, clk_link reset: lane 0 stepped down at tap 0"
+check "$OUT/diag_plant_no_probe.log" FAIL "line errors ending in a sweep: lane [01] placed at tap"
+check "$OUT/diag_plant_no_line_check.log" FAIL "line errors starting in a sweep: lane [01] placed at tap"
+check "$OUT/diag_plant_no_spacing.log" FAIL "line errors ending below the top run: lane [01] placed at tap"
+check "$OUT/diag_plant_tie_high.log" FAIL "first sweep: lane 0 eye"
+check "$OUT/diag_plant_probe_restart.log" FAIL "start: not framed after"
 
 exit $status

@@ -13,7 +13,6 @@ module tb_rx_diag;
   localparam int MEASURE     = 5;
   localparam int EVALUATE    = 6;
   localparam int SWEEP_END   = 7;
-  localparam int CENTER      = 8;
 
   // SETTINGS
   real edge_phase;
@@ -29,6 +28,10 @@ module tb_rx_diag;
   bit  taps_only;       // after the first sweep run only the tap read-back tests
   bit  reload_only;     // after the first sweep run only the tap reload tests
   bit  return_only;     // after the first sweep run only the input return in a sweep
+  bit  errors_only;     // after the first sweep run only the line error cases
+  bit  runs_only;       // end after the first sweep, whose runs must match the two switches below
+  int  prefix_lane;     // this lane's eye must not cover tap 0
+  int  tie_lane;        // this lane must show two clean runs of equal width
   int  reload_parts;    // tap reload tests to run: normal, hold, PRBS check, loopback from bit 0
 
   // CLOCKS AND RESETS
@@ -651,56 +654,88 @@ module tb_rx_diag;
       end
 
   // EYE WATCH
-  // The clean taps of each sweep give the widest run, the later one on a
-  // tie, and from it the eye the trainer must report. A sweep in which the
-  // pads were held low at any time must place no lane.
-  bit       sweep_clean [2][16];
+  // Every clean measurement since the sweep began, the sweep's own and any
+  // the trainer takes after it, gives the runs. A lane must be placed in the
+  // middle of the widest run, the lowest of equal width, and report that
+  // run. A sweep in which the pads were held low at any time, up to the
+  // placement, must place no lane.
+  bit [15:0] tap_clean [2];
+  bit [15:0] sweep_map [2];     // the sweep's own measurements, kept at its end
   bit       sweep_quiet = 0;
-  bit       sweep_quiet_end = 0;
+  bit       sweep_open = 0;
   int       quiet_placements = 0;
   bit       eye_expected_valid [2];
   int       eye_expected_first  [2];
   int       eye_expected_last   [2];
   int       eye_expected_chosen [2];
   int       sweeps_ended = 0;
+  int       sweeps_started = 0;
+  int       placements [2];
+  logic [1:0] lane_done_last = 2'b00;
+
+  function automatic string map_text_of(input bit [15:0] map);
+    string text;
+    text = "";
+    for (int step = 0; step < 128 / TAP_STEP; step++) text = {text, map[step] ? "o" : "."};
+    return text;
+  endfunction
+
+  function automatic string map_text(input int lane, input bit from_sweep);
+    return map_text_of(from_sweep ? sweep_map[lane] : tap_clean[lane]);
+  endfunction
 
   always @(posedge clk_sym)
     if (rst_sym_n) begin
-      if (dut.logic_rx.train.state == SWEEP_START) sweep_quiet = 0;
-      if (source[0] == QUIET || source[1] == QUIET) sweep_quiet = 1;
-      if (dut.logic_rx.train.state == CENTER && sweep_quiet_end) begin
-        quiet_placements++;
-        fail("lanes placed by a sweep in which the pads were held low");
+      if (dut.logic_rx.train.state == SWEEP_START) begin
+        sweep_quiet = 0;
+        sweep_open  = 1;
+        sweeps_started++;
+        for (int lane = 0; lane < 2; lane++)
+          if (!dut.logic_rx.train.lane_done[lane])
+            tap_clean[lane] = '0;
       end
+      if (source[0] == QUIET || source[1] == QUIET) sweep_quiet = 1;
       if (dut.logic_rx.train.state == EVALUATE)
         for (int lane = 0; lane < 2; lane++)
-          sweep_clean[lane][dut.logic_rx.train.sweep_tap / TAP_STEP] = dut.logic_rx.train.clean[lane];
-      if (dut.logic_rx.train.state == SWEEP_END) begin
+          if (!dut.logic_rx.train.lane_done[lane] && dut.logic_rx.train.clean[lane])
+            tap_clean[lane][delay_tap(lane) / TAP_STEP] = 1;
+      if (dut.logic_rx.train.state == SWEEP_END && sweep_open) begin
+        sweep_open = 0;
         sweeps_ended++;
-        sweep_quiet_end = sweep_quiet;
         for (int lane = 0; lane < 2; lane++)
-          if (!dut.logic_rx.train.lane_done[lane] && !sweep_quiet) begin
-            int run, best, best_start;
-            run  = 0;
-            best = 0;
-            for (int step = 0; step < 128 / TAP_STEP; step++) begin
-              run = sweep_clean[lane][step] ? run + 1 : 0;
-              if (run > 0 && run >= best) begin
-                best       = run;
-                best_start = step - run + 1;
-              end
-            end
-            if (best > 0) begin
-              eye_expected_valid[lane]  = 1;
-              eye_expected_first[lane]  = best_start * TAP_STEP;
-              eye_expected_last[lane]   = (best_start + best - 1) * TAP_STEP;
-              eye_expected_chosen[lane] = best_start * TAP_STEP + ((best - 1) * TAP_STEP) / 2;
+          if (!dut.logic_rx.train.lane_done[lane]) sweep_map[lane] = tap_clean[lane];
+      end
+      for (int lane = 0; lane < 2; lane++)
+        if (dut.logic_rx.train.lane_done[lane] && !lane_done_last[lane]) begin
+          int run, best, best_start;
+          placements[lane]++;
+          if (sweep_quiet) begin
+            quiet_placements++;
+            fail("lanes placed by a sweep in which the pads were held low");
+          end
+          run  = 0;
+          best = 0;
+          for (int step = 0; step < 128 / TAP_STEP; step++) begin
+            run = tap_clean[lane][step] ? run + 1 : 0;
+            if (run > best) begin
+              best       = run;
+              best_start = step - run + 1;
             end
           end
-      end
+          eye_expected_valid[lane] = best > 0;
+          if (best > 0) begin
+            eye_expected_first[lane]  = best_start * TAP_STEP;
+            eye_expected_last[lane]   = (best_start + best - 1) * TAP_STEP;
+            eye_expected_chosen[lane] = best_start * TAP_STEP + ((best - 1) * TAP_STEP) / 2;
+          end else begin
+            fail($sformatf("lane %0d placed with no clean tap", lane));
+          end
+        end
+      lane_done_last = dut.logic_rx.train.lane_done;
     end else begin
       eye_expected_valid[0] = 0;
       eye_expected_valid[1] = 0;
+      lane_done_last = 2'b00;
     end
 
   task automatic check_eye(input string what);
@@ -846,6 +881,246 @@ module tb_rx_diag;
         fail($sformatf("input back in a sweep: lane %0d DELAYF at tap %0d, trained %0d", lane, delay_tap(lane),
                        status[2 + 7 * lane +: 7]));
     expect_words("input back in a sweep", 4);
+  endtask
+
+  // CLEAN RUNS
+  // The first sweep of a clean line must place both lanes, with no sweep
+  // again, however many runs it saw. The settings of the run decide the
+  // runs, and the switches name the lanes that must show them.
+  task automatic count_runs(input bit [15:0] map, output int runs, output int widest, output int widest_count);
+    int run;
+    runs = 0;
+    run  = 0;
+    widest = 0;
+    widest_count = 0;
+    for (int step = 0; step < 128 / TAP_STEP; step++) begin
+      run = map[step] ? run + 1 : 0;
+      if (run == 1) runs++;
+      if (step + 1 == 128 / TAP_STEP || !map[step + 1]) begin
+        if (run > widest) begin
+          widest = run;
+          widest_count = 1;
+        end else if (run > 0 && run == widest) begin
+          widest_count++;
+        end
+      end
+    end
+  endtask
+
+  task automatic clean_runs();
+    int runs, widest, count;
+    for (int lane = 0; lane < 2; lane++)
+      note($sformatf("first sweep: lane %0d sweep %s, at the placement %s", lane, map_text(lane, 1), map_text(lane, 0)));
+    if (sweeps_started != 1 || placements[0] != 1 || placements[1] != 1)
+      fail($sformatf("clean line: %0d sweeps, lanes placed %0d and %0d times", sweeps_started, placements[0],
+                     placements[1]));
+    if (prefix_lane >= 0 && sweep_map[prefix_lane][0])
+      fail($sformatf("clean line: lane %0d eye covers tap 0, no dirty prefix", prefix_lane));
+    if (tie_lane >= 0) count_runs(tap_clean[tie_lane], runs, widest, count);
+    if (tie_lane >= 0 && (runs < 2 || count < 2))
+      fail($sformatf("clean line: lane %0d has no two widest runs", tie_lane));
+  endtask
+
+  // LINE ERRORS
+  // A flipped wire bit in every eighth lane symbol of both lanes gives a
+  // code violation at every tap. The flips fall in symbol 4 of each group
+  // of eight, never on a comma, and start within 80 bits.
+  task automatic line_errors(input bit on);
+    flips0.delete();
+    flips1.delete();
+    pads_dropped = on;
+    if (on)
+      for (int lane = 0; lane < 2; lane++)
+        add_flips(lane, (sent[lane] / 80 + 1) * 80 + 45, 6000, 80);
+  endtask
+
+  // The clean line's eye, from a retrain just before each case, since the
+  // drift moves it by up to 12 taps over a millisecond.
+  int reference_first  [2];
+  int reference_last   [2];
+  int reference_chosen [2];
+  bit [15:0] reference_map [2];
+
+  task automatic reference_eye(input string what);
+    logic [31:0] word;
+    #3.3 frame_loss_toggle = !frame_loss_toggle;
+    while (framed) @(negedge clk_sym);
+    wait_framed(what);
+    check_eye(what);
+    for (int lane = 0; lane < 2; lane++) begin
+      query(lane, 4, word);
+      reference_first[lane]  = word[6:0];
+      reference_last[lane]   = word[14:8];
+      reference_chosen[lane] = word[22:16];
+      reference_map[lane]    = tap_clean[lane];
+    end
+  endtask
+
+  // a tap strictly inside the clean runs of both lanes, or of lane 0
+  function automatic int inner_tap();
+    int low, high;
+    low  = (reference_first[0] > reference_first[1] ? reference_first[0] : reference_first[1]) + TAP_STEP;
+    high = (reference_last[0] < reference_last[1] ? reference_last[0] : reference_last[1]) - TAP_STEP;
+    if (low > high) begin
+      low  = reference_first[0] + TAP_STEP;
+      high = reference_last[0] - TAP_STEP;
+    end
+    return ((low + high) / 2 / TAP_STEP) * TAP_STEP;
+  endfunction
+
+  task automatic wait_sweep_at(input int state_value, input int tap);
+    real since;
+    since = $realtime;
+    while (!(sweep_open && dut.logic_rx.train.state == state_value && dut.logic_rx.train.sweep_tap == 7'(tap))) begin
+      if ($realtime - since > FRAME_TIMEOUT) begin
+        fail($sformatf("no sweep reached tap %0d", tap));
+        finish_run();
+      end
+      @(posedge clk_sym);
+    end
+  endtask
+
+  // The placed tap must lie within one TAP_STEP of the middle of a clean
+  // run of the clean line, and that run must be within one TAP_STEP of the
+  // widest. The drift can change which of two runs of about equal width is
+  // the widest between the reference and the case.
+  task automatic expect_centered(input string what);
+    for (int lane = 0; lane < 2; lane++) begin
+      int placed, step, first, last, widest, run;
+      placed = status[2 + 7 * lane +: 7];
+      widest = 0;
+      run    = 0;
+      for (step = 0; step < 128 / TAP_STEP; step++) begin
+        run = reference_map[lane][step] ? run + 1 : 0;
+        if (run > widest) widest = run;
+      end
+      first = -1;
+      last  = -1;
+      if (placed % TAP_STEP == 0 && reference_map[lane][placed / TAP_STEP]) begin
+        first = placed / TAP_STEP;
+        last  = first;
+      end else if (placed % TAP_STEP != 0 && reference_map[lane][placed / TAP_STEP]
+                   && placed / TAP_STEP + 1 < 128 / TAP_STEP && reference_map[lane][placed / TAP_STEP + 1]) begin
+        first = placed / TAP_STEP;
+        last  = first + 1;
+      end
+      if (first >= 0) begin
+        while (first > 0 && reference_map[lane][first - 1]) first--;
+        while (last + 1 < 128 / TAP_STEP && reference_map[lane][last + 1]) last++;
+      end
+      if (first < 0)
+        fail($sformatf("%s: lane %0d placed at tap %0d, outside the clean line's runs %s", what, lane, placed,
+                       map_text_of(reference_map[lane])));
+      else if (last - first + 1 < widest - 1
+               || 2 * placed > (first + last) * TAP_STEP + 2 * TAP_STEP
+               || 2 * placed < (first + last) * TAP_STEP - 2 * TAP_STEP)
+        fail($sformatf("%s: lane %0d placed at tap %0d, in the clean line's run %0d to %0d of %s", what, lane,
+                       placed, first * TAP_STEP, last * TAP_STEP, map_text_of(reference_map[lane])));
+      else
+        note($sformatf("%s: lane %0d placed at tap %0d, in the clean line's run %0d to %0d", what, lane, placed,
+                       first * TAP_STEP, last * TAP_STEP));
+    end
+  endtask
+
+  // Each case must have shown the sweep a clean tap of the eye as dirty.
+  task automatic expect_cut(input string what, input int tap);
+    int cut;
+    cut = 0;
+    for (int lane = 0; lane < 2; lane++)
+      if (tap > reference_first[lane] && tap < reference_last[lane] && !sweep_map[lane][tap / TAP_STEP]) cut++;
+    if (cut == 0) fail($sformatf("%s: the sweep saw tap %0d of no lane's eye dirty", what, tap));
+    note($sformatf("%s: sweep %s and %s", what, map_text(0, 1), map_text(1, 1)));
+  endtask
+
+  // ERRORS ENDING IN A SWEEP
+  // The link is lost with the pads low. The cells come back with line
+  // errors, which end after the sweep has measured the tap below the last
+  // clean tap of the eye that ends lower. With below_top set they end below
+  // a run at the top of the sweep that is narrower than the lane's widest,
+  // so that the sweep sees no other run of that lane.
+  task automatic errors_end_in_sweep(input bit below_top);
+    int stop_tap, widest, runs, count;
+    string what;
+    what = below_top ? "line errors ending below the top run" : "line errors ending in a sweep";
+    reference_eye("before line errors");
+    stop_tap = reference_last[0] < reference_last[1] ? reference_last[0] : reference_last[1];
+    if (below_top) begin
+      stop_tap = -1;
+      for (int lane = 1; lane >= 0; lane--) begin
+        int top_start;
+        count_runs(reference_map[lane], runs, widest, count);
+        top_start = 128 / TAP_STEP - 1;
+        while (top_start > 0 && reference_map[lane][top_start - 1]) top_start--;
+        if (reference_map[lane][128 / TAP_STEP - 1] && 128 / TAP_STEP - top_start < widest && top_start > 1)
+          stop_tap = top_start * TAP_STEP;
+      end
+      if (stop_tap < 0) begin
+        fail($sformatf("%s: no lane has a narrow run at the top, %s and %s", what, map_text_of(reference_map[0]),
+                       map_text_of(reference_map[1])));
+        return;
+      end
+    end
+    pads_dropped = 1;
+    set_source(QUIET, 0, 0);
+    #20000;
+    if (framed) fail("input held low: still framed");
+    line_errors(1);
+    set_source(CELLS, 0, 0);
+    wait_sweep_at(EVALUATE, stop_tap - TAP_STEP);
+    line_errors(0);
+    note($sformatf("line errors end while the sweep measures tap %0d", stop_tap));
+    wait_framed(what);
+    if (!below_top) expect_cut(what, stop_tap - TAP_STEP);
+    else note($sformatf("%s: sweep %s and %s", what, map_text(0, 1), map_text(1, 1)));
+    check_eye(what);
+    expect_centered(what);
+    expect_words(what, 4);
+  endtask
+
+  // BURST IN THE EYE
+  // Line errors last for one tap of a sweep, inside both eyes.
+  task automatic burst_in_eye();
+    int burst_tap;
+    string what;
+    what = "a burst inside the eye";
+    reference_eye("before a burst");
+    burst_tap = inner_tap();
+    #3.3 frame_loss_toggle = !frame_loss_toggle;
+    wait_sweep_at(EVALUATE, burst_tap - TAP_STEP);
+    line_errors(1);
+    wait_sweep_at(EVALUATE, burst_tap);
+    line_errors(0);
+    note($sformatf("line errors while the sweep measures tap %0d", burst_tap));
+    wait_framed(what);
+    expect_cut(what, burst_tap);
+    check_eye(what);
+    expect_centered(what);
+    expect_words(what, 4);
+  endtask
+
+  // ERRORS STARTING IN A SWEEP
+  // Line errors start inside both eyes and end 60 us after the sweep, so
+  // that a trainer that took the sweep would have placed the lanes.
+  task automatic errors_start_in_sweep();
+    int start_tap;
+    int ended;
+    string what;
+    what = "line errors starting in a sweep";
+    reference_eye("before line errors start");
+    start_tap = inner_tap();
+    #3.3 frame_loss_toggle = !frame_loss_toggle;
+    wait_sweep_at(EVALUATE, start_tap - TAP_STEP);
+    line_errors(1);
+    ended = sweeps_ended;
+    while (sweeps_ended == ended) @(posedge clk_sym);
+    expect_cut(what, start_tap);
+    #60000;
+    line_errors(0);
+    note($sformatf("line errors from tap %0d of a sweep to 60 us after it", start_tap));
+    wait_framed(what);
+    check_eye(what);
+    expect_centered(what);
+    expect_words(what, 4);
   endtask
 
   // TAP READ-BACK TESTS
@@ -1304,6 +1579,10 @@ module tb_rx_diag;
     taps_only    = $test$plusargs("taps_only");
     reload_only  = $test$plusargs("reload_only");
     return_only  = $test$plusargs("return_only");
+    errors_only  = $test$plusargs("errors_only");
+    runs_only    = $test$plusargs("runs_only");
+    if (!$value$plusargs("prefix_lane=%d", prefix_lane)) prefix_lane = -1;
+    if (!$value$plusargs("tie_lane=%d", tie_lane))       tie_lane    = -1;
     if (!$value$plusargs("reload_parts=%d", reload_parts)) reload_parts = 15;
     if (!$value$plusargs("vectors=%s", vectors)) begin
       fail("no +vectors=DIR with the model's hex files");
@@ -1394,6 +1673,17 @@ module tb_rx_diag;
     end
     if (return_only) begin
       input_return();
+      finish_run();
+    end
+    if (runs_only) begin
+      clean_runs();
+      finish_run();
+    end
+    if (errors_only) begin
+      errors_end_in_sweep(0);
+      errors_end_in_sweep(1);
+      burst_in_eye();
+      errors_start_in_sweep();
       finish_run();
     end
 
@@ -1804,6 +2094,10 @@ module tb_rx_diag;
     expect_words("after the clk_sym reset", 4);
 
     input_return();
+    errors_end_in_sweep(0);
+    errors_end_in_sweep(1);
+    burst_in_eye();
+    errors_start_in_sweep();
     tap_readback(clear_toggles);
     tap_reload(clear_toggles);
 
