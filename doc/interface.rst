@@ -1138,10 +1138,12 @@ and a write is refused with the error flag.
      - clear echo, the clear toggle last carried out (captured)
    * - 4
      - 6:0, 14:8, 22:16
-     - trained eye: first tap, last tap and chosen tap of the last sweep
+     - trained eye: first tap, last tap and chosen tap of the confirmed run
+       that last placed the lane
    * - 4
      - 31
-     - trained eye valid, a sweep has found it since the last clk_sym reset
+     - trained eye valid, the lane has been placed since the last clk_sym
+       reset
    * - 5
      - 6:0
      - tap of the lane's DELAYF line, kept through every reset but the

@@ -699,11 +699,13 @@ module tb_rx_diag;
         for (int lane = 0; lane < 2; lane++)
           if (!dut.logic_rx.train.lane_done[lane] && dut.logic_rx.train.clean[lane])
             tap_clean[lane][delay_tap(lane) / TAP_STEP] = 1;
+      // The count moves last, because a task that waits for it can run
+      // as soon as this block enters a scope of its own.
       if (dut.logic_rx.train.state == SWEEP_END && sweep_open) begin
         sweep_open = 0;
-        sweeps_ended++;
         for (int lane = 0; lane < 2; lane++)
           if (!dut.logic_rx.train.lane_done[lane]) sweep_map[lane] = tap_clean[lane];
+        sweeps_ended++;
       end
       for (int lane = 0; lane < 2; lane++)
         if (dut.logic_rx.train.lane_done[lane] && !lane_done_last[lane]) begin

@@ -146,7 +146,7 @@ Each item below is open.
    edges a failing tap can fall between two measured taps.
 5. The lane diagnostics take 5,671 LUT4 and 6,145 FF against the plan's
    3,000 to 4,000 LUTs and 3,000 flip-flops; the 16 checkers' specified
-   counts alone hold 1,552 flip-flops. The receiver (1,721 LUT4 a link) and
+   counts alone hold 1,552 flip-flops. The receiver (1,899 LUT4 a link) and
    decoder (2,696) are above their estimates. The estimates are not targets
    and nothing was padded or cut.
 6. The simulation models of EHXPLLL, ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F,
@@ -249,12 +249,18 @@ Each item below is open.
     sweep and reads return 0 until then. Only a probe of the counter RAM
     writes of the first sweep can check the rule, as the management unit
     testbench does.
-24. The eye sweep now recognises only a static input: a lane whose input
-    never returns keeps sweeping as before, and a lane whose input stops
-    near the end of a sweep sweeps again, which was not measured against the
-    110 µs retrain allowance of the bench. No top-level check asks whether a
-    trained tap lies near the middle of the true eye, so a lane centred on a
-    short run passes unless drift breaks it within the run.
+24. Training confirms every sweep before it places a lane (specification,
+    Eye training), which costs a clean line one check and one to three
+    probes. On the 32-slot build the eight links of the top-level clean
+    scenario frame at 70.4 µs instead of 57.7 µs, and a lane of the receiver
+    unit testbench frames 63 µs after its first config copy instead of 49 µs.
+    On the product build we estimate about 40 µs against a sweep of about
+    2.7 ms, from the cycle counts and without a simulation. The map of
+    measured taps adds about 600 flip-flops and 180 LUT4 to each receiver.
+    Errors that hit the same tap during the sweep and again at its probe,
+    with the line clean at the check between them, still leave a lane on a
+    run cut short. A lane whose input never returns keeps sweeping, and a
+    lane whose input stops near the end of a sweep sweeps again.
 25. Release items not completed on 3745af6 (runs/release_1_5.rst): `make
     soak-mutants` (the clean seeds had not finished after 75 minutes and the
     item was stopped, so no planted row, M016, M017 and M024 among them, is
