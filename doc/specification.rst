@@ -173,8 +173,10 @@ short. Before a pair is placed, its sweep is confirmed:
 The check and each probe stop at the first violation. A pair that hears no
 toggling at the check or a probe sweeps again. A clean line needs the check
 and one probe for each dirty tap beside a run, one to three of them, and a
-few more where a row of dirty taps is longer than its eye. A sweep that saw
-only a narrow run probes many of its dirty taps. Every probe settles one tap
+few more where a row of dirty taps is longer than its eye. Phase wander
+between the sweep and a probe can also open an edge tap, and such a probe
+takes a full count. A sweep that saw only a narrow run probes many of its
+dirty taps. Every probe settles one tap
 for good, so the confirmation ends after at most one probe per measured tap. A clean line is swept again only if the middle of
 its widest run fails the check, which takes an eye about one tap step wide.
 Errors that hit the same tap during the sweep and again at its probe, with

@@ -81,7 +81,14 @@ for setting in "0.0 4 1" "1.3 -3 2" "2.5 2 3" "3.9 -4 4" "5.0 0 5" "6.2 3 6" "8.
   sweep="$sweep $3"
 done
 
-for name in right left drift; do
+# PRODUCT TRAINING
+# One run with the product build's 1,024 symbols a tap at every tap.
+verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module tb_link_rx -GTRAIN_SYMBOLS=1024 -GTAP_STEP=1 -GFRAME_TIMEOUT=8000000.0 -Mdir "$OUT/verilator_product" \
+  $PRIMS $TB/tb_8b10b_pkg.sv $RTL $TB/tb_link_rx.sv > "$OUT/verilator_product.build.log" 2>&1 || status=1
+"$OUT/verilator_product/Vtb_link_rx" +vectors="$OUT/vectors" > "$OUT/link_product.log" 2>&1
+
+for name in right left drift product; do
   check "$OUT/link_$name.log" PASS
 done
 for run in $sweep; do

@@ -1,12 +1,13 @@
 `timescale 1ns / 1ps
-module tb_link_rx;
+module tb_link_rx #(
+  parameter int  TRAIN_SYMBOLS = 32,
+  parameter int  TAP_STEP      = 8,
+  parameter real FRAME_TIMEOUT = 400000.0   // ns allowed for training and framing
+);
   import tb_8b10b_pkg::*;
 
-  localparam int  TRAIN_SYMBOLS = 32;
-  localparam int  TAP_STEP      = 8;
   localparam int  RING_DEPTH    = 4;
   localparam real CELL_NS       = 1280.0;
-  localparam real FRAME_TIMEOUT = 400000.0;   // ns allowed for training and framing
 
   // SETTINGS
   real edge_phase;      // ns, clk_edge and clk_link against time zero

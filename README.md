@@ -252,15 +252,19 @@ Each item below is open.
 24. Training confirms every sweep before it places a lane (specification,
     Eye training), which costs a clean line one check and one to three
     probes. On the 32-slot build the eight links of the top-level clean
-    scenario frame at 70.4 µs instead of 57.7 µs, and a lane of the receiver
-    unit testbench frames 63 µs after its first config copy instead of 49 µs.
-    On the product build we estimate about 40 µs against a sweep of about
-    2.7 ms, from the cycle counts and without a simulation. The map of
-    measured taps adds about 600 flip-flops and 180 LUT4 to each receiver.
-    Errors that hit the same tap during the sweep and again at its probe,
-    with the line clean at the check between them, still leave a lane on a
-    run cut short. A lane whose input never returns keeps sweeping, and a
-    lane whose input stops near the end of a sweep sweeps again.
+    scenario frame at 70.4 µs instead of 57.7 µs and are live at 91.4 µs as
+    before, and in the loss scenario a lost link frames 61 µs after its
+    loss instead of 49 µs. On the product build's training parameters
+    (the receiver unit testbench's tb_link_rx built with TRAIN_SYMBOLS 1024
+    and TAP_STEP 1) a steady line frames 41 to 63 µs later, at 2,857 to
+    2,885 µs. With the testbench's drift of ±150 ps over 1 ms it frames 150
+    to 330 µs later, because each tap that the drift has opened since the
+    sweep takes a full count. The map of measured taps adds about 600
+    flip-flops and 180 LUT4 to each receiver. Errors that hit the same tap
+    during the sweep and again at its probe, with the line clean at the
+    check between them, still leave a lane on a run cut short. A lane whose
+    input never returns keeps sweeping, and a lane whose input stops near
+    the end of a sweep sweeps again.
 25. Release items not completed on 3745af6 (runs/release_1_5.rst): `make
     soak-mutants` (the clean seeds had not finished after 75 minutes and the
     item was stopped, so no planted row, M016, M017 and M024 among them, is
