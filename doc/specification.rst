@@ -166,7 +166,7 @@ short. Before a pair is placed, its sweep is confirmed:
 #. In every row of dirty taps, one tap in w is probed as well, where w is
    the width in measured taps of the widest run so far. A run at least as
    wide as the widest that errors hid from the sweep is found in this way,
-   and the first rule then measures it out.
+   and the probes beside its clean taps then measure it out.
 #. When no tap is left to probe, the pair is placed in the middle of the
    widest run of all its clean measurements.
 
@@ -176,12 +176,13 @@ and one probe for each dirty tap beside a run, one to three of them, and a
 few more where a row of dirty taps is longer than its eye. Phase wander
 between the sweep and a probe can also open an edge tap, and such a probe
 takes a full count. A sweep that saw only a narrow run probes many of its
-dirty taps. Every probe settles one tap
-for good, so the confirmation ends after at most one probe per measured tap. A clean line is swept again only if the middle of
-its widest run fails the check, which takes an eye about one tap step wide.
-Errors that hit the same tap during the sweep and again at its probe, with
-the line clean at the check between them, are not caught. Word 4 of each
-lane reports the run that placed it (Eye scan and trained eye).
+dirty taps. Every probe settles one tap for good, so the confirmation ends
+after at most one probe per measured tap. A clean line is swept again only
+if the middle of its widest run fails the check, which takes an eye about
+one tap step wide. Errors that hit the same tap during the sweep and again
+at its probe, with the line clean at the check between them, are not
+caught. Word 4 of each lane reports the run that placed it (Eye scan and
+trained eye).
 
 A tap at which the pair's bits never change (a static input) tells nothing
 about the eye, so a sweep in which the pair had such a tap does not place
