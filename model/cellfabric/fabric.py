@@ -187,6 +187,7 @@ class Fabric:
         self.acquire_after = None  # earliest completion cycle that may acquire after a late drop
         self.recent = []           # (cycle, link, slot) of the counted cells of recent steps
         self.live = [False] * self.links
+        self.missing_slots = [0] * self.links
         self.unsync = [False] * self.links
         self.rings = [[None] * RING_ENTRIES for _ in range(self.links)]
         self.previous_outputs = [None] * OUTPUTS
@@ -350,6 +351,12 @@ class Fabric:
         offset. The caller steps slots in the order the timer reads them, and
         when a cell of a later slot completes first it passes acquire=False
         to the steps before that slot, which then only record their cells.
+
+        Every link counts the slots read under the acquired timer in which it
+        was live and had no ring entry for the slot. The count is cleared when
+        the link is not live or has its entry, and at an acquisition, a drop
+        and the clk_sym reset. A link whose count reaches a whole wrap leaves
+        live after that slot's decision and after its quiet count.
         """
         if self.sym_in_reset:
             raise RuntimeError("clk_sym is in reset")
@@ -425,6 +432,7 @@ class Fabric:
                                  % (cells[link].header.slot, slot))
             self.acquired = True
             self.quiet_slots = 0
+            self.missing_slots = [0] * links
             if arrival is not None:
                 self.expected = arrival[link] - (self.offsets[link] or 0)
                 self.late_event = None
@@ -504,6 +512,18 @@ class Fabric:
             self.quiet_slots += 1
             if self.quiet_slots >= self.slots:
                 self._clear_timer()
+
+        # live link with no tag of its own for a whole wrap
+        # The leave follows the quiet count of this slot, so a link that
+        # leaves here first counts as not live in the next slot's quiet count.
+        if self.acquired:
+            for i in range(links):
+                if not self.live[i] or entries[i] is not None:
+                    self.missing_slots[i] = 0
+                else:
+                    self.missing_slots[i] += 1
+                    if self.missing_slots[i] >= self.slots:
+                        self.live[i] = False
         return result
 
     def _clear_timer(self):
@@ -513,6 +533,7 @@ class Fabric:
         self.expected = None
         self.late_event = None
         self.live = [False] * self.links
+        self.missing_slots = [0] * self.links
 
     def _idle(self, slot):
         egress_slot = (slot + LATENCY_SLOTS) % self.slots

@@ -660,5 +660,106 @@ class TransmitTestMode(unittest.TestCase):
         self.assertEqual(result.out_codes[4], OUT_NOT_LIVE)
 
 
+class MissingSlots(unittest.TestCase):
+
+    def forwarding_harness(self):
+        harness = Harness()
+        harness.bring_up()
+        harness.load_shadow(identity_table)
+        self.assertTrue(harness.fabric.arm(7))
+        harness.wrap(first=1)
+        self.assertTrue(harness.step(0, epoch=7).committed)
+        return harness
+
+    def test_live_link_leaves_after_a_wrap_without_its_tag(self):
+        harness = self.forwarding_harness()
+        late = {2: "uncorrectable"}
+        results = [harness.step(slot % WRAP, epoch=7, overrides=late) for slot in range(1, 1 + WRAP)]
+        for result in results:
+            self.assertTrue(result.live[2])
+            self.assertEqual(result.out_codes[2], OUT_MISSING)
+            self.assertEqual(result.in_codes[2], IN_MISSING)
+        self.assertEqual(results[-1].fill, [False] * 8)
+        self.assertFalse(harness.fabric.live[2])
+        after = harness.step(1, epoch=7, overrides=late)
+        self.assertEqual(after.out_codes[2], OUT_NOT_LIVE)
+        self.assertEqual(after.in_codes[2], IN_NONE)
+        self.assertEqual(after.fill, [False] * 8)
+        self.assertEqual(after.out_codes[:2] + after.out_codes[3:], [OUT_DATA] * 7)
+        self.assertTrue(harness.fabric.acquired)
+
+        # back at the next slot 0 once its tag is there again
+        harness.run_to(0, epoch=7)
+        result = harness.step(0, epoch=7)
+        self.assertTrue(result.live[2])
+        self.assertEqual(result.out_codes[2], OUT_DATA)
+
+    def test_present_tag_clears_the_count(self):
+        harness = self.forwarding_harness()
+        for present in ({"type": cell.TYPE_IDLE}, "data", {"epoch": 0x55}, {"source": 0x3}):
+            for slot in range(1, WRAP):
+                harness.step(slot, epoch=7, overrides={4: None})
+            harness.step(0, epoch=7, overrides={4: present})
+            results = [harness.step(slot, epoch=7, overrides={4: None}) for slot in range(1, WRAP)]
+            self.assertTrue(harness.fabric.live[4])
+            self.assertEqual(results[-1].out_codes[4], OUT_MISSING)
+            harness.step(0, epoch=7)
+
+    def test_unsynchronized_idle_sets_no_tag(self):
+        harness = self.forwarding_harness()
+        unsync = {5: {"type": cell.TYPE_IDLE_UNSYNC}}
+        results = [harness.step(slot % WRAP, epoch=7, overrides=unsync) for slot in range(1, 1 + WRAP)]
+        self.assertEqual(results[-1].out_codes[5], OUT_IDLE)
+        self.assertFalse(harness.fabric.live[5])
+
+    def test_wrap_drop_follows_the_leave_by_a_whole_wrap(self):
+        harness = self.forwarding_harness()
+        late = {link: None for link in range(LINKS)}
+        for slot in range(1, 1 + WRAP):
+            result = harness.step(slot % WRAP, epoch=7, overrides=late)
+        self.assertTrue(all(result.live))
+        self.assertEqual(harness.fabric.live, [False] * LINKS)
+        for slot in range(1, WRAP):
+            result = harness.step(slot, epoch=7, overrides=late)
+            self.assertEqual(result.slot, slot)
+            self.assertTrue(harness.fabric.acquired)
+        result = harness.step(0, epoch=7, overrides=late)
+        self.assertEqual(result.slot, 0)
+        self.assertEqual(result.out_codes, [OUT_NOT_LIVE] * 8)
+        self.assertFalse(harness.fabric.acquired)
+
+        # acquired again on the new numbers, joined at their slot 0
+        result = harness.step(3, epoch=7)
+        self.assertEqual(result.slot, 3)
+        harness.run_to(0, epoch=7)
+        result = harness.step(0, epoch=7)
+        self.assertEqual(result.out_codes, [OUT_DATA] * 8)
+
+    def test_count_cleared_by_loss_sym_reset_and_acquisition(self):
+        harness = self.forwarding_harness()
+        for slot in range(1, WRAP):
+            harness.step(slot, epoch=7, overrides={6: None})
+        harness.fabric.sym_reset()
+        harness.fabric.sym_release()
+        self.assertEqual(harness.fabric.missing_slots, [0] * LINKS)
+        for slot in (3, 4, 5, 6, 7):
+            harness.step(slot, epoch=7)
+        harness.step(0, epoch=7)
+        self.assertTrue(harness.fabric.live[6])
+        results = [harness.step(slot, epoch=7, overrides={6: None}) for slot in range(1, WRAP)]
+        self.assertTrue(harness.fabric.live[6])
+        self.assertEqual(harness.fabric.missing_slots[6], WRAP - 1)
+
+        # a loss clears the count with live, and the rejoin starts it again
+        harness.framed[6] = False
+        harness.step(0, epoch=7, overrides={6: None}, lost=[link == 6 for link in range(LINKS)])
+        self.assertEqual(harness.fabric.missing_slots[6], 0)
+        harness.framed[6] = True
+        harness.wrap(epoch=7, first=1)
+        harness.step(0, epoch=7)
+        self.assertTrue(harness.fabric.live[6])
+        self.assertEqual(results[-1].out_codes[6], OUT_MISSING)
+
+
 if __name__ == "__main__":
     unittest.main()
