@@ -298,6 +298,7 @@ class Stream:
         self.damage = {}
         self.sent = {}
         self.untold = {}
+        self.renumbered = None     # (first index, slots lower) of an upstream renumbering
 
     def stamp_epochs(self, flips):
         for flip in flips:
@@ -321,6 +322,9 @@ class Stream:
         if (link, index) in self.headers:
             cell_type, slot = self.headers[(link, index)]
             return cell.Header(epoch=self.epochs[link][index], slot=slot, type=cell_type, source=0)
+        if self.renumbered is not None and index >= self.renumbered[0]:
+            return cell.Header(epoch=self.epochs[link][index], slot=(index - self.renumbered[1]) % self.slots,
+                               type=cell.TYPE_DATA, source=source_of(link))
         return cell.Header(epoch=self.epochs[link][index], slot=index % self.slots, type=cell.TYPE_DATA,
                            source=source_of(link))
 
@@ -1051,6 +1055,19 @@ def run_view(stream, flips, outages, disturbances, view, unsync=None, transmit_t
             eligible = [c for link, c in enumerate(cells) if c is not None and framed[link] and c.hdr_ok
                         and c.header.type in (cell.TYPE_DATA, cell.TYPE_IDLE)]
             slot = eligible[0].header.slot if eligible else index % slots
+        if model.acquired:
+            # TAG WINDOW
+            # An event writes its tag only when (h - s - 1) mod 2^SLOT_BITS < 8,
+            # with s the slot being read, 1 to 4 slots before the cell's own read
+            # for links within 1.5 slots. A cell numbered 8 to slots - 4 ahead of
+            # its read therefore never has a tag, although the model's ring would
+            # still find a cell numbered up to 15 ahead.
+            for link, received in enumerate(cells):
+                if (received is not None and received.hdr_ok
+                        and received.header.type in (cell.TYPE_DATA, cell.TYPE_IDLE)):
+                    ahead = (received.header.slot - model.next_slot) % slots
+                    if 8 <= ahead <= slots - 4:
+                        cells[link] = None
         acquired = model.acquired
         result = model.step(slot, cells, framed=framed, lost=lost,
                             unsync=None if unsync is None else unsync[index], rx_test=rx_test, tx_mode=tx_mode)
@@ -1960,6 +1977,33 @@ class CalendarPlan:
 
 # MAIN
 
+def restart_series(scenario):
+    """Flips each followed by a reference outage around its commit, drawn from a seed.
+
+    The first two flips load their pages directly but for slots 0 and 1, and
+    the later ones arm the same two pages again, so no entry is written.
+    """
+    series = scenario["restart_series"]
+    rng = random.Random(series["seed"])
+    pages = series["pages"]
+    flips = [{"page": pages[0], "epoch": series["epoch"], "wrap": "auto", "host_slots": "0-1"}]
+    program = [{"flip": 0}, {"commit": 0}]
+    for number in range(1, series["count"] + 1):
+        flip = {"page": pages[number % 2], "epoch": (series["epoch"] + number) & 0xFF, "wrap": "auto",
+                "commit_after_outage": True}
+        if number == 1:
+            flip["host_slots"] = "0-1"
+        flips.append(flip)
+        outage = rng.randrange(series["outage_ns"][0], series["outage_ns"][1] + 1, 10)
+        cycle = rng.randrange(-series["before_ns"] // CYCLE_NS, series["after_ns"] // CYCLE_NS + 1)
+        print("restart %d: reference stopped for %d ns from cycle %d of the commit read" % (number, outage, cycle))
+        program += [{"flip": number},
+                    {"ref_loss": outage, "at": {"flip": number, "wrap": 0, "slot": 0, "cycle": cycle}},
+                    {"commit": number}]
+    scenario["flips"] = flips
+    scenario["program"] = program + scenario.get("program", [])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stimulus and expected cells for the top-level testbench.")
     parser.add_argument("scenario", help="scenario description (JSON)")
@@ -1973,6 +2017,8 @@ def main():
     slot_bits = scenario["slot_bits"]
     slots = 1 << slot_bits
     rng = random.Random(scenario["seed"])
+    if "restart_series" in scenario:
+        restart_series(scenario)
 
     # pair delays: link skew within 1.5 slots, lane skew within 4 lane symbols
     links = scenario["links"]
@@ -2195,6 +2241,14 @@ def main():
         elif "commit" in step:
             number = step["commit"]
             flip = flips[number]
+            if flip.get("commit_after_outage"):
+                # A reference outage that the model takes in the commit read or
+                # before it defers the commit to the latest wrap at which the
+                # links can rejoin.
+                outage = events[-1]
+                if timing.reads_after(outage["time_ns"], DECIDE_CYCLE - 1)[-1] <= flip["commit_wrap"] * slots:
+                    flip["commit_wrap"] = rejoin_wraps(outage["release_ns"] + RETRAIN_MIN_NS,
+                                                       outage["release_ns"] + RETRAIN_MAX_NS, timing, slots)[-1]
             commit_index = flip["commit_wrap"] * slots
             host.add(OP_POLL, REG_STATUS, 0, STATUS_ARMED, commit_index + slots // 2)
             if "mark" in step:
@@ -2509,6 +2563,10 @@ def main():
     for phase in scenario.get("upstream", []):
         stream.override(phase["from"], phase["to"], phase["type"], phase["slot_offset"],
                         phase.get("links", range(LINKS)))
+    if "renumber" in scenario:
+        # every far end numbers its cells lower from one upstream slot on, with no break on the line
+        renumber = scenario["renumber"]
+        stream.renumbered = ((first_wrap + renumber["wrap"]) * slots + renumber.get("slot", 0), renumber["by"])
     if "errors" in scenario:
         plan_errors(stream, scenario["errors"], first_wrap * slots - 2 * slots, check_last)
     if "beyond" in scenario:
@@ -2798,7 +2856,7 @@ def main():
     # unsynchronized idle cells for every epoch and slot field
     unsync_base = len(alternates) // 64
     # the testbench holds as many alternates as output indices, and at least 2048
-    if unsync_base + len(epochs) * slots > max(2048, expect_count):
+    if unsync_base + len(epochs) * slots > max(2048, expect_count, scenario.get("max_cells", 4096)):
         raise SystemExit("%d alternate cells, more than the testbench holds" % (unsync_base + len(epochs) * slots))
     for epoch in epochs:
         for slot in range(slots):
@@ -2894,6 +2952,8 @@ def main():
     if len(landings) > MAX_LANDINGS:
         raise SystemExit("%d landings, the testbench holds %d" % (len(landings), MAX_LANDINGS))
     write("landings.hex", [len(landings)] + [word & 0xFFFFFFFF for landing in landings for word in landing], 8)
+    # bound of the output phase step over a restart, in ps
+    write("restart.hex", [round(scenario.get("restart_step_ns", 10.0) * 1000)], 8)
 
     # the inputs go static at the end of the stream, which would raise a link alarm
     alarm_end = min(stream_start_ns + (total - 2) * SLOT_NS, max(stream_start_ns + (check_last + 1) * SLOT_NS,

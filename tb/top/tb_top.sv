@@ -150,6 +150,7 @@ module tb_top;
     $readmemh({scenario_dir, "/eye.hex"}, eye_words);
     $readmemh({scenario_dir, "/burst.hex"}, burst_words);
     $readmemh({scenario_dir, "/landings.hex"}, landing_words);
+    $readmemh({scenario_dir, "/restart.hex"}, restart_words);
     if (landing_words[0] > MAX_LANDINGS) begin
       $display("FAIL: %0d landings, the bench holds %0d", landing_words[0], MAX_LANDINGS);
       $finish;
@@ -1045,6 +1046,89 @@ module tb_top;
       end
   endfunction
 
+  // RESTART STEP
+  // Each output's phase after a restart against its phase before it, from the
+  // last settled cell before a restart window to the first settled cell after
+  // it, with none of the allowances of the latency checks. A window whose
+  // phase a reference timer read judges is left out, because the timer may
+  // then follow another link's own cells.
+  logic [31:0] restart_words [1] = '{32'hFFFF_FFFF};
+  real step_before [MAX_WINDOWS][8];
+  real step_after [MAX_WINDOWS][8];
+  real step_before_at [MAX_WINDOWS][8] = '{default: '{default: -1.0}};
+  real step_after_at [MAX_WINDOWS][8] = '{default: '{default: -1.0}};
+
+  function automatic bit restart_window(input int window);
+    return (window_words[4 * window + 3] & (WINDOW_RESTART | WINDOW_REACQUIRE)) != 0
+           && (window_words[4 * window + 3] & (WINDOW_REFERENCE | WINDOW_IGNORE)) == 0;
+  endfunction
+
+  function automatic void note_restart_phase(input int out, input real start, input real phase);
+    if (in_window(out, start, WINDOW_RESTART | WINDOW_REACQUIRE)) return;
+    for (int window = 0; window < window_count; window++)
+      if (restart_window(window) && window_words[4 * window][out]) begin
+        if (start < window_words[4 * window + 1]) begin
+          step_before[window][out] = phase;
+          step_before_at[window][out] = start;
+        end else if (step_after_at[window][out] < 0.0) begin
+          step_after[window][out] = phase;
+          step_after_at[window][out] = start;
+        end
+      end
+  endfunction
+
+  function automatic void check_restart_steps();
+    real limit;
+    real step;
+    real largest;
+    int  measured;
+    bit  same;
+    string steps;
+    if (restart_words[0] == 32'hFFFF_FFFF) begin
+      fail("no bound for the restart step (restart.hex)", 1'b1);
+      return;
+    end
+    limit = restart_words[0] / 1000.0;
+    largest = 0.0;
+    measured = 0;
+    for (int window = 0; window < window_count; window++) begin
+      if (!restart_window(window)) continue;
+
+      // overlapping windows of one restart share their cells
+      same = 1'b0;
+      for (int other = 0; other < window && !same; other++) begin
+        if (!restart_window(other)) continue;
+        same = 1'b1;
+        for (int out = 0; out < 8; out++)
+          if (window_words[4 * window][out] && (!window_words[4 * other][out]
+              || step_before_at[window][out] != step_before_at[other][out]
+              || step_after_at[window][out] != step_after_at[other][out]))
+            same = 1'b0;
+      end
+      if (same) continue;
+
+      steps = "";
+      for (int out = 0; out < 8; out++) begin
+        if (!window_words[4 * window][out]) continue;
+        if (step_before_at[window][out] < 0.0 || step_after_at[window][out] < 0.0) begin
+          steps = {steps, $sformatf(" %0d: none", out)};
+          continue;
+        end
+        step = step_after[window][out] - step_before[window][out];
+        steps = {steps, $sformatf(" %0d: %.3f", out, step)};
+        measured++;
+        if ((step < 0.0 ? -step : step) > largest) largest = step < 0.0 ? -step : step;
+        if (step > limit || -step > limit)
+          fail($sformatf("output %0d: phase stepped by %.3f ns over the restart of %0d to %0d ns (cells at %.0f and %.0f ns), %.3f ns allowed",
+                         out, step, window_words[4 * window + 1], window_words[4 * window + 2],
+                         step_before_at[window][out], step_after_at[window][out], limit), 1'b1);
+      end
+      $display("restart step, window %0d to %0d ns, by output (ns):%s", window_words[4 * window + 1],
+               window_words[4 * window + 2], steps);
+    end
+    $display("restart steps: %0d measured, largest %.3f ns, %.3f ns allowed", measured, largest, limit);
+  endfunction
+
   // first K30.7 or idle cell after each stopped input, per output
   real stop_seen [MAX_CHECKS][8];
   int  stop_symbol [MAX_CHECKS][8];
@@ -1217,6 +1301,7 @@ module tb_top;
     // receive rings and clocks may have restarted at another phase, so the
     // latency from the first acquiring link is checked instead.
     measured = start - stream_start - index * SLOT_NS;
+    note_restart_phase(out, start, measured);
     if (!synced[out]) begin
       synced[out] = 1'b1;
       latency[out] = measured;
@@ -2611,6 +2696,7 @@ module tb_top;
     check_pins();
     check_watches();
     check_kept();
+    check_restart_steps();
 
     $display("cells %0d, exactly checked %0d (data %0d), unsynchronized idle %0d, after the window %0d",
              cells_seen, cells_exact, cells_data, cells_unsync, cells_ignored);
