@@ -1999,7 +1999,7 @@ def restart_series(scenario):
         print("restart %d: reference stopped for %d ns from cycle %d of the commit read" % (number, outage, cycle))
         program += [{"flip": number},
                     {"ref_loss": outage, "at": {"flip": number, "wrap": 0, "slot": 0, "cycle": cycle}},
-                    {"commit": number}]
+                    {"commit": number}, {"rejoined": {}}]
     scenario["flips"] = flips
     scenario["program"] = program + scenario.get("program", [])
 
@@ -2425,6 +2425,14 @@ def main():
             diag.trained_eye(step["trained_eye"])
         elif "tap_read" in step:
             diag.tap_read(step["tap_read"])
+        elif "rejoined" in step:
+            # the host goes on once the links are surely back after the last outage
+            outage = events[-1]
+            wrap = rejoin_wraps(outage["release_ns"] + RETRAIN_MIN_NS, outage["release_ns"] + RETRAIN_MAX_NS,
+                                timing, slots)[-1]
+            target = timing.cycle(wrap * slots + step["rejoined"].get("slots", 8), 0)
+            if host.time_ns < target:
+                host.at(target, "the rejoin")
         else:
             raise SystemExit("unknown program step %r" % step)
     for name in list(diag.open_pins):

@@ -22,11 +22,11 @@ failures=$?
 # one expected value or window made wrong, and each must fail on its own
 # check.
 jobs=(cal_page_release cal_page_release_planted stale_offset_drop stale_offset stale_offset_sym stale_offset_planted
-      landings_planted held_planted eye_scan_release eye_scan_release_planted prbs_self_release prbs_self_release_planted pair_clear
+      restart_step landings_planted held_planted eye_scan_release eye_scan_release_planted prbs_self_release prbs_self_release_planted pair_clear
       pair_clear_planted counters release_access pair_loss pair_loss_planted capture_release pair_resets
       pair_resets_planted counters_planted release_access_planted alarms alarms_planted capture capture_planted
       domain_resets pair_discards pair_discards_planted pair_multicast_planted loss upstream sym_reset_phase
-      pair_unsync_planted latency_left flip_echo tap_hold_outage tap_hold_outage_planted)
+      pair_unsync_planted latency_left flip_echo tap_hold_outage tap_hold_outage_planted renumber renumber_4)
 declare -A planted=(
   [eye_scan_release_planted]="lane check [0-9]* (link 3 lane 0) counted 0 errors"
   [prbs_self_release_planted]="lane check [0-9]* (link 6 lane 1) counted 1 errors, 2 to 2 expected"
