@@ -2430,9 +2430,10 @@ def main():
             outage = events[-1]
             wrap = rejoin_wraps(outage["release_ns"] + RETRAIN_MIN_NS, outage["release_ns"] + RETRAIN_MAX_NS,
                                 timing, slots)[-1]
+            # A wait even when the estimate is past it, because a poll for a
+            # commit ends as soon as the chip commits, which may be wraps early.
             target = timing.cycle(wrap * slots + step["rejoined"].get("slots", 8), 0)
-            if host.time_ns < target:
-                host.at(target, "the rejoin")
+            host.at(max(target, host.time_ns + 2000), "the rejoin")
         else:
             raise SystemExit("unknown program step %r" % step)
     for name in list(diag.open_pins):
