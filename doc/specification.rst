@@ -361,6 +361,12 @@ taps 72 and 80, the outputs leave 7,678.9 ns (outputs 0 to 3) and
 7,680.9 ns (outputs 4 to 7) after that link's input. Every input-output
 pair has the same latency of 6 whole slots. The sub-slot phase depends on
 the trained taps and on the clk_dec cycle in which the cell event is taken.
+The timer parity rule (Acquisition, drop and output timing) leaves it
+unchanged whenever clk_dec leaves its reset at most 3 clk_sym cycles after
+clk_sym does, as in every reset sequence of the reset controller. When
+clk_dec is released later, for example after the host held it in reset
+beyond clk_sym, every acquisition up to the next clk_sym reset puts the
+outputs 10 ns earlier.
 In the release run of commit 010fb75 it lay between −10.5 and +1.1 ns over
 the CI set of the top-level testbench. In its release scenarios, which also
 restart the domains, it lay between −5.2 and +20.8 ns, because a restart can
@@ -777,6 +783,27 @@ progress is therefore cut short or followed by K30.7 until the next
 cell's header slot h. Slots read before it still send unsynchronized idle
 cells.
 
+The transmitters pair the symbols of both lanes into code groups by the
+parity of the cycle count since ``tx_start``, so ``tx_start`` never moves by
+an odd number of cycles and the timer keeps its parity from its reset on.
+Cell events are seen only in cycles with ``dec_phase`` clear, where an
+acquisition with an even offset leaves the timer at the parity of D − 7. We
+give the free-running timer that parity before its first ``tx_start``:
+
+* After a clk_sym reset, the first cycle in which clk_dec is tracked
+  decides, if it comes by cycle 7 of the timer. A timer of the other parity
+  counts by two in the next cycle, and no acquisition is requested in that
+  cycle.
+* Offsets are stored with their low bit cleared.
+* An acquisition whose position has the other parity than the running timer
+  is rounded up by one cycle. This happens only when clk_dec is tracked too
+  late for the first rule, and then at every acquisition up to the next
+  clk_sym reset.
+
+Every output's group boundary and running disparity therefore carry on
+through an acquisition, and the cut or the K30.7 fill above is all it
+changes.
+
 The quiet-slot count is taken in cycle 10 of every slot read under the
 acquired timer and is cleared when any link is live. When live is empty in
 cycle 10 and the 2^SLOT_BITS - 1 slots before it were also quiet, the
@@ -947,7 +974,9 @@ Transmitter
 Every output sends one cell per slot, starting at a fixed cycle of the slot
 timer. The transmitter stamps the header (epoch, slot s + 6, type, source),
 computes the CRC-8, encodes the RS parity, 8b/10b-encodes each lane and passes
-the code groups through the 100 to 125 MHz gearbox to the ODDRX2F.
+the code groups through the 100 to 125 MHz gearbox to the ODDRX2F. Each
+lane's code group enters the gearbox as two 5-bit halves in consecutive
+clk_sym cycles.
 
 When the link that feeds the cell in progress is lost, the transmitter
 replaces the rest of that cell with K30.7 and sends idle cells from the next

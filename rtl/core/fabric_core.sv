@@ -62,6 +62,11 @@ module fabric_core
   // event register.
   localparam int EVENT_LATENCY = 7;
   localparam int LEAD          = READ_DELAY - EVENT_LATENCY;
+
+  // Cell events are seen only in cycles with dec_phase clear, and an
+  // acquisition with an even offset leaves the timer at the parity of LEAD
+  // in those cycles.
+  localparam logic EVENT_PARITY = 1'(LEAD % 2);
   localparam int AHEAD_SLOTS   = 8;
   localparam logic [11:0] WRAP_MASK = 12'((1 << SLOT_BITS) - 1);
 
@@ -106,6 +111,8 @@ module fabric_core
   logic [SLOT_BITS-1:0] quiet_slots;     // slots in a row with no live link
   logic                 at_header;       // cycle is CYC_HEADER
   logic                 header_load;
+  logic                 parity_open;     // timer may still skip a count to take its parity
+  logic                 parity_skip;     // timer counts by two in this cycle
 
   assign slot        = pos[POS_BITS-1:7];
   assign cycle       = pos[6:0];
@@ -319,7 +326,7 @@ module fabric_core
       in_window[i]    <= (event_slot[i] & ~WRAP_MASK) == '0
                          && SLOT_BITS'(event_slot[i]) - window_base < SLOT_BITS'(AHEAD_SLOTS);
       expected_pos[i] <= on_time;
-      start_pos[i]    <= on_time + POS_BITS'(2)
+      start_pos[i]    <= on_time + POS_BITS'({1'b1, pos[0] ^ EVENT_PARITY})
                          + (offset_valid[i] ? POS_BITS'(signed'(offset[i])) : '0);
     end
 
@@ -328,7 +335,9 @@ module fabric_core
       good_event[i] = cell_event[i] && !absent[i] && dec_ok;
 
   // ARRIVAL OFFSETS
-  // Measured from the event cycle's position and stored one cycle later.
+  // Measured from the event cycle's position and stored one cycle later,
+  // with the low bit cleared to drop the cycle that a rounded acquisition
+  // adds.
   // An offset past LATEST_OFFSET means that the link's event comes after
   // its slot's tag read, so its cells can never be forwarded under this
   // timer. stale follows one cycle after such an offset, drops the timer
@@ -370,7 +379,7 @@ module fabric_core
       for (int i = 0; i < LINKS; i++)
         if (offset_take[i] && (offset_diff[i][POS_BITS-1:9] == '0
                                || offset_diff[i][POS_BITS-1:9] == '1)) begin
-          offset[i]       <= offset_diff[i][9:0];
+          offset[i]       <= {offset_diff[i][9:1], 1'b0};
           offset_valid[i] <= 1'b1;
         end
       if (stale) offset_valid <= '0;
@@ -395,7 +404,8 @@ module fabric_core
   logic [SLOT_BITS-1:0] acquire_slot;
 
   assign acquire_candidates = cell_event & ~absent & in_wrap;
-  assign acquire_request    = dec_ok && !acquired && !acquire_now && !stale && acquire_candidates != '0;
+  assign acquire_request    = dec_ok && !acquired && !acquire_now && !stale && !parity_skip
+                              && acquire_candidates != '0;
 
   // Each bit checks the links below it at once. A running OR over the
   // links was kept as a chain of eight LUTs.
@@ -521,9 +531,42 @@ module fabric_core
 
 `ifndef SYNTHESIS
   always @(posedge clk_sym)
+    if (cell_event != '0 && dec_ok && dec_phase)
+      $display("FAIL: %t %m cell event in a cycle with dec_phase set", $realtime);
+
+  always @(posedge clk_sym)
+    if (parity_open && header_load)
+      $display("%t %m: clk_dec not tracked before the first tx_start, so acquisitions may round up", $realtime);
+
+  always @(posedge clk_sym)
+    if (acquire_now && acquire_pos[0] == pos[0])
+      $display("FAIL: %t %m acquisition moves the timer by an odd count", $realtime);
+
+  always @(posedge clk_sym)
     if (at_header != (cycle == CYC_HEADER))
       $display("FAIL: %t %m at_header does not match cycle %0d", $realtime, cycle);
 `endif
+
+  // TIMER PARITY
+  // tx_start must keep its parity, because the transmitters pair symbols by
+  // it. Once clk_dec runs after a clk_sym reset, the free-running timer skips
+  // one count if needed to take EVENT_PARITY in event cycles, before its
+  // first tx_start. No acquisition is requested in the cycle of the skip.
+  // An acquisition rounds its position up by one cycle only if clk_dec came
+  // too late for the skip.
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      parity_open <= 1'b1;
+      parity_skip <= 1'b0;
+    end else begin
+      parity_skip <= 1'b0;
+      if (header_load || acquire_now) begin
+        parity_open <= 1'b0;
+      end else if (parity_open && dec_ok && cycle < CYC_HEADER - 7'd3) begin
+        parity_open <= 1'b0;
+        parity_skip <= !acquired && (pos[0] ^ dec_phase) != EVENT_PARITY;
+      end
+    end
 
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
@@ -541,7 +584,7 @@ module fabric_core
       start_slot     <= acquire_slot;
       quiet_slots    <= '0;
     end else begin
-      pos <= pos + POS_BITS'(1);
+      pos <= pos + POS_BITS'({parity_skip, !parity_skip});
       if (drop || stale) begin
         acquired <= 1'b0;
         synced   <= 1'b0;

@@ -153,6 +153,14 @@ module tx_core #(
       started <= ~current_quiet;
     end
 
+`ifndef SYNTHESIS
+  // A start an odd number of cycles after the one before would split a
+  // code group on both lanes.
+  always @(posedge clk_sym)
+    if (tx_start && started && index[0])
+      $display("FAIL: %t %m tx_start at symbol index %0d splits a code group", $realtime, index);
+`endif
+
   // STAGE 1, SYMBOL SELECT
   logic [7:0] select_byte;
   logic       select_k;

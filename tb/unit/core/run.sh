@@ -5,7 +5,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/core/tb}
 TESTS=${TESTS:-"basic flip loss decreset reacquire symreset symreset_early symreset_late basic@224 rxtest rxshort txmode idlecode
              copy packed copyboard copysym copysoft decidle stale@245 staledrop@245 offsetmove@245 threshold@245
-             threshold@400"}
+             threshold@400 latedec"}
 mkdir -p "$OUT"
 
 for tool in verilator iverilog vvp; do

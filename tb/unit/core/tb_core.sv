@@ -471,6 +471,10 @@ module tb_core;
   int  m_acquired_ago;                 // cycles since the last acquisition
   bit  m_acq_now;                      // acquisition registered, acting in this cycle
   int  m_acq_now_link, m_acq_now_pos, m_acq_now_cell;
+  int  m_acq_now_round;                // cycles the acquisition rounds its position up
+  bit  m_parity_open, m_parity_skip;
+  bit  m_dec_phase;                    // dec_phase of the cycle before
+  int  rounded = 0;                    // acquisitions rounded up
   // links
   bit  m_lost [8];
   bit  m_lost_in [8];
@@ -586,6 +590,7 @@ module tb_core;
     end
     m_armed_sampled = 1'b0; m_active_epoch = 0; m_acq_fill = 1'b0; m_acquired_ago = 0;
     m_acq_now = 1'b0; m_acq_now_link = 0; m_acq_now_pos = 0; m_acq_now_cell = 0;
+    m_acq_now_round = 0; m_parity_open = 1'b1; m_parity_skip = 1'b0;
     m_stale_due[0] = 1'b0; m_stale_due[1] = 1'b0;
     m_tx_start = 1'b0; m_parity_pulse = 1'b0;
     m_settle = 0;
@@ -596,7 +601,8 @@ module tb_core;
     bit  dec_ok, settled, track_ok, any_live;
     bit  good [8];
     bit  acquire_now;
-    int  acquire_link, acquire_pos, acquire_cell;
+    int  acquire_link, acquire_pos, acquire_cell, acquire_round;
+    bit  parity_skip;
     bit  header_load, drop, commit;
     bit  joins [8];
     bit  cut_now [8];
@@ -636,6 +642,7 @@ module tb_core;
     acquire_link = m_acq_now_link;
     acquire_pos  = m_acq_now_pos;
     acquire_cell = m_acq_now_cell;
+    acquire_round = m_acq_now_round;
     for (int l = 0; l < 8; l++) begin
       good[l] = 1'b0;
       if (ev_pend_k[l] == k - 1) begin
@@ -644,18 +651,33 @@ module tb_core;
       end
     end
     m_acq_now = 1'b0;
-    if (!m_acq && !acquire_now && !m_stale_due[0])
+    if (!m_acq && !acquire_now && !m_stale_due[0] && !m_parity_skip)
       for (int l = 7; l >= 0; l--)
         if (good[l]) begin
           m_acq_now      = 1'b1;
           m_acq_now_link = l;
           m_acq_now_cell = ev_pend_n[l];
-          m_acq_now_pos  = ((ev_pend_n[l] % SLOTS) * 128 - LEAD + 2
+          // The timer keeps its parity, so the position rounds up when the
+          // timer reads the other parity in event cycles.
+          m_acq_now_round = (m_pos + LEAD) % 2;
+          m_acq_now_pos  = ((ev_pend_n[l] % SLOTS) * 128 - LEAD + 2 + m_acq_now_round
                             + (m_offset_valid[l] ? m_offset[l] : 0) + 4 * POS_MOD) % POS_MOD;
           acquire_offset = m_offset_valid[l] ? m_offset[l] : 0;
         end
 
     header_load = cyc == TX_START - 1 && !acquire_now;
+
+    // TIMER PARITY
+    // Once clk_dec runs after the reset, the free-running timer skips a
+    // count if needed so that it reads the parity of LEAD in event cycles.
+    parity_skip = m_parity_skip;
+    m_parity_skip = 1'b0;
+    if (header_load || acquire_now) begin
+      m_parity_open = 1'b0;
+    end else if (m_parity_open && dec_ok && cyc < TX_START - 4) begin
+      m_parity_open = 1'b0;
+      m_parity_skip = !m_acq && (m_pos + int'(m_dec_phase) + LEAD) % 2 != 0;
+    end
     drop        = m_acq && m_synced && cyc == C_DECIDE && !any_live && m_quiet == SLOTS - 1;
     usable      = m_acq && m_synced;
 
@@ -716,7 +738,7 @@ module tb_core;
           diff = (m_pos - ((n % SLOTS) * 128 - LEAD) + 4 * POS_MOD) % POS_MOD;
           if (diff >= POS_MOD / 2) diff -= POS_MOD;
           if (diff >= -512 && diff < 512) begin
-            m_offset[l] = diff;
+            m_offset[l] = diff & ~1;
             m_offset_valid[l] = 1'b1;
           end
           if (diff > LATEST && diff < 512 && !m_stale_due[0]) m_stale_due[1] = 1'b1;
@@ -882,6 +904,7 @@ module tb_core;
       m_start_slot = acquire_cell % SLOTS;
       m_quiet      = 0;
       acquisitions++;
+      if (acquire_round != 0) rounded++;
       last_acquire_link = acquire_link;
       last_acquire_cell = acquire_cell;
       // The acquiring slot leaves READ_DELAY + TX_START cycles after the
@@ -892,12 +915,13 @@ module tb_core;
         phase_ref_n = last_acquire_cell;
       end
       if (phase_moved[acquire_link])
-        acq_check_k = c_done[acquire_link][last_acquire_cell] + READ_DELAY - acquire_offset + TX_START;
+        acq_check_k = c_done[acquire_link][last_acquire_cell] + READ_DELAY - acquire_offset + TX_START
+                      - acquire_round;
       else
-        acq_check_k = phase_ref_k + 128 * (last_acquire_cell - phase_ref_n) + TX_START;
+        acq_check_k = phase_ref_k + 128 * (last_acquire_cell - phase_ref_n) + TX_START - acquire_round;
       acq_check_slot = (last_acquire_cell + 6) % SLOTS;
     end else begin
-      m_pos = (m_pos + 1) % POS_MOD;
+      m_pos = (m_pos + (parity_skip ? 2 : 1)) % POS_MOD;
       if (drop || stale) begin
         if (m_acq) drops++;
         if (stale && m_acq) begin
@@ -960,6 +984,7 @@ module tb_core;
     else m_dec_ready = (m_dec_ready < 4) ? m_dec_ready + 1 : 4;
     m_sym_high_prev = rst_sym_n;
     m_dec_high_prev = rst_dec_n;
+    m_dec_phase     = dec_phase;
     for (int l = 0; l < 8; l++) begin
       m_lost_in[l]    = rx_loss[l] || !rx_framed[l];
       m_loss_in[l]    = rx_loss[l];
@@ -985,6 +1010,8 @@ module tb_core;
   logic [15:0] last_tx_mode = '1;
 
   int dut_drops = 0;                   // falls of timer_acquired outside clk_sym resets
+  int last_start_k = -1;               // cycle of the last tx_start since the clk_sym reset
+  int start_checks = 0;
   bit acquired_before = 1'b0;
   int forwarded_from [8];              // slots in which some output forwards the link
 
@@ -1005,7 +1032,18 @@ module tb_core;
       cur_tx_k = -1;
       last_tx_mode = tx_mode;
       acquired_before = 1'b0;
+      last_start_k = -1;
       return;
+    end
+
+    // START SPACING
+    // A tx_start an odd number of cycles after the one before would move
+    // every output lane's code-group boundary by half a group.
+    if (tx_start[0] === 1'b1) begin
+      if (last_start_k >= 0 && (k - last_start_k) % 2 != 0)
+        fail($sformatf("tx_start %0d cycles after the one before", k - last_start_k));
+      if (last_start_k >= 0) start_checks++;
+      last_start_k = k;
     end
     if (acquired_before && !timer_acquired) dut_drops++;
     acquired_before = timer_acquired;
@@ -1743,6 +1781,50 @@ module tb_core;
     if (rx_test[l]) fail($sformatf("link %0d did not leave its test mode at once", l));
     wait_cycles(20);
     restore_link(l);
+  endtask
+
+  // clk_sym leaves reset while clk_dec is held, so the timer cannot take its
+  // parity before its first tx_start. With one of the two hold lengths the
+  // timer comes out of the other parity and the acquisitions after it round
+  // up by one cycle. A clk_sym reset with clk_dec running then takes the
+  // parity again and the acquisition after it is exact.
+  task automatic test_late_dec();
+    int rounded_before;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(POS_MOD);
+
+    for (int hold = 200; hold < 202; hold++) begin
+      wait_timer(13, 57);
+      rounded_before = rounded;
+      @(posedge clk_sym);
+      #2;
+      rst_dec_n = 1'b0;
+      sym_reset_pulse(hold);
+      wait_cycles(300);
+      @(posedge clk_sym);
+      #2;
+      rst_dec_n = 1'b1;
+      wait_cycles(300);
+      for (int l = 0; l < 8; l++) restore_link(l);
+      check_acquisition(acq_checks + 1);
+      wait_cycles(POS_MOD);
+      $display("%0t clk_sym held %0d cycles: %0d acquisitions rounded up", $realtime, hold,
+               rounded - rounded_before);
+    end
+    checks++;
+    if (rounded == 0) fail("no acquisition was rounded up after a late clk_dec");
+
+    rounded_before = rounded;
+    wait_timer(13, 57);
+    sym_reset_pulse(200);
+    wait_cycles(300);
+    for (int l = 0; l < 8; l++) restore_link(l);
+    check_acquisition(acq_checks + 1);
+    wait_cycles(POS_MOD);
+    checks++;
+    if (rounded != rounded_before) fail("acquisition rounded up with clk_dec running at the clk_sym reset");
+    report_counts("latedec");
   endtask
 
   task automatic test_rx_test();
@@ -2953,6 +3035,7 @@ module tb_core;
     else if (test_name == "staledrop")  test_stale(1'b1);
     else if (test_name == "offsetmove") test_offset_move();
     else if (test_name == "threshold")  test_threshold();
+    else if (test_name == "latedec")    test_late_dec();
     else if (test_name == "symreset_early") begin
       reset_skew = -0.001;
       test_sym_reset();
@@ -2962,6 +3045,9 @@ module tb_core;
     end
     else fail($sformatf("unknown test %s", test_name));
     if (checks < 1000) fail($sformatf("only %0d checks ran", checks));
+    if (start_checks == 0) fail("no tx_start spacing checked");
+    $display("%0d tx_start spacings checked, %0d of %0d acquisitions rounded up", start_checks, rounded,
+             acquisitions);
     if (errors == 0) $display("PASS %s", test_name);
     else             $display("FAIL %s with %0d errors", test_name, errors);
     $finish;

@@ -21,6 +21,7 @@ module link_tx_tb;
   logic [11:0] decode_table [0:2047];
   int          cell_count;
   int          bad_symbol = -1;           // corrupt one expected symbol of cell 8
+  int          odd_start = -1;            // start this cell one cycle late
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir) || !$value$plusargs("cells=%s", cell_dir)) begin
@@ -28,6 +29,7 @@ module link_tx_tb;
       $finish;
     end
     void'($value$plusargs("bad_symbol=%d", bad_symbol));
+    void'($value$plusargs("odd_start=%d", odd_start));
     $readmemh({cell_dir, "/cell_count.hex"}, cell_count_file);
     cell_count = int'(cell_count_file[0]);
     if (cell_count < 40 || cell_count > MAX_CELLS) begin
@@ -159,7 +161,10 @@ module link_tx_tb;
     forever begin
       wait (driver_on);
       repeat (23) @(posedge clk_sym);
-      while (driver_on && !driver_done) send_cell();
+      while (driver_on && !driver_done) begin
+        if (sent_count == odd_start) @(posedge clk_sym);
+        send_cell();
+      end
       @(negedge clk_sym);
       tx_start = 1'b0;
       fill     = 1'b0;

@@ -103,6 +103,14 @@ for delay in 0.0 0.7 1.5 2.2 3.3 4.1 4.9 5.6 6.4 7.2 8.0 9.5; do
   check_log "link_tx_tb (verilator, left delay $delay ns)" link_tx_verilator_$delay.log
 done
 
+# A start one cycle late must be reported as a split code group.
+timeout 300 ./obj_link/Vlink_tx_tb +vectors=vectors +cells=cells +odd_start=12 > link_tx_odd_start.log 2>&1
+if grep -q "^FAIL: .*splits a code group" link_tx_odd_start.log; then
+  echo "link_tx_tb start one cycle late: caught"
+else
+  fail "link_tx_tb start one cycle late not caught (see $BUILD/link_tx_odd_start.log)"
+fi
+
 rm -rf obj_modes
 verilator $VFLAGS --Mdir obj_modes --top-module tx_modes_tb "$TB/tx_modes_tb.sv" $CLOCK_FILES $RTL_FILES \
   > modes_verilator_build.log 2>&1 || fail "tx_modes_tb verilator build"
