@@ -1217,6 +1217,7 @@ module tb_core;
     phase_ref_n      = -1;
     for (int l = 0; l < 8; l++) phase_moved[l] = 1'b0;
     acquired_before  = 1'b0;
+    last_start_k     = -1;
     rst_board_sym_n  = 1'b0;
     rst_board_mgmt_n = 1'b0;
     rst_sym_n        = 1'b0;
@@ -1824,6 +1825,24 @@ module tb_core;
     wait_cycles(POS_MOD);
     checks++;
     if (rounded != rounded_before) fail("acquisition rounded up with clk_dec running at the clk_sym reset");
+
+    // both domains reset, clk_dec back on the other clk_sym edges as after a
+    // relock, so every event comes one cycle later and the timer takes the
+    // new parity
+    wait_timer(13, 57);
+    @(posedge clk_sym);
+    #2;
+    rst_dec_n = 1'b0;
+    dec_slip  = 1'b1;
+    for (int l = 0; l < 8; l++) phase_moved[l] = 1'b1;
+    sym_reset_pulse(200);
+    rst_dec_n = 1'b1;
+    wait_cycles(300);
+    for (int l = 0; l < 8; l++) restore_link(l);
+    check_acquisition(acq_checks + 1);
+    wait_cycles(POS_MOD);
+    checks++;
+    if (rounded != rounded_before) fail("acquisition rounded up after clk_dec moved to the other edges");
     report_counts("latedec");
   endtask
 
@@ -2490,18 +2509,6 @@ module tb_core;
     k = sym_cycle();
   endtask
 
-  // The clk_dec reset ends with clk_dec one clk_sym cycle later, so every
-  // cell event comes one cycle later and every offset grows by one.
-  task automatic dec_reset_slip();
-    @(posedge clk_sym);
-    #2;
-    rst_dec_n = 1'b0;
-    dec_slip  = 1'b1;
-    repeat (40) @(posedge clk_sym);
-    #2;
-    rst_dec_n = 1'b1;
-  endtask
-
   // A late link drops the timer at its first counted event, three cycles
   // on. The next counted event of any link acquires with no offset, and the
   // slot of that cell leaves at the link's own phase.
@@ -2622,11 +2629,33 @@ module tb_core;
     report_counts("offsetmove");
   endtask
 
+  // A clk_sym reset with clk_dec held past its release, repeated until the
+  // timer comes out of the other parity, so that the acquisitions after it
+  // round up by one cycle and every offset measured against it is odd.
+  task automatic sym_reset_odd();
+    int hold;
+    hold = 200;
+    forever begin
+      @(posedge clk_sym);
+      #2;
+      rst_dec_n = 1'b0;
+      sym_reset_pulse(hold);
+      wait_cycles(300);
+      @(posedge clk_sym);
+      #2;
+      rst_dec_n = 1'b1;
+      wait_cycles(10);
+      if ((int'(dut.pos[0]) + int'(dec_phase) + LEAD) % 2 != 0) break;
+      hold++;
+    end
+  endtask
+
   // Link 1 is taken behind link 6 by exactly the given offset: link 6 keeps
-  // 1.5 slots (and one cycle for an odd offset) as its stored offset from
-  // before an outage in which it moved next to link 1.
+  // 1.5 slots as its stored offset from before an outage in which it moved
+  // next to link 1. For an odd offset the timer after the outage rounds up
+  // by one cycle, and link 1's offset is stored with its low bit cleared.
   task automatic threshold_case(input int offset);
-    int parity, behind, restore_k, checked, forwarded;
+    int parity, behind, restore_k, checked, forwarded, rounded_before;
     parity = offset % 2;
     behind = (offset - 192 - parity) / 2;
     $display("%0t offset %0d: link 1 %0d clk_dec cycles behind link 6", $realtime, offset, behind);
@@ -2638,16 +2667,13 @@ module tb_core;
     check_acquisition(checked + 1);
     restore_link(6);
     wait_cycles(2 * POS_MOD);
-    if (parity) begin
-      wait_timer(5, 40);
-      dec_reset_slip();
-      wait_cycles(2 * POS_MOD);
-    end
     checks++;
     if (live !== 8'h42 || last_acquire_link != 1) fail($sformatf("live %02h link %0d", live, last_acquire_link));
-    expect_offset(6, 1'b1, 192 + parity);
+    expect_offset(6, 1'b1, 192);
 
-    sym_reset_pulse(200);
+    rounded_before = rounded;
+    if (parity) sym_reset_odd();
+    else        sym_reset_pulse(200);
     dly[6] = 0;
     dly[1] = behind;
     phase_moved[1] = 1'b1;
@@ -2656,8 +2682,11 @@ module tb_core;
     restore_link(6);
     check_acquisition(acq_checks + 1);
     checks++;
-    if (last_acquire_link != 6 || acquire_offset != 192 + parity)
+    if (last_acquire_link != 6 || acquire_offset != 192)
       fail($sformatf("acquired from link %0d with offset %0d", last_acquire_link, acquire_offset));
+    checks++;
+    if (parity && rounded == rounded_before)
+      fail($sformatf("offset %0d: the acquisition after the outage did not round up", offset));
     wait_cycles(20);
     restore_k = sym_cycle();
     restore_link(1);
@@ -2668,7 +2697,7 @@ module tb_core;
       if (dut_drops != 0 || !timer_acquired || live !== 8'h42 || forwarded_from[1] == forwarded)
         fail($sformatf("offset %0d: %0d drops, acquired %0b, live %02h, link 1 forwarded %0d times", offset,
                        dut_drops, timer_acquired, live, forwarded_from[1] - forwarded));
-      expect_offset(1, 1'b1, offset);
+      expect_offset(1, 1'b1, offset - parity);
     end else begin
       expect_stale_drop(1, 8'h42, restore_k, 6);
       wait_cycles(2 * POS_MOD);
