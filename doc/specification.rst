@@ -369,11 +369,25 @@ beyond clk_sym, every acquisition up to the next clk_sym reset puts the
 outputs 10 ns earlier.
 In the release run of commit 010fb75 it lay between −10.5 and +1.1 ns over
 the CI set of the top-level testbench. In its release scenarios, which also
-restart the domains, it lay between −5.2 and +20.8 ns, because a restart can
-move it by up to one clk_dec period (−22.2 to +21.1 ns in the release run of
-release 1.1, whose scenarios had no pair read-out). A DELAYF simulation model that lost edges above about tap 56
-trained the receivers to low taps, so the cell event reached the core one
-clk_dec cycle (2 clk_sym cycles) earlier and R + F + T came out at 521.
+restart the domains, it lay between −5.2 and +20.8 ns (−22.2 to +21.1 ns in
+the release run of release 1.1, whose scenarios had no pair read-out). A
+DELAYF simulation model that lost edges above about tap 56 trained the
+receivers to low taps, so the cell event reached the core one clk_dec cycle
+(2 clk_sym cycles) earlier and R + F + T came out at 521.
+
+A restart places the timer from the acquiring link's cell event and stored
+offset, so the outputs move by the change in that link's own latency since
+its offset was measured, and by the change in the transmitter's. One
+restart can move them by up to 40 ns:
+
+* 30 ns from the cell event. The receive ring restarts with a new read
+  distance and group phase, which delays the finished symbol by 0 to 2
+  clk_sym cycles, and the event is taken on the clk_dec grid, which a relock
+  of the right PLL can move by one clk_sym cycle.
+* 8 ns from the transmit gearbox start, one clk_link cycle.
+* 2 ns from the tap that training chooses again.
+
+The steps of restarts taken by different links can add up.
 
 A link 1.5 slots ahead of the acquiring link holds its cell for
 D + 192 = 437 cycles, so at most 5 of the 16 ring entries are in use.

@@ -126,20 +126,23 @@ Each item below is open.
    as a seed stopped by the time-out (design review, L1). The calendar RAMs
    take their fixed sites in name order, and no other order within a group
    was tried.
-3. A domain restart still moves the output phase by up to 26 ns, against the
+3. A domain restart can move the output phase by up to 40 ns, against the
    10 ns aimed for, and the moves do not return to the first phase. The
-   right PLL divides its reference by 2, so after a relock clk_dec can start
-   on either clk_sym edge and the decoder's input queue waits one clk_sym
-   cycle more or less. Each receive ring restart also picks a new read
+   timer is placed from the acquiring link's cell event and stored offset,
+   so a restart moves the outputs by the change in that link's own latency
+   since its offset was measured. Each receive ring restart picks a new read
    distance and group phase, which delays a link's finished symbol by 0 to 2
-   more clk_sym cycles. On 3745af6 cal_resets reaches -25.1 ns on outputs 4
-   to 7 and passes only on the 0.15 ns drift allowance, and most failing
-   soak runs fail on this step after several reference outages (item 20). A
-   change that carries each cell's lane alignment and queue wait to the core
-   and keeps a stored offset within one cycle of a new measurement cut the
-   largest step in the restart scenarios from 26 to 12 ns. It left
-   cal_resets over a 10 ns step check at 12 ns, because the ring's read
-   distance is not measured, so it is not in this release.
+   more clk_sym cycles, and the right PLL divides its reference by 2, so
+   after a relock clk_dec can start on either clk_sym edge and the cell
+   event is taken one clk_sym cycle earlier or later. With the transmit
+   gearbox start (one clk_link cycle) and the retrained tap this comes to
+   40 ns (specification, Latency). In the restart scenarios of the
+   top-level testbench the largest step is 22 ns (cal_resets and
+   stale_offset, both at a clk_sym reset). The steps of restarts taken by
+   different links add up, so most failing soak runs leave the latency
+   window after several reference outages (item 20).
+   Removing the step needs each cell's ring read distance, lane alignment
+   and queue wait measured and carried to the core.
 4. The DELAYF tap delay at the fast corner, the input jitter, the cable and
    lane skew and the QSPI board delays are assumed figures
    (doc/crossings.rst). Eye training relies on input jitter: with ideal
