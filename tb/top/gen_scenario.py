@@ -98,6 +98,7 @@ SUMMARY_LEAD_NS = 62 * 20   # word 0 with the decoder summary, 62 clk_dec cycles
 RESTART_NS = 6000           # reference back to clk_sym released, LOCK_HOLD = 64 in the testbench
 RETRAIN_MIN_NS = 30000
 RETRAIN_MAX_NS = 110000
+RESTART_STEP_NS = 40.0      # largest output phase step over a restart
 # The decoder keeps a cell only if it takes the cell's word 0 from the fourth
 # clk_dec edge after rst_dec_n rises, about 110 ns after the aimed release.
 # Word 0 is taken about 280 ns after the later lane starts and 4,730 ns
@@ -3046,8 +3047,9 @@ def main():
     if len(landings) > MAX_LANDINGS:
         raise SystemExit("%d landings, the testbench holds %d" % (len(landings), MAX_LANDINGS))
     write("landings.hex", [len(landings)] + [word & 0xFFFFFFFF for landing in landings for word in landing], 8)
-    # bound of the output phase step over a restart, in ps
-    write("restart.hex", [round(scenario.get("restart_step_ns", 10.0) * 1000)], 8)
+    # bound of the output phase step over a restart, in ps, by default the
+    # specification's (Latency)
+    write("restart.hex", [round(scenario.get("restart_step_ns", RESTART_STEP_NS) * 1000)], 8)
 
     # the inputs go static at the end of the stream, which would raise a link alarm
     alarm_end = min(stream_start_ns + (total - 2) * SLOT_NS, max(stream_start_ns + (check_last + 1) * SLOT_NS,

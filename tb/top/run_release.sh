@@ -22,7 +22,7 @@ failures=$?
 # one expected value or window made wrong, and each must fail on its own
 # check.
 jobs=(cal_page_release cal_page_release_planted stale_offset_drop stale_offset stale_offset_sym stale_offset_planted
-      restart_step landings_planted held_planted eye_scan_release eye_scan_release_planted prbs_self_release prbs_self_release_planted pair_clear
+      restart_step restart_step_planted landings_planted held_planted eye_scan_release eye_scan_release_planted prbs_self_release prbs_self_release_planted pair_clear
       pair_clear_planted counters release_access pair_loss pair_loss_planted capture_release pair_resets
       pair_resets_planted counters_planted release_access_planted alarms alarms_planted capture capture_planted
       domain_resets pair_discards pair_discards_planted pair_multicast_planted loss upstream sym_reset_phase
@@ -45,6 +45,7 @@ declare -A planted=(
   [stale_offset_planted]="host: 000032 reads [0-9a-f]*, bits 9 to 0 are [0-9]*, 0 to 10 expected"
   [landings_planted]="event 2 (stop of link 2) landed at read 393 cycle [0-9]*, the case says read 393 cycle 72 (slack 2)"
   [held_planted]="output 6 index 439: outcome of disturbance 1 under resolutions"
+  [restart_step_planted]="output [0-7]: phase stepped by -\\?[0-9.]* ns over the restart of [0-9]* to [0-9]* ns .*, 10.000 ns allowed"
 )
 
 # EYE RETURN
