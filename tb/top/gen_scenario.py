@@ -46,6 +46,8 @@ COUNTER_BASE = 0x300000
 PAGE_BASE = 0x200000
 CAPTURE_BASE = 0x400000
 CAPTURE_WORDS = 20             # words read of each capture, word 63 included
+PROCEDURE_WORDS = 4            # words read besides word 63 in a capture procedure
+CAPTURE_MARGIN_NS = 100        # from a capture's first or last word to a reset's effect
 COUNTER_CLEAR = 31
 ID_VALUE = 0x4354444D
 
@@ -95,6 +97,8 @@ TX_NS = 106
 LOSS_NS = 700 + 215
 SUMMARY_LEAD_NS = 62 * 20   # word 0 with the decoder summary, 62 clk_dec cycles before the cell event
 RESTART_NS = 6000           # reference back to clk_sym released, LOCK_HOLD = 64 in the testbench
+RESTART_LEAD_NS = 400       # an output lane may frame again from this before a restart
+RESTART_TAIL_NS = 10000     # to this after its release
 RETRAIN_MIN_NS = 30000
 RETRAIN_MAX_NS = 110000
 # The decoder keeps a cell only if it takes the cell's word 0 from the fourth
@@ -150,6 +154,7 @@ RELEASE_NS = {"left": 4640, "right": 4640, "sym": 4780, "dec": 4780}
 MGMT_RELEASE_NS = 175
 AIM_DOMAINS = {"left": 0, "right": 1, "sym": 2, "dec": 3, "board": 4, "sym_seen": 5}
 OP_AIM = 20
+OP_CAPTURE_STEPS = 50
 OP_BOARD_RESET = 18
 # sym_seen counts at the core from the edge at which clk_mgmt sees clk_sym out
 # of reset, two cycles after the release of rst_sym_n, and the core takes a
@@ -1083,6 +1088,8 @@ class Host:
             self.time_ns += READ_NS
         elif operation == OP_CAPTURE:
             self.time_ns += (2 + CAPTURE_WORDS) * READ_NS
+        elif operation == OP_CAPTURE_STEPS:
+            self.time_ns += (3 + PROCEDURE_WORDS) * READ_NS
         elif operation == OP_WRITE_CHECKED:
             self.time_ns += WRITE_NS + READ_NS
         elif operation == OP_BOARD_RESET:
@@ -2329,6 +2336,13 @@ def main():
             host.at(start, "the alarm write")
             host.add(OP_WRITE, register, int(value, 0))
             alarms.expect(step.get("expect", {}), start + WRITE_RISE_NS, start + WRITE_RISE_NS + WRITE_EFFECT_NS)
+        elif "capture_procedure" in step:
+            # the host procedure of the interface note, once for every entry of the ring
+            link = step["capture_procedure"]["link"]
+            for back in range(16, 0, -1):
+                captures.append(dict(link=link, back=back, procedure=True, operation=len(host.operations),
+                                     read_ns=host.time_ns + READ_RISE_NS))
+                host.add(OP_CAPTURE_STEPS, link, 0, len(captures) - 1, back)
         elif "capture" in step:
             captures.append(dict(step["capture"], operation=len(host.operations), read_ns=host.time_ns + READ_RISE_NS))
             host.add(OP_CAPTURE, step["capture"]["link"], 0, len(captures) - 1, step["capture"]["back"])
@@ -2460,7 +2474,11 @@ def main():
     # earliest start that the latency window allows its first cell.
     tolerance = scenario.get("latency_window_ps", [-25000, 25000])
     earliest_ns = min((tolerance[0] - scenario["links"].get("drift_ps", 0)) / 1000.0, 0.0)
-    disturbances = [disturbance_of(event, timing, slots, earliest_ns) for event in events]
+    # The model stops at a board reset, so a clk_dec reset after one serves
+    # only the capture procedure.
+    board_ns = min([event["time_ns"] for event in events if event.get("reset") == "board"], default=math.inf)
+    disturbances = [disturbance_of(event, timing, slots, earliest_ns) for event in events
+                    if event.get("reset") != "dec" or event["time_ns"] < board_ns]
     disturbances += [disturbance_of_short(stop, timing, slots) if "short" in stop
                      else disturbance_of_stop(stop, timing, slots) for stop in stops]
     shorts = [disturbance for disturbance in disturbances if disturbance.kind == "short"]
@@ -2871,6 +2889,9 @@ def main():
     for mask, first_ns, last_ns, flags in windows:
         window_words += [sum(1 << output for output in mask), round(first_ns), round(last_ns), flags]
     write("windows.hex", window_words or [0], 8)
+    restarts = restart_windows(events)
+    parity = {None: 0, "odd": 1, "even": 2}[scenario.get("acquisition_move")]
+    write("boundary.hex", [parity, len(restarts)] + [word for window in restarts for word in window], 8)
     quiet_words = []
     for event in events:
         for mask, first_ns, last_ns in event.get("quiet", []):
@@ -2902,7 +2923,7 @@ def main():
                    for word in (check[0], check[1], int(check[2]), round(check[3]), round(check[4]))]
     write("alarms.hex", alarm_words or [0], 8)
     write("aims.hex", [word for aim in aims for word in aim] or [0], 8)
-    capture_words = write_capture_expectations(captures, stream, timing, host)
+    capture_words = write_capture_expectations(captures, stream, timing, host, events)
     write("capture.hex", capture_words or [0], 8)
     write("host.hex", [word for operation in host.operations for word in operation], 8)
 
@@ -3123,6 +3144,26 @@ def disturbance_of(event, timing, slots, earliest_ns=0.0):
                        outputs=cut_outputs(kind, outputs), window=window)
 
 
+def restart_windows(events):
+    """Windows in which an output lane may frame again once its line is static, as output mask, first and last ns.
+
+    Only a transmitter restart is one: the board reset, a reference outage
+    and the clk_sym reset restart every output, a clk_link reset the
+    outputs of its side. A write to DOMAIN_RST takes effect up to
+    RESTART_LEAD_NS before its aim, and the line is static long before the
+    last edge of the window.
+    """
+    windows = []
+    for event in events:
+        kind = event.get("reset", "ref")
+        if kind not in ("board", "ref", "sym", "left", "right"):
+            continue
+        outputs = DOMAINS[kind][1] if kind in ("left", "right") else range(8)
+        windows.append((sum(1 << output for output in outputs), round(event["time_ns"] - RESTART_LEAD_NS),
+                        round(event["release_ns"] + RESTART_TAIL_NS)))
+    return windows
+
+
 def cell_from(timing, link, time_ns):
     """First cell of a link that starts on both lanes at or after time_ns."""
     index = max(0, math.floor((time_ns - timing.start) / SLOT_NS) - 3)
@@ -3225,7 +3266,79 @@ def captured(rx):
     return rx is not None and (not rx.fec_ok or rx.nerr > 0)
 
 
-def write_capture_expectations(captures, stream, timing, host):
+def capture_history(link, stream, timing, events, read_ns):
+    """Captures of a link since the last board reset before read_ns, as (cell index, complete).
+
+    A clk_dec reset takes effect from 100 ns before to 300 ns after its aim.
+    A capture that it cuts between its first word and its word 63 is counted
+    and stays incomplete, and a cell decoded from then until DEC_KEEP_NS
+    after the release is not captured at all.
+    """
+    boards = [event for event in events if event.get("reset") == "board" and event["time_ns"] < read_ns]
+    resets = [event for event in events if event.get("reset") == "dec" and event["time_ns"] < read_ns]
+    history = []
+    for index in range(stream.total):
+        done = timing.event(link, index)
+        if done >= read_ns:
+            break
+        if not captured(stream.received[link][index]):
+            continue
+        if boards and done < boards[-1]["release_ns"] + RETRAIN_MAX_NS:
+            if done > boards[-1]["time_ns"] - CAPTURE_MARGIN_NS:
+                raise SystemExit("capture of link %d cell %d lies too near the board reset" % (link, index))
+            continue
+        first = done - SUMMARY_LEAD_NS
+        complete = True
+        lost = False
+        for reset in resets:
+            early, late = reset["time_ns"] - 100 - CAPTURE_MARGIN_NS, reset["time_ns"] + 300 + CAPTURE_MARGIN_NS
+            kept = reset["release_ns"] + DEC_KEEP_NS
+            if done < early or done > kept + CAPTURE_MARGIN_NS:
+                continue
+            if first < early and done > late:
+                complete = False
+            elif first > late and done < kept - CAPTURE_MARGIN_NS:
+                lost = True
+            else:
+                raise SystemExit("capture of link %d cell %d lies too near the clk_dec reset at %.0f ns"
+                                 % (link, index, reset["time_ns"]))
+        if not lost:
+            history.append((index, complete))
+    return history
+
+
+def procedure_block(capture, stream, timing, events, host):
+    """Expectations of one capture procedure: the model's capture, or none when a reset cut it."""
+    link = capture["link"]
+    history = capture_history(link, stream, timing, events, capture["read_ns"])
+    sequence = len(history) - capture["back"]
+    if sequence < 0:
+        raise SystemExit("capture procedure: link %d has only %d captures" % (link, len(history)))
+    index, complete = history[sequence]
+    name, address, _, _, back = host.operations[capture["operation"]]
+    host.operations[capture["operation"]] = (name, address, len(history), capture["number"], back)
+    if not complete:
+        print("capture procedure: link %d capture %d (cell %d) cut, step 2 must stop" % (link, sequence, index))
+        return [0] * 128
+    rx = stream.received[link][index]
+    raw = rx.raw
+    corrected = rs.decode(raw).corrected if rx.fec_ok else raw
+    meta = ((sequence & 0xFFFF) | ((rx.nerr if rx.fec_ok else 0) << 16) | (rx.fec_ok << 20) | (rx.hdr_ok << 21)
+            | (rx.comma_miss << 22) | (min(rx.violations, 127) << 23))
+    sent = stream.sent.get((link, index), raw)
+    chosen = [word for word in range(63) if raw[2 * word:2 * word + 2] != sent[2 * word:2 * word + 2]]
+    chosen = (chosen + [word for word in (0, 1, 62) if word not in chosen])[:PROCEDURE_WORDS]
+    block = [1 + len(chosen), 63, meta]
+    for word in chosen:
+        value = raw[2 * word] | (raw[2 * word + 1] << 8)
+        pattern = (raw[2 * word] ^ corrected[2 * word]) | ((raw[2 * word + 1] ^ corrected[2 * word + 1]) << 8)
+        block += [word, value | (pattern << 16)]
+    print("capture procedure: link %d capture %d (cell %d), meta %08x, words %s" % (link, sequence, index, meta,
+                                                                                  [63] + chosen))
+    return block + [0] * (128 - len(block))
+
+
+def write_capture_expectations(captures, stream, timing, host, events):
     """Expected capture count and words of every capture read.
 
     Each block holds the number of words, then pairs of word index and value,
@@ -3234,6 +3347,9 @@ def write_capture_expectations(captures, stream, timing, host):
     words = []
     for number, capture in enumerate(captures):
         link = capture["link"]
+        if capture.get("procedure"):
+            words += procedure_block(dict(capture, number=number), stream, timing, events, host)
+            continue
         cells = [index for index in range(stream.total) if captured(stream.received[link][index])
                  and timing.event(link, index) < capture["read_ns"]]
         sequence = capture["sequence"] if "sequence" in capture else len(cells) - capture["back"]

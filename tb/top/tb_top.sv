@@ -32,6 +32,7 @@ module tb_top;
                  OP_PRELOAD = 17, OP_BOARD_RESET = 18;
   localparam int OP_BURST_WRITE = 40, OP_BURST_READ = 41, OP_COPY = 42, OP_UPSET = 43, OP_MARK = 44,
                  OP_RESET_AT = 45, OP_AIM_RELEASE = 46, OP_AIMED_WRITE = 47;
+  localparam int OP_CAPTURE_STEPS = 50;
   localparam int MODE_EXACT = 1, MODE_PRE = 2, MODE_CHOICE = 3, MODE_CHOICE_FILL = 4;
   localparam int WINDOW_UNSYNC = 1, WINDOW_LINE = 2, WINDOW_RESTART = 4, WINDOW_REACQUIRE = 8, WINDOW_TEST = 16,
                  WINDOW_NO_CELL = 32, WINDOW_IGNORE = 64, WINDOW_REFERENCE = 128;
@@ -975,6 +976,253 @@ module tb_top;
     end
   endtask
 
+  // CODE-GROUP BOUNDARY
+  // Every output lane keeps the group boundary and the running disparity of
+  // the first comma it is framed on, through every acquisition and drop. A
+  // lane frames again only after its line was static inside a restart
+  // window (board reset, reference outage, clk_sym or its side's clk_link
+  // reset), or after a transmit test mode, because a next stage loses the
+  // link there anyway. Framing is kept apart from the cell decoder below,
+  // which frames again on any comma.
+  localparam int MAX_RESTARTS   = 64;
+  localparam int STATIC_BITS    = 20;       // no 8b/10b line has a run of more than 5
+  localparam real HELD_ERROR_NS = 200.0;    // an error this long before a static line is the cut
+  logic [31:0] boundary_words [2 + 3 * MAX_RESTARTS];
+  bit          boundary_loaded = 1'b0;
+  int          restart_count;
+  int          move_parity;                 // 0 none, 1 odd, 2 even
+  logic [9:0]  group_window [16];
+  bit          group_framed [16];
+  int          group_bits [16];
+  bit          group_rd [16];
+  logic        group_last_bit [16];
+  int          group_same [16];
+  real         group_start [16];
+  real         framed_at [16];
+  longint      groups_checked [16];
+  int          group_errors [16];
+  int          held_errors [16];
+  real         held_since [16];
+  string       held_message [16];
+  int          boundary_moves [16];
+  int          lane_restarts [16];
+  int          restart_excused = 0;
+  real         cell_start_seen [16];
+  real         pin_move_time [16];
+  int          pin_move_cycles [16];
+  bit          test_windows = 1'b0;
+
+  initial begin
+    wait (loaded);
+    $readmemh({scenario_dir, "/boundary.hex"}, boundary_words);
+    move_parity = boundary_words[0];
+    restart_count = boundary_words[1];
+    if (restart_count > MAX_RESTARTS) begin
+      $display("FAIL: %0d restart windows, the bench holds %0d", restart_count, MAX_RESTARTS);
+      $finish;
+    end
+    for (int window = 0; window < window_count; window++)
+      if ((window_words[4 * window + 3] & WINDOW_TEST) != 0) test_windows = 1'b1;
+    for (int pair = 0; pair < 16; pair++) begin
+      group_framed[pair] = 1'b0;
+      group_same[pair] = 0;
+      group_last_bit[pair] = 1'b0;
+      cell_start_seen[pair] = -1.0;
+      pin_move_time[pair] = -1.0;
+      pin_move_cycles[pair] = -1;
+    end
+    boundary_loaded = 1'b1;
+  end
+
+  function automatic bit restart_open(input int out, input real now);
+    for (int number = 0; number < restart_count; number++)
+      if (boundary_words[2 + 3 * number][out] && now >= real'(boundary_words[3 + 3 * number])
+          && now <= real'(boundary_words[4 + 3 * number]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string parity_name(input int count);
+    if (count % 2) return "odd";
+    return "even";
+  endfunction
+
+  function automatic string error_name(input bit violation);
+    if (violation) return "code violation";
+    return "disparity error";
+  endfunction
+
+  function automatic real group_phase(input real when);
+    return when - 20.0 * $floor(when / 20.0);
+  endfunction
+
+  function automatic void fail_held(input int pair);
+    if (held_errors[pair] == 0) return;
+    fail(held_message[pair], group_errors[pair] == 0);
+    group_errors[pair] += held_errors[pair];
+    held_errors[pair] = 0;
+  endfunction
+
+  // Cells start every slot, so a start off that grid shows the timer move
+  // at the pins, in clk_sym cycles modulo a slot.
+  function automatic void note_cell_start(input int pair, input real start);
+    real gap;
+    real off;
+    int  cycles;
+    if (cell_start_seen[pair] >= 0.0) begin
+      gap = start - cell_start_seen[pair];
+      off = gap - SLOT_NS * $floor(gap / SLOT_NS + 0.5);
+      if (off > 3.0 || off < -3.0) begin
+        cycles = int'($floor(off / 10.0 + 0.5));
+        cycles = ((cycles % 128) + 128) % 128;
+        $display("boundary: %.1f ns output %0d lane %0d: cell starts moved by %0d clk_sym cycles modulo a slot (%s)",
+                 start, pair / 2, pair % 2, cycles, parity_name(cycles));
+        if (pin_move_cycles[pair] < 0) begin
+          pin_move_cycles[pair] = cycles;
+          pin_move_time[pair] = start;
+        end
+      end
+    end
+    cell_start_seen[pair] = start;
+  endfunction
+
+  function automatic void boundary_bit(input int pair, input logic value, input real now);
+    int          out;
+    bit          test;
+    bit          comma;
+    int          shift;
+    logic [11:0] decoded;
+    if (!boundary_loaded) return;
+    out = pair / 2;
+    group_window[pair] = {value, group_window[pair][9:1]};
+    group_same[pair] = value == group_last_bit[pair] ? group_same[pair] + 1 : 1;
+    group_last_bit[pair] = value;
+
+    // restart
+    test = test_windows && in_window(out, now, WINDOW_TEST);
+    if (test || (group_same[pair] >= STATIC_BITS && restart_open(out, now))) begin
+      if (group_framed[pair]) begin
+        lane_restarts[pair]++;
+        if (test) $display("boundary: %.0f ns output %0d lane %0d in a transmit test mode, framed again at its next comma",
+                           now, out, pair % 2);
+        else $display("boundary: %.0f ns output %0d lane %0d static in a restart window, framed again at its next comma",
+                      now, out, pair % 2);
+      end
+      group_framed[pair] = 1'b0;
+      restart_excused += held_errors[pair];
+      held_errors[pair] = 0;
+      cell_start_seen[pair] = -1.0;
+      return;
+    end
+
+    comma = group_window[pair] == 10'h17C || group_window[pair] == 10'h283;
+    if (comma) note_cell_start(pair, now - 9.5 * UI_NS);
+    if (!group_framed[pair]) begin
+      if (!comma) return;
+      group_framed[pair] = 1'b1;
+      group_bits[pair] = 9;
+      group_rd[pair] = group_window[pair] == 10'h283;
+      framed_at[pair] = now - 9.5 * UI_NS;
+      $display("boundary: %.1f ns output %0d lane %0d framed, groups start at %.1f ns modulo 20 ns", framed_at[pair],
+               out, pair % 2, group_phase(framed_at[pair]));
+    end
+    group_bits[pair]++;
+
+    // a comma off the boundary moves it
+    if (comma && group_bits[pair] != 10) begin
+      shift = group_bits[pair] % 10;
+      boundary_moves[pair]++;
+      fail($sformatf("output %0d lane %0d: code-group boundary moved by %0d bits, groups started at %.1f ns modulo 20 ns since %.1f ns and a comma starts at %.1f ns (%.1f ns modulo 20 ns)",
+                     out, pair % 2, shift > 5 ? shift - 10 : shift, group_phase(group_start[pair]), framed_at[pair],
+                     now - 9.5 * UI_NS, group_phase(now - 9.5 * UI_NS)), boundary_moves[pair] <= 4);
+      group_bits[pair] = 10;
+      group_rd[pair] = group_window[pair] == 10'h283;
+      framed_at[pair] = now - 9.5 * UI_NS;
+    end
+    if (group_bits[pair] != 10) return;
+
+    // one code group at the boundary, with the running disparity carried on
+    group_bits[pair] = 0;
+    group_start[pair] = now - 9.5 * UI_NS;
+    groups_checked[pair]++;
+    decoded = decode_table[{group_rd[pair], group_window[pair]}];
+    group_rd[pair] = decoded[9];
+    if (held_errors[pair] > 0 && now - held_since[pair] > HELD_ERROR_NS) fail_held(pair);
+    if (decoded[11] || decoded[10]) begin
+      if (held_errors[pair] == 0) begin
+        held_since[pair] = now;
+        held_message[pair] = $sformatf("output %0d lane %0d: group %03x at %.1f ns is a %s on the boundary framed at %.1f ns",
+                                       out, pair % 2, group_window[pair], group_start[pair],
+                                       error_name(decoded[11]), framed_at[pair]);
+      end
+      held_errors[pair]++;
+    end
+  endfunction
+
+  // TIMER MOVES
+  // The transmitter need not follow an odd move to the cycle, so the move
+  // that a case states is taken from the core's timer. The log gives the
+  // move seen at the pins beside it.
+  localparam int MAX_TIMER_MOVES = 16;
+  int  timer_moves = 0;
+  real timer_move_time [MAX_TIMER_MOVES];
+  int  timer_move_back [MAX_TIMER_MOVES];
+`ifndef NETLIST_SLOT_BITS
+  int  timer_count = -1;
+  real timer_count_time;
+  always @(posedge dut.clk_sym) begin
+    int position;
+    int expected;
+    #0.6;
+    position = int'(dut.core.slot) * 128 + int'(dut.core.cycle);
+    expected = (timer_count + 1) % ((1 << SLOT_BITS) * 128);
+    if (timer_count >= 0 && dut.rst_sym_n && $realtime - timer_count_time < 15.0 && position != expected) begin
+      if (timer_moves < MAX_TIMER_MOVES) begin
+        timer_move_time[timer_moves] = $realtime;
+        timer_move_back[timer_moves] = (expected - position + (1 << SLOT_BITS) * 128) % ((1 << SLOT_BITS) * 128);
+      end
+      $display("timer move %0d at %.0f ns: from %0d (the next count) to %0d, %0d clk_sym cycles back", timer_moves,
+               $realtime, expected, position, (expected - position + (1 << SLOT_BITS) * 128) % ((1 << SLOT_BITS) * 128));
+      timer_moves++;
+    end
+    timer_count = dut.rst_sym_n ? position : -1;
+    timer_count_time = $realtime;
+  end
+`endif
+
+  task automatic check_boundaries();
+    int first_move;
+    int cycles_back;
+    for (int pair = 0; pair < 16; pair++) begin
+      fail_held(pair);
+      $display("output %0d lane %0d: %0d groups on the boundary, %0d moves, %0d errors, %0d restarts%s", pair / 2,
+               pair % 2, groups_checked[pair], boundary_moves[pair], group_errors[pair], lane_restarts[pair],
+               pin_move_cycles[pair] < 0 ? ", cell starts never moved"
+               : $sformatf(", cell starts first moved at %.1f ns by %0d clk_sym cycles modulo a slot",
+                           pin_move_time[pair], pin_move_cycles[pair]));
+      if (boundary_moves[pair] > 4)
+        fail($sformatf("output %0d lane %0d: %0d boundary moves in all", pair / 2, pair % 2, boundary_moves[pair]),
+             1'b1);
+      if (group_errors[pair] > 0)
+        fail($sformatf("output %0d lane %0d: %0d code groups in error in all", pair / 2, pair % 2,
+                       group_errors[pair]), 1'b1);
+      if (groups_checked[pair] == 0 && !links_idle)
+        fail($sformatf("output %0d lane %0d: no code group checked on a boundary", pair / 2, pair % 2), 1'b1);
+    end
+    $display("boundary: %0d code-group errors excused at a restart", restart_excused);
+    if (move_parity == 0) return;
+    if (timer_moves == 0) begin
+      fail("the timer never moved at an acquisition", 1'b1);
+      return;
+    end
+    cycles_back = timer_move_back[0];
+    $display("timer move 0 at %.0f ns: %0d clk_sym cycles back, %s", timer_move_time[0], cycles_back,
+             parity_name(cycles_back));
+    if (cycles_back % 2 != (move_parity == 1 ? 1 : 0))
+      fail($sformatf("the first acquisition moved the timer %0d clk_sym cycles back, an %s count is stated",
+                     cycles_back, parity_name(move_parity)), 1'b1);
+  endtask
+
   // OUTPUT CELLS
   // Lane cells from both pairs of an output meet here and are checked as one cell.
   logic [7:0] lane_bytes [16][64];
@@ -1356,6 +1604,7 @@ module tb_top;
         #(sample_time - $realtime);
         recovered = tx_pad[pair];
         pin_bit(pair, recovered, $realtime);
+        boundary_bit(pair, recovered, $realtime);
         if (last_edge > sample_time - UI_NS) sample_time = last_edge + UI_NS / 2.0;
         sample_time = sample_time + UI_NS;
 
@@ -2287,6 +2536,56 @@ module tb_top;
           $display("host: %.0f ns capture %0d of link %0d, %0d words read, count %0d", $realtime, sequence_number,
                    address[2:0], words, count);
         end
+        // The host procedure of the interface note on capture count - back. A
+        // block without words is a capture cut by a clk_dec reset, which must
+        // stop at step 2, and any capture that passes it must be the model's.
+        OP_CAPTURE_STEPS: begin
+          logic [15:0] count;
+          logic [15:0] sequence_number;
+          logic [23:0] entry_base;
+          int          block;
+          int          words;
+          block = mask * 128;
+          words = capture_words[block];
+          register_read(24'h410000 | (address[2:0] << 10), read_data, status);
+          count = read_data[15:0];
+          if (status[0] || read_data != data)
+            fail($sformatf("host: capture count of link %0d reads %08x status %02x, model gives %0d", address[2:0],
+                           read_data, status, data), 1'b1);
+          sequence_number = count - 16'(argument);
+          entry_base = 24'h400000 | (address[2:0] << 10) | (sequence_number[3:0] << 6);
+          register_read(entry_base | 24'd63, read_data, status);
+          if (status[0]) begin
+            fail($sformatf("host: word 63 of capture %0d of link %0d refused, status %02x", sequence_number,
+                           address[2:0], status), 1'b1);
+          end else if (read_data[15:0] != sequence_number) begin
+            $display("host: %.0f ns capture %0d of link %0d stops at step 2, word 63 reads %08x", $realtime,
+                     sequence_number, address[2:0], read_data);
+            if (words != 0)
+              fail($sformatf("host: capture %0d of link %0d stops at step 2 with word 63 %08x, the model has it complete as %08x",
+                             sequence_number, address[2:0], read_data, capture_words[block + 2]), 1'b1);
+          end else if (words == 0) begin
+            fail($sformatf("host: capture %0d of link %0d, cut by the clk_dec reset, passes step 2 with word 63 %08x",
+                           sequence_number, address[2:0], read_data), 1'b1);
+          end else begin
+            if (read_data != capture_words[block + 2])
+              fail($sformatf("host: capture %0d of link %0d word 63 reads %08x, model gives %08x", sequence_number,
+                             address[2:0], read_data, capture_words[block + 2]), 1'b1);
+            for (int pair = 1; pair < words; pair++) begin
+              register_read(entry_base | capture_words[block + 1 + 2 * pair][5:0], read_data, status);
+              if (status[0] || read_data != capture_words[block + 2 + 2 * pair])
+                fail($sformatf("host: capture %0d of link %0d word %0d reads %08x status %02x, model gives %08x",
+                               sequence_number, address[2:0], capture_words[block + 1 + 2 * pair], read_data, status,
+                               capture_words[block + 2 + 2 * pair]), 1'b1);
+            end
+            register_read(24'h410000 | (address[2:0] << 10), read_data, status);
+            if (status[0] || read_data[15:0] - sequence_number > 16)
+              fail($sformatf("host: capture count of link %0d moved to %0d while capture %0d was read", address[2:0],
+                             read_data[15:0], sequence_number), 1'b1);
+            $display("host: %.0f ns capture %0d of link %0d passes, %0d words read, count %0d", $realtime,
+                     sequence_number, address[2:0], words, count);
+          end
+        end
         // the value, or a refusal with the error value and the in-reset flag
         OP_READ_AFTER: begin
           register_read(address, read_data, status);
@@ -2611,6 +2910,7 @@ module tb_top;
     check_pins();
     check_watches();
     check_kept();
+    check_boundaries();
 
     $display("cells %0d, exactly checked %0d (data %0d), unsynchronized idle %0d, after the window %0d",
              cells_seen, cells_exact, cells_data, cells_unsync, cells_ignored);
