@@ -26,7 +26,8 @@ jobs=(cal_page_release cal_page_release_planted stale_offset_drop stale_offset s
       pair_clear_planted counters release_access pair_loss pair_loss_planted capture_release pair_resets
       pair_resets_planted counters_planted release_access_planted alarms alarms_planted capture capture_planted
       domain_resets pair_discards pair_discards_planted pair_multicast_planted loss upstream sym_reset_phase
-      pair_unsync_planted latency_left flip_echo tap_hold_outage tap_hold_outage_planted)
+      pair_unsync_planted latency_left flip_echo tap_hold_outage tap_hold_outage_planted acquire_odd acquire_even
+      capture_board)
 declare -A planted=(
   [eye_scan_release_planted]="lane check [0-9]* (link 3 lane 0) counted 0 errors"
   [prbs_self_release_planted]="lane check [0-9]* (link 6 lane 1) counted 1 errors, 2 to 2 expected"
