@@ -3145,14 +3145,7 @@ def disturbance_of(event, timing, slots, earliest_ns=0.0):
 
 
 def restart_windows(events):
-    """Windows in which an output lane may frame again once its line is static, as output mask, first and last ns.
-
-    Only a transmitter restart is one: the board reset, a reference outage
-    and the clk_sym reset restart every output, a clk_link reset the
-    outputs of its side. A write to DOMAIN_RST takes effect up to
-    RESTART_LEAD_NS before its aim, and the line is static long before the
-    last edge of the window.
-    """
+    """Output mask, first and last ns of every transmitter restart, where an output lane may frame again."""
     windows = []
     for event in events:
         kind = event.get("reset", "ref")
@@ -3270,9 +3263,8 @@ def capture_history(link, stream, timing, events, read_ns):
     """Captures of a link since the last board reset before read_ns, as (cell index, complete).
 
     A clk_dec reset takes effect from 100 ns before to 300 ns after its aim.
-    A capture that it cuts between its first word and its word 63 is counted
-    and stays incomplete, and a cell decoded from then until DEC_KEEP_NS
-    after the release is not captured at all.
+    The capture that it cuts is counted but never completed, and no cell is
+    captured from then until DEC_KEEP_NS after the release.
     """
     boards = [event for event in events if event.get("reset") == "board" and event["time_ns"] < read_ns]
     resets = [event for event in events if event.get("reset") == "dec" and event["time_ns"] < read_ns]
