@@ -1832,6 +1832,10 @@ What the models leave out:
 * The slot timer is acquired from the start. Acquisition, the timer drop,
   the clk_dec reset and the arrival offsets are covered by the core's unit
   testbench, not by the models.
+* A live link leaves live only on a loss, which also clears its tags, and
+  on a fabric reset. The leave on a missing-slot count is not modelled. It
+  keeps the tags, but a link that leaves this way had no tag present at the
+  slot 0 before, so it neither voted nor was forwarded there.
 
 Writing the models settled these points, which the sections above now
 state:
