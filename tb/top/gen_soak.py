@@ -13,12 +13,13 @@ from gen_scenario import (BUS_NS, LINKS, LOSS_NS, READ_NS, READ_RISE_NS, RELEASE
                           RETRAIN_MAX_NS, SLOT_NS, TX_NS, WRITE_NS, WRITE_RISE_NS, calendar_edits, counters,
                           transfer_ns)
 
-VERSION = 6
+VERSION = 7
 SLOT_BITS = 5
 SLOTS = 1 << SLOT_BITS
 WRAP_NS = SLOTS * SLOT_NS
 CYCLES = SLOT_NS // 10
 STREAM_START_NS = 2000
+UNSYNC_CELLS = 96              # real cells held back until every link has trained
 FIRST_WRAP = 6                 # absolute wrap of the first flip, "at" wraps count from it
 MAX_CELLS = 8192
 MAX_PRELOADS = 2               # pages that the testbench loads without QSPI, the first page included
@@ -808,7 +809,7 @@ class Soak:
             "max_cells": MAX_CELLS,
             "links": {"delay_ns": self.delays, "lane_skew_symbols": self.skews, "drift_ps": 150,
                       "drift_period_ns": 1000000, "jitter_ps": 300},
-            "unsync_until": 64,
+            "unsync_until": UNSYNC_CELLS,
             "acquiring_link": self.acquiring,
         }
         if board is not None:
