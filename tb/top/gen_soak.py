@@ -345,9 +345,11 @@ class Soak:
             if not final and rng.random() < 0.4:
                 index = self.index_after(start_ns, 20000) + rng.randrange(40)
                 link = rng.randrange(LINKS)
-                lost.add(link)
-                stop_settle = self.stop([link], index, rng.randrange(CYCLES), "link loss (one)")
-                self.pending_settle = max(self.pending_settle, stop_settle)
+                cycle = rng.randrange(CYCLES)
+                if not self.training(index, cycle):
+                    lost.add(link)
+                    stop_settle = self.stop([link], index, cycle, "link loss (one)")
+                    self.pending_settle = max(self.pending_settle, stop_settle)
             self.content[shadow] = {"low": dict(source["low"]), "high": dict(source["high"]),
                                     "beyond": source["beyond"], "corrupt": set(source["corrupt"])}
             target = self.content[shadow]
@@ -424,7 +426,7 @@ class Soak:
                 cycle = rng.randrange(CYCLES)
                 if index % SLOTS < 2 or index % SLOTS > SLOTS - 3:
                     index += 4
-                if index < last:
+                if index < last and not self.training(index, cycle):
                     settle_ns = max(settle_ns, self.stop([link], index, cycle, "link loss (one)"))
         steps.append({"commit": number})
         # the poll sees the commit up to one read late, and FLIP is read after it
@@ -441,6 +443,13 @@ class Soak:
                 self.epoch = epoch
                 self.epochs.add(epoch)
                 return epoch
+
+    def training(self, index, cycle):
+        """A stop here may find its link still training from an earlier event, and the
+        testbench cannot tell whether the stop starts its sweep again."""
+        when = self.time(index // SLOTS - FIRST_WRAP, index % SLOTS, cycle)
+        return any(first <= when <= last for first, last, state in self.spans
+                   if state in ("link training", "reset in force"))
 
     def stop(self, links, index, cycle, kind, cells=None):
         """Links static so that their loss lands in one cycle of a read, and the wrap by which they are live."""
