@@ -1236,13 +1236,20 @@ module tb_top;
     end
     $display("boundary: %0d code-group errors excused at a restart", restart_excused);
     if (move_parity == 0) return;
-    if (timer_moves == 0) begin
+
+    // The free-running timer may count one cycle ahead once after its reset
+    // to take its parity, which is no acquisition.
+    first_move = 0;
+    while (first_move < timer_moves && first_move < MAX_TIMER_MOVES
+           && timer_move_back[first_move] == (1 << SLOT_BITS) * 128 - 1)
+      first_move++;
+    if (first_move >= timer_moves || first_move >= MAX_TIMER_MOVES) begin
       fail("the timer never moved at an acquisition", 1'b1);
       return;
     end
-    cycles_back = timer_move_back[0];
-    $display("timer move 0 at %.0f ns: %0d clk_sym cycles back, %s", timer_move_time[0], cycles_back,
-             parity_name(cycles_back));
+    cycles_back = timer_move_back[first_move];
+    $display("timer move %0d at %.0f ns: %0d clk_sym cycles back, %s", first_move, timer_move_time[first_move],
+             cycles_back, parity_name(cycles_back));
     if (cycles_back % 2 != (move_parity == 1 ? 1 : 0))
       fail($sformatf("the first acquisition moved the timer %0d clk_sym cycles back, an %s count is stated",
                      cycles_back, parity_name(move_parity)), 1'b1);
