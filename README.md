@@ -64,50 +64,47 @@ Outside CI:
 
 ## Status
 
-Release 1.5 is commit 3745af6. Its release record is runs/release_1_5.rst.
-It lets the chip recover without a board reset from a link delay changed
-while every link was down (a stale arrival offset drops the timer), from a
-tap upset while the reference is lost (only lanes that train again are
-reloaded, suspended lanes return to their host or kept tap) and from a
-clk_dec reset with a pair update pending (kept and written after the
-release). The eye sweep no longer places a lane from a sweep in which its
-input was static at some tap. The transmitter's parity stage sits beside
-the pins and the acquisition choice no longer waits on a flop with a reset
-of its own, so clk_sym reaches 124.5 to 136.1 MHz on all four seeds. A
-constrained-random soak of the whole chip runs in CI and as a release item
-(tb/top/testbench.rst, Random soak). VERSION reads 0x00010500. The
-place-and-route figures come from full-size run 18 on 3745af6
-(runs/full_run18.rst), and every release item ran on 3745af6 from a clean
-clone. The commits after it change the testbench (soak generator version 6,
-the coverage runner's soak seeds and three coverage exclusions that had
-moved with their lines), documents and run records. The restart step of
-known issue 3 is not fixed.
+Release 1.5 is commit 3745af6 (runs/release_1_5.rst). The current image is
+commit 4798473, VERSION still 0x00010500. Against release 1.5 it keeps every
+output lane's code-group boundary through an acquisition (the slot timer
+keeps one parity), takes a live link that has had no tag of its own for a
+whole wrap out of live, so the wrap drop recovers from an upstream
+renumbering with the links up, confirms every eye sweep before it places a
+lane, so line errors that end or pause during a sweep no longer leave a
+lane at an eye edge, and marks every capture entry unwritten at a board
+reset. The restart step is bounded at 40 ns and derived in the
+specification (known issue 3). The place-and-route figures come from
+full-size run 19 on 2c332da, whose RTL, constraints and flow are those of
+7910f83 and 4798473, and the release items ran on 7910f83 or 2c332da from
+clean clones (runs/full_run19.rst, which lists each). 4798473 changes only
+the parity requirement of the testbench's boundary check against 7910f83.
 
 | Item | Result |
 |---|---|
-| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on all four seeds of run 18 |
-| Timing closure | met on all four seeds of run 18 with no relaxing option; committed seed 1: clk_sym 127.3, clk_dec 80.4, clk_link left 162.5 and right 182.7, clk_mgmt 83.8 MHz; seeds 2 to 4 reach clk_sym 136.1, 124.5 and 129.4 MHz, all above the 115 MHz aimed for; every seed routed in 34 to 44 min |
-| Hold | no hold violation within each clock on all four seeds of run 18 (nextpnr); every listed crossing path's shortest delay above its hold bound on every seed, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
-| Floorplan | applied and pictured in run 18 (doc/floorplan.rst, runs/full_run18_placement.png), with the 64 calendar RAMs on fixed sites and the transmitter's parity stage in the outer regions; placement check passed on all four seeds (54 to 66 cells outside their region, at most 13 tiles) |
-| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on all four seeds of run 18; QSPI inputs 0.991 ns against 2.0 ns, `qspi_io` drivers 2.182 ns against 4.0 ns, slot-event strobe 0.943 ns against 9.5 ns (seed 1) |
-| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 18, seed 1, 1.009 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
-| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,675.4 to 7,677.7 ns in the full-length runs on 3745af6 |
-| Utilisation | 53,163 LUT4 and 2,872 CCU2C (62,505 TRELLIS_COMB, 74 %), 35,881 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 18) |
-| Bitstream | 1,528,389 bytes from seed 1 of run 18 in 3 s, USERCODE 0x3745af60 (not committed) |
-| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 3745af6; the core's clk_sym 147.9 to 166.1 MHz and the receiver's 151.5 to 167.3 MHz against 133.4 (runs/ooc_units.rst, Release 1.5) |
-| Recovery without a board reset | stale_offset, stale_offset_sym and stale_offset_drop (links at 0, 1.5 and 1.5 slots, a delay moved during an outage of every link, a clk_sym hold and a timer drop) pass on 3745af6 with a planted copy; tap_upset and tap_hold_outage (a spurious DELAYF move during a reference outage, loopback and eye-scan taps held through an outage and a clk_link hold) and pair_dec_kept (a pair counter read exactly after a kept update) pass with planted copies |
-| Random soak | CI seeds 1 and 4 of 3 ms and the planted copy pass on 3745af6; release set: 15 of 24 seeds of 5 ms pass, seven fail on the restart step of known issue 3 and two failed in the scenario generator (draw version 5, fixed in version 6); 3 of the 16 committed cases pass and 13 fail on their listed causes (known issue 20) |
-| Calendar edits | seven CI scenarios with planted copies and cal_page_release, as in release 1.4, all passed on 3745af6 |
-| Lane diagnostics | eight CI scenarios and two release forms, each with a planted copy that fails, all passed on 3745af6 |
-| Pair counters | all 128 read over QSPI and compared with the model at the end of the cell scenarios, the soak, cal_edit, rx_short, test_entry and the full-length runs |
-| Line coverage | 98.2 % at the top level over 55 passing scenarios of 3745af6 (receiver 98.7, decoder 98.6, core 99.7, transmitter 100, management 96.2 %), 99.4 % with the 22 Verilator unit testbench runs, 94.5 % without the 117 excluded lines; the `make coverage` item itself failed, see the release record |
-| Release scenarios | all 22 and their 18 planted inputs pass on 3745af6, with the 30 CI scenarios, their 18 planted copies and the planted cell fault (8,937 s) |
-| Full-length runs | clean, flip and link loss at 4,096 slots passed on 3745af6 (9,081 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,675.1 to 7,677.7 ns, all 128 pair counters within the model's range after two wraps; the flip run's second page loaded by a copy and 512 scattered one-word bursts over QSPI |
-| Netlist smoke test | passed on 3745af6 in 6,421 s, its planted fault caught on the same netlist |
-| Planted bugs | the CI set (5 of 5) caught on 3745af6; rows M028 to M033 in the stale offset check, the tap reload and the kept pair update all caught by their unit testbenches on 8328679 in 588 s; the soak was not run against the planted rows (known issue 25) |
-| Model tests | 206 tests pass |
-| Murphi models | both clean, six planted faults caught (`make model`, 276 s on 3745af6) |
-| CI | `make -j8 ci` passed in 1,411 s from a clean clone of 7e63136 alone on an idle machine, over the 20 minutes aimed for (known issue 25), and on 3745af6 in 4,851 s beside the other release items |
+| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on all four seeds of run 19 |
+| Timing closure | met on all four seeds of run 19 with no relaxing option; committed seed 1: clk_sym 127.4, clk_dec 97.9, clk_link left 170.7 and right 168.9, clk_mgmt 84.5 MHz; seeds 2 and 3 reach clk_sym 132.7 and 128.7 MHz, seed 4 110.0 MHz, under the 115 MHz aimed for (known issue 27); every seed routed in 56 to 61 min |
+| Hold | no hold violation within each clock on all four seeds of run 19 (nextpnr); every listed crossing path's shortest delay above its hold bound on every seed, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
+| Floorplan | applied and pictured in run 19 (doc/floorplan.rst, runs/full_run19_placement.png), with the 64 calendar RAMs on fixed sites; placement check passed on all four seeds (41 to 70 cells outside their region, at most 9 tiles) |
+| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on all four seeds of run 19 |
+| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 19, seed 1, 0.842 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
+| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,666.2 to 7,678.1 ns in the full-length runs on 2c332da |
+| Output code groups | every output lane keeps the group boundary of its first comma and a continuous running disparity in every top-level scenario outside the restart windows of a board reset, reference outage, clk_sym or clk_link reset; acquire_odd (the power-up that moved the timer by an odd count before) and acquire_even pass on 4798473 |
+| Renumbering | renumber and renumber_4 (every far end labels its cells 19 or 4 slots lower with every link live) resume forwarding without a host command on 7910f83 |
+| Training after line errors | eye_return, eye_return_late and eye_return_right (line errors ending during the sweep, then ±320 ps of wander at ±275 ps of jitter) keep the 13-tap wander margin with no uncorrectable cell or violation, with eye_return_clean and a planted copy, on 7910f83 |
+| Capture after a board reset | capture_board: the capture cut by a clk_dec reset after a board reset fails step 2 and no earlier capture passes, on 7910f83 |
+| Restart step | every restart in every top-level scenario within the specification's 40 ns; restart_step (seven reference outages around commits) passes with 56 steps measured, the largest 24 ns; its planted copy asks for the 10 ns aimed for and fails on it (known issue 3) |
+| Utilisation | 55,187 LUT4 and 3,080 CCU2C (65,137 TRELLIS_COMB, 77 %), 40,955 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 19) |
+| Bitstream | 1,575,526 bytes from seed 1 of run 19 in 7 s, USERCODE 0x2c332da0 (not committed) |
+| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 7910f83; the core's clk_sym 149.1 to 161.8 MHz and the receiver's 152.5 to 157.6 MHz against 133.4 (`scripts/ooc/units.sh`, 676 s) |
+| Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 7910f83; the release set of 24 seeds and the committed cases were not run on this commit (known issue 20) |
+| Line coverage | 98.1 % at the top level over the 62 passing scenarios of 7910f83, 99.3 % with the 22 Verilator unit testbench runs, 95.4 % without the 123 excluded lines; the `make coverage` item itself failed, because acquire_odd failed on a testbench fault fixed in 4798473 and its coverage was not counted (runs/full_run19.rst) |
+| Release scenarios | the CI set (30 scenarios, 18 planted copies, the planted cell fault) passed on 7910f83 as the first part of `run_release.sh`; the release scenarios ran from a clean clone of 7910f83 by the same list six at a time: 31 of 32 and all 19 planted inputs pass, and acquire_odd failed on a testbench fault (the timer's parity skip taken as its acquisition), fixed in 4798473, on which acquire_odd and acquire_even pass |
+| Full-length runs | clean, flip and link loss at 4,096 slots passed on 2c332da (9,316 s), whose testbench and RTL are those of 7910f83: 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
+| Netlist smoke test | passed on 2c332da in 5,808 s, its planted fault caught on the same netlist |
+| Planted bugs | the CI set (5 of 5) caught on 7910f83; the receiver's five new planted faults of the confirmed sweep and the transmitter's late start caught inside CI's unit testbenches on 7910f83; the core's three planted faults of the missing-slot count (`tb/unit/core/mutate.sh`) and the two of the capture flags (`tb/unit/mgmt/mutants.py`) caught on the branches that added them and not rerun on 7910f83; the soak was not run against the planted rows (known issue 25) |
+| Model tests | 211 tests pass, five of them on the missing-slot count |
+| Murphi models | both clean, six planted faults caught (`make model`, 242 s on 7910f83) |
+| CI | `make -j8 ci` passed on 7910f83 from a clean clone in 2,775 s beside the other release items (30 top-level scenarios with 18 planted copies and the planted cell fault); not timed alone on an idle machine (known issue 25) |
 
 ## Known issues
 
@@ -136,11 +133,15 @@ Each item below is open.
    after a relock clk_dec can start on either clk_sym edge and the cell
    event is taken one clk_sym cycle earlier or later. With the transmit
    gearbox start (one clk_link cycle) and the retrained tap this comes to
-   40 ns (specification, Latency). In the restart scenarios of the
-   top-level testbench the largest step is 22 ns (cal_resets and
-   stale_offset, both at a clk_sym reset). The steps of restarts taken by
-   different links add up, so most failing soak runs leave the latency
-   window after several reference outages (item 20).
+   40 ns (specification, Latency). The top-level testbench measures every
+   restart's step against that figure. On 7910f83 the largest in the CI
+   set is 24 ns (cal_resets, a clk_sym reset, outputs 4 to 7), 18 ns in
+   soak seed 1 and 14 ns in cal_ref_loss, and restart_step, seven
+   reference outages around commits, reaches 24 ns at its fourth. Its planted
+   copy asks for the 10 ns aimed for and fails. The steps of restarts
+   taken by different links add up, so a run can leave the ±25 ns latency
+   window of the testbench after several reference outages, as a soak draw
+   of this commit's generator did before its last change (item 20).
    Removing the step needs each cell's ring read distance, lane alignment
    and queue wait measured and carried to the core.
 4. The DELAYF tap delay at the fast corner, the input jitter, the cable and
@@ -216,7 +217,12 @@ Each item below is open.
     be reached by the host; it is reached after a reference outage instead.
 19. A burst read fetches up to two words past the last one the host takes
     (never past the window's end), which costs bus time but no status.
-20. The random soak does not pass. On 3745af6, 15 of the 24 release seeds of
+20. The random soak does not pass, and its release set was not run on
+    7910f83, whose draw (version 7) starts real cells at cell 96 and draws
+    no single-link loss while the links may still be training. The
+    committed cases keep real cells from cell 64, which the confirmed sweep
+    can outlast at power-up, so they may now fail at the acquisition. On
+    3745af6, 15 of the 24 release seeds of
     5 ms (version 5) pass. Seven fail on the restart step of item 3 and are
     kept as cases (top_soak_1005, top_soak_1018 and five with a _v5 suffix).
     Seeds 1008 and 1011 failed in the scenario generator, a fault of the
@@ -268,17 +274,53 @@ Each item below is open.
     check between them, still leave a lane on a run cut short. A lane whose
     input never returns keeps sweeping, and a lane whose input stops near
     the end of a sweep sweeps again.
-25. Release items not completed on 3745af6 (runs/release_1_5.rst): `make
-    soak-mutants` (the clean seeds had not finished after 75 minutes and the
-    item was stopped, so no planted row, M016, M017 and M024 among them, is
-    reported against the soak), the management unit testbench's planted
-    faults (`mgmtplants`, stopped before its report) and `make coverage` as
-    a whole (it failed on three stale exclusion entries and on the soak seed
-    names, both fixed after 3745af6, and its figures come from the 77 runs
-    that passed). `make -j8 ci` took 1,411 s alone on an idle machine from a
-    clean clone of 7e63136, over the 20 minutes aimed for; its two soak
-    seeds of 3 ms set the length of the top-level set.
+25. `make coverage` failed on 7910f83 on acquire_odd alone, a testbench
+    fault fixed in 4798473, and its figures come from the other 62
+    scenarios and 22 unit testbench runs. The release scenarios ran by a
+    copy of `run_release.sh`'s list six at a time rather than by the item
+    itself, which was stopped after its CI part to free the machine.
+    Release items not run on 7910f83: `make soak` (item 20), `make
+    soak-mutants` and the management unit testbench's planted faults
+    (`mgmtplants`), none of which completed on 3745af6 either, so no
+    planted row (M016, M017 and M024 among them) is reported against the
+    soak. `make -j8 ci` took 1,411 s alone on an idle machine from a clean
+    clone of 7e63136, over the 20 minutes aimed for, and 7910f83 adds the
+    boundary check, longer receiver and core unit testbenches and no
+    shorter step. It took 2,775 s on 7910f83 beside the other release
+    items and was not timed alone.
 26. Planted-bug row M014's anchor line appears in both pack_check.sh and
     pnr.sh, and the runner finds it only because it looks in the named file
     first. Half of M031 (an unreloaded lane's count cleared) cannot occur,
     because both lanes of a link are always reloaded together.
+27. clk_sym reaches 110.0 MHz on seed 4 of run 19, above its 100 MHz clock
+    but under the 115 MHz aimed for. The worst path runs from a core flop
+    through the acquisition candidates and the first-link chain into the
+    acquisition position, with the timer's parity term on the request, and
+    7.07 of its 9.09 ns are routing across the die (runs/full_run19.rst).
+28. A renumbering that leaves some links' cells inside the 8-slot tag
+    window and others outside it is not recovered: the links outside leave
+    live and cannot join, and the links inside keep the timer. A present
+    tag that cannot be used (a stray epoch, idle cells only) keeps a link
+    live. Neither case was recovered before the missing-slot count either.
+29. The reference model has no tag window. The generator withholds from it
+    every data or idle cell labelled 8 to 2^SLOT_BITS − 4 slots ahead while
+    the timer is acquired, and leaves cells 5 to 7 slots ahead as before,
+    because they lie inside the window for some links and outside it for
+    others. The Murphi models leave out the leave on a missing-slot count
+    (specification, Model checking).
+30. In capture_board the host holds clk_dec in reset for 7,850 ns, because
+    two QSPI writes take about 6 µs, not the 0.3 to 3 µs of the shortest
+    hold. A capture procedure that spans a board reset can still pass with a
+    newer cell, because the count starts again at 0, and the interface asks
+    the host to start the procedure again after a board reset.
+31. When clk_dec leaves its reset more than 3 clk_sym cycles after clk_sym
+    (for example when the host holds clk_dec across a clk_sym reset), every
+    acquisition up to the next clk_sym reset rounds the timer up by one
+    cycle and the outputs leave 10 ns earlier. Only the core's unit
+    testbench reaches this (test latedec), and no top-level scenario does.
+32. A stop of a link that is still training may or may not start its sweep
+    again, so the testbench cannot place its rejoin wrap, and no top-level
+    check covers it; the soak draws none (item 20). The top-level check of
+    unsynchronized idle cells fails an idle cell cut by K30.7 at a
+    reacquisition even inside a line window, which one restart series draw
+    showed (tb/top/testbench.rst, Renumbering and restart step results).
