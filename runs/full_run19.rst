@@ -203,6 +203,7 @@ Restart steps measured on 7910f83, against the specification's 40 ns:
    soak seed 1    -4, +7 to +10, +2 to +6, -14 to -18 ns
    cal_ref_loss   -12/-14, +2, +10 ns
 
-The steps are those of the same scenarios on the RTL before the timer's
-parity rule, so the rule adds no step. Nothing here removes the causes of
+restart_step gave exactly the steps it gave on 2e9cc64, before the timer's
+parity rule, and cal_resets moved from −22 and +4/−4 ns there to the steps
+above. Nothing here removes the causes of
 the step (README, known issue 3).
