@@ -155,6 +155,9 @@ the netlist smoke test ran on 2c332da, whose testbench and RTL are those of
        the same item failed on soak seed 1 alone, whose version 6 draw held
        real cells only to cell 64, which the confirmed sweep outlasts at
        power-up, so another link took the timer
+   * - ``make -j8 ci`` on 5d4fcae
+     - 1,816 s
+     - passed alone on an idle machine, over the 20 minutes aimed for
    * - ``make model`` on 7910f83
      - 242 s
      - passed: both Murphi models clean (flip_pipeline 6,809,731 states in

@@ -104,7 +104,7 @@ the parity requirement of the testbench's boundary check against 7910f83.
 | Planted bugs | the CI set (5 of 5) caught on 7910f83; the receiver's five new planted faults of the confirmed sweep and the transmitter's late start caught inside CI's unit testbenches on 7910f83; the core's three planted faults of the missing-slot count (`tb/unit/core/mutate.sh`) and the two of the capture flags (`tb/unit/mgmt/mutants.py`) caught on the branches that added them and not rerun on 7910f83; the soak was not run against the planted rows (known issue 25) |
 | Model tests | 211 tests pass, five of them on the missing-slot count |
 | Murphi models | both clean, six planted faults caught (`make model`, 242 s on 7910f83) |
-| CI | `make -j8 ci` passed on 7910f83 from a clean clone in 2,775 s beside the other release items (30 top-level scenarios with 18 planted copies and the planted cell fault); not timed alone on an idle machine (known issue 25) |
+| CI | `make -j8 ci` passed from a clean clone of 5d4fcae alone on an idle machine in 1,816 s, over the 20 minutes aimed for (known issue 25), and on 7910f83 in 2,775 s beside the other release items (30 top-level scenarios with 18 planted copies and the planted cell fault) |
 
 ## Known issues
 
@@ -286,8 +286,8 @@ Each item below is open.
     soak. `make -j8 ci` took 1,411 s alone on an idle machine from a clean
     clone of 7e63136, over the 20 minutes aimed for, and 7910f83 adds the
     boundary check, longer receiver and core unit testbenches and no
-    shorter step. It took 2,775 s on 7910f83 beside the other release
-    items and was not timed alone.
+    shorter step. It took 1,816 s alone on an idle machine from a clean
+    clone of 5d4fcae.
 26. Planted-bug row M014's anchor line appears in both pack_check.sh and
     pnr.sh, and the runner finds it only because it looks in the named file
     first. Half of M031 (an unreloaded lane's count cleared) cannot occur,
