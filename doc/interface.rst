@@ -382,7 +382,7 @@ flag.
      - core
      - [9:0] signed arrival offset of link n in clk_sym cycles, [31] valid
        (cleared for every link by the board reset and when a late offset
-       drops the timer)
+       or an outside count drops the timer)
    * - 0x000040 + n
      - LINK_MODE n
      - RW

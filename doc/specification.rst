@@ -322,8 +322,8 @@ For every link we keep its arrival offset, the difference between the time
 its cell completes and the time the timer expects the acquiring link's cell to
 complete. Offsets are measured whenever a link completes a good cell while the
 timer is acquired, and each replaces the link's stored offset. They are
-cleared by the board reset and by a late offset (below), never by a fabric
-reset. When the timer is acquired again after a fabric reset, it takes the
+cleared by the board reset, by a late offset and by a drop on an outside
+count (below), never by a fabric reset. When the timer is acquired again after a fabric reset, it takes the
 acquiring link's stored offset into account, so the output phase is the same
 whichever link trains first.
 
@@ -342,6 +342,23 @@ two to three wraps after the first slot that the renumbered cells miss,
 and never more than three wraps and two slots (15.73 ms) after it. A jump
 that makes the cells late by more than O_max and less than 512 cycles drops
 the timer at once on a late offset (below).
+
+Because links arrive up to 1.5 slots apart, a jump can also leave the cells
+of some links inside the tag window and those of the others just outside it,
+either 8 to 10 slots ahead of the read or too late for their own read by at
+most two slots. The links inside keep the timer, so no wrap passes without a
+live link. A link whose good cells land just outside the window for a whole
+wrap while another link is live therefore drops the timer as a late offset
+does, and every stored offset is invalidated with it (the outside count,
+Live links). Offsets measured after the jump are wrong by the jump, which is
+why none is kept. The next good cell acquires the timer with no offset, and
+every link within 1.5 slots of it then lands inside the window. A link that
+left live on its missing-slot count does so one wrap after its last present
+tag, the timer drops one wrap after that, and every link joins at the first
+slot 0 under the new timer. Forwarding of every link therefore resumes
+within three wraps and two slots of the first slot that the renumbered cells
+miss, as when every link lands outside. The output phase afterwards is 6
+slots after the new acquiring link's own cells.
 
 A stored offset is right only while the links keep their delays. If a link's
 delay changes during an outage and that link trains first, its old offset
@@ -379,7 +396,11 @@ Acquisition, drop and output timing.
 Links that stay more than O_max apart break the 1.5-slot rule. The later link
 then drops every acquisition taken from a link ahead of it, and forwarding
 resumes only once the late link takes the timer itself or the delays come
-back within the rule.
+back within the rule. In the same way, a framed link whose good cells keep
+landing just outside the window, such as a link more than 1.5 slots ahead of
+the others or one fed by an upstream stage of other slot numbers that happen
+to fall there, drops every acquisition under which another link is live
+for a whole wrap.
 
 Latency
 ~~~~~~~
@@ -676,7 +697,7 @@ Stages
      - gathered and matched values
      - forwarding decision, header fields and event code of every output,
        links to read, cal_parity_error (seen in 11), quiet-slot and
-       missing-slot counts, acquisition drop and links leaving live
+       missing-slot and outside counts, acquisition drop and links leaving live
    * - Header
      - 11
      - decisions, links read
@@ -744,6 +765,23 @@ at the end of that cycle 10 (seen from cycle 11). Nothing else changes. No
 fill is raised, no tag is cleared and no counter counts it. The counts are
 cleared at an acquisition, at a drop and by the clk_sym reset. The link can
 join again at a later slot 0 under the join rule above.
+
+Each link also has an outside count, updated in cycle 10 of every slot read
+under the acquired timer. A good event of the link (a data or idle cell with
+a good header and a slot number within the wrap, seen while the timer is
+acquired and not in the two cycles after an acquisition) is just outside
+when its slot h and the slot s being read give (h − s − 1) mod 2^SLOT_BITS
+from 8 to 10, or 2^SLOT_BITS − 2 or 2^SLOT_BITS − 1. In cycle 10 the count
+is cleared when the link is live, when no link is live, when the link's
+lost register is set or it is in a receive test mode, and when the link has
+had a good event since the last update that was not just outside. Otherwise
+it is incremented if the link has had a just-outside event since the last
+update, and kept if it has had no good event. An event in cycle 10 counts
+toward the next update. When a count reaches 2^SLOT_BITS, a whole wrap of
+slots in which the link's good cells all landed just outside while another
+link was live, the timer drops as on a late offset seen in cycle 10 of that
+slot (Acquisition, drop and output timing). The counts are cleared at an
+acquisition, at a drop and by the clk_sym reset.
 
 The lost register is ``rx_loss | ~rx_framed`` delayed by one cycle. A loss
 pulse from the receiver in cycle r sets it in r + 1, clears live and every
@@ -905,7 +943,8 @@ measured, nor are events in the cycle of a wrap drop, so no offset taken
 against the dropped timer survives. Events in e + 1 and e + 2 still write
 tags, which the next acquisition clears. No event in e + 2 acquires, even
 when a wrap drop came first, so the first event that can acquire is in
-e + 3 and it finds no offset.
+e + 3 and it finds no offset. A drop on an outside count takes the same
+course with e the cycle 10 in which the count reaches 2^SLOT_BITS.
 The drop is seen in cycle x + 10 − D of the late cell's slot, x being the
 offset, and so never before cycle 3. For x up to D that slot sends
 unsynchronized idle cells after its join and commit. For a larger x the
