@@ -303,6 +303,7 @@ module fabric_core
   logic [1:0]           window_hold;
   logic                 window_open;
   logic [SLOT_BITS-1:0] window_base;             // slot being read next cycle, plus 1
+  logic [SLOT_BITS-1:0] window_behind;           // window_base - 2
   logic [POS_BITS-1:0]  expected_pos [LINKS];   // position of the event if on time
   logic [POS_BITS-1:0]  start_pos    [LINKS];   // timer load if this link acquires
   logic [9:0]           offset       [LINKS];
@@ -313,21 +314,27 @@ module fabric_core
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
       window_base <= '0;
+      window_behind <= '0;
       window_hold <= '1;
     end else begin
       window_base <= SLOT_BITS'((pos + POS_BITS'(128 + 2)) >> 7);
+      window_behind <= SLOT_BITS'((pos - POS_BITS'(128 - 2)) >> 7);
       window_hold <= {window_hold[0], acquire_now};
     end
 
   always_ff @(posedge clk_sym)
     for (int i = 0; i < LINKS; i++) begin
       logic [POS_BITS-1:0]  on_time;
-      logic [SLOT_BITS-1:0] ahead;
+      logic [SLOT_BITS-1:0] from_behind;
       on_time         = {SLOT_BITS'(event_slot[i]), 7'd0} - POS_BITS'(LEAD);
-      ahead           = SLOT_BITS'(event_slot[i]) - window_base;
+      from_behind     = SLOT_BITS'(event_slot[i]) - window_behind;
       in_wrap[i]      <= (event_slot[i] & ~WRAP_MASK) == '0;
-      in_window[i]    <= (event_slot[i] & ~WRAP_MASK) == '0 && ahead < SLOT_BITS'(AHEAD_SLOTS);
-      just_outside[i] <= ahead - SLOT_BITS'(AHEAD_SLOTS) < SLOT_BITS'(3) || ahead >= SLOT_BITS'(-2);
+      in_window[i]    <= (event_slot[i] & ~WRAP_MASK) == '0
+                         && SLOT_BITS'(event_slot[i]) - window_base < SLOT_BITS'(AHEAD_SLOTS);
+      // 2 behind to 1 behind, or AHEAD_SLOTS to AHEAD_SLOTS + 2 ahead, of
+      // window_base, decoded without a second carry chain
+      just_outside[i] <= from_behind[SLOT_BITS-1:4] == '0
+                         && (from_behind[3:1] == 3'd0 || from_behind[3:0] inside {4'd10, 4'd11, 4'd12});
       expected_pos[i] <= on_time;
       start_pos[i]    <= on_time + POS_BITS'({1'b1, pos[0] ^ EVENT_PARITY})
                          + (offset_valid[i] ? POS_BITS'(signed'(offset[i])) : '0);
