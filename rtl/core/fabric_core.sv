@@ -334,7 +334,7 @@ module fabric_core
       // 2 behind to 1 behind, or AHEAD_SLOTS to AHEAD_SLOTS + 2 ahead, of
       // window_base, decoded without a second carry chain
       just_outside[i] <= from_behind[SLOT_BITS-1:4] == '0
-                         && (from_behind[3:1] == 3'd0 || from_behind[3:0] inside {4'd10, 4'd11, 4'd12});
+                         && (from_behind[3:1] == 3'd0 || (from_behind[3:0] >= 4'd10 && from_behind[3:0] <= 4'd12));
       expected_pos[i] <= on_time;
       start_pos[i]    <= on_time + POS_BITS'({1'b1, pos[0] ^ EVENT_PARITY})
                          + (offset_valid[i] ? POS_BITS'(signed'(offset[i])) : '0);
