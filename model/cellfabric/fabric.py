@@ -23,6 +23,12 @@ READ_DELAY = 245      # cell complete to cycle 0 of its slot, for the acquiring 
 EVENT_LATENCY = 7     # cell complete to the core's cell event
 OFFSET_RANGE = 512    # offsets are stored from -512 to 511
 
+# TAG WINDOW
+TAG_WINDOW = 8
+LANDED_INSIDE = 0
+LANDED_JUST_OUTSIDE = 1
+LANDED_OUTSIDE = 2
+
 # INPUT EVENT CODES
 
 IN_NONE = 0  # link not live and no cell
@@ -60,6 +66,18 @@ def make_entry(port, source, enable=True):
 def entry_fields(entry):
     """(enable, port, source) of a 16-bit entry."""
     return bool(entry & ENABLE), (entry >> 12) & 7, entry & 0xFFF
+
+
+def landing(header_slot, read_slot, slots):
+    """Where an event of cell header_slot lands against the tag window while read_slot is read."""
+    if not 0 <= header_slot < slots:
+        return None
+    place = (header_slot - read_slot - 1) % slots
+    if place < TAG_WINDOW:
+        return LANDED_INSIDE
+    if place in (8, 9, 10) or place >= slots - 2:
+        return LANDED_JUST_OUTSIDE
+    return LANDED_OUTSIDE
 
 
 def _even_parity(byte):
@@ -171,6 +189,7 @@ class Fabric:
         self.read_delay = read_delay
         self.offsets = [None] * links
         self.stale_drops = 0
+        self.outside_drops = 0
         self.calendar = Calendar(slots, OUTPUTS)
         self.active_page = 0
         self.requested_page = 0
@@ -188,6 +207,7 @@ class Fabric:
         self.recent = []           # (cycle, link, slot) of the counted cells of recent steps
         self.live = [False] * self.links
         self.missing_slots = [0] * self.links
+        self.outside_slots = [0] * self.links
         self.unsync = [False] * self.links
         self.rings = [[None] * RING_ENTRIES for _ in range(self.links)]
         self.previous_outputs = [None] * OUTPUTS
@@ -304,7 +324,7 @@ class Fabric:
     # SLOT STEP
 
     def step(self, slot, cells, framed=None, lost=None, unsync=None, rx_test=None, tx_mode=None,
-             arrival=None, acquire=True):
+             arrival=None, acquire=True, events=None):
         """Run one read slot.
 
         cells[i] is the RxCell that link i completed for this slot, or None.
@@ -376,6 +396,10 @@ class Fabric:
             arrival = list(arrival)
             if len(arrival) != links:
                 raise ValueError("arrival needs one cycle entry per link")
+        if events is not None:
+            events = [list(pairs or ()) for pairs in events]
+            if len(events) != links:
+                raise ValueError("events needs one list per link")
 
         # unsynchronized idle flags
         if unsync is None:
@@ -433,6 +457,7 @@ class Fabric:
             self.acquired = True
             self.quiet_slots = 0
             self.missing_slots = [0] * links
+            self.outside_slots = [0] * links
             if arrival is not None:
                 self.expected = arrival[link] - (self.offsets[link] or 0)
                 self.late_event = None
@@ -502,8 +527,24 @@ class Fabric:
             return result
 
         result = self._forward(slot, entries, fill, committed, tx_test)
+        decided = None if self.expected is None else self.read_start(self.expected) + 10
         if self.expected is not None:
             self.expected += SLOT_CYCLES
+
+        # outside counts, on live as it stands in cycle 10
+        outside_drop = False
+        if events is not None:
+            anyone = any(self.live)
+            for i in range(links):
+                places = [landing(h, s, self.slots) for h, s in events[i]]
+                places = [place for place in places if place is not None]
+                if (self.live[i] or not anyone or not framed[i] or lost[i]
+                        or any(place != LANDED_JUST_OUTSIDE for place in places)):
+                    self.outside_slots[i] = 0
+                elif places:
+                    self.outside_slots[i] += 1
+                    if self.outside_slots[i] >= self.slots:
+                        outside_drop = True
 
         # acquisition dropped after a whole wrap with no live link
         if any(self.live):
@@ -524,6 +565,13 @@ class Fabric:
                     self.missing_slots[i] += 1
                     if self.missing_slots[i] >= self.slots:
                         self.live[i] = False
+
+        if outside_drop and self.acquired:
+            self.outside_drops += 1
+            self.offsets = [None] * links
+            self._clear_timer()
+            if decided is not None:
+                self.acquire_after = decided + 3 - EVENT_LATENCY
         return result
 
     def _clear_timer(self):
@@ -534,6 +582,7 @@ class Fabric:
         self.late_event = None
         self.live = [False] * self.links
         self.missing_slots = [0] * self.links
+        self.outside_slots = [0] * self.links
 
     def _idle(self, slot):
         egress_slot = (slot + LATENCY_SLOTS) % self.slots

@@ -761,5 +761,155 @@ class MissingSlots(unittest.TestCase):
         self.assertEqual(results[-1].out_codes[6], OUT_MISSING)
 
 
+class OutsideCount(unittest.TestCase):
+    """Links 0 to 3 land just outside the tag window from one slot on, links 4 to 7 stay inside."""
+
+    SLOTS = 32
+
+    def setUp(self):
+        self.fabric = fabric.Fabric(slots=self.SLOTS)
+        for slot in range(self.SLOTS):
+            for output in range(8):
+                self.assertTrue(self.fabric.write_shadow(slot, output, entry(output)))
+        self.assertTrue(self.fabric.arm(9))
+        self.slot = 30
+        self.framed = [True] * LINKS
+        self.step()
+        self.run_to(0)
+        self.assertTrue(self.step().committed)
+        self.assertTrue(all(self.fabric.live))
+
+    def cells(self, slot, outside):
+        cells = []
+        for link in range(LINKS):
+            if link in outside:
+                cells.append(None)
+                continue
+            header = cell.Header(epoch=9, slot=slot, type=cell.TYPE_DATA, source=source_of(link))
+            cells.append(receive.receive_symbols(cell.build_cell(header, payload_of(link, slot))))
+        return cells
+
+    def step(self, outside=(), place=8, events=None, lost=None):
+        slot = self.slot
+        if events is None:
+            read = (slot - 2) % self.SLOTS
+            events = [[((read + 1 + (place if link in outside else 1)) % self.SLOTS, read)]
+                      for link in range(LINKS)]
+        result = self.fabric.step(slot, self.cells(slot, outside), framed=list(self.framed), lost=lost,
+                                  events=events)
+        self.slot = (slot + 1) % self.SLOTS
+        return result
+
+    def run_to(self, slot, **details):
+        while self.slot != slot:
+            self.step(**details)
+
+    def split(self, place=8):
+        """Run until links 0 to 3 leave live on their missing-slot count and return the step count."""
+        early = range(4)
+        for _ in range(self.SLOTS):
+            self.step(outside=early, place=place)
+        self.assertEqual(self.fabric.live, [False] * 4 + [True] * 4)
+        self.assertEqual(self.fabric.outside_slots, [0] * LINKS)
+
+    def test_landing(self):
+        slots = self.SLOTS
+        places = {0: fabric.LANDED_INSIDE, 7: fabric.LANDED_INSIDE, 8: fabric.LANDED_JUST_OUTSIDE,
+                  10: fabric.LANDED_JUST_OUTSIDE, 11: fabric.LANDED_OUTSIDE, slots - 3: fabric.LANDED_OUTSIDE,
+                  slots - 2: fabric.LANDED_JUST_OUTSIDE, slots - 1: fabric.LANDED_JUST_OUTSIDE}
+        for place, expected in places.items():
+            self.assertEqual(fabric.landing((5 + 1 + place) % slots, 5, slots), expected, place)
+        self.assertIsNone(fabric.landing(slots, 5, slots))
+        self.assertEqual(fabric.landing(2, 0, 8), fabric.LANDED_INSIDE)
+
+    def test_whole_wrap_just_outside_drops_the_timer(self):
+        self.fabric.offsets = [4] * LINKS
+        self.split()
+        early = range(4)
+        for count in range(1, self.SLOTS):
+            result = self.step(outside=early)
+            self.assertEqual(self.fabric.outside_slots, [count] * 4 + [0] * 4)
+            self.assertTrue(self.fabric.acquired)
+        result = self.step(outside=early)
+        self.assertEqual(result.out_codes, [OUT_NOT_LIVE] * 4 + [OUT_DATA] * 4)
+        self.assertFalse(self.fabric.acquired)
+        self.assertEqual((self.fabric.outside_drops, self.fabric.stale_drops), (1, 0))
+        self.assertEqual(self.fabric.offsets, [None] * LINKS)
+        self.assertEqual(self.fabric.outside_slots, [0] * LINKS)
+
+        # taken again at once, every link forwarding from the next slot 0
+        result = self.step()
+        self.assertEqual(result.slot, (self.slot - 1) % self.SLOTS)
+        self.assertEqual(result.out_codes, [OUT_NOT_LIVE] * 8)
+        self.run_to(0)
+        self.assertEqual(self.step().out_codes, [OUT_DATA] * 8)
+
+    def test_every_place_just_outside_counts(self):
+        for place in (8, 9, 10, self.SLOTS - 2, self.SLOTS - 1):
+            self.setUp()
+            self.split(place)
+            for _ in range(self.SLOTS):
+                self.step(outside=range(4), place=place)
+            self.assertFalse(self.fabric.acquired, place)
+
+    def test_event_elsewhere_or_inside_clears_and_no_event_keeps(self):
+        self.split()
+        early = range(4)
+        for _ in range(5):
+            self.step(outside=early)
+        self.assertEqual(self.fabric.outside_slots[:4], [5] * 4)
+
+        # no good event, and an event of a slot beyond the wrap, keep the count
+        events = [[] for _ in range(LINKS)]
+        events[1] = [(self.SLOTS + 3, 0)]
+        self.step(outside=early, events=events)
+        self.assertEqual(self.fabric.outside_slots[:4], [5] * 4)
+
+        # an event elsewhere or inside the window clears it
+        read = (self.slot - 2) % self.SLOTS
+        events = [[((read + 1 + 11) % self.SLOTS, read)] for _ in range(LINKS)]
+        events[2] = [((read + 1 + 8) % self.SLOTS, read), ((read + 2) % self.SLOTS, read)]
+        events[3] = [((read + 1 + 8) % self.SLOTS, read)]
+        self.step(outside=early, events=events)
+        self.assertEqual(self.fabric.outside_slots[:4], [0, 0, 0, 6])
+
+    def test_no_count_while_live_or_alone(self):
+        # live links count nothing
+        for _ in range(self.SLOTS - 1):
+            self.step(outside=range(4))
+        self.assertEqual(self.fabric.outside_slots, [0] * LINKS)
+        self.assertTrue(all(self.fabric.live))
+
+        # every link just outside: they leave live, the wrap drop follows and keeps the offsets
+        self.fabric.offsets = [4] * LINKS
+        every = range(LINKS)
+        for _ in range(self.SLOTS + 1):
+            self.step(outside=every)
+        self.assertTrue(self.fabric.acquired)
+        self.assertEqual(self.fabric.live, [False] * LINKS)
+        self.assertEqual(self.fabric.outside_slots, [0] * LINKS)
+        for _ in range(self.SLOTS):
+            self.step(outside=every)
+        self.assertFalse(self.fabric.acquired)
+        self.assertEqual(self.fabric.outside_drops, 0)
+        self.assertEqual(self.fabric.offsets, [4] * LINKS)
+
+    def test_count_cleared_by_loss_sym_reset_and_acquisition(self):
+        self.split()
+        early = range(4)
+        for _ in range(6):
+            self.step(outside=early)
+        self.framed[0] = False
+        self.step(outside=early, lost=[link == 0 for link in range(LINKS)])
+        self.assertEqual(self.fabric.outside_slots[:4], [0, 7, 7, 7])
+        self.framed[0] = True
+        self.fabric.sym_reset()
+        self.assertEqual(self.fabric.outside_slots, [0] * LINKS)
+        self.fabric.sym_release()
+        self.step(outside=early)
+        self.assertTrue(self.fabric.acquired)
+        self.assertEqual(self.fabric.outside_slots, [0] * LINKS)
+
+
 if __name__ == "__main__":
     unittest.main()
