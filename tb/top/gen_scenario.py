@@ -111,6 +111,10 @@ RESTART_STEP_NS = 40.0      # largest output phase step over a restart
 DEC_KEEP_NS = 4930
 DECIDE_CYCLE = 9
 MARGIN_NS = 60
+# A cell event lies on the timer that the acquiring link's own event set, so
+# it is uncertain only by the clk_dec cycle in which it crosses and the
+# parity rounding of an acquisition.
+EVENT_MARGIN_NS = 30
 MAX_DELAY_CHANGES = 16
 MAX_WANDER_POINTS = 28
 
@@ -986,9 +990,123 @@ def outage_span(outage, part):
     return range(first - reach, outage["rejoin_wrap"] * outage["slots"])
 
 
+# TAG WINDOW LANDINGS
+
+class Landings:
+    """Where every link's cell events land against the core's tag window.
+
+    Events are placed on the timer that the model follows, which keeps the
+    phase of the first acquisition until an outside count drops it. The
+    next event then takes the timer with no offset, so the phase follows
+    that link from there. phases lists the links that may have taken it.
+    """
+
+    def __init__(self, timing, stream, slots):
+        self.timing = timing
+        self.stream = stream
+        self.slots = slots
+        self.phases = [(timing.acquiring, 0)]    # (link, cell index of the acquisition)
+        self.drops = []                          # (read index, links that may take the timer next)
+
+    def shift(self, phase):
+        link, index = phase
+        return self.timing.done(link, index) - self.timing.done(self.timing.acquiring)
+
+    def read_of(self, time_ns, phase):
+        """Read index in progress at time_ns, and the ns since its cycle 0."""
+        start = self.timing.cycle(0, 0) + self.shift(phase)
+        index = math.floor((time_ns - start) / SLOT_NS)
+        return index, time_ns - start - index * SLOT_NS
+
+    def event_time(self, link, index):
+        return self.timing.event(link, index) + fabric.EVENT_LATENCY * CYCLE_NS
+
+    def good(self, link, index, cells_gone):
+        if not 0 <= index < self.stream.total or (link, index) in cells_gone:
+            return None
+        received = self.stream.received[link][index]
+        if (received is None or not received.hdr_ok
+                or received.header.type not in (cell.TYPE_DATA, cell.TYPE_IDLE)):
+            return None
+        return received
+
+    def place(self, link, index, read_index, read_slot):
+        """Read slot at the event of a link's cell, with read_slot read at read_index. None when uncertain."""
+        event = self.event_time(link, index)
+        slots = set()
+        for phase in self.phases:
+            read, since = self.read_of(event, phase)
+            reads = {read}
+            if since < EVENT_MARGIN_NS:
+                reads.add(read - 1)
+            if SLOT_NS - since < EVENT_MARGIN_NS:
+                reads.add(read + 1)
+            slots |= {(read_slot - (read_index - other)) % self.slots for other in reads}
+        return slots
+
+    def landing(self, link, index, header_slot, read_index, read_slot):
+        places = {fabric.landing(header_slot, slot, self.slots)
+                  for slot in self.place(link, index, read_index, read_slot)}
+        if len(places) > 1:
+            raise SystemExit("the event of link %d cell %d (slot %d) lies within %d ns of a read boundary,"
+                             " where it lands both inside and outside the tag window"
+                             % (link, index, header_slot, EVENT_MARGIN_NS))
+        return places.pop()
+
+    def events(self, read_index, read_slot, cells_gone, counting, live):
+        """(header slot, read slot) of every good event between cycle 10 of the read before and of this one."""
+        events = []
+        for link in range(LINKS):
+            pairs = []
+            for index in range(read_index - 2, read_index + 8):
+                received = self.good(link, index, cells_gone)
+                if received is None:
+                    continue
+                event = self.event_time(link, index)
+                sides = set()
+                for phase in self.phases:
+                    read, since = self.read_of(event, phase)
+                    update = read + (since >= 10 * CYCLE_NS)
+                    sides.add(update)
+                    if abs(since - 10 * CYCLE_NS) < EVENT_MARGIN_NS:
+                        sides.add(read + (since < 10 * CYCLE_NS))
+                if read_index not in sides:
+                    continue
+                header_slot = received.header.slot
+                place = self.landing(link, index, header_slot, read_index, read_slot)
+                if len(sides) > 1 and (counting[link] or place == fabric.LANDED_JUST_OUTSIDE and not live[link]):
+                    raise SystemExit("the event of link %d cell %d lies within %d ns of cycle 10, so the slot"
+                                     " of its outside count is not known" % (link, index, EVENT_MARGIN_NS))
+                if min(sides) == read_index:
+                    slot = (read_slot - (read_index - self.read_of(event, self.phases[0])[0])) % self.slots
+                    pairs.append((header_slot, slot))
+            events.append(pairs)
+        return events
+
+    def dropped(self, read_index, cells_gone):
+        """An outside count dropped the timer in cycle 10 of a read: find the events that may take it."""
+        earliest = max(self.timing.cycle(read_index, 10) + self.shift(phase) for phase in self.phases) + 3 * CYCLE_NS
+        candidates = []
+        for link in range(LINKS):
+            for index in range(read_index, read_index + 8):
+                if self.good(link, index, cells_gone) is None:
+                    continue
+                event = self.event_time(link, index)
+                if abs(event - earliest) < EVENT_MARGIN_NS:
+                    raise SystemExit("the event of link %d cell %d comes within %d ns of the first cycle that may"
+                                     " acquire after the outside drop in read %d" % (link, index, EVENT_MARGIN_NS, read_index))
+                if event > earliest:
+                    candidates.append((event, link, index))
+                    break
+        first = min(candidates)[0]
+        self.phases = [(link, index) for event, link, index in sorted(candidates) if event - first < 40.0]
+        self.drops.append((read_index, list(self.phases)))
+
+
 # REFERENCE MODEL
 
-def run_view(stream, flips, outages, disturbances, view, unsync=None, transmit_tests=(), upsets=()):
+def run_view(stream, flips, outages, disturbances, view, unsync=None, transmit_tests=(), upsets=(), timing=None,
+             outside=None):
     """Step the model over the stream under one way of resolving the disturbances.
 
     steady: nothing is ever lost or reset, only static cells are missing.
@@ -1000,10 +1118,14 @@ def run_view(stream, flips, outages, disturbances, view, unsync=None, transmit_t
     the timer was dropped. unsync gives each link's unsynchronized idle flag
     at the gather cycle of every read, or None when the model is to follow
     each link's cell of the read. The model stops at a board reset, and every
-    later result is None.
+    later result is None. timing, when given, places each link's cell
+    events against the tag window and has the model keep the outside count,
+    and every outside drop is added to the list outside as (read index,
+    [(link, cell index)] of the cells that may take the timer next).
     """
     slots = stream.slots
     model = fabric.Fabric(slots=slots)
+    landings = None if timing is None else Landings(timing, stream, slots)
     results = []
     commits = []
     drops = []
@@ -1104,25 +1226,45 @@ def run_view(stream, flips, outages, disturbances, view, unsync=None, transmit_t
             eligible = [c for link, c in enumerate(cells) if c is not None and framed[link] and c.hdr_ok
                         and c.header.type in (cell.TYPE_DATA, cell.TYPE_IDLE)]
             slot = eligible[0].header.slot if eligible else index % slots
+        events = None
         if model.acquired:
             # TAG WINDOW
             # An event writes its tag only when (h - s - 1) mod 2^SLOT_BITS < 8,
             # with s the slot being read, 1 to 4 slots before the cell's own read
-            # for links within 1.5 slots. A cell numbered 8 to slots - 4 ahead of
-            # its read therefore never has a tag, although the model's ring would
-            # still find a cell numbered up to 15 ahead.
+            # for links within 1.5 slots. The model's ring would still find a
+            # cell numbered up to 15 ahead, so a cell outside the window is
+            # withheld. Without landings every cell numbered 8 to slots - 4
+            # ahead is, and cells 5 to 7 ahead, inside the window for some
+            # links and outside it for others, are kept.
             for link, received in enumerate(cells):
                 if (received is not None and received.hdr_ok
                         and received.header.type in (cell.TYPE_DATA, cell.TYPE_IDLE)):
                     ahead = (received.header.slot - model.next_slot) % slots
-                    if 8 <= ahead <= slots - 4:
+                    if landings is None:
+                        withheld = 8 <= ahead <= slots - 4
+                    else:
+                        withheld = landings.landing(link, index, received.header.slot, index,
+                                                    model.next_slot) != fabric.LANDED_INSIDE
+                    if withheld:
                         cells[link] = None
+            if landings is not None:
+                gone = {(link, other) for link in range(LINKS) for other in range(index - 2, index + 8)
+                        if any(other in outage_span(outage, "dead") and outage["link"] == link
+                               for outage in outages)
+                        or any((link, other) in disturbance.dead for disturbance in disturbances)}
+                events = landings.events(index, model.next_slot, gone, model.outside_slots, model.live)
         acquired = model.acquired
+        outside_drops = model.outside_drops
         result = model.step(slot, cells, framed=framed, lost=lost,
-                            unsync=None if unsync is None else unsync[index], rx_test=rx_test, tx_mode=tx_mode)
+                            unsync=None if unsync is None else unsync[index], rx_test=rx_test, tx_mode=tx_mode,
+                            events=events)
         results.append(result)
         if acquired and not model.acquired:
             drops.append(index)
+        if model.outside_drops != outside_drops:
+            landings.dropped(index, gone)
+            if outside is not None:
+                outside.append(landings.drops[-1])
         if result.committed:
             commits.append(index)
             flip_number += 1
@@ -2109,7 +2251,14 @@ def main():
     stream_start_ns = scenario.get("stream_start_ns", 2000)
     acquiring = None
     if "unsync_until" in scenario:
-        done = sorted((max(pair_delay[2 * link], pair_delay[2 * link + 1]), link) for link in range(LINKS))
+        # an upstream phase of unsynchronized idle cells may hold some links back longer
+        first_cell = [scenario["unsync_until"]] * LINKS
+        for phase in sorted(scenario.get("upstream", []), key=lambda phase: phase["from"]):
+            for link in phase.get("links", range(LINKS)):
+                if phase["type"] == cell.TYPE_IDLE_UNSYNC and phase["from"] <= first_cell[link] < phase["to"]:
+                    first_cell[link] = phase["to"]
+        done = sorted((first_cell[link] * SLOT_NS + max(pair_delay[2 * link], pair_delay[2 * link + 1]), link)
+                      for link in range(LINKS))
         if done[1][0] - done[0][0] < 40.0:
             raise SystemExit("links %d and %d complete their cells within 40 ns, the acquiring link is not fixed"
                              % (done[0][1], done[1][1]))
@@ -2757,15 +2906,18 @@ def main():
     if scenario.get("untold", {}).get("unsync"):
         # the model is not told about the flag, to show that the pair reads can fail
         flags = [[False] * LINKS for _ in range(stream.total)]
+    # the tag window is placed from the acquiring link's timer
+    placed = timing if acquiring is not None else None
+    outside = []
     views = {"steady": run_view(stream, flips, outages, disturbances, "steady", flags, transmit_tests,
-                                calendar.upsets)}
+                                calendar.upsets, placed, outside)}
     if outages:
         views["early"] = run_view(stream, flips, outages, disturbances, "early", flags, transmit_tests,
-                                  calendar.upsets)
+                                  calendar.upsets, placed, outside)
     for effect in range(effects):
         for rejoin in range(rejoins):
             views[(effect, rejoin)] = run_view(stream, flips, outages, disturbances, (effect, rejoin), flags,
-                                               transmit_tests, calendar.upsets)
+                                               transmit_tests, calendar.upsets, placed, outside)
     final = views[(effects - 1, rejoins - 1)]
     calendar.finish(views)
     for index, link in sorted(flags_uncertain):
@@ -2795,7 +2947,18 @@ def main():
     windows += test_windows(transmit_tests, timing) + diag.no_cells
 
     # A wrap without a live link drops the timer, which is then acquired again
-    # with a cut cell and unsynchronized idle cells in between.
+    # with a cut cell and unsynchronized idle cells in between. An outside
+    # drop lets the next event take it with no offset, and the outputs then
+    # follow that link's own cells.
+    for read, takers in outside:
+        for link, taken in takers:
+            shift = timing.done(link, taken) - timing.done(acquiring)
+            if abs(shift) > RESTART_STEP_NS / 2:
+                raise SystemExit("link %d takes the timer after the outside drop in read %d, which moves the outputs"
+                                 " by %.0f ns, and the bench keeps the phase it first synchronized at"
+                                 % (link, read, shift))
+        print("outside drop in read %d, timer taken again from link %s" % (
+            read, " or ".join("%d (cell %d)" % taker for taker in takers)))
     drops = sorted({index for _, _, dropped in views.values() for index in dropped})
     for index in drops:
         windows.append((list(range(8)), timing.output(index + fabric.LATENCY_SLOTS) + earliest_ns,
