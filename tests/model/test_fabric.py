@@ -894,7 +894,7 @@ class OutsideCount(unittest.TestCase):
         self.assertEqual(self.fabric.outside_drops, 0)
         self.assertEqual(self.fabric.offsets, [4] * LINKS)
 
-    def test_count_cleared_by_loss_sym_reset_and_acquisition(self):
+    def test_count_cleared_by_loss_and_sym_reset(self):
         self.split()
         early = range(4)
         for _ in range(6):
