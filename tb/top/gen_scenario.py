@@ -1006,7 +1006,7 @@ class Landings:
         self.stream = stream
         self.slots = slots
         self.phases = [(timing.acquiring, 0)]    # (link, cell index of the acquisition)
-        self.drops = []                          # (read index, links that may take the timer next)
+        self.drops = []                          # (read index, phases that may follow it)
 
     def shift(self, phase):
         link, index = phase
@@ -1031,7 +1031,7 @@ class Landings:
         return received
 
     def place(self, link, index, read_index, read_slot):
-        """Read slot at the event of a link's cell, with read_slot read at read_index. None when uncertain."""
+        """Slots that may be read at the event of a link's cell, with read_slot read at read_index."""
         event = self.event_time(link, index)
         slots = set()
         for phase in self.phases:
@@ -1085,7 +1085,8 @@ class Landings:
 
     def dropped(self, read_index, cells_gone):
         """An outside count dropped the timer in cycle 10 of a read: find the events that may take it."""
-        earliest = max(self.timing.cycle(read_index, 10) + self.shift(phase) for phase in self.phases) + 3 * CYCLE_NS
+        earliest = max(self.timing.cycle(read_index, 10) + self.shift(phase) for phase in self.phases)
+        earliest += 3 * CYCLE_NS
         candidates = []
         for link in range(LINKS):
             for index in range(read_index, read_index + 8):
@@ -1094,10 +1095,13 @@ class Landings:
                 event = self.event_time(link, index)
                 if abs(event - earliest) < EVENT_MARGIN_NS:
                     raise SystemExit("the event of link %d cell %d comes within %d ns of the first cycle that may"
-                                     " acquire after the outside drop in read %d" % (link, index, EVENT_MARGIN_NS, read_index))
+                                     " acquire after the outside drop in read %d"
+                                     % (link, index, EVENT_MARGIN_NS, read_index))
                 if event > earliest:
                     candidates.append((event, link, index))
                     break
+        if not candidates:
+            raise SystemExit("no good cell follows the outside drop in read %d" % read_index)
         first = min(candidates)[0]
         self.phases = [(link, index) for event, link, index in sorted(candidates) if event - first < 40.0]
         self.drops.append((read_index, list(self.phases)))
@@ -2950,7 +2954,7 @@ def main():
     # with a cut cell and unsynchronized idle cells in between. An outside
     # drop lets the next event take it with no offset, and the outputs then
     # follow that link's own cells.
-    for read, takers in outside:
+    for read, takers in sorted({(read, tuple(takers)) for read, takers in outside}):
         for link, taken in takers:
             shift = timing.done(link, taken) - timing.done(acquiring)
             if abs(shift) > RESTART_STEP_NS / 2:
