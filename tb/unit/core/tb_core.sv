@@ -133,8 +133,8 @@ module tb_core;
   int  epoch_value [8][4];         // ... the link stamps this epoch
   bit  bad_cell    [8][NCELL];     // uncorrectable cells
   bit  link_up     [8];            // receiver framed and decoder fed
-  int  renumber_at   [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};  // from this cell on ...
-  int  renumber_by   [8];          // ... the link numbers its cells this many slots lower,
+  int  renumber_at   [8][6];       // from this cell on ...
+  int  renumber_by   [8][6];       // ... the link numbers its cells this many slots lower,
   int  renumber_keep [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};  // except this one
 
   int  c_done  [8][NCELL];         // clk_sym cycle of codeword word 62, or -1
@@ -147,9 +147,12 @@ module tb_core;
   endfunction
 
   function automatic int cell_slot(input int l, input int n);
-    if (renumber_at[l] >= 0 && n >= renumber_at[l] && n != renumber_keep[l])
-      return (n - renumber_by[l] + 4 * SLOTS) % SLOTS;
-    return n % SLOTS;
+    int by;
+    by = 0;
+    for (int j = 0; j < 6; j++)
+      if (renumber_at[l][j] >= 0 && n >= renumber_at[l][j]) by = renumber_by[l][j];
+    if (n == renumber_keep[l]) by = 0;
+    return (n - by + 4 * SLOTS) % SLOTS;
   endfunction
 
   function automatic int cell_epoch_of(input int l, input int n);
@@ -497,9 +500,16 @@ module tb_core;
   int  m_pn [8];                       // tag stage: present cell, or -1
   bit  m_live [8];
   int  m_missing [8];                  // slots read live with no present tag, in a row
+  int  m_outside [8];                  // slots read with every good event just outside the window
+  bit  m_seen_in [8];                  // good event not just outside since the last update
+  bit  m_seen_out [8];                 // just-outside event since the last update
+  int  m_value [8];                    // (h - s - 1) mod SLOTS of the last good event
+  int  m_diff [8];                     // arrival offset of the last good event, unclamped
+  int  m_value_seen [8][SLOTS];        // good events by (h - s - 1) mod SLOTS
   int  m_offset [8];
   bit  m_offset_valid [8];
   bit  m_stale_due [2];                // late offset seen, timer drops in two cycles
+  bit  m_outside_due [2];              // the drop comes from an outside count
   // page state
   bit  m_active;
   bit  m_req_sync0, m_req_sync1;
@@ -544,6 +554,7 @@ module tb_core;
   int  commits = 0;
   int  drops = 0;
   int  stale_drops = 0;
+  int  outside_drops = 0;
   bit  phase_moved [8];                // link delay changed since the phase reference was taken
   int  acquire_offset = 0;             // offset taken by the last acquisition
   int  count_data = 0;
@@ -582,6 +593,7 @@ module tb_core;
       m_lost[l] = 1'b1;
       for (int e = 0; e < 16; e++) m_vn[l][e] = -1;
       m_pn[l] = -1; m_live[l] = 1'b0; m_vote[l] = 1'b0; m_epoch_ok[l] = 1'b0; m_missing[l] = 0;
+      m_outside[l] = 0; m_seen_in[l] = 1'b0; m_seen_out[l] = 1'b0;
       m_live_sampled[l] = 1'b0;
       m_sel_fwd[l] = 1'b0; m_sel_port[l] = 0; m_sel_n[l] = -1; m_sel_epoch[l] = 0;
       m_sel_source[l] = 0; m_sel_type[l] = 0; m_out_code[l] = 0; m_in_code[l] = 0;
@@ -602,6 +614,7 @@ module tb_core;
     m_acq_now = 1'b0; m_acq_now_link = 0; m_acq_now_pos = 0; m_acq_now_cell = 0;
     m_acq_now_round = 0; m_parity_open = 1'b1; m_parity_skip = 1'b0;
     m_stale_due[0] = 1'b0; m_stale_due[1] = 1'b0;
+    m_outside_due[0] = 1'b0; m_outside_due[1] = 1'b0;
     m_tx_start = 1'b0; m_parity_pulse = 1'b0;
     m_settle = 0;
   endtask
@@ -625,7 +638,7 @@ module tb_core;
     bit  test_next [8];
     bit  live_next;
     bit  leave [8];
-    bit  stale;
+    bit  stale, stale_outside;
 
     // COMBINATIONAL VALUES OF CYCLE k-1
     slot     = m_pos / 128;
@@ -737,10 +750,13 @@ module tb_core;
     // the end of the second cycle after its event. No event is measured in
     // the cycle of a drop.
     stale = m_stale_due[0];
+    stale_outside = m_outside_due[0];
     if (stale)
       for (int l = 0; l < 8; l++) m_offset_valid[l] = 1'b0;
     m_stale_due[0] = m_stale_due[1];
     m_stale_due[1] = 1'b0;
+    m_outside_due[0] = m_outside_due[1];
+    m_outside_due[1] = 1'b0;
     if (m_acq && !stale && !drop)
       for (int l = 0; l < 8; l++)
         if (good[l]) begin
@@ -748,12 +764,43 @@ module tb_core;
           n = ev_pend_n[l];
           diff = (m_pos - (cell_slot(l, n) * 128 - LEAD) + 4 * POS_MOD) % POS_MOD;
           if (diff >= POS_MOD / 2) diff -= POS_MOD;
+          m_diff[l]  = diff;
+          m_value[l] = (cell_slot(l, n) - slot - 1 + 4 * SLOTS) % SLOTS;
           if (diff >= -512 && diff < 512) begin
             m_offset[l] = diff & ~1;
             m_offset_valid[l] = 1'b1;
           end
           if (diff > LATEST && diff < 512 && !m_stale_due[0]) m_stale_due[1] = 1'b1;
         end
+
+    // OUTSIDE COUNTS
+    // Updated in cycle 10 from the good events since the last update. An
+    // event in cycle 10 counts toward the next one.
+    for (int l = 0; l < 8; l++) begin
+      if (acquire_now || drop || stale) begin
+        m_outside[l]  = 0;
+        m_seen_in[l]  = 1'b0;
+        m_seen_out[l] = 1'b0;
+        continue;
+      end
+      if (m_acq && m_synced && cyc == C_DECIDE) begin
+        if (m_live[l] || !any_live || absent[l] || m_seen_in[l]) m_outside[l] = 0;
+        else if (m_seen_out[l])                                   m_outside[l]++;
+        if (m_outside[l] == SLOTS && !m_stale_due[0]) begin
+          m_stale_due[1]   = 1'b1;
+          m_outside_due[1] = 1'b1;
+        end
+        m_seen_in[l]  = 1'b0;
+        m_seen_out[l] = 1'b0;
+      end
+      if (good[l] && m_acq && m_acquired_ago > 2) begin
+        int value;
+        value = (cell_slot(l, ev_pend_n[l]) - slot - 1 + 4 * SLOTS) % SLOTS;
+        if ((value >= 8 && value <= 10) || value >= SLOTS - 2) m_seen_out[l] = 1'b1;
+        else                                                   m_seen_in[l]  = 1'b1;
+        m_value_seen[l][value]++;
+      end
+    end
 
     // TAG STAGE, before this cycle's ring updates
     if (cyc == 0)
@@ -947,7 +994,10 @@ module tb_core;
       m_pos = (m_pos + (parity_skip ? 2 : 1)) % POS_MOD;
       if (drop || stale) begin
         if (m_acq) drops++;
-        if (stale && m_acq) begin
+        if (stale && m_acq && stale_outside) begin
+          outside_drops++;
+          $display("%0t timer dropped on an outside count", $realtime);
+        end else if (stale && m_acq) begin
           stale_drops++;
           $display("%0t timer dropped on a late offset", $realtime);
         end
@@ -2760,10 +2810,15 @@ module tb_core;
       live_before[l] = live[l];
     end
 
-  task automatic renumber(input int l, input int from, input int keep);
-    renumber_by[l]   = 10;
-    renumber_keep[l] = keep;
-    renumber_at[l]   = from;
+  // Each call adds a renumbering from cell from on, after those already set.
+  task automatic renumber(input int l, input int from, input int by);
+    for (int j = 0; j < 6; j++)
+      if (renumber_at[l][j] < 0) begin
+        renumber_by[l][j] = by;
+        renumber_at[l][j] = from;
+        return;
+      end
+    fail($sformatf("link %0d has no renumbering left", l));
   endtask
 
   // Waits until none of the links is live, and checks that each left in
@@ -2803,7 +2858,8 @@ module tb_core;
 
     // link 3 alone, with one cell 12 slots on still in its own slot
     from = upstream_cell(3) + 4;
-    renumber(3, from, from + 12);
+    renumber_keep[3] = from + 12;
+    renumber(3, from, 10);
     expect_leave(8'h08, (from + 12) % SLOTS);
     checks++;
     if (live !== 8'hF7 || !timer_acquired || dut_drops != 0)
@@ -2812,7 +2868,7 @@ module tb_core;
     // every link from one upstream cell on
     from = 0;
     for (int l = 0; l < 8; l++) if (upstream_cell(l) + 4 > from) from = upstream_cell(l) + 4;
-    for (int l = 0; l < 8; l++) if (l != 3) renumber(l, from, -1);
+    for (int l = 0; l < 8; l++) if (l != 3) renumber(l, from, 10);
     expect_leave(8'hF7, (from - 1) % SLOTS);
     fall_k = live_fall_k[0];
     checks++;
@@ -2845,10 +2901,289 @@ module tb_core;
       if (forwarded_from[l] == forwarded[l]) fail($sformatf("link %0d not forwarded after the recovery", l));
     end
     checks++;
-    if (dut_drops != 1 || drops != 1 || stale_drops != 0 || acquisitions != 2 || live !== 8'hFF)
-      fail($sformatf("%0d drops, %0d late, %0d acquisitions, live %02h at the end", dut_drops, stale_drops,
-                     acquisitions, live));
+    if (dut_drops != 1 || drops != 1 || stale_drops != 0 || outside_drops != 0 || acquisitions != 2
+        || live !== 8'hFF)
+      fail($sformatf("%0d drops, %0d late, %0d outside, %0d acquisitions, live %02h at the end", dut_drops,
+                     stale_drops, outside_drops, acquisitions, live));
     report_counts("renumber");
+  endtask
+
+  // JUST OUTSIDE THE WINDOW
+  // First cycle after k in which the timer reads cycle 10, with the timer
+  // running on as it does now. Call it between clk_sym edges.
+  function automatic int decide_after(input int k);
+    int at_k;
+    at_k = ((int'(dut.cycle) - (sym_cycle() - k)) % 128 + 128) % 128;
+    return k + (C_DECIDE - at_k + 127) % 128 + 1;
+  endfunction
+
+  // Waits until cell n of link l completes and returns the cycle of its event.
+  task automatic wait_cell(input int l, input int n, output int k);
+    while (c_done[l][n] < 0) @(negedge clk_sym);
+    k = c_done[l][n] + 7;
+  endtask
+
+  // First cell from which a renumbering must start to leave every event
+  // up to cycle k as it is, cell n of link l having its event in cycle n_k.
+  function automatic int cell_after(input int n, input int n_k, input int k);
+    return n + (k - n_k) / 128 + 1;
+  endfunction
+
+  function automatic int first_free_cell();
+    int from;
+    from = 0;
+    for (int l = 0; l < 8; l++) if (upstream_cell(l) + 4 > from) from = upstream_cell(l) + 4;
+    return from;
+  endfunction
+
+  // The timer drops in cycle want_k with every stored offset invalid, the
+  // next counted event of the links takes it with no offset, and every
+  // link joins at the next slot 0 and is forwarded again.
+  task automatic expect_outside_drop(input int want_k, input logic [7:0] links);
+    int drop_k, rise_k, next_k, drops_before, outside_before, forwarded [8];
+    drops_before   = dut_drops;
+    outside_before = outside_drops;
+    wait_acquired(1'b0, 3 * POS_MOD, drop_k);
+    $display("%0t timer dropped in cycle %0d, want %0d", $realtime, drop_k, want_k);
+    checks++;
+    if (drop_k != want_k) fail($sformatf("timer dropped in cycle %0d, want cycle %0d", drop_k, want_k));
+    checks++;
+    if (dut.offset_valid !== '0 || live !== '0)
+      fail($sformatf("offsets valid %08b, live %02h in the cycle after the drop", dut.offset_valid, live));
+
+    wait_acquired(1'b1, 2 * 128, rise_k);
+    next_k = any_event_after(links, drop_k);
+    check_acquisition(acq_checks + 1);
+    checks++;
+    if (rise_k < 0 || rise_k != next_k + 2 || acquire_offset != 0)
+      fail($sformatf("timer taken in cycle %0d with offset %0d, want cycle %0d offset 0", rise_k,
+                     acquire_offset, next_k + 2));
+
+    wait_timer(0, 3);
+    checks++;
+    if (live !== links) fail($sformatf("live %02h at the first slot 0 after the acquisition", live));
+    for (int l = 0; l < 8; l++) forwarded[l] = forwarded_from[l];
+    wait_cycles(POS_MOD);
+    for (int l = 0; l < 8; l++)
+      if (links[l]) begin
+        checks++;
+        if (forwarded_from[l] == forwarded[l]) fail($sformatf("link %0d not forwarded after the drop", l));
+        expect_offset(l, 1'b1, 2 * (dly[l] - dly[last_acquire_link]));
+      end
+    checks++;
+    if (dut_drops != drops_before + 1 || outside_drops != outside_before + 1 || stale_drops != 0
+        || !timer_acquired || live !== links)
+      fail($sformatf("%0d drops, %0d on an outside count, %0d late, acquired %0b, live %02h", dut_drops - drops_before,
+                     outside_drops - outside_before, stale_drops, timer_acquired, live));
+  endtask
+
+  // Links 4 to 7 1.45 slots behind links 0 to 3 and holding the timer. A
+  // jump leaves links 0 to 3 8 or 9 slots ahead and links 4 to 7 inside.
+  // Links 0 to 3 leave live on their missing-slot counts, and a wrap later
+  // their outside counts drop the timer.
+  task automatic test_outside();
+    int from, jump, fall_k;
+    for (int l = 0; l < 8; l++) dly[l] = (l < 4) ? 0 : 93;
+    start_links = 8'hF0;
+    start_fabric(1);
+    check_acquisition(1);
+    for (int l = 0; l < 4; l++) restore_link(l);
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF || last_acquire_link != 4)
+      fail($sformatf("live %02h, acquired from link %0d", live, last_acquire_link));
+    expect_offset(0, 1'b1, -186);
+    expect_offset(7, 1'b1, 0);
+
+    jump = 7 - m_value[4];
+    $display("%0t links 0 and 4 land %0d and %0d slots ahead, jump of %0d", $realtime, m_value[0], m_value[4],
+             jump);
+    checks++;
+    if (m_value[0] + jump < 8 || m_value[0] + jump > 9)
+      fail($sformatf("a jump of %0d leaves links 0 to 3 %0d slots ahead", jump, m_value[0] + jump));
+    from = first_free_cell();
+    for (int l = 0; l < 8; l++) renumber(l, from, -jump);
+    expect_leave(8'h0F, (from - 1) % SLOTS);
+    fall_k = live_fall_k[0];
+    checks++;
+    if (live !== 8'hF0 || !timer_acquired || dut_drops != 0)
+      fail($sformatf("live %02h, acquired %0b, %0d drops after links 0 to 3 left", live, timer_acquired,
+                     dut_drops));
+
+    // cycle 10 of the slot a wrap after the one they left in, then two cycles
+    expect_outside_drop(fall_k - 1 + POS_MOD + 3, 8'hFF);
+    report_counts("outside");
+  endtask
+
+  // An in-window cell clears the count and a lost cell keeps it. While no
+  // link is live the counts stay clear, so a jump that leaves every link
+  // just outside ends in the wrap drop with the offsets kept.
+  task automatic test_outside_count();
+    int from, jump, low, high, first, keep_n, bad_n, keep_k, full_k, fall_k, drop_k, rise_k, next_k;
+    int forwarded [8];
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("live %02h before the renumbering", live));
+
+    // link 5 ten slots ahead, with one cell in its own slot and one lost
+    // cell after it left live
+    jump = 10 - m_value[5];
+    from = upstream_cell(5) + 4;
+    keep_n = from + SLOTS + 12;
+    if (keep_n % SLOTS == 0) keep_n++;
+    bad_n = keep_n + 5;
+    renumber_keep[5] = keep_n;
+    bad_cell[5][bad_n] = 1'b1;
+    renumber(5, from, -jump);
+    expect_leave(8'h20, (from - 1) % SLOTS);
+    fall_k = live_fall_k[5];
+    checks++;
+    if (live !== 8'hDF || dut_drops != 0) fail($sformatf("live %02h, %0d drops after link 5 left", live, dut_drops));
+
+    wait_cell(5, keep_n, keep_k);
+    full_k = decide_after(keep_k) + (SLOTS + 1) * 128;
+    $display("%0t link 5 left in cycle %0d, its cell in its own slot came in cycle %0d, count full in cycle %0d",
+             $realtime, fall_k, keep_k, full_k);
+    checks++;
+    if (keep_k < fall_k + 4 * 128) fail("link 5 has no count for its in-window cell to clear");
+    renumber(5, cell_after(keep_n, keep_k, full_k), 0);
+    expect_outside_drop(full_k + 3, 8'hFF);
+
+    // every link 8 to 10 slots ahead, link 0 three slots before the others
+    first = last_acquire_link;
+    low  = SLOTS;
+    high = 0;
+    for (int l = 0; l < 8; l++) begin
+      if (m_value[l] < low)  low  = m_value[l];
+      if (m_value[l] > high) high = m_value[l];
+    end
+    jump = 8 - low;
+    checks++;
+    if (high + jump > 10) fail($sformatf("links land %0d to %0d slots ahead", low, high));
+    from = first_free_cell();
+    for (int l = 0; l < 8; l++) renumber(l, (l == 0) ? from : from + 3, -jump);
+    expect_leave(8'h01, (from - 1) % SLOTS);
+    expect_leave(8'hFE, (from + 2) % SLOTS);
+    fall_k = live_fall_k[1];
+    checks++;
+    if (!timer_acquired || dut_drops != 1) fail("timer dropped before a wrap with no live link");
+
+    wait_acquired(1'b0, 2 * POS_MOD, drop_k);
+    $display("%0t timer dropped in cycle %0d", $realtime, drop_k);
+    checks++;
+    if (drop_k != fall_k + POS_MOD)
+      fail($sformatf("timer dropped in cycle %0d, the last links left in cycle %0d", drop_k, fall_k));
+    checks++;
+    if (dut.offset_valid !== '1) fail($sformatf("offsets valid %08b after the wrap drop", dut.offset_valid));
+    wait_acquired(1'b1, 2 * 128, rise_k);
+    next_k = any_event_after(8'hFF, drop_k);
+    check_acquisition(acq_checks + 1);
+    checks++;
+    if (rise_k != next_k + 2 || acquire_offset != 2 * (dly[last_acquire_link] - dly[first]))
+      fail($sformatf("timer taken in cycle %0d with offset %0d, want cycle %0d offset %0d", rise_k,
+                     acquire_offset, next_k + 2, 2 * (dly[last_acquire_link] - dly[first])));
+    wait_timer(0, 3);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("live %02h at the first slot 0 after the acquisition", live));
+    for (int l = 0; l < 8; l++) forwarded[l] = forwarded_from[l];
+    wait_cycles(POS_MOD);
+    for (int l = 0; l < 8; l++) begin
+      checks++;
+      if (forwarded_from[l] == forwarded[l]) fail($sformatf("link %0d not forwarded after the wrap drop", l));
+    end
+    checks++;
+    if (dut_drops != 2 || drops != 2 || outside_drops != 1 || stale_drops != 0 || acquisitions != 3)
+      fail($sformatf("%0d drops, %0d outside, %0d late, %0d acquisitions at the end", dut_drops, outside_drops,
+                     stale_drops, acquisitions));
+    report_counts("outsidecount");
+  endtask
+
+  // Link 3 half a wrap away, then 11 and 29 slots ahead, never drops the
+  // timer. Its first cell 9 slots ahead starts the count.
+  task automatic test_outside_far();
+    int values [4] = '{SLOTS / 2 + 2, 11, SLOTS - 3, 9};
+    int stage [4];
+    int from, first_k, full_k;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("live %02h before the renumbering", live));
+
+    from = upstream_cell(3) + 4;
+    stage[0] = from;
+    stage[1] = from + 2 * SLOTS + 8;
+    stage[2] = stage[1] + SLOTS + 4;
+    stage[3] = stage[2] + SLOTS + 4;
+    for (int j = 0; j < 4; j++) renumber(3, stage[j], m_value[3] - values[j]);
+    expect_leave(8'h08, (from - 1) % SLOTS);
+
+    wait_cell(3, stage[3], first_k);
+    for (int j = 0; j < 3; j++) begin
+      checks++;
+      if (m_value_seen[3][values[j]] < SLOTS)
+        fail($sformatf("only %0d cells of link 3 %0d slots ahead", m_value_seen[3][values[j]], values[j]));
+    end
+    checks++;
+    if (dut_drops != 0 || !timer_acquired || live !== 8'hF7)
+      fail($sformatf("%0d drops, acquired %0b, live %02h with link 3 far outside", dut_drops, timer_acquired, live));
+    full_k = decide_after(first_k) + (SLOTS - 1) * 128;
+    renumber(3, cell_after(stage[3], first_k, full_k), 0);
+    expect_outside_drop(full_k + 3, 8'hFF);
+    report_counts("outsidefar");
+  endtask
+
+  // At a read delay of 400 a link within 1.5 slots of link 1 but numbered
+  // one or two slots lower lands behind the window, later than 511 cycles,
+  // so no late offset is measured. Link 6 comes up one slot behind, then
+  // link 2 two slots behind, each numbered from its first cell on.
+  task automatic expect_late_link(input int l, input int by, input int want_value, input logic [7:0] links);
+    int restore_k, first_n, first_k, full_k;
+    renumber(l, 0, by);
+    restore_k = sym_cycle();
+    restore_link(l);
+    first_n = -1;
+    while (first_n < 0) begin
+      @(negedge clk_sym);
+      for (int n = upstream_cell(l); n >= 0 && n > upstream_cell(l) - 3; n--)
+        if (c_ok[l][n] && c_done[l][n] >= restore_k) first_n = n;
+    end
+    first_k = c_done[l][first_n] + 7;
+    full_k  = decide_after(first_k) + (SLOTS - 1) * 128;
+    wait_cycles(4 * 128);
+    $display("%0t link %0d lands %0d slots ahead, offset %0d, first event in cycle %0d", $realtime, l,
+             m_value[l], m_diff[l], first_k);
+    checks++;
+    if (m_value[l] != want_value || m_diff[l] < 512)
+      fail($sformatf("link %0d lands %0d slots ahead with offset %0d, want %0d and no measured offset", l,
+                     m_value[l], m_diff[l], want_value));
+    checks++;
+    if (!timer_acquired || live !== (links & ~(8'(1) << l)) || dut_drops != 0)
+      fail($sformatf("acquired %0b, live %02h, %0d drops with link %0d behind the window", timer_acquired, live,
+                     dut_drops, l));
+    renumber(l, cell_after(first_n, first_k, full_k), 0);
+    expect_outside_drop(full_k + 3, links);
+    dut_drops = 0;
+  endtask
+
+  task automatic test_outside_late();
+    dly[1] = 0;
+    dly[6] = 2;
+    dly[2] = 93;
+    start_links = 8'h02;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(POS_MOD);
+    checks++;
+    if (live !== 8'h02) fail($sformatf("live %02h before the late links come up", live));
+    expect_late_link(6, 4, SLOTS - 1, 8'h42);
+    expect_late_link(2, 3, SLOTS - 2, 8'h46);
+    checks++;
+    if (outside_drops != 2 || stale_drops != 0 || acquisitions != 3)
+      fail($sformatf("%0d outside drops, %0d late, %0d acquisitions", outside_drops, stale_drops, acquisitions));
+    report_counts("outsidelate");
   endtask
 
   task automatic test_copy();
@@ -3176,6 +3511,7 @@ module tb_core;
     for (int l = 0; l < 8; l++) begin
       ev_pend_k[l]   = -1;
       flag_pend_k[l] = -1;
+      for (int j = 0; j < 6; j++) renumber_at[l][j] = -1;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     $display("test %s, READ_DELAY %0d", test_name, READ_DELAY);
@@ -3200,6 +3536,10 @@ module tb_core;
     else if (test_name == "offsetmove") test_offset_move();
     else if (test_name == "threshold")  test_threshold();
     else if (test_name == "renumber")   test_renumber();
+    else if (test_name == "outside")      test_outside();
+    else if (test_name == "outsidecount") test_outside_count();
+    else if (test_name == "outsidefar")   test_outside_far();
+    else if (test_name == "outsidelate")  test_outside_late();
     else if (test_name == "latedec")    test_late_dec();
     else if (test_name == "symreset_early") begin
       reset_skew = -0.001;
