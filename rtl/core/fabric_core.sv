@@ -299,6 +299,7 @@ module fabric_core
   logic [LINKS-1:0]     good_event;
   logic [LINKS-1:0]     in_wrap;
   logic [LINKS-1:0]     in_window;
+  logic [LINKS-1:0]     just_outside;            // 8 to 10 slots ahead or up to 2 behind
   logic [1:0]           window_hold;
   logic                 window_open;
   logic [SLOT_BITS-1:0] window_base;             // slot being read next cycle, plus 1
@@ -320,11 +321,13 @@ module fabric_core
 
   always_ff @(posedge clk_sym)
     for (int i = 0; i < LINKS; i++) begin
-      logic [POS_BITS-1:0] on_time;
+      logic [POS_BITS-1:0]  on_time;
+      logic [SLOT_BITS-1:0] ahead;
       on_time         = {SLOT_BITS'(event_slot[i]), 7'd0} - POS_BITS'(LEAD);
+      ahead           = SLOT_BITS'(event_slot[i]) - window_base;
       in_wrap[i]      <= (event_slot[i] & ~WRAP_MASK) == '0;
-      in_window[i]    <= (event_slot[i] & ~WRAP_MASK) == '0
-                         && SLOT_BITS'(event_slot[i]) - window_base < SLOT_BITS'(AHEAD_SLOTS);
+      in_window[i]    <= (event_slot[i] & ~WRAP_MASK) == '0 && ahead < SLOT_BITS'(AHEAD_SLOTS);
+      just_outside[i] <= ahead - SLOT_BITS'(AHEAD_SLOTS) < SLOT_BITS'(3) || ahead >= SLOT_BITS'(-2);
       expected_pos[i] <= on_time;
       start_pos[i]    <= on_time + POS_BITS'({1'b1, pos[0] ^ EVENT_PARITY})
                          + (offset_valid[i] ? POS_BITS'(signed'(offset[i])) : '0);
@@ -340,9 +343,9 @@ module fabric_core
   // adds.
   // An offset past LATEST_OFFSET means that the link's event comes after
   // its slot's tag read, so its cells can never be forwarded under this
-  // timer. stale follows one cycle after such an offset, drops the timer
-  // and invalidates every stored offset, over any offset stored on the same
-  // edge. Events in the cycle of a drop are not measured, so no offset
+  // timer. stale follows one cycle after such an offset or after
+  // outside_drop, drops the timer and invalidates every stored offset,
+  // over any offset stored on the same edge. Events in the cycle of a drop are not measured, so no offset
   // taken against the old timer survives, and no acquisition is requested
   // while stale is set, so the next one finds no offset.
   localparam int LATEST_OFFSET = LEAD - 1;
@@ -352,6 +355,7 @@ module fabric_core
   logic [LINKS-1:0]    late;
   logic                stale;          // a late offset was measured, timer drops
   logic                drop;           // a wrap with no live link ends
+  logic                outside_drop;   // an outside count reached a whole wrap
 
   always_comb
     for (int i = 0; i < LINKS; i++)
@@ -364,7 +368,7 @@ module fabric_core
       stale       <= 1'b0;
       for (int i = 0; i < LINKS; i++) offset_diff[i] <= '0;
     end else begin
-      stale <= late != '0 && !stale;
+      stale <= (late != '0 || outside_drop) && !stale;
       for (int i = 0; i < LINKS; i++) begin
         offset_take[i] <= acquired && !stale && !drop && good_event[i] && in_wrap[i];
         offset_diff[i] <= pos - expected_pos[i];
@@ -526,6 +530,53 @@ module fabric_core
           missing[i] <= '0;
         else if (decide_check)
           missing[i] <= (live[i] && !present[i]) ? missing[i] + SLOT_BITS'(1) : '0;
+      end
+    end
+
+  // OUTSIDE COUNTS
+  // A link whose good cells keep landing just past either end of the tag
+  // window while other links hold the timer was renumbered upstream across
+  // the window's end, and only a new acquisition can place it again. The
+  // count drops the timer through stale, so the stored offsets, which were
+  // measured against the old numbers, go with it.
+  logic [SLOT_BITS-1:0] outside [LINKS];
+  logic [LINKS-1:0]     outside_full;
+  logic [LINKS-1:0]     outside_seen;   // just-outside event since cycle 10
+  logic [LINKS-1:0]     inside_seen;    // any other counted event since cycle 10
+  logic [LINKS-1:0]     outside_step;
+  logic [LINKS-1:0]     counted_event;
+
+  always_comb
+    for (int i = 0; i < LINKS; i++) begin
+      counted_event[i] = acquired && good_event[i] && in_wrap[i] && window_open;
+      outside_step[i]  = !live[i] && !absent[i] && !inside_seen[i] && outside_seen[i];
+    end
+
+  always_ff @(posedge clk_sym or negedge rst_sym_n)
+    if (!rst_sym_n) begin
+      outside_seen <= '0;
+      inside_seen  <= '0;
+      outside_full <= '0;
+      outside_drop <= 1'b0;
+      for (int i = 0; i < LINKS; i++) outside[i] <= '0;
+    end else begin
+      outside_drop <= decide_check && live != '0 && !stale && (outside_full & outside_step) != '0;
+      for (int i = 0; i < LINKS; i++) begin
+        outside_full[i] <= outside[i] == '1;
+        if (acquire_now || drop || stale) begin
+          outside[i]      <= '0;
+          outside_seen[i] <= 1'b0;
+          inside_seen[i]  <= 1'b0;
+        end else begin
+          if (decide_check) begin
+            if (live == '0 || live[i] || absent[i] || inside_seen[i])
+              outside[i] <= '0;
+            else if (outside_seen[i])
+              outside[i] <= outside[i] + SLOT_BITS'(1);
+          end
+          outside_seen[i] <= (outside_seen[i] && !decide_check) || (counted_event[i] && just_outside[i]);
+          inside_seen[i]  <= (inside_seen[i] && !decide_check) || (counted_event[i] && !just_outside[i]);
+        end
       end
     end
 
