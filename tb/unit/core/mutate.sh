@@ -92,6 +92,13 @@ live_never_expires|fabric_core.sv|renumber|assign live_next    = ((live & ~expir
 present_keeps_count|fabric_core.sv|renumber|missing[i] <= (live[i] && !present[i]) ? missing[i] + SLOT_BITS'(1) : '0;|missing[i] <= live[i] ? missing[i] + SLOT_BITS'(1) : '0;
 expire_a_slot_early|fabric_core.sv|renumber|&& !present[i] && missing[i] == '1;|&& !present[i] && missing[i] == ~SLOT_BITS'(1);
 arm_refused_after_corrupt_copy|core_host.sv|copy|assign refuse       = armed \|\| sym_in_reset \|\| copy_busy;|assign refuse       = armed \|\| sym_in_reset \|\| copy_busy \|\| copy_found;
+outside_kept_by_inside|fabric_core.sv|outsidecount|if (live == '0 \|\| live[i] \|\| absent[i] \|\| inside_seen[i])|if (live == '0 \|\| live[i] \|\| absent[i])
+outside_keeps_offsets|fabric_core.sv|outside|logic                outside_drop;   // an outside count reached a whole wrap|logic                outside_drop;   // an outside count reached a whole wrap\n  logic                outside_stale;|stale <= (late != '0 \|\| outside_drop) && !stale;|stale <= (late != '0 \|\| outside_drop) && !stale;\n      outside_stale <= outside_drop;|if (stale) offset_valid <= '0;|if (stale && !outside_stale) offset_valid <= '0;
+outside_counts_unlive|fabric_core.sv|outsidecount|if (live == '0 \|\| live[i] \|\| absent[i] \|\| inside_seen[i])|if (live[i] \|\| absent[i] \|\| inside_seen[i])|outside_drop <= decide_check && live != '0 && !stale|outside_drop <= decide_check && !stale
+outside_counts_live|fabric_core.sv|outside|if (live == '0 \|\| live[i] \|\| absent[i] \|\| inside_seen[i])|if (live == '0 \|\| absent[i] \|\| inside_seen[i])|outside_step[i]  = !live[i] && !absent[i]|outside_step[i]  = !absent[i]
+outside_counts_lost_cell|fabric_core.sv|outsidecount|else if (outside_seen[i])|else
+outside_counts_eleven|fabric_core.sv|outsidefar|ahead - SLOT_BITS'(AHEAD_SLOTS) < SLOT_BITS'(3)|ahead - SLOT_BITS'(AHEAD_SLOTS) < SLOT_BITS'(4)
+outside_misses_late|fabric_core.sv|outsidelate@400|< SLOT_BITS'(3) \|\| ahead >= SLOT_BITS'(-2);|< SLOT_BITS'(3);
 EOF
 )
 
