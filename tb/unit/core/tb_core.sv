@@ -3010,7 +3010,7 @@ module tb_core;
       fail($sformatf("live %02h, acquired %0b, %0d drops after links 0 to 3 left", live, timer_acquired,
                      dut_drops));
 
-    // cycle 10 of the slot a wrap after the one they left in, then two cycles
+    // dropped at the end of cycle e + 2, e being cycle 10 a wrap after they left
     expect_outside_drop(fall_k - 1 + POS_MOD + 3, 8'hFF);
     report_counts("outside");
   endtask
