@@ -297,17 +297,28 @@ Each item below is open.
     through the acquisition candidates and the first-link chain into the
     acquisition position, with the timer's parity term on the request, and
     7.07 of its 9.09 ns are routing across the die (runs/full_run19.rst).
-28. A renumbering that leaves some links' cells inside the 8-slot tag
-    window and others outside it is not recovered: the links outside leave
-    live and cannot join, and the links inside keep the timer. A present
-    tag that cannot be used (a stray epoch, idle cells only) keeps a link
-    live. Neither case was recovered before the missing-slot count either.
-29. The reference model has no tag window. The generator withholds from it
-    every data or idle cell labelled 8 to 2^SLOT_BITS − 4 slots ahead while
-    the timer is acquired, and leaves cells 5 to 7 slots ahead as before,
-    because they lie inside the window for some links and outside it for
-    others. The Murphi models leave out the leave on a missing-slot count
-    (specification, Model checking).
+28. A present tag that cannot be used (a stray epoch, idle cells only) keeps
+    a link live. A renumbering J slots higher that leaves every link inside
+    the tag window keeps the timer, so by the slot rules the cells leave J
+    slots later than 6 slots after their arrival. No scenario runs that
+    jump. A link whose good cells keep landing just outside the window for
+    other reasons than a renumbering (more than 1.5 slots ahead of the
+    others, or fed by an upstream stage whose slot numbers happen to fall
+    there) drops every acquisition under which another link is live for a
+    whole wrap, so forwarding stops on every output until it leaves
+    (specification, Acquisition). No scenario runs that case either.
+29. The reference model has no tag window of its own. When a scenario fixes
+    its acquiring link, the generator places every cell event on the timer
+    and gives the model where each landed, which it needs for the outside
+    count. Without a fixed acquiring link it withholds every data or idle
+    cell labelled 8 to 2^SLOT_BITS − 4 slots ahead while the timer is
+    acquired, leaves cells 5 to 7 slots ahead, and the model keeps no
+    outside count. The testbench keeps the output phase that each output
+    first synchronized at, so the generator refuses an outside drop after
+    which a link more than 20 ns away would take the timer, and no scenario
+    checks such a move. The Murphi models leave out the leave on a
+    missing-slot count and the outside count (specification, Model
+    checking).
 30. In capture_board the host holds clk_dec in reset for 7,850 ns, because
     two QSPI writes take about 6 µs, not the 0.3 to 3 µs of the shortest
     hold. A capture procedure that spans a board reset can still pass with a
@@ -324,3 +335,14 @@ Each item below is open.
     unsynchronized idle cells fails an idle cell cut by K30.7 at a
     reacquisition even inside a line window, which one restart series draw
     showed (tb/top/testbench.rst, Renumbering and restart step results).
+33. A renumbering that numbers a live, forwarded link's cells one to three
+    slots lower can write a cell into the ring entry of a slot that is
+    being read, and the forwarded cell then carries the old header with
+    part of the new payload. The core's unit testbench showed this at read
+    delay 400 with a jump of 3 slots, before and after the outside count
+    (``ERROR link 6 ring entry 6 read while it is written``). By the
+    timing of the ring write, a jump of 3 slots at the product's read
+    delay of 245 also overlaps the read, which no run has shown. The late
+    offset drops the timer only after the cell has been read. The
+    specification's ring entries assume that the next write of an entry
+    belongs to the slot 16 later.
