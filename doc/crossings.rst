@@ -1273,11 +1273,12 @@ one clock, counts as a missing figure.
      - route of the ``ref_clk`` pad net to the right PLL's CLKI in the pin dump
      - same
 
-The figures quoted below come from full-size run 19, seed 1, of commit
-2c332da (``report.json`` and ``io_dump.json`` of that run), which was routed
+The figures quoted below come from full-size run 20, seed 1, of commit
+4068225 (``report.json`` and ``io_dump.json`` of that run), which was routed
 with per-net timing and the pin dump and met every clock. Its Fmax figures
-are those of the run record. The smallest budget margin is 0.842 ns, against
-1.009 ns in run 18, 1.077 ns in run 16 and 0.955 ns in runs 12 and 15.
+are those of the run record. The smallest budget margin is 0.855 ns, against
+0.842 ns in run 19, 1.009 ns in run 18, 1.077 ns in run 16 and 0.955 ns in
+runs 12 and 15.
 
 Register port
 ~~~~~~~~~~~~~
@@ -1295,45 +1296,45 @@ rests on them. The assumed buffers are 1.0 ns in and 2.0 ns out, the board
 delay 1 ns each way, the host setup 10 ns and the skew between SCLK and IO
 at the pins 2 ns.
 
-.. list-table:: QSPI budget of full-size run 19, seed 1, ns
+.. list-table:: QSPI budget of full-size run 20, seed 1, ns
    :header-rows: 1
 
    * - Line
      - Allowed
      - Used
      - Margin
-   * - Pad to first flop (1.0 assumed + 1.158 routed, ``qspi_cs_n``)
+   * - Pad to first flop (1.0 assumed + 1.145 routed, ``qspi_sclk``)
      - 3
-     - 2.158
-     - 0.842
-   * - Read flop to pad (2.077 routed, ``qspi_io[0]``, + 2.0 assumed)
+     - 2.145
+     - 0.855
+   * - Read flop to pad (2.137 routed, ``qspi_io[0]``, + 2.0 assumed)
      - 6
-     - 4.077
-     - 1.923
+     - 4.137
+     - 1.863
    * - IO valid after falling SCLK at the device pin
      - 130
-     - 126.235
-     - 3.765
+     - 126.282
+     - 3.718
    * - SCLK low phase at 3 MHz and 45 % duty cycle
      - 150
-     - 138.235
-     - 11.765
+     - 138.282
+     - 11.718
    * - IO hold after rising SCLK
      - 45
-     - 44.158
-     - 0.842
+     - 44.145
+     - 0.855
    * - IO setup before rising SCLK
      - 10
-     - 2.141
-     - 7.859
+     - 2.000
+     - 8.000
 
 Every line has margin. The first flops of the QSPI inputs and the flops
 that drive ``qspi_io`` sit in the ``qspi_pins`` region next to the pads
-(doc/floorplan.rst), so the input routes are 0.853 to 1.158 ns and the
-outputs arrive 1.871 to 2.077 ns after the clk_mgmt edge, enable inverter
+(doc/floorplan.rst), so the input routes are 0.861 to 1.145 ns and the
+outputs arrive 1.871 to 2.137 ns after the clk_mgmt edge, enable inverter
 included. In full-size run 3, with those flops in the centre band, the
 inputs took up to 2.511 ns and missed the 3 ns allocation and the 45 ns
-hold. The smallest margin is now 0.842 ns on the pad to first flop line
+hold. The smallest margin is now 0.855 ns on the pad to first flop line
 and on the hold, which depend on the same figure. The two pin bounds of the
 routed check must follow the allocations if they change.
 
@@ -1350,7 +1351,7 @@ in all. The hold flop then clears the link reset synchronizers
 asynchronously, and their output resets the ODDRX2F, which is asynchronous
 too.
 
-.. list-table:: Reference budget of full-size run 19, seed 1, ns
+.. list-table:: Reference budget of full-size run 20, seed 1, ns
    :header-rows: 1
 
    * - Line
@@ -1359,17 +1360,17 @@ too.
      - Margin
    * - Divider in ref_clk (routed)
      - 10
-     - 1.546
-     - 8.454
+     - 1.306
+     - 8.694
    * - Divided bit into the clk_mgmt synchronizer (routed)
      - 40
-     - 0.937
-     - 39.063
-   * - Last reference edge to quiet outputs (480 fixed, 1.628 and 5.920
+     - 0.764
+     - 39.236
+   * - Last reference edge to quiet outputs (480 fixed, 1.169 and 6.163
        routed, 2.0 assumed for the ODDRX2F reset to the pad)
      - 500
-     - 489.548
-     - 10.452
+     - 489.332
+     - 10.668
 
 The pin dump of the same run shows the reference reaching X125/Y4/EHXPLL_UR
 on the dedicated path (JPADDIA_PIO, JREFCLK0_3, REFCLK0, CLK0_PLLREFCS,
