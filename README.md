@@ -65,36 +65,37 @@ Outside CI:
 ## Status
 
 Release 1.5 is commit 3745af6 (runs/release_1_5.rst). The current image is
-commit 4798473, VERSION still 0x00010500. Against release 1.5 it keeps every
+commit 4068225, VERSION still 0x00010500. Against release 1.5 it keeps every
 output lane's code-group boundary through an acquisition (the slot timer
 keeps one parity), takes a live link that has had no tag of its own for a
 whole wrap out of live, so the wrap drop recovers from an upstream
-renumbering with the links up, confirms every eye sweep before it places a
-lane, so line errors that end or pause during a sweep no longer leave a
-lane at an eye edge, and marks every capture entry unwritten at a board
-reset. The restart step is bounded at 40 ns and derived in the
-specification (known issue 3). The place-and-route figures come from
-full-size run 19 on 2c332da, whose RTL, constraints and flow are those of
-7910f83 and 4798473, and the release items ran on 7910f83 or 2c332da from
-clean clones (runs/full_run19.rst, which lists each). 4798473 changes only
-the parity requirement of the testbench's boundary check against 7910f83.
+renumbering with the links up, drops the timer when a framed link's cells
+land just outside the tag window for a whole wrap while other links hold
+it, so a renumbering that splits skewed links across the window's end is
+recovered too, confirms every eye sweep before it places a lane, so line
+errors that end or pause during a sweep no longer leave a lane at an eye
+edge, and marks every capture entry unwritten at a board reset. The restart
+step is bounded at 40 ns and derived in the specification (known issue 3).
+The place-and-route figures come from full-size run 20 on 4068225, and the
+release items ran from clean clones of 4068225 or of later commits that
+change only tests and documents (runs/full_run20.rst, which lists each).
 
 | Item | Result |
 |---|---|
-| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on all four seeds of run 19 |
-| Timing closure | met on all four seeds of run 19 with no relaxing option; committed seed 1: clk_sym 127.4, clk_dec 97.9, clk_link left 170.7 and right 168.9, clk_mgmt 84.5 MHz; seeds 2 and 3 reach clk_sym 132.7 and 128.7 MHz, seed 4 110.0 MHz, under the 115 MHz aimed for (known issue 27); every seed routed in 56 to 61 min |
-| Hold | no hold violation within each clock on all four seeds of run 19 (nextpnr); every listed crossing path's shortest delay above its hold bound on every seed, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
-| Floorplan | applied and pictured in run 19 (doc/floorplan.rst, runs/full_run19_placement.png), with the 64 calendar RAMs on fixed sites; placement check passed on all four seeds (41 to 70 cells outside their region, at most 9 tiles) |
-| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on all four seeds of run 19 |
-| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 19, seed 1, 0.842 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
+| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on all four seeds of run 20 |
+| Timing closure | met on all four seeds of run 20 with no relaxing option; committed seed 1: clk_sym 119.9, clk_dec 86.3, clk_link left 162.3 and right 177.1, clk_mgmt 83.0 MHz; seeds 2 to 4 reach clk_sym 118.3, 122.8 and 117.6 MHz, every seed above the 115 MHz aimed for; every seed routed in 67 to 69 min |
+| Hold | no hold violation within each clock on all four seeds of run 20 (nextpnr); every listed crossing path's shortest delay above its hold bound on every seed, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
+| Floorplan | applied and pictured in run 20 (doc/floorplan.rst, runs/full_run20_placement.png), with the 64 calendar RAMs on fixed sites; placement check passed on all four seeds (34 to 60 cells outside their region, at most 9 tiles) |
+| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on all four seeds of run 20 |
+| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 20, seed 1, 0.855 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
 | Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,666.2 to 7,678.1 ns in the full-length runs on 2c332da |
 | Output code groups | every output lane keeps the group boundary of its first comma and a continuous running disparity in every top-level scenario outside the restart windows of a board reset, reference outage, clk_sym or clk_link reset; acquire_odd (the power-up that moved the timer by an odd count before) and acquire_even pass on 4798473 |
 | Renumbering | renumber and renumber_4 (every far end labels its cells 19 or 4 slots lower with every link live) resume forwarding without a host command on 7910f83 |
 | Training after line errors | eye_return, eye_return_late and eye_return_right (line errors ending during the sweep, then ±320 ps of wander at ±275 ps of jitter) keep the 13-tap wander margin with no uncorrectable cell or violation, with eye_return_clean and a planted copy, on 7910f83 |
 | Capture after a board reset | capture_board: the capture cut by a clk_dec reset after a board reset fails step 2 and no earlier capture passes, on 7910f83 |
 | Restart step | every restart in every top-level scenario within the specification's 40 ns; restart_step (seven reference outages around commits) passes with 56 steps measured, the largest 24 ns; its planted copy asks for the 10 ns aimed for and fails on it (known issue 3) |
-| Utilisation | 55,187 LUT4 and 3,080 CCU2C (65,137 TRELLIS_COMB, 77 %), 40,955 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 19) |
-| Bitstream | 1,575,526 bytes from seed 1 of run 19 in 7 s, USERCODE 0x2c332da0 (not committed) |
+| Utilisation | 55,518 LUT4 and 3,185 CCU2C (65,746 TRELLIS_COMB, 78 %), 41,096 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 20) |
+| Bitstream | 1,588,507 bytes from seed 1 of run 20 in 4 s, USERCODE 0x40682250 (not committed) |
 | Units alone | every unit meets a third above each of its clocks out of context on three seeds of 7910f83; the core's clk_sym 149.1 to 161.8 MHz and the receiver's 152.5 to 157.6 MHz against 133.4 (`scripts/ooc/units.sh`, 676 s) |
 | Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 7910f83; the release set of 24 seeds and the committed cases were not run on this commit (known issue 20) |
 | Line coverage | 98.1 % at the top level over the 62 passing scenarios of 7910f83, 99.3 % with the 22 Verilator unit testbench runs, 95.4 % without the 123 excluded lines; the `make coverage` item itself failed, because acquire_odd failed on a testbench fault fixed in 4798473 and its coverage was not counted (runs/full_run19.rst) |
@@ -292,12 +293,7 @@ Each item below is open.
     pnr.sh, and the runner finds it only because it looks in the named file
     first. Half of M031 (an unreloaded lane's count cleared) cannot occur,
     because both lanes of a link are always reloaded together.
-27. clk_sym reaches 110.0 MHz on seed 4 of run 19, above its 100 MHz clock
-    but under the 115 MHz aimed for. The worst path runs from a core flop
-    through the acquisition candidates and the first-link chain into the
-    acquisition position, with the timer's parity term on the request, and
-    7.07 of its 9.09 ns are routing across the die (runs/full_run19.rst).
-28. A present tag that cannot be used (a stray epoch, idle cells only) keeps
+27. A present tag that cannot be used (a stray epoch, idle cells only) keeps
     a link live. A renumbering J slots higher that leaves every link inside
     the tag window keeps the timer, so by the slot rules the cells leave J
     slots later than 6 slots after their arrival. No scenario runs that
@@ -307,7 +303,7 @@ Each item below is open.
     there) drops every acquisition under which another link is live for a
     whole wrap, so forwarding stops on every output until it leaves
     (specification, Acquisition). No scenario runs that case either.
-29. The reference model has no tag window of its own. When a scenario fixes
+28. The reference model has no tag window of its own. When a scenario fixes
     its acquiring link, the generator places every cell event on the timer
     and gives the model where each landed, which it needs for the outside
     count. Without a fixed acquiring link it withholds every data or idle
@@ -319,23 +315,23 @@ Each item below is open.
     checks such a move. The Murphi models leave out the leave on a
     missing-slot count and the outside count (specification, Model
     checking).
-30. In capture_board the host holds clk_dec in reset for 7,850 ns, because
+29. In capture_board the host holds clk_dec in reset for 7,850 ns, because
     two QSPI writes take about 6 µs, not the 0.3 to 3 µs of the shortest
     hold. A capture procedure that spans a board reset can still pass with a
     newer cell, because the count starts again at 0, and the interface asks
     the host to start the procedure again after a board reset.
-31. When clk_dec leaves its reset more than 3 clk_sym cycles after clk_sym
+30. When clk_dec leaves its reset more than 3 clk_sym cycles after clk_sym
     (for example when the host holds clk_dec across a clk_sym reset), every
     acquisition up to the next clk_sym reset rounds the timer up by one
     cycle and the outputs leave 10 ns earlier. Only the core's unit
     testbench reaches this (test latedec), and no top-level scenario does.
-32. A stop of a link that is still training may or may not start its sweep
+31. A stop of a link that is still training may or may not start its sweep
     again, so the testbench cannot place its rejoin wrap, and no top-level
     check covers it; the soak draws none (item 20). The top-level check of
     unsynchronized idle cells fails an idle cell cut by K30.7 at a
     reacquisition even inside a line window, which one restart series draw
     showed (tb/top/testbench.rst, Renumbering and restart step results).
-33. A renumbering that numbers a live, forwarded link's cells one to three
+32. A renumbering that numbers a live, forwarded link's cells one to three
     slots lower can write a cell into the ring entry of a slot that is
     being read, and the forwarded cell then carries the old header with
     part of the new payload. The core's unit testbench showed this at read
