@@ -96,7 +96,7 @@ change only tests and documents (runs/full_run20.rst, which lists each).
 | Restart step | every restart in every top-level scenario within the specification's 40 ns; restart_step (seven reference outages around commits) passes with 56 steps measured, the largest 24 ns; its planted copy asks for the 10 ns aimed for and fails on it (known issue 3) |
 | Utilisation | 55,518 LUT4 and 3,185 CCU2C (65,746 TRELLIS_COMB, 78 %), 41,096 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 20) |
 | Bitstream | 1,588,507 bytes from seed 1 of run 20 in 4 s, USERCODE 0x40682250 (not committed) |
-| Units alone | every unit meets a third above each of its clocks out of context on three seeds of 7910f83; the core's clk_sym 149.1 to 161.8 MHz and the receiver's 152.5 to 157.6 MHz against 133.4 (`scripts/ooc/units.sh`, 676 s) |
+| Units alone | `scripts/ooc/units.sh` failed on 5da721f (RTL of 4068225) in 311 s: the core's clk_sym reaches 145.1 and 141.4 MHz on seeds 1 and 3 but 127.4 MHz on seed 2, under the 133.4 MHz target a third above its clock (known issue 33); every other unit and clock meets its target on all three seeds, the receiver's clk_sym 152.5 to 157.6 MHz |
 | Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 7910f83; the release set of 24 seeds and the committed cases were not run on this commit (known issue 20) |
 | Line coverage | 98.1 % at the top level over the 62 passing scenarios of 7910f83, 99.3 % with the 22 Verilator unit testbench runs, 95.4 % without the 123 excluded lines; the `make coverage` item itself failed, because acquire_odd failed on a testbench fault fixed in 4798473 and its coverage was not counted (runs/full_run19.rst) |
 | Release scenarios | the CI set (30 scenarios, 18 planted copies, the planted cell fault) passed on 7910f83 as the first part of `run_release.sh`; the release scenarios ran from a clean clone of 7910f83 by the same list six at a time: 31 of 32 and all 19 planted inputs pass, and acquire_odd failed on a testbench fault (the timer's parity skip taken as its acquisition), fixed in 4798473, on which acquire_odd and acquire_even pass |
@@ -342,3 +342,14 @@ Each item below is open.
     offset drops the timer only after the cell has been read. The
     specification's ring entries assume that the next write of an entry
     belongs to the slot 16 later.
+33. The core alone misses the out-of-context target of a third above its
+    100 MHz clock on one of three seeds of 4068225: clk_sym reaches 127.4
+    MHz on seed 2 (145.1 and 141.4 on seeds 1 and 3, 149.1 to 161.8 before
+    the outside count). Its worst path, 7.85 ns with 6.20 ns of routing,
+    runs from the timer state through the event qualification that the
+    acquisition and the outside count's event flags share into a flag's
+    clock enable. A trial that registers the counted events before the
+    flags reached 143.2 to 160.4 MHz on the same three seeds, but it was
+    not laid out at full size or simulated with the outside tests, and the
+    image keeps the unregistered form. The whole design meets clk_sym at
+    117.6 to 122.8 MHz on all four seeds of run 20.
