@@ -114,3 +114,87 @@ the framer's toggle synchronizer.
      - 82.2
 
 The placement of seed 1 is pictured in runs/full_run20_placement.png.
+
+Release items
+-------------
+
+We cloned the tree afresh into empty folders, linked each ``build/`` to an
+empty cache folder and ran each item with ``scripts/release.sh ITEM`` and an
+empty ``HOME``, side by side at a load of 5 to 40. The full-length runs and
+the netlist smoke test ran on 4068225 itself. The later commits add only
+tests, the planted-fault rows, coverage exclusions and documents, and their
+RTL is that of 4068225: 307c59d adds the model's outside count and the
+split renumbering scenarios, 5da721f the core's unit tests and planted
+faults, and b3edab3 moves three coverage exclusions to the lines that the
+outside count shifted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Item
+     - Wall time
+     - Result
+   * - ``make full`` on 4068225
+     - 4,725 s
+     - passed, the run above
+   * - ``make -j8 ci`` on 5da721f
+     - 3,280 s
+     - passed beside the other items: 217 model tests, five unit
+       testbenches (the core's with outside, outside@245, outsidecount,
+       outsidefar and outsidelate@400), the framer proof, 30 top-level
+       scenarios with 18 planted copies and the planted cell fault (soak
+       seeds 1 and 4 among them), synthesis, packing, floorplan sizing, the
+       four-state run and the planted-bug check (5 of 5 caught)
+   * - ``make model`` on 5da721f
+     - 125 s
+     - passed: both Murphi models clean (flip_pipeline 6,809,731 states),
+       six planted faults caught
+   * - ``scripts/ooc/units.sh`` on 5da721f
+     - 311 s
+     - failed on the core's seed 2: clk_sym 127.37 MHz against 133.4, worst
+       path 7.85 ns with 6.20 ns of routing from the timer state through the
+       event qualification into an outside-count flag's clock enable.
+       Seeds 1 and 3 reach 145.1 and 141.4 MHz, and every other unit meets
+       every target on all three seeds (receiver clk_sym 152.5 to 157.6,
+       transmitter 180.8 to 183.8 MHz)
+   * - ``tb/top/run_full.sh`` on 4068225
+     - 8,558 s
+     - passed: clean, flip and link loss at 4,096 slots; 8,193 data cells on
+       every output over two wraps and one slot, 100.00 MB/s per output,
+       94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to
+       7,678.1 ns, all 128 pair counters in range, no code-group error
+   * - ``make netlist`` on 4068225
+     - 6,065 s
+     - passed, its planted fault caught on the same netlist (output 0,
+       index 1158)
+   * - ``tb/top/run_release.sh`` on 307c59d
+     - 9,290 s
+     - passed: the CI set first, then 35 release scenarios pass and all 19
+       planted inputs fail on their own checks. renumber_split,
+       renumber_split_6 and renumber_split_early drop the timer on the
+       outside count in read 258, 63 slots after the jump, the timer is
+       taken again from link 4, 4 and 0, STATUS reads 0xFFFF0287 six wraps
+       after the jump and every output forwards again with no phase step.
+       restart_step measures 56 restart steps, the largest 24 ns, as on
+       7910f83, and restart_step_planted fails on the 10 ns aim
+COVERAGE_ROWS
+   * - ``make soak``, ``make soak-mutants``, ``mgmtplants``
+     - not run
+     - left out for time on this machine
+
+The core's planted faults of the outside count (``tb/unit/core/mutate.sh``,
+seven rows) were run on the RTL of 4068225 and all seven are caught, with
+the RAM collision model. Row M028 of the planted-fault table follows the
+rewritten ``stale`` line and is caught by the core's unit testbench
+(``scripts/mutants/run.sh M028``, clean run 1,091 s).
+
+Trial on the core alone
+-----------------------
+
+A copy of 4068225 that registers each link's counted event before the
+outside and inside flags, and lets the registered pulse of cycle 9 count in
+cycle 10, gave the core alone 145.9, 143.2 and 160.4 MHz on clk_sym on the
+same three seeds. It passed the core's renumber and late-offset tests but
+was not run with the outside tests, not laid out at full size, and is not
+in the tree (README, known issues).

@@ -88,24 +88,24 @@ change only tests and documents (runs/full_run20.rst, which lists each).
 | Floorplan | applied and pictured in run 20 (doc/floorplan.rst, runs/full_run20_placement.png), with the 64 calendar RAMs on fixed sites; placement check passed on all four seeds (34 to 60 cells outside their region, at most 9 tiles) |
 | Crossings | every clock pair and every listed crossing path within its setup and hold bounds on all four seeds of run 20 |
 | I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 20, seed 1, 0.855 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
-| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,666.2 to 7,678.1 ns in the full-length runs on 2c332da |
-| Output code groups | every output lane keeps the group boundary of its first comma and a continuous running disparity in every top-level scenario outside the restart windows of a board reset, reference outage, clk_sym or clk_link reset; acquire_odd (the power-up that moved the timer by an odd count before) and acquire_even pass on 4798473 |
-| Renumbering | renumber and renumber_4 (every far end labels its cells 19 or 4 slots lower with every link live) resume forwarding without a host command on 7910f83 |
-| Training after line errors | eye_return, eye_return_late and eye_return_right (line errors ending during the sweep, then ±320 ps of wander at ±275 ps of jitter) keep the 13-tap wander margin with no uncorrectable cell or violation, with eye_return_clean and a planted copy, on 7910f83 |
-| Capture after a board reset | capture_board: the capture cut by a clk_dec reset after a board reset fails step 2 and no earlier capture passes, on 7910f83 |
-| Restart step | every restart in every top-level scenario within the specification's 40 ns; restart_step (seven reference outages around commits) passes with 56 steps measured, the largest 24 ns; its planted copy asks for the 10 ns aimed for and fails on it (known issue 3) |
+| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,666.2 to 7,678.1 ns in the full-length runs on 4068225 |
+| Output code groups | every output lane keeps the group boundary of its first comma and a continuous running disparity in every top-level scenario outside the restart windows of a board reset, reference outage, clk_sym or clk_link reset; acquire_odd (the power-up that moved the timer by an odd count before) and acquire_even pass on 307c59d |
+| Renumbering | renumber and renumber_4 (every far end labels its cells 19 or 4 slots lower with every link live) and renumber_split, renumber_split_6 and renumber_split_early (links 1.45 slots apart, a jump of 5, 6 or 7 slots higher that leaves one group just outside the tag window and the other inside) resume forwarding on every output without a host command on 307c59d (RTL of 4068225); the split scenarios fail on ee684f8, before the outside count |
+| Training after line errors | eye_return, eye_return_late and eye_return_right (line errors ending during the sweep, then ±320 ps of wander at ±275 ps of jitter) keep the 13-tap wander margin with no uncorrectable cell or violation, with eye_return_clean and a planted copy, on 307c59d |
+| Capture after a board reset | capture_board: the capture cut by a clk_dec reset after a board reset fails step 2 and no earlier capture passes, on 307c59d |
+| Restart step | every restart in every top-level scenario within the specification's 40 ns; restart_step (seven reference outages around commits) passes on 307c59d with 56 steps measured, the largest 24 ns; its planted copy asks for the 10 ns aimed for and fails on it (known issue 3) |
 | Utilisation | 55,518 LUT4 and 3,185 CCU2C (65,746 TRELLIS_COMB, 78 %), 41,096 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 20) |
 | Bitstream | 1,588,507 bytes from seed 1 of run 20 in 4 s, USERCODE 0x40682250 (not committed) |
 | Units alone | `scripts/ooc/units.sh` failed on 5da721f (RTL of 4068225) in 311 s: the core's clk_sym reaches 145.1 and 141.4 MHz on seeds 1 and 3 but 127.4 MHz on seed 2, under the 133.4 MHz target a third above its clock (known issue 33); every other unit and clock meets its target on all three seeds, the receiver's clk_sym 152.5 to 157.6 MHz |
-| Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 7910f83; the release set of 24 seeds and the committed cases were not run on this commit (known issue 20) |
+| Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 5da721f; the release set of 24 seeds and the committed cases were not run (known issue 20) |
 | Line coverage | 98.1 % at the top level over the 62 passing scenarios of 7910f83, 99.3 % with the 22 Verilator unit testbench runs, 95.4 % without the 123 excluded lines; the `make coverage` item itself failed, because acquire_odd failed on a testbench fault fixed in 4798473 and its coverage was not counted (runs/full_run19.rst) |
-| Release scenarios | the CI set (30 scenarios, 18 planted copies, the planted cell fault) passed on 7910f83 as the first part of `run_release.sh`; the release scenarios ran from a clean clone of 7910f83 by the same list six at a time: 31 of 32 and all 19 planted inputs pass, and acquire_odd failed on a testbench fault (the timer's parity skip taken as its acquisition), fixed in 4798473, on which acquire_odd and acquire_even pass |
-| Full-length runs | clean, flip and link loss at 4,096 slots passed on 2c332da (9,316 s), whose testbench and RTL are those of 7910f83: 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
-| Netlist smoke test | passed on 2c332da in 5,808 s, its planted fault caught on the same netlist |
-| Planted bugs | the CI set (5 of 5) caught on 7910f83; the receiver's five new planted faults of the confirmed sweep and the transmitter's late start caught inside CI's unit testbenches on 7910f83; the core's three planted faults of the missing-slot count (`tb/unit/core/mutate.sh`) and the two of the capture flags (`tb/unit/mgmt/mutants.py`) caught on the branches that added them and not rerun on 7910f83; the soak was not run against the planted rows (known issue 25) |
-| Model tests | 211 tests pass, five of them on the missing-slot count |
-| Murphi models | both clean, six planted faults caught (`make model`, 242 s on 7910f83) |
-| CI | `make -j8 ci` passed from a clean clone of 5d4fcae alone on an idle machine in 1,816 s, over the 20 minutes aimed for (known issue 25), and on 7910f83 in 2,775 s beside the other release items (30 top-level scenarios with 18 planted copies and the planted cell fault) |
+| Release scenarios | `tb/top/run_release.sh` passed from a clean clone of 307c59d (RTL of 4068225) in 9,290 s: the CI set, then 35 release scenarios pass and all 19 planted inputs fail on their own checks |
+| Full-length runs | clean, flip and link loss at 4,096 slots passed on 4068225 (8,558 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
+| Netlist smoke test | passed on 4068225 in 6,065 s, its planted fault caught on the same netlist |
+| Planted bugs | the CI set (5 of 5) caught on 5da721f; the core's seven planted faults of the outside count (`tb/unit/core/mutate.sh`) caught on the RTL of 4068225, and row M028, which follows the rewritten `stale` line, caught there too; the receiver's, transmitter's and management's planted faults of earlier changes were not rerun; the soak was not run against the planted rows (known issue 25) |
+| Model tests | 217 tests pass, five of them on the missing-slot count and six on the outside count |
+| Murphi models | both clean, six planted faults caught (`make model`, 125 s on 5da721f) |
+| CI | `make -j8 ci` passed from a clean clone of 5da721f in 3,280 s beside the other release items (30 top-level scenarios with 18 planted copies and the planted cell fault), and alone on an idle machine from a clean clone of 5d4fcae in 1,816 s, over the 20 minutes aimed for (known issue 25) |
 
 ## Known issues
 
@@ -135,10 +135,10 @@ Each item below is open.
    event is taken one clk_sym cycle earlier or later. With the transmit
    gearbox start (one clk_link cycle) and the retrained tap this comes to
    40 ns (specification, Latency). The top-level testbench measures every
-   restart's step against that figure. On 7910f83 the largest in the CI
-   set is 24 ns (cal_resets, a clk_sym reset, outputs 4 to 7), 18 ns in
+   restart's step against that figure. On 5da721f, as on 7910f83, the
+   largest in the CI set is 24 ns (cal_resets, a clk_sym reset, outputs 4 to 7), 18 ns in
    soak seed 1 and 14 ns in cal_ref_loss, and restart_step, seven
-   reference outages around commits, reaches 24 ns at its fourth. Its planted
+   reference outages around commits, reaches 24 ns on 307c59d. Its planted
    copy asks for the 10 ns aimed for and fails. The steps of restarts
    taken by different links add up, so a run can leave the ±25 ns latency
    window of the testbench after several reference outages, as a soak draw
@@ -219,13 +219,13 @@ Each item below is open.
 19. A burst read fetches up to two words past the last one the host takes
     (never past the window's end), which costs bus time but no status.
 20. The random soak does not pass, and its release set was not run on
-    7910f83, whose draw (version 7) starts real cells at cell 96 and draws
-    no single-link loss while the links may still be training. The
-    committed cases keep real cells from cell 64, which the confirmed sweep
-    can outlast at power-up, so they may now fail at the acquisition. On
-    3745af6, 15 of the 24 release seeds of
-    5 ms (version 5) pass. Seven fail on the restart step of item 3 and are
-    kept as cases (top_soak_1005, top_soak_1018 and five with a _v5 suffix).
+    7910f83 or on any later commit. The draw of 7910f83 (version 7) starts
+    real cells at cell 96 and draws no single-link loss while the links may
+    still be training. The committed cases keep real cells from cell 64,
+    which the confirmed sweep can outlast at power-up, so they may now fail
+    at the acquisition. On 3745af6, 15 of the 24 release seeds of 5 ms
+    (version 5) pass. Seven fail on the restart step of item 3 and are kept
+    as cases (top_soak_1005, top_soak_1018 and five with a _v5 suffix).
     Seeds 1008 and 1011 failed in the scenario generator, a fault of the
     draw that version 6 fixes (seed 1008 of version 6 passes, 1011 was not
     simulated). Of the 16 earlier committed cases, 1008, 1010 and 1024 pass
