@@ -2847,8 +2847,29 @@ module tb_core;
       end
   endtask
 
+  // Checks that the counted event after next_k took the timer two cycles
+  // later with the given offset, that the links join at the next slot 0 and
+  // that each is forwarded within a wrap.
+  task automatic expect_rejoin(input logic [7:0] links, input int next_k, input int rise_k, input int offset);
+    int forwarded [8];
+    checks++;
+    if (rise_k < 0 || rise_k != next_k + 2 || acquire_offset != offset)
+      fail($sformatf("timer taken in cycle %0d with offset %0d, want cycle %0d offset %0d", rise_k,
+                     acquire_offset, next_k + 2, offset));
+    wait_timer(0, 3);
+    checks++;
+    if (live !== links) fail($sformatf("live %02h at the first slot 0 after the acquisition", live));
+    for (int l = 0; l < 8; l++) forwarded[l] = forwarded_from[l];
+    wait_cycles(POS_MOD);
+    for (int l = 0; l < 8; l++)
+      if (links[l]) begin
+        checks++;
+        if (forwarded_from[l] == forwarded[l]) fail($sformatf("link %0d not forwarded after the acquisition", l));
+      end
+  endtask
+
   task automatic test_renumber();
-    int from, first, fall_k, drop_k, rise_k, next_k, forwarded [8];
+    int from, first, fall_k, drop_k, rise_k, next_k;
     start_fabric(1);
     check_acquisition(1);
     first = last_acquire_link;
@@ -2883,23 +2904,7 @@ module tb_core;
     next_k = any_event_after(8'hFF, drop_k);
     wait_acquired(1'b1, 2 * 128, rise_k);
     check_acquisition(2);
-    checks++;
-    if (rise_k != next_k + 2 || acquire_offset != 2 * (dly[last_acquire_link] - dly[first]))
-      fail($sformatf("timer taken in cycle %0d with offset %0d, want cycle %0d offset %0d", rise_k,
-                     acquire_offset, next_k + 2, 2 * (dly[last_acquire_link] - dly[first])));
-
-    // every link joins at the next slot 0 and is forwarded again
-    wait_timer(0, 3);
-    $display("%0t live %02h in cycle 3 of the first slot 0 after the acquisition, cycle %0d", $realtime, live,
-             sym_cycle());
-    checks++;
-    if (live !== 8'hFF) fail($sformatf("live %02h at the first slot 0 after the acquisition", live));
-    for (int l = 0; l < 8; l++) forwarded[l] = forwarded_from[l];
-    wait_cycles(POS_MOD);
-    for (int l = 0; l < 8; l++) begin
-      checks++;
-      if (forwarded_from[l] == forwarded[l]) fail($sformatf("link %0d not forwarded after the recovery", l));
-    end
+    expect_rejoin(8'hFF, next_k, rise_k, 2 * (dly[last_acquire_link] - dly[first]));
     checks++;
     if (dut_drops != 1 || drops != 1 || stale_drops != 0 || outside_drops != 0 || acquisitions != 2
         || live !== 8'hFF)
@@ -2940,7 +2945,7 @@ module tb_core;
   // next counted event of the links takes it with no offset, and every
   // link joins at the next slot 0 and is forwarded again.
   task automatic expect_outside_drop(input int want_k, input logic [7:0] links);
-    int drop_k, rise_k, next_k, drops_before, outside_before, forwarded [8];
+    int drop_k, rise_k, next_k, drops_before, outside_before;
     drops_before   = dut_drops;
     outside_before = outside_drops;
     wait_acquired(1'b0, 3 * POS_MOD, drop_k);
@@ -2954,22 +2959,9 @@ module tb_core;
     wait_acquired(1'b1, 2 * 128, rise_k);
     next_k = any_event_after(links, drop_k);
     check_acquisition(acq_checks + 1);
-    checks++;
-    if (rise_k < 0 || rise_k != next_k + 2 || acquire_offset != 0)
-      fail($sformatf("timer taken in cycle %0d with offset %0d, want cycle %0d offset 0", rise_k,
-                     acquire_offset, next_k + 2));
-
-    wait_timer(0, 3);
-    checks++;
-    if (live !== links) fail($sformatf("live %02h at the first slot 0 after the acquisition", live));
-    for (int l = 0; l < 8; l++) forwarded[l] = forwarded_from[l];
-    wait_cycles(POS_MOD);
+    expect_rejoin(links, next_k, rise_k, 0);
     for (int l = 0; l < 8; l++)
-      if (links[l]) begin
-        checks++;
-        if (forwarded_from[l] == forwarded[l]) fail($sformatf("link %0d not forwarded after the drop", l));
-        expect_offset(l, 1'b1, 2 * (dly[l] - dly[last_acquire_link]));
-      end
+      if (links[l]) expect_offset(l, 1'b1, 2 * (dly[l] - dly[last_acquire_link]));
     checks++;
     if (dut_drops != drops_before + 1 || outside_drops != outside_before + 1 || stale_drops != 0
         || !timer_acquired || live !== links)
@@ -3020,7 +3012,6 @@ module tb_core;
   // just outside ends in the wrap drop with the offsets kept.
   task automatic test_outside_count();
     int from, jump, low, high, first, keep_n, bad_n, keep_k, full_k, fall_k, drop_k, rise_k, next_k;
-    int forwarded [8];
     start_fabric(1);
     check_acquisition(1);
     wait_cycles(2 * POS_MOD);
@@ -3080,19 +3071,7 @@ module tb_core;
     wait_acquired(1'b1, 2 * 128, rise_k);
     next_k = any_event_after(8'hFF, drop_k);
     check_acquisition(acq_checks + 1);
-    checks++;
-    if (rise_k != next_k + 2 || acquire_offset != 2 * (dly[last_acquire_link] - dly[first]))
-      fail($sformatf("timer taken in cycle %0d with offset %0d, want cycle %0d offset %0d", rise_k,
-                     acquire_offset, next_k + 2, 2 * (dly[last_acquire_link] - dly[first])));
-    wait_timer(0, 3);
-    checks++;
-    if (live !== 8'hFF) fail($sformatf("live %02h at the first slot 0 after the acquisition", live));
-    for (int l = 0; l < 8; l++) forwarded[l] = forwarded_from[l];
-    wait_cycles(POS_MOD);
-    for (int l = 0; l < 8; l++) begin
-      checks++;
-      if (forwarded_from[l] == forwarded[l]) fail($sformatf("link %0d not forwarded after the wrap drop", l));
-    end
+    expect_rejoin(8'hFF, next_k, rise_k, 2 * (dly[last_acquire_link] - dly[first]));
     checks++;
     if (dut_drops != 2 || drops != 2 || outside_drops != 1 || stale_drops != 0 || acquisitions != 3)
       fail($sformatf("%0d drops, %0d outside, %0d late, %0d acquisitions at the end", dut_drops, outside_drops,
