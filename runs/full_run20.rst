@@ -178,7 +178,14 @@ outside count shifted.
        after the jump and every output forwards again with no phase step.
        restart_step measures 56 restart steps, the largest 24 ns, as on
        7910f83, and restart_step_planted fails on the 10 ns aim
-COVERAGE_ROWS
+   * - ``make coverage`` on b3edab3
+     - 3,010 s
+     - passed: 98.1 % at the top level over 66 scenarios, 99.3 % with the
+       22 unit testbench runs (95.5 % without the 123 excluded lines). The
+       same item on 307c59d failed after 7,268 s, because three exclusion
+       entries of the core still named the lines that the outside count
+       moved down. The check reports such an entry as stale, and b3edab3
+       moves them
    * - ``make soak``, ``make soak-mutants``, ``mgmtplants``
      - not run
      - left out for time on this machine

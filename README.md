@@ -98,11 +98,11 @@ change only tests and documents (runs/full_run20.rst, which lists each).
 | Bitstream | 1,588,507 bytes from seed 1 of run 20 in 4 s, USERCODE 0x40682250 (not committed) |
 | Units alone | `scripts/ooc/units.sh` failed on 5da721f (RTL of 4068225) in 311 s: the core's clk_sym reaches 145.1 and 141.4 MHz on seeds 1 and 3 but 127.4 MHz on seed 2, under the 133.4 MHz target a third above its clock (known issue 33); every other unit and clock meets its target on all three seeds, the receiver's clk_sym 152.5 to 157.6 MHz |
 | Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 5da721f; the release set of 24 seeds and the committed cases were not run (known issue 20) |
-| Line coverage | 98.1 % at the top level over the 62 passing scenarios of 7910f83, 99.3 % with the 22 Verilator unit testbench runs, 95.4 % without the 123 excluded lines; the `make coverage` item itself failed, because acquire_odd failed on a testbench fault fixed in 4798473 and its coverage was not counted (runs/full_run19.rst) |
+| Line coverage | `make coverage` passed from a clean clone of b3edab3 (RTL of 4068225) in 3,010 s: 98.1 % at the top level over 66 scenarios, 99.3 % with the 22 Verilator unit testbench runs, 95.5 % without the 123 excluded lines |
 | Release scenarios | `tb/top/run_release.sh` passed from a clean clone of 307c59d (RTL of 4068225) in 9,290 s: the CI set, then 35 release scenarios pass and all 19 planted inputs fail on their own checks |
 | Full-length runs | clean, flip and link loss at 4,096 slots passed on 4068225 (8,558 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
 | Netlist smoke test | passed on 4068225 in 6,065 s, its planted fault caught on the same netlist |
-| Planted bugs | the CI set (5 of 5) caught on 5da721f; the core's seven planted faults of the outside count (`tb/unit/core/mutate.sh`) caught on the RTL of 4068225, and row M028, which follows the rewritten `stale` line, caught there too; the receiver's, transmitter's and management's planted faults of earlier changes were not rerun; the soak was not run against the planted rows (known issue 25) |
+| Planted bugs | the CI set (5 of 5) caught on 5da721f, with the receiver's and transmitter's planted faults inside CI's unit testbenches; the core's seven planted faults of the outside count (`tb/unit/core/mutate.sh`) and row M028, which follows the rewritten `stale` line, caught on the RTL of 4068225; the core's earlier rows caught with the first form of the count (4b866a2); the management unit's planted faults and the soak against the planted rows not run (known issue 25) |
 | Model tests | 217 tests pass, five of them on the missing-slot count and six on the outside count |
 | Murphi models | both clean, six planted faults caught (`make model`, 125 s on 5da721f) |
 | CI | `make -j8 ci` passed from a clean clone of 5da721f in 3,280 s beside the other release items (30 top-level scenarios with 18 planted copies and the planted cell fault), and alone on an idle machine from a clean clone of 5d4fcae in 1,816 s, over the 20 minutes aimed for (known issue 25) |
@@ -275,20 +275,18 @@ Each item below is open.
     check between them, still leave a lane on a run cut short. A lane whose
     input never returns keeps sweeping, and a lane whose input stops near
     the end of a sweep sweeps again.
-25. `make coverage` failed on 7910f83 on acquire_odd alone, a testbench
-    fault fixed in 4798473, and its figures come from the other 62
-    scenarios and 22 unit testbench runs. The release scenarios ran by a
-    copy of `run_release.sh`'s list six at a time rather than by the item
-    itself, which was stopped after its CI part to free the machine.
-    Release items not run on 7910f83: `make soak` (item 20), `make
+25. Release items not run on 4068225 or its test-only successors: `make
     soak-mutants` and the management unit testbench's planted faults
-    (`mgmtplants`), none of which completed on 3745af6 either, so no
-    planted row (M016, M017 and M024 among them) is reported against the
-    soak. `make -j8 ci` took 1,411 s alone on an idle machine from a clean
-    clone of 7e63136, over the 20 minutes aimed for, and 7910f83 adds the
-    boundary check, longer receiver and core unit testbenches and no
-    shorter step. It took 1,816 s alone on an idle machine from a clean
-    clone of 5d4fcae.
+    (`mgmtplants`), none of which completed on 3745af6 either, so no planted
+    row (M016, M017 and M024 among them) is reported against the soak. The
+    receiver's and transmitter's planted faults of earlier changes run
+    inside CI's unit testbenches. The core's earlier rows of
+    `tb/unit/core/mutate.sh` were all caught on a branch with the first form
+    of the outside count (4b866a2, the same logic with a slower decode), not
+    on 4068225. `make -j8 ci` took 1,411 s alone on an idle machine from a
+    clean clone of 7e63136, over the 20 minutes aimed for, and 1,816 s from
+    a clean clone of 5d4fcae. The core's outside tests add about 2 minutes
+    to its unit testbench.
 26. Planted-bug row M014's anchor line appears in both pack_check.sh and
     pnr.sh, and the runner finds it only because it looks in the named file
     first. Half of M031 (an unreloaded lane's count cleared) cannot occur,
