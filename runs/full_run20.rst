@@ -186,7 +186,14 @@ outside count shifted.
        entries of the core still named the lines that the outside count
        moved down. The check reports such an entry as stale, and b3edab3
        moves them
-   * - ``make soak``, ``make soak-mutants``, ``mgmtplants``
+   * - ``make soak`` on bb42146
+     - stopped
+     - the 24 release seeds of 5 ms (draw version 7) ran, 18 pass, and
+       1003, 1005, 1009, 1010, 1021 and 1024 fail first on the latency
+       check after a restart (first failing latencies 7,635.0 to
+       7,710.9 ns, outside the testbench's ±25 ns window). No draw dropped the timer on an outside count. The
+       item was stopped for time before the committed cases
+   * - ``make soak-mutants``, ``mgmtplants``
      - not run
      - left out for time on this machine
 

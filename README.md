@@ -97,7 +97,7 @@ change only tests and documents (runs/full_run20.rst, which lists each).
 | Utilisation | 55,518 LUT4 and 3,185 CCU2C (65,746 TRELLIS_COMB, 78 %), 41,096 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 20) |
 | Bitstream | 1,588,507 bytes from seed 1 of run 20 in 4 s, USERCODE 0x40682250 (not committed) |
 | Units alone | `scripts/ooc/units.sh` failed on 5da721f (RTL of 4068225) in 311 s: the core's clk_sym reaches 145.1 and 141.4 MHz on seeds 1 and 3 but 127.4 MHz on seed 2, under the 133.4 MHz target a third above its clock (known issue 33); every other unit and clock meets its target on all three seeds, the receiver's clk_sym 152.5 to 157.6 MHz |
-| Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 5da721f; the release set of 24 seeds and the committed cases were not run (known issue 20) |
+| Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 5da721f; of the 24 release seeds of 5 ms (version 7) on bb42146, 18 pass and 6 fail on the testbench's latency window after a restart; the item was stopped before the committed cases (known issue 20) |
 | Line coverage | `make coverage` passed from a clean clone of b3edab3 (RTL of 4068225) in 3,010 s: 98.1 % at the top level over 66 scenarios, 99.3 % with the 22 Verilator unit testbench runs, 95.5 % without the 123 excluded lines |
 | Release scenarios | `tb/top/run_release.sh` passed from a clean clone of 307c59d (RTL of 4068225) in 9,290 s: the CI set, then 35 release scenarios pass and all 19 planted inputs fail on their own checks |
 | Full-length runs | clean, flip and link loss at 4,096 slots passed on 4068225 (8,558 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
@@ -218,23 +218,30 @@ Each item below is open.
     be reached by the host; it is reached after a reference outage instead.
 19. A burst read fetches up to two words past the last one the host takes
     (never past the window's end), which costs bus time but no status.
-20. The random soak does not pass, and its release set was not run on
-    7910f83 or on any later commit. The draw of 7910f83 (version 7) starts
-    real cells at cell 96 and draws no single-link loss while the links may
-    still be training. The committed cases keep real cells from cell 64,
-    which the confirmed sweep can outlast at power-up, so they may now fail
-    at the acquisition. On 3745af6, 15 of the 24 release seeds of 5 ms
-    (version 5) pass. Seven fail on the restart step of item 3 and are kept
-    as cases (top_soak_1005, top_soak_1018 and five with a _v5 suffix).
-    Seeds 1008 and 1011 failed in the scenario generator, a fault of the
-    draw that version 6 fixes (seed 1008 of version 6 passes, 1011 was not
-    simulated). Of the 16 earlier committed cases, 1008, 1010 and 1024 pass
-    and 13 fail: on the restart step (1, 1001, 1003, 1004, 1006, 1009, 1020,
-    1021), on faults of their own draws that their programs keep (1002,
-    1003, 1007, 1013, 1014, 1017, 1021) and on late host transfers after the
-    step (1, 1001). Seed 1009 also reads one per-link counter one above the
-    model after the step, which was not traced (tb/top/testbench.rst,
-    Release set on commit 3745af6).
+20. The random soak does not pass. `make soak` ran on bb42146 (RTL of
+    4068225) for its 24 release seeds of 5 ms (draw version 7) and was
+    stopped for time before the committed cases. 18 seeds pass. Seeds 1003,
+    1005, 1009, 1010, 1021 and 1024 fail first on the latency check after a
+    restart, with first failing latencies of 7,635.0 to 7,710.9 ns outside
+    the testbench's ±25 ns window (for example ``latency 7644.778 ns from
+    the acquiring link after the restart`` in 1003). Single restart steps of
+    up to 32 ns were measured in these seeds (item 3), but the cause was not
+    traced seed by seed. 1005 also misplaces one stop of link 7 by 6 cycles
+    against its 4-cycle slack. No draw dropped the timer on an outside
+    count. The committed cases keep real cells from cell 64, which the
+    confirmed sweep can outlast at power-up, so they may fail at the
+    acquisition. On 3745af6, 15 of the 24 release seeds of 5 ms (version 5)
+    pass. Seven fail on the restart step of item 3 and are kept as cases
+    (top_soak_1005, top_soak_1018 and five with a _v5 suffix). Seeds 1008
+    and 1011 failed in the scenario generator, a fault of the draw that
+    version 6 fixes (seed 1008 of version 6 passes, 1011 was not simulated).
+    Of the 16 earlier committed cases, 1008, 1010 and 1024 pass and 13 fail:
+    on the restart step (1, 1001, 1003, 1004, 1006, 1009, 1020, 1021), on
+    faults of their own draws that their programs keep (1002, 1003, 1007,
+    1013, 1014, 1017, 1021) and on late host transfers after the step (1,
+    1001). Seed 1009 also reads one per-link counter one above the model
+    after the step, which was not traced (tb/top/testbench.rst, Release set
+    on commit 3745af6).
 21. The soak's draw is restricted (tb/top/testbench.rst, Random soak): no
     board reset after power-up, no delay change of the acquiring link or
     during an outage of every link, at most one directly loaded page after
