@@ -16,7 +16,8 @@ module core_deskew_write
   output logic [9:0]  ram_addr,          // entry in 9:6, codeword word in 5:0
   output logic [15:0] ram_data,
   output logic        event_toggle,      // flips when a stored cell is complete
-  output logic [11:0] event_slot,        // held until the next event
+  output logic [3:0]  event_entry,       // ring entry, held until the next event
+  output logic [11:0] event_slot,
   output logic [7:0]  event_epoch,
   output logic        event_data,        // type data, else idle
   output logic [11:0] event_source,
@@ -75,15 +76,26 @@ module core_deskew_write
   logic [11:0] cell_source;
   logic        store_now;
   logic [3:0]  entry_now;
+  logic [3:0]  next_entry;
+  logic [3:0]  cell_entry;
 
-  assign store_now = in_start ? hdr_store     : storing;
-  assign entry_now = in_start ? hdr_slot[3:0] : cell_slot[3:0];
+  // Stored cells take the ring entries in arrival order, so an entry is
+  // written again only 16 stored cells later, whatever the header slots.
+  assign store_now = in_start ? hdr_store  : storing;
+  assign entry_now = in_start ? next_entry : cell_entry;
+
+  always_ff @(posedge clk_dec or negedge rst_dec_n)
+    if (!rst_dec_n)
+      next_entry <= '0;
+    else if (in_start && hdr_store)
+      next_entry <= next_entry + 4'd1;
 
   always_ff @(posedge clk_dec or negedge rst_dec_n)
     if (!rst_dec_n) begin
       storing     <= 1'b0;
       checked     <= 1'b0;
       cell_unsync <= 1'b0;
+      cell_entry  <= '0;
       cell_slot   <= '0;
       cell_epoch  <= '0;
       cell_data   <= 1'b0;
@@ -92,6 +104,7 @@ module core_deskew_write
       storing     <= hdr_store;
       checked     <= hdr_store || (in_ok && hdr_type == TYPE_IDLE_UNSYNC);
       cell_unsync <= hdr_type == TYPE_IDLE_UNSYNC;
+      cell_entry  <= next_entry;
       cell_slot   <= hdr_slot;
       cell_epoch  <= hdr_epoch;
       cell_data   <= (hdr_type == TYPE_DATA);
@@ -117,12 +130,14 @@ module core_deskew_write
   always_ff @(posedge clk_dec or negedge rst_dec_n)
     if (!rst_dec_n) begin
       event_toggle <= 1'b0;
+      event_entry  <= '0;
       event_slot   <= '0;
       event_epoch  <= '0;
       event_data   <= 1'b0;
       event_source <= '0;
     end else if (in_valid && !in_start && storing && in_index == 6'(LAST_WORD)) begin
       event_toggle <= ~event_toggle;
+      event_entry  <= cell_entry;
       event_slot   <= cell_slot;
       event_epoch  <= cell_epoch;
       event_data   <= cell_data;

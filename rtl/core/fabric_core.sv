@@ -167,16 +167,18 @@ module fabric_core
 
   // DESKEW BUFFERS
   logic [LINKS-1:0] cell_event;
+  logic [3:0]       event_entry  [LINKS];
   logic [11:0]      event_slot   [LINKS];
   logic [7:0]       event_epoch  [LINKS];
   logic             event_data   [LINKS];
   logic [11:0]      event_source [LINKS];
   logic [LINKS-1:0] unsync;            // link's last good cell was unsynchronized idle
   logic [LINKS-1:0] tag_we;
-  logic [28:0]      tag_word     [LINKS];
+  logic [32:0]      tag_word     [LINKS];
   logic [15:0]      valid        [LINKS];
   logic [LINKS-1:0] read_en;
-  logic [10:0]      read_addr;
+  logic [3:0]       read_entry   [LINKS];   // ring entry named by the tag of slot s
+  logic [6:0]       read_byte;
   logic [7:0]       ram_byte     [LINKS];
   logic             acquire_now;
 
@@ -192,7 +194,7 @@ module fabric_core
     logic        event_unsync;
     logic        unsync_sample;
     logic        unsync_sync;
-    logic [28:0] tag_mem [16];
+    logic [32:0] tag_mem [16];
     logic [15:0] clear_mask;
     logic [15:0] set_mask;
 
@@ -213,6 +215,7 @@ module fabric_core
       .ram_addr     (ram_addr),
       .ram_data     (ram_data),
       .event_toggle (event_toggle),
+      .event_entry  (event_entry[i]),
       .event_slot   (event_slot[i]),
       .event_epoch  (event_epoch[i]),
       .event_data   (event_data[i]),
@@ -229,7 +232,7 @@ module fabric_core
       .rdata_a (ram_unused),
       .clk_b   (clk_sym),
       .en_b    (read_en[i]),
-      .addr_b  (read_addr),
+      .addr_b  ({read_entry[i], read_byte}),
       .rdata_b (ram_byte[i])
     );
 
@@ -265,10 +268,11 @@ module fabric_core
       end
 
     // Tags. The event fields were loaded with the toggle and hold for a
-    // whole cell, so they are steady here.
+    // whole cell, so they are steady here. A tag names the ring entry that
+    // the write side gave its cell.
     always_ff @(posedge clk_sym)
       if (tag_we[i])
-        tag_mem[event_slot[i][3:0]] <= {event_slot[i][11:4], event_epoch[i],
+        tag_mem[event_slot[i][3:0]] <= {event_entry[i], event_slot[i][11:4], event_epoch[i],
                                         event_data[i], event_source[i]};
 
     assign tag_word[i] = tag_mem[slot_field[3:0]];
@@ -461,11 +465,13 @@ module fabric_core
       present <= '0;
       is_data <= '0;
       for (int i = 0; i < LINKS; i++) begin
+        read_entry[i]  <= '0;
         cell_epoch[i]  <= '0;
         cell_source[i] <= '0;
       end
     end else if (cycle == CYC_TAG) begin
       for (int i = 0; i < LINKS; i++) begin
+        read_entry[i]  <= tag_word[i][32:29];
         present[i]     <= valid[i][slot_field[3:0]] && tag_word[i][28:21] == slot_field[11:4];
         cell_epoch[i]  <= tag_word[i][20:13];
         is_data[i]     <= tag_word[i][12];
@@ -1030,10 +1036,10 @@ module fabric_core
   always_ff @(posedge clk_sym or negedge rst_sym_n)
     if (!rst_sym_n) begin
       read_en   <= '0;
-      read_addr <= '0;
+      read_byte <= '0;
     end else begin
       read_en   <= (cycle >= CYC_READ_FIRST && cycle <= CYC_READ_LAST) ? read_used : '0;
-      read_addr <= {slot_field[3:0], cycle - BYTE_SHIFT};
+      read_byte <= cycle - BYTE_SHIFT;
     end
 
   always_ff @(posedge clk_sym) begin

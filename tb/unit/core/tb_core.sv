@@ -1276,7 +1276,7 @@ module tb_core;
     always @(posedge clk_sym)
       if (dut.read_en[l]) begin
         reads_checked++;
-        if (writing[l] && dut.read_addr[10:7] == 4'(writing_entry[l]))
+        if (writing[l] && dut.read_entry[l] == 4'(writing_entry[l]))
           fail($sformatf("link %0d ring entry %0d read while it is written", l, writing_entry[l]));
       end
   end
