@@ -244,9 +244,9 @@ the two rows of the tap report and the tap controller's board reset.
      - 9.5 ns
    * - clk_dec
      - clk_sym
-     - ``event_slot``, ``event_epoch``, ``event_data``, ``event_source`` into
-       ``in_wrap``, ``in_window``, ``expected_pos``, ``start_pos``, the tag
-       RAM, ``valid`` and ``start_slot``
+     - ``event_slot``, ``event_epoch``, ``event_data``, ``event_source``,
+       ``event_entry`` into ``in_wrap``, ``in_window``, ``expected_pos``,
+       ``start_pos``, the tag RAM, ``valid`` and ``start_slot``
      - held data
      - The fields load with the toggle and hold until the next cell. The
        registers that sample them every cycle are used only in the event

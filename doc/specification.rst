@@ -464,18 +464,31 @@ D + 192 = 437 cycles, so at most 5 of the 16 ring entries are in use.
 Deskew buffer
 ~~~~~~~~~~~~~
 
-Each link has a 16-entry ring of cells indexed by header slot mod 16, in one
-DP16KD written at 18 bits on clk_dec and read at 9 bits on clk_sym. Only the
-110 data bytes are stored. A tag per entry holds valid, header slot, epoch,
-type and source. A cell is written only when it was corrected, its header
-check passed and it is of type data or idle. An entry is used only if it is
-valid and its header slot equals the slot being read. It is invalidated when
-it is read, and all entries of a link are invalidated when the link is lost
-or its decoder domain is reset.
+Each link has a 16-entry ring of cells in one DP16KD, written at 18 bits on
+clk_dec and read at 9 bits on clk_sym. Only the 110 data bytes are stored. A
+cell is written only when it was corrected, its header check passed and it
+is of type data or idle. Stored cells take the ring entries in arrival
+order, whatever their header slots. Beside the ring, each link has 16 tags
+in logic, one per header slot mod 16, and a tag holds valid, header slot,
+epoch, type, source and the ring entry of its cell. A tag is used only if it
+is valid and its header slot equals the slot being read, and the read then
+takes the ring entry that the tag names. A tag is invalidated when it is
+read, and all tags of a link are invalidated when the link is lost or its
+decoder domain is reset.
 
 A link that completes its cell 1.5 slots before the acquiring link holds it
 for D + 192 cycles before the read, and one 1.5 slots after holds it for
 D − 192. With D under 4 slots, at most 6 of the 16 entries are in use.
+
+An entry is written again only by the 16th stored cell after the one that
+took it. Stored cells are whole cells, at least 128 clk_sym cycles apart, so
+that write starts at least 2,048 cycles after the first word of the entry's
+own cell. That word is written about 125 cycles before the cell event. A tag
+is written only for a slot at most 8 past the slot being read, or for the
+acquiring cell, so the last byte of a tagged cell is read at most 1,144
+cycles after its event. The words of a tagged cell therefore stay unchanged
+until its read has ended, and a cell renumbered upstream can lose its own
+slot but never changes the payload of another.
 
 Calendar
 --------
@@ -588,18 +601,20 @@ write side registers the decoder outputs and flips a toggle on edge t + 4.
 clk_sym samples the toggle only at the end of a cycle with ``dec_phase``
 set, which is 10 ns after the toggle moved, then one synchronizer flop and
 the event register follow. The event fields (header slot h, epoch, data or
-idle, source) were loaded with the toggle and hold for a whole cell, so the
-positions derived from them are registered ahead of the event.
+idle, source, ring entry) were loaded with the toggle and hold for a whole
+cell, so the positions derived from them are registered ahead of the event.
 
 Only cells with ``dec_hdr_ok`` and of type data or idle are written to the
-ring (words 0 to 54, at entry h mod 16) and raise an event. Unsynchronized
-idle cells never touch the ring.
+ring and raise an event. Words 0 to 54 go to the ring entry that the
+link's ring pointer names at word 0, and the pointer then advances by one.
+The clk_dec reset clears the pointer. Unsynchronized idle cells never touch
+the ring or the pointer.
 
 An event in cycle e counts when the link's lost register is low in e and the
 core is tracking, which needs clk_sym out of reset for 7 edges and clk_dec
 out of reset for 4 clk_sym edges. A counted event then does the following.
 
-* Acquired timer: the tag of entry h mod 16 is written and marked valid in e
+* Acquired timer: tag h mod 16 is written and marked valid in e
   when h lies within the wrap and (h - s - 1) mod 2^SLOT_BITS < 8. The
   window is computed a cycle ahead from a copy of the timer, so it is not
   used in the two cycles after an acquisition, and no tag is written then.
@@ -646,10 +661,10 @@ Stages
      - Writes
    * - Tag
      - 0
-     - valid bit and tag of entry s mod 16 of every link
-     - present (valid and header slot equal to s), epoch, type and source
-       of every link, and clears the valid bit of entry s mod 16 of every
-       link
+     - tag s mod 16 of every link
+     - present (valid and header slot equal to s), epoch, type, source and
+       ring entry of every link, and clears the valid bit of tag s mod 16 of
+       every link
    * - Classify
      - 1
      - present, lost register, requested-page synchronizer, active_page,
@@ -709,7 +724,8 @@ Stages
      - event code and port registers (seen in 13), strobe loaded in 13 or 14
    * - Data read
      - 15 to 118
-     - ring byte 6 + (c - 15) of entry s mod 16, forwarded links only
+     - ring byte 6 + (c - 15) of the entry named in cycle 0, forwarded
+       links only
      - link byte (loaded at the end of c + 2), crossbar byte,
        ``tx_payload`` (seen in c + 5, so payload byte k in cycle 20 + k)
 
@@ -817,12 +833,12 @@ from cycle c + 2 as well. A loss in cycle 10 or 11 of slot s + 1 comes too
 late for that cell, which ends in cycle 11. The next slot whose match cycle
 follows the loss sends idle.
 
-Ring entries
-~~~~~~~~~~~~
+Tags and ring entries
+~~~~~~~~~~~~~~~~~~~~~
 
 A valid bit is set only by a counted event. It is cleared at the end of
-cycle 0 for entry s mod 16 of every link whether the cell is used or not, at
-the end of every cycle with the link's lost register set (all 16 entries),
+cycle 0 for tag s mod 16 of every link whether the cell is used or not, at
+the end of every cycle with the link's lost register set (all 16 tags),
 in every cycle while clk_dec is not tracking (all links), at an acquisition
 (all links in the cycle the acquisition acts, before the acquiring cell's
 tag is set) and by the clk_sym reset. The clk_dec reset also clears the
@@ -830,11 +846,14 @@ write side's toggles. The change that this makes at the toggle synchronizer
 falls within the time when events are not taken, so it can never set a tag,
 and an event already on its way when the reset arrives is dropped as well.
 
-A ring RAM entry is read in cycles 15 to 118 only for links that some output
+A ring entry is read in cycles 15 to 118 only for links that some output
 forwards. Its last data word (word 54) was written 17 cycles before the cell
 event, and the tag became valid at least one cycle before cycle 0, so the
 write is long finished when the read starts. The next write of the same
-entry belongs to slot s + 16.
+entry belongs to the 16th stored cell after it (Deskew buffer). A clk_dec
+reset clears the ring pointer while a read may still run, but the first
+stored cell after the release needs a whole codeword at the decoder input
+and the decoder's latency, far longer than the 104 cycles left of the read.
 
 Page state and the armed flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1068,7 +1087,7 @@ under the first condition that failed, in the order of the list.
    parity.
 #. The entry is enabled and names input i.
 #. Link i is live.
-#. The ring entry for slot s is valid and holds slot s.
+#. The tag for slot s is valid and holds slot s.
 #. The cell is of type data.
 #. The cell's epoch equals the active page's epoch.
 #. The cell's source equals the entry's source.
@@ -1082,9 +1101,9 @@ Live links
 
 A link becomes live at slot 0 of a wrap when it is framed and its slot-0
 cell is valid in the deskew buffer. It stops being live as soon as its
-receiver declares the link lost, and its deskew entries are invalidated at
+receiver declares the link lost, and its deskew tags are invalidated at
 the same time. A live link that delivers no valid cell of its own for a
-whole wrap of slots also stops being live, with its entries kept, and joins
+whole wrap of slots also stops being live, with its tags kept, and joins
 again at a later slot 0.
 
 Transmitter
@@ -1113,7 +1132,7 @@ Link loss
 ~~~~~~~~~
 
 When a receiver declares its link lost, the link stops being live and its
-ring entries are invalidated in the same cycle. Detection takes at most
+tags are invalidated in the same cycle. Detection takes at most
 0.9 µs from the pads and the fill starts within a few cycles, so every output
 fed by the link stops carrying its data within one slot. The receiver retrains by itself
 and the link becomes live again at the first wrap for which its slot-0 cell is
@@ -1165,7 +1184,7 @@ reset through the domain reset register, which the tests use.
        goes quiet. Page state is kept. After release the timer is acquired
        again, links retrain and forwarding resumes at a wrap.
    * - clk_dec
-     - Decoders and statistics updates stop, every ring entry is invalidated,
+     - Decoders and statistics updates stop, every tag is invalidated,
        every link stops being live and no cell is forwarded. Links stay
        framed. After release they become live again at the next wrap. A
        pair update that is complete and waits for its write is kept and
@@ -1852,7 +1871,7 @@ which the models must catch.
 
 Both check ownership (a shadow write never lands in the active page or meets
 the calendar read), data (a forwarded cell's calendar was written for its
-epoch, no ring entry is sent twice, no cell of a link lost before the gather
+epoch, no tag is used twice, no cell of a link lost before the gather
 stage is sent, a cell carrying the active epoch is never discarded), order
 (forwarded epochs never go back) and progress (an arm that has reached
 clk_sym commits at the first slot 0 where every voting cell carries its
@@ -1867,7 +1886,7 @@ What the models leave out:
   the calendar request, read and select cycles into one step and the match
   and decide cycles into another, because the cycles in between change
   nothing the properties look at, and takes cell events only after the decision stage,
-  because an event writes an entry that no stage of the same slot reads.
+  because an event writes a tag that no stage of the same slot reads.
 * The slot timer is acquired from the start. Acquisition, the timer drop,
   the clk_dec reset and the arrival offsets are covered by the core's unit
   testbench, not by the models.
