@@ -27,7 +27,8 @@ jobs=(cal_page_release cal_page_release_planted stale_offset_drop stale_offset s
       pair_resets_planted counters_planted release_access_planted alarms alarms_planted capture capture_planted
       domain_resets pair_discards pair_discards_planted pair_multicast_planted loss upstream sym_reset_phase
       pair_unsync_planted latency_left flip_echo tap_hold_outage tap_hold_outage_planted renumber renumber_4
-      acquire_odd acquire_even capture_board renumber_split renumber_split_6 renumber_split_early)
+      acquire_odd acquire_even capture_board renumber_split renumber_split_6 renumber_split_early
+      renumber_lower_17 renumber_lower_20)
 declare -A planted=(
   [eye_scan_release_planted]="lane check [0-9]* (link 3 lane 0) counted 0 errors"
   [prbs_self_release_planted]="lane check [0-9]* (link 6 lane 1) counted 1 errors, 2 to 2 expected"
