@@ -568,3 +568,64 @@ holds. Four faults were shown.
      - ``tb/top/run_soak.sh mutants``, started at release 1.5 and stopped
        before it judged a row, so M016, M017 and M024 are not yet shown
        caught
+
+Ring entries in arrival order
+-----------------------------
+
+The plan to give stored cells the ring entries in arrival order, with each
+tag naming its cell's entry, was read against the requirements and the
+specification of 4068225, with the decoder's output spacing taken from its
+RTL. The reuse arithmetic holds. A whole cell needs 64 in-order captures
+at the decoder, so stored cells start at least 128 clk_sym cycles apart and
+an entry is written again at least 2,048 cycles after its cell's word 0.
+That word is written 125 cycles before the event, and the last byte of a
+tagged cell is read at most 1,144 cycles after it, which leaves 779 cycles.
+A clk_dec reset during a read leaves about 109 cycles of the read, while
+the first write after the release comes at least 362 cycles later. The
+entry crosses with the other held fields into the tag RAM, already a listed
+crossing. Three faults were shown, the first in the plan of 4068225.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All eight links live at delays within 1.5 slots on the 32-slot build,
+       and every far end numbers its cells 17 slots lower from one slot on.
+       On input 0 the cell of slot 9 is followed by one numbered 25, which
+       lies outside the tag window and writes no tag, but its words go to
+       entry 25 mod 16 = 9, whose tag is valid and still to be read. Every
+       output sends the slot-9 header with the slot-25 payload. A jump of 1
+       to 3 slots lower writes the entry of the slot being read.
+     - critical
+     - Stored cells take the ring entries in arrival order and the tag
+       records the entry, so an entry changes only 16 stored cells later,
+       whatever the header slots (specification, Deskew buffer).
+     - top-level scenarios ``renumber_lower_17`` and ``renumber_lower_20``,
+       which fail on 74c5c8f (RTL of 4068225) with one cell's header and another's payload;
+       core unit tests RING_TESTS_HERE
+   * - R2
+     - The planted row ``read_next_entry`` of the core's unit testbench
+       anchors on the read-address line that the change rewrites, so it can
+       no longer be planted and the run fails.
+     - minor
+     - The same fault (the read takes the next entry) follows the line that
+       loads the read entry from the tag.
+     - ``tb/unit/core/mutate.sh``
+   * - R3
+     - At D = 400 a link whose stored offset is exactly O_max (392 cycles)
+       takes the timer. The timer is then placed at cycle 1 of the
+       acquiring slot h, so cycle 0 of slot h never comes, forwarding waits
+       a whole wrap for slot h to come round, and the acquiring cell's tag
+       stays valid for 2,047 cycles. It is never used, because the next read
+       of that tag is for slot h + 16.
+     - minor
+     - None. An offset of O_max breaks the 1.5-slot rule by more than two
+       slots, and the ring is safe because the tag cannot be present again.
+       Listed in the README's known issues.
+     - not run, by reasoning
