@@ -1273,12 +1273,12 @@ one clock, counts as a missing figure.
      - route of the ``ref_clk`` pad net to the right PLL's CLKI in the pin dump
      - same
 
-The figures quoted below come from full-size run 20, seed 1, of commit
-4068225 (``report.json`` and ``io_dump.json`` of that run), which was routed
+The figures quoted below come from full-size run 21, seed 1, of commit
+a514a96 (``report.json`` and ``io_dump.json`` of that run), which was routed
 with per-net timing and the pin dump and met every clock. Its Fmax figures
-are those of the run record. The smallest budget margin is 0.855 ns, against
-0.842 ns in run 19, 1.009 ns in run 18, 1.077 ns in run 16 and 0.955 ns in
-runs 12 and 15.
+are those of the run record. The smallest budget margin is 0.863 ns, against
+0.855 ns in run 20, 0.842 ns in run 19, 1.009 ns in run 18, 1.077 ns in run
+16 and 0.955 ns in runs 12 and 15.
 
 Register port
 ~~~~~~~~~~~~~
@@ -1296,33 +1296,33 @@ rests on them. The assumed buffers are 1.0 ns in and 2.0 ns out, the board
 delay 1 ns each way, the host setup 10 ns and the skew between SCLK and IO
 at the pins 2 ns.
 
-.. list-table:: QSPI budget of full-size run 20, seed 1, ns
+.. list-table:: QSPI budget of full-size run 21, seed 1, ns
    :header-rows: 1
 
    * - Line
      - Allowed
      - Used
      - Margin
-   * - Pad to first flop (1.0 assumed + 1.145 routed, ``qspi_sclk``)
+   * - Pad to first flop (1.0 assumed + 1.137 routed, ``qspi_sclk``)
      - 3
-     - 2.145
-     - 0.855
-   * - Read flop to pad (2.137 routed, ``qspi_io[0]``, + 2.0 assumed)
+     - 2.137
+     - 0.863
+   * - Read flop to pad (2.146 routed, ``qspi_io[0]``, + 2.0 assumed)
      - 6
-     - 4.137
-     - 1.863
+     - 4.146
+     - 1.854
    * - IO valid after falling SCLK at the device pin
      - 130
-     - 126.282
-     - 3.718
+     - 126.283
+     - 3.717
    * - SCLK low phase at 3 MHz and 45 % duty cycle
      - 150
-     - 138.282
-     - 11.718
+     - 138.283
+     - 11.717
    * - IO hold after rising SCLK
      - 45
-     - 44.145
-     - 0.855
+     - 44.137
+     - 0.863
    * - IO setup before rising SCLK
      - 10
      - 2.000
@@ -1330,11 +1330,11 @@ at the pins 2 ns.
 
 Every line has margin. The first flops of the QSPI inputs and the flops
 that drive ``qspi_io`` sit in the ``qspi_pins`` region next to the pads
-(doc/floorplan.rst), so the input routes are 0.861 to 1.145 ns and the
-outputs arrive 1.871 to 2.137 ns after the clk_mgmt edge, enable inverter
+(doc/floorplan.rst), so the input routes are 0.782 to 1.137 ns and the
+outputs arrive 1.703 to 2.146 ns after the clk_mgmt edge, enable inverter
 included. In full-size run 3, with those flops in the centre band, the
 inputs took up to 2.511 ns and missed the 3 ns allocation and the 45 ns
-hold. The smallest margin is now 0.855 ns on the pad to first flop line
+hold. The smallest margin is now 0.863 ns on the pad to first flop line
 and on the hold, which depend on the same figure. The two pin bounds of the
 routed check must follow the allocations if they change.
 
@@ -1351,7 +1351,7 @@ in all. The hold flop then clears the link reset synchronizers
 asynchronously, and their output resets the ODDRX2F, which is asynchronous
 too.
 
-.. list-table:: Reference budget of full-size run 20, seed 1, ns
+.. list-table:: Reference budget of full-size run 21, seed 1, ns
    :header-rows: 1
 
    * - Line
@@ -1360,13 +1360,13 @@ too.
      - Margin
    * - Divider in ref_clk (routed)
      - 10
-     - 1.306
-     - 8.694
+     - 1.384
+     - 8.616
    * - Divided bit into the clk_mgmt synchronizer (routed)
      - 40
-     - 0.764
-     - 39.236
-   * - Last reference edge to quiet outputs (480 fixed, 1.169 and 6.163
+     - 0.918
+     - 39.082
+   * - Last reference edge to quiet outputs (480 fixed, 1.152 and 6.180
        routed, 2.0 assumed for the ODDRX2F reset to the pad)
      - 500
      - 489.332
