@@ -1,0 +1,153 @@
+Full-size run 21
+================
+
+Run 21 took commit a514a96 through ``make full`` from a fresh clone, on
+seeds 1 to 4 with seed 1 committed. Against run 20 (4068225) the RTL
+changes in the core alone. The write side used to put every stored cell's
+words at ring entry h mod 16 as they arrived, while only the tag write was
+gated by the tag window. A cell renumbered upstream far outside the window
+(17 to 20 slots lower on the 32-slot build) then overwrote the words of an
+entry whose tag was valid and still to be read, and the output sent one
+cell's header with another cell's payload. A jump of 1 to 3 slots lower
+could write the entry of the slot being read.
+
+Stored cells now take each link's 16 ring entries in arrival order, and the
+tag of slot h mod 16 records the entry with the other fields (specification,
+Deskew buffer). The read of slot s takes the entry from the tag read in
+cycle 0. An entry is written again at least 2,048 clk_sym cycles after its
+cell started, and a tagged cell's last byte is read at most 1,144 cycles
+after its event. The change adds a 4-bit pointer and entry field per link
+on clk_dec, 4 bits to each tag (one more 16 × 4 LUT RAM per link) and a
+4-bit read entry register per link. No block RAM and no crossing is added.
+
+Synthesis gave 55,608 LUT4 (run 20: 55,518), 3,185 CCU2C (3,185), 41,220
+TRELLIS_FF (41,096), 264 TRELLIS_DPR16X4 (256) and 120 DP16KD, 65,884
+TRELLIS_COMB (79 %, run 20 78 %) after packing. The run went beside the
+full-length, netlist, out-of-context and release scenario runs at a load of
+15 to 28 on 15 cores, with nextpnr at normal priority, and ``make full``
+ended with status 0 after 2,767 s.
+
+::
+
+   seed | clk_sym | clk_dec | clk_link_left | clk_link_right | clk_mgmt | reference monitor | hold | minutes | unrouted | result
+   1 | 125.3 | 78.3 | 161.8 | 170.4 | 80.3 | 722.5 | none | 40 | 0 | PASS
+   2 | 117.2 | 97.6 | 163.3 | 177.4 | 86.6 | 736.4 | none | 40 | 0 | PASS
+   3 | 131.7 | 87.9 | 165.2 | 169.1 | 83.5 | 754.1 | none | 40 | 0 | PASS
+   4 | 121.4 | 97.8 | 166.0 | 174.7 | 90.0 | 758.2 | none | 39 | 0 | PASS
+   PASS: seed 1 and 3 other seed(s) meet every clock and pass their checks
+   floorplan: 42 of 107447 constrained cells outside their region, at most 7 tiles   (seed 1)
+   crossings.py: every clock pair and every crossing path within its bound, longest and shortest
+   check_hold.py: no hold violation
+   io_budget: every line has margin   (seed 1, least 0.863 ns)
+   bitstream of seed 1: 1588949 bytes in 3 s, USERCODE 0xa514a960 (commit a514a9681f21..., clean tree)
+
+Every seed meets every clock with no relaxing option and passes the pin,
+I/O, placement, crossing (setup and hold) and hold checks. The placement
+check found 42, 36, 42 and 21 cells outside their regions, at most 7, 8, 7
+and 5 tiles. The I/O budgets of doc/crossings.rst are recomputed from
+seed 1 of this run. Their least margin is 0.863 ns on the QSPI pad to first
+flop line and the IO hold (run 20: 0.855 ns), set by the ``qspi_sclk``
+input route of 1.137 ns.
+
+All four seeds keep clk_sym above the 115 MHz aimed for. The worst clk_sym
+paths are 7.6 to 8.5 ns, 5.7 to 7.2 ns of it routing: on seed 1 from the
+core's timer position through a tag RAM read into the tag stage, on seed 2
+from the core's receive test register into link 0's trainer, and on seeds
+3 and 4 inside the receiver of link 4 (its lane decoder, and its loss flag
+into the framer's toggle synchronizer).
+
+.. list-table:: Before and after, run 20 (4068225) and run 21 (a514a96), MHz
+   :header-rows: 1
+
+   * - Seed
+     - clk_sym 20
+     - clk_sym 21
+     - clk_dec 20
+     - clk_dec 21
+     - clk_link left 20
+     - clk_link left 21
+     - clk_link right 20
+     - clk_link right 21
+     - clk_mgmt 20
+     - clk_mgmt 21
+   * - 1
+     - 119.9
+     - 125.3
+     - 86.3
+     - 78.3
+     - 162.3
+     - 161.8
+     - 177.1
+     - 170.4
+     - 83.0
+     - 80.3
+   * - 2
+     - 118.3
+     - 117.2
+     - 82.6
+     - 97.6
+     - 161.0
+     - 163.3
+     - 176.0
+     - 177.4
+     - 84.3
+     - 86.6
+   * - 3
+     - 122.8
+     - 131.7
+     - 80.9
+     - 87.9
+     - 183.3
+     - 165.2
+     - 191.2
+     - 169.1
+     - 80.8
+     - 83.5
+   * - 4
+     - 117.6
+     - 121.4
+     - 79.9
+     - 97.8
+     - 179.9
+     - 166.0
+     - 178.2
+     - 174.7
+     - 82.2
+     - 90.0
+
+The placement of seed 1 is pictured in runs/full_run21_placement.png.
+
+Units alone
+-----------
+
+``scripts/ooc/units.sh`` passed on a514a96 in 317 s. The core alone reaches
+154.4, 140.4 and 157.3 MHz on clk_sym on seeds 1 to 3 against the
+133.4 MHz target (run 20's RTL: 145.1, 127.4 and 141.4 MHz), and every
+other unit meets every target on all three seeds, the receiver's clk_sym at
+152.5 to 157.6 MHz and the transmitter's at 180.8 to 183.8 MHz.
+
+Release items
+-------------
+
+We cloned the tree afresh into empty folders, linked each ``build/`` to an
+empty cache folder and ran each item with ``scripts/release.sh ITEM`` and an
+empty ``HOME``, side by side. Items on later commits than a514a96 ran on
+trees whose RTL is that of a514a96, with tests and documents added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Item
+     - Wall time
+     - Result
+   * - ``make full`` on a514a96
+     - 2,767 s
+     - passed, the run above
+   * - ``scripts/ooc/units.sh`` on a514a96
+     - 317 s
+     - passed, every unit and clock on all three seeds
+   * - ``make netlist`` on a514a96
+     - 2,669 s
+     - passed, its planted fault caught on the same netlist (output 0,
+       index 1158)
