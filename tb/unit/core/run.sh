@@ -5,7 +5,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/core/tb}
 TESTS=${TESTS:-"basic flip loss decreset reacquire renumber outside outside@245 outsidecount outsidefar outsidelate@400 symreset symreset_early symreset_late basic@224 rxtest rxshort txmode idlecode
              copy packed copyboard copysym copysoft decidle stale@245 staledrop@245 offsetmove@245 threshold@245
-             threshold@400 latedec"}
+             threshold@400 latedec ringfar ringfar@245 ringhigh ringread ringread@245"}
 mkdir -p "$OUT"
 
 for tool in verilator iverilog vvp; do

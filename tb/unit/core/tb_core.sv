@@ -114,10 +114,12 @@ module tb_core;
   int errors = 0;
   int checks = 0;
 
+  int error_limit = 40;
+
   task automatic fail(input string text);
     errors++;
     $display("%0t ERROR %s", $realtime, text);
-    if (errors > 40) begin
+    if (errors > error_limit) begin
       $display("FAIL too many errors");
       $finish;
     end
@@ -141,6 +143,7 @@ module tb_core;
   int  c_type  [8][NCELL];
   int  c_epoch [8][NCELL];
   int  c_ok    [8][NCELL];         // good header of type data or idle
+  int  c_slot  [8][NCELL];         // header slot of a good cell
 
   function automatic int link_source(input int l);
     return 'h100 + l;
@@ -220,8 +223,9 @@ module tb_core;
           start = (w == 0);
           if (w == 0) begin
             ok = !bad_cell[l][n];
+            c_slot[l][n] = cell_slot(l, n);
             if (ok)
-              hdr = {8'(c_epoch[l][n]), 12'(c_type[l][n] == 3 ? $urandom : cell_slot(l, n)),
+              hdr = {8'(c_epoch[l][n]), 12'(c_type[l][n] == 3 ? $urandom : c_slot[l][n]),
                      4'(c_type[l][n]), 12'(link_source(l)), 4'h0};
           end
           b0 = 8'($urandom);
@@ -362,13 +366,17 @@ module tb_core;
   endfunction
 
   // Calendar contents for a variant: multicast, disabled entries and wrong
-  // sources mixed in.
+  // sources mixed in, or output o fed by link o in every slot (variant 3).
   function automatic int cal_pattern(input int variant, input int s, input int o);
     int port, source, enable;
     if (variant == 0) begin
       port   = (s % 8 == 3) ? 3 : (o + s) % 8;
       enable = ((s + 2 * o) % 13) != 0;
       source = ((3 * s + o) % 17 == 0) ? 'h200 + port : link_source(port);
+    end else if (variant == 3) begin
+      port   = o;
+      enable = 1;
+      source = link_source(o);
     end else if (variant == 2) begin
       // link 3 feeds outputs 0 to 3 and link 6 outputs 4 and 5 in every slot
       port   = (o < 4) ? 3 : (o < 6) ? 6 : (o + s) % 8;
@@ -1083,10 +1091,72 @@ module tb_core;
   logic [15:0] last_tx_mode = '1;
 
   int dut_drops = 0;                   // falls of timer_acquired outside clk_sym resets
+  int dut_drop_k [8];                  // cycles of the first of them
+  int dut_rise_k = -1;                 // cycle of the last rise of timer_acquired
   int last_start_k = -1;               // cycle of the last tx_start since the clk_sym reset
   int start_checks = 0;
   bit acquired_before = 1'b0;
   int forwarded_from [8];              // slots in which some output forwards the link
+
+  // WHOLE CELLS
+  // Apart from the reference, every data cell sent must carry in each byte
+  // before its fill the payload of one input cell with its own link, slot
+  // and epoch.
+  int         sent_k      [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int         sent_source [8];
+  int         sent_slot   [8];
+  int         sent_epoch  [8];
+  bit         sent_cut    [8];
+  bit         sent_kept   [8][104];
+  logic [7:0] sent_byte   [8][104];
+  bit         whole_seen  [8][NCELL];  // cell sent whole under its own header
+  int         whole_checks = 0;
+
+  task automatic check_whole(input int o);
+    int l, s, kept, found, best, best_count, count, newest;
+    kept = 0;
+    for (int b = 0; b < 104; b++) kept += sent_kept[o][b];
+    if (kept == 0) return;
+    checks++;
+    whole_checks++;
+    l = sent_source[o] - link_source(0);
+    if (l < 0 || l > 7) begin
+      fail($sformatf("output %0d sent a data cell of source %03h", o, sent_source[o]));
+      return;
+    end
+    s = (sent_slot[o] - 6 + SLOTS) % SLOTS;
+    newest = upstream_cell(l) < NCELL ? upstream_cell(l) : NCELL - 1;
+
+    found = -1;
+    for (int n = newest; n >= 0 && n > newest - 3 * SLOTS && found < 0; n--)
+      if (c_ok[l][n] && c_done[l][n] >= 0 && c_done[l][n] < sent_k[o] && c_type[l][n] == 1
+          && c_slot[l][n] == s && c_epoch[l][n] == sent_epoch[o]) begin
+        count = 0;
+        for (int b = 0; b < 104; b++)
+          if (sent_kept[o][b] && sent_byte[o][b] === pay(l, n, b)) count++;
+        if (count == kept) found = n;
+      end
+    if (found >= 0) begin
+      if (kept == 104) whole_seen[l][found] = 1'b1;
+      return;
+    end
+
+    best = -1;
+    best_count = -1;
+    for (int n = newest; n >= 0 && n > newest - 3 * SLOTS; n--)
+      if (c_done[l][n] >= 0) begin
+        count = 0;
+        for (int b = 0; b < 104; b++)
+          if (sent_kept[o][b] && sent_byte[o][b] === pay(l, n, b)) count++;
+        if (count > best_count) begin
+          best       = n;
+          best_count = count;
+        end
+      end
+    fail($sformatf({"output %0d sent link %0d slot %0d epoch %0d with %0d of its %0d payload bytes from cell %0d ",
+                    "(slot %0d), none from a cell of that header completed before"},
+                   o, l, s, sent_epoch[o], best_count, kept, best, best < 0 ? -1 : c_slot[l][best]));
+  endtask
 
   task automatic check_cycle(input int k);
     int j;
@@ -1103,6 +1173,7 @@ module tb_core;
         fail($sformatf("outputs not quiet in clk_sym reset: tx_start %02h fill %02h live %02h acquired %0b rx_test %02h tx_mode %04h",
                        tx_start, tx_fill, live, timer_acquired, rx_test, tx_mode));
       cur_tx_k = -1;
+      for (int o = 0; o < 8; o++) sent_k[o] = -1;
       last_tx_mode = tx_mode;
       acquired_before = 1'b0;
       last_start_k = -1;
@@ -1118,7 +1189,11 @@ module tb_core;
       if (last_start_k >= 0) start_checks++;
       last_start_k = k;
     end
-    if (acquired_before && !timer_acquired) dut_drops++;
+    if (acquired_before && !timer_acquired) begin
+      if (dut_drops < 8) dut_drop_k[dut_drops] = k;
+      dut_drops++;
+    end
+    if (!acquired_before && timer_acquired) dut_rise_k = k;
     acquired_before = timer_acquired;
     if (active_unknown) begin
       m_active = active_page;
@@ -1196,6 +1271,31 @@ module tb_core;
           if (tx_payload[o*8 +: 8] !== want)
             fail($sformatf("output %0d payload byte %0d is %02h, want %02h (link %0d cell %0d)",
                            o, j - 8, tx_payload[o*8 +: 8], want, m_cur_port[o], m_cur_n[o]));
+        end
+      end
+    end
+
+    for (int o = 0; o < 8; o++) begin
+      if (tx_start[o] === 1'b1) begin
+        // an acquisition may start the next cell early
+        if (sent_k[o] >= 0) check_whole(o);
+        for (int b = 0; b < 104; b++) sent_kept[o][b] = 1'b0;
+        sent_k[o]      = (tx_type[o*4 +: 4] === 4'd1) ? k : -1;
+        sent_source[o] = int'(tx_source[o*12 +: 12]);
+        sent_slot[o]   = int'(tx_slot[o*12 +: 12]);
+        sent_epoch[o]  = int'(tx_epoch[o*8 +: 8]);
+        sent_cut[o]    = 1'b0;
+      end
+      if (sent_k[o] >= 0) begin
+        j = k - sent_k[o];
+        if (tx_fill[o] !== 1'b0) sent_cut[o] = 1'b1;
+        if (j >= 8 && j < 112) begin
+          sent_kept[o][j - 8] = !sent_cut[o];
+          sent_byte[o][j - 8] = tx_payload[o*8 +: 8];
+        end
+        if (j == 111) begin
+          check_whole(o);
+          sent_k[o] = -1;
         end
       end
     end
@@ -1287,6 +1387,7 @@ module tb_core;
   // sets a new slot phase.
   task automatic board_reset();
     last_tx_mode     = '1;
+    for (int o = 0; o < 8; o++) sent_k[o] = -1;
     phase_ref_n      = -1;
     for (int l = 0; l < 8; l++) phase_moved[l] = 1'b0;
     acquired_before  = 1'b0;
@@ -1445,6 +1546,7 @@ module tb_core;
         c_type[l][n] = 0;
         c_epoch[l][n] = 0;
         c_ok[l][n] = 0;
+        whole_seen[l][n] = 1'b0;
       end
       ev_pend_k[l] = -1;
     end
@@ -1495,8 +1597,8 @@ module tb_core;
   task automatic report_counts(input string name);
     $display("%s: %0d data, %0d idle, %0d unsynchronized cells, %0d fills, %0d parity pulses, %0d strobes",
              name, count_data, count_idle, count_unsync, count_fill, count_parity, strobes);
-    $display("%s: %0d acquisitions, %0d commits, %0d drops, %0d ring reads checked, %0d checks",
-             name, acquisitions, commits, drops, reads_checked, checks);
+    $display("%s: %0d acquisitions, %0d commits, %0d drops, %0d ring reads checked, %0d cells checked whole, %0d checks",
+             name, acquisitions, commits, drops, reads_checked, whole_checks, checks);
     $display("%s: output codes 0 to 9 seen %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, code 5 %0d idle %0d unsynchronized, input code 5 %0d",
              name, out_codes[0], out_codes[1], out_codes[2], out_codes[3], out_codes[4], out_codes[5],
              out_codes[6], out_codes[7], out_codes[8], out_codes[9], idle_code5, unsync_code5, in_code5);
@@ -3165,6 +3267,184 @@ module tb_core;
     report_counts("outsidelate");
   endtask
 
+  // RING ENTRIES UNDER A RENUMBERING
+  // Every link numbers its cells by slots lower from cell from on, in
+  // mid-wrap and after span data cells on every link. A tag is exposed when
+  // a renumbered cell of the first span is written while the ring entry of
+  // its header slot holds that tag still to be read, or while that entry is
+  // read.
+  int         exposed       [8][4];
+  int         exposed_count [8];
+  logic [3:0] watched       [8];
+
+  function automatic bit data_span(input int from, input int span);
+    bit all_data;
+    all_data = 1'b1;
+    for (int l = 0; l < 8; l++)
+      for (int n = from - span; n < from; n++)
+        if (cell_type_of(l, n) != 1) all_data = 1'b0;
+    return all_data;
+  endfunction
+
+  task automatic ring_jump(input int by, input int span, output int from);
+    int left, n, e;
+    from = first_free_cell();
+    while (from % SLOTS < SLOTS / 4 || from % SLOTS >= 3 * SLOTS / 4 || !data_span(from, span)) from++;
+    for (int l = 0; l < 8; l++) begin
+      renumber(l, from, by);
+      exposed_count[l] = 0;
+      watched[l] = '0;
+    end
+    if (by < 0) $display("%0t every link numbered %0d slots higher from cell %0d (slot %0d) on", $realtime, -by, from,
+                         from % SLOTS);
+    else        $display("%0t every link numbered %0d slots lower from cell %0d (slot %0d) on", $realtime, by, from,
+                         from % SLOTS);
+
+    left = 8 * span;
+    while (left > 0) begin
+      @(negedge clk_sym);
+      #1;
+      for (int l = 0; l < 8; l++)
+        for (int j = 0; j < span; j++) begin
+          n = from + j;
+          if (watched[l][j]) continue;
+          if (c_done[l][n] >= 0) begin
+            watched[l][j] = 1'b1;
+            left--;
+          end
+          if (active_cell[l] != n || exposed_count[l] > j) continue;
+          e = cell_slot(l, n) % 16;
+          if (m_vn[l][e] >= 0)
+            exposed[l][exposed_count[l]] = m_vn[l][e];
+          else if (m_acq && (m_pos / 128) % 16 == e && m_pos % 128 <= 118 && m_pn[l] >= 0)
+            exposed[l][exposed_count[l]] = m_pn[l];
+          else
+            continue;
+          exposed_count[l]++;
+          $display("%0t link %0d cell %0d of slot %0d written over the entry of cell %0d, timer at slot %0d cycle %0d",
+                   $realtime, l, n, cell_slot(l, n), exposed[l][exposed_count[l] - 1], m_pos / 128, m_pos % 128);
+        end
+    end
+  endtask
+
+  // Every exposed cell was sent whole under its own header.
+  task automatic expect_exposed_whole();
+    for (int l = 0; l < 8; l++)
+      for (int i = 0; i < exposed_count[l]; i++) begin
+        checks++;
+        if (!whole_seen[l][exposed[l][i]])
+          fail($sformatf("cell %0d of link %0d, exposed to a renumbered cell, not sent whole", exposed[l][i], l));
+      end
+  endtask
+
+  // A jump far outside the window, so each renumbered cell of the span
+  // reaches the entry of a tag still to be read. Every link leaves live a
+  // wrap after its last present tag, the timer drops a wrap later and the
+  // next counted event takes it with the stored offsets. A jump of 17 lower
+  // puts cell n on the header-slot entry of cell n - 1 on any slot count,
+  // and 14 higher on that of cell n - 2. On 32 slots they equal 15 higher
+  // and 18 lower.
+  task automatic test_ring_outside(input int by, input int span, input string name);
+    int from, first, fall_k, drop_k, rise_k, next_k;
+    start_variant = 3;
+    start_fabric(1);
+    check_acquisition(1);
+    first = last_acquire_link;
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("live %02h before the renumbering", live));
+
+    ring_jump(by, span, from);
+    for (int l = 0; l < 8; l++) begin
+      checks++;
+      if (exposed_count[l] != span)
+        fail($sformatf("link %0d: %0d of its %0d renumbered cells reach a tag still to be read", l,
+                       exposed_count[l], span));
+    end
+
+    expect_leave(8'hFF, (from - 1) % SLOTS);
+    fall_k = 0;
+    for (int l = 0; l < 8; l++) if (live_fall_k[l] > fall_k) fall_k = live_fall_k[l];
+    checks++;
+    if (!timer_acquired || dut_drops != 0) fail("timer dropped before a wrap with no live link");
+    expect_exposed_whole();
+
+    wait_acquired(1'b0, 2 * POS_MOD, drop_k);
+    $display("%0t timer dropped in cycle %0d", $realtime, drop_k);
+    checks++;
+    if (drop_k != fall_k + POS_MOD)
+      fail($sformatf("timer dropped in cycle %0d, the last links left in cycle %0d", drop_k, fall_k));
+    next_k = any_event_after(8'hFF, drop_k);
+    wait_acquired(1'b1, 2 * 128, rise_k);
+    check_acquisition(2);
+    expect_rejoin(8'hFF, next_k, rise_k, 2 * (dly[last_acquire_link] - dly[first]));
+    checks++;
+    if (dut_drops != 1 || drops != 1 || stale_drops != 0 || outside_drops != 0 || acquisitions != 2
+        || live !== 8'hFF)
+      fail($sformatf("%0d drops, %0d late, %0d outside, %0d acquisitions, live %02h at the end", dut_drops,
+                     stale_drops, outside_drops, acquisitions, live));
+    report_counts(name);
+  endtask
+
+  // Three slots lower, so renumbered cells reach the entries of the slots
+  // being read or about to be. Each renumbered event later than O_max drops
+  // the timer three cycles on, and the next counted event takes it with no
+  // offset. Cells numbered before the jump still arrive on the later links
+  // and may take it, until a renumbered cell does.
+  task automatic test_ring_read();
+    int from, guard, next_k, sent, exposed_links, cause;
+    start_variant = 3;
+    start_fabric(1);
+    check_acquisition(1);
+    wait_cycles(2 * POS_MOD);
+    checks++;
+    if (live !== 8'hFF) fail($sformatf("live %02h before the renumbering", live));
+
+    ring_jump(3, 3, from);
+    exposed_links = 0;
+    for (int l = 0; l < 8; l++) if (exposed_count[l] > 0) exposed_links++;
+    checks++;
+    if (exposed_links == 0) fail("no renumbered cell reaches the entry of a tag still to be read");
+
+    guard = 0;
+    while (!timer_acquired || last_acquire_cell < from) begin
+      @(negedge clk_sym);
+      #1;
+      guard++;
+      if (guard > 2 * POS_MOD) begin
+        fail("timer never taken from a renumbered cell");
+        return;
+      end
+    end
+    $display("%0t timer taken from link %0d cell %0d after %0d drops", $realtime, last_acquire_link,
+             last_acquire_cell, dut_drops);
+    check_acquisition(acq_checks + (sym_cycle() <= acq_check_k ? 1 : 0));
+    for (int i = 0; i < dut_drops && i < 8; i++) begin
+      cause = -1;
+      for (int l = 0; l < 8; l++)
+        for (int n = from; n < from + 8; n++)
+          if (c_ok[l][n] && c_done[l][n] + 7 == dut_drop_k[i] - 3) cause = l;
+      checks++;
+      if (cause < 0)
+        fail($sformatf("timer dropped in cycle %0d, three cycles after no renumbered event", dut_drop_k[i]));
+    end
+
+    next_k = c_done[last_acquire_link][last_acquire_cell] + 7;
+    expect_rejoin(8'hFF, next_k, dut_rise_k, 0);
+    for (int l = 0; l < 8; l++) expect_offset(l, 1'b1, 2 * (dly[l] - dly[last_acquire_link]));
+
+    sent = 0;
+    for (int l = 0; l < 8; l++)
+      for (int i = 0; i < exposed_count[l]; i++) sent += whole_seen[l][exposed[l][i]];
+    $display("%0d of the exposed cells on %0d links sent whole", sent, exposed_links);
+    checks++;
+    if (dut_drops == 0 || dut_drops > 8 || stale_drops != dut_drops || drops != dut_drops || outside_drops != 0
+        || acquisitions != dut_drops + 1 || live !== 8'hFF)
+      fail($sformatf("%0d drops, %0d late, %0d outside, %0d acquisitions, live %02h at the end", dut_drops,
+                     stale_drops, outside_drops, acquisitions, live));
+    report_counts("ringread");
+  endtask
+
   task automatic test_copy();
     logic [31:0] data;
     bit err;
@@ -3493,6 +3773,7 @@ module tb_core;
       for (int j = 0; j < 6; j++) renumber_at[l][j] = -1;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    void'($value$plusargs("errors=%d", error_limit));
     $display("test %s, READ_DELAY %0d", test_name, READ_DELAY);
     if      (test_name == "basic")     test_basic();
     else if (test_name == "flip")      test_flip();
@@ -3520,6 +3801,9 @@ module tb_core;
     else if (test_name == "outsidefar")   test_outside_far();
     else if (test_name == "outsidelate")  test_outside_late();
     else if (test_name == "latedec")    test_late_dec();
+    else if (test_name == "ringfar")    test_ring_outside(17, 1, "ringfar");
+    else if (test_name == "ringhigh")   test_ring_outside(-14, 2, "ringhigh");
+    else if (test_name == "ringread")   test_ring_read();
     else if (test_name == "symreset_early") begin
       reset_skew = -0.001;
       test_sym_reset();
@@ -3530,6 +3814,7 @@ module tb_core;
     else fail($sformatf("unknown test %s", test_name));
     if (checks < 1000) fail($sformatf("only %0d checks ran", checks));
     if (start_checks == 0) fail("no tx_start spacing checked");
+    if (count_data > 0 && whole_checks == 0) fail("no data cell checked whole");
     $display("%0d tx_start spacings checked, %0d of %0d acquisitions rounded up", start_checks, rounded,
              acquisitions);
     if (errors == 0) $display("PASS %s", test_name);
