@@ -3407,18 +3407,11 @@ module tb_core;
     if (exposed_links == 0) fail("no renumbered cell reaches the entry of a tag still to be read");
 
     guard = 0;
-    while (!timer_acquired || last_acquire_cell < from) begin
+    while ((!timer_acquired || last_acquire_cell < from) && guard <= 2 * POS_MOD) begin
       @(negedge clk_sym);
       #1;
       guard++;
-      if (guard > 2 * POS_MOD) begin
-        fail("timer never taken from a renumbered cell");
-        return;
-      end
     end
-    $display("%0t timer taken from link %0d cell %0d after %0d drops", $realtime, last_acquire_link,
-             last_acquire_cell, dut_drops);
-    check_acquisition(acq_checks + (sym_cycle() <= acq_check_k ? 1 : 0));
     for (int i = 0; i < dut_drops && i < 8; i++) begin
       cause = -1;
       for (int l = 0; l < 8; l++)
@@ -3428,6 +3421,14 @@ module tb_core;
       if (cause < 0)
         fail($sformatf("timer dropped in cycle %0d, three cycles after no renumbered event", dut_drop_k[i]));
     end
+    checks++;
+    if (guard > 2 * POS_MOD) begin
+      fail("timer never taken from a renumbered cell");
+      return;
+    end
+    $display("%0t timer taken from link %0d cell %0d after %0d drops", $realtime, last_acquire_link,
+             last_acquire_cell, dut_drops);
+    check_acquisition(acq_checks + (sym_cycle() <= acq_check_k ? 1 : 0));
 
     next_k = c_done[last_acquire_link][last_acquire_cell] + 7;
     expect_rejoin(8'hFF, next_k, dut_rise_k, 0);
