@@ -17,7 +17,13 @@ dec_reset_events|fabric_core.sv|decreset|assign dec_ok   = dec_ready[3];|assign 
 dec_reset_keeps_tags|fabric_core.sv|decreset|assign clear_mask = (!dec_ok \|\| absent[i] \|\| acquire_now) ? '1|assign clear_mask = (absent[i] \|\| acquire_now) ? '1
 no_offset|fabric_core.sv|reacquire|+ (offset_valid[i] ? POS_BITS'(signed'(offset[i])) : '0);|;
 page_in_sym_reset|fabric_core.sv|symreset|if (!rst_board_sym_n) active_page <= 1'b0;|if (!rst_sym_n) active_page <= 1'b0;
-read_next_entry|fabric_core.sv|basic@224|read_addr <= {slot_field[3:0], cycle - BYTE_SHIFT};|read_addr <= {slot_field[3:0] + 4'd1, cycle - BYTE_SHIFT};
+read_next_entry|fabric_core.sv|basic@224|read_entry[i]  <= tag_word[i][32:29];|read_entry[i]  <= tag_word[i][32:29] + 4'd1;
+entry_from_slot|core_deskew_write.sv|ringfar|assign entry_now = in_start ? next_entry : cell_entry;|assign entry_now = in_start ? hdr_slot[3:0] : cell_entry;|cell_entry  <= next_entry;|cell_entry  <= hdr_slot[3:0];
+write_at_slot_entry|core_deskew_write.sv|ringfar|assign entry_now = in_start ? next_entry : cell_entry;|assign entry_now = in_start ? hdr_slot[3:0] : cell_slot[3:0];
+entry_stuck|core_deskew_write.sv|basic|next_entry <= next_entry + 4'd1;|next_entry <= next_entry;
+event_next_entry|core_deskew_write.sv|basic|event_entry  <= cell_entry;|event_entry  <= next_entry;
+tag_entry_from_slot|fabric_core.sv|ringfar|tag_mem[event_slot[i][3:0]] <= {event_entry[i],|tag_mem[event_slot[i][3:0]] <= {event_slot[i][3:0],
+read_entry_bits|fabric_core.sv|basic|read_entry[i]  <= tag_word[i][32:29];|read_entry[i]  <= tag_word[i][31:28];
 test_mid_slot|fabric_core.sv|rxtest|assign test_next = rx_test_request & (rx_test \| {LINKS{!acquired \|\| before_tag}});|assign test_next = rx_test_request;
 test_exit_at_slot|fabric_core.sv|rxtest|assign test_next = rx_test_request & (rx_test \| {LINKS{!acquired \|\| before_tag}});|assign test_next = (rx_test_request & (rx_test \| {LINKS{!acquired \|\| before_tag}})) \| (rx_test & ~{LINKS{before_tag}});
 test_cuts_cells|fabric_core.sv|rxtest|cut_now[o] = cur_forward[o] && (cur_cut[o] \|\| !whole[cur_port[o]]);|cut_now[o] = cur_forward[o] && (cur_cut[o] \|\| !live[cur_port[o]]);
