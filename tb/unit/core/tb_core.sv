@@ -3275,7 +3275,8 @@ module tb_core;
   // read.
   int         exposed       [8][4];
   int         exposed_count [8];
-  logic [3:0] watched       [8];
+  logic [3:0] watched       [8];             // cell of the span complete
+  logic [3:0] hit           [8];             // cell of the span exposed a tag
 
   function automatic bit data_span(input int from, input int span);
     bit all_data;
@@ -3294,6 +3295,7 @@ module tb_core;
       renumber(l, from, by);
       exposed_count[l] = 0;
       watched[l] = '0;
+      hit[l] = '0;
     end
     if (by < 0) $display("%0t every link numbered %0d slots higher from cell %0d (slot %0d) on", $realtime, -by, from,
                          from % SLOTS);
@@ -3312,7 +3314,7 @@ module tb_core;
             watched[l][j] = 1'b1;
             left--;
           end
-          if (active_cell[l] != n || exposed_count[l] > j) continue;
+          if (active_cell[l] != n || hit[l][j]) continue;
           e = cell_slot(l, n) % 16;
           if (m_vn[l][e] >= 0)
             exposed[l][exposed_count[l]] = m_vn[l][e];
@@ -3321,6 +3323,7 @@ module tb_core;
           else
             continue;
           exposed_count[l]++;
+          hit[l][j] = 1'b1;
           $display("%0t link %0d cell %0d of slot %0d written over the entry of cell %0d, timer at slot %0d cycle %0d",
                    $realtime, l, n, cell_slot(l, n), exposed[l][exposed_count[l] - 1], m_pos / 128, m_pos % 128);
         end
