@@ -607,8 +607,10 @@ crossing. Three faults were shown, the first in the plan of 4068225.
        records the entry, so an entry changes only 16 stored cells later,
        whatever the header slots (specification, Deskew buffer).
      - top-level scenarios ``renumber_lower_17`` and ``renumber_lower_20``,
-       which fail on 74c5c8f (RTL of 4068225) with one cell's header and another's payload;
-       core unit tests RING_TESTS_HERE
+       which fail on 74c5c8f (RTL of 4068225) with one cell's header and
+       another's payload; core unit tests ``ringfar`` (400 and 245),
+       ``ringhigh`` and ``ringread`` (400 and 245), which fail on 74c5c8f,
+       with six planted rows of ``tb/unit/core/mutate.sh``
    * - R2
      - The planted row ``read_next_entry`` of the core's unit testbench
        anchors on the read-address line that the change rewrites, so it can
@@ -616,7 +618,8 @@ crossing. Three faults were shown, the first in the plan of 4068225.
      - minor
      - The same fault (the read takes the next entry) follows the line that
        loads the read entry from the tag.
-     - ``tb/unit/core/mutate.sh``
+     - ``tb/unit/core/mutate.sh``, row ``read_next_entry`` caught by
+       ``basic@224``
    * - R3
      - At D = 400 a link whose stored offset is exactly O_max (392 cycles)
        takes the timer. The timer is then placed at cycle 1 of the
