@@ -2970,8 +2970,29 @@ module tb_core;
       end
   endtask
 
+  // A wrap after the last link left, the timer drops, the next counted event
+  // takes it and every link rejoins. No other drop may have happened.
+  task automatic expect_wrap_drop(input int fall_k, input int first, input string name);
+    int drop_k, rise_k, next_k;
+    wait_acquired(1'b0, 2 * POS_MOD, drop_k);
+    $display("%0t timer dropped in cycle %0d", $realtime, drop_k);
+    checks++;
+    if (drop_k != fall_k + POS_MOD)
+      fail($sformatf("timer dropped in cycle %0d, the last links left in cycle %0d", drop_k, fall_k));
+    next_k = any_event_after(8'hFF, drop_k);
+    wait_acquired(1'b1, 2 * 128, rise_k);
+    check_acquisition(2);
+    expect_rejoin(8'hFF, next_k, rise_k, 2 * (dly[last_acquire_link] - dly[first]));
+    checks++;
+    if (dut_drops != 1 || drops != 1 || stale_drops != 0 || outside_drops != 0 || acquisitions != 2
+        || live !== 8'hFF)
+      fail($sformatf("%0d drops, %0d late, %0d outside, %0d acquisitions, live %02h at the end", dut_drops,
+                     stale_drops, outside_drops, acquisitions, live));
+    report_counts(name);
+  endtask
+
   task automatic test_renumber();
-    int from, first, fall_k, drop_k, rise_k, next_k;
+    int from, first, fall_k;
     start_fabric(1);
     check_acquisition(1);
     first = last_acquire_link;
@@ -2997,22 +3018,7 @@ module tb_core;
     checks++;
     if (!timer_acquired || dut_drops != 0) fail("timer dropped before a wrap with no live link");
 
-    // a wrap later the timer drops, and the next counted event takes it
-    wait_acquired(1'b0, 2 * POS_MOD, drop_k);
-    checks++;
-    if (drop_k != fall_k + POS_MOD)
-      fail($sformatf("timer dropped in cycle %0d, the last links left in cycle %0d", drop_k, fall_k));
-    $display("%0t timer dropped in cycle %0d", $realtime, drop_k);
-    next_k = any_event_after(8'hFF, drop_k);
-    wait_acquired(1'b1, 2 * 128, rise_k);
-    check_acquisition(2);
-    expect_rejoin(8'hFF, next_k, rise_k, 2 * (dly[last_acquire_link] - dly[first]));
-    checks++;
-    if (dut_drops != 1 || drops != 1 || stale_drops != 0 || outside_drops != 0 || acquisitions != 2
-        || live !== 8'hFF)
-      fail($sformatf("%0d drops, %0d late, %0d outside, %0d acquisitions, live %02h at the end", dut_drops,
-                     stale_drops, outside_drops, acquisitions, live));
-    report_counts("renumber");
+    expect_wrap_drop(fall_k, first, "renumber");
   endtask
 
   // JUST OUTSIDE THE WINDOW
@@ -3348,7 +3354,7 @@ module tb_core;
   // and 14 higher on that of cell n - 2. On 32 slots they equal 15 higher
   // and 18 lower.
   task automatic test_ring_outside(input int by, input int span, input string name);
-    int from, first, fall_k, drop_k, rise_k, next_k;
+    int from, first, fall_k;
     start_variant = 3;
     start_fabric(1);
     check_acquisition(1);
@@ -3372,21 +3378,7 @@ module tb_core;
     if (!timer_acquired || dut_drops != 0) fail("timer dropped before a wrap with no live link");
     expect_exposed_whole();
 
-    wait_acquired(1'b0, 2 * POS_MOD, drop_k);
-    $display("%0t timer dropped in cycle %0d", $realtime, drop_k);
-    checks++;
-    if (drop_k != fall_k + POS_MOD)
-      fail($sformatf("timer dropped in cycle %0d, the last links left in cycle %0d", drop_k, fall_k));
-    next_k = any_event_after(8'hFF, drop_k);
-    wait_acquired(1'b1, 2 * 128, rise_k);
-    check_acquisition(2);
-    expect_rejoin(8'hFF, next_k, rise_k, 2 * (dly[last_acquire_link] - dly[first]));
-    checks++;
-    if (dut_drops != 1 || drops != 1 || stale_drops != 0 || outside_drops != 0 || acquisitions != 2
-        || live !== 8'hFF)
-      fail($sformatf("%0d drops, %0d late, %0d outside, %0d acquisitions, live %02h at the end", dut_drops,
-                     stale_drops, outside_drops, acquisitions, live));
-    report_counts(name);
+    expect_wrap_drop(fall_k, first, name);
   endtask
 
   // Three slots lower, so renumbered cells reach the entries of the slots
