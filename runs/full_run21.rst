@@ -151,3 +151,9 @@ trees whose RTL is that of a514a96, with tests and documents added.
      - 2,669 s
      - passed, its planted fault caught on the same netlist (output 0,
        index 1158)
+   * - ``tb/top/run_full.sh`` on a514a96
+     - 5,566 s
+     - passed: clean, flip and link loss at 4,096 slots; 8,193 data cells on
+       every output over two wraps and one slot, 100.00 MB/s per output,
+       94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to
+       7,678.1 ns, all 128 pair counters in range, no code-group error
