@@ -157,3 +157,23 @@ trees whose RTL is that of a514a96, with tests and documents added.
        every output over two wraps and one slot, 100.00 MB/s per output,
        94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to
        7,678.1 ns, all 128 pair counters in range, no code-group error
+   * - ``tb/top/run_release.sh`` on a514a96
+     - 6,311 s
+     - passed: the CI set first, then 35 release scenarios pass and all 19
+       planted inputs fail on their own checks. renumber, renumber_4 and the
+       three split renumbering scenarios recover as in run 20 with STATUS
+       0xFFFF0287, and restart_step measures 56 restart steps, the largest
+       24 ns. renumber_lower_17 and renumber_lower_20 were not yet in this
+       tree
+   * - ``tb/top/run.sh renumber_lower_17`` and ``renumber_lower_20`` on
+       de956d0
+     - 498 s and 503 s
+     - passed from a clean clone, every forwarded cell exact in header and
+       payload. Both fail on 74c5c8f, whose RTL is that of 4068225, with the
+       header of one cell and the payload of the next (8 and 12 failures,
+       tb/top/testbench.rst, Renumbering and restart step results)
+   * - ``make coverage`` on 145a949
+     - 3,475 s
+     - passed: 98.1 % at the top level over 68 scenarios (renumber_lower_17
+       and renumber_lower_20 among them), 99.3 % with the 22 unit testbench
+       runs, 95.5 % without the 123 excluded lines
