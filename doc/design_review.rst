@@ -628,7 +628,7 @@ crossing. Three faults were shown, the first in the plan of 4068225.
        stays valid for 2,047 cycles. It is never used, because the next read
        of that tag is for slot h + 16.
      - minor
-     - None. An offset of O_max breaks the 1.5-slot rule by more than two
-       slots, and the ring is safe because the tag cannot be present again.
-       Listed in the README's known issues.
+     - None. An offset of O_max lies outside the 1.5-slot rule's 192
+       cycles, and the ring is safe because the tag cannot be present
+       again. Listed in the README's known issues.
      - not run, by reasoning

@@ -65,7 +65,7 @@ Outside CI:
 ## Status
 
 Release 1.5 is commit 3745af6 (runs/release_1_5.rst). The current image is
-commit 4068225, VERSION still 0x00010500. Against release 1.5 it keeps every
+commit a514a96, VERSION still 0x00010500. Against release 1.5 it keeps every
 output lane's code-group boundary through an acquisition (the slot timer
 keeps one parity), takes a live link that has had no tag of its own for a
 whole wrap out of live, so the wrap drop recovers from an upstream
@@ -74,34 +74,38 @@ land just outside the tag window for a whole wrap while other links hold
 it, so a renumbering that splits skewed links across the window's end is
 recovered too, confirms every eye sweep before it places a lane, so line
 errors that end or pause during a sweep no longer leave a lane at an eye
-edge, and marks every capture entry unwritten at a board reset. The restart
-step is bounded at 40 ns and derived in the specification (known issue 3).
-The place-and-route figures come from full-size run 20 on 4068225, and the
-release items ran from clean clones of 4068225 or of later commits that
-change only tests and documents (runs/full_run20.rst, which lists each).
+edge, marks every capture entry unwritten at a board reset, and gives
+stored cells the ring entries in arrival order with each tag naming its
+cell's entry, so a cell renumbered upstream can no longer overwrite a cell
+still to be read. The restart step is bounded at 40 ns and derived in the
+specification (known issue 3). The place-and-route figures come from
+full-size run 21 on a514a96, and the release items ran from clean clones of
+a514a96 or of later commits that change only tests and documents
+(runs/full_run21.rst, which lists each). The image is laid out from its RTL
+by `make full`, and no ECO or patch script exists.
 
 | Item | Result |
 |---|---|
-| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on all four seeds of run 20 |
-| Timing closure | met on all four seeds of run 20 with no relaxing option; committed seed 1: clk_sym 119.9, clk_dec 86.3, clk_link left 162.3 and right 177.1, clk_mgmt 83.0 MHz; seeds 2 to 4 reach clk_sym 118.3, 122.8 and 117.6 MHz, every seed above the 115 MHz aimed for; every seed routed in 67 to 69 min |
-| Hold | no hold violation within each clock on all four seeds of run 20 (nextpnr); every listed crossing path's shortest delay above its hold bound on every seed, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
-| Floorplan | applied and pictured in run 20 (doc/floorplan.rst, runs/full_run20_placement.png), with the 64 calendar RAMs on fixed sites; placement check passed on all four seeds (34 to 60 cells outside their region, at most 9 tiles) |
-| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on all four seeds of run 20 |
-| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 20, seed 1, 0.855 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
-| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,666.2 to 7,678.1 ns in the full-length runs on 4068225 |
-| Output code groups | every output lane keeps the group boundary of its first comma and a continuous running disparity in every top-level scenario outside the restart windows of a board reset, reference outage, clk_sym or clk_link reset; acquire_odd (the power-up that moved the timer by an odd count before) and acquire_even pass on 307c59d |
-| Renumbering | renumber and renumber_4 (every far end labels its cells 19 or 4 slots lower with every link live) and renumber_split, renumber_split_6 and renumber_split_early (links 1.45 slots apart, a jump of 5, 6 or 7 slots higher that leaves one group just outside the tag window and the other inside) resume forwarding on every output without a host command on 307c59d (RTL of 4068225); the split scenarios fail on ee684f8, before the outside count |
-| Training after line errors | eye_return, eye_return_late and eye_return_right (line errors ending during the sweep, then ±320 ps of wander at ±275 ps of jitter) keep the 13-tap wander margin with no uncorrectable cell or violation, with eye_return_clean and a planted copy, on 307c59d |
-| Capture after a board reset | capture_board: the capture cut by a clk_dec reset after a board reset fails step 2 and no earlier capture passes, on 307c59d |
-| Restart step | every restart in every top-level scenario within the specification's 40 ns; restart_step (seven reference outages around commits) passes on 307c59d with 56 steps measured, the largest 24 ns; its planted copy asks for the 10 ns aimed for and fails on it (known issue 3) |
-| Utilisation | 55,518 LUT4 and 3,185 CCU2C (65,746 TRELLIS_COMB, 78 %), 41,096 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 20) |
-| Bitstream | 1,588,507 bytes from seed 1 of run 20 in 4 s, USERCODE 0x40682250 (not committed) |
-| Units alone | `scripts/ooc/units.sh` failed on 5da721f (RTL of 4068225) in 311 s: the core's clk_sym reaches 145.1 and 141.4 MHz on seeds 1 and 3 but 127.4 MHz on seed 2, under the 133.4 MHz target a third above its clock (known issue 33); every other unit and clock meets its target on all three seeds, the receiver's clk_sym 152.5 to 157.6 MHz |
+| Pin and bank plan | generated from the Trellis database, frozen at commit f3e0615; every port at its ball and IO type on all four seeds of run 21 |
+| Timing closure | met on all four seeds of run 21 with no relaxing option; committed seed 1: clk_sym 125.3, clk_dec 78.3, clk_link left 161.8 and right 170.4, clk_mgmt 80.3 MHz; seeds 2 to 4 reach clk_sym 117.2, 131.7 and 121.4 MHz, every seed above the 115 MHz aimed for; every seed routed in 39 to 40 min |
+| Hold | no hold violation within each clock on all four seeds of run 21 (nextpnr); every listed crossing path's shortest delay above its hold bound on every seed, with routed delays scaled by an assumed fast-corner factor of 0.5 (doc/crossings.rst, Shortest delays) |
+| Floorplan | applied and pictured in run 21 (doc/floorplan.rst, runs/full_run21_placement.png), with the 64 calendar RAMs on fixed sites; placement check passed on all four seeds (21 to 42 cells outside their region, at most 8 tiles) |
+| Crossings | every clock pair and every listed crossing path within its setup and hold bounds on all four seeds of run 21 |
+| I/O budgets | QSPI and reference budgets have margin on every line with the routed figures of run 21, seed 1, 0.863 ns at least (`io_budget.py`; doc/crossings.rst, I/O budgets) |
+| Latency | 6 whole slots on every input-output pair, checked in every CI, release and full-length scenario; 7,666.2 to 7,678.1 ns in the full-length runs on a514a96 |
+| Output code groups | every output lane keeps the group boundary of its first comma and a continuous running disparity in every top-level scenario outside the restart windows of a board reset, reference outage, clk_sym or clk_link reset; acquire_odd (the power-up that moved the timer by an odd count before) and acquire_even pass on a514a96 |
+| Renumbering | renumber and renumber_4 (every far end labels its cells 19 or 4 slots lower with every link live) and renumber_split, renumber_split_6 and renumber_split_early (links 1.45 slots apart, a jump of 5, 6 or 7 slots higher that leaves one group just outside the tag window and the other inside) resume forwarding on every output without a host command on a514a96; renumber_lower_17 and renumber_lower_20 (every far end 17 or 20 slots lower, links up to 1.45 slots apart) send every forwarded cell whole under its own header on de956d0 (RTL of a514a96) and fail on 74c5c8f (RTL of 4068225) with one cell's header and another's payload |
+| Training after line errors | eye_return, eye_return_late and eye_return_right (line errors ending during the sweep, then ±320 ps of wander at ±275 ps of jitter) keep the 13-tap wander margin with no uncorrectable cell or violation, with eye_return_clean and a planted copy, on a514a96 |
+| Capture after a board reset | capture_board: the capture cut by a clk_dec reset after a board reset fails step 2 and no earlier capture passes, on a514a96 |
+| Restart step | every restart in every top-level scenario within the specification's 40 ns; restart_step (seven reference outages around commits) passes on a514a96 with 56 steps measured, the largest 24 ns; its planted copy asks for the 10 ns aimed for and fails on it (known issue 3) |
+| Utilisation | 55,608 LUT4 and 3,185 CCU2C (65,884 TRELLIS_COMB, 79 %), 41,220 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 21) |
+| Bitstream | 1,588,949 bytes from seed 1 of run 21 in 3 s, USERCODE 0xa514a960 (not committed) |
+| Units alone | `scripts/ooc/units.sh` passed on a514a96 in 317 s: every unit meets every target a third above its clock on all three seeds, the core's clk_sym 140.4 to 157.3 MHz (127.4 to 145.1 MHz on 4068225), the receiver's 152.5 to 157.6 MHz |
 | Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 5da721f; of the 24 release seeds of 5 ms (version 7) on bb42146, 18 pass and 6 fail on the testbench's latency window after a restart; the item was stopped before the committed cases (known issue 20) |
-| Line coverage | `make coverage` passed from a clean clone of b3edab3 (RTL of 4068225) in 3,010 s: 98.1 % at the top level over 66 scenarios, 99.3 % with the 22 Verilator unit testbench runs, 95.5 % without the 123 excluded lines |
-| Release scenarios | `tb/top/run_release.sh` passed from a clean clone of 307c59d (RTL of 4068225) in 9,290 s: the CI set, then 35 release scenarios pass and all 19 planted inputs fail on their own checks |
-| Full-length runs | clean, flip and link loss at 4,096 slots passed on 4068225 (8,558 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
-| Netlist smoke test | passed on 4068225 in 6,065 s, its planted fault caught on the same netlist |
+| Line coverage | `make coverage` passed from a clean clone of 145a949 (RTL of a514a96) in 3,475 s: 98.1 % at the top level over 68 scenarios, 99.3 % with the 22 Verilator unit testbench runs, 95.5 % without the 123 excluded lines |
+| Release scenarios | `tb/top/run_release.sh` passed from a clean clone of a514a96 in 6,311 s: the CI set, then 35 release scenarios pass and all 19 planted inputs fail on their own checks; renumber_lower_17 and renumber_lower_20, added later, passed from a clean clone of de956d0 |
+| Full-length runs | clean, flip and link loss at 4,096 slots passed on a514a96 (5,566 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
+| Netlist smoke test | passed on a514a96 in 2,669 s, its planted fault caught on the same netlist |
 | Planted bugs | the CI set (5 of 5) caught on 5da721f, with the receiver's and transmitter's planted faults inside CI's unit testbenches; the core's seven planted faults of the outside count (`tb/unit/core/mutate.sh`) and row M028, which follows the rewritten `stale` line, caught on the RTL of 4068225; the core's earlier rows caught with the first form of the count (4b866a2); the management unit's planted faults and the soak against the planted rows not run (known issue 25) |
 | Model tests | 217 tests pass, five of them on the missing-slot count and six on the outside count |
 | Murphi models | both clean, six planted faults caught (`make model`, 125 s on 5da721f) |
@@ -135,10 +139,10 @@ Each item below is open.
    event is taken one clk_sym cycle earlier or later. With the transmit
    gearbox start (one clk_link cycle) and the retrained tap this comes to
    40 ns (specification, Latency). The top-level testbench measures every
-   restart's step against that figure. On 5da721f, as on 7910f83, the
-   largest in the CI set is 24 ns (cal_resets, a clk_sym reset, outputs 4 to 7), 18 ns in
+   restart's step against that figure. On a514a96, as on 7910f83, the
+   largest in the CI set is 24 ns (cal_resets, a clk_sym reset), 18 ns in
    soak seed 1 and 14 ns in cal_ref_loss, and restart_step, seven
-   reference outages around commits, reaches 24 ns on 307c59d. Its planted
+   reference outages around commits, reaches 24 ns on a514a96. Its planted
    copy asks for the 10 ns aimed for and fails. The steps of restarts
    taken by different links add up, so a run can leave the ±25 ns latency
    window of the testbench after several reference outages, as a soak draw
@@ -336,25 +340,11 @@ Each item below is open.
     unsynchronized idle cells fails an idle cell cut by K30.7 at a
     reacquisition even inside a line window, which one restart series draw
     showed (tb/top/testbench.rst, Renumbering and restart step results).
-32. A renumbering that numbers a live, forwarded link's cells one to three
-    slots lower can write a cell into the ring entry of a slot that is
-    being read, and the forwarded cell then carries the old header with
-    part of the new payload. The core's unit testbench showed this at read
-    delay 400 with a jump of 3 slots, before and after the outside count
-    (``ERROR link 6 ring entry 6 read while it is written``). By the
-    timing of the ring write, a jump of 3 slots at the product's read
-    delay of 245 also overlaps the read, which no run has shown. The late
-    offset drops the timer only after the cell has been read. The
-    specification's ring entries assume that the next write of an entry
-    belongs to the slot 16 later.
-33. The core alone misses the out-of-context target of a third above its
-    100 MHz clock on one of three seeds of 4068225: clk_sym reaches 127.4
-    MHz on seed 2 (145.1 and 141.4 on seeds 1 and 3, 149.1 to 161.8 before
-    the outside count). Its worst path, 7.85 ns with 6.20 ns of routing,
-    runs from the timer state through the event qualification that the
-    acquisition and the outside count's event flags share into a flag's
-    clock enable. A trial that registers the counted events before the
-    flags reached 143.2 to 160.4 MHz on the same three seeds, but it was
-    not laid out at full size or simulated with the outside tests, and the
-    image keeps the unregistered form. The whole design meets clk_sym at
-    117.6 to 122.8 MHz on all four seeds of run 20.
+32. A link whose stored offset is the largest that O_max allows places the
+    timer, when it takes it, at cycle 1 of its cell's slot, so cycle 0 of
+    that slot never comes and forwarding starts only when the slot comes
+    round a wrap later (design review, R3). At read delay 400 this is an
+    offset of 392 cycles. At the product's read delay of 245 it needs an
+    offset of 236 and an acquisition that rounds up (item 30). Both lie
+    outside the 1.5-slot rule's 192 cycles. The case was found by
+    reasoning, and no test runs it.
