@@ -177,3 +177,15 @@ trees whose RTL is that of a514a96, with tests and documents added.
      - passed: 98.1 % at the top level over 68 scenarios (renumber_lower_17
        and renumber_lower_20 among them), 99.3 % with the 22 unit testbench
        runs, 95.5 % without the 123 excluded lines
+   * - ``make -j8 ci`` on de956d0
+     - 1,874 s
+     - passed beside the other items: 217 model tests, five unit
+       testbenches (the core's with ringfar, ringfar@245, ringhigh,
+       ringread and ringread@245), the framer proof, 30 top-level scenarios
+       with 18 planted copies and the planted cell fault, synthesis,
+       packing, floorplan sizing, the four-state run and the planted-bug
+       check (5 of 5 caught)
+   * - ``make model`` on de956d0
+     - 90 s
+     - passed: both Murphi models clean (flip_pipeline 6,809,731 states),
+       six planted faults caught

@@ -106,10 +106,10 @@ by `make full`, and no ECO or patch script exists.
 | Release scenarios | `tb/top/run_release.sh` passed from a clean clone of a514a96 in 6,311 s: the CI set, then 35 release scenarios pass and all 19 planted inputs fail on their own checks; renumber_lower_17 and renumber_lower_20, added later, passed from a clean clone of de956d0 |
 | Full-length runs | clean, flip and link loss at 4,096 slots passed on a514a96 (5,566 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
 | Netlist smoke test | passed on a514a96 in 2,669 s, its planted fault caught on the same netlist |
-| Planted bugs | the CI set (5 of 5) caught on 5da721f, with the receiver's and transmitter's planted faults inside CI's unit testbenches; the core's seven planted faults of the outside count (`tb/unit/core/mutate.sh`) and row M028, which follows the rewritten `stale` line, caught on the RTL of 4068225; the core's earlier rows caught with the first form of the count (4b866a2); the management unit's planted faults and the soak against the planted rows not run (known issue 25) |
-| Model tests | 217 tests pass, five of them on the missing-slot count and six on the outside count |
-| Murphi models | both clean, six planted faults caught (`make model`, 125 s on 5da721f) |
-| CI | `make -j8 ci` passed from a clean clone of 5da721f in 3,280 s beside the other release items (30 top-level scenarios with 18 planted copies and the planted cell fault), and alone on an idle machine from a clean clone of 5d4fcae in 1,816 s, over the 20 minutes aimed for (known issue 25) |
+| Planted bugs | the CI set (5 of 5) caught on de956d0, with the receiver's and transmitter's planted faults inside CI's unit testbenches; all 97 rows of the core's `tb/unit/core/mutate.sh`, six of them on the arrival-order ring and `read_next_entry` following the rewritten read line, caught on 8fbb310 (RTL of a514a96); the management unit's planted faults and the soak against the planted rows not run (known issue 25) |
+| Model tests | 217 tests pass on de956d0, five of them on the missing-slot count and six on the outside count |
+| Murphi models | both clean, six planted faults caught (`make model`, 90 s on de956d0) |
+| CI | `make -j8 ci` passed from a clean clone of de956d0 in 1,874 s beside the other release items (30 top-level scenarios with 18 planted copies and the planted cell fault, the core's ring tests among the unit tests), and alone on an idle machine from a clean clone of 5d4fcae in 1,816 s, over the 20 minutes aimed for (known issue 25) |
 
 ## Known issues
 
