@@ -189,3 +189,11 @@ trees whose RTL is that of a514a96, with tests and documents added.
      - 90 s
      - passed: both Murphi models clean (flip_pipeline 6,809,731 states),
        six planted faults caught
+   * - ``tb/unit/core/mutate.sh`` on d34496b
+     - 702 s
+     - all 97 planted rows and the RAM collision model's check caught. The
+       six rows on the ring entries are caught by basic (the entry counter
+       stuck, the event carrying the counter, the wrong tag bits) and by
+       ringfar (the entry from the header slot, the tag storing the slot's
+       entry), and ``read_next_entry``, which follows the rewritten read
+       line, by basic@224

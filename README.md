@@ -106,7 +106,7 @@ by `make full`, and no ECO or patch script exists.
 | Release scenarios | `tb/top/run_release.sh` passed from a clean clone of a514a96 in 6,311 s: the CI set, then 35 release scenarios pass and all 19 planted inputs fail on their own checks; renumber_lower_17 and renumber_lower_20, added later, passed from a clean clone of de956d0 |
 | Full-length runs | clean, flip and link loss at 4,096 slots passed on a514a96 (5,566 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
 | Netlist smoke test | passed on a514a96 in 2,669 s, its planted fault caught on the same netlist |
-| Planted bugs | the CI set (5 of 5) caught on de956d0, with the receiver's and transmitter's planted faults inside CI's unit testbenches; all 97 rows of the core's `tb/unit/core/mutate.sh`, six of them on the arrival-order ring and `read_next_entry` following the rewritten read line, caught on 8fbb310 (RTL of a514a96); the management unit's planted faults and the soak against the planted rows not run (known issue 25) |
+| Planted bugs | the CI set (5 of 5) caught on de956d0, with the receiver's and transmitter's planted faults inside CI's unit testbenches; all 97 rows of the core's `tb/unit/core/mutate.sh`, six of them on the arrival-order ring and `read_next_entry` following the rewritten read line, caught from a clean clone of d34496b (RTL of a514a96) in 702 s, with the RAM collision model's own check; the management unit's planted faults and the soak against the planted rows not run (known issue 25) |
 | Model tests | 217 tests pass on de956d0, five of them on the missing-slot count and six on the outside count |
 | Murphi models | both clean, six planted faults caught (`make model`, 90 s on de956d0) |
 | CI | `make -j8 ci` passed from a clean clone of de956d0 in 1,874 s beside the other release items (30 top-level scenarios with 18 planted copies and the planted cell fault, the core's ring tests among the unit tests), and alone on an idle machine from a clean clone of 5d4fcae in 1,816 s, over the 20 minutes aimed for (known issue 25) |
@@ -286,18 +286,19 @@ Each item below is open.
     check between them, still leave a lane on a run cut short. A lane whose
     input never returns keeps sweeping, and a lane whose input stops near
     the end of a sweep sweeps again.
-25. Release items not run on 4068225 or its test-only successors: `make
+25. Release items not run on a514a96 or its test-only successors: `make
     soak-mutants` and the management unit testbench's planted faults
     (`mgmtplants`), none of which completed on 3745af6 either, so no planted
     row (M016, M017 and M024 among them) is reported against the soak. The
     receiver's and transmitter's planted faults of earlier changes run
-    inside CI's unit testbenches. The core's earlier rows of
-    `tb/unit/core/mutate.sh` were all caught on a branch with the first form
-    of the outside count (4b866a2, the same logic with a slower decode), not
-    on 4068225. `make -j8 ci` took 1,411 s alone on an idle machine from a
-    clean clone of 7e63136, over the 20 minutes aimed for, and 1,816 s from
-    a clean clone of 5d4fcae. The core's outside tests add about 2 minutes
-    to its unit testbench.
+    inside CI's unit testbenches. `make -j8 ci` took 1,411 s alone on an
+    idle machine from a clean clone of 7e63136, over the 20 minutes aimed
+    for, and 1,816 s from a clean clone of 5d4fcae. The core's outside and
+    ring tests add about 4 minutes to its unit testbench. The last change
+    to the core's unit testbench (one shared task for the wrap drop and
+    rejoin, f82dd82) came after the CI run on de956d0, and only the tests
+    that use the task (renumber, ringfar, ringfar@245, ringhigh, ringread,
+    ringread@245) and basic were run on it before the planted rows.
 26. Planted-bug row M014's anchor line appears in both pack_check.sh and
     pnr.sh, and the runner finds it only because it looks in the named file
     first. Half of M031 (an unreloaded lane's count cleared) cannot occur,
