@@ -293,8 +293,9 @@ Each item below is open.
     receiver's and transmitter's planted faults of earlier changes run
     inside CI's unit testbenches. `make -j8 ci` took 1,411 s alone on an
     idle machine from a clean clone of 7e63136, over the 20 minutes aimed
-    for, and 1,816 s from a clean clone of 5d4fcae. The core's outside and
-    ring tests add about 4 minutes to its unit testbench. The last change
+    for, and 1,816 s from a clean clone of 5d4fcae. The core's outside tests
+    add about 2 minutes to its unit testbench, and its five ring tests take
+    25 to 35 s each. The last change
     to the core's unit testbench (one shared task for the wrap drop and
     rejoin, f82dd82) came after the CI run on de956d0, and only the tests
     that use the task (renumber, ringfar, ringfar@245, ringhigh, ringread,
