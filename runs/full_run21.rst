@@ -197,3 +197,14 @@ trees whose RTL is that of a514a96, with tests and documents added.
        ringfar (the entry from the header slot, the tag storing the slot's
        entry), and ``read_next_entry``, which follows the rewritten read
        line, by basic@224
+   * - ``make soak`` on de956d0
+     - 7,343 s
+     - failed, as on bb42146: of the 24 release seeds of 5 ms (draw version
+       7), 18 pass and 1003, 1005, 1009, 1010, 1021 and 1024 fail first on
+       the latency check after a restart, with the same first failing
+       latencies as before (7,635.0 to 7,710.9 ns). 6 of the 23 committed
+       cases pass and 17 fail (README, known issues). 82 of 217 crosses
+       reached
+   * - ``make soak-mutants``, ``mgmtplants``
+     - not run
+     - left out for time on this machine

@@ -101,7 +101,7 @@ by `make full`, and no ECO or patch script exists.
 | Utilisation | 55,608 LUT4 and 3,185 CCU2C (65,884 TRELLIS_COMB, 79 %), 41,220 FF, 120 of 208 DP16KD, 2 PLLs, 32 IOLOGIC (run 21) |
 | Bitstream | 1,588,949 bytes from seed 1 of run 21 in 3 s, USERCODE 0xa514a960 (not committed) |
 | Units alone | `scripts/ooc/units.sh` passed on a514a96 in 317 s: every unit meets every target a third above its clock on all three seeds, the core's clk_sym 140.4 to 157.3 MHz (127.4 to 145.1 MHz on 4068225), the receiver's 152.5 to 157.6 MHz |
-| Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on 5da721f; of the 24 release seeds of 5 ms (version 7) on bb42146, 18 pass and 6 fail on the testbench's latency window after a restart; the item was stopped before the committed cases (known issue 20) |
+| Random soak | CI seeds 1 and 4 of 3 ms (draw version 7) and the planted copy pass on de956d0; of the 24 release seeds of 5 ms (version 7) on de956d0, 18 pass and 6 fail on the testbench's latency window after a restart, and 6 of the 23 committed cases pass (known issue 20) |
 | Line coverage | `make coverage` passed from a clean clone of 145a949 (RTL of a514a96) in 3,475 s: 98.1 % at the top level over 68 scenarios, 99.3 % with the 22 Verilator unit testbench runs, 95.5 % without the 123 excluded lines |
 | Release scenarios | `tb/top/run_release.sh` passed from a clean clone of a514a96 in 6,311 s: the CI set, then 35 release scenarios pass and all 19 planted inputs fail on their own checks; renumber_lower_17 and renumber_lower_20, added later, passed from a clean clone of de956d0 |
 | Full-length runs | clean, flip and link loss at 4,096 slots passed on a514a96 (5,566 s): 100.00 MB/s per output, 6.4 Gb/s in all, 94.03 to 94.07 MB/s with the lost link, latency 7,666.2 to 7,678.1 ns, all 128 pair counters within the model's range after two wraps, every output lane on one code-group boundary |
@@ -222,30 +222,27 @@ Each item below is open.
     be reached by the host; it is reached after a reference outage instead.
 19. A burst read fetches up to two words past the last one the host takes
     (never past the window's end), which costs bus time but no status.
-20. The random soak does not pass. `make soak` ran on bb42146 (RTL of
-    4068225) for its 24 release seeds of 5 ms (draw version 7) and was
-    stopped for time before the committed cases. 18 seeds pass. Seeds 1003,
-    1005, 1009, 1010, 1021 and 1024 fail first on the latency check after a
+20. The random soak does not pass. `make soak` ran from a clean clone of
+    de956d0 (RTL of a514a96) in 7,343 s: its 24 release seeds of 5 ms (draw
+    version 7) and the 23 committed cases. 18 seeds pass, and 1003, 1005,
+    1009, 1010, 1021 and 1024 fail first on the latency check after a
     restart, with first failing latencies of 7,635.0 to 7,710.9 ns outside
     the testbench's ±25 ns window (for example ``latency 7644.778 ns from
-    the acquiring link after the restart`` in 1003). Single restart steps of
-    up to 32 ns were measured in these seeds (item 3), but the cause was not
-    traced seed by seed. 1005 also misplaces one stop of link 7 by 6 cycles
-    against its 4-cycle slack. No draw dropped the timer on an outside
-    count. The committed cases keep real cells from cell 64, which the
-    confirmed sweep can outlast at power-up, so they may fail at the
-    acquisition. On 3745af6, 15 of the 24 release seeds of 5 ms (version 5)
-    pass. Seven fail on the restart step of item 3 and are kept as cases
-    (top_soak_1005, top_soak_1018 and five with a _v5 suffix). Seeds 1008
-    and 1011 failed in the scenario generator, a fault of the draw that
-    version 6 fixes (seed 1008 of version 6 passes, 1011 was not simulated).
-    Of the 16 earlier committed cases, 1008, 1010 and 1024 pass and 13 fail:
-    on the restart step (1, 1001, 1003, 1004, 1006, 1009, 1020, 1021), on
-    faults of their own draws that their programs keep (1002, 1003, 1007,
-    1013, 1014, 1017, 1021) and on late host transfers after the step (1,
-    1001). Seed 1009 also reads one per-link counter one above the model
-    after the step, which was not traced (tb/top/testbench.rst, Release set
-    on commit 3745af6).
+    the acquiring link after the restart`` in 1003), the same seeds and
+    figures as on bb42146 (RTL of 4068225). Single restart steps of up to
+    32 ns were measured in these seeds (item 3), but the cause was not
+    traced seed by seed. 1005 also misplaces two stops of link 7 by 5 and 6
+    cycles against their 4-cycle slack. Of the committed cases, 1004_v5,
+    1008, 1018, 1020, 1020_v5 and 1024 pass and 17 fail first: on the
+    latency after a restart (1005, 1006, 1007, 1007_v5, 1014, 1021,
+    1021_v5), on a power-up latency beyond 6 slots from any input (1, 1010,
+    1013), on the acquiring link (1003, 1009, 1009_v5), on a late host
+    transfer (1001), an unsynchronized idle cell after synchronized cells
+    (1002), a register read (1004) and an event landing while the timer was
+    not acquired (1017). The committed cases keep real cells from cell 64,
+    which the confirmed sweep can outlast at power-up, so they may fail at
+    the acquisition. These failures were not traced case by case. The
+    seeds and cases reached 82 of 217 crosses of event kind and state.
 21. The soak's draw is restricted (tb/top/testbench.rst, Random soak): no
     board reset after power-up, no delay change of the acquiring link or
     during an outage of every link, at most one directly loaded page after
@@ -254,8 +251,8 @@ Each item below is open.
     single-link loss while a flip is armed or a copy runs, no clear while
     the timer may be lost and no clk_dec release near a slot-0 cell (version
     5). A stop drawn among a flip's late-link cells names no output, so its
-    fill is not checked (version 6). The 22 release seeds that ran reached
-    81 of 217 crosses of event kind and state, 82 with the committed cases;
+    fill is not checked (version 6). The seeds and committed cases of the
+    run on de956d0 reached 82 of 217 crosses of event kind and state;
     `gen_soak.py --sum` lists the rest.
 22. Outcomes are held per disturbance only where a single disturbance can
     reach a cell and only in scenarios that ask for it (`hold_outcomes`).
