@@ -294,9 +294,9 @@ Each item below is open.
     add about 2 minutes to its unit testbench, and its five ring tests take
     25 to 35 s each. The last change
     to the core's unit testbench (one shared task for the wrap drop and
-    rejoin, f82dd82) came after the CI run on de956d0, and only the tests
-    that use the task (renumber, ringfar, ringfar@245, ringhigh, ringread,
-    ringread@245) and basic were run on it before the planted rows.
+    rejoin, f82dd82) came after the CI run on de956d0. `make lint
+    model-test unit-core` passed on it from a clean clone of 118de36 in
+    1,040 s, and all its planted rows were caught on d34496b.
 26. Planted-bug row M014's anchor line appears in both pack_check.sh and
     pnr.sh, and the runner finds it only because it looks in the named file
     first. Half of M031 (an unreloaded lane's count cleared) cannot occur,
