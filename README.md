@@ -229,20 +229,20 @@ Each item below is open.
     restart, with first failing latencies of 7,635.0 to 7,710.9 ns outside
     the testbench's ±25 ns window (for example ``latency 7644.778 ns from
     the acquiring link after the restart`` in 1003), the same seeds and
-    figures as on bb42146 (RTL of 4068225). Single restart steps of up to
-    32 ns were measured in these seeds (item 3), but the cause was not
-    traced seed by seed. 1005 also misplaces two stops of link 7 by 5 and 6
-    cycles against their 4-cycle slack. Of the committed cases, 1004_v5,
-    1008, 1018, 1020, 1020_v5 and 1024 pass and 17 fail first: on the
-    latency after a restart (1005, 1006, 1007, 1007_v5, 1014, 1021,
-    1021_v5), on a power-up latency beyond 6 slots from any input (1, 1010,
-    1013), on the acquiring link (1003, 1009, 1009_v5), on a late host
-    transfer (1001), an unsynchronized idle cell after synchronized cells
-    (1002), a register read (1004) and an event landing while the timer was
-    not acquired (1017). The committed cases keep real cells from cell 64,
-    which the confirmed sweep can outlast at power-up, so they may fail at
-    the acquisition. These failures were not traced case by case. The
-    seeds and cases reached 82 of 217 crosses of event kind and state.
+    figures as on bb42146 (RTL of 4068225). Single restart steps of up to 32
+    ns were measured in these seeds (item 3), but the cause was not traced
+    seed by seed. 1005 also misplaces two stops of link 7 by 5 and 6 cycles
+    against their 4-cycle slack. Of the committed cases, 1004_v5, 1008,
+    1018, 1020, 1020_v5 and 1024 pass and 17 fail first: on the latency
+    after a restart (1005, 1006, 1007, 1007_v5, 1014, 1021, 1021_v5), on a
+    power-up latency beyond 6 slots from any input (1, 1010, 1013), on the
+    acquiring link (1003, 1009, 1009_v5), on a late host transfer (1001), an
+    unsynchronized idle cell after synchronized cells (1002), a register
+    read (1004) and an event landing while the timer was not acquired
+    (1017). The committed cases keep real cells from cell 64, which the
+    confirmed sweep can outlast at power-up, so they may fail at the
+    acquisition. These failures were not traced case by case. The seeds and
+    cases reached 82 of 217 crosses of event kind and state.
 21. The soak's draw is restricted (tb/top/testbench.rst, Random soak): no
     board reset after power-up, no delay change of the acquiring link or
     during an outage of every link, at most one directly loaded page after
@@ -292,11 +292,11 @@ Each item below is open.
     idle machine from a clean clone of 7e63136, over the 20 minutes aimed
     for, and 1,816 s from a clean clone of 5d4fcae. The core's outside tests
     add about 2 minutes to its unit testbench, and its five ring tests take
-    25 to 35 s each. The last change
-    to the core's unit testbench (one shared task for the wrap drop and
-    rejoin, f82dd82) came after the CI run on de956d0. `make lint
-    model-test unit-core` passed on it from a clean clone of 118de36 in
-    1,040 s, and all its planted rows were caught on d34496b.
+    25 to 35 s each. The last change to the core's unit testbench (one
+    shared task for the wrap drop and rejoin, f82dd82) came after the CI run
+    on de956d0. `make lint model-test unit-core` passed on it from a clean
+    clone of 118de36 in 1,040 s, and all its planted rows were caught on
+    d34496b.
 26. Planted-bug row M014's anchor line appears in both pack_check.sh and
     pnr.sh, and the runner finds it only because it looks in the named file
     first. Half of M031 (an unreloaded lane's count cleared) cannot occur,
@@ -345,5 +345,5 @@ Each item below is open.
     round a wrap later (design review, R3). At read delay 400 this is an
     offset of 392 cycles. At the product's read delay of 245 it needs an
     offset of 236 and an acquisition that rounds up (item 30). Both lie
-    outside the 1.5-slot rule's 192 cycles. The case was found by
-    reasoning, and no test runs it.
+    outside the 1.5-slot rule's 192 cycles. The case was found by reasoning,
+    and no test runs it.
